@@ -103,7 +103,9 @@ the OVERFLOW error is set.
 The deskew in the top starts unlocked. While unlocked, it pops each lane on
 its own and discards entries until a marker is at the lane's head, then holds
 that lane. A held lane with more than 8 entries stored behind its marker
-discards the marker (SKEW error) and searches on to its next marker. When all
+discards the marker and searches on to its next marker. The discard sets the
+SKEW error only while all four deframers are locked, because a lane that
+relocks after its own reset always finds the others far ahead. When all
 four lanes hold a marker, the deskew locks, drops the four markers and from
 then on pops the four lanes together, one beat at a time, while every lane
 has an entry. So the deskew never locks on markers more than 8 words apart.
@@ -365,7 +367,8 @@ where ``>>>`` is an arithmetic shift (rounding toward minus infinity).
 Gate sample ``m`` is ``Y(m) = (A*E(m)) >>> 15``, bits 30:15 of the signed
 32-bit product, where ``A`` is the amplitude of the phase ``P`` after ``m+1``
 updates counted from the update in the gate's start cycle. The start's own
-offset, reset and load are therefore seen by sample 0. A channel without a
+offset and phase reset are therefore seen by sample 0, and its detuning load
+from sample 1 on. A channel without a
 gate sends 0. A new start on a playing channel ends the old gate at once.
 
 The first envelope word of a gate is fetched at dispatch and waits with the
