@@ -1,0 +1,151 @@
+..
+   ==========================================================================
+   design_review.rst -- findings against the design and their fixes
+   ==========================================================================
+
+==============================
+Marquee-BSEQ Design Review
+==============================
+
+1 Method
+========
+
+The design was reviewed against the requirements before any implementation
+work, by working concrete cases through it: areas and pin counts against the
+floorplan, timing budgets across the boundary and the corners, the clock and
+power plans, and the hazards of the design itself. A finding was kept only
+when a failing case could be shown. Each finding below gives that case, its
+severity, the fix now in the design or the reason for none, and the bench run
+(``+test=NAME``) or flow step that covers it. The Marquee-BSEQ Design
+Specification and the Marquee-BSEQ Interface Specification describe the
+design after these fixes.
+
+2 First review
+==============
+
+The findings of the first review are listed below.
+
+====  ==============================================  ========  ==================================================  ============================
+ID    Failing case                                    Severity  Fix or reason for none                              Covered by
+====  ==============================================  ========  ==================================================  ============================
+R1    Gates that share one start time left the        serious   Records are dispatched up to 40 cycles early with   +test=gates, +test=workload
+      sequencer at one record per cycle. Two                    an 8-bit start stamp and wait in a pending queue.
+      channels of one partition reached the DAC one             Each partition receives the timebase at equal
+      cycle apart, and the last of 24 channels 38               depth and a channel starts when its copy reaches
+      cycles after its start.                                   the stamp. Presets and the first envelope word
+                                                                travel with the command.
+R2    The reply FIFO was sized in readbacks but       serious   A 32-word FIFO in which each readback reserves its  +test=reply
+      filled in words. Four-word envelope readbacks             whole reply at header decode, or is dropped whole
+      with reply_ready low overflowed it at the                 with REPLY_DROP. The host keeps at most 32 words
+      fifth.                                                    outstanding.
+R3    Reading ahead across a page end let a host      serious   Explicit page arming. The sequencer crosses a page  +test=pages
+      write land after its record had been fetched,             end only into an armed page, and the current and
+      or refused a valid refill.                                armed pages refuse writes with PAGE_WRITE.
+R4    Envelope words named only their channel, so a   serious   A gate tag on the cmd and env groups. A start       +test=gates
+      delayed continuation word of one gate could               discards queued words of other tags, and the
+      play inside the next gate on that channel.                channel drops words whose tag belongs to no
+                                                                pending or playing gate.
+R5    A record's phase offset and a broadcast         serious   An offset pre-add stage sums both before the loop.  +test=frames
+      arriving in the same cycle competed for the               The order of a detuning load and a detuning
+      single offset input of the frame loop, and one            broadcast in one cycle is fixed.
+      was lost.
+R6    Resetting one side of an elastic buffer kept    serious   Each buffer is reset from either domain through     +test=reset_transfer,
+      the other side's pointer. After a lane reset              synchronized reset state in both directions.        +test=reset_lane,
+      stale words reached the core, and after a core            Writes stay blocked and the head invalid until      +test=reset_core
+      reset the deskew could lock on old markers.               both sides are out of reset. A lane reset drops
+                                                                the deskew lock.
+R7    Flops behind a closed clock gate never saw the  serious   Every clock gate is forced on during reset, and     Four-state reset simulation,
+      synchronous reset, so an idle channel kept a              the minimum reset length counts two gated edges.    +test=reset_core
+      random phase and DAC value.
+R8    With only the buffer head visible and           serious   Credit-based eb group with a registered count,      +test=skew
+      registers on both sides of the boundary, one              pops of all four lanes together against the
+      pop took 5 to 6 core cycles, under half the               smallest count and a skid buffer per lane. The
+      lane rate, and the buffers overflowed.                    pop-to-data loop takes at most 3 cycles and 14 of
+                                                                the 16 entries.
+R9    The top could not hold its share of the IR      serious   Split of 0.6% in the partition and 2.4% at the      Sign-off IR check at both
+      drop. The SRAMs put 80 mW into the band, about            top, bumps at 40 um or less with several source     levels, floorplan IR run
+      3 W/mm2, and one source point per 50 um bump              points each, via stacks to every partition strap,
+      read 4.7 to 6.7%.                                         and IR drop run on the floorplan grid before the
+                                                                outline is frozen.
+R10   The core skew was split equally between three   serious   Shares of 30, 35 and 25 ps with 30 ps margin, a     Flat clock insertion and
+      parts with no margin, while view errors and               360 ps partition tree and a hand-built 220 ps       skew script at both corners
+      separate SRAM trees alone exceeded the share              trunk. SRAM clock pins hang on the register tree,
+      between levels. The partition insertion was               and partition views come from the routed
+      planned below what ASAP7 trees reach.                     partition, one corner per session, without
+                                                                set_driving_cell.
+R11   Side strips without rows left the roughly 520   serious   Side strips of 8 um with rows on both edges,        Sign-off electrical check at
+      port buffers only the channels, with detours              holding the buffers level with the partition pins.  the top, floorplan check
+      near 45 ps and unequal lane stubs.
+R12   One 64-bit record per cycle needs 94 Gb/s,      moderate  The rate is measured over a loaded page, and the    +test=workload
+      more than the 80 Gb/s of the lanes, so a                  streamed limit is stated.
+      streamed schedule cannot show the rate.
+R13   Presets read after dispatch reached the         moderate  Presets are read at dispatch and travel with the    +test=gates
+      channel two cycles after the start.                       command.
+R14   An equality compare on the start time hangs at  moderate  The channel compares within a window, and a late    +test=gates
+      a timebase wrap or after a late record.                   record starts on arrival with LATE.
+R15   reply_valid driven by a synchronously reset     moderate  Every valid output is held low by its domain's      +test=reset_core
+      flop stays high in the first cycle of reset.              reset, and reply_valid falls with the asynchronous
+                                                                edge.
+R16   Partitions that synchronize the core reset      moderate  One reset synchronizer in the top and distribution  +test=reset_core,
+      separately can leave reset a cycle apart, so              to the partitions at equal depth.                   +test=reset_all
+      their phase accumulators differ.
+R17   The path from the buffer storage to the head    moderate  Bounded by set_max_delay of 0.6 ns and reported     Gray-bus report
+      register crossed clocks without a bound.                  with the Gray buses.
+R18   A one-word slip of one lane after lock went     moderate  Every marker slot is checked while locked, and a    +test=lanes
+      unnoticed.                                                mismatch drops lock with LOCK_LOST.
+R19   Lane clocks with different average rates        moderate  None in the design. Equal average rates are an      None
+      overflow a buffer at regular intervals.                   interface condition stated in the integration
+                                                                notes.
+R20   A sysref during playback could move the         moderate  Sysref realigns only while the sequencer is         +test=frames
+      timebase past start times already read.                   stopped, and during playback it is only checked
+                                                                (SYSREF).
+R21   Host writes to a single-port envelope or        moderate  Each envelope RAM reserves one cycle in four for    +test=pages
+      preset RAM could wait without limit behind                the host. The preset RAMs accept the host only
+      fetches.                                                  while stopped.
+R22   A 16x16 multiply registered only after the      moderate  A register inside the carry-save tree, and SLVT     Placed timing at the slow
+      full product takes about 910 ps at the slow               for the frame loop and multiplier rather than the   corner
+      corner.                                                   SRAM outputs.
+R23   Hold buffers on about 1,200 SRAM inputs and     moderate  The sizing parameter is checked against the placed  First placement, cell count
+      the port buffers raise the placed cell count              count.                                              in the run records
+      above the synthesized one.
+R24   Sign-off spreads the top's utilization over     moderate  The band's utilization is measured by the           Floorplan check
+      the whole die, which hides the band's real                project's own script.
+      utilization.
+====  ==============================================  ========  ==================================================  ============================
+
+3 Second review
+===============
+
+The revised design was reviewed again with the same method. The findings are
+listed below. A status of Specified means that the fix stands in the
+Marquee-BSEQ Interface Specification and the Marquee-BSEQ Design
+Specification, and that the covering run has not yet passed.
+
+====  ==========================================  ========  ==============================================  ========================  ============
+ID    Failing case                                Severity  Fix                                             Covered by                Status
+====  ==========================================  ========  ==============================================  ========================  ============
+S1    With a 64-cycle look-ahead and 24-cycle     serious   Look-ahead cut to 40 cycles and starts on one   +test=gates               Specified
+      gates on every channel, two pending                   channel at least 20 cycles apart. Dispatch
+      entries could not hold all dispatched                 checks the spacing (SPACING) and drops a third
+      commands, and a third command had nowhere             command (QUEUE_DROP).
+      to go.
+S2    After one lane restarted, the held lanes    serious   While unlocked, a held marker with more than 8  +test=skew,               Specified
+      overflowed and the deskew could lock on               entries behind it is discarded (SKEW) and the   +test=reset_lane
+      markers of different metaframes.                      lane searches on. Lock needs all four markers
+                                                            within 8 words.
+S3    A whole 64-word shape in one packet         serious   One envelope word per ENV_WRITE packet, which   +test=pages               Specified
+      arrived faster than the envelope RAM's one            takes 4.7 core cycles at the lane rate, and a
+      write in four cycles, and words were lost             two-entry write queue.
+      during playback.
+S4    A late gate compared with an 8-bit start    serious   Dispatch compares the full 24-bit start and     +test=pages, +test=gates  Specified
+      stamp could wait a full wrap of the stamp             sends every late command with the start-now
+      and start after later gates.                          mark (LATE).
+S5    Asynchronous reset assertion reached        serious   Each reset_sync output passes a two-stage       +test=reset_core, four-   Specified
+      synchronous logic directly. Flops saw it              sync_cell before any synchronous use, and       state reset simulation
+      in different cycles, so reply_valid or a              these cycles count in the minimum reset
+      table write enable could outlive the                  length. Only the output gating of reply_valid
+      pointers and addresses.                               uses the asynchronous edge.
+S6    Preset writes during playback took RAM      moderate  The sequencer reads the preset RAMs in every    +test=pages,              Specified
+      cycles that the sequencer needs for one               cycle, and preset writes and reads are          +test=workload
+      record per cycle.                                     rejected while running (PRESET_BUSY).
+====  ==========================================  ========  ==============================================  ========================  ============

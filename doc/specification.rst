@@ -1,0 +1,565 @@
+..
+   ==========================================================================
+   specification.rst -- design, floorplan and clocking of the sequencer
+   ==========================================================================
+
+====================================
+Marquee-BSEQ Design Specification
+====================================
+
+1 Design
+========
+
+Marquee-BSEQ is the individual-addressing beam sequencer of a 24-ion
+trapped-ion controller. The host streams gate schedules and configuration as
+packets over four bonded 20 Gb/s lanes. The block decodes the packets, keeps
+the schedule in a gate table of two pages, plays up to one gate record per
+core cycle and sends one signed 16-bit sample per core cycle to the DAC of
+each ion channel. It is built in ASAP7 with a 1.475 GHz core clock and four
+625 MHz lane clocks that are asynchronous to the core and to each other.
+Everything seen at the ports is defined in the Marquee-BSEQ Interface
+Specification. This document describes how the design is built.
+
+The design has two levels. The partition ``bseq_part`` is hardened once and
+placed four times as ``u_part0`` to ``u_part3``, north to south. Each
+partition receives one lane and contains the lane deframer, the elastic buffer
+into the core clock and its share of the ion channels. The top ``bseq_top``
+is the die. Its logic and all 14 SRAMs sit in a band across the middle,
+between ``u_part1`` and ``u_part2``.
+
+The package constant ``CHANNELS_PER_PART`` sets the number of channels in a
+partition, and the ion count is four times its value. It is planned at 6 and
+may take any value from 3 to 7. It is set once, after the first synthesis, to
+the value whose partition comes nearest 68,000 placed cells, and the choice is
+confirmed at the first placement. If even the smallest value gives a level
+above the roughly 110,000 synthesized cells that sign-off can handle on this
+machine, the value may go below 3. The figures in this document assume 6.
+
+2 Units
+=======
+
+SRAMs, clock gates and synchronizers are instantiated only through the
+wrappers ``sram_*``, ``clock_gate``, ``sync_cell`` and ``reset_sync``. The
+units of the partition and their planned sizes are listed below.
+
+==============  ==================  ==============================================  ======
+Unit            Clock               Function                                        Cells
+==============  ==================  ==============================================  ======
+lane_deframer   lane_clk            Marker search and lock, idle word flag           2,000
+elastic_buffer  lane_clk, core_clk  16 entries of 34 bits, 5-bit Gray pointers       2,500
+part_input      core_clk            Input registers of the cmd\_, env\_, frame\_     1,500
+                                    and time\_ groups, fan-out to the channels
+channel (x6)    core_clk            Pending queue, start compare, frame update,     10,000
+                                    phase to amplitude, envelope, 16x16 multiply    each
+sample_out      core_clk            Two register stages to the DAC registers         2,000
+                                    at the east edge
+Total                                                                               68,000
+==============  ==================  ==============================================  ======
+
+The units of the top and their planned sizes are listed below. All of them
+run on core_clk.
+
+====================  ====================================================  ======
+Unit                  Function                                              Cells
+====================  ====================================================  ======
+lane_deskew           Holds the four elastic buffers until the markers       2,500
+                      line up, then pops them together
+packet_decode         Splits the 128-bit beat stream into writes and         5,000
+                      readbacks
+csr                   Registers, sticky error flags, page arming             3,000
+reply                 32-word reply FIFO with whole-reply reservation        3,000
+sequencer             Timebase and sysref, gate table read ahead of the      6,000
+                      timebase, preset reads
+dispatch              cmd\_, env\_, frame\_ and time\_ buses to the four     6,500
+                      partitions at equal depth
+envelope_fetch (x4)   Envelope words for one partition, host write slot     1,500
+                                                                            each
+Total                                                                       32,000
+====================  ====================================================  ======
+
+3 Memories
+==========
+
+All 14 SRAMs are single-port ASAP7 fakeram macros and are placed in the top
+band. Each SRAM output is registered before it reaches any logic. The
+memories are listed below.
+
+====================  ===============  =====  ===========  ==========================================
+Use                   Macro            Count  Size (um)    Organization
+====================  ===============  =====  ===========  ==========================================
+Gate table            fakeram_256x64   8      16.72 x 42   2,048 records of 64 bits. Page 0 is
+                                                           banks 0 to 3, page 1 banks 4 to 7
+Envelope shapes       fakeram_256x128  4      16.72 x 84   One per partition, 256 words of eight
+                                                           16-bit points
+Presets               fakeram7_64x28   2      14.63 x 6    64 phase offsets and 64 detunings of
+                                                           28 bits
+====================  ===============  =====  ===========  ==========================================
+
+The Liberty views of these macros exist only at the typical corner
+(0.7 V, 25 C). Timing, power and IR figures that rest on them are therefore
+estimates, and sign-off derates the macros by 10%. The PDK has no simulation model of
+fakeram7_64x28, and its models of the two larger macros merge a written word
+into the old contents instead of replacing it. The project simulates all three
+macros with models of its own, which replace the whole word on a write.
+
+The two pages of the gate table lie in separate banks, so a host write to the
+page that is neither read nor armed cannot meet a sequencer read. The host
+arms the next page with a register write, and the sequencer crosses a page end
+only into an armed page (Marquee-BSEQ Interface Specification, section 5.2).
+
+Each envelope RAM reserves one cycle in four for the host. Envelope writes
+wait in a two-entry queue in front of the RAM. One ENV_WRITE packet takes a
+header beat and a data beat, which is 4.7 core cycles at the lane rate, and
+the queue drains a word at least once in 4 cycles. It therefore cannot fill.
+The preset RAMs are read in each cycle of playback, and host access to them
+is accepted only while the sequencer is stopped.
+
+4 Clocks, resets and modes
+==========================
+
+4.1 Clocks
+----------
+
+SDC clock names equal the port names. The clocks are listed below.
+
+=================  ===============================  ==========  ========  ===========  ==========
+Clock              Entry                            Functional  Shift     Setup        Hold
+                                                    period      period    uncertainty  uncertainty
+=================  ===============================  ==========  ========  ===========  ==========
+core_clk           West edge of the band            677.9 ps    10 ns     20 ps        8 ps
+lane_clk0..3       West edge beside partition N     1,600 ps    10 ns     48 ps        8 ps
+core_clk           Partition pin, inner edge        677.9 ps    10 ns     20 ps        8 ps
+lane_clk           Partition pin, west edge         1,600 ps    10 ns     48 ps        8 ps
+=================  ===============================  ==========  ========  ===========  ==========
+
+core_clk and each lane clock form a separate asynchronous group, in both
+modes. Data crosses between them only through the elastic buffers and
+synchronizers. The lane clocks come from one host transmitter and have equal
+average rates, and each elastic buffer absorbs phase wander and up to 8 words
+of skew between the lanes.
+
+4.2 Resets
+----------
+
+Each clock domain has an active-low reset of its own: ``core_rst_n`` and
+``lane_rst_n0`` to ``lane_rst_n3``. Each reset enters a ``reset_sync`` of
+DFFASRHQNx1 flops, which asserts asynchronously and releases on the clock.
+Its output then passes a two-stage ``sync_cell`` before any logic uses it, so
+that assertion as well as release is aligned to the clock. Without that stage
+the flops of one unit would see the assertion in different cycles, and a valid
+flag or a write enable could survive a cycle after the pointers or addresses
+it belongs to have cleared. The only use of the unaligned edge is the gating
+of reply_valid, which must fall without a clock edge.
+
+All flops other than the reset synchronizers reset synchronously, because
+ASAP7 has no scan flop with an asynchronous reset. The core reset is
+synchronized once in the top and reaches all four partitions through the same
+number of register stages (the time\_rst port), and all channels leave reset
+in the same cycle. Each ``clock_gate`` is forced on while its domain is in
+reset, which lets the reset reach the flops behind it within two gated edges.
+A valid output toward another unit or a port is held low by the reset of its
+domain.
+
+An elastic buffer is reset when either of its domains is. Each side receives
+a synchronized copy of the other side's reset state, and both pointers and
+their synchronizers clear together. Writes stay blocked and the head stays
+invalid until both sides are out of reset. A lane reset also drops the lock
+of the deskew.
+
+The minimum reset lengths follow from the synchronizer and pipeline depths.
+The core reset must reach all core flops and then the lane side of each
+elastic buffer. The steps of the core reset are listed below, in core cycles
+counted from the falling edge of core_rst_n.
+
+==================================================================  ======  =========
+Step                                                                Cycles  Cumulative
+==================================================================  ======  =========
+Assertion aligned by the sync_cell after the reset_sync              2       2
+Distribution to the four partitions at equal depth                   4       6
+All core flops cleared, two gated edges included, DAC outputs 0     10      16
+Core reset state into each lane domain, 5 lane cycles (8.0 ns)      12      28
+Lane side of each elastic buffer cleared, 2 lane cycles (3.2 ns)     5      33
+==================================================================  ======  =========
+
+The steps of a lane reset are listed below, in cycles of its lane clock.
+
+==================================================================  ======  =========
+Step                                                                Cycles  Cumulative
+==================================================================  ======  =========
+Assertion aligned by the sync_cell after the reset_sync              2       2
+Deframer and lane side of the buffer cleared, two gated edges        2       4
+Lane reset state into core_clk, 5 core cycles (3.4 ns)               3       7
+Core side of the buffer and deskew lock cleared, 2 core cycles       1       8
+==================================================================  ======  =========
+
+The specification sets each minimum at about twice its sum. core_rst_n must
+stay low for 64 core cycles and lane_rst_nN for 16 cycles of its lane clock,
+with all clocks running. The margin lets the reset distribution gain register
+stages in layout without a change at the ports.
+
+4.3 Modes and scan
+------------------
+
+The design has two modes. In ``func`` scan_en is 0. In ``shift`` scan_en is 1
+and all five clocks run at 100 MHz. Clock gates are ICG cells whose test
+enable is scan_en. A scan chain does not mix clocks and does not end on the
+first stage of a synchronizer. The reset synchronizers are the only flops left
+out of the chains. The chains are listed below.
+
+===========  ===============  ================  ==============================
+Level        lane_clk chains  core_clk chains   Scan bits
+===========  ===============  ================  ==============================
+u_partN      1                7                 scan_in[8N+7:8N], lane at 8N
+bseq_top     0                4                 scan_in[35:32]
+Die          4                32                36 chains
+===========  ===============  ================  ==============================
+
+5 Interfaces
+============
+
+5.1 Top ports
+-------------
+
+The top port groups, their edges and the specification's budgets are listed
+below. Lane words are timed against the lane clock at its pin, because the
+PHY launches its word from that clock. All other budgets count from the mean
+arrival of the clock at the registers.
+
+======  ==========================================  =========  ===================  ==========================
+Group   Ports                                       Clock      Edge                 Budget
+======  ==========================================  =========  ===================  ==========================
+Lanes   lane_clkN, lane_rst_nN, lane_dataN[31:0]    lane_clkN  West, beside part N  Input 1.04 ns max,
+                                                                                    0.24 ns min
+DAC     dac_sampleN[95:0]                           core_clk   East, beside part N  Output 0.30 ns
+Sync    sysref                                      core_clk   West, band           Input 0.27 ns
+Reply   reply_data[31:0], reply_valid, reply_ready  core_clk   West, band           Input and output 0.34 ns
+Core    core_clk, core_rst_n                        --         West, band           --
+Scan    scan_en, scan_in[35:0], scan_out[35:0]      all        West, band           Input and output 3.0 ns,
+                                                                                    shift mode only
+======  ==========================================  =========  ===================  ==========================
+
+Each input is driven by BUFx4_ASAP7_75t_L and each output drives 10 fF. The
+asynchronous reset inputs are bounded at 0.6 ns, no looser than the Gray
+buses (section 8.3).
+
+5.2 Partition ports
+-------------------
+
+The lane ports of a partition lie on its west edge and dac_sample on its east
+edge. All other groups, core_clk and the scan ports lie on the inner edge,
+which is the south edge in orientation R0. The partition budgets are
+derived from the top's as follows.
+
+The top reaches a partition pin from a die pin through one port buffer in the
+side strip and a short wire, allowed 40 ps at the slow corner. A lane word
+therefore arrives at the partition pin up to 1.04 + 0.04 = 1.08 ns after the
+clock edge. The lane clock passes a matching buffer in the same strip, and the
+word keeps its 0.24 ns minimum against the clock at the partition pin. A
+sample must leave the partition 40 ps earlier than the die pin needs it, which
+gives an output budget of 0.30 + 0.04 = 0.34 ns at the partition pin.
+
+The core_clk groups are registered on both sides of the boundary. The 677.9 ps
+period is split so that 40% (271 ps) lies outside the partition and 60%
+(407 ps) inside, in both directions. The partition keeps the larger share
+because its boundary flops are spread along its 279 um length. The top's
+share covers its flop in the band and a wire of about 60 um, which runs over
+the neighbouring partition to reach u_part0 and u_part3. The same rule
+gives the scan ports 4.0 ns of the 10 ns shift period, which holds the top's
+3.0 ns and its wire to the partition. The partition budgets are listed below.
+
+==========  ==========================================  ========  ============  ========  ======================
+Group       Ports                                       Clock     Input         Output    Basis
+==========  ==========================================  ========  ============  ========  ======================
+Lane        lane_data                                   lane_clk  1.08 ns max,  --        Top budget plus 40 ps
+                                                                  0.24 ns min
+Lane reset  lane_rst_n                                  async     0.56 ns max   --        Top bound less 40 ps
+DAC         dac_sample                                  core_clk  --            0.34 ns   Top budget plus 40 ps
+Core in     eb_pop, cmd, env, frame and time groups     core_clk  271 ps        --        40% of 677.9 ps
+Core out    eb_count, eb_data, env_credit, stat group   core_clk  --            271 ps    40% of 677.9 ps
+Scan        scan_in, scan_out                           all       4.0 ns        4.0 ns    40% of 10 ns, shift
+==========  ==========================================  ========  ============  ========  ======================
+
+scan_en is held constant by case analysis in each mode.
+
+5.3 Elastic buffer depth
+------------------------
+
+A lane word arrives every 2.36 core cycles. At 8 words of skew the earliest
+lane holds 8 words more than the latest. The write pointer's synchronizer and
+the registered count hide about 2 more words, the pop-to-data loop of at most
+3 core cycles another 2, and the read pointer's synchronizer 2. The buffer
+needs 14 of its 16 entries, and it flags an overflow only when a write
+overwrites an entry that has not been read.
+
+6 Pipeline and latency
+======================
+
+Gate start is the core cycle in which the timebase equals the record's start
+time. The stages from gate start to the first sample at the DAC pins are
+listed below. Their sum is the 16 cycles of the Marquee-BSEQ Interface
+Specification, section 6.5, which leaves 6 cycles spare against the
+specification's limit of 22.
+
+============================================  ======  ==========  ===========================================
+Stage                                         Cycles  Level       Notes
+============================================  ======  ==========  ===========================================
+Timebase to the partition (time\_ bus)        4       top         Same depth for all four partitions
+Start compare                                 1       channel     8-bit stamp against time_count
+Offset pre-add                                1       channel     Record offset plus broadcast offset
+Frame update                                  1       channel     32-bit three-input add and select
+Phase to amplitude                            4       channel     Quarter-wave table, linear interpolation
+16x16 envelope multiply                       2       channel     Register inside the carry-save tree
+Sample bus and DAC register                   3       partition   sample_out to the east edge
+Total                                         16
+============================================  ======  ==========  ===========================================
+
+The sequencer reads records ahead of the timebase, and the dispatch sends a
+record once its start lies at most 40 cycles ahead. The command carries its
+preset values and the low 8 bits of its start time, and the envelope fetch
+sends the gate's first word with it. A command waits at most 40 cycles plus
+its transit, far less than the 128-cycle half range of an 8-bit difference,
+and the channel's 8-bit compare cannot be ambiguous.
+
+Starts on one channel must be at least 20 cycles apart. A 40-cycle window
+then holds at most two starts that have not yet happened, so a pending queue
+of two entries beside the playing gate covers the look-ahead. The dispatch
+checks the spacing against the channel's previous start and sets SPACING when
+it is shorter, and a third command that finds both entries full is dropped
+(QUEUE_DROP).
+
+The dispatch compares the full 24-bit start time with the timebase. A record
+that cannot reach its channel in time is sent with the start-now mark
+(cmd_now), starts on arrival and sets LATE. It does not wait for the 8-bit
+copy of the time to come round again, and late records keep their order.
+
+7 Floorplan
+===========
+
+7.1 Arrangement
+---------------
+
+The die is square. From north to south it holds u_part0, an 8 um channel,
+u_part1, the top band, u_part2, an 8 um channel and u_part3. u_part0 and
+u_part1 are placed R0, and u_part2 and u_part3 MX, which turns all inner edges
+toward the band. The partitions span the core width less a side strip of 8 um
+and a clearance of 2 um on each side. The rows of the strips hold the top's
+port buffers level with the partition pins, giving all four partitions equal
+stubs. Beside the band the top's area runs to the die edge.
+
+All fakeram pins lie on one side edge on M4. The SRAMs are placed in mirrored
+pairs with their pins facing a logic channel. The 256x128 macros stand across
+the band, which sets the band's minimum height. The deskew, packet decode, csr
+and reply units sit at the band's west end, beside the eb\_ pins and the reply
+port. The gate table and the presets sit beside the sequencer in the middle,
+and each envelope RAM sits beside its envelope_fetch. In each partition the
+lane domain and the elastic buffer occupy the west end, the channels follow
+from west to east, and the DAC registers line the east edge.
+
+7.2 Sizes
+---------
+
+The sizes are derived from the synthesized cell areas. The symbols are
+listed below.
+
+==========  ====================================================  ===========
+Symbol      Meaning                                               Value
+==========  ====================================================  ===========
+A_part      Cell area of one partition at synthesis               8,840 um2
+A_top       Cell area of the top's own logic at synthesis         4,160 um2
+A_sram      Area of the 14 SRAMs                                  11,411 um2
+U_p, U_b    Utilization of the partition rows and of the band     68%, 62%
+s, g        Side strip and its clearance to the partitions        8 um, 2 um
+c           Channel between partitions                            8 um
+m           Margin between a partition outline and its rows       1.08 um
+e           Margin between the die edge and the core rows         2.7 um
+==========  ====================================================  ===========
+
+Until the first synthesis the cell areas are taken as 0.13 um2 per cell times
+the planned counts of section 2. For a square core of side ``C`` the sizes
+follow from these rules:
+
+* partition width ``W = C - 2 * (s + g)``
+* partition rows ``n = A_part / (U_p * (W - 2 * m) * 0.27 um)``, rounded up
+  to an even number so that the MX copies keep the row and rail pattern of the
+  top
+* partition height ``H = n * 0.27 + 2 * m``
+* band height ``B = C - 4 * H - 2 * c``
+* band utilization ``(A_top + A_sram) / (C * B)``
+
+``C`` is the smallest core side on the row grid for which the band
+utilization is at most 62%, and the die side is ``C + 2 * e``. The strips and
+the channel are snapped to the site and row grid. The band must also stay
+taller than the 84 um envelope RAMs that stand across it. Each
+derived figure stands once in the table below, and it is replaced when the
+synthesized figures are known.
+
+==========================  ===================  ==========================================
+Item                        Value                Basis
+==========================  ===================  ==========================================
+Core side C                 298.89 um            Band at 62% or less
+Die side                    304.29 um            C + 2 * e
+Partition outline W x H     278.91 x 49.14 um    174 rows
+Partition utilization       68.0%                Over the partition rows
+Band height B               86.13 um             2.13 um above the envelope RAMs
+Band utilization            60.5%                Over the core width
+Band power density          3.1 W/mm2            80 mW of SRAM (section 9)
+==========================  ===================  ==========================================
+
+Sign-off reports the top's utilization over the whole die. The band's
+utilization is therefore measured by a project script.
+
+8 Clock trees
+=============
+
+8.1 Core clock
+--------------
+
+The core tree is rooted at the west edge of the band. A hand-built trunk runs
+east to the die's centre line and branches to the band's leaves and to the
+core_clk pin at the middle of each partition's inner edge. The SRAM clock pins
+hang on the register tree rather than on a separate macro tree. Each
+partition builds a tree along its length, and the top balances against
+the latency in the partition's timing views. Those views are written from the
+routed partition, one corner per session, from an SDC without
+set_driving_cell.
+
+The core tree must stay within 650 ps of insertion and 120 ps of skew across
+all partitions and the top to keep the 24 DAC channels aligned. The tree is
+planned as a 220 ps trunk and a 360 ps partition tree, 580 ps in all, with the
+band's leaves padded to match. The skew is divided as listed below.
+
+===============================  ======
+Share                            Skew
+===============================  ======
+Top tree                         30 ps
+Partition tree                   35 ps
+Between levels                   25 ps
+Margin                           30 ps
+Total                            120 ps
+===============================  ======
+
+8.2 Lane clocks
+---------------
+
+Each lane tree stays inside the west end of its partition. It must stay within
+380 ps of insertion and 60 ps of skew, and it is planned at 200 ps and 30 ps.
+A short tree matters for hold as well as for setup. The lane words are timed
+against the clock at the pin, so the tree's delay comes out of the 0.24 ns
+minimum input delay, and a 200 ps tree leaves 240 - 200 - 8 = 32 ps before the
+hold time of the flop. The few delay cells that hold then needs must not cost
+setup.
+
+8.3 Gray pointer buses
+----------------------
+
+Each elastic buffer has two Gray pointer buses, the write pointer into
+core_clk and the read pointer into lane_clk. They and the path from the
+buffer's storage to its head register are bounded by set_max_delay of 0.6 ns,
+and hold is cut on them. The bound is shorter than the core period, so a
+pointer change settles at the capture flops before the next one is launched.
+The buffer's flops are placed in one cluster. A script on the routed database
+reports the delay and the bit-to-bit spread of each bus at both corners, and
+the spread must stay within 200 ps.
+
+9 Power, layers and threshold voltages
+======================================
+
+Partitions route on M1 to M6 and present their supplies as M6 straps, which
+are their power pins. The top routes signals on M1 to M7 and carries power on
+M8 and M9, joined to the partition straps by via stacks. To reach the pins of
+u_part0 and u_part3 the top routes over u_part1 and u_part2 on M7.
+
+The static IR drop is limited to 3% per rail. The drops of the two levels add
+for a partition cell, so the limit is split into 0.6% inside a partition and
+2.4% at the top. The top takes the larger share because its grid carries the
+current of the partitions and because the SRAMs put 80 mW into the band, at
+the density given in section 7.2. For the IR analysis each macro is given the
+power listed below.
+
+================  =====  ==========  ==========
+Macro             Count  Power each  Total
+================  =====  ==========  ==========
+fakeram_256x64    8      5 mW        40 mW
+fakeram_256x128   4      9 mW        36 mW
+fakeram7_64x28    2      2 mW        4 mW
+Total             14                 80 mW
+================  =====  ==========  ==========
+
+The analysis is fed at bump positions on a pitch of 40 um or less per rail,
+with several source points under each bump, because one point per bump reads
+about twice the drop. IR drop is run on the floorplan's grid before the
+outline is frozen.
+
+LVT is the default threshold voltage. SLVT is used only for the frame loop,
+the envelope multiplier and the clock root, and must stay under 35% of the
+cells.
+
+10 Verification and sign-off
+============================
+
+10.1 Reference model and testbench
+----------------------------------
+
+A Python reference model of the whole function is written from the
+Marquee-BSEQ Interface Specification before the RTL. The self-checking
+testbench of bseq_top is written from the same specification independently
+of the RTL, drives the design at its ports only and checks the DAC
+samples bit for bit. Its runs are listed below.
+
+================  ==========================================================================
+Run               Covers
+================  ==========================================================================
+workload          All lanes at full rate, all channels playing a loaded page of back-to-back
+                  records. Prints FIGURE records_per_cycle, start_latency_max and
+                  start_latency_min
+reset_lane        Each lane reset alone in mid-traffic, then an access in the first cycle
+                  after release
+reset_core        Core reset alone in mid-traffic, at its minimum length, with reply_valid
+                  high and with idle channels from a random state
+reset_all         All resets together at their minimum lengths from a random state
+reset_transfer    Each reset asserted in each cycle of an elastic buffer pointer transfer
+skew              8 words of lane skew locks without error, 9 words sets SKEW, one lane
+                  locking long after the others
+reply             Readbacks of every size with reply_ready low and high, one over the
+                  32-word limit
+pages             Page arming and protection, a late page, envelope and preset writes
+                  during playback
+gates             Equal start times on all channels, back-to-back gates, spacing and queue
+                  limits, late records, timebase wrap, preset loads
+frames            Frame broadcasts, same-cycle offsets and loads, sysref during playback
+lanes             Marker slip after lock, idle words, buffer overflow
+================  ==========================================================================
+
+The workload figures are checked against the specification's goals for the
+record rate (at least one record per core cycle) and for the start latency of
+section 6.
+
+10.2 Sign-off
+-------------
+
+Each level is judged by the installed sign-off command with a
+configuration (signoff/bseq_part.toml and signoff/bseq_top.toml), which
+includes the specification's limits. Open items stand in signoff/pending with
+their figures. Scripts of the project cover what the command does not
+measure. They are listed below, and each one fails when it cannot run.
+
+=============================  ================================================================
+Check                          Passes when
+=============================  ================================================================
+Scan shift                     A pattern shifted through each chain arrives intact
+Four-state reset               No control output is unknown after reset in a four-state
+                               simulation
+Flat timing                    Setup and hold are met across both levels in both modes at
+                               both corners
+Clock insertion and skew       The limits of sections 8.1 and 8.2 hold, flat, at both corners
+Gray buses                     Each bus meets section 8.3 at both corners
+Utilization and floorplan      Partitions and band meet section 7, with strips, pin sides,
+                               macro orientation, chains and routing layers as specified
+SLVT share                     The SLVT share of section 9 holds at each level
+=============================  ================================================================
+
+Each change runs the lock, design and bench checks, the flow at full size
+through detailed routing with an equivalence proof of its last netlist against
+the RTL, and the early check of each level. The full sign-off run rebuilds
+every level from a clean checkout to GDS and runs the command and the scripts
+above.
