@@ -1,0 +1,34 @@
+# ==========================================================================
+# setup.tcl -- bseq_part flow settings
+# ==========================================================================
+
+set design        bseq_part
+set clock_ports   {core_clk lane_clk}
+set ocv_derate    0.05
+
+# --------------------------------------------------------------------------
+# Synthesis
+# --------------------------------------------------------------------------
+
+set synth_blackboxes   {}
+set synth_reset_inputs {time_rst lane_rst_n}
+set synth_effort       medium
+set block_views        {}
+
+# --------------------------------------------------------------------------
+# Floorplan
+# --------------------------------------------------------------------------
+
+set target_utilization 0.68
+set signal_layers      M2-M6
+set clock_layers       M4-M6
+set top_signal_layer   M6
+set supply_pin_layer   M6
+set pin_layer_hor      M4
+set pin_layer_ver      M5
+
+# --------------------------------------------------------------------------
+# Placement
+# --------------------------------------------------------------------------
+
+set place_density      0.72

@@ -1,0 +1,119 @@
+# ==========================================================================
+# common.tcl -- shared procedures of the layout stages
+# ==========================================================================
+
+source flow/lib/platform.tcl
+
+proc stage_dir {stage} {
+    global design
+    set dir build/$design/$stage
+    file mkdir $dir
+    return $dir
+}
+
+# --------------------------------------------------------------------------
+# Loading
+# --------------------------------------------------------------------------
+
+proc read_views {} {
+    global tech_lef cell_lefs sram_lefs liberty_ss sram_liberty block_views
+    read_lef $tech_lef
+    foreach lef [concat $cell_lefs $sram_lefs] {
+        read_lef $lef
+    }
+    foreach lib [concat $liberty_ss $sram_liberty] {
+        read_liberty $lib
+    }
+    foreach {lef lib} $block_views {
+        read_lef $lef
+        read_liberty $lib
+    }
+}
+
+proc load_netlist {netlist} {
+    global design
+    read_views
+    read_verilog $netlist
+    link_design $design
+}
+
+proc load_stage {stage} {
+    global design
+    read_views
+    read_db build/$design/$stage/$design.odb
+}
+
+proc save_stage {stage} {
+    global design
+    set dir [stage_dir $stage]
+    write_db  $dir/$design.odb
+    write_def $dir/$design.def
+}
+
+# --------------------------------------------------------------------------
+# Timing setup
+# --------------------------------------------------------------------------
+
+# Every report carries 5% OCV on top of the SDC's uncertainty. The SRAMs
+# have typical views only, so their cells get the extra derate as well.
+proc read_constraints {sdc_file} {
+    global ocv_derate sram_derate sram_masters platform_dir
+    read_sdc $sdc_file
+    set_timing_derate -early [expr {1.0 - $ocv_derate}]
+    set_timing_derate -late  [expr {1.0 + $ocv_derate}]
+    set sram_cells [get_lib_cells -quiet [lmap master $sram_masters {string cat */$master}]]
+    if {[llength $sram_cells] > 0} {
+        set early [expr {1.0 - $ocv_derate - $sram_derate}]
+        set late  [expr {1.0 + $ocv_derate + $sram_derate}]
+        set_timing_derate -cell_delay -early $early $sram_cells
+        set_timing_derate -cell_delay -late  $late  $sram_cells
+    }
+    source $platform_dir/setRC.tcl
+}
+
+proc thread_setup {} {
+    set_thread_count $::env(THREADS)
+    if {[info exists ::env(PNR_SETTINGS)] && $::env(PNR_SETTINGS) ne ""} {
+        source $::env(PNR_SETTINGS)
+    }
+}
+
+# --------------------------------------------------------------------------
+# Reports
+# --------------------------------------------------------------------------
+
+# WNS and TNS of each clock's path group, in ps.
+proc report_clock_slack {report_file} {
+    set out [open $report_file w]
+    puts $out [format "%-12s %10s %12s %10s" clock wns_ps tns_ps failing]
+    foreach clock [get_clocks *] {
+        set name [get_name $clock]
+        set worst [find_timing_paths -path_group $name -group_path_count 1 -path_delay max]
+        if {[llength $worst] == 0} {
+            puts $out [format "%-12s %10s %12s %10s" $name - - 0]
+            continue
+        }
+        set wns [get_property [lindex $worst 0] slack]
+        set failing [find_timing_paths -path_group $name -path_delay max \
+                         -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
+        set tns 0.0
+        foreach path $failing {
+            set tns [expr {$tns + [get_property $path slack]}]
+        }
+        puts $out [format "%-12s %10.1f %12.1f %10d" $name $wns $tns [llength $failing]]
+    }
+    close $out
+    set in [open $report_file]
+    puts -nonewline [read $in]
+    close $in
+}
+
+proc report_stage {stage} {
+    global design
+    set dir [stage_dir $stage]
+    report_clock_slack $dir/clock_slack.rpt
+    report_checks -path_delay max -group_path_count 3 -format full_clock_expanded \
+        -fields {slew cap fanout} -digits 1 > $dir/setup_paths.rpt
+    report_design_area > $dir/area.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/drv.rpt
+}

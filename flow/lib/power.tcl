@@ -1,0 +1,63 @@
+# ==========================================================================
+# power.tcl -- power grids of the partition and the top
+# ==========================================================================
+
+proc connect_supplies {} {
+    add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+    global_connect
+    set_voltage_domain -name CORE -power VDD -ground VSS
+}
+
+# --------------------------------------------------------------------------
+# Partition grid
+# --------------------------------------------------------------------------
+
+# Rails on M1 and M2, vertical M5 straps, and horizontal M6 straps that
+# become the block's supply pins for the top to land on.
+proc build_block_grid {} {
+    connect_supplies
+    define_pdn_grid -name block -voltage_domains CORE -pins M6
+    add_pdn_stripe -grid block -layer M1 -width 0.018 -followpins
+    add_pdn_stripe -grid block -layer M2 -width 0.018 -followpins
+    add_pdn_stripe -grid block -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.3
+    add_pdn_stripe -grid block -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+    add_pdn_connect -grid block -layers {M1 M2}
+    add_pdn_connect -grid block -layers {M2 M5}
+    add_pdn_connect -grid block -layers {M5 M6}
+    pdngen
+}
+
+# --------------------------------------------------------------------------
+# Top grid
+# --------------------------------------------------------------------------
+
+# Cell rows get rails, M5 and M6 straps as in the partition, and the top
+# supply runs on M8 and M9, with the M9 straps as pins. The via pitches
+# keep V6 to V8 at the spacing that the deck checks, which pdngen's
+# default arrays break.
+proc build_top_grid {} {
+    connect_supplies
+    define_pdn_grid -name top -voltage_domains CORE -pins M9
+    add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+    add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+    add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.3
+    add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+    add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 10.0 -offset 2.0
+    add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 10.0 -offset 2.0
+    add_pdn_connect -grid top -layers {M1 M2}
+    add_pdn_connect -grid top -layers {M2 M5}
+    add_pdn_connect -grid top -layers {M5 M6}
+    add_pdn_connect -grid top -layers {M6 M9} -cut_pitch 0.114
+    add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+    # Partitions present their supply as M6 straps, crossed by the M9
+    # straps and joined by via stacks through M7 and M8.
+    define_pdn_grid -name partitions -voltage_domains CORE -macro -cells bseq_part
+    add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch 0.114
+
+    # SRAM supply pins run along M4 and meet the M5 straps.
+    define_pdn_grid -name srams -voltage_domains CORE -macro -cells {fakeram.*}
+    add_pdn_connect -grid srams -layers {M4 M5}
+    pdngen
+}
