@@ -130,9 +130,10 @@ S1    With a 64-cycle look-ahead and 24-cycle     serious   Look-ahead cut to 40
       commands, and a third command had nowhere             command (QUEUE_DROP).
       to go.
 S2    After one lane restarted, the held lanes    serious   While unlocked, a held marker with more than 8  +test=skew,               Specified
-      overflowed and the deskew could lock on               entries behind it is discarded (SKEW) and the   +test=reset_lane
-      markers of different metaframes.                      lane searches on. Lock needs all four markers
-                                                            within 8 words.
+      overflowed and the deskew could lock on               entries behind it is discarded and the lane     +test=reset_lane
+      markers of different metaframes.                      searches on. The discard sets SKEW while all
+                                                            four deframers are locked. Lock needs all four
+                                                            markers within 8 words.
 S3    A whole 64-word shape in one packet         serious   One envelope word per ENV_WRITE packet, which   +test=pages               Specified
       arrived faster than the envelope RAM's one            takes 4.7 core cycles at the lane rate, and a
       write in four cycles, and words were lost             two-entry write queue.

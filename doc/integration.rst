@@ -77,12 +77,12 @@ clock (Marquee-BSEQ Design Specification, section 8).
 
 The core_clk budgets of the block count from the mean arrival of the clock at
 its registers. A chip clock tree must therefore treat the core_clk pin as a
-sink with the insertion given in the block's Liberty view, and balance the DAC
-and host logic against it. The lane words are timed against the lane clock at
-the block pin instead. Each word from the PHY must change no earlier than 0.24
-ns and settle no later than 1.04 ns after the lane clock edge at the pins,
-whatever the insertion inside the block. sysref is sampled on core_clk, and
-its period must be a multiple of 256 core cycles.
+sink with the insertion given in the block's Liberty view, and balance the
+DAC and host logic against it. The lane words are timed against the lane
+clock at the block pin instead. Each word from the PHY must change no earlier
+than 0.24 ns and settle no later than 1.04 ns after the lane clock edge at
+the pins, whatever the insertion inside the block. sysref is sampled on
+core_clk, and its period must be a multiple of 256 core cycles.
 
 6 Resets
 ========

@@ -260,12 +260,13 @@ gives an output budget of 0.30 + 0.04 = 0.34 ns at the partition pin.
 
 The core_clk groups are registered on both sides of the boundary. The 677.9 ps
 period is split so that 40% (271 ps) lies outside the partition and 60%
-(407 ps) inside, in both directions. The partition keeps the larger share
-because its boundary flops are spread along its 279 um length. The top's
-share covers its flop in the band and a wire of about 60 um, which runs over
-the neighbouring partition to reach u_part0 and u_part3. The same rule
-gives the scan ports 4.0 ns of the 10 ns shift period, which holds the top's
-3.0 ns and its wire to the partition. The partition budgets are listed below.
+(407 ps) inside, in both directions. The partition keeps the larger share because
+its boundary flops are spread along its 279 um length. The top's share covers
+its flop in the band and a wire of about 60 um, which runs over the
+neighbouring partition to reach u_part0 and u_part3. The scan ports keep the
+top's 3.0 ns in shift mode plus 0.2 ns for the top's buffered wire from the
+band's west end to the partition's inner edge. The partition budgets are
+listed below.
 
 ==========  ==========================================  ========  ============  ========  ======================
 Group       Ports                                       Clock     Input         Output    Basis
@@ -276,7 +277,7 @@ Lane reset  lane_rst_n                                  async     0.56 ns max   
 DAC         dac_sample                                  core_clk  --            0.34 ns   Top budget plus 40 ps
 Core in     eb_pop, cmd, env, frame and time groups     core_clk  271 ps        --        40% of 677.9 ps
 Core out    eb_count, eb_data, env_credit, stat group   core_clk  --            271 ps    40% of 677.9 ps
-Scan        scan_in, scan_out                           all       4.0 ns        4.0 ns    40% of 10 ns, shift
+Scan        scan_in, scan_out                           all       3.2 ns        3.2 ns    Shift, top plus 0.2 ns
 ==========  ==========================================  ========  ============  ========  ======================
 
 scan_en is held constant by case analysis in each mode.
