@@ -23,23 +23,23 @@ The ports of ``bseq_top`` are listed below. Every input is sampled on the
 rising edge of its clock. All ports except the lane ports and scan ports are
 on ``core_clk``.
 
-=====================  ====  ===  ==========  ============================================
-Port                   Dir   Bits  Clock      Function
-=====================  ====  ===  ==========  ============================================
-core_clk               in    1    --          Core clock, 1.475 GHz
-core_rst_n             in    1    async       Core reset, active low
-lane_clk0..3           in    1    --          Recovered lane clock, 625 MHz each
-lane_rst_n0..3         in    1    async       Lane reset, active low, one per lane
-lane_data0..3          in    32   lane_clkN   Lane word, one per lane clock cycle
-dac_sample0..3         out   96   core_clk    Samples of partition N, 16 bits a channel
-sysref                 in    1    core_clk    Timebase alignment strobe
-reply_data             out   32   core_clk    Reply word
-reply_valid            out   1    core_clk    Reply word valid
-reply_ready            in    1    core_clk    Host accepts the reply word
-scan_en                in    1    all         Scan shift enable
-scan_in                in    36   all         Scan chain inputs
-scan_out               out   36   all         Scan chain outputs
-=====================  ====  ===  ==========  ============================================
+=====================  ====  ======  ==========  ============================================
+Port                   Dir   Bits    Clock       Function
+=====================  ====  ======  ==========  ============================================
+core_clk               in    1       --          Core clock, 1.475 GHz
+core_rst_n             in    1       async       Core reset, active low
+lane_clk0..3           in    1       --          Recovered lane clock, 625 MHz each
+lane_rst_n0..3         in    1       async       Lane reset, active low, one per lane
+lane_data0..3          in    32      lane_clkN   Lane word, one per lane clock cycle
+dac_sample0..3         out   16*CPP  core_clk    Samples of partition N, 16 bits a channel
+sysref                 in    1       core_clk    Timebase alignment strobe
+reply_data             out   32      core_clk    Reply word
+reply_valid            out   1       core_clk    Reply word valid
+reply_ready            in    1       core_clk    Host accepts the reply word
+scan_en                in    1       all         Scan shift enable
+scan_in                in    36      all         Scan chain inputs
+scan_out               out   36      all         Scan chain outputs
+=====================  ====  ======  ==========  ============================================
 
 ``dac_sampleN[16*c+15:16*c]`` carries channel ``c`` of partition ``N``, which
 is channel ``CPP*N + c`` of the die. Samples are two's complement.
@@ -74,8 +74,8 @@ the top's pins is at most 8 words.
 
 The deframer of each lane searches for ``MARKER_WORD``. When a marker is
 found, it checks the word 64 positions later. If that word is also a marker,
-the lane is locked, and every word from that marker on is written into the
-elastic buffer. While locked, every 64th word must be a marker; the first
+the lane is locked, and every word from that second marker on is written into
+the elastic buffer. While locked, every 64th word must be a marker; the first
 missing marker unlocks the lane, and the search starts again. A payload word
 equal to ``MARKER_WORD`` is data. A locked lane writes 34-bit entries:
 
@@ -139,7 +139,7 @@ Code    Packet          Beats  Reply words
 4'h7    ENV_READ        1      4
 4'h8    PRESET_READ     1      1
 4'h9    FRAME           1      none
-other   --              1      none; OPCODE error, the beat is skipped
+other   --              1      none (OPCODE error, the beat is skipped)
 ======  ==============  =====  ==============================================
 
 3.2 Packet formats
@@ -165,8 +165,8 @@ TABLE_READ      w0[10:0] record index. Reply: record bits 31:0, then 63:32
 ENV_READ        w0[7:0] word address, w0[9:8] partition. Reply: bits 31:0,
                 63:32, 95:64, 127:96
 PRESET_READ     w0[5:0] index, w0[8] RAM. Reply: {4'b0, value[27:0]}
-FRAME           w0[23:0] start time, w1[23:0] channel mask (bit c is channel
-                c of the die), w1[31] kind (0 phase offset, 1 detuning),
+FRAME           w0[23:0] start time, w1[4*CPP-1:0] channel mask (bit c is
+                channel c of the die), w1[31] kind (0 phase offset, 1 detuning),
                 w2 value
 ==============  ============================================================
 
@@ -205,7 +205,8 @@ Addr     Name          Type  Content
                              [21:16] reply FIFO words stored and reserved
 16'h04   ERROR         RW1C  Sticky error flags, table below
 16'h05   TIME          RO    Timebase, 32 bits
-16'h06   PAGE_LEN0     RW    [10:0] records in page 0 (0 to 1024). Reset 0
+16'h06   PAGE_LEN0     RW    [10:0] records in page 0 (0 to 1024, larger values
+                             count as 1024). Reset 0
 16'h07   PAGE_LEN1     RW    [10:0] records in page 1. Reset 0
 16'h08   READ_INDEX    RO    [10:0] index of the next record to be read
 16'h09   SCRATCH       RW    Free for the host. Reset 0
@@ -265,7 +266,9 @@ Bits     Field          Meaning
 5.2 Pages and arming
 --------------------
 
-Writing CTRL.run from 0 to 1 starts playback at record 0 of page CTRL[1].
+Writing CTRL.run from 0 to 1 starts playback at record 0 of page CTRL[1],
+which is the current page until then. A page of length 0 is at its end at
+once.
 The sequencer then reads the records of the current page in index order,
 ``PAGE_LEN`` records in all. After the last one it continues without a gap at
 record 0 of the other page if that page is armed; the armed flag then clears
@@ -407,27 +410,25 @@ value. The host keeps at most 32 reply words outstanding.
 
 The outcome of requests that meet on one address or resource is listed below.
 
-===============================================  ==============================================
-Case                                             Outcome
-===============================================  ==============================================
-Host write to the page being read                Dropped, PAGE_WRITE
-Host write to the armed page                     Dropped, PAGE_WRITE
-Host write to the other page                     Written at once; the sequencer never reads it
-Host write against fetch on an envelope RAM      Order free; the host must not rewrite a shape
-                                                 that a queued or playing gate uses
-Host write or read on a preset RAM while running Rejected, PRESET_BUSY
-Readback with the reply FIFO full                Dropped whole, REPLY_DROP
-Record offset and broadcast on one channel in    Both added (offset pre-add)
-one cycle
-Detuning load and detuning broadcast in one      Load first, then the broadcast is added
-cycle
-New start on a busy channel                      The new gate starts, the old one ends
-Third pending command on one channel             Dropped, QUEUE_DROP
-Two starts less than 20 cycles apart             Both sent, SPACING
-Sysref during playback                           Checked only; SYSREF on a mismatch
-ARM while the other page is already armed        No effect
-CTRL.run set while running                       No effect
-===============================================  ==============================================
+=================================================  ================================================
+Case                                               Outcome
+=================================================  ================================================
+Host write to the page being read                  Dropped, PAGE_WRITE
+Host write to the armed page                       Dropped, PAGE_WRITE
+Host write to the other page                       Written at once (the sequencer never reads it)
+Host write against fetch on an envelope RAM        Order free (the host must not rewrite a shape
+                                                   that a queued or playing gate uses)
+Preset write or read while running                 Rejected, PRESET_BUSY
+Readback with the reply FIFO full                  Dropped whole, REPLY_DROP
+Record offset and broadcast in one cycle           Both added (offset pre-add)
+Detuning load and broadcast in one cycle           Load first, then the broadcast is added
+New start on a busy channel                        The new gate starts, the old one ends
+Third pending command on one channel               Dropped, QUEUE_DROP
+Two starts less than 20 cycles apart               Both sent, SPACING
+Sysref during playback                             Checked only, SYSREF on a mismatch
+ARM while the other page is already armed          No effect
+CTRL.run set while running                         No effect
+=================================================  ================================================
 
 9 Resets
 ========
@@ -473,7 +474,8 @@ whose header follows a locked deskew.
 ==================
 
 The ports of ``bseq_part`` are grouped by prefix. All groups except the lane
-ports are on core_clk, and all are registered on both sides of the boundary.
+ports and scan ports are on core_clk, and all of these are registered on both
+sides of the boundary.
 
 ==============  ====  ==========  ===============================================
 Port            Dir   Bits        Function
