@@ -66,16 +66,25 @@ def kind(master, macros):
     return "logic"
 
 
+def scan_twin(master):
+    match = re.fullmatch(r"DFFHQNx(\d)_ASAP7_75t_(\w+)", master)
+    return f"SDFHx{match.group(1)}_ASAP7_75t_{match.group(2)}" if match else None
+
+
 def summarize(masters, sizes, macros):
     unknown = sorted(m for m in masters if m not in sizes and m not in macros)
     if unknown:
         raise SystemExit(f"cell_count: no LEF size for {', '.join(unknown[:5])}")
     counts = Counter()
     areas = Counter()
+    scan_growth = 0.0
     for master, count in masters.items():
         group = kind(master, macros)
         counts[group] += count
         areas[group] += count * sizes.get(master, 0.0)
+        twin = scan_twin(master)
+        if twin:
+            scan_growth += count * (sizes[twin] - sizes[master])
         if group in ("macro", "physical"):
             continue
         if master.startswith(("DFF", "SDF")):
@@ -97,6 +106,7 @@ def summarize(masters, sizes, macros):
         "ties": counts["tie"],
         "cell_area_um2": round(sum(areas[g] for g in std), 1),
         "logic_area_um2": round(areas["logic"], 1),
+        "scan_cell_area_um2": round(sum(areas[g] for g in std) + scan_growth, 1),
         "flops": counts["flops"],
         "scan_flops": counts["scan_flops"],
         "reset_sync_flops": counts["reset_sync_flops"],

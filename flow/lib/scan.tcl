@@ -44,3 +44,42 @@ proc swap_scan_flops {enable_port} {
     puts "scan swap: $swapped flops replaced by scan flops"
     return $swapped
 }
+
+# --------------------------------------------------------------------------
+# Enable tree report
+# --------------------------------------------------------------------------
+
+proc enable_tree_stats {net depth} {
+    set sinks 0
+    set buffers 0
+    set deepest $depth
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] ni [lmap cell [get_lib_cells {BUF* INV*}] {get_name $cell}]} {
+            incr sinks
+            continue
+        }
+        incr buffers
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lassign [enable_tree_stats [$output getNet] [expr {$depth + 1}]] more_sinks more_buffers level
+                incr sinks $more_sinks
+                incr buffers $more_buffers
+                set deepest [expr {max($deepest, $level)}]
+            }
+        }
+    }
+    return [list $sinks $buffers $deepest]
+}
+
+proc report_enable_tree {enable_port report_file} {
+    set net [[[ord::get_db_block] findBTerm $enable_port] getNet]
+    lassign [enable_tree_stats $net 0] sinks buffers depth
+    set out [open $report_file w]
+    puts $out "$enable_port: $sinks sinks behind $buffers buffers, $depth levels"
+    close $out
+    puts "$enable_port: $sinks sinks behind $buffers buffers, $depth levels"
+}
