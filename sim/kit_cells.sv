@@ -1,0 +1,28 @@
+// ============================================================================
+// kit_cells.sv -- behavioural models of instantiated ASAP7 cells
+// ============================================================================
+
+// ----------------------------------------------------------------------------
+// Integrated clock gate
+// ----------------------------------------------------------------------------
+
+// verilator lint_off DECLFILENAME
+module ICGx2_ASAP7_75t_L (
+  output logic GCLK,
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK
+);
+
+  logic enable_latched;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
+// verilator lint_on DECLFILENAME
