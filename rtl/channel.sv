@@ -265,34 +265,35 @@ module channel
   // Continuation words
   // ==========================================================================
 
+  // An arriving word is stored only in a slot that is free now and only for
+  // a tag that is live now, so the write does not wait for the start compare.
+  // A word left without a live gate by this cycle's start or end is purged in
+  // the next cycle.
+  logic [1:0] live_word;
   logic [1:0] discard;
   logic [1:0] keep;
-  logic       fifo_head_after;
   logic       write_slot;
   logic       live;
   logic       accept;
   logic       next_drop;
-  logic       next_active;
-  logic [3:0] next_tag;
-  logic [3:0] pend_tag [2];
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
-      discard[i]  = start_now && fifo_valid[i] && !(start_plays && (fifo_tag[i] == pend_cmd[pend_head].tag));
-      keep[i]     = fifo_valid[i] && !discard[i] && !(advance && (fifo_head == 1'(i)));
-      pend_tag[i] = (alloc && (alloc_slot == 1'(i))) ? cmd_tag : pend_cmd[i].tag;
+      live_word[i] = (gate_active && (fifo_tag[i] == gate_tag))
+                  || (pend_valid[0] && (fifo_tag[i] == pend_cmd[0].tag))
+                  || (pend_valid[1] && (fifo_tag[i] == pend_cmd[1].tag));
+      discard[i]   = start_now ? !(start_plays && (fifo_tag[i] == pend_cmd[pend_head].tag))
+                               : !live_word[i];
+      keep[i]      = fifo_valid[i] && !discard[i] && !(advance && (fifo_head == 1'(i)));
     end
-    fifo_head_after = keep[fifo_head] ? fifo_head : !fifo_head;
-    write_slot      = keep[fifo_head_after] ? !fifo_head_after : fifo_head_after;
 
-    next_active = start_now ? start_plays : (playing && !finish);
-    next_tag    = start_now ? pend_cmd[pend_head].tag : gate_tag;
-    live        = (next_active && (next_tag == env_tag))
-               || (pend_valid_next[0] && (pend_tag[0] == env_tag))
-               || (pend_valid_next[1] && (pend_tag[1] == env_tag));
-
-    accept    = next_hit && live && !(keep[0] && keep[1]);
-    next_drop = next_hit && !accept;
+    write_slot = fifo_valid[fifo_head] ? !fifo_head : fifo_head;
+    live       = (gate_active && (gate_tag == env_tag))
+              || (pend_valid[0] && (pend_cmd[0].tag == env_tag))
+              || (pend_valid[1] && (pend_cmd[1].tag == env_tag))
+              || (cmd_hit && (cmd_tag == env_tag));
+    accept     = next_hit && live && !fifo_valid[write_slot];
+    next_drop  = next_hit && !accept;
   end
 
   always_ff @(posedge clk) begin
@@ -300,7 +301,13 @@ module channel
       fifo_valid <= '0;
       fifo_head  <= 1'b0;
     end else begin
-      fifo_head <= fifo_head_after;
+      if (keep[fifo_head]) begin
+        fifo_head <= fifo_head;
+      end else if (keep[!fifo_head] || !accept) begin
+        fifo_head <= !fifo_head;
+      end else begin
+        fifo_head <= write_slot;
+      end
       for (int i = 0; i < 2; i++) begin
         fifo_valid[i] <= keep[i] || (accept && (write_slot == 1'(i)));
       end
@@ -332,8 +339,10 @@ module channel
   logic [1:0] credit_owed;
   logic [2:0] credit_total;
 
-  assign credit_total = 3'(credit_owed) + 3'(discard[0]) + 3'(discard[1])
-                      + 3'(advance) + 3'(next_drop);
+  assign credit_total = 3'(credit_owed)
+                      + 3'(fifo_valid[0] && !keep[0])
+                      + 3'(fifo_valid[1] && !keep[1])
+                      + 3'(next_drop);
 
   always_ff @(posedge clk) begin
     if (rst) begin
