@@ -94,10 +94,12 @@ module bseq_part
     .locked    (lane_locked)
   );
 
+  logic lock_sync;
+
   sync_cell u_lock_sync (
     .clk (core_clk),
     .d   (lane_locked),
-    .q   (stat_lock)
+    .q   (lock_sync)
   );
 
   // ==========================================================================
@@ -181,19 +183,29 @@ module bseq_part
   // Elastic buffer
   // ==========================================================================
 
+  logic buffer_hold;
+
   elastic_buffer u_buffer (
-    .lane_clk (lane_clk),
-    .lane_rst (lane_rst),
-    .write    (lane_write),
-    .entry    (lane_entry),
-    .core_clk (core_clk),
-    .core_rst (core_rst),
-    .scan_en  (scan_en),
-    .eb_pop   (eb_pop),
-    .eb_count (eb_count),
-    .eb_data  (eb_data),
-    .overflow (stat_overflow)
+    .lane_clk  (lane_clk),
+    .lane_rst  (lane_rst),
+    .write     (lane_write),
+    .entry     (lane_entry),
+    .core_clk  (core_clk),
+    .core_rst  (core_rst),
+    .scan_en   (scan_en),
+    .eb_pop    (eb_pop),
+    .eb_count  (eb_count),
+    .eb_data   (eb_data),
+    .overflow  (stat_overflow),
+    .core_hold (buffer_hold)
   );
+
+  // A pop that meets the buffer's reset hold returns no entry. The lock flag
+  // is dropped during the hold, so it falls a cycle before such a stale word
+  // reaches the port.
+  always_ff @(posedge core_clk) begin
+    stat_lock <= lock_sync && !buffer_hold;
+  end
 
   // ==========================================================================
   // Channels

@@ -16,7 +16,8 @@ module elastic_buffer
   input  logic                   eb_pop,
   output logic [EB_PTR_BITS-1:0] eb_count,
   output logic [EB_WIDTH-1:0]    eb_data,
-  output logic                   overflow
+  output logic                   overflow,
+  output logic                   core_hold
 );
 
   localparam int SLOT_BITS = EB_PTR_BITS - 1;
@@ -46,7 +47,6 @@ module elastic_buffer
   logic lane_side_rst_core;
   logic core_side_rst;
   logic lane_side_rst;
-  logic core_hold;
 
   sync_cell u_lane_rst_sync (
     .clk (core_clk),
