@@ -14,7 +14,8 @@ Replies to readback packets leave on a 32-bit valid/ready port. This document
 gives everything that can be seen at the ports of ``bseq_top`` and
 ``bseq_part``. The number of channels in one partition is ``CPP``
 (``CHANNELS_PER_PART``); the die has ``4*CPP`` channels. Figures below
-assume ``CPP = 6``.
+assume ``CPP = 7``, the value set after the first synthesis
+(28 channels).
 
 1 Top-level ports
 =================

@@ -5,7 +5,7 @@
 package bseq_pkg;
 
   // sizing
-  localparam int CHANNELS_PER_PART = 6;
+  localparam int CHANNELS_PER_PART = 7;
   localparam int PARTS             = 4;
   localparam int CHANNELS          = PARTS * CHANNELS_PER_PART;
   localparam int SAMPLE_BITS       = 16;
