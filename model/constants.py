@@ -6,7 +6,7 @@
 # Sizing
 # ----------------------------------------------------------------------------
 
-CHANNELS_PER_PART = 6
+CHANNELS_PER_PART = 7
 PARTS             = 4
 CHANNELS          = PARTS * CHANNELS_PER_PART
 LANES             = 4
