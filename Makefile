@@ -85,6 +85,7 @@ $(BUILD)/$(1)/place/$(1).odb: $(BUILD)/$(1)/keys/place.key
 $(BUILD)/$(1)/place/$(1).png: $(BUILD)/$(1)/place/$(1).odb flow/lib/picture.tcl
 	@DESIGN=$(1) STAGE=place QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/lib/picture.tcl \
 	    > $$(@D)/picture.log 2>&1 || { tail -20 $$(@D)/picture.log; exit 1; }
+	@convert $$(@D)/$(1).full.png -resize 1000x1000 -colors 32 -strip $$@
 
 clean-$(2):
 	rm -rf $(BUILD)/$(1)/synth $(BUILD)/$(1)/floorplan $(BUILD)/$(1)/place $(BUILD)/$(1)/views $(BUILD)/$(1)/keys

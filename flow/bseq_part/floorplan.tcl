@@ -42,7 +42,7 @@ foreach port [get_ports *] {
 # The clock enters at the middle of the inner edge, where the top's trunk
 # branches to every partition.
 place_pin -pin_name core_clk -layer $pin_layer_ver \
-    -location [list [snap_near [expr {$part_width / 2.0}] 0.048] 0]
+    -location [list [snap_near [expr {$part_width / 2.0}] 0.048] 0] -force_to_die_boundary
 
 set_io_pin_constraint -pin_names $lane_pins   -region left:*
 set_io_pin_constraint -pin_names $sample_pins -region right:*

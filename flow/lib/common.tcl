@@ -55,7 +55,7 @@ proc save_stage {stage} {
 # --------------------------------------------------------------------------
 
 # Every report carries 5% OCV on top of the SDC's uncertainty. The SRAMs
-# have typical views only, so their cells get the extra derate as well.
+# have typical views only, so their own delays take 10% instead.
 proc read_constraints {sdc_file} {
     global ocv_derate sram_derate sram_masters platform_dir
     read_sdc $sdc_file
@@ -63,16 +63,22 @@ proc read_constraints {sdc_file} {
     set_timing_derate -late  [expr {1.0 + $ocv_derate}]
     set sram_cells [get_lib_cells -quiet [lmap master $sram_masters {string cat */$master}]]
     if {[llength $sram_cells] > 0} {
-        set early [expr {1.0 - $ocv_derate - $sram_derate}]
-        set late  [expr {1.0 + $ocv_derate + $sram_derate}]
+        set early [expr {1.0 - $sram_derate}]
+        set late  [expr {1.0 + $sram_derate}]
         set_timing_derate -cell_delay -early $early $sram_cells
         set_timing_derate -cell_delay -late  $late  $sram_cells
     }
     source $platform_dir/setRC.tcl
+    tool_settings
 }
 
 proc thread_setup {} {
     set_thread_count $::env(THREADS)
+}
+
+# Settings of the layout tool beyond OpenROAD's commands, kept with the
+# tool commands. They need a loaded design.
+proc tool_settings {} {
     if {[info exists ::env(PNR_SETTINGS)] && $::env(PNR_SETTINGS) ne ""} {
         source $::env(PNR_SETTINGS)
     }
@@ -82,25 +88,29 @@ proc thread_setup {} {
 # Reports
 # --------------------------------------------------------------------------
 
-# WNS and TNS of each clock's path group, in ps.
+# WNS and TNS of each clock's path group in ps, with the ends of its
+# worst path.
 proc report_clock_slack {report_file} {
     set out [open $report_file w]
-    puts $out [format "%-12s %10s %12s %10s" clock wns_ps tns_ps failing]
+    puts $out [format "%-10s %9s %11s %8s  %s" clock wns_ps tns_ps failing "worst path"]
     foreach clock [get_clocks *] {
-        set name [get_name $clock]
+        set name  [get_name $clock]
         set worst [find_timing_paths -path_group $name -group_path_count 1 -path_delay max]
         if {[llength $worst] == 0} {
-            puts $out [format "%-12s %10s %12s %10s" $name - - 0]
+            puts $out [format "%-10s %9s %11s %8s" $name - - 0]
             continue
         }
-        set wns [get_property [lindex $worst 0] slack]
+        set path  [lindex $worst 0]
+        set wns   [get_property $path slack]
+        set from  [get_full_name [get_property $path startpoint]]
+        set to    [get_full_name [get_property $path endpoint]]
         set failing [find_timing_paths -path_group $name -path_delay max \
                          -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
         set tns 0.0
-        foreach path $failing {
-            set tns [expr {$tns + [get_property $path slack]}]
+        foreach end $failing {
+            set tns [expr {$tns + [get_property $end slack]}]
         }
-        puts $out [format "%-12s %10.1f %12.1f %10d" $name $wns $tns [llength $failing]]
+        puts $out [format "%-10s %9.1f %11.1f %8d  %s -> %s" $name $wns $tns [llength $failing] $from $to]
     }
     close $out
     set in [open $report_file]

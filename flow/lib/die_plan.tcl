@@ -8,11 +8,9 @@
 
 # Cell areas at synthesis (um2, LEF outlines), with every flop counted at
 # the size of its scan twin, since the swap comes before placement and adds
-# about 14% where a third of the cells are flops. The top's figure is the
-# planned 32,000 cells at the partition's 0.19 um2 a cell until its RTL is
-# synthesized.
-set part_cell_area   6333.7
-set top_cell_area    6093.0
+# 14 to 16% where a third of the cells are flops.
+set part_cell_area   7332.7
+set top_cell_area    7768.6
 set sram_area        [expr {8*16.72*42.0 + 4*16.72*84.0 + 2*14.63*6.0}]
 
 set part_utilization 0.68

@@ -16,10 +16,11 @@ foreach {lef lib} $block_views {
 }
 read_def build/$design/$stage/$design.def
 
-# About 1000 pixels across, with the supply straps hidden so that the
-# cells show.
+# Standard cells under about three pixels are not drawn, so the picture is
+# made 3000 pixels across and shrunk afterwards. The supply straps are
+# hidden so that the cells show.
 set die    [[ord::get_db_block] getDieArea]
 set width  [expr {[$die dx] / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
-save_image -resolution [expr {$width / 1000.0}] \
+save_image -resolution [expr {$width / 3000.0}] \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-    build/$design/$stage/$design.png
+    build/$design/$stage/$design.full.png

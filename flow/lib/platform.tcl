@@ -42,8 +42,8 @@ foreach vt $vt_flavours {
 # SRAM macros
 # --------------------------------------------------------------------------
 
-# Only typical Liberty exists for the fakerams, so their delays get an
-# extra 10% derate in every timing session.
+# Only typical Liberty exists for the fakerams, so their cell delays are
+# derated by 10% in every timing session, against 5% for the rest.
 set sram_masters {fakeram_256x64 fakeram_256x128 fakeram7_64x28}
 set sram_derate  0.10
 set sram_liberty {}
