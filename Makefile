@@ -21,7 +21,7 @@ VIEWS_LIB    := flow/lib/platform.tcl flow/lib/common.tcl flow/lib/views.tcl
 
 export PLATFORM_DIR THREADS PNR_SETTINGS
 
-.PHONY: all ci-flow part top clean-part clean-top FORCE
+.PHONY: all ci-flow check-floorplan part top clean-part clean-top FORCE
 .DELETE_ON_ERROR:
 
 all: part top
@@ -122,11 +122,17 @@ part: part-place part-views
 top:  top-place
 
 # Both levels as far as they go: a level that fails stops only itself.
+# Every level that reached placement is then held to the floorplan rules.
 ci-flow:
 	@$(MAKE) --no-print-directory -k part top; status=$$?; \
 	for level in bseq_part bseq_top; do \
-	    for stage in synth floorplan place; do \
-	        test -f $(BUILD)/$$level/$$stage/$$level.odb -o -f $(BUILD)/$$level/$$stage/$$level.v \
-	            && echo "ci-flow: $$level $$stage done" || echo "ci-flow: $$level $$stage missing"; \
-	    done; \
+	    if test -f $(BUILD)/$$level/place/$$level.def; then \
+	        $(PYTHON) scripts/check_floorplan.py $$level || status=1; \
+	    else \
+	        echo "ci-flow: $$level not placed"; status=1; \
+	    fi; \
 	done; exit $$status
+
+check-floorplan:
+	@$(PYTHON) scripts/check_floorplan.py bseq_part
+	@$(PYTHON) scripts/check_floorplan.py bseq_top
