@@ -18,14 +18,8 @@ set_clock_uncertainty -setup 48 [get_clocks {lane_clk0 lane_clk1 lane_clk2 lane_
 set_clock_uncertainty -hold   8 [all_clocks]
 
 # The tester drives the five clocks independently, and no chain mixes them.
-# Every path between them passes a synchroniser and keeps its own
-# set_max_delay, which -allow_paths leaves in force.
-set_clock_groups -asynchronous -allow_paths \
-    -group [get_clocks core_clk] \
-    -group [get_clocks lane_clk0] \
-    -group [get_clocks lane_clk1] \
-    -group [get_clocks lane_clk2] \
-    -group [get_clocks lane_clk3]
+# Each lane clock reaches only its partition, so no path at this level joins
+# two clocks and no clock groups are declared.
 
 # On-chip variation
 set_timing_derate -early 0.95
