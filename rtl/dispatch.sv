@@ -63,11 +63,11 @@ module dispatch
 );
 
   // A record is late unless its start is this many cycles ahead when it is
-  // accepted. It covers the command path, a first-word queue of four, two
-  // host slots and the envelope read, so the first word reaches the
-  // partition before the start.
-  localparam int LATE_MARGIN   = 10;
-  localparam int FIRST_CREDITS = 4;
+  // accepted. It covers the command path, six first words ahead in the
+  // fetch, two host slots and the envelope read, so the first word reaches
+  // the partition port by start+2.
+  localparam int LATE_MARGIN   = 12;
+  localparam int FIRST_CREDITS = 6;
 
   typedef struct packed {
     logic [23:0] start;

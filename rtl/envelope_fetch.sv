@@ -40,7 +40,7 @@ module envelope_fetch
 );
 
   localparam int CPP         = CHANNELS_PER_PART;
-  localparam int FIRST_DEPTH = 4;
+  localparam int FIRST_DEPTH = 6;
   localparam int ORDER_DEPTH = 10;
 
   typedef struct packed {
@@ -98,8 +98,8 @@ module envelope_fetch
   // ==========================================================================
 
   first_t                   first_entry [FIRST_DEPTH];
-  logic [1:0]               first_write;
-  logic [1:0]               first_read;
+  logic [2:0]               first_write;
+  logic [2:0]               first_read;
   logic [2:0]               first_count;
   logic                     first_pending;
   logic                     first_go;
@@ -115,8 +115,12 @@ module envelope_fetch
       first_count  <= '0;
       first_served <= 1'b0;
     end else begin
-      first_write  <= first_write + 2'(first_valid);
-      first_read   <= first_read + 2'(first_go);
+      if (first_valid) begin
+        first_write <= (first_write == 3'(FIRST_DEPTH - 1)) ? 3'd0 : first_write + 3'd1;
+      end
+      if (first_go) begin
+        first_read <= (first_read == 3'(FIRST_DEPTH - 1)) ? 3'd0 : first_read + 3'd1;
+      end
       first_count  <= first_count + 3'(first_valid) - 3'(first_go);
       first_served <= first_go;
     end
@@ -128,7 +132,7 @@ module envelope_fetch
 
     clock_gate u_first_gate (
       .clk         (clk),
-      .enable      ((first_valid && (first_write == 2'(i))) || reset),
+      .enable      ((first_valid && (first_write == 3'(i))) || reset),
       .test_enable (scan_en),
       .gated_clk   (first_clk)
     );

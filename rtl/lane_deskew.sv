@@ -27,6 +27,7 @@ module lane_deskew
   localparam int SKID_BITS  = 3;
   localparam int MARKER_BIT = 32;
   localparam int IDLE_BIT   = 33;
+  localparam int HOLD_LIMIT = EB_DEPTH - 2;
 
   // ==========================================================================
   // Boundary registers
@@ -199,13 +200,15 @@ module lane_deskew
   // cancels. The lane clocks differ in phase, so the difference reads one
   // more than the skew for part of each lane cycle. The condition must hold
   // for four core cycles, longer than one lane cycle, before the marker is
-  // dropped.
+  // dropped. A lane whose buffer nears full drops its marker at once, because
+  // a lane that still searches through a backlog gives no bound.
   always_comb begin
     all_lanes = &lane_locked;
     for (int n = 0; n < PARTS; n++) begin
       far[n]        = !locked && held[n] && settled[n]
                    && (total[n] > least_total + 6'(MAX_SKEW));
-      discard[n]    = far[n] && (far_cycles[n] == 2'd3);
+      discard[n]    = (far[n] && (far_cycles[n] == 2'd3))
+                   || (!locked && held[n] && (count_q[n] >= EB_PTR_BITS'(HOLD_LIMIT)));
       search_pop[n] = !locked && !flush[n] && !held[n] && !head_marker[n]
                    && available[n] && room[n];
     end
