@@ -60,7 +60,7 @@ $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/keys/synth.key
 
 $(BUILD)/$(1)/keys/floorplan.key: $(BUILD)/$(1)/synth/$(1).v $(4) FORCE
 	@$(KEY) $$@ --files $(BUILD)/$(1)/synth/$(1).v $$($(1)_SDC) $$($(1)_SETUP) \
-	    flow/$(1)/floorplan.tcl $(FP_LIB) $(4) --settings "layout=$(PNR_VERSION)"
+	    flow/$(1)/floorplan.tcl $(FP_LIB) $(4) --settings "layout=$(PNR_VERSION)" "threads=$(THREADS)"
 
 $(BUILD)/$(1)/floorplan/$(1).odb: $(BUILD)/$(1)/keys/floorplan.key
 	@mkdir -p $$(@D)
@@ -71,7 +71,7 @@ $(BUILD)/$(1)/floorplan/$(1).odb: $(BUILD)/$(1)/keys/floorplan.key
 
 $(BUILD)/$(1)/keys/place.key: $(BUILD)/$(1)/floorplan/$(1).odb $(4) FORCE
 	@$(KEY) $$@ --files $(BUILD)/$(1)/floorplan/$(1).odb $$($(1)_SDC) $$($(1)_SETUP) \
-	    $(PLACE_LIB) $(PNR_SETTINGS) $(4) --settings "layout=$(PNR_VERSION)"
+	    $(PLACE_LIB) $(PNR_SETTINGS) $(4) --settings "layout=$(PNR_VERSION)" "threads=$(THREADS)"
 
 $(BUILD)/$(1)/place/$(1).odb: $(BUILD)/$(1)/keys/place.key
 	@mkdir -p $$(@D)
@@ -105,7 +105,7 @@ part-views: $(PART_VIEWS)
 
 $(BUILD)/bseq_part/keys/views.key: $(BUILD)/bseq_part/place/bseq_part.odb FORCE
 	@$(KEY) $@ --files $(BUILD)/bseq_part/place/bseq_part.odb $(bseq_part_SDC) $(bseq_part_SETUP) \
-	    $(VIEWS_LIB) --settings "layout=$(PNR_VERSION)"
+	    $(VIEWS_LIB) --settings "layout=$(PNR_VERSION)" "threads=$(THREADS)"
 
 $(PART_VIEWS) &: $(BUILD)/bseq_part/keys/views.key
 	@mkdir -p $(BUILD)/bseq_part/views

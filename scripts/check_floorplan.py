@@ -2,13 +2,7 @@
 # ==========================================================================
 # check_floorplan.py -- placed DEF against the floorplan rules
 # ==========================================================================
-"""Check a placed DEF of bseq_part or bseq_top against the flow settings.
-
-The settings come from flow/<level>/setup.tcl. The checks are:
-utilization of the partition or of the top's band, macro orientation and
-keep-outs, pin sides, routing and supply layers, and scan flops. Any
-failure, and any input that cannot be read, ends with exit status 1.
-"""
+"""Check a placed DEF of bseq_part or bseq_top against its flow settings."""
 
 import argparse
 import os
@@ -360,6 +354,7 @@ def main():
     if level == "bseq_top":
         lefs.append(args.block_lef)
 
+    # An input that cannot be read fails the check as a rule would.
     failures = []
     notes = []
     try:

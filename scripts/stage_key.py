@@ -2,13 +2,7 @@
 # ==========================================================================
 # stage_key.py -- content key of one flow stage
 # ==========================================================================
-"""Write the key of a stage only when its inputs' content changed.
-
-The key file holds one line per input (path and SHA-256) and per setting.
-Its date moves only when a line changes, so make reruns a stage after an
-edit of its inputs, never after a mere touch or a rerun upstream that
-wrote the same bytes.
-"""
+"""Write the key of a stage only when its inputs' content changed."""
 
 import argparse
 import hashlib
@@ -45,6 +39,8 @@ def main():
         lines.append(f"set {setting}")
     text = "\n".join(lines) + "\n"
 
+    # The key keeps its date unless a line changed, so a touch or an upstream
+    # rerun that wrote the same bytes starts nothing.
     old = args.key.read_text() if args.key.is_file() else None
     if text == old:
         return 0
