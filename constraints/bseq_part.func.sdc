@@ -29,8 +29,7 @@ set_timing_derate -late  1.05
 # Mode
 # ----------------------------------------------------------------------------
 
-# Functional mode holds the scan enable low, so every scan flop loads D and
-# every clock gate follows its enable.
+# Scan enable held low
 set_case_analysis 0 [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
@@ -84,8 +83,12 @@ set_output_delay {*}$core_outside -min 300 [get_ports dac_sample*]
 set lane_outside   [at_mean_arrival lane_clk]
 set lane_scan_in   [get_ports {scan_in[0]}]
 set lane_scan_out  [get_ports {scan_out[0]}]
-set core_scan_in   [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set core_scan_out  [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set core_scan_in   [get_ports {
+    scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
+}]
+set core_scan_out  [get_ports {
+    scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
+}]
 
 # Scan ports idle in this mode. The top gives them 100 ps at the die pin and
 # up to 200 ps to cross the band, which keeps them timed without an exception.

@@ -34,8 +34,7 @@ set_timing_derate -cell_delay -late  1.10 $sram_cells
 # Mode
 # ----------------------------------------------------------------------------
 
-# Shift mode holds the scan enable high. All five clocks run at 100 MHz, and
-# every scan flop loads SI.
+# Scan enable held high
 set_case_analysis 1 [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
@@ -112,7 +111,9 @@ set_output_delay {*}$core_outside -min    0 [get_ports $core_scan_out]
 # Asynchronous inputs
 # ----------------------------------------------------------------------------
 
-# Resets are asserted asynchronously at their reset synchronisers and released
-# through them, so only the wire up to the synchroniser is bounded.
-set_max_delay 600 -ignore_clock_latency -from [get_ports {core_rst_n lane_rst_n0 lane_rst_n1 lane_rst_n2 lane_rst_n3}]
-set_false_path -hold -from [get_ports {core_rst_n lane_rst_n0 lane_rst_n1 lane_rst_n2 lane_rst_n3}]
+# Resets are asserted asynchronously and released through reset
+# synchronisers, so only the way up to the synchroniser is bounded, and for a
+# lane reset that ends at its partition pin. Release needs no hold check.
+set resets [get_ports {core_rst_n lane_rst_n0 lane_rst_n1 lane_rst_n2 lane_rst_n3}]
+set_max_delay 600 -ignore_clock_latency -from $resets
+set_false_path -hold -from $resets
