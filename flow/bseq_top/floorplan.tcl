@@ -61,19 +61,20 @@ set envelope_rams [instances_of fakeram_256x128 *]
 set table_rams    [instances_of fakeram_256x64 *]
 set preset_rams   [instances_of fakeram7_64x28 *]
 
-set env_width    16.72
-set table_width  16.72
-set preset_width 14.63
-set table_height 42.0
-set env_height   84.0
-set preset_height 6.0
+proc master_size {master} {
+    set cell [[ord::get_db] findMaster $master]
+    return [list [ord::dbu_to_microns [$cell getWidth]] [ord::dbu_to_microns [$cell getHeight]]]
+}
+lassign [master_size fakeram_256x128] env_width    env_height
+lassign [master_size fakeram_256x64]  table_width  table_height
+lassign [master_size fakeram7_64x28]  preset_width preset_height
 
 set pair_env    [expr {2*$env_width + $sram_channel}]
 set pair_table  [expr {2*$table_width + $sram_channel}]
 set pair_preset [expr {2*$preset_width + $sram_channel}]
 set sram_span   [expr {2*$pair_env + 2*$pair_table + $pair_preset}]
 
-# Logic gaps share the rest of the band width; the west end holds deskew,
+# Logic gaps share the rest of the band width. The west end holds deskew,
 # decode, csr and reply and gets the largest share.
 set gap_weights {west 3 env_table 1 table_preset 1 preset_table 1 table_env 1 east 1}
 set weight_sum  0
@@ -133,9 +134,9 @@ foreach name [concat $partitions $envelope_rams $table_rams $preset_rams] {
 # Pins
 # --------------------------------------------------------------------------
 
-# Lane ports on the west edge and samples on the east edge, each level with
-# its partition; control, reply, reset and scan ports on the west edge of
-# the band.
+# Lane ports go on the west edge and samples on the east edge, each level
+# with its partition. Control, reply, reset and scan ports go on the west
+# edge of the band.
 foreach name $partitions {
     regexp {u_part(\d)} $name -> index
     set y0 [dict get $part_y u_part$index]

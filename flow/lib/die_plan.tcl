@@ -60,7 +60,7 @@ proc part_outline {core_width} {
 }
 
 # The band takes what remains of the square core, so its utilization falls
-# as the core grows; bisect for the 62% point.
+# as the core grows. The 62% point is found by bisection.
 proc band_utilization_at {core_width} {
     global channel_height top_cell_area sram_area
     lassign [part_outline $core_width] width height

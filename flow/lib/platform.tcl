@@ -72,7 +72,7 @@ set tap_distance  25
 set tie_high      {TIEHIx1_ASAP7_75t_L H}
 set tie_low       {TIELOx1_ASAP7_75t_L L}
 
-# Scan twins of the mapped flops; both have QN only.
+# Scan twins of the mapped flops, both with QN only
 set scan_map {
     DFFHQNx1_ASAP7_75t_L  SDFHx1_ASAP7_75t_L
     DFFHQNx2_ASAP7_75t_L  SDFHx2_ASAP7_75t_L
