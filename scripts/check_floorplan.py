@@ -349,7 +349,7 @@ def main():
     def_file = args.def_file or f"build/{level}/place/{level}.def"
     setup = args.setup or f"flow/{level}/setup.tcl"
     platform = os.environ.get("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7"))
-    lefs = [f"{platform}/lef/asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("L", "SL")]
+    lefs = [f"{platform}/lef/asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("L", "SL", "R")]
     lefs += [f"{platform}/lef/{master}.lef" for master in SRAM_MASTERS]
     if level == "bseq_top":
         lefs.append(args.block_lef)

@@ -16,9 +16,9 @@ proc stage_dir {stage} {
 # --------------------------------------------------------------------------
 
 proc read_views {} {
-    global tech_lef cell_lefs sram_lefs liberty_ss sram_liberty block_views
+    global tech_lef cell_lefs tap_lef sram_lefs liberty_ss sram_liberty block_views
     read_lef $tech_lef
-    foreach lef [concat $cell_lefs $sram_lefs] {
+    foreach lef [concat $cell_lefs $tap_lef $sram_lefs] {
         read_lef $lef
     }
     foreach lib [concat $liberty_ss $sram_liberty] {

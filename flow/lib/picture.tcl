@@ -8,7 +8,7 @@ source flow/$design/setup.tcl
 source flow/lib/platform.tcl
 
 read_lef $tech_lef
-foreach lef [concat $cell_lefs $sram_lefs] {
+foreach lef [concat $cell_lefs $tap_lef $sram_lefs] {
     read_lef $lef
 }
 foreach {lef lib} $block_views {

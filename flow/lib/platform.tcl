@@ -38,6 +38,9 @@ foreach vt $vt_flavours {
     lappend cell_lefs $lef_dir/asap7sc7p5t_28_[dict get $vt_suffix $vt]_1x_220121a.lef
 }
 
+# The well taps are the RVT library's, which is read for them alone.
+set tap_lef $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef
+
 # --------------------------------------------------------------------------
 # SRAM macros
 # --------------------------------------------------------------------------
@@ -67,7 +70,7 @@ set dont_use_cells {
 set site          asap7sc7p5t
 set site_width    0.054
 set row_height    0.270
-set tap_master    TAPCELL_ASAP7_75t_L
+set tap_master    TAPCELL_ASAP7_75t_R
 set tap_distance  25
 set tie_high      {TIEHIx1_ASAP7_75t_L H}
 set tie_low       {TIELOx1_ASAP7_75t_L L}
