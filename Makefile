@@ -36,7 +36,6 @@ define level_stages
 $(1)_RTL   := $$(shell $(PYTHON) scripts/design_files.py designs/$(1).json)
 $(1)_SDC   := $$(firstword $$(wildcard constraints/$(1).func.sdc) $(BUILD)/$(1)/temp/$(1).func.sdc)
 $(1)_SETUP := flow/$(1)/setup.tcl
-$(1)_DIR   := $(BUILD)/$(1)
 
 .PHONY: $(2)-synth $(2)-floorplan $(2)-place $(2)-picture
 $(2)-synth:     $(BUILD)/$(1)/synth/$(1).v
@@ -121,8 +120,9 @@ $(PART_VIEWS) &: $(BUILD)/bseq_part/keys/views.key
 part: part-place part-views
 top:  top-place
 
-# Both levels as far as they go: a level that fails stops only itself.
-# Every level that reached placement is then held to the floorplan rules.
+# Both levels run as far as they go, and a level that fails stops only
+# itself. Every level that reached placement is then held to the floorplan
+# rules.
 ci-flow:
 	@$(MAKE) --no-print-directory -k part top; status=$$?; \
 	for level in bseq_part bseq_top; do \
