@@ -74,7 +74,8 @@ East strip           286.85, 2.70      7.99 x 292.14       --
 ===================  ================  ==================  ===========
 
 Every macro has a 2 um halo, which also cuts the top's rows, so 4.1 um of
-rows remain in each channel.
+rows remain in each channel. Well taps (TAPCELL_ASAP7_75t_R) are placed at
+the kit's distance of 25 um in every row of both levels.
 
 4 SRAM band
 ===========

@@ -3,8 +3,8 @@
 # ==========================================================================
 
 set design        bseq_part
-set clock_ports   {core_clk lane_clk}
 set ocv_derate    0.05
+set block_views   {}
 
 # --------------------------------------------------------------------------
 # Synthesis
@@ -13,7 +13,6 @@ set ocv_derate    0.05
 set synth_blackboxes   {}
 set synth_reset_inputs {time_rst lane_rst_n}
 set synth_effort       medium
-set block_views        {}
 
 # --------------------------------------------------------------------------
 # Floorplan

@@ -3,8 +3,12 @@
 # ==========================================================================
 
 set design        bseq_top
-set clock_ports   {core_clk lane_clk0 lane_clk1 lane_clk2 lane_clk3}
 set ocv_derate    0.05
+
+# Partition views from its placement
+set block_views   {
+    build/bseq_part/views/bseq_part.lef build/bseq_part/views/bseq_part_ss.lib
+}
 
 # --------------------------------------------------------------------------
 # Synthesis
@@ -14,9 +18,6 @@ set ocv_derate    0.05
 set synth_blackboxes   {bseq_part}
 set synth_reset_inputs {core_rst_n lane_rst_n0 lane_rst_n1 lane_rst_n2 lane_rst_n3}
 set synth_effort       medium
-set block_views        {
-    build/bseq_part/views/bseq_part.lef build/bseq_part/views/bseq_part_ss.lib
-}
 
 # --------------------------------------------------------------------------
 # Floorplan

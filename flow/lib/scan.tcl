@@ -30,9 +30,11 @@ proc swap_scan_flops {enable_port} {
         set flop [odb::dbInst_create $block $new_master $name]
         [$flop findITerm CLK] connect $clock
         [$flop findITerm D]   connect $data
-        [$flop findITerm QN]  connect $output
+        if {$output ne "NULL"} {
+            [$flop findITerm QN] connect $output
+        }
         [$flop findITerm SE]  connect $enable
-        [$flop findITerm SI]  connect $output
+        [$flop findITerm SI]  connect [expr {$output eq "NULL" ? $data : $output}]
         if {$status ne "NONE"} {
             $flop setOrigin {*}$origin
             $flop setOrient $orient
