@@ -77,7 +77,18 @@ group reaches ``u_part0/cmd_valid`` with 389 ps to spare and the envelope
 word reaches ``u_part0/env_data`` with 359 ps, over the 150 um from the
 band. ``dac_sample0`` leaves with 129 ps to spare against its 300 ps budget.
 
-4 Run time
+4 Routability
+=============
+
+A global route of each placed database, without timing, ended with no
+overflow on either level. The partition used 17% of its tracks on M2 to M6,
+and its most crowded spot asked for 85% of what detailed routing fills with
+ease. The top used 13% on M2 to M7. Its most crowded spot lies over the
+south end of gate-table bank 2, at (123.1, 108.3) um, and asks for 120%.
+About 2% of the top's area asks for more than 100%, which is a place to
+watch once the clock tree and hold buffers are in.
+
+5 Run time
 ==========
 
 The run time and peak memory of each stage of run 9 are listed below, on 8
@@ -98,7 +109,7 @@ bseq_top   placement   11.1        767
 The whole of ``make ci-flow`` took 34 s. A second call with no edit starts
 no stage.
 
-5 Floorplan check (run 10)
+6 Floorplan check (run 10)
 ==========================
 
 ``scripts/check_floorplan.py`` passed on both placed DEFs. It was then run on
@@ -119,7 +130,7 @@ was removed. Both runs failed with exit status 1.
 A missing DEF also ends with status 1. A separate count on the DEFs put
 every cell within 24.9 um of a tap in its own row.
 
-6 Open
+7 Open
 ======
 
 The following is not yet done or not checked.
