@@ -134,7 +134,8 @@ def standard_cell(master):
 
 
 def check_utilization(design, sizes, settings, level, failures, notes):
-    target = float(setting(settings, "target_utilization")[0])
+    name = "part_utilization" if level == "bseq_part" else "band_utilization"
+    target = float(setting(settings, name)[0])
     if not design["rows"]:
         raise CheckError("DEF has no rows")
     if level == "bseq_part":
@@ -342,6 +343,7 @@ def main():
     parser.add_argument("level", choices=("bseq_part", "bseq_top"))
     parser.add_argument("--def", dest="def_file", help="placed DEF (default: build/LEVEL/place/LEVEL.def)")
     parser.add_argument("--setup", help="settings (default: flow/LEVEL/setup.tcl)")
+    parser.add_argument("--plan", default="flow/lib/die_plan.tcl", help="die plan with the utilization targets")
     parser.add_argument("--block-lef", default="build/bseq_part/views/bseq_part.lef")
     args = parser.parse_args()
 
@@ -359,6 +361,7 @@ def main():
     notes = []
     try:
         settings = read_settings(setup)
+        settings.update(read_settings(args.plan))
         sizes = read_lef_sizes(lefs)
         design = read_def(def_file)
         missing = sorted({c["master"] for c in design["components"]} - set(sizes))

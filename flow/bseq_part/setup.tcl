@@ -18,7 +18,6 @@ set synth_effort       medium
 # Floorplan
 # --------------------------------------------------------------------------
 
-set target_utilization 0.68
 set signal_layers      M2-M6
 set clock_layers       M4-M6
 set top_signal_layer   M6

@@ -23,7 +23,6 @@ set synth_effort       medium
 # Floorplan
 # --------------------------------------------------------------------------
 
-set target_utilization 0.62
 set signal_layers      M2-M7
 set clock_layers       M4-M7
 set top_signal_layer   M7
