@@ -26,10 +26,12 @@ Run 4 missed core_clk by 272 ps on 531 ends, and lane_clk by 140 ps on one.
 Both worst paths are crossings of the elastic buffer (unit elastic_buffer),
 from the lane_clk storage to the core_clk head and from the core side's
 reset state to its lane_clk synchronizer. The SDC bounds each with a
-set_max_delay of 600 ps on the pins of those flops. The flow read the SDC
-before the scan swap, which replaces every flop instance, so these
-exceptions were left on cells that no longer existed. The crossings were
-then timed as single-clock paths between clocks with no common period.
+set_max_delay of 600 ps on the pins of those flops, but in runs 4 and 5 the
+bounds did not reach them. The flow read the SDC before the scan swap,
+which replaces every flop instance, so the exceptions were left on cells
+that no longer existed. The SDC of run 4 also still named the buffer's
+flops by an older instance name. The crossings were then timed as
+single-clock paths between clocks with no common period.
 
 Behind them, within core_clk, the worst path ran 184 ps late in the
 16x16 envelope multiply of the channel (unit channel), from
@@ -45,8 +47,8 @@ detailed placement. Repair went by the worst end, took the crossings to be
 out of reach and stopped early (-267.6 ps). Run 6 reads the constraints
 after the scan swap, so the exceptions land on the scan flops, and repair
 then closed every end. A check on the current RTL and SDC, with the old
-order, gave -253.9 ps on the same crossing, so the order alone accounts for
-it.
+order, gave -253.9 ps on the same crossing, so the order alone is enough to
+lose the bounds.
 
 3 Result
 ========
@@ -61,6 +63,4 @@ Run  Change                         core_clk  TNS          failing   lane_clk
 6    SDC read after the scan swap   +25.4     0            0         +422.9
 ===  =============================  ========  ===========  ========  ========
 
-Repair resized about 9,500 cells, most of them to other thresholds, yet
-SLVT ended at 13% of the cells. The placed utilization was 70.3% against
-68% at the scan area of synthesis.
+SLVT ended at 13% of the cells in run 6.

@@ -25,7 +25,7 @@ placement grew the cell area by a fifth.
    buffers            15715
 
 Of these, 4,881 buffers hung behind flop outputs and 849 behind partition
-outputs, and every scan_in port to a partition had six. The router's repair
+outputs, and every scan_in port to a partition had about six. The router's repair
 cures nets against crosstalk on block inputs and on wires over hardened
 blocks even when no sign-off aim is set, and at the top nearly every net to
 a partition is such a net. No limit of the project asks for these cures.
