@@ -34,7 +34,7 @@ all: part top
 # stage's inputs and settings, and is rewritten only when that hash moves.
 define level_stages
 $(1)_RTL   := $$(shell $(PYTHON) scripts/design_files.py designs/$(1).json)
-$(1)_SDC   := $$(firstword $$(wildcard constraints/$(1).func.sdc) $(BUILD)/$(1)/temp/$(1).func.sdc)
+$(1)_SDC   := constraints/$(1).func.sdc
 $(1)_SETUP := flow/$(1)/setup.tcl
 
 .PHONY: $(2)-synth $(2)-floorplan $(2)-place $(2)-picture
