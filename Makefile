@@ -90,7 +90,8 @@ clean-$(2):
 	rm -rf $(BUILD)/$(1)/synth $(BUILD)/$(1)/floorplan $(BUILD)/$(1)/place $(BUILD)/$(1)/views $(BUILD)/$(1)/keys
 endef
 
-PART_VIEWS := $(BUILD)/bseq_part/views/bseq_part.lef $(BUILD)/bseq_part/views/bseq_part_ss.lib
+PART_VIEWS := $(BUILD)/bseq_part/views/bseq_part.lef $(BUILD)/bseq_part/views/bseq_part_ss.lib \
+              $(BUILD)/bseq_part/views/bseq_part_tt.lib $(BUILD)/bseq_part/views/bseq_part_ff.lib
 
 $(eval $(call level_stages,bseq_part,part,,))
 $(eval $(call level_stages,bseq_top,top,bseq_part,$(PART_VIEWS)))
@@ -109,9 +110,12 @@ $(BUILD)/bseq_part/keys/views.key: $(BUILD)/bseq_part/place/bseq_part.odb FORCE
 $(PART_VIEWS) &: $(BUILD)/bseq_part/keys/views.key
 	@mkdir -p $(BUILD)/bseq_part/views
 	@echo "views of bseq_part"
-	@DESIGN=bseq_part SDC_FILE=$(bseq_part_SDC) $(TIME) $(PNR_RUN) flow/lib/views.tcl \
-	    > $(BUILD)/bseq_part/views/views.log 2>&1 || { tail -20 $(BUILD)/bseq_part/views/views.log; exit 1; }
-	@tail -1 $(BUILD)/bseq_part/views/views.log
+	@for corner in SS TT FF; do \
+	    log=$(BUILD)/bseq_part/views/views_$$corner.log; \
+	    DESIGN=bseq_part CORNER=$$corner SDC_FILE=$(bseq_part_SDC) $(TIME) $(PNR_RUN) flow/lib/views.tcl \
+	        > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	    tail -1 $$log; \
+	done
 
 # --------------------------------------------------------------------------
 # Groups

@@ -1,18 +1,22 @@
 # ==========================================================================
-# views.tcl -- abstract and slow-corner timing view of the partition
+# views.tcl -- abstract and timing views of the partition
 # ==========================================================================
 
 set design $::env(DESIGN)
+set corner $::env(CORNER)
 source flow/$design/setup.tcl
 source flow/lib/common.tcl
 thread_setup
+
+# one corner a session
+set liberty_ss [corner_liberty $corner]
 
 load_stage place
 set dir [stage_dir views]
 
 # The model must not carry the driving cell of the clock port into every
 # arc, so the SDC is read without its set_driving_cell lines. Only the slow
-# corner is loaded, so no other corner's delays leak into the view.
+# corner is loaded in a session, so no other corner's delays leak into the view.
 set in  [open $::env(SDC_FILE)]
 set out [open $dir/$design.views.sdc w]
 set command ""
@@ -32,5 +36,8 @@ close $out
 read_constraints $dir/$design.views.sdc
 estimate_parasitics -placement
 
-write_abstract_lef -bloat_occupied_layers $dir/$design.lef
-write_timing_model -library_name ${design}_ss $dir/${design}_ss.lib
+set suffix [string tolower $corner]
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $dir/$design.lef
+}
+write_timing_model -library_name ${design}_$suffix $dir/${design}_$suffix.lib
