@@ -127,3 +127,85 @@ proc report_stage {stage} {
     report_design_area > $dir/area.rpt
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/drv.rpt
 }
+
+# --------------------------------------------------------------------------
+# Stage checks
+# --------------------------------------------------------------------------
+
+# Scan outputs have no path until the chains are stitched after placement,
+# so they may stay unconstrained before that. A partition's lane_rst_n pin
+# has no check in the partition's view, because its bound to the reset
+# synchronizer (set_max_delay) lives in the partition's own constraints.
+proc allowed_unconstrained {name} {
+    global scan_stitched
+    if {[string match {u_part[0-3]/lane_rst_n} $name]} {
+        return 1
+    }
+    if {[info exists scan_stitched] && $scan_stitched} {
+        return 0
+    }
+    return [string match "scan_out*" $name]
+}
+
+# A stage stops the flow on an unconstrained endpoint or an unclocked
+# register, an illegal cell or macro, and a supply pin off its net.
+proc check_stage {stage} {
+    set dir [stage_dir $stage]
+    set faults {}
+
+    # constraints
+    set report $dir/check_setup.rpt
+    check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock \
+        -loops -generated_clocks > $report
+    set in [open $report]
+    set blocks {}
+    foreach line [split [read $in] "\n"] {
+        if {[string match "Warning:*" $line]} {
+            lappend blocks [list $line {}]
+        } elseif {[string trim $line] ne ""} {
+            set last [lindex $blocks end]
+            lset blocks end [list [lindex $last 0] [concat [lindex $last 1] [string trim $line]]]
+        }
+    }
+    close $in
+    foreach block $blocks {
+        lassign $block title names
+        if {[string match "*unconstrained endpoints*" $title]} {
+            set names [lmap name $names {
+                if {[allowed_unconstrained $name]} continue
+                set name
+            }]
+            if {[llength $names] == 0} {
+                continue
+            }
+        }
+        lappend faults "timing setup is not clean ($title), see $report"
+    }
+
+    # supply pins
+    set open_pins 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                incr open_pins
+            }
+        }
+    }
+    if {$open_pins > 0} {
+        lappend faults "$open_pins supply pins are on no net"
+    }
+
+    # placement
+    if {[catch {check_placement -verbose} message]} {
+        lappend faults "illegal placement: $message"
+    }
+
+    foreach fault $faults {
+        puts "check_stage: $stage: FAIL $fault"
+    }
+    if {[llength $faults] > 0} {
+        error "$stage failed [llength $faults] checks"
+    }
+    puts "check_stage: $stage: pass"
+}

@@ -41,3 +41,4 @@ estimate_parasitics -placement
 report_stage place
 report_enable_tree scan_en [stage_dir place]/scan_enable.rpt
 save_stage place
+check_stage place
