@@ -140,3 +140,9 @@ ci-flow:
 check-floorplan:
 	@$(PYTHON) scripts/check_floorplan.py bseq_part
 	@$(PYTHON) scripts/check_floorplan.py bseq_top
+
+# --------------------------------------------------------------------------
+# Checks and CI
+# --------------------------------------------------------------------------
+
+include mk/ci.mk
