@@ -10,8 +10,8 @@ Marquee-BSEQ Design Specification
 1 Design
 ========
 
-Marquee-BSEQ is the individual-addressing beam sequencer of a 24-ion
-trapped-ion controller. The host streams gate schedules and configuration as
+Marquee-BSEQ is the individual-addressing beam sequencer of a trapped-ion
+controller with 28 ion channels. The host streams gate schedules and configuration as
 packets over four bonded 20 Gb/s lanes. The block decodes the packets, keeps
 the schedule in a gate table of two pages, plays up to one gate record per
 core cycle and sends one signed 16-bit sample per core cycle to the DAC of
@@ -28,33 +28,39 @@ is the die. Its logic and all 14 SRAMs sit in a band across the middle,
 between ``u_part1`` and ``u_part2``.
 
 The package constant ``CHANNELS_PER_PART`` sets the number of channels in a
-partition, and the ion count is four times its value. It is planned at 6 and
-may take any value from 3 to 7. It is set once, after the first synthesis, to
-the value whose partition comes nearest 68,000 placed cells, and the choice is
-confirmed at the first placement. If even the smallest value gives a level
-above the roughly 110,000 synthesized cells that sign-off can handle on this
-machine, the value may go below 3. The figures in this document assume 6.
+partition, and the ion count is four times its value. It was planned at 6
+and may take any value from 3 to 7. It is set once, after the first
+synthesis, to the value whose partition comes nearest 68,000 placed cells,
+and the choice is confirmed at the first placement. The first synthesis gave
+about 5,300 cells a channel and 1,800 for the rest of the partition, so
+even 7 channels give a partition of 39,100 cells (41,200 placed), and 7 was
+chosen. The ion count is therefore 28, and the figures in this document
+assume 7.
 
 2 Units
 =======
 
 SRAMs, clock gates and synchronizers are instantiated only through the
 wrappers ``sram_*``, ``clock_gate``, ``sync_cell`` and ``reset_sync``. The
-units of the partition and their planned sizes are listed below.
+units of the partition with their planned sizes and the sizes of the first
+synthesis at 7 channels are listed below.
 
-==============  ==================  ==============================================  ======
-Unit            Clock               Function                                        Cells
-==============  ==================  ==============================================  ======
-lane_deframer   lane_clk            Marker search and lock, idle word flag           2,000
-elastic_buffer  lane_clk, core_clk  16 entries of 34 bits, 5-bit Gray pointers       2,500
-part_input      core_clk            Input registers of the cmd\_, env\_, frame\_     1,500
+==============  ==================  ==============================================  =======  ========
+Unit            Clock               Function                                        Planned  Synthesis
+==============  ==================  ==============================================  =======  ========
+lane_deframer   lane_clk            Marker search and lock, idle word flag          2,000    --
+elastic_buffer  lane_clk, core_clk  16 entries of 34 bits, 5-bit Gray pointers      2,500    --
+part_input      core_clk            Input registers of the cmd\_, env\_, frame\_    1,500    --
                                     and time\_ groups, fan-out to the channels
-channel (x6)    core_clk            Pending queue, start compare, frame update,     10,000
-                                    phase to amplitude, envelope, 16x16 multiply    each
-sample_out      core_clk            Two register stages to the DAC registers         2,000
+channel (x7)    core_clk            Pending queue, start compare, frame update,     10,000   5,331
+                                    phase to amplitude, envelope, 16x16 multiply    each     each
+sample_out      core_clk            Three register stages to the DAC registers      2,000    --
                                     at the east edge
-Total                                                                               68,000
-==============  ==================  ==============================================  ======
+Total                                                                               68,000   39,092
+==============  ==================  ==============================================  =======  ========
+
+The deframer, buffer, input registers and sample stages together came to
+1,840 cells at the first synthesis (Implementation runs, run 2).
 
 The units of the top and their planned sizes are listed below. All of them
 run on core_clk.
@@ -425,7 +431,7 @@ routed partition, one corner per session, from an SDC without
 set_driving_cell.
 
 The core tree must stay within 650 ps of insertion and 120 ps of skew across
-all partitions and the top to keep the 24 DAC channels aligned. The tree is
+all partitions and the top to keep the 28 DAC channels aligned. The tree is
 planned as a 220 ps trunk and a 360 ps partition tree, 580 ps in all, with the
 band's leaves padded to match. The skew is divided as listed below.
 
