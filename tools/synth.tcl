@@ -54,7 +54,8 @@ set_layout_estimate -port_buffer BUFx4_ASAP7_75t_L
 # Build and write
 # --------------------------------------------------------------------------
 
-synthesize -effort $synth_effort
+# The inner stages guide the equivalence proof of the level's netlists.
+synthesize -effort $synth_effort -stages $out_dir/stages
 write_netlist $out_dir/$design.v
 write_register_record $out_dir/$design.registers.tsv
 report_results       > $out_dir/results.rpt
