@@ -146,3 +146,4 @@ check-floorplan:
 # --------------------------------------------------------------------------
 
 include mk/ci.mk
+include mk/checks.mk

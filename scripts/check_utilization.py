@@ -1,0 +1,56 @@
+#!/usr/bin/env python3
+# ==========================================================================
+# check_utilization.py -- partition and band utilization of final DEFs
+# ==========================================================================
+"""Judge partition and band utilization on the final DEFs."""
+
+import argparse
+import os
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import check_floorplan as floorplan  # noqa: E402
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--part-def", default="build/bseq_part/final/bseq_part.def")
+    parser.add_argument("--top-def", default="build/bseq_top/final/bseq_top.def")
+    parser.add_argument("--block-lef", default="build/bseq_part/views/bseq_part.lef")
+    parser.add_argument("--plan", default="flow/lib/die_plan.tcl", help="die plan with the targets")
+    parser.add_argument("--levels", nargs="+", choices=("bseq_part", "bseq_top"), default=["bseq_part", "bseq_top"])
+    args = parser.parse_args()
+
+    platform = os.environ.get("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7"))
+    lefs = [f"{platform}/lef/asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("L", "SL", "R")]
+    lefs += [f"{platform}/lef/{master}.lef" for master in floorplan.SRAM_MASTERS]
+
+    failures = []
+    notes = []
+    try:
+        inputs = {"bseq_part": (args.part_def, []), "bseq_top": (args.top_def, [args.block_lef])}
+        for level in args.levels:
+            def_file, extra = inputs[level]
+            settings = floorplan.read_settings(f"flow/{level}/setup.tcl")
+            settings.update(floorplan.read_settings(args.plan))
+            sizes = floorplan.read_lef_sizes(lefs + extra)
+            design = floorplan.read_def(def_file)
+            missing = sorted({c["master"] for c in design["components"]} - set(sizes))
+            if missing:
+                raise floorplan.CheckError(f"{def_file}: no LEF size for {', '.join(missing[:5])}")
+            floorplan.check_utilization(design, sizes, settings, level, failures, notes)
+    except (floorplan.CheckError, OSError, ValueError, KeyError, IndexError) as error:
+        print(f"check_utilization: cannot check: {error}", file=sys.stderr)
+        return 1
+
+    for note in notes:
+        print(f"check_utilization: {note}")
+    for failure in failures:
+        print(f"check_utilization: FAIL {failure}")
+    print(f"check_utilization: {'FAIL' if failures else 'PASS'}")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
