@@ -1,0 +1,75 @@
+# ==========================================================================
+# equiv.mk -- eqcheck of each level's last netlist against its RTL
+# ==========================================================================
+
+# The last stage that the flow saves, final once the routed flow is in
+EQUIV_STAGE ?= $(if $(wildcard flow/lib/final.tcl),final,place)
+EQUIV_WALL  ?= 600
+EQUIV_DIR   := $(BUILD)/equiv
+EQUIV_LIBS   = $(shell echo 'source flow/lib/platform.tcl; puts [concat $$liberty_ss $$sram_liberty]' | tclsh)
+
+.PHONY: equiv equiv-part equiv-top equiv-bad
+
+equiv: equiv-part equiv-top
+
+# --------------------------------------------------------------------------
+# Proof of one level
+# --------------------------------------------------------------------------
+
+# eqcheck refuses a path through a symbolic link and inputs in its own
+# folder, so it runs in the resolved build folder with its inputs in in/.
+# Scan outputs are taken off both sides, because the stitched chains will
+# drive them from the flops. Only exit 0 passes.
+define equiv_level
+$(1)_WORK = $$(realpath $(BUILD))/equiv/$(1)
+
+equiv-$(2): $(BUILD)/$(1)/$(EQUIV_STAGE)/$(1).odb $$($(1)_RTL) tools/equiv/$(1).yaml \
+            scripts/write_netlist.tcl scripts/drop_ports.py
+	@echo "equivalence of $(1) at $(EQUIV_STAGE)"
+	@rm -rf $(EQUIV_DIR)/$(1)
+	@mkdir -p $(EQUIV_DIR)/$(1)/in
+
+	@DESIGN=$(1) STAGE=$(EQUIV_STAGE) NETLIST=$$($(1)_WORK)/in/$(1).full.v \
+	    $(PNR_RUN) scripts/write_netlist.tcl > $$($(1)_WORK)/netlist.log 2>&1 \
+	    || { tail -20 $$($(1)_WORK)/netlist.log; exit 1; }
+	@$(PYTHON) scripts/drop_ports.py $$($(1)_WORK)/in/$(1).full.v --top $(1) --port scan_out \
+	    -o $$($(1)_WORK)/in/$(1).v
+
+	@$(SYNTH_CMD) ref --top $(1) $$(addprefix --lib ,$$(EQUIV_LIBS)) $(3) --remove-port scan_out \
+	    --findings $$($(1)_WORK)/in/ref.findings -o $$($(1)_WORK)/in/ref.v $$($(1)_RTL) \
+	    > $$($(1)_WORK)/ref.log 2>&1 || { tail -20 $$($(1)_WORK)/ref.log; exit 1; }
+
+	@libs="$$(foreach lib,$$(EQUIV_LIBS),'$$(lib)',)"; \
+	sed -e "s|@LIBERTY@|$$$${libs%,}|" -e "s|@WALL@|$(EQUIV_WALL)|" \
+	    -e "s|@HINTS@|$$(realpath $(BUILD)/$(1)/synth/stages)|" \
+	    tools/equiv/$(1).yaml > $$($(1)_WORK)/job.yaml
+
+	@cd $$($(1)_WORK) && $(TIME) timeout $$$$(($(EQUIV_WALL) + 120)) $(EQUIV_CMD) --config job.yaml \
+	    > run.log 2>&1; status=$$$$?; \
+	grep -o "Verdict: .*" run.log || tail -5 run.log; tail -1 run.log; \
+	test $$$$status -eq 0
+endef
+
+$(eval $(call equiv_level,bseq_part,part,))
+$(eval $(call equiv_level,bseq_top,top,--blackbox bseq_part))
+
+# --------------------------------------------------------------------------
+# Bad input
+# --------------------------------------------------------------------------
+
+# One AND before a channel register becomes an OR. The proof must end in
+# exit 1 (a difference) or 2 (no answer), never 0.
+BAD_WORK = $(realpath $(BUILD))/equiv/bseq_part_bad
+
+equiv-bad: equiv-part tests/cases/break_gate.py
+	@echo "equivalence of bseq_part with one gate changed"
+	@rm -rf $(EQUIV_DIR)/bseq_part_bad
+	@mkdir -p $(EQUIV_DIR)/bseq_part_bad/in
+	@cp $(bseq_part_WORK)/in/ref.v $(bseq_part_WORK)/in/ref.v.boxes $(BAD_WORK)/in/
+	@cp $(bseq_part_WORK)/job.yaml $(BAD_WORK)/
+	@$(PYTHON) tests/cases/break_gate.py $(bseq_part_WORK)/in/bseq_part.v -o $(BAD_WORK)/in/bseq_part.v
+
+	@cd $(BAD_WORK) && $(TIME) timeout $$(($(EQUIV_WALL) + 120)) $(EQUIV_CMD) --config job.yaml \
+	    > run.log 2>&1; status=$$?; \
+	grep -o "Verdict: .*" run.log || tail -5 run.log; tail -1 run.log; \
+	test $$status -eq 1 -o $$status -eq 2
