@@ -147,3 +147,4 @@ check-floorplan:
 
 include mk/ci.mk
 include mk/checks.mk
+include tools/equiv.mk

@@ -7,7 +7,7 @@ CI_OUT  := $(BUILD)/ci
 
 .PHONY: ci ci-model ci-bench ci-early
 
-ci: ci-model ci-bench ci-flow ci-early
+ci: ci-model ci-bench ci-flow equiv ci-early
 
 # reference model and generated table
 ci-model:
