@@ -191,12 +191,12 @@ checks:
 # --------------------------------------------------------------------------
 
 # Each check must fail on its case under tests/cases, with the message
-# given here. The scan case cuts a chain in a copy of the stage's
-# partition netlist.
+# given here. The Gray and scan cases break a copy of the stage's own
+# report or partition netlist.
 CASES    := tests/cases
 CASE_DIR := $(CHECK_DIR)/cases
 
-check-cases:
+check-cases: $(FLAT_func_SS)
 	@mkdir -p $(CASE_DIR); status=0; \
 	expect() { \
 	    name=$$1; message=$$2; shift 2; \
@@ -214,8 +214,10 @@ check-cases:
 	    --dir $(CASES)/clocks --corners SS --sdc constraints/*.sdc; \
 	expect clocks-cut "cannot check" $(PYTHON) scripts/check_clocks.py \
 	    --dir $(CASES)/clocks_cut --corners SS --sdc constraints/*.sdc; \
+	mkdir -p $(CASE_DIR)/gray; cp $(FLAT_DIR)/session_func_SS.rpt $(CASE_DIR)/gray; \
+	awk -f $(CASES)/gray/slow_bit.awk $(FLAT_DIR)/gray_SS.rpt > $(CASE_DIR)/gray/gray_SS.rpt; \
 	expect gray "FAIL SS u_part2 head: delay" $(PYTHON) scripts/check_gray.py \
-	    --dir $(CASES)/gray --corners SS --report $(CASE_DIR)/gray_bus.rpt; \
+	    --dir $(CASE_DIR)/gray --corners SS --report $(CASE_DIR)/gray_bus.rpt; \
 	expect utilization "FAIL partition utilization" $(PYTHON) scripts/check_utilization.py \
 	    --levels bseq_part --part-def $(CASES)/utilization/bseq_part.def; \
 	expect slvt "FAIL bseq_part SLVT share" $(PYTHON) scripts/check_slvt.py \
@@ -223,6 +225,7 @@ check-cases:
 	expect reset-x "reset_xcheck: FAIL" $(MAKE) --no-print-directory check-reset-x RESET_RUNS=rtl \
 	    RESET_RTL="rtl/bseq_pkg.sv $(CASES)/reset_x/bseq_top.sv" RESET_DIR=$(CASE_DIR)/reset_x; \
 	sed -f $(CASES)/scan_shift/break_chain.sed $(SCAN_PART) > $(CASE_DIR)/bseq_part.v; \
+	if cmp -s $(SCAN_PART) $(CASE_DIR)/bseq_part.v; then echo "scan-shift: the case cut nothing"; status=1; fi; \
 	expect scan-shift "chain 3 length -1" $(MAKE) --no-print-directory check-scan-shift \
 	    SCAN_PART=$(CASE_DIR)/bseq_part.v SCAN_DIR=$(CASE_DIR)/scan; \
 	exit $$status

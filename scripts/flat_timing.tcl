@@ -319,10 +319,9 @@ close $report
 # The delay of a bit runs from the launch flop's clock pin to the capture
 # flop's D pin, so the clock latency is left out as the SDC's set_max_delay
 # -ignore_clock_latency does. Late and early delays are both kept, because
-# the spread of a bus is its latest late delay less its earliest early one.
-# The exceptions on these paths are taken back first. A path under
-# -ignore_clock_latency reports no launch latency and a path with hold cut
-# reports no early side, and every slack report has been written by then.
+# the spread of a word is its latest late delay less its earliest early one.
+# A word is what one clock edge launches, the whole write pointer or one
+# storage slot, since the head register reads one slot at a time.
 proc launch_latency {path delay} {
     global clocks
     if {$clocks eq "ideal"} {
@@ -339,13 +338,11 @@ proc launch_latency {path delay} {
 proc bit_delay {from to delay} {
     set paths [find_timing_paths -from $from -to $to -path_delay $delay -unconstrained]
     if {[llength $paths] == 0} {
-        error "no $delay path to [get_full_name $to]"
+        error "no $delay path from [get_full_name $from] to [get_full_name $to]"
     }
     set path [lindex $paths 0]
-    set points [get_property $path points]
-    set arrival [get_property [lindex $points end] arrival]
-    return [list [expr {$arrival - [launch_latency $path $delay]}] \
-                [get_full_name [get_property $path startpoint]]]
+    set arrival [get_property [lindex [get_property $path points] end] arrival]
+    return [expr {$arrival - [launch_latency $path $delay]}]
 }
 
 proc bit_index {pin} {
@@ -365,22 +362,44 @@ proc part_pins {part pattern} {
     if {[llength $found] == 0} {
         error "$pattern matches no pin in $part"
     }
-    return [lsort -command {apply {{a b} {expr {[bit_index $a] - [bit_index $b]}}}} $found]
+    return $found
 }
 
+# The exceptions on these paths are taken back first. A path under
+# -ignore_clock_latency reports no launch latency and a path with hold cut
+# reports no early side, and every slack report has been written by then.
 set report [open $out/gray_$corner.rpt w]
-puts $report [format "%-4s %-8s %-8s %4s %8s %8s  %s" kind part bus bit late_ps early_ps "launch -> capture"]
+puts $report [format "%-4s %-8s %-8s %4s %4s %8s %8s  %s" \
+    kind part bus word bit late_ps early_ps "launch -> capture"]
 foreach part $partitions {
-    set buses [list \
-        wr_gray [part_pins $part *.wr_gray*/CLK] [part_pins $part *u_wr_gray_sync.meta*/D] \
-        head    [get_clocks lane_clk[string index $part end]] [part_pins $part *.eb_data*/D]]
-    foreach {bus from captures} $buses {
-        unset_path_exceptions -from $from -to $captures
-        foreach pin $captures {
-            lassign [bit_delay $from $pin max] late start
-            lassign [bit_delay $from $pin min] early
-            puts $report [format "%-4s %-8s %-8s %4d %8.1f %8.1f  %s -> %s" bit $part $bus \
-                [bit_index $pin] $late $early $start [get_full_name $pin]]
+    set launches {}
+    foreach pin [part_pins $part *.wr_gray*/CLK] {
+        dict set launches wr_gray 0 [bit_index $pin] $pin
+    }
+    foreach pin [part_pins $part *.g_slot*.slot*/CLK] {
+        if {![regexp {g_slot\[(\d+)\]} [get_full_name $pin] -> slot]} {
+            error "no slot number in [get_full_name $pin]"
+        }
+        dict set launches head $slot [bit_index $pin] $pin
+    }
+    set captures [dict create \
+        wr_gray [part_pins $part *u_wr_gray_sync.meta*/D] \
+        head    [part_pins $part *.eb_data*/D]]
+    unset_path_exceptions -from [part_pins $part *.wr_gray*/CLK] -to [dict get $captures wr_gray]
+    unset_path_exceptions -from [get_clocks lane_clk[string index $part end]] -to [dict get $captures head]
+
+    foreach bus {wr_gray head} {
+        foreach capture [dict get $captures $bus] {
+            set bit [bit_index $capture]
+            foreach word [lsort -integer [dict keys [dict get $launches $bus]]] {
+                if {![dict exists $launches $bus $word $bit]} {
+                    error "$part $bus word $word has no launch flop for bit $bit"
+                }
+                set launch [dict get $launches $bus $word $bit]
+                puts $report [format "%-4s %-8s %-8s %4d %4d %8.1f %8.1f  %s -> %s" bit $part $bus \
+                    $word $bit [bit_delay $launch $capture max] [bit_delay $launch $capture min] \
+                    [get_full_name $launch] [get_full_name $capture]]
+            }
         }
     }
 }

@@ -1,4 +1,4 @@
 # ==========================================================================
-# break_chain.sed -- cuts the partition chain on scan_in[3]
+# break_chain.sed -- ties the partition's scan_in[3] pin users low
 # ==========================================================================
-s/\.SI(scan_in\[3\])/.SI(1'b0)/
+s/(scan_in\[3\])/(1'b0)/g

@@ -1,0 +1,186 @@
+..
+   ==========================================================================
+   checks.rst -- project checks of the die beside sign-off
+   ==========================================================================
+
+==========================
+Checks beside sign-off
+==========================
+
+The sign-off command judges each level on its own. The checks below measure
+what it leaves out: timing and clock trees across both levels flat, the
+elastic buffer crossings, the band's utilization, the SLVT share of the die,
+a four-state reset and the scan chains. ``make checks`` runs all of them on
+the final layouts and fails if any one fails. ``make checks
+CHECK_STAGE=cts`` runs them on an earlier stage, with the wires estimated
+from the placement. ``make check-cases`` runs each check on its bad input
+under ``tests/cases``. Reports are written to ``build/checks/<stage>``.
+
+1 Checks
+========
+
+The checks and their limits are listed below. The limits are the
+specification's.
+
+=====================  ===============================================  ==================================
+Target                 Measures                                         Limit
+=====================  ===============================================  ==================================
+check-flat-timing      Setup and hold slack of every clock group,       No negative slack
+                       func and shift, SS and FF
+check-clocks           Insertion and skew at every register clock       core_clk 650 ps and 120 ps,
+                       pin, SRAM clock pins included, SS and FF         lane_clkN 380 ps and 60 ps
+check-gray             Delay and bit-to-bit spread of the write         600 ps, spread 200 ps
+                       pointer and of the storage-to-head path
+check-utilization      Partition rows and the band (292.14 x 107.46)    68% and 62%, 3 points either way
+check-slvt             SLVT share of each level and of the die          35% of the cells
+check-reset-x          Control outputs after minimum resets, RTL and    No unknown value
+                       synthesized netlists
+check-scan-shift       A pattern through all 36 chains of the final     Every chain as long as traced,
+                       netlists                                         stream intact
+=====================  ===============================================  ==================================
+
+2 Method
+========
+
+2.1 Flat timing
+---------------
+
+One layout-tool session for each mode and corner links the top's netlist
+and the partition netlist flat, reads the top's SPEF and the partition's
+SPEF once for each copy (``read_spef -path u_partN``), and reads the die's
+SDC of the mode with its 5% OCV and 10% on the SRAMs. The die's SDC leaves
+every crossing inside a partition to the partition's own SDC. The session
+therefore applies the partition SDC's clock groups and exceptions to each
+copy, with lane_clk read as that copy's lane clock. Clocks, derates,
+modes and port budgets of the partition SDC are dropped, because the die's
+SDC sets them at the die pins. Before the tree is built the clocks are
+ideal.
+
+Insertion is the latest late arrival at a register clock pin. Skew is the
+spread of the late arrivals over all pins of a clock, so the OCV derates do
+not count as skew.
+
+2.2 Gray buses
+--------------
+
+The delay of a bit runs from the launch flop's clock pin to the capture
+flop's D pin without clock latency, as the SDC's
+``set_max_delay -ignore_clock_latency`` counts it. The session takes back
+the exceptions on these paths before measuring, once every slack report is
+written, because a cut hold side has no early path. The spread is taken
+within a word, the bits that one clock edge launches. The write pointer is
+one word of 5 bits, and each of the 16 storage slots is one word of 34
+bits, since the head register reads one slot at a time. The report
+(``gray_bus.rpt``) also notes that the buffer has no read pointer crossing
+back into lane_clk, because the writer never stalls.
+
+2.3 Simulations
+---------------
+
+The reset bench drives every input to a known value, holds core_rst_n for
+64 core cycles and each lane_rst_nN for 16 of its lane cycles, all from an
+unknown state, and then checks the control outputs for 2,000 core cycles.
+It runs on the RTL and on the synthesized netlists with the kit's cell
+models.
+
+The scan check first traces each chain through both final netlists and
+takes its length and polarity. The bench then runs the five clocks at
+100 MHz in phase, shifts a pseudo-random stream into each chain and
+compares what comes out, delayed by the traced length. It also searches
+for the delay at which each stream comes out and reports it as the
+measured length.
+
+3 Results
+=========
+
+3.1 Final layouts
+-----------------
+
+The results on the final layouts with extracted parasitics and built trees
+are listed below. Slacks and delays are in ps.
+
+=================  ==========================================  ====================  ====================
+Check              Figure                                      SS                    FF
+=================  ==========================================  ====================  ====================
+flat timing        Setup WNS, core_clk (func)                  +12.2                 +143.0
+flat timing        Hold WNS, core_clk (func and shift)         +20.5                 +4.8
+flat timing        Hold WNS, lane_clkN                         +23.1                 +4.9
+clocks             core_clk insertion and skew                 497.5 and 91.3        313.0 and 66.1
+clocks             lane_clkN insertion and skew                174.2 and 7.7         106.5 and 6.4
+clocks             Worst clock slew (an SRAM clock pin)        113.1                 87.7
+Gray buses         wr_gray delay and spread                    82.5 and 14.8         42.0 and 5.8
+Gray buses         Head delay and spread (worst slot, 6)       293.4 and 148.5       155.5 and 75.6
+utilization        Partition rows and band                     78.8% and 65.8%       --
+SLVT               Partition, top and die                      9.0%, 8.0%, 8.7%      --
+reset              Unknown cycles, RTL and netlists            0 of 2,000            --
+scan shift         Longest lane, core and top chains           635, 1,628, 3,693     --
+=================  ==========================================  ====================  ====================
+
+Flat timing, clocks, SLVT, reset and scan pass. Utilization fails at both
+levels. Every scan flop (62,883) is on a traced chain. The 76 drivers
+without parasitics in the flat session drive no load.
+
+3.2 Placement against final
+---------------------------
+
+The figures below compare the placed die, timed on wire estimates with
+ideal clocks, with the final die.
+
+=============================  =====================  =====================
+Figure                         Placement              Final
+=============================  =====================  =====================
+Setup WNS, SS                  -26.7 (3 ends)         +12.2
+Hold WNS, FF                   -14.5 (1,133 ends)     +4.8
+Head delay, SS                 269.9                  293.4
+Partition utilization          70.3%                  78.8%
+Band utilization               62.3%                  65.8%
+Scan chains traced             0 of 36                36 of 36
+=============================  =====================  =====================
+
+The placed netlists have no chains yet, so the scan check failed there, as
+it must. The placed setup miss sat in the amplitude path of channel 5
+(``u_part3/g_channel[5].u_channel.amplitude[15]``). The partition's own
+session gave that end +44.3 ps on the same placement, with the wires
+estimated in the session rather than read from a written SPEF, and the
+difference was not traced further. On the final layouts the flat session
+and the partition's own report agree (+12.2 ps at the same end).
+
+4 Bad inputs
+============
+
+Each check fails on its bad input, as listed below. ``make check-cases``
+repeats them.
+
+=====================  =============================================  ===============================================
+Check                  Bad input                                      Message
+=====================  =============================================  ===============================================
+check-flat-timing      Session of the placed die                      FAIL func SS setup core_clk: WNS -26.7 ps
+check-clocks           Clock report with core_clk skew raised         FAIL SS core_clk: skew 127.7 ps over 120 ps
+check-clocks           Clock report cut short                         cannot check: ... has no end line
+check-gray             Final report, slot 3 bit 1 slowed to 648 ps    FAIL SS u_part2 head: delay 648.0 ps over 600 ps
+check-utilization      Partition DEF with two cells                   FAIL partition utilization 0.1% is outside ...
+check-slvt             Partition DEF with half its cells SLVT         FAIL bseq_part SLVT share 50.0% over 35%
+check-reset-x          Die stand-in whose reply_valid has no reset    reset_xcheck: FAIL, 1 ports unknown after reset
+check-scan-shift       Final partition netlist, scan_in[3] cut        scan_shift: chain 3 length -1 expected 0 FAIL
+check-scan-shift       Placed netlists, not yet stitched              scan_shift: FAIL, 36 of 36 chains
+=====================  =============================================  ===============================================
+
+5 Open
+======
+
+Utilization is over its target at both levels. The clock trees and the
+repairs added 16% to the partition's cell area from synthesis, and the die
+plan was drawn at the synthesized area.
+
+The head path's spread is 148.5 ps within a slot. Taken across all slots,
+the latest late bit less the earliest early bit, it is 202.8 ps at SS,
+which is over the limit. The check judges the spread within a slot.
+
+The constraints set no clock-path max transition, so the clock slew is
+reported and not judged.
+
+The scan bench runs every clock in phase, so a chain that mixes clocks
+would still shift. The shift is simulated without delays, and hold on the
+shift paths is judged by flat timing alone. The reset bench checks the
+outputs after release and not while the resets are held, and its gate-level
+run uses the synthesized netlists, not the final ones.
