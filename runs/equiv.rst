@@ -94,12 +94,13 @@ The partition has no such read and keeps the strict rule.
 ``tests/cases/break_gate.py`` turns the first AND2 that drives a register
 of ``g_channel[0].u_channel`` into an OR2 in a copy of the partition's
 netlist, and ``make equiv-bad`` proves that copy with the partition's job.
-On the placed netlist it reported the line below and ended with exit status
-1 after 153 s, with ``dac_sample[1]`` differing 24 cycles after power-up.
+On the placed netlist of a clean checkout it reported the line below, and
+the proof ended with exit status 1 after 145 s, with ``dac_sample[1]``
+differing 24 cycles after power-up.
 
 .. code-block:: text
 
-   break_gate: _46082_ AND2x2_ASAP7_75t_L -> OR2x2_ASAP7_75t_L, drives g_channel[0].u_channel.sample[1]$_SDFF_PP0_/D
+   break_gate: _43933_ AND2x2_ASAP7_75t_L -> OR2x2_ASAP7_75t_L, drives g_channel[0].u_channel.sample[1]$_SDFF_PP0_/D
 
 A budget of 2 s (``EQUIV_WALL=2``) ended the partition's proof with exit
 status 2, and ``make equiv-part`` failed.
