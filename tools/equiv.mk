@@ -18,8 +18,8 @@ equiv: equiv-part equiv-top
 
 # eqcheck refuses a path through a symbolic link and inputs in its own
 # folder, so it runs in the resolved build folder with its inputs in in/.
-# Scan outputs are taken off both sides, because the stitched chains will
-# drive them from the flops. Only exit 0 passes.
+# Scan outputs are taken off both sides, because the stitched chains drive
+# them from flops while the RTL ties them to 0. Only exit 0 passes.
 define equiv_level
 $(1)_WORK = $$(realpath $(BUILD))/equiv/$(1)
 
