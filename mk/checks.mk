@@ -224,6 +224,9 @@ check-cases: $(FLAT_func_SS)
 	    --part-def $(CASES)/slvt/bseq_part.def --top-def $(CASES)/slvt/bseq_top.def; \
 	expect reset-x "reset_xcheck: FAIL" $(MAKE) --no-print-directory check-reset-x RESET_RUNS=rtl \
 	    RESET_RTL="rtl/bseq_pkg.sv $(CASES)/reset_x/bseq_top.sv" RESET_DIR=$(CASE_DIR)/reset_x; \
+	expect scan-clocks "chain 0 runs on core_clk, not lane_clk0 alone" $(PYTHON) scripts/scan_chains.py \
+	    --top $(CASES)/scan_clocks/bseq_top.v --part $(CASES)/scan_clocks/bseq_part.v --kit $(KIT_MODELS) \
+	    --report $(CASE_DIR)/scan_clocks.rpt --plusargs $(CASE_DIR)/scan_clocks.args; \
 	sed -f $(CASES)/scan_shift/break_chain.sed $(SCAN_PART) > $(CASE_DIR)/bseq_part.v; \
 	if cmp -s $(SCAN_PART) $(CASE_DIR)/bseq_part.v; then echo "scan-shift: the case cut nothing"; status=1; fi; \
 	expect scan-shift "chain 3 length -1" $(MAKE) --no-print-directory check-scan-shift \

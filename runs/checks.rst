@@ -36,7 +36,7 @@ check-slvt             SLVT share of each level and of the die          35% of t
 check-reset-x          Control outputs after minimum resets, RTL and    No unknown value
                        synthesized netlists
 check-scan-shift       A pattern through all 36 chains of the final     Every chain as long as traced,
-                       netlists                                         stream intact
+                       netlists, and the clock of every chain           on its own clock, stream intact
 =====================  ===============================================  ==================================
 
 2 Method
@@ -84,7 +84,10 @@ It runs on the RTL and on the synthesized netlists with the kit's cell
 models.
 
 The scan check first traces each chain through both final netlists and
-takes its length and polarity. The bench then runs the five clocks at
+takes its length, its polarity and the clock port at the root of every
+flop's clock. A chain that arrives at another scan_out, or whose flops run
+on another clock than its own (lane_clkN for chain 8N, core_clk for all
+others), counts as broken. The bench then runs the five clocks at
 100 MHz in phase, shifts a pseudo-random stream into each chain and
 compares what comes out, delayed by the traced length. It also searches
 for the delay at which each stream comes out and reports it as the
@@ -162,6 +165,7 @@ check-utilization      Partition DEF with two cells                   FAIL parti
 check-slvt             Partition DEF with half its cells SLVT         FAIL bseq_part SLVT share 50.0% over 35%
 check-reset-x          Die stand-in whose reply_valid has no reset    reset_xcheck: FAIL, 1 ports unknown after reset
 check-scan-shift       Final partition netlist, scan_in[3] cut        scan_shift: chain 3 length -1 expected 0 FAIL
+check-scan-shift       Small netlists, lane chains on core_clk        chain 0 runs on core_clk, not lane_clk0 alone
 check-scan-shift       Placed netlists, not yet stitched              scan_shift: FAIL, 36 of 36 chains
 =====================  =============================================  ===============================================
 
@@ -179,8 +183,7 @@ which is over the limit. The check judges the spread within a slot.
 The constraints set no clock-path max transition, so the clock slew is
 reported and not judged.
 
-The scan bench runs every clock in phase, so a chain that mixes clocks
-would still shift. The shift is simulated without delays, and hold on the
-shift paths is judged by flat timing alone. The reset bench checks the
+The shift is simulated without delays, and hold on the shift paths is
+judged by flat timing alone. The reset bench checks the
 outputs after release and not while the resets are held, and its gate-level
 run uses the synthesized netlists, not the final ones.

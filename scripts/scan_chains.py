@@ -168,10 +168,13 @@ class Graph:
         self.module = module
         self.loads = {}
         self.outputs = {}
+        self.drivers = {}
+        self.pins = {}
         self.flops = {}
         for master, instance, pins in module.instances:
             if master in macros:
                 continue
+            self.pins[instance] = pins
             if master == PARTITION:
                 if partition is None:
                     raise NetlistError(f"{module.name}: {instance} needs the partition netlist")
@@ -190,10 +193,12 @@ class Graph:
                         self.loads.setdefault(bit, []).append((master, instance, pin, pin_bit))
                     else:
                         self.outputs[(instance, pin, pin_bit)] = bit
+                        self.drivers[bit] = (master, instance)
             if master.startswith("SDF"):
                 self.flops[instance] = master
         for left, right in module.assigns:
             self.loads.setdefault(right, []).append(("assign", None, None, left))
+            self.drivers[left] = ("assign", right)
 
     @staticmethod
     def cell_directions(master, kit):
@@ -232,12 +237,36 @@ class Graph:
         return found
 
 
-def trace(graph, start, partitions, part_graph, part_cache):
-    """Walk one chain from a net bit to a scan_out port bit."""
+    def clock_root(self, bit):
+        """Input port at the root of a clock net, through the tree's buffers,
+        inverters and clock gates."""
+        for _ in range(256):
+            if self.module.directions.get(bit[0]) == "input":
+                return bit[0]
+            driver = self.drivers.get(bit)
+            if driver is None:
+                return "undriven"
+            if driver[0] == "assign":
+                bit = driver[1]
+                continue
+            master, instance = driver
+            if master.startswith(("BUF", "HB", "INV", "CKINV")):
+                bit = self.pins[instance]["A"][0]
+            elif master.startswith("ICG"):
+                bit = self.pins[instance]["CLK"][0]
+            else:
+                return f"{instance} ({master})"
+        return "too deep"
+
+
+def trace(graph, start, part_graph, part_cache):
+    """Walk one chain from a net bit to a scan_out port bit, with the
+    clock roots of its flops."""
     length = 0
     parity = 0
     bit = start
     visited = set()
+    clocks = set()
     while True:
         reached = graph.follow(bit)
         if not reached:
@@ -247,26 +276,32 @@ def trace(graph, start, partitions, part_graph, part_cache):
         kind, where, inversion = reached[0]
         parity ^= inversion
         if kind == "port":
-            return (length, parity, where), None
+            return (length, parity, where, clocks), None
         if kind == "flop":
             if where in visited:
                 return None, f"loops at {where}"
             visited.add(where)
             length += 1
             parity ^= 1
+            clocks.add(graph.clock_root(graph.pins[where]["CLK"][0]))
             bit = graph.outputs.get((where, "QN", None))
             if bit is None:
                 return None, f"{where} has no QN net"
             continue
         instance, pin_bit = where
         if pin_bit not in part_cache:
-            part_cache[pin_bit] = trace(part_graph, ("scan_in", pin_bit), None, None, None)
+            part_cache[pin_bit] = trace(part_graph, ("scan_in", pin_bit), None, None)
         result, reason = part_cache[pin_bit]
         if result is None:
             return None, f"{instance} scan_in[{pin_bit}] {reason}"
-        part_length, part_parity, part_out = result
+        part_length, part_parity, part_out, part_clocks = result
         length += part_length
         parity ^= part_parity
+        for port in part_clocks:
+            if port not in graph.pins[instance]:
+                clocks.add(f"{instance}/{port}")
+            else:
+                clocks.add(graph.clock_root(graph.pins[instance][port][0]))
         bit = graph.outputs.get((instance, "scan_out", part_out))
         if bit is None:
             return None, f"{instance} scan_out[{part_out}] is not connected"
@@ -275,6 +310,13 @@ def trace(graph, start, partitions, part_graph, part_cache):
 # --------------------------------------------------------------------------
 # Main
 # --------------------------------------------------------------------------
+
+# Chain 8N runs on lane_clkN, every other chain on core_clk.
+def chain_clock(chain):
+    if chain < 4 * PART_CHAINS and chain % PART_CHAINS == 0:
+        return f"lane_clk{chain // PART_CHAINS}"
+    return "core_clk"
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
@@ -306,24 +348,26 @@ def main():
     plusargs = []
     broken = 0
     for chain in range(CHAINS):
-        result, reason = trace(top_graph, ("scan_in", chain), None, part_graph, part_cache)
+        result, reason = trace(top_graph, ("scan_in", chain), part_graph, part_cache)
         if result is not None and result[2] != chain:
             result, reason = None, f"arrives at scan_out[{result[2]}]"
+        if result is not None and result[3] != {chain_clock(chain)}:
+            result, reason = None, f"runs on {', '.join(sorted(result[3]))}, not {chain_clock(chain)} alone"
         if result is None:
             broken += 1
-            rows.append(f"{chain:5d} {'-':>7} {'-':>8}  broken: {reason}")
+            rows.append(f"{chain:5d} {'-':>7} {'-':>8} {'-':>10}  broken: {reason}")
             plusargs.append(f"+chain_length{chain}=0")
             plusargs.append(f"+chain_invert{chain}=0")
             continue
-        length, parity, _ = result
-        rows.append(f"{chain:5d} {length:7d} {parity:8d}")
+        length, parity, _, _ = result
+        rows.append(f"{chain:5d} {length:7d} {parity:8d} {chain_clock(chain):>10}")
         plusargs.append(f"+chain_length{chain}={length}")
         plusargs.append(f"+chain_invert{chain}={parity}")
 
     flops = 4 * len(part_graph.flops) + len(top_graph.flops)
     lengths = sum(int(row.split()[1]) for row in rows if row.split()[1] != "-")
     with open(args.report, "w") as report:
-        report.write(f"{'chain':>5} {'length':>7} {'inverts':>8}\n")
+        report.write(f"{'chain':>5} {'length':>7} {'inverts':>8} {'clock':>10}\n")
         report.write("\n".join(rows) + "\n")
         report.write(f"scan flops {flops}, on traced chains {lengths}, broken chains {broken}\n")
     Path(args.plusargs).write_text("\n".join(plusargs) + "\n")
