@@ -197,9 +197,9 @@ module dispatch
   logic                      cand_late;
 
   always_comb begin
-    cand_last_start = last_start[cand_fields.channel];
-    cand_last_valid = last_valid[cand_fields.channel] && cand_route.exists;
-    cand_tag        = channel_tag[cand_fields.channel];
+    cand_last_start = cand_route.exists ? last_start[cand_fields.channel] : '0;
+    cand_last_valid = cand_route.exists ? last_valid[cand_fields.channel] : 1'b0;
+    cand_tag        = cand_route.exists ? channel_tag[cand_fields.channel] : '0;
     cand_late       = ahead_at_most(cand_fields.start, time_now, LATE_LIMIT);
   end
 

@@ -106,7 +106,7 @@ module envelope_fetch
   first_t                   first_head;
 
   assign first_pending = (first_count != 3'd0);
-  assign first_head    = first_entry[first_read];
+  assign first_head    = (first_read < 3'(FIRST_DEPTH)) ? first_entry[first_read] : '0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -174,7 +174,7 @@ module envelope_fetch
   always_comb begin
     data_accept  = host_write && (data_count != 2'd2);
     order_push   = data_accept || host_read;
-    host_head    = order_entry[order_read];
+    host_head    = (order_read < 4'(ORDER_DEPTH)) ? order_entry[order_read] : '0;
     host_pending = (order_count != 4'd0);
   end
 

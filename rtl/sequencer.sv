@@ -444,6 +444,16 @@ module sequencer
     assign preset_part[i] = preset_value_q;
   end
 
+  // Pointer codes past the depth never occur, but a read there must still
+  // be defined, so it returns zeros.
+  logic                  read_in_range;
+  logic [HEAD_BITS-1:0]  head_selected;
+  logic [55:0]           preset_selected;
+
+  assign read_in_range   = (read_entry < QUEUE_BITS'(QUEUE_DEPTH));
+  assign head_selected   = read_in_range ? head_part[read_entry] : '0;
+  assign preset_selected = read_in_range ? preset_part[read_entry] : '0;
+
   always_comb begin
     record_valid = (stored != '0);
     {record_start,
@@ -451,8 +461,8 @@ module sequencer
      record_shape,
      record_length,
      record_step,
-     record_flags} = head_part[read_entry];
-    {record_phase, record_detune} = preset_part[read_entry];
+     record_flags} = head_selected;
+    {record_phase, record_detune} = preset_selected;
   end
 
 endmodule
