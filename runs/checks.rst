@@ -33,8 +33,8 @@ check-gray             Delay and bit-to-bit spread of the write         600 ps, 
                        pointer and of the storage-to-head path
 check-utilization      Partition rows and the band (292.14 x 107.46)    68% and 62%, 3 points either way
 check-slvt             SLVT share of each level and of the die          35% of the cells
-check-reset-x          Control outputs after minimum resets, RTL and    No unknown value
-                       synthesized netlists
+check-reset-x          Control outputs in and after minimum resets,     No unknown value after release,
+                       RTL and synthesized netlists                     interface section 9 in reset
 check-scan-shift       A pattern through all 36 chains of the final     Every chain as long as traced,
                        netlists, and the clock of every chain           on its own clock, stream intact
 =====================  ===============================================  ==================================
@@ -77,11 +77,14 @@ back into lane_clk, because the writer never stalls.
 2.3 Simulations
 ---------------
 
-The reset bench drives every input to a known value, holds core_rst_n for
-64 core cycles and each lane_rst_nN for 16 of its lane cycles, all from an
-unknown state, and then checks the control outputs for 2,000 core cycles.
-It runs on the RTL and on the synthesized netlists with the kit's cell
-models.
+The reset bench drives every input to a known value. The resets start
+unknown and fall together after 1 ns, so that their assertion is an edge
+as on the board. It then holds core_rst_n for 64 core cycles and each
+lane_rst_nN for 16 of its lane cycles, from an unknown state of every
+register. While the core reset is held, reply_valid must be low from the
+assertion on and every dac_sample zero from the 16th core cycle. After
+release no control output may be unknown for 2,000 core cycles. The bench
+runs on the RTL and on the synthesized netlists with the kit's cell models.
 
 The scan check first traces each chain through both final netlists and
 takes its length, its polarity and the clock port at the root of every
@@ -115,7 +118,7 @@ Gray buses         wr_gray delay and spread                    82.5 and 14.8    
 Gray buses         Head delay and spread (worst slot, 6)       293.4 and 148.5       155.5 and 75.6
 utilization        Partition rows and band                     78.8% and 65.8%       --
 SLVT               Partition, top and die                      9.0%, 8.0%, 8.7%      --
-reset              Unknown cycles, RTL and netlists            0 of 2,000            --
+reset              Unknown cycles and faults in reset          0 of 2,000, 0         --
 scan shift         Longest lane, core and top chains           635, 1,628, 3,693     --
 =================  ==========================================  ====================  ====================
 
@@ -163,7 +166,7 @@ check-clocks           Clock report cut short                         cannot che
 check-gray             Final report, slot 3 bit 1 slowed to 648 ps    FAIL SS u_part2 head: delay 648.0 ps over 600 ps
 check-utilization      Partition DEF with two cells                   FAIL partition utilization 0.1% is outside ...
 check-slvt             Partition DEF with half its cells SLVT         FAIL bseq_part SLVT share 50.0% over 35%
-check-reset-x          Die stand-in whose reply_valid has no reset    reset_xcheck: FAIL, 1 ports unknown after reset
+check-reset-x          Die stand-in whose reply_valid has no reset    reset_xcheck: FAIL, 1 ports unknown after reset, ...
 check-scan-shift       Final partition netlist, scan_in[3] cut        scan_shift: chain 3 length -1 expected 0 FAIL
 check-scan-shift       Small netlists, lane chains on core_clk        chain 0 runs on core_clk, not lane_clk0 alone
 check-scan-shift       Placed netlists, not yet stitched              scan_shift: FAIL, 36 of 36 chains
@@ -184,6 +187,5 @@ The constraints set no clock-path max transition, so the clock slew is
 reported and not judged.
 
 The shift is simulated without delays, and hold on the shift paths is
-judged by flat timing alone. The reset bench checks the
-outputs after release and not while the resets are held, and its gate-level
-run uses the synthesized netlists, not the final ones.
+judged by flat timing alone. The reset bench's gate-level run uses the
+synthesized netlists, not the final ones.

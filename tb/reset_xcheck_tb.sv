@@ -9,7 +9,9 @@ module reset_xcheck_tb;
 
   localparam int  CORE_RESET_CYCLES = 64;
   localparam int  LANE_RESET_CYCLES = 16;
+  localparam int  DAC_ZERO_CYCLES   = 16;
   localparam int  CHECK_CYCLES      = 2000;
+  localparam real ASSERT_NS         = 1.0;
   localparam real CORE_HALF_NS      = 0.33895;
   localparam real LANE_HALF_NS      = 0.8;
 
@@ -34,8 +36,8 @@ module reset_xcheck_tb;
   // Design
   // ==========================================================================
 
-  logic                core_rst_n  = 1'b0;
-  logic [3:0]          lane_rst_n  = 4'b0000;
+  logic                core_rst_n  = 1'bx;
+  logic [3:0]          lane_rst_n  = 4'bxxxx;
   logic [31:0]         lane_data   = IDLE_WORD;
   logic                sysref      = 1'b0;
   logic                reply_ready = 1'b1;
@@ -78,10 +80,19 @@ module reset_xcheck_tb;
   // Resets at their minimum lengths
   // ==========================================================================
 
+  // The resets start unknown and fall at ASSERT_NS, so that their
+  // asynchronous assertion is an edge like on the board.
   logic       core_released = 1'b0;
   logic [3:0] lane_released = 4'b0000;
 
   initial begin
+    #(ASSERT_NS);
+    core_rst_n = 1'b0;
+    lane_rst_n = 4'b0000;
+  end
+
+  initial begin
+    #(ASSERT_NS);
     repeat (CORE_RESET_CYCLES) @(posedge core_clk);
     @(negedge core_clk);
     core_rst_n    = 1'b1;
@@ -90,6 +101,7 @@ module reset_xcheck_tb;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane_reset
     initial begin
+      #(ASSERT_NS);
       repeat (LANE_RESET_CYCLES) @(posedge lane_clk[lane]);
       @(negedge lane_clk[lane]);
       lane_rst_n[lane]    = 1'b1;
@@ -104,8 +116,9 @@ module reset_xcheck_tb;
   string ports [$] = '{"reply_valid", "reply_data", "dac_sample0", "dac_sample1",
                        "dac_sample2", "dac_sample3", "scan_out"};
   int    unknown_cycles [string];
-  int    reported = 0;
-  int    failing  = 0;
+  int    reported     = 0;
+  int    failing      = 0;
+  int    reset_faults = 0;
 
   task automatic note_unknown(string port, logic unknown);
     if (unknown) begin
@@ -116,6 +129,30 @@ module reset_xcheck_tb;
       end
     end
   endtask
+
+  task automatic note_reset_fault(string rule);
+    reset_faults++;
+    if (reported < 10) begin
+      $display("reset_xcheck: %s at %0t", rule, $time);
+      reported++;
+    end
+  endtask
+
+  // In reset, reply_valid is low from the assertion on, and the samples are
+  // zero from the 16th core cycle.
+  initial begin
+    #(ASSERT_NS + 0.01);
+    if (reply_valid !== 1'b0) note_reset_fault("reply_valid not low at the assertion");
+    for (int cycle = 1; ; cycle++) begin
+      @(negedge core_clk);
+      if (core_released) break;
+      if (reply_valid !== 1'b0) note_reset_fault("reply_valid not low in reset");
+      if (cycle >= DAC_ZERO_CYCLES &&
+          (dac_sample0 !== '0 || dac_sample1 !== '0 || dac_sample2 !== '0 || dac_sample3 !== '0)) begin
+        note_reset_fault("dac_sample not zero in reset");
+      end
+    end
+  end
 
   initial begin
     foreach (ports[i]) unknown_cycles[ports[i]] = 0;
@@ -137,8 +174,10 @@ module reset_xcheck_tb;
                ports[i], unknown_cycles[ports[i]], CHECK_CYCLES);
       if (unknown_cycles[ports[i]] > 0) failing++;
     end
-    if (failing > 0) begin
-      $display("reset_xcheck: FAIL, %0d ports unknown after reset", failing);
+    $display("reset_xcheck: %0d faults while the core reset was held", reset_faults);
+    if (failing > 0 || reset_faults > 0) begin
+      $display("reset_xcheck: FAIL, %0d ports unknown after reset, %0d faults in reset",
+               failing, reset_faults);
     end else begin
       $display("reset_xcheck: PASS");
     end
