@@ -48,8 +48,8 @@ foreach part $partitions {
 # Constraints
 # --------------------------------------------------------------------------
 
-# A tree is measured only when it has been built, so the port budgets follow
-# it as in the flow.
+# With a built tree the SDC's port budgets follow the mean clock arrival,
+# as they do in the flow.
 if {$clocks eq "propagated"} {
     set ::clock_tree_built 1
 }
