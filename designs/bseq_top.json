@@ -49,7 +49,7 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/bseq_model.py",
-  "macros": ["fakeram_256x64", "fakeram_256x128", "fakeram7_64x28"],
+  "macros": ["bseq_part", "fakeram_256x64", "fakeram_256x128", "fakeram7_64x28"],
   "platform": "asap7",
   "flow": {"config": "flow/bseq_top/setup.tcl", "sdc": ["constraints/bseq_top.func.sdc"]},
   "goal": {"figure": "bench_records_per_cycle", "claimed": null},
