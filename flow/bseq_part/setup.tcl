@@ -30,3 +30,19 @@ set pin_layer_ver      M5
 # --------------------------------------------------------------------------
 
 set place_density      0.72
+
+# --------------------------------------------------------------------------
+# Clock tree and repair
+# --------------------------------------------------------------------------
+
+# Flat timing across both levels reads hold inside a block 4 to 6 ps worse
+# than the block alone, so hold keeps 5 ps in hand. A larger margin pads
+# thousands of scan hops that meet by a few ps.
+set setup_margin       5
+set hold_margin        5
+
+# --------------------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------------------
+
+set route_adjustment   0.25

@@ -1,12 +1,154 @@
 # ==========================================================================
-# clock.tcl -- bseq_top clock trees, not yet built
+# clock.tcl -- bseq_top clock trunk, trees and lane clock stubs
 # ==========================================================================
 
-# The stage will read the placed database and build a core_clk trunk from
-# the west edge of the band to the centre line. It branches to the band's
-# leaves and to the core_clk pin of each partition, and is balanced against
-# the latency in the partition's timing view. The SRAM clock pins are
-# disconnected for clock_tree_synthesis and hung on the register tree
-# afterwards. The four lane clocks need only short stubs from the west edge
-# to each partition. Insertion stays under 650 ps for core_clk and 380 ps
-# for the lane clocks.
+source flow/lib/die_plan.tcl
+
+set block      [ord::get_db_block]
+set trunk_cell BUFx12_ASAP7_75t_SL
+set tree_cell  BUFx12_ASAP7_75t_L
+set sram_lead_levels 1
+
+# insert_buffer may hand back either kind of instance handle
+proc db_inst {handle} {
+    if {[catch {$handle getName} name]} {
+        set name [get_full_name $handle]
+    }
+    return [[ord::get_db_block] findInst $name]
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    error "[$inst getName] has no output net"
+}
+
+# --------------------------------------------------------------------------
+# SRAM clock pins
+# --------------------------------------------------------------------------
+
+# The tree builder would put the SRAMs on a macro tree of their own, well
+# ahead of the registers. Their clock pins are taken off the net here and
+# hung on the nearest register leaf once the tree stands.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $sram_masters} {
+        set pin [$inst findITerm clk]
+        lappend sram_clock_pins $pin
+        $pin disconnect
+    }
+}
+
+# --------------------------------------------------------------------------
+# core_clk trunk
+# --------------------------------------------------------------------------
+
+# The trunk runs from the port along the logic strip at the north edge of
+# the band, above the SRAMs, to the centre line of the die.
+set trunk_y [expr {$band_y1 - 6.0}]
+set centre  [expr {$die_side / 2.0}]
+set net     [[$block findBTerm core_clk] getNet]
+set trunk   {}
+foreach x [list 8.0 55.0 102.0 $centre] {
+    set buffer [db_inst [insert_buffer -buffer_cell $trunk_cell -net [$net getName] \
+                             -location [list $x $trunk_y] -buffer_name core_trunk -net_name core_trunk]]
+    lappend trunk [$buffer getName]
+    set net [output_net $buffer]
+}
+set_dont_touch $trunk
+
+# --------------------------------------------------------------------------
+# Branches and leaves
+# --------------------------------------------------------------------------
+
+# Below the trunk one tree reaches the band's registers and the core_clk
+# pin of every partition. The builder balances the pins against the
+# insertion in the partition's timing view, so the band's leaves come that
+# much later. Skew is held to the top's 30 ps share.
+clock_tree_synthesis -root_buf $tree_cell -buf_list $tree_cell -max_skew 30
+
+# --------------------------------------------------------------------------
+# SRAM clock pins back on the tree
+# --------------------------------------------------------------------------
+
+# Leaves are the nets that clock registers directly, found through buffers
+# and inverters alone, so that no SRAM lands behind a clock gate.
+proc register_leaves {net} {
+    set leaves {}
+    set nets [list $net]
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        set registers 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst   [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master] || [string match INV* $master]} {
+                lappend nets [output_net $inst]
+            } elseif {[$inst findITerm SI] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
+                incr registers
+            }
+        }
+        if {$registers > 0} {
+            lappend leaves $net
+        }
+    }
+    return $leaves
+}
+
+# Each SRAM hangs one level above the register leaf nearest its clock pin,
+# so it is clocked a buffer earlier than the flops that feed it. That eases
+# the 50 ps hold time of its inputs, whose setup has room. Two levels up
+# reached branches far from the SRAM and made hold worse on both sides.
+set leaves {}
+foreach leaf [register_leaves [[$block findBTerm core_clk] getNet]] {
+    set driver [[$leaf getFirstOutput] getInst]
+    set parent $leaf
+    for {set level 0} {$level < $sram_lead_levels} {incr level} {
+        set upper [[[$parent getFirstOutput] getInst] findITerm A]
+        if {$upper eq "NULL" || [$upper getNet] eq "NULL"} {
+            break
+        }
+        set parent [$upper getNet]
+    }
+    lappend leaves [list $parent {*}[inst_centre $driver]]
+}
+if {[llength $leaves] == 0} {
+    error "no register leaves found for the SRAM clock pins"
+}
+foreach pin $sram_clock_pins {
+    lassign [$pin getAvgXY] found x y
+    set best {}
+    set best_distance 0
+    foreach leaf $leaves {
+        lassign $leaf leaf_net leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq {} || $distance < $best_distance} {
+            set best $leaf_net
+            set best_distance $distance
+        }
+    }
+    $pin connect $best
+    puts "sram clock: [[$pin getInst] getName] on [$best getName], [format %.1f [ord::dbu_to_microns $best_distance]] um"
+}
+
+# --------------------------------------------------------------------------
+# Lane clock stubs
+# --------------------------------------------------------------------------
+
+# Each lane clock reaches only its partition's pin. Where the builder left
+# it unbuffered, one buffer in the west strip gives it a tree.
+foreach index {0 1 2 3} {
+    set lane_net [[$block findBTerm lane_clk$index] getNet]
+    if {[llength [$lane_net getITerms]] != 1} {
+        continue
+    }
+    set pin_y [lindex [bterm_centre lane_clk$index] 1]
+    insert_buffer -buffer_cell $tree_cell -net [$lane_net getName] \
+        -location [list 6.0 [ord::dbu_to_microns $pin_y]] -buffer_name lane_stub$index -net_name lane_stub$index
+}

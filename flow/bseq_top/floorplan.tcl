@@ -38,6 +38,8 @@ proc instances_of {master pattern} {
 
 # Partitions 0 and 1 stand R0 and 2 and 3 MX, so every inner edge faces
 # the band. The corners come from the die plan and lie on the row grid.
+# place_macro moves each copy the few nm that put its pins on the routing
+# tracks, which the mirrored copies otherwise miss.
 set partitions [instances_of bseq_part *u_part*]
 if {[llength $partitions] != 4} {
     error "expected four bseq_part instances, found: $partitions"
@@ -45,8 +47,11 @@ if {[llength $partitions] != 4} {
 foreach name $partitions {
     regexp {u_part(\d)} $name -> index
     set key u_part$index
-    place_inst -name $name -location [list $part_x [dict get $part_y $key]] \
-        -orientation [dict get $part_orient $key] -status FIRM
+    place_macro -macro_name $name -location [list $part_x [dict get $part_y $key]] \
+        -orientation [dict get $part_orient $key]
+    set inst [[ord::get_db_block] findInst $name]
+    $inst setPlacementStatus FIRM
+    puts "partition $name at [lmap value [$inst getLocation] {ord::dbu_to_microns $value}] [$inst getOrient]"
 }
 
 # --------------------------------------------------------------------------
@@ -102,13 +107,17 @@ place_sram [lindex $envelope_rams 0] $x $env_y MY
 place_sram [lindex $envelope_rams 1] [expr {$x + $env_width + $sram_channel}] $env_y R0
 set x [expr {$x + $pair_env + $gap_width(env_table)}]
 
+# The lowest pin of an upper gate-table bank lies 48 nm above its edge, so
+# the stacked banks stand one row apart or the router cannot reach it past
+# the lower bank's obstruction.
+set table_y_high [expr {$table_y + $table_height + $row_height}]
 foreach pair {{0 1 2 3} {4 5 6 7}} {
     lassign $pair low_west high_west low_east high_east
     place_sram [lindex $table_rams $low_west]  $x $table_y MY
-    place_sram [lindex $table_rams $high_west] $x [expr {$table_y + $table_height}] MY
+    place_sram [lindex $table_rams $high_west] $x $table_y_high MY
     set east [expr {$x + $table_width + $sram_channel}]
     place_sram [lindex $table_rams $low_east]  $east $table_y R0
-    place_sram [lindex $table_rams $high_east] $east [expr {$table_y + $table_height}] R0
+    place_sram [lindex $table_rams $high_east] $east $table_y_high R0
     set x [expr {$x + $pair_table}]
     if {$pair eq {0 1 2 3}} {
         set x [expr {$x + $gap_width(table_preset)}]

@@ -5,9 +5,9 @@
 set design        bseq_top
 set ocv_derate    0.05
 
-# Partition views from its placement
+# Partition views from its routed layout, %s standing for the corner
 set block_views   {
-    build/bseq_part/views/bseq_part.lef build/bseq_part/views/bseq_part_ss.lib
+    build/bseq_part/views/bseq_part.lef build/bseq_part/views/bseq_part_%s.lib
 }
 
 # --------------------------------------------------------------------------
@@ -40,3 +40,19 @@ set sram_channel       12.0
 # --------------------------------------------------------------------------
 
 set place_density      0.66
+
+# --------------------------------------------------------------------------
+# Clock tree and repair
+# --------------------------------------------------------------------------
+
+# The top's own paths are timed at sign-off as in the flow, within about
+# 1 ps on the partition, so hold keeps only 2 ps in hand. Each ps of margin
+# here cost about a thousand buffers.
+set setup_margin       5
+set hold_margin        2
+
+# --------------------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------------------
+
+set route_adjustment   0.25

@@ -16,17 +16,33 @@ proc stage_dir {stage} {
 # --------------------------------------------------------------------------
 
 proc read_views {} {
-    global tech_lef cell_lefs tap_lef sram_lefs liberty_ss sram_liberty block_views
+    global tech_lef cell_lefs tap_lef sram_lefs liberty_ss sram_liberty block_views timing_corners
     read_lef $tech_lef
     foreach lef [concat $cell_lefs $tap_lef $sram_lefs] {
         read_lef $lef
     }
-    foreach lib [concat $liberty_ss $sram_liberty] {
-        read_liberty $lib
-    }
     foreach {lef lib} $block_views {
         read_lef $lef
-        read_liberty $lib
+    }
+
+    # One slow corner up to placement, slow and fast from the clock tree on
+    if {![info exists timing_corners]} {
+        foreach lib [concat $liberty_ss $sram_liberty] {
+            read_liberty $lib
+        }
+        foreach {lef lib} $block_views {
+            read_liberty [format $lib ss]
+        }
+        return
+    }
+    define_corners {*}[dict keys $timing_corners]
+    dict for {corner kit_corner} $timing_corners {
+        foreach lib [concat [corner_liberty $kit_corner] $sram_liberty] {
+            read_liberty -corner $corner $lib
+        }
+        foreach {lef lib} $block_views {
+            read_liberty -corner $corner [format $lib [string tolower $kit_corner]]
+        }
     }
 }
 
@@ -50,6 +66,17 @@ proc save_stage {stage} {
     write_def $dir/$design.def
 }
 
+# Centres in database units
+proc inst_centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc bterm_centre {name} {
+    set box [[[ord::get_db_block] findBTerm $name] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 # --------------------------------------------------------------------------
 # Timing setup
 # --------------------------------------------------------------------------
@@ -69,7 +96,31 @@ proc read_constraints {sdc_file} {
         set_timing_derate -cell_delay -late  $late  $sram_cells
     }
     source $platform_dir/setRC.tcl
+    set_wire_rc -clock -layer M5
     tool_settings
+}
+
+# From the clock tree on, the constraints are read again once the tree is
+# built, so that port budgets count from the mean arrival at the
+# registers. scan_en is then left free, because hold repair must also see
+# the shift paths that the functional mode holds still.
+proc read_tree_constraints {sdc_file} {
+    global scan_enable_free
+    set ::clock_tree_built 1
+    read_constraints $sdc_file
+    set_propagated_clock [all_clocks]
+    unset_case_analysis [get_ports scan_en]
+    set scan_enable_free 1
+}
+
+# Scan ports take no hold credit in shift mode, so hold is repaired once
+# more under the shift constraints, and the functional ones come back.
+proc repair_shift_hold {hold_margin estimate} {
+    read_tree_constraints $::env(SHIFT_SDC_FILE)
+    estimate_parasitics $estimate
+    repair_timing -hold -hold_margin $hold_margin
+    read_tree_constraints $::env(SDC_FILE)
+    estimate_parasitics $estimate
 }
 
 proc thread_setup {} {
@@ -112,6 +163,16 @@ proc report_clock_slack {report_file} {
         }
         puts $out [format "%-10s %9.1f %11.1f %8d  %s -> %s" $name $wns $tns [llength $failing] $from $to]
     }
+    foreach clock [get_clocks *] {
+        set name  [get_name $clock]
+        set worst [find_timing_paths -path_group $name -group_path_count 1 -path_delay min]
+        if {[llength $worst] == 0} {
+            continue
+        }
+        set failing [find_timing_paths -path_group $name -path_delay min \
+                         -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
+        puts $out [format "%-10s %9.1f %11s %8d  hold" $name [get_property [lindex $worst 0] slack] - [llength $failing]]
+    }
     close $out
     set in [open $report_file]
     puts -nonewline [read $in]
@@ -128,6 +189,16 @@ proc report_stage {stage} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/drv.rpt
 }
 
+proc report_clock_trees {stage} {
+    global timing_corners
+    set report [stage_dir $stage]/clock_tree.rpt
+    file delete $report
+    foreach corner [dict keys $timing_corners] {
+        report_clock_latency -corner $corner -digits 1 -include_internal_latency >> $report
+        report_clock_skew -corner $corner -digits 1 -include_internal_latency >> $report
+    }
+}
+
 # --------------------------------------------------------------------------
 # Stage checks
 # --------------------------------------------------------------------------
@@ -137,7 +208,10 @@ proc report_stage {stage} {
 # has no check in the partition's view, because its bound to the reset
 # synchronizer (set_max_delay) lives in the partition's own constraints.
 proc allowed_unconstrained {name} {
-    global scan_stitched
+    global scan_stitched scan_enable_free
+    if {[info exists scan_enable_free] && ([string match */SE $name] || [string match */scan_en $name])} {
+        return 1
+    }
     if {[string match {u_part[0-3]/lane_rst_n} $name]} {
         return 1
     }

@@ -9,8 +9,8 @@
 # Cell areas at synthesis (um2, LEF outlines), with every flop counted at
 # the size of its scan twin, since the swap comes before placement and adds
 # 14 to 16% where a third of the cells are flops.
-set part_cell_area   7332.7
-set top_cell_area    7768.6
+set part_cell_area   7837.5
+set top_cell_area    7921.8
 set sram_area        [expr {8*16.72*42.0 + 4*16.72*84.0 + 2*14.63*6.0}]
 
 set part_utilization 0.68

@@ -61,10 +61,12 @@ foreach master $sram_masters {
 # --------------------------------------------------------------------------
 
 # DFFHQx4 and DFFLQx4 have Q and no scan twin, so the scan swap could not
-# replace them.
+# replace them. FAx1 carries V1 cuts of its own beside its M1 outputs, and
+# the router's vias onto those outputs broke the deck's V1 corner spacing
+# (V1.S.2) at about every second full adder.
 set dont_use_cells {
     *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
-    DFFHQx4_ASAP7* DFFLQx4_ASAP7*
+    DFFHQx4_ASAP7* DFFLQx4_ASAP7* FAx1_ASAP7*
 }
 
 set site          asap7sc7p5t
@@ -85,3 +87,14 @@ set scan_map {
     DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
 }
 set reset_sync_master DFFASRHQNx1_ASAP7_75t_*
+
+# Timing corners from the clock tree on
+set kit_corners {slow SS fast FF}
+
+# Rows are filled after routing with plain fillers. Decaps would add M1
+# shapes beside the routed wires. Each flavour fills beside its own cells,
+# and RVT beside the taps.
+set filler_cells  {}
+foreach flavour {L SL R} {
+    lappend filler_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}

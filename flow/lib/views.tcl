@@ -1,24 +1,28 @@
 # ==========================================================================
-# views.tcl -- abstract and timing views of the partition
+# views.tcl -- abstract, timing and constraint views of a routed level
 # ==========================================================================
 
 set design $::env(DESIGN)
 set corner $::env(CORNER)
+set mode   $::env(MODE)
 source flow/$design/setup.tcl
 source flow/lib/common.tcl
 thread_setup
 
-# one corner a session
+# One corner a session, so that no other corner's delays leak into the
+# model.
 set liberty_ss [corner_liberty $corner]
+set suffix     [string tolower $corner]
+set scan_stitched 1
 
-load_stage place
+load_stage final
 set dir [stage_dir views]
+read_spef build/$design/final/${design}_$suffix.spef
 
 # The model must not carry the driving cell of the clock port into every
-# arc, so the SDC is read without its set_driving_cell lines. Only the slow
-# corner is loaded in a session, so no other corner's delays leak into the view.
+# arc, so the SDC is read without its set_driving_cell lines.
 set in  [open $::env(SDC_FILE)]
-set out [open $dir/$design.views.sdc w]
+set out [open $dir/$design.$mode.views.sdc w]
 set command ""
 foreach line [split [read $in] "\n"] {
     append command $line "\n"
@@ -33,11 +37,26 @@ foreach line [split [read $in] "\n"] {
 close $in
 close $out
 
-read_constraints $dir/$design.views.sdc
-estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints $dir/$design.$mode.views.sdc
+set_propagated_clock [all_clocks]
 
-set suffix [string tolower $corner]
+# --------------------------------------------------------------------------
+# Views
+# --------------------------------------------------------------------------
+
+# The constraints as applied on the routed tree go out once a mode.
 if {$corner eq "SS"} {
-    write_abstract_lef -bloat_occupied_layers $dir/$design.lef
+    write_sdc -map_hpins $dir/$design.$mode.sdc
 }
-write_timing_model -library_name ${design}_$suffix $dir/${design}_$suffix.lib
+
+# The functional model also carries the scan arcs, so scan_en is left
+# free in it, and the top sees its chains in both modes.
+if {$mode eq "func"} {
+    if {$corner eq "SS"} {
+        write_abstract_lef -bloat_occupied_layers $dir/$design.lef
+        file copy -force build/$design/final/$design.v $dir/$design.v
+    }
+    unset_case_analysis [get_ports scan_en]
+    write_timing_model -library_name ${design}_$suffix $dir/${design}_$suffix.lib
+}

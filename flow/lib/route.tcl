@@ -1,0 +1,40 @@
+# ==========================================================================
+# route.tcl -- detailed route of either level
+# ==========================================================================
+
+set design $::env(DESIGN)
+source flow/$design/setup.tcl
+source flow/lib/common.tcl
+thread_setup
+
+set timing_corners $kit_corners
+set scan_stitched  1
+load_stage groute
+read_tree_constraints $::env(SDC_FILE)
+set_dont_use $dont_use_cells
+
+set dir [stage_dir route]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -congestion_report_file $dir/congestion.rpt
+
+# --------------------------------------------------------------------------
+# Detailed route
+# --------------------------------------------------------------------------
+
+detailed_route -output_drc $dir/drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_signal_layer
+check_antennas -report_file $dir/antenna.rpt
+
+# --------------------------------------------------------------------------
+# Timing on extracted wires
+# --------------------------------------------------------------------------
+
+set extraction [list -ext_model_file $platform_dir/rcx_patterns.rules]
+extract_parasitics {*}$extraction -for_timing
+report_clock_slack $dir/clock_slack_routed.rpt
+repair_routed_timing -hold_margin $hold_margin -extract_args $extraction \
+    -route_args [list -bottom_routing_layer M2 -top_routing_layer $top_signal_layer]
+report_stage route
+report_clock_trees route
+save_stage route
+check_stage route

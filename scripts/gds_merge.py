@@ -1,0 +1,102 @@
+#!/usr/bin/env python3
+# ==========================================================================
+# gds_merge.py -- stream a routed DEF with its cell layouts
+# ==========================================================================
+"""Stream a DEF to GDS and put in the layouts of its cells and blocks."""
+
+import argparse
+import os
+import sys
+import xml.etree.ElementTree as ElementTree
+
+import klayout.db as db
+
+
+def lefdef_layer_map(lyt):
+    tree = ElementTree.parse(lyt)
+    node = tree.find("reader-options/lefdef/layer-map")
+    if node is None or not node.text:
+        raise ValueError(f"{lyt} has no LEF/DEF layer map")
+    text = node.text.strip()
+    if text.startswith("layer_map(") and text.endswith(")"):
+        text = text[len("layer_map("):-1]
+    entries = [entry.strip().strip("'") for entry in text.split(";")]
+    return "\n".join(entry for entry in entries if entry)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file")
+    parser.add_argument("gds_file")
+    parser.add_argument("--lyt", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--cells", nargs="+", required=True, help="GDS files of cells and blocks")
+    parser.add_argument("--empty", nargs="*", default=[], help="masters that may have no layout")
+    args = parser.parse_args()
+
+    # DEF with the kit's layer map
+    options = db.LoadLayoutOptions()
+    config = options.lefdef_config
+    # LEF paths count from the DEF's folder unless they are absolute, and
+    # masters without a layout keep their LEF outline and pins.
+    config.lef_files = [os.path.abspath(path) for path in args.lef]
+    config.read_lef_with_def = False
+    config.macro_resolution_mode = 1
+    config.produce_cell_outlines = False
+    config.produce_placement_blockages = False
+    config.produce_regions = False
+    config.produce_obstructions = False
+    config.produce_blockages = False
+    config.produce_lef_pins = True
+    config.layer_map = db.LayerMap.from_string(lefdef_layer_map(args.lyt))
+    config.create_other_layers = False
+    layout = db.Layout()
+    layout.read(args.def_file, options)
+    top = layout.top_cell()
+
+    # Cell layouts replace the abstracts drawn from LEF. A block's GDS
+    # also holds the cells it uses, which are the kit's own, so reading
+    # it over them changes nothing.
+    masters = {layout.cell(index).name for index in top.called_cells()}
+    sources = {}
+    for path in args.cells:
+        source = db.Layout()
+        source.read(path)
+        for cell in source.each_cell():
+            sources.setdefault(cell.name, (source, cell))
+
+    missing = []
+    for name in sorted(masters):
+        if name not in sources:
+            if name not in args.empty and not name.startswith("VIA") and "_VIA" not in name and "via" not in name.lower():
+                missing.append(name)
+            continue
+        source, source_cell = sources[name]
+        target = layout.cell(name)
+        target.clear()
+        target.copy_tree(source_cell)
+
+    # copy_tree brings the block's cells in as copies, so equal cells are
+    # joined again under one name.
+    names = {}
+    for cell in list(layout.each_cell()):
+        base = cell.name.split("$")[0]
+        if base != cell.name and layout.has_cell(base):
+            names[cell.cell_index()] = layout.cell(base).cell_index()
+    for cell in layout.each_cell():
+        for instance in list(cell.each_inst()):
+            if instance.cell_index in names:
+                instance.cell_index = names[instance.cell_index]
+    for index in names:
+        layout.delete_cell(index)
+
+    if missing:
+        print("gds_merge: no layout for " + ", ".join(missing), file=sys.stderr)
+        return 1
+    layout.write(args.gds_file)
+    print(f"gds_merge: {args.gds_file} with {len(masters)} masters under {top.name}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
