@@ -13,7 +13,7 @@ one signed 16-bit sample per core cycle to the DAC of each ion channel.
 Replies to readback packets leave on a 32-bit valid/ready port. This document
 gives everything that can be seen at the ports of ``bseq_top`` and
 ``bseq_part``. The number of channels in one partition is ``CPP``
-(``CHANNELS_PER_PART``); the die has ``4*CPP`` channels. Figures below
+(``CHANNELS_PER_PART``), and the die has ``4*CPP`` channels. Figures below
 assume ``CPP = 7``, the value set after the first synthesis
 (28 channels).
 
@@ -53,7 +53,7 @@ is channel ``CPP*N + c`` of the die. Samples are two's complement.
 
 Each lane carries one 32-bit word per lane clock cycle. The word stream is cut
 into metaframes of 64 words. The first word of every metaframe is the
-alignment marker; the other 63 are payload words. Between packets the host
+alignment marker, and the other 63 are payload words. Between packets the host
 sends the idle word in every payload position of all four lanes.
 
 ===============  ===============  ===========================================
@@ -67,7 +67,7 @@ METAFRAME        64 words         Marker period on every lane
 The four lanes are bonded: word ``k`` of the payload of lanes 0 to 3 forms one
 128-bit beat, lane 0 in bits 31:0 and lane 3 in bits 127:96. The host sends
 the markers of all four lanes in the same metaframe position. The lane clocks
-have equal average rates (one host transmitter); the skew between lanes at
+have equal average rates (one host transmitter), and the skew between lanes at
 the top's pins is at most 8 words.
 
 2.2 Lane deframer
@@ -76,7 +76,7 @@ the top's pins is at most 8 words.
 The deframer of each lane searches for ``MARKER_WORD``. When a marker is
 found, it checks the word 64 positions later. If that word is also a marker,
 the lane is locked, and every word from that second marker on is written into
-the elastic buffer. While locked, every 64th word must be a marker; the first
+the elastic buffer. While locked, every 64th word must be a marker, and the first
 missing marker unlocks the lane, and the search starts again. A payload word
 equal to ``MARKER_WORD`` is data. A locked lane writes 34-bit entries:
 
@@ -95,7 +95,7 @@ Each partition holds a 16-entry elastic buffer that carries lane entries into
 the core clock domain with 5-bit Gray pointers. The core side reports a
 registered count of stored entries (0 to 16) and returns the oldest entry on
 each pop. Writes never stall. An overflow is flagged only when a write
-overwrites an entry that has not been read; the entries are then lost and
+overwrites an entry that has not been read. The entries are then lost and
 the OVERFLOW error is set.
 
 2.4 Deskew
@@ -122,7 +122,7 @@ that unlocks or is reset also drops the deskew's lock, without an error.
 ---------------------
 
 A packet starts with a header beat. Its lane 0 word (``w0``) holds the opcode
-in bits 31:28; the rest of the header beat depends on the opcode. A beat is
+in bits 31:28, and the rest of the header beat depends on the opcode. A beat is
 ignored where a header is expected and ``w0`` carries the idle flag. The
 words of a beat are called ``w0`` (lane 0) to ``w3`` (lane 3).
 
@@ -199,7 +199,7 @@ Addr     Name          Type  Content
 =======  ============  ====  ========================================================
 16'h00   ID            RO    32'h4253_5131
 16'h01   CTRL          RW    [0] run, [1] first page. Reset 0
-16'h02   ARM           RW1S  [0] write 1 to arm the page that is not current; reads
+16'h02   ARM           RW1S  [0] write 1 to arm the page that is not current, reads
                              1 while armed
 16'h03   STATUS        RO    [3:0] lane lock, [4] deskew lock, [5] running,
                              [6] current page, [7] armed, [8] waiting at page end,
@@ -272,10 +272,10 @@ which is the current page until then. A page of length 0 is at its end at
 once.
 The sequencer then reads the records of the current page in index order,
 ``PAGE_LEN`` records in all. After the last one it continues without a gap at
-record 0 of the other page if that page is armed; the armed flag then clears
+record 0 of the other page if that page is armed. The armed flag then clears
 and the page just finished becomes writable. Otherwise the sequencer waits at
 the page end (STATUS[8]) until the other page is armed. Writing CTRL.run to 0
-stops reading; commands already dispatched still play. While the sequencer is
+stops reading, and commands already dispatched still play. While the sequencer is
 stopped, only the armed page is protected.
 
 5.3 Look-ahead and dispatch
@@ -292,7 +292,7 @@ compares the full 24-bit start time, so a late record never waits for the
 
 Starts on one channel must be at least 20 cycles apart. The dispatch checks
 the spacing against the previous start on the same channel and sets SPACING
-when it is shorter; the record is still sent. Each channel holds two pending
+when it is shorter. The record is still sent. Each channel holds two pending
 commands besides the gate that plays, which covers the 40-cycle look-ahead at
 that spacing. A command that finds both entries in use is dropped
 (QUEUE_DROP). A record whose channel does not exist is dropped (CHANNEL).
@@ -307,7 +307,7 @@ page. A streamed refill through the lanes is slower, because 64-bit records at
 A FRAME packet enters a four-entry queue in the dispatch (FRAME_DROP when
 full) and is applied to every channel in its mask in the core cycle in which
 the timebase (bits 23:0) equals its start time, or on arrival if that time has
-passed. A phase-offset broadcast adds its value to the phase accumulator; a
+passed. A phase-offset broadcast adds its value to the phase accumulator, and a
 detuning broadcast adds its value to the frequency.
 
 5.5 Sysref
@@ -317,7 +317,7 @@ The sysref input is sampled on core_clk. At the first sample high after a
 sample low, while the sequencer is stopped and SYSREF_CTRL[0] is 1, the
 timebase is realigned: it reads TIME_LOAD in the cycle that begins two core
 clock edges after that sample, and counts on from there. During playback the
-timebase is not changed; instead its bits 7:0 are compared with those of
+timebase is not changed. Instead its bits 7:0 are compared with those of
 TIME_LOAD at the same point, and SYSREF is set on a mismatch. The sysref
 period is a multiple of 256 core cycles.
 
@@ -451,8 +451,8 @@ A core reset alone returns every register to its reset value, stops the
 sequencer, empties the reply FIFO and the pending queues, clears every phase,
 frequency and elastic buffer (both sides), and drops the deskew's lock. The
 lane deframers keep their lock. A lane reset alone unlocks that lane's
-deframer, clears its elastic buffer on both sides and drops the deskew's lock;
-a packet in progress is abandoned. The other lanes and the core keep running.
+deframer, clears its elastic buffer on both sides and drops the deskew's lock.
+A packet in progress is abandoned. The other lanes and the core keep running.
 
 While the logic behind a port is in reset, the port does the following.
 
@@ -537,5 +537,5 @@ With scan_en high all five clocks run at 100 MHz and the flops form 36 chains:
 ``scan_in[8N+7:8N]`` and ``scan_out[8N+7:8N]`` belong to partition N (bit
 ``8N`` is its lane_clk chain), and bits 35:32 are the top's own core_clk
 chains. Chains never mix clocks. The reset synchronizers are the only flops
-outside the chains. In the RTL the scan outputs are tied low; the chains are
+outside the chains. In the RTL the scan outputs are tied low, and the chains are
 stitched by the flow.
