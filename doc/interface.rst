@@ -275,7 +275,8 @@ The sequencer then reads the records of the current page in index order,
 record 0 of the other page if that page is armed. The armed flag then clears
 and the page just finished becomes writable. Otherwise the sequencer waits at
 the page end (STATUS[8]) until the other page is armed. Writing CTRL.run to 0
-stops reading, and commands already dispatched still play. While the sequencer is
+stops reading, and commands already dispatched still play, while records
+that were read but not yet dispatched are discarded. While the sequencer is
 stopped, only the armed page is protected.
 
 5.3 Look-ahead and dispatch
@@ -284,15 +285,17 @@ stopped, only the armed page is protected.
 The timebase counts core cycles. The sequencer reads records ahead of the
 timebase and dispatches a record once its start lies at most 40 cycles ahead
 (start minus timebase bits 23:0, taken modulo 2**24 as a signed number, is at
-most 40). Records are expected in start order. A record that cannot be
-dispatched in time to start exactly at its start time is sent with a
-start-now mark, starts on arrival at its channel and sets LATE. The dispatch
+most 40). Records are expected in start order. A record whose start lies
+fewer than 12 cycles ahead when it is dispatched cannot have its command and
+first envelope word at the channel in time, so it is sent with a start-now
+mark, starts on arrival and sets LATE. Its sample 0 then reaches the DAC pins
+16 to 28 cycles after dispatch, depending on when its first word is fetched. The dispatch
 compares the full 24-bit start time, so a late record never waits for the
 8-bit copy of the time to come round again.
 
 Starts on one channel must be at least 20 cycles apart. The dispatch checks
-the spacing against the previous start on the same channel and sets SPACING
-when it is shorter. The record is still sent. Each channel holds two pending
+the spacing against the previous start on the same channel (the signed
+difference of the two start fields) and sets SPACING when it is shorter. The record is still sent. Each channel holds two pending
 commands besides the gate that plays, which covers the 40-cycle look-ahead at
 that spacing. A command that finds both entries in use is dropped
 (QUEUE_DROP). A record whose channel does not exist is dropped (CHANNEL).
@@ -307,7 +310,8 @@ page. A streamed refill through the lanes is slower, because 64-bit records at
 A FRAME packet enters a four-entry queue in the dispatch (FRAME_DROP when
 full) and is applied to every channel in its mask in the core cycle in which
 the timebase (bits 23:0) equals its start time, or on arrival if that time has
-passed. A phase-offset broadcast adds its value to the phase accumulator, and a
+passed. Broadcasts that fall due in the same cycle are applied one per cycle
+in queue order. A phase-offset broadcast adds its value to the phase accumulator, and a
 detuning broadcast adds its value to the frequency.
 
 5.5 Sysref

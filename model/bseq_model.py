@@ -283,10 +283,11 @@ class Core:
             self.flag(cycle, ERR_SPACING)
         self.last_start[channel] = record.start
 
-        # Commands pass the same register depth as the timebase, so a record is
-        # on time while its start has not passed. A late one plays as if it
-        # started in its dispatch cycle.
-        late = lead < 0
+        # A record needs its command and first envelope word at the channel
+        # before its start, so one dispatched less than LATE_MARGIN cycles
+        # ahead is late. A late one plays as if it started in its dispatch
+        # cycle.
+        late = lead < LATE_MARGIN
         if late:
             self.flag(cycle, ERR_LATE)
 

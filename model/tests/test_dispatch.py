@@ -112,3 +112,12 @@ def test_current_and_armed_pages_are_protected():
     words = [word for _, word in result.replies]
     assert words == [marker & 0xFFFF_FFFF, marker >> 32]
     assert [g.cycle for g in result.gates] == [100, 200]
+
+
+def test_late_margin_boundary():
+    # Records dispatched 12 and 11 cycles ahead of their starts
+    result = play([gate(200, 0), gate(172, 1), gate(174, 2)])
+    first, edge, inside = result.gates
+    assert not first.late
+    assert inside.dispatch == 162 and not inside.late
+    assert edge.dispatch == 161 and edge.late
