@@ -31,7 +31,9 @@ check-clocks           Insertion and skew at every register clock       core_clk
                        pin, SRAM clock pins included, SS and FF         lane_clkN 380 ps and 60 ps
 check-gray             Delay and bit-to-bit spread of the write         600 ps, spread 200 ps
                        pointer and of the storage-to-head path
-check-utilization      Partition rows and the band (292.14 x 107.46)    68% and 62%, 3 points either way
+check-utilization      Partition rows and the band between the          68% and 62%, 3 points either way
+                       partitions, on the measure of the floorplan
+                       check
 check-slvt             SLVT share of each level and of the die          35% of the cells
 check-reset-x          Control outputs in and after minimum resets,     No unknown value after release,
                        RTL and synthesized netlists                     interface section 9 in reset
@@ -102,29 +104,38 @@ measured length.
 3.1 Final layouts
 -----------------
 
-The results on the final layouts with extracted parasitics and built trees
-are listed below. Slacks and delays are in ps.
+The results on the final layouts of the 303.48 um die, with extracted
+parasitics and built trees, are listed below. Slacks and delays are in ps.
 
 =================  ==========================================  ====================  ====================
 Check              Figure                                      SS                    FF
 =================  ==========================================  ====================  ====================
-flat timing        Setup WNS, core_clk (func)                  +12.2                 +143.0
-flat timing        Hold WNS, core_clk (func and shift)         +20.5                 +4.8
-flat timing        Hold WNS, lane_clkN                         +23.1                 +4.9
-clocks             core_clk insertion and skew                 497.5 and 91.3        313.0 and 66.1
-clocks             lane_clkN insertion and skew                174.2 and 7.7         106.5 and 6.4
-clocks             Worst clock slew (an SRAM clock pin)        113.1                 87.7
-Gray buses         wr_gray delay and spread                    82.5 and 14.8         42.0 and 5.8
-Gray buses         Head delay and spread (worst slot, 6)       293.4 and 148.5       155.5 and 75.6
-utilization        Partition rows and band                     78.8% and 65.8%       --
-SLVT               Partition, top and die                      9.0%, 8.0%, 8.7%      --
+flat timing        Setup WNS, core_clk (func)                  +13.8                 +135.7
+flat timing        Setup WNS, lane_clkN                        +497.5                +546.2
+flat timing        Hold WNS, core_clk (func and shift)         +24.6                 +7.6
+flat timing        Hold WNS, lane_clkN                         +28.4                 +9.3
+clocks             core_clk insertion and skew                 504.2 and 99.9        306.7 and 56.8
+clocks             lane_clkN insertion and skew                172.8 and 7.2         106.8 and 6.8
+clocks             Worst clock slew (an SRAM clock pin)        118.4                 81.6
+Gray buses         wr_gray delay and spread                    83.5 and 15.1         42.5 and 5.9
+Gray buses         Head delay and spread (worst slot, 6)       318.0 and 172.7       167.0 and 89.6
+utilization        Partition rows and band                     72.6% and 64.9%       --
+SLVT               Partition, top and die                      7.3%, 10.0%, 7.9%     --
 reset              Unknown cycles and faults in reset          0 of 2,000, 0         --
 scan shift         Longest lane, core and top chains           635, 1,628, 3,693     --
 =================  ==========================================  ====================  ====================
 
-Flat timing, clocks, SLVT, reset and scan pass. Utilization fails at both
-levels. Every scan flop (62,883) is on a traced chain. The 76 drivers
-without parasitics in the flat session drive no load.
+Flat timing, clocks, Gray buses, SLVT, reset and scan pass. The partition
+fails its utilization target, and the band passes. Every scan flop (62,883)
+is on a traced chain of its own clock. The 49 drivers without parasitics
+in the flat session drive no load.
+
+The flat worst setup end is the top's reply port
+(``u_reply.reply_data[0]``), which the top's own report gives at +11.1 ps.
+The flat session takes the port budgets from the mean arrival over every
+register of the die, partitions included, which is the likely reason that
+it reads 2.7 ps more. Hold
+inside the partitions reads the same flat as alone (+7.6 ps at FF).
 
 3.2 Placement against final
 ---------------------------
@@ -135,21 +146,21 @@ ideal clocks, with the final die.
 =============================  =====================  =====================
 Figure                         Placement              Final
 =============================  =====================  =====================
-Setup WNS, SS                  -26.7 (3 ends)         +12.2
-Hold WNS, FF                   -14.5 (1,133 ends)     +4.8
-Head delay, SS                 269.9                  293.4
-Partition utilization          70.3%                  78.8%
-Band utilization               62.3%                  65.8%
+Setup WNS, SS                  +13.4                  +13.8
+Hold WNS, FF                   -14.6 (1,154 ends)     +7.6
+Head delay, SS                 310.0                  318.0
+Partition utilization          69.6%                  72.6%
+Band utilization               62.7%                  64.9%
 Scan chains traced             0 of 36                36 of 36
 =============================  =====================  =====================
 
-The placed netlists have no chains yet, so the scan check failed there, as
-it must. The placed setup miss sat in the amplitude path of channel 5
-(``u_part3/g_channel[5].u_channel.amplitude[15]``). The partition's own
-session gave that end +44.3 ps on the same placement, with the wires
-estimated in the session rather than read from a written SPEF, and the
-difference was not traced further. On the final layouts the flat session
-and the partition's own report agree (+12.2 ps at the same end).
+The placed die misses hold at the SRAM inputs, which are repaired only
+after the tree. Its netlists have no chains yet, so the scan check failed
+there, as it must. An earlier placement missed setup flat by 26.7 ps in
+the amplitude path of channel 5, where the partition's own session gave
++44.3 ps with the wires estimated in the session rather than read from a
+written SPEF. That difference was not traced further, and it is gone on
+the final layouts.
 
 4 Bad inputs
 ============
@@ -160,7 +171,7 @@ repeats them.
 =====================  =============================================  ===============================================
 Check                  Bad input                                      Message
 =====================  =============================================  ===============================================
-check-flat-timing      Session of the placed die                      FAIL func SS setup core_clk: WNS -26.7 ps
+check-flat-timing      Session of an earlier placement                FAIL func SS setup core_clk: WNS -26.7 ps
 check-clocks           Clock report with core_clk skew raised         FAIL SS core_clk: skew 127.7 ps over 120 ps
 check-clocks           Clock report cut short                         cannot check: ... has no end line
 check-gray             Final report, slot 3 bit 1 slowed to 648 ps    FAIL SS u_part2 head: delay 648.0 ps over 600 ps
@@ -175,13 +186,15 @@ check-scan-shift       Placed netlists, not yet stitched              scan_shift
 5 Open
 ======
 
-Utilization is over its target at both levels. The clock trees and the
-repairs added 16% to the partition's cell area from synthesis, and the die
-plan was drawn at the synthesized area.
+The partition's rows are 72.6% full, 1.6 points above the 71% that the
+tolerance allows. Its cell area grew 7.7% from the synthesis area of the
+die plan (7,837.5 um2) to 8,441 um2, with the trees, the hold repair and
+the port buffers.
 
-The head path's spread is 148.5 ps within a slot. Taken across all slots,
-the latest late bit less the earliest early bit, it is 202.8 ps at SS,
-which is over the limit. The check judges the spread within a slot.
+The head path's spread is 172.7 ps within a slot. Taken across all slots,
+the latest late bit less the earliest early bit, it is 228.7 ps at SS,
+which would be over the limit. The check judges the spread within a slot,
+because the head register reads one slot at a time.
 
 The constraints set no clock-path max transition, so the clock slew is
 reported and not judged.
