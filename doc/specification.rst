@@ -294,9 +294,11 @@ scan_en is held constant by case analysis in each mode.
 A lane word arrives every 2.36 core cycles. At 8 words of skew the earliest
 lane holds 8 words more than the latest. The write pointer's synchronizer and
 the registered count hide about 2 more words, the pop-to-data loop of at most
-3 core cycles another 2, and the read pointer's synchronizer 2. The buffer
-needs 14 of its 16 entries, and it flags an overflow only when a write
-overwrites an entry that has not been read.
+3 core cycles another 2, and the lane clock's phase wander 2 more. The
+buffer needs 14 of its 16 entries. The writer never stalls, so no read
+pointer is carried back into lane_clk. An overwrite is found on the core
+side, where the synchronized write pointer running more than 16 entries ahead
+of the read pointer shows it for certain, and only then is OVERFLOW set.
 
 6 Pipeline and latency
 ======================
@@ -459,14 +461,17 @@ setup.
 8.3 Gray pointer buses
 ----------------------
 
-Each elastic buffer has two Gray pointer buses, the write pointer into
-core_clk and the read pointer into lane_clk. They and the path from the
-buffer's storage to its head register are bounded by set_max_delay of 0.6 ns,
-and hold is cut on them. The bound is shorter than the core period, so a
+Each elastic buffer has one Gray pointer bus, the 5-bit write pointer into
+core_clk. The read pointer stays in core_clk, because the writer never
+stalls and the overwrite check sits on the core side. The write pointer bus
+and the path from the buffer's storage to its head register are bounded by
+set_max_delay of 0.6 ns, and hold is cut on them. The bound is shorter than the core period, so a
 pointer change settles at the capture flops before the next one is launched.
 The buffer's flops are placed in one cluster. A script on the routed database
 reports the delay and the bit-to-bit spread of each bus at both corners, and
-the spread must stay within 200 ps.
+the spread must stay within 200 ps. The head path is reported beside it, with
+its spread taken within each storage slot, since the head register reads one
+slot at a time.
 
 9 Power, layers and threshold voltages
 ======================================
