@@ -37,11 +37,11 @@ def main():
     # DEF with the kit's layer map
     options = db.LoadLayoutOptions()
     config = options.lefdef_config
-    # LEF paths count from the DEF's folder unless they are absolute, and
-    # masters without a layout keep their LEF outline and pins.
+    # LEF paths count from the DEF's folder unless they are absolute.
+    # Masters without a layout stay empty, because the SRAMs' LEF pins sit
+    # closer to their supply pins than the deck allows between M4 ends.
     config.lef_files = [os.path.abspath(path) for path in args.lef]
     config.read_lef_with_def = False
-    config.macro_resolution_mode = 1
     config.produce_cell_outlines = False
     config.produce_placement_blockages = False
     config.produce_regions = False

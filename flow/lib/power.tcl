@@ -35,7 +35,10 @@ proc build_block_grid {} {
 # Cell rows get rails, M5 and M6 straps as in the partition, and the top
 # supply runs on M8 and M9, with the M9 straps as pins. The via pitches
 # keep V6 to V8 at the spacing that the deck checks, which pdngen's
-# default arrays break.
+# default arrays break. The stacks from M6 to M9 are held to two columns,
+# because their M7 pads would otherwise span the M9 strap (1.6 um) and
+# break the deck's 0.64 um width limit on M7. The V6 cuts of these stacks
+# are 0.288 um bars, hence the 0.34 um column pitch.
 proc build_top_grid {} {
     connect_supplies
     define_pdn_grid -name top -voltage_domains CORE -pins M9
@@ -48,13 +51,13 @@ proc build_top_grid {} {
     add_pdn_connect -grid top -layers {M1 M2}
     add_pdn_connect -grid top -layers {M2 M5}
     add_pdn_connect -grid top -layers {M5 M6}
-    add_pdn_connect -grid top -layers {M6 M9} -cut_pitch 0.114
+    add_pdn_connect -grid top -layers {M6 M9} -cut_pitch {0.34 0.114} -max_columns 2
     add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
     # Partitions present their supply as M6 straps, crossed by the M9
     # straps and joined by via stacks through M7 and M8.
     define_pdn_grid -name partitions -voltage_domains CORE -macro -cells bseq_part
-    add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch 0.114
+    add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch {0.34 0.114} -max_columns 2
 
     # SRAM supply pins run along M4 and meet the M5 straps.
     define_pdn_grid -name srams -voltage_domains CORE -macro -cells {fakeram.*}
