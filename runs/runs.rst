@@ -7,10 +7,13 @@
 Implementation runs
 ======================
 
-Both levels are built by ``make ci-flow`` from synthesis through placement.
-Every run below used the slow corner (SS) with LVT and SLVT cells, 5% OCV,
-the SDC's setup uncertainty and ideal clocks, on 8 threads. Slacks are the
-worst of each clock's path group, in ps.
+Both levels are built by ``make ci-flow`` from synthesis to GDS and their
+hand-off views. Up to placement every run below used the slow corner (SS)
+with LVT and SLVT cells, 5% OCV, the SDC's setup uncertainty and ideal
+clocks, on 8 threads. From the clock tree on, the flow repairs at SS and FF
+in one session on propagated clocks. Slacks are the worst of each clock's
+path group, in ps, and from run 11 on sign-off's worst over all modes and
+corners where sign-off ran.
 
 1 Run table
 ===========
@@ -30,10 +33,19 @@ Run  Level      Stage       Change                                         Resul
 8    top        place       Crosstalk cures off                            core_clk -42.3, 3,009 buffers        top_place.rst
 9    both       place       Die of run 3, RTL of the day                   part +30.8, top +23.1                placed_results.rst
 10   both       check       Floorplan check on good and broken DEFs        passes, and fails on each fault      placed_results.rst
+11   part       route       First back end, die of run 3                   hold -44.7, 792 V1.S.2 markers       part_route.rst
+12   part       route       Scan_in buffers kept, shift hold, no FAx1      +16.2 / +4.1, drc clean              part_route.rst
+13   both       floorplan   Die derived from the synthesis without FAx1    303.48 um square                     part_route.rst
+14   top        cts         Trunk, then gated nets listed as tree roots    skew 362.5, core_clk -73.1           top_route.rst
+15   top        route       Partitions by place_macro, banks a row apart   no router violation                  top_route.rst
+16   top        route       Setup repair after hold, repair after routing  -25.5 before, +11.1 after            top_route.rst
+17   both       cts         Chains ordered by clock leaf                   hold buffers -36% and -46%           part_route.rst, top_route.rst
+18   both       sign-off    Whole sign-off of run 17                       top drc fails 3 rules of the grid    part_route.rst, top_route.rst
+19   both       sign-off    Top via stacks two columns, SRAM cells empty   layout checks pass, bench open       part_route.rst, top_route.rst
 ===  =========  ==========  =============================================  ===================================  ==========================
 
 2 Pictures
 ==========
 
-``bseq_part.png`` and ``bseq_top.png`` show the placed levels of run 9,
-with the supply straps hidden.
+``bseq_part.png`` and ``bseq_top.png`` show the routed levels of run 17,
+before fill, with the supply straps hidden.
