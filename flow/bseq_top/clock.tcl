@@ -4,9 +4,9 @@
 
 source flow/lib/die_plan.tcl
 
-set block      [ord::get_db_block]
-set trunk_cell BUFx12_ASAP7_75t_SL
-set tree_cell  BUFx12_ASAP7_75t_L
+set block            [ord::get_db_block]
+set trunk_cell       BUFx12_ASAP7_75t_SL
+set tree_cell        BUFx12_ASAP7_75t_L
 set sram_lead_levels 1
 
 # insert_buffer may hand back either kind of instance handle

@@ -96,6 +96,9 @@ proc read_constraints {sdc_file} {
         set_timing_derate -cell_delay -late  $late  $sram_cells
     }
     source $platform_dir/setRC.tcl
+
+    # The platform prices clock wires at 51 ohm/um, where the trees run on
+    # M5 at 19, so estimates take M5's values.
     set_wire_rc -clock -layer M5
     tool_settings
 }
@@ -204,9 +207,11 @@ proc report_clock_trees {stage} {
 # --------------------------------------------------------------------------
 
 # Scan outputs have no path until the chains are stitched after placement,
-# so they may stay unconstrained before that. A partition's lane_rst_n pin
-# has no check in the partition's view, because its bound to the reset
-# synchronizer (set_max_delay) lives in the partition's own constraints.
+# so they may stay unconstrained before that. Once scan_en is left free,
+# the pins that it reaches have no input delay behind them either. A
+# partition's lane_rst_n pin has no check in the partition's view, because
+# its bound to the reset synchronizer (set_max_delay) lives in the
+# partition's own constraints.
 proc allowed_unconstrained {name} {
     global scan_stitched scan_enable_free
     if {[info exists scan_enable_free] && ([string match */SE $name] || [string match */scan_en $name])} {

@@ -13,6 +13,7 @@ load_stage groute
 read_tree_constraints $::env(SDC_FILE)
 set_dont_use $dont_use_cells
 
+# Route plan
 set dir [stage_dir route]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
