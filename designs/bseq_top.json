@@ -40,12 +40,15 @@
   ],
   "bench": {
     "top": "bseq_tb",
-    "files": ["tb/bseq_tb.sv"],
-    "inc": [],
+    "files": ["tb/bseq_tb_pkg.sv", "tb/lane_driver.sv", "tb/reply_sink.sv",
+              "tb/dac_monitor.sv", "tb/bseq_tb.sv"],
+    "inc": ["tb"],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=gates", "+test=frames", "+test=pages",
+                 "+test=reply", "+test=lanes", "+test=skew", "+test=reset_lane",
+                 "+test=reset_core", "+test=reset_all", "+test=reset_transfer"]
   },
   "spec": "doc/specification.rst",
   "model": "model/bseq_model.py",

@@ -78,25 +78,22 @@ module dac_monitor
     endcase
   endfunction
 
-  // The reference runs in one process only, because every call site of a
-  // function this large would be compiled in full.
-  bit     check_pending = 1'b0;
-  longint check_last    = 0;
+  // one caller of check, so it is built once
+  bit     check_request = 1'b0;
+  longint check_from;
 
-  always begin : checker
-    wait (check_pending);
-    check(check_last);
-    check_pending = 1'b0;
+  initial forever begin
+    wait (check_request);
+    check(check_from);
+    check_request = 1'b0;
   end
 
-  task automatic run_check(longint last);
-    check_last    = last;
-    check_pending = 1'b1;
-    wait (!check_pending);
-  endtask
-
   always @(negedge core_rst_n) begin
-    if (window_first >= 0 && cycle - 17 > checked_until) run_check(cycle - 17);
+    if (window_first >= 0 && cycle - 17 > checked_until) begin
+      check_from    = cycle - 17;
+      check_request = 1'b1;
+      wait (!check_request);
+    end
     window_first  = -1;
     events.delete();
     fall_cycle    = cycle;
@@ -415,15 +412,5 @@ module dac_monitor
       end
     end
   endfunction
-
-  // one caller of check, so it is built once
-  bit     check_request = 1'b0;
-  longint check_from;
-
-  initial forever begin
-    wait (check_request);
-    check(check_from);
-    check_request = 1'b0;
-  end
 
 endmodule
