@@ -39,6 +39,16 @@ module dac_monitor
     bit                  done;
   } event_t;
 
+  // Reference state carried from one check to the next
+  logic [31:0] ref_phase  [CHANNELS];
+  logic [31:0] ref_freq   [CHANNELS];
+  bit          ref_busy   [CHANNELS];
+  record_t     ref_record [CHANNELS];
+  longint      ref_start  [CHANNELS];
+  int          ref_sample [CHANNELS];
+  int          ref_next   = 0;
+  longint      ref_cycle  = 0;
+
   // ==========================================================================
   // Capture
   // ==========================================================================
@@ -50,6 +60,7 @@ module dac_monitor
   bit          env_known [PARTS][ENV_WORDS];
 
   event_t      events[$];
+  event_t      late_events[$];
   longint      window_first  = -1;
   longint      fall_cycle    = -1;
   longint      release_cycle = -1;
@@ -96,6 +107,7 @@ module dac_monitor
     end
     window_first  = -1;
     events.delete();
+    late_events.delete();
     fall_cycle    = cycle;
     reset_seen    = 1'b1;
     zero_reported = 1'b0;
@@ -105,6 +117,14 @@ module dac_monitor
     release_cycle = cycle;
     window_first  = cycle;
     checked_until = cycle - 1;
+    ref_cycle     = cycle;
+    ref_next      = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      ref_phase[c] = '0;
+      ref_freq[c]  = '0;
+      ref_busy[c]  = 1'b0;
+      ref_start[c] = -1;
+    end
   end
 
   // Outputs are judged only once a reset has acted, from the 16th cycle
@@ -136,18 +156,26 @@ module dac_monitor
   function automatic void forget();
     window_first = -1;
     events.delete();
+    late_events.delete();
   endfunction
 
   // ==========================================================================
   // Events
   // ==========================================================================
 
+  // Late starts wait in a list of their own until the pins show them.
   function automatic void add_event(event_t item);
     int position = events.size();
-    while (position > 0 && events[position - 1].cycle > item.cycle) position--;
     item.placed  = item.late ? -1 : item.cycle;
     item.latency = -1;
     item.done    = 1'b0;
+    if (item.late) begin
+      late_events.push_back(item);
+      return;
+    end
+    if (item.cycle < ref_cycle)
+      fail($sformatf("event for cycle %0d added after the reference passed it", item.cycle));
+    while (position > ref_next && events[position - 1].cycle > item.cycle) position--;
     events.insert(position, item);
   endfunction
 
@@ -212,23 +240,29 @@ module dac_monitor
     return here + (((next - here) * t) >>> step);
   endfunction
 
-  // Sample of a gate started in the cycle of the state given, m cycles on,
-  // with nothing else acting on the channel.
+  // Sample m of a gate started in the cycle of the state given, with
+  // nothing else acting on the channel.
   function automatic logic [15:0] lone_sample(event_t item, logic [31:0] phase,
                                               logic [31:0] frequency, int m);
-    logic [31:0] offset = item.record.phase_apply ? {item.phase, 4'b0} : 32'h0;
-    logic [31:0] p = (item.record.phase_reset ? 32'h0 : phase) + frequency + offset;
-    logic [31:0] f = item.record.detune_load ? {item.detune_value, 4'b0} : frequency;
+    logic [31:0] offset;
+    logic [31:0] p;
+    logic [31:0] f;
+    offset = item.record.phase_apply ? {item.phase, 4'b0} : 32'h0;
+    p = (item.record.phase_reset ? 32'h0 : phase) + frequency + offset;
+    f = item.record.detune_load ? {item.detune_value, 4'b0} : frequency;
     for (int j = 0; j < m; j++) p = p + f;
     if (m >= record_cycles(item.record)) return 16'h0;
-    return product(amplitude(p), envelope(int'(item.channel) / CPP, item.record, m));
+    return product(amplitude(p), envelope(item.channel / CPP, item.record, m));
   endfunction
 
-  function automatic bit late_start_fits(event_t item, longint k, logic [31:0] phase,
-                                         logic [31:0] frequency);
+  // A late start is placed in the first cycle from which the pins show its
+  // first samples, which must not all be zero.
+  function automatic bit late_start_fits(event_t item, longint k);
     bit nonzero = 1'b0;
+    if (k + START_LATENCY + MATCH_SPAN >= cycle) return 1'b0;
     for (int m = 0; m < MATCH_SPAN; m++) begin
-      logic [15:0] value = lone_sample(item, phase, frequency, m);
+      logic [15:0] value;
+      value = lone_sample(item, ref_phase[item.channel], ref_freq[item.channel], m);
       if (observed[item.channel][int'(k + START_LATENCY + m) & RING_MASK] !== value)
         return 1'b0;
       if (value != 16'h0) nonzero = 1'b1;
@@ -236,128 +270,127 @@ module dac_monitor
     return nonzero;
   endfunction
 
-  // Runs the reference over cycles window_first..last and compares every
-  // channel with the DAC pins START_LATENCY cycles later.
+  // Advances the reference from where the last check stopped to cycle last
+  // and compares every channel with the DAC pins START_LATENCY cycles later.
   function automatic void check(longint last);
-    logic [31:0] phase     [CHANNELS];
-    logic [31:0] frequency [CHANNELS];
-    int          gate      [CHANNELS];
-    int          sample    [CHANNELS];
-    int          reported  [CHANNELS];
-    int          next_event = 0;
-    longint      first = window_first;
-    longint      report_from = checked_until + 1;
+    int     reported [CHANNELS];
+    longint report_from = ref_cycle;
 
+    // A late start needs MATCH_SPAN captured samples past the cycle in which
+    // it is tried, so the reference stops that far behind the pins.
+    if (last > cycle - START_LATENCY - MATCH_SPAN - 1)
+      last = cycle - START_LATENCY - MATCH_SPAN - 1;
     mismatches = 0;
-    if (first < 0 || last < report_from) return;
-    checked_until = last;
-    if (last - report_from > RING - 64) begin
-      fail($sformatf("%0d cycles to compare, more than the capture holds", last - report_from));
-      return;
-    end
-    if (last + START_LATENCY >= cycle) begin
-      fail("check window reaches past the captured cycles");
-      return;
-    end
+    if (window_first < 0 || last < ref_cycle) return;
+    if (last - ref_cycle > RING - 64)
+      fail($sformatf("%0d cycles to compare, more than the capture holds", last - ref_cycle));
+    foreach (reported[c]) reported[c] = 0;
 
-    for (int c = 0; c < CHANNELS; c++) begin
-      phase[c] = '0; frequency[c] = '0; gate[c] = -1; sample[c] = 0; reported[c] = 0;
-    end
-    while (next_event < events.size() && events[next_event].cycle < first) begin
-      if (!events[next_event].late)
-        fail($sformatf("event at cycle %0d lies before the window at %0d",
-                       events[next_event].cycle, first));
-      next_event++;
-    end
-
-    for (longint k = first; k <= last; k++) begin
+    for (longint k = ref_cycle; k <= last; k++) begin
       logic [31:0] offset [CHANNELS];
       logic [31:0] added  [CHANNELS];
       int          start  [CHANNELS];
+      bit          late   [CHANNELS];
 
       for (int c = 0; c < CHANNELS; c++) begin
-        offset[c] = '0; added[c] = '0; start[c] = -1;
+        offset[c] = '0; added[c] = '0; start[c] = -1; late[c] = 1'b0;
       end
 
-      // late starts placed where the pins show them
-      foreach (events[i]) begin
-        if (events[i].late && events[i].placed < 0 && events[i].cycle <= k &&
-            late_start_fits(events[i], k, phase[events[i].channel],
-                            frequency[events[i].channel]))
-          events[i].placed = k;
-        if (events[i].late && events[i].placed == k) start[events[i].channel] = i;
-      end
-
-      while (next_event < events.size() && events[next_event].cycle == k) begin
-        if (events[next_event].broadcast) begin
-          for (int c = 0; c < CHANNELS; c++) begin
-            if (events[next_event].mask[c] && events[next_event].detune)
-              added[c] += events[next_event].value;
-            else if (events[next_event].mask[c])
-              offset[c] += events[next_event].value;
-          end
-        end else if (!events[next_event].late) begin
-          start[events[next_event].channel] = next_event;
+      foreach (late_events[i]) begin
+        if (late_events[i].placed < 0 && late_events[i].cycle <= k &&
+            late_start_fits(late_events[i], k))
+          late_events[i].placed = k;
+        if (late_events[i].placed == k) begin
+          start[late_events[i].channel] = i;
+          late[late_events[i].channel]  = 1'b1;
         end
-        next_event++;
+      end
+
+      while (ref_next < events.size() && events[ref_next].cycle <= k) begin
+        if (events[ref_next].broadcast) begin
+          for (int c = 0; c < CHANNELS; c++) begin
+            if (events[ref_next].mask[c] && events[ref_next].detune)
+              added[c] += events[ref_next].value;
+            else if (events[ref_next].mask[c])
+              offset[c] += events[ref_next].value;
+          end
+        end else begin
+          start[events[ref_next].channel] = ref_next;
+          late[events[ref_next].channel]  = 1'b0;
+        end
+        ref_next++;
       end
 
       for (int c = 0; c < CHANNELS; c++) begin
-        logic [31:0] p = phase[c];
-        logic [31:0] f = frequency[c];
-        logic [15:0] value = 16'h0;
+        logic [31:0] p;
+        logic [31:0] f;
+        logic [15:0] value;
+        p     = ref_phase[c];
+        f     = ref_freq[c];
+        value = 16'h0;
         if (start[c] >= 0) begin
-          event_t item = events[start[c]];
+          event_t item;
+          item = late[c] ? late_events[start[c]] : events[start[c]];
           if (item.record.phase_apply) offset[c] += {item.phase, 4'b0};
           if (item.record.phase_reset) p = '0;
           if (item.record.detune_load) f = {item.detune_value, 4'b0};
-          gate[c]   = start[c];
-          sample[c] = 0;
+          ref_busy[c]   = 1'b1;
+          ref_record[c] = item.record;
+          ref_start[c]  = k;
+          ref_sample[c] = 0;
         end
-        phase[c]     = p + frequency[c] + offset[c];
-        frequency[c] = f + added[c];
+        ref_phase[c] = p + ref_freq[c] + offset[c];
+        ref_freq[c]  = f + added[c];
 
-        if (gate[c] >= 0) begin
-          record_t record = events[gate[c]].record;
-          value = product(amplitude(phase[c]), envelope(c / CPP, record, sample[c]));
-          sample[c]++;
-          if (sample[c] >= record_cycles(record)) gate[c] = -1;
+        if (ref_busy[c]) begin
+          value = product(amplitude(ref_phase[c]),
+                          envelope(c / CPP, ref_record[c], ref_sample[c]));
+          ref_sample[c]++;
+          if (ref_sample[c] >= record_cycles(ref_record[c])) ref_busy[c] = 1'b0;
         end
         expected[c][int'(k) & RING_MASK] = value;
 
-        if (k >= report_from &&
+        if (k + RING - 64 > last &&
             observed[c][int'(k + START_LATENCY) & RING_MASK] !== value) begin
           mismatches++;
           if (reported[c] < REPORT_LIMIT)
             fail($sformatf("channel %0d cycle %0d: expected %h, DAC shows %h (gate of cycle %0d)",
                            c, k + START_LATENCY, value,
                            observed[c][int'(k + START_LATENCY) & RING_MASK],
-                           (gate[c] >= 0) ? events[gate[c]].placed : -1));
+                           ref_busy[c] || value != 0 ? ref_start[c] : -1));
           reported[c]++;
         end
       end
     end
+    ref_cycle     = last + 1;
+    checked_until = last;
 
-    foreach (events[i]) begin
-      if (events[i].late && events[i].placed < 0 && !events[i].done &&
-          events[i].cycle + LATE_WINDOW < last) begin
-        events[i].done = 1'b1;
+    foreach (late_events[i]) begin
+      if (late_events[i].placed < 0 && !late_events[i].done &&
+          late_events[i].cycle + LATE_WINDOW < last) begin
+        late_events[i].done = 1'b1;
         fail($sformatf("late record for channel %0d never started (expected from cycle %0d)",
-                       events[i].channel, events[i].cycle));
+                       late_events[i].channel, late_events[i].cycle));
       end
     end
 
-    measure_latency(first, last);
+    measure_latency(last);
 
-    // Where every start was seen at one other latency, the count of samples
-    // that differ at that latency tells a delay apart from wrong values.
+    // Where every start was seen at one other latency, the samples that
+    // differ at that latency tell a delay apart from wrong values.
     if (mismatches > 0 && latency_seen > 0 && latency_min == latency_max &&
         latency_min != START_LATENCY) begin
       int shifted = 0;
       for (longint k = report_from; k <= last; k++)
         for (int c = 0; c < CHANNELS; c++)
           if (observed[c][int'(k + latency_min) & RING_MASK] !==
-              expected[c][int'(k) & RING_MASK]) shifted++;
+              expected[c][int'(k) & RING_MASK]) begin
+            if (shifted < 12)
+              $display("%0t NOTE [%s]   channel %0d reference cycle %0d: expected %h, DAC shows %h",
+                       $time, test_name, c, k, expected[c][int'(k) & RING_MASK],
+                       observed[c][int'(k + latency_min) & RING_MASK]);
+            shifted++;
+          end
       $display("%0t NOTE [%s] every start measured at %0d cycles; at that latency %0d samples differ",
                $time, test_name, latency_min, shifted);
     end
@@ -367,8 +400,7 @@ module dac_monitor
   // Start latency at the pins
   // ==========================================================================
 
-  function automatic int span_of(int index);
-    event_t item = events[index];
+  function automatic int span_of(event_t item, int index);
     int span = record_cycles(item.record);
     for (int i = index + 1; i < events.size(); i++) begin
       if (!events[i].broadcast && events[i].channel == item.channel &&
@@ -380,36 +412,51 @@ module dac_monitor
     return (span < MATCH_SPAN) ? span : MATCH_SPAN;
   endfunction
 
-  function automatic void measure_latency(longint first, longint last);
-    latency_min = 1 << 30; latency_max = -1; latency_seen = 0; latency_unclear = 0;
-    foreach (events[i]) begin
-      int     hits = 0;
-      int     found   = -1;
-      longint s       = events[i].placed;
-      int     span;
-      if (events[i].broadcast || events[i].done || s < 0) continue;
-      if (s <= first || s + LATENCY_HIGH + MATCH_SPAN > last + START_LATENCY) continue;
-      span = span_of(i);
-      if (span < 1) continue;
-      for (int latency = LATENCY_LOW; latency <= LATENCY_HIGH; latency++) begin
-        bit same = 1'b1;
-        for (int j = -1; j < span && same; j++)
-          same = observed[events[i].channel][int'(s + latency + j) & RING_MASK] ===
-                 expected[events[i].channel][int'(s + j) & RING_MASK];
-        if (same) begin
-          hits++;
-          found = latency;
-        end
+  // The latency of a start is the one shift at which the pins repeat the
+  // reference from the cycle before the start over its first samples.
+  function automatic int latency_of(event_t item, int span, output int hits);
+    int found = -1;
+    hits = 0;
+    for (int latency = LATENCY_LOW; latency <= LATENCY_HIGH; latency++) begin
+      bit same = 1'b1;
+      for (int j = -1; j < span && same; j++)
+        same = observed[item.channel][int'(item.placed + latency + j) & RING_MASK] ===
+               expected[item.channel][int'(item.placed + j) & RING_MASK];
+      if (same) begin
+        hits++;
+        found = latency;
       end
-      events[i].done = 1'b1;
-      if (hits == 1) begin
-        events[i].latency = found;
+    end
+    return (hits == 1) ? found : -1;
+  endfunction
+
+  function automatic void measure_latency(longint last);
+    latency_min = 1 << 30; latency_max = -1; latency_seen = 0; latency_unclear = 0;
+    for (int i = 0; i < events.size() + late_events.size(); i++) begin
+      bit     is_late = i >= events.size();
+      event_t item;
+      int     span;
+      int     hits;
+      item = is_late ? late_events[i - events.size()] : events[i];
+      if (item.broadcast || item.done || item.placed < 0) continue;
+      if (item.placed <= window_first ||
+          item.placed + LATENCY_HIGH + MATCH_SPAN > last + START_LATENCY) continue;
+      span = is_late ? MATCH_SPAN : span_of(item, i);
+      if (span < 1) continue;
+      item.done    = 1'b1;
+      item.latency = latency_of(item, span, hits);
+      if (item.latency >= 0) begin
         latency_seen++;
-        if (found < latency_min) latency_min = found;
-        if (found > latency_max) latency_max = found;
+        if (item.latency < latency_min) latency_min = item.latency;
+        if (item.latency > latency_max) latency_max = item.latency;
       end else begin
+        if (latency_unclear < 8)
+          $display("%0t NOTE [%s] start of channel %0d in cycle %0d not seen at the pins (%0d matching latencies)",
+                   $time, test_name, item.channel, item.placed, hits);
         latency_unclear++;
       end
+      if (is_late) late_events[i - events.size()] = item;
+      else         events[i] = item;
     end
   endfunction
 

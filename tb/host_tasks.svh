@@ -326,6 +326,24 @@
     check_time("timebase after sysref");
   endtask
 
+  // A core reset before a playback test clears every phase and frequency,
+  // so one test's misses do not carry into the next. The RAMs keep their
+  // contents, and the presets are written again all the same.
+  task automatic fresh_state(logic [31:0] time_load = 32'h0000_4000);
+    lanes.wait_drained();
+    wait_cycles(200);
+    hold_core_reset(CORE_RESET_MIN + 8);
+    sink.clear();
+    scratch_model    = '0;
+    last_frame_cycle = 0;
+    wait_lock("core reset before the test");
+    align_timebase(time_load);
+    for (int i = 0; i < PRESETS; i++) begin
+      preset_write(i, 1'b0, preset_model[0][i]);
+      preset_write(i, 1'b1, preset_model[1][i]);
+    end
+  endtask
+
   task automatic bring_up(logic [31:0] time_load = 32'h0000_1000);
     sink.mode     = READY_HIGH;
     sink.checking = 1'b1;

@@ -65,14 +65,17 @@
 
   task automatic test_same_start();
     logic [63:0] records[$];
-    logic [23:0] base = schedule_base();
-    longint      from = cycle_at(base);
+    logic [23:0] base;
+    longint      from;
 
     begin_test("gates_same_start");
+    fresh_state();
+    base = schedule_base();
+    from = cycle_at(base);
     for (int c = 0; c < CHANNELS; c++)
-      records.push_back(random_gate(base, c));
+      records.push_back(random_gate(base, c, 3, 2, 1));
     for (int k = 1; k <= 3; k++)
-      records.push_back(random_gate(base + 24'(20 * k), 0));
+      records.push_back(random_gate(base + 24'(20 * k), 0, 2, 2, 1));
 
     // detuning preset loaded at a start, kept by the next gate
     records.push_back(make_record(base + 24'd100, 5, 3, 2, 1, 7, 9, 1'b1, 1'b1, 1'b1));
@@ -88,22 +91,24 @@
   // partition fetch continuation words.
   task automatic test_tag_offsets();
     logic [63:0] records[$];
-    logic [23:0] base = schedule_base(2500);
+    logic [23:0] base;
 
     begin_test("gates_tag_offsets");
+    fresh_state();
+    base = schedule_base(2500);
     for (int d = 0; d < 8; d++) begin
       logic [23:0] first  = base + 24'(240 * d);
       int          part   = d % PARTS;
       int          tested = part * CPP + (d % CPP);
       records.push_back(make_record(first, tested, 0, 8, 1, d, d, 1'b1, 1'b1, 1'b1));
-      records.push_back(make_record(first + 24'(20 + d), tested, 16 + d, 3, 0, d + 8, d,
+      records.push_back(make_record(first + 24'(20 + d), tested, 16 + d, 3, 1, d + 8, d,
                                     1'b1, 1'b0, 1'b0));
       for (int x = 0; x < CPP; x++) begin
         int other = part * CPP + x;
         if (other == tested) continue;
-        records.push_back(make_record(first + 24'(1 + x), other, 24 + x, 4, 0, x, x,
+        records.push_back(make_record(first + 24'(1 + x), other, 24 + x, 4, 1, x, x,
                                       1'b1, 1'b1, 1'b0));
-        records.push_back(make_record(first + 24'(22 + d + x), other, 30 + x, 4, 0, x + 1,
+        records.push_back(make_record(first + 24'(22 + d + x), other, 30 + x, 4, 1, x + 1,
                                       x, 1'b1, 1'b0, 1'b0));
       end
     end
@@ -120,14 +125,18 @@
     logic [63:0] records[$];
     logic [63:0] all[$];
     logic [63:0] dropped;
-    logic [23:0] base = schedule_base(2000);
-    logic [23:0] short_at = base + 24'(MIN_SPACING * 6 + 400);
-    logic [23:0] queue_at = short_at + 24'd400;
+    logic [23:0] base;
+    logic [23:0] short_at;
+    logic [23:0] queue_at;
 
     begin_test("gates_spacing_queue");
+    fresh_state();
+    base = schedule_base(2000);
+    short_at = base + 24'(MIN_SPACING * 6 + 400);
+    queue_at = short_at + 24'd400;
     for (int round = 0; round < 6; round++)
       for (int c = 0; c < MIN_SPACING && c < CHANNELS; c++)
-        records.push_back(random_gate(base + 24'(MIN_SPACING * round + c), c, 2, 1));
+        records.push_back(random_gate(base + 24'(MIN_SPACING * round + c), c, 1, 1, 1));
     records.push_back(random_gate(short_at, CHANNELS - 3, 3, 1));
     records.push_back(random_gate(short_at + 24'd12, CHANNELS - 3, 3, 1));
     records.push_back(make_record(queue_at, CHANNELS - 2, 4, 2, 2, 3, 3, 1'b1, 1'b1, 1'b1));
@@ -169,7 +178,7 @@
     longint      second_late = -1;
 
     begin_test("gates_late_wrap");
-    align_timebase(32'h12FF_F800);
+    fresh_state(32'h12FF_F800);
     now = time_now();
     late.push_back(make_record(now[23:0] - 24'd300, 2, 5, 2, 1, 11, 12, 1'b1, 1'b1, 1'b1));
     late.push_back(make_record(now[23:0] - 24'd299, 9, 6, 2, 1, 13, 14, 1'b1, 1'b1, 1'b1));
@@ -189,10 +198,10 @@
     stop_run();
     check_window("late record and wrap");
 
-    foreach (monitor.events[i]) begin
-      if (monitor.events[i].group != 1) continue;
-      if (monitor.events[i].channel == 2) first_late = monitor.events[i].placed;
-      if (monitor.events[i].channel == 9) second_late = monitor.events[i].placed;
+    foreach (monitor.late_events[i]) begin
+      if (monitor.late_events[i].group != 1) continue;
+      if (monitor.late_events[i].channel == 2) first_late = monitor.late_events[i].placed;
+      if (monitor.late_events[i].channel == 9) second_late = monitor.late_events[i].placed;
     end
     if (first_late < 0 || second_late < 0 || second_late < first_late)
       fail($sformatf("late records started in cycles %0d and %0d, expected both in record order",
@@ -215,9 +224,11 @@
 
   task automatic test_broadcasts();
     logic [63:0] records[$];
-    logic [23:0] base = schedule_base(2000);
+    logic [23:0] base;
 
     begin_test("frames_broadcast");
+    fresh_state();
+    base = schedule_base(2000);
     for (int i = 0; i < 4 * CHANNELS; i++)
       records.push_back(random_gate(base + 24'(6 * i), i % CHANNELS));
     sort_by_start(records, base);
@@ -241,10 +252,12 @@
   // detuning broadcast, each in one cycle on one channel.
   task automatic test_same_cycle();
     logic [63:0] records[$];
-    logic [23:0] base = schedule_base(1500);
+    logic [23:0] base;
     logic [CHANNELS-1:0] one = '0;
 
     begin_test("frames_same_cycle");
+    fresh_state();
+    base = schedule_base(1500);
     records.push_back(make_record(base, 4, 2, 2, 1, 20, 21, 1'b1, 1'b0, 1'b0));
     records.push_back(make_record(base + 24'd40, 4, 3, 2, 1, 22, 23, 1'b1, 1'b0, 1'b1));
     records.push_back(make_record(base + 24'd80, 13, 4, 2, 1, 24, 25, 1'b0, 1'b1, 1'b1));
@@ -271,9 +284,11 @@
   // Five frames queued at once: the fifth finds the queue full.
   task automatic test_frame_drop();
     logic [63:0] records[$];
-    logic [23:0] base = schedule_base(1200);
+    logic [23:0] base;
 
     begin_test("frames_drop");
+    fresh_state();
+    base = schedule_base(1200);
     for (int c = 0; c < CHANNELS; c++)
       records.push_back(random_gate(base + 24'(c), c));
     load_page(0, records);
@@ -293,10 +308,12 @@
   // realignment disabled it changes nothing.
   task automatic test_sysref();
     logic [63:0] records[$];
-    logic [23:0] base = schedule_base(1500);
+    logic [23:0] base;
     longint      sample_cycle;
 
     begin_test("frames_sysref");
+    fresh_state();
+    base = schedule_base(1500);
     for (int i = 0; i < 3 * CHANNELS; i++)
       records.push_back(random_gate(base + 24'(12 * i), i % CHANNELS));
     load_page(0, records);

@@ -17,10 +17,12 @@
     logic [63:0] first_page[$];
     logic [63:0] second_page[$];
     logic [63:0] spare[$];
-    logic [23:0] base = schedule_base(3000);
+    logic [23:0] base;
     logic [23:0] last_start;
 
     begin_test("pages_protect");
+    fresh_state();
+    base = schedule_base(3000);
     for (int i = 0; i < FIRST; i++)
       first_page.push_back(random_gate(base + 24'(4 * i), i % CHANNELS));
     for (int i = 0; i < SECOND; i++)
@@ -75,13 +77,15 @@
     logic [63:0] late[$];
     logic [63:0] ontime[$];
     logic [63:0] second_page[$];
-    logic [23:0] base = schedule_base(2500);
+    logic [23:0] base;
     logic [23:0] late_start;
     longint      arm_cycle;
     longint      first_late  = -1;
     longint      second_late = -1;
 
     begin_test("pages_late");
+    fresh_state();
+    base = schedule_base(2500);
     for (int i = 0; i < CHANNELS; i++)
       first_page.push_back(random_gate(base + 24'(3 * i), i));
     late_start = base + 24'(3 * CHANNELS + 150);
@@ -108,10 +112,10 @@
     stop_run();
     check_window("late page");
 
-    foreach (monitor.events[i]) begin
-      if (monitor.events[i].group != 2) continue;
-      if (monitor.events[i].channel == 3)  first_late  = monitor.events[i].placed;
-      if (monitor.events[i].channel == 17) second_late = monitor.events[i].placed;
+    foreach (monitor.late_events[i]) begin
+      if (monitor.late_events[i].group != 2) continue;
+      if (monitor.late_events[i].channel == 3)  first_late  = monitor.late_events[i].placed;
+      if (monitor.late_events[i].channel == 17) second_late = monitor.late_events[i].placed;
     end
     if (first_late < 0 || second_late < 0 || second_late < first_late)
       fail($sformatf("late records started in cycles %0d and %0d, expected both in record order",
@@ -126,15 +130,17 @@
     localparam int SHAPE_AT = 128;
     logic [63:0] records[$];
     logic [27:0] old_phase;
-    logic [23:0] base = schedule_base(2500);
+    logic [23:0] base;
     longint      from;
     real         rate;
     int          low, high;
     beat_t       packet[$];
 
     begin_test("pages_busy_playback");
+    fresh_state();
+    base = schedule_base(2500);
     for (int i = 0; i < PAGE_RECORDS; i++)
-      records.push_back(random_gate(base + 24'(i), i % CHANNELS));
+      records.push_back(random_gate(base + 24'(i), i % CHANNELS, 2, 2, 1));
     load_page(0, records);
     lanes.wait_drained();
     start_run(0);
