@@ -113,7 +113,9 @@ has an entry. So the deskew never locks on markers more than 8 words apart.
 While locked, a beat whose four entries are not all markers in the marker
 position, or in which only some entries are markers, drops lock and sets
 LOCK_LOST. Marker beats are never delivered to the packet decoder. A lane
-that unlocks or is reset also drops the deskew's lock, without an error.
+reset drops the deskew's lock without an error. A deframer that loses its
+lock while its lane is not in reset (a missing marker, as after a slip of one
+word) also drops the deskew's lock and sets LOCK_LOST.
 
 3 Packets
 =========
@@ -225,7 +227,8 @@ Bit   Name          Set when
 1     REPLY_DROP    A readback found too little free space in the reply FIFO
 2     LATE          A record was dispatched too late to start at its time
 3     SPACING       Two starts on one channel less than 20 cycles apart
-4     LOCK_LOST     The deskew lost lock on a marker mismatch
+4     LOCK_LOST     The deskew lost lock on a marker mismatch or a deframer
+                    lost lock outside a lane reset
 5     SKEW          A held marker was discarded during the deskew search
 6     OVERFLOW      An elastic buffer entry was overwritten before it was read
 7     SYSREF        Sysref during playback at a timebase out of alignment
