@@ -28,6 +28,12 @@ package bseq_tb_pkg;
   localparam int LANE_RESET_MIN = 16;
   localparam int LANE_PERIOD_PS = 1600;
 
+  // Inputs change this long after their clock edge and outputs are read
+  // mid-cycle, so no input is seen in the cycle of its own edge whatever the
+  // order in which the simulator wakes gated clocks.
+  localparam real DRIVE_NS      = 0.1;
+  localparam int  LANE_DRIVE_PS = 300;
+
   localparam logic [31:0] MARKER_WORD = 32'h7E5A_C3A5;
   localparam logic [31:0] IDLE_WORD   = 32'h0707_0707;
   localparam logic [31:0] ID_VALUE    = 32'h4253_5131;

@@ -113,7 +113,10 @@ module dac_monitor
     zero_reported = 1'b0;
   end
 
+  // A reset shorter than the pipeline, such as the first edge of a
+  // four-state run, has not acted.
   always @(posedge core_rst_n) begin
+    if (cycle - fall_cycle < START_LATENCY) reset_seen = 1'b0;
     release_cycle = cycle;
     window_first  = cycle;
     checked_until = cycle - 1;
@@ -127,9 +130,9 @@ module dac_monitor
     end
   end
 
-  // Outputs are judged only once a reset has acted, from the 16th cycle
-  // after its assertion.
-  always @(posedge core_clk) begin : capture
+  // Outputs are read mid-cycle and judged only once a reset has acted, from
+  // the 16th cycle after its assertion.
+  always @(negedge core_clk) begin : capture
     bit          quiet;
     logic [15:0] sample;
     quiet = reset_seen && cycle >= fall_cycle + START_LATENCY &&

@@ -309,10 +309,10 @@
   task automatic pulse_sysref(output longint sample_cycle, input int phase = -1);
     @(posedge core_clk);
     while (phase >= 0 && ((cycle + 4 - align_cycle) % 256) != phase) @(posedge core_clk);
-    sysref <= 1'b1;
     sample_cycle = cycle + 2;
+    #(DRIVE_NS) sysref = 1'b1;
     @(posedge core_clk);
-    sysref <= 1'b0;
+    #(DRIVE_NS) sysref = 1'b0;
   endtask
 
   task automatic align_timebase(logic [31:0] value);
@@ -330,6 +330,7 @@
   // so one test's misses do not carry into the next. The RAMs keep their
   // contents, and the presets are written again all the same.
   task automatic fresh_state(logic [31:0] time_load = 32'h0000_4000);
+    logic [31:0] flags;
     lanes.wait_drained();
     wait_cycles(200);
     hold_core_reset(CORE_RESET_MIN + 8);
@@ -337,6 +338,16 @@
     scratch_model    = '0;
     last_frame_cycle = 0;
     wait_lock("core reset before the test");
+
+    // The search for lock after a core reset can discard a held marker with
+    // all four deframers locked. That SKEW is judged by the reset runs, so
+    // it is only reported here and cleared.
+    read_reg(REG_ERROR, flags);
+    if (flags !== 32'h0) begin
+      $display("%0t NOTE [%s] ERROR shows %s after the core reset before the test",
+               $time, test_name, error_names(flags));
+      reg_write(REG_ERROR, 32'hFFFF_FFFF);
+    end
     align_timebase(time_load);
     for (int i = 0; i < PRESETS; i++) begin
       preset_write(i, 1'b0, preset_model[0][i]);

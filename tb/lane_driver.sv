@@ -133,11 +133,16 @@ module lane_driver
         if (rise_ps > now_ps) #(real'(rise_ps - now_ps) / 1000.0);
         now_ps = (rise_ps > now_ps) ? rise_ps : now_ps;
         if (!paused[n]) begin
-          clk[n]  = 1'b1;
-          data[n] <= next_word(n);
+          logic [31:0] word;
+          clk[n] = 1'b1;
+          word   = next_word(n);
+          #(real'(LANE_DRIVE_PS) / 1000.0);
+          data[n] = word;
+        end else begin
+          #(real'(LANE_DRIVE_PS) / 1000.0);
         end
         edge_count[n]++;
-        #(real'(LANE_PERIOD_PS / 2) / 1000.0);
+        #(real'(LANE_PERIOD_PS / 2 - LANE_DRIVE_PS) / 1000.0);
         now_ps += LANE_PERIOD_PS / 2;
         clk[n] = 1'b0;
       end

@@ -32,7 +32,7 @@ module reply_sink
 
   always @(negedge core_rst_n) reset_cycle = cycle;
 
-  always @(posedge core_clk) begin : capture
+  always @(negedge core_clk) begin : capture
     bit settled;
     settled = checking && core_rst_n === 1'b1 && cycle > reset_cycle + 2;
 
@@ -59,11 +59,14 @@ module reply_sink
 
     held_valid = core_rst_n === 1'b1 && reply_valid === 1'b1 && reply_ready !== 1'b1;
     held_data  = reply_data;
+  end
 
+  always @(posedge core_clk) begin : drive
+    #(DRIVE_NS);
     case (mode)
-      READY_LOW:    reply_ready <= 1'b0;
-      READY_RANDOM: reply_ready <= $urandom_range(99) < ready_odds;
-      default:      reply_ready <= 1'b1;
+      READY_LOW:    reply_ready = 1'b0;
+      READY_RANDOM: reply_ready = $urandom_range(99) < ready_odds;
+      default:      reply_ready = 1'b1;
     endcase
   end
 

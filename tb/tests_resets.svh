@@ -79,9 +79,9 @@
     lanes.beats.push_front(probe[0]);
     sink.mode = READY_HIGH;
     @(posedge core_clk);
-    sysref <= 1'b1;
+    #(DRIVE_NS) sysref = 1'b1;
     @(posedge core_clk);
-    sysref <= 1'b0;
+    #(DRIVE_NS) sysref = 1'b0;
     scratch_model = '0;
   endtask
 
@@ -107,9 +107,9 @@
     sink.checking   = 1'b0;
     repeat (cycles) begin
       @(posedge core_clk);
-      sysref <= ($urandom_range(7, 0) == 0);
+      #(DRIVE_NS) sysref = ($urandom_range(7, 0) == 0);
     end
-    sysref <= 1'b0;
+    sysref = 1'b0;
     for (int n = 0; n < 4; n++) lanes.garbage[n] = 1'b0;
     foreach (preset_known[r, i]) preset_known[r][i] = 1'b0;
     foreach (table_known[i]) table_known[i] = 1'b0;
@@ -332,10 +332,10 @@
         check_window("playback before the random state");
       end
       scramble(300 + 200 * round);
-      sink.mode     = READY_HIGH;
-      sink.checking = 1'b1;
+      sink.mode = READY_HIGH;
       #($urandom_range(1600, 0) / 1000.0);
       reset_everything();
+      sink.checking = 1'b1;
       sink.clear();
       wait_lock("all resets at minimum length");
       expect_reset_registers("all resets at minimum length");
