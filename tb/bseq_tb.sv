@@ -142,7 +142,7 @@ module bseq_tb;
   // Run selection and watchdog
   // ==========================================================================
 
-  int watchdog_us = 400;
+  int watchdog_us = 150;
 
   initial begin
     #(real'(watchdog_us) * 1000.0);

@@ -116,9 +116,12 @@ module dac_monitor
   // A reset shorter than the pipeline, such as the first edge of a
   // four-state run, has not acted.
   always @(posedge core_rst_n) begin
-    if (cycle - fall_cycle < START_LATENCY) reset_seen = 1'b0;
     release_cycle = cycle;
     window_first  = cycle;
+    if (cycle - fall_cycle < START_LATENCY) begin
+      reset_seen   = 1'b0;
+      window_first = -1;
+    end
     checked_until = cycle - 1;
     ref_cycle     = cycle;
     ref_next      = 0;
