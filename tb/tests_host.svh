@@ -363,7 +363,12 @@
       wait_cycles(100);
     end
     expect_no_reply(200, "replies with 9 words of skew");
+
+    // The skew goes while the lagging lane is held in reset, because a lane
+    // that loses lock outside its reset would set LOCK_LOST.
+    lane_rst_n[lagging] = 1'b0;
     lanes.delay[lagging] = 0;
+    hold_lane_reset(lagging, LANE_RESET_MIN);
     wait_lock("relock once the skew is removed");
     expect_errors(16'h1 << ERR_SKEW, "ERROR after 9 words of skew");
     expect_reg(REG_SCRATCH, 32'h0, '1, "SCRATCH untouched by packets under 9 words of skew");
