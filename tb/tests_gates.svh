@@ -8,9 +8,9 @@
 
   // Start of the next directed schedule, far enough ahead for the page load
   // and the run write to land first.
-  function automatic logic [23:0] schedule_base(int lead = 1500);
+  function automatic logic [23:0] schedule_base(int ahead = 1500);
     logic [31:0] now = time_now();
-    return now[23:0] + 24'(lead);
+    return now[23:0] + 24'(ahead);
   endfunction
 
   function automatic void sort_by_start(ref logic [63:0] records[$],

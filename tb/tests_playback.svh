@@ -1,5 +1,5 @@
 // ============================================================================
-// tests_playback.svh -- playback helpers, background traffic and workload
+// tests_playback.svh -- playback routines, background traffic and workload
 // ============================================================================
 
   localparam int SHAPES = 48;
@@ -216,8 +216,8 @@
   // ==========================================================================
 
   task automatic run_workload();
-    localparam int LEAD = 2 * CHANNELS;
-    logic [63:0] lead[$];
+    localparam int OPENING = 2 * CHANNELS;
+    logic [63:0] opening[$];
     logic [63:0] page[$];
     logic [63:0] all[$];
     logic [31:0] now;
@@ -232,29 +232,29 @@
     load_shapes();
     lanes.wait_drained();
 
-    // Page 0 leads in, page 1 holds 1024 back-to-back starts.
+    // short opening page, then 1024 back-to-back starts
     now         = time_now();
     first_start = now[23:0] + 24'd2600;
-    for (int i = 0; i < LEAD + PAGE_RECORDS; i++) begin
+    for (int i = 0; i < OPENING + PAGE_RECORDS; i++) begin
       logic [63:0] record = random_gate(first_start + 24'(i), i % CHANNELS, 2, 2, 1);
-      if (i < LEAD) lead.push_back(record);
+      if (i < OPENING) opening.push_back(record);
       else          page.push_back(record);
       all.push_back(record);
     end
-    load_page(0, lead);
+    load_page(0, opening);
     load_page(1, page);
     reg_write(REG_ARM, 32'h1);
     expect_reg(REG_STATUS, 32'h0000_009F, 32'h0000_01FF, "STATUS with page 1 armed");
     lanes.wait_drained();
     if (cycle_at(first_start) - cycle < 600)
-      fail("page load took longer than the lead time before the first start");
+      fail("page load took longer than the time left before the first start");
     wait_until_cycle(cycle_at(first_start) - 500);
 
     start_run(0);
     expect_records(all);
-    first_cycle = cycle_at(first_start + 24'(LEAD));
+    first_cycle = cycle_at(first_start + 24'(OPENING));
     frame_every = 150;
-    traffic(cycle_at(first_start + 24'(LEAD + PAGE_RECORDS)) + 120);
+    traffic(cycle_at(first_start + 24'(OPENING + PAGE_RECORDS)) + 120);
     frame_every = 0;
     check_window("workload playback");
 
@@ -272,7 +272,7 @@
     expect_errors(16'h0, "ERROR after workload");
     stop_run();
     for (int i = 0; i < 8; i++) begin
-      expect_table($urandom_range(LEAD - 1, 0), "page 0 after playback");
+      expect_table($urandom_range(OPENING - 1, 0), "page 0 after playback");
       expect_table(PAGE_RECORDS + $urandom_range(PAGE_RECORDS - 1, 0), "page 1 after playback");
     end
     for (int a = env_first; a < env_first + env_count; a += 5)
