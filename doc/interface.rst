@@ -386,6 +386,14 @@ The first envelope word of a gate is fetched at dispatch and waits with the
 command. The following words are fetched while the gate plays. If a word is
 not there when the gate reaches it, the gate ends and UNDERRUN is set.
 
+Each envelope RAM gives the fetch three cycles in four, which is the
+partition's whole envelope bandwidth. A schedule must keep the words that one
+partition needs within it: every start takes one word, and a playing gate
+takes one word every ``8*2**s`` cycles. Seven channels with step 0 need 7/8
+of a word per cycle and are therefore more than one partition can feed. The
+fetch gives first words priority, and a schedule over the bandwidth shows as
+UNDERRUN.
+
 6.5 Latency
 -----------
 
@@ -457,7 +465,8 @@ lane_rst_nN   16 lane_clkN cycles  Deframer, the core side of its elastic buffer
 A core reset alone returns every register to its reset value, stops the
 sequencer, empties the reply FIFO and the pending queues, clears every phase,
 frequency and elastic buffer (both sides), and drops the deskew's lock. The
-lane deframers keep their lock. A lane reset alone unlocks that lane's
+SRAMs are not cleared, so the gate table, shapes and presets keep their
+contents. The lane deframers keep their lock. A lane reset alone unlocks that lane's
 deframer, clears its elastic buffer on both sides and drops the deskew's lock.
 A packet in progress is abandoned. The other lanes and the core keep running.
 
