@@ -272,6 +272,40 @@ module dispatch
     end
   end
 
+  // command hold stage
+  // The command waits one cycle longer than its first-word request, so it
+  // reaches the channel when the channel's copy of the time equals the time
+  // of its dispatch. A head that is due then frees its entry in that cycle,
+  // which keeps a third command at the minimum spacing.
+  logic        hold_send;
+  fields_t     hold_fields;
+  route_t      hold_route;
+  logic [3:0]  hold_tag;
+  logic        hold_late;
+  logic        hold_clk;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      hold_send <= 1'b0;
+    end else begin
+      hold_send <= issue_send;
+    end
+  end
+
+  clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (issue_send || reset),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_fields <= issue_fields;
+    hold_route  <= issue_route;
+    hold_tag    <= issue_tag;
+    hold_late   <= issue_late;
+  end
+
   // command output registers, one set per partition
   for (genvar n = 0; n < PARTS; n++) begin : g_command
     logic        load;
@@ -286,7 +320,7 @@ module dispatch
     logic [27:0] phase_q;
     logic [27:0] detune_q;
 
-    assign load = issue_send && (issue_route.partition == 2'(n));
+    assign load = hold_send && (hold_route.partition == 2'(n));
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -304,15 +338,15 @@ module dispatch
     );
 
     always_ff @(posedge command_clk) begin
-      channel_q <= issue_route.local_channel;
-      tag_q     <= issue_tag;
-      start_q   <= issue_fields.start[7:0];
-      now_q     <= issue_late;
-      length_q  <= issue_fields.length;
-      step_q    <= issue_fields.step;
-      flags_q   <= issue_fields.flags;
-      phase_q   <= issue_fields.phase;
-      detune_q  <= issue_fields.detune;
+      channel_q <= hold_route.local_channel;
+      tag_q     <= hold_tag;
+      start_q   <= hold_fields.start[7:0];
+      now_q     <= hold_late;
+      length_q  <= hold_fields.length;
+      step_q    <= hold_fields.step;
+      flags_q   <= hold_fields.flags;
+      phase_q   <= hold_fields.phase;
+      detune_q  <= hold_fields.detune;
     end
 
     assign cmd_channel[n] = channel_q;
