@@ -205,6 +205,7 @@ def front_end(lanes, skew=(0, 0, 0, 0), phase=(0, 0, 0, 0), resets=(), cycles=No
 
         # lane side up to this core edge
         lane_dropped = False
+        lane_slipped = False
         while cursor < len(writes) and writes[cursor][0] <= now:
             time, lane, word, held, starts = writes[cursor]
             cursor += 1
@@ -218,13 +219,18 @@ def front_end(lanes, skew=(0, 0, 0, 0), phase=(0, 0, 0, 0), resets=(), cycles=No
             entry = deframers[lane].push(word)
             if was_locked and not deframers[lane].locked:
                 lane_dropped = True
+                lane_slipped = True
             if entry is not None and buffers[lane].write(time, entry):
                 result.events.append((cycle, "error", ERR_OVERFLOW))
 
-        # Any loss of deskew lock abandons the packet being decoded.
+        # Any loss of deskew lock abandons the packet being decoded. A lane
+        # reset drops the lock quietly, a deframer that unlocks on its own
+        # sets LOCK_LOST.
         if lane_dropped:
             if deskew.locked:
                 decoder.reset()
+                if lane_slipped:
+                    result.events.append((cycle, "error", ERR_LOCK_LOST))
             deskew.unlock()
         was_locked = deskew.locked
         lanes_locked = all(deframer.locked for deframer in deframers)

@@ -270,6 +270,25 @@ module bseq_top
   assign scan_out = {4'd0, part_scan_out[3], part_scan_out[2], part_scan_out[1], part_scan_out[0]};
 
   // ==========================================================================
+  // Lane resets seen from the core
+  // ==========================================================================
+
+  // The lane reset reaches the core through two flops, at least two core
+  // cycles before the partition's lock flag can fall from the same reset.
+  logic [PARTS-1:0] lane_rst_n_core;
+  logic [PARTS-1:0] lane_reset;
+
+  sync_cell #(
+    .WIDTH (PARTS)
+  ) u_lane_reset_sync (
+    .clk (core_clk),
+    .d   ({lane_rst_n3, lane_rst_n2, lane_rst_n1, lane_rst_n0}),
+    .q   (lane_rst_n_core)
+  );
+
+  assign lane_reset = ~lane_rst_n_core;
+
+  // ==========================================================================
   // Lane deskew
   // ==========================================================================
 
@@ -288,6 +307,7 @@ module bseq_top
     .eb_count    (eb_count),
     .eb_data     (eb_data),
     .stat_lock   (stat_lock),
+    .lane_reset  (lane_reset),
     .eb_pop      (eb_pop),
     .beat_valid  (beat_valid),
     .beat_data   (beat_data),

@@ -12,6 +12,7 @@ module lane_deskew
   input  logic [PARTS-1:0][EB_PTR_BITS-1:0]   eb_count,
   input  logic [PARTS-1:0][EB_WIDTH-1:0]      eb_data,
   input  logic [PARTS-1:0]                    stat_lock,
+  input  logic [PARTS-1:0]                    lane_reset,
   output logic [PARTS-1:0]                    eb_pop,
 
   output logic                                beat_valid,
@@ -193,6 +194,7 @@ module lane_deskew
   logic                  marker_beat;
   logic                  slot_error;
   logic                  deliver;
+  logic                  lane_slip;
 
   // A held marker is dropped when it lies more than MAX_SKEW entries ahead
   // of the latest position at which any other lane can still show a
@@ -226,6 +228,10 @@ module lane_deskew
     marker_beat = &head_marker;
     slot_error  = beat_ready && (marker_slot ? !marker_beat : (|head_marker));
     deliver     = beat_ready && !marker_slot && !slot_error;
+
+    // While locked, every lane was locked in the cycle before, so a clear
+    // lock flag is a fall. Only a fall outside the lane's reset is an error.
+    lane_slip   = locked && ((~lane_locked & ~lane_reset) != '0);
 
     for (int n = 0; n < PARTS; n++) begin
       if (locked) begin
@@ -264,7 +270,7 @@ module lane_deskew
       for (int n = 0; n < PARTS; n++) begin
         far_cycles[n] <= (far[n] && !discard[n]) ? far_cycles[n] + 2'd1 : 2'd0;
       end
-      lock_lost  <= slot_error;
+      lock_lost  <= slot_error || lane_slip;
       skew_error <= (|discard) && all_lanes;
       if (locked) begin
         held <= '0;

@@ -68,3 +68,21 @@ def test_lane_reset_drops_lock_and_abandons_packet():
 
     result = run_core(lane_side.packets, lane_side.cycles + 8, lane_events=lane_side.events)
     assert [word for _, word in result.replies] == [2]
+
+# ----------------------------------------------------------------------------
+# Slip
+# ----------------------------------------------------------------------------
+
+def test_slip_after_lock_sets_lock_lost():
+    beats = pk.reg_write(REG_SCRATCH, 1)
+    beats += [(IDLE_WORD,) * 4] * 200
+    beats += pk.reg_write(REG_SCRATCH, 2) + pk.reg_read(REG_SCRATCH)
+    lanes = frame_lanes(beats, tail=3)
+
+    # lane 2 repeats one idle word well after lock
+    lanes[2].insert(3 * 64 + 20, IDLE_WORD)
+    lane_side = front_end(lanes)
+    assert ERR_LOCK_LOST in errors(lane_side)
+    assert ERR_SKEW not in errors(lane_side)
+    assert lock_history(lane_side)[-1][1] == 0x1F
+    assert [p.opcode for p in lane_side.packets][-2:] == [OP_REG_WRITE, OP_REG_READ]
