@@ -110,6 +110,7 @@ class Deskew:
     def unlock(self):
         self.locked = False
         self.holding = [False] * LANES
+        self.seen = [False] * LANES
         self.position = 0
 
     def step(self, buffers, now, lanes_locked=True):
@@ -124,13 +125,16 @@ class Deskew:
                 if count - 1 > MAX_SKEW:
                     buffer.pop()
                     self.holding[lane] = False
-                    # A lane that is still relocking would flag every other
-                    # lane's marker, so SKEW counts only with all lanes locked.
-                    if lanes_locked:
+                    # A lane that is still relocking, or whose buffer started
+                    # after the marker the others hold, would flag every other
+                    # lane's marker. SKEW counts only with all lanes locked and
+                    # a marker held on every lane in this search.
+                    if lanes_locked and all(self.seen):
                         errors.append(ERR_SKEW)
             elif count:
                 if buffer.head() & MARKER_FLAG:
                     self.holding[lane] = True
+                    self.seen[lane] = True
                 else:
                     buffer.pop()
 
@@ -139,6 +143,7 @@ class Deskew:
                 buffer.pop()
             self.locked = True
             self.holding = [False] * LANES
+            self.seen = [False] * LANES
             self.position = 0
         return None, errors
 

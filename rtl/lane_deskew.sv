@@ -195,6 +195,7 @@ module lane_deskew
   logic                  slot_error;
   logic                  deliver;
   logic                  lane_slip;
+  logic [PARTS-1:0]      seen;
 
   // A held marker is dropped when it lies more than MAX_SKEW entries ahead
   // of the latest position at which any other lane can still show a
@@ -271,7 +272,7 @@ module lane_deskew
         far_cycles[n] <= (far[n] && !discard[n]) ? far_cycles[n] + 2'd1 : 2'd0;
       end
       lock_lost  <= slot_error || lane_slip;
-      skew_error <= (|discard) && all_lanes;
+      skew_error <= (|discard) && all_lanes && (&(seen | held));
       if (locked) begin
         held <= '0;
         if (!all_lanes || slot_error) begin
@@ -291,6 +292,20 @@ module lane_deskew
             held[n] <= 1'b1;
           end
         end
+      end
+    end
+  end
+
+  // Lanes that held a marker in this search
+  // A buffer that starts after a reset can miss the marker that the other
+  // lanes hold, which then look far ahead. A discard is therefore counted as
+  // SKEW only once every lane has held a marker since the search began.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      seen <= '0;
+    end else begin
+      for (int n = 0; n < PARTS; n++) begin
+        seen[n] <= !locked && !flush[n] && (seen[n] || held[n]);
       end
     end
   end

@@ -6,9 +6,11 @@ import pytest
 
 from model import packets as pk
 from model.bseq_model import run_core
-from model.constants import (ERR_LOCK_LOST, ERR_OVERFLOW, ERR_SKEW, IDLE_WORD,
-                             OP_REG_READ, OP_REG_WRITE, REG_SCRATCH)
-from model.lanes import front_end, frame_lanes
+from model.constants import (ERR_LOCK_LOST, ERR_OVERFLOW, ERR_SKEW, IDLE_FLAG,
+                             IDLE_WORD, LANES, MARKER_FLAG, MARKER_WORD,
+                             METAFRAME, OP_REG_READ, OP_REG_WRITE, REG_SCRATCH)
+from model.lanes import (CORE_PERIOD, LANE_PERIOD, Deskew, ElasticBuffer,
+                         front_end, frame_lanes)
 
 DESKEW_LOCK = 1 << 4
 
@@ -86,3 +88,38 @@ def test_slip_after_lock_sets_lock_lost():
     assert ERR_SKEW not in errors(lane_side)
     assert lock_history(lane_side)[-1][1] == 0x1F
     assert [p.opcode for p in lane_side.packets][-2:] == [OP_REG_WRITE, OP_REG_READ]
+
+# ----------------------------------------------------------------------------
+# Restart of the buffers
+# ----------------------------------------------------------------------------
+
+def restart(first_word, lag=(0, 0, 0, 0), metaframes=3):
+    """Buffers start writing at first_word of each lane, deframers locked."""
+    buffers = [ElasticBuffer() for _ in range(LANES)]
+    deskew = Deskew()
+    found = set()
+    now = 0
+    for k in range(metaframes * METAFRAME):
+        for lane, buffer in enumerate(buffers):
+            if k < first_word[lane]:
+                continue
+            marker = (k - lag[lane]) % METAFRAME == 0
+            entry = MARKER_WORD | MARKER_FLAG if marker else IDLE_WORD | IDLE_FLAG
+            buffer.write(k * LANE_PERIOD, entry)
+        while now < (k + 1) * LANE_PERIOD:
+            _, bits = deskew.step(buffers, now)
+            found.update(bits)
+            now += CORE_PERIOD
+    return deskew, found
+
+
+def test_restart_after_a_marker_sets_no_skew():
+    deskew, found = restart(first_word=(1, 0, 0, 0))
+    assert deskew.locked
+    assert ERR_SKEW not in found
+
+
+def test_restart_with_nine_words_sets_skew():
+    deskew, found = restart(first_word=(0, 0, 0, 0), lag=(0, 0, 0, 9))
+    assert not deskew.locked
+    assert ERR_SKEW in found
