@@ -65,7 +65,7 @@ module dispatch
   // A record is late unless its start is this many cycles ahead when it is
   // accepted. It covers the command path, six first words ahead in the
   // fetch, two host slots and the envelope read, so the first word reaches
-  // the partition port by start+2.
+  // the partition port by start+1.
   localparam int LATE_MARGIN   = 12;
   localparam int FIRST_CREDITS = 6;
 
@@ -273,10 +273,10 @@ module dispatch
   end
 
   // command hold stage
-  // The command waits one cycle longer than its first-word request, so it
-  // reaches the channel when the channel's copy of the time equals the time
-  // of its dispatch. A head that is due then frees its entry in that cycle,
-  // which keeps a third command at the minimum spacing.
+  // The command waits one more cycle here, so it reaches the channel when
+  // the channel's copy of the time equals the time of its dispatch. A head
+  // that is due then frees its entry in that cycle, which keeps a third
+  // command at the minimum spacing.
   logic        hold_send;
   fields_t     hold_fields;
   route_t      hold_route;
@@ -361,24 +361,31 @@ module dispatch
   end
 
   // first-word request to the envelope fetch
+  // The request leaves beside the issue stage, three cycles ahead of the
+  // command at the channel. The fetch keeps its copy of each pending queue
+  // on that offset.
+  logic first_send;
+
+  assign first_send = accept && cand_route.exists;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       first_valid <= '0;
     end else begin
       for (int n = 0; n < PARTS; n++) begin
-        first_valid[n] <= issue_send && (issue_route.partition == 2'(n));
+        first_valid[n] <= first_send && (cand_route.partition == 2'(n));
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (issue_send) begin
-      first_channel <= issue_route.local_channel;
-      first_tag     <= issue_tag;
-      first_shape   <= issue_fields.shape;
-      first_length  <= issue_fields.length;
-      first_start   <= issue_fields.start[7:0];
-      first_now     <= issue_late;
+    if (first_send) begin
+      first_channel <= cand_route.local_channel;
+      first_tag     <= cand_tag;
+      first_shape   <= cand_fields.shape;
+      first_length  <= cand_fields.length;
+      first_start   <= cand_fields.start[7:0];
+      first_now     <= cand_late;
     end
   end
 

@@ -47,9 +47,6 @@ module envelope_fetch
     logic [2:0] channel;
     logic [3:0] tag;
     logic [7:0] shape;
-    logic [5:0] length;
-    logic [7:0] start;
-    logic       now;
   } first_t;
 
   typedef struct packed {
@@ -85,6 +82,9 @@ module envelope_fetch
     end
   end
 
+  // A first-word request arrives here three cycles before its command
+  // reaches the channel, whose time lags the timebase by four. The copy of
+  // each pending queue below therefore compares with the registered time.
   always_ff @(posedge clk) begin
     time_q <= time_low;
   end
@@ -140,10 +140,7 @@ module envelope_fetch
     always_ff @(posedge first_clk) begin
       value <= '{channel: first_channel,
                  tag:     first_tag,
-                 shape:   first_shape,
-                 length:  first_length,
-                 start:   first_start,
-                 now:     first_now};
+                 shape:   first_shape};
     end
 
     assign first_entry[i] = value;
@@ -232,8 +229,11 @@ module envelope_fetch
   // Channel state
   // ==========================================================================
 
-  // Each channel holds the gate whose continuation words are sent and up to
-  // two gates that wait for their start, in dispatch order.
+  // Each channel holds the gate whose continuation words are sent and a copy
+  // of the channel's two pending commands. The copy takes a command, drops a
+  // third one and starts its head three cycles before the channel does the
+  // same, so both agree on every dropped command and no continuation word
+  // reaches the channel before its gate has started there.
   logic [CPP-1:0][7:0]  word_address;
   logic [CPP-1:0][5:0]  words_left;
   logic [CPP-1:0][3:0]  word_tag;
@@ -241,6 +241,10 @@ module envelope_fetch
   gate_t [CPP-1:0][1:0] waiting_gate;
   logic [CPP-1:0][1:0]  waiting_count;
   logic [CPP-1:0]       waiting_head;
+  logic [CPP-1:0][1:0]  waiting_ready;
+  logic [CPP-1:0][1:0]  waiting_valid;
+  logic [CPP-1:0]       push_slot;
+  logic [CPP-1:0][1:0]  first_seen;
   logic [CPP-1:0]       started;
   logic [CPP-1:0]       push;
   logic [CPP-1:0]       ready;
@@ -250,24 +254,45 @@ module envelope_fetch
   logic [2:0]           pick_channel;
   gate_t                new_gate;
 
+  logic [3:1]           stage_word;
+  logic [3:1]           stage_first;
+  logic [3:1][2:0]      stage_channel;
+  logic [3:1][3:0]      stage_tag;
+
   logic [CPP-1:0][CPP-1:0] older;
 
   always_comb begin
-    new_gate = '{address: first_head.shape + 8'd1,
-                 left:    first_head.length,
-                 tag:     first_head.tag,
-                 start:   first_head.start,
-                 now:     first_head.now};
+    new_gate = '{address: first_shape + 8'd1,
+                 left:    first_length,
+                 tag:     first_tag,
+                 start:   first_start,
+                 now:     first_now};
 
     for (int c = 0; c < CPP; c++) begin
-      gate_t head;
+      gate_t      head;
       logic [7:0] lag;
-      head       = waiting_gate[c][waiting_head[c]];
-      lag        = time_q - head.start;
-      started[c] = (waiting_count[c] != 2'd0) && (head.now || !lag[7]);
-      push[c]    = first_go && (first_head.channel == 3'(c))
-                && ((waiting_count[c] != 2'd2) || started[c]);
-      ready[c]   = (words_left[c] != 6'd0) && (credits[c] != 2'd0);
+      logic [1:0] remaining;
+      head         = waiting_gate[c][waiting_head[c]];
+      lag          = time_q - head.start;
+      started[c]   = (waiting_count[c] != 2'd0)
+                  && (head.now ? waiting_ready[c][waiting_head[c]] : !lag[7]);
+      remaining    = waiting_count[c] - 2'(started[c]);
+      push[c]      = first_valid && (first_channel == 3'(c)) && (remaining != 2'd2);
+      push_slot[c] = (remaining == 2'd0) ? (waiting_head[c] ^ started[c])
+                                         : !(waiting_head[c] ^ started[c]);
+      ready[c]     = (words_left[c] != 6'd0) && (credits[c] != 2'd0);
+
+      // A first word in the second read stage is taken by the channel three
+      // cycles later, which marks its command ready there.
+      for (int i = 0; i < 2; i++) begin
+        waiting_valid[c][i] = (waiting_count[c] == 2'd2)
+                           || ((waiting_count[c] == 2'd1) && (waiting_head[c] == 1'(i)));
+        first_seen[c][i]    = stage_word[2] && stage_first[2] && (stage_channel[2] == 3'(c))
+                           && ((push[c] && (push_slot[c] == 1'(i)) && (first_tag == stage_tag[2]))
+                            || (waiting_valid[c][i] && !waiting_ready[c][i]
+                                && (waiting_gate[c][i].tag == stage_tag[2])
+                                && !(started[c] && (waiting_head[c] == 1'(i)))));
+      end
     end
 
     // oldest ready channel
@@ -295,11 +320,19 @@ module envelope_fetch
       credits       <= {CPP{2'(ENV_FIFO_DEPTH)}};
       waiting_count <= '0;
       waiting_head  <= '0;
+      waiting_ready <= '0;
     end else begin
       for (int c = 0; c < CPP; c++) begin
         credits[c] <= credits[c] - 2'(continue_go && pick[c]) + 2'(credit_q[c]);
         waiting_count[c] <= waiting_count[c] + 2'(push[c]) - 2'(started[c]);
         waiting_head[c]  <= waiting_head[c] ^ started[c];
+        for (int i = 0; i < 2; i++) begin
+          if (push[c] && (push_slot[c] == 1'(i))) begin
+            waiting_ready[c][i] <= first_seen[c][i];
+          end else if (first_seen[c][i]) begin
+            waiting_ready[c][i] <= 1'b1;
+          end
+        end
         if (started[c]) begin
           words_left[c] <= waiting_gate[c][waiting_head[c]].left;
         end else if (continue_go && pick[c]) begin
@@ -318,7 +351,7 @@ module envelope_fetch
         word_address[c] <= word_address[c] + 8'd1;
       end
       if (push[c]) begin
-        waiting_gate[c][waiting_head[c] ^ waiting_count[c][0]] <= new_gate;
+        waiting_gate[c][push_slot[c]] <= new_gate;
       end
     end
   end
@@ -388,11 +421,7 @@ module envelope_fetch
   // Word and readback outputs
   // ==========================================================================
 
-  logic [3:1]      stage_word;
   logic [3:1]      stage_read;
-  logic [3:1]      stage_first;
-  logic [3:1][2:0] stage_channel;
-  logic [3:1][3:0] stage_tag;
   logic [3:1][4:0] stage_slot;
 
   always_ff @(posedge clk) begin
