@@ -312,12 +312,14 @@
   // Lane skew
   // ==========================================================================
 
-  // The lagging lane has the earliest clock phase, so the skew in time is
-  // just under the skew in words. The core phase moves with the offset.
-  task automatic set_skew(int lagging, int words, int offset_ps);
+  // For a skew that must lock, the lagging lane has the earliest clock
+  // phase, so the skew in time is just under the skew in words. For one that
+  // must be refused it has the latest, so the skew in time is at least the
+  // skew in words. The core phase moves with the offset.
+  task automatic set_skew(int lagging, int words, int offset_ps, bit latest = 1'b0);
     for (int n = 0; n < 4; n++) begin
       lanes.delay[n]    = (n == lagging) ? words : 0;
-      lanes.phase_ps[n] = offset_ps + ((n == lagging) ? 0 : 40 + 30 * n);
+      lanes.phase_ps[n] = offset_ps + ((n == lagging) ? (latest ? 200 : 0) : 40 + 30 * n);
     end
   endtask
 
@@ -352,7 +354,7 @@
     lanes.flush();
     core_rst_n = 1'b0;
     lane_rst_n = 4'h0;
-    set_skew(lagging, MAX_SKEW + 1, offset_ps);
+    set_skew(lagging, MAX_SKEW + 1, offset_ps, 1'b1);
     reset_everything(80, 40);
     sink.clear();
     for (int i = 0; i < 20; i++) begin
