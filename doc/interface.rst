@@ -105,17 +105,23 @@ The deskew in the top starts unlocked. While unlocked, it pops each lane on
 its own and discards entries until a marker is at the lane's head, then holds
 that lane. A held lane with more than 8 entries stored behind its marker
 discards the marker and searches on to its next marker. The discard sets the
-SKEW error only while all four deframers are locked, because a lane that
-relocks after its own reset always finds the others far ahead. When all
+SKEW error only while all four deframers are locked and every lane has held a
+marker since the search began, because a lane that relocks after its own
+reset, or whose buffer restarts just after a marker when the core leaves
+reset, finds the others far ahead without any skew. When all
 four lanes hold a marker, the deskew locks, drops the four markers and from
 then on pops the four lanes together, one beat at a time, while every lane
-has an entry. So the deskew never locks on markers more than 8 words apart.
+has an entry. Markers that reach the lane pins at most 8 word periods apart
+always lock, and markers 9 word periods or more apart never lock. Between
+the two the outcome depends on the phases of the lane clocks, because the
+buffers count whole words.
 While locked, a beat whose four entries are not all markers in the marker
 position, or in which only some entries are markers, drops lock and sets
 LOCK_LOST. Marker beats are never delivered to the packet decoder. A lane
-reset drops the deskew's lock without an error. A deframer that loses its
-lock while its lane is not in reset (a missing marker, as after a slip of one
-word) also drops the deskew's lock and sets LOCK_LOST.
+reset drops the deskew's lock without an error. While the deskew is locked,
+a deframer that loses its lock while its lane is not in reset (a missing
+marker, as after a slip of one word) drops the deskew's lock and sets
+LOCK_LOST. A loss of lock while the deskew searches sets no error.
 
 3 Packets
 =========
@@ -295,6 +301,12 @@ mark, starts on arrival and sets LATE. Its sample 0 then reaches the DAC pins
 16 to 28 cycles after dispatch, depending on when its first word is fetched. The dispatch
 compares the full 24-bit start time, so a late record never waits for the
 8-bit copy of the time to come round again.
+
+A command reaches its channel in the cycle in which the channel's copy of
+the time equals the timebase at which its record was dispatched. A gate that
+starts in that cycle frees its pending entry first, so a command finds room
+whenever the spacing below is kept. A late command holds its entry until its
+first word has arrived and it has started.
 
 Starts on one channel must be at least 20 cycles apart. The dispatch checks
 the spacing against the previous start on the same channel (the signed
@@ -537,7 +549,10 @@ scan_in         in    8           Bit 0 lane_clk chain, bits 7:1 core_clk chains
 scan_out        out   8           As scan_in
 ==============  ====  ==========  ===============================================
 
-Each channel has a continuation FIFO of two envelope words. The envelope fetch
+The envelope fetch keeps a copy of each channel's pending queue that takes,
+drops and starts commands as the channel does, and it sends continuation
+words of a gate only after that gate has started at its channel. Each
+channel has a continuation FIFO of two envelope words. The envelope fetch
 in the top holds two credits for each channel, spends one for each
 continuation word it sends, and gets one back on each env_credit pulse. A
 channel returns a credit for every continuation word that it uses or
