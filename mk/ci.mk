@@ -14,9 +14,9 @@ ci-model:
 	$(PYTHON) -m pytest -q model/tests
 	$(PYTHON) scripts/gen_sine_table.py --check
 
-# bench on the RTL
+# bench, coverage and mutants on the RTL
 ci-bench:
-	$(SIGNOFF) run signoff/bseq_top.toml --only lock,design,bench --out $(CI_OUT)/bench
+	$(SIGNOFF) run signoff/bseq_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/bench
 
 # constraints and taps of every placed level
 ci-early: ci-flow
