@@ -92,7 +92,9 @@ R16   Partitions that synchronize the core reset      moderate  One reset synchr
 R17   The path from the buffer storage to the head    moderate  Bounded by set_max_delay of 0.6 ns and reported     Gray-bus report
       register crossed clocks without a bound.                  with the Gray buses.
 R18   A one-word slip of one lane after lock went     moderate  Every marker slot is checked while locked, and a    +test=lanes
-      unnoticed.                                                mismatch drops lock with LOCK_LOST.
+      unnoticed.                                                mismatch drops lock with LOCK_LOST. A deframer
+                                                                that loses lock outside its lane reset, as after
+                                                                a slip, sets LOCK_LOST too.
 R19   Lane clocks with different average rates        moderate  None in the design. Equal average rates are an      None
       overflow a buffer at regular intervals.                   interface condition stated in the integration
                                                                 notes.
@@ -117,36 +119,36 @@ R24   Sign-off spreads the top's utilization over     moderate  The band's utili
 ===============
 
 The revised design was reviewed again with the same method. The findings are
-listed below. A status of Specified means that the fix stands in the
-Marquee-BSEQ Interface Specification and the Marquee-BSEQ Design
-Specification, and that the covering run has not yet passed.
+listed below. A status of Fixed means that the fix stands in the
+Marquee-BSEQ Interface Specification, the Marquee-BSEQ Design Specification
+and the RTL, and that the covering runs pass.
 
 ====  ==========================================  ========  ==============================================  ========================  ============
 ID    Failing case                                Severity  Fix                                             Covered by                Status
 ====  ==========================================  ========  ==============================================  ========================  ============
-S1    With a 64-cycle look-ahead and 24-cycle     serious   Look-ahead cut to 40 cycles and starts on one   +test=gates               Specified
+S1    With a 64-cycle look-ahead and 24-cycle     serious   Look-ahead cut to 40 cycles and starts on one   +test=gates               Fixed
       gates on every channel, two pending                   channel at least 20 cycles apart. Dispatch
       entries could not hold all dispatched                 checks the spacing (SPACING) and drops a third
       commands, and a third command had nowhere             command (QUEUE_DROP).
       to go.
-S2    After one lane restarted, the held lanes    serious   While unlocked, a held marker with more than 8  +test=skew,               Specified
+S2    After one lane restarted, the held lanes    serious   While unlocked, a held marker with more than 8  +test=skew,               Fixed
       overflowed and the deskew could lock on               entries behind it is discarded and the lane     +test=reset_lane
       markers of different metaframes.                      searches on. The discard sets SKEW while all
                                                             four deframers are locked. Lock needs all four
                                                             markers within 8 words.
-S3    A whole 64-word shape in one packet         serious   One envelope word per ENV_WRITE packet, which   +test=pages               Specified
+S3    A whole 64-word shape in one packet         serious   One envelope word per ENV_WRITE packet, which   +test=pages               Fixed
       arrived faster than the envelope RAM's one            takes 4.7 core cycles at the lane rate, and a
       write in four cycles, and words were lost             two-entry write queue.
       during playback.
-S4    A late gate compared with an 8-bit start    serious   Dispatch compares the full 24-bit start and     +test=pages, +test=gates  Specified
+S4    A late gate compared with an 8-bit start    serious   Dispatch compares the full 24-bit start and     +test=pages, +test=gates  Fixed
       stamp could wait a full wrap of the stamp             sends every late command with the start-now
       and start after later gates.                          mark (LATE).
-S5    Asynchronous reset assertion reached        serious   Each reset_sync output passes a two-stage       +test=reset_core, four-   Specified
+S5    Asynchronous reset assertion reached        serious   Each reset_sync output passes a two-stage       +test=reset_core, four-   Fixed
       synchronous logic directly. Flops saw it              sync_cell before any synchronous use, and       state reset simulation
       in different cycles, so reply_valid or a              these cycles count in the minimum reset
       table write enable could outlive the                  length. Only the output gating of reply_valid
       pointers and addresses.                               uses the asynchronous edge.
-S6    Preset writes during playback took RAM      moderate  The sequencer reads the preset RAMs in every    +test=pages,              Specified
+S6    Preset writes during playback took RAM      moderate  The sequencer reads the preset RAMs in every    +test=pages,              Fixed
       cycles that the sequencer needs for one               cycle, and preset writes and reads are          +test=workload
       record per cycle.                                     rejected while running (PRESET_BUSY).
 ====  ==========================================  ========  ==============================================  ========================  ============
