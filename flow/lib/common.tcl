@@ -226,6 +226,17 @@ proc allowed_unconstrained {name} {
     return [string match "scan_out*" $name]
 }
 
+# check_setup also lists ends that only a set_max_delay from an unclocked
+# input bounds, such as the first flop behind a reset port. An end with a
+# timed path counts as constrained.
+proc bounded_endpoint {name} {
+    set pins [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {[llength $pins] == 0} {
+        return 0
+    }
+    return [expr {[llength [find_timing_paths -to $pins -path_delay max]] > 0}]
+}
+
 # A stage stops the flow on an unconstrained endpoint or an unclocked
 # register, an illegal cell or macro, and a supply pin off its net.
 proc check_stage {stage} {
@@ -251,7 +262,7 @@ proc check_stage {stage} {
         lassign $block title names
         if {[string match "*unconstrained endpoints*" $title]} {
             set names [lmap name $names {
-                if {[allowed_unconstrained $name]} continue
+                if {[allowed_unconstrained $name] || [bounded_endpoint $name]} continue
                 set name
             }]
             if {[llength $names] == 0} {

@@ -38,7 +38,10 @@ proc build_block_grid {} {
 # default arrays break. The stacks from M6 to M9 are held to two columns,
 # because their M7 pads would otherwise span the M9 strap (1.6 um) and
 # break the deck's 0.64 um width limit on M7. The V6 cuts of these stacks
-# are 0.288 um bars, hence the 0.34 um column pitch.
+# are 0.288 um bars, hence the 0.34 um column pitch. The M8 straps keep the
+# M6 pitch and lie midway between the M6 pairs. At a 10 um pitch they
+# drifted across the M6 straps and blocked 914 of the stacks, all of the
+# band's middle included.
 proc build_top_grid {} {
     connect_supplies
     define_pdn_grid -name top -voltage_domains CORE -pins M9
@@ -46,7 +49,7 @@ proc build_top_grid {} {
     add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
     add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.3
     add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-    add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 10.0 -offset 2.0
+    add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 10.8 -offset 3.405
     add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 10.0 -offset 2.0
     add_pdn_connect -grid top -layers {M1 M2}
     add_pdn_connect -grid top -layers {M2 M5}
