@@ -50,17 +50,22 @@ module reply
   // ==========================================================================
 
   logic transfer;
+  logic transfer_q;
   logic out_valid;
 
   assign transfer   = out_valid && reply_ready;
   assign free_words = 6'(REPLY_DEPTH) - used_words;
 
+  // The count takes a transfer a cycle late, so reply_ready reaches only the
+  // output register and the read pointer within its input budget.
   always_ff @(posedge clk) begin
     if (reset) begin
+      transfer_q   <= 1'b0;
       used_words   <= '0;
       reserve_slot <= '0;
     end else begin
-      used_words   <= used_words + (reserve_valid ? 6'(reserve_count) : 6'd0) - 6'(transfer);
+      transfer_q   <= transfer;
+      used_words   <= used_words + (reserve_valid ? 6'(reserve_count) : 6'd0) - 6'(transfer_q);
       reserve_slot <= reserve_slot + (reserve_valid ? 5'(reserve_count) : 5'd0);
     end
   end
@@ -126,8 +131,25 @@ module reply
   logic [REPLY_DEPTH-1:0]       filled;
   logic [4:0]                   read_slot;
   logic                         load_out;
+  logic                         load_q;
+  logic [4:0]                   loaded_slot;
 
   assign load_out = filled[read_slot] && (!out_valid || reply_ready);
+
+  // An entry is freed a cycle after its word moves to the output register.
+  // It cannot be reserved again before then, because the count still holds
+  // that word.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      load_q <= 1'b0;
+    end else begin
+      load_q <= load_out;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    loaded_slot <= read_slot;
+  end
 
   for (genvar e = 0; e < REPLY_DEPTH; e++) begin : g_entry
     logic        entry_clk;
@@ -165,7 +187,7 @@ module reply
         filled[e] <= 1'b0;
       end else if (write) begin
         filled[e] <= 1'b1;
-      end else if (load_out && (read_slot == 5'(e))) begin
+      end else if (load_q && (loaded_slot == 5'(e))) begin
         filled[e] <= 1'b0;
       end
     end
