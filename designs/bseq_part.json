@@ -52,15 +52,34 @@
       "rtl/dispatch.sv",
       "rtl/envelope_fetch.sv",
       "rtl/bseq_top.sv",
+      "sim/macros/fakeram_256x64.v",
+      "sim/macros/fakeram_256x128.v",
+      "sim/macros/fakeram7_64x28.v",
+      "tb/bseq_tb_pkg.sv",
+      "tb/lane_driver.sv",
+      "tb/reply_sink.sv",
+      "tb/dac_monitor.sv",
       "tb/bseq_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "instance": "dut.u_part0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=gates",
+      "+test=frames",
+      "+test=pages",
+      "+test=reply",
+      "+test=lanes",
+      "+test=skew",
+      "+test=reset_lane",
+      "+test=reset_core",
+      "+test=reset_all",
+      "+test=reset_transfer"
     ]
   },
   "spec": "doc/specification.rst",
