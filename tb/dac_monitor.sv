@@ -89,14 +89,21 @@ module dac_monitor
     endcase
   endfunction
 
-  // one caller of check, so it is built once
+  // one caller of each check, so each is built once
   bit     check_request = 1'b0;
+  bit     short_request = 1'b0;
   longint check_from;
 
   initial forever begin
-    wait (check_request);
-    check(check_from);
-    check_request = 1'b0;
+    wait (check_request || short_request);
+    if (check_request) begin
+      check(check_from);
+      check_request = 1'b0;
+    end
+    if (short_request) begin
+      check_short();
+      short_request = 1'b0;
+    end
   end
 
   always @(negedge core_rst_n) begin
@@ -400,6 +407,59 @@ module dac_monitor
       $display("%0t NOTE [%s] every start measured at %0d cycles; at that latency %0d samples differ",
                $time, test_name, latency_min, shifted);
     end
+  endfunction
+
+  // ==========================================================================
+  // Gates cut short
+  // ==========================================================================
+
+  // A gate that misses a continuation word ends there. Each gate here has
+  // nothing else acting on its channel and starts with a cleared phase from
+  // the frequency given, so its pins must follow the lone gate up to some
+  // sample and read zero from that sample to past the gate's end.
+  event_t short_gates[$];
+  int     short_cut;
+
+  function automatic void add_short_gate(longint start_cycle, record_t record,
+                                         logic [27:0] phase, logic [27:0] detune,
+                                         logic [31:0] frequency);
+    event_t item;
+    item.broadcast    = 1'b0;
+    item.cycle        = start_cycle;
+    item.late         = 1'b0;
+    item.channel      = int'(record.channel);
+    item.value        = frequency;
+    item.record       = record;
+    item.phase        = phase;
+    item.detune_value = detune;
+    short_gates.push_back(item);
+  endfunction
+
+  function automatic void check_short();
+    short_cut = 0;
+    foreach (short_gates[i]) begin
+      int     span  = record_cycles(short_gates[i].record);
+      int     cut   = -1;
+      int     wrong = 0;
+      longint first = short_gates[i].cycle + START_LATENCY;
+      for (int m = 0; m < span + MATCH_SPAN; m++) begin
+        logic [15:0] seen  = observed[short_gates[i].channel][int'(first + m) & RING_MASK];
+        logic [15:0] value = lone_sample(short_gates[i], 32'h0, short_gates[i].value, m);
+        if (cut < 0 && seen !== value) cut = m;
+        if (cut >= 0 && seen !== 16'h0) begin
+          if (wrong < REPORT_LIMIT)
+            fail($sformatf("channel %0d cycle %0d: gate cut at sample %0d, expected 0, DAC shows %h (lone gate %h)",
+                           short_gates[i].channel, first + m, cut, seen, value));
+          wrong++;
+        end
+      end
+      if (cut >= 0 && cut < span) begin
+        $display("%0t NOTE [%s] channel %0d gate of cycle %0d ended at sample %0d of %0d",
+                 $time, test_name, short_gates[i].channel, short_gates[i].cycle, cut, span);
+        short_cut++;
+      end
+    end
+    short_gates.delete();
   endfunction
 
   // ==========================================================================

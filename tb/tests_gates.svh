@@ -210,12 +210,75 @@
     end_test();
   endtask
 
+  // Every channel plays a six-word gate, which a shorter gate cuts while
+  // words of the first are still on their way, and then one gate at each
+  // of the eight steps.
+  task automatic test_long_gates();
+    logic [63:0] records[$];
+    logic [23:0] base;
+
+    begin_test("gates_long_and_cut");
+    fresh_state();
+    base = schedule_base(2500);
+    for (int c = 0; c < CHANNELS; c++) begin
+      logic [23:0] first = base + 24'(2 * c);
+      int          step  = c % 8;
+      int          words = (step > 4) ? 1 : 2;
+      records.push_back(make_record(first, c, $urandom_range(SHAPES - 6, 0), 6, 2,
+                                    c, 63 - c, 1'b1, 1'b1, 1'($urandom_range(1, 0))));
+      records.push_back(make_record(first + 24'(90 + 5 * (c % CPP)), c,
+                                    $urandom_range(SHAPES - 4, 0), 4, 1, 63 - c, c,
+                                    1'($urandom_range(1, 0)), 1'($urandom_range(1, 0)), 1'b0));
+      records.push_back(make_record(first + 24'd400, c, $urandom_range(SHAPES - words, 0),
+                                    words, step, c + 1, c + 2, 1'b1, 1'b1, 1'b1));
+    end
+    play_directed(records, base, 1200);
+    check_window("long gates and every step");
+    expect_errors(16'h0, "ERROR after long gates and every step");
+    end_test();
+  endtask
+
+  // A third pending command is dropped in each partition in turn.
+  task automatic test_queue_drop_parts();
+    logic [63:0] records[$];
+    logic [63:0] all[$];
+    logic [23:0] base;
+
+    begin_test("gates_queue_drop_parts");
+    fresh_state();
+    base = schedule_base(2000);
+    for (int p = 0; p < PARTS; p++) begin
+      int          channel = p * CPP + (2 * p + 1) % CPP;
+      logic [23:0] at      = base + 24'(300 * p);
+      records.push_back(make_record(at, channel, 2 * p, 2, 2, p, p, 1'b1, 1'b1, 1'b1));
+      records.push_back(make_record(at + 24'd1, channel, 2 * p + 1, 2, 2, p + 4, p + 4,
+                                    1'b1, 1'b0, 1'b0));
+      all.push_back(records[records.size() - 2]);
+      all.push_back(records[records.size() - 1]);
+      all.push_back(make_record(at + 24'd2, channel, 9, 1, 0, 9, 9, 1'b1, 1'b1, 1'b1));
+    end
+    load_page(0, all);
+    lanes.wait_drained();
+    start_run(0);
+    expect_records(records);
+    for (int p = 0; p < PARTS; p++) begin
+      wait_until_cycle(cycle_at(base + 24'(300 * p)) + 100);
+      expect_errors((16'h1 << ERR_SPACING) | (16'h1 << ERR_QUEUE_DROP),
+                    $sformatf("ERROR after a third pending command in partition %0d", p));
+    end
+    stop_run();
+    check_window("a third pending command in each partition");
+    end_test();
+  endtask
+
   task automatic run_gates();
     prepare_playback();
     test_same_start();
     test_tag_offsets();
     test_spacing_queue();
     test_late_wrap();
+    test_long_gates();
+    test_queue_drop_parts();
   endtask
 
   // ==========================================================================
@@ -347,10 +410,43 @@
     end_test();
   endtask
 
+  // Entries freed by applied broadcasts are taken again, so three
+  // broadcasts that fall due together sit in the queue in an order other
+  // than that of their entries.
+  task automatic test_frame_reuse();
+    logic [63:0] records[$];
+    logic [23:0] base;
+    logic [23:0] together;
+
+    begin_test("frames_reuse");
+    fresh_state();
+    base = schedule_base(1500);
+    together = base + 24'd140;
+    for (int c = 0; c < CHANNELS; c++)
+      records.push_back(random_gate(base + 24'(2 * c), c, 6, 2, 2));
+    load_page(0, records);
+    lanes.wait_drained();
+    start_run(0);
+    expect_records(records);
+    frame(base + 24'd40, CHANNELS'({$urandom, $urandom}), 1'b0, $urandom);
+    frame(base + 24'd70, CHANNELS'({$urandom, $urandom}), 1'b1, $urandom);
+    frame(together, '1, 1'b1, 32'h0400_0000);
+    wait_until_cycle(cycle_at(base + 24'd40) + 4);
+    frame(together, '1, 1'b1, 32'h2800_0000);
+    wait_until_cycle(cycle_at(base + 24'd70) + 4);
+    frame(together, '1, 1'b0, 32'h6000_0000);
+    wait_until_cycle(cycle_at(base + 24'(2 * CHANNELS + 192)) + 100);
+    stop_run();
+    check_window("broadcasts due together in reused entries");
+    expect_errors(16'h0, "ERROR after broadcasts in reused entries");
+    end_test();
+  endtask
+
   task automatic run_frames();
     prepare_playback();
     test_broadcasts();
     test_same_cycle();
     test_frame_drop();
     test_sysref();
+    test_frame_reuse();
   endtask

@@ -70,8 +70,10 @@
     end_test();
   endtask
 
-  // The sequencer waits at a page end, and the next page is armed after its
-  // first two starts have passed: both start late, in record order.
+  // The sequencer waits at a page end, and the next page is armed after the
+  // starts of its first records, one for every channel, have passed. Each
+  // of them starts late, in the second pending entry of its channel, and
+  // channels 3 and 17 start in record order.
   task automatic test_late_page();
     logic [63:0] first_page[$];
     logic [63:0] late[$];
@@ -89,8 +91,9 @@
     for (int i = 0; i < CHANNELS; i++)
       first_page.push_back(random_gate(base + 24'(3 * i), i));
     late_start = base + 24'(3 * CHANNELS + 150);
-    late.push_back(make_record(late_start, 3, 7, 2, 1, 30, 31, 1'b1, 1'b1, 1'b1));
-    late.push_back(make_record(late_start + 24'd80, 17, 8, 2, 1, 32, 33, 1'b1, 1'b1, 1'b1));
+    for (int c = 0; c < CHANNELS; c++)
+      late.push_back(make_record(late_start + 24'(2 * c), c, 7 + c % 16, 2, 1, 30 + c % 32,
+                                 31 - c % 32, 1'b1, 1'b1, 1'b1));
     for (int i = 0; i < CHANNELS; i++)
       ontime.push_back(random_gate(late_start + 24'(700 + 5 * i), i));
     second_page = late;
@@ -120,6 +123,21 @@
     if (first_late < 0 || second_late < 0 || second_late < first_late)
       fail($sformatf("late records started in cycles %0d and %0d, expected both in record order",
                      first_late, second_late));
+
+    // Records are dispatched in page order and a late one starts 0 to 12
+    // cycles after its dispatch, so no late start follows that of a later
+    // record by more than 12 cycles.
+    foreach (monitor.late_events[i]) begin
+      if (monitor.late_events[i].group != 2 || monitor.late_events[i].placed < 0) continue;
+      foreach (monitor.late_events[j]) begin
+        if (j <= i || monitor.late_events[j].group != 2 || monitor.late_events[j].placed < 0)
+          continue;
+        if (monitor.late_events[i].placed > monitor.late_events[j].placed + 12)
+          fail($sformatf("late record of channel %0d started in cycle %0d, after channel %0d of a later record in %0d",
+                         monitor.late_events[i].channel, monitor.late_events[i].placed,
+                         monitor.late_events[j].channel, monitor.late_events[j].placed));
+      end
+    end
     expect_errors(16'h1 << ERR_LATE, "ERROR after a late page");
     end_test();
   endtask
@@ -185,9 +203,72 @@
     end_test();
   endtask
 
+  // Seven step-0 gates in one partition ask for 7/8 of a word per cycle.
+  // That fits while the host is idle, because the fetch then takes the
+  // host's cycle as well, but not in the three cycles in four that are left
+  // while envelope writes to the partition keep the host cycle in use. The
+  // writes start once every gate plays, so the youngest gate, which the
+  // fetch serves last, runs short in mid-gate. Each channel of every
+  // partition is the youngest once.
+  task automatic test_underrun();
+    localparam int WORDS  = SHAPES;
+    localparam int BLOCK  = 600;
+    localparam int BLOCKS = CHANNELS;
+    logic [63:0] records[$];
+    logic [31:0] frequency[CHANNELS];
+    logic [23:0] base;
+
+    begin_test("pages_underrun");
+    fresh_state();
+    foreach (frequency[c]) frequency[c] = '0;
+    base = schedule_base(3500);
+    for (int b = 0; b < BLOCKS; b++)
+      for (int x = 0; x < CPP; x++)
+        records.push_back(make_record(base + 24'(BLOCK * b + 4 * ((x + CPP - 1 - b / PARTS) % CPP)),
+                                      (b % PARTS) * CPP + x, 0, WORDS, 0,
+                                      $urandom_range(PRESETS - 1, 0),
+                                      $urandom_range(PRESETS - 1, 0), 1'b1, 1'b1, 1'b1));
+    sort_by_start(records, base);
+    load_page(0, records);
+    lanes.wait_drained();
+    start_run(0);
+    foreach (records[i]) begin
+      record_t record = records[i];
+      monitor.add_short_gate(cycle_at(record.start), record,
+                             preset_model[0][record.phase_index],
+                             preset_model[1][record.detune_index],
+                             frequency[record.channel]);
+      frequency[record.channel] = {preset_model[1][record.detune_index], 4'b0};
+    end
+    for (int b = 0; b < BLOCKS; b++) begin
+      longint from = cycle_at(base + 24'(BLOCK * b)) + 40;
+      wait_until_cycle(from);
+      for (int a = 0; cycle < from + 8 * WORDS; a = (a + 1) % 64) begin
+        env_write(128 + a, 4'(1 << (b % PARTS)), random_word());
+        while (lanes.beats.size() > 1) @(posedge core_clk);
+      end
+      lanes.wait_drained();
+      wait_cycles(20);
+      expect_errors(16'h1 << ERR_UNDERRUN,
+                    $sformatf("ERROR after overloading partition %0d", b % PARTS));
+    end
+    stop_run();
+    wait_cycles(START_LATENCY + 20);
+    monitor.short_request = 1'b1;
+    wait (!monitor.short_request);
+    $display("%0t NOTE [%s] %0d of %0d gates ended early", $time, test_name,
+             monitor.short_cut, records.size());
+    if (monitor.short_cut < BLOCKS)
+      fail($sformatf("%0d gates ended early, expected one or more in each of %0d overloads",
+                     monitor.short_cut, BLOCKS));
+    monitor.forget();
+    end_test();
+  endtask
+
   task automatic run_pages();
     prepare_playback();
     test_page_protect();
     test_late_page();
     test_busy_playback();
+    test_underrun();
   endtask
