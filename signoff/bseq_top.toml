@@ -534,3 +534,22 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement, and the RTL ties scan_out low"
+
+# ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "envelope_fetch"
+text = ["first_read < 3'(FIRST_DEPTH)"]
+reason = "the first-word read pointer is reset to 0 and wraps from FIRST_DEPTH-1 to 0, so no input gives it a code past the depth"
+
+[[coverage.exclude]]
+module = "envelope_fetch"
+text = ["order_read < 4'(ORDER_DEPTH)"]
+reason = "the host order read pointer is reset to 0 and wraps from ORDER_DEPTH-1 to 0, so no input gives it a code past the depth"
+
+[[coverage.exclude]]
+module = "sequencer"
+text = ["head_selected   = read_in_range", "preset_selected = read_in_range"]
+reason = "the record queue read pointer is reset to 0 and wraps from QUEUE_DEPTH-1 to 0, so read_in_range is never low"
