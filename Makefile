@@ -208,3 +208,4 @@ check-floorplan:
 include mk/ci.mk
 include mk/checks.mk
 include tools/equiv.mk
+include mk/signoff.mk
