@@ -58,9 +58,16 @@ proc build_top_grid {} {
     add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
     # Partitions present their supply as M6 straps, crossed by the M9
-    # straps and joined by via stacks through M7 and M8.
-    define_pdn_grid -name partitions -voltage_domains CORE -macro -cells bseq_part
-    add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch {0.34 0.114} -max_columns 2
+    # straps and joined by via stacks through M7 and M8. The core's M8
+    # straps stop at the partitions, so each gets M8 straps of its own,
+    # midway between its M6 pairs. Mirrored copies put the pairs elsewhere,
+    # hence one grid for each orientation.
+    foreach {orient offset} {R0 4.485 MX 1.995} {
+        define_pdn_grid -name partitions_$orient -voltage_domains CORE -macro -cells bseq_part -orient $orient
+        add_pdn_stripe -grid partitions_$orient -layer M8 -width 1.6 -pitch 10.8 -offset $offset
+        add_pdn_connect -grid partitions_$orient -layers {M6 M9} -cut_pitch {0.34 0.114} -max_columns 2
+        add_pdn_connect -grid partitions_$orient -layers {M8 M9} -cut_pitch 0.114
+    }
 
     # SRAM supply pins run along M4 and meet the M5 straps.
     define_pdn_grid -name srams -voltage_domains CORE -macro -cells {fakeram.*}
