@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 # ==========================================================================
-# check_utilization.py -- partition and band utilization of final DEFs
+# check_utilization.py -- partition and band utilization of a layout
 # ==========================================================================
-"""Judge partition and band utilization on the final DEFs."""
+"""Judge partition and band utilization on the DEFs of one stage."""
 
 import argparse
 import os
@@ -20,6 +20,8 @@ def main():
     parser.add_argument("--block-lef", default="build/bseq_part/views/bseq_part.lef")
     parser.add_argument("--plan", default="flow/lib/die_plan.tcl", help="die plan with the targets")
     parser.add_argument("--levels", nargs="+", choices=("bseq_part", "bseq_top"), default=["bseq_part", "bseq_top"])
+    parser.add_argument("--report-only", action="store_true",
+                        help="print the figures without judging them against the targets")
     args = parser.parse_args()
 
     platform = os.environ.get("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7"))
@@ -46,6 +48,11 @@ def main():
 
     for note in notes:
         print(f"check_utilization: {note}")
+    if args.report_only:
+        for failure in failures:
+            print(f"check_utilization: not judged: {failure}")
+        print("check_utilization: REPORTED")
+        return 0
     for failure in failures:
         print(f"check_utilization: FAIL {failure}")
     print(f"check_utilization: {'FAIL' if failures else 'PASS'}")
