@@ -423,7 +423,9 @@
     base = schedule_base(1500);
     together = base + 24'd140;
     for (int c = 0; c < CHANNELS; c++)
-      records.push_back(random_gate(base + 24'(2 * c), c, 6, 2, 2));
+      records.push_back(make_record(base + 24'(2 * c), c, $urandom_range(SHAPES - 6, 0), 6, 2,
+                                    $urandom_range(PRESETS - 1, 0), $urandom_range(PRESETS - 1, 0),
+                                    1'b1, 1'($urandom_range(1, 0)), 1'($urandom_range(1, 0))));
     load_page(0, records);
     lanes.wait_drained();
     start_run(0);

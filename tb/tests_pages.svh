@@ -209,11 +209,12 @@
   // while envelope writes to the partition keep the host cycle in use. The
   // writes start once every gate plays, so the youngest gate, which the
   // fetch serves last, runs short in mid-gate. Each channel of every
-  // partition is the youngest once.
+  // partition is the youngest twice, the second time with the writes one
+  // word later, so that its gate runs short at a word of the other parity.
   task automatic test_underrun();
     localparam int WORDS  = SHAPES;
     localparam int BLOCK  = 600;
-    localparam int BLOCKS = CHANNELS;
+    localparam int BLOCKS = 2 * CHANNELS;
     logic [63:0] records[$];
     logic [31:0] frequency[CHANNELS];
     logic [23:0] base;
@@ -224,7 +225,8 @@
     base = schedule_base(3500);
     for (int b = 0; b < BLOCKS; b++)
       for (int x = 0; x < CPP; x++)
-        records.push_back(make_record(base + 24'(BLOCK * b + 4 * ((x + CPP - 1 - b / PARTS) % CPP)),
+        records.push_back(make_record(base + 24'(BLOCK * b + b / CHANNELS
+                                                 + 4 * ((x + CPP - 1 - (b / PARTS) % CPP) % CPP)),
                                       (b % PARTS) * CPP + x, 0, WORDS, 0,
                                       $urandom_range(PRESETS - 1, 0),
                                       $urandom_range(PRESETS - 1, 0), 1'b1, 1'b1, 1'b1));
@@ -241,7 +243,7 @@
       frequency[record.channel] = {preset_model[1][record.detune_index], 4'b0};
     end
     for (int b = 0; b < BLOCKS; b++) begin
-      longint from = cycle_at(base + 24'(BLOCK * b)) + 40;
+      longint from = cycle_at(base + 24'(BLOCK * b)) + 40 - 8 * (b / CHANNELS);
       wait_until_cycle(from);
       for (int a = 0; cycle < from + 8 * WORDS; a = (a + 1) % 64) begin
         env_write(128 + a, 4'(1 << (b % PARTS)), random_word());
