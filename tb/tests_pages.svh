@@ -209,8 +209,9 @@
   // while envelope writes to the partition keep the host cycle in use. The
   // writes start once every gate plays, so the youngest gate, which the
   // fetch serves last, runs short in mid-gate. Each channel of every
-  // partition is the youngest twice, the second time with the writes one
-  // word later, so that its gate runs short at a word of the other parity.
+  // partition is the youngest twice, the second time a cycle later and with
+  // the writes a word earlier, so that its gate runs short at another word
+  // and another entry of its continuation FIFO.
   task automatic test_underrun();
     localparam int WORDS  = SHAPES;
     localparam int BLOCK  = 600;
