@@ -5,9 +5,9 @@
 SIGNOFF ?= signoff
 CI_OUT  := $(BUILD)/ci
 
-.PHONY: ci ci-model ci-bench ci-early
+.PHONY: ci ci-model ci-bench ci-route ci-early
 
-ci: ci-model ci-bench ci-flow equiv ci-early
+ci: ci-model ci-bench ci-flow ci-route equiv ci-early
 
 # reference model and generated table
 ci-model:
@@ -22,3 +22,8 @@ ci-bench:
 ci-early: ci-flow
 	$(SIGNOFF) run signoff/bseq_part.toml --early $(BUILD)/bseq_part/place/bseq_part.def --out $(CI_OUT)/early_part
 	$(SIGNOFF) run signoff/bseq_top.toml --early $(BUILD)/bseq_top/place/bseq_top.def --out $(CI_OUT)/early_top
+
+# router markers, unrouted nets and final slack of every routed level
+ci-route: ci-flow
+	$(PYTHON) scripts/check_route.py bseq_part
+	$(PYTHON) scripts/check_route.py bseq_top
