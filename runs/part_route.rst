@@ -3,9 +3,9 @@
    part_route.rst -- bseq_part from placement to GDS
    ==========================================================================
 
-=====================================
-Partition back end (runs 11-13, 17-19)
-=====================================
+======================================
+Partition back end (runs 11-13, 17-22)
+======================================
 
 The partition is taken from its placed database through scan stitching,
 clock trees, global and detailed routing, fill and extraction to GDS and
@@ -60,7 +60,7 @@ The technology LEF states only the 18 nm cut spacing, which both sides
 keep. A count over the whole GDS found 1,367 such pairs, all at FAx1
 (981 LVT, 386 SLVT). Routing with vias held inside the pins gave the same
 count, and a cut spacing of 23 nm in a rule LEF left over a million
-violations at the grid's own vias.
+violations.
 
 3 Fix
 =====
@@ -106,8 +106,10 @@ Run  Change                                 Setup     Hold     Hold buffers  Sig
 The sign-off column covers the checks of the back end: slack, electrical,
 clocks, drc, lvs, routing, placement and grid. Run 12 was judged first
 with ``--only slack,electrical,drc`` and then whole, the others whole. The
-layout of run 17 was judged in run 18, and again in run 19 on a GDS merged
-anew, with the same cells and wires. The setup and hold figures are
+layout of run 17 was judged in run 18, again in run 19 on a GDS merged
+anew, and in run 20 after a rebuild from scripts whose comments alone had
+changed, with the same cells and wires each time. Run 20 passed 20 checks
+and left the six bench-driven ones open. The setup and hold figures are
 sign-off's worst over both modes and all three corners.
 
 The slacks of run 17 are listed below for each mode and corner. No check
@@ -143,10 +145,18 @@ Run 17 holds 48,974 cells, 44,606 of them logic and 4,366 buffers, in
 ended with no violation, and drc found none beside the 14,757 markers of
 the ten rules that stock blocks break too.
 
-5 Open
-======
+5 Power and sign-off
+====================
 
-The bench does not build in this tree (``tests_pages.svh`` is missing
-from ``tb/``), so sign-off could not run bench, design, coverage, mutants,
-gatesim, power and ir. The partition's IR drop is therefore unchecked.
-These checks stand in ``signoff/pending``.
+Up to run 20 the bench did not build in this tree, so sign-off could not
+run bench, coverage, mutants, gatesim, power and ir. In run 21 it built
+and failed one case (test=skew) on the RTL and both netlists alike. In run
+22, on the bench and RTL of the day, every check passed.
+
+.. code-block:: text
+
+   SIGNOFF PASS bseq_part: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+The partition draws 20.6 mW in the workload, 4.6 mW of it in the clock
+tree. Its static IR drop over its M6 supply pins is 0.37% (2.6 mV),
+within the partition's 0.6%.

@@ -42,10 +42,14 @@ Run  Level      Stage       Change                                         Resul
 17   both       cts         Chains ordered by clock leaf                   hold buffers -36% and -46%           part_route.rst, top_route.rst
 18   both       sign-off    Whole sign-off of run 17                       top drc fails 3 rules of the grid    part_route.rst, top_route.rst
 19   both       sign-off    Top via stacks two columns, SRAM cells empty   layout checks pass, bench open       part_route.rst, top_route.rst
+20   both       sign-off    Same layouts, first run with a working bench   top IR drop 12.6%                    top_route.rst
+21   top        floorplan   M8 straps at the M6 pitch, RTL of the day      no stack blocked, reply port -11.1   top_route.rst
+22   both       sign-off    Bench and RTL of the day                       part PASS, top IR 7.25%              part_route.rst, top_route.rst
+23   top        floorplan   M8 straps over the partitions, reply RTL       top IR 4.49%, all else passes        top_route.rst
 ===  =========  ==========  =============================================  ===================================  ==========================
 
 2 Pictures
 ==========
 
-``bseq_part.png`` and ``bseq_top.png`` show the routed levels of run 17,
-before fill, with the supply straps hidden.
+``bseq_part.png`` and ``bseq_top.png`` show the routed levels of runs 17
+and 23, before fill, with the supply straps hidden.

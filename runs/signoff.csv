@@ -1,4 +1,7 @@
 name,figure,value
+bseq_part,bench_records_per_cycle,1
+bseq_part,bench_start_latency_max,16
+bseq_part,bench_start_latency_min,16
 bseq_part,cell_area_um2,8406.33
 bseq_part,core_area_um2,11622.6
 bseq_part,die_area_um2,12314.3
@@ -7,19 +10,25 @@ bseq_part,exceptions,24
 bseq_part,hold_slack_ns,0.007406
 bseq_part,max_delays_ns,1.16
 bseq_part,period_ns,0.6779
+bseq_part,power_mw,20.5592
 bseq_part,setup_slack_ns,0.024651
 bseq_part,synth_cells,43751
 bseq_part,timed_endpoints,48602
 bseq_part,wire_length_um,221719
-bseq_top,cell_area_um2,9570.56
+bseq_top,bench_records_per_cycle,1
+bseq_top,bench_start_latency_max,16
+bseq_top,bench_start_latency_min,16
+bseq_top,cell_area_um2,9369.36
 bseq_top,core_area_um2,88851.7
 bseq_top,die_area_um2,92100.1
-bseq_top,excepted_endpoints,24
+bseq_top,excepted_endpoints,40
 bseq_top,exceptions,6
-bseq_top,hold_slack_ns,0.008482
+bseq_top,hold_slack_ns,0.008011
 bseq_top,max_delays_ns,0.6
 bseq_top,period_ns,0.6779
-bseq_top,setup_slack_ns,0.006952
-bseq_top,synth_cells,40157
-bseq_top,timed_endpoints,65348
-bseq_top,wire_length_um,676340
+bseq_top,power_mw,247.125
+bseq_top,setup_slack_ns,0.01115
+bseq_top,start_latency_spread,0
+bseq_top,synth_cells,41184
+bseq_top,timed_endpoints,64526
+bseq_top,wire_length_um,668090

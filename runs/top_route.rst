@@ -4,7 +4,7 @@
    ==========================================================================
 
 =================================
-Top back end (runs 14-19)
+Top back end (runs 14-23)
 =================================
 
 The top is built on the routed partition's views: its abstract LEF, its
@@ -18,8 +18,8 @@ top's own. Slacks are in ps.
 
 The core_clk trunk is built by hand. Four SLVT BUFx12 run from the port on
 the band's west edge along the logic strip above the SRAMs to the die's
-centre line, 47 um apart, and are kept by dont_touch. The SRAM clock pins
-are taken off the net first. The tree builder then runs from the port with
+centre line, about 47 um apart, and are kept by dont_touch. The SRAM clock
+pins are taken off the net first. The tree builder then runs from the port with
 the trunk in place, so it balances the band's registers, the clock gates'
 branches and the core_clk pin at the middle of each partition's inner
 edge, the latter against the insertion in the partition's timing view.
@@ -27,15 +27,15 @@ Skew is bounded at the top's 30 ps share. Each SRAM clock pin is then hung
 one level above the register leaf nearest to it, so that the SRAM is
 clocked a buffer ahead of the flops that feed it. This eases the 50 ps
 hold time of the SRAM inputs, whose setup has room. The builder gives each
-lane clock one buffer in the west strip.
+lane clock one buffer, as its only sink is the partition's pin.
 
 2 Cause
 =======
 
 Run 14 built the tree with ``-clk_nets`` on the net behind the trunk, as
 a trunk is usually joined to its tree. A net behind a clock gate then gets
-no tree unless it is listed, and the first try left 86 gated nets with
-slews up to 1.7 ns. Listed, each gated net became a tree of its own that
+no tree unless it is listed, and the first try left 89 clock nets over
+their slew limit, with slews up to 1.7 ns. Listed, each gated net became a tree of its own that
 the builder does not balance against the rest, and the registers spread
 over 362.5 ps. ``repair_clock_tree`` changed nothing (see the tool log
 excerpts in ``tools/``, section 4). Built from the port with the trunk in
@@ -59,8 +59,8 @@ port.
 
 The path from reply_ready passed three hold buffers in front of the D pin
 of reply_data, put there at global route for the short path from the reply
-entries into the same pin. That repair padded every end under its 5 ps
-margin, some 4,600 of them, and took the global-route slack from +4.8 to
+entries into the same pin. That repair put in some 4,700 buffers for the
+ends under its 5 ps margin, and took the global-route slack from +4.8 to
 -33.4.
 
 3 Fix
@@ -98,30 +98,31 @@ new routes asked for about 2,400 more hold buffers than run 17.
 4 Result
 ========
 
-The figures below are those of run 19, the layout that passed sign-off's
-layout checks (section 5). It holds 56,857 cells, 43,635 of them logic and
-13,220 buffers (9,701 of them for hold), in 9,571 um2 beside the 14 SRAMs
-and four partitions. SLVT is 10.3% of the cells. The band's own cells and
-the SRAMs take 62.7% of the band when placed and 65.6% when routed.
+The figures below are those of run 23, the last layout, built on the RTL
+of the day (section 7) and the supply grid of section 6. It holds 55,940
+cells, 44,452 of them logic and 11,486 buffers (7,394 of them for hold),
+in 9,369 um2 beside the 14 SRAMs and four partitions. SLVT is 8.1% of the
+cells. The band's own cells and the SRAMs take 62.7% of the band when
+placed and 65.1% when routed. The router ended with no violation, and the
+flow's own slack after routing is +7.8 for setup and +8.4 for hold.
 
 The slacks are listed below for each mode and corner, as sign-off reads
-them. No check fails, so every TNS is 0.
+them in run 23. No check fails, so every TNS is 0.
 
 =====  ======  ==========  =========
 Mode   Corner  Setup (ps)  Hold (ps)
 =====  ======  ==========  =========
-func   SS      +7.0        +24.5
-func   TT      +89.7       +14.5
-func   FF      +134.6      +8.5
-shift  SS      +592.7      +24.5
-shift  TT      +595.8      +14.5
-shift  FF      +595.9      +8.5
+func   SS           +11.2      +26.8
+func   TT           +95.4      +15.1
+func   FF          +140.8       +8.0
+shift  SS          +522.4      +19.5
+shift  TT          +547.4      +15.1
+shift  FF          +560.3       +8.0
 =====  ======  ==========  =========
 
-The worst setup path runs inside the deskew unit, from
-``u_deskew.count_q[8]`` to ``u_deskew.skid_read[7]``. Sign-off puts the
-mean core_clk arrival at the top's registers at 457 ps (SS), their skew at
-102 ps and every port register within 11 ps of the mean (34 ps allowed).
+Sign-off puts the mean core_clk arrival at the top's own registers at
+440 ps (SS), their skew at 61 ps and every port register within
+11 ps of the mean (34 ps allowed).
 
 The core_clk tree across both levels is listed below, from the first to
 the last register of the band and of all four partitions. The partitions'
@@ -133,10 +134,10 @@ two.
 =======  ========  ===============  ==========
 Corner   Derates   Latency (ps)     Skew (ps)
 =======  ========  ===============  ==========
-SS       none      420 to 514       56
-SS       OCV       399 to 540       105
-FF       none      262 to 308       35
-FF       OCV       249 to 323       64
+SS       none      395 to 492       63
+SS       OCV       384 to 516       99
+FF       none      247 to 295       39
+FF       OCV       240 to 310       61
 =======  ========  ===============  ==========
 
 Each lane clock's registers, all inside its partition, lie 147 to 186 ps
@@ -187,3 +188,103 @@ bench, coverage, mutants, gatesim, power, ir and goals could not run at
 either level, and IR drop is unchecked at both. The top's levels check
 stays open while the partition's own run is open. These stand in
 ``signoff/pending``.
+
+6 IR drop
+=========
+
+Run 20 was the first in which the bench built, so sign-off gave the top
+its power (165 mW) and its IR drop at the supply bumps for the first time.
+
+.. code-block:: text
+
+   OPEN  ir           0 of 2 items passed, 773 s
+           fail drop/VDD: 12.569 % (at most 2.4), 88 mV at u_sequencer.u_detune_presets.u_macro (147.823, 151.92)
+           fail drop/VSS: 11.744 % (at most 2.4), 82.2 mV at u_sequencer.u_detune_presets.u_macro (147.823, 151.536)
+
+The partitions' cells saw under 3 mV, and the band's middle up to 88 mV.
+pdngen's report of failed vias named 914 of the stacks from M6 to M9
+obstructed, nearly all of them in the band, where the M8 straps lie. At a
+10 um pitch the M8 straps drifted across the M6 pairs, which repeat every
+5.4 um, and closed every crossing from y = 130 to 176 um. Run 21 lays the
+M8 straps at 10.8 um, midway between M6 pairs, and pdngen then reports no
+obstructed stack.
+
+In run 22 the partitions' own power counted for the first time (20.6 mW
+each), and the worst drop moved onto them.
+
+.. code-block:: text
+
+   OPEN  ir           0 of 2 items passed, 1140 s
+           fail drop/VDD: 7.25 % (at most 2.4), 50.7 mV at u_part0 (151.776, 277.389)
+           fail drop/VSS: 3.9227 % (at most 2.4), 27.5 mV at u_part3 (151.77, 26.523)
+
+The band's cells then read up to 29.6 mV (4.2%). The core's M8 straps stop
+at the partitions, so only the M9 straps that pass under a bump fed them,
+and the others drew their current through the partitions' own M6. Run 23
+gives each partition M8 straps of its own, midway between its M6 pairs,
+in one grid for the R0 copies and one for the mirrored ones, whose pairs
+lie elsewhere. pdngen again reports no obstructed stack.
+
+The drops of the last three runs are listed below, worst over each kind
+of instance, in mV on a 0.7 V supply (2.4% is 16.8 mV).
+
+===  ===========  ===========  ===========  ===========
+Run  Net          Band cells   SRAMs        Partitions
+===  ===========  ===========  ===========  ===========
+20   VDD          75.8         88.0         2.3
+22   VDD          29.6         29.4         50.7
+23   VDD          16.5         29.1         31.4
+23   VSS          15.2         26.9         21.4
+===  ===========  ===========  ===========  ===========
+
+Run 20 counted no power in the partitions, whose own run had none yet. In
+run 23 the top draws 247 mW in all. The band's cells now meet the limit,
+but the phase and detune preset SRAMs in the middle of the band and the
+middle of the outer partitions do not (4.49% on VDD at u_part0). Both hang
+on M6 straps of 0.288 um fed from 1.6 um M8 and M9 straps, with a bump of
+each rail every 40 um. Denser bumps over the partitions and the band's
+middle, or wider M8 and M9 straps, are the next steps. The miss stands in
+``signoff/pending``.
+
+7 RTL of the day
+================
+
+Run 21 also took up a change of the top's RTL that brings each lane reset
+into core_clk through a synchronizer of its own (``u_lane_reset_sync``).
+Its four first stages are bounded only by the SDC's set_max_delay from
+the lane reset ports, and the flow's stage check counted them
+unconstrained and stopped the placement. The check now takes an end with
+a timed path as constrained, as sign-off's constrained check does.
+
+With that netlist the reply port missed setup after routing.
+
+.. code-block:: text
+
+   clock         wns_ps      tns_ps  failing  worst path
+   core_clk       -11.1      -160.7       33  reply_ready -> u_reply.reply_data[0]$_SDFFE_PP0P_/D
+
+Global-route repair ended at -4.6 and the repair on extracted wires at
+-11.1 (RCX-0970). One more clock buffer in front of the 32 reply_data
+registers, which drive only their output port, was tried in run 22. It
+moved the miss to -23.4 at the clock tree stage, because hold repair then
+padded the short path from the reply entries on the same D pins, and it
+was taken out again. The path crosses eleven cells after the 340 ps input
+budget, and a register behind reply_ready is the remedy that the layout
+cannot give. The RTL of run 23 frees reply entries a cycle after the
+transfer, so that reply_ready drives only the output register and the read
+pointer, and the reply port then met setup (+7.8 after routing in the
+flow).
+
+8 Final sign-off
+================
+
+Run 23 was judged whole on the bench and RTL of the day, after the
+partition's own run had passed.
+
+.. code-block:: text
+
+   SIGNOFF PASS bseq_part: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF OPEN bseq_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top's drc, lvs, routing, slack, clocks, power, levels and goals pass,
+and IR drop (section 6) is its one open item.
