@@ -63,9 +63,9 @@ ports.
 
 The block has one supply pair, VDD and VSS, presented as straps on M8 and M9.
 The static IR drop inside the block is limited to 3% per rail, counted from
-the bumps. The analysis assumes bumps on a pitch of 40 um or less for each
-rail over the whole block, so the chip's bump plan must be at least that
-dense, and any drop in the package and bumps comes on top of the 3%.
+the bumps. The analysis assumes bumps on a pitch of 25 um for each rail over
+the whole block, so the chip's bump plan must be at least that dense, and
+any drop in the package and bumps comes on top of the 3%.
 
 5 Clocks
 ========

@@ -46,6 +46,7 @@ Run  Level      Stage       Change                                         Resul
 21   top        floorplan   M8 straps at the M6 pitch, RTL of the day      no stack blocked, reply port -11.1   top_route.rst
 22   both       sign-off    Bench and RTL of the day                       part PASS, top IR 7.25%              part_route.rst, top_route.rst
 23   top        floorplan   M8 straps over the partitions, reply RTL       top IR 4.49%, all else passes        top_route.rst
+24   top        sign-off    Bumps every 25 um a rail (power, ir only)      top IR 3.32%                         top_route.rst
 ===  =========  ==========  =============================================  ===================================  ==========================
 
 2 Pictures

@@ -242,9 +242,23 @@ run 23 the top draws 247 mW in all. The band's cells now meet the limit,
 but the phase and detune preset SRAMs in the middle of the band and the
 middle of the outer partitions do not (4.49% on VDD at u_part0). Both hang
 on M6 straps of 0.288 um fed from 1.6 um M8 and M9 straps, with a bump of
-each rail every 40 um. Denser bumps over the partitions and the band's
-middle, or wider M8 and M9 straps, are the next steps. The miss stands in
-``signoff/pending``.
+each rail every 40 um.
+
+The bumps were then brought to 25 um a rail, within the plan's 40 um or
+less, and the IR check was run again on the layout of run 23
+(``signoff run --only power,ir``, run 24). The drop fell to 3.32% on VDD and
+3.30% on VSS, and its worst point moved from u_part0 to the detune and
+phase preset SRAMs in the middle of the band.
+
+.. code-block:: text
+
+   fail drop/VDD: 3.3157 % (at most 2.4), 23.2 mV at u_sequencer.u_detune_presets.u_macro (147.823, 151.92)
+   fail drop/VSS: 3.3016 % (at most 2.4), 23.1 mV at u_sequencer.u_phase_presets.u_macro (174.445, 151.536)
+
+Denser bumps no longer reach the cause, which is the feed of the two small
+SRAMs through their M4 pins and the 0.288 um M6 straps around them. A
+macro grid over the preset SRAMs, or wider M8 and M9 straps across the
+band, is the next step. The miss stands in ``signoff/pending``.
 
 7 RTL of the day
 ================

@@ -17,8 +17,8 @@ in a band across the middle of the 303.48 um square die.
 ## Status
 
 The partition is signed off (SIGNOFF PASS). The top is **not signed off**:
-every check passes but its static IR drop, 4.49% against 2.4%, which stands
-in `signoff/pending` with its cause. The project's own checks pass
+every check passes but its static IR drop, 3.32% against 2.4% with bumps
+every 25 um a rail, which stands in `signoff/pending` with its cause. The project's own checks pass
 (`make checks`). The design documents are in `doc/`, the runs that decided
 something in `runs/`. The figures below come from the layouts of commit
 `e7e4eb9` (sign-off runs 22 and 23 in `runs/runs.rst`) and from `make checks`
@@ -46,7 +46,7 @@ The targets of the specification and the measured results are listed below.
 | Gray bus delay / bit spread              | 600 / 200 ps        | 83.5 / 15.1 ps (SS)                   | make checks                    |
 | Storage-to-head delay                    | 600 ps              | 318.0 ps (SS)                         | make checks                    |
 | Static IR drop, partition                | 0.6%                | 0.37%                                 | sign-off, bseq_part            |
-| Static IR drop, top                      | 2.4%                | 4.49% (VDD), open                     | sign-off, bseq_top             |
+| Static IR drop, top                      | 2.4%                | 3.32% (VDD), open                     | runs/top_route.rst (run 24)    |
 | SLVT share, die                          | <= 35%              | 7.5%                                  | make checks                    |
 | Starting utilization, partition / band   | 68% / 62% (+-3)     | 69.6% / 62.7%                         | make checks                    |
 | Records per core cycle                   | >= 1.0              | 1.0                                   | bench, +test=workload          |
