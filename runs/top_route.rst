@@ -256,9 +256,12 @@ phase preset SRAMs in the middle of the band.
    fail drop/VSS: 3.3016 % (at most 2.4), 23.1 mV at u_sequencer.u_phase_presets.u_macro (174.445, 151.536)
 
 Denser bumps no longer reach the cause, which is the feed of the two small
-SRAMs through their M4 pins and the 0.288 um M6 straps around them. A
-macro grid over the preset SRAMs, or wider M8 and M9 straps across the
-band, is the next step. The miss stands in ``signoff/pending``.
+SRAMs through their M4 pins and the 0.288 um M6 straps around them. The
+voltage map of run 24 also puts the middle of every partition at 681.8 mV
+(2.6%), so the partitions' feed through the M6 to M9 stacks must improve
+as well. A macro grid over the preset SRAMs and more stacks, or wider M8
+and M9 straps, over the partitions are the next steps. The miss stands in
+``signoff/pending``.
 
 7 RTL of the day
 ================
