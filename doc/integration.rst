@@ -11,8 +11,8 @@ Marquee-BSEQ Integration Notes
 =======
 
 Marquee-BSEQ is delivered as one hard block, ``bseq_top``, with its four
-partitions inside. The block is square, 304.29 um on a side in the current
-plan (Marquee-BSEQ Design Specification, section 7.2). Its signals use M1 to
+partitions inside. The block is square, 303.48 um on a side, fixed with the
+RTL (Marquee-BSEQ Design Specification, section 7.2). Its signals use M1 to
 M7 and its power grid M8 and M9, so the chip must not route over it. Ports,
 packets, registers and reset behaviour are defined in the Marquee-BSEQ
 Interface Specification.

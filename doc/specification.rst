@@ -373,8 +373,8 @@ listed below.
 ==========  ====================================================  ===========
 Symbol      Meaning                                               Value
 ==========  ====================================================  ===========
-A_part      Cell area of one partition at synthesis               8,840 um2
-A_top       Cell area of the top's own logic at synthesis         4,160 um2
+A_part      Cell area of one partition at synthesis, scan flops   7,837.5 um2
+A_top       Cell area of the top's own logic, scan flops          7,921.8 um2
 A_sram      Area of the 14 SRAMs                                  11,411 um2
 U_p, U_b    Utilization of the partition rows and of the band     68%, 62%
 s, g        Side strip and its clearance to the partitions        8 um, 2 um
@@ -383,8 +383,9 @@ m           Margin between a partition outline and its rows       1.08 um
 e           Margin between the die edge and the core rows         2.7 um
 ==========  ====================================================  ===========
 
-Until the first synthesis the cell areas are taken as 0.13 um2 per cell times
-the planned counts of section 2. For a square core of side ``C`` the sizes
+The cell areas are those of the synthesis with every flop counted at the
+size of its scan twin, because the scan swap comes before placement
+(Implementation runs, run 13). For a square core of side ``C`` the sizes
 follow from these rules:
 
 * partition width ``W = C - 2 * (s + g)``
@@ -398,20 +399,19 @@ follow from these rules:
 ``C`` is the smallest core side on the row grid for which the band
 utilization is at most 62%, and the die side is ``C + 2 * e``. The strips and
 the channel are snapped to the site and row grid. The band must also stay
-taller than the 84 um envelope RAMs that stand across it. Each
-derived figure stands once in the table below, and it is replaced when the
-synthesized figures are known.
+taller than the 84 um envelope RAMs that stand across it. The derived
+figures are listed below. The outline is fixed with the RTL.
 
 ==========================  ===================  ==========================================
 Item                        Value                Basis
 ==========================  ===================  ==========================================
-Core side C                 298.89 um            Band at 62% or less
-Die side                    304.29 um            C + 2 * e
-Partition outline W x H     278.91 x 49.14 um    174 rows
-Partition utilization       68.0%                Over the partition rows
-Band height B               86.13 um             2.13 um above the envelope RAMs
-Band utilization            60.5%                Over the core width
-Band power density          3.1 W/mm2            80 mW of SRAM (section 9)
+Core side C                 298.08 um            Band at 62% or less
+Die side                    303.48 um            C + 2 * e
+Partition outline W x H     278.10 x 44.28 um    156 rows
+Partition utilization       67.4%                Over the partition rows
+Band height B               104.76 um            20.76 um above the envelope RAMs
+Band utilization            61.9%                Over the core width
+Band power density          2.6 W/mm2            80 mW of SRAM (section 9)
 ==========================  ===================  ==========================================
 
 Sign-off reports the top's utilization over the whole die. The band's
