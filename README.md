@@ -18,9 +18,9 @@ in a band across the middle of the 303.48 um square die.
 
 The partition is signed off (SIGNOFF PASS). The top is **not signed off**:
 every check passes but its static IR drop, 3.32% against 2.4% with bumps
-every 25 um a rail, which stands in `signoff/pending` with its cause. The project's own checks pass
-(`make checks`). The design documents are in `doc/`, the runs that decided
-something in `runs/`. The figures below come from the layouts of commit
+every 25 um a rail, which stands in `signoff/pending` with its cause. The
+project's own checks pass (`make checks`). The design documents are in
+`doc/`, the runs that decided something in `runs/`. The figures below come from the layouts of commit
 `e7e4eb9` (sign-off runs 22 and 23 in `runs/runs.rst`) and from `make checks`
 on them.
 
