@@ -36,3 +36,7 @@ name = ["lane_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.048]
+
+[[goal]]                                # outline fixed at RTL freeze: 278.10 x 44.28 um
+figure = "die_area_um2"
+max = 12314.3

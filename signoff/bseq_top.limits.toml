@@ -96,3 +96,7 @@ max = 22
 figure = "start_latency_spread"
 value = "bench_start_latency_max - bench_start_latency_min"
 max = 0
+
+[[goal]]                                # outline fixed at RTL freeze: 303.48 um square
+figure = "die_area_um2"
+max = 92100.2
