@@ -94,9 +94,19 @@ Bits     Content
 Each partition holds a 16-entry elastic buffer that carries lane entries into
 the core clock domain with 5-bit Gray pointers. The core side reports a
 registered count of stored entries (0 to 16) and returns the oldest entry on
-each pop. Writes never stall. An overflow is flagged only when a write
-overwrites an entry that has not been read. The entries are then lost and
-the OVERFLOW error is set.
+each pop. The read pointer returns to the lane side through a synchronizer,
+so the lane side sees the buffer at least as full as it is. A word that
+arrives while the buffer looks full (16 entries) is refused and lost, and
+an unread entry is never overwritten. Writes resume as soon as the lane side
+sees a free entry. Within the skew budget of section 2.4 no word is refused.
+
+The first refused word sets the buffer's overflow flag. The flag stays set
+until a reset of that lane or of the core, and sets OVERFLOW while it is
+set. A lane that has lost words is out of step with the others, so the
+deskew drops lock with LOCK_LOST at the next marker position at the latest
+and searches again. Beats delivered between the refused word and that
+point can mix words of different beats, and the packets in flight are
+lost.
 
 2.4 Deskew
 ----------
@@ -114,7 +124,8 @@ then on pops the four lanes together, one beat at a time, while every lane
 has an entry. Markers that reach the lane pins at most 8 word periods apart
 always lock, and markers 9 word periods or more apart never lock. Between
 the two the outcome depends on the phases of the lane clocks, because the
-buffers count whole words.
+buffers count whole words. Beyond 8 words a lane that holds its marker can
+also fill its buffer and set OVERFLOW.
 While locked, a beat whose four entries are not all markers in the marker
 position, or in which only some entries are markers, drops lock and sets
 LOCK_LOST. Marker beats are never delivered to the packet decoder. A lane
@@ -224,7 +235,9 @@ Addr     Name          Type  Content
 =======  ============  ====  ========================================================
 
 The bits of ERROR are listed below. Each is set by its event and cleared by
-writing 1 to it.
+writing 1 to it. OVERFLOW is set again in every cycle in which an elastic
+buffer's overflow flag is set, so a write of 1 clears it only after the
+lanes whose buffers overflowed, or the core, have been reset.
 
 ====  ============  ===========================================================
 Bit   Name          Set when
@@ -236,7 +249,7 @@ Bit   Name          Set when
 4     LOCK_LOST     The deskew lost lock on a marker mismatch or a deframer
                     lost lock outside a lane reset
 5     SKEW          A held marker was discarded during the deskew search
-6     OVERFLOW      An elastic buffer entry was overwritten before it was read
+6     OVERFLOW      An elastic buffer refused a lane word because it was full
 7     SYSREF        Sysref during playback at a timebase out of alignment
 8     PRESET_BUSY   A preset write or read arrived while running
 9     QUEUE_DROP    A command found its channel's pending queue full
@@ -448,6 +461,7 @@ Host write against fetch on an envelope RAM        Order free (the host must not
                                                    that a queued or playing gate uses)
 Preset write or read while running                 Rejected, PRESET_BUSY
 Readback with the reply FIFO full                  Dropped whole, REPLY_DROP
+Lane word into a full elastic buffer               Refused, OVERFLOW until a reset, LOCK_LOST
 Record offset and broadcast in one cycle           Both added (offset pre-add)
 Detuning load and broadcast in one cycle           Load first, then the broadcast is added
 New start on a busy channel                        The new gate starts, the old one ends
@@ -476,11 +490,12 @@ lane_rst_nN   16 lane_clkN cycles  Deframer, the core side of its elastic buffer
 
 A core reset alone returns every register to its reset value, stops the
 sequencer, empties the reply FIFO and the pending queues, clears every phase,
-frequency and elastic buffer (both sides), and drops the deskew's lock. The
-SRAMs are not cleared, so the gate table, shapes and presets keep their
-contents. The lane deframers keep their lock. A lane reset alone unlocks that lane's
-deframer, clears its elastic buffer on both sides and drops the deskew's lock.
-A packet in progress is abandoned. The other lanes and the core keep running.
+frequency and elastic buffer (both sides, overflow flags included), and
+drops the deskew's lock. The SRAMs are not cleared, so the gate table,
+shapes and presets keep their contents. The lane deframers keep their lock.
+A lane reset alone unlocks that lane's deframer, clears its elastic buffer
+on both sides with its overflow flag and drops the deskew's lock. A packet
+in progress is abandoned. The other lanes and the core keep running.
 
 While the logic behind a port is in reset, the port does the following.
 
@@ -541,7 +556,8 @@ frame_value     in    32          Value
 time_count      in    8           Timebase bits 7:0, four stages after the top
 time_rst        in    1           Synchronous core reset
 stat_lock       out   1           Lane deframer locked
-stat_overflow   out   1           Elastic buffer overwrite (pulse)
+stat_overflow   out   1           Overflow flag of the elastic buffer, high from
+                                  the first refused lane word until a reset
 stat_drop       out   1           Pending queue full (pulse)
 stat_underrun   out   1           Envelope word missing (pulse)
 scan_en         in    1           Scan shift enable

@@ -168,9 +168,9 @@ domain.
 
 An elastic buffer is reset when either of its domains is. Each side receives
 a synchronized copy of the other side's reset state, and both pointers and
-their synchronizers clear together. Writes stay blocked and the head stays
-invalid until both sides are out of reset. A lane reset also drops the lock
-of the deskew.
+their synchronizers clear together. The overflow flag clears with the lane
+side. Writes stay blocked and the head stays invalid until both sides are
+out of reset. A lane reset also drops the lock of the deskew.
 
 The minimum reset lengths follow from the synchronizer and pipeline depths.
 The core reset must reach all core flops and then the lane side of each
@@ -291,14 +291,48 @@ scan_en is held constant by case analysis in each mode.
 5.3 Elastic buffer depth
 ------------------------
 
-A lane word arrives every 2.36 core cycles. At 8 words of skew the earliest
-lane holds 8 words more than the latest. The write pointer's synchronizer and
-the registered count hide about 2 more words, the pop-to-data loop of at most
-3 core cycles another 2, and the lane clock's phase wander 2 more. The
-buffer needs 14 of its 16 entries. The writer never stalls, so no read
-pointer is carried back into lane_clk. An overwrite is found on the core
-side, where the synchronized write pointer running more than 16 entries ahead
-of the read pointer shows it for certain, and only then is OVERFLOW set.
+A lane word arrives every 2.36 core cycles. The writer of an elastic buffer
+sees the read pointer through a two-stage synchronizer in lane_clk, so it
+counts an entry as stored until the pop of that entry has come back to it.
+A word that arrives while the writer counts 16 entries is refused, and no
+unread entry is ever overwritten (Marquee-BSEQ Interface Specification,
+section 2.3). The 16 entries must therefore hold every word that the
+earliest lane writes before it sees the pop of that word's beat, at the
+full skew of 8 words.
+
+The deskew pops a beat once the word of the latest lane is counted. It pops
+at most every other core cycle, which is faster than the lane rate, so in
+lockstep a beat never waits for the one before it. The steps from the write
+of the latest lane's word to the earliest lane's writer are listed below.
+
+==================================================  ==============
+Step                                                Longest delay
+==================================================  ==============
+First core_clk edge after the write                 1 core cycle
+Second stage of u_wr_gray_sync                      1 core cycle
+Registered count eb_count                           1 core cycle
+Count register of the deskew                        1 core cycle
+Pop register of the deskew                          1 core cycle
+Pop register of the buffer                          1 core cycle
+Read pointer register rd_gray                       1 core cycle
+Two stages of u_rd_gray_sync in lane_clk            2 lane cycles
+Total                                               7.95 ns
+==================================================  ==============
+
+The total is 4.97 word periods. The earliest lane writes up to 8 words
+before the latest, and 2 words are allowed for the phase wander of the lane
+clocks. When a word arrives, its writer therefore counts only its own
+words of the last 8 + 2 + 4.97 = 14.97 word periods, which are at most 15. The word is stored as the 16th, so no word is refused within the skew
+budget, and 0.03 word periods (50 ps) remain. Without phase wander the
+writer counts at most 13 entries. The core side, which needs no return of
+the read pointer, never counts more than 13.
+
+Outside the budget a word can be refused. With 9 words of skew or more the
+deskew never locks, and a lane that holds its marker while the others
+drain their buffers can refuse words before the pops that follow the
+marker's discard come back. OVERFLOW is then set beside SKEW. The refused
+words follow a marker that the search discards, so no word that the deskew
+would keep is lost.
 
 6 Pipeline and latency
 ======================
@@ -461,17 +495,24 @@ setup.
 8.3 Gray pointer buses
 ----------------------
 
-Each elastic buffer has one Gray pointer bus, the 5-bit write pointer into
-core_clk. The read pointer stays in core_clk, because the writer never
-stalls and the overwrite check sits on the core side. The write pointer bus
-and the path from the buffer's storage to its head register are bounded by
-set_max_delay of 0.6 ns, and hold is cut on them. The bound is shorter than the core period, so a
-pointer change settles at the capture flops before the next one is launched.
-The buffer's flops are placed in one cluster. A script on the routed database
-reports the delay and the bit-to-bit spread of each bus at both corners, and
-the spread must stay within 200 ps. The head path is reported beside it, with
-its spread taken within each storage slot, since the head register reads one
-slot at a time.
+Each elastic buffer has two 5-bit Gray pointer buses. The write pointer
+``wr_gray`` crosses into core_clk through ``u_wr_gray_sync``, and the read
+pointer ``rd_gray`` crosses into lane_clk through ``u_rd_gray_sync``. Both
+buses and the path from the buffer's storage to its head register are
+bounded by set_max_delay of 0.6 ns, and hold is cut on them. The bound is
+shorter than the core period, so a pointer change settles at the capture
+flops before the next one is launched. A slot is read only after the
+synchronized write pointer shows it written, and written again only after
+the synchronized read pointer shows it read, so the head register never
+samples a slot in mid-write. The buffer's flops are placed in one cluster.
+A script on the routed database reports the delay and the bit-to-bit spread
+of each bus at both corners, and the spread must stay within 200 ps. The
+head path is reported beside it, with its spread taken within each storage
+slot, since the head register reads one slot at a time.
+
+The overflow flag of each buffer crosses into core_clk through
+``u_overflow_sync`` and is bounded like the other single-bit
+synchronizers. It is a level that rises at most once between resets.
 
 9 Power, layers and threshold voltages
 ======================================

@@ -88,6 +88,7 @@ class Core:
         self.frames = []
         self.channels = [Channel() for _ in range(CHANNELS)]
 
+        self.overflow = False
         self.realign_at = set()
         self.check_at = set()
         self.error_log = []
@@ -318,6 +319,10 @@ class Core:
         for kind, value in events:
             if kind == "error":
                 self.flag(cycle, value)
+            elif kind == "overflow":
+                self.overflow = value
+                if value:
+                    self.flag(cycle, ERR_OVERFLOW)
             elif kind == "lock":
                 self.lock_bits = value
             # The playback check runs whatever SYSREF_CTRL[0] holds.
@@ -333,6 +338,11 @@ class Core:
 
         for packet in arriving:
             self.packet(cycle, packet)
+
+        # A buffer's overflow flag sets OVERFLOW again in every cycle, so a
+        # write of 1 clears it only once a reset has cleared the flag.
+        if self.overflow:
+            self.error |= 1 << ERR_OVERFLOW
 
         # Each RAM retires one queued host write per cycle. The model has no
         # fetch traffic, so a gate takes all its words at dispatch and never

@@ -5,9 +5,9 @@
 from collections import deque
 from dataclasses import dataclass, field
 
-from .constants import (ERR_LOCK_LOST, ERR_OVERFLOW, ERR_SKEW, EB_DEPTH,
-                        IDLE_FLAG, IDLE_WORD, LANES, MARKER_FLAG, MARKER_WORD,
-                        MAX_SKEW, METAFRAME)
+from .constants import (ERR_LOCK_LOST, ERR_SKEW, EB_DEPTH, IDLE_FLAG,
+                        IDLE_WORD, LANES, MARKER_FLAG, MARKER_WORD, MAX_SKEW,
+                        METAFRAME)
 from .packets import PacketDecoder
 
 # ----------------------------------------------------------------------------
@@ -22,6 +22,10 @@ CORE_PERIOD = 25
 
 # A written entry is seen by the core two core edges later (Gray pointer sync).
 SYNC_DELAY = 2 * CORE_PERIOD
+
+# A pop is seen by the writer after the pop register, the read pointer
+# register and two lane edges (Gray pointer sync back into lane_clk).
+RETURN_DELAY = 2 * CORE_PERIOD + 2 * LANE_PERIOD
 
 # ----------------------------------------------------------------------------
 # Deframer
@@ -71,15 +75,21 @@ class ElasticBuffer:
 
     def __init__(self):
         self.entries = deque()
+        self.pops = deque()
+        self.overflow = False
 
-    # An overwrite loses the oldest unread entry, and the 16 newest remain.
+    # The writer counts an entry until its pop has come back to it, so the
+    # buffer looks fuller than it is. A word that finds EB_DEPTH counted is
+    # refused, and the flag stays set until a reset clears the buffer.
     def write(self, time, entry):
-        """Store an entry; return True when it overwrote an unread one."""
-        overwrite = len(self.entries) == EB_DEPTH
-        if overwrite:
-            self.entries.popleft()
+        """Store an entry; return False when the buffer refused it."""
+        while self.pops and self.pops[0] + RETURN_DELAY <= time:
+            self.pops.popleft()
+        if len(self.entries) + len(self.pops) >= EB_DEPTH:
+            self.overflow = True
+            return False
         self.entries.append((time, entry))
-        return overwrite
+        return True
 
     def count(self, now):
         seen = 0
@@ -92,11 +102,14 @@ class ElasticBuffer:
     def head(self):
         return self.entries[0][1]
 
-    def pop(self):
+    def pop(self, now):
+        self.pops.append(now)
         return self.entries.popleft()[1]
 
     def clear(self):
         self.entries.clear()
+        self.pops.clear()
+        self.overflow = False
 
 # ----------------------------------------------------------------------------
 # Deskew
@@ -123,7 +136,7 @@ class Deskew:
             count = buffer.count(now)
             if self.holding[lane]:
                 if count - 1 > MAX_SKEW:
-                    buffer.pop()
+                    buffer.pop(now)
                     self.holding[lane] = False
                     # A lane that is still relocking, or whose buffer started
                     # after the marker the others hold, would flag every other
@@ -136,11 +149,11 @@ class Deskew:
                     self.holding[lane] = True
                     self.seen[lane] = True
                 else:
-                    buffer.pop()
+                    buffer.pop(now)
 
         if all(self.holding):
             for buffer in buffers:
-                buffer.pop()
+                buffer.pop(now)
             self.locked = True
             self.holding = [False] * LANES
             self.seen = [False] * LANES
@@ -152,7 +165,7 @@ class Deskew:
     def _locked_step(self, buffers, now, errors):
         if not all(buffer.count(now) for buffer in buffers):
             return None
-        beat = [buffer.pop() for buffer in buffers]
+        beat = [buffer.pop(now) for buffer in buffers]
         markers = [bool(entry & MARKER_FLAG) for entry in beat]
         self.position = (self.position + 1) % METAFRAME
         if self.position == 0:
@@ -178,11 +191,14 @@ class FrontEnd:
     cycles: int = 0
 
 
-def front_end(lanes, skew=(0, 0, 0, 0), phase=(0, 0, 0, 0), resets=(), cycles=None):
+def front_end(lanes, skew=(0, 0, 0, 0), phase=(0, 0, 0, 0), resets=(), cycles=None,
+              stalls=()):
     """Run four lane word streams into packets with nominal core arrival cycles.
 
     skew delays each lane by whole words, phase offsets its clock in time
     units, and resets holds (lane, first lane cycle, lane cycles) windows.
+    stalls holds (lane, first word, lane cycles) windows in which the lane
+    clock stops, after which the lane goes on with the same word.
     """
     # lane word events in time order
     writes = []
@@ -192,7 +208,9 @@ def front_end(lanes, skew=(0, 0, 0, 0), phase=(0, 0, 0, 0), resets=(), cycles=No
         for k, word in enumerate(stream):
             held = any(first <= k < last for first, last in windows)
             starts = any(first == k for first, _ in windows)
-            writes.append((k * LANE_PERIOD + phase[lane], lane, word, held, starts))
+            stopped = sum(length for (which, first, length) in stalls if which == lane and k >= first)
+            time = (k + stopped) * LANE_PERIOD + phase[lane]
+            writes.append((time, lane, word, held, starts))
     writes.sort(key=lambda item: (item[0], item[1]))
     if cycles is None:
         cycles = (writes[-1][0] + SYNC_DELAY) // CORE_PERIOD + 8 if writes else 0
@@ -203,6 +221,7 @@ def front_end(lanes, skew=(0, 0, 0, 0), phase=(0, 0, 0, 0), resets=(), cycles=No
     decoder = PacketDecoder()
     result = FrontEnd(cycles=cycles)
     status = None
+    overflow = False
     cursor = 0
 
     for cycle in range(cycles):
@@ -225,8 +244,14 @@ def front_end(lanes, skew=(0, 0, 0, 0), phase=(0, 0, 0, 0), resets=(), cycles=No
             if was_locked and not deframers[lane].locked:
                 lane_dropped = True
                 lane_slipped = True
-            if entry is not None and buffers[lane].write(time, entry):
-                result.events.append((cycle, "error", ERR_OVERFLOW))
+            if entry is not None:
+                buffers[lane].write(time, entry)
+
+        # OVERFLOW follows the buffers' sticky flags as a level
+        flagged = any(buffer.overflow for buffer in buffers)
+        if flagged != overflow:
+            result.events.append((cycle, "overflow", flagged))
+            overflow = flagged
 
         # Any loss of deskew lock abandons the packet being decoded. A lane
         # reset drops the lock quietly, a deframer that unlocks on its own

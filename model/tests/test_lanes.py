@@ -1,22 +1,26 @@
 # ============================================================================
-# test_lanes.py -- deskew lock and lane reset
+# test_lanes.py -- deskew lock, lane reset and buffer overflow
 # ============================================================================
 
 import pytest
 
 from model import packets as pk
 from model.bseq_model import run_core
-from model.constants import (ERR_LOCK_LOST, ERR_OVERFLOW, ERR_SKEW, IDLE_FLAG,
-                             IDLE_WORD, LANES, MARKER_FLAG, MARKER_WORD,
-                             METAFRAME, OP_REG_READ, OP_REG_WRITE, REG_SCRATCH)
-from model.lanes import (CORE_PERIOD, LANE_PERIOD, Deskew, ElasticBuffer,
-                         front_end, frame_lanes)
+from model.constants import (EB_DEPTH, ERR_LOCK_LOST, ERR_OVERFLOW, ERR_SKEW,
+                             IDLE_FLAG, IDLE_WORD, LANES, MARKER_FLAG,
+                             MARKER_WORD, METAFRAME, OP_REG_READ, OP_REG_WRITE,
+                             REG_ERROR, REG_SCRATCH, REG_TIME_LOAD)
+from model.lanes import (CORE_PERIOD, LANE_PERIOD, RETURN_DELAY, Deskew,
+                         ElasticBuffer, front_end, frame_lanes)
 
 DESKEW_LOCK = 1 << 4
 
 
 def errors(lane_side):
-    return {value for _, kind, value in lane_side.events if kind == "error"}
+    found = {value for _, kind, value in lane_side.events if kind == "error"}
+    if any(kind == "overflow" and value for _, kind, value in lane_side.events):
+        found.add(ERR_OVERFLOW)
+    return found
 
 
 def lock_history(lane_side):
@@ -123,3 +127,67 @@ def test_restart_with_nine_words_sets_skew():
     deskew, found = restart(first_word=(0, 0, 0, 0), lag=(0, 0, 0, 9))
     assert not deskew.locked
     assert ERR_SKEW in found
+
+# ----------------------------------------------------------------------------
+# Overflow
+# ----------------------------------------------------------------------------
+
+def test_full_buffer_refuses_and_keeps_its_entries():
+    buffer = ElasticBuffer()
+    for k in range(EB_DEPTH):
+        assert buffer.write(k * LANE_PERIOD, k)
+    assert not buffer.overflow
+    assert not buffer.write(EB_DEPTH * LANE_PERIOD, 99)
+    assert buffer.overflow
+    assert [entry for _, entry in buffer.entries] == list(range(EB_DEPTH))
+
+    # a pop frees the entry only once it has come back to the writer
+    freed = (EB_DEPTH + 1) * LANE_PERIOD
+    assert buffer.pop(freed) == 0
+    assert not buffer.write(freed + RETURN_DELAY - 1, 100)
+    assert buffer.write(freed + RETURN_DELAY, 101)
+    assert [entry for _, entry in buffer.entries] == list(range(1, EB_DEPTH)) + [101]
+
+    # the flag is sticky until the buffer is reset
+    assert buffer.overflow
+    buffer.clear()
+    assert not buffer.overflow
+
+
+def held_packets():
+    """Two writes on either side of a marker, lane 1 stalled just before them."""
+    lead = [(IDLE_WORD,) * 4] * 62
+    beats = lead + pk.reg_write(REG_TIME_LOAD, 0x7111) + pk.reg_write(REG_SCRATCH, 0x7222)
+    lanes = frame_lanes(beats, tail=3)
+    first = 2 * METAFRAME + 63
+    assert lanes[0][first] >> 28 == OP_REG_WRITE and lanes[0][first + 1] == MARKER_WORD
+    return lanes, first
+
+
+def test_stalled_lane_keeps_the_held_entries_of_the_others():
+    lanes, first = held_packets()
+    lane_side = front_end(lanes, stalls=[(1, first, 40)])
+    assert [p.opcode for p in lane_side.packets] == [OP_REG_WRITE, OP_REG_WRITE]
+    assert [p.beats[0][1] for p in lane_side.packets] == [0x7111, 0x7222]
+    assert {ERR_OVERFLOW, ERR_LOCK_LOST} <= errors(lane_side)
+
+    # without the stall nothing is refused
+    assert ERR_OVERFLOW not in errors(front_end(lanes))
+
+
+def test_overflow_stays_set_until_a_reset_clears_the_flag():
+    events = [(10, "overflow", True), (300, "overflow", False)]
+    clear = pk.reg_write(REG_ERROR, 1 << ERR_OVERFLOW)
+    read = pk.reg_read(REG_ERROR)
+    packets = [pk.Packet(100, clear), pk.Packet(120, read),
+               pk.Packet(400, clear), pk.Packet(420, read)]
+    result = run_core(packets, 500, lane_events=events)
+    assert [word >> ERR_OVERFLOW & 1 for _, word in result.replies] == [1, 0]
+
+
+def test_lane_reset_clears_the_overflow_flag():
+    lanes, first = held_packets()
+    lane_side = front_end(lanes, stalls=[(1, first, 40)],
+                          resets=[(lane, first + 120, 16) for lane in (0, 2, 3)])
+    levels = [value for _, kind, value in lane_side.events if kind == "overflow"]
+    assert levels == [True, False]
