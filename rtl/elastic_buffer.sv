@@ -81,12 +81,32 @@ module elastic_buffer
 
   logic [EB_PTR_BITS-1:0] wr_bin;
   logic [EB_PTR_BITS-1:0] wr_gray;
+  logic [EB_PTR_BITS-1:0] rd_gray;
+  logic [EB_PTR_BITS-1:0] rd_sync_gray;
+  logic [EB_PTR_BITS-1:0] rd_sync_bin;
   logic [EB_WIDTH-1:0]    storage [EB_DEPTH];
+  logic                   full;
   logic                   store;
+  logic                   refuse;
+  logic                   overflow_flag;
   logic [EB_WIDTH-1:0]    store_data;
 
-  assign store      = write && !lane_side_rst;
-  assign store_data = lane_side_rst ? '0 : entry;
+  sync_cell #(
+    .WIDTH (EB_PTR_BITS)
+  ) u_rd_gray_sync (
+    .clk (lane_clk),
+    .d   (rd_gray),
+    .q   (rd_sync_gray)
+  );
+
+  // The read pointer seen here is two lane cycles old, so the buffer can
+  // look full after the core has freed an entry. A word is then refused,
+  // because storing it could overwrite an unread entry.
+  assign rd_sync_bin = from_gray(rd_sync_gray);
+  assign full        = (wr_bin - rd_sync_bin) == EB_PTR_BITS'(EB_DEPTH);
+  assign store       = write && !lane_side_rst && !full;
+  assign refuse      = write && !lane_side_rst && full;
+  assign store_data  = lane_side_rst ? '0 : entry;
 
   always_ff @(posedge lane_clk) begin
     if (lane_side_rst) begin
@@ -95,6 +115,15 @@ module elastic_buffer
     end else if (store) begin
       wr_bin  <= wr_bin + 1'b1;
       wr_gray <= to_gray(wr_bin + 1'b1);
+    end
+  end
+
+  // sticky overflow flag, cleared only by a reset of either side
+  always_ff @(posedge lane_clk) begin
+    if (lane_side_rst) begin
+      overflow_flag <= 1'b0;
+    end else if (refuse) begin
+      overflow_flag <= 1'b1;
     end
   end
 
@@ -146,31 +175,44 @@ module elastic_buffer
     end
   end
 
-  // count, read and overwrite check
+  // count and read
   logic [EB_PTR_BITS-1:0] rd_bin;
   logic [EB_PTR_BITS-1:0] rd_next;
   logic [EB_PTR_BITS-1:0] fill;
-  logic                   overrun;
   logic                   take;
 
-  // More than EB_DEPTH entries behind the read pointer proves that an unread
-  // entry was overwritten. The buffer is then emptied up to the write pointer.
   always_comb begin
     fill    = wr_sync_bin - rd_bin;
-    overrun = !core_hold && (fill > EB_PTR_BITS'(EB_DEPTH));
-    take    = pop && (fill != '0) && !overrun;
-    rd_next = overrun ? wr_sync_bin : rd_bin + EB_PTR_BITS'(take);
+    take    = pop && (fill != '0);
+    rd_next = rd_bin + EB_PTR_BITS'(take);
   end
 
   always_ff @(posedge core_clk) begin
     if (core_side_rst) begin
       rd_bin   <= '0;
+      rd_gray  <= '0;
       eb_count <= '0;
-      overflow <= 1'b0;
     end else begin
       rd_bin   <= rd_next;
+      rd_gray  <= to_gray(rd_next);
       eb_count <= core_hold ? '0 : wr_sync_bin - rd_next;
-      overflow <= overrun;
+    end
+  end
+
+  // overflow flag into core_clk
+  logic overflow_sync;
+
+  sync_cell u_overflow_sync (
+    .clk (core_clk),
+    .d   (overflow_flag),
+    .q   (overflow_sync)
+  );
+
+  always_ff @(posedge core_clk) begin
+    if (core_side_rst) begin
+      overflow <= 1'b0;
+    end else begin
+      overflow <= overflow_sync;
     end
   end
 

@@ -26,6 +26,10 @@ on them.
 
 The RTL is frozen at commit `6235fb0`. From there on, an RTL change needs a
 reason from a report, a review or a failing test, and is recorded with it.
+Review finding R25 (Marquee-BSEQ Design Review) changed `rtl/elastic_buffer.sv`
+after the freeze. The read pointer now crosses back into lane_clk, and a
+full buffer refuses a lane word instead of overwriting an unread entry. The
+layouts and sign-off figures below predate that change.
 The die outline of 303.48 x 303.48 um (partitions 278.10 x 44.28 um, band
 298.08 x 104.76 um of core) follows from the utilization targets and is
 fixed with the RTL.
