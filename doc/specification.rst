@@ -566,13 +566,14 @@ workload          All lanes at full rate, all channels playing a loaded page of 
                   records. Prints FIGURE records_per_cycle, start_latency_max and
                   start_latency_min
 reset_lane        Each lane reset alone in mid-traffic, then an access in the first cycle
-                  after release
+                  after release, and lane resets after an overflow, with OVERFLOW set
+                  again until the last lane that overflowed is reset
 reset_core        Core reset alone in mid-traffic, at its minimum length, with reply_valid
-                  high and with idle channels from a random state
+                  high, with idle channels from a random state and after an overflow
 reset_all         All resets together at their minimum lengths from a random state
 reset_transfer    Each reset asserted in each cycle of an elastic buffer pointer transfer
-skew              8 words of lane skew locks without error, 9 words sets SKEW, one lane
-                  locking long after the others
+skew              8 words of lane skew locks without error, 9 words sets SKEW and may set
+                  OVERFLOW, one lane locking long after the others
 reply             Readbacks of every size with reply_ready low and high, one over the
                   32-word limit
 pages             Page arming and protection, a late page, envelope and preset writes
@@ -580,7 +581,9 @@ pages             Page arming and protection, a late page, envelope and preset w
 gates             Equal start times on all channels, back-to-back gates, spacing and queue
                   limits, late records, timebase wrap, preset loads
 frames            Frame broadcasts, same-cycle offsets and loads, sysref during playback
-lanes             Marker slip after lock, idle words, buffer overflow
+lanes             Marker slip after lock, idle words, a stopped lane clock, and an
+                  overflow while the deskew holds three lanes at six lane clock phases,
+                  which must keep the held entries and the marker among them intact
 ================  ==========================================================================
 
 The workload figures are checked against the specification's goals for the

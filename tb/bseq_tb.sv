@@ -105,6 +105,7 @@ module bseq_tb;
   `include "tests_gates.svh"
   `include "tests_pages.svh"
   `include "tests_resets.svh"
+  `include "tests_overflow.svh"
   `include "tests_host.svh"
 
   // ==========================================================================

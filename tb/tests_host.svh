@@ -306,6 +306,7 @@
     test_lane_words();
     test_lane_slip();
     test_lane_overflow();
+    test_overflow_phases();
   endtask
 
   // ==========================================================================
@@ -372,7 +373,7 @@
     lanes.delay[lagging] = 0;
     hold_lane_reset(lagging, LANE_RESET_MIN);
     wait_lock("relock once the skew is removed");
-    expect_errors(16'h1 << ERR_SKEW, "ERROR after 9 words of skew");
+    expect_errors(16'h1 << ERR_SKEW, "ERROR after 9 words of skew", 16'h1 << ERR_OVERFLOW);
     expect_reg(REG_SCRATCH, 32'h0, '1, "SCRATCH untouched by packets under 9 words of skew");
     end_test();
   endtask

@@ -171,6 +171,7 @@
     stop_run();
     check_window("playback through lane resets");
     end_test();
+    test_lane_reset_after_overflow();
   endtask
 
   // ==========================================================================
@@ -306,6 +307,7 @@
     test_core_playback();
     test_core_reply_valid();
     test_core_random_phase();
+    test_core_reset_after_overflow();
   endtask
 
   // ==========================================================================
