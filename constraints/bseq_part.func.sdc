@@ -108,17 +108,27 @@ set wr_gray_sync [get_pins -hierarchical *u_wr_gray_sync.meta*/D]
 set_max_delay 600 -ignore_clock_latency -from $wr_gray -to $wr_gray_sync
 set_false_path -hold -from $wr_gray -to $wr_gray_sync
 
+# Gray read pointer into lane_clk. One bit moves per pop, at most once a core
+# cycle, and the 600 ps bound settles each change before the next one.
+set rd_gray      [get_pins -hierarchical *.rd_gray*/CLK]
+set rd_gray_sync [get_pins -hierarchical *u_rd_gray_sync.meta*/D]
+set_max_delay 600 -ignore_clock_latency -from $rd_gray -to $rd_gray_sync
+set_false_path -hold -from $rd_gray -to $rd_gray_sync
+
 # Buffer slots read into the core_clk head register. A slot is read only
 # after its write has come through the synchronised write pointer, two core
-# cycles after the 600 ps bound has settled it.
+# cycles after the 600 ps bound has settled it, and it is written again only
+# after the read has come back through the synchronised read pointer.
 set head [get_pins -hierarchical *.eb_data*/D]
 set_max_delay 600 -ignore_clock_latency -from [get_clocks lane_clk] -to $head
 set_false_path -hold -from [get_clocks lane_clk] -to $head
 
 # Reset state of each side of the buffer into the other, and the deframer
-# lock flag into core_clk, each through a synchroniser
+# lock flag and the buffer's overflow flag into core_clk, each through a
+# synchroniser
 set lane_state_sync [get_pins -hierarchical {
     *u_lane_rst_sync.meta*/D *u_lane_side_sync.meta*/D *u_lock_sync.meta*/D
+    *u_overflow_sync.meta*/D
 }]
 set core_state_sync [get_pins -hierarchical *u_core_rst_sync.meta*/D]
 set_max_delay 600 -ignore_clock_latency -from [get_clocks lane_clk] -to $lane_state_sync

@@ -93,6 +93,11 @@ from = ["u_buffer.wr_gray*"]
 reason = "Gray write pointer of the elastic buffer, one bit moves per write"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_buffer.rd_gray*"]
+reason = "Gray read pointer of the elastic buffer, one bit moves per pop"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_buffer.g_slot*.slot*"]
 gated_by = ["u_buffer.u_wr_gray_sync.q*"]
@@ -112,6 +117,11 @@ reason = "core reset state into lane_clk, a level held for at least 64 core cycl
 scheme = "synchroniser"
 from = ["u_deframer.locked*"]
 reason = "deframer lock flag, a level that changes at most once in 64 lane cycles"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_buffer.overflow_flag*"]
+reason = "overflow flag of the elastic buffer, a level that rises at most once and falls only in a reset"
 
 # ----------------------------------------------------------------------------
 # Scan
