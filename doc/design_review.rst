@@ -152,3 +152,26 @@ S6    Preset writes during playback took RAM      moderate  The sequencer reads 
       cycles that the sequencer needs for one               cycle, and preset writes and reads are          +test=workload
       record per cycle.                                     rejected while running (PRESET_BUSY).
 ====  ==========================================  ========  ==============================================  ========================  ============
+
+4 Review after the first full pass
+==================================
+
+The design was reviewed again after both levels had been through the flow.
+The finding is listed below. Its fix changed the RTL after the freeze. The
+bench runs named below pass on the new RTL, and their new cases fail on the
+previous one. The layouts were not rebuilt with the fix, so the Gray-bus
+report does not yet cover the new bus.
+
+====  ==========================================  ========  ==============================================  ========================  ============
+ID    Failing case                                Severity  Fix                                             Covered by                Status
+====  ==========================================  ========  ==============================================  ========================  ============
+R25   The elastic buffer carried only its write   serious   The read pointer crosses Gray coded into        +test=lanes,              RTL and
+      pointer into core_clk, so the lane side               lane_clk through u_rd_gray_sync. A word that    +test=reset_lane,         bench fixed,
+      never saw the fill. While the deskew held             finds the buffer full as the lane side sees it  +test=reset_core,         layout not
+      three lanes for a stopped fourth, their               is refused and sets a sticky overflow flag.     +test=skew, Gray-bus      rebuilt
+      writers overwrote unread entries, among               The flag reaches core_clk through               report
+      them a marker and the writes on either                u_overflow_sync and keeps OVERFLOW set until a
+      side of it, which never arrived. The read             lane or core reset. The depth still holds 8
+      pointer bus that section 8.3 of the Design            words of skew. The new bus is bounded like the
+      Specification bounds did not exist.                   write pointer.
+====  ==========================================  ========  ==============================================  ========================  ============

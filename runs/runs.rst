@@ -47,6 +47,8 @@ Run  Level      Stage       Change                                         Resul
 22   both       sign-off    Bench and RTL of the day                       part PASS, top IR 7.25%              part_route.rst, top_route.rst
 23   top        floorplan   M8 straps over the partitions, reply RTL       top IR 4.49%, all else passes        top_route.rst
 24   top        sign-off    Bumps every 25 um a rail (power, ir only)      top IR 3.32%                         top_route.rst
+25   top        bench       Overflow cases on the previous buffer RTL      9 new cases fail, held writes lost   buffer_overflow.rst
+26   part       synthesis   Read pointer into lane_clk, refused words      bench passes, 44,112 cells (+361)    buffer_overflow.rst
 ===  =========  ==========  =============================================  ===================================  ==========================
 
 2 Pictures
