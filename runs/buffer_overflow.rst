@@ -67,7 +67,8 @@ The 18 new registers are the five of rd_gray, the ten of u_rd_gray_sync,
 overflow_flag and the two of u_overflow_sync. At the 7,863.5 um2 scan area
 the partition rows would be 67.6% full instead of 67.4%, inside the 68%
 (+-3) target, so the outline stands. All runs of the top's bench together
-took 14.3 s of simulation, against the 40 s that the bench may take. Run 25
+took 12.8 to 14.3 s of simulation in two sign-off runs, against the 40 s
+that the bench may take. Run 25
 is the new bench on the previous elastic_buffer.sv, built with the options
 of the sign-off command's bench, where the lanes, reset_lane and reset_core
 runs failed. The partition figures of run 25 are a synthesis of the commit
