@@ -98,7 +98,10 @@ each pop. The read pointer returns to the lane side through a synchronizer,
 so the lane side sees the buffer at least as full as it is. A word that
 arrives while the buffer looks full (16 entries) is refused and lost, and
 an unread entry is never overwritten. Writes resume as soon as the lane side
-sees a free entry. Within the skew budget of section 2.4 no word is refused.
+sees a free entry. Within the skew budget of section 2.4 no word is refused
+outside a reset. A core reset stops the pops before it reaches the lane side,
+which can then refuse words, and the reset clears them with the flag before
+OVERFLOW can be set.
 
 The first refused word sets the buffer's overflow flag. The flag stays set
 until a reset of that lane or of the core, and sets OVERFLOW while it is

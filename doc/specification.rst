@@ -325,7 +325,11 @@ clocks. When a word arrives, its writer therefore counts only its own
 words of the last 8 + 2 + 4.97 = 14.97 word periods, which are at most 15. The word is stored as the 16th, so no word is refused within the skew
 budget, and 0.03 word periods (50 ps) remain. Without phase wander the
 writer counts at most 13 entries. The core side, which needs no return of
-the read pointer, never counts more than 13.
+the read pointer, never counts more than 13. A core reset holds the pops
+for up to 33 core cycles before the lane side is cleared (section 4.2), and
+a buffer can fill and refuse words in that time. The reset clears them
+together with the flag, and the core side's copy of the flag is held low
+while the core side is in reset, so OVERFLOW is not set.
 
 Outside the budget a word can be refused. With 9 words of skew or more the
 deskew never locks, and a lane that holds its marker while the others
