@@ -74,7 +74,7 @@ FLAT_$(1)_$(2) := $(FLAT_DIR)/session_$(1)_$(2).rpt $(FLAT_DIR)/slack_$(1)_$(2).
 $$(FLAT_$(1)_$(2)) &: $(call level_netlist,bseq_top) $(call level_netlist,bseq_part) \
         $(call level_spef,bseq_top,$(2)) $(call level_spef,bseq_part,$(2)) \
         constraints/bseq_top.$(1).sdc constraints/bseq_part.$(1).sdc \
-        scripts/flat_timing.tcl flow/lib/platform.tcl
+        scripts/flat_timing.tcl scripts/gray_buses.tcl flow/lib/platform.tcl
 	@mkdir -p $(FLAT_DIR)
 	@rm -f $$(FLAT_$(1)_$(2))
 	@echo "flat timing, $(1) mode, $(2) corner, $(CHECK_STAGE)"
@@ -199,7 +199,9 @@ checks:
 
 # Each check must fail on its case under tests/cases, with the message
 # given here. The Gray and scan cases break a copy of the stage's own
-# report or partition netlist.
+# report or partition netlist. Until the read pointer is in the layout,
+# the Gray cases copy the write pointer rows as its stand-in, and the
+# completed report must pass.
 CASES    := tests/cases
 CASE_DIR := $(CHECK_DIR)/cases
 
@@ -221,10 +223,23 @@ check-cases: $(FLAT_func_SS)
 	    --dir $(CASES)/clocks --corners SS --sdc constraints/*.sdc; \
 	expect clocks-cut "cannot check" $(PYTHON) scripts/check_clocks.py \
 	    --dir $(CASES)/clocks_cut --corners SS --sdc constraints/*.sdc; \
-	mkdir -p $(CASE_DIR)/gray; cp $(FLAT_DIR)/session_func_SS.rpt $(CASE_DIR)/gray; \
-	awk -f $(CASES)/gray/slow_bit.awk $(FLAT_DIR)/gray_SS.rpt > $(CASE_DIR)/gray/gray_SS.rpt; \
+	for case in gray gray_missing gray_complete; do \
+	    mkdir -p $(CASE_DIR)/$$case; cp $(FLAT_DIR)/session_func_SS.rpt $(CASE_DIR)/$$case; \
+	done; \
+	awk -f $(CASES)/gray/read_pointer.awk $(FLAT_DIR)/gray_SS.rpt > $(CASE_DIR)/gray_complete/gray_SS.rpt; \
+	awk -f $(CASES)/gray/slow_bit.awk $(CASE_DIR)/gray_complete/gray_SS.rpt > $(CASE_DIR)/gray/gray_SS.rpt; \
+	awk -f $(CASES)/gray/no_read_pointer.awk $(CASE_DIR)/gray_complete/gray_SS.rpt \
+	    > $(CASE_DIR)/gray_missing/gray_SS.rpt; \
 	expect gray "FAIL SS u_part2 head: delay" $(PYTHON) scripts/check_gray.py \
-	    --dir $(CASE_DIR)/gray --corners SS --report $(CASE_DIR)/gray_bus.rpt; \
+	    --dir $(CASE_DIR)/gray --corners SS --report $(CASE_DIR)/gray/gray_bus.rpt; \
+	expect gray-missing "FAIL SS u_part1 rd_gray: missing" $(PYTHON) scripts/check_gray.py \
+	    --dir $(CASE_DIR)/gray_missing --corners SS --report $(CASE_DIR)/gray_missing/gray_bus.rpt; \
+	if $(PYTHON) scripts/check_gray.py --dir $(CASE_DIR)/gray_complete --corners SS \
+	        --report $(CASE_DIR)/gray_complete/gray_bus.rpt > $(CASE_DIR)/gray-complete.log 2>&1; then \
+	    echo "gray-complete: passes with both pointers as it must"; \
+	else \
+	    echo "gray-complete: failed, see $(CASE_DIR)/gray-complete.log"; status=1; \
+	fi; \
 	expect utilization "FAIL partition utilization" $(PYTHON) scripts/check_utilization.py \
 	    --levels bseq_part --part-def $(CASES)/utilization/bseq_part.def; \
 	expect slvt "FAIL bseq_part SLVT share" $(PYTHON) scripts/check_slvt.py \

@@ -29,8 +29,8 @@ check-flat-timing      Setup and hold slack of every clock group,       No negat
                        func and shift, SS and FF
 check-clocks           Insertion and skew at every register clock       core_clk 650 ps and 120 ps,
                        pin, SRAM clock pins included, SS and FF         lane_clkN 380 ps and 60 ps
-check-gray             Delay and bit-to-bit spread of the write         600 ps, spread 200 ps
-                       pointer and of the storage-to-head path
+check-gray             Delay and bit-to-bit spread of the write and     600 ps, spread 200 ps
+                       read pointers and of the storage-to-head path
 check-utilization      Partition rows and the band between the          68% and 62%, 3 points either way
                        partitions, on the measure of the floorplan
                        check
@@ -70,11 +70,13 @@ flop's D pin without clock latency, as the SDC's
 ``set_max_delay -ignore_clock_latency`` counts it. The session takes back
 the exceptions on these paths before measuring, once every slack report is
 written, because a cut hold side has no early path. The spread is taken
-within a word, the bits that one clock edge launches. The write pointer is
-one word of 5 bits, and each of the 16 storage slots is one word of 34
-bits, since the head register reads one slot at a time. The report
-(``gray_bus.rpt``) also notes that the buffer has no read pointer crossing
-back into lane_clk, because the writer never stalls.
+within a word, the bits that one clock edge launches. Each pointer is one
+word of 5 bits, the write pointer (``*.wr_gray*`` into
+``u_wr_gray_sync``) and the read pointer (``*.rd_gray*`` into
+``u_rd_gray_sync``), and each of the 16 storage slots is one word of 34
+bits, since the head register reads one slot at a time. A bus whose
+flops the session does not find is written as missing, and the check
+fails on it rather than leaving it out.
 
 2.3 Simulations
 ---------------
@@ -178,6 +180,7 @@ check-flat-timing      Session of an earlier placement                FAIL func 
 check-clocks           Clock report with core_clk skew raised         FAIL SS core_clk: skew 127.7 ps over 120 ps
 check-clocks           Clock report cut short                         cannot check: ... has no end line
 check-gray             Final report, slot 3 bit 1 slowed to 648 ps    FAIL SS u_part2 head: delay 648.0 ps over 600 ps
+check-gray             Final report, u_part1 without a read pointer   FAIL SS u_part1 rd_gray: missing, no launch flop ...
 check-utilization      Partition DEF with two cells                   FAIL partition utilization 0.1% is outside ...
 check-slvt             Partition DEF with half its cells SLVT         FAIL bseq_part SLVT share 50.0% over 35%
 check-reset-x          Die stand-in whose reply_valid has no reset    reset_xcheck: FAIL, 1 ports unknown after reset, ...
@@ -185,6 +188,11 @@ check-scan-shift       Final partition netlist, scan_in[3] cut        scan_shift
 check-scan-shift       Small netlists, lane chains on core_clk        chain 0 runs on core_clk, not lane_clk0 alone
 check-scan-shift       Placed netlists, not yet stitched              scan_shift: FAIL, 36 of 36 chains
 =====================  =============================================  ===============================================
+
+The Gray cases start from the final report with its write pointer rows
+copied as read pointer rows (``tests/cases/gray/read_pointer.awk``), since
+the layouts of run 23 have no read pointer yet. That completed report
+passes, and ``make check-cases`` requires it to.
 
 5 Final layouts of run 23
 =========================
@@ -209,6 +217,10 @@ scan shift         Longest lane, core and top chains           635, 1,628, 3,642
 
 6 Open
 ======
+
+The layouts of run 23 have no read pointer bus, so ``check-gray`` fails on
+them with ``rd_gray: missing`` for every partition at SS and FF. The write
+pointer and the head path read as before (``runs/handoff.rst``).
 
 The routed partition's rows are 72.6% full. Its cell area grew from the
 synthesis area of the die plan (7,837.5 um2) to 8,441 um2 with the trees,
