@@ -209,3 +209,4 @@ include mk/ci.mk
 include mk/checks.mk
 include tools/equiv.mk
 include mk/signoff.mk
+include mk/handoff.mk
