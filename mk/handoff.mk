@@ -1,15 +1,19 @@
 # ==========================================================================
-# handoff.mk -- views for chip integration
+# handoff.mk -- views for chip integration and their checks
 # ==========================================================================
 
 HANDOFF_DIR     := $(BUILD)/handoff
 HANDOFF_WORK    := $(BUILD)/handoff-work
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES   := func shift
+upper            = $(subst s,S,$(subst f,F,$(subst t,T,$(1))))
 
 HANDOFF_STEPS  := handoff-part handoff-top handoff-gray-part handoff-gray-top
+HANDOFF_CHECKS := $(foreach corner,$(HANDOFF_CORNERS),handoff-timing-part-$(corner) handoff-timing-top-$(corner)) \
+                  handoff-layout-part handoff-layout-top \
+                  $(foreach mode,$(HANDOFF_MODES),handoff-sdc-part-$(mode) handoff-sdc-top-$(mode))
 
-.PHONY: handoff $(HANDOFF_STEPS)
+.PHONY: handoff handoff-check handoff-cases $(HANDOFF_STEPS) $(HANDOFF_CHECKS)
 
 # --------------------------------------------------------------------------
 # Views of one level
@@ -131,4 +135,142 @@ handoff:
 	        > manifest.sha256); \
 	done; \
 	if test $$status -eq 0; then echo "handoff: PASS"; else echo "handoff: FAIL$$failed"; fi; \
+	exit $$status
+
+# --------------------------------------------------------------------------
+# Checks of the views as integration reads them
+# --------------------------------------------------------------------------
+
+# Each session's log is judged by scripts/check_handoff.py. A warning that
+# names a file of the kit is counted and left, every other one fails.
+HANDOFF_LOGS  := $(HANDOFF_WORK)/check
+STA_RUN       := $(LIMITED) sta -no_splash -exit
+JUDGE         := $(PYTHON) scripts/check_handoff.py --kit $(PLATFORM_DIR)
+PART_OUT      := $(HANDOFF_DIR)/bseq_part
+TOP_OUT       := $(HANDOFF_DIR)/bseq_top
+PART_LIB_BASE ?= $(PART_OUT)/lib/bseq_part
+TOP_SDC_BASE  ?= $(TOP_OUT)/sdc/bseq_top
+PART_LEF      ?= $(PART_OUT)/lef/bseq_part.lef
+TOP_LEF       ?= $(TOP_OUT)/lef/bseq_top.lef
+PART_SDC_BASE ?= $(PART_OUT)/sdc/bseq_part
+
+# The partition's models under the top's own netlist, constraints and
+# parasitics, as the top was built
+define handoff_timing_part
+handoff-timing-part-$(1): $(PART_LIB_BASE)_$(1).lib $(TOP_OUT)/netlist/bseq_top.v $(TOP_SDC_BASE).func.sdc \
+        $(TOP_OUT)/spef/bseq_top_$(1).spef scripts/handoff_timing.tcl scripts/check_handoff.py
+	@mkdir -p $(HANDOFF_LOGS)
+	@CORNER=$(call upper,$(1)) LIBERTY=$(PART_LIB_BASE)_$(1).lib NETLIST=$(TOP_OUT)/netlist/bseq_top.v \
+	    DESIGN=bseq_top SDC=$(TOP_SDC_BASE).func.sdc SPEF=$(TOP_OUT)/spef/bseq_top_$(1).spef \
+	    BLOCKS="u_part0 u_part1 u_part2 u_part3" \
+	    $(STA_RUN) scripts/handoff_timing.tcl > $(HANDOFF_LOGS)/timing_part_$(1).log 2>&1; \
+	$(JUDGE) --name $$@ --status $$$$? --slack $(HANDOFF_LOGS)/timing_part_$(1).log
+endef
+
+# The top's models in a stand-in chip that holds the top alone
+CHIP_NETLIST := $(HANDOFF_LOGS)/bseq_top_chip.v
+
+$(CHIP_NETLIST): $(TOP_OUT)/netlist/bseq_top.v $(TOP_OUT)/sdc/bseq_top.func.sdc $(TOP_OUT)/lib/bseq_top_ss.lib \
+        scripts/block_shell.py
+	@mkdir -p $(@D)
+	@$(PYTHON) scripts/block_shell.py --netlist $(TOP_OUT)/netlist/bseq_top.v --module bseq_top \
+	    --sdc $(TOP_OUT)/sdc/bseq_top.func.sdc --liberty $(TOP_OUT)/lib/bseq_top_ss.lib \
+	    --verilog-out $@ --sdc-out $(HANDOFF_LOGS)/bseq_top_chip_ss.sdc
+
+define handoff_timing_top
+handoff-timing-top-$(1): $(CHIP_NETLIST) $(TOP_OUT)/lib/bseq_top_$(1).lib scripts/handoff_timing.tcl \
+        scripts/check_handoff.py
+	@$(PYTHON) scripts/block_shell.py --netlist $(TOP_OUT)/netlist/bseq_top.v --module bseq_top \
+	    --sdc $(TOP_OUT)/sdc/bseq_top.func.sdc --liberty $(TOP_OUT)/lib/bseq_top_$(1).lib \
+	    --sdc-out $(HANDOFF_LOGS)/bseq_top_chip_$(1).sdc
+	@CORNER=$(call upper,$(1)) LIBERTY=$(TOP_OUT)/lib/bseq_top_$(1).lib NETLIST=$(CHIP_NETLIST) \
+	    DESIGN=bseq_top_chip SDC=$(HANDOFF_LOGS)/bseq_top_chip_$(1).sdc SPEF= BLOCKS=u_block \
+	    $(STA_RUN) scripts/handoff_timing.tcl > $(HANDOFF_LOGS)/timing_top_$(1).log 2>&1; \
+	$(JUDGE) --name $$@ --status $$$$? --slack $(HANDOFF_LOGS)/timing_top_$(1).log
+endef
+
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_timing_part,$(corner))))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_timing_top,$(corner))))
+
+# Abstracts under the netlists that place them
+handoff-layout-part: $(PART_LEF) $(PART_LIB_BASE)_ss.lib $(TOP_OUT)/netlist/bseq_top.v scripts/handoff_layout.tcl \
+        scripts/check_handoff.py
+	@mkdir -p $(HANDOFF_LOGS)
+	@LEFS=$(PART_LEF) LIBERTY=$(PART_LIB_BASE)_ss.lib NETLIST=$(TOP_OUT)/netlist/bseq_top.v DESIGN=bseq_top \
+	    $(LIMITED) $(PNR_RUN) scripts/handoff_layout.tcl > $(HANDOFF_LOGS)/layout_part.log 2>&1; \
+	$(JUDGE) --name $@ --status $$? $(HANDOFF_LOGS)/layout_part.log
+
+handoff-layout-top: $(TOP_LEF) $(TOP_OUT)/lib/bseq_top_ss.lib $(CHIP_NETLIST) scripts/handoff_layout.tcl \
+        scripts/check_handoff.py
+	@mkdir -p $(HANDOFF_LOGS)
+	@LEFS=$(TOP_LEF) LIBERTY=$(TOP_OUT)/lib/bseq_top_ss.lib NETLIST=$(CHIP_NETLIST) DESIGN=bseq_top_chip \
+	    $(LIMITED) $(PNR_RUN) scripts/handoff_layout.tcl > $(HANDOFF_LOGS)/layout_top.log 2>&1; \
+	$(JUDGE) --name $@ --status $$? $(HANDOFF_LOGS)/layout_top.log
+
+# Each mode's constraints on the level's own netlist, at the slow corner
+define handoff_sdc
+handoff-sdc-part-$(1): $(PART_SDC_BASE).$(1).sdc $(PART_OUT)/netlist/bseq_part.v \
+        scripts/handoff_timing.tcl scripts/check_handoff.py
+	@mkdir -p $(HANDOFF_LOGS)
+	@CORNER=SS LIBERTY= NETLIST=$(PART_OUT)/netlist/bseq_part.v DESIGN=bseq_part \
+	    SDC=$(PART_SDC_BASE).$(1).sdc SPEF= BLOCKS= \
+	    $(STA_RUN) scripts/handoff_timing.tcl > $(HANDOFF_LOGS)/sdc_part_$(1).log 2>&1; \
+	$(JUDGE) --name $$@ --status $$$$? $(HANDOFF_LOGS)/sdc_part_$(1).log
+
+handoff-sdc-top-$(1): $(TOP_SDC_BASE).$(1).sdc $(TOP_OUT)/netlist/bseq_top.v $(PART_OUT)/lib/bseq_part_ss.lib \
+        scripts/handoff_timing.tcl scripts/check_handoff.py
+	@mkdir -p $(HANDOFF_LOGS)
+	@CORNER=SS LIBERTY=$(PART_OUT)/lib/bseq_part_ss.lib NETLIST=$(TOP_OUT)/netlist/bseq_top.v DESIGN=bseq_top \
+	    SDC=$(TOP_SDC_BASE).$(1).sdc SPEF= BLOCKS= \
+	    $(STA_RUN) scripts/handoff_timing.tcl > $(HANDOFF_LOGS)/sdc_top_$(1).log 2>&1; \
+	$(JUDGE) --name $$@ --status $$$$? $(HANDOFF_LOGS)/sdc_top_$(1).log
+endef
+
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(mode))))
+
+# Every session runs, and the group fails if any one does.
+handoff-check:
+	@status=0; failed=""; \
+	for check in $(HANDOFF_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || { status=1; failed="$$failed $$check"; }; \
+	done; \
+	if test $$status -eq 0; then echo "handoff-check: PASS"; else echo "handoff-check: FAIL$$failed"; fi; \
+	exit $$status
+
+# --------------------------------------------------------------------------
+# Bad inputs
+# --------------------------------------------------------------------------
+
+# Each session must fail on a copy of its view with one fault, with the
+# message given here.
+HANDOFF_CASES := $(HANDOFF_WORK)/cases
+
+handoff-cases: $(PART_OUT)/sdc/bseq_part.func.sdc $(PART_OUT)/lef/bseq_part.lef $(PART_OUT)/lib/bseq_part_ss.lib
+	@mkdir -p $(HANDOFF_CASES); status=0; \
+	expect() { \
+	    name=$$1; message=$$2; shift 2; \
+	    if "$$@" > $(HANDOFF_CASES)/$$name.log 2>&1; then \
+	        echo "$$name: PASSED on its bad input"; status=1; \
+	    elif grep -q -- "$$message" $(HANDOFF_CASES)/$$name.log; then \
+	        echo "$$name: fails as it must: $$(grep -- "$$message" $(HANDOFF_CASES)/$$name.log | head -1)"; \
+	    else \
+	        echo "$$name: failed without '$$message', see $(HANDOFF_CASES)/$$name.log"; status=1; \
+	    fi; \
+	}; \
+	sed -f $(CASES)/handoff/rename_pin.sed $(PART_OUT)/sdc/bseq_part.func.sdc > $(HANDOFF_CASES)/bseq_part.func.sdc; \
+	expect handoff-sdc "wr_grey" $(MAKE) --no-print-directory handoff-sdc-part-func \
+	    PART_SDC_BASE=$(HANDOFF_CASES)/bseq_part HANDOFF_LOGS=$(HANDOFF_CASES); \
+	$(PYTHON) $(CASES)/handoff/drop_pin.py $(PART_OUT)/lef/bseq_part.lef --pin eb_pop \
+	    -o $(HANDOFF_CASES)/bseq_part.lef || status=1; \
+	expect handoff-layout "eb_pop" $(MAKE) --no-print-directory handoff-layout-part \
+	    PART_LEF=$(HANDOFF_CASES)/bseq_part.lef HANDOFF_LOGS=$(HANDOFF_CASES); \
+	$(PYTHON) $(CASES)/handoff/drop_pin.py $(PART_OUT)/lib/bseq_part_ss.lib --pin eb_pop \
+	    -o $(HANDOFF_CASES)/bseq_part_ss.lib || status=1; \
+	expect handoff-timing "eb_pop" $(MAKE) --no-print-directory handoff-timing-part-ss \
+	    PART_LIB_BASE=$(HANDOFF_CASES)/bseq_part HANDOFF_LOGS=$(HANDOFF_CASES); \
+	mkdir -p $(HANDOFF_CASES)/bseq_part/keys; \
+	sed -f $(CASES)/handoff/other_database.sed $(BUILD)/bseq_part/keys/views.key \
+	    > $(HANDOFF_CASES)/bseq_part/keys/views.key; \
+	expect handoff-fresh "do not belong" $(MAKE) --no-print-directory handoff-fresh-part \
+	    HANDOFF_KEYS=$(HANDOFF_CASES); \
 	exit $$status
