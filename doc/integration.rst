@@ -10,139 +10,384 @@ Marquee-BSEQ Integration Notes
 1 Block
 =======
 
-Marquee-BSEQ is delivered as one hard block, ``bseq_top``, with its four
-partitions inside. The block is square, 303.48 um on a side, fixed with the
-RTL (Marquee-BSEQ Design Specification, section 7.2). Its signals use M1 to
-M7 and its power grid M8 and M9, so the chip must not route over it. Ports,
-packets, registers and reset behaviour are defined in the Marquee-BSEQ
-Interface Specification.
+Marquee-BSEQ is delivered as one hard block, ``bseq_top``, which holds its
+four partitions (``u_part0`` to ``u_part3``, instances of ``bseq_part``)
+and 14 SRAM macros. The block is square and fixed with the RTL
+(Marquee-BSEQ Design Specification, section 7.2). Its ports, packets,
+registers and reset behaviour are defined in the Marquee-BSEQ Interface
+Specification.
 
-2 Hand-off views
+The outline and layers of both levels are listed below. The partition
+matters to the chip only through the top's views, and is listed because
+its views are handed off as well.
+
+=========  =================  ===========  =====================  ===============  =================
+Level      Outline (um)       Signals      Supply                 Pins             Left free above
+=========  =================  ===========  =====================  ===============  =================
+bseq_top   303.48 x 303.48    M1 to M7     M8 and M9, pins on M9  M4, west, east   None
+bseq_part  278.10 x 44.28     M1 to M6     M6, pins on M6         M4 west and      M7 to M9
+                                                                  east, M5 inner
+=========  =================  ===========  =====================  ===============  =================
+
+The top's abstract obstructs M1 to M9 over the whole outline, so the chip
+must not route over the block. The block states no keep-out beyond its
+outline. Its pins lie on the outline itself, and the chip's wires reach
+them on M4 from the west and the east. Inside the top, an 8 um channel
+separates u_part0 from u_part1 and u_part2 from u_part3, each partition
+ends 2 um short of an 8 um side strip at either end, and every SRAM has a
+2 um halo. The core rows and supply straps stop 2.7 um inside the outline.
+
+The layout figures of the final levels are listed below. The closure runs
+now under way will change the buffer counts.
+
+===============================  ===========  ===========  ==========================
+Figure                           bseq_part    bseq_top     Source
+===============================  ===========  ===========  ==========================
+Cells                            48,974       55,940       Runs 17 and 23
+Buffers                          4,366        11,486       Runs 17 and 23
+Hold buffers                     1,368        7,394        Runs 17 and 23
+Cell area (um2)                  8,406        9,369        Runs 17 and 23
+SLVT share of the cells          7.3%         8.1%         Runs 17 and 23
+===============================  ===========  ===========  ==========================
+
+The partition's hold buffers are those of its clock tree stage, which adds
+most of them.
+
+The run numbers refer to the Implementation runs.
+
+2 Hand-off files
 ================
 
-The Makefile builds every view from a clean checkout. The views are listed
-below.
+``make handoff`` collects the views of both levels from the final
+databases into ``build/handoff/<level>/``, where ``<level>`` is
+``bseq_part`` or ``bseq_top``. It starts no stage of the flow and refuses
+views that were written from another database than the final one. The
+files of each level are listed below.
 
-=========  ==============================================  ===========================
-View       Content                                         Variants
-=========  ==============================================  ===========================
-GDS        Layout merged with the cells and macros         One
-LEF        Abstract with pins, obstructions and supplies   One
-Liberty    Timing model of the block at its ports          Slow corner, fast corner
-Netlist    Final Verilog netlist with the scan chains      One
-SPEF       Parasitics extracted from the final layout      Maximum RC, minimum RC
-SDC        Clocks, port budgets and exceptions             func mode, shift mode
-=========  ==============================================  ===========================
+==============================  ====================================================================
+File                            Use
+==============================  ====================================================================
+``gds/<level>.gds``             Layout for the chip's merge, DRC and LVS. The top's GDS holds the
+                                partitions. The SRAM cells are empty, since the kit's macros have
+                                no layout of their own
+``lef/<level>.lef``             Abstract for floorplan and routing: outline, pins, supply straps
+                                and obstructions
+``lib/<level>_ss.lib``          Timing model at SS (0.63 V, 100 C), setup and hold
+``lib/<level>_tt.lib``          Timing model at TT (0.70 V, 25 C)
+``lib/<level>_ff.lib``          Timing model at FF (0.77 V, 0 C), hold
+``netlist/<level>.v``           Logic netlist for simulation and timing, without supply pins and
+                                physical-only cells
+``netlist/<level>.pg.v``        Supply netlist for LVS, with VDD and VSS and every cell but the
+                                fillers
+``spef/<level>_ss.spef``        Parasitics of the final layout for re-timing at SS
+``spef/<level>_tt.spef``        Same for TT
+``spef/<level>_ff.spef``        Same for FF
+``sdc/<level>.func.sdc``        Constraints of the functional mode, as applied to the built trees
+``sdc/<level>.shift.sdc``       Constraints of the scan shift mode
+``report/<level>.gray.rpt``     Delay and spread of every Gray pointer bus and of the buffer head
+                                path, at SS and FF
+``manifest.sha256``             Checksum of every file above
+==============================  ====================================================================
 
-Setup is timed at the slow corner (SS, 0.63 V, 100 C) with maximum RC, and
-hold also at the fast corner with minimum RC.
+Each timing model is written at its corner in a session of its own, in the
+functional mode with scan_en left free, so it carries the scan arcs too.
+The kit has one set of extraction rules, so the three SPEF files hold the
+same values. The top's netlists instantiate ``bseq_part`` and the SRAM
+macros as cells, whose views are the partition's files and the kit's.
+
+``make handoff-check`` reads every view as a chip team would. Each Liberty
+model times a netlist that instantiates it in a fresh session of the open
+STA, each abstract links under such a netlist in a fresh layout session,
+and each SDC reads on its level's netlist without a warning. Its figures
+stand in Hand-off views of run 23, section 3.
 
 3 Pins
 ======
 
-The pins lie on the west and east edges only. Their positions are listed
-below, and their budgets stand in the Marquee-BSEQ Design Specification,
-section 5.1.
+All signal pins of the top lie on its west and east edges on M4. Their
+positions, from the south edge of the outline, are listed below.
 
-====  ==========================================  ==========================================
-Edge  Ports                                       Position
-====  ==========================================  ==========================================
-West  lane_clkN, lane_rst_nN, lane_dataN[31:0]    Beside partition N, north to south
-West  core_clk, core_rst_n, sysref                Middle band
-West  reply_data[31:0], reply_valid, reply_ready  Middle band
-West  scan_en, scan_in[35:0], scan_out[35:0]      Middle band
-East  dac_sampleN[95:0]                           Beside partition N, north to south
-====  ==========================================  ==========================================
+======  ==============================================  ====================
+Edge    Ports                                           Position (um)
+======  ==============================================  ====================
+West    lane_clk0, lane_rst_n0, lane_data0[31:0]        262.6 to 292.6
+West    lane_clk1, lane_rst_n1, lane_data1[31:0]        211.1 to 240.2
+West    core_rst_n, reply_valid, reply_ready,           99.4 to 204.1
+        reply_data[31:0], scan_en, scan_in[35:0],
+        scan_out[35:0], sysref
+West    core_clk                                        109.7
+West    lane_clk2, lane_rst_n2, lane_data2[31:0]        63.3 to 78.6
+West    lane_clk3, lane_rst_n3, lane_data3[31:0]        10.9 to 26.8
+East    dac_sample0[111:0]                              258.0 to 299.9
+East    dac_sample1[111:0]                              205.6 to 247.5
+East    dac_sample2[111:0]                              56.0 to 97.9
+East    dac_sample3[111:0]                              3.6 to 45.5
+======  ==============================================  ====================
 
-Each input is budgeted with a BUFx4_ASAP7_75t_L driver and each output with
-a 10 fF load, so a chip that drives or loads the block harder must re-time its
-ports.
+Each dac_sampleN carries the seven channels of partition N, 16 bits each
+(Marquee-BSEQ Interface Specification, section 1).
 
-4 Supplies
-==========
-
-The block has one supply pair, VDD and VSS, presented as straps on M8 and M9.
-The static IR drop inside the block is limited to 3% per rail, counted from
-the bumps. The analysis assumes bumps on a pitch of 25 um for each rail over
-the whole block, so the chip's bump plan must be at least that dense, and
-any drop in the package and bumps comes on top of the 3%.
-
-5 Clocks
+4 Clocks
 ========
 
-core_clk enters at the west edge of the middle band, and lane_clkN at the
-west edge beside partition N. Between the pin and the registers the block's
-trees add up to 650 ps of insertion on core_clk and up to 380 ps on each lane
-clock (Marquee-BSEQ Design Specification, section 8).
+4.1 Entry points and trees
+--------------------------
 
-The core_clk budgets of the block count from the mean arrival of the clock at
-its registers. A chip clock tree must therefore treat the core_clk pin as a
-sink with the insertion given in the block's Liberty view, and balance the
-DAC and host logic against it. The lane words are timed against the lane
-clock at the block pin instead. Each word from the PHY must change no earlier
-than 0.24 ns and settle no later than 1.04 ns after the lane clock edge at
-the pins, whatever the insertion inside the block. sysref is sampled on
-core_clk, and its period must be a multiple of 256 core cycles.
+core_clk enters at the west edge of the band, 109.7 um from the south
+edge, and drives a hand-built trunk to the die's centre line, the band's
+leaves and the core_clk pin of each partition. Each lane_clkN enters at the
+west edge beside partition N (282.5, 230.1, 73.4 and 21.0 um) and drives
+only that partition's lane domain. The trees across both levels are listed
+below, at every register clock pin, SRAM clock pins included, with OCV
+derates.
 
-6 Resets
+==============  =========  ===========  ===========  ===========  ===========  ==============
+Tree            Limit      Insertion    Skew         Insertion    Skew         Source
+                (ps)       SS (ps)      SS (ps)      FF (ps)      FF (ps)
+==============  =========  ===========  ===========  ===========  ===========  ==============
+core_clk        650 / 120  508.4        77.3         310.2        41.8         Run 23, flat
+lane_clkN       380 / 60   173.8        7.2          107.3        6.8          Run 23, flat
+==============  =========  ===========  ===========  ===========  ===========  ==============
+
+The partition's own trees were measured at SS alone in run 17. Its
+core_clk registers lie 171 to 239 ps after its pin and its lane_clk
+registers 98 to 134 ps, with OCV. The partition's trees at FF were not
+measured on their own.
+
+4.2 Balancing
+-------------
+
+The core_clk budgets of the block count from the mean arrival of the clock
+at its registers. The chip's tree must therefore treat the core_clk pin as a
+sink with the block's insertion, and balance the DAC and host logic
+against it. The insertion that the timing models state from the pin to the
+registers is listed below, earliest to latest register, at the smallest
+input slew.
+
+==================  ==============  ==============  ==============
+Clock pin           SS (ps)         TT (ps)         FF (ps)
+==================  ==============  ==============  ==============
+core_clk            388.9 to 477.9  304.0 to 384.3  248.0 to 356.1
+lane_clk0..3        143.3 to 158.1  131.8 to 146.3  125.4 to 139.8
+==================  ==============  ==============  ==============
+
+The lane clocks are not balanced. Lane words are timed against the lane
+clock at the block pin, whatever the insertion inside the block, because
+the PHY launches its word from that clock. sysref is sampled on core_clk,
+and its period must be a multiple of 256 core cycles.
+
+5 Port budgets
+==============
+
+The budgets of the top's ports are listed below for each mode. A delay is
+external to the block, an input's from the launching clock edge and an
+output's to the capturing one. Lane budgets count from the lane clock at
+the block pin and all others from the mean core_clk arrival at the
+registers (Marquee-BSEQ Design Specification, section 5.1).
+
+================================  ==========  =======================  =======================
+Ports                             Clock       Functional (ns)          Shift (ns)
+================================  ==========  =======================  =======================
+lane_dataN[31:0], input           lane_clkN   1.04 max, 0.24 min       1.04 max, 0.24 min
+dac_sampleN[111:0], output        core_clk    0.30                     0.30
+sysref, input                     core_clk    0.27                     0.27
+reply_ready, input                core_clk    0.34                     0.34
+reply_data[31:0], reply_valid     core_clk    0.34                     0.34
+scan_in[35:0], scan_out[35:0]     chain's     0.10, idle               3.0 max, 0 min
+core_rst_n, lane_rst_nN           async       0.6 max                  0.6 max
+scan_en                           --          Held at 0                Held at 1
+================================  ==========  =======================  =======================
+
+The functional clocks are 677.9 ps for core_clk and 1,600 ps for each lane
+clock, with 20 ps and 48 ps of setup uncertainty and 8 ps of hold
+uncertainty. In shift mode every clock has a 10 ns period. The budgets assume a
+BUFx4_ASAP7_75t_L driver on every input and 10 fF on every output. The
+hand-off SDC carries the loads but not the driver, because the driver names
+a cell of one corner's library, so a chip that drives the block harder or
+more weakly must time its ports again.
+
+6 Supply and power
+==================
+
+6.1 Supply
+----------
+
+The block has one supply pair, VDD and VSS. The supply straps of both
+levels are listed below.
+
+=========  =====  ========  =============  ==============  =======================================
+Level      Layer  Width     Pitch per net  Direction       Use
+=========  =====  ========  =============  ==============  =======================================
+bseq_top   M9     1.6 um    10 um          North to south  Pins, VSS 5 um west of each VDD strap
+bseq_top   M8     1.6 um    10.8 um        East to west    Grid, joined to the M9 straps
+bseq_part  M6     0.288 um  5.4 um         East to west    Pins, reached by the top's via stacks
+=========  =====  ========  =============  ==============  =======================================
+
+The chip must feed the M9 straps from bumps of each rail on a pitch of
+25 um or less over the whole block, because the block's IR figures assume
+that pitch (run 24), each bump feeding the M9 straps of its net below it.
+
+6.2 Power
+---------
+
+The power of the block is listed below for each mode and corner at the
+activity of the testbench's workload, in which every channel plays
+back-to-back records at full lane rate.
+
+=====  ======  ============================  ============================  ==================
+Mode   Corner  bseq_top, all included        Each partition                Source
+=====  ======  ============================  ============================  ==================
+func   TT      247.1 mW                      20.6 mW (4.6 mW clock tree)   Runs 23 and 22
+func   SS      Not measured                  Not measured                  --
+func   FF      Not measured                  Not measured                  --
+shift  any     Not measured                  Not measured                  --
+=====  ======  ============================  ============================  ==================
+
+The top's figure holds the four partitions and 80 mW of SRAM power, which
+is an estimate (section 10).
+
+6.3 IR drop
+-----------
+
+The static IR drop is limited to 3% of the supply per rail, counted from
+the bumps. The drops of the two levels add for a partition's cells, so the
+limit is split into 0.6% inside a partition and 2.4% at the top. Any drop
+in the package and bumps comes on top of these. The measured drops are
+listed below.
+
+=========  =====  ====================  ====================  =========================
+Level      Limit  VDD                   VSS                   Source
+=========  =====  ====================  ====================  =========================
+bseq_part  0.6%   0.37% (2.6 mV)        Not reported          Run 22, over its M6 pins
+bseq_top   2.4%   3.32% (23.2 mV)       3.30% (23.1 mV)       Run 24, bumps every 25 um
+=========  =====  ====================  ====================  =========================
+
+Sign-off gives one figure for the partition, that of the worse of its two
+rails.
+
+The top's worst drop lies at the detune and phase preset SRAMs in the
+middle of the band, and the middle of every partition reads 2.6% in the
+same run. The top's drop is an open item (section 11).
+
+7 Resets
 ========
 
-The chip's reset controller must follow the rules below.
+The chip's reset controller must follow the rules below (Marquee-BSEQ
+Interface Specification, section 9).
 
-* core_rst_n is held low for at least 64 core_clk cycles, and each lane_rst_nN
-  for at least 16 cycles of its lane clock, with all clocks running. The
-  derivation is given in the Marquee-BSEQ Design Specification, section 4.2.
+* Each reset is held low for at least its minimum length, with all clocks
+  running. The lengths are listed in the table below.
 * Assertion may be asynchronous, and release need not be aligned to any
   clock, because the block synchronizes every reset itself.
-* The resets may be applied alone or together and in any order. A lane reset
-  alone leaves the core and the other lanes running.
+* The resets may be applied alone or together and in any order. A lane
+  reset alone leaves the core and the other lanes running.
 * After release the host must wait for the deskew to lock (STATUS bit 4)
   before it sends packets that must take effect.
 
-reply_valid falls as soon as core_rst_n is asserted, without a clock edge.
-The behaviour of the other ports in reset is given in the Marquee-BSEQ
-Interface Specification, section 9.
+The minimum lengths are listed below. Their derivation is given in the
+Marquee-BSEQ Design Specification, section 4.2.
 
-7 Lanes
-=======
+============  ===================  ==================================================
+Reset         Minimum low time     Clears
+============  ===================  ==================================================
+core_rst_n    64 core_clk cycles   Every core register, both sides of every elastic
+                                   buffer and the deskew lock
+lane_rst_nN   16 lane_clkN cycles  Lane N's deframer, both sides of its elastic
+                                   buffer and the deskew lock
+============  ===================  ==================================================
+
+reply_valid falls as soon as core_rst_n is asserted, without a clock edge,
+and every dac_sample is zero from the 16th core cycle of a core reset.
+
+8 Lanes and reply port
+======================
 
 The lane interface works only under the conditions below. The block checks
 some of them and reports a violation in the ERROR register.
 
-* All four lane clocks have the same average rate, which holds when they come
-  from one host transmitter. Otherwise an elastic buffer overflows at regular
-  intervals (OVERFLOW).
-* The skew between lanes at the block pins is at most 8 words. With more the
-  deskew does not lock (SKEW).
+* All four lane clocks have the same average rate, which holds when they
+  come from one host transmitter. Otherwise an elastic buffer overflows at
+  regular intervals (OVERFLOW).
+* The skew between lanes at the block pins is at most 8 words. With more
+  the deskew does not lock (SKEW).
 * The four lanes carry their markers in the same metaframe position, every
   64 words. A slip after lock drops the lock (LOCK_LOST).
 * Between packets the host sends the idle word in every payload position.
 
-8 Reply port
-============
-
-The host must keep at most 32 reply words outstanding. A readback that finds
-too little free space in the 32-word reply FIFO is dropped whole and sets
-REPLY_DROP. While reply_valid is high and reply_ready low, reply_data holds
-its value.
+The host must keep at most 32 reply words outstanding. A readback that
+finds too little free space in the 32-word reply FIFO is dropped whole and
+sets REPLY_DROP. While reply_valid is high and reply_ready low, reply_data
+holds its value.
 
 9 Scan
 ======
 
 With scan_en high all five clocks run at 100 MHz and the flops form 36
-chains between scan_in[35:0] and scan_out[35:0]. A chain never mixes clocks,
-so the tester may run the five clocks without any phase relation. The
-assignment of chains to partitions is given in the Marquee-BSEQ Interface
-Specification, section 11. The ASAP7 scan flops have only an inverted output,
-so a chain may invert, and the pattern generator must take the length and
-polarity of each chain from the final netlist. The reset synchronizers lie
-outside the chains. In functional use scan_en must be tied low.
+chains. A chain never mixes clocks, so the tester may run the five clocks
+without any phase relation. The reset synchronizers are the only flops
+outside the chains. In functional use scan_en must be tied low. The chains
+are listed below, as traced through the final netlists.
+
+==========================  ===========  ======  =======
+Chains                      Clock        Length  Inverts
+==========================  ===========  ======  =======
+8N (N = 0 to 3)             lane_clkN    635     Yes
+8N+1, 8N+3, 8N+5            core_clk     1,627   Yes
+8N+2, 8N+4, 8N+6, 8N+7      core_clk     1,628   No
+32, 33, 34                  core_clk     3,641   Yes
+35                          core_clk     3,642   No
+==========================  ===========  ======  =======
+
+Chain k runs from scan_in[k] to scan_out[k]. Chains 8N to 8N+7 lie in
+partition N and chains 32 to 35 in the top's band. The ASAP7 scan flops
+have only an inverted output, so a chain may invert. The pattern generator
+must take the length and polarity of each chain from the final netlist,
+since both can change whenever the layout is rebuilt.
 
 10 Estimates
 ============
 
-The SRAM Liberty views exist only at the typical corner (0.7 V, 25 C), and
-sign-off derates them by 10%. The timing of paths to and from the SRAMs, the
-80 mW of SRAM power and the IR drop of the block are therefore estimates. The
-chip should re-time the block and repeat its IR analysis once characterized
-memory views are available.
+The figures listed below rest on estimates or abstracts rather than on
+characterized views.
+
+==============================  ===================================================  ========================
+Item                            Basis                                                Affects
+==============================  ===================================================  ========================
+SRAM timing                     Liberty at the typical corner only (0.7 V, 25 C),    Paths to and from the
+                                derated by 10% at every corner                       SRAMs at SS and FF
+SRAM power                      5 mW per 256x64, 9 mW per 256x128 and 2 mW per       Power and IR drop
+                                64x28, 80 mW in all
+Timing models                   Abstracts of the routed levels. Exceptions given     Chip timing at the
+                                with -through or -to are left out, so a model may    block's ports
+                                be tighter than the block
+LEF abstracts                   Obstructions cover every used layer whole            Chip routing near the
+                                                                                     block
+Insertion in section 4.2        The models' tree delays at the smallest input slew   Chip clock balancing
+Parasitics                      One set of extraction rules for every corner         Timing at SS and FF
+==============================  ===================================================  ========================
+
+The chip should time the block again and repeat its IR analysis once
+characterized memory views are available.
+
+11 Open items
+=============
+
+The top is not signed off. The open items are listed below with their
+latest figures.
+
+================================  =============================  ===============  ===================================
+Item                              Figure                         Limit            Source
+================================  =============================  ===============  ===================================
+Static IR drop of the top         3.32% on VDD, 3.30% on VSS     2.4%             Run 24
+Read pointer Gray bus             Not in the layout, the report  600 ps, 200 ps   Hand-off views of run 23, section 2
+                                  fails on it as missing
+Write pointer Gray bus            83.5 / 15.1 ps at SS,          600 ps, 200 ps   Hand-off views of run 23, section 2
+                                  42.5 / 5.9 ps at FF
+Head path, worst slot             318.0 / 172.7 ps at SS         600 ps, 200 ps   Hand-off views of run 23, section 2
+Stand-in timing of the top model  +51.6 ps setup at reply_ready  --               Hand-off views of run 23, section 3
+                                  against +11.2 ps in sign-off,
+                                  not traced
+================================  =============================  ===============  ===================================
+
+The write pointer and head path meet their limits and are listed because
+the closure runs will measure them again beside the read pointer.
