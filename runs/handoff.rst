@@ -155,5 +155,9 @@ netlist was not compared with it in an LVS run. The logic netlist was not
 simulated. The Liberty models were read only in the functional mode, in
 which they are written, and no shift-mode timing was run through them.
 The partition's own SPEF was read by its Gray sessions from the final
-folder, not from the hand-off copy. The full ``make checks`` was not
-rerun, only ``check-gray`` and ``make check-cases``.
+folder, not from the hand-off copy. Of ``make checks``, only the sessions
+that the new Gray measurement touches were run again. ``check-flat-timing``
+and ``check-clocks`` pass with the figures of run 23 (core_clk 508.4 ps
+of insertion and 77.3 ps of skew at SS), ``check-gray`` fails as above,
+and ``make check-cases`` passes. Utilization, SLVT, reset and scan shift
+were not run again.
