@@ -79,7 +79,8 @@
       "+test=reset_lane",
       "+test=reset_core",
       "+test=reset_all",
-      "+test=reset_transfer"
+      "+test=reset_transfer",
+      "+test=limits"
     ]
   },
   "spec": "doc/specification.rst",

@@ -48,7 +48,8 @@
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=gates", "+test=frames", "+test=pages",
                  "+test=reply", "+test=lanes", "+test=skew", "+test=reset_lane",
-                 "+test=reset_core", "+test=reset_all", "+test=reset_transfer"]
+                 "+test=reset_core", "+test=reset_all", "+test=reset_transfer",
+                 "+test=limits"]
   },
   "spec": "doc/specification.rst",
   "model": "model/bseq_model.py",

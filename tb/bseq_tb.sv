@@ -106,6 +106,7 @@ module bseq_tb;
   `include "tests_pages.svh"
   `include "tests_resets.svh"
   `include "tests_host.svh"
+  `include "tests_limits.svh"
 
   // ==========================================================================
   // Test bookkeeping
@@ -160,7 +161,8 @@ module bseq_tb;
     $display("RUN %s, core period %0d ps", run, 2 * half_ps);
 
     if (!(run inside {"workload", "gates", "frames", "pages", "reply", "lanes", "skew",
-                      "reset_lane", "reset_core", "reset_all", "reset_transfer"})) begin
+                      "reset_lane", "reset_core", "reset_all", "reset_transfer",
+                      "limits"})) begin
       test_name = run;
       fail($sformatf("unknown run %s", run));
       finish_run();
@@ -186,5 +188,6 @@ module bseq_tb;
   initial if (selected("reset_core")) begin run_reset_core(); finish_run(); end
   initial if (selected("reset_all")) begin run_reset_all(); finish_run(); end
   initial if (selected("reset_transfer")) begin run_reset_transfer(); finish_run(); end
+  initial if (selected("limits")) begin run_limits(); finish_run(); end
 
 endmodule
