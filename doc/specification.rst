@@ -540,6 +540,9 @@ gates             Equal start times on all channels, back-to-back gates, spacing
                   limits, late records, timebase wrap, preset loads
 frames            Frame broadcasts, same-cycle offsets and loads, sysref during playback
 lanes             Marker slip after lock, idle words, buffer overflow
+limits            Sixteen commands dropped behind two pending ones on every channel, the
+                  last two carrying the tags of the pending gates, and a cut of a step-0
+                  gate at sixteen consecutive offsets on every channel
 ================  ==========================================================================
 
 The workload figures are checked against the specification's goals for the
