@@ -52,7 +52,7 @@ The targets of the specification and the measured results are listed below.
 | Records per core cycle                   | >= 1.0              | 1.0                                   | bench, +test=workload          |
 | Gate start to first DAC sample           | <= 22, equal        | 16 on every channel                   | bench, +test=workload          |
 | Line / branch coverage                   | 90% / 90%           | 100% / 100% (both levels)             | sign-off coverage              |
-| Mutants caught, drawn / control          | 26 of 30 / 14 of 20 | 28 / 18 (top), 28 / 17 (partition)    | sign-off mutants               |
+| Mutants caught, drawn / control          | 26 of 30 / 14 of 20 | 29 / 18 (top), 28 / 18 (partition)    | runs/mutants.rst               |
 
 ## Layout of the repository
 
