@@ -588,6 +588,9 @@ frames            Frame broadcasts, same-cycle offsets and loads, sysref during 
 lanes             Marker slip after lock, idle words, a stopped lane clock, and an
                   overflow while the deskew holds three lanes at six lane clock phases,
                   which must keep the held entries and the marker among them intact
+limits            Sixteen commands dropped behind two pending ones on every channel, the
+                  last two carrying the tags of the pending gates, and a cut of a step-0
+                  gate at sixteen consecutive offsets on every channel
 ================  ==========================================================================
 
 The workload figures are checked against the specification's goals for the
