@@ -49,6 +49,9 @@ Run  Level      Stage       Change                                         Resul
 24   top        sign-off    Bumps every 25 um a rail (power, ir only)      top IR 3.32%                         top_route.rst
 25   top        bench       Overflow cases on the previous buffer RTL      9 new cases fail, held writes lost   buffer_overflow.rst
 26   part       synthesis   Read pointer into lane_clk, refused words      bench passes, 44,112 cells (+361)    buffer_overflow.rst
+27   top        sign-off    M7 straps over the partitions (power, ir)      top IR 3.32%, partitions 1.67%       top_ir.rst
+28   top        sign-off    Own grid over the preset SRAMs (power, ir)     top IR 2.05%                         top_ir.rst
+29   both       route       3 um M9 straps, read pointer RTL               top IR 1.70%, part setup +18.5       top_ir.rst
 ===  =========  ==========  =============================================  ===================================  ==========================
 
 2 Pictures

@@ -259,9 +259,9 @@ Denser bumps no longer reach the cause, which is the feed of the two small
 SRAMs through their M4 pins and the 0.288 um M6 straps around them. The
 voltage map of run 24 also puts the middle of every partition at 681.8 mV
 (2.6%), so the partitions' feed through the M6 to M9 stacks must improve
-as well. A macro grid over the preset SRAMs and more stacks, or wider M8
-and M9 straps, over the partitions are the next steps. The miss stands in
-``signoff/pending``.
+as well. Runs 27 to 29 (``top_ir.rst``) take the drop to 1.70% by a grid
+of the preset SRAMs' own, M7 straps over the partitions and wider M9
+straps.
 
 7 RTL of the day
 ================
