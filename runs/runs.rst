@@ -11,51 +11,168 @@ Both levels are built by ``make ci-flow`` from synthesis to GDS and their
 hand-off views. Up to placement every run below used the slow corner (SS)
 with LVT and SLVT cells, 5% OCV, the SDC's setup uncertainty and ideal
 clocks, on 8 threads. From the clock tree on, the flow repairs at SS and FF
-in one session on propagated clocks. Slacks are the worst of each clock's
-path group, in ps, and from run 11 on sign-off's worst over all modes and
-corners where sign-off ran.
+in one session on propagated clocks.
 
 1 Run table
 ===========
 
-The runs that decided something are listed below, oldest first.
+The runs that decided something are listed below, oldest first, in two
+tables keyed by the run number. A run that built or judged both levels has
+a row for each level where their figures differ, and a run that made two
+attempts has a row for each.
 
-===  =========  ==========  =============================================  ===================================  ==========================
-Run  Level      Stage       Change                                         Result                               Record
-===  =========  ==========  =============================================  ===================================  ==========================
-1    part       synthesis   First synthesis, CPP 6, and a sweep of CPP     33,541 cells, 5,331 a channel        synthesis_first.rst
-2    both       synthesis   CPP 7 in the package                           part 39,092, top 38,631 cells        synthesis_first.rst
-3    both       floorplan   Die derived from run 2                         297.54 um square                     die_plan.rst
-4    part       place       First placement (CPP 6 die)                    core_clk -272.0                      part_place.rst
-5    part       place       Setup repair after legalization                core_clk -267.6                      part_place.rst
-6    part       place       Constraints read after the scan swap           core_clk +25.4                       part_place.rst
-7    top        place       First placement (CPP 6 die)                    core_clk -52.5, 15,715 buffers       top_place.rst
-8    top        place       Crosstalk cures off                            core_clk -42.3, 3,009 buffers        top_place.rst
-9    both       place       Die of run 3, RTL of the day                   part +30.8, top +23.1                placed_results.rst
-10   both       check       Floorplan check on good and broken DEFs        passes, and fails on each fault      placed_results.rst
-11   part       route       First back end, die of run 3                   hold -44.7, 792 V1.S.2 markers       part_route.rst
-12   part       route       Scan_in buffers kept, shift hold, no FAx1      +16.2 / +4.1, drc clean              part_route.rst
-13   both       floorplan   Die derived from the synthesis without FAx1    303.48 um square                     part_route.rst
-14   top        cts         Trunk, then gated nets listed as tree roots    skew 362.5, core_clk -73.1           top_route.rst
-15   top        route       Partitions by place_macro, banks a row apart   no router violation                  top_route.rst
-16   top        route       Setup repair after hold, repair after routing  -25.5 before, +11.1 after            top_route.rst
-17   both       cts         Chains ordered by clock leaf                   hold buffers -36% and -46%           part_route.rst, top_route.rst
-18   both       sign-off    Whole sign-off of run 17                       top drc fails 3 rules of the grid    part_route.rst, top_route.rst
-19   both       sign-off    Top via stacks two columns, SRAM cells empty   layout checks pass, bench open       part_route.rst, top_route.rst
-20   both       sign-off    Same layouts, first run with a working bench   top IR drop 12.6%                    top_route.rst
-21   top        floorplan   M8 straps at the M6 pitch, RTL of the day      no stack blocked, reply port -11.1   top_route.rst
-22   both       sign-off    Bench and RTL of the day                       part PASS, top IR 7.25%              part_route.rst, top_route.rst
-23   top        floorplan   M8 straps over the partitions, reply RTL       top IR 4.49%, all else passes        top_route.rst
-24   top        sign-off    Bumps every 25 um a rail (power, ir only)      top IR 3.32%                         top_route.rst
-25   top        bench       Overflow cases on the previous buffer RTL      9 new cases fail, held writes lost   buffer_overflow.rst
-26   part       synthesis   Read pointer into lane_clk, refused words      bench passes, 44,112 cells (+361)    buffer_overflow.rst
-27   top        sign-off    M7 straps over the partitions (power, ir)      top IR 3.32%, partitions 1.67%       top_ir.rst
-28   top        sign-off    Own grid over the preset SRAMs (power, ir)     top IR 2.05%                         top_ir.rst
-29   both       route       3 um M9 straps, read pointer RTL               top IR 1.70%, part setup +18.5       top_ir.rst
-===  =========  ==========  =============================================  ===================================  ==========================
+1.1 Figures
+-----------
+
+The figures of each run are listed below. Slacks are in ps and are the
+worst over all clocks, followed by the corner where the record names it.
+Wherever the record names the worst clock, it is core_clk. Setup and hold
+are sign-off's worst over both modes and all corners for the partition in
+runs 11 to 17 and for the top in run 23. At synthesis and placement they
+are the stage's own timing at SS, and in every other row they are the
+flow's own after the last stage that ran. TNS is that of the worst clock,
+and 0 wherever setup is met. Overflow is that of global routing. Router is
+the count of violations left by detailed routing, and DRC the count of
+sign-off's drc markers outside the rules that the kit's own cells break
+too, or pass where the record gives the verdict alone. Area is the cell
+area in um2 at the stage reached, macros and partitions not counted, or
+the utilization of the core where a percentage is given. A dash marks a
+figure that the run did not measure or that its record does not give.
+
+===  =====  =============  =========  =========  =========  ========  ======  =====  =======
+Run  Level  Stage reached  Setup WNS  TNS        Hold WNS   Overflow  Router  DRC    Area
+===  =====  =============  =========  =========  =========  ========  ======  =====  =======
+1    part   synthesis      --         --         --         --        --      --     5,572.1
+2    part   synthesis      +2 SS      --         --         --        --      --     6,455.9
+2    top    synthesis      -6 SS      --         --         --        --      --     6,709.9
+3    both   floorplan      --         --         --         --        --      --     --
+4    part   place          -272.0 SS  -33,523.4  --         --        --      --     --
+5    part   place          -267.6 SS  -28,899.1  --         --        --      --     --
+6    part   place          +25.4 SS   0          --         --        --      --     --
+7    top    place          -52.5 SS   -1,597.7   --         --        --      --     --
+8    top    place          -42.3 SS   -1,137.1   --         --        --      --     --
+9    part   place          +30.8 SS   0          --         0         --      --     7,554.6
+9    top    place          +23.1 SS   0          --         0         --      --     8,460.8
+10   both   check          --         --         --         --        --      --     --
+11   part   sign-off       +33.8      0          -44.7 SS   --        0       792    74.5%
+12   part   sign-off       +16.2      0          +4.1       --        --      pass   78.5%
+13   part   sign-off       +21.7      0          +4.1       --        --      pass   74.0%
+13   top    floorplan      --         --         --         --        --      --     --
+14   top    cts            -73.1      --         -332.6     --        --      --     --
+14   top    cts            +4.0       0          +5.4       --        --      --     --
+15   top    route          +16.9      0          +5.4       --        0       --     --
+16   top    route          -25.5      -137.5     +7.7       --        0       --     --
+16   top    global route   +14.5      0          +2.5       --        --      --     --
+17   part   sign-off       +24.7 SS   0          +7.4 FF    --        0       0      8,406
+17   top    route          +11.1      0          +8.3       --        0       --     --
+18   part   sign-off       --         --         --         --        --      pass   --
+18   top    sign-off       --         --         --         --        --      4,023  --
+19   part   sign-off       --         --         --         --        --      pass   --
+19   top    sign-off       +2.0       0          +7.9       --        0       pass   --
+20   part   sign-off       --         --         --         --        --      pass   --
+20   top    sign-off       --         --         --         --        --      --     --
+21   part   sign-off       --         --         --         --        --      --     --
+21   top    route          -11.1      -160.7     --         --        --      --     --
+22   part   sign-off       --         --         --         --        --      pass   --
+22   top    cts            -23.4      --         --         --        --      --     --
+22   top    sign-off       --         --         --         --        --      --     --
+23   top    sign-off       +11.2 SS   0          +8.0 FF    --        0       pass   9,369
+24   top    sign-off       --         --         --         --        --      --     --
+25   part   synthesis      --         --         --         --        --      --     7,837.5
+25   top    bench          --         --         --         --        --      --     --
+26   part   synthesis      --         --         --         --        --      --     7,863.5
+26   top    bench          --         --         --         --        --      --     --
+27   top    sign-off       --         --         --         --        --      --     --
+28   top    sign-off       --         --         --         --        --      --     --
+29   part   sign-off       --         --         --         --        --      --     --
+29   top    sign-off       --         --         --         --        --      --     --
+===  =====  =============  =========  =========  =========  ========  ======  =====  =======
+
+The area of run 1 is that of the sweep at CPP 6. Runs 25 and 26 give the
+scan area of synthesis, which counts every flop at the size of its scan
+twin. The partition rows of runs 18 to 20 are sign-off runs on the layout
+of run 17, so its timing and area are those of row 17. The top's DRC of
+run 18 adds 384 markers of M4.S.2, 336 of M7.W.2 and 3,303 of V6.S.1-2-3.
+Runs 24, 27 and 28 ran sign-off's power and IR checks alone, and run 29
+judged its layout on the same two checks.
+
+1.2 Changes and records
+-----------------------
+
+The change of each run, its other results and its record are listed below.
+IR is the worst static drop at sign-off, against 2.4% for the top and 0.6%
+for the partition.
+
+===  =====  ==================================================  ====================================  =======================
+Run  Level  Change                                              Result                                Record
+===  =====  ==================================================  ====================================  =======================
+1    part   First synthesis at CPP 6, sweep of CPP 3, 6 and 7   5,331 cells a channel                 synthesis_first.rst
+2    part   CPP 7 in the package                                39,092 cells                          synthesis_first.rst
+2    top    CPP 7 in the package                                38,631 cells                          synthesis_first.rst
+3    both   Die derived from run 2                              297.54 um square                      die_plan.rst
+4    part   First placement, outline of the CPP 6 die           531 ends fail                         part_place.rst
+5    part   Setup repair after legalization                     439 ends fail                         part_place.rst
+6    part   Constraints read after the scan swap                every end met                         part_place.rst
+7    top    First placement, CPP 6 die                          15,715 buffers                        top_place.rst
+8    top    Crosstalk cures off                                 3,009 buffers                         top_place.rst
+9    part   Die of run 3, RTL of the day                        70.3% of the core                     placed_results.rst
+9    top    Die of run 3, RTL of the day                        band 62.5%                            placed_results.rst
+10   both   Floorplan check on good and broken DEFs             passes, and fails on each fault       placed_results.rst
+11   part   First back end, die of run 3                        3 sign-off checks fail                part_route.rst
+12   part   Scan_in buffers kept, shift hold repair, FAx1       sign-off passes                       part_route.rst
+            barred
+13   part   Back end on the new die                             sign-off passes                       part_route.rst
+13   top    Die derived again, synthesis without FAx1           303.48 um square                      part_route.rst
+14   top    Gated nets listed as tree roots                     skew 362.5 ps                         top_route.rst
+14   top    Tree from the port, trunk kept                      skew 89 ps                            top_route.rst
+15   top    Partitions by place_macro, banks a row apart        no router violation                   top_route.rst
+16   top    Die of run 13, hold margin 5 ps                     reply port misses after routing       top_route.rst
+16   top    Setup repair after hold, hold margin 2 ps           13,497 hold buffers                   top_route.rst
+17   part   Chains ordered by clock leaf                        1,368 hold buffers, sign-off passes   part_route.rst
+17   top    Chains ordered by clock leaf, repair after          7,330 hold buffers                    top_route.rst
+            routing
+18   part   Whole sign-off of run 17                            19 pass, 7 bench checks in error      part_route.rst
+18   top    Whole sign-off of run 17                            drc fails 3 rules of the grid         top_route.rst
+19   part   Same layout, GDS merged anew                        19 checks pass, 7 bench checks open   part_route.rst
+19   top    Via stacks two columns wide, SRAM cells empty       20 checks pass, drc included          top_route.rst
+20   part   Same layout, rebuilt from the same scripts          20 checks pass, 6 bench checks open   part_route.rst
+20   top    Same layout, first run with a working bench         IR 12.57%, 165 mW                     top_route.rst
+21   part   Bench of the day                                    test=skew fails                       part_route.rst
+21   top    M8 straps at 10.8 um, lane reset synchronizers      no stack blocked, reply port misses   top_route.rst
+22   part   Bench and RTL of the day                            SIGNOFF PASS, IR 0.37%                part_route.rst,
+                                                                                                      mutants.rst
+22   top    One more clock buffer before reply_data             miss grows, buffer taken out          top_route.rst
+22   top    Bench and RTL of the day                            IR 7.25%                              top_route.rst,
+                                                                                                      mutants.rst
+23   top    M8 straps over the partitions, reply RTL            IR 4.49%, all else passes             top_route.rst,
+                                                                                                      checks.rst,
+                                                                                                      handoff.rst,
+                                                                                                      mutants.rst
+24   top    Bumps every 25 um a rail                            IR 3.32%                              top_route.rst,
+                                                                                                      top_ir.rst
+25   part   Synthesis of the previous buffer RTL                43,751 cells                          buffer_overflow.rst
+25   top    Overflow cases on the previous buffer RTL           9 new cases fail, held writes lost    buffer_overflow.rst
+26   part   Read pointer into lane_clk, refused words           44,112 cells (+361), bench passes     buffer_overflow.rst
+26   top    Read pointer into lane_clk, refused words           11 of 11 bench runs pass              buffer_overflow.rst
+27   top    M7 straps over the partitions                       IR 3.32%, partitions 11.7 mV          top_ir.rst
+28   top    Own grid over the preset SRAMs                      IR 2.05%                              top_ir.rst
+29   part   Sign-off of the read pointer RTL                    IR 0.36%                              top_ir.rst
+29   top    3 um M9 straps, layout with the read pointer RTL    IR 1.70%                              top_ir.rst
+===  =====  ==================================================  ====================================  =======================
 
 2 Pictures
 ==========
 
-``bseq_part.png`` and ``bseq_top.png`` show the routed levels of runs 17
-and 23, before fill, with the supply straps hidden.
+The pictures in this folder are listed below. The layouts are drawn before
+fill, with the supply straps hidden. The IR maps show the worst VDD drop in
+each square micron on one colour scale, from 0 (blue) to 3.5% (red), and
+are drawn by ``scripts/ir_map.py`` from sign-off's voltage file.
+
+==========================  ===  ======================================
+File                        Run  Content
+==========================  ===  ======================================
+``bseq_part.png``           17   Routed partition
+``bseq_top.png``            23   Routed top
+``bseq_top_ir_before.png``  24   Top IR drop with the grid of run 23
+``bseq_top_ir_after.png``   29   Top IR drop with the grid of run 29
+==========================  ===  ======================================
