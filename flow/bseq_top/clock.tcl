@@ -7,7 +7,7 @@ source flow/lib/die_plan.tcl
 set block            [ord::get_db_block]
 set trunk_cell       BUFx12_ASAP7_75t_SL
 set tree_cell        BUFx12_ASAP7_75t_L
-set sram_lead_levels 1
+set sram_lead_levels 4
 
 # insert_buffer may hand back either kind of instance handle
 proc db_inst {handle} {
@@ -32,7 +32,7 @@ proc output_net {inst} {
 
 # The tree builder would put the SRAMs on a macro tree of their own, well
 # ahead of the registers. Their clock pins are taken off the net here and
-# hung on the nearest register leaf once the tree stands.
+# fed from the register tree once it stands.
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] in $sram_masters} {
@@ -101,10 +101,11 @@ proc register_leaves {net} {
     return $leaves
 }
 
-# Each SRAM hangs one level above the register leaf nearest its clock pin,
-# so it is clocked a buffer earlier than the flops that feed it. That eases
-# the 50 ps hold time of its inputs, whose setup has room. Two levels up
-# reached branches far from the SRAM and made hold worse on both sides.
+# Each SRAM takes its clock from the net four levels above the register
+# leaf nearest its clock pin, through two buffers of its own, so that it
+# is clocked about two levels ahead of the flops that feed it. That covers
+# the 50 ps hold time of its inputs against 5% OCV on branches that share
+# little of the tree, and their setup keeps over 250 ps.
 set leaves {}
 foreach leaf [register_leaves [[$block findBTerm core_clk] getNet]] {
     set driver [[$leaf getFirstOutput] getInst]
@@ -121,6 +122,8 @@ foreach leaf [register_leaves [[$block findBTerm core_clk] getNet]] {
 if {[llength $leaves] == 0} {
     error "no register leaves found for the SRAM clock pins"
 }
+
+set tapped [dict create]
 foreach pin $sram_clock_pins {
     lassign [$pin getAvgXY] found x y
     set best {}
@@ -134,7 +137,30 @@ foreach pin $sram_clock_pins {
         }
     }
     $pin connect $best
-    puts "sram clock: [[$pin getInst] getName] on [$best getName], [format %.1f [ord::dbu_to_microns $best_distance]] um"
+    dict lappend tapped [$best getName] $pin
+    puts "sram clock: [[$pin getInst] getName] from [$best getName], [format %.1f [ord::dbu_to_microns $best_distance]] um"
+}
+
+# The tree net feeds one branch buffer beside its own driver, and each
+# clock pin gets a buffer in the channel beside it. Hung bare on the tree,
+# the pins' 25 fF and their wires slowed the net and every leaf below it,
+# so that the SRAMs and their neighbours' flops came 30 to 60 ps late.
+set halo_dbu [ord::microns_to_dbu [expr {$macro_halo + 1.0}]]
+dict for {net_name pins} $tapped {
+    set driver [[[$block findNet $net_name] getFirstOutput] getInst]
+    lassign [inst_centre $driver] driver_x driver_y
+    insert_buffer -buffer_cell $tree_cell -load_pins [lmap pin $pins {sta::db_to_sta_pin $pin}] \
+        -location [list [ord::dbu_to_microns $driver_x] [ord::dbu_to_microns $driver_y]] \
+        -buffer_name sram_branch -net_name sram_branch
+
+    foreach pin $pins {
+        lassign [$pin getAvgXY] found x y
+        set box   [[$pin getInst] getBBox]
+        set pin_x [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - $halo_dbu : [$box xMax] + $halo_dbu}]
+        insert_buffer -buffer_cell $tree_cell -load_pins [sta::db_to_sta_pin $pin] \
+            -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $y]] \
+            -buffer_name sram_clock -net_name sram_clock
+    }
 }
 
 # --------------------------------------------------------------------------
