@@ -51,6 +51,10 @@ set place_density      0.66
 set setup_margin       5
 set hold_margin        2
 
+# Chains visit the tree's leaves branch by branch, as a hop between far
+# leaves costs several hold buffers.
+set scan_leaf_order    tree
+
 # --------------------------------------------------------------------------
 # Routing
 # --------------------------------------------------------------------------

@@ -296,11 +296,106 @@ proc write_chains {chains_file} {
 # Chain order on the built tree
 # --------------------------------------------------------------------------
 
+# Clock nets from the root down to a leaf, through buffers, inverters and
+# clock gates
+proc clock_path {net} {
+    set path [list [$net getName]]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set inst  [$driver getInst]
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} {
+            set input [$inst findITerm CLK]
+        }
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            break
+        }
+        set net [$input getNet]
+        set path [linsert $path 0 [$net getName]]
+    }
+    return $path
+}
+
+# Leaves in the order of a walk down the tree, each branch visited whole
+# before the next and the nearest branch first, so that consecutive
+# leaves share all of the tree but their last levels.
+proc tree_leaf_order {groups start} {
+    set children [dict create]
+    set sums     [dict create]
+    set centres  [dict create]
+    set roots    {}
+    dict for {leaf members} $groups {
+        set sum_x 0
+        set sum_y 0
+        foreach flop $members {
+            lassign [inst_centre $flop] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set count [llength $members]
+        dict set centres $leaf [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+
+        set path [clock_path [[ord::get_db_block] findNet $leaf]]
+        lappend roots [lindex $path 0]
+        set parent ""
+        foreach net $path {
+            if {$parent ne ""} {
+                dict set children $parent $net 1
+            }
+            if {![dict exists $sums $net]} {
+                dict set sums $net {0 0 0}
+            }
+            lassign [dict get $sums $net] node_x node_y node_count
+            dict set sums $net [list [expr {$node_x + $sum_x}] [expr {$node_y + $sum_y}] [expr {$node_count + $count}]]
+            set parent $net
+        }
+    }
+
+    set order {}
+    set position $start
+    foreach root [lsort -unique $roots] {
+        set position [visit_branch $root $children $sums $centres $position order]
+    }
+    return $order
+}
+
+proc visit_branch {net children sums centres position order_name} {
+    upvar 1 $order_name order
+    if {[dict exists $centres $net]} {
+        lappend order $net
+        set position [dict get $centres $net]
+    }
+    set left {}
+    if {[dict exists $children $net]} {
+        set left [dict keys [dict get $children $net]]
+    }
+    while {[llength $left] > 0} {
+        set best 0
+        set best_distance -1
+        for {set index 0} {$index < [llength $left]} {incr index} {
+            lassign [dict get $sums [lindex $left $index]] sum_x sum_y count
+            set distance [expr {abs($sum_x / $count - [lindex $position 0]) + abs($sum_y / $count - [lindex $position 1])}]
+            if {$best_distance < 0 || $distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+        }
+        set next [lindex $left $best]
+        set left [lreplace $left $best $best]
+        set position [visit_branch $next $children $sums $centres $position order]
+    }
+    return $position
+}
+
 # Two flops on one leaf of the tree see the same clock, so a hop between
 # them needs no hold delay, while a hop between leaves may need several
 # buffers. Once the tree stands, each chain keeps its flops but visits
-# them leaf by leaf, the leaves and the flops on each in nearest-neighbour
-# order.
+# them leaf by leaf, the flops on each in nearest-neighbour order. The
+# leaves follow in nearest-neighbour order too, or with scan_leaf_order
+# set to tree, branch by branch down the tree.
 proc reorder_chains {chains_file} {
     set block [ord::get_db_block]
     set scan_chains {}
@@ -329,6 +424,14 @@ proc reorder_chains {chains_file} {
 
         set order {}
         set position [bterm_centre $scan_in]
+        if {[info exists ::scan_leaf_order] && $::scan_leaf_order eq "tree"} {
+            foreach leaf [tree_leaf_order $groups $position] {
+                set leaf_order [nearest_order [dict get $groups $leaf] $position]
+                lappend order {*}$leaf_order
+                set position [inst_centre [lindex $leaf_order end]]
+            }
+            set centres {}
+        }
         while {[llength $centres] > 0} {
             set best 0
             set best_distance -1
