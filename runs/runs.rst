@@ -10,8 +10,9 @@ Implementation runs
 Both levels are built by ``make ci-flow`` from synthesis to GDS and their
 hand-off views. Up to placement every run below used the slow corner (SS)
 with LVT and SLVT cells, 5% OCV, the SDC's setup uncertainty and ideal
-clocks, on 8 threads. From the clock tree on, the flow repairs at SS and FF
-in one session on propagated clocks. Slacks are the worst of each clock's
+clocks, on 8 threads up to run 24 and on 4 from run 25, which gives the
+same layouts. From the clock tree on, the flow repairs at SS and FF in one
+session on propagated clocks. Slacks are the worst of each clock's
 path group, in ps, and from run 11 on sign-off's worst over all modes and
 corners where sign-off ran.
 
@@ -47,6 +48,7 @@ Run  Level      Stage       Change                                         Resul
 22   both       sign-off    Bench and RTL of the day                       part PASS, top IR 7.25%              part_route.rst, top_route.rst
 23   top        floorplan   M8 straps over the partitions, reply RTL       top IR 4.49%, all else passes        top_route.rst
 24   top        sign-off    Bumps every 25 um a rail (power, ir only)      top IR 3.32%                         top_route.rst
+25   top        cts         SRAM clocks four levels up, chains by tree     hold buffers 7,394 to 2,825          top_hold.rst
 ===  =========  ==========  =============================================  ===================================  ==========================
 
 2 Pictures
