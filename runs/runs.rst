@@ -84,8 +84,9 @@ Run  Level  Stage reached  Setup WNS  TNS        Hold WNS   Overflow  Router  DR
 26   top    bench          --         --         --         --        --      --     --
 27   top    sign-off       --         --         --         --        --      --     --
 28   top    sign-off       --         --         --         --        --      --     --
-29   part   sign-off       --         --         --         --        --      --     --
-29   top    sign-off       --         --         --         --        --      --     --
+29   part   sign-off       +18.5 SS   0          +6.5       --        0       pass   8,409.1
+29   top    route          +23.2      0          +8.2       --        0       --     --
+30   top    sign-off       +7.8 SS    0          +7.6 FF    --        --      --     8,980.5
 ===  =====  =============  =========  =========  =========  ========  ======  =====  =======
 
 The area of run 1 is that of the sweep at CPP 6. Runs 25 and 26 give the
@@ -93,8 +94,11 @@ scan area of synthesis, which counts every flop at the size of its scan
 twin. The partition rows of runs 18 to 20 are sign-off runs on the layout
 of run 17, so its timing and area are those of row 17. The top's DRC of
 run 18 adds 384 markers of M4.S.2, 336 of M7.W.2 and 3,303 of V6.S.1-2-3.
-Runs 24, 27 and 28 ran sign-off's power and IR checks alone, and run 29
-judged its layout on the same two checks.
+Runs 24, 27 and 28 ran sign-off's power and IR checks alone. The top row
+of run 29 gives the flow's own slack after routing, judged by sign-off on
+power and IR alone, and its partition row the whole sign-off of the
+partition, which failed only its record of the exception count. Run 30
+ran sign-off's slack, electrical and clock checks alone.
 
 1.2 Changes and records
 -----------------------
@@ -158,6 +162,7 @@ Run  Level  Change                                              Result          
 28   top    Own grid over the preset SRAMs                      IR 2.05%                              top_ir.rst
 29   part   Sign-off of the read pointer RTL                    IR 0.36%                              top_ir.rst
 29   top    3 um M9 straps, layout with the read pointer RTL    IR 1.70%                              top_ir.rst
+30   top    SRAM clocks four levels up, scan chains by tree     hold buffers 7,394 to 2,825           top_hold.rst
 ===  =====  ==================================================  ====================================  =======================
 
 2 Pictures
