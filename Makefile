@@ -99,7 +99,7 @@ $(BUILD)/$(1)/%/$(1).png: $(BUILD)/$(1)/%/$(1).odb flow/lib/picture.tcl
 	@convert $$(@D)/$(1).full.png -resize 1000x1000 -colors 32 -strip $$@
 
 $(eval $(call layout_stage,$(1),stitch,place,flow/lib/scan.tcl flow/lib/stitch.tcl flow/$(1)/eco.tcl,$(4)))
-$(eval $(call layout_stage,$(1),cts,stitch,flow/lib/cts.tcl flow/$(1)/clock.tcl,$(4)))
+$(eval $(call layout_stage,$(1),cts,stitch,flow/lib/cts.tcl flow/lib/scan.tcl flow/$(1)/clock.tcl,$(4)))
 $(eval $(call layout_stage,$(1),groute,cts,flow/lib/groute.tcl,$(4)))
 $(eval $(call layout_stage,$(1),route,groute,flow/lib/route.tcl,$(4)))
 $(eval $(call layout_stage,$(1),final,route,flow/lib/final.tcl,$(4)))
