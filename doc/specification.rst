@@ -464,7 +464,13 @@ utilization is therefore measured by a project script.
 The core tree is rooted at the west edge of the band. A hand-built trunk runs
 east to the die's centre line and branches to the band's leaves and to the
 core_clk pin at the middle of each partition's inner edge. The SRAM clock pins
-hang on the register tree rather than on a separate macro tree. Each
+hang on the register tree rather than on a separate macro tree. Each SRAM is
+clocked from four levels above its nearest register leaf, through a branch
+buffer beside that net's driver and a buffer at its pin, so that it is
+clocked ahead of the registers that feed it and its 25 fF pin does not slow
+a leaf net. The top's scan chains are ordered leaf by leaf along the finished
+tree, the nearest branch first, so that a hop joins registers of one branch.
+Each
 partition builds a tree along its length, and the top balances against
 the latency in the partition's timing views. Those views are written from the
 routed partition, one corner per session, from an SDC without
