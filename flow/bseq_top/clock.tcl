@@ -7,7 +7,7 @@ source flow/lib/die_plan.tcl
 set block            [ord::get_db_block]
 set trunk_cell       BUFx12_ASAP7_75t_SL
 set tree_cell        BUFx12_ASAP7_75t_L
-set sram_lead_levels 4
+set sram_lead_levels 3
 
 # insert_buffer may hand back either kind of instance handle
 proc db_inst {handle} {
@@ -101,11 +101,12 @@ proc register_leaves {net} {
     return $leaves
 }
 
-# Each SRAM takes its clock from the net four levels above the register
+# Each SRAM takes its clock from the net three levels above the register
 # leaf nearest its clock pin, through two buffers of its own, so that it
-# is clocked about two levels ahead of the flops that feed it. That covers
-# the 50 ps hold time of its inputs against 5% OCV on branches that share
-# little of the tree, and their setup keeps over 250 ps.
+# is clocked about one level ahead of the flops that feed it. That covers
+# most of the 50 ps hold time of its inputs. Four levels covered all of
+# it, but put the SRAMs 145 ps ahead of the latest register, past the
+# core tree's 120 ps skew limit.
 set leaves {}
 foreach leaf [register_leaves [[$block findBTerm core_clk] getNet]] {
     set driver [[$leaf getFirstOutput] getInst]
