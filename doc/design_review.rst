@@ -165,10 +165,10 @@ report does not yet cover the new bus.
 ====  ==========================================  ========  ==============================================  ========================  ============
 ID    Failing case                                Severity  Fix                                             Covered by                Status
 ====  ==========================================  ========  ==============================================  ========================  ============
-R25   The elastic buffer carried only its write   serious   The read pointer crosses Gray coded into        +test=lanes,              RTL and
-      pointer into core_clk, so the lane side               lane_clk through u_rd_gray_sync. A word that    +test=reset_lane,         bench fixed,
-      never saw the fill. While the deskew held             finds the buffer full as the lane side sees it  +test=reset_core,         layout not
-      three lanes for a stopped fourth, their               is refused and sets a sticky overflow flag.     +test=skew, Gray-bus      rebuilt
+R25   The elastic buffer carried only its write   serious   The read pointer crosses Gray coded into        +test=lanes,              Fixed,
+      pointer into core_clk, so the lane side               lane_clk through u_rd_gray_sync. A word that    +test=reset_lane,         run 31
+      never saw the fill. While the deskew held             finds the buffer full as the lane side sees it  +test=reset_core,
+      three lanes for a stopped fourth, their               is refused and sets a sticky overflow flag.     +test=skew, Gray-bus
       writers overwrote unread entries, among               The flag reaches core_clk through               report
       them a marker and the writes on either                u_overflow_sync and keeps OVERFLOW set until a
       side of it, which never arrived. The read             lane or core reset. The depth still holds 8

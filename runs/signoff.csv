@@ -2,19 +2,19 @@ name,figure,value
 bseq_part,bench_records_per_cycle,1
 bseq_part,bench_start_latency_max,16
 bseq_part,bench_start_latency_min,16
-bseq_part,cell_area_um2,8406.33
+bseq_part,cell_area_um2,8409.15
 bseq_part,core_area_um2,11622.6
 bseq_part,die_area_um2,12314.3
-bseq_part,excepted_endpoints,266
-bseq_part,exceptions,24
-bseq_part,hold_slack_ns,0.007406
+bseq_part,excepted_endpoints,302
+bseq_part,exceptions,28
+bseq_part,hold_slack_ns,0.006531
 bseq_part,max_delays_ns,1.16
 bseq_part,period_ns,0.6779
-bseq_part,power_mw,20.5592
-bseq_part,setup_slack_ns,0.024651
-bseq_part,synth_cells,43751
-bseq_part,timed_endpoints,48602
-bseq_part,wire_length_um,221719
+bseq_part,power_mw,20.6355
+bseq_part,setup_slack_ns,0.018509
+bseq_part,synth_cells,44112
+bseq_part,timed_endpoints,48674
+bseq_part,wire_length_um,217857
 bseq_top,bench_records_per_cycle,1
 bseq_top,bench_start_latency_max,16
 bseq_top,bench_start_latency_min,16
