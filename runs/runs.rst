@@ -87,6 +87,8 @@ Run  Level  Stage reached  Setup WNS  TNS        Hold WNS   Overflow  Router  DR
 29   part   sign-off       +18.5 SS   0          +6.5       --        0       pass   8,409.1
 29   top    route          +23.2      0          +8.2       --        0       --     --
 30   top    sign-off       +7.8 SS    0          +7.6 FF    --        --      --     8,980.5
+31   part   sign-off       +18.5 SS   0          +6.5 FF    --        0       pass   8,409.1
+31   top    sign-off       +28.9 SS   0          +7.2 FF    --        0       pass   9,067.0
 ===  =====  =============  =========  =========  =========  ========  ======  =====  =======
 
 The area of run 1 is that of the sweep at CPP 6. Runs 25 and 26 give the
@@ -163,6 +165,8 @@ Run  Level  Change                                              Result          
 29   part   Sign-off of the read pointer RTL                    IR 0.36%                              top_ir.rst
 29   top    3 um M9 straps, layout with the read pointer RTL    IR 1.70%                              top_ir.rst
 30   top    SRAM clocks four levels up, scan chains by tree     hold buffers 7,394 to 2,825           top_hold.rst
+31   part   Whole sign-off, read pointer RTL                    PASS                                  closure.rst
+31   top    SRAM clocks three levels up, whole sign-off         levels fails, skew 95.7 ps            closure.rst, top_hold.rst
 ===  =====  ==================================================  ====================================  =======================
 
 2 Pictures
