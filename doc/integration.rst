@@ -37,21 +37,18 @@ separates u_part0 from u_part1 and u_part2 from u_part3, each partition
 ends 2 um short of an 8 um side strip at either end, and every SRAM has a
 2 um halo. The core rows and supply straps stop 2.7 um inside the outline.
 
-The layout figures of the final levels are listed below. The closure runs
-now under way will change the buffer counts.
+The layout figures of the final levels are listed below. Cells are
+counted without fill, tap cells and macros.
 
 ===============================  ===========  ===========  ==========================
 Figure                           bseq_part    bseq_top     Source
 ===============================  ===========  ===========  ==========================
-Cells                            48,974       55,940       Runs 17 and 23
-Buffers                          4,366        11,486       Runs 17 and 23
-Hold buffers                     1,368        7,394        Runs 17 and 23
-Cell area (um2)                  8,406        9,369        Runs 17 and 23
-SLVT share of the cells          7.3%         8.1%         Runs 17 and 23
+Cells                            48,938       52,577       Run 32
+Buffers                          4,206        7,826        Run 32
+Hold buffers                     2,190        3,837        Run 32
+Cell area (um2)                  8,409        9,067        Run 32
+SLVT share of the cells          5.6%         11.8%        Run 32
 ===============================  ===========  ===========  ==========================
-
-The partition's hold buffers are those of its clock tree stage, which adds
-most of them.
 
 The run numbers refer to the Implementation runs.
 
@@ -99,7 +96,7 @@ macros as cells, whose views are the partition's files and the kit's.
 model times a netlist that instantiates it in a fresh session of the open
 STA, each abstract links under such a netlist in a fresh layout session,
 and each SDC reads on its level's netlist without a warning. Its figures
-stand in Hand-off views of run 23, section 3.
+stand in the release record (``runs/release.rst``).
 
 3 Pins
 ======
@@ -145,14 +142,28 @@ derates.
 Tree            Limit      Insertion    Skew         Insertion    Skew         Source
                 (ps)       SS (ps)      SS (ps)      FF (ps)      FF (ps)
 ==============  =========  ===========  ===========  ===========  ===========  ==============
-core_clk        650 / 120  508.4        77.3         310.2        41.8         Run 23, flat
-lane_clkN       380 / 60   173.8        7.2          107.3        6.8          Run 23, flat
+core_clk        650 / 120  487.6        95.7         300.7        59.0         Run 32, flat
+lane_clkN       380 / 60   190.9        6.6          117.1        9.2          Run 32, flat
 ==============  =========  ===========  ===========  ===========  ===========  ==============
 
 The partition's own trees were measured at SS alone in run 17. Its
 core_clk registers lie 171 to 239 ps after its pin and its lane_clk
 registers 98 to 134 ps, with OCV. The partition's trees at FF were not
 measured on their own.
+
+Each partition's elastic buffer carries a Gray write pointer into core_clk
+and a Gray read pointer into lane_clk, each bounded to 600 ps with a bit
+spread of at most 200 ps. The figures below are those of the flat timing
+of all four placed partitions, worst over the four (``make checks`` and the
+hand-off Gray reports).
+
+===============  ===========  ===========  ===========  ===========  ==============
+Bus              Delay SS     Spread SS    Delay FF     Spread FF    Source
+                 (ps)         (ps)         (ps)         (ps)
+===============  ===========  ===========  ===========  ===========  ==============
+wr_gray          84.9         17.6         43.1         7.0          Run 32, flat
+rd_gray          77.2         13.5         39.4         4.9          Run 32, flat
+===============  ===========  ===========  ===========  ===========  ==============
 
 4.2 Balancing
 -------------
@@ -218,14 +229,18 @@ levels are listed below.
 =========  =====  ========  =============  ==============  =======================================
 Level      Layer  Width     Pitch per net  Direction       Use
 =========  =====  ========  =============  ==============  =======================================
-bseq_top   M9     1.6 um    10 um          North to south  Pins, VSS 5 um west of each VDD strap
+bseq_top   M9     3.0 um    10 um          North to south  Pins, VSS 5 um west of each VDD strap
 bseq_top   M8     1.6 um    10.8 um        East to west    Grid, joined to the M9 straps
+bseq_top   M7     0.544 um  10.8 um        North to south  Over the partitions, joined to their M6
 bseq_part  M6     0.288 um  5.4 um         East to west    Pins, reached by the top's via stacks
 =========  =====  ========  =============  ==============  =======================================
 
-The chip must feed the M9 straps from bumps of each rail on a pitch of
-25 um or less over the whole block, because the block's IR figures assume
-that pitch (run 24), each bump feeding the M9 straps of its net below it.
+The two preset SRAMs in the middle of the band carry a grid of their own
+from M4 to M8 (Implementation runs, run 28). The chip must feed the M9
+straps from bumps of each rail on a pitch of 25 um or less over the whole
+block, because the block's IR figures assume that pitch, each bump feeding
+the M9 straps of its net below it. The VSS bumps lie half a pitch off the
+VDD bumps in both directions.
 
 6.2 Power
 ---------
@@ -237,7 +252,7 @@ back-to-back records at full lane rate.
 =====  ======  ============================  ============================  ==================
 Mode   Corner  bseq_top, all included        Each partition                Source
 =====  ======  ============================  ============================  ==================
-func   TT      247.1 mW                      20.6 mW (4.6 mW clock tree)   Runs 23 and 22
+func   TT      TOPPOWER                      20.6 mW                       Run 32
 func   SS      Not measured                  Not measured                  --
 func   FF      Not measured                  Not measured                  --
 shift  any     Not measured                  Not measured                  --
@@ -258,16 +273,14 @@ listed below.
 =========  =====  ====================  ====================  =========================
 Level      Limit  VDD                   VSS                   Source
 =========  =====  ====================  ====================  =========================
-bseq_part  0.6%   0.37% (2.6 mV)        Not reported          Run 22, over its M6 pins
-bseq_top   2.4%   3.32% (23.2 mV)       3.30% (23.1 mV)       Run 24, bumps every 25 um
+bseq_part  0.6%   0.36% (2.6 mV)        0.35% (2.5 mV)        Run 32, over its M6 pins
+bseq_top   2.4%   IRTOPVDD              IRTOPVSS              Run 32, bumps every 25 um
 =========  =====  ====================  ====================  =========================
 
-Sign-off gives one figure for the partition, that of the worse of its two
-rails.
-
-The top's worst drop lies at the detune and phase preset SRAMs in the
-middle of the band, and the middle of every partition reads 2.6% in the
-same run. The top's drop is an open item (section 11).
+The top's analysis draws each partition's current at the partition's
+centre on each of its supply pins, and each SRAM's at its centre, so the
+worst points of the top lie at the centre of a partition or of a preset
+SRAM. The two shares add to IRSUM against the specification's 3%.
 
 7 Resets
 ========
@@ -372,22 +385,23 @@ characterized memory views are available.
 11 Open items
 =============
 
-The top is not signed off. The open items are listed below with their
-latest figures.
+Nothing of the specification's targets is open at either level (section
+1 and the release record). The items below are known limits of the design
+or of its verification that the chip team should know of.
 
-================================  =============================  ===============  ===================================
-Item                              Figure                         Limit            Source
-================================  =============================  ===============  ===================================
-Static IR drop of the top         3.32% on VDD, 3.30% on VSS     2.4%             Run 24
-Read pointer Gray bus             Not in the layout, the report  600 ps, 200 ps   Hand-off views of run 23, section 2
-                                  fails on it as missing
-Write pointer Gray bus            83.5 / 15.1 ps at SS,          600 ps, 200 ps   Hand-off views of run 23, section 2
-                                  42.5 / 5.9 ps at FF
-Head path, worst slot             318.0 / 172.7 ps at SS         600 ps, 200 ps   Hand-off views of run 23, section 2
-Stand-in timing of the top model  +51.6 ps setup at reply_ready  --               Hand-off views of run 23, section 3
-                                  against +11.2 ps in sign-off,
-                                  not traced
-================================  =============================  ===============  ===================================
-
-The write pointer and head path meet their limits and are listed because
-the closure runs will measure them again beside the read pointer.
+==================================  ==================================================  ==========================
+Item                                Behaviour                                           Source
+==================================  ==================================================  ==========================
+OVERFLOW after a refused word       The flag stays set until the lanes that refused a   Interface Specification,
+                                    word, or the core, are reset                        section 2.3
+Elastic buffer depth                At 8 words of skew and the full phase-wander        Design Specification,
+                                    budget, 0.03 word periods (about 50 ps) are left    section 5.3
+Start bursts of step-0 gates        Five step-0 gates starting close together in one    runs/mutants.rst
+                                    partition while the host writes envelope words
+                                    underran in 4 of 42 trial schedules, within the
+                                    specification's bandwidth rule
+Hold buffers of the top             3,837, most of them padding on ends that already    runs/top_hold.rst
+                                    met the hold margin
+Surviving mutants                   Five misses and two equivalent mutants, each with   runs/mutants.rst
+                                    its reason
+==================================  ==================================================  ==========================

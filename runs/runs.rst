@@ -180,8 +180,9 @@ are drawn by ``scripts/ir_map.py`` from sign-off's voltage file.
 ==========================  ===  ======================================
 File                        Run  Content
 ==========================  ===  ======================================
-``bseq_part.png``           17   Routed partition
-``bseq_top.png``            23   Routed top
+``bseq_part.png``           31   Routed partition
+``bseq_top.png``            31   Routed top
+``bseq_top_small.png``      31   Routed top, small, for the README
 ``bseq_top_ir_before.png``  24   Top IR drop with the grid of run 23
 ``bseq_top_ir_after.png``   29   Top IR drop with the grid of run 29
 ==========================  ===  ======================================

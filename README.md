@@ -12,51 +12,52 @@ placed four times. The top `bseq_top` holds the deskew, packet decode,
 registers, reply port, sequencer, dispatch, envelope fetch and all 14 SRAMs
 in a band across the middle of the 303.48 um square die.
 
-![Routed top level](runs/bseq_top.png)
+![Routed top level](runs/bseq_top_small.png)
 
 ## Status
 
-The partition is signed off (SIGNOFF PASS). The top is **not signed off**:
-every check passes but its static IR drop, 3.32% against 2.4% with bumps
-every 25 um a rail, which stands in `signoff/pending` with its cause. The
-project's own checks pass (`make checks`). The design documents are in
-`doc/`, the runs that decided something in `runs/`. The figures below come from the layouts of commit
-`e7e4eb9` (sign-off runs 22 and 23 in `runs/runs.rst`) and from `make checks`
-on them.
-
-The RTL is frozen at commit `6235fb0`. From there on, an RTL change needs a
-reason from a report, a review or a failing test, and is recorded with it.
-Review finding R25 (Marquee-BSEQ Design Review) changed `rtl/elastic_buffer.sv`
-after the freeze. The read pointer now crosses back into lane_clk, and a
-full buffer refuses a lane word instead of overwriting an unread entry. The
-layouts and sign-off figures below predate that change.
-The die outline of 303.48 x 303.48 um (partitions 278.10 x 44.28 um, band
-298.08 x 104.76 um of core) follows from the utilization targets and is
-fixed with the RTL.
+STATUS
 
 The targets of the specification and the measured results are listed below.
+Run numbers refer to `runs/runs.rst`. Run 32 is the clean `make signoff` of
+the release commit (`runs/release.rst`).
 
-| Target                                   | Limit               | Measured                              | Source                         |
-|------------------------------------------|---------------------|---------------------------------------|--------------------------------|
-| Sign-off, partition                      | SIGNOFF PASS        | SIGNOFF PASS                          | runs/part_route.rst            |
-| Sign-off, top                            | SIGNOFF PASS        | SIGNOFF OPEN (IR drop)                | runs/top_route.rst             |
-| Setup, partition, SS, both modes         | >= 0                | +24.7 ps                              | sign-off, bseq_part            |
-| Hold, partition, FF, both modes          | >= 0                | +7.4 ps                               | sign-off, bseq_part            |
-| Setup, top, SS, both modes               | >= 0                | +11.2 ps                              | sign-off, bseq_top             |
-| Hold, top, FF, both modes                | >= 0                | +8.0 ps                               | sign-off, bseq_top             |
-| Flat setup / hold across all levels      | >= 0                | +7.8 ps (SS) / +6.9 ps (shift, SS)    | make checks                    |
-| core_clk insertion / skew, all levels    | 650 / 120 ps        | 508.4 / 77.3 ps (SS)                  | make checks                    |
-| lane_clk insertion / skew                | 380 / 60 ps         | 173.8 / 7.2 ps (SS)                   | make checks                    |
-| Gray bus delay / bit spread              | 600 / 200 ps        | 83.5 / 15.1 ps (SS)                   | make checks                    |
-| Storage-to-head delay                    | 600 ps              | 318.0 ps (SS)                         | make checks                    |
-| Static IR drop, partition                | 0.6%                | 0.37%                                 | sign-off, bseq_part            |
-| Static IR drop, top                      | 2.4%                | 3.32% (VDD), open                     | runs/top_route.rst (run 24)    |
-| SLVT share, die                          | <= 35%              | 7.5%                                  | make checks                    |
-| Starting utilization, partition / band   | 68% / 62% (+-3)     | 69.6% / 62.7%                         | make checks                    |
-| Records per core cycle                   | >= 1.0              | 1.0                                   | bench, +test=workload          |
-| Gate start to first DAC sample           | <= 22, equal        | 16 on every channel                   | bench, +test=workload          |
-| Line / branch coverage                   | 90% / 90%           | 100% / 100% (both levels)             | sign-off coverage              |
-| Mutants caught, drawn / control          | 26 of 30 / 14 of 20 | 29 / 18 (top), 28 / 18 (partition)    | runs/mutants.rst               |
+| Target                                   | Limit               | Measured                                   | Run                          |
+|------------------------------------------|---------------------|--------------------------------------------|------------------------------|
+| Sign-off, partition                      | SIGNOFF PASS        | PARTVERDICT                                | 32                           |
+| Sign-off, top                            | SIGNOFF PASS        | TOPVERDICT                                 | 32                           |
+| Setup, partition, SS, both modes         | >= 0                | PARTSETUP                                  | 32, sign-off                 |
+| Hold, partition, FF, both modes          | >= 0                | PARTHOLD                                   | 32, sign-off                 |
+| Setup, top, SS, both modes               | >= 0                | TOPSETUP                                   | 32, sign-off                 |
+| Hold, top, FF, both modes                | >= 0                | TOPHOLD                                    | 32, sign-off                 |
+| Flat setup / hold across all levels      | >= 0                | FLATTIMING                                 | 32, make checks              |
+| core_clk insertion / skew, all levels    | 650 / 120 ps        | CORECLK                                    | 32, make checks              |
+| lane_clk insertion / skew                | 380 / 60 ps         | LANECLK                                    | 32, make checks              |
+| Gray bus delay / bit spread, write       | 600 / 200 ps        | GRAYWR                                     | 32, make checks              |
+| Gray bus delay / bit spread, read        | 600 / 200 ps        | GRAYRD                                     | 32, make checks              |
+| Storage-to-head delay                    | 600 ps              | HEADPATH                                   | 32, make checks              |
+| Static IR drop, partition (estimate)     | 0.6%                | PARTIR                                     | 32, sign-off                 |
+| Static IR drop, top (estimate)           | 2.4%                | TOPIR                                      | 32, sign-off                 |
+| Power, workload, TT (estimate)           | none                | POWER                                      | 32, sign-off                 |
+| SLVT share, die                          | <= 35%              | SLVT                                       | 32, make checks              |
+| Starting utilization, partition / band   | 68% / 62% (+-3)     | UTIL                                       | 32, make checks              |
+| Records per core cycle                   | >= 1.0              | 1.0                                        | 32, bench +test=workload     |
+| Gate start to first DAC sample           | <= 22, equal        | 16 on every channel                        | 32, bench +test=workload     |
+| Line / branch coverage                   | 90% / 90%           | COVERAGE                                   | 32, sign-off                 |
+| Mutants caught, drawn / control          | 85% / 70%           | MUTANTS                                    | 32, sign-off                 |
+
+The IR drop and power figures, and every path to or from an SRAM, rest on
+the SRAMs' typical-only Liberty views, and the top's figures on the
+partition's abstract and timing views. They are estimates in the sense of
+the Marquee-BSEQ Integration Notes, section 10. The surviving mutants and
+the known weaknesses of the design are written up in `runs/mutants.rst`.
+
+The RTL was frozen at commit `6235fb0`. Review finding R25 (Marquee-BSEQ
+Design Review) changed `rtl/elastic_buffer.sv` after the freeze: the read
+pointer now crosses back into lane_clk, and a buffer that looks full
+refuses a lane word instead of overwriting an unread entry. The die outline
+of 303.48 x 303.48 um (partitions 278.10 x 44.28 um, band 298.08 x 104.76
+um of core) follows from the utilization targets and is fixed with the RTL.
 
 ## Layout of the repository
 
@@ -71,7 +72,7 @@ The targets of the specification and the measured results are listed below.
 | `tools/`        | Tool commands, the synthesis script and the tool notes                  |
 | `signoff/`      | Sign-off configurations, locked limits and the list of open items       |
 | `scripts/`      | Python checks and helpers of the flow                                   |
-| `mk/`           | Make rules of CI, the project's own checks and sign-off                 |
+| `mk/`           | Make rules of CI, the project's own checks, sign-off and hand-off       |
 | `doc/`          | Specification, interface, design review and integration notes           |
 | `runs/`         | Run table, run records, sign-off excerpts and layout pictures           |
 
@@ -79,9 +80,10 @@ The targets of the specification and the measured results are listed below.
 
 The project needs the ASAP7 platform of OpenROAD-flow-scripts in
 `$FLOW_HOME`, OpenROAD, Yosys, Verilator, KLayout's Python module
-(`$PYTHON_EXE`), Python 3.11 with pytest, and the installed sign-off command
-`signoff`. The synthesis, layout, simulation and equivalence tools, their
-versions and the step each one runs are listed in `tools/README.rst`.
+(`$PYTHON_EXE`), Python 3.11 with pytest and NumPy, and the installed
+sign-off command `signoff`, which judges every level. The synthesis, layout,
+simulation and equivalence tools, their versions and the step each one runs
+are listed in `tools/README.rst`.
 
 The test command, which CI runs from `.ci/run`, is:
 
@@ -100,4 +102,8 @@ the content of its inputs changes. `make signoff` builds both levels to GDS,
 runs the sign-off command on the partition and then on the top, and runs
 the project's own checks (`make checks`): flat timing, clock insertion and
 skew, the Gray-bus report, utilization, SLVT share, the four-state reset
-simulation and the scan shift simulation.
+simulation and the scan shift simulation. `make signoff SIGNOFF_FLAGS=--record`
+also writes the run's figures to `runs/signoff.csv`. `make handoff` then
+collects the views of both levels under `build/handoff/` (listed in the
+Marquee-BSEQ Integration Notes, section 2), and `make handoff-check` reads
+them back as a chip team would.
