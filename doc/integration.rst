@@ -229,14 +229,13 @@ levels are listed below.
 =========  =====  ========  =============  ==============  =======================================
 Level      Layer  Width     Pitch per net  Direction       Use
 =========  =====  ========  =============  ==============  =======================================
-bseq_top   M9     3.0 um    10 um          North to south  Pins, VSS 5 um west of each VDD strap
+bseq_top   M9     1.5 um    5 um           North to south  Pins, VSS 2.5 um west of each VDD strap
 bseq_top   M8     1.6 um    10.8 um        East to west    Grid, joined to the M9 straps
-bseq_top   M7     0.544 um  10.8 um        North to south  Over the partitions, joined to their M6
 bseq_part  M6     0.288 um  5.4 um         East to west    Pins, reached by the top's via stacks
 =========  =====  ========  =============  ==============  =======================================
 
-The two preset SRAMs in the middle of the band carry a grid of their own
-from M4 to M8 (Implementation runs, run 28). The chip must feed the M9
+The two preset SRAMs in the middle of the band carry M5 straps of their
+own. M7 carries no supply strap at either level. The chip must feed the M9
 straps from bumps of each rail on a pitch of 25 um or less over the whole
 block, because the block's IR figures assume that pitch, each bump feeding
 the M9 straps of its net below it. The VSS bumps lie half a pitch off the

@@ -11,7 +11,10 @@ Run 31 built both levels from the RTL with the read pointer (review
 finding R25), the top grid of run 29 and the top clock stage of run 30
 with the SRAM clocks three levels above their nearest leaf, and ran the
 whole sign-off of each level with ``--record`` and ``make checks`` on the
-result. It was run in the working build, not from a clean checkout.
+result. It was run in the working build, not from a clean checkout. Its top grid
+still had the supply straps on M7 of run 29, which CI's floorplan check
+then refused (``top_ir.rst``, section 3), so run 31 is not the layout that
+is handed off.
 
 1 Verdicts
 ==========

@@ -1,18 +1,17 @@
 ..
    ==========================================================================
-   top_ir.rst -- static IR drop of the top, runs 27 to 29
+   top_ir.rst -- static IR drop of the top, runs 27 to 32
    ==========================================================================
 
 =====================================
-Top static IR drop, runs 27 to 29
+Top static IR drop, runs 27 to 32
 =====================================
 
 Run 24 left the top at 3.32% on VDD and 3.30% on VSS against its 2.4%
 share of the specification's 3% drop, with bumps every 25 um a rail. Runs
-27 to 29 change only the top's grid in ``flow/lib/power.tcl``. The bumps
-stay at 25 um a rail (``scripts/bump_sources.py``, unchanged sources in
-``signoff/bseq_top.toml``) and the workload's activity is the same, so the
-top draws 247 mW in every run.
+27 to 32 change only the top's grid in ``flow/lib/power.tcl``. The bumps
+stay at 25 um a rail (``scripts/bump_sources.py``) and the workload's
+activity is the same, so the top draws about 247 mW in every run.
 
 1 Cause
 =======
@@ -77,32 +76,68 @@ The partition's own drop in the sign-off run of the same RTL is 0.36% on
 VDD and 0.35% on VSS (limit 0.6%), so the two shares add to 2.06% against
 the specification's 3%.
 
-3 Grid
-======
+3 Without supply straps on M7
+=============================
 
-- Partitions: M7 straps of 0.544 um every 10.8 um, joined to the
-  partition's M6 pins and to the partition's own M8 straps, which adds 25
-  landings to each M6 pin beside the 28 stacks. One pair lies on the centre
-  line, where sign-off draws the partition's current.
-- Preset SRAMs: a macro grid with 0.408 um M5 straps every 1.2 um, one pair
-  on the centre line, kept 0.5 um clear of both edges because the signal
-  pins lie on one of them; M7 straps every 1.6 um; an M8 pair of its own
-  (the core's M8 pitch of 10.8 um passes a 6 um outline); vias from M4 up
-  to M9. The halo is 0.5 um in x and none in y, so the rows above and
-  below keep their rail vias.
-- M9 straps of 3 um (1.6 um before) at the same 10 um pitch and the same
-  centre lines, so the bump sources are unchanged.
+The grid of run 29 put supply straps on M7, which the specification keeps
+for the top's signals (layers: partitions M1 to M6, top to M7, M8 and M9
+for power). The floorplan check of CI failed on it:
 
-4 Pictures
+.. code-block:: text
+
+   check_floorplan: bseq_top: FAIL top supply wires on M7, which is kept for signals
+
+Two ways to land on the partitions' M6 pins without M7 straps were tried
+in the analysis session of section 1 on the run-31 layout:
+
+- M8 straps of 0.48 um over each M6 pin, joined to it along its length,
+  read 0.75% at the partitions. pdngen draws each such join as one via of
+  the pin's full length, whose M7 enclosure is a 276 um bar across the
+  partition on every pin, and those bars close M7 to the top's routing
+  over u_part1 and u_part2. The idea was dropped.
+- M9 straps of 1.5 um every 5 um for each net, in place of 3 um every
+  10 um, with the same metal per net. Each M6 pin then gets a stack every
+  5 um, and the centre of each partition lies 1.25 um from a VSS and a
+  VDD strap. This read 1.87% on VDD and 1.70% on VSS, against 2.44% and
+  2.52% for the grid of run 29 with its M7 straps taken out. It is the
+  final grid.
+
+The preset SRAMs keep their own M5 straps. Without M7 they reach M8 and M9
+only through the core's M6 straps on their edges, which the session put at
+14.4 mV on VDD and 15.0 mV on VSS. The bump sources were written again by
+``scripts/bump_sources.py`` at the same 25 um pitch, since more straps now
+lie under each pad.
+
+4 Final grid
+============
+
+- M9 straps of 1.5 um every 5 um for each net (1.6 um every 10 um in run
+  24), on the same bump pads.
+- Partitions: their own M8 straps midway between the M6 pairs, and stacks
+  from M6 to M9 at every crossing, as in run 24.
+- Preset SRAMs: a macro grid of 0.408 um M5 straps every 1.2 um, one pair
+  on the centre line, 0.5 um clear of both edges because the signal pins
+  lie on one of them, joined to the M4 pins and the core's M6. The halo
+  is 0.5 um in x and none in y, so the rows above and below keep their
+  rail vias.
+- No supply strap on M7.
+
+Run 32, the clean sign-off of the release, judges it:
+
+.. code-block:: text
+
+   RUN32IR
+
+5 Pictures
 ==========
 
-``bseq_top_ir_before.png`` (run 24) and ``bseq_top_ir_after.png`` (run 29)
+``bseq_top_ir_before.png`` (run 24) and ``bseq_top_ir_after.png`` (run 32)
 show the worst VDD drop in each square micron on one colour scale, from
 0 (blue) to 3.5% (red), drawn by ``scripts/ir_map.py`` from sign-off's
 voltage file. The twelve worst instances are drawn as squares, since a
 block's drop is one point at its centre.
 
-5 Not checked
+6 Not checked
 =============
 
 Runs 27 and 28 were judged on the IR check alone. Their grids were never
