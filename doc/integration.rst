@@ -43,11 +43,11 @@ counted without fill, tap cells and macros.
 ===============================  ===========  ===========  ==========================
 Figure                           bseq_part    bseq_top     Source
 ===============================  ===========  ===========  ==========================
-Cells                            48,938       52,577       Run 32
-Buffers                          4,206        7,826        Run 32
-Hold buffers                     2,190        3,837        Run 32
-Cell area (um2)                  8,409        9,067        Run 32
-SLVT share of the cells          5.6%         11.8%        Run 32
+Cells                            48,938       52,214       Run 32
+Buffers                          4,206        7,648        Run 32
+Hold buffers                     2,190        3,834        Run 32
+Cell area (um2)                  8,409        9,000        Run 32
+SLVT share of the cells          5.6%         9.5%         Run 32
 ===============================  ===========  ===========  ==========================
 
 The run numbers refer to the Implementation runs.
@@ -142,7 +142,7 @@ derates.
 Tree            Limit      Insertion    Skew         Insertion    Skew         Source
                 (ps)       SS (ps)      SS (ps)      FF (ps)      FF (ps)
 ==============  =========  ===========  ===========  ===========  ===========  ==============
-core_clk        650 / 120  487.6        95.7         300.7        59.0         Run 32, flat
+core_clk        650 / 120  503.3        90.8         315.1        62.4         Run 32, flat
 lane_clkN       380 / 60   190.9        6.6          117.1        9.2          Run 32, flat
 ==============  =========  ===========  ===========  ===========  ===========  ==============
 
@@ -251,7 +251,7 @@ back-to-back records at full lane rate.
 =====  ======  ============================  ============================  ==================
 Mode   Corner  bseq_top, all included        Each partition                Source
 =====  ======  ============================  ============================  ==================
-func   TT      TOPPOWER                      20.6 mW                       Run 32
+func   TT      247.2 mW                      20.6 mW                       Run 32
 func   SS      Not measured                  Not measured                  --
 func   FF      Not measured                  Not measured                  --
 shift  any     Not measured                  Not measured                  --
@@ -273,13 +273,13 @@ listed below.
 Level      Limit  VDD                   VSS                   Source
 =========  =====  ====================  ====================  =========================
 bseq_part  0.6%   0.36% (2.6 mV)        0.35% (2.5 mV)        Run 32, over its M6 pins
-bseq_top   2.4%   IRTOPVDD              IRTOPVSS              Run 32, bumps every 25 um
+bseq_top   2.4%   1.88% (13.2 mV)       1.71% (12.0 mV)       Run 32, bumps every 25 um
 =========  =====  ====================  ====================  =========================
 
 The top's analysis draws each partition's current at the partition's
 centre on each of its supply pins, and each SRAM's at its centre, so the
 worst points of the top lie at the centre of a partition or of a preset
-SRAM. The two shares add to IRSUM against the specification's 3%.
+SRAM. The two shares add to 2.24% against the specification's 3%.
 
 7 Resets
 ========
@@ -338,14 +338,15 @@ With scan_en high all five clocks run at 100 MHz and the flops form 36
 chains. A chain never mixes clocks, so the tester may run the five clocks
 without any phase relation. The reset synchronizers are the only flops
 outside the chains. In functional use scan_en must be tied low. The chains
-are listed below, as traced through the final netlists.
+are listed below, as traced through the final netlists of run 32 (62,749
+scan flops).
 
 ==========================  ===========  ======  =======
 Chains                      Clock        Length  Inverts
 ==========================  ===========  ======  =======
-8N (N = 0 to 3)             lane_clkN    635     Yes
-8N+1, 8N+3, 8N+5            core_clk     1,627   Yes
-8N+2, 8N+4, 8N+6, 8N+7      core_clk     1,628   No
+8N (N = 0 to 3)             lane_clkN    646     No
+8N+1, 8N+3, 8N+5            core_clk     1,628   No
+8N+2, 8N+4, 8N+6, 8N+7      core_clk     1,629   Yes
 32, 33, 34                  core_clk     3,641   Yes
 35                          core_clk     3,642   No
 ==========================  ===========  ======  =======
@@ -399,7 +400,7 @@ Start bursts of step-0 gates        Five step-0 gates starting close together in
                                     partition while the host writes envelope words
                                     underran in 4 of 42 trial schedules, within the
                                     specification's bandwidth rule
-Hold buffers of the top             3,837, most of them padding on ends that already    runs/top_hold.rst
+Hold buffers of the top             3,834, most of them padding on ends that already    runs/top_hold.rst
                                     met the hold margin
 Surviving mutants                   Five misses and two equivalent mutants, each with   runs/mutants.rst
                                     its reason

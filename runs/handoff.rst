@@ -1,19 +1,19 @@
 ..
    ==========================================================================
-   handoff.rst -- hand-off views of the run 23 layouts
+   handoff.rst -- hand-off views of release 1.0
    ==========================================================================
 
-==============================
-Hand-off views of run 23
-==============================
+==================================
+Hand-off views of release 1.0
+==================================
 
-``make handoff`` collects the views of both levels under
-``build/handoff/<level>/`` from the final databases of run 23 (partition
-of run 17, top of run 23, ``top_route.rst``). ``make handoff-check`` then
-reads them back as a chip team would. Both were run with 4 threads on the
-built levels. Neither starts a stage of the flow, so the stage keys, which
-were written with 8 threads, stayed as they were. Slacks and delays are in
-ps.
+``make handoff`` collected the views of both levels under
+``build/handoff/<level>/`` from the final databases of run 32, the clean
+``make signoff`` of release 1.0 (commit ``e69bc35``, ``release.rst``), in
+the same clone. ``make handoff-check`` then read them back as a chip team
+would. Both passed. Neither starts a stage of the flow. Slacks and delays
+are in ps. The first hand-off, on the layouts of run 23, is described where
+it differs.
 
 1 Views
 =======
@@ -45,33 +45,28 @@ level hold the same values.
 The partition's report comes from a timing session of the routed
 partition alone, with its own netlist, SPEF and SDC. The top's report
 comes from the flat sessions of ``make checks``, which hold all four
-placed partitions. Both now look for two pointer buses in every buffer,
-and both fail, because the layouts of run 23 have no read pointer.
-
-.. code-block:: text
-
-   check_gray: FAIL SS bseq_part rd_gray: missing, no launch flop matches *.rd_gray*/CLK
-   check_gray: FAIL FF bseq_part rd_gray: missing, no launch flop matches *.rd_gray*/CLK
-   check_gray: FAIL SS u_part0 rd_gray: missing, no launch flop matches *.rd_gray*/CLK
-   ...
-   handoff: FAIL handoff-gray-part handoff-gray-top
-
-That failure is the check's bad input on the real database. The buses
-that are present read as listed below, worst over the four partitions for
-the top.
+placed partitions. Both look for two pointer buses in every buffer. The
+buses read as listed below, worst over the four partitions for the top.
 
 =======================  =============  =============  =============  =============
 Bus                      Alone, SS      Alone, FF      Flat, SS       Flat, FF
 =======================  =============  =============  =============  =============
-wr_gray delay / spread   83.5 / 15.0    42.5 / 5.9     83.5 / 15.1    42.5 / 5.9
-rd_gray delay / spread   missing        missing        missing        missing
-head delay / spread      318.0 / 172.6  167.0 / 89.6   318.0 / 172.7  167.0 / 89.6
+wr_gray delay / spread   84.9 / 17.6    43.1 / 7.0     84.9 / 17.6    43.1 / 7.0
+rd_gray delay / spread   77.2 / 13.5    39.4 / 4.9     77.2 / 13.5    39.4 / 4.9
+head delay / spread      291.1 / 129.8  151.9 / 65.3   291.1 / 129.9  152.0 / 65.2
 =======================  =============  =============  =============  =============
 
-The limits are 600 ps of delay and 200 ps of spread. A report completed
-with the write pointer's rows copied as read pointer rows passes, and one
-without the read pointer of u_part1 fails (``make check-cases``, cases
-``gray-complete`` and ``gray-missing``).
+The limits are 600 ps of delay and 200 ps of spread. On the layouts of run
+23, which had no read pointer, both reports failed on it as missing, which
+was the check's bad input on a real database:
+
+.. code-block:: text
+
+   check_gray: FAIL SS bseq_part rd_gray: missing, no launch flop matches *.rd_gray*/CLK
+
+A report completed with the write pointer's rows copied as read pointer
+rows passes, and one without the read pointer of u_part1 fails (``make
+check-cases``, cases ``gray-complete`` and ``gray-missing``).
 
 3 Read-back checks
 ==================
@@ -82,13 +77,13 @@ below.
 ==========================  ==========================================  ===========  ===========
 Session                     What is read                                Setup        Hold
 ==========================  ==========================================  ===========  ===========
-handoff-timing-part-ss      Partition Liberty under the top's netlist,  +7.8         +27.8
+handoff-timing-part-ss      Partition Liberty under the top's netlist,  +4.9         +25.9
                             SDC and SPEF, open STA
-handoff-timing-part-tt      Same, TT                                    +105.8       +16.0
-handoff-timing-part-ff      Same, FF                                    +148.4       +8.3
-handoff-timing-top-ss       Top Liberty in a stand-in chip              +51.6        +128.8
-handoff-timing-top-tt       Same, TT                                    +104.0       +120.3
-handoff-timing-top-ff       Same, FF                                    +118.2       +102.2
+handoff-timing-part-tt      Same, TT                                    +109.1       +14.8
+handoff-timing-part-ff      Same, FF                                    +145.1       +8.8
+handoff-timing-top-ss       Top Liberty in a stand-in chip              +57.6        +121.4
+handoff-timing-top-tt       Same, TT                                    +89.5        +113.2
+handoff-timing-top-ff       Same, FF                                    +94.0        +94.9
 handoff-layout-part         Partition LEF and Liberty under the top's   --           --
                             netlist, layout session
 handoff-layout-top          Top LEF and Liberty under the stand-in      --           --
@@ -96,27 +91,29 @@ handoff-sdc-<level>-<mode>  Each mode's SDC on the level's own          --      
                             netlist, four sessions, no warning allowed
 ==========================  ==========================================  ===========  ===========
 
-The partition's sessions read the same setup slack as the flat session
-(+7.8 at SS), 3.4 ps under sign-off of the top (+11.2), and the same hold
-at FF within 0.3 ps (+8.0). The layout
-sessions found the partition at 278.100 x 44.280 um with 489 pins and the
-top at 303.480 x 303.480 um with 696 pins, every pin with a shape and
-every netlist connection on a LEF pin. The only warnings were 20 of the
-kit's own Liberty files (``timing group from output port``), which the
+The partition's sessions read +4.9 of setup at SS, near the flat session's
++4.3, against +10.6 in sign-off of the top, which times the partition by
+its Liberty model. Hold at FF reads +8.8 against +8.5 in sign-off. The
+layout sessions found the partition at 278.100 x 44.280 um with 489 pins
+and the top at 303.480 x 303.480 um with 696 pins, every pin with a shape
+and every netlist connection on a LEF pin. The only warnings were 20 of
+the kit's own Liberty files (``timing group from output port``), which the
 check counts and lets pass.
 
 The stand-in chip holds the top alone, and its ports are the top's. It
 takes the top's port budgets, and moves each budget that counts from the
-mean clock arrival at the registers by the model's insertion, so that the
-chip's clocks can stay at the pins. Its worst setup path is reply_ready at
-+51.6, where sign-off of the top reads +11.2. That difference was not
-traced, and the stand-in's slacks are not sign-off figures.
+mean clock arrival at the registers by the model's insertion (426.3 ps of
+core_clk at SS), so that the chip's clocks can stay at the pins. Its worst
+setup is +57.6 at SS, where sign-off of the top reads +10.6 inside the
+block. That difference was not traced, and the stand-in's slacks are not
+sign-off figures.
 
 4 Bad inputs
 ============
 
 Each check fails on its bad input, as listed below. ``make
-handoff-cases`` repeats them.
+handoff-cases`` repeats them. They were run on the views of run 23 and not
+again on those of the release.
 
 ======================  =============================================  ================================================
 Check                   Bad input                                      Message
@@ -133,31 +130,19 @@ check-gray              Layouts of run 23 (no read pointer)            FAIL SS u
 5 Scan chains
 =============
 
-The chains were traced through the final netlists by
-``scripts/scan_chains.py``, without the shift simulation. All 36 chains
-and all 62,677 scan flops were found. The lengths are listed below.
-
-==========================  ==========  =======  ========
-Chains                      Clock       Length   Inverts
-==========================  ==========  =======  ========
-8N                          lane_clkN   635      yes
-8N+1, 8N+3, 8N+5            core_clk    1,627    yes
-8N+2, 8N+4, 8N+6, 8N+7      core_clk    1,628    no
-32, 33, 34                  core_clk    3,641    yes
-35                          core_clk    3,642    no
-==========================  ==========  =======  ========
+The chains of the release were traced through the final netlists by the
+scan shift check of ``make checks`` in run 32, and a pattern shifted
+through all 36 of them arrived intact. All 62,749 scan flops lie on a
+chain. The lengths are listed in the Marquee-BSEQ Integration Notes,
+section 9.
 
 6 Not run
 =========
 
-The GDS was not checked again beyond sign-off of run 23, and the supply
-netlist was not compared with it in an LVS run. The logic netlist was not
-simulated. The Liberty models were read only in the functional mode, in
-which they are written, and no shift-mode timing was run through them.
-The partition's own SPEF was read by its Gray sessions from the final
-folder, not from the hand-off copy. Of ``make checks``, only the sessions
-that the new Gray measurement touches were run again. ``check-flat-timing``
-and ``check-clocks`` pass with the figures of run 23 (core_clk 508.4 ps
-of insertion and 77.3 ps of skew at SS), ``check-gray`` fails as above,
-and ``make check-cases`` passes. Utilization, SLVT, reset and scan shift
-were not run again.
+The supply netlist was not compared with the GDS in an LVS run of its
+own; sign-off's LVS of run 32 compared its own netlist with the GDS. The
+logic netlist was not simulated beyond the sign-off gate-level runs. The
+Liberty models were read only in the functional mode, in which they are
+written, and no shift-mode timing was run through them. The partition's
+own SPEF was read by its Gray sessions from the final folder, not from
+the hand-off copy.

@@ -89,6 +89,9 @@ Run  Level  Stage reached  Setup WNS  TNS        Hold WNS   Overflow  Router  DR
 30   top    sign-off       +7.8 SS    0          +7.6 FF    --        --      --     8,980.5
 31   part   sign-off       +18.5 SS   0          +6.5 FF    --        0       pass   8,409.1
 31   top    sign-off       +28.9 SS   0          +7.2 FF    --        0       pass   9,067.0
+32   part   sign-off       +18.5 SS   0          +6.5 FF    --        0       pass   8,409.1
+32   top    sign-off       +10.6 SS   0          +8.5 FF    --        0       pass   9,000.0
+33   both   release        --         --         --         --        --      --     --
 ===  =====  =============  =========  =========  =========  ========  ======  =====  =======
 
 The area of run 1 is that of the sweep at CPP 6. Runs 25 and 26 give the
@@ -167,6 +170,8 @@ Run  Level  Change                                              Result          
 30   top    SRAM clocks four levels up, scan chains by tree     hold buffers 7,394 to 2,825           top_hold.rst
 31   part   Whole sign-off, read pointer RTL                    PASS                                  closure.rst
 31   top    SRAM clocks three levels up, whole sign-off         levels fails, skew 95.7 ps            closure.rst, top_hold.rst
+32   both   Clean make signoff of release 1.0, grid without M7  PASS at both levels, checks pass      release.rst, top_ir.rst
+33   both   make handoff, handoff-check, --release              see release.rst                       release.rst, handoff.rst
 ===  =====  ==================================================  ====================================  =======================
 
 2 Pictures
@@ -184,5 +189,5 @@ File                        Run  Content
 ``bseq_top.png``            31   Routed top
 ``bseq_top_small.png``      31   Routed top, small, for the README
 ``bseq_top_ir_before.png``  24   Top IR drop with the grid of run 23
-``bseq_top_ir_after.png``   29   Top IR drop with the grid of run 29
+``bseq_top_ir_after.png``   32   Top IR drop with the final grid
 ==========================  ===  ======================================

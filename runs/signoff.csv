@@ -18,17 +18,17 @@ bseq_part,wire_length_um,217857
 bseq_top,bench_records_per_cycle,1
 bseq_top,bench_start_latency_max,16
 bseq_top,bench_start_latency_min,16
-bseq_top,cell_area_um2,9369.36
+bseq_top,cell_area_um2,8999.94
 bseq_top,core_area_um2,88851.7
 bseq_top,die_area_um2,92100.1
 bseq_top,excepted_endpoints,40
 bseq_top,exceptions,6
-bseq_top,hold_slack_ns,0.008011
+bseq_top,hold_slack_ns,0.008508
 bseq_top,max_delays_ns,0.6
 bseq_top,period_ns,0.6779
-bseq_top,power_mw,247.125
-bseq_top,setup_slack_ns,0.01115
+bseq_top,power_mw,247.187
+bseq_top,setup_slack_ns,0.010563
 bseq_top,start_latency_spread,0
 bseq_top,synth_cells,41184
 bseq_top,timed_endpoints,64526
-bseq_top,wire_length_um,668090
+bseq_top,wire_length_um,656773

@@ -57,9 +57,10 @@ Run  Change                                                VDD worst   VSS worst
 28   run 27 and a grid of their own over the preset        2.05%       1.71%       14.3 mV     11.7 mV     12.5 mV
      SRAMs: 0.408 um M5 every 1.2 um, M7, M8 pair
 29   run 28 and 3 um M9 straps in place of 1.6 um          1.70%       1.48%       9.6 mV      11.9 mV     8.2 mV
+32   final grid: no M7 straps, M9 1.5 um every 5 um a net   1.88%       1.71%       10.7 mV     13.2 mV     8.4 mV
 ===  ====================================================  ==========  ==========  ==========  ==========  ===========
 
-The columns after the two worst figures give the worst drop on VDD of each
+Run 32 is the clean sign-off of the final grid of section 4. The columns after the two worst figures give the worst drop on VDD of each
 kind of instance, in mV on 0.7 V (2.4% is 16.8 mV). Run 27 brought the
 partitions under the limit and left the presets as they were. Run 28
 brought the presets from 23.2 to 14.3 mV. In run 29 the partitions are the
@@ -126,7 +127,13 @@ Run 32, the clean sign-off of the release, judges it:
 
 .. code-block:: text
 
-   RUN32IR
+   PASS  ir           2 of 2 items passed, 704 s
+           pass drop/VDD: 1.8837 % (at most 2.4), 13.2 mV at u_part1 (151.776, 225.021)
+           pass drop/VSS: 1.7076 % (at most 2.4), 12 mV at u_part0 (151.77, 277.005)
+   figures: power_mw=247.19
+
+With the partition's own 0.36%, the two shares add to 2.24% against the
+specification's 3%.
 
 5 Pictures
 ==========

@@ -16,35 +16,39 @@ in a band across the middle of the 303.48 um square die.
 
 ## Status
 
-STATUS
+Both levels are signed off. One `make signoff` from a clean clone of commit
+`e69bc35`, with an empty `build/`, gave SIGNOFF PASS for `bseq_part` and for
+`bseq_top` at the specification's targets, and every project check passed
+(run 32, `runs/release.rst`). Release 1.0 is commit `e69bc35`. Nothing
+stands in `signoff/pending`.
 
 The targets of the specification and the measured results are listed below.
 Run numbers refer to `runs/runs.rst`. Run 32 is the clean `make signoff` of
 the release commit (`runs/release.rst`).
 
-| Target                                   | Limit               | Measured                                   | Run                          |
-|------------------------------------------|---------------------|--------------------------------------------|------------------------------|
-| Sign-off, partition                      | SIGNOFF PASS        | PARTVERDICT                                | 32                           |
-| Sign-off, top                            | SIGNOFF PASS        | TOPVERDICT                                 | 32                           |
-| Setup, partition, SS, both modes         | >= 0                | PARTSETUP                                  | 32, sign-off                 |
-| Hold, partition, FF, both modes          | >= 0                | PARTHOLD                                   | 32, sign-off                 |
-| Setup, top, SS, both modes               | >= 0                | TOPSETUP                                   | 32, sign-off                 |
-| Hold, top, FF, both modes                | >= 0                | TOPHOLD                                    | 32, sign-off                 |
-| Flat setup / hold across all levels      | >= 0                | FLATTIMING                                 | 32, make checks              |
-| core_clk insertion / skew, all levels    | 650 / 120 ps        | CORECLK                                    | 32, make checks              |
-| lane_clk insertion / skew                | 380 / 60 ps         | LANECLK                                    | 32, make checks              |
-| Gray bus delay / bit spread, write       | 600 / 200 ps        | GRAYWR                                     | 32, make checks              |
-| Gray bus delay / bit spread, read        | 600 / 200 ps        | GRAYRD                                     | 32, make checks              |
-| Storage-to-head delay                    | 600 ps              | HEADPATH                                   | 32, make checks              |
-| Static IR drop, partition (estimate)     | 0.6%                | PARTIR                                     | 32, sign-off                 |
-| Static IR drop, top (estimate)           | 2.4%                | TOPIR                                      | 32, sign-off                 |
-| Power, workload, TT (estimate)           | none                | POWER                                      | 32, sign-off                 |
-| SLVT share, die                          | <= 35%              | SLVT                                       | 32, make checks              |
-| Starting utilization, partition / band   | 68% / 62% (+-3)     | UTIL                                       | 32, make checks              |
-| Records per core cycle                   | >= 1.0              | 1.0                                        | 32, bench +test=workload     |
-| Gate start to first DAC sample           | <= 22, equal        | 16 on every channel                        | 32, bench +test=workload     |
-| Line / branch coverage                   | 90% / 90%           | COVERAGE                                   | 32, sign-off                 |
-| Mutants caught, drawn / control          | 85% / 70%           | MUTANTS                                    | 32, sign-off                 |
+| Target                                 | Limit           | Measured                                                   | Run                      |
+|----------------------------------------|-----------------|------------------------------------------------------------|--------------------------|
+| Sign-off, partition                    | SIGNOFF PASS    | SIGNOFF PASS                                               | 32                       |
+| Sign-off, top                          | SIGNOFF PASS    | SIGNOFF PASS                                               | 32                       |
+| Setup, partition, SS, both modes       | >= 0            | +18.5 ps                                                   | 32, sign-off             |
+| Hold, partition, FF, both modes        | >= 0            | +6.5 ps                                                    | 32, sign-off             |
+| Setup, top, SS, both modes             | >= 0            | +10.6 ps                                                   | 32, sign-off             |
+| Hold, top, FF, both modes              | >= 0            | +8.5 ps                                                    | 32, sign-off             |
+| Flat setup / hold across all levels    | >= 0            | +4.3 ps (SS) / +6.7 ps (FF)                                | 32, make checks          |
+| core_clk insertion / skew, all levels  | 650 / 120 ps    | 503.3 / 90.8 ps (SS)                                       | 32, make checks          |
+| lane_clk insertion / skew              | 380 / 60 ps     | 190.9 / 6.6 ps (SS)                                        | 32, make checks          |
+| Gray bus delay / bit spread, write     | 600 / 200 ps    | 84.9 / 17.6 ps (SS)                                        | 32, make checks          |
+| Gray bus delay / bit spread, read      | 600 / 200 ps    | 77.2 / 13.5 ps (SS)                                        | 32, make checks          |
+| Storage-to-head delay                  | 600 ps          | 291.1 ps (SS)                                              | 32, make checks          |
+| Static IR drop, partition (estimate)   | 0.6%            | 0.36%                                                      | 32, sign-off             |
+| Static IR drop, top (estimate)         | 2.4%            | 1.88% (VDD), 1.71% (VSS)                                   | 32, sign-off             |
+| Power, workload, TT (estimate)         | none            | 247.2 mW (top, all included)                               | 32, sign-off             |
+| SLVT share, die                        | <= 35%          | 6.4%                                                       | 32, make checks          |
+| Starting utilization, partition / band | 68% / 62% (+-3) | 69.8% / 62.4%                                              | 32, make checks          |
+| Records per core cycle                 | >= 1.0          | 1.0                                                        | 32, bench +test=workload |
+| Gate start to first DAC sample         | <= 22, equal    | 16 on every channel                                        | 32, bench +test=workload |
+| Line / branch coverage                 | 90% / 90%       | 100% / 100% (both levels)                                  | 32, sign-off             |
+| Mutants caught, drawn / control        | 85% / 70%       | 28 of 30 / 18 of 20 (partition), 29 of 30 / 18 of 20 (top) | 32, sign-off             |
 
 The IR drop and power figures, and every path to or from an SRAM, rest on
 the SRAMs' typical-only Liberty views, and the top's figures on the
