@@ -551,7 +551,12 @@ Total             14                 80 mW
 The analysis is fed at bump positions on a pitch of 40 um or less per rail,
 with several source points under each bump, because one point per bump reads
 about twice the drop. IR drop is run on the floorplan's grid before the
-outline is frozen.
+outline is frozen. The final grid is fed every 25 um a rail. Its M9 straps
+are 1.5 um wide and repeat every 5 um for each net, so that the partitions'
+M6 pins get a via stack every 5 um, and the two preset SRAMs carry wide M5
+straps of their own. Sign-off's analysis draws a hard block's whole current
+at its centre on each of its supply pins, which puts the top's worst points
+at the centres of the partitions and of the preset SRAMs.
 
 LVT is the default threshold voltage. SLVT is used only for the frame loop,
 the envelope multiplier and the clock root, and must stay under 35% of the
