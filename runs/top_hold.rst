@@ -218,7 +218,7 @@ Hold buffers                           2,860        3,837
 
 Three levels keep the skew limit with 24 ps in hand, for about 1,000 more
 hold buffers, still half of run 23's 7,394. The final layout of run 32,
-with the grid of ``top_ir.rst`` section 4, has 3,834 hold buffers and
+with the grid of ``top_ir.rst`` section 4, has 3,834 hold buffers (318.4 um2) and
 90.8 ps of core skew at SS (62.4 ps at FF), with setup +10.6 ps and hold
 +8.5 ps in sign-off.
 
