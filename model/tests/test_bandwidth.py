@@ -1,0 +1,71 @@
+# ============================================================================
+# test_bandwidth.py -- envelope bandwidth rule and underrun prediction
+# ============================================================================
+
+from pathlib import Path
+
+from model.bandwidth import Gate, load, meets_rule, predict_underrun, read_cases, violations
+
+CASES = Path(__file__).resolve().parents[2] / "tests" / "cases" / "bursts"
+
+
+def step0(count, part=0, start=0, words=48):
+    return [Gate(part, channel, start, 0, words) for channel in range(count)]
+
+
+# ----------------------------------------------------------------------------
+# Rule
+# ----------------------------------------------------------------------------
+
+def test_six_step0_gates_fill_the_rule():
+    gates = step0(6)
+    assert load(0, gates) == 6
+    assert meets_rule(gates)
+    assert predict_underrun(gates) == []
+
+
+def test_seventh_step0_gate_is_one_word_over():
+    gates = step0(7)
+    assert not meets_rule(gates)
+    assert violations(gates) == [(0, -40, 7)]
+    assert predict_underrun(gates) == [gates[6]]
+
+
+def test_steps_weigh_by_their_word_period():
+    assert meets_rule(step0(5) + [Gate(0, 5, 0, 1, 8), Gate(0, 6, 0, 1, 8)])
+    assert not meets_rule(step0(6) + [Gate(0, 6, 0, 1, 8)])
+    assert meets_rule(step0(6) + [Gate(1, 0, 0, 0, 8)])
+
+
+def test_look_ahead_counts_before_the_start():
+    playing = step0(6, words=10)
+    end = playing[0].end
+    assert meets_rule(playing + [Gate(0, 6, end + 40, 0, 4)])
+    assert not meets_rule(playing + [Gate(0, 6, end + 39, 0, 4)])
+
+
+def test_youngest_is_the_latest_start_then_the_highest_channel():
+    gates = [Gate(2, 3, 5, 0, 16), Gate(2, 6, 0, 0, 16)] + [Gate(2, c, 0, 0, 16) for c in (0, 1, 2, 4, 5)]
+    assert predict_underrun(gates) == [gates[0]]
+
+
+# ----------------------------------------------------------------------------
+# Case files
+# ----------------------------------------------------------------------------
+
+def test_start_bursts_are_within_the_rule():
+    schedules = read_cases(CASES / "schedules.txt")
+    assert len(schedules) == 42
+    for schedule in schedules:
+        assert meets_rule(schedule.gates), schedule.name
+        assert set(schedule.expect.values()) == {"play"}
+
+
+def test_boundary_cases_carry_the_prediction():
+    schedules = read_cases(CASES / "boundary.txt")
+    assert len(schedules) == 8
+    for schedule in schedules:
+        lost = {(gate.part, gate.channel) for gate in predict_underrun(schedule.gates)}
+        marked = {key for key, expect in schedule.expect.items() if expect == "underrun"}
+        assert lost == marked, schedule.name
+        assert meets_rule(schedule.gates) == schedule.name.endswith("_at")
