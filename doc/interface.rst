@@ -411,16 +411,47 @@ from sample 1 on. A channel without a
 gate sends 0. A new start on a playing channel ends the old gate at once.
 
 The first envelope word of a gate is fetched at dispatch and waits with the
-command. The following words are fetched while the gate plays. If a word is
-not there when the gate reaches it, the gate ends and UNDERRUN is set.
+command. Its next two words go into the channel's two-word queue as soon as
+the gate before it on the channel has all its words, which on an idle channel
+is at dispatch as well. The following words are fetched while the gate plays,
+one for each word it takes. If a word is not there when the gate reaches it,
+the gate ends and UNDERRUN is set.
 
-Each envelope RAM gives the fetch three cycles in four, which is the
-partition's whole envelope bandwidth. A schedule must keep the words that one
-partition needs within it: every start takes one word, and a playing gate
-takes one word every ``8*2**s`` cycles. Seven channels with step 0 need 7/8
-of a word per cycle and are therefore more than one partition can feed. The
-fetch gives first words priority, and a schedule over the bandwidth shows as
-UNDERRUN.
+Each envelope RAM gives the fetch three cycles in four, and the fourth to
+host reads and writes. The fetch serves first words ahead of continuation
+words, and continuation words of started gates, oldest gate first, ahead of
+those of gates that have not started.
+
+A gate with step ``s`` needs ``2**-s`` words in every 8 cycles. It counts
+from 40 cycles before its start, when its dispatch can take its first three
+words, until its last sample. The bandwidth rule is that in every window of
+8 cycles the gates of one partition need at most 6 words, the fetch's slots
+in 8 cycles. A host checks it at every cycle in which a gate begins to count:
+the sum of ``2**-s`` over the partition's gates counted in that cycle must not
+exceed 6. Some loads are listed below.
+
+==========================================  ===============  ==========
+Gates counted in one partition              Words per 8      Rule
+==========================================  ===============  ==========
+Six at step 0                               6                Met
+Five at step 0, two at step 1               6                Met
+Seven at step 0                             7                Over
+Six at step 0, one at step 3                6.125            Over
+==========================================  ===============  ==========
+
+The look-ahead is the allowance for bursts. A step-0 start needs three words
+within its first word period, and its share of the slots in the 40 cycles of
+look-ahead alone is five words, of which the first word is served ahead of
+all other words. At a larger step the first continuation word is needed
+``7*2**s`` cycles after the start, by when the share has grown by as much. A
+schedule over the rule loses words, first those of the youngest gate, which
+ends early with UNDERRUN. With no host traffic the fetch also takes the host
+cycle.
+
+A start that cuts a playing gate whose words are still being fetched takes
+its continuation words only from three cycles before its start, while the
+credits of the discarded words come back after it. A cutting gate must
+therefore use step 1 or more.
 
 6.5 Latency
 -----------
