@@ -181,19 +181,19 @@ R25   The elastic buffer carried only its write   serious   The read pointer cro
 
 The finding below was taken after release 1.0 and fixed as an ECO on the
 released layout (release 1.1). Its RTL and bench changes are the patches in
-``eco/``, which leave the 1.0 sources as they are. The new bench run fails on
-the 1.0 RTL and passes on the patched copy (``make eco-bench``, run 34).
+``eco/``, which leave the 1.0 sources as they are. The new bench cases fail on
+the 1.0 RTL and pass on the patched copy (``make eco-bench``, run 34).
 
 ====  ==========================================  ========  ==============================================  ========================  ============
 ID    Failing case                                Severity  Fix                                             Covered by                Status
 ====  ==========================================  ========  ==============================================  ========================  ============
-R26   Step-0 gates starting within a few cycles   serious   The fetch takes a channel's head command for    +test=bursts (42 start    Fixed,
+R26   Step-0 gates starting within a few cycles   serious   The fetch takes a channel's head command for    +test=limits (42 start    Fixed,
       of each other in one partition underran,              continuation words once the gate before it has  bursts, the rule's        release 1.1
       although the schedule kept the bandwidth              all its words, so an idle channel fills its     boundary on every
       rule. Continuation words could be fetched             queue during the look-ahead, and it serves      partition), model
       only from three cycles before a start, and            started gates before gates that have not        test_bandwidth
       the oldest channel took its second word               started. The bandwidth rule of the Interface
-      before a younger one got its first. Nine              Specification, section 6.4, is stated exactly.
+      before a younger one got its first. Ten               Specification, section 6.4, is stated exactly.
       of 42 start-burst schedules underran, and
       six step-0 gates, which the rule allows,
       underran in every partition.

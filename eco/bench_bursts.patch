@@ -1,31 +1,13 @@
-diff -ruN a/tb/bseq_tb.sv b/tb/bseq_tb.sv
 --- a/tb/bseq_tb.sv
 +++ b/tb/bseq_tb.sv
-@@ -108,6 +108,7 @@
+@@ -107,6 +107,7 @@
+   `include "tests_resets.svh"
    `include "tests_overflow.svh"
    `include "tests_host.svh"
-   `include "tests_limits.svh"
 +  `include "tests_bursts.svh"
+   `include "tests_limits.svh"
  
    // ==========================================================================
-   // Test bookkeeping
-@@ -163,7 +164,7 @@
- 
-     if (!(run inside {"workload", "gates", "frames", "pages", "reply", "lanes", "skew",
-                       "reset_lane", "reset_core", "reset_all", "reset_transfer",
--                      "limits"})) begin
-+                      "limits", "bursts"})) begin
-       test_name = run;
-       fail($sformatf("unknown run %s", run));
-       finish_run();
-@@ -190,5 +191,6 @@
-   initial if (selected("reset_all")) begin run_reset_all(); finish_run(); end
-   initial if (selected("reset_transfer")) begin run_reset_transfer(); finish_run(); end
-   initial if (selected("limits")) begin run_limits(); finish_run(); end
-+  initial if (selected("bursts")) begin run_bursts(); finish_run(); end
- 
- endmodule
-diff -ruN a/tb/dac_monitor.sv b/tb/dac_monitor.sv
 --- a/tb/dac_monitor.sv
 +++ b/tb/dac_monitor.sv
 @@ -419,6 +419,7 @@
@@ -52,10 +34,9 @@ diff -ruN a/tb/dac_monitor.sv b/tb/dac_monitor.sv
        if (cut >= 0 && cut < span) begin
          $display("%0t NOTE [%s] channel %0d gate of cycle %0d ended at sample %0d of %0d",
                   $time, test_name, short_gates[i].channel, short_gates[i].cycle, cut, span);
-diff -ruN a/tb/tests_bursts.svh b/tb/tests_bursts.svh
 --- a/tb/tests_bursts.svh
 +++ b/tb/tests_bursts.svh
-@@ -0,0 +1,171 @@
+@@ -0,0 +1,170 @@
 +// ============================================================================
 +// tests_bursts.svh -- start bursts and the envelope bandwidth rule
 +// ============================================================================
@@ -221,9 +202,23 @@ diff -ruN a/tb/tests_bursts.svh b/tb/tests_bursts.svh
 +    end_test();
 +  endtask
 +
-+  task automatic run_bursts();
-+    prepare_playback();
-+    play_burst_cases("tests/cases/bursts/schedules.txt", "bursts_start", 1'b0);
-+    play_burst_cases("tests/cases/bursts/boundary.txt", "bursts_at_rule", 1'b0);
-+    play_burst_cases("tests/cases/bursts/boundary.txt", "bursts_over_rule", 1'b1);
++  task automatic test_bursts();
++    play_burst_cases("tests/cases/bursts/schedules.txt", "limits_start_bursts", 1'b0);
++    play_burst_cases("tests/cases/bursts/boundary.txt", "limits_at_rule", 1'b0);
++    play_burst_cases("tests/cases/bursts/boundary.txt", "limits_over_rule", 1'b1);
 +  endtask
+--- a/tb/tests_limits.svh
++++ b/tb/tests_limits.svh
+@@ -1,5 +1,5 @@
+ // ============================================================================
+-// tests_limits.svh -- reused tags and cuts at every word offset
++// tests_limits.svh -- reused tags, cuts and start bursts
+ // ============================================================================
+ 
+   // ==========================================================================
+@@ -84,4 +84,5 @@
+     prepare_playback();
+     test_tag_reuse();
+     test_cut_phases();
++    test_bursts();
+   endtask

@@ -3,7 +3,7 @@
 # ==========================================================================
 
 # The bench patches alone go onto a copy of the 1.0 RTL, and every patch
-# onto a second copy. The run 'bursts' must fail with UNDERRUN on the first
+# onto a second copy. The run 'limits' must fail with UNDERRUN on the first
 # and pass on the second, which shows that the new cases see the fault.
 ECO_BENCH_DIR   := $(BUILD)/eco/bench
 ECO_RTL_PATCHES := $(filter-out eco/bench_%,$(sort $(wildcard eco/*.patch)))
@@ -11,7 +11,7 @@ ECO_TB_PATCHES  := $(sort $(wildcard eco/bench_*.patch))
 ECO_BENCH_RTL   := $(shell $(PYTHON) scripts/design_files.py designs/bseq_top.json)
 ECO_BENCH_TB    := tb/bseq_tb_pkg.sv tb/lane_driver.sv tb/reply_sink.sv tb/dac_monitor.sv tb/bseq_tb.sv
 ECO_BENCH_MODELS = sim/kit_cells.sv $(sort $(wildcard sim/macros/*.v))
-ECO_BENCH_RUN   := +test=bursts +period_ns=0.6779
+ECO_BENCH_RUN   := +test=limits +period_ns=0.6779
 
 .PHONY: eco-bench
 
@@ -24,7 +24,7 @@ $(ECO_BENCH_DIR)/$(1).log: $(ECO_BENCH_RTL) $(wildcard tb/*.sv tb/*.svh) $(2) \
 	@for patch in $(2); do \
 	    patch -s -p1 --fuzz=0 -d $(ECO_BENCH_DIR)/$(1) < $$$$patch || exit 1; \
 	done
-	@echo "bench run bursts on the $(3)"
+	@echo "bench run limits on the $(3)"
 	@$(LIMITED) $(SIM_RUN) -I $(ECO_BENCH_DIR)/$(1)/tb $(addprefix $(ECO_BENCH_DIR)/$(1)/,$(ECO_BENCH_RTL)) \
 	    $(ECO_BENCH_MODELS) $(addprefix $(ECO_BENCH_DIR)/$(1)/,$(ECO_BENCH_TB)) \
 	    $(SIM_TOP) bseq_tb $(ECO_BENCH_RUN) > $$@.part 2>&1; true
@@ -38,8 +38,8 @@ $(eval $(call eco_bench_copy,patched,$(ECO_TB_PATCHES) $(ECO_RTL_PATCHES),patche
 eco-bench: $(ECO_BENCH_DIR)/old.log $(ECO_BENCH_DIR)/patched.log
 	@status=0; \
 	grep -q "^BENCH PASS" $(ECO_BENCH_DIR)/patched.log \
-	    || { echo "eco-bench: bursts fails on the patched RTL"; status=1; }; \
+	    || { echo "eco-bench: limits fails on the patched RTL"; status=1; }; \
 	grep -q "^BENCH FAIL" $(ECO_BENCH_DIR)/old.log && grep -q "ERROR shows UNDERRUN" $(ECO_BENCH_DIR)/old.log \
-	    || { echo "eco-bench: bursts shows no UNDERRUN on the 1.0 RTL"; status=1; }; \
+	    || { echo "eco-bench: limits shows no UNDERRUN on the 1.0 RTL"; status=1; }; \
 	test $$status -eq 0 && echo "eco-bench: PASS (1.0 RTL fails, patched RTL passes)"; \
 	exit $$status

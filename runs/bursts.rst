@@ -19,8 +19,10 @@ of partition 0, starts 0 to 5 cycles apart, and envelope writes to the same
 partition from 40 cycles before to 20 cycles after the first start until the
 gates end (42 schedules). The scratch schedules behind the 1.0 note were not
 kept, so the set was rebuilt from that description. On the 1.0 RTL the
-rebuilt set underruns in 9 of 42 schedules (every spread of 0 and the spread
-of 1 with writes from 40 and 30 cycles ahead), against 4 of 42 in the note.
+rebuilt set underruns in 10 of 42 schedules in run 34 (every spread of 0 and
+the spread of 1 with writes from 40, 30 and 20 cycles ahead), against 4 of 42
+in the note. The count moves by one or two with the phase of the host writes
+against the starts.
 Every schedule meets the bandwidth rule of section 6.4 of the Interface
 Specification (``model/bandwidth.py``; five step-0 gates weigh 5 of the 6
 words per 8 cycles).
@@ -96,29 +98,31 @@ schedule on the patched RTL fetches all ten continuation words from -33 to
 4 Results
 =========
 
-Run 34 is ``make eco-bench``, which runs the new bench run ``bursts`` on a
-copy of the 1.0 RTL with the bench patch alone and on a copy with every
-patch (poppy, 4 threads, about 2 s each). The boundary cases are six step-0
+The cases belong to the bench run ``limits`` of the patched bench, because
+the sign-off command takes at most twelve runs. Run 34 is ``make eco-bench``,
+which runs ``limits`` on a copy of the 1.0 RTL with the bench patch alone and
+on a copy with every patch (the simulator on 4 threads, about 3 s each). The boundary cases are six step-0
 gates (at the rule) and seven (one word in 8 cycles over) in every
 partition, with writes from 60 cycles ahead. The figures are listed below.
 
 ==========================================  ==============  ==============
 Case                                        1.0 RTL         Patched RTL
 ==========================================  ==============  ==============
-Start bursts playing without UNDERRUN       33 of 42        42 of 42
+Start bursts playing without UNDERRUN       32 of 42        42 of 42
 At the rule, partitions without UNDERRUN    0 of 4          4 of 4
 Over the rule, gates lost as predicted      0 of 4          4 of 4
-Gates lost over the rule                    20              4
+Gates lost over the rule                    18              4
 ==========================================  ==============  ==============
 
 Over the rule the patched RTL loses exactly the gate that the model names,
-channel 6 of each partition, at samples 39, 31, 39 and 23 of 384 (words 3
+channel 6 of each partition, at samples 39, 31, 23 and 23 of 384 (words 2
 to 4). On the 1.0 RTL the at-rule cases lose gates at word 1 in every
-partition, and the over-rule cases lose channels 3 to 6 at sample 7.
+partition, and the over-rule cases lose four or five gates of each partition at
+sample 7.
 
 The existing twelve bench runs pass on the patched RTL in a scratch
 Verilator build. Mutant 104 of the partition (runs/mutants.rst, section
-3.3), put by hand into the patched copy, fails ``bursts`` (at the rule) and
+3.3), put by hand into the patched copy, fails the at-rule cases and the run
 ``gates``, while the patched copy without it passes both. The mutant runs of
 the sign-off configurations are recorded in the release runs.
 
@@ -127,7 +131,7 @@ the sign-off configurations are recorded in the release runs.
 
 - The rule assumes the host takes its cycle in every four. The boundary
   cases write at the lane rate, which leaves some host cycles to the fetch,
-  so the word at which the lost gate ends varies (3 to 4).
+  so the word at which the lost gate ends varies (2 to 4).
 - A start that cuts a playing step-0 gate whose words are still being
   fetched can miss its first word boundary, as in 1.0, because the credits
   of the discarded words return after its start. The rule asks for step 1

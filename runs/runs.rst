@@ -172,7 +172,7 @@ Run  Level  Change                                              Result          
 31   top    SRAM clocks three levels up, whole sign-off         levels fails, skew 95.7 ps            closure.rst, top_hold.rst
 32   both   Clean make signoff of release 1.0, grid without M7  PASS at both levels, checks pass      release.rst, top_ir.rst
 33   both   make handoff, handoff-check, --release              see release.rst                       release.rst, handoff.rst
-34   top    ECO bench run bursts on 1.0 and the patched RTL      1.0 fails 9 of 42, patched passes     bursts.rst
+34   top    ECO bench cases on 1.0 and on the patched RTL        1.0 fails 10 of 42, patched passes    bursts.rst
 ===  =====  ==================================================  ====================================  =======================
 
 2 Pictures
