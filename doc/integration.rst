@@ -311,8 +311,8 @@ lane_rst_nN   16 lane_clkN cycles  Lane N's deframer, both sides of its elastic
 reply_valid falls as soon as core_rst_n is asserted, without a clock edge,
 and every dac_sample is zero from the 16th core cycle of a core reset.
 
-8 Lanes and reply port
-======================
+8 Lanes, reply port and playback
+================================
 
 The lane interface works only under the conditions below. The block checks
 some of them and reports a violation in the ERROR register.
@@ -330,6 +330,17 @@ The host must keep at most 32 reply words outstanding. A readback that
 finds too little free space in the 32-word reply FIFO is dropped whole and
 sets REPLY_DROP. While reply_valid is high and reply_ready low, reply_data
 holds its value.
+
+Playback must keep to the envelope bandwidth rule of the Interface
+Specification, section 6.4. A gate with step ``s`` needs ``2**-s`` words in
+every 8 cycles, counted from 40 cycles before its start to its last sample,
+and the gates of one partition may need at most 6. Six step-0 gates in one
+partition therefore play while the host writes envelope words, and with a
+seventh the youngest gate ends early with UNDERRUN. A gate that cuts a
+playing gate must use step 1 or more. Release 1.0 fetched continuation
+words only from three cycles before a start and could underrun on bursts of
+starts within the rule (``runs/bursts.rst``). Release 1.1 fetches them
+during the look-ahead.
 
 9 Scan
 ======
@@ -396,10 +407,9 @@ OVERFLOW after a refused word       The flag stays set until the lanes that refu
                                     word, or the core, are reset                        section 2.3
 Elastic buffer depth                At 8 words of skew and the full phase-wander        Design Specification,
                                     budget, 0.03 word periods (about 50 ps) are left    section 5.3
-Start bursts of step-0 gates        Five step-0 gates starting close together in one    runs/mutants.rst
-                                    partition while the host writes envelope words
-                                    underran in 4 of 42 trial schedules, within the
-                                    specification's bandwidth rule
+Cutting gates at step 0             A start that cuts a playing gate whose words are    Interface Specification,
+                                    still being fetched can miss its first word         section 6.4
+                                    boundary at step 0
 Hold buffers of the top             3,834, most of them padding on ends that already    runs/top_hold.rst
                                     met the hold margin
 Surviving mutants                   Five misses and two equivalent mutants, each with   runs/mutants.rst
