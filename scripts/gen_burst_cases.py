@@ -2,8 +2,9 @@
 # ============================================================================
 # gen_burst_cases.py -- writes the envelope bandwidth case files
 # ============================================================================
-"""Write tests/cases/bursts/schedules.txt and boundary.txt, or with --check
-exit 1 when a committed file differs from what this script writes."""
+"""Write schedules.txt, boundary.txt and youngest.txt in tests/cases/bursts,
+or with --check exit 1 when a committed file differs from what this script
+writes."""
 
 import argparse
 import sys
@@ -51,14 +52,33 @@ def boundary():
     words = 48
     text = HEADER
     for part in range(PARTS):
-        for count, label in ((6, "at"), (7, "over")):
-            name = f"p{part}_{label}"
-            gates = [Gate(part, channel, 0, 0, words) for channel in range(count)]
+        schedules = [(f"p{part}_at", [Gate(part, channel, 0, 0, words) for channel in range(6)], -60),
+                     (f"p{part}_over", [Gate(part, channel, 0, 0, words) for channel in range(7)], -60)]
+
+        for name, gates, writes_from in schedules:
             lost = predict_underrun(gates)
-            if (label == "at") != meets_rule(gates):
-                raise SystemExit(f"{name} is not {label} the rule")
+            if name.endswith("_over") == meets_rule(gates):
+                raise SystemExit(f"{name} is on the wrong side of the rule")
             for gate in gates:
-                text += line(name, gate, -60, 8 * words, "underrun" if gate in lost else "play")
+                text += line(name, gate, writes_from, 8 * words, "underrun" if gate in lost else "play")
+    return text
+
+
+def youngest_last():
+    # At the rule again with each channel in turn as the youngest gate, 7
+    # cycles after five others, whose words then come in the last cycles they
+    # may. The writes start at four phases of the host cycle.
+    words = 48
+    text = HEADER
+    for part in range(PARTS):
+        for late in range(7):
+            others = [channel for channel in range(7) if channel != late][:5]
+            gates = [Gate(part, channel, 0, 0, words) for channel in others] + [Gate(part, late, 7, 0, words)]
+            if not meets_rule(gates):
+                raise SystemExit(f"p{part}_late{late} breaks the bandwidth rule")
+            for phase in range(4):
+                for gate in gates:
+                    text += line(f"p{part}_late{late}_w{phase}", gate, -60 - phase, 8 * words, "play")
     return text
 
 
@@ -67,7 +87,8 @@ def main():
     parser.add_argument("--check", action="store_true")
     args = parser.parse_args()
     status = 0
-    for name, text in (("schedules.txt", start_bursts()), ("boundary.txt", boundary())):
+    for name, text in (("schedules.txt", start_bursts()), ("boundary.txt", boundary()),
+                       ("youngest.txt", youngest_last())):
         path = FOLDER / name
         if args.check:
             if not path.exists() or path.read_text() != text:

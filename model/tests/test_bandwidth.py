@@ -68,4 +68,13 @@ def test_boundary_cases_carry_the_prediction():
         lost = {(gate.part, gate.channel) for gate in predict_underrun(schedule.gates)}
         marked = {key for key, expect in schedule.expect.items() if expect == "underrun"}
         assert lost == marked, schedule.name
-        assert meets_rule(schedule.gates) == schedule.name.endswith("_at")
+        assert meets_rule(schedule.gates) != schedule.name.endswith("_over")
+
+
+def test_youngest_cases_are_at_the_rule():
+    schedules = read_cases(CASES / "youngest.txt")
+    assert len(schedules) == 112
+    for schedule in schedules:
+        assert meets_rule(schedule.gates), schedule.name
+        assert load(0, schedule.gates) == 6
+        assert set(schedule.expect.values()) == {"play"}
