@@ -210,3 +210,4 @@ include mk/checks.mk
 include tools/equiv.mk
 include mk/signoff.mk
 include mk/handoff.mk
+include mk/eco.mk
