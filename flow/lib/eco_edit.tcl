@@ -1,0 +1,78 @@
+# ==========================================================================
+# eco_edit.tcl -- new logic into the released layout
+# ==========================================================================
+
+set design $::env(DESIGN)
+source flow/$design/setup.tcl
+source flow/lib/common.tcl
+source flow/lib/scan.tcl
+source flow/lib/eco.tcl
+thread_setup
+
+set timing_corners $kit_corners
+set scan_stitched  1
+load_release
+read_tree_constraints $::env(SDC_FILE)
+set_dont_use $dont_use_cells
+remember_release
+set dir [stage_dir edit]
+write_release_cells $dir/release_cells.tcl
+
+# The fillers make room for the new cells and come back in the last stage.
+remove_fillers
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -start_incremental
+
+# --------------------------------------------------------------------------
+# Netlist change
+# --------------------------------------------------------------------------
+
+source $::env(ECO_EDITS)
+sweep_dead_logic
+global_connect
+puts "eco: [llength $eco_new_cells] cells added, [llength $eco_removed] removed"
+
+# --------------------------------------------------------------------------
+# Placement, clock and scan
+# --------------------------------------------------------------------------
+
+seed_new_cells
+legalize_changed_cells
+join_new_flops core_clk $dir/new_flops.rpt
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_clock_slack $dir/clock_slack_before.rpt
+
+# --------------------------------------------------------------------------
+# Repair on routed estimates
+# --------------------------------------------------------------------------
+
+# The copied gates keep the drive strengths of synthesis, which left wide
+# nets to repair, and the new logic has no hold buffers yet. The release's
+# cells are held throughout, and setup repair keeps the form of the logic
+# and leaves the clock tree alone.
+set eco_repair_args {-skip_pin_swap -skip_last_gasp}
+hold_release_cells
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin {*}$eco_repair_args
+repair_timing -hold -hold_margin $hold_margin
+repair_shift_hold $hold_margin -global_routing
+repair_timing -setup -setup_margin $setup_margin {*}$eco_repair_args
+legalize_changed_cells
+global_route -end_incremental -congestion_report_file $dir/congestion.rpt
+free_release_cells
+
+# The incremental sessions take the wires off the nets whose pins they saw
+# change. Any other net on a new, resized or moved cell loses its wires
+# here, so that the router never keeps a wire that misses its pins.
+set cleared [clear_changed_wires $dir/changed_nets.txt]
+puts "eco: wires of $cleared more nets cleared"
+
+write_changes $dir/changes.txt
+
+estimate_parasitics -global_routing
+report_stage edit
+save_stage edit
+check_stage edit

@@ -1,0 +1,454 @@
+#!/usr/bin/env python3
+# ==========================================================================
+# eco_cones.py -- changed register cones as layout edits
+# ==========================================================================
+"""Compare a routed level's netlist with a new synthesized netlist end by
+end, and write the edits that copy the new netlist's changed cones into
+the layout."""
+
+import argparse
+import gzip
+import hashlib
+import re
+import sys
+from collections import Counter, defaultdict
+
+import numpy
+
+BOUNDARY = re.compile(r"^(DFF|SDF|ICG|DLL|DHL|fakeram|bseq_part)")
+BUFFER = re.compile(r"^BUF")
+SCAN_PINS = {"SE", "SI"}
+CLOCK_PINS = {"CLK", "clk"}
+
+# Each signal is simulated on 64 * WORDS random patterns of the register
+# outputs, ports and block outputs, which are drawn from their names, so
+# that both netlists see the same patterns.
+WORDS = 512
+ONES = numpy.full(WORDS, numpy.iinfo(numpy.uint64).max, dtype=numpy.uint64)
+ZEROS = numpy.zeros(WORDS, dtype=numpy.uint64)
+
+
+# --------------------------------------------------------------------------
+# Libraries
+# --------------------------------------------------------------------------
+
+def read_directions(paths):
+    directions = {}
+    for path in paths:
+        macro = pin = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    macro = words[1]
+                elif len(words) >= 2 and words[0] == "PIN" and macro:
+                    pin = words[1]
+                elif len(words) >= 2 and words[0] == "DIRECTION" and macro and pin:
+                    directions[(macro, pin)] = words[1]
+                elif len(words) >= 2 and words[0] == "END" and words[1] == macro:
+                    macro = pin = None
+    return directions
+
+
+def read_functions(paths):
+    """Output functions of the combinational cells, as Python expressions."""
+    functions = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        cell = pin = None
+        with opener(path, "rt") as handle:
+            for line in handle:
+                found = re.match(r"\s*cell\s*\(\s*\"?([\w]+)\"?\s*\)", line)
+                if found:
+                    cell, pin = found.group(1), None
+                    continue
+                found = re.match(r"\s*pin\s*\(\s*\"?([\w\[\]]+)\"?\s*\)", line)
+                if found:
+                    pin = found.group(1)
+                    continue
+                found = re.match(r"\s*function\s*:\s*\"([^\"]*)\"", line)
+                if found and cell and pin:
+                    text = found.group(1)
+                    text = text.replace("!", "~").replace("*", "&").replace("+", "|")
+                    text = re.sub(r"\b1\b", "ONES", re.sub(r"\b0\b", "ZEROS", text))
+                    functions[(cell, pin)] = text
+    return functions
+
+
+# --------------------------------------------------------------------------
+# Netlists
+# --------------------------------------------------------------------------
+
+TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?|\.|\(|\)|\{|\}|,|;|\[|\]|:|\d+")
+
+
+def plain(name):
+    return name[1:] if name.startswith("\\") else name
+
+
+class Netlist:
+    """One flat module: cells with their pin nets, and the port bits."""
+
+    def __init__(self, path, directions):
+        self.path = path
+        self.cells = {}
+        self.ports = {}
+        self.read(path)
+        self.drivers = {}
+        self.loads = defaultdict(list)
+        for port, direction in self.ports.items():
+            if direction == "input":
+                self.drivers[port] = ("port", port)
+            else:
+                self.loads[port].append(("port", port))
+        for name, (master, pins) in self.cells.items():
+            for pin, net in pins.items():
+                direction = directions.get((master, pin))
+                if direction is None:
+                    raise ValueError(f"{path}: {master} has no pin {pin} in the LEF files")
+                if direction == "OUTPUT":
+                    self.drivers[net] = ("cell", name, pin)
+                else:
+                    self.loads[net].append(("cell", name, pin))
+
+    def read(self, path):
+        with open(path) as handle:
+            text = handle.read()
+        text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+        words = TOKEN.findall(re.sub(r"//[^\n]*", " ", text))
+        position = 0
+        while position < len(words):
+            word = words[position]
+            if word in ("input", "output", "inout", "wire"):
+                position += 1
+                low = high = None
+                if words[position] == "[":
+                    high, low = int(words[position + 1]), int(words[position + 3])
+                    position += 5
+                while words[position] != ";":
+                    if words[position] != "," and word != "wire":
+                        name = plain(words[position])
+                        bits = [name] if high is None else \
+                            [f"{name}[{bit}]" for bit in range(min(low, high), max(low, high) + 1)]
+                        for bit in bits:
+                            self.ports[bit] = word
+                    position += 1
+                position += 1
+            elif word == "assign":
+                raise ValueError(f"{path}: assign statements are not read")
+            elif word in ("module", "endmodule"):
+                while word == "module" and words[position] != ";":
+                    position += 1
+                position += 1
+            elif position + 2 < len(words) and words[position + 2] == "(":
+                master, name = word, plain(words[position + 1])
+                position += 3
+                pins = {}
+                while words[position] != ")":
+                    if words[position] != ".":
+                        position += 1
+                        continue
+                    pin = words[position + 1]
+                    position += 3
+                    braced = words[position] == "{"
+                    nets = []
+                    while words[position] != ")":
+                        if words[position] not in ("{", "}", ","):
+                            nets.append(plain(words[position]))
+                        position += 1
+                    position += 1
+                    if not braced:
+                        if nets:
+                            pins[pin] = nets[0]
+                    else:
+                        for index, net in enumerate(nets):
+                            pins[f"{pin}[{len(nets) - 1 - index}]"] = net
+                position += 2
+                self.cells[name] = (master, pins)
+            else:
+                position += 1
+
+
+# --------------------------------------------------------------------------
+# Simulation
+# --------------------------------------------------------------------------
+
+def pattern(key):
+    seed = int.from_bytes(hashlib.sha256(key.encode()).digest()[:8], "little")
+    return numpy.random.default_rng(seed).integers(0, 2**64, WORDS, dtype=numpy.uint64, endpoint=False)
+
+
+class Simulation:
+    """Signature of every net: a hash of its values on the shared patterns."""
+
+    def __init__(self, netlist, functions, directions):
+        self.netlist = netlist
+        self.signature = {}
+        self.inverse = {}
+        self.density = {}
+        values = {}
+        compiled = {}
+        order = self.order(directions)
+        for net in order:
+            driver = netlist.drivers.get(net)
+            if driver is None:
+                value = ZEROS
+            elif driver[0] == "port":
+                value = pattern(f"port {driver[1]}")
+            else:
+                _, cell, pin = driver
+                master, pins = netlist.cells[cell]
+                if BOUNDARY.match(master):
+                    value = pattern(f"end {cell} {pin}")
+                else:
+                    key = (master, pin)
+                    if key not in functions:
+                        raise ValueError(f"no function for {master} pin {pin}")
+                    if key not in compiled:
+                        compiled[key] = compile(functions[key], key[0], "eval")
+                    scope = {name: values[net_in] for name, net_in in pins.items() if net_in in values}
+                    scope.update(ONES=ONES, ZEROS=ZEROS)
+                    value = eval(compiled[key], {}, scope)
+            values[net] = value
+            self.signature[net] = hashlib.sha1(value.tobytes()).hexdigest()
+            self.inverse[net] = hashlib.sha1((~value).tobytes()).hexdigest()
+            self.density[net] = int(numpy.unpackbits(value.view(numpy.uint8)).sum()) / (64 * WORDS)
+
+    def order(self, directions):
+        """Nets in an order where every gate's inputs come before its output."""
+        netlist = self.netlist
+        nets = set(netlist.drivers) | set(netlist.loads)
+        pending = {}
+        ready = []
+        for net in nets:
+            inputs = self.inputs(net, directions)
+            pending[net] = len(inputs)
+            if not inputs:
+                ready.append(net)
+        fanout = defaultdict(list)
+        for net in nets:
+            for net_in in self.inputs(net, directions):
+                fanout[net_in].append(net)
+        order = []
+        while ready:
+            net = ready.pop()
+            order.append(net)
+            for after in fanout[net]:
+                pending[after] -= 1
+                if pending[after] == 0:
+                    ready.append(after)
+        if len(order) != len(nets):
+            raise ValueError(f"{netlist.path}: {len(nets) - len(order)} nets lie on combinational loops")
+        return order
+
+    def inputs(self, net, directions):
+        driver = self.netlist.drivers.get(net)
+        if driver is None or driver[0] == "port":
+            return []
+        master, pins = self.netlist.cells[driver[1]]
+        if BOUNDARY.match(master):
+            return []
+        return [net_in for pin, net_in in pins.items() if directions.get((master, pin)) != "OUTPUT"]
+
+
+def endpoints(netlist, directions, inserted):
+    ends = {}
+    for name, (master, pins) in netlist.cells.items():
+        if not BOUNDARY.match(master):
+            continue
+        for pin, net in pins.items():
+            if directions.get((master, pin)) == "INPUT" and pin not in CLOCK_PINS | SCAN_PINS:
+                ends[(name, pin)] = net
+    for port, direction in netlist.ports.items():
+        if direction == "output" and not any(re.fullmatch(pattern_text, port) for pattern_text in inserted):
+            ends[("", port)] = port
+    return ends
+
+
+# --------------------------------------------------------------------------
+# Edits
+# --------------------------------------------------------------------------
+
+def db_name(name):
+    """Database form of a name: brackets inside a name carry a backslash."""
+    if re.fullmatch(r"[A-Za-z_][\w$]*(\[\d+\])?", name):
+        return name
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
+def tcl(word):
+    return "{" + word + "}"
+
+
+def flat(name):
+    return re.sub(r"\W+", "_", name).strip("_")
+
+
+class Patch:
+    inverter = "INVx1_ASAP7_75t_L"
+
+    def __init__(self, layout, new, layout_simulation, new_simulation, rich):
+        self.layout, self.new = layout, new
+        self.layout_simulation, self.new_simulation = layout_simulation, new_simulation
+        self.lines = []
+        self.realized = {}
+        self.copied = Counter()
+        self.reused = 0
+
+        # A layout net may stand for a new one when their values agree on
+        # every pattern and the net is neither nearly constant nor the
+        # output of a buffer, which could be a hold buffer.
+        self.reuse = {}
+        self.reuse_inverse = {}
+        for net, driver in layout.drivers.items():
+            if driver[0] != "cell":
+                continue
+            density = layout_simulation.density[net]
+            if not rich <= density <= 1.0 - rich:
+                continue
+            master = layout.cells[driver[1]][0]
+            if BUFFER.match(master):
+                continue
+            self.reuse.setdefault(layout_simulation.signature[net], net)
+            self.reuse_inverse.setdefault(layout_simulation.inverse[net], net)
+
+    def layout_net(self, cell, pin):
+        """Net of a register or block pin in the layout, joined anew if open."""
+        if cell not in self.layout.cells:
+            net = f"eco_net_{flat(cell)}_{flat(pin)}"
+            if net not in self.realized.values():
+                self.lines.append(f"eco_net {tcl(net)}")
+                self.lines.append(f"eco_connect {tcl(db_name(cell))} {tcl(pin)} {tcl(net)}")
+            return net
+        net = self.layout.cells[cell][1].get(pin)
+        if net is None:
+            net = f"eco_net_{flat(cell)}_{flat(pin)}"
+            self.lines.append(f"eco_net {tcl(net)}")
+            self.lines.append(f"eco_connect {tcl(db_name(cell))} {tcl(pin)} {tcl(net)}")
+            self.layout.cells[cell][1][pin] = net
+        return db_name(net)
+
+    def realize(self, net):
+        """Layout net that carries the new netlist's net, copying gates as needed."""
+        signature = self.new_simulation.signature[net]
+        if signature in self.realized:
+            return self.realized[signature]
+        if signature in self.reuse:
+            self.reused += 1
+            self.realized[signature] = db_name(self.reuse[signature])
+            return self.realized[signature]
+        driver = self.new.drivers.get(net)
+        if driver is None:
+            raise ValueError(f"net {net} of the new netlist has no driver")
+        if signature in self.reuse_inverse:
+            self.reused += 1
+            result = self.copy_gate(f"inverse_{flat(net)}", self.inverter, "Y",
+                                    {"A": db_name(self.reuse_inverse[signature])})
+        elif driver[0] == "port":
+            result = db_name(driver[1])
+        else:
+            _, cell, pin = driver
+            master, pins = self.new.cells[cell]
+            if BOUNDARY.match(master):
+                result = self.layout_net(cell, pin)
+            elif BUFFER.match(master):
+                result = self.realize(pins["A"])
+            else:
+                inputs = {pin_in: self.realize(net_in) for pin_in, net_in in sorted(pins.items())
+                          if DIRECTIONS.get((master, pin_in)) != "OUTPUT"}
+                result = self.copy_gate(flat(cell), master, pin, inputs)
+        self.realized[signature] = result
+        return result
+
+    def copy_gate(self, name, master, output, inputs):
+        cell = f"eco_{name}"
+        net = f"eco_net_{name}_{output}"
+        self.lines.append(f"eco_cell {tcl(cell)} {master}")
+        self.lines.append(f"eco_net {tcl(net)}")
+        self.lines.append(f"eco_connect {tcl(cell)} {output} {tcl(net)}")
+        for pin, net_in in inputs.items():
+            self.lines.append(f"eco_connect {tcl(cell)} {pin} {tcl(net_in)}")
+        self.copied[master] += 1
+        return net
+
+
+DIRECTIONS = {}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--layout", required=True, help="netlist written from the routed level")
+    parser.add_argument("--new", required=True, help="synthesized netlist of the change")
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--inserted", nargs="*", default=[r"scan_out\[\d+\]"],
+                        help="output ports that the layout rewired, left out of the comparison")
+    parser.add_argument("--rich", type=float, default=1.0 / 64,
+                        help="least share of ones or zeros of a net that a new net may be matched to")
+    parser.add_argument("--tcl", required=True)
+    parser.add_argument("--report", required=True)
+    args = parser.parse_args()
+
+    DIRECTIONS.update(read_directions(args.lef))
+    functions = read_functions(args.liberty)
+    layout = Netlist(args.layout, DIRECTIONS)
+    new = Netlist(args.new, DIRECTIONS)
+    layout_simulation = Simulation(layout, functions, DIRECTIONS)
+    new_simulation = Simulation(new, functions, DIRECTIONS)
+
+    layout_ends = endpoints(layout, DIRECTIONS, args.inserted)
+    new_ends = endpoints(new, DIRECTIONS, args.inserted)
+    gone = sorted(set(layout_ends) - set(new_ends))
+    if gone:
+        print(f"eco_cones: {len(gone)} ends of the layout are not in the new netlist, first {gone[0]}",
+              file=sys.stderr)
+        return 1
+
+    patch = Patch(layout, new, layout_simulation, new_simulation, args.rich)
+    added = sorted({cell for cell, _ in set(new_ends) - set(layout_ends)})
+    for cell in added:
+        master = new.cells[cell][0]
+        if not master.startswith("DFF"):
+            print(f"eco_cones: new cell {cell} ({master}) is no flop", file=sys.stderr)
+            return 1
+        patch.lines.append(f"eco_flop {tcl(db_name(cell))} {master}")
+
+    changed = [end for end, net in sorted(new_ends.items())
+               if end not in layout_ends
+               or layout_simulation.signature[layout_ends[end]] != new_simulation.signature[net]]
+
+    # Cones first, then the ends move onto them, so that the sweep of the
+    # old cones sees every new load in place.
+    targets = [(end, patch.realize(new_ends[end])) for end in changed]
+    for (cell, pin), net in targets:
+        if cell == "":
+            patch.lines.append(f"eco_drive_port {tcl(db_name(pin))} {tcl(net)}")
+        else:
+            patch.lines.append(f"eco_drive {tcl(db_name(cell))} {tcl(pin)} {tcl(net)}")
+
+    with open(args.tcl, "w") as out:
+        out.write(f"# Written by scripts/eco_cones.py from {args.new} and {args.layout}\n")
+        out.write("\n".join(patch.lines) + "\n")
+
+    groups = Counter(re.sub(r"\[\d+\]", "[]", re.sub(r"\$.*", "", cell or pin)) for cell, pin in changed)
+    copied = sum(patch.copied.values())
+    with open(args.report, "w") as out:
+        out.write(f"Ends compared   {len(new_ends)}\n")
+        out.write(f"Ends changed    {len(changed)}\n")
+        out.write(f"Flops added     {len(added)}\n")
+        out.write(f"Gates copied    {copied}\n")
+        out.write(f"Nets reused     {patch.reused}\n")
+        out.write(f"Patterns        {64 * WORDS}\n\n")
+        out.write("Changed ends by register or pin\n")
+        for group, count in sorted(groups.items()):
+            out.write(f"  {count:5d}  {group}\n")
+        out.write("\nCopied gates by cell\n")
+        for master, count in sorted(patch.copied.items()):
+            out.write(f"  {count:5d}  {master}\n")
+    print(f"eco_cones: {len(changed)} of {len(new_ends)} ends changed, {len(added)} flops added, "
+          f"{copied} gates copied, {patch.reused} layout nets reused")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
