@@ -173,9 +173,25 @@ class Netlist:
 # Simulation
 # --------------------------------------------------------------------------
 
+# Half the patterns are even draws. In the rest all signals lean the same
+# way, mostly 0 or mostly 1, so that conditions such as a counter at zero
+# or all requests low, which even draws almost never meet, are met often.
+# The first two patterns are all 0 and all 1.
+DENSITIES = [1 / 8, 7 / 8, 1 / 32, 31 / 32, 1 / 128, 127 / 128, 1 / 512, 511 / 512]
+
+
 def pattern(key):
     seed = int.from_bytes(hashlib.sha256(key.encode()).digest()[:8], "little")
-    return numpy.random.default_rng(seed).integers(0, 2**64, WORDS, dtype=numpy.uint64, endpoint=False)
+    draw = numpy.random.default_rng(seed)
+    even = WORDS // 2
+    group = (WORDS - even) // len(DENSITIES)
+    words = [draw.integers(0, 2**64, even, dtype=numpy.uint64, endpoint=False)]
+    for density in DENSITIES:
+        bits = draw.random(64 * group) < density
+        words.append(numpy.packbits(bits, bitorder="little").view(numpy.uint64))
+    value = numpy.concatenate(words)
+    value[0] = (int(value[0]) & ~3) | 2
+    return value
 
 
 class Simulation:
@@ -185,9 +201,11 @@ class Simulation:
         self.netlist = netlist
         self.signature = {}
         self.inverse = {}
-        self.density = {}
+        self.functions = functions
+        self.directions = directions
+        self.compiled = {}
+        self.supports = {}
         values = {}
-        compiled = {}
         order = self.order(directions)
         for net in order:
             driver = netlist.drivers.get(net)
@@ -201,18 +219,93 @@ class Simulation:
                 if BOUNDARY.match(master):
                     value = pattern(f"end {cell} {pin}")
                 else:
-                    key = (master, pin)
-                    if key not in functions:
-                        raise ValueError(f"no function for {master} pin {pin}")
-                    if key not in compiled:
-                        compiled[key] = compile(functions[key], key[0], "eval")
-                    scope = {name: values[net_in] for name, net_in in pins.items() if net_in in values}
-                    scope.update(ONES=ONES, ZEROS=ZEROS)
-                    value = eval(compiled[key], {}, scope)
+                    value = self.gate(master, pin, pins, values, ONES, ZEROS)
             values[net] = value
             self.signature[net] = hashlib.sha1(value.tobytes()).hexdigest()
             self.inverse[net] = hashlib.sha1((~value).tobytes()).hexdigest()
-            self.density[net] = int(numpy.unpackbits(value.view(numpy.uint8)).sum()) / (64 * WORDS)
+
+    def gate(self, master, pin, pins, values, ones, zeros):
+        key = (master, pin)
+        if key not in self.compiled:
+            if key not in self.functions:
+                raise ValueError(f"no function for {master} pin {pin}")
+            self.compiled[key] = compile(self.functions[key], master, "eval")
+        scope = {name: values[net_in] for name, net_in in pins.items() if net_in in values}
+        scope.update(ONES=ones, ZEROS=zeros)
+        return eval(self.compiled[key], {}, scope)
+
+    def leaf(self, net):
+        """Name of the register, block or port output that drives a net, or
+        None for a gate's output."""
+        driver = self.netlist.drivers.get(net)
+        if driver is None:
+            return "undriven"
+        if driver[0] == "port":
+            return f"port {driver[1]}"
+        _, cell, pin = driver
+        if BOUNDARY.match(self.netlist.cells[cell][0]):
+            return f"end {cell} {pin}"
+        return None
+
+    def support(self, net, limit):
+        """Leaves that a net depends on, or None where there are more than
+        the limit."""
+        if net in self.supports:
+            return self.supports[net]
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.supports:
+                stack.pop()
+                continue
+            leaf = self.leaf(current)
+            if leaf is not None:
+                self.supports[current] = frozenset([leaf]) if leaf != "undriven" else frozenset()
+                stack.pop()
+                continue
+            inputs = self.inputs(current, self.directions)
+            missing = [net_in for net_in in inputs if net_in not in self.supports]
+            if missing:
+                stack.extend(missing)
+                continue
+            result = frozenset()
+            for net_in in inputs:
+                if self.supports[net_in] is None:
+                    result = None
+                    break
+                result |= self.supports[net_in]
+                if len(result) > limit:
+                    result = None
+                    break
+            self.supports[current] = result
+            stack.pop()
+        return self.supports[net]
+
+    def evaluate(self, net, leaves, words):
+        """Values of a net for the given leaf values."""
+        ones = numpy.full(words, numpy.iinfo(numpy.uint64).max, dtype=numpy.uint64)
+        zeros = numpy.zeros(words, dtype=numpy.uint64)
+        values = {}
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in values:
+                stack.pop()
+                continue
+            leaf = self.leaf(current)
+            if leaf is not None:
+                values[current] = zeros if leaf == "undriven" else leaves[leaf]
+                stack.pop()
+                continue
+            missing = [net_in for net_in in self.inputs(current, self.directions) if net_in not in values]
+            if missing:
+                stack.extend(missing)
+                continue
+            _, cell, pin = self.netlist.drivers[current]
+            master, pins = self.netlist.cells[cell]
+            values[current] = self.gate(master, pin, pins, values, ones, zeros)
+            stack.pop()
+        return values[net]
 
     def order(self, directions):
         """Nets in an order where every gate's inputs come before its output."""
@@ -251,6 +344,36 @@ class Simulation:
         return [net_in for pin, net_in in pins.items() if directions.get((master, pin)) != "OUTPUT"]
 
 
+def all_patterns(leaves):
+    """Every assignment of the leaves, one pattern a bit."""
+    count = len(leaves)
+    words = max(1, (1 << count) // 64)
+    index = numpy.arange(64 * words, dtype=numpy.uint64)
+    patterns = {}
+    for position, leaf in enumerate(sorted(leaves)):
+        bits = ((index >> numpy.uint64(position)) & numpy.uint64(1)).astype(bool)
+        patterns[leaf] = numpy.packbits(bits, bitorder="little").view(numpy.uint64)
+    return patterns, words
+
+
+def proved_equal(first, first_net, second, second_net, limit, inverted=False):
+    """Exhaustive proof that two nets, each in its own netlist, carry the
+    same function of their leaves, or its inverse."""
+    first_support = first.support(first_net, limit)
+    second_support = second.support(second_net, limit)
+    if first_support is None or second_support is None:
+        return False
+    leaves = first_support | second_support
+    if len(leaves) > limit:
+        return False
+    patterns, words = all_patterns(leaves)
+    first_value = first.evaluate(first_net, patterns, words)
+    second_value = second.evaluate(second_net, patterns, words)
+    if inverted:
+        second_value = ~second_value
+    return bool(numpy.array_equal(first_value, second_value))
+
+
 def endpoints(netlist, directions, inserted):
     ends = {}
     for name, (master, pins) in netlist.cells.items():
@@ -286,39 +409,48 @@ def flat(name):
 
 class Patch:
     inverter = "INVx1_ASAP7_75t_L"
+    candidates = 4
 
-    def __init__(self, layout, new, layout_simulation, new_simulation, rich):
+    def __init__(self, layout, new, layout_simulation, new_simulation, limit):
         self.layout, self.new = layout, new
         self.layout_simulation, self.new_simulation = layout_simulation, new_simulation
+        self.limit = limit
         self.lines = []
         self.realized = {}
         self.copied = Counter()
         self.reused = 0
+        self.inverted = 0
 
-        # A layout net may stand for a new one when their values agree on
-        # every pattern and the net is neither nearly constant nor the
-        # output of a buffer, which could be a hold buffer.
-        self.reuse = {}
-        self.reuse_inverse = {}
+        # A layout net may stand for a new net, or its inverse, once their
+        # values agree on every pattern and an exhaustive run over their
+        # leaves proves them equal. Buffer outputs, which could be hold
+        # buffers, are left out.
+        self.reuse = defaultdict(list)
+        self.reuse_inverse = defaultdict(list)
         for net, driver in layout.drivers.items():
-            if driver[0] != "cell":
+            if driver[0] != "cell" or BUFFER.match(layout.cells[driver[1]][0]):
                 continue
-            density = layout_simulation.density[net]
-            if not rich <= density <= 1.0 - rich:
+            if layout_simulation.leaf(net) is not None:
                 continue
-            master = layout.cells[driver[1]][0]
-            if BUFFER.match(master):
-                continue
-            self.reuse.setdefault(layout_simulation.signature[net], net)
-            self.reuse_inverse.setdefault(layout_simulation.inverse[net], net)
+            matches = self.reuse[layout_simulation.signature[net]]
+            if len(matches) < self.candidates:
+                matches.append(net)
+            matches = self.reuse_inverse[layout_simulation.inverse[net]]
+            if len(matches) < self.candidates:
+                matches.append(net)
+
+    def proved(self, net, candidates, inverted):
+        for candidate in candidates:
+            if proved_equal(self.new_simulation, net, self.layout_simulation, candidate, self.limit, inverted):
+                return candidate
+        return None
 
     def layout_net(self, cell, pin):
         """Net of a register or block pin in the layout, joined anew if open."""
         if cell not in self.layout.cells:
             net = f"eco_net_{flat(cell)}_{flat(pin)}"
-            if net not in self.realized.values():
-                self.lines.append(f"eco_net {tcl(net)}")
-                self.lines.append(f"eco_connect {tcl(db_name(cell))} {tcl(pin)} {tcl(net)}")
+            self.lines.append(f"eco_net {tcl(net)}")
+            self.lines.append(f"eco_connect {tcl(db_name(cell))} {tcl(pin)} {tcl(net)}")
             return net
         net = self.layout.cells[cell][1].get(pin)
         if net is None:
@@ -330,20 +462,23 @@ class Patch:
 
     def realize(self, net):
         """Layout net that carries the new netlist's net, copying gates as needed."""
-        signature = self.new_simulation.signature[net]
-        if signature in self.realized:
-            return self.realized[signature]
-        if signature in self.reuse:
-            self.reused += 1
-            self.realized[signature] = db_name(self.reuse[signature])
-            return self.realized[signature]
+        if net in self.realized:
+            return self.realized[net]
         driver = self.new.drivers.get(net)
         if driver is None:
             raise ValueError(f"net {net} of the new netlist has no driver")
-        if signature in self.reuse_inverse:
+        signature = self.new_simulation.signature[net]
+        same = self.proved(net, self.reuse.get(signature, []), False) \
+            if self.new_simulation.leaf(net) is None else None
+        inverse = None
+        if same is None and self.new_simulation.leaf(net) is None:
+            inverse = self.proved(net, self.reuse_inverse.get(signature, []), True)
+        if same is not None:
             self.reused += 1
-            result = self.copy_gate(f"inverse_{flat(net)}", self.inverter, "Y",
-                                    {"A": db_name(self.reuse_inverse[signature])})
+            result = db_name(same)
+        elif inverse is not None:
+            self.inverted += 1
+            result = self.copy_gate(f"inverse_{flat(net)}", self.inverter, "Y", {"A": db_name(inverse)})
         elif driver[0] == "port":
             result = db_name(driver[1])
         else:
@@ -357,7 +492,7 @@ class Patch:
                 inputs = {pin_in: self.realize(net_in) for pin_in, net_in in sorted(pins.items())
                           if DIRECTIONS.get((master, pin_in)) != "OUTPUT"}
                 result = self.copy_gate(flat(cell), master, pin, inputs)
-        self.realized[signature] = result
+        self.realized[net] = result
         return result
 
     def copy_gate(self, name, master, output, inputs):
@@ -383,8 +518,8 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--inserted", nargs="*", default=[r"scan_out\[\d+\]"],
                         help="output ports that the layout rewired, left out of the comparison")
-    parser.add_argument("--rich", type=float, default=1.0 / 64,
-                        help="least share of ones or zeros of a net that a new net may be matched to")
+    parser.add_argument("--limit", type=int, default=16,
+                        help="most leaves over which two nets are proved equal by trying every value")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -404,7 +539,7 @@ def main():
               file=sys.stderr)
         return 1
 
-    patch = Patch(layout, new, layout_simulation, new_simulation, args.rich)
+    patch = Patch(layout, new, layout_simulation, new_simulation, args.limit)
     added = sorted({cell for cell, _ in set(new_ends) - set(layout_ends)})
     for cell in added:
         master = new.cells[cell][0]
@@ -413,9 +548,18 @@ def main():
             return 1
         patch.lines.append(f"eco_flop {tcl(db_name(cell))} {master}")
 
-    changed = [end for end, net in sorted(new_ends.items())
-               if end not in layout_ends
-               or layout_simulation.signature[layout_ends[end]] != new_simulation.signature[net]]
+    # An end whose values differ on some pattern has changed. One that
+    # agrees on all of them is proved unchanged where its cone has few
+    # leaves, and is otherwise taken as unchanged on the patterns alone,
+    # which the equivalence proof of sign-off settles.
+    changed = []
+    unproved = 0
+    for end, net in sorted(new_ends.items()):
+        if end not in layout_ends \
+                or layout_simulation.signature[layout_ends[end]] != new_simulation.signature[net]:
+            changed.append(end)
+        elif not proved_equal(new_simulation, net, layout_simulation, layout_ends[end], args.limit):
+            unproved += 1
 
     # Cones first, then the ends move onto them, so that the sweep of the
     # old cones sees every new load in place.
@@ -438,6 +582,8 @@ def main():
         out.write(f"Flops added     {len(added)}\n")
         out.write(f"Gates copied    {copied}\n")
         out.write(f"Nets reused     {patch.reused}\n")
+        out.write(f"Nets inverted   {patch.inverted}\n")
+        out.write(f"Ends unproved   {unproved}\n")
         out.write(f"Patterns        {64 * WORDS}\n\n")
         out.write("Changed ends by register or pin\n")
         for group, count in sorted(groups.items()):
@@ -446,7 +592,8 @@ def main():
         for master, count in sorted(patch.copied.items()):
             out.write(f"  {count:5d}  {master}\n")
     print(f"eco_cones: {len(changed)} of {len(new_ends)} ends changed, {len(added)} flops added, "
-          f"{copied} gates copied, {patch.reused} layout nets reused")
+          f"{copied} gates copied, {patch.reused} layout nets reused and {patch.inverted} inverted, "
+          f"{unproved} unchanged ends rest on simulation")
     return 0
 
 
