@@ -364,6 +364,38 @@ proc free_release_cells {} {
     set placed_cells {}
 }
 
+# Release logic on the setup paths that still miss the margin is let go,
+# so that repair may size it as well. Flops stay held, as sinks of the
+# clock tree.
+proc free_failing_logic {margin} {
+    global held_cells placed_cells
+    set held [dict create]
+    foreach inst $held_cells {
+        dict set held $inst 1
+    }
+    set freed [dict create]
+    foreach path [find_timing_paths -path_delay max -slack_max $margin -group_path_count 100 -endpoint_path_count 1] {
+        foreach point [get_property $path points] {
+            set iterm [sta::sta_to_db_pin [get_property $point pin]]
+            if {$iterm eq "NULL" || $iterm eq ""} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[dict exists $held $inst] && [$inst findITerm CLK] eq "NULL" && ![dict exists $freed $inst]} {
+                dict set freed $inst 1
+                $inst setDoNotTouch 0
+                if {[$inst getPlacementStatus] eq "LOCKED"} {
+                    $inst setPlacementStatus PLACED
+                }
+            }
+        }
+    }
+    set held_cells   [lmap inst $held_cells {if {[dict exists $freed $inst]} continue; set inst}]
+    set placed_cells [lmap inst $placed_cells {if {[dict exists $freed $inst]} continue; set inst}]
+    puts "eco: [dict size $freed] release cells on failing paths let go"
+    return [dict size $freed]
+}
+
 # --------------------------------------------------------------------------
 # Changes against the release
 # --------------------------------------------------------------------------

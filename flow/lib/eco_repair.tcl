@@ -32,6 +32,9 @@ extract_parasitics {*}$extraction -for_timing
 report_clock_slack $dir/clock_slack_before.rpt
 hold_release_cells
 repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin {*}$repair_args
+if {[free_failing_logic $setup_margin] > 0} {
+    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin {*}$repair_args
+}
 
 # --------------------------------------------------------------------------
 # Shift mode
