@@ -73,9 +73,13 @@ def main():
     moved = sorted(name for name in common if before[name][1] != after[name][1])
 
     old_nets, new_nets = wiring(args.start), wiring(args.eco)
+    # A net counts when its wires changed, when it is new, or when it is
+    # gone with the cells that drove it.
     rerouted = sorted(name for name, routes in new_nets.items()
                       if routes is not None and old_nets.get(name) != routes)
     new_routed = [name for name in rerouted if name not in old_nets]
+    gone = sorted(name for name in old_nets if name not in new_nets)
+    rerouted = sorted(rerouted + gone)
     unrouted = sorted(name for name, routes in new_nets.items() if routes is None
                       and old_nets.get(name) is not None)
 
@@ -86,6 +90,7 @@ def main():
         ("cells_moved", len(moved)),
         ("nets_rerouted", len(rerouted)),
         ("of which new nets", len(new_routed)),
+        ("of which gone", len(gone)),
         ("nets left unrouted", len(unrouted)),
     ]
     print(f"Against {args.start}, fill left out")
