@@ -92,7 +92,7 @@ Run  Level  Stage reached  Setup WNS  TNS        Hold WNS   Overflow  Router  DR
 32   part   sign-off       +18.5 SS   0          +6.5 FF    --        0       pass   8,409.1
 32   top    sign-off       +10.6 SS   0          +8.5 FF    --        0       pass   9,000.0
 33   both   release        --         --         --         --        --      --     --
-34   top    ECO            +12.0 SS   0          +8.6 FF    0         0       --     9,136.4
+34   top    ECO            +12.0 SS   0          +8.6 FF    0         0       pass   9,136.4
 ===  =====  =============  =========  =========  =========  ========  ======  =====  =======
 
 The area of run 1 is that of the sweep at CPP 6. Runs 25 and 26 give the
@@ -105,8 +105,9 @@ of run 29 gives the flow's own slack after routing, judged by sign-off on
 power and IR alone, and its partition row the whole sign-off of the
 partition, which failed only its record of the exception count. Run 30
 ran sign-off's slack, electrical and clock checks alone. Run 34 ran the
-timing, logic, frozen, goals, routing and placement checks of sign-off on
-the ECO layout, and its overflow is that of the incremental global routes.
+timing, logic, frozen, goals, routing, placement and drc checks of
+sign-off on the ECO layout, and its overflow is that of the incremental
+global routes.
 
 1.2 Changes and records
 -----------------------
@@ -175,7 +176,7 @@ Run  Level  Change                                              Result          
 31   top    SRAM clocks three levels up, whole sign-off         levels fails, skew 95.7 ps            closure.rst, top_hold.rst
 32   both   Clean make signoff of release 1.0, grid without M7  PASS at both levels, checks pass      release.rst, top_ir.rst
 33   both   make handoff, handoff-check, --release              see release.rst                       release.rst, handoff.rst
-34   top    Envelope prefetch ECO on the release layout         timing, logic, frozen, routing pass   top_eco.rst
+34   top    Envelope prefetch ECO on the release layout         timing, logic, frozen, drc pass       top_eco.rst
 ===  =====  ==================================================  ====================================  =======================
 
 2 Pictures

@@ -122,7 +122,9 @@ no congestion marker beyond the release's own.
 ========
 
 Sign-off's worst slacks of the release (run 32) and of the ECO are listed
-below, each the worse of the two modes.
+below, each the worse of the two modes. The release's timing group, run
+again by the same sign-off on the release layout (``so_timing_release``),
+gave the same +10.6 and +8.5.
 
 ============  ===============  ===============
 Check         Release, run 32  ECO, run 34
@@ -166,18 +168,24 @@ timing                                 so_timing_final    8 of 8 pass
 structure, crossings, equiv, rtl       so_logic_final     4 of 4 pass
 frozen, goals                          so_frozen_final    frozen and the 5 ECO goals pass
 routing, antenna, placement            so_routing_final   2 pass, antenna N/A
+lock, design                           so_design          design passes, lock N/A
+drc                                    so_drc             pass, 186 of 930 windows
 =====================================  =================  ===================================
 
-The goals check also errs on the four goals of the locked limits, whose
-figures come from the bench and placement checks that these runs left
-out. The clock checks found 14,617 clock pins, a clock slew of 27.3 ps
-at most at TT (limit 60) and a port skew of 15.8 ps at SS (limit 33.9).
+The lock check had nothing to compare, because the worktree has no lock
+folder beside it. The goals check also erred on the four goals of the
+locked limits, whose figures come from the bench and from layout checks
+that the same run left out. The clock checks found 14,617 clock pins, a
+clock slew of 27.3 ps at most at TT (limit 60) and a port skew of 15.8 ps
+at SS (limit 33.9).
 
 6 Not run
 =========
 
-The drc, lvs, grid, macros, power and ir checks, the function group
+The lvs, grid, macros, power and ir checks, the function group
 (bench, coverage, mutants, gatesim) on the patched sources, levels and the
 project's own checks (flat timing, clock insertion and skew, Gray buses,
 reset and scan shift simulations) were not run on the ECO. No whole
-sign-off of ``bseq_top-eco`` was run.
+sign-off of ``bseq_top-eco`` was run. The drc check ran the deck on a
+draw of 186 of the die's 930 windows, as it does at every run, so the
+windows that hold the new cells may have gone unchecked.
