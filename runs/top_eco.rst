@@ -3,9 +3,9 @@
    top_eco.rst -- envelope prefetch ECO on the release 1.0 top, run 34
    ==========================================================================
 
-======================================
+=========================================
 Envelope prefetch ECO of the top (run 34)
-======================================
+=========================================
 
 The patch ``eco/envelope_prefetch.patch`` changes ``rtl/envelope_fetch.sv``
 alone, a module of the top with four instances (``u_fetch[0..3]``). It was
@@ -63,7 +63,7 @@ round, flops aside.
 The ends that the patch changed are listed below by register.
 
 ================================================  ====
-Register or SRAM input                            Ends
+Register                                          Ends
 ================================================  ====
 ``u_fetch[].words_left``                          168
 ``u_fetch[].word_address``                        224
