@@ -90,7 +90,9 @@
     "inc": [
       "build/eco/src/tb"
     ],
-    "data": [],
+    "data": [
+      "tests/cases/bursts"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [

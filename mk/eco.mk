@@ -7,6 +7,7 @@ ECO_SRC     := $(ECO_DIR)/src
 ECO_TOP     := $(ECO_DIR)/bseq_top
 ECO_DESIGN  := designs/bseq_top_eco.json
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_DATA    := tests/cases/bursts
 ECO_ORIGINS := $(shell find rtl tb sim -type f -not -path '*/__pycache__/*' | LC_ALL=C sort)
 ECO_RTL     := $(shell $(PYTHON) scripts/design_files.py $(ECO_DESIGN))
 RELEASE_TOP := $(BUILD)/bseq_top/final/bseq_top.odb
@@ -46,10 +47,10 @@ $(ECO_SRC)/patches.txt: $(ECO_DIR)/keys/src.key
 eco-design: $(ECO_DESIGN)
 
 $(ECO_DESIGN): designs/bseq_top.json scripts/eco_design.py
-	@$(PYTHON) scripts/eco_design.py designs/bseq_top.json $@ --root $(ECO_SRC)
+	@$(PYTHON) scripts/eco_design.py designs/bseq_top.json $@ --root $(ECO_SRC) --data $(ECO_DATA)
 
 eco-design-check:
-	@$(PYTHON) scripts/eco_design.py designs/bseq_top.json $(ECO_DESIGN) --root $(ECO_SRC) --check
+	@$(PYTHON) scripts/eco_design.py designs/bseq_top.json $(ECO_DESIGN) --root $(ECO_SRC) --data $(ECO_DATA) --check
 
 # --------------------------------------------------------------------------
 # Synthesis of the patched top

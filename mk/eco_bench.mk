@@ -43,3 +43,19 @@ eco-bench: $(ECO_BENCH_DIR)/old.log $(ECO_BENCH_DIR)/patched.log
 	    || { echo "eco-bench: limits shows no UNDERRUN on the 1.0 RTL"; status=1; }; \
 	test $$status -eq 0 && echo "eco-bench: PASS (1.0 RTL fails, patched RTL passes)"; \
 	exit $$status
+
+# The partition's RTL is the release's, so its mutant draw is too. This
+# run gives that draw the patched bench and the patched level above.
+ECO_PART_BENCH := $(BUILD)/eco/part_bench
+
+.PHONY: eco-part-mutants
+
+eco-part-mutants: $(ECO_SRC)/patches.txt scripts/eco_design.py
+	@rm -rf $(ECO_PART_BENCH)
+	@mkdir -p $(ECO_PART_BENCH)
+	@$(PYTHON) scripts/eco_design.py designs/bseq_part.json $(ECO_PART_BENCH)/bseq_part.json \
+	    --root $(ECO_SRC) --data $(ECO_DATA)
+	@sed -e 's|^design = .*|design = "$(ECO_PART_BENCH)/bseq_part.json"|' signoff/bseq_part.toml \
+	    > $(ECO_PART_BENCH)/bseq_part.toml
+	$(SIGNOFF) run $(ECO_PART_BENCH)/bseq_part.toml --only design,bench,coverage,mutants \
+	    --out $(ECO_PART_BENCH)/run

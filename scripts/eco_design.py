@@ -20,13 +20,14 @@ def moved(path, root):
     return path
 
 
-def eco_design(design, root):
+def eco_design(design, root, data=()):
     eco = dict(design)
     eco["files"] = [moved(name, root) for name in design["files"]]
     eco["inc"] = [moved(name, root) for name in design["inc"]]
     bench = dict(design["bench"])
     for key in ("files", "inc", "data"):
         bench[key] = [moved(name, root) for name in bench.get(key) or []]
+    bench["data"] += [name for name in data if name not in bench["data"]]
     eco["bench"] = bench
     return eco
 
@@ -41,11 +42,12 @@ def main():
     parser.add_argument("source", type=Path)
     parser.add_argument("target", type=Path)
     parser.add_argument("--root", default="build/eco/src")
+    parser.add_argument("--data", nargs="*", default=[], help="folders the patched bench reads")
     parser.add_argument("--check", action="store_true")
     args = parser.parse_args()
 
     design = json.loads(args.source.read_text())
-    wanted = text_of(eco_design(design, args.root))
+    wanted = text_of(eco_design(design, args.root, args.data))
     if args.check:
         present = args.target.read_text() if args.target.is_file() else None
         if present != wanted:
