@@ -101,9 +101,13 @@ schedule on the patched RTL fetches all ten continuation words from -33 to
 The cases belong to the bench run ``limits`` of the patched bench, because
 the sign-off command takes at most twelve runs. Run 34 is ``make eco-bench``,
 which runs ``limits`` on a copy of the 1.0 RTL with the bench patch alone and
-on a copy with every patch (the simulator on 4 threads, about 3 s each). The boundary cases are six step-0
-gates (at the rule) and seven (one word in 8 cycles over) in every
-partition, with writes from 60 cycles ahead. The figures are listed below.
+on a copy with every patch (the simulator on 4 threads, about 3 s each). The
+boundary cases (``boundary.txt``) are six step-0 gates (at the rule) and seven (one word in
+8 cycles over) in every partition, with writes from 60 cycles ahead. In
+``youngest.txt`` each channel of each partition in turn starts 7 cycles
+after five others at the rule, so that its words come in the last cycles
+they may, with the writes at four phases of the host cycle (112 schedules).
+The figures are listed below.
 
 ==========================================  ==============  ==============
 Case                                        1.0 RTL         Patched RTL
@@ -111,6 +115,7 @@ Case                                        1.0 RTL         Patched RTL
 Start bursts playing without UNDERRUN       32 of 42        42 of 42
 At the rule, partitions without UNDERRUN    0 of 4          4 of 4
 Over the rule, gates lost as predicted      0 of 4          4 of 4
+Youngest gate at the rule, no UNDERRUN      0 of 112        112 of 112
 Gates lost over the rule                    18              4
 ==========================================  ==============  ==============
 
@@ -121,10 +126,11 @@ partition, and the over-rule cases lose four or five gates of each partition at
 sample 7.
 
 The existing twelve bench runs pass on the patched RTL in a scratch
-Verilator build. Mutant 104 of the partition (runs/mutants.rst, section
-3.3), put by hand into the patched copy, fails the at-rule cases and the run
-``gates``, while the patched copy without it passes both. The mutant runs of
-the sign-off configurations are recorded in the release runs.
+Verilator build, and in sign-off's bench check of the ECO configuration
+(release runs). Run 35 gives the partition's mutant draw the patched bench:
+mutant 104 of the partition (``keep[0]`` in the FIFO head, runs/mutants.rst,
+section 7) is now caught by the youngest-gate cases, and mutant 94 by the
+workload run.
 
 5 Not covered
 =============

@@ -197,3 +197,33 @@ commands held up the continuation words of the gate to be cut, which then
 underran on the RTL and on the mutant alike, so no stale word was left.
 The metastability that mutant 5 exposes is outside what RTL simulation
 shows.
+
+7 Patched copy of release 1.1
+=============================
+
+The partition's RTL is the same in release 1.1, so its draw is the
+release's. Run 35 (``make eco-part-mutants``) runs the partition's bench,
+coverage and mutant checks with the bench of the patched copy, which adds
+the start-burst and bandwidth cases to the run ``limits`` and the patched
+envelope fetch to the level above. The survivors are listed below.
+
+=====================================================  =================  =================
+Mutant of the partition                                Run 32 (1.0)       Run 35 (patched)
+=====================================================  =================  =================
+5, lane reset synchronizer stage                       Survived           Survived
+28, index of the interpolation point                   Survived           Survived
+94, pending entry 0 in ``live``                        Survived           Caught, workload
+104, ``keep[0]`` in the FIFO head (number 105 in the   Survived           Caught, limits
+sign-off lists of runs 32 and 35)
+Draw ``all`` / ``control``                             28 of 30 / 18 of   28 of 30 / 20 of
+                                                       20                 20
+=====================================================  =================  =================
+
+Mutant 104 is caught by the youngest-gate cases, in which a gate gets its
+words in the last cycles it may, at the rule. The mutation puts the FIFO
+head on entry 0 for one cycle when a word reaches an empty FIFO whose head
+is at entry 1, so such a gate ends one cycle early with UNDERRUN. With the
+patched fetch a word for a pending gate now reaches the channel before the
+gate starts, which pending entry 0 of ``live`` must accept, so mutant 94 is
+caught by the workload run. Section 3.2 no longer holds for the patched copy.
+Mutants 5 and 28 stay misses for the reasons of section 3.1.
