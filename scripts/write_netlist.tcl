@@ -6,7 +6,14 @@ set design $::env(DESIGN)
 source flow/$design/setup.tcl
 source flow/lib/common.tcl
 
-load_stage $::env(STAGE)
+# A database given by path, such as one of the ECO's tree, stands in for
+# the stage's own.
+if {[info exists ::env(DATABASE)]} {
+    read_views
+    read_db $::env(DATABASE)
+} else {
+    load_stage $::env(STAGE)
+}
 
 # Taps, fill, decap, end caps and antenna cells carry no logic and have no
 # timing view, so they are left out of the logic netlist. The supply
