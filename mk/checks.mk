@@ -4,10 +4,33 @@
 
 include tools/checks.mk
 
+# --------------------------------------------------------------------------
+# Release 1.0 or its ECO
+# --------------------------------------------------------------------------
+
+# ECO=1 takes the top from the ECO's tree and the RTL, bench and models
+# from its patched copy, and writes every report under build/eco/checks.
+# The partition is that of release 1.0 in both.
+ECO         ?= 0
+ECO_DESIGN  ?= designs/bseq_top_eco.json
+ECO_TOP_RTL := $(if $(wildcard $(ECO_DESIGN)),$(shell $(PYTHON) scripts/design_files.py $(ECO_DESIGN)))
+
+ifeq ($(ECO),1)
+TOP_TREE    := $(BUILD)/eco
+SOURCES     := $(BUILD)/eco/src/
+TOP_RTL     := $(ECO_TOP_RTL)
+CHECKS_NAME := checks-eco
+else
+TOP_TREE    := $(BUILD)
+SOURCES     :=
+TOP_RTL     := $(bseq_top_RTL)
+CHECKS_NAME := checks
+endif
+
 CHECK_STAGE   ?= final
 CHECK_THREADS ?= 4
 CHECK_TIMEOUT ?= 1800
-CHECK_DIR     := $(BUILD)/checks
+CHECK_DIR     := $(TOP_TREE)/checks
 STAGE_DIR     := $(CHECK_DIR)/$(CHECK_STAGE)
 FLAT_DIR      := $(STAGE_DIR)/flat
 CHECK_MODES   := func shift
@@ -15,14 +38,15 @@ CHECK_CORNERS := SS FF
 LIMITED       := timeout $(CHECK_TIMEOUT)
 KIT_VERILOG   := $(PLATFORM_DIR)/verilog/stdcell
 KIT_MODELS    := $(sort $(wildcard $(KIT_VERILOG)/asap7sc7p5t_*.v)) $(KIT_VERILOG)/empty.v
-MACRO_MODELS  := $(sort $(wildcard sim/macros/*.v))
+MACRO_MODELS  := $(sort $(wildcard $(SOURCES)sim/macros/*.v))
+PACKAGE       := $(SOURCES)rtl/bseq_pkg.sv
 
 CHECKS := check-flat-timing check-clocks check-gray check-utilization check-slvt \
           check-reset-x check-scan-shift
 
 export CHECK_THREADS
 
-.PHONY: checks check-cases $(CHECKS)
+.PHONY: checks checks-eco check-cases $(CHECKS)
 
 # --------------------------------------------------------------------------
 # Layout inputs
@@ -30,7 +54,8 @@ export CHECK_THREADS
 
 # Layout files are named by absolute path, so that no check ever starts a
 # stage of the flow. A missing file stops its check.
-level_dir  = $(CURDIR)/$(BUILD)/$(1)/$(CHECK_STAGE)
+level_tree = $(if $(filter bseq_top,$(1)),$(TOP_TREE),$(BUILD))
+level_dir  = $(CURDIR)/$(call level_tree,$(1))/$(1)/$(CHECK_STAGE)
 level_def  = $(call level_dir,$(1))/$(1).def
 lower      = $(subst S,s,$(subst F,f,$(1)))
 
@@ -105,10 +130,17 @@ check-gray: $(foreach corner,$(CHECK_CORNERS),$(FLAT_func_$(corner)))
 # The targets are the starting utilizations of the floorplan, so they are
 # judged on the placed DEFs. The clock trees and hold repair add cells
 # afterwards, and the figures of the stage under check are only reported.
+# The ECO keeps the floorplan of release 1.0, so its band is judged on the
+# placed DEF of release 1.0 with the cell area that the ECO added to the
+# band of the stage.
+ifeq ($(ECO),1)
+UTILIZATION_CHANGE := --change $(CURDIR)/$(BUILD)/bseq_top/$(CHECK_STAGE)/bseq_top.def $(call level_def,bseq_top)
+endif
+
 check-utilization:
 	@mkdir -p $(STAGE_DIR)
 	@$(PYTHON) scripts/check_utilization.py --part-def $(BUILD)/bseq_part/place/bseq_part.def \
-	    --top-def $(BUILD)/bseq_top/place/bseq_top.def | tee $(STAGE_DIR)/utilization.rpt; \
+	    --top-def $(BUILD)/bseq_top/place/bseq_top.def $(UTILIZATION_CHANGE) | tee $(STAGE_DIR)/utilization.rpt; \
 	status=$${PIPESTATUS[0]}; \
 	$(PYTHON) scripts/check_utilization.py --report-only --part-def $(call level_def,bseq_part) \
 	    --top-def $(call level_def,bseq_top) | tee -a $(STAGE_DIR)/utilization.rpt; \
@@ -124,25 +156,26 @@ check-slvt:
 # --------------------------------------------------------------------------
 
 RESET_DIR     ?= $(CHECK_DIR)/reset_x
-RESET_RTL     ?= $(bseq_top_RTL)
-RESET_RUNS    ?= rtl gates
-SYNTH_NETLIST := $(foreach level,bseq_part bseq_top,$(CURDIR)/$(BUILD)/$(level)/synth/$(level).v)
+RESET_RTL     ?= $(TOP_RTL)
+RESET_BENCH   := $(SOURCES)tb/reset_xcheck_tb.sv
+SYNTH_NETLIST := $(foreach level,bseq_part bseq_top,$(CURDIR)/$(call level_tree,$(level))/$(level)/synth/$(level).v)
 KIT_LIBRARY   := $(foreach model,$(KIT_MODELS),$(SIM_LIBRARY) $(model))
+RESET_RUNS    ?= rtl gates
 
 # RTL, then the synthesized netlists with the kit's cell models
-$(RESET_DIR)/rtl.log: $(RESET_RTL) sim/kit_cells.sv $(MACRO_MODELS) tb/reset_xcheck_tb.sv
+$(RESET_DIR)/rtl.log: $(RESET_RTL) $(SOURCES)sim/kit_cells.sv $(MACRO_MODELS) $(RESET_BENCH)
 	@mkdir -p $(@D)
 	@echo "four-state reset, RTL"
-	@$(LIMITED) $(SIM_RUN) $(RESET_RTL) sim/kit_cells.sv $(MACRO_MODELS) tb/reset_xcheck_tb.sv \
+	@$(LIMITED) $(SIM_RUN) $(RESET_RTL) $(SOURCES)sim/kit_cells.sv $(MACRO_MODELS) $(RESET_BENCH) \
 	    $(SIM_TOP) reset_xcheck_tb > $@.part 2>&1 || { tail -20 $@.part; exit 1; }
 	@mv $@.part $@
 
-$(RESET_DIR)/gates.log: $(SYNTH_NETLIST) $(MACRO_MODELS) tb/reset_xcheck_tb.sv scripts/scan_cell_aliases.py
+$(RESET_DIR)/gates.log: $(SYNTH_NETLIST) $(MACRO_MODELS) $(RESET_BENCH) scripts/scan_cell_aliases.py
 	@mkdir -p $(@D)
 	@echo "four-state reset, synthesized netlists"
 	@$(PYTHON) scripts/scan_cell_aliases.py $(@D)/aliases.v --kit $(KIT_MODELS) --netlists $(SYNTH_NETLIST)
-	@$(LIMITED) $(SIM_RUN) $(SIM_GATES) $(KIT_LIBRARY) $(@D)/aliases.v rtl/bseq_pkg.sv $(SYNTH_NETLIST) \
-	    $(MACRO_MODELS) tb/reset_xcheck_tb.sv $(SIM_TOP) reset_xcheck_tb > $@.part 2>&1 \
+	@$(LIMITED) $(SIM_RUN) $(SIM_GATES) $(KIT_LIBRARY) $(@D)/aliases.v $(PACKAGE) $(SYNTH_NETLIST) \
+	    $(MACRO_MODELS) $(RESET_BENCH) $(SIM_TOP) reset_xcheck_tb > $@.part 2>&1 \
 	    || { tail -20 $@.part; exit 1; }
 	@mv $@.part $@
 
@@ -163,7 +196,7 @@ SCAN_NETLISTS := $(SCAN_PART) $(SCAN_TOP)
 
 # The chains are traced first, and the simulation runs even when the trace
 # finds a break, so that a broken chain is seen in both.
-check-scan-shift: $(SCAN_NETLISTS) $(MACRO_MODELS) tb/scan_shift_tb.sv
+check-scan-shift: $(SCAN_NETLISTS) $(MACRO_MODELS) $(SOURCES)tb/scan_shift_tb.sv
 	@mkdir -p $(SCAN_DIR)
 	@echo "scan shift, $(CHECK_STAGE) netlists"
 	@status=0; \
@@ -173,8 +206,8 @@ check-scan-shift: $(SCAN_NETLISTS) $(MACRO_MODELS) tb/scan_shift_tb.sv
 	test -f $(SCAN_DIR)/chains.args || exit 1; \
 	$(PYTHON) scripts/scan_cell_aliases.py $(SCAN_DIR)/aliases.v --kit $(KIT_MODELS) \
 	    --netlists $(SCAN_NETLISTS) || exit 1; \
-	$(LIMITED) $(SIM_RUN) $(SIM_GATES) $(KIT_LIBRARY) $(SCAN_DIR)/aliases.v rtl/bseq_pkg.sv $(SCAN_NETLISTS) \
-	    $(MACRO_MODELS) tb/scan_shift_tb.sv $(SIM_TOP) scan_shift_tb $(SIM_ARGS_FILE) $(SCAN_DIR)/chains.args \
+	$(LIMITED) $(SIM_RUN) $(SIM_GATES) $(KIT_LIBRARY) $(SCAN_DIR)/aliases.v $(PACKAGE) $(SCAN_NETLISTS) \
+	    $(MACRO_MODELS) $(SOURCES)tb/scan_shift_tb.sv $(SIM_TOP) scan_shift_tb $(SIM_ARGS_FILE) $(SCAN_DIR)/chains.args \
 	    > $(SCAN_DIR)/sim.log 2>&1 || status=1; \
 	$(PYTHON) scripts/check_sim_log.py $(SCAN_DIR)/sim.log --name scan_shift --results 36 || status=1; \
 	exit $$status
@@ -190,8 +223,11 @@ checks:
 	    echo "== $$check"; \
 	    $(MAKE) --no-print-directory $$check || { status=1; failed="$$failed $$check"; }; \
 	done; \
-	if test $$status -eq 0; then echo "checks: PASS"; else echo "checks: FAIL$$failed"; fi; \
+	if test $$status -eq 0; then echo "$(CHECKS_NAME): PASS"; else echo "$(CHECKS_NAME): FAIL$$failed"; fi; \
 	exit $$status
+
+checks-eco:
+	@$(MAKE) --no-print-directory checks ECO=1
 
 # --------------------------------------------------------------------------
 # Bad inputs
@@ -201,7 +237,8 @@ checks:
 # given here. The Gray and scan cases break a copy of the stage's own
 # report or partition netlist. Until the read pointer is in the layout,
 # the Gray cases copy the write pointer rows as its stand-in, and the
-# completed report must pass.
+# completed report must pass. With ECO=1 the cases read the ECO's
+# reports and netlists, and the band's change gets a case of its own.
 CASES    := tests/cases
 CASE_DIR := $(CHECK_DIR)/cases
 
@@ -253,4 +290,10 @@ check-cases: $(FLAT_func_SS)
 	if cmp -s $(SCAN_PART) $(CASE_DIR)/bseq_part.v; then echo "scan-shift: the case cut nothing"; status=1; fi; \
 	expect scan-shift "chain 3 length -1" $(MAKE) --no-print-directory check-scan-shift \
 	    SCAN_PART=$(CASE_DIR)/bseq_part.v SCAN_DIR=$(CASE_DIR)/scan; \
+	if test "$(ECO)" = 1; then \
+	    awk -f $(CASES)/utilization/copy_cells.awk $(call level_def,bseq_top) > $(CASE_DIR)/bseq_top.def; \
+	    expect utilization-change "FAIL band utilization" $(PYTHON) scripts/check_utilization.py \
+	        --levels bseq_top --top-def $(BUILD)/bseq_top/place/bseq_top.def \
+	        --change $(word 2,$(UTILIZATION_CHANGE)) $(CASE_DIR)/bseq_top.def; \
+	fi; \
 	exit $$status

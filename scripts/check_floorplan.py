@@ -133,33 +133,32 @@ def standard_cell(master):
     return "ASAP7_75t" in master
 
 
-def check_utilization(design, sizes, settings, level, failures, notes):
-    name = "part_utilization" if level == "bseq_part" else "band_utilization"
-    target = float(setting(settings, name)[0])
+def utilization_region(design, sizes, level):
+    """Region of a level's utilization, its macro area and its name."""
     if not design["rows"]:
         raise CheckError("DEF has no rows")
     if level == "bseq_part":
         rows_y = [row[1] for row in design["rows"]]
         core = (min(row[0] for row in design["rows"]), min(rows_y),
                 max(row[2] for row in design["rows"]), max(rows_y) + 0.27)
-        region = core
-        macro_area = 0.0
-        name = "partition"
-    else:
-        parts = sorted((c for c in design["components"] if c["master"] == "bseq_part"),
-                       key=lambda c: c["y"])
-        if len(parts) != 4:
-            raise CheckError(f"expected four partitions, found {len(parts)}")
-        low = footprint(parts[1], sizes)
-        high = footprint(parts[2], sizes)
-        core_x0 = min(row[0] for row in design["rows"])
-        core_x1 = max(row[2] for row in design["rows"])
-        region = (core_x0, low[3], core_x1, high[1])
-        macro_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1]
-                         for c in design["components"] if c["master"] in SRAM_MASTERS)
-        name = "band"
+        return core, 0.0, "partition"
+    parts = sorted((c for c in design["components"] if c["master"] == "bseq_part"),
+                   key=lambda c: c["y"])
+    if len(parts) != 4:
+        raise CheckError(f"expected four partitions, found {len(parts)}")
+    low = footprint(parts[1], sizes)
+    high = footprint(parts[2], sizes)
+    core_x0 = min(row[0] for row in design["rows"])
+    core_x1 = max(row[2] for row in design["rows"])
+    region = (core_x0, low[3], core_x1, high[1])
+    macro_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1]
+                     for c in design["components"] if c["master"] in SRAM_MASTERS)
+    return region, macro_area, "band"
+
+
+def cell_area(design, sizes, region):
     x0, y0, x1, y1 = region
-    cell_area = 0.0
+    area = 0.0
     for component in design["components"]:
         if not standard_cell(component["master"]) or component["status"] is None:
             continue
@@ -169,10 +168,18 @@ def check_utilization(design, sizes, settings, level, failures, notes):
         center_x = component["x"] + width / 2
         center_y = component["y"] + height / 2
         if x0 <= center_x <= x1 and y0 <= center_y <= y1:
-            cell_area += width * height
+            area += width * height
+    return area
+
+
+def check_utilization(design, sizes, settings, level, failures, notes, added_area=0.0):
+    target = float(setting(settings, "part_utilization" if level == "bseq_part" else "band_utilization")[0])
+    region, macro_area, name = utilization_region(design, sizes, level)
+    x0, y0, x1, y1 = region
+    cells = cell_area(design, sizes, region) + added_area
     area = (x1 - x0) * (y1 - y0)
-    utilization = (cell_area + macro_area) / area
-    notes.append(f"{name} {x1 - x0:.2f} x {y1 - y0:.2f} um, cells {cell_area:.0f} um2, "
+    utilization = (cells + macro_area) / area
+    notes.append(f"{name} {x1 - x0:.2f} x {y1 - y0:.2f} um, cells {cells:.0f} um2, "
                  f"macros {macro_area:.0f} um2, utilization {100 * utilization:.1f}% "
                  f"(target {100 * target:.0f}%)")
     if abs(utilization - target) > UTILIZATION_TOLERANCE:
