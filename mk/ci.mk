@@ -5,9 +5,9 @@
 SIGNOFF ?= signoff
 CI_OUT  := $(BUILD)/ci
 
-.PHONY: ci ci-model ci-bench ci-route ci-early
+.PHONY: ci ci-model ci-bench ci-route ci-early ci-eco ci-eco-bench ci-eco-flow ci-eco-route
 
-ci: ci-model ci-bench ci-flow ci-route equiv ci-early
+ci: ci-model ci-bench ci-flow ci-route equiv ci-early ci-eco
 
 # reference model and generated table
 ci-model:
@@ -27,3 +27,22 @@ ci-early: ci-flow
 ci-route: ci-flow
 	$(PYTHON) scripts/check_route.py bseq_part
 	$(PYTHON) scripts/check_route.py bseq_top
+
+# --------------------------------------------------------------------------
+# ECO of the top
+# --------------------------------------------------------------------------
+
+# The ECO's stages run up to its final database, which the route check and
+# the proof read. Its GDS, views and picture are left to make signoff.
+ci-eco: ci-eco-bench ci-eco-route equiv-top-eco
+
+# bench, coverage and mutants on the patched RTL
+ci-eco-bench:
+	$(MAKE) --no-print-directory eco-src
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/bench_eco
+
+ci-eco-flow: ci-flow
+	$(MAKE) --no-print-directory eco-src eco-top-synth eco-top-final
+
+ci-eco-route: ci-eco-flow
+	$(PYTHON) scripts/check_route.py bseq_top --build $(BUILD)/eco --name bseq_top-eco

@@ -76,9 +76,11 @@ def main():
     parser.add_argument("level")
     parser.add_argument("--build", default="build")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--name", help="sign-off name of the layout in signoff/pending, the level by default")
     args = parser.parse_args()
 
     level = args.level
+    name = args.name or level
     failures = []
     try:
         keys = read_pending(args.pending)
@@ -86,22 +88,22 @@ def main():
         unrouted = unrouted_nets(f"{args.build}/{level}/final/{level}.def")
         slacks = read_slack(f"{args.build}/{level}/final/clock_slack.rpt")
     except (CheckError, OSError, ValueError) as error:
-        print(f"check_route: {level}: cannot check: {error}")
+        print(f"check_route: {name}: cannot check: {error}")
         return 1
 
-    print(f"check_route: {level}: {markers} router markers, {len(unrouted)} unrouted nets")
-    if markers and not listed(keys, level, "routing"):
+    print(f"check_route: {name}: {markers} router markers, {len(unrouted)} unrouted nets")
+    if markers and not listed(keys, name, "routing"):
         failures.append(f"{markers} router markers")
-    if unrouted and not listed(keys, level, "routing"):
+    if unrouted and not listed(keys, name, "routing"):
         failures.append(f"{len(unrouted)} unrouted nets, such as {unrouted[0]}")
     for clock, kind, wns in slacks:
-        print(f"check_route: {level}: {clock} {kind} {wns:+.1f} ps")
-        if wns < 0 and not listed(keys, level, "slack"):
+        print(f"check_route: {name}: {clock} {kind} {wns:+.1f} ps")
+        if wns < 0 and not listed(keys, name, "slack"):
             failures.append(f"{clock} {kind} slack {wns:+.1f} ps")
 
     for failure in failures:
-        print(f"check_route: {level}: FAIL {failure}")
-    print(f"check_route: {level}: {'FAIL' if failures else 'PASS'}")
+        print(f"check_route: {name}: FAIL {failure}")
+    print(f"check_route: {name}: {'FAIL' if failures else 'PASS'}")
     return 1 if failures else 0
 
 
