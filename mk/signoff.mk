@@ -4,16 +4,29 @@
 
 SIGNOFF       ?= signoff
 SIGNOFF_FLAGS ?=
+ECO_CONFIG    ?= signoff/bseq_top_eco.toml
 
-.PHONY: signoff
+.PHONY: signoff signoff-eco
 
 # The levels are signed off one at a time, the partition first, because the
-# top's levels check reads the partition's report. Every step runs, and the
-# target fails if any of them failed. SIGNOFF_FLAGS=--record writes the
+# top's levels check reads the partition's report. The ECO of the top comes
+# last, since its levels check reads the same report. Every step runs, and
+# the target fails if any of them failed. SIGNOFF_FLAGS=--record writes the
 # run's figures to runs/signoff.csv.
 signoff: part top
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/bseq_part.toml || status=1; \
 	$(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/bseq_top.toml || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	exit $$status
+
+# An ECO that does not build is not judged, so that no sign-off or check
+# reads the outputs of an earlier build.
+signoff-eco:
+	@$(MAKE) --no-print-directory eco-src eco-top-synth eco-top eco-top-views \
+	    || { echo "signoff-eco: the ECO did not build, its sign-off and checks did not run"; exit 1; }
+	@status=0; \
+	$(SIGNOFF) run $(SIGNOFF_FLAGS) $(ECO_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory checks-eco || status=1; \
 	exit $$status
