@@ -20,51 +20,99 @@ equiv: equiv-part equiv-top
 # folder, so it runs in the resolved build folder with its inputs in in/.
 # Scan outputs are taken off both sides, because the stitched chains drive
 # them from flops while the RTL ties them to 0. Only exit 0 passes.
-#
-# Arguments: level, rule, options of the golden, the database, the variable
-# that lists the RTL, the job and its folder under build/equiv.
 define equiv_level
-$(7)_WORK = $$(realpath $(BUILD))/equiv/$(7)
+$(1)_WORK = $$(realpath $(BUILD))/equiv/$(1)
 
-equiv-$(2): $(4) $$($(5)) tools/equiv/$(6).yaml scripts/write_netlist.tcl scripts/drop_ports.py
-	@echo "equivalence of $(1) at $(EQUIV_STAGE)$(if $(filter-out $(1),$(7)), ($(7)))"
-	@test -n "$$($(5))" || { echo "equiv-$(2): no RTL listed for $(7)"; exit 1; }
-	@rm -rf $(EQUIV_DIR)/$(7)
-	@mkdir -p $(EQUIV_DIR)/$(7)/in
+equiv-$(2): $(BUILD)/$(1)/$(EQUIV_STAGE)/$(1).odb $$($(1)_RTL) tools/equiv/$(1).yaml \
+            scripts/write_netlist.tcl scripts/drop_ports.py
+	@echo "equivalence of $(1) at $(EQUIV_STAGE)"
+	@rm -rf $(EQUIV_DIR)/$(1)
+	@mkdir -p $(EQUIV_DIR)/$(1)/in
 
-	@DESIGN=$(1) DATABASE=$(4) NETLIST=$$($(7)_WORK)/in/$(1).full.v \
-	    $(PNR_RUN) scripts/write_netlist.tcl > $$($(7)_WORK)/netlist.log 2>&1 \
-	    || { tail -20 $$($(7)_WORK)/netlist.log; exit 1; }
-	@$(PYTHON) scripts/drop_ports.py $$($(7)_WORK)/in/$(1).full.v --top $(1) --port scan_out \
-	    -o $$($(7)_WORK)/in/$(1).v
+	@DESIGN=$(1) STAGE=$(EQUIV_STAGE) NETLIST=$$($(1)_WORK)/in/$(1).full.v \
+	    $(PNR_RUN) scripts/write_netlist.tcl > $$($(1)_WORK)/netlist.log 2>&1 \
+	    || { tail -20 $$($(1)_WORK)/netlist.log; exit 1; }
+	@$(PYTHON) scripts/drop_ports.py $$($(1)_WORK)/in/$(1).full.v --top $(1) --port scan_out \
+	    -o $$($(1)_WORK)/in/$(1).v
 
 	@$(SYNTH_CMD) ref --top $(1) $$(addprefix --lib ,$$(EQUIV_LIBS)) $(3) --remove-port scan_out \
-	    --findings $$($(7)_WORK)/in/ref.findings -o $$($(7)_WORK)/in/ref.v $$($(5)) \
-	    > $$($(7)_WORK)/ref.log 2>&1 || { tail -20 $$($(7)_WORK)/ref.log; exit 1; }
+	    --findings $$($(1)_WORK)/in/ref.findings -o $$($(1)_WORK)/in/ref.v $$($(1)_RTL) \
+	    > $$($(1)_WORK)/ref.log 2>&1 || { tail -20 $$($(1)_WORK)/ref.log; exit 1; }
 
 	@libs="$$(foreach lib,$$(EQUIV_LIBS),'$$(lib)',)"; \
 	sed -e "s|@LIBERTY@|$$$${libs%,}|" -e "s|@WALL@|$(EQUIV_WALL)|" \
-	    -e "s|@HINTS@|$$(realpath $(dir $(4))../synth/stages)|" \
-	    -e "s|@RELEASE_HINTS@|$$(realpath $(BUILD)/$(1)/synth/stages)|" \
-	    tools/equiv/$(6).yaml > $$($(7)_WORK)/job.yaml
+	    -e "s|@HINTS@|$$(realpath $(BUILD)/$(1)/synth/stages)|" \
+	    tools/equiv/$(1).yaml > $$($(1)_WORK)/job.yaml
 
-	@cd $$($(7)_WORK) && $(TIME) timeout $$$$(($(EQUIV_WALL) + 120)) $(EQUIV_CMD) --config job.yaml \
+	@cd $$($(1)_WORK) && $(TIME) timeout $$$$(($(EQUIV_WALL) + 120)) $(EQUIV_CMD) --config job.yaml \
 	    > run.log 2>&1; status=$$$$?; \
 	grep -o "Verdict: .*" run.log || tail -5 run.log; tail -1 run.log; \
-	$(if $(8),echo " $(8) " | grep -q " $$$$status ",test $$$$status -eq 0)
+	test $$$$status -eq 0
 endef
 
-level_database = $(BUILD)/$(1)/$(EQUIV_STAGE)/$(1).odb
+$(eval $(call equiv_level,bseq_part,part,))
+$(eval $(call equiv_level,bseq_top,top,--blackbox bseq_part))
 
-$(eval $(call equiv_level,bseq_part,part,,$(call level_database,bseq_part),bseq_part_RTL,bseq_part,bseq_part))
-$(eval $(call equiv_level,bseq_top,top,--blackbox bseq_part,$(call level_database,bseq_top),bseq_top_RTL,bseq_top,bseq_top))
+# --------------------------------------------------------------------------
+# Proof of the ECO
+# --------------------------------------------------------------------------
 
-# The ECO's final database against the patched RTL. Most of its netlist
-# comes from the synthesis of release 1.0, so the job takes the hints of
-# both syntheses.
+# The ECO's final netlist holds gates of both syntheses, and a proof of it
+# straight against the patched RTL finds no relation between the registers
+# within its budget. The proof therefore goes through the ECO's synthesized
+# netlist: the RTL against that netlist, then that netlist against the
+# final database, each with its own job. Both claim mode replace, so the
+# final netlist replaces the RTL. The second proof passes with the exit
+# statuses given as the last argument.
+ECO_SYNTH    ?= $(BUILD)/eco/bseq_top/synth/bseq_top.v
 ECO_DATABASE ?= $(BUILD)/eco/bseq_top/$(EQUIV_STAGE)/bseq_top.odb
 
-$(eval $(call equiv_level,bseq_top,top-eco,--blackbox bseq_part,$(ECO_DATABASE),ECO_TOP_RTL,bseq_top_eco,bseq_top_eco))
+define equiv_eco
+$(3)_WORK = $$(realpath $(BUILD))/equiv/$(3)
+
+equiv-$(1): $(2) $(ECO_SYNTH) $(ECO_TOP_RTL) tools/equiv/bseq_top_eco.yaml tools/equiv/bseq_top_eco_layout.yaml \
+            scripts/write_netlist.tcl scripts/drop_ports.py
+	@echo "equivalence of bseq_top at $(EQUIV_STAGE) ($(3)), through the ECO's synthesized netlist"
+	@test -n "$(ECO_TOP_RTL)" || { echo "equiv-$(1): $(ECO_DESIGN) lists no RTL"; exit 1; }
+	@rm -rf $(EQUIV_DIR)/$(3)
+	@mkdir -p $(EQUIV_DIR)/$(3)/in
+
+	@DESIGN=bseq_top DATABASE=$(2) NETLIST=$$($(3)_WORK)/in/bseq_top.full.v \
+	    $(PNR_RUN) scripts/write_netlist.tcl > $$($(3)_WORK)/netlist.log 2>&1 \
+	    || { tail -20 $$($(3)_WORK)/netlist.log; exit 1; }
+	@$(PYTHON) scripts/drop_ports.py $$($(3)_WORK)/in/bseq_top.full.v --top bseq_top --port scan_out \
+	    -o $$($(3)_WORK)/in/bseq_top.v
+	@$(PYTHON) scripts/drop_ports.py $(ECO_SYNTH) --top bseq_top --port scan_out -o $$($(3)_WORK)/in/synth.v
+
+	@$(SYNTH_CMD) ref --top bseq_top $$(addprefix --lib ,$$(EQUIV_LIBS)) --blackbox bseq_part --remove-port scan_out \
+	    --findings $$($(3)_WORK)/in/ref.findings -o $$($(3)_WORK)/in/ref.v $(ECO_TOP_RTL) \
+	    > $$($(3)_WORK)/ref.log 2>&1 || { tail -20 $$($(3)_WORK)/ref.log; exit 1; }
+
+	@libs="$$(foreach lib,$$(EQUIV_LIBS),'$$(lib)',)"; \
+	for step in synth layout; do \
+	    job=tools/equiv/bseq_top_eco$$$$(test $$$$step = synth || echo _$$$$step).yaml; \
+	    sed -e "s|@LIBERTY@|$$$${libs%,}|" -e "s|@WALL@|$(EQUIV_WALL)|" \
+	        -e "s|@HINTS@|$$(realpath $(dir $(ECO_SYNTH))stages)|" \
+	        -e "s|@RELEASE_HINTS@|$$(realpath $(BUILD)/bseq_top/synth/stages)|" \
+	        $$$$job > $$($(3)_WORK)/job_$$$$step.yaml || exit 1; \
+	done
+
+	@cd $$($(3)_WORK) && status=0; \
+	for step in synth layout; do \
+	    $(TIME) timeout $$$$(($(EQUIV_WALL) + 120)) $(EQUIV_CMD) --config job_$$$$step.yaml \
+	        > run_$$$$step.log 2>&1; result=$$$$?; \
+	    echo "$$$$step: $$$$(grep -o "Verdict: .*" run_$$$$step.log || tail -5 run_$$$$step.log)"; \
+	    tail -1 run_$$$$step.log; \
+	    if test $$$$step = synth; then \
+	        test $$$$result -eq 0 || { status=1; break; }; \
+	    else \
+	        echo " $(4) " | grep -q " $$$$result " || status=1; \
+	    fi; \
+	done; \
+	exit $$$$status
+endef
+
+$(eval $(call equiv_eco,top-eco,$(ECO_DATABASE),bseq_top_eco,0))
 
 # --------------------------------------------------------------------------
 # Bad input
@@ -87,6 +135,6 @@ equiv-bad: equiv-part tests/cases/break_gate.py
 	grep -o "Verdict: .*" run.log || tail -5 run.log; tail -1 run.log; \
 	test $$status -eq 1 -o $$status -eq 2
 
-# The release top, which lacks the change, against the patched RTL. The
-# proof must end in exit 1 or 2.
-$(eval $(call equiv_level,bseq_top,top-eco-bad,--blackbox bseq_part,$(call level_database,bseq_top),ECO_TOP_RTL,bseq_top_eco,bseq_top_eco_bad,1 2))
+# The release's final database, which lacks the change, in place of the
+# ECO's. Its second proof must end in exit 1 or 2.
+$(eval $(call equiv_eco,top-eco-bad,$(BUILD)/bseq_top/$(EQUIV_STAGE)/bseq_top.odb,bseq_top_eco_bad,1 2))
