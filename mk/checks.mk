@@ -238,7 +238,8 @@ checks-eco:
 # report or partition netlist. Until the read pointer is in the layout,
 # the Gray cases copy the write pointer rows as its stand-in, and the
 # completed report must pass. With ECO=1 the cases read the ECO's
-# reports and netlists, and the band's change gets a case of its own.
+# reports and netlists, and the band's change and the scan chain through a
+# new flop get cases of their own.
 CASES    := tests/cases
 CASE_DIR := $(CHECK_DIR)/cases
 
@@ -295,5 +296,9 @@ check-cases: $(FLAT_func_SS)
 	    expect utilization-change "FAIL band utilization" $(PYTHON) scripts/check_utilization.py \
 	        --levels bseq_top --top-def $(BUILD)/bseq_top/place/bseq_top.def \
 	        --change $(word 2,$(UTILIZATION_CHANGE)) $(CASE_DIR)/bseq_top.def; \
+	    awk -f $(CASES)/scan_shift/cut_new_flop.awk $(SCAN_TOP) > $(CASE_DIR)/bseq_top.v; \
+	    if cmp -s $(SCAN_TOP) $(CASE_DIR)/bseq_top.v; then echo "scan-shift-eco: the case cut nothing"; status=1; fi; \
+	    expect scan-shift-eco "ends after" $(MAKE) --no-print-directory check-scan-shift \
+	        SCAN_TOP=$(CASE_DIR)/bseq_top.v SCAN_DIR=$(CASE_DIR)/scan_eco; \
 	fi; \
 	exit $$status
