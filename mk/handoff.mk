@@ -13,6 +13,14 @@ HANDOFF_CHECKS := $(foreach corner,$(HANDOFF_CORNERS),handoff-timing-part-$(corn
                   handoff-layout-part handoff-layout-top \
                   $(foreach mode,$(HANDOFF_MODES),handoff-sdc-part-$(mode) handoff-sdc-top-$(mode))
 
+# The ECO's top goes out beside the release views as bseq_top-eco, with the
+# release partition. Its steps and checks run with ECO=1, and the checks of
+# the partition alone are not repeated.
+TOP_HANDOFF          := $(if $(filter 1,$(ECO)),bseq_top-eco,bseq_top)
+HANDOFF_ECO_STEPS    := handoff-top handoff-gray-top
+HANDOFF_ECO_CHECKS   := $(filter-out handoff-sdc-part-%,$(HANDOFF_CHECKS))
+handoff_name          = $(if $(filter bseq_top,$(1)),$(TOP_HANDOFF),$(1))
+
 .PHONY: handoff handoff-check handoff-cases $(HANDOFF_STEPS) $(HANDOFF_CHECKS)
 
 # --------------------------------------------------------------------------
@@ -23,11 +31,13 @@ HANDOFF_CHECKS := $(foreach corner,$(HANDOFF_CORNERS),handoff-timing-part-$(corn
 # named by absolute path, so that no stage of the flow starts from here
 # (make part top builds them). A level whose views were written from
 # another final database, or whose GDS is older than it, is refused.
-built        = $(CURDIR)/$(BUILD)/$(1)/$(2)
+built        = $(CURDIR)/$(call level_tree,$(1))/$(1)/$(2)
+tree_suffix  = $(patsubst $(BUILD)%,%,$(call level_tree,$(1)))
+flow_rule    = $(if $(call tree_suffix,$(1)),eco-$(2),$(2))
 HANDOFF_KEYS ?= $(BUILD)
 
 define handoff_level
-$(1)_OUT   := $(HANDOFF_DIR)/$(1)
+$(1)_OUT   := $(HANDOFF_DIR)/$(call handoff_name,$(1))
 $(1)_FILES := $$($(1)_OUT)/gds/$(1).gds $$($(1)_OUT)/lef/$(1).lef \
     $(foreach corner,$(HANDOFF_CORNERS),$$($(1)_OUT)/lib/$(1)_$(corner).lib $$($(1)_OUT)/spef/$(1)_$(corner).spef) \
     $(foreach mode,$(HANDOFF_MODES),$$($(1)_OUT)/sdc/$(1).$(mode).sdc) \
@@ -35,13 +45,14 @@ $(1)_FILES := $$($(1)_OUT)/gds/$(1).gds $$($(1)_OUT)/lef/$(1).lef \
 
 .PHONY: handoff-fresh-$(2)
 handoff-fresh-$(2):
-	@recorded=$$$$(awk '$$$$2 == "build/$(1)/final/$(1).odb" {print $$$$3}' $(HANDOFF_KEYS)/$(1)/keys/views.key 2>/dev/null); \
+	@recorded=$$$$(awk '$$$$2 == "$(call level_tree,$(1))/$(1)/final/$(1).odb" {print $$$$3}' \
+	    $(HANDOFF_KEYS)$(call tree_suffix,$(1))/$(1)/keys/views.key 2>/dev/null); \
 	present=$$$$(sha256sum $(call built,$(1),final/$(1).odb) | cut -d' ' -f1); \
 	if test -z "$$$$recorded" -o "$$$$recorded" != "$$$$present"; then \
-	    echo "handoff: the views of $(1) do not belong to its final database, run make $(2)-views"; exit 1; \
+	    echo "handoff: the views of $(call handoff_name,$(1)) do not belong to its final database, run make $(call flow_rule,$(1),$(2))-views"; exit 1; \
 	fi; \
 	if test $(call built,$(1),final/$(1).odb) -nt $(call built,$(1),final/$(1).gds); then \
-	    echo "handoff: the GDS of $(1) is older than its final database, run make $(2)-gds"; exit 1; \
+	    echo "handoff: the GDS of $(call handoff_name,$(1)) is older than its final database, run make $(call flow_rule,$(1),$(2))-gds"; exit 1; \
 	fi
 
 $$($(1)_OUT)/gds/%: $(call built,$(1),final/%) | handoff-fresh-$(2)
@@ -65,18 +76,21 @@ $$($(1)_OUT)/sdc/%: $(call built,$(1),views/%) | handoff-fresh-$(2)
 	@cp $$< $$@
 
 # Logic netlist for simulation and timing, supply netlist for LVS
+$(1)_LOGS := $(HANDOFF_WORK)/$(call handoff_name,$(1))
+
 $$($(1)_OUT)/netlist/$(1).v: $(call built,$(1),final/$(1).odb) scripts/write_netlist.tcl | handoff-fresh-$(2)
-	@mkdir -p $$(@D) $(HANDOFF_WORK)/$(1)
-	@echo "logic netlist of $(1)"
-	@DESIGN=$(1) STAGE=final NETLIST=$$@.part $(PNR_RUN) scripts/write_netlist.tcl \
-	    > $(HANDOFF_WORK)/$(1)/netlist.log 2>&1 || { tail -20 $(HANDOFF_WORK)/$(1)/netlist.log; exit 1; }
+	@mkdir -p $$(@D) $$($(1)_LOGS)
+	@echo "logic netlist of $(call handoff_name,$(1))"
+	@DESIGN=$(1) DATABASE=$(call built,$(1),final/$(1).odb) NETLIST=$$@.part $(PNR_RUN) scripts/write_netlist.tcl \
+	    > $$($(1)_LOGS)/netlist.log 2>&1 || { tail -20 $$($(1)_LOGS)/netlist.log; exit 1; }
 	@mv $$@.part $$@
 
 $$($(1)_OUT)/netlist/$(1).pg.v: $(call built,$(1),final/$(1).odb) scripts/write_netlist.tcl | handoff-fresh-$(2)
-	@mkdir -p $$(@D) $(HANDOFF_WORK)/$(1)
-	@echo "supply netlist of $(1)"
-	@DESIGN=$(1) STAGE=final SUPPLY_PINS=1 NETLIST=$$@.part $(PNR_RUN) scripts/write_netlist.tcl \
-	    > $(HANDOFF_WORK)/$(1)/netlist_pg.log 2>&1 || { tail -20 $(HANDOFF_WORK)/$(1)/netlist_pg.log; exit 1; }
+	@mkdir -p $$(@D) $$($(1)_LOGS)
+	@echo "supply netlist of $(call handoff_name,$(1))"
+	@DESIGN=$(1) DATABASE=$(call built,$(1),final/$(1).odb) SUPPLY_PINS=1 NETLIST=$$@.part \
+	    $(PNR_RUN) scripts/write_netlist.tcl > $$($(1)_LOGS)/netlist_pg.log 2>&1 \
+	    || { tail -20 $$($(1)_LOGS)/netlist_pg.log; exit 1; }
 	@mv $$@.part $$@
 
 handoff-$(2): handoff-fresh-$(2) $$($(1)_FILES)
@@ -129,7 +143,10 @@ handoff:
 	for step in $(HANDOFF_STEPS); do \
 	    $(MAKE) --no-print-directory $$step || { status=1; failed="$$failed $$step"; }; \
 	done; \
-	for level in bseq_part bseq_top; do \
+	for step in $(HANDOFF_ECO_STEPS); do \
+	    $(MAKE) --no-print-directory $$step ECO=1 || { status=1; failed="$$failed $$step(ECO)"; }; \
+	done; \
+	for level in bseq_part bseq_top bseq_top-eco; do \
 	    test -d $(HANDOFF_DIR)/$$level || continue; \
 	    (cd $(HANDOFF_DIR)/$$level && find . -type f ! -name manifest.sha256 | sort | xargs sha256sum \
 	        > manifest.sha256); \
@@ -143,11 +160,11 @@ handoff:
 
 # Each session's log is judged by scripts/check_handoff.py. A warning that
 # names a file of the kit is counted and left, every other one fails.
-HANDOFF_LOGS  := $(HANDOFF_WORK)/check
+HANDOFF_LOGS  := $(HANDOFF_WORK)/check$(if $(filter 1,$(ECO)),-eco)
 STA_RUN       := $(LIMITED) sta -no_splash -exit
 JUDGE         := $(PYTHON) scripts/check_handoff.py --kit $(PLATFORM_DIR)
 PART_OUT      := $(HANDOFF_DIR)/bseq_part
-TOP_OUT       := $(HANDOFF_DIR)/bseq_top
+TOP_OUT       := $(HANDOFF_DIR)/$(TOP_HANDOFF)
 PART_LIB_BASE ?= $(PART_OUT)/lib/bseq_part
 TOP_SDC_BASE  ?= $(TOP_OUT)/sdc/bseq_top
 PART_LEF      ?= $(PART_OUT)/lef/bseq_part.lef
@@ -228,11 +245,15 @@ endef
 
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(mode))))
 
-# Every session runs, and the group fails if any one does.
+# Every session runs, and the group fails if any one does. The sessions
+# that hold the top run again on the ECO's views.
 handoff-check:
 	@status=0; failed=""; \
 	for check in $(HANDOFF_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || { status=1; failed="$$failed $$check"; }; \
+	done; \
+	for check in $(HANDOFF_ECO_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check ECO=1 || { status=1; failed="$$failed $$check(ECO)"; }; \
 	done; \
 	if test $$status -eq 0; then echo "handoff-check: PASS"; else echo "handoff-check: FAIL$$failed"; fi; \
 	exit $$status
@@ -242,8 +263,9 @@ handoff-check:
 # --------------------------------------------------------------------------
 
 # Each session must fail on a copy of its view with one fault, with the
-# message given here.
-HANDOFF_CASES := $(HANDOFF_WORK)/cases
+# message given here. With ECO=1 the sessions that hold the top read the
+# ECO's views, whose own key and abstract get cases as well.
+HANDOFF_CASES := $(HANDOFF_WORK)/cases$(if $(filter 1,$(ECO)),-eco)
 
 handoff-cases: $(PART_OUT)/sdc/bseq_part.func.sdc $(PART_OUT)/lef/bseq_part.lef $(PART_OUT)/lib/bseq_part_ss.lib
 	@mkdir -p $(HANDOFF_CASES); status=0; \
@@ -273,4 +295,15 @@ handoff-cases: $(PART_OUT)/sdc/bseq_part.func.sdc $(PART_OUT)/lef/bseq_part.lef 
 	    > $(HANDOFF_CASES)/bseq_part/keys/views.key; \
 	expect handoff-fresh "do not belong" $(MAKE) --no-print-directory handoff-fresh-part \
 	    HANDOFF_KEYS=$(HANDOFF_CASES); \
+	if test "$(ECO)" = 1; then \
+	    mkdir -p $(HANDOFF_CASES)/eco/bseq_top/keys; \
+	    sed -f $(CASES)/handoff/other_database.sed $(BUILD)/eco/bseq_top/keys/views.key \
+	        > $(HANDOFF_CASES)/eco/bseq_top/keys/views.key; \
+	    expect handoff-fresh-eco "do not belong" $(MAKE) --no-print-directory handoff-fresh-top \
+	        HANDOFF_KEYS=$(HANDOFF_CASES); \
+	    $(PYTHON) $(CASES)/handoff/drop_pin.py $(TOP_OUT)/lef/bseq_top.lef --pin reply_valid \
+	        -o $(HANDOFF_CASES)/bseq_top.lef || status=1; \
+	    expect handoff-layout-eco "reply_valid" $(MAKE) --no-print-directory handoff-layout-top \
+	        TOP_LEF=$(HANDOFF_CASES)/bseq_top.lef HANDOFF_LOGS=$(HANDOFF_CASES); \
+	fi; \
 	exit $$status
