@@ -15,6 +15,12 @@ the final layouts and fails if any one fails. ``make checks
 CHECK_STAGE=cts`` runs them on an earlier stage, with the wires estimated
 from the placement. ``make check-cases`` runs each check on its bad input
 under ``tests/cases``. Reports are written to ``build/checks/<stage>``.
+``make checks-eco`` runs the same checks on the ECO of the top for release
+1.1, with its layout from ``build/eco/bseq_top``, its RTL, testbench and
+models from the patched copy and the partition of release 1.0, and writes
+its reports to ``build/eco/checks``. Since the ECO keeps the floorplan, its
+band is judged on the placed DEF of release 1.0 with the cell area that the
+ECO adds to the band.
 
 1 Checks
 ========
@@ -187,7 +193,14 @@ check-reset-x          Die stand-in whose reply_valid has no reset    reset_xche
 check-scan-shift       Final partition netlist, scan_in[3] cut        scan_shift: chain 3 length -1 expected 0 FAIL
 check-scan-shift       Small netlists, lane chains on core_clk        chain 0 runs on core_clk, not lane_clk0 alone
 check-scan-shift       Placed netlists, not yet stitched              scan_shift: FAIL, 36 of 36 chains
+check-utilization      ECO layout with every logic cell placed        FAIL band utilization ... is outside ...
+                       twice (ECO=1)
+check-scan-shift       ECO netlist with the scan input of             chain ... ends after ... flops at net ...
+                       u_fetch[0].ahead[0] tied low (ECO=1)
 =====================  =============================================  ===============================================
+
+``make check-cases ECO=1`` runs every case on the ECO's reports and
+netlists, and adds the two ECO cases above.
 
 The Gray cases start from the final report with its write pointer rows
 copied as read pointer rows (``tests/cases/gray/read_pointer.awk``), since

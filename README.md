@@ -100,6 +100,11 @@ It runs the model's tests, the testbench with coverage and mutants through
 levels to GDS with its stage checks and the floorplan check, a check for
 router markers, unrouted nets and negative slack, the equivalence proof of
 each level's last netlist, and `signoff run --early` on each placed DEF.
+The ECO of the top for release 1.1 is tested in the same run. Its patched
+copy under `build/eco/src` gets the testbench with coverage and mutants,
+its stages run on the release's final database up to the ECO's final
+database, which the route check reads, and `make equiv-top-eco` proves its
+final netlist against the patched RTL.
 
 `make part` and `make top` build one level. Every stage restarts only when
 the content of its inputs changes. `make signoff` builds both levels to GDS,
@@ -107,7 +112,11 @@ runs the sign-off command on the partition and then on the top, and runs
 the project's own checks (`make checks`): flat timing, clock insertion and
 skew, the Gray-bus report, utilization, SLVT share, the four-state reset
 simulation and the scan shift simulation. `make signoff SIGNOFF_FLAGS=--record`
-also writes the run's figures to `runs/signoff.csv`. `make handoff` then
-collects the views of both levels under `build/handoff/` (listed in the
-Marquee-BSEQ Integration Notes, section 2), and `make handoff-check` reads
-them back as a chip team would.
+also writes the run's figures to `runs/signoff.csv`. `make signoff` then
+builds the ECO of the top (`make eco-top`), signs it off with
+`signoff/bseq_top_eco.toml` against the partition of release 1.0 and runs
+the same checks on it (`make checks-eco`, reports in `build/eco/checks`).
+`make handoff` then collects the views of both levels under
+`build/handoff/` (listed in the Marquee-BSEQ Integration Notes, section
+2), with the ECO's top beside them in `build/handoff/bseq_top-eco`, and
+`make handoff-check` reads them back as a chip team would.
