@@ -38,7 +38,7 @@ ci-eco: ci-eco-bench ci-eco-route equiv-top-eco
 
 # bench, coverage and mutants on the patched RTL
 ci-eco-bench:
-	$(MAKE) --no-print-directory eco-src
+	$(MAKE) --no-print-directory eco-src eco-design
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/bench_eco
 
 ci-eco-flow: ci-flow
