@@ -13,6 +13,8 @@ ci: ci-model ci-bench ci-flow ci-route equiv ci-early ci-eco
 ci-model:
 	$(PYTHON) -m pytest -q model/tests
 	$(PYTHON) scripts/gen_sine_table.py --check
+	$(PYTHON) scripts/gen_burst_cases.py --check
+	$(MAKE) --no-print-directory eco-design-check
 
 # bench, coverage and mutants on the RTL
 ci-bench:
@@ -34,9 +36,10 @@ ci-route: ci-flow
 
 # The ECO's stages run up to its final database, which the route check and
 # the proof read. Its GDS, views and picture are left to make signoff.
-ci-eco: ci-eco-bench ci-eco-route equiv-top-eco
+ci-eco: ci-eco-bench eco-bench ci-eco-route equiv-top-eco
 
-# bench, coverage and mutants on the patched RTL
+# bench, coverage and mutants on the patched RTL; eco-bench shows that the
+# new cases fail on the 1.0 RTL
 ci-eco-bench:
 	$(MAKE) --no-print-directory eco-src eco-design
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/bench_eco
