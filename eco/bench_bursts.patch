@@ -36,7 +36,7 @@
                   $time, test_name, short_gates[i].channel, short_gates[i].cycle, cut, span);
 --- a/tb/tests_bursts.svh
 +++ b/tb/tests_bursts.svh
-@@ -0,0 +1,171 @@
+@@ -0,0 +1,172 @@
 +// ============================================================================
 +// tests_bursts.svh -- start bursts and the envelope bandwidth rule
 +// ============================================================================
@@ -207,6 +207,7 @@
 +    play_burst_cases("tests/cases/bursts/boundary.txt", "limits_at_rule", 1'b0);
 +    play_burst_cases("tests/cases/bursts/boundary.txt", "limits_over_rule", 1'b1);
 +    play_burst_cases("tests/cases/bursts/youngest.txt", "limits_youngest_at_rule", 1'b0);
++    play_burst_cases("tests/cases/bursts/lost.txt", "limits_youngest_lost", 1'b1);
 +  endtask
 --- a/tb/tests_limits.svh
 +++ b/tb/tests_limits.svh

@@ -2,7 +2,7 @@
 # ============================================================================
 # gen_burst_cases.py -- writes the envelope bandwidth case files
 # ============================================================================
-"""Write schedules.txt, boundary.txt and youngest.txt in tests/cases/bursts,
+"""Write schedules.txt, boundary.txt, youngest.txt and lost.txt in tests/cases/bursts,
 or with --check exit 1 when a committed file differs from what this script
 writes."""
 
@@ -82,13 +82,34 @@ def youngest_last():
     return text
 
 
+def youngest_lost():
+    # One word over the rule with each channel in turn as the youngest gate,
+    # which the model names as the one lost. Its start comes 3, 7 or 11
+    # cycles after six others, so that it runs short at both entries of its
+    # continuation FIFO.
+    words = 48
+    text = HEADER
+    for part in range(PARTS):
+        for late in range(7):
+            others = [channel for channel in range(7) if channel != late]
+            for offset, phase in ((3, 0), (7, 1), (11, 1)):
+                gates = [Gate(part, channel, 0, 0, words) for channel in others] + [Gate(part, late, offset, 0, words)]
+                lost = predict_underrun(gates)
+                if meets_rule(gates) or lost != [gates[-1]]:
+                    raise SystemExit(f"p{part}_lost{late}: the model does not lose channel {late}")
+                for gate in gates:
+                    text += line(f"p{part}_lost{late}_o{offset}", gate, -60 - phase, 8 * words,
+                                 "underrun" if gate in lost else "play")
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--check", action="store_true")
     args = parser.parse_args()
     status = 0
     for name, text in (("schedules.txt", start_bursts()), ("boundary.txt", boundary()),
-                       ("youngest.txt", youngest_last())):
+                       ("youngest.txt", youngest_last()), ("lost.txt", youngest_lost())):
         path = FOLDER / name
         if args.check:
             if not path.exists() or path.read_text() != text:

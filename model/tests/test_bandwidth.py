@@ -78,3 +78,12 @@ def test_youngest_cases_are_at_the_rule():
         assert meets_rule(schedule.gates), schedule.name
         assert load(0, schedule.gates) == 6
         assert set(schedule.expect.values()) == {"play"}
+
+
+def test_lost_cases_lose_the_youngest_gate():
+    schedules = read_cases(CASES / "lost.txt")
+    assert len(schedules) == 84
+    for schedule in schedules:
+        assert not meets_rule(schedule.gates), schedule.name
+        marked = [key for key, expect in schedule.expect.items() if expect == "underrun"]
+        assert marked == [(schedule.gates[-1].part, schedule.gates[-1].channel)], schedule.name
