@@ -32,3 +32,20 @@ bseq_top,start_latency_spread,0
 bseq_top,synth_cells,41184
 bseq_top,timed_endpoints,64526
 bseq_top,wire_length_um,656773
+bseq_top-eco,bench_records_per_cycle,1
+bseq_top-eco,bench_start_latency_max,16
+bseq_top-eco,bench_start_latency_min,16
+bseq_top-eco,cell_area_um2,9138.95
+bseq_top-eco,core_area_um2,88851.7
+bseq_top-eco,die_area_um2,92100.1
+bseq_top-eco,excepted_endpoints,40
+bseq_top-eco,exceptions,6
+bseq_top-eco,hold_slack_ns,0.008426
+bseq_top-eco,max_delays_ns,0.6
+bseq_top-eco,period_ns,0.6779
+bseq_top-eco,power_mw,247.356
+bseq_top-eco,setup_slack_ns,0.012044
+bseq_top-eco,start_latency_spread,0
+bseq_top-eco,synth_cells,42375
+bseq_top-eco,timed_endpoints,64638
+bseq_top-eco,wire_length_um,684738
