@@ -107,7 +107,10 @@ boundary cases (``boundary.txt``) are six step-0 gates (at the rule) and seven (
 ``youngest.txt`` each channel of each partition in turn starts 7 cycles
 after five others at the rule, so that its words come in the last cycles
 they may, with the writes at four phases of the host cycle (112 schedules).
-The figures are listed below.
+In ``lost.txt`` each channel in turn is the youngest of seven gates, one
+word in 8 cycles over the rule, starting 3, 7 or 11 cycles after the six
+others, and the model names it as the gate lost (84 schedules). The
+figures are listed below.
 
 ==========================================  ==============  ==============
 Case                                        1.0 RTL         Patched RTL
@@ -116,7 +119,8 @@ Start bursts playing without UNDERRUN       32 of 42        42 of 42
 At the rule, partitions without UNDERRUN    0 of 4          4 of 4
 Over the rule, gates lost as predicted      0 of 4          4 of 4
 Youngest gate at the rule, no UNDERRUN      0 of 112        112 of 112
-Gates lost over the rule                    18              4
+Gates lost over the rule (boundary.txt)     18              4
+Gates lost in lost.txt (84 named)           716             84
 ==========================================  ==============  ==============
 
 Over the rule the patched RTL loses exactly the gate that the model names,
@@ -127,10 +131,10 @@ sample 7.
 
 The existing twelve bench runs pass on the patched RTL in a scratch
 Verilator build, and in sign-off's bench check of the ECO configuration
-(release runs). Run 35 gives the partition's mutant draw the patched bench:
-mutant 104 of the partition (``keep[0]`` in the FIFO head, runs/mutants.rst,
-section 7) is now caught by the youngest-gate cases, and mutant 94 by the
-workload run.
+(run 37). Runs 35 and 39 give the partition's mutant draw the patched
+bench: mutant 104 of the partition (``keep[0]`` in the FIFO head,
+runs/mutants.rst, section 7) is now caught by the youngest-gate cases, and
+mutant 94 by the workload run.
 
 5 Not covered
 =============

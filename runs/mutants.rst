@@ -202,19 +202,20 @@ shows.
 =============================
 
 The partition's RTL is the same in release 1.1, so its draw is the
-release's. Run 35 (``make eco-part-mutants``) runs the partition's bench,
+release's. Runs 35 and 39 (``make eco-part-mutants``, the second in the
+clean clone of release 1.1) run the partition's bench,
 coverage and mutant checks with the bench of the patched copy, which adds
 the start-burst and bandwidth cases to the run ``limits`` and the patched
 envelope fetch to the level above. The survivors are listed below.
 
 =====================================================  =================  =================
-Mutant of the partition                                Run 32 (1.0)       Run 35 (patched)
+Mutant of the partition                                Run 32 (1.0)       Run 39 (patched)
 =====================================================  =================  =================
 5, lane reset synchronizer stage                       Survived           Survived
 28, index of the interpolation point                   Survived           Survived
 94, pending entry 0 in ``live``                        Survived           Caught, workload
 104, ``keep[0]`` in the FIFO head (number 105 in the   Survived           Caught, limits
-sign-off lists of runs 32 and 35)
+sign-off lists of runs 32 and 39)
 Draw ``all`` / ``control``                             28 of 30 / 18 of   28 of 30 / 20 of
                                                        20                 20
 =====================================================  =================  =================
@@ -227,3 +228,13 @@ patched fetch a word for a pending gate now reaches the channel before the
 gate starts, which pending entry 0 of ``live`` must accept, so mutant 94 is
 caught by the workload run. Section 3.2 no longer holds for the patched copy.
 Mutants 5 and 28 stay misses for the reasons of section 3.1.
+
+The ECO top's own draw (run 37) left mutants 0, 91 and 98, the release's
+known survivors of the top (section 2), and caught 29 of 30 and 18 of 20.
+An earlier sign-off of the same layout, before the lost-gate cases of
+``tests/cases/bursts/lost.txt`` were added, also left mutant 95 of its
+control draw, ``fifo_valid[0]`` stuck at 1 in ``next_ready`` of
+``u_part3`` channel 1. A gate that runs short with its FIFO head on entry 0
+then replays the stale word of that entry instead of ending. The lost-gate
+cases make each channel in turn the gate lost over the rule at three start
+offsets, so that it runs short at either entry, and catch it.

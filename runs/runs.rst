@@ -92,7 +92,8 @@ Run  Level  Stage reached  Setup WNS  TNS        Hold WNS   Overflow  Router  DR
 32   part   sign-off       +18.5 SS   0          +6.5 FF    --        0       pass   8,409.1
 32   top    sign-off       +10.6 SS   0          +8.5 FF    --        0       pass   9,000.0
 33   both   release        --         --         --         --        --      --     --
-36   top    ECO            +12.0 SS   0          +8.6 FF    0         0       pass   9,136.4
+36   top    ECO route      +6.3       0          +8.8       0         0       --     9,138.9
+37   top    sign-off ECO   +12.0 SS   0          +8.4 FF    --        0       pass   9,138.9
 ===  =====  =============  =========  =========  =========  ========  ======  =====  =======
 
 The area of run 1 is that of the sweep at CPP 6. Runs 25 and 26 give the
@@ -104,10 +105,9 @@ Runs 24, 27 and 28 ran sign-off's power and IR checks alone. The top row
 of run 29 gives the flow's own slack after routing, judged by sign-off on
 power and IR alone, and its partition row the whole sign-off of the
 partition, which failed only its record of the exception count. Run 30
-ran sign-off's slack, electrical and clock checks alone. Run 36 ran the
-timing, logic, frozen, goals, routing, placement and drc checks of
-sign-off on the ECO layout, and its overflow is that of the incremental
-global routes.
+ran sign-off's slack, electrical and clock checks alone. Run 36 gives
+the flow's figures of the ECO layout, and its overflow is that of the
+incremental global routes; run 37 signed that layout off whole.
 
 1.2 Changes and records
 -----------------------
@@ -178,7 +178,12 @@ Run  Level  Change                                              Result          
 33   both   make handoff, handoff-check, --release              see release.rst                       release.rst, handoff.rst
 34   top    ECO bench cases on 1.0 and on the patched RTL        1.0 fails 10 of 42, patched passes    bursts.rst
 35   part   Partition mutants with the patched bench            28 of 30, 20 of 20                    mutants.rst
-36   top    Envelope prefetch ECO on the release layout         timing, logic, frozen, drc pass       top_eco.rst
+36   top    Envelope prefetch ECO on the release layout         4,160 cells added, 0 router markers   top_eco.rst
+37   both   Clean make signoff of release 1.1, ECO included     PASS at three configurations          release_1_1.rst,
+                                                                                                      top_eco.rst
+38   top    ECO --release, make handoff, handoff-check          PASS                                  release_1_1.rst
+39   part   Partition mutants with the patched bench, clean     28 of 30, 20 of 20                    release_1_1.rst,
+                                                                                                      mutants.rst
 ===  =====  ==================================================  ====================================  =======================
 
 2 Pictures

@@ -11,8 +11,9 @@ The patch ``eco/envelope_prefetch.patch`` changes ``rtl/envelope_fetch.sv``
 alone, a module of the top with four instances (``u_fetch[0..3]``). It was
 taken as an ECO on the routed top of release 1.0 (commit ``e69bc35``,
 run 32). The partition and its views are those of the release. Run 36 is
-``make eco-top`` on 8 threads, followed by the sign-off groups of
-section 5. Slacks are in ps.
+``make eco-top`` on 8 threads. Run 37, the clean ``make signoff`` of
+release 1.1, built the same ECO again and signed it off whole (section 5).
+Slacks are in ps.
 
 1 ECO stages
 ============
@@ -28,14 +29,14 @@ first stage whose inputs changed. The run times of run 36 are listed below.
 Stage              Script                            Time, s  Work
 =================  ================================  =======  ==========================================
 Patched sources    ``mk/eco.mk``                     < 1      ``patch -p1 --fuzz=0`` of each patch
-Synthesis          ``tools/synth.tcl``               6.5      release script, patched RTL
+Synthesis          ``tools/synth.tcl``               8.2      release script, patched RTL
 Changed cones      ``scripts/eco_cones.py``          17.5     ends compared, edits written
-Edit               ``flow/lib/eco_edit.tcl``         15.5     cones in, old logic out, place, repair
-Route              ``flow/lib/eco_route.tcl``        6.0      detailed route of the cleared nets
-Repair             ``flow/lib/eco_repair.tcl``       18.1     setup and hold on extracted wires
-Final              ``flow/lib/eco_final.tcl``        9.1      fill, database, SPEF, netlist, reports
-GDS                ``scripts/gds_merge.py``          67.0     the release's merge
-Views              ``flow/lib/eco_views.tcl``        14.6     one session a corner and mode
+Edit               ``flow/lib/eco_edit.tcl``         35.7     cones in, old logic out, place, repair
+Route              ``flow/lib/eco_route.tcl``        12.4     detailed route of the cleared nets
+Repair             ``flow/lib/eco_repair.tcl``       16.2     setup and hold on extracted wires
+Final              ``flow/lib/eco_final.tcl``        9.2      fill, database, SPEF, netlist, reports
+GDS                ``scripts/gds_merge.py``          67.1     the release's merge
+Views              ``flow/lib/eco_views.tcl``        13.6     one session a corner and mode
 Picture, figures   ``flow/lib/eco_picture.tcl``      27.6     picture, counts against the release DEF
 =================  ================================  =======  ==========================================
 
@@ -75,8 +76,8 @@ Register                                          Ends
 ``u_fetch[].ahead`` (new)                         28
 ================================================  ====
 
-Of 17,705 ends, 648 changed. The copy holds 3,300 gates (225 of them
-inverters of release nets) and reuses 1,493 release nets. 4,727 unchanged
+Of 17,705 ends, 648 changed. The copy holds 3,461 gates (182 of them
+inverters of release nets) and reuses 1,395 release nets. 4,711 unchanged
 ends have cones too wide for the exhaustive run and rest on the patterns,
 which sign-off's equiv and rtl checks then settled (section 5).
 
@@ -90,7 +91,7 @@ leaf (0.3 to 1.5 um away) and enters that flop's chain just ahead of it,
 so no other flop of the chain moves in its order and no new tree is built
 (``build/eco/bseq_top/edit/new_flops.rpt``). No flop was left without
 scan. A trace of the final netlist by ``scripts/scan_chains.py`` finds all
-36 chains whole, with the top chains 33, 34 and 35 longer by 5, 14 and 9
+36 chains whole, with the top chains 33, 34 and 35 longer by 4, 17 and 7
 flops.
 
 3 Change against the release
@@ -98,94 +99,84 @@ flops.
 
 The figures below are ``scripts/eco_figures.py``'s count against the
 release's final DEF, with fill left out, beside the goals of
-``signoff/bseq_top_eco.toml``. Sign-off's frozen check counted the same.
+``signoff/bseq_top_eco.toml``. Sign-off's frozen check counted the same in
+run 37.
 
 ==============  =======  =======  ================================================
 Figure          Run 36   Goal     Content
 ==============  =======  =======  ================================================
-cells_added     4,175    5,500    3,328 copied, 29 slew, 518 setup, 300 hold buffers
-cells_removed   2,585    5,700    old logic and hold buffers of the changed ends
-cells_resized   3        50       release gates on paths that missed the margin
-cells_moved     1        50       one of those three, legalized after sizing
-nets_rerouted   11,205   15,800   4,175 new, 2,585 gone, 4,445 laid again
+cells_added     4,160    5,500    3,448 copied, 28 flops, 447 setup, 216 hold and
+                                  21 slew buffers
+cells_removed   2,587    5,700    old logic and hold buffers of the changed ends
+cells_resized   0        50       none
+cells_moved     0        50       none
+nets_rerouted   10,872   15,800   4,160 new, 2,587 gone, 4,125 laid again
 ==============  =======  =======  ================================================
+
+A first version of the patch chose between started and waiting channels
+after an OR over all ready ones. Its ECO missed the 5 ps setup margin by
+7.4 ps from ``words_left`` to ``stage_tag`` in ``u_fetch[3]``, and the
+repair had to resize three release gates and move one. The final patch
+orders a waiting channel behind started ones through the age relation, so
+the pick is as deep as in 1.0, and no release cell is resized or moved.
 
 The routed ECO before fill is shown in ``runs/bseq_top_eco.png``, with the
 added cells outlined in white. Most of the new logic lies in the upper
 half of the band between the two gate-table pairs, where the release
 placed the fetch logic that it joins, and the rest in a column beside the
-eastern SRAMs. The detailed
-route ended with 0 violations, and the incremental global routes stored
-no congestion marker beyond the release's own.
+eastern SRAMs. The detailed route ended with 0 violations, and the
+incremental global routes stored no congestion marker beyond the
+release's own.
 
 4 Timing
 ========
 
-Sign-off's worst slacks of the release (run 32) and of the ECO are listed
-below, each the worse of the two modes. The release's timing group, run
-again by the same sign-off on the release layout (``so_timing_release``),
-gave the same +10.6 and +8.5.
+Sign-off's worst slacks of the release and of the ECO, both from run 37,
+are listed below, each the worse of the two modes.
 
 ============  ===============  ===============
-Check         Release, run 32  ECO, run 36
+Check         Release          ECO
 ============  ===============  ===============
 Setup, SS     +10.6            +12.0
-Setup, TT     +99.2            +99.5
-Setup, FF     +138.6           +138.6
-Hold, SS      +25.4            +26.2
+Setup, TT     +99.2            +99.6
+Setup, FF     +138.6           +138.8
+Hold, SS      +25.4            +25.2
 Hold, TT      +14.7            +14.7
-Hold, FF      +8.5             +8.6
+Hold, FF      +8.5             +8.4
 ============  ===============  ===============
 
 The worst setup path of the ECO at SS is the release's deskew path
-(``u_deskew.skid_count[5]`` to ``u_deskew.skid_read[9]``), and the worst
-hold path at FF a scan hop of the sequencer. The worst paths through the
-added cells, from the flow's own report on the final SPEF
+(``u_deskew.count_q[6]`` to ``u_deskew.skid_read[9]``), and the worst hold
+path at FF is in the dispatch. The worst paths through the added cells,
+from the flow's own report on the final SPEF
 (``build/eco/bseq_top/final/eco_paths.rpt``), are below.
 
 .. code-block:: text
 
    mode   check  corner  slack_ps  worst path
-   func   setup  slow        4.9  u_fetch[3].words_left[6]$_SDFFE_PP0P_/QN -> u_fetch[3].stage_tag[0]$_DFF_P_/D
-   func   hold   fast       17.5  u_fetch[3].ahead[4]$_SDFFE_PP0P_/QN -> u_fetch[3].waiting_gate[266]$_DFFE_PP_/SI
-   shift  hold   fast       17.5  u_fetch[3].ahead[4]$_SDFFE_PP0P_/QN -> u_fetch[3].waiting_gate[266]$_DFFE_PP_/SI
+   func   setup  slow       13.6  u_deskew.count_q[6]$_SDFF_PP0_/QN -> u_deskew.skid_read[9]$_SDFF_PP0_/D
+   func   hold   fast       19.7  u_fetch[0].g_data[1].value[57]$_DFF_P_/QN -> u_fetch[0].u_envelope_ram.write_data_q[57]$_DFF_P_/D
+   shift  hold   fast       19.7  u_fetch[0].g_data[1].value[57]$_DFF_P_/QN -> u_fetch[0].u_envelope_ram.write_data_q[57]$_DFF_P_/D
 
-The setup path runs through the new arbitration (``due``, ``pick``) into
-the channel select of the tag stage. Before the repair stage let go the
-release logic on it, the flow read -7.4 there. Its capture flop is clocked
-62 ps earlier than its launch flop, which no ECO step changes.
+The worst setup path through an added cell passes one of the setup
+buffers that the repair put on the deskew's release path, and the new
+arbitration has more slack than that.
 
-5 Sign-off groups
-=================
+5 Sign-off
+==========
 
-Each group below was run with ``--only`` on the layout of run 36, each
-into its own folder under ``/var/cache/bseq-ecolay``.
-
-=====================================  =================  ===================================
-Groups                                 Folder             Result
-=====================================  =================  ===================================
-timing                                 so_timing_final    8 of 8 pass
-structure, crossings, equiv, rtl       so_logic_final     4 of 4 pass
-frozen, goals                          so_frozen_final    frozen and the 5 ECO goals pass
-routing, antenna, placement            so_routing_final   2 pass, antenna N/A
-lock, design                           so_design          design passes, lock N/A
-drc                                    so_drc             pass, 186 of 930 windows
-=====================================  =================  ===================================
-
-The lock check had nothing to compare, because the worktree has no lock
-folder beside it. The goals check also erred on the four goals of the
-locked limits, whose figures come from the bench and from layout checks
-that the same run left out. The clock checks found 14,617 clock pins, a
-clock slew of 27.3 ps at most at TT (limit 60) and a port skew of 15.8 ps
-at SS (limit 33.9).
+Run 37 signed the ECO off whole with ``signoff/bseq_top_eco.toml``, after
+the release's partition, in one ``make signoff`` from a clean clone
+(``runs/release.rst``). Every check passed, among them equiv and rtl
+against the resynthesized patched copy, frozen (ports, pins, pin order,
+outline and clock tree, with the 28 new flops excepted), the five ECO
+goals, drc, lvs and ir (1.88% VDD, 1.71% VSS). The clock checks found
+14,617 clock pins, a clock slew of 27.1 ps at most at TT (limit 60) and a
+port skew of 15.6 ps at SS (limit 33.9).
 
 6 Not run
 =========
 
-The lvs, grid, macros, power and ir checks, the function group
-(bench, coverage, mutants, gatesim) on the patched sources, levels and the
-project's own checks (flat timing, clock insertion and skew, Gray buses,
-reset and scan shift simulations) were not run on the ECO. No whole
-sign-off of ``bseq_top-eco`` was run. The drc check ran the deck on a
-draw of 186 of the die's 930 windows, as it does at every run, so the
-windows that hold the new cells may have gone unchecked.
+The drc check ran the deck on a draw of 186 of the die's 930 windows, as
+it does at every run, so the windows that hold the new cells may have
+gone unchecked.
