@@ -37,18 +37,22 @@ separates u_part0 from u_part1 and u_part2 from u_part3, each partition
 ends 2 um short of an 8 um side strip at either end, and every SRAM has a
 2 um halo. The core rows and supply straps stop 2.7 um inside the outline.
 
-The layout figures of the final levels are listed below. Cells are
-counted without fill, tap cells and macros.
+Release 1.1 delivers the top with the envelope-fetch ECO (``bseq_top-eco``,
+``runs/top_eco.rst``), placed and routed on the layout of release 1.0. Its
+outline, pins, pin order and clock tree are those of 1.0, and the
+partition is unchanged. The layout figures of the final levels are listed
+below. Cells are counted without fill, tap cells and macros.
 
-===============================  ===========  ===========  ==========================
-Figure                           bseq_part    bseq_top     Source
-===============================  ===========  ===========  ==========================
-Cells                            48,938       52,214       Run 32
-Buffers                          4,206        7,648        Run 32
-Hold buffers                     2,190        3,834        Run 32
-Cell area (um2)                  8,409        9,000        Run 32
-SLVT share of the cells          5.6%         9.5%         Run 32
-===============================  ===========  ===========  ==========================
+===============================  ===========  ===========  ===========  ==========================
+Figure                           bseq_part    bseq_top     bseq_top     Source
+                                              1.0          1.1
+===============================  ===========  ===========  ===========  ==========================
+Cells                            48,938       52,214       53,787       Runs 32 and 37
+Buffers                          4,206        7,648        8,157        Runs 32 and 37
+Hold buffers                     2,190        3,834        4,028        Runs 32 and 37
+Cell area (um2)                  8,409        9,000        9,139        Runs 32 and 37
+SLVT share of the cells          5.6%         9.5%         11.8%        Runs 32 and 37
+===============================  ===========  ===========  ===========  ==========================
 
 The run numbers refer to the Implementation runs.
 
@@ -57,7 +61,8 @@ The run numbers refer to the Implementation runs.
 
 ``make handoff`` collects the views of both levels from the final
 databases into ``build/handoff/<level>/``, where ``<level>`` is
-``bseq_part`` or ``bseq_top``. It starts no stage of the flow and refuses
+``bseq_part``, ``bseq_top`` (release 1.0) or ``bseq_top-eco`` (release
+1.1, the top to integrate). It starts no stage of the flow and refuses
 views that were written from another database than the final one. The
 files of each level are listed below.
 
@@ -251,7 +256,7 @@ back-to-back records at full lane rate.
 =====  ======  ============================  ============================  ==================
 Mode   Corner  bseq_top, all included        Each partition                Source
 =====  ======  ============================  ============================  ==================
-func   TT      247.2 mW                      20.6 mW                       Run 32
+func   TT      247.4 mW (1.0: 247.2 mW)          20.6 mW                       Run 37
 func   SS      Not measured                  Not measured                  --
 func   FF      Not measured                  Not measured                  --
 shift  any     Not measured                  Not measured                  --
@@ -349,8 +354,8 @@ With scan_en high all five clocks run at 100 MHz and the flops form 36
 chains. A chain never mixes clocks, so the tester may run the five clocks
 without any phase relation. The reset synchronizers are the only flops
 outside the chains. In functional use scan_en must be tied low. The chains
-are listed below, as traced through the final netlists of run 32 (62,749
-scan flops).
+are listed below, as traced through the final netlists of release 1.1 in
+run 37 (62,777 scan flops, 28 more than 1.0).
 
 ==========================  ===========  ======  =======
 Chains                      Clock        Length  Inverts
@@ -358,8 +363,10 @@ Chains                      Clock        Length  Inverts
 8N (N = 0 to 3)             lane_clkN    646     No
 8N+1, 8N+3, 8N+5            core_clk     1,628   No
 8N+2, 8N+4, 8N+6, 8N+7      core_clk     1,629   Yes
-32, 33, 34                  core_clk     3,641   Yes
-35                          core_clk     3,642   No
+32                          core_clk     3,641   Yes
+33                          core_clk     3,645   Yes
+34                          core_clk     3,658   No
+35                          core_clk     3,649   Yes
 ==========================  ===========  ======  =======
 
 Chain k runs from scan_in[k] to scan_out[k]. Chains 8N to 8N+7 lie in
@@ -410,7 +417,7 @@ Elastic buffer depth                At 8 words of skew and the full phase-wander
 Cutting gates at step 0             A start that cuts a playing gate whose words are    Interface Specification,
                                     still being fetched can miss its first word         section 6.4
                                     boundary at step 0
-Hold buffers of the top             3,834, most of them padding on ends that already    runs/top_hold.rst
+Hold buffers of the top             4,028, most of them padding on ends that already    runs/top_hold.rst
                                     met the hold margin
 Surviving mutants                   Five misses and two equivalent mutants, each with   runs/mutants.rst
                                     its reason

@@ -16,39 +16,65 @@ in a band across the middle of the 303.48 um square die.
 
 ## Status
 
-Both levels are signed off. One `make signoff` from a clean clone of commit
-`e69bc35`, with an empty `build/`, gave SIGNOFF PASS for `bseq_part` and for
-`bseq_top` at the specification's targets, and every project check passed
-(run 32, `runs/release.rst`). Release 1.0 is commit `e69bc35`. Nothing
-stands in `signoff/pending`.
+Release 1.1 adds a functional ECO of the top to release 1.0. One
+`make signoff` from a clean clone of commit `1d9d9ef `, with an empty
+`build/`, rebuilt release 1.0, applied the ECO to its routed top and gave
+SIGNOFF PASS for `bseq_part`, `bseq_top` (1.0) and `bseq_top-eco` (1.1) at
+the specification's targets, and every project check passed on both tops
+(run 37, `runs/release_1_1.rst`). `signoff run --release` on the ECO
+configuration passed as well (run 38). Release 1.0 is commit `e69bc35`,
+release 1.1 is commit `1d9d9ef `. Nothing stands in `signoff/pending`.
+
+### Changes from 1.0
+
+- A start burst of step-0 gates could underrun in one partition while the
+  host wrote envelope words, within the bandwidth rule (review finding R26,
+  `runs/bursts.rst`). The envelope fetch now takes a channel's next
+  continuation words during the look-ahead and serves started gates first
+  (`eco/envelope_prefetch.patch`). The bandwidth rule is stated exactly in
+  the Marquee-BSEQ Interface Specification, section 6.4, and checked by
+  `model/bandwidth.py`.
+- The new bench cases (`eco/bench_bursts.patch`, case files in
+  `tests/cases/bursts/`) fail on the 1.0 RTL and pass on the patched copy
+  (`make eco-bench`, run 34).
+- The partition is unchanged. The top was changed as an ECO on its routed
+  database (`make eco-top`, `runs/top_eco.rst`): 4,160 cells added, 2,587
+  removed, none of the release's resized or moved, 10,872 nets routed
+  again, 28 new scan flops on the existing clock tree.
+- The release 1.0 sources, bench and flow are unchanged, and `make signoff`
+  still signs them off.
 
 The targets of the specification and the measured results are listed below.
-Run numbers refer to `runs/runs.rst`. Run 32 is the clean `make signoff` of
-the release commit (`runs/release.rst`).
+Run numbers refer to `runs/runs.rst`. Run 37 is the clean `make signoff` of
+release 1.1, which also repeated every figure of release 1.0.
 
-| Target                                 | Limit           | Measured                                                   | Run                      |
-|----------------------------------------|-----------------|------------------------------------------------------------|--------------------------|
-| Sign-off, partition                    | SIGNOFF PASS    | SIGNOFF PASS                                               | 32                       |
-| Sign-off, top                          | SIGNOFF PASS    | SIGNOFF PASS                                               | 32                       |
-| Setup, partition, SS, both modes       | >= 0            | +18.5 ps                                                   | 32, sign-off             |
-| Hold, partition, FF, both modes        | >= 0            | +6.5 ps                                                    | 32, sign-off             |
-| Setup, top, SS, both modes             | >= 0            | +10.6 ps                                                   | 32, sign-off             |
-| Hold, top, FF, both modes              | >= 0            | +8.5 ps                                                    | 32, sign-off             |
-| Flat setup / hold across all levels    | >= 0            | +4.3 ps (SS) / +6.7 ps (FF)                                | 32, make checks          |
-| core_clk insertion / skew, all levels  | 650 / 120 ps    | 503.3 / 90.8 ps (SS)                                       | 32, make checks          |
-| lane_clk insertion / skew              | 380 / 60 ps     | 190.9 / 6.6 ps (SS)                                        | 32, make checks          |
-| Gray bus delay / bit spread, write     | 600 / 200 ps    | 84.9 / 17.6 ps (SS)                                        | 32, make checks          |
-| Gray bus delay / bit spread, read      | 600 / 200 ps    | 77.2 / 13.5 ps (SS)                                        | 32, make checks          |
-| Storage-to-head delay                  | 600 ps          | 291.1 ps (SS)                                              | 32, make checks          |
-| Static IR drop, partition (estimate)   | 0.6%            | 0.36%                                                      | 32, sign-off             |
-| Static IR drop, top (estimate)         | 2.4%            | 1.88% (VDD), 1.71% (VSS)                                   | 32, sign-off             |
-| Power, workload, TT (estimate)         | none            | 247.2 mW (top, all included)                               | 32, sign-off             |
-| SLVT share, die                        | <= 35%          | 6.4%                                                       | 32, make checks          |
-| Starting utilization, partition / band | 68% / 62% (+-3) | 69.8% / 62.4%                                              | 32, make checks          |
-| Records per core cycle                 | >= 1.0          | 1.0                                                        | 32, bench +test=workload |
-| Gate start to first DAC sample         | <= 22, equal    | 16 on every channel                                        | 32, bench +test=workload |
-| Line / branch coverage                 | 90% / 90%       | 100% / 100% (both levels)                                  | 32, sign-off             |
-| Mutants caught, drawn / control        | 85% / 70%       | 28 of 30 / 18 of 20 (partition), 29 of 30 / 18 of 20 (top) | 32, sign-off             |
+| Target                                 | Limit           | Release 1.0 (run 32)                          | Release 1.1 (run 37)                          | Source of 1.1             |
+|----------------------------------------|-----------------|-----------------------------------------------|-----------------------------------------------|---------------------------|
+| Sign-off, partition                    | SIGNOFF PASS    | SIGNOFF PASS                                  | SIGNOFF PASS (unchanged)                      | sign-off                  |
+| Sign-off, top                          | SIGNOFF PASS    | SIGNOFF PASS                                  | SIGNOFF PASS (`bseq_top-eco`)                 | sign-off                  |
+| Setup, partition, SS, both modes       | >= 0            | +18.5 ps                                      | +18.5 ps                                      | sign-off                  |
+| Hold, partition, FF, both modes        | >= 0            | +6.5 ps                                       | +6.5 ps                                       | sign-off                  |
+| Setup, top, SS, both modes             | >= 0            | +10.6 ps                                      | +12.0 ps                                      | sign-off                  |
+| Hold, top, FF, both modes              | >= 0            | +8.5 ps                                       | +8.4 ps                                       | sign-off                  |
+| Flat setup / hold across all levels    | >= 0            | +4.3 ps (SS) / +6.7 ps (FF)                   | +6.3 ps (SS) / +6.7 ps (FF)                   | make checks-eco           |
+| core_clk insertion / skew, all levels  | 650 / 120 ps    | 503.3 / 90.8 ps (SS)                          | 504.1 / 90.8 ps (SS)                          | make checks-eco           |
+| lane_clk insertion / skew              | 380 / 60 ps     | 190.9 / 6.6 ps (SS)                           | 191.0 / 6.6 ps (SS)                           | make checks-eco           |
+| Gray bus delay / bit spread, write     | 600 / 200 ps    | 84.9 / 17.6 ps (SS)                           | 84.9 / 17.6 ps (SS)                           | make checks-eco           |
+| Gray bus delay / bit spread, read      | 600 / 200 ps    | 77.2 / 13.5 ps (SS)                           | 77.2 / 13.5 ps (SS)                           | make checks-eco           |
+| Storage-to-head delay                  | 600 ps          | 291.1 ps (SS)                                 | 291.1 ps (SS)                                 | make checks-eco           |
+| Static IR drop, partition (estimate)   | 0.6%            | 0.36%                                         | 0.36%                                         | sign-off                  |
+| Static IR drop, top (estimate)         | 2.4%            | 1.88% (VDD), 1.71% (VSS)                      | 1.88% (VDD), 1.71% (VSS)                      | sign-off                  |
+| Power, workload, TT (estimate)         | none            | 247.2 mW (top, all included)                  | 247.4 mW (top, all included)                  | sign-off                  |
+| SLVT share, die                        | <= 35%          | 6.4%                                          | 6.9%                                          | make checks-eco           |
+| Starting utilization, partition / band | 68% / 62% (+-3) | 69.8% / 62.4%                                 | 69.8% / 62.9%                                 | make checks-eco           |
+| Records per core cycle                 | >= 1.0          | 1.0                                           | 1.0                                           | bench +test=workload      |
+| Gate start to first DAC sample         | <= 22, equal    | 16 on every channel                           | 16 on every channel                           | bench +test=workload      |
+| Line / branch coverage                 | 90% / 90%       | 100% / 100% (both levels)                     | 100% / 100% (both levels)                     | sign-off                  |
+| Mutants caught, drawn / control, top   | 85% / 70%       | 29 of 30 / 18 of 20                           | 29 of 30 / 18 of 20                           | sign-off                  |
+| Mutants caught, drawn / control, part  | 85% / 70%       | 28 of 30 / 18 of 20                           | 28 of 30 / 20 of 20 (patched bench)           | run 39                    |
+
+The utilization of the band in release 1.1 is judged on the 1.0 placement
+plus the cell area that the ECO adds, as `make checks-eco` reports.
 
 The IR drop and power figures, and every path to or from an SRAM, rest on
 the SRAMs' typical-only Liberty views, and the top's figures on the
