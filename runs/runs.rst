@@ -184,6 +184,7 @@ Run  Level  Change                                              Result          
 38   top    ECO --release, make handoff, handoff-check          PASS                                  release_1_1.rst
 39   part   Partition mutants with the patched bench, clean     28 of 30, 20 of 20                    release_1_1.rst,
                                                                                                       mutants.rst
+40   top    Repair buffers of run 36 by the paths they serve    389 of 684 on paths of the patch      top_eco.rst
 ===  =====  ==================================================  ====================================  =======================
 
 2 Pictures
