@@ -296,7 +296,7 @@ global routes (``scripts/eco_release_slack.tcl``), then reads the ECO's
 final database with the SS SPEF at the slow corner and the FF SPEF at the
 fast one, as ``flow/lib/eco_final.tcl`` does, and writes
 ``build/eco/bseq_top/final/buffers.rpt`` (``scripts/eco_buffer_paths.tcl``).
-Each session ran on 4 threads, in 11 s and 26 s. The summary of the report
+Each session ran on 4 threads, in about 10 s and 25 s. The summary of the report
 is below.
 
 .. code-block:: text

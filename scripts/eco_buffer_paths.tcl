@@ -41,16 +41,20 @@ foreach line [split [read $in] "\n"] {
 }
 close $in
 
+# The edit list must agree with the cone report of the same run.
+set listed [dict create]
 set in [open $cones]
-set ends_listed ""
 foreach line [split [read $in] "\n"] {
-    if {[regexp {^Ends changed\s+(\d+)} $line -> count]} {
-        set ends_listed $count
+    if {[regexp {^(Ends changed|Flops added|Gates copied)\s+(\d+)$} $line -> figure value]} {
+        dict set listed $figure $value
     }
 }
 close $in
-if {$ends_listed eq "" || $ends_listed != [dict size $ends]} {
-    error "eco_buffer_paths: $edits drives [dict size $ends] ends, $cones lists '$ends_listed'"
+foreach {figure found} [list "Ends changed" [dict size $ends] "Flops added" [dict size $flops] \
+                            "Gates copied" [dict size $copied]] {
+    if {![dict exists $listed $figure] || [dict get $listed $figure] != $found} {
+        error "eco_buffer_paths: $edits gives $found for '$figure', $cones does not"
+    }
 }
 
 # Repair classes by the names that the repair gives its cells
