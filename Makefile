@@ -212,3 +212,5 @@ include mk/signoff.mk
 include mk/handoff.mk
 include mk/eco.mk
 include mk/eco_bench.mk
+include mk/eco_buffers.mk
+include mk/spare.mk
