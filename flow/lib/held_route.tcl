@@ -98,17 +98,29 @@ detailed_route -output_drc $report -bottom_routing_layer M2 -top_routing_layer $
 
 # A held wire whose line end still shuts in a new wire is let go and laid
 # again with the listed nets. Such nets are few, and each is reported.
+# Listed nets in a violation lose their wires and are laid again.
 set released {}
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 4} {incr round} {
     set found [violations $report]
     if {[llength $found] == 0} {
         break
     }
     set freed 0
+    set cleared 0
     foreach item $found {
         foreach {match name} $item {
             set net [$block findNet $name]
-            if {$net eq "NULL" || ![$net isSpecial] || [dict exists $routed_nets $name] || $name in $released} {
+            if {$net eq "NULL"} {
+                continue
+            }
+            if {[dict exists $routed_nets $name] || $name in $released} {
+                if {[$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                    incr cleared
+                }
+                continue
+            }
+            if {![$net isSpecial]} {
                 continue
             }
             foreach special [$net getSWires] {
@@ -119,12 +131,11 @@ for {set round 1} {$round <= 3} {incr round} {
             incr freed
         }
     }
-    if {$freed == 0} {
-        break
+    puts "held_route: round $round, $freed held nets let go, $cleared listed nets laid again, [llength $found] violations"
+    if {$freed + $cleared > 0} {
+        global_route -start_incremental
+        global_route -end_incremental
     }
-    puts "held_route: round $round, $freed held nets let go"
-    global_route -start_incremental
-    global_route -end_incremental
     detailed_route -output_drc $report -bottom_routing_layer M2 -top_routing_layer $top_signal_layer
 }
 write_def $::env(OUT_DIR)/held_routed.def

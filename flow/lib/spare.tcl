@@ -57,7 +57,9 @@ set tie_fanout 16
 
 # Each cluster's cells start at its centre and are legalized into free
 # sites afterwards. Inputs are tied low, TIELO cells serving at most
-# tie_fanout inputs each, and one TIEHI is left for the ECO.
+# tie_fanout inputs each. Whole cells of up to four inputs go to one tie,
+# so a tie is counted for every tie_fanout - 3 inputs. One TIEHI is left
+# for the ECO.
 proc add_cluster {name x y cells} {
     global tie_fanout tie_low tie_high
     set block [ord::get_db_block]
@@ -89,7 +91,8 @@ proc add_cluster {name x y cells} {
     }
 
     set low_master [[ord::get_db] findMaster [lindex $tie_low 0]]
-    set ties [expr {([llength $inputs] + $tie_fanout - 1) / $tie_fanout}]
+    set group [expr {$tie_fanout - 3}]
+    set ties [expr {([llength $inputs] + $group - 1) / $group}]
     for {set k 0} {$k < $ties} {incr k} {
         set tie [odb::dbInst_create $block $low_master spare_${name}_TIELOx1_$k]
         place_at $tie $x $y
@@ -440,21 +443,39 @@ proc move_blocked_spares {} {
     set tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M2]] getGridY]
     set rows [held_shapes]
     set fences {}
-    for {set round 1} {$round <= 30} {incr round} {
+    set tries [dict create]
+    set dropped {}
+    for {set round 1} {$round <= 40} {incr round} {
         set blocked [blocked_spares $rows $tracks]
         puts "spare: round $round, [llength $blocked] spares clash with released M2 wires or have no free track"
         if {[llength $blocked] == 0} {
             break
         }
 
-        # Sites found blocked stay fenced, so no spare goes back to them.
+        # A spare that finds no clear site in eight moves is left out.
+        set moving {}
         foreach inst $blocked {
+            dict incr tries $inst
+            if {[dict get $tries $inst] > 8} {
+                lappend dropped [$inst getName]
+                set ::eco_new_cells [lsearch -all -inline -not -exact $::eco_new_cells $inst]
+                odb::dbInst_destroy $inst
+            } else {
+                lappend moving $inst
+            }
+        }
+        if {[llength $moving] == 0} {
+            continue
+        }
+
+        # Sites found blocked stay fenced, so no spare goes back to them.
+        foreach inst $moving {
             set box [$inst getBBox]
             lappend fences [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
         set held {}
         foreach inst [$block getInsts] {
-            if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $blocked} {
+            if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $moving} {
                 $inst setPlacementStatus LOCKED
                 lappend held $inst
             }
@@ -467,7 +488,96 @@ proc move_blocked_spares {} {
     foreach fence $fences {
         odb::dbBlockage_destroy $fence
     }
-    if {[llength $blocked] > 0} {
-        error "spare: [llength $blocked] spares left without pin access"
+    if {[llength [blocked_spares $rows $tracks]] > 0} {
+        error "spare: spares left without pin access"
+    }
+    puts "spare: [llength $dropped] spares left out for want of a clear site: $dropped"
+}
+
+# --------------------------------------------------------------------------
+# Ties by place
+# --------------------------------------------------------------------------
+
+# Once placed, each cluster's spares are taken in row order by the TIELO
+# nearest to them, whole cells of at most tie_fanout inputs a tie. Two
+# pins of one cell on different tie nets leave the router no legal M2 line
+# ends between them.
+proc retie_clusters {} {
+    global tie_fanout
+    set ties [dict create]
+    set cells [dict create]
+    foreach inst $::eco_new_cells {
+        regexp {^spare_([^_]+)_} [$inst getName] -> cluster
+        if {[string match TIELO* [[$inst getMaster] getName]]} {
+            dict lappend ties $cluster $inst
+            continue
+        }
+        set tied {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [string match spare_*_low* [$net getName]]} {
+                lappend tied $iterm
+            }
+        }
+        if {[llength $tied] > 0} {
+            lassign [$inst getLocation] x y
+            dict lappend cells $cluster [list $y $x $tied]
+        }
+    }
+    dict for {cluster cluster_cells} $cells {
+        set free [dict get $ties $cluster]
+        set ordered [lsort -integer -index 0 [lsort -integer -index 1 $cluster_cells]]
+        set groups {}
+        set group {}
+        set count 0
+        foreach item $ordered {
+            set pins [llength [lindex $item 2]]
+            if {$count + $pins > $tie_fanout && $count > 0} {
+                lappend groups $group
+                set group {}
+                set count 0
+            }
+            lappend group $item
+            incr count $pins
+        }
+        lappend groups $group
+        if {[llength $groups] > [llength $free]} {
+            error "spare: cluster $cluster needs [llength $groups] ties and has [llength $free]"
+        }
+        foreach group $groups {
+            set sum_x 0
+            set sum_y 0
+            foreach item $group {
+                incr sum_x [lindex $item 1]
+                incr sum_y [lindex $item 0]
+            }
+            set cx [expr {$sum_x / [llength $group]}]
+            set cy [expr {$sum_y / [llength $group]}]
+            set best ""
+            foreach tie $free {
+                lassign [$tie getLocation] tx ty
+                set distance [expr {abs($tx - $cx) + abs($ty - $cy)}]
+                if {$best eq "" || $distance < $best_distance} {
+                    set best $tie
+                    set best_distance $distance
+                }
+            }
+            set free [lsearch -all -inline -not -exact $free $best]
+            set net [[$best findITerm L] getNet]
+            foreach item $group {
+                foreach iterm [lindex $item 2] {
+                    $iterm disconnect
+                    $iterm connect $net
+                }
+            }
+        }
+
+        # A tie left without loads keeps its output open.
+        foreach tie $free {
+            set net [[$tie findITerm L] getNet]
+            if {$net ne "NULL"} {
+                odb::dbNet_destroy $net
+            }
+        }
     }
 }
