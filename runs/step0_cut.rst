@@ -150,7 +150,7 @@ The patched top was synthesized twice by ``tools/synth.tcl`` as
 sources gives the 1.1 synthesized netlist byte for byte.
 
 - Full library: ``flow/bseq_top/setup.tcl``, as the release.
-- Spare mix: ``rehearsal/spare_setup.tcl``, which sources the release setup
+- Spare mix: ``flow/lib/spare_synth.tcl`` with ``DESIGN=bseq_top``, which sources the release setup
   and puts every LVT and SLVT cell on the dont-use list except INVx1, INVx4,
   BUFx2, BUFx4, NAND2x1, NOR2x1, AO21x1, OA21x2, AO22x1, OA22x2, XOR2x1,
   XNOR2x1, DFFHQNx1, TIEHIx1 and TIELOx1 (all LVT). The clock gate ICGx2
@@ -176,7 +176,7 @@ lists of ``mk/eco.mk`` with the partition LEF from ``RELEASE``.
    RTL_FILES="$(python3 scripts/design_files.py designs/bseq_top.json \
        | tr ' ' '\n' | sed 's|^|build/src/|')" SDC_FILE=constraints/bseq_top.func.sdc \
        THREADS=4 $SYNTH_RUN flow/bseq_top/setup.tcl build/synth_full
-   (the same with rehearsal/spare_setup.tcl and build/synth_spare)
+   (the same with DESIGN=bseq_top, flow/lib/spare_synth.tcl and build/synth_spare)
    python3 scripts/eco_cones.py --layout $RELEASE/eco/bseq_top/final/bseq_top.v \
        --new build/synth_full/bseq_top.v --lef $ECO_LEFS --liberty $ECO_LIBERTY \
        --tcl build/cones_full/cones.tcl --report build/cones_full/cones.rpt

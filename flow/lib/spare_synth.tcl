@@ -1,8 +1,8 @@
 # ==========================================================================
-# spare_setup.tcl -- bseq_top synthesis from the spare cell mix only
+# spare_synth.tcl -- synthesis settings for the spare cell mix only
 # ==========================================================================
 
-source flow/bseq_top/setup.tcl
+source flow/$::env(DESIGN)/setup.tcl
 
 # --------------------------------------------------------------------------
 # Cell choices

@@ -17,13 +17,13 @@ in a band across the middle of the 303.48 um square die.
 ## Status
 
 Release 1.1 adds a functional ECO of the top to release 1.0. One
-`make signoff` from a clean clone of commit `1d9d9ef `, with an empty
+`make signoff` from a clean clone of commit `1d9d9ef`, with an empty
 `build/`, rebuilt release 1.0, applied the ECO to its routed top and gave
 SIGNOFF PASS for `bseq_part`, `bseq_top` (1.0) and `bseq_top-eco` (1.1) at
 the specification's targets, and every project check passed on both tops
 (run 37, `runs/release_1_1.rst`). `signoff run --release` on the ECO
 configuration passed as well (run 38). Release 1.0 is commit `e69bc35`,
-release 1.1 is commit `1d9d9ef `. Nothing stands in `signoff/pending`.
+release 1.1 is commit `1d9d9ef`. Nothing stands in `signoff/pending`.
 
 ### Changes from 1.0
 
