@@ -8,7 +8,7 @@ EQUIV_WALL  ?= 600
 EQUIV_DIR   := $(BUILD)/equiv
 EQUIV_LIBS   = $(shell echo 'source flow/lib/platform.tcl; puts [concat $$liberty_ss $$sram_liberty]' | tclsh)
 
-.PHONY: equiv equiv-part equiv-top equiv-top-eco equiv-bad equiv-top-eco-bad
+.PHONY: equiv equiv-part equiv-top equiv-top-eco equiv-bad equiv-top-eco-bad equiv-part-spare equiv-top-spare
 
 equiv: equiv-part equiv-top
 
@@ -52,6 +52,41 @@ endef
 
 $(eval $(call equiv_level,bseq_part,part,))
 $(eval $(call equiv_level,bseq_top,top,--blackbox bseq_part))
+
+# --------------------------------------------------------------------------
+# Proof of the partition with spares
+# --------------------------------------------------------------------------
+
+# The partition's final database with spares against the RTL of release
+# 1.0, with the hints of its own synthesis
+SPARE_PART_DATABASE ?= $(BUILD)/spare/bseq_part/final/bseq_part.odb
+bseq_part_spare_WORK = $(realpath $(BUILD))/equiv/bseq_part_spare
+
+equiv-part-spare: $(SPARE_PART_DATABASE) $(bseq_part_RTL) tools/equiv/bseq_part.yaml \
+                  scripts/write_netlist.tcl scripts/drop_ports.py
+	@echo "equivalence of bseq_part with spares"
+	@rm -rf $(EQUIV_DIR)/bseq_part_spare
+	@mkdir -p $(EQUIV_DIR)/bseq_part_spare/in
+
+	@DESIGN=bseq_part DATABASE=$(SPARE_PART_DATABASE) NETLIST=$(bseq_part_spare_WORK)/in/bseq_part.full.v \
+	    $(PNR_RUN) scripts/write_netlist.tcl > $(bseq_part_spare_WORK)/netlist.log 2>&1 \
+	    || { tail -20 $(bseq_part_spare_WORK)/netlist.log; exit 1; }
+	@$(PYTHON) scripts/drop_ports.py $(bseq_part_spare_WORK)/in/bseq_part.full.v --top bseq_part --port scan_out \
+	    -o $(bseq_part_spare_WORK)/in/bseq_part.v
+
+	@$(SYNTH_CMD) ref --top bseq_part $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+	    --findings $(bseq_part_spare_WORK)/in/ref.findings -o $(bseq_part_spare_WORK)/in/ref.v $(bseq_part_RTL) \
+	    > $(bseq_part_spare_WORK)/ref.log 2>&1 || { tail -20 $(bseq_part_spare_WORK)/ref.log; exit 1; }
+
+	@libs="$(foreach lib,$(EQUIV_LIBS),'$(lib)',)"; \
+	sed -e "s|@LIBERTY@|$${libs%,}|" -e "s|@WALL@|$(EQUIV_WALL)|" \
+	    -e "s|@HINTS@|$(realpath $(BUILD)/bseq_part/synth/stages)|" \
+	    tools/equiv/bseq_part.yaml > $(bseq_part_spare_WORK)/job.yaml
+
+	@cd $(bseq_part_spare_WORK) && $(TIME) timeout $$(($(EQUIV_WALL) + 120)) $(EQUIV_CMD) --config job.yaml \
+	    > run.log 2>&1; status=$$?; \
+	grep -o "Verdict: .*" run.log || tail -5 run.log; tail -1 run.log; \
+	test $$status -eq 0
 
 # --------------------------------------------------------------------------
 # Proof of the ECO
@@ -113,6 +148,9 @@ equiv-$(1): $(2) $(ECO_SYNTH) $(ECO_TOP_RTL) tools/equiv/bseq_top_eco.yaml tools
 endef
 
 $(eval $(call equiv_eco,top-eco,$(ECO_DATABASE),bseq_top_eco,0))
+
+# The top with spares goes through the same synthesized netlist of 1.1.
+$(eval $(call equiv_eco,top-spare,$(BUILD)/spare/bseq_top/final/bseq_top.odb,bseq_top_spare,0))
 
 # --------------------------------------------------------------------------
 # Bad input
