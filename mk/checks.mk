@@ -15,13 +15,28 @@ ECO         ?= 0
 ECO_DESIGN  ?= designs/bseq_top_eco.json
 ECO_TOP_RTL := $(if $(wildcard $(ECO_DESIGN)),$(shell $(PYTHON) scripts/design_files.py $(ECO_DESIGN)))
 
-ifeq ($(ECO),1)
+# SPARE=1 takes both levels from the spare insertion (release 1.2), whose
+# top is the ECO's, with the same patched copy.
+SPARE       ?= 0
+
+ifeq ($(SPARE),1)
+TOP_TREE    := $(BUILD)/spare
+PART_TREE   := $(BUILD)/spare
+SYNTH_TREE  := $(BUILD)/eco
+SOURCES     := $(BUILD)/eco/src/
+TOP_RTL     := $(ECO_TOP_RTL)
+CHECKS_NAME := checks-spare
+else ifeq ($(ECO),1)
 TOP_TREE    := $(BUILD)/eco
+PART_TREE   := $(BUILD)
+SYNTH_TREE  := $(BUILD)/eco
 SOURCES     := $(BUILD)/eco/src/
 TOP_RTL     := $(ECO_TOP_RTL)
 CHECKS_NAME := checks-eco
 else
 TOP_TREE    := $(BUILD)
+PART_TREE   := $(BUILD)
+SYNTH_TREE  := $(BUILD)
 SOURCES     :=
 TOP_RTL     := $(bseq_top_RTL)
 CHECKS_NAME := checks
@@ -46,7 +61,7 @@ CHECKS := check-flat-timing check-clocks check-gray check-utilization check-slvt
 
 export CHECK_THREADS
 
-.PHONY: checks checks-eco check-cases $(CHECKS)
+.PHONY: checks checks-eco checks-spare check-cases $(CHECKS)
 
 # --------------------------------------------------------------------------
 # Layout inputs
@@ -54,7 +69,8 @@ export CHECK_THREADS
 
 # Layout files are named by absolute path, so that no check ever starts a
 # stage of the flow. A missing file stops its check.
-level_tree = $(if $(filter bseq_top,$(1)),$(TOP_TREE),$(BUILD))
+level_tree = $(if $(filter bseq_top,$(1)),$(TOP_TREE),$(PART_TREE))
+synth_tree = $(if $(filter bseq_top,$(1)),$(SYNTH_TREE),$(BUILD))
 level_dir  = $(CURDIR)/$(call level_tree,$(1))/$(1)/$(CHECK_STAGE)
 level_def  = $(call level_dir,$(1))/$(1).def
 lower      = $(subst S,s,$(subst F,f,$(1)))
@@ -133,7 +149,12 @@ check-gray: $(foreach corner,$(CHECK_CORNERS),$(FLAT_func_$(corner)))
 # The ECO keeps the floorplan of release 1.0, so its band is judged on the
 # placed DEF of release 1.0 with the cell area that the ECO added to the
 # band of the stage.
-ifeq ($(ECO),1)
+# With spares the starting utilization reads as in the ECO, and the
+# spares' area is reported apart by the spare report.
+ifeq ($(SPARE),1)
+UTILIZATION_CHANGE := --change $(CURDIR)/$(BUILD)/bseq_top/$(CHECK_STAGE)/bseq_top.def \
+                      $(CURDIR)/$(BUILD)/eco/bseq_top/$(CHECK_STAGE)/bseq_top.def
+else ifeq ($(ECO),1)
 UTILIZATION_CHANGE := --change $(CURDIR)/$(BUILD)/bseq_top/$(CHECK_STAGE)/bseq_top.def $(call level_def,bseq_top)
 endif
 
@@ -158,7 +179,7 @@ check-slvt:
 RESET_DIR     ?= $(CHECK_DIR)/reset_x
 RESET_RTL     ?= $(TOP_RTL)
 RESET_BENCH   := $(SOURCES)tb/reset_xcheck_tb.sv
-SYNTH_NETLIST := $(foreach level,bseq_part bseq_top,$(CURDIR)/$(call level_tree,$(level))/$(level)/synth/$(level).v)
+SYNTH_NETLIST := $(foreach level,bseq_part bseq_top,$(CURDIR)/$(call synth_tree,$(level))/$(level)/synth/$(level).v)
 KIT_LIBRARY   := $(foreach model,$(KIT_MODELS),$(SIM_LIBRARY) $(model))
 RESET_RUNS    ?= rtl gates
 
@@ -228,6 +249,9 @@ checks:
 
 checks-eco:
 	@$(MAKE) --no-print-directory checks ECO=1
+
+checks-spare:
+	@$(MAKE) --no-print-directory checks SPARE=1
 
 # --------------------------------------------------------------------------
 # Bad inputs

@@ -16,12 +16,16 @@ HANDOFF_CHECKS := $(foreach corner,$(HANDOFF_CORNERS),handoff-timing-part-$(corn
 # The ECO's top goes out beside the release views as bseq_top-eco, with the
 # release partition. Its steps and checks run with ECO=1, and the checks of
 # the partition alone are not repeated.
-TOP_HANDOFF          := $(if $(filter 1,$(ECO)),bseq_top-eco,bseq_top)
+# Release 1.2 goes out as bseq_part-spare and bseq_top-spare, whose steps
+# and checks run with SPARE=1, each with its spare-cell list.
+TOP_HANDOFF          := $(if $(filter 1,$(SPARE)),bseq_top-spare,$(if $(filter 1,$(ECO)),bseq_top-eco,bseq_top))
+PART_HANDOFF         := $(if $(filter 1,$(SPARE)),bseq_part-spare,bseq_part)
 HANDOFF_ECO_STEPS    := handoff-top handoff-gray-top
 HANDOFF_ECO_CHECKS   := $(filter-out handoff-sdc-part-%,$(HANDOFF_CHECKS))
-handoff_name          = $(if $(filter bseq_top,$(1)),$(TOP_HANDOFF),$(1))
+HANDOFF_SPARE_STEPS  := $(HANDOFF_STEPS) handoff-spares
+handoff_name          = $(if $(filter bseq_top,$(1)),$(TOP_HANDOFF),$(PART_HANDOFF))
 
-.PHONY: handoff handoff-check handoff-cases $(HANDOFF_STEPS) $(HANDOFF_CHECKS)
+.PHONY: handoff handoff-check handoff-cases handoff-spares $(HANDOFF_STEPS) $(HANDOFF_CHECKS)
 
 # --------------------------------------------------------------------------
 # Views of one level
@@ -33,7 +37,7 @@ handoff_name          = $(if $(filter bseq_top,$(1)),$(TOP_HANDOFF),$(1))
 # another final database, or whose GDS is older than it, is refused.
 built        = $(CURDIR)/$(call level_tree,$(1))/$(1)/$(2)
 tree_suffix  = $(patsubst $(BUILD)%,%,$(call level_tree,$(1)))
-flow_rule    = $(if $(call tree_suffix,$(1)),eco-$(2),$(2))
+flow_rule    = $(if $(call tree_suffix,$(1)),$(patsubst /%,%,$(call tree_suffix,$(1)))-$(2),$(2))
 HANDOFF_KEYS ?= $(BUILD)
 
 define handoff_level
@@ -107,7 +111,7 @@ $(eval $(call handoff_level,bseq_top,top))
 # session a corner. The top's lists all four placed partitions as the flat
 # sessions of make checks see them. A report is written even when the
 # check fails, so the step is rerun each time.
-PART_GRAY_DIR := $(HANDOFF_WORK)/bseq_part/gray
+PART_GRAY_DIR := $(HANDOFF_WORK)/$(PART_HANDOFF)/gray
 
 define part_gray_session
 $(PART_GRAY_DIR)/gray_$(1).rpt $(PART_GRAY_DIR)/session_func_$(1).rpt &: \
@@ -146,7 +150,10 @@ handoff:
 	for step in $(HANDOFF_ECO_STEPS); do \
 	    $(MAKE) --no-print-directory $$step ECO=1 || { status=1; failed="$$failed $$step(ECO)"; }; \
 	done; \
-	for level in bseq_part bseq_top bseq_top-eco; do \
+	for step in $(HANDOFF_SPARE_STEPS); do \
+	    $(MAKE) --no-print-directory $$step SPARE=1 || { status=1; failed="$$failed $$step(SPARE)"; }; \
+	done; \
+	for level in bseq_part bseq_top bseq_top-eco bseq_part-spare bseq_top-spare; do \
 	    test -d $(HANDOFF_DIR)/$$level || continue; \
 	    (cd $(HANDOFF_DIR)/$$level && find . -type f ! -name manifest.sha256 | sort | xargs sha256sum \
 	        > manifest.sha256); \
@@ -160,10 +167,10 @@ handoff:
 
 # Each session's log is judged by scripts/check_handoff.py. A warning that
 # names a file of the kit is counted and left, every other one fails.
-HANDOFF_LOGS  := $(HANDOFF_WORK)/check$(if $(filter 1,$(ECO)),-eco)
+HANDOFF_LOGS  := $(HANDOFF_WORK)/check$(if $(filter 1,$(SPARE)),-spare,$(if $(filter 1,$(ECO)),-eco))
 STA_RUN       := $(LIMITED) sta -no_splash -exit
 JUDGE         := $(PYTHON) scripts/check_handoff.py --kit $(PLATFORM_DIR)
-PART_OUT      := $(HANDOFF_DIR)/bseq_part
+PART_OUT      := $(HANDOFF_DIR)/$(PART_HANDOFF)
 TOP_OUT       := $(HANDOFF_DIR)/$(TOP_HANDOFF)
 PART_LIB_BASE ?= $(PART_OUT)/lib/bseq_part
 TOP_SDC_BASE  ?= $(TOP_OUT)/sdc/bseq_top
@@ -255,6 +262,9 @@ handoff-check:
 	for check in $(HANDOFF_ECO_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check ECO=1 || { status=1; failed="$$failed $$check(ECO)"; }; \
 	done; \
+	for check in $(HANDOFF_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check SPARE=1 || { status=1; failed="$$failed $$check(SPARE)"; }; \
+	done; \
 	if test $$status -eq 0; then echo "handoff-check: PASS"; else echo "handoff-check: FAIL$$failed"; fi; \
 	exit $$status
 
@@ -307,3 +317,15 @@ handoff-cases: $(PART_OUT)/sdc/bseq_part.func.sdc $(PART_OUT)/lef/bseq_part.lef 
 	        TOP_LEF=$(HANDOFF_CASES)/bseq_top.lef HANDOFF_LOGS=$(HANDOFF_CASES); \
 	fi; \
 	exit $$status
+
+# --------------------------------------------------------------------------
+# Spare-cell lists of release 1.2
+# --------------------------------------------------------------------------
+
+handoff-spares:
+	@test "$(SPARE)" = 1 || { echo "handoff-spares: needs SPARE=1"; exit 1; }
+	@mkdir -p $(PART_OUT)/report $(TOP_OUT)/report
+	@cp $(BUILD)/spare/bseq_part/final/spares.csv $(PART_OUT)/report/bseq_part.spares.csv
+	@cp $(BUILD)/spare/bseq_part/final/spares.rpt $(PART_OUT)/report/bseq_part.spares.rpt
+	@cp $(BUILD)/spare/bseq_top/final/spares.csv $(TOP_OUT)/report/bseq_top.spares.csv
+	@cp $(BUILD)/spare/bseq_top/final/spares.rpt $(TOP_OUT)/report/bseq_top.spares.rpt

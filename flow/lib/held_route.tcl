@@ -148,6 +148,9 @@ puts $out [join [concat [dict keys $routed_nets] $released] "\n"]
 close $out
 puts "held_route: [llength $released] held nets let go"
 
+# The route check of the level reads the router's last markers as drc.rpt.
+file copy -force $report $::env(OUT_DIR)/drc.rpt
+
 # A violation left by the router stops the stage.
 set left [llength [violations $report]]
 if {$left > 0} {
