@@ -214,3 +214,6 @@ include mk/eco.mk
 include mk/eco_bench.mk
 include mk/eco_buffers.mk
 include mk/spare.mk
+include mk/metal.mk
+include mk/spare_edits.mk
+include mk/spare_report.mk

@@ -10,9 +10,13 @@ SPARE_MIX   := INVx1_ASAP7_75t_L:2 INVx4_ASAP7_75t_L:1 BUFx2_ASAP7_75t_L:1 BUFx4
                NAND2x1_ASAP7_75t_L:2 NOR2x1_ASAP7_75t_L:2 AO21x1_ASAP7_75t_L:1 OA21x2_ASAP7_75t_L:1 \
                AO22x1_ASAP7_75t_L:1 OA22x2_ASAP7_75t_L:1 XOR2x1_ASAP7_75t_L:1 XNOR2x1_ASAP7_75t_L:1 \
                SDFHx1_ASAP7_75t_L:1
-FETCH_MIX   := INVx1_ASAP7_75t_L:40 INVx4_ASAP7_75t_L:1 NAND2x1_ASAP7_75t_L:17 NOR2x1_ASAP7_75t_L:20 \
-               AO21x1_ASAP7_75t_L:11 OA21x2_ASAP7_75t_L:16 AO22x1_ASAP7_75t_L:25 OA22x2_ASAP7_75t_L:10 \
-               XOR2x1_ASAP7_75t_L:4 XNOR2x1_ASAP7_75t_L:10 SDFHx1_ASAP7_75t_L:4
+FETCH_MIX   := INVx1_ASAP7_75t_L:32 INVx4_ASAP7_75t_L:1 NAND2x1_ASAP7_75t_L:14 NOR2x1_ASAP7_75t_L:16 \
+               AO21x1_ASAP7_75t_L:9 OA21x2_ASAP7_75t_L:13 AO22x1_ASAP7_75t_L:20 OA22x2_ASAP7_75t_L:8 \
+               XOR2x1_ASAP7_75t_L:4 XNOR2x1_ASAP7_75t_L:8 SDFHx1_ASAP7_75t_L:3
+
+# Channel state and credit returns of each envelope fetch, the registers
+# whose cones the step-0 cut candidate rebuilds
+FETCH_REGISTERS := credits|credit_q|words_left|word_address|word_tag|ahead
 
 SPARE_PART_VIEWS := $(SPARE_DIR)/bseq_part/views/bseq_part.lef \
                     $(foreach corner,ss tt ff,$(SPARE_DIR)/bseq_part/views/bseq_part_$(corner).lib)
@@ -101,7 +105,7 @@ $(SPARE_DIR)/$(1)/final/$(1).gds: $(SPARE_DIR)/$(1)/final/$(1).odb scripts/gds_m
 endef
 
 $(eval $(call spare_stages,bseq_part,part,$(BUILD)/bseq_part/final/bseq_part.odb,core_clk lane_clk,--share 0.01 --reach 20,,))
-$(eval $(call spare_stages,bseq_top,top,$(BUILD)/eco/bseq_top/final/bseq_top.odb,core_clk,--share 0.01 --reach 30 --fetch-mix $(FETCH_MIX) --fetch-clusters 8,$(SPARE_PART_VIEWS),$(SPARE_PART_GDS)))
+$(eval $(call spare_stages,bseq_top,top,$(BUILD)/eco/bseq_top/final/bseq_top.odb,core_clk,--share 0.01 --reach 30 --fetch-mix $(FETCH_MIX) --fetch-clusters 10 --fetch-registers '$(FETCH_REGISTERS)',$(SPARE_PART_VIEWS),$(SPARE_PART_GDS)))
 
 # --------------------------------------------------------------------------
 # Views

@@ -11,9 +11,10 @@ CASE_OUT     := $(BUILD)/spare/cases
 # stage of the flow. A missing file stops the report.
 SPARE_FINAL  := $(CURDIR)/$(BUILD)/spare
 
-# Per-instance fetch budget of the Design Specification, section 11.2
-FETCH_BUDGET := INVx1:320 INVx4:8 NAND2x1:136 NOR2x1:160 AO21x1:88 OA21x2:128 \
-                AO22x1:200 OA22x2:80 XOR2x1:32 XNOR2x1:80 SDFHx1:32
+# Per-instance fetch budget of the Design Specification, section 11.2:
+# twice the step-0 cut candidate's largest instance count of each type
+FETCH_BUDGET := INVx1:316 INVx4:2 NAND2x1:134 NOR2x1:154 AO21x1:84 OA21x2:122 \
+                AO22x1:194 OA22x2:74 XOR2x1:30 XNOR2x1:74 SDFHx1:28
 
 .PHONY: spare-report-part spare-report-top spare-report-cases
 
