@@ -42,7 +42,7 @@ endef
 
 $(eval $(call spare_report,bseq_part,part,20,,))
 $(eval $(call spare_report,bseq_top,top,30,$(SRAM_LEFS) $(SPARE_FINAL)/bseq_part/views/bseq_part.lef \
-    $(SPARE_FINAL)/bseq_part/final/bseq_part.def,--fetch-budget $(FETCH_BUDGET)))
+    $(SPARE_FINAL)/bseq_part/final/bseq_part.def,--fetch-budget $(FETCH_BUDGET) --fetch-registers '$(FETCH_REGISTERS)'))
 
 # --------------------------------------------------------------------------
 # Bad inputs
