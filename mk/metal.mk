@@ -10,9 +10,11 @@ METAL_LIBERTY := $(ECO_LIBERTY)
 # Stages of one level
 # --------------------------------------------------------------------------
 
-# 1 design, 2 short name, 3 reach in um, 4 bench data folders, 5 partition
-# views read by the level, 6 their GDS. The rehearsal patch and its bench
-# patch of rehearsal/ go onto the 1.1 sources.
+# 1 design, 2 short name, 3 mapping distance in um, 4 bench data folders,
+# 5 partition views read by the level, 6 their GDS. The rehearsal patch and
+# its bench patch of rehearsal/ go onto the 1.1 sources. A cone takes several
+# spares of one type near one place, and a cluster holds one or two of
+# each, so spares are mapped within 1.5 times the level's reach.
 define metal_stages
 $(1)_METAL        := $(METAL_DIR)/$(1)
 $(1)_METAL_DESIGN := designs/$(1)_metal.json
@@ -69,14 +71,14 @@ $$($(1)_METAL)/synth/$(1).v: $$($(1)_METAL)/keys/synth.key
 # Changed cones against the 1.2 netlist, mapped onto the nearest spares
 $$($(1)_METAL)/keys/edits.key: $$($(1)_METAL)/synth/$(1).v $$($(1)_METAL_START) FORCE
 	@$$(KEY) $$@ --files $$($(1)_METAL)/synth/$(1).v $(SPARE_DIR)/$(1)/final/$(1).v $(SPARE_DIR)/$(1)/final/$(1).def \
-	    $(CELL_LEFS) $(SRAM_LEFS) $(filter %.lef,$(5)) $(METAL_LIBERTY) scripts/drop_spares.py scripts/eco_cones.py scripts/spare_edits.py \
+	    $(CELL_LEFS) $(SRAM_LEFS) $(filter %.lef,$(5)) $(METAL_LIBERTY) scripts/drop_spares.py scripts/eco_cones.py scripts/metal_cones.py scripts/spare_edits.py \
 	    --settings "reach=$(3)"
 
 $$($(1)_METAL)/edits/edits.tcl: $$($(1)_METAL)/keys/edits.key
 	@mkdir -p $$(@D)
 	@echo "edit list of the rehearsal of $(1)"
 	@$(PYTHON) scripts/drop_spares.py $(SPARE_DIR)/$(1)/final/$(1).v -o $$(@D)/layout.v
-	@$(PYTHON) scripts/eco_cones.py --layout $$(@D)/layout.v --new $$($(1)_METAL)/synth/$(1).v \
+	@$(PYTHON) scripts/metal_cones.py --layout $$(@D)/layout.v --new $$($(1)_METAL)/synth/$(1).v \
 	    --lef $(CELL_LEFS) $(SRAM_LEFS) $(filter %.lef,$(5)) --liberty $(METAL_LIBERTY) \
 	    --tcl $$(@D)/cones.tcl --report $$(@D)/cones.rpt
 	@$(PYTHON) scripts/spare_edits.py $$(@D)/cones.tcl --def $(SPARE_DIR)/$(1)/final/$(1).def \
@@ -134,8 +136,8 @@ $$($(1)_METAL)/final/$(1).gds: $$($(1)_METAL)/final/$(1).odb scripts/gds_merge.p
 	@tail -1 $$(@D)/gds.log
 endef
 
-$(eval $(call metal_stages,bseq_part,part,20,,,))
-$(eval $(call metal_stages,bseq_top,top,30,$(ECO_DATA),$(SPARE_PART_VIEWS),$(SPARE_PART_GDS)))
+$(eval $(call metal_stages,bseq_part,part,30,,,))
+$(eval $(call metal_stages,bseq_top,top,45,$(ECO_DATA),$(SPARE_PART_VIEWS),$(SPARE_PART_GDS)))
 
 # --------------------------------------------------------------------------
 # Candidate fix of the step-0 cut limit
@@ -174,11 +176,11 @@ $(STEP0_DIR)/synth/bseq_top.v: $(STEP0_DIR)/src/patches.txt flow/lib/spare_synth
 	@tail -1 $(@D)/synth.log
 
 $(STEP0_DIR)/edits/edits.rpt: $(STEP0_DIR)/synth/bseq_top.v $(SPARE_DIR)/bseq_top/final/bseq_top.odb \
-        scripts/drop_spares.py scripts/eco_cones.py scripts/spare_edits.py
+        scripts/drop_spares.py scripts/eco_cones.py scripts/metal_cones.py scripts/spare_edits.py
 	@mkdir -p $(@D)
 	@echo "edit list of the step-0 cut candidate"
 	@$(PYTHON) scripts/drop_spares.py $(SPARE_DIR)/bseq_top/final/bseq_top.v -o $(@D)/layout.v
-	@$(PYTHON) scripts/eco_cones.py --layout $(@D)/layout.v --new $(STEP0_DIR)/synth/bseq_top.v \
+	@$(PYTHON) scripts/metal_cones.py --layout $(@D)/layout.v --new $(STEP0_DIR)/synth/bseq_top.v \
 	    --lef $(CELL_LEFS) $(SRAM_LEFS) $(filter %.lef,$(SPARE_PART_VIEWS)) --liberty $(METAL_LIBERTY) \
 	    --tcl $(@D)/cones.tcl --report $(@D)/cones.rpt
 	@$(PYTHON) scripts/spare_edits.py $(@D)/cones.tcl --def $(SPARE_DIR)/bseq_top/final/bseq_top.def \

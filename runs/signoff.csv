@@ -15,6 +15,22 @@ bseq_part,setup_slack_ns,0.018509
 bseq_part,synth_cells,44112
 bseq_part,timed_endpoints,48674
 bseq_part,wire_length_um,217857
+bseq_part-spare,bench_records_per_cycle,1
+bseq_part-spare,bench_start_latency_max,16
+bseq_part-spare,bench_start_latency_min,16
+bseq_part-spare,cell_area_um2,8500.94
+bseq_part-spare,core_area_um2,11622.6
+bseq_part-spare,die_area_um2,12314.3
+bseq_part-spare,excepted_endpoints,302
+bseq_part-spare,exceptions,28
+bseq_part-spare,hold_slack_ns,0.006562
+bseq_part-spare,max_delays_ns,1.16
+bseq_part-spare,period_ns,0.6779
+bseq_part-spare,power_mw,20.7581
+bseq_part-spare,setup_slack_ns,0.018451
+bseq_part-spare,synth_cells,44112
+bseq_part-spare,timed_endpoints,48762
+bseq_part-spare,wire_length_um,218771
 bseq_top,bench_records_per_cycle,1
 bseq_top,bench_start_latency_max,16
 bseq_top,bench_start_latency_min,16
@@ -49,3 +65,20 @@ bseq_top-eco,start_latency_spread,0
 bseq_top-eco,synth_cells,42375
 bseq_top-eco,timed_endpoints,64638
 bseq_top-eco,wire_length_um,684738
+bseq_top-spare,bench_records_per_cycle,1
+bseq_top-spare,bench_start_latency_max,16
+bseq_top-spare,bench_start_latency_min,16
+bseq_top-spare,cell_area_um2,9845.44
+bseq_top-spare,core_area_um2,88851.7
+bseq_top-spare,die_area_um2,92100.1
+bseq_top-spare,excepted_endpoints,40
+bseq_top-spare,exceptions,6
+bseq_top-spare,hold_slack_ns,0.00694
+bseq_top-spare,max_delays_ns,0.6
+bseq_top-spare,period_ns,0.6779
+bseq_top-spare,power_mw,248.359
+bseq_top-spare,setup_slack_ns,0.013122
+bseq_top-spare,start_latency_spread,0
+bseq_top-spare,synth_cells,42375
+bseq_top-spare,timed_endpoints,64990
+bseq_top-spare,wire_length_um,699582

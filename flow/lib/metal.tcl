@@ -24,6 +24,7 @@ proc metal_take {spare function} {
     if {[dict exists $::metal_taken $spare]} {
         error "metal: $spare is taken twice"
     }
+    $inst setDoNotTouch 0
     dict set ::metal_taken $spare $function
 }
 

@@ -17,7 +17,6 @@ read_tree_constraints $::env(SDC_FILE)
 remember_release
 set dir [stage_dir edit]
 write_release_cells $dir/release_cells.tcl
-puts "metal: [hold_spares] spares held as dont_touch"
 
 # --------------------------------------------------------------------------
 # Edit list
@@ -26,6 +25,7 @@ puts "metal: [hold_spares] spares held as dont_touch"
 source $::env(EDIT_LIST)
 check_taken $dir/taken.rpt
 puts "metal: [dict size $metal_taken] spares taken, $metal_pins pins joined or cut"
+puts "metal: [hold_spares] spares held as dont_touch"
 
 # Every net whose pins changed loses its wires and is listed for the held
 # routing. No cell moved, so no other net is touched.
