@@ -15,6 +15,22 @@ bseq_part,setup_slack_ns,0.018509
 bseq_part,synth_cells,44112
 bseq_part,timed_endpoints,48674
 bseq_part,wire_length_um,217857
+bseq_part-metal,bench_records_per_cycle,1
+bseq_part-metal,bench_start_latency_max,16
+bseq_part-metal,bench_start_latency_min,16
+bseq_part-metal,cell_area_um2,8500.94
+bseq_part-metal,core_area_um2,11622.6
+bseq_part-metal,die_area_um2,12314.3
+bseq_part-metal,excepted_endpoints,302
+bseq_part-metal,exceptions,28
+bseq_part-metal,hold_slack_ns,0.006562
+bseq_part-metal,max_delays_ns,1.16
+bseq_part-metal,period_ns,0.6779
+bseq_part-metal,power_mw,20.6582
+bseq_part-metal,setup_slack_ns,0.018451
+bseq_part-metal,synth_cells,55943
+bseq_part-metal,timed_endpoints,48768
+bseq_part-metal,wire_length_um,219278
 bseq_part-spare,bench_records_per_cycle,1
 bseq_part-spare,bench_start_latency_max,16
 bseq_part-spare,bench_start_latency_min,16

@@ -2,21 +2,117 @@
 # ==========================================================================
 # metal_cones.py -- changed cones of a metal-only change
 # ==========================================================================
-"""Run the cone comparison of scripts/eco_cones.py, and count every end
-that a new flop reaches through gates as changed as well.
+"""Run the cone comparison of scripts/eco_cones.py, count every end that a
+new flop reaches through gates as changed as well, and patch an end whose
+new function is its old one joined to a single new net by one gate.
 
 Random patterns rarely meet a wide compare, such as a read address equal
 to one register's, so an end whose new function differs only there looks
 unchanged to the simulation. A new flop cannot be read by the released
-logic, so each end that the new netlist lets it reach must change."""
+logic, so each end that the new netlist lets it reach must change.
+
+Copying a changed end's whole cone onto spares strings its gates through
+clusters many microns apart. Where the new function is the old net OR, AND
+or XOR one net of the new logic, or the old net OR a product (AND a sum) of
+a new flop's output and a register or port of the end's new cone, on every
+pattern, the old cone stays and one spare joins them. The patterns alone decide that, and the proof of
+the final netlist against the new one settles it."""
 
 import sys
 from collections import Counter
 from pathlib import Path
 
+import numpy
+
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import eco_cones  # noqa: E402
-from eco_cones import BOUNDARY, Netlist, Patch, Simulation, db_name, endpoints, tcl  # noqa: E402
+from eco_cones import BOUNDARY, ONES, ZEROS, Netlist, Patch, Simulation, db_name, endpoints, pattern, tcl  # noqa: E402
+
+# One spare joins the old net (A1 and A2, or A and B) to the new net g.
+JOINS = [
+    ("or", "AO21x1_ASAP7_75t_L", lambda old, g: old | g, ("A1", "A2"), "B"),
+    ("and", "OA21x2_ASAP7_75t_L", lambda old, g: old & g, ("A1", "A2"), "B"),
+    ("xor", "XOR2x1_ASAP7_75t_L", lambda old, g: old ^ g, ("A",), "B"),
+]
+
+
+class Values(Simulation):
+    """Simulation that keeps every net's values on the shared patterns."""
+
+    def __init__(self, netlist, functions, directions):
+        self.values = {}
+        super().__init__(netlist, functions, directions)
+        for net in self.order(directions):
+            driver = netlist.drivers.get(net)
+            if driver is None:
+                value = ZEROS
+            elif driver[0] == "port":
+                value = pattern(f"port {driver[1]}")
+            else:
+                _, cell, pin = driver
+                master, pins = netlist.cells[cell]
+                if BOUNDARY.match(master):
+                    value = pattern(f"end {cell} {pin}")
+                else:
+                    value = self.gate(master, pin, pins, self.values, ONES, ZEROS)
+            self.values[net] = value
+
+
+def cone_nets(netlist, net, directions):
+    """Nets of a net's fan-in cone up to registers, blocks and ports."""
+    seen = []
+    stack = [net]
+    found = set()
+    while stack:
+        current = stack.pop()
+        if current in found:
+            continue
+        found.add(current)
+        seen.append(current)
+        driver = netlist.drivers.get(current)
+        if driver is None or driver[0] == "port":
+            continue
+        master, pins = netlist.cells[driver[1]]
+        if BOUNDARY.match(master):
+            continue
+        stack.extend(net_in for pin, net_in in pins.items() if directions.get((master, pin)) != "OUTPUT")
+    return seen
+
+
+def gated(old_net, new_net, layout_values, new_values, flop_nets, cone):
+    """Nets x and y, each maybe inverted, with the new end equal to the old
+    net OR (x AND y), which one AO21 builds, or the old net AND (x OR y),
+    which one OA21 builds."""
+    old = layout_values.values[old_net]
+    new = new_values.values[new_net]
+    for x in flop_nets:
+        for x_inverted in (False, True):
+            x_value = ~new_values.values[x] if x_inverted else new_values.values[x]
+            for y in cone:
+                for y_inverted in (False, True):
+                    y_value = ~new_values.values[y] if y_inverted else new_values.values[y]
+                    if numpy.array_equal(old | (x_value & y_value), new):
+                        return "or", "AO21x1_ASAP7_75t_L", ("A1", "A2"), "B", (x, x_inverted), (y, y_inverted)
+                    if numpy.array_equal(old & (x_value | y_value), new):
+                        return "and", "OA21x2_ASAP7_75t_L", ("A1", "A2"), "B", (x, x_inverted), (y, y_inverted)
+    return None
+
+
+def joined(old_net, new_net, layout_values, new_values, candidates):
+    """Join and net g such that the new end is the old net joined to g on
+    every pattern, with the nets of the new flops tried first."""
+    old = layout_values.values[old_net]
+    new = new_values.values[new_net]
+    for g in candidates:
+        value = new_values.values[g]
+        if numpy.array_equal(value, new) or numpy.array_equal(~value, new):
+            continue
+        for join in JOINS:
+            if numpy.array_equal(join[2](old, value), new):
+                return join, g
+            if numpy.array_equal(join[2](old, ~value), new):
+                return join, ("not", g)
+    return None
 
 
 def reached_by(netlist, flops, directions):
@@ -59,8 +155,8 @@ def main():
     functions = eco_cones.read_functions(args.liberty)
     layout = Netlist(args.layout, directions)
     new = Netlist(args.new, directions)
-    layout_simulation = Simulation(layout, functions, directions)
-    new_simulation = Simulation(new, functions, directions)
+    layout_simulation = Values(layout, functions, directions)
+    new_simulation = Values(new, functions, directions)
 
     layout_ends = endpoints(layout, directions, args.inserted)
     new_ends = endpoints(new, directions, args.inserted)
@@ -94,7 +190,56 @@ def main():
         elif not eco_cones.proved_equal(new_simulation, net, layout_simulation, layout_ends[end], args.limit):
             unproved += 1
 
-    targets = [(end, patch.realize(new_ends[end])) for end in changed]
+    # Nets of the new flops first, then the rest of the logic they reach
+    flop_nets = [net for cell in added for pin, net in new.cells[cell][1].items()
+                 if directions.get((new.cells[cell][0], pin)) == "OUTPUT"]
+    # and then the rest of the logic they reach, smallest cone first
+    candidates = flop_nets + sorted(reached - set(flop_nets),
+                                    key=lambda net: (len(cone_nets(new, net, directions)), net))
+    targets = []
+    joins = Counter()
+    for end in changed:
+        # A new flop's net alone, then a flop's net gated by a net of the
+        # end's cone, then any net that the flops reach
+        found = None
+        if end in layout_ends and end[0] != "":
+            found = joined(layout_ends[end], new_ends[end], layout_simulation, new_simulation, flop_nets)
+        if found is None and end in layout_ends and end[0] != "":
+            leaves = [net for net in cone_nets(new, new_ends[end], directions)
+                      if new_simulation.leaf(net) not in (None, "undriven")]
+            two = gated(layout_ends[end], new_ends[end], layout_simulation, new_simulation, flop_nets, leaves)
+            if two is not None:
+                kind, master, pair_pins, old_pin, x, y = two
+                pair = []
+                for net, inverted in (x, y):
+                    if inverted:
+                        pair.append(patch.copy_gate(f"not_{eco_cones.flat(net)}", patch.inverter, "Y",
+                                                    {"A": patch.realize(net)}))
+                    else:
+                        pair.append(patch.realize(net))
+                inputs = dict(zip(pair_pins, pair))
+                inputs[old_pin] = db_name(layout_ends[end])
+                net = patch.copy_gate(f"{kind}_{eco_cones.flat(end[0])}_{end[1]}", master, "Y", inputs)
+                targets.append((end, net))
+                joins[kind] += 1
+                continue
+        if found is None and end in layout_ends and end[0] != "":
+            found = joined(layout_ends[end], new_ends[end], layout_simulation, new_simulation,
+                           candidates[len(flop_nets):])
+        if found is None:
+            targets.append((end, patch.realize(new_ends[end])))
+            continue
+        (kind, master, _, old_pins, new_pin), g = found
+        if isinstance(g, tuple):
+            g_net = patch.copy_gate(f"not_{eco_cones.flat(g[1])}", patch.inverter, "Y", {"A": patch.realize(g[1])})
+        else:
+            g_net = patch.realize(g)
+        old_net = db_name(layout_ends[end])
+        inputs = {pin: old_net for pin in old_pins}
+        inputs[new_pin] = g_net
+        net = patch.copy_gate(f"{kind}_{eco_cones.flat(end[0])}_{end[1]}", master, "Y", inputs)
+        targets.append((end, net))
+        joins[kind] += 1
     for (cell, pin), net in targets:
         if cell == "":
             patch.lines.append(f"eco_drive_port {tcl(db_name(pin))} {tcl(net)}")
@@ -110,6 +255,7 @@ def main():
         out.write(f"Ends compared   {len(new_ends)}\n")
         out.write(f"Ends changed    {len(changed)}\n")
         out.write(f"  of them reached by a new flop alone  {forced}\n")
+        out.write(f"  of them joined to their old net by one gate  {sum(joins.values())}\n")
         out.write(f"Flops added     {len(added)}\n")
         out.write(f"Gates copied    {copied}\n")
         out.write(f"Nets reused     {patch.reused}\n")

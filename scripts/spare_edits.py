@@ -306,6 +306,40 @@ def distance(first, second):
     return abs(first[0] - second[0]) + abs(first[1] - second[1])
 
 
+def nearest_copy(layout, net, place):
+    """Net of the released buffer and inverter tree below a net, of the
+    same polarity, whose driver lies nearest to a place. A reset or enable
+    root drives such a tree across the level, and a spare joined to the root
+    or to a weak inverter far away would hang a long wire on it."""
+    best, best_distance = net, None
+    driver = layout.driver(net)
+    if driver is not None and driver[0] in layout.cells:
+        best_distance = distance(layout.cells[driver[0]]["centre"], place)
+    seen = set()
+    stack = [(net, False)]
+    while stack:
+        current, inverted = stack.pop()
+        if (current, inverted) in seen:
+            continue
+        seen.add((current, inverted))
+        for inst, pin in layout.nets.get(current, []):
+            cell = layout.cells.get(inst)
+            if cell is None or layout.direction(inst, pin) != "INPUT":
+                continue
+            master = cell["master"]
+            if not (master.startswith("BUF") or master.startswith("INV")):
+                continue
+            out = layout.pin_net.get((inst, "Y"))
+            if out is None:
+                continue
+            flipped = inverted != master.startswith("INV")
+            gap = distance(cell["centre"], place)
+            if not flipped and (best_distance is None or gap < best_distance):
+                best, best_distance = out, gap
+            stack.append((out, flipped))
+    return best
+
+
 # --------------------------------------------------------------------------
 # Mapping
 # --------------------------------------------------------------------------
@@ -543,6 +577,8 @@ def build_edits(mapping, names):
         if spare not in layout.cells and inst not in mapping.spare_of:
             raise EditError(f"cone edit names {inst}, which is neither new nor in the layout")
         new_net = target_net(net)
+        if inst in mapping.spare_of and new_net in layout.nets:
+            new_net = nearest_copy(layout, new_net, layout.cells[spare]["centre"])
         joined[spare].add(pin)
         if inst in mapping.spare_of and TIE_NET.match(new_net):
             left_low.append((spare, pin))
