@@ -6,8 +6,9 @@ SIGNOFF ?= signoff
 CI_OUT  := $(BUILD)/ci
 
 .PHONY: ci ci-model ci-bench ci-route ci-early ci-eco ci-eco-bench ci-eco-flow ci-eco-route
+.PHONY: ci-spare ci-spare-flow ci-spare-route ci-metal-edits
 
-ci: ci-model ci-bench ci-flow ci-route equiv ci-early ci-eco
+ci: ci-model ci-bench ci-flow ci-route equiv ci-early ci-eco ci-spare
 
 # reference model and generated table
 ci-model:
@@ -49,3 +50,22 @@ ci-eco-flow: ci-flow
 
 ci-eco-route: ci-eco-flow
 	$(PYTHON) scripts/check_route.py bseq_top --build $(BUILD)/eco --name bseq_top-eco
+
+# --------------------------------------------------------------------------
+# Spares of release 1.2
+# --------------------------------------------------------------------------
+
+# The spare insertion of both levels runs through its held routing to the
+# final databases, which the route check and the proofs read. The edit
+# lists of both rehearsals are written from their patches.
+ci-spare: ci-spare-route equiv-part-spare equiv-top-spare ci-metal-edits spare-report-cases spare-edits-cases
+
+ci-spare-flow: ci-eco-flow
+	$(MAKE) --no-print-directory spare-part-final spare-part-views spare-top-final
+
+ci-spare-route: ci-spare-flow
+	$(PYTHON) scripts/check_route.py bseq_part --build $(BUILD)/spare --name bseq_part-spare
+	$(PYTHON) scripts/check_route.py bseq_top --build $(BUILD)/spare --name bseq_top-spare
+
+ci-metal-edits: ci-spare-flow
+	$(MAKE) --no-print-directory metal-part-edits metal-top-edits
