@@ -148,6 +148,7 @@ $(eval $(call metal_stages,bseq_top,top,45,$(ECO_DATA),$(SPARE_PART_VIEWS),$(SPA
 # mapping's report holds the answer, and the target fails when it cannot.
 STEP0_DIR     := $(METAL_DIR)/step0_cut
 STEP0_PATCHES := $(ECO_PATCHES) rehearsal/step0_cut.patch
+STEP0_REACH   ?= 30
 STEP0_RTL      = $(addprefix $(STEP0_DIR)/src/,$(shell $(PYTHON) scripts/design_files.py designs/bseq_top.json))
 
 .PHONY: metal-step0-edits
@@ -185,5 +186,5 @@ $(STEP0_DIR)/edits/edits.rpt: $(STEP0_DIR)/synth/bseq_top.v $(SPARE_DIR)/bseq_to
 	    --tcl $(@D)/cones.tcl --report $(@D)/cones.rpt
 	@$(PYTHON) scripts/spare_edits.py $(@D)/cones.tcl --def $(SPARE_DIR)/bseq_top/final/bseq_top.def \
 	    --lef $(CELL_LEFS) $(SRAM_LEFS) $(filter %.lef,$(SPARE_PART_VIEWS)) --new $(STEP0_DIR)/synth/bseq_top.v \
-	    --reach 30 --tcl $(@D)/edits.tcl --report $@.part > $(@D)/edits.log 2>&1; status=$$?; \
+	    --reach $(STEP0_REACH) --tcl $(@D)/edits.tcl --report $@.part > $(@D)/edits.log 2>&1; status=$$?; \
 	cat $(@D)/edits.log; test -f $@.part && mv $@.part $@ || cp $(@D)/edits.log $@; exit $$status

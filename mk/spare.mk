@@ -146,3 +146,24 @@ $(eval $(call spare_views,bseq_top,top,$(SPARE_PART_VIEWS)))
 
 spare-part: spare-part-gds spare-part-views
 spare-top:  spare-top-gds spare-top-views
+
+# --------------------------------------------------------------------------
+# Pictures
+# --------------------------------------------------------------------------
+
+# Each level without its supply straps, spares filled in white and the
+# spares that the rehearsal takes, where it was built, in red
+define spare_picture
+.PHONY: spare-$(2)-picture
+spare-$(2)-picture: $(SPARE_DIR)/$(1)/final/$(1).png
+
+$(SPARE_DIR)/$(1)/final/$(1).png: $(SPARE_DIR)/$(1)/final/$(1).odb flow/lib/spare_picture.tcl scripts/draw_boxes.py
+	@$$($(1)_SPARE_RUN) TAKEN=$(BUILD)/metal/$(1)/edit/taken.rpt QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -exit flow/lib/spare_picture.tcl > $$(@D)/picture.log 2>&1 \
+	    || { tail -20 $$(@D)/picture.log; exit 1; }
+	@$(PYTHON) scripts/draw_boxes.py $$(@D)/$(1).full.png $$@ --boxes $$(@D)/spares.draw white 2 \
+	    --boxes $$(@D)/taken.draw red 12 --resize $(3)
+endef
+
+$(eval $(call spare_picture,bseq_part,part,1500x))
+$(eval $(call spare_picture,bseq_top,top,1000x1000))

@@ -127,6 +127,11 @@ proc place_at {inst x y} {
 # nearest to its own leaves.
 set spare_flops_per_clock 2
 
+# A spare flop farther than this from every scan flop of its clock, as in a
+# cluster by the die edge, would hang a long stub on a clock leaf, so it is
+# left out.
+set spare_flop_reach 15.0
+
 # Synchronizer stages keep their chain neighbours, so that every stage but
 # the last still feeds the next flop alone.
 proc synchronizer_stage {inst} {
@@ -224,9 +229,17 @@ proc join_spare_flops {flops clock_ports report} {
 
     set out [open $report w]
     puts $out [format "%-36s %-10s %-32s %-48s %8s" flop clock "clock leaf" "ahead of" "um"]
+    set dropped {}
     foreach flop $flops {
         set port [dict get $choice $flop]
         lassign [dict get $near $flop $port] neighbour distance
+        if {[ord::dbu_to_microns $distance] > $::spare_flop_reach} {
+            lappend dropped [$flop getName]
+            dict incr count $port -1
+            set ::eco_new_cells [lsearch -all -inline -not -exact $::eco_new_cells $flop]
+            odb::dbInst_destroy $flop
+            continue
+        }
         set leaf [[$neighbour findITerm CLK] getNet]
         [$flop findITerm CLK] connect $leaf
         [$flop findITerm SE] connect [[$neighbour findITerm SE] getNet]
@@ -241,7 +254,11 @@ proc join_spare_flops {flops clock_ports report} {
     close $out
     foreach port $clock_ports {
         puts "spare: [dict get $count $port] spare flops on $port"
+        if {[dict get $count $port] < $spare_flops_per_clock} {
+            error "spare: too few spare flops near the leaves of $port"
+        }
     }
+    puts "spare: [llength $dropped] spare flops left out, over $::spare_flop_reach um from a leaf flop: $dropped"
 }
 
 # --------------------------------------------------------------------------

@@ -38,19 +38,24 @@ puts "spare: [llength $::eco_new_cells] spare cells in [llength $spare_clusters]
 set_placement_padding -instances [lmap inst $::eco_new_cells {$inst getName}] -left 1 -right 1
 legalize_changed_cells
 move_blocked_spares
-set spare_flops [lmap inst $::eco_new_cells {
-    if {[$inst findITerm SI] eq "NULL"} continue
-    set inst
-}]
-retie_clusters
-restore_fill $fill SPAREFILL_
-global_connect
 
 # --------------------------------------------------------------------------
 # Clock and scan
 # --------------------------------------------------------------------------
 
+set spare_flops [lmap inst $::eco_new_cells {
+    if {[$inst findITerm SI] eq "NULL"} continue
+    set inst
+}]
 join_spare_flops $spare_flops $::env(SPARE_CLOCKS) $dir/spare_flops.rpt
+
+# --------------------------------------------------------------------------
+# Ties and fill
+# --------------------------------------------------------------------------
+
+retie_clusters
+restore_fill $fill SPAREFILL_
+global_connect
 puts "spare: [hold_spares] spares held as dont_touch"
 
 # The nets that gained pins lose their wires and are listed for the held
