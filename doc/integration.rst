@@ -40,8 +40,10 @@ ends 2 um short of an 8 um side strip at either end, and every SRAM has a
 Release 1.1 delivers the top with the envelope-fetch ECO (``bseq_top-eco``,
 ``runs/top_eco.rst``), placed and routed on the layout of release 1.0. Its
 outline, pins, pin order and clock tree are those of 1.0, and the
-partition is unchanged. The layout figures of the final levels are listed
-below. Cells are counted without fill, tap cells and macros.
+partition is unchanged. Release 1.2 adds spare cells to the partition of
+1.0 and the top of 1.1 (section 12), and changes no other cell. The layout
+figures of the final levels are listed below. Cells are counted without
+fill, tap cells, macros and spares, whose count and area stand apart.
 
 ===============================  ===========  ===========  ===========  ==========================
 Figure                           bseq_part    bseq_top     bseq_top     Source
@@ -52,6 +54,8 @@ Buffers                          4,206        7,648        8,157        Runs 32 
 Hold buffers                     2,190        3,834        4,028        Runs 32 and 37
 Cell area (um2)                  8,409        9,000        9,139        Runs 32 and 37
 SLVT share of the cells          5.6%         9.5%         11.8%        Runs 32 and 37
+Spare cells in 1.2               897          --           7,478        Run 41
+Spare area in 1.2 (um2)          91.8         --           702.8        Run 41
 ===============================  ===========  ===========  ===========  ==========================
 
 The run numbers refer to the Implementation runs.
@@ -61,8 +65,9 @@ The run numbers refer to the Implementation runs.
 
 ``make handoff`` collects the views of both levels from the final
 databases into ``build/handoff/<level>/``, where ``<level>`` is
-``bseq_part``, ``bseq_top`` (release 1.0) or ``bseq_top-eco`` (release
-1.1, the top to integrate). It starts no stage of the flow and refuses
+``bseq_part``, ``bseq_top`` (release 1.0), ``bseq_top-eco`` (release 1.1)
+or ``bseq_part-spare`` and ``bseq_top-spare`` (release 1.2, the levels to
+integrate). It starts no stage of the flow and refuses
 views that were written from another database than the final one. The
 files of each level are listed below.
 
@@ -88,6 +93,8 @@ File                            Use
 ``sdc/<level>.shift.sdc``       Constraints of the scan shift mode
 ``report/<level>.gray.rpt``     Delay and spread of every Gray pointer bus and of the buffer head
                                 path, at SS and FF
+``report/<level>.spares.csv``   Spare cells of release 1.2 (section 12.1), with the spare report
+                                beside it
 ``manifest.sha256``             Checksum of every file above
 ==============================  ====================================================================
 
@@ -416,9 +423,77 @@ Elastic buffer depth                At 8 words of skew and the full phase-wander
                                     budget, 0.03 word periods (about 50 ps) are left    section 5.3
 Cutting gates at step 0             A start that cuts a playing gate whose words are    Interface Specification,
                                     still being fetched can miss its first word         section 6.4
-                                    boundary at step 0
+                                    boundary at step 0. Its candidate fix maps onto     runs/metal_eco.rst
+                                    the top's spares within 45 um, not within the
+                                    30 um reach
 Hold buffers of the top             4,028, most of them padding on ends that already    runs/top_hold.rst
                                     met the hold margin
 Surviving mutants                   Five misses and two equivalent mutants, each with   runs/mutants.rst
                                     its reason
 ==================================  ==================================================  ==========================
+
+12 Spare cells and metal-only changes
+=====================================
+
+Release 1.2 delivers both levels with spare cells (``bseq_part-spare`` and
+``bseq_top-spare``), placed into free sites of the layouts of releases 1.0
+and 1.1 (Design Specification, section 11). No released cell moved, and the
+ports, pins, pin order, outline and clock trees are those of the releases,
+with the spare flops as new sinks. The spares are counted apart from the
+design's cells in every table.
+
+12.1 Spare list
+---------------
+
+``make handoff`` writes each level's list to
+``report/<level>.spares.csv`` with the spare report beside it
+(``report/<level>.spares.rpt``). The columns are listed below.
+
+==============  ==============================================================
+Column          Content
+==============  ==============================================================
+name            Instance name, ``spare_<cluster>_<cell>_<k>``
+cell            Master, LVT
+x, y            Origin of the cell in um, with its orientation
+cluster         Cluster name: ``cNNN`` general, ``fNKK`` fetch cluster K of
+                ``u_fetch[N]``
+clock           Clock port of a spare flop's leaf
+leaf            Clock leaf net of a spare flop
+chain           Scan chain (scan_in bit) and position of a spare flop
+==============  ==============================================================
+
+Every spare input is tied low through a TIELO of its own cluster, and every
+output but a spare flop's QN is open. A spare flop's QN already drives the
+next flop's SI on its chain, so a flop taken by a change keeps the chain
+whole, and its D input is cut from the tie and joined to the function. Each
+cluster also holds a TIEHI with its output open, as a constant 1.
+
+12.2 Procedure
+--------------
+
+A change after tape-out is made on the final database of release 1.2, and
+no base layer changes. The steps are listed below, each a make target of
+``mk/metal.mk`` for a patch in ``rehearsal/``.
+
+1. Write the change as an RTL patch over the 1.1 sources with its testbench
+   case, and pass the bench.
+2. Synthesize the patched RTL from the spare mix alone
+   (``flow/lib/spare_synth.tcl``).
+3. Compare its cones with the 1.2 netlist without its spares
+   (``scripts/eco_cones.py``) and map each new gate and flop onto the
+   nearest free spare of its type and clock within the level's reach
+   (``scripts/spare_edits.py``). A cone that the spares in reach cannot
+   build stops here with the missing cell types.
+4. Apply the edit list to the 1.2 final database (``flow/lib/metal_edit.tcl``),
+   which fails if any cell would be created, removed, moved or resized.
+5. Route the changed nets with every other wire held as fixed metal, and
+   splice their wiring into the database (``flow/lib/held_route.tcl``,
+   ``scripts/splice_routes.py``).
+6. Extract, write GDS and views, and sign off with a configuration whose
+   ``[frozen]`` table keeps the base layers, ports, pins, pin order and
+   outline. Equivalence is proved against the patched RTL.
+
+The flow was rehearsed at both levels on a small change that takes
+combinational spares and a spare flop (``runs/metal_eco.rst``). The
+candidate fix of the step-0 cut limit is mapped by the same scripts, and
+its record states whether the spares in reach can build it.

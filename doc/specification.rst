@@ -665,15 +665,18 @@ AO21x1, OA21x2       1, 1   Set and clear terms of enables and sticky flags
 AO22x1, OA22x2       1, 1   2-to-1 select, two-term sums and products
 XOR2x1, XNOR2x1      1, 1   Compare, parity and counter bits
 SDFHx1               1      Scan flop, the kit's flop with a scan twin (QN only)
-TIELOx1              2      Ties every spare input, 16 each
+TIELOx1              3      Ties the 32 spare inputs, at most 16 on each
 TIEHIx1              1      Constant 1 for an ECO, output open
 ===================  =====  ====================================================
 
-A cluster holds 21 cells and 1.97 um2. Every spare input is tied low through
-a TIELO cell of its cluster, never straight to a rail, and every output but a
-spare flop's is left open. Spare names start with ``spare_`` followed by the
-cluster name, so that an edit list, the checks and the chip team can find
-them, and every repair after the insertion holds them as dont_touch.
+A general cluster holds 20 cells and 2.06 um2. Every spare input is tied low
+through a TIELO cell of its cluster, never straight to a rail, and every
+output but a spare flop's is left open. A tie takes whole cells of up to 16
+inputs, because two pins of one cell on different tie nets leave the router
+no legal line ends between them, so a cluster has a TIELO for every 13
+inputs, and one may stay unused. Spare names start with ``spare_`` followed
+by the cluster name, so that an edit list, the checks and the chip team can
+find them, and every repair after the insertion holds them as dont_touch.
 
 11.2 Budget and reach
 ---------------------
@@ -683,35 +686,38 @@ standard-cell area. They are spread over the logic by k-means on the cell
 centres, and a cell left farther than the reach from every cluster, such as a
 port buffer by the die edge, gets a cluster of its own. The reach is the
 largest Manhattan distance from a logic cell's centre to the centre of its
-nearest cluster. It is 20 um in a partition, where the logic fills the core,
-and 30 um at the top, where it lies in the band and in the side strips.
+nearest cluster of placed spares. It is 20 um in a partition, where the logic
+fills the core, and 30 um at the top, where it lies in the band and in the
+side strips.
 
 The fetch budget is sized from a worked case, the candidate fix of the
 step-0 cut limit (Interface Specification, section 6.4). Synthesized from the
 spare mix alone in a scratch copy, it needs at most 561 gates and 14 flops
-per ``u_fetch`` instance (``runs/step0_cut.rst``). Each instance gets eight
-fetch clusters among its channel-state registers (credits, words_left,
-word_address, word_tag, ahead), which hold twice the largest instance's count
-of each cell type, as listed below.
+per ``u_fetch`` instance (``runs/step0_cut.rst``). Each instance gets ten
+fetch clusters among its channel-state and credit-return registers
+(credits, credit_q, words_left, word_address, word_tag, ahead). Together they
+hold at least twice the largest instance's count of each cell type, as listed
+below, with a few cells more of the types that the legalization carries out
+of reach.
 
 ===================  ============  =============  =============
 Cell                 Per cluster   Per instance   Worked case
 ===================  ============  =============  =============
-INVx1                40            320            158
-INVx4                1             8              1
-NAND2x1              17            136            67
-NOR2x1               20            160            77
-AO21x1               11            88             42
-OA21x2               16            128            61
-AO22x1               25            200            97
-OA22x2               10            80             37
-XOR2x1               4             32             15
-XNOR2x1              10            80             37
-SDFHx1               4             32             14
+INVx1                34            340            158
+INVx4                1             10             1
+NAND2x1              15            150            67
+NOR2x1               17            170            77
+AO21x1               9             90             42
+OA21x2               13            130            61
+AO22x1               21            210            97
+OA22x2               8             80             37
+XOR2x1               4             40             15
+XNOR2x1              8             80             37
+SDFHx1               3             30             14
 ===================  ============  =============  =============
 
-Each fetch cluster ties its 368 inputs through 23 TIELO cells and carries one
-TIEHI. The figures of each level's plan are given in section 11.5.
+Each fetch cluster ties its 308 inputs through 24 TIELO cells and carries
+one TIEHI, 158 cells in all.
 
 11.3 Spare flops
 ----------------
@@ -719,9 +725,13 @@ TIEHI. The figures of each level's plan are given in section 11.5.
 Every clock with registers at a level has spare flops: core_clk and lane_clk
 in a partition, core_clk at the top. A spare flop takes the clock of the
 nearest scan flop to it, on that flop's leaf, which no clock gate drives, and
-enters that flop's chain just ahead of it. Its D input is tied low. A flop
-that a later ECO takes is therefore already in scan and on a balanced tree.
-The chains stay 36, and each grows by the spare flops that join it.
+enters that flop's chain just ahead of it. A clock that would get fewer than
+two spare flops takes the ones nearest to its own leaves. Synchronizer
+stages and the flop after one are never chain neighbours of a spare flop, so
+that every stage but the last still feeds the next flop alone. The D input is
+tied low. A flop that a later ECO takes is therefore already in scan and on a
+balanced tree. The chains stay 36, and each grows by the spare flops that
+join it.
 
 11.4 Insertion
 --------------
@@ -730,23 +740,31 @@ The partition's spares go into the 1.0 final database of ``bseq_part``, and
 the top's into the 1.1 final database, read with the new partition views.
 The fill is taken out, the spares are legalized into free sites with every
 released cell locked, and the fill is laid again around them. The fill of the
-release is kept wherever no spare lands. The tie, chain, scan enable and
-clock-leaf nets that gain pins are routed with every other wire held, as
-fixed metal. Repair may act only on a path that the insertion touches.
+release is kept wherever no spare lands. A spare is placed only where its M1
+pins have a free M2 track clear of the released wiring and where its own M2
+shapes clear that wiring, and a spare that finds no such site in eight moves
+is left out. The tie, chain, scan enable and clock-leaf nets that gain pins
+are routed with every other wire held as fixed metal. Where a held line end
+still shuts in a new wire, the router may lay that one net again, and the
+stage reports it. Repair may act only on a path that the insertion touches.
 
 11.5 Plan figures
 -----------------
 
-The figures below are those of the plan on the released databases.
+The figures of the spare report on each level's final layout are listed
+below (Implementation runs, run 41).
 
 ==========================  ============  ============
 Figure                      bseq_part     bseq_top
 ==========================  ============  ============
 Standard-cell area, um2     8,409.1       9,138.9
 General clusters            45            59
-Fetch clusters              0             32
-Reach asked, um             20            30
-Reach at plan, um           18.3          29.7
+Fetch clusters              0             40
+Spare cells                 897           7,488
+Spare area, um2             91.8          706.5
+Spare flops                 44            176
+Reach, um                   20            30
+Reach after placement, um   17.7          29.7
 ==========================  ============  ============
 
 11.6 Metal-only changes
@@ -754,9 +772,10 @@ Reach at plan, um           18.3          29.7
 
 A change after tape-out is made from an RTL patch. The patched RTL is
 synthesized from the spare mix alone, its changed cones are found against
-the released netlist, and each new gate is mapped onto the nearest free spare
-of its type within the reach. The result is an edit list of spares taken,
-pins joined and connections cut. The metal-only stage applies it to the final
-database, routes the changed nets with every other wire held, and repairs
-nothing that would add or move a cell. A cone that the spares in reach cannot
-build stops the mapping with the missing cell types.
+the released netlist without its spares, and each new gate is mapped onto the
+nearest free spare of its type within the reach. The result is an edit list
+of spares taken, pins joined and connections cut. The metal-only stage
+applies it to the final database, fails on any change of a cell, routes the
+changed nets with every other wire held, and repairs nothing. A cone that
+the spares in reach cannot build stops the mapping with the missing cell
+types.
