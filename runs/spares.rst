@@ -39,11 +39,11 @@ Views              ``flow/lib/spare_views.tcl``      11           14          on
 The edit stage takes the fill out, creates each cluster's cells at its
 centre and legalizes them with every released cell locked, each spare
 keeping one free site on either side. The first runs showed what the held
-wiring asks of a site. In the partition the router could not reach 2
-spare pins (DRT-0073), and once it could, it left 69 violations, 51 of them
-M2 shorts between released wires and the M2 shapes inside SDFHx1, XOR2x1
-and XNOR2x1, and end-of-line faults between tie wires and released line
-ends. The stage now moves a spare, behind a placement blockage over its
+wiring asks of a site. In the partition the router found no access point
+for 2 spare pins, and once it could reach them, it left 69 violations, 51
+of them M2 shorts between released wires and the M2 shapes inside SDFHx1,
+XOR2x1 and XNOR2x1, and end-of-line faults between tie wires and released
+line ends (``tools/log_excerpts.rst``, section 10). The stage now moves a spare, behind a placement blockage over its
 site, until each of its M1 pins has an M2 track free of released M2 and V1
 shapes and its own M2 and V1 shapes clear them. At the top the last 18
 violations lay between two tie nets of one cluster, where one cell's pins
