@@ -1,20 +1,22 @@
 ..
    ==========================================================================
-   metal_eco.rst -- metal-only changes rehearsed on the spares, runs 44 to 46
+   metal_eco.rst -- metal-only changes rehearsed on the spares, runs 45 to 48
    ==========================================================================
 
 =====================================================
-Metal-only changes on the spares (runs 44 to 46)
+Metal-only changes on the spares (runs 45 to 48)
 =====================================================
 
 The metal-only flow of ``mk/metal.mk`` was rehearsed at each level on the
-final databases of release 1.2 (runs 41 to 43), on a small change that is
-not released. Run 44 maps the candidate fix of the step-0 cut limit onto
-the top's spares, with no layout. Runs 45 and 46 are ``make metal-part``
-and ``make metal-top`` and the sign-off of ``signoff/bseq_part_metal.toml``
-and ``signoff/bseq_top_metal.toml``, whose ``[frozen]`` tables keep the
-base layers, ports, pins, pin order and outline of release 1.2. Slacks are
-in ps.
+final databases of release 1.2 (``runs/spares.rst``), on a small change
+that is not released. Run 45 maps the candidate fix of the step-0 cut limit
+onto the top's spares, with no layout. Run 46 is ``make metal-part`` and
+``make metal-top`` in the working build, and run 48 is
+``make signoff-rehearsal`` in the clean clone of the release run, which
+builds both again and signs off ``signoff/bseq_part_metal.toml`` and
+``signoff/bseq_top_metal.toml``, whose ``[frozen]`` tables keep the base
+layers, ports, pins, pin order and outline of release 1.2. Slacks are in
+ps.
 
 1 Changes
 =========
@@ -97,7 +99,10 @@ Setup through taken spares, SS    +203.2           +194.0
 Hold through taken spares, FF     +19.2            +17.1
 ================================  ===============  ===============
 
-The M1 shapes are the router's pin patches on the spares' M1 pins. Each
+A first edit list of the partition, before the one-gate joins, took 18
+spares, and its sign-off in the working build passed with the base layers
+frozen (28 checks passed, run 46). The M1 shapes are the router's pin
+patches on the spares' M1 pins. Each
 level keeps one net with only a driver, the output of the released logic
 whose end moved onto the spare that replaces it, or a tie net whose loads
 all went to the change. Neither needs wiring.
@@ -105,7 +110,7 @@ all went to the change. Neither needs wiring.
 4 Step-0 cut candidate
 ======================
 
-Run 44 is ``make metal-step0-edits`` on the 1.2 top, which maps the
+Run 45 is ``make metal-step0-edits`` on the 1.2 top, which maps the
 candidate fix of ``rehearsal/step0_cut.patch`` (``runs/step0_cut.rst``):
 2,125 gates and 56 flops over 112 changed ends. Within the top's reach of
 30 um the spares do not cover it, and the mapping stops with the shortfall

@@ -22,8 +22,8 @@ Patch                                  Content
 ``rehearsal/bseq_part.patch``          Stopped lane clocks, ``rtl/bseq_part.sv``, Interface
                                        Specification sections 2.2, 2.4, 4 and 10
 ``rehearsal/bseq_part_bench.patch``    ``lanes_clock_stop`` in the run ``lanes``
-``rehearsal/bseq_top.patch``           ARM_DROP in ERROR[16], ``rtl/csr.sv``, Interface
-                                       Specification sections 4, 5.2 and 8
+``rehearsal/bseq_top.patch``           Dropped ARM into PAGE_WRITE, ``rtl/csr.sv``,
+                                       Interface Specification sections 4 and 8
 ``rehearsal/bseq_top_bench.patch``     ``pages_arm_drop`` in the run ``pages``
 =====================================  ===================================================
 
@@ -90,24 +90,28 @@ loses that arm without notice, and the sequencer later waits at a page end.
 The same happens to an ARM that arrives in the cycle in which the sequencer
 enters the armed page, because ``armed`` is still high in that cycle.
 
-The register block now sets ARM_DROP, bit 16 of ERROR, when its registered
-``arm_request`` meets ``armed``, which is exactly the case in which the
-sequencer ignores the request. The bit is sticky and is cleared by writing 1
-to it, and a set wins over a clear as for bits 15:0. It adds one core_clk
-flop, ``u_csr.arm_drop``, with a synchronous reset. The existing bench
-expects ERROR[31:16] to read zero at each of its ERROR checks, which still
-holds because none of its cases arms twice.
+The register block now reports such an ARM through PAGE_WRITE (ERROR[0]),
+which already flags a table write aimed at the current or armed page. The
+flop ``u_csr.arm_drop_q`` takes the registered ``arm_request`` AND
+``armed``, and its output joins the bit's set term a cycle later. It has no
+reset, because ``arm_request`` is low throughout a reset and the sticky
+flag is reset on its own. The existing bench sets PAGE_WRITE only by table
+writes, and none of its cases arms twice.
+
+A first version put the flag into a new bit, ARM_DROP in ERROR[16]. Its
+cone spread over the eight reply lanes of the readback (section 4), so the
+change was moved onto the existing bit.
 
 2.2 Bench case
 --------------
 
 ``pages_arm_drop`` runs last in the run ``pages``. While stopped it arms
-page 1, writes 0 to ARM, and arms again. ERROR must then read 0001_0000,
-keep bit 16 through a write of FFFF, and read 0 after a write of 1 to bit
-16. A run over two empty pages then enters page 1 at once, and an ARM of
-page 0 after that must leave ERROR clear. On the 1.1 copy the case fails::
+page 1, writes 0 to ARM, and arms again. ERROR must then read 0000_0001 and
+read 0 after a write of 1 to bit 0. A run over two empty pages then enters
+page 1 at once, and an ARM of page 0 after that must leave ERROR clear. On
+the 1.1 copy the case fails::
 
-   41902000 ERROR [pages_arm_drop] ERROR after a second ARM while armed: register 4 reads 00000000, expected 00010000 under mask ffffffff
+   41902000 ERROR [pages_arm_drop] ERROR after a second ARM while armed: register 4 reads 00000000, expected 00000001 under mask ffffffff
 
 3 Bench results
 ===============
@@ -150,15 +154,20 @@ file, the copy's SRAM models and the release build folder's views.
 
 The failing runs fail only in the new case. The simulation time of the
 twelve runs at sign-off was 26.0 s for the patched partition and 27.4 s for
-the patched top, against the 40 s that the design files allow.
+the first top version, against the 40 s that the design files allow. The
+rows of the top are those of the PAGE_WRITE version, run by
+``signoff run --only design,bench -j 4`` on the copies, and its
+bench also runs whole in the rehearsal's sign-off (``runs/metal_eco.rst``).
 
 4 Cells of the changes
 ======================
 
-Each patched copy was synthesized from the spare mix alone, as section 4.1
-of ``runs/step0_cut.rst`` describes, with ``rehearsal/spare_setup.tcl`` for
-the top and a scratch copy of it that sources ``flow/bseq_part/setup.tcl``
-for the partition. ``scripts/eco_cones.py`` then compared each netlist with
+The figures below are those of the first top version (ARM_DROP in
+ERROR[16]), which led to the change of section 2. The metal flow's own
+figures for both final versions stand in ``runs/metal_eco.rst``. Each
+patched copy was synthesized from the spare mix alone, as section 4.1 of
+``runs/step0_cut.rst`` describes, with the settings now in
+``flow/lib/spare_synth.tcl``. ``scripts/eco_cones.py`` then compared each netlist with
 the released routed netlist of its level (1.0 for the partition, 1.1 for
 the top). The figures are listed below.
 
@@ -194,9 +203,8 @@ compare need a proof or directed patterns before the mapping.
 5 Not run
 =========
 
-The spare mapping, the metal-only edits and their timing, DRC, LVS and
-equivalence belong to the later steps and were not run. Neither the gate
-netlists of section 4 nor the bench on them was run, and neither were the
-four-state reset check, the scan shift check or the partition mutants on
-the patched RTL. The case ``pages_arm_drop`` does not reach an ARM in the
+The spare mapping, the metal-only edits and their sign-off are recorded in
+``runs/metal_eco.rst``. Neither the gate netlists of section 4 nor the
+bench on them was run, and neither were the four-state reset check or the
+scan shift check on the patched RTL. The case ``pages_arm_drop`` does not reach an ARM in the
 cycle of a page switch, which the change covers by the same term.

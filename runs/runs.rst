@@ -94,9 +94,17 @@ Run  Level  Stage reached  Setup WNS  TNS        Hold WNS   Overflow  Router  DR
 33   both   release        --         --         --         --        --      --     --
 36   top    ECO route      +6.3       0          +8.8       0         0       --     9,138.9
 37   top    sign-off ECO   +12.0 SS   0          +8.4 FF    --        0       pass   9,138.9
+41   part   spare route    +14.8      0          +6.7       --        0       --     8,409.1
+41   top    spare route    +7.3       0          +7.4       --        0       --     9,138.9
+42   part   sign-off       +18.5 SS   0          +6.6 FF    --        0       pass   8,409.1
+43   top    sign-off       +13.1 SS   0          +6.9 FF    --        0       pass   9,138.9
+44   top    sign-off       +13.1 SS   0          +6.9 FF    --        0       pass   9,138.9
+46   part   metal route    +203.2     --         +19.2      --        0       --     --
+46   top    metal route    +194.0     --         +17.1      --        0       --     --
 ===  =====  =============  =========  =========  =========  ========  ======  =====  =======
 
-The area of run 1 is that of the sweep at CPP 6. Runs 25 and 26 give the
+The areas from run 41 on leave the spare cells out, whose area stands in
+``spares.rst``. The area of run 1 is that of the sweep at CPP 6. Runs 25 and 26 give the
 scan area of synthesis, which counts every flop at the size of its scan
 twin. The partition rows of runs 18 to 20 are sign-off runs on the layout
 of run 17, so its timing and area are those of row 17. The top's DRC of
@@ -185,6 +193,12 @@ Run  Level  Change                                              Result          
 39   part   Partition mutants with the patched bench, clean     28 of 30, 20 of 20                    release_1_1.rst,
                                                                                                       mutants.rst
 40   top    Repair buffers of run 36 by the paths they serve    389 of 684 on paths of the patch      top_eco.rst
+41   both   Spare insertion with held routing                   897 and 7,478 spares, none moved      spares.rst
+42   part   Sign-off with spares                                PASS                                  spares.rst
+43   top    Sign-off with spares, flops in every cluster        PASS, clock slew 57.2 ps              spares.rst
+44   top    Sign-off with spares, far flops left out            levels fails on a re-merged GDS       spares.rst
+45   top    Step-0 cut candidate mapped onto the spares         6 of 2,181 cells short at 30 um       metal_eco.rst
+46   both   Metal-only rehearsals on the spares                 0 cells changed, 36 and 12 nets       metal_eco.rst
 ===  =====  ==================================================  ====================================  =======================
 
 2 Pictures
@@ -204,4 +218,8 @@ File                        Run  Content
 ``bseq_top_ir_before.png``  24   Top IR drop with the grid of run 23
 ``bseq_top_ir_after.png``   32   Top IR drop with the final grid
 ``bseq_top_eco.png``        36   Routed ECO top, added cells in white
+``bseq_part_spare.png``     41   Partition with spares in white, the
+                                 rehearsal's taken spares in red
+``bseq_top_spare.png``      41   Top with spares in white, the
+                                 rehearsal's taken spares in red
 ==========================  ===  ======================================

@@ -1,18 +1,18 @@
 ..
    ==========================================================================
-   spares.rst -- spare cells in the released layouts, runs 41 to 43
+   spares.rst -- spare cells in the released layouts, runs 41 to 44
    ==========================================================================
 
 ===================================================
-Spare cells in the released layouts (runs 41 to 43)
+Spare cells in the released layouts (runs 41 to 44)
 ===================================================
 
 Release 1.2 adds spare cells to the partition of release 1.0 and to the top
 of release 1.1 as an ECO on their final databases, to the plan of the
 Design Specification, section 11. Run 41 is ``make spare-part spare-top``
-with the spare reports, on 8 threads. Runs 42 and 43 are the sign-off runs
+with the spare reports, on 8 threads. Runs 42 to 44 are the sign-off runs
 of ``signoff/bseq_part_spare.toml`` and ``signoff/bseq_top_spare.toml``,
-each with ``--record``. Slacks are in ps.
+each with ``--record``, on the same build. Slacks are in ps.
 
 1 Stages
 ========
@@ -65,8 +65,9 @@ Release fillers kept              112,374      346,746
 Release fillers taken out         3,675        28,527
 ================================  ===========  ===========
 
-A first top with flops in every general cluster raised sign-off's clock
-slew from 27.1 ps (release 1.1) to 57.2 ps at TT, against a limit of 60.
+A first top with flops in every general cluster passed sign-off (run 43),
+but its clock slew rose from 27.1 ps (release 1.1) to 57.2 ps at TT,
+against a limit of 60.
 Ten side-strip clusters by the die edge had their flop on a leaf 42 to
 117 um away (``build/spare/bseq_top/edit/spare_flops.rpt``), so a spare
 flop farther than 15 um from every scan flop of its clock is now left out.
