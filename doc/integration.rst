@@ -462,6 +462,18 @@ leaf            Clock leaf net of a spare flop
 chain           Scan chain (scan_in bit) and position of a spare flop
 ==============  ==============================================================
 
+The spare flops join the scan chains of their clock, which stay 36. The
+flops that each chain gains are listed below, in every copy of the
+partition alike.
+
+=================  ==========  ====================
+Chains             Clock       Spare flops gained
+=================  ==========  ====================
+8N                 lane_clkN   2
+8N+1 to 8N+7       core_clk    3, 4, 3, 6, 8, 7, 11
+32 to 35           core_clk    9, 46, 65, 46
+=================  ==========  ====================
+
 Every spare input is tied low through a TIELO of its own cluster, and every
 output but a spare flop's QN is open. A spare flop's QN already drives the
 next flop's SI on its chain, so a flop taken by a change keeps the chain
