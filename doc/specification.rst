@@ -726,7 +726,9 @@ Every clock with registers at a level has spare flops: core_clk and lane_clk
 in a partition, core_clk at the top. A spare flop takes the clock of the
 nearest scan flop to it, on that flop's leaf, which no clock gate drives, and
 enters that flop's chain just ahead of it. A clock that would get fewer than
-two spare flops takes the ones nearest to its own leaves. Synchronizer
+two spare flops takes the ones nearest to its own leaves, and a spare flop
+farther than 15 um from every scan flop of its clock, as in a cluster by
+the die edge, is left out, so that no leaf gains a long stub. Synchronizer
 stages and the flop after one are never chain neighbours of a spare flop, so
 that every stage but the last still feeds the next flop alone. The D input is
 tied low. A flop that a later ECO takes is therefore already in scan and on a
@@ -760,11 +762,11 @@ Figure                      bseq_part     bseq_top
 Standard-cell area, um2     8,409.1       9,138.9
 General clusters            45            59
 Fetch clusters              0             40
-Spare cells                 897           7,488
-Spare area, um2             91.8          706.5
-Spare flops                 44            176
+Spare cells                 897           7,478
+Spare area, um2             91.8          702.8
+Spare flops                 44            166
 Reach, um                   20            30
-Reach after placement, um   17.7          29.7
+Reach after placement, um   17.7          29.6
 ==========================  ============  ============
 
 11.6 Metal-only changes

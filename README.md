@@ -16,33 +16,34 @@ in a band across the middle of the 303.48 um square die.
 
 ## Status
 
-Release 1.1 adds a functional ECO of the top to release 1.0. One
-`make signoff` from a clean clone of commit `1d9d9ef`, with an empty
-`build/`, rebuilt release 1.0, applied the ECO to its routed top and gave
-SIGNOFF PASS for `bseq_part`, `bseq_top` (1.0) and `bseq_top-eco` (1.1) at
-the specification's targets, and every project check passed on both tops
-(run 37, `runs/release_1_1.rst`). `signoff run --release` on the ECO
-configuration passed as well (run 38). Release 1.0 is commit `e69bc35`,
-release 1.1 is commit `1d9d9ef`. Nothing stands in `signoff/pending`.
+Release 1.2 hands both levels over with spare cells and a rehearsed
+metal-only ECO flow. It adds 897 spares to the partition of release 1.0 and
+7,478 to the top of release 1.1 in free sites, moving, resizing or removing
+no released cell (`runs/spares.rst`). @CLEAN@ Release 1.0 is commit
+`e69bc35`, release 1.1 is commit `1d9d9ef`, and release 1.2 is commit
+@COMMIT@. Nothing stands in `signoff/pending`.
 
-### Changes from 1.0
+### Changes from 1.1
 
-- A start burst of step-0 gates could underrun in one partition while the
-  host wrote envelope words, within the bandwidth rule (review finding R26,
-  `runs/bursts.rst`). The envelope fetch now takes a channel's next
-  continuation words during the look-ahead and serves started gates first
-  (`eco/envelope_prefetch.patch`). The bandwidth rule is stated exactly in
-  the Marquee-BSEQ Interface Specification, section 6.4, and checked by
-  `model/bandwidth.py`.
-- The new bench cases (`eco/bench_bursts.patch`, case files in
-  `tests/cases/bursts/`) fail on the 1.0 RTL and pass on the patched copy
-  (`make eco-bench`, run 34).
-- The partition is unchanged. The top was changed as an ECO on its routed
-  database (`make eco-top`, `runs/top_eco.rst`): 4,160 cells added, 2,587
-  removed, none of the release's resized or moved, 10,872 nets routed
-  again, 28 new scan flops on the existing clock tree.
-- The release 1.0 sources, bench and flow are unchanged, and `make signoff`
-  still signs them off.
+- Spare clusters of LVT cells (inverters and buffers in two strengths,
+  NAND2, NOR2, AO21, OA21, AO22, OA22, XOR2, XNOR2 and scan flops, with
+  tie cells) cover about 1% of each level's cell area, every logic cell
+  within 20 um (partition) or 30 um (top) of one. Ten fetch clusters per
+  `u_fetch` hold twice the cells of a candidate fix of the step-0 cut limit
+  (Marquee-BSEQ Design Specification, section 11).
+- Spare flops sit on the nearest ungated leaf of core_clk or lane_clk and
+  in the chain of their nearest scan flop. The 36 chains stay, each a few
+  flops longer (Integration Notes, section 12).
+- The changed nets were routed with every other wire held, so 284 and
+  1,458 nets were laid again, 6 of them released nets that the router let
+  go.
+- A metal-only flow (`mk/metal.mk`) maps an RTL patch onto the spares and
+  rewires them without touching a base layer. It was rehearsed at both
+  levels on a small change with a spare flop (`runs/metal_eco.rst`).
+- The spare-cell list and the metal-only procedure are in the hand-off and
+  in the Integration Notes, section 12.
+- Releases 1.0 and 1.1 are unchanged, and `make signoff` still builds and
+  signs them off first.
 
 The targets of the specification and the measured results are listed below.
 Run numbers refer to `runs/runs.rst`. Run 37 is the clean `make signoff` of
@@ -130,7 +131,11 @@ The ECO of the top for release 1.1 is tested in the same run. Its patched
 copy under `build/eco/src` gets the testbench with coverage and mutants,
 its stages run on the release's final database up to the ECO's final
 database, which the route check reads, and `make equiv-top-eco` proves its
-final netlist against the patched RTL.
+final netlist against the patched RTL. The spares of release 1.2 are
+inserted into both levels through the held routing, each level gets the
+route check and its proof (`make equiv-part-spare equiv-top-spare`), the
+edit lists of both rehearsals are written, and the spare report and the
+spare mapping are run on their bad inputs.
 
 `make part` and `make top` build one level. Every stage restarts only when
 the content of its inputs changes. `make signoff` builds both levels to GDS,
@@ -142,7 +147,18 @@ also writes the run's figures to `runs/signoff.csv`. `make signoff` then
 builds the ECO of the top (`make eco-top`), signs it off with
 `signoff/bseq_top_eco.toml` against the partition of release 1.0 and runs
 the same checks on it (`make checks-eco`, reports in `build/eco/checks`).
+Last, `make signoff-spare` inserts the spares (`make spare-part
+spare-top`), signs off `signoff/bseq_part_spare.toml` and
+`signoff/bseq_top_spare.toml` and runs the checks on both levels with
+spares (`make checks-spare`, reports in `build/spare/checks`). Each release
+has its own target: the figures of 1.0 come from `make part top`, the
+sign-off of both levels and `make checks`, those of 1.1 from
+`make signoff-eco`, and those of 1.2 from `make signoff-spare`, and
+`make signoff` runs the three in that order. `make signoff-rehearsal` builds
+and signs off the metal-only rehearsals, which are not released.
 `make handoff` then collects the views of both levels under
 `build/handoff/` (listed in the Marquee-BSEQ Integration Notes, section
-2), with the ECO's top beside them in `build/handoff/bseq_top-eco`, and
-`make handoff-check` reads them back as a chip team would.
+2), with the ECO's top in `build/handoff/bseq_top-eco` and the levels of
+release 1.2 with their spare lists in `build/handoff/bseq_part-spare` and
+`build/handoff/bseq_top-spare`, and `make handoff-check` reads them back as
+a chip team would.
