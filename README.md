@@ -19,9 +19,13 @@ in a band across the middle of the 303.48 um square die.
 Release 1.2 hands both levels over with spare cells and a rehearsed
 metal-only ECO flow. It adds 897 spares to the partition of release 1.0 and
 7,478 to the top of release 1.1 in free sites, moving, resizing or removing
-no released cell (`runs/spares.rst`). @CLEAN@ Release 1.0 is commit
-`e69bc35`, release 1.1 is commit `1d9d9ef`, and release 1.2 is commit
-@COMMIT@. Nothing stands in `signoff/pending`.
+no released cell (`runs/spares.rst`). In the working build both levels
+with spares passed sign-off (runs 42 and 43), and the top's last layout
+passed every check but levels, which refused a partition GDS merged again
+after the partition's run (run 44). A clean `make signoff` of all three
+releases has not been recorded yet, so release 1.2 is not signed off.
+Release 1.0 is commit `e69bc35` and release 1.1 is commit `1d9d9ef`.
+Nothing stands in `signoff/pending`.
 
 ### Changes from 1.1
 
