@@ -177,12 +177,35 @@ foreach part $partitions {
 # Session record
 # --------------------------------------------------------------------------
 
-report_parasitic_annotation > $out/annotation_${mode}_$corner.rpt
+# A driver whose net has no load, such as a spare cell's open output, has
+# nothing to time and no wire in the SPEF. Such drivers are counted apart.
+report_parasitic_annotation -report_unannotated > $out/annotation_${mode}_$corner.rpt
 set in [open $out/annotation_${mode}_$corner.rpt]
 set annotation [read $in]
 close $in
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> bare]} {
     error "report_parasitic_annotation gave no count"
+}
+set unannotated 0
+set unloaded 0
+foreach line [lrange [split [string trim $annotation] "\n"] 1 end] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} {
+        continue
+    }
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {[llength $pin] != 1} {
+        error "unannotated driver $name is no single pin"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+        incr unannotated
+    } else {
+        incr unloaded
+    }
+}
+if {$unannotated + $unloaded != $bare} {
+    error "report_parasitic_annotation listed [expr {$unannotated + $unloaded}] of $bare unannotated drivers"
 }
 
 set session [open $out/session_${mode}_$corner.rpt w]
@@ -197,6 +220,7 @@ puts $session [format "%-10s %s" part_spef $::env(PART_SPEF)]
 puts $session [format "%-10s %d" cells [llength [get_cells -hierarchical *]]]
 puts $session [format "%-10s %d" nets [llength [get_nets -hierarchical *]]]
 puts $session [format "%-10s %d" unannotated $unannotated]
+puts $session [format "%-10s %d" unloaded $unloaded]
 foreach line $scope_lines {
     puts $session $line
 }
