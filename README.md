@@ -50,36 +50,42 @@ Nothing stands in `signoff/pending`.
   signs them off first.
 
 The targets of the specification and the measured results are listed below.
-Run numbers refer to `runs/runs.rst`. Run 37 is the clean `make signoff` of
-release 1.1, which also repeated every figure of release 1.0.
+Run numbers refer to `runs/runs.rst`. Run 47 is the clean `make signoff` of
+all three releases, which repeated every figure of releases 1.0 and 1.1,
+and run 49 the checks of release 1.2 (`runs/release_1_2.rst`). Cells and
+utilization leave the spares out, whose count and area stand in their own
+row.
 
-| Target                                 | Limit           | Release 1.0 (run 32)                          | Release 1.1 (run 37)                          | Source of 1.1             |
-|----------------------------------------|-----------------|-----------------------------------------------|-----------------------------------------------|---------------------------|
-| Sign-off, partition                    | SIGNOFF PASS    | SIGNOFF PASS                                  | SIGNOFF PASS (unchanged)                      | sign-off                  |
-| Sign-off, top                          | SIGNOFF PASS    | SIGNOFF PASS                                  | SIGNOFF PASS (`bseq_top-eco`)                 | sign-off                  |
-| Setup, partition, SS, both modes       | >= 0            | +18.5 ps                                      | +18.5 ps                                      | sign-off                  |
-| Hold, partition, FF, both modes        | >= 0            | +6.5 ps                                       | +6.5 ps                                       | sign-off                  |
-| Setup, top, SS, both modes             | >= 0            | +10.6 ps                                      | +12.0 ps                                      | sign-off                  |
-| Hold, top, FF, both modes              | >= 0            | +8.5 ps                                       | +8.4 ps                                       | sign-off                  |
-| Flat setup / hold across all levels    | >= 0            | +4.3 ps (SS) / +6.7 ps (FF)                   | +6.3 ps (SS) / +6.7 ps (FF)                   | make checks-eco           |
-| core_clk insertion / skew, all levels  | 650 / 120 ps    | 503.3 / 90.8 ps (SS)                          | 504.1 / 90.8 ps (SS)                          | make checks-eco           |
-| lane_clk insertion / skew              | 380 / 60 ps     | 190.9 / 6.6 ps (SS)                           | 191.0 / 6.6 ps (SS)                           | make checks-eco           |
-| Gray bus delay / bit spread, write     | 600 / 200 ps    | 84.9 / 17.6 ps (SS)                           | 84.9 / 17.6 ps (SS)                           | make checks-eco           |
-| Gray bus delay / bit spread, read      | 600 / 200 ps    | 77.2 / 13.5 ps (SS)                           | 77.2 / 13.5 ps (SS)                           | make checks-eco           |
-| Storage-to-head delay                  | 600 ps          | 291.1 ps (SS)                                 | 291.1 ps (SS)                                 | make checks-eco           |
-| Static IR drop, partition (estimate)   | 0.6%            | 0.36%                                         | 0.36%                                         | sign-off                  |
-| Static IR drop, top (estimate)         | 2.4%            | 1.88% (VDD), 1.71% (VSS)                      | 1.88% (VDD), 1.71% (VSS)                      | sign-off                  |
-| Power, workload, TT (estimate)         | none            | 247.2 mW (top, all included)                  | 247.4 mW (top, all included)                  | sign-off                  |
-| SLVT share, die                        | <= 35%          | 6.4%                                          | 6.9%                                          | make checks-eco           |
-| Starting utilization, partition / band | 68% / 62% (+-3) | 69.8% / 62.4%                                 | 69.8% / 62.9%                                 | make checks-eco           |
-| Records per core cycle                 | >= 1.0          | 1.0                                           | 1.0                                           | bench +test=workload      |
-| Gate start to first DAC sample         | <= 22, equal    | 16 on every channel                           | 16 on every channel                           | bench +test=workload      |
-| Line / branch coverage                 | 90% / 90%       | 100% / 100% (both levels)                     | 100% / 100% (both levels)                     | sign-off                  |
-| Mutants caught, drawn / control, top   | 85% / 70%       | 29 of 30 / 18 of 20                           | 29 of 30 / 18 of 20                           | sign-off                  |
-| Mutants caught, drawn / control, part  | 85% / 70%       | 28 of 30 / 18 of 20                           | 28 of 30 / 20 of 20 (patched bench)           | run 39                    |
+| Target                                 | Limit           | Release 1.0 (run 32)         | Release 1.1 (run 37)                | Release 1.2 (runs 47, 49)        | Source of 1.2                |
+|----------------------------------------|-----------------|------------------------------|-------------------------------------|----------------------------------|------------------------------|
+| Sign-off, partition                    | SIGNOFF PASS    | SIGNOFF PASS                 | SIGNOFF PASS (unchanged)            | SIGNOFF PASS (`bseq_part-spare`) | sign-off                     |
+| Sign-off, top                          | SIGNOFF PASS    | SIGNOFF PASS                 | SIGNOFF PASS (`bseq_top-eco`)       | SIGNOFF PASS (`bseq_top-spare`)  | sign-off                     |
+| Setup, partition, SS, both modes       | >= 0            | +18.5 ps                     | +18.5 ps                            | +18.5 ps                         | sign-off                     |
+| Hold, partition, FF, both modes        | >= 0            | +6.5 ps                      | +6.5 ps                             | +6.6 ps                          | sign-off                     |
+| Setup, top, SS, both modes             | >= 0            | +10.6 ps                     | +12.0 ps                            | +13.1 ps                         | sign-off                     |
+| Hold, top, FF, both modes              | >= 0            | +8.5 ps                      | +8.4 ps                             | +6.9 ps                          | sign-off                     |
+| Flat setup / hold across all levels    | >= 0            | +4.3 ps (SS) / +6.7 ps (FF)  | +6.3 ps (SS) / +6.7 ps (FF)         | +7.3 ps (SS) / +6.7 ps (FF)      | make checks-spare            |
+| core_clk insertion / skew, all levels  | 650 / 120 ps    | 503.3 / 90.8 ps (SS)         | 504.1 / 90.8 ps (SS)                | 505.3 / 90.8 ps (SS)             | make checks-spare            |
+| lane_clk insertion / skew              | 380 / 60 ps     | 190.9 / 6.6 ps (SS)          | 191.0 / 6.6 ps (SS)                 | 191.0 / 6.7 ps (SS)              | make checks-spare            |
+| Gray bus delay / bit spread, write     | 600 / 200 ps    | 84.9 / 17.6 ps (SS)          | 84.9 / 17.6 ps (SS)                 | 84.8 / 16.8 ps (SS)              | make checks-spare            |
+| Gray bus delay / bit spread, read      | 600 / 200 ps    | 77.2 / 13.5 ps (SS)          | 77.2 / 13.5 ps (SS)                 | 77.2 / 13.4 ps (SS)              | make checks-spare            |
+| Storage-to-head delay                  | 600 ps          | 291.1 ps (SS)                | 291.1 ps (SS)                       | 291.1 ps (SS)                    | make checks-spare            |
+| Static IR drop, partition (estimate)   | 0.6%            | 0.36%                        | 0.36%                               | 0.36%                            | sign-off                     |
+| Static IR drop, top (estimate)         | 2.4%            | 1.88% (VDD), 1.71% (VSS)     | 1.88% (VDD), 1.71% (VSS)            | 1.90% (VDD), 1.72% (VSS)         | sign-off                     |
+| Power, workload, TT (estimate)         | none            | 247.2 mW (top, all included) | 247.4 mW (top, all included)        | 248.3 mW (top, all included)     | sign-off                     |
+| SLVT share, die                        | <= 35%          | 6.4%                         | 6.9%                                | 6.6%                             | make checks-spare            |
+| Starting utilization, partition / band | 68% / 62% (+-3) | 69.8% / 62.4%                | 69.8% / 62.9%                       | 69.8% / 62.9%                    | make checks-spare            |
+| Spare cells, partition / top           | none            | none                         | none                                | 897 / 7,478 (91.8 / 702.8 um2)   | make spare-report-part, -top |
+| Records per core cycle                 | >= 1.0          | 1.0                          | 1.0                                 | 1.0                              | bench +test=workload         |
+| Gate start to first DAC sample         | <= 22, equal    | 16 on every channel          | 16 on every channel                 | 16 on every channel              | bench +test=workload         |
+| Line / branch coverage                 | 90% / 90%       | 100% / 100% (both levels)    | 100% / 100% (both levels)           | 100% / 100% (both levels)        | sign-off                     |
+| Mutants caught, drawn / control, top   | 85% / 70%       | 29 of 30 / 18 of 20          | 29 of 30 / 18 of 20                 | 29 of 30 / 18 of 20              | sign-off                     |
+| Mutants caught, drawn / control, part  | 85% / 70%       | 28 of 30 / 18 of 20          | 28 of 30 / 20 of 20 (patched bench) | 28 of 30 / 18 of 20              | sign-off                     |
 
-The utilization of the band in release 1.1 is judged on the 1.0 placement
-plus the cell area that the ECO adds, as `make checks-eco` reports.
+The utilization of the band in releases 1.1 and 1.2 is judged on the 1.0
+placement plus the cell area that the ECO adds, as `make checks-eco` and
+`make checks-spare` report. With the spares, the final layouts fill 73.4%
+of the partition and 66.3% of the band.
 
 The IR drop and power figures, and every path to or from an SRAM, rest on
 the SRAMs' typical-only Liberty views, and the top's figures on the
