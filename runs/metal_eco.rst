@@ -99,6 +99,12 @@ Setup through taken spares, SS    +203.2           +194.0
 Hold through taken spares, FF     +19.2            +17.1
 ================================  ===============  ===============
 
+Run 48 built both rehearsals again in the clean clone of the release run
+and signed them off. Both passed with the base layers, ports, pins, pin
+order and outline frozen (0 changes), no cell added, removed, resized or
+moved, 37 and 12 nets laid again, and every register proved equal to the
+patched synthesis (``runs/release_1_2.rst``, section 2).
+
 A first edit list of the partition, before the one-gate joins, took 18
 spares, and its sign-off in the working build passed with the base layers
 frozen (28 checks passed, run 46). The M1 shapes are the router's pin

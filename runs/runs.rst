@@ -101,6 +101,8 @@ Run  Level  Stage reached  Setup WNS  TNS        Hold WNS   Overflow  Router  DR
 44   top    sign-off       +13.1 SS   0          +6.9 FF    --        0       pass   9,138.9
 46   part   metal route    +203.2     --         +19.2      --        0       --     --
 46   top    metal route    +194.0     --         +17.1      --        0       --     --
+47   part   sign-off       +18.5 SS   0          +6.6 FF    --        0       pass   8,409.1
+47   top    sign-off       +13.1 SS   0          +6.9 FF    --        0       pass   9,138.9
 ===  =====  =============  =========  =========  =========  ========  ======  =====  =======
 
 The areas from run 41 on leave the spare cells out, whose area stands in
@@ -199,6 +201,13 @@ Run  Level  Change                                              Result          
 44   top    Sign-off with spares, far flops left out            levels fails on a re-merged GDS       spares.rst
 45   top    Step-0 cut candidate mapped onto the spares         6 of 2,181 cells short at 30 um       metal_eco.rst
 46   both   Metal-only rehearsals on the spares                 0 cells changed, 36 and 12 nets       metal_eco.rst
+47   both   Clean make signoff of releases 1.0, 1.1 and 1.2     PASS at five configurations, flat     release_1_2.rst
+                                                                timing check of 1.2 fails
+48   both   Clean sign-off of the metal-only rehearsals         PASS at both, base layers frozen      release_1_2.rst,
+                                                                                                      metal_eco.rst
+49   both   make checks-spare, unloaded drivers counted apart   PASS                                  release_1_2.rst
+50   both   make checks-spare in the clean clone of run 47      PASS                                  release_1_2.rst
+51   both   make handoff, handoff-check with release 1.2        PASS                                  release_1_2.rst
 ===  =====  ==================================================  ====================================  =======================
 
 2 Pictures

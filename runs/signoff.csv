@@ -30,7 +30,7 @@ bseq_part-metal,power_mw,20.6582
 bseq_part-metal,setup_slack_ns,0.018451
 bseq_part-metal,synth_cells,55943
 bseq_part-metal,timed_endpoints,48768
-bseq_part-metal,wire_length_um,219278
+bseq_part-metal,wire_length_um,219288
 bseq_part-spare,bench_records_per_cycle,1
 bseq_part-spare,bench_start_latency_max,16
 bseq_part-spare,bench_start_latency_min,16
@@ -81,20 +81,37 @@ bseq_top-eco,start_latency_spread,0
 bseq_top-eco,synth_cells,42375
 bseq_top-eco,timed_endpoints,64638
 bseq_top-eco,wire_length_um,684738
+bseq_top-metal,bench_records_per_cycle,1
+bseq_top-metal,bench_start_latency_max,16
+bseq_top-metal,bench_start_latency_min,16
+bseq_top-metal,cell_area_um2,9841.79
+bseq_top-metal,core_area_um2,88851.7
+bseq_top-metal,die_area_um2,92100.1
+bseq_top-metal,excepted_endpoints,40
+bseq_top-metal,exceptions,6
+bseq_top-metal,hold_slack_ns,0.006926
+bseq_top-metal,max_delays_ns,0.6
+bseq_top-metal,period_ns,0.6779
+bseq_top-metal,power_mw,248.308
+bseq_top-metal,setup_slack_ns,0.013113
+bseq_top-metal,start_latency_spread,0
+bseq_top-metal,synth_cells,52456
+bseq_top-metal,timed_endpoints,64972
+bseq_top-metal,wire_length_um,698203
 bseq_top-spare,bench_records_per_cycle,1
 bseq_top-spare,bench_start_latency_max,16
 bseq_top-spare,bench_start_latency_min,16
-bseq_top-spare,cell_area_um2,9845.44
+bseq_top-spare,cell_area_um2,9841.79
 bseq_top-spare,core_area_um2,88851.7
 bseq_top-spare,die_area_um2,92100.1
 bseq_top-spare,excepted_endpoints,40
 bseq_top-spare,exceptions,6
-bseq_top-spare,hold_slack_ns,0.00694
+bseq_top-spare,hold_slack_ns,0.006926
 bseq_top-spare,max_delays_ns,0.6
 bseq_top-spare,period_ns,0.6779
-bseq_top-spare,power_mw,248.359
-bseq_top-spare,setup_slack_ns,0.013122
+bseq_top-spare,power_mw,248.308
+bseq_top-spare,setup_slack_ns,0.013112
 bseq_top-spare,start_latency_spread,0
 bseq_top-spare,synth_cells,42375
-bseq_top-spare,timed_endpoints,64990
-bseq_top-spare,wire_length_um,699582
+bseq_top-spare,timed_endpoints,64970
+bseq_top-spare,wire_length_um,698101

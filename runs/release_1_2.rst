@@ -1,0 +1,170 @@
+..
+   ==========================================================================
+   release_1_2.rst -- release 1.2 candidate, runs 47 to 51
+   ==========================================================================
+
+===========================================
+Release 1.2 candidate, runs 47 to 51
+===========================================
+
+Release 1.2 adds spare cells to the partition of release 1.0 and to the top
+of release 1.1 (``spares.rst``) and rehearses a metal-only change on them
+(``metal_eco.rst``). Runs 47, 48 and 50 were made in one clean clone of
+commit ``b90a429`` with an empty ``build/`` and an empty ``HOME``, run 50
+after the flat timing change of section 3. Runs 49 and 51 were made in the
+working build of the same sources. Slacks are in ps.
+
+1 Clean sign-off (run 47)
+=========================
+
+``make signoff SIGNOFF_FLAGS=--record`` built releases 1.0, 1.1 and 1.2
+from synthesis to GDS and ran the sign-off command on all five
+configurations, one at a time, with the project's checks after each
+release. It took 89 minutes on 8 threads. Every configuration passed, and
+the checks of 1.0 and 1.1 passed. The checks of 1.2 failed in flat timing
+alone, which section 3 explains, so the target exited 2.
+
+.. code-block:: text
+
+   SIGNOFF PASS bseq_part: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bseq_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   checks: PASS
+   SIGNOFF PASS bseq_top-eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+   checks-eco: PASS
+   SIGNOFF PASS bseq_part-spare: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bseq_top-spare: 30 passed; not applicable: antenna, rebuilt, faults, record
+   checks-spare: FAIL check-flat-timing
+
+The figures of 1.0 and 1.1 came out equal to those of run 37. Those of the
+levels with spares are listed below beside their releases.
+
+=================================  ===========  ===========  ===========  ===========
+Figure                             bseq_part    bseq_part    bseq_top     bseq_top
+                                   1.0          1.2          1.1          1.2
+=================================  ===========  ===========  ===========  ===========
+Setup, SS / TT / FF                +18.5 /      +18.5 /      +12.0 /      +13.1 /
+                                   +185.7 /     +184.9 /     +99.6 /      +99.2 /
+                                   +209.5       +209.2       +138.7       +138.6
+Hold, SS / TT / FF                 +25.3 /      +25.4 /      +25.2 /      +25.2 /
+                                   +12.4 /      +12.4 /      +14.7 /      +14.6 /
+                                   +6.5         +6.6         +8.4         +6.9
+IR drop, VDD                       0.36%        0.36%        1.88%        1.90%
+Power, workload, TT (mW)           20.6         20.8         247.4        248.3
+Clock slew, TT (ps)                26.8         33.5         27.1         37.7
+Clock skew, SS (ps)                23.2         23.3         37.4         37.4
+Cells added, removed, resized,     --           830, 0, 0,   --           7,218, 0, 0,
+moved                                           0                         0
+Nets laid again                    --           284          --           1,458
+Coverage, lines / branches         100 / 100    100 / 100    100 / 100    100 / 100
+Mutants, drawn / control           93% / 90%    93% / 90%    97% / 90%    97% / 90%
+=================================  ===========  ===========  ===========  ===========
+
+Sign-off counts cells_added without the TIEHI cells and the unused TIELO
+cells, which drive no net. The top's worst hold at FF fell by 1.5 ps, since
+the spare flops load clock leaves of the release, and its clock slew rose
+to 37.7 ps at a released flop whose leaf took spare flops, against a limit
+of 60.
+
+2 Rehearsals (run 48)
+=====================
+
+``make signoff-rehearsal SIGNOFF_FLAGS=--record`` then built both
+rehearsals on the databases of run 47 and signed off
+``signoff/bseq_part_metal.toml`` and ``signoff/bseq_top_metal.toml``.
+
+Both passed with the base layers frozen. The figures are listed below.
+
+=================================  ===============  ===============
+Figure                             bseq_part-metal  bseq_top-metal
+=================================  ===============  ===============
+Verdict                            PASS, 28 checks  PASS, 30 checks
+Frozen base layers, ports, pins,   0 changes        0 changes
+pin order, outline
+Cells added, removed, resized,     0                0
+moved
+Nets laid again                    37               12
+Registers proved equal to the      12,092 of        14,735 of
+patched synthesis                  12,092           14,735
+Setup, SS                          +18.5            +13.1
+Hold, FF                           +6.6             +6.9
+Mutants, drawn / control           93% / 100%       97% / 90%
+=================================  ===============  ===============
+
+The worst slacks are those of the released logic, and the changed paths
+have more (``metal_eco.rst``, section 3). Against the patched RTL, the rtl
+check proved 12,051 of the partition's 12,092 registers, the rest resting
+on random runs as in every run of the partition, and all 14,735 of the
+top's.
+
+3 Checks of release 1.2 (runs 49 and 50)
+========================================
+
+The flat timing sessions of run 47 found 9,319 drivers without parasitics
+in 254,514 nets, over the check's share of 2%, which is there to catch a
+SPEF that did not attach to a partition copy. They were the open outputs of
+the spares, which drive no load and have no wire. ``scripts/flat_timing.tcl``
+now counts drivers without a load apart, and the share holds for the
+others. Run 49 is ``make checks-spare`` in the working build with that
+change, and run 50 the same in the clean clone of run 47.
+
+``make checks-spare`` passed in run 49. Its figures are listed below with
+those of release 1.1 from run 47.
+
+=================================  ====================  ====================
+Check                              1.1                   1.2
+=================================  ====================  ====================
+Flat setup, SS / hold, FF          +6.3 / +6.7           +7.3 / +6.7
+core_clk insertion / skew, SS      504.1 / 90.8          505.3 / 90.8
+lane_clk insertion / skew, SS      191.0 / 6.6           191.0 / 6.7
+Gray write, delay / spread, SS     84.9 / 17.6           84.8 / 16.8
+Gray read, delay / spread, SS      77.2 / 13.5           77.2 / 13.4
+SLVT share, die                    6.9%                  6.6%
+Utilization, partition / band      69.8% / 62.9%         69.8% / 62.9%
+Scan chains, all shift             36                    36
+Four-state reset                   pass                  pass
+=================================  ====================  ====================
+
+The utilization is judged on the placement of release 1.0 with the cell
+area of the 1.1 ECO added, and leaves the spares out. With them, the final
+layouts fill 73.4% of the partition and 66.3% of the band. The scan shift
+took 3,923 cycles over the 36 chains, whose lengths grew by the spare flops
+of the Integration Notes, section 12.1 (top chains 32 to 35: 3,650,
+3,691, 3,723 and 3,695 flops). The flat sessions counted 9,319 drivers
+without a load apart and found no other driver without parasitics.
+
+Run 50 repeated ``make checks-spare`` in the clean clone of run 47, after
+pulling the flat timing change, on the databases of run 47. It passed with
+the same figures as run 49.
+
+.. code-block:: text
+
+   check_flat_timing: PASS
+   check_clocks: PASS
+   check_gray: PASS
+   check_utilization: PASS
+   check_slvt: PASS
+   reset_xcheck: PASS
+   scan_shift: PASS, 36 chains over 3923 cycles
+   checks-spare: PASS
+
+4 Hand-off (run 51)
+===================
+
+``make handoff`` and ``make handoff-check`` passed in the working build.
+The hand-off holds ``build/handoff/bseq_part-spare`` and
+``build/handoff/bseq_top-spare`` beside the levels of 1.0 and 1.1, each
+with its spare list and report under ``report/``. Read back as a chip team
+would, the partition's models with spares under the top's netlist met
+setup by 8.1 ps and hold by 25.5 ps at SS, and setup by 145.4 ps and hold
+by 7.3 ps at FF, and every abstract and SDC read without a fault.
+
+5 Not run
+=========
+
+``signoff run --release`` was not run on the configurations of release
+1.2, and the hand-off ran in the working build, not in the clean clone. The
+flat timing change came after run 47, so no single clean ``make signoff``
+has yet passed whole at the sources of that change, and no commit is
+named release 1.2. The drc check ran the deck
+on 186 of the 930 windows of the top, as at every run, so windows that hold
+spares may have gone unchecked.

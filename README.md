@@ -19,11 +19,16 @@ in a band across the middle of the 303.48 um square die.
 Release 1.2 hands both levels over with spare cells and a rehearsed
 metal-only ECO flow. It adds 897 spares to the partition of release 1.0 and
 7,478 to the top of release 1.1 in free sites, moving, resizing or removing
-no released cell (`runs/spares.rst`). In the working build both levels
-with spares passed sign-off (runs 42 and 43), and the top's last layout
-passed every check but levels, which refused a partition GDS merged again
-after the partition's run (run 44). A clean `make signoff` of all three
-releases has not been recorded yet, so release 1.2 is not signed off.
+no released cell (`runs/spares.rst`). One `make signoff` from a clean
+clone of commit `b90a429`, with an empty `build/`, rebuilt releases 1.0,
+1.1 and 1.2 and gave SIGNOFF PASS for `bseq_part`, `bseq_top`,
+`bseq_top-eco`, `bseq_part-spare` and `bseq_top-spare`, and the checks of
+1.0 and 1.1 passed (run 47). The checks of 1.2 failed there in flat timing
+alone, on the spares' open outputs, which have no parasitics. With those
+drivers counted apart, every check of 1.2 passed in the same clone (run
+50). The metal-only rehearsals passed sign-off with their base layers
+frozen (run 48). `signoff run --release` has not been run on the 1.2
+configurations, and no commit is named release 1.2 yet (`runs/release_1_2.rst`).
 Release 1.0 is commit `e69bc35` and release 1.1 is commit `1d9d9ef`.
 Nothing stands in `signoff/pending`.
 
@@ -52,7 +57,7 @@ Nothing stands in `signoff/pending`.
 The targets of the specification and the measured results are listed below.
 Run numbers refer to `runs/runs.rst`. Run 47 is the clean `make signoff` of
 all three releases, which repeated every figure of releases 1.0 and 1.1,
-and run 49 the checks of release 1.2 (`runs/release_1_2.rst`). Cells and
+and runs 49 and 50 the checks of release 1.2 (`runs/release_1_2.rst`). Cells and
 utilization leave the spares out, whose count and area stand in their own
 row.
 
