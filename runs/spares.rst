@@ -84,7 +84,7 @@ alone. Where a held line end still shuts in a new wire after the first
 pass, that net is let go and laid again, and the stage lists it in
 ``released.txt``. The routed nets are spliced back into the edit DEF by
 ``scripts/splice_routes.py``, which checks that every other net kept its
-wiring. The counts against the released DEFs, from
+wiring. It was seen to fail on a list that named a net the DEF lacks. The counts against the released DEFs, from
 ``scripts/eco_figures.py`` with fill left out, are listed below beside the
 goals.
 
