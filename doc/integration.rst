@@ -492,10 +492,12 @@ no base layer changes. The steps are listed below, each a make target of
 2. Synthesize the patched RTL from the spare mix alone
    (``flow/lib/spare_synth.tcl``).
 3. Compare its cones with the 1.2 netlist without its spares
-   (``scripts/eco_cones.py``) and map each new gate and flop onto the
-   nearest free spare of its type and clock within the level's reach
-   (``scripts/spare_edits.py``). A cone that the spares in reach cannot
-   build stops here with the missing cell types.
+   (``scripts/metal_cones.py``), keeping an old cone wherever one spare can
+   join it to the change, and map each new gate and flop onto the nearest
+   free spare of its type and clock within 1.5 times the level's reach, 30
+   um in a partition and 45 um at the top (``scripts/spare_edits.py``). A
+   cone that the spares in reach cannot build stops here with the missing
+   cell types.
 4. Apply the edit list to the 1.2 final database (``flow/lib/metal_edit.tcl``),
    which fails if any cell would be created, removed, moved or resized.
 5. Route the changed nets with every other wire held as fixed metal, and

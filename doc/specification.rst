@@ -775,7 +775,10 @@ Reach after placement, um   17.7          29.6
 A change after tape-out is made from an RTL patch. The patched RTL is
 synthesized from the spare mix alone, its changed cones are found against
 the released netlist without its spares, and each new gate is mapped onto the
-nearest free spare of its type within the reach. The result is an edit list
+nearest free spare of its type within 1.5 times the reach, since a cone
+takes several spares of one type near one place and a cluster holds one or
+two of each. An end whose new function is its old one joined to one new
+signal keeps its old cone and takes a single spare. The result is an edit list
 of spares taken, pins joined and connections cut. The metal-only stage
 applies it to the final database, fails on any change of a cell, routes the
 changed nets with every other wire held, and repairs nothing. A cone that
