@@ -1,15 +1,15 @@
 ..
    ==========================================================================
-   release_1_2.rst -- release 1.2 candidate, runs 47 to 51
+   release_1_2.rst -- release 1.2 candidate, runs 47 to 52
    ==========================================================================
 
 ===========================================
-Release 1.2 candidate, runs 47 to 51
+Release 1.2 candidate, runs 47 to 52
 ===========================================
 
 Release 1.2 adds spare cells to the partition of release 1.0 and to the top
 of release 1.1 (``spares.rst``) and rehearses a metal-only change on them
-(``metal_eco.rst``). Runs 47, 48 and 50 were made in one clean clone of
+(``metal_eco.rst``). Runs 47, 48, 50 and 52 were made in one clean clone of
 commit ``b90a429`` with an empty ``build/`` and an empty ``HOME``, run 50
 after the flat timing change of section 3. Runs 49 and 51 were made in the
 working build of the same sources. Slacks are in ps.
@@ -158,11 +158,25 @@ would, the partition's models with spares under the top's netlist met
 setup by 8.1 ps and hold by 25.5 ps at SS, and setup by 145.4 ps and hold
 by 7.3 ps at FF, and every abstract and SDC read without a fault.
 
-5 Not run
+5 Release bars (run 52)
+=======================
+
+``signoff run --release`` ran on ``signoff/bseq_part_spare.toml`` and then
+on ``signoff/bseq_top_spare.toml`` in the clean clone of run 47, each with
+its own ``--out``, on the databases of run 47. Both passed, with every
+recorded figure matching runs/signoff.csv.
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS bseq_part-spare: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS bseq_top-spare: 31 passed; not applicable: antenna, rebuilt, faults
+
+6 Not run
 =========
 
-``signoff run --release`` was not run on the configurations of release
-1.2, and the hand-off ran in the working build, not in the clean clone. The
+The hand-off ran in the working build, not in the clean clone. The
 flat timing change came after run 47, so no single clean ``make signoff``
 has yet passed whole at the sources of that change, and no commit is
 named release 1.2. The drc check ran the deck

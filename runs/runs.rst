@@ -208,6 +208,7 @@ Run  Level  Change                                              Result          
 49   both   make checks-spare, unloaded drivers counted apart   PASS                                  release_1_2.rst
 50   both   make checks-spare in the clean clone of run 47      PASS                                  release_1_2.rst
 51   both   make handoff, handoff-check with release 1.2        PASS                                  release_1_2.rst
+52   both   --release on bseq_part-spare and bseq_top-spare     PASS at both                          release_1_2.rst
 ===  =====  ==================================================  ====================================  =======================
 
 2 Pictures

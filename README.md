@@ -27,8 +27,10 @@ clone of commit `b90a429`, with an empty `build/`, rebuilt releases 1.0,
 alone, on the spares' open outputs, which have no parasitics. With those
 drivers counted apart, every check of 1.2 passed in the same clone (run
 50). The metal-only rehearsals passed sign-off with their base layers
-frozen (run 48). `signoff run --release` has not been run on the 1.2
-configurations, and no commit is named release 1.2 yet (`runs/release_1_2.rst`).
+frozen (run 48), and `signoff run --release` passed on both 1.2
+configurations in that clone (run 52). The flat timing change came after
+run 47, so no commit is named release 1.2 until one clean `make signoff`
+passes whole at the sources of that change (`runs/release_1_2.rst`).
 Release 1.0 is commit `e69bc35` and release 1.1 is commit `1d9d9ef`.
 Nothing stands in `signoff/pending`.
 
