@@ -424,8 +424,8 @@ Elastic buffer depth                At 8 words of skew and the full phase-wander
 Cutting gates at step 0             A start that cuts a playing gate whose words are    Interface Specification,
                                     still being fetched can miss its first word         section 6.4
                                     boundary at step 0. Its candidate fix maps onto     runs/metal_eco.rst
-                                    the top's spares within 45 um, not within the
-                                    30 um reach
+                                    the top's spares within 31 um; within the 30 um
+                                    reach one NOR2 of 2,181 cells is short
 Hold buffers of the top             4,028, most of them padding on ends that already    runs/top_hold.rst
                                     met the hold margin
 Surviving mutants                   Five misses and two equivalent mutants, each with   runs/mutants.rst
@@ -495,9 +495,10 @@ no base layer changes. The steps are listed below, each a make target of
    (``scripts/metal_cones.py``), keeping an old cone wherever one spare can
    join it to the change, and map each new gate and flop onto the nearest
    free spare of its type and clock within 1.5 times the level's reach, 30
-   um in a partition and 45 um at the top (``scripts/spare_edits.py``). A
-   cone that the spares in reach cannot build stops here with the missing
-   cell types.
+   um in a partition and 45 um at the top (``scripts/spare_edits.py``).
+   Where none is free in reach, a cell mapped earlier moves on to another
+   spare in its own reach to free one. A cone that the spares in reach
+   cannot build stops here with the missing cell types.
 4. Apply the edit list to the 1.2 final database (``flow/lib/metal_edit.tcl``),
    which fails if any cell would be created, removed, moved or resized.
 5. Route the changed nets with every other wire held as fixed metal, and

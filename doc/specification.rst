@@ -777,9 +777,12 @@ synthesized from the spare mix alone, its changed cones are found against
 the released netlist without its spares, and each new gate is mapped onto the
 nearest free spare of its type within 1.5 times the reach, since a cone
 takes several spares of one type near one place and a cluster holds one or
-two of each. An end whose new function is its old one joined to one new
-signal keeps its old cone and takes a single spare. The result is an edit list
-of spares taken, pins joined and connections cut. The metal-only stage
+two of each. Where none is free in reach, a cell mapped earlier moves on to
+another spare in its own reach to free one (an augmenting path of the
+matching between cells and spares). An end whose new function is its old
+one joined to one new signal keeps its old cone and takes a single spare.
+The result is an edit list of spares taken, pins joined and connections
+cut. The metal-only stage
 applies it to the final database, fails on any change of a cell, routes the
 changed nets with every other wire held, and repairs nothing. A cone that
 the spares in reach cannot build stops the mapping with the missing cell

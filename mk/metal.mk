@@ -176,8 +176,15 @@ $(STEP0_DIR)/synth/bseq_top.v: $(STEP0_DIR)/src/patches.txt flow/lib/spare_synth
 	    $(SYNTH_RUN) flow/lib/spare_synth.tcl $(@D) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@tail -1 $(@D)/synth.log
 
-$(STEP0_DIR)/edits/edits.rpt: $(STEP0_DIR)/synth/bseq_top.v $(SPARE_DIR)/bseq_top/final/bseq_top.odb \
-        scripts/drop_spares.py scripts/eco_cones.py scripts/metal_cones.py scripts/spare_edits.py
+# Keyed on the content of its inputs and on the reach, so that a mapping at
+# another reach runs again.
+$(STEP0_DIR)/keys/edits.key: $(STEP0_DIR)/synth/bseq_top.v $(SPARE_DIR)/bseq_top/final/bseq_top.odb FORCE
+	@$(KEY) $@ --files $(STEP0_DIR)/synth/bseq_top.v $(SPARE_DIR)/bseq_top/final/bseq_top.v $(SPARE_DIR)/bseq_top/final/bseq_top.def \
+	    $(CELL_LEFS) $(SRAM_LEFS) $(filter %.lef,$(SPARE_PART_VIEWS)) $(METAL_LIBERTY) \
+	    scripts/drop_spares.py scripts/eco_cones.py scripts/metal_cones.py scripts/spare_edits.py \
+	    --settings "reach=$(STEP0_REACH)"
+
+$(STEP0_DIR)/edits/edits.rpt: $(STEP0_DIR)/keys/edits.key
 	@mkdir -p $(@D)
 	@echo "edit list of the step-0 cut candidate"
 	@$(PYTHON) scripts/drop_spares.py $(SPARE_DIR)/bseq_top/final/bseq_top.v -o $(@D)/layout.v

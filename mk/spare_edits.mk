@@ -25,7 +25,8 @@ spare-edits-cases:
 	for dir in $(SPARE_EDITS_CASES)/*/; do \
 	    name=$$(basename $$dir); out=$(SPARE_EDITS_OUT)/$$name; mkdir -p $$out; \
 	    new=$(SPARE_EDITS_CASES)/new.v; [ -f $$dir/new.v ] && new=$$dir/new.v; \
-	    $(PYTHON) scripts/spare_edits.py $$dir/cones.tcl --def $(SPARE_EDITS_CASES)/level.def \
+	    def=$(SPARE_EDITS_CASES)/level.def; [ -f $$dir/level.def ] && def=$$dir/level.def; \
+	    $(PYTHON) scripts/spare_edits.py $$dir/cones.tcl --def $$def \
 	        --lef $(SPARE_EDITS_CASES)/cells.lef --new $$new --reach $(SPARE_EDITS_REACH) \
 	        --tcl $$out/edits.tcl --report $$out/edits.rpt > $$out/run.log 2>&1; \
 	    status=$$?; cat $$out/edits.rpt >> $$out/run.log 2>/dev/null; \

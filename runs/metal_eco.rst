@@ -1,10 +1,10 @@
 ..
    ==========================================================================
-   metal_eco.rst -- metal-only changes rehearsed on the spares, runs 45 to 48
+   metal_eco.rst -- metal-only changes rehearsed on the spares, runs 45 to 53
    ==========================================================================
 
 =====================================================
-Metal-only changes on the spares (runs 45 to 48)
+Metal-only changes on the spares (runs 45 to 53)
 =====================================================
 
 The metal-only flow of ``mk/metal.mk`` was rehearsed at each level on the
@@ -134,13 +134,72 @@ below. With the metal flow's distance of 45 um
    spare_edits: 6 of 2181 cells have no spare within 30 um, no edit list written
 
 The fetch clusters hold more than twice the candidate's count of every type
-per instance, so the shortfall is one of place. The mapping takes the
-nearest spare for each cell in turn, and the targets of the last cells of
-``u_fetch[0]`` lie beside the ones taken first.
+per instance, so the shortfall is one of place. The mapping of run 45 took
+the nearest free spare for each cell in turn, and the targets of the last
+cells of ``u_fetch[0]`` lay beside the ones taken first.
+
+Two faults of that mapping were then found and mended in
+``scripts/spare_edits.py``:
+
+- A target is the centre of the placed cells that share a net with the new
+  cell, and the nets were summed in the order of Python's string hashing,
+  which changes from run to run. Two runs of the script of run 45 on the
+  same cones at 45 um wrote different step-0 edit lists. The nets are now
+  summed in sorted order, and three runs under different hash seeds wrote
+  the same list. The rehearsal lists of both levels came out the same under
+  three seeds before and after the change, equal to those of runs 46 and 48,
+  so those runs stand. ``scripts/metal_cones.py`` wrote the same cones under
+  two seeds at the partition and at the step-0 candidate.
+- A cell whose free spares all lay beyond the reach was given up, although
+  a spare in its reach was held by a cell that could take another. Such a
+  cell now takes a held spare, whose cell moves on to another spare within
+  its own reach, and so on to a free one: an augmenting path of the matching
+  between cells and the spares in reach of their targets, searched breadth
+  first so that the fewest cells move. With the targets fixed, a cell is
+  left without a spare only when no assignment in reach serves it and all
+  the cells mapped before it. Cells that find a free spare in reach map as
+  before, so the rehearsal lists do not change. The case
+  ``tests/cases/spare_edits/moved_on`` fails with the mapping of run 45 and
+  passes with this one.
+
+Run 53 is ``make metal-step0-edits`` with the mended mapping in the working
+build, at the top's reach and just above it. At 30 um one cell of
+``u_fetch[0]`` is still short: a NOR2 that joins logic at y = 201 um with
+logic at y = 251 um, whose target lies midway, 27.1 um from the nearest
+spare of any type and 30.6 um from the nearest NOR2. At 31 um every cell
+maps, four of them moved on to free a spare; at 45 um the list is that of
+run 45 (every cell finds a free spare, none moves).
+
+.. code-block:: text
+
+   STEP0_REACH=30
+   Cells without a spare within reach
+     NOR2x1_ASAP7_75t_L                            1  largest distance needed 30.99 um
+   spare_edits: 1 of 2181 cells have no spare within 30 um, no edit list written
+
+   STEP0_REACH=31
+   Largest distance      30.99 um
+   Mean distance          4.86 um
+   Reach                 31.00 um
+   Moved to free one         4
+   spare_edits: 2181 spares taken for 2181 cells, largest distance 30.99 um, 2125 nets, 7214 pins joined, 56 ends moved
+
+   STEP0_REACH=45
+   Largest distance      35.80 um
+   Mean distance          4.84 um
+   Reach                 45.00 um
+   Moved to free one         0
+
+So the spares in reach of the top (30 um) cover the candidate but for one
+gate, which needs 31 um; the metal flow's distance of 45 um covers it whole.
+The stage now keys on the reach, so that a mapping at another reach runs
+again; before, ``STEP0_REACH`` was read only when its inputs had changed.
 
 5 Not run
 =========
 
 No gate-level simulation of the rehearsals was run beyond sign-off's. The
-mapping assigns spares one cell at a time and does not look for the
-assignment with the least total distance.
+mapping finds an assignment in reach whenever one exists for the targets it
+has, but does not look for the one with the least total distance, and each
+target follows the spares taken by the cells mapped before it, so another
+order of the cells could give other targets.

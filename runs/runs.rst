@@ -209,6 +209,7 @@ Run  Level  Change                                              Result          
 50   both   make checks-spare in the clean clone of run 47      PASS                                  release_1_2.rst
 51   both   make handoff, handoff-check with release 1.2        PASS                                  release_1_2.rst
 52   both   --release on bseq_part-spare and bseq_top-spare     PASS at both                          release_1_2.rst
+53   top    Step-0 candidate, mapping by augmenting paths       1 of 2,181 short at 30 um, all at 31  metal_eco.rst
 ===  =====  ==================================================  ====================================  =======================
 
 2 Pictures

@@ -9,7 +9,7 @@ import argparse
 import os
 import re
 import sys
-from collections import Counter, defaultdict
+from collections import Counter, defaultdict, deque
 
 from eco_cones import Netlist, flat, read_directions
 
@@ -350,10 +350,13 @@ class Mapping:
         self.spares, self.ties, self.totals = free_spares(layout)
         self.taken = set()
         self.spare_of = {}
+        self.owner = {}
+        self.target_of = {}
         self.tie_of = {}
         self.position = {}
         self.distance = {}
         self.missing = []
+        self.moved_on = 0
         self.clock = {}
         self.spare_clock = {}
 
@@ -382,7 +385,8 @@ class Mapping:
 
     def target(self, cell, wide):
         sum_x = sum_y = count = 0
-        for net in self.cell_nets[cell]:
+        # Sorted, so that the sums and the mapping repeat exactly
+        for net in sorted(self.cell_nets[cell]):
             members = self.members[net]
             if self.layout.uses.get(net) in ("POWER", "GROUND", "CLOCK"):
                 continue
@@ -447,18 +451,68 @@ class Mapping:
             self.position[cell] = target
             return
         names, kind = self.candidates(cell)
+        self.target_of[cell] = target
         free = [(distance(target, self.layout.cells[name]["centre"]), name)
                 for name in names if name not in self.taken]
         best = min(free) if free else None
         if best is None or best[0] > self.reach:
+            if self.augment(cell, names):
+                return
             self.missing.append((cell, kind, best[0] if best else None))
             self.position[cell] = target
             return
-        gap, name = best
+        self.take(cell, best[1])
+
+    def take(self, cell, name):
+        old = self.spare_of.get(cell)
+        if old is not None:
+            self.taken.discard(old)
+            del self.owner[old]
         self.taken.add(name)
+        self.owner[name] = cell
         self.spare_of[cell] = name
         self.position[cell] = self.layout.cells[name]["centre"]
-        self.distance[cell] = gap
+        self.distance[cell] = distance(self.target_of[cell], self.position[cell])
+
+    def within(self, cell, names, seen):
+        """Spares within the reach of a cell's target, nearest first."""
+        target = self.target_of[cell]
+        near = [(distance(target, self.layout.cells[name]["centre"]), name)
+                for name in names if name not in seen]
+        return [name for gap, name in sorted(near) if gap <= self.reach]
+
+    def augment(self, cell, names):
+        """Give a cell whose free spares are all out of reach a taken spare
+        within its reach, whose cell moves on to another spare within its
+        own reach, and so on to a free one: an augmenting path of the
+        matching between cells and the spares within reach of their targets,
+        found breadth first, so that the fewest cells move. With the targets
+        fixed, a cell stays without a spare only when no assignment within
+        the reach serves it and every cell mapped before it."""
+        parent = {}
+        queue = deque()
+        for name in self.within(cell, names, parent):
+            parent[name] = None
+            queue.append(name)
+        while queue:
+            name = queue.popleft()
+            holder = self.owner.get(name)
+            if holder is None:
+                chain = [name]
+                while parent[chain[-1]] is not None:
+                    chain.append(parent[chain[-1]])
+                # The chain runs from the free spare back to one in the
+                # cell's reach; each holder moves one step towards the free
+                # end, and the cell takes the spare left.
+                for index in range(len(chain) - 1):
+                    self.take(self.owner[chain[index + 1]], chain[index])
+                self.take(cell, chain[-1])
+                self.moved_on += len(chain) - 1
+                return True
+            for other in self.within(holder, self.candidates(holder)[0], parent):
+                parent[other] = name
+                queue.append(other)
+        return False
 
 
 # --------------------------------------------------------------------------
@@ -629,6 +683,7 @@ def report_lines(mapping, counts, left_low):
     lines.append(f"Largest distance   {max(gaps) if gaps else 0.0:8.2f} um")
     lines.append(f"Mean distance      {sum(gaps) / len(gaps) if gaps else 0.0:8.2f} um")
     lines.append(f"Reach              {mapping.reach:8.2f} um")
+    lines.append(f"Moved to free one  {mapping.moved_on:8d}")
     lines.append(f"Nets created       {counts['nets']:8d}")
     lines.append(f"Pins joined        {counts['pins']:8d}")
     lines.append(f"Ends moved         {counts['ends']:8d}")
