@@ -1,10 +1,10 @@
 ..
    ==========================================================================
-   release_1_2.rst -- release 1.2 candidate, runs 47 to 52
+   release_1_2.rst -- release 1.2, runs 47 to 56
    ==========================================================================
 
 ===========================================
-Release 1.2 candidate, runs 47 to 52
+Release 1.2, runs 47 to 56
 ===========================================
 
 Release 1.2 adds spare cells to the partition of release 1.0 and to the top
@@ -12,7 +12,10 @@ of release 1.1 (``spares.rst``) and rehearses a metal-only change on them
 (``metal_eco.rst``). Runs 47, 48, 50 and 52 were made in one clean clone of
 commit ``b90a429`` with an empty ``build/`` and an empty ``HOME``, run 50
 after the flat timing change of section 3. Runs 49 and 51 were made in the
-working build of the same sources. Slacks are in ps.
+working build of the same sources. Runs 54 to 56 were made in one clean
+clone of commit ``f5fbed4``, which holds that change, with an empty
+``build/`` and an empty ``HOME`` (section 6). Release 1.2 is commit
+``f5fbed4``. Slacks are in ps.
 
 1 Clean sign-off (run 47)
 =========================
@@ -173,12 +176,71 @@ recorded figure matching runs/signoff.csv.
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS bseq_top-spare: 31 passed; not applicable: antenna, rebuilt, faults
 
-6 Not run
+6 Release run (runs 54 to 56)
+=============================
+
+Run 54 is ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of
+commit ``f5fbed4``, the first commit with the flat timing change of section
+3, with an empty ``build/`` and an empty ``HOME``. It built releases 1.0,
+1.1 and 1.2 from synthesis to GDS, signed off all five configurations and
+ran the checks of each release, in 92 minutes on 8 threads, and exited 0.
+
+.. code-block:: text
+
+   SIGNOFF PASS bseq_part: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bseq_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   checks: PASS
+   SIGNOFF PASS bseq_top-eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+   checks-eco: PASS
+   SIGNOFF PASS bseq_part-spare: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bseq_top-spare: 30 passed; not applicable: antenna, rebuilt, faults, record
+   checks-spare: PASS
+
+The run wrote ``runs/signoff.csv`` again, byte for byte as run 47 had
+written it, so every recorded figure of the five configurations repeated.
+The checks of 1.2 gave the figures of runs 49 and 50 (section 3): flat
+setup +7.3 at SS and hold +6.7 at FF, core_clk insertion 505.3 and skew
+90.8 at SS, lane_clk 191.0 and 6.7, Gray write 84.8 / 16.8 and read
+77.2 / 13.4, SLVT 6.6% of the die, utilization 69.8% and 62.9% without the
+spares, 36 chains shifted over 3,923 cycles, and the four-state reset
+check passed.
+
+Run 55 is ``signoff run --release`` in the same clone on
+``signoff/bseq_part_spare.toml`` and then ``signoff/bseq_top_spare.toml``,
+each with its own ``--out``, on the databases of run 54. Both passed, with
+every recorded figure matching ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS bseq_part-spare: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS bseq_top-spare: 31 passed; not applicable: antenna, rebuilt, faults
+
+Run 56 is ``make handoff`` and ``make handoff-check`` in the same clone.
+Both passed. The hand-off holds the five levels of releases 1.0, 1.1 and
+1.2, the 1.2 levels with their spare lists. Read back as a chip team would,
+the 1.2 partition's models under the top's netlist met setup by 8.1 and
+hold by 25.5 at SS, and setup by 145.4 and hold by 7.3 at FF, as in run 51,
+and every abstract and SDC read without a fault.
+
+.. code-block:: text
+
+   handoff-timing-part-ss: pass, setup +8.1 ps, hold +25.5 ps, 20 warnings on kit files
+   handoff-timing-part-ff: pass, setup +145.4 ps, hold +7.3 ps, 20 warnings on kit files
+   handoff-timing-top-ff: pass, setup +93.7 ps, hold +95.0 ps, 20 warnings on kit files
+   handoff-check: PASS
+
+A later commit changes the spare mapping of the metal-only flow
+(``metal_eco.rst``, section 4, run 53). It touches no stage of
+``make signoff``, and the rehearsals' edit lists did not change, so run 48
+stands for the rehearsals.
+
+7 Not run
 =========
 
-The hand-off ran in the working build, not in the clean clone. The
-flat timing change came after run 47, so no single clean ``make signoff``
-has yet passed whole at the sources of that change, and no commit is
-named release 1.2. The drc check ran the deck
+The rehearsals were not signed off again in the clone of run 54; run 48
+signed them off on the databases of run 47, whose recorded figures run 54
+repeated. The drc check ran the deck
 on 186 of the 930 windows of the top, as at every run, so windows that hold
 spares may have gone unchecked.

@@ -210,6 +210,10 @@ Run  Level  Change                                              Result          
 51   both   make handoff, handoff-check with release 1.2        PASS                                  release_1_2.rst
 52   both   --release on bseq_part-spare and bseq_top-spare     PASS at both                          release_1_2.rst
 53   top    Step-0 candidate, mapping by augmenting paths       1 of 2,181 short at 30 um, all at 31  metal_eco.rst
+54   both   Clean make signoff of 1.0, 1.1 and 1.2 at f5fbed4   PASS at five configurations, checks   release_1_2.rst
+                                                                pass
+55   both   --release on bseq_part-spare and bseq_top-spare     PASS at both                          release_1_2.rst
+56   both   make handoff, handoff-check in the clean clone      PASS                                  release_1_2.rst
 ===  =====  ==================================================  ====================================  =======================
 
 2 Pictures

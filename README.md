@@ -19,19 +19,16 @@ in a band across the middle of the 303.48 um square die.
 Release 1.2 hands both levels over with spare cells and a rehearsed
 metal-only ECO flow. It adds 897 spares to the partition of release 1.0 and
 7,478 to the top of release 1.1 in free sites, moving, resizing or removing
-no released cell (`runs/spares.rst`). One `make signoff` from a clean
-clone of commit `b90a429`, with an empty `build/`, rebuilt releases 1.0,
-1.1 and 1.2 and gave SIGNOFF PASS for `bseq_part`, `bseq_top`,
-`bseq_top-eco`, `bseq_part-spare` and `bseq_top-spare`, and the checks of
-1.0 and 1.1 passed (run 47). The checks of 1.2 failed there in flat timing
-alone, on the spares' open outputs, which have no parasitics. With those
-drivers counted apart, every check of 1.2 passed in the same clone (run
-50). The metal-only rehearsals passed sign-off with their base layers
-frozen (run 48), and `signoff run --release` passed on both 1.2
-configurations in that clone (run 52). The flat timing change came after
-run 47, so no commit is named release 1.2 until one clean `make signoff`
-passes whole at the sources of that change (`runs/release_1_2.rst`).
-Release 1.0 is commit `e69bc35` and release 1.1 is commit `1d9d9ef`.
+no released cell (`runs/spares.rst`). Release 1.2 is commit `f5fbed4`. One
+`make signoff` from a clean clone of it, with an empty `build/`, rebuilt
+releases 1.0, 1.1 and 1.2 and gave SIGNOFF PASS for `bseq_part`,
+`bseq_top`, `bseq_top-eco`, `bseq_part-spare` and `bseq_top-spare`, and the
+checks of all three releases passed (run 54). In that clone,
+`signoff run --release` passed on both 1.2 configurations (run 55), and
+`make handoff` and `make handoff-check` passed (run 56). The metal-only
+rehearsals passed sign-off with their base layers frozen (run 48,
+`runs/release_1_2.rst`). Release 1.0 is commit `e69bc35` and release 1.1
+is commit `1d9d9ef`.
 Nothing stands in `signoff/pending`.
 
 ### Changes from 1.1
@@ -50,20 +47,24 @@ Nothing stands in `signoff/pending`.
   go.
 - A metal-only flow (`mk/metal.mk`) maps an RTL patch onto the spares and
   rewires them without touching a base layer. It was rehearsed at both
-  levels on a small change with a spare flop (`runs/metal_eco.rst`).
+  levels on a small change with a spare flop (`runs/metal_eco.rst`). The
+  candidate fix of the step-0 cut limit maps onto the top's spares within
+  31 um; within the top's reach of 30 um one NOR2 of its 2,181 cells is
+  short (run 53).
 - The spare-cell list and the metal-only procedure are in the hand-off and
   in the Integration Notes, section 12.
 - Releases 1.0 and 1.1 are unchanged, and `make signoff` still builds and
   signs them off first.
 
 The targets of the specification and the measured results are listed below.
-Run numbers refer to `runs/runs.rst`. Run 47 is the clean `make signoff` of
-all three releases, which repeated every figure of releases 1.0 and 1.1,
-and runs 49 and 50 the checks of release 1.2 (`runs/release_1_2.rst`). Cells and
+Run numbers refer to `runs/runs.rst`. Runs 47 and 54 are clean
+`make signoff` runs of all three releases, which repeated every figure of
+releases 1.0 and 1.1, and run 54 every figure of run 47; runs 49, 50 and 54
+give the checks of release 1.2 (`runs/release_1_2.rst`). Cells and
 utilization leave the spares out, whose count and area stand in their own
 row.
 
-| Target                                 | Limit           | Release 1.0 (run 32)         | Release 1.1 (run 37)                | Release 1.2 (runs 47, 49)        | Source of 1.2                |
+| Target                                 | Limit           | Release 1.0 (run 32)         | Release 1.1 (run 37)                | Release 1.2 (runs 47, 49, 54)    | Source of 1.2                |
 |----------------------------------------|-----------------|------------------------------|-------------------------------------|----------------------------------|------------------------------|
 | Sign-off, partition                    | SIGNOFF PASS    | SIGNOFF PASS                 | SIGNOFF PASS (unchanged)            | SIGNOFF PASS (`bseq_part-spare`) | sign-off                     |
 | Sign-off, top                          | SIGNOFF PASS    | SIGNOFF PASS                 | SIGNOFF PASS (`bseq_top-eco`)       | SIGNOFF PASS (`bseq_top-spare`)  | sign-off                     |
