@@ -1,10 +1,10 @@
 ..
    ==========================================================================
-   release_1_2.rst -- release 1.2, runs 47 to 56
+   release_1_2.rst -- release 1.2, runs 47 to 57
    ==========================================================================
 
 ===========================================
-Release 1.2, runs 47 to 56
+Release 1.2, runs 47 to 57
 ===========================================
 
 Release 1.2 adds spare cells to the partition of release 1.0 and to the top
@@ -12,7 +12,7 @@ of release 1.1 (``spares.rst``) and rehearses a metal-only change on them
 (``metal_eco.rst``). Runs 47, 48, 50 and 52 were made in one clean clone of
 commit ``b90a429`` with an empty ``build/`` and an empty ``HOME``, run 50
 after the flat timing change of section 3. Runs 49 and 51 were made in the
-working build of the same sources. Runs 54 to 56 were made in one clean
+working build of the same sources. Runs 54 to 57 were made in one clean
 clone of commit ``f5fbed4``, which holds that change, with an empty
 ``build/`` and an empty ``HOME`` (section 6). Release 1.2 is commit
 ``f5fbed4``. Slacks are in ps.
@@ -236,11 +236,27 @@ A later commit changes the spare mapping of the metal-only flow
 ``make signoff``, and the rehearsals' edit lists did not change, so run 48
 stands for the rehearsals.
 
+The drc check runs the deck on a draw of windows: 36 of the partition's 140
+and 186 of the top's 930. Run 57 is
+``signoff run --only drc --seed N`` for N = 1, 2 and 3 on both 1.2
+configurations, each with its own ``--out``, on the databases of run 54,
+so that other windows, and the spares in them, are drawn. All six passed
+with no marker judged; the markers of the rules that stock blocks break
+too are listed below beside those of run 55.
+
+=========  ===========  ===========  ===========  ===========
+Level      Run 55       Seed 1       Seed 2       Seed 3
+=========  ===========  ===========  ===========  ===========
+bseq_part  14,946       15,115       15,462       15,358
+bseq_top   97,330       100,502      99,665       98,558
+=========  ===========  ===========  ===========  ===========
+
 7 Not run
 =========
 
 The rehearsals were not signed off again in the clone of run 54; run 48
 signed them off on the databases of run 47, whose recorded figures run 54
-repeated. The drc check ran the deck
-on 186 of the 930 windows of the top, as at every run, so windows that hold
-spares may have gone unchecked.
+repeated. The drc check ran the deck on four draws of 186 of the 930
+windows of the top and of 36 of the 140 of the partition (runs 55 and 57);
+how many windows the draws share was not counted, and windows that no draw
+took, with the spares in them, went unchecked.

@@ -214,6 +214,7 @@ Run  Level  Change                                              Result          
                                                                 pass
 55   both   --release on bseq_part-spare and bseq_top-spare     PASS at both                          release_1_2.rst
 56   both   make handoff, handoff-check in the clean clone      PASS                                  release_1_2.rst
+57   both   drc on three more window draws of each 1.2 level    PASS, no marker judged                release_1_2.rst
 ===  =====  ==================================================  ====================================  =======================
 
 2 Pictures
