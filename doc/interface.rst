@@ -448,10 +448,21 @@ schedule over the rule loses words, first those of the youngest gate, which
 ends early with UNDERRUN. With no host traffic the fetch also takes the host
 cycle.
 
-A start that cuts a playing gate whose words are still being fetched takes
-its continuation words only from three cycles before its start, while the
-credits of the discarded words come back after it. A cutting gate must
-therefore use step 1 or more.
+A start may cut a playing gate at any step. The cutting gate counts beside
+the gate it cuts, whose last sample is the one before the cut. At its start,
+three cycles ahead of the channel's, the envelope fetch takes back the
+credits of every word on its way to the channel that is not for the new
+gate, because the channel discards or drops each of them (section 10), and it
+skips the credit returns still due for them. Words of the new gate that were
+fetched ahead keep their credits. The first continuation word of the new
+gate can then be read in the cycle after the fetch's start, whatever words
+of the cut gate are still in the channel's FIFO or on their way.
+
+Releases 1.0 to 1.2 do not take the credits back. There a start that cuts a
+playing gate whose words are still being fetched gets its continuation
+words only when the credits of the discarded words have come back, after the
+start, so a cutting gate must use step 1 or more. The step-0 cut is
+the one change of release 1.3 seen at the ports.
 
 6.5 Latency
 -----------
@@ -605,8 +616,10 @@ words of a gate only after that gate has started at its channel. Each
 channel has a continuation FIFO of two envelope words. The envelope fetch
 in the top holds two credits for each channel, spends one for each
 continuation word it sends, and gets one back on each env_credit pulse. A
-channel returns a credit for every continuation word that it uses or
-discards. At a start, the channel discards queued words whose tag is not the
+channel returns a credit for every continuation word that it uses,
+discards or drops. From release 1.3 the fetch takes back at a start the
+credits of the words that the channel will discard or drop, and it skips
+their returns (section 6.4). At a start, the channel discards queued words whose tag is not the
 new gate's, and it drops arriving words whose tag belongs to no pending or
 playing gate. The fetch stops sending words of a gate once a later gate on the
 same channel has started.

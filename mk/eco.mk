@@ -6,7 +6,9 @@ ECO_DIR     := $(BUILD)/eco
 ECO_SRC     := $(ECO_DIR)/src
 ECO_TOP     := $(ECO_DIR)/bseq_top
 ECO_DESIGN  := designs/bseq_top_eco.json
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+# Release 1.1 is exactly these two patches. Later patches in eco/ build
+# releases of their own and leave 1.1 and 1.2 as they are.
+ECO_PATCHES := eco/bench_bursts.patch eco/envelope_prefetch.patch
 ECO_DATA    := tests/cases/bursts
 ECO_ORIGINS := $(shell find rtl tb sim -type f -not -path '*/__pycache__/*' | LC_ALL=C sort)
 ECO_RTL     := $(shell $(PYTHON) scripts/design_files.py $(ECO_DESIGN))

@@ -6,8 +6,8 @@
 # onto a second copy. The run 'limits' must fail with UNDERRUN on the first
 # and pass on the second, which shows that the new cases see the fault.
 ECO_BENCH_DIR   := $(BUILD)/eco/bench
-ECO_RTL_PATCHES := $(filter-out eco/bench_%,$(sort $(wildcard eco/*.patch)))
-ECO_TB_PATCHES  := $(sort $(wildcard eco/bench_*.patch))
+ECO_RTL_PATCHES := $(filter-out eco/bench_%,$(ECO_PATCHES))
+ECO_TB_PATCHES  := $(filter eco/bench_%,$(ECO_PATCHES))
 ECO_BENCH_RTL   := $(shell $(PYTHON) scripts/design_files.py designs/bseq_top.json)
 ECO_BENCH_TB    := tb/bseq_tb_pkg.sv tb/lane_driver.sv tb/reply_sink.sv tb/dac_monitor.sv tb/bseq_tb.sv
 ECO_BENCH_MODELS = sim/kit_cells.sv $(sort $(wildcard sim/macros/*.v))
