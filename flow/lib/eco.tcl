@@ -3,24 +3,34 @@
 # ==========================================================================
 
 # The ECO stages keep their databases under build/eco, beside the release
-# tree, so the stage procedures of common.tcl are taken over here.
+# tree, so the stage procedures of common.tcl are taken over here. A later
+# release names its own stage root and start database.
+set eco_root    [expr {[info exists ::env(ECO_ROOT)] ? $::env(ECO_ROOT) : "build/eco"}]
+set release_odb [expr {[info exists ::env(RELEASE_ODB)] ? $::env(RELEASE_ODB) : "build/$design/final/$design.odb"}]
+
+# A start database with spares comes with the partition views that hold
+# the partition's own spares.
+if {[info exists ::env(BLOCK_VIEWS)]} {
+    set block_views $::env(BLOCK_VIEWS)
+}
+
 proc stage_dir {stage} {
-    global design
-    set dir build/eco/$design/$stage
+    global design eco_root
+    set dir $eco_root/$design/$stage
     file mkdir $dir
     return $dir
 }
 
 proc load_stage {stage} {
-    global design
+    global design eco_root
     read_views
-    read_db build/eco/$design/$stage/$design.odb
+    read_db $eco_root/$design/$stage/$design.odb
 }
 
 proc load_release {} {
-    global design
+    global release_odb
     read_views
-    read_db build/$design/final/$design.odb
+    read_db $release_odb
 }
 
 # --------------------------------------------------------------------------

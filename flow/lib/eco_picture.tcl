@@ -10,10 +10,14 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $tap_lef $sram_lefs] {
     read_lef $lef
 }
+if {[info exists ::env(BLOCK_VIEWS)]} {
+    set block_views $::env(BLOCK_VIEWS)
+}
 foreach {lef lib} $block_views {
     read_lef $lef
 }
-set dir build/eco/$design/repair
+set eco_root [expr {[info exists ::env(ECO_ROOT)] ? $::env(ECO_ROOT) : "build/eco"}]
+set dir $eco_root/$design/repair
 read_def $dir/$design.def
 
 # The picture spans the die at 3000 pixels, without supply straps, as the
