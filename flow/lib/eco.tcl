@@ -204,13 +204,26 @@ proc register_leaves {port} {
     return $leaves
 }
 
+# A spare flop, or a flop whose chain comes in from one, is no place for a
+# new flop, because its entry would rewire the spare's own chain hop.
+proc spare_chain_hop {inst} {
+    if {[string match spare_* [$inst getName]]} {
+        return 1
+    }
+    set chain [[$inst findITerm SI] getNet]
+    if {$chain eq "NULL" || [$chain getFirstOutput] eq "NULL"} {
+        return 0
+    }
+    return [string match spare_* [[[$chain getFirstOutput] getInst] getName]]
+}
+
 # Nearest placed scan flop on one of the given leaves
 proc nearest_leaf_flop {flop leaves} {
     lassign [inst_centre $flop] x y
     set best "NULL"
     set best_distance 0
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[dict exists $::eco_is_new $inst] || [$inst findITerm SI] eq "NULL"} {
+        if {[dict exists $::eco_is_new $inst] || [$inst findITerm SI] eq "NULL" || [spare_chain_hop $inst]} {
             continue
         }
         set clock [[$inst findITerm CLK] getNet]
@@ -344,12 +357,16 @@ proc legalize_changed_cells {} {
 # leave the clock tree and the paths that met at release as they are.
 # Each cell gets its own settings back afterwards.
 proc hold_release_cells {} {
-    global release_cells held_cells placed_cells
+    global release_cells held_cells placed_cells held_nets
     set held_cells {}
     set placed_cells {}
+    set held_nets {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {![dict exists $release_cells [$inst getName]]} {
             continue
+        }
+        if {[string match spare_* [$inst getName]]} {
+            hold_spare_nets $inst
         }
         if {![$inst isDoNotTouch]} {
             $inst setDoNotTouch 1
@@ -363,15 +380,32 @@ proc hold_release_cells {} {
 }
 
 proc free_release_cells {} {
-    global held_cells placed_cells
+    global held_cells placed_cells held_nets
     foreach inst $held_cells {
         $inst setDoNotTouch 0
     }
     foreach inst $placed_cells {
         $inst setPlacementStatus PLACED
     }
+    foreach net $held_nets {
+        $net setDoNotTouch 0
+    }
     set held_cells {}
     set placed_cells {}
+    set held_nets {}
+}
+
+# The tie nets and chain outputs of a spare stay as they are, so that no
+# repair buffer lands between a spare and what it drives.
+proc hold_spare_nets {inst} {
+    global held_nets
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && ![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend held_nets $net
+        }
+    }
 }
 
 # Release logic on the setup paths that still miss the margin is let go,
