@@ -410,6 +410,7 @@ def flat(name):
 class Patch:
     inverter = "INVx1_ASAP7_75t_L"
     candidates = 4
+    prefix = "eco"
 
     def __init__(self, layout, new, layout_simulation, new_simulation, limit):
         self.layout, self.new = layout, new
@@ -448,13 +449,13 @@ class Patch:
     def layout_net(self, cell, pin):
         """Net of a register or block pin in the layout, joined anew if open."""
         if cell not in self.layout.cells:
-            net = f"eco_net_{flat(cell)}_{flat(pin)}"
+            net = f"{self.prefix}_net_{flat(cell)}_{flat(pin)}"
             self.lines.append(f"eco_net {tcl(net)}")
             self.lines.append(f"eco_connect {tcl(db_name(cell))} {tcl(pin)} {tcl(net)}")
             return net
         net = self.layout.cells[cell][1].get(pin)
         if net is None:
-            net = f"eco_net_{flat(cell)}_{flat(pin)}"
+            net = f"{self.prefix}_net_{flat(cell)}_{flat(pin)}"
             self.lines.append(f"eco_net {tcl(net)}")
             self.lines.append(f"eco_connect {tcl(db_name(cell))} {tcl(pin)} {tcl(net)}")
             self.layout.cells[cell][1][pin] = net
@@ -496,8 +497,8 @@ class Patch:
         return result
 
     def copy_gate(self, name, master, output, inputs):
-        cell = f"eco_{name}"
-        net = f"eco_net_{name}_{output}"
+        cell = f"{self.prefix}_{name}"
+        net = f"{self.prefix}_net_{name}_{output}"
         self.lines.append(f"eco_cell {tcl(cell)} {master}")
         self.lines.append(f"eco_net {tcl(net)}")
         self.lines.append(f"eco_connect {tcl(cell)} {output} {tcl(net)}")
@@ -520,6 +521,7 @@ def main():
                         help="output ports that the layout rewired, left out of the comparison")
     parser.add_argument("--limit", type=int, default=16,
                         help="most leaves over which two nets are proved equal by trying every value")
+    parser.add_argument("--prefix", default="eco", help="start of the names of copied gates and new nets")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -539,6 +541,7 @@ def main():
               file=sys.stderr)
         return 1
 
+    Patch.prefix = args.prefix
     patch = Patch(layout, new, layout_simulation, new_simulation, args.limit)
     added = sorted({cell for cell, _ in set(new_ends) - set(layout_ends)})
     for cell in added:
@@ -569,6 +572,17 @@ def main():
             patch.lines.append(f"eco_drive_port {tcl(db_name(pin))} {tcl(net)}")
         else:
             patch.lines.append(f"eco_drive {tcl(db_name(cell))} {tcl(pin)} {tcl(net)}")
+
+    # A layout that went through an earlier ECO already holds that ECO's
+    # copies, so a name made here must be new to it.
+    taken = set(layout.cells) | set(layout.drivers) | set(layout.loads)
+    made = [line.split()[1].strip("{}").replace("\\", "") for line in patch.lines
+            if line.startswith(("eco_cell ", "eco_net ", "eco_flop "))]
+    clashes = sorted(name for name in made if name in taken)
+    if clashes:
+        print(f"eco_cones: {len(clashes)} names of the edits exist in {args.layout}, first {clashes[0]}; "
+              f"give another --prefix", file=sys.stderr)
+        return 1
 
     with open(args.tcl, "w") as out:
         out.write(f"# Written by scripts/eco_cones.py from {args.new} and {args.layout}\n")
