@@ -33,6 +33,17 @@ proc load_release {} {
     read_db $release_odb
 }
 
+# A start database read back from DEF, as the 1.2 top was, has lost its
+# supply rules, and every cell that the edit or its repair adds would stay
+# off the supplies. The rules of the grid are set again in that case.
+proc supply_rules {} {
+    if {[llength [[ord::get_db_block] getGlobalConnects]] == 0} {
+        add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+        add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+        puts "eco: supply rules set again"
+    }
+}
+
 # --------------------------------------------------------------------------
 # Netlist edits
 # --------------------------------------------------------------------------
@@ -65,6 +76,9 @@ proc eco_cell {name master} {
         error "eco: no master $master"
     }
     set inst [odb::dbInst_create [ord::get_db_block] $cell $name]
+    if {$inst eq "NULL"} {
+        error "eco: instance $name exists"
+    }
     lappend ::eco_new_cells $inst
     dict set ::eco_is_new $inst 1
 }
@@ -77,13 +91,18 @@ proc eco_flop {name master} {
         error "eco: $master of $name has no scan twin"
     }
     set flop [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster [dict get $scan_map $master]] $name]
+    if {$flop eq "NULL"} {
+        error "eco: instance $name exists"
+    }
     lappend ::eco_new_cells $flop
     lappend ::eco_new_flops $flop
     dict set ::eco_is_new $flop 1
 }
 
 proc eco_net {name} {
-    odb::dbNet_create [ord::get_db_block] $name
+    if {[odb::dbNet_create [ord::get_db_block] $name] eq "NULL"} {
+        error "eco: net $name exists"
+    }
 }
 
 proc eco_connect {inst_name pin net_name} {

@@ -12,6 +12,7 @@ thread_setup
 set timing_corners $kit_corners
 set scan_stitched  1
 load_release
+supply_rules
 read_tree_constraints $::env(SDC_FILE)
 set_dont_use $dont_use_cells
 remember_release
