@@ -1,27 +1,27 @@
 {
   "top": "bseq_top",
   "files": [
-    "build/cut/bseq_top/src/rtl/bseq_pkg.sv",
-    "build/cut/bseq_top/src/rtl/sync_cell.sv",
-    "build/cut/bseq_top/src/rtl/reset_sync.sv",
-    "build/cut/bseq_top/src/rtl/clock_gate.sv",
-    "build/cut/bseq_top/src/rtl/lane_deframer.sv",
-    "build/cut/bseq_top/src/rtl/elastic_buffer.sv",
-    "build/cut/bseq_top/src/rtl/part_input.sv",
-    "build/cut/bseq_top/src/rtl/channel.sv",
-    "build/cut/bseq_top/src/rtl/sample_out.sv",
-    "build/cut/bseq_top/src/rtl/bseq_part.sv",
-    "build/cut/bseq_top/src/rtl/sram_256x64.sv",
-    "build/cut/bseq_top/src/rtl/sram_256x128.sv",
-    "build/cut/bseq_top/src/rtl/sram_64x28.sv",
-    "build/cut/bseq_top/src/rtl/lane_deskew.sv",
-    "build/cut/bseq_top/src/rtl/packet_decode.sv",
-    "build/cut/bseq_top/src/rtl/csr.sv",
-    "build/cut/bseq_top/src/rtl/reply.sv",
-    "build/cut/bseq_top/src/rtl/sequencer.sv",
-    "build/cut/bseq_top/src/rtl/dispatch.sv",
-    "build/cut/bseq_top/src/rtl/envelope_fetch.sv",
-    "build/cut/bseq_top/src/rtl/bseq_top.sv"
+    "build/cut_eco/src/rtl/bseq_pkg.sv",
+    "build/cut_eco/src/rtl/sync_cell.sv",
+    "build/cut_eco/src/rtl/reset_sync.sv",
+    "build/cut_eco/src/rtl/clock_gate.sv",
+    "build/cut_eco/src/rtl/lane_deframer.sv",
+    "build/cut_eco/src/rtl/elastic_buffer.sv",
+    "build/cut_eco/src/rtl/part_input.sv",
+    "build/cut_eco/src/rtl/channel.sv",
+    "build/cut_eco/src/rtl/sample_out.sv",
+    "build/cut_eco/src/rtl/bseq_part.sv",
+    "build/cut_eco/src/rtl/sram_256x64.sv",
+    "build/cut_eco/src/rtl/sram_256x128.sv",
+    "build/cut_eco/src/rtl/sram_64x28.sv",
+    "build/cut_eco/src/rtl/lane_deskew.sv",
+    "build/cut_eco/src/rtl/packet_decode.sv",
+    "build/cut_eco/src/rtl/csr.sv",
+    "build/cut_eco/src/rtl/reply.sv",
+    "build/cut_eco/src/rtl/sequencer.sv",
+    "build/cut_eco/src/rtl/dispatch.sv",
+    "build/cut_eco/src/rtl/envelope_fetch.sv",
+    "build/cut_eco/src/rtl/bseq_top.sv"
   ],
   "inc": [],
   "clocks": [
@@ -81,14 +81,14 @@
   "bench": {
     "top": "bseq_tb",
     "files": [
-      "build/cut/bseq_top/src/tb/bseq_tb_pkg.sv",
-      "build/cut/bseq_top/src/tb/lane_driver.sv",
-      "build/cut/bseq_top/src/tb/reply_sink.sv",
-      "build/cut/bseq_top/src/tb/dac_monitor.sv",
-      "build/cut/bseq_top/src/tb/bseq_tb.sv"
+      "build/cut_eco/src/tb/bseq_tb_pkg.sv",
+      "build/cut_eco/src/tb/lane_driver.sv",
+      "build/cut_eco/src/tb/reply_sink.sv",
+      "build/cut_eco/src/tb/dac_monitor.sv",
+      "build/cut_eco/src/tb/bseq_tb.sv"
     ],
     "inc": [
-      "build/cut/bseq_top/src/tb"
+      "build/cut_eco/src/tb"
     ],
     "data": [
       "tests/cases/bursts"

@@ -7,4 +7,4 @@ CUT_PATCHES := $(ECO_PATCHES) eco/step0_cut.patch eco/bench_step0_cut.patch
 CUT_REACH   ?= 45
 CUT_CONES   := --prove-wide
 
-$(eval $(call metal_stages,bseq_top,cut,$(CUT_REACH),$(ECO_DATA),$(SPARE_PART_VIEWS),$(SPARE_PART_GDS),$(CUT_DIR),$(CUT_PATCHES),designs/bseq_top_cut.json,$(CUT_CONES)))
+$(eval $(call metal_stages,bseq_top,cut,$(CUT_REACH),$(ECO_DATA),$(SPARE_PART_VIEWS),$(SPARE_PART_GDS),$(CUT_DIR),$(CUT_PATCHES),designs/bseq_top_cut_metal.json,$(CUT_CONES)))
