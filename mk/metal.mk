@@ -12,7 +12,8 @@ METAL_LIBERTY := $(ECO_LIBERTY)
 
 # 1 design, 2 short name, 3 mapping distance in um, 4 bench data folders,
 # 5 partition views read by the level, 6 their GDS, 7 stage root, 8 patches
-# over the 1.0 sources, 9 design file, 10 options of the cone compare. A cone
+# over the 1.0 sources, 9 design file, 10 options of the cone compare, 11
+# options of the mapping. A cone
 # takes several spares of one type near one place, and a cluster holds one
 # or two of each, so the rehearsals map spares within 1.5 times the level's
 # reach.
@@ -73,7 +74,7 @@ $$($(2)_METAL)/synth/$(1).v: $$($(2)_METAL)/keys/synth.key
 $$($(2)_METAL)/keys/edits.key: $$($(2)_METAL)/synth/$(1).v $$($(2)_METAL_START) FORCE
 	@$$(KEY) $$@ --files $$($(2)_METAL)/synth/$(1).v $(SPARE_DIR)/$(1)/final/$(1).v $(SPARE_DIR)/$(1)/final/$(1).def \
 	    $(CELL_LEFS) $(SRAM_LEFS) $(filter %.lef,$(5)) $(METAL_LIBERTY) scripts/drop_spares.py scripts/eco_cones.py scripts/metal_cones.py scripts/spare_edits.py \
-	    --settings "reach=$(3)" $(if $(10),"cones=$(10)")
+	    --settings "reach=$(3)" $(if $(10),"cones=$(10)") $(if $(11),"mapping=$(11)")
 
 $$($(2)_METAL)/edits/edits.tcl: $$($(2)_METAL)/keys/edits.key
 	@mkdir -p $$(@D)
@@ -83,7 +84,7 @@ $$($(2)_METAL)/edits/edits.tcl: $$($(2)_METAL)/keys/edits.key
 	    --lef $(CELL_LEFS) $(SRAM_LEFS) $(filter %.lef,$(5)) --liberty $(METAL_LIBERTY) \
 	    --tcl $$(@D)/cones.tcl --report $$(@D)/cones.rpt
 	@$(PYTHON) scripts/spare_edits.py $$(@D)/cones.tcl --def $(SPARE_DIR)/$(1)/final/$(1).def \
-	    --lef $(CELL_LEFS) $(SRAM_LEFS) $(filter %.lef,$(5)) --new $$($(2)_METAL)/synth/$(1).v --reach $(3) \
+	    --lef $(CELL_LEFS) $(SRAM_LEFS) $(filter %.lef,$(5)) --new $$($(2)_METAL)/synth/$(1).v --reach $(3) $(11) \
 	    --tcl $$@.part --report $$(@D)/edits.rpt
 	@mv $$@.part $$@
 

@@ -215,6 +215,9 @@ Run  Level  Change                                              Result          
 55   both   --release on bseq_part-spare and bseq_top-spare     PASS at both                          release_1_2.rst
 56   both   make handoff, handoff-check in the clean clone      PASS                                  release_1_2.rst
 57   both   drc on three more window draws of each 1.2 level    PASS, no marker judged                release_1_2.rst
+58   top    Step-0 cuts on spares, reviewed form                -560.9 ps setup on estimates          cut_metal.rst
+59   top    Step-0 cuts on spares, send selects, stand-ins      -697.1 ps setup on estimates          cut_metal.rst
+60   top    Step-0 cuts on spares, fewer gates, one place       -836.9 ps setup on estimates          cut_metal.rst
 ===  =====  ==================================================  ====================================  =======================
 
 2 Pictures

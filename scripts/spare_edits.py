@@ -27,6 +27,18 @@ GROUP = re.compile(r"^([^.\\\[]+(?:\\?\[\d+\\?\])?)")
 # The target search follows the placement of new cells in the ECO stage:
 # eight rounds, with nets of more than 24 pins ignored in the first five.
 ROUNDS = 8
+JOINING = 12
+
+# Spares that can stand in for a cell when none of its own kind is in
+# reach, with the pins each of its pins joins: an input joined to both
+# inputs of a pair gives the smaller function.
+SUBSTITUTES = {
+    "AO21x1_ASAP7_75t_L": [("AO22x1_ASAP7_75t_L", {"A1": ["A1"], "A2": ["A2"], "B": ["B1", "B2"], "Y": ["Y"]})],
+    "OA21x2_ASAP7_75t_L": [("OA22x2_ASAP7_75t_L", {"A1": ["A1"], "A2": ["A2"], "B": ["B1", "B2"], "Y": ["Y"]})],
+    "INVx1_ASAP7_75t_L": [("INVx4_ASAP7_75t_L", {"A": ["A"], "Y": ["Y"]}),
+                          ("NAND2x1_ASAP7_75t_L", {"A": ["A", "B"], "Y": ["Y"]}),
+                          ("NOR2x1_ASAP7_75t_L", {"A": ["A", "B"], "Y": ["Y"]})],
+}
 WIDE_ROUNDS = 5
 WIDEST = 24
 
@@ -345,8 +357,14 @@ def nearest_copy(layout, net, place):
 # --------------------------------------------------------------------------
 
 class Mapping:
-    def __init__(self, layout, cones, new, reach):
+    def __init__(self, layout, cones, new, reach, substitute=False, ends_first=False, compact=False):
         self.layout, self.cones, self.new, self.reach = layout, cones, new, reach
+        self.substitute = substitute
+        self.ends_first = ends_first
+        self.compact = compact
+        self.component = {}
+        self.centre = {}
+        self.substituted = 0
         self.spares, self.ties, self.totals = free_spares(layout)
         self.taken = set()
         self.spare_of = {}
@@ -382,8 +400,52 @@ class Mapping:
             net = layout.pin_net.get((name, "CLK"))
             port, gated = layout.clock_source(net) if net else (None, False)
             self.spare_clock[name] = clock_label(port, gated)
+        if compact:
+            self.find_components()
+
+    def find_components(self):
+        """Cells joined through new nets form a component, whose cells all
+        aim at the centre of the released pins that the component's nets
+        reach, so that its spares come from the fewest clusters."""
+        parent = {cell: cell for cell in self.cones.masters}
+
+        def root(cell):
+            while parent[cell] != cell:
+                parent[cell] = parent[parent[cell]]
+                cell = parent[cell]
+            return cell
+
+        # A net that many new cells share, such as an inverted enable, does
+        # not join them.
+        for net in sorted(self.members):
+            cells = sorted(inst for inst, _ in self.members[net] if inst in self.cones.masters)
+            if len(self.members[net]) > WIDEST or len(cells) > JOINING:
+                continue
+            for other in cells[1:]:
+                parent[root(other)] = root(cells[0])
+        sums = defaultdict(lambda: [0.0, 0.0, 0])
+        for cell in sorted(self.cones.masters):
+            self.component[cell] = root(cell)
+            for net in sorted(self.cell_nets[cell]):
+                members = self.members[net]
+                if self.layout.uses.get(net) in ("POWER", "GROUND", "CLOCK") or len(members) > WIDEST:
+                    continue
+                for inst, _ in members:
+                    if inst in self.cones.masters or inst == "PIN":
+                        continue
+                    if inst in self.layout.cells and not self.layout.cells[inst]["block"]:
+                        x, y = self.layout.cells[inst]["centre"]
+                        total = sums[self.component[cell]]
+                        total[0] += x
+                        total[1] += y
+                        total[2] += 1
+        for key, (sum_x, sum_y, count) in sums.items():
+            if count:
+                self.centre[key] = (sum_x / count, sum_y / count)
 
     def target(self, cell, wide):
+        if self.compact and self.component.get(cell) in self.centre:
+            return self.centre[self.component[cell]]
         sum_x = sum_y = count = 0
         # Sorted, so that the sums and the mapping repeat exactly
         for net in sorted(self.cell_nets[cell]):
@@ -421,9 +483,12 @@ class Mapping:
         return self.spares.get(master, []), master
 
     def run(self):
+        # The cone edits list each gate after its inputs. Taken from the
+        # ends back, the gates nearest the late ends get the nearest spares.
+        order = list(reversed(self.cones.order)) if self.ends_first else self.cones.order
         for round_number in range(ROUNDS):
             wide = round_number >= WIDE_ROUNDS
-            for cell in self.cones.order:
+            for cell in order:
                 if cell in self.position:
                     continue
                 target = self.target(cell, wide)
@@ -458,6 +523,15 @@ class Mapping:
         if best is None or best[0] > self.reach:
             if self.augment(cell, names):
                 return
+            if self.substitute and cell not in self.cones.flops:
+                stand_in = []
+                for other, _ in SUBSTITUTES.get(master, []):
+                    stand_in += [(distance(target, self.layout.cells[name]["centre"]), name)
+                                 for name in self.spares.get(other, []) if name not in self.taken]
+                if stand_in and min(stand_in)[0] <= self.reach:
+                    self.take(cell, min(stand_in)[1])
+                    self.substituted += 1
+                    return
             self.missing.append((cell, kind, best[0] if best else None))
             self.position[cell] = target
             return
@@ -605,6 +679,19 @@ def build_edits(mapping, names):
     def inst_name(inst):
         return mapping.spare_of.get(inst, inst)
 
+    def spare_pins(inst, pin):
+        """Pins of the taken spare that a pin of the copied cell joins."""
+        spare = mapping.spare_of.get(inst)
+        if spare is None or inst in cones.flops:
+            return [pin]
+        master = layout.cells[spare]["master"]
+        if master == cones.masters[inst]:
+            return [pin]
+        for other, pins in SUBSTITUTES.get(cones.masters[inst], []):
+            if other == master:
+                return pins[pin]
+        raise EditError(f"{spare} ({master}) cannot stand in for {inst} ({cones.masters[inst]})")
+
     def target_net(net):
         return net_name.get(net, net)
 
@@ -633,13 +720,14 @@ def build_edits(mapping, names):
         new_net = target_net(net)
         if inst in mapping.spare_of and new_net in layout.nets:
             new_net = nearest_copy(layout, new_net, layout.cells[spare]["centre"])
-        joined[spare].add(pin)
-        if inst in mapping.spare_of and TIE_NET.match(new_net):
-            left_low.append((spare, pin))
-            if TIE_NET.match(layout.pin_net.get((spare, pin), "")):
-                continue
-        lines.append(f"metal_connect {tcl(spare)} {tcl(pin)} {tcl(new_net)}")
-        counts["pins"] += 1
+        for spare_pin in spare_pins(inst, pin):
+            joined[spare].add(spare_pin)
+            if inst in mapping.spare_of and TIE_NET.match(new_net):
+                left_low.append((spare, spare_pin))
+                if TIE_NET.match(layout.pin_net.get((spare, spare_pin), "")):
+                    continue
+            lines.append(f"metal_connect {tcl(spare)} {tcl(spare_pin)} {tcl(new_net)}")
+            counts["pins"] += 1
 
     # New flop inputs and moved ends
     for inst, pin, net in cones.drives:
@@ -684,6 +772,8 @@ def report_lines(mapping, counts, left_low):
     lines.append(f"Mean distance      {sum(gaps) / len(gaps) if gaps else 0.0:8.2f} um")
     lines.append(f"Reach              {mapping.reach:8.2f} um")
     lines.append(f"Moved to free one  {mapping.moved_on:8d}")
+    if mapping.substitute:
+        lines.append(f"Stand-in spares    {mapping.substituted:8d}")
     lines.append(f"Nets created       {counts['nets']:8d}")
     lines.append(f"Pins joined        {counts['pins']:8d}")
     lines.append(f"Ends moved         {counts['ends']:8d}")
@@ -737,6 +827,12 @@ def main():
     parser.add_argument("--reach", type=float, required=True, help="largest distance from target to spare (um)")
     parser.add_argument("--tcl", required=True, help="edit list to write")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--substitute", action="store_true",
+                        help="let a spare of a larger kind stand in where none of a cell's own is in reach")
+    parser.add_argument("--ends-first", action="store_true",
+                        help="map the gates nearest the ends first")
+    parser.add_argument("--compact", action="store_true",
+                        help="aim every cell of a connected group of new cells at the group's centre")
     args = parser.parse_args()
 
     # A stale list must not outlive a run that fails
@@ -748,7 +844,7 @@ def main():
         cones = Cones(args.cones)
         layout = Layout(args.def_file, macros)
         new = Netlist(args.new, read_directions(args.lef))
-        mapping = Mapping(layout, cones, new, args.reach)
+        mapping = Mapping(layout, cones, new, args.reach, args.substitute, args.ends_first, args.compact)
         mapping.run()
         names = function_names(cones, new)
     except (EditError, OSError, ValueError, KeyError) as error:

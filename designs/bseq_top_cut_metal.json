@@ -1,0 +1,136 @@
+{
+  "top": "bseq_top",
+  "files": [
+    "build/cut_metal/bseq_top/src/rtl/bseq_pkg.sv",
+    "build/cut_metal/bseq_top/src/rtl/sync_cell.sv",
+    "build/cut_metal/bseq_top/src/rtl/reset_sync.sv",
+    "build/cut_metal/bseq_top/src/rtl/clock_gate.sv",
+    "build/cut_metal/bseq_top/src/rtl/lane_deframer.sv",
+    "build/cut_metal/bseq_top/src/rtl/elastic_buffer.sv",
+    "build/cut_metal/bseq_top/src/rtl/part_input.sv",
+    "build/cut_metal/bseq_top/src/rtl/channel.sv",
+    "build/cut_metal/bseq_top/src/rtl/sample_out.sv",
+    "build/cut_metal/bseq_top/src/rtl/bseq_part.sv",
+    "build/cut_metal/bseq_top/src/rtl/sram_256x64.sv",
+    "build/cut_metal/bseq_top/src/rtl/sram_256x128.sv",
+    "build/cut_metal/bseq_top/src/rtl/sram_64x28.sv",
+    "build/cut_metal/bseq_top/src/rtl/lane_deskew.sv",
+    "build/cut_metal/bseq_top/src/rtl/packet_decode.sv",
+    "build/cut_metal/bseq_top/src/rtl/csr.sv",
+    "build/cut_metal/bseq_top/src/rtl/reply.sv",
+    "build/cut_metal/bseq_top/src/rtl/sequencer.sv",
+    "build/cut_metal/bseq_top/src/rtl/dispatch.sv",
+    "build/cut_metal/bseq_top/src/rtl/envelope_fetch.sv",
+    "build/cut_metal/bseq_top/src/rtl/bseq_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.6779,
+      "target_ns": 0.6779
+    },
+    {
+      "port": "lane_clk0",
+      "period_ns": 1.6,
+      "target_ns": 1.6
+    },
+    {
+      "port": "lane_clk1",
+      "period_ns": 1.6,
+      "target_ns": 1.6
+    },
+    {
+      "port": "lane_clk2",
+      "period_ns": 1.6,
+      "target_ns": 1.6
+    },
+    {
+      "port": "lane_clk3",
+      "period_ns": 1.6,
+      "target_ns": 1.6
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "lane_rst_n0",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "lane_rst_n1",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "lane_rst_n2",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "lane_rst_n3",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "bseq_tb",
+    "files": [
+      "build/cut_metal/bseq_top/src/tb/bseq_tb_pkg.sv",
+      "build/cut_metal/bseq_top/src/tb/lane_driver.sv",
+      "build/cut_metal/bseq_top/src/tb/reply_sink.sv",
+      "build/cut_metal/bseq_top/src/tb/dac_monitor.sv",
+      "build/cut_metal/bseq_top/src/tb/bseq_tb.sv"
+    ],
+    "inc": [
+      "build/cut_metal/bseq_top/src/tb"
+    ],
+    "data": [
+      "tests/cases/bursts"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=gates",
+      "+test=frames",
+      "+test=pages",
+      "+test=reply",
+      "+test=lanes",
+      "+test=skew",
+      "+test=reset_lane",
+      "+test=reset_core",
+      "+test=reset_all",
+      "+test=reset_transfer",
+      "+test=limits"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/bseq_model.py",
+  "macros": [
+    "bseq_part",
+    "fakeram_256x64",
+    "fakeram_256x128",
+    "fakeram7_64x28"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/bseq_top/setup.tcl",
+    "sdc": [
+      "constraints/bseq_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_records_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
