@@ -24,6 +24,36 @@ def lefdef_layer_map(lyt):
     return "\n".join(entry for entry in entries if entry)
 
 
+def in_name_order(layout):
+    """Copy a layout with its cells made in name order and its layers in number order."""
+    # The writer puts cells out in an order taken from the order they were
+    # made in, which follows the reading history. A copy made by name keeps
+    # the stream the same for the same geometry.
+    ordered = db.Layout()
+    ordered.dbu = layout.dbu
+    layers = db.LayerMapping()
+    infos = sorted(layout.layer_indexes(), key=lambda index: (layout.get_info(index).layer,
+                                                               layout.get_info(index).datatype,
+                                                               layout.get_info(index).name))
+    for index in infos:
+        layers.map(index, ordered.insert_layer(layout.get_info(index)))
+
+    cells = {}
+    for name in sorted(cell.name for cell in layout.each_cell()):
+        cells[name] = ordered.create_cell(name)
+    for cell in layout.each_cell():
+        target = cells[cell.name]
+        target.copy_shapes(cell, layers)
+        for instance in cell.each_inst():
+            array = instance.cell_inst.dup()
+            array.cell_index = cells[layout.cell(array.cell_index).name].cell_index()
+            if instance.prop_id:
+                target.insert(array, ordered.properties_id(layout.properties_array(instance.prop_id)))
+            else:
+                target.insert(array)
+    return ordered
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
@@ -32,6 +62,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--cells", nargs="+", required=True, help="GDS files of cells and blocks")
     parser.add_argument("--empty", nargs="*", default=[], help="masters that may have no layout")
+    parser.add_argument("--timestamps", action="store_true", help="write the time into the GDS header")
     args = parser.parse_args()
 
     # DEF with the kit's layer map
@@ -79,7 +110,7 @@ def main():
     # copy_tree brings the block's cells in as copies, so equal cells are
     # joined again under one name.
     names = {}
-    for cell in list(layout.each_cell()):
+    for cell in sorted(layout.each_cell(), key=lambda cell: cell.name):
         base = cell.name.split("$")[0]
         if base != cell.name and layout.has_cell(base):
             names[cell.cell_index()] = layout.cell(base).cell_index()
@@ -93,8 +124,14 @@ def main():
     if missing:
         print("gds_merge: no layout for " + ", ".join(missing), file=sys.stderr)
         return 1
-    layout.write(args.gds_file)
-    print(f"gds_merge: {args.gds_file} with {len(masters)} masters under {top.name}")
+
+    # Without the time in its header, one DEF gives the same bytes each run
+    name = top.name
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = args.timestamps
+    options.gds2_libname = name
+    in_name_order(layout).write(args.gds_file, options)
+    print(f"gds_merge: {args.gds_file} with {len(masters)} masters under {name}")
     return 0
 
 
