@@ -21,6 +21,8 @@ STAGE_LIB    := flow/lib/platform.tcl flow/lib/common.tcl
 VIEWS_LIB    := $(STAGE_LIB) flow/lib/views.tcl
 KIT_LYT      := $(PLATFORM_DIR)/KLayout/asap7.lyt
 CELL_GDS     := $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+MERGE_FILES  := scripts/gds_merge.py $(KIT_LYT) $(LEF_DIR)/asap7_tech_1x_201209.lef $(CELL_LEFS) $(SRAM_LEFS) $(CELL_GDS)
+MERGE_KEY    = "merge=$(shell $(PYTHON_EXE) -c 'import klayout.db; print(klayout.db.__version__)')" "empty=$(SRAMS)"
 
 export PLATFORM_DIR THREADS PNR_SETTINGS
 
@@ -104,7 +106,10 @@ $(eval $(call layout_stage,$(1),groute,cts,flow/lib/groute.tcl,$(4)))
 $(eval $(call layout_stage,$(1),route,groute,flow/lib/route.tcl,$(4)))
 $(eval $(call layout_stage,$(1),final,route,flow/lib/final.tcl,$(4)))
 
-$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).odb scripts/gds_merge.py $(5)
+$(BUILD)/$(1)/keys/gds.key: $(BUILD)/$(1)/final/$(1).odb $(5) FORCE
+	@$(KEY) $$@ --files $(BUILD)/$(1)/final/$(1).def $(MERGE_FILES) $(filter %.lef,$(4)) $(5) --settings $$(MERGE_KEY)
+
+$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/keys/gds.key
 	@echo "GDS of $(1)"
 	@$(TIME) $(PYTHON_EXE) scripts/gds_merge.py $(BUILD)/$(1)/final/$(1).def $$(@D)/partial.gds --lyt $(KIT_LYT) \
 	    --lef $(LEF_DIR)/asap7_tech_1x_201209.lef $(CELL_LEFS) $(SRAM_LEFS) $(filter %.lef,$(4)) \

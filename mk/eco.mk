@@ -126,7 +126,10 @@ $(ECO_CELLS): $(ECO_TOP)/edit/bseq_top.odb
 # GDS by the release's merge
 eco-top-gds: $(ECO_TOP)/final/bseq_top.gds
 
-$(ECO_TOP)/final/bseq_top.gds: $(ECO_TOP)/final/bseq_top.odb scripts/gds_merge.py $(PART_GDS)
+$(ECO_TOP)/keys/gds.key: $(ECO_TOP)/final/bseq_top.odb $(PART_GDS) FORCE
+	@$(KEY) $@ --files $(ECO_TOP)/final/bseq_top.def $(MERGE_FILES) $(filter %.lef,$(PART_VIEWS)) $(PART_GDS) --settings $(MERGE_KEY)
+
+$(ECO_TOP)/final/bseq_top.gds: $(ECO_TOP)/keys/gds.key
 	@echo "GDS of the ECO bseq_top"
 	@$(TIME) $(PYTHON_EXE) scripts/gds_merge.py $(ECO_TOP)/final/bseq_top.def $(@D)/partial.gds --lyt $(KIT_LYT) \
 	    --lef $(LEF_DIR)/asap7_tech_1x_201209.lef $(CELL_LEFS) $(SRAM_LEFS) $(filter %.lef,$(PART_VIEWS)) \

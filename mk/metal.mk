@@ -126,7 +126,10 @@ $$($(1)_METAL)/final/$(1).odb: $$($(1)_METAL)/keys/final.key
 	    $(TIME) $(PNR_RUN) flow/lib/metal_final.tcl > $$(@D)/final.log 2>&1 || { tail -20 $$(@D)/final.log; exit 1; }
 	@tail -1 $$(@D)/final.log
 
-$$($(1)_METAL)/final/$(1).gds: $$($(1)_METAL)/final/$(1).odb scripts/gds_merge.py $(6)
+$$($(1)_METAL)/keys/gds.key: $$($(1)_METAL)/final/$(1).odb $(6) FORCE
+	@$$(KEY) $$@ --files $$($(1)_METAL)/final/$(1).def $(MERGE_FILES) $(filter %.lef,$(5)) $(6) --settings $$(MERGE_KEY)
+
+$$($(1)_METAL)/final/$(1).gds: $$($(1)_METAL)/keys/gds.key
 	@echo "GDS of the rehearsal of $(1)"
 	@$(TIME) $(PYTHON_EXE) scripts/gds_merge.py $$($(1)_METAL)/final/$(1).def $$(@D)/partial.gds --lyt $(KIT_LYT) \
 	    --lef $(LEF_DIR)/asap7_tech_1x_201209.lef $(CELL_LEFS) $(SRAM_LEFS) $(filter %.lef,$(5)) \

@@ -94,7 +94,10 @@ $(SPARE_DIR)/$(1)/final/$(1).odb: $(SPARE_DIR)/$(1)/keys/final.key
 	    $(TIME) $(PNR_RUN) flow/lib/spare_final.tcl > $$(@D)/final.log 2>&1 || { tail -20 $$(@D)/final.log; exit 1; }
 	@tail -1 $$(@D)/final.log
 
-$(SPARE_DIR)/$(1)/final/$(1).gds: $(SPARE_DIR)/$(1)/final/$(1).odb scripts/gds_merge.py $(7)
+$(SPARE_DIR)/$(1)/keys/gds.key: $(SPARE_DIR)/$(1)/final/$(1).odb $(7) FORCE
+	@$$(KEY) $$@ --files $(SPARE_DIR)/$(1)/final/$(1).def $(MERGE_FILES) $(filter %.lef,$(6)) $(7) --settings $$(MERGE_KEY)
+
+$(SPARE_DIR)/$(1)/final/$(1).gds: $(SPARE_DIR)/$(1)/keys/gds.key
 	@echo "GDS of $(1) with spares"
 	@$(TIME) $(PYTHON_EXE) scripts/gds_merge.py $(SPARE_DIR)/$(1)/final/$(1).def $$(@D)/partial.gds --lyt $(KIT_LYT) \
 	    --lef $(LEF_DIR)/asap7_tech_1x_201209.lef $(CELL_LEFS) $(SRAM_LEFS) $(filter %.lef,$(6)) \
