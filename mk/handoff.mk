@@ -34,7 +34,8 @@ handoff_name          = $(if $(filter bseq_top,$(1)),$(TOP_HANDOFF),$(PART_HANDO
 # The views are taken from the layout that the flow built. Its files are
 # named by absolute path, so that no stage of the flow starts from here
 # (make part top builds them). A level whose views were written from
-# another final database, or whose GDS is older than it, is refused.
+# another final database, or whose GDS was merged from another DEF, is
+# refused. A GDS older than its key did not finish its merge.
 built        = $(CURDIR)/$(call level_tree,$(1))/$(1)/$(2)
 tree_suffix  = $(patsubst $(BUILD)%,%,$(call level_tree,$(1)))
 flow_rule    = $(if $(call tree_suffix,$(1)),$(patsubst /%,%,$(call tree_suffix,$(1)))-$(2),$(2))
@@ -55,8 +56,11 @@ handoff-fresh-$(2):
 	if test -z "$$$$recorded" -o "$$$$recorded" != "$$$$present"; then \
 	    echo "handoff: the views of $(call handoff_name,$(1)) do not belong to its final database, run make $(call flow_rule,$(1),$(2))-views"; exit 1; \
 	fi; \
-	if test $(call built,$(1),final/$(1).odb) -nt $(call built,$(1),final/$(1).gds); then \
-	    echo "handoff: the GDS of $(call handoff_name,$(1)) is older than its final database, run make $(call flow_rule,$(1),$(2))-gds"; exit 1; \
+	gds_key=$(HANDOFF_KEYS)$(call tree_suffix,$(1))/$(1)/keys/gds.key; \
+	merged=$$$$(awk '$$$$2 == "$(call level_tree,$(1))/$(1)/final/$(1).def" {print $$$$3}' $$$$gds_key 2>/dev/null); \
+	routed=$$$$(sha256sum $(call built,$(1),final/$(1).def) | cut -d' ' -f1); \
+	if test -z "$$$$merged" -o "$$$$merged" != "$$$$routed" -o $$$$gds_key -nt $(call built,$(1),final/$(1).gds); then \
+	    echo "handoff: the GDS of $(call handoff_name,$(1)) was not merged from its final DEF, run make $(call flow_rule,$(1),$(2))-gds"; exit 1; \
 	fi
 
 $$($(1)_OUT)/gds/%: $(call built,$(1),final/%) | handoff-fresh-$(2)
@@ -305,6 +309,12 @@ handoff-cases: $(PART_OUT)/sdc/bseq_part.func.sdc $(PART_OUT)/lef/bseq_part.lef 
 	    > $(HANDOFF_CASES)/bseq_part/keys/views.key; \
 	expect handoff-fresh "do not belong" $(MAKE) --no-print-directory handoff-fresh-part \
 	    HANDOFF_KEYS=$(HANDOFF_CASES); \
+	mkdir -p $(HANDOFF_CASES)/gds/bseq_part/keys; \
+	cp $(BUILD)/bseq_part/keys/views.key $(HANDOFF_CASES)/gds/bseq_part/keys/views.key; \
+	sed -f $(CASES)/handoff/other_def.sed $(BUILD)/bseq_part/keys/gds.key > $(HANDOFF_CASES)/gds/bseq_part/keys/gds.key; \
+	touch -r $(BUILD)/bseq_part/keys/gds.key $(HANDOFF_CASES)/gds/bseq_part/keys/gds.key; \
+	expect handoff-gds "not merged from its final DEF" $(MAKE) --no-print-directory handoff-fresh-part \
+	    HANDOFF_KEYS=$(HANDOFF_CASES)/gds; \
 	if test "$(ECO)" = 1; then \
 	    mkdir -p $(HANDOFF_CASES)/eco/bseq_top/keys; \
 	    sed -f $(CASES)/handoff/other_database.sed $(BUILD)/eco/bseq_top/keys/views.key \
