@@ -127,7 +127,8 @@ $(ECO_CELLS): $(ECO_TOP)/edit/bseq_top.odb
 eco-top-gds: $(ECO_TOP)/final/bseq_top.gds
 
 $(ECO_TOP)/keys/gds.key: $(ECO_TOP)/final/bseq_top.odb $(PART_GDS) FORCE
-	@$(KEY) $@ --files $(ECO_TOP)/final/bseq_top.def $(MERGE_FILES) $(filter %.lef,$(PART_VIEWS)) $(PART_GDS) --settings $(MERGE_KEY)
+	@$(KEY) $@ --files $(ECO_TOP)/final/bseq_top.def $(MERGE_FILES) $(filter %.lef,$(PART_VIEWS)) $(PART_GDS) \
+	    --settings $(MERGE_KEY)
 
 $(ECO_TOP)/final/bseq_top.gds: $(ECO_TOP)/keys/gds.key
 	@echo "GDS of the ECO bseq_top"

@@ -59,7 +59,8 @@ handoff-fresh-$(2):
 	gds_key=$(HANDOFF_KEYS)$(call tree_suffix,$(1))/$(1)/keys/gds.key; \
 	merged=$$$$(awk '$$$$2 == "$(call level_tree,$(1))/$(1)/final/$(1).def" {print $$$$3}' $$$$gds_key 2>/dev/null); \
 	routed=$$$$(sha256sum $(call built,$(1),final/$(1).def) | cut -d' ' -f1); \
-	if test -z "$$$$merged" -o "$$$$merged" != "$$$$routed" -o $$$$gds_key -nt $(call built,$(1),final/$(1).gds); then \
+	if test -z "$$$$merged" -o "$$$$merged" != "$$$$routed" \
+	        -o $$$$gds_key -nt $(call built,$(1),final/$(1).gds); then \
 	    echo "handoff: the GDS of $(call handoff_name,$(1)) was not merged from its final DEF, run make $(call flow_rule,$(1),$(2))-gds"; exit 1; \
 	fi
 

@@ -127,7 +127,8 @@ $$($(1)_METAL)/final/$(1).odb: $$($(1)_METAL)/keys/final.key
 	@tail -1 $$(@D)/final.log
 
 $$($(1)_METAL)/keys/gds.key: $$($(1)_METAL)/final/$(1).odb $(6) FORCE
-	@$$(KEY) $$@ --files $$($(1)_METAL)/final/$(1).def $(MERGE_FILES) $(filter %.lef,$(5)) $(6) --settings $$(MERGE_KEY)
+	@$$(KEY) $$@ --files $$($(1)_METAL)/final/$(1).def $(MERGE_FILES) $(filter %.lef,$(5)) $(6) \
+	    --settings $$(MERGE_KEY)
 
 $$($(1)_METAL)/final/$(1).gds: $$($(1)_METAL)/keys/gds.key
 	@echo "GDS of the rehearsal of $(1)"

@@ -95,7 +95,8 @@ $(SPARE_DIR)/$(1)/final/$(1).odb: $(SPARE_DIR)/$(1)/keys/final.key
 	@tail -1 $$(@D)/final.log
 
 $(SPARE_DIR)/$(1)/keys/gds.key: $(SPARE_DIR)/$(1)/final/$(1).odb $(7) FORCE
-	@$$(KEY) $$@ --files $(SPARE_DIR)/$(1)/final/$(1).def $(MERGE_FILES) $(filter %.lef,$(6)) $(7) --settings $$(MERGE_KEY)
+	@$$(KEY) $$@ --files $(SPARE_DIR)/$(1)/final/$(1).def $(MERGE_FILES) $(filter %.lef,$(6)) $(7) \
+	    --settings $$(MERGE_KEY)
 
 $(SPARE_DIR)/$(1)/final/$(1).gds: $(SPARE_DIR)/$(1)/keys/gds.key
 	@echo "GDS of $(1) with spares"
