@@ -451,12 +451,14 @@ cycle.
 A start may cut a playing gate at any step. The cutting gate counts beside
 the gate it cuts, whose last sample is the one before the cut. At its start,
 three cycles ahead of the channel's, the envelope fetch takes back the
-credits of every word on its way to the channel that is not for the new
-gate, because the channel discards or drops each of them (section 10), and it
-skips the credit returns still due for them. Words of the new gate that were
-fetched ahead keep their credits. The first continuation word of the new
-gate can then be read in the cycle after the fetch's start, whatever words
-of the cut gate are still in the channel's FIFO or on their way.
+credits of every word of other gates whose credit is still out (queued in
+the channel's FIFO, on its way, or returned but not yet counted), because the
+channel discards or drops each of them (section 10), and it skips as many
+credit returns. Words of the new gate that were fetched ahead keep their
+credits. The first continuation word of the new gate can therefore be read
+from the cycle after the fetch's start on, in the order in which the fetch
+serves its gates, whatever words of the cut gate are still in the channel's
+FIFO or on their way.
 
 Releases 1.0 to 1.2 do not take the credits back. There a start that cuts a
 playing gate whose words are still being fetched gets its continuation
@@ -510,12 +512,20 @@ Lane word into a full elastic buffer               Refused, OVERFLOW until a res
 Record offset and broadcast in one cycle           Both added (offset pre-add)
 Detuning load and broadcast in one cycle           Load first, then the broadcast is added
 New start on a busy channel                        The new gate starts, the old one ends
-Third pending command on one channel               Dropped, QUEUE_DROP
+Third pending command on one channel               Dropped, QUEUE_DROP (note 1)
 Two starts less than 20 cycles apart               Both sent, SPACING
 Sysref during playback                             Checked only, SYSREF on a mismatch
 ARM while the other page is already armed          No effect
 CTRL.run set while running                         No effect
 =================================================  ================================================
+
+Note 1. A dropped command still takes a tag count on its channel, so after 13
+or more QUEUE_DROPs on one channel within a look-ahead a command can carry
+the tag of a gate that still plays or waits there. The channel then takes
+words of the one gate for the other, and the later gate plays wrong samples.
+From release 1.3 a start that cuts a gate of its own tag, or whose pending
+command has the cut gate's tag, can also lose a word of the cutting gate,
+which then ends with UNDERRUN.
 
 9 Resets
 ========
@@ -617,12 +627,17 @@ channel has a continuation FIFO of two envelope words. The envelope fetch
 in the top holds two credits for each channel, spends one for each
 continuation word it sends, and gets one back on each env_credit pulse. A
 channel returns a credit for every continuation word that it uses,
-discards or drops. From release 1.3 the fetch takes back at a start the
-credits of the words that the channel will discard or drop, and it skips
-their returns (section 6.4). At a start, the channel discards queued words whose tag is not the
-new gate's, and it drops arriving words whose tag belongs to no pending or
-playing gate. The fetch stops sending words of a gate once a later gate on the
-same channel has started.
+discards or drops, as one env_credit pulse in the cycle after. Returns that
+fall due together leave one a cycle, and the fetch registers env_credit
+once. At a start, the channel discards queued words whose tag is not the new
+gate's. An arriving word is stored only in a free entry and only while its
+tag belongs to the playing gate or a pending one, and otherwise dropped. A
+word stored in the cycle of a start for the gate that the start ends is
+discarded in the next cycle. The fetch reads no word of a gate after the
+cycle in which a later gate on the same channel starts at the fetch, three
+cycles before the channel. From release 1.3 the fetch takes back at a start
+the credits of the words that the channel will discard or drop, and it
+skips their returns (section 6.4).
 
 11 Scan
 =======

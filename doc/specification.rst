@@ -379,6 +379,33 @@ that cannot reach its channel in time is sent with the start-now mark
 (cmd_now), starts on arrival and sets LATE. It does not wait for the 8-bit
 copy of the time to come round again, and late records keep their order.
 
+Each channel's continuation FIFO holds two words, and the envelope fetch
+keeps two credits for it. A word read at fetch cycle ``t`` reaches the
+channel at ``t+5``, and the credit of a word that the channel uses, discards
+or drops in cycle ``u`` is counted at the fetch in ``u+2`` (Interface
+Specification, section 10). The fetch's copy of the pending queue starts a
+gate three cycles before the channel does. From release 1.1 the head
+command's words are read as soon as the gate before it has all its words
+(``ahead``), and started gates are served before those fetched ahead, oldest
+first.
+
+Release 1.3 takes the credits of a cut gate's words back at the fetch's
+start (Interface Specification, section 6.4). At a start, ``credits`` becomes
+2 less the words already read for the new gate (``kept``, the head's length
+less ``words_left`` in its two low bits), and ``stale`` gains the other
+words whose credit is out, less a return counted in the same cycle. While
+``stale`` is nonzero a return decrements it and adds no credit. A word read
+in the start cycle for the ending gate is counted in ``stale``, and one read
+for the new gate keeps its credit. ``stale`` holds only words read before the
+start, so it never counts more than the reads of the last 7 cycles and the
+two words a FIFO can hold, 9 in all. At the 20-cycle spacing of starts it
+stays at 3 or below, and closer starts, which set SPACING, reached 5 in the
+checks of ``runs/cut_bench.rst``. Its 4 bits leave room for six more cycles
+of credit latency than the design has. If a return of a new gate's word
+comes before the last stale one, it is skipped in its place, which delays a
+credit and never gives one too many. Releases 1.0 to 1.2 keep the counts of
+1.1 and the step-1 rule for cutting gates.
+
 7 Floorplan
 ===========
 
@@ -787,3 +814,12 @@ applies it to the final database, fails on any change of a cell, routes the
 changed nets with every other wire held, and repairs nothing. A cone that
 the spares in reach cannot build stops the mapping with the missing cell
 types.
+
+The step-0 cut change of release 1.3 did not fit this budget in time. Its
+4-bit ``stale`` and credit sums need nine to fifteen spare stages on a path
+between flops, at 75 to 108 ps a stage with the wiring between clusters,
+against room for five or six in the core cycle, and its ``stale`` flops take
+28 of the 30 spare flops near each fetch, which leaves none to register a
+term (``runs/cut_metal.rst``). Release 1.3 is therefore an all-layer change
+of the 1.2 top. A later metal-only change of the fetch should stay within
+about five gate stages between flops.

@@ -9,6 +9,10 @@ A gate weighs 2**-s words per 8 cycles at step s. It counts from its look-ahead,
 may weigh at most 6 words per 8 cycles at any cycle. The first over-rule cycle
 of a schedule names the gate that underruns: the youngest gate then counted,
 since the fetch serves started gates oldest first and a new gate last.
+
+A later start on the same channel cuts a gate, which then counts up to the
+cut. Releases 1.0 to 1.2 ask a gate that cuts one whose words are still
+being fetched to use step 1 or more; release 1.3 allows any step.
 """
 
 from dataclasses import dataclass
@@ -19,6 +23,8 @@ from model.constants import CHANNELS_PER_PART, LOOKAHEAD
 
 WINDOW = 8
 SLOTS_PER_WINDOW = 6
+FIFO_WORDS = 2
+STEP0_CUT_RELEASE = (1, 3)
 
 
 @dataclass(frozen=True)
@@ -41,6 +47,42 @@ class Gate:
     def counted_from(self):
         return self.start - LOOKAHEAD
 
+    @property
+    def fetched_by(self):
+        """Cycle by which every word is read: the first comes with the
+        command and two more fill the FIFO, and each later word is read
+        when the channel takes the word two ahead of it."""
+        return self.start + 8 * max(0, self.words - 1 - FIFO_WORDS) * (1 << self.step)
+
+
+def cut_at(gate, gates):
+    """Start of the next gate on the same channel while this one plays, or
+    None."""
+    later = [other.start for other in gates
+             if (other.part, other.channel) == (gate.part, gate.channel)
+             and gate.start < other.start < gate.end]
+    return min(later) if later else None
+
+
+def counted_until(gate, gates):
+    cut = cut_at(gate, gates)
+    return gate.end if cut is None else cut
+
+
+def step_rule_breaks(gates, release):
+    """Gates that cut a gate whose words are still being fetched at a step
+    that the release does not allow."""
+    if release >= STEP0_CUT_RELEASE:
+        return []
+    broken = []
+    for gate in gates:
+        for other in gates:
+            if other is gate or (other.part, other.channel) != (gate.part, gate.channel):
+                continue
+            if cut_at(other, gates) == gate.start and gate.start < other.fetched_by and gate.step == 0:
+                broken.append(gate)
+    return broken
+
 
 @dataclass(frozen=True)
 class Schedule:
@@ -53,14 +95,15 @@ class Schedule:
 
 def load(cycle, gates):
     """Words per 8 cycles that the gates of one partition need at a cycle."""
-    return sum((gate.weight for gate in gates if gate.counted_from <= cycle < gate.end), Fraction(0))
+    return sum((gate.weight for gate in gates if gate.counted_from <= cycle < counted_until(gate, gates)),
+               Fraction(0))
 
 
 def edges(gates):
     points = set()
     for gate in gates:
         points.add(gate.counted_from)
-        points.add(gate.end)
+        points.add(counted_until(gate, gates))
     return sorted(points)
 
 
@@ -93,7 +136,7 @@ def predict_underrun(gates):
         own = [gate for gate in gates if gate.part == part]
         for cycle in edges(own):
             if load(cycle, own) > SLOTS_PER_WINDOW:
-                counted = [gate for gate in own if gate.counted_from <= cycle < gate.end]
+                counted = [gate for gate in own if gate.counted_from <= cycle < counted_until(gate, own)]
                 lost.append(youngest(counted))
                 break
     return lost

@@ -4,7 +4,8 @@
 
 from pathlib import Path
 
-from model.bandwidth import Gate, load, meets_rule, predict_underrun, read_cases, violations
+from model.bandwidth import (Gate, counted_until, load, meets_rule, predict_underrun, read_cases,
+                             step_rule_breaks, violations)
 
 CASES = Path(__file__).resolve().parents[2] / "tests" / "cases" / "bursts"
 
@@ -87,3 +88,48 @@ def test_lost_cases_lose_the_youngest_gate():
         assert not meets_rule(schedule.gates), schedule.name
         marked = [key for key, expect in schedule.expect.items() if expect == "underrun"]
         assert marked == [(schedule.gates[-1].part, schedule.gates[-1].channel)], schedule.name
+
+
+# ----------------------------------------------------------------------------
+# Cuts
+# ----------------------------------------------------------------------------
+
+def test_a_cut_gate_counts_up_to_the_cut():
+    playing = Gate(0, 0, 0, 0, 64)
+    cutting = Gate(0, 0, 200, 0, 8)
+    gates = [playing, cutting]
+    assert counted_until(playing, gates) == 200
+    assert counted_until(cutting, gates) == cutting.end
+    assert load(199, gates) == 2
+    assert load(200, gates) == 1
+
+
+def test_cutter_counts_beside_the_gate_it_cuts():
+    others = step0(5, start=0, words=64)
+    pair = [Gate(0, 6, 0, 0, 64), Gate(0, 6, 100, 0, 8)]
+    assert not meets_rule(others + pair)
+    assert meets_rule(others[:4] + pair)
+
+
+def test_step0_cut_of_a_fetching_gate_breaks_only_the_old_rule():
+    playing = Gate(0, 3, 0, 0, 64)
+    cutting = Gate(0, 3, 100, 0, 8)
+    gates = [playing, cutting]
+    assert step_rule_breaks(gates, (1, 2)) == [cutting]
+    assert step_rule_breaks(gates, (1, 0)) == [cutting]
+    assert step_rule_breaks(gates, (1, 3)) == []
+
+
+def test_step1_cut_and_a_cut_after_the_last_read_meet_the_old_rule():
+    playing = Gate(0, 3, 0, 0, 64)
+    assert step_rule_breaks([playing, Gate(0, 3, 100, 1, 8)], (1, 2)) == []
+    short = Gate(0, 3, 0, 0, 4)
+    assert short.fetched_by == 8
+    assert step_rule_breaks([short, Gate(0, 3, 20, 0, 8)], (1, 2)) == []
+    assert step_rule_breaks([short, Gate(0, 3, 5, 0, 8)], (1, 2)) != []
+
+
+def test_gates_on_other_channels_do_not_cut():
+    gates = [Gate(0, 3, 0, 0, 64), Gate(0, 4, 100, 0, 8), Gate(1, 3, 100, 0, 8)]
+    assert counted_until(gates[0], gates) == gates[0].end
+    assert step_rule_breaks(gates, (1, 2)) == []
