@@ -16,10 +16,21 @@ ECO_DESIGN  ?= designs/bseq_top_eco.json
 ECO_TOP_RTL := $(if $(wildcard $(ECO_DESIGN)),$(shell $(PYTHON) scripts/design_files.py $(ECO_DESIGN)))
 
 # SPARE=1 takes both levels from the spare insertion (release 1.2), whose
-# top is the ECO's, with the same patched copy.
+# top is the ECO's, with the same patched copy. CUT=1 takes the top of
+# release 1.3 with its own patched copy, and the partition of 1.2.
 SPARE       ?= 0
+CUT         ?= 0
+CUT_DESIGN  ?= designs/bseq_top_cut.json
+CUT_TOP_RTL := $(if $(wildcard $(CUT_DESIGN)),$(shell $(PYTHON) scripts/design_files.py $(CUT_DESIGN)))
 
-ifeq ($(SPARE),1)
+ifeq ($(CUT),1)
+TOP_TREE    := $(BUILD)/cut_eco
+PART_TREE   := $(BUILD)/spare
+SYNTH_TREE  := $(BUILD)/cut_eco
+SOURCES     := $(BUILD)/cut_eco/src/
+TOP_RTL     := $(CUT_TOP_RTL)
+CHECKS_NAME := checks-cut
+else ifeq ($(SPARE),1)
 TOP_TREE    := $(BUILD)/spare
 PART_TREE   := $(BUILD)/spare
 SYNTH_TREE  := $(BUILD)/eco
@@ -61,7 +72,7 @@ CHECKS := check-flat-timing check-clocks check-gray check-utilization check-slvt
 
 export CHECK_THREADS
 
-.PHONY: checks checks-eco checks-spare check-cases $(CHECKS)
+.PHONY: checks checks-eco checks-spare checks-cut check-cases $(CHECKS)
 
 # --------------------------------------------------------------------------
 # Layout inputs
@@ -150,8 +161,13 @@ check-gray: $(foreach corner,$(CHECK_CORNERS),$(FLAT_func_$(corner)))
 # placed DEF of release 1.0 with the cell area that the ECO added to the
 # band of the stage.
 # With spares the starting utilization reads as in the ECO, and the
-# spares' area is reported apart by the spare report.
-ifeq ($(SPARE),1)
+# spares' area is reported apart by the spare report. Release 1.3 adds the
+# area of its own change, counted from the top with spares, to that of 1.1.
+ifeq ($(CUT),1)
+UTILIZATION_CHANGE := --change $(CURDIR)/$(BUILD)/bseq_top/$(CHECK_STAGE)/bseq_top.def \
+                      $(CURDIR)/$(BUILD)/eco/bseq_top/$(CHECK_STAGE)/bseq_top.def \
+                      --change $(CURDIR)/$(BUILD)/spare/bseq_top/$(CHECK_STAGE)/bseq_top.def $(call level_def,bseq_top)
+else ifeq ($(SPARE),1)
 UTILIZATION_CHANGE := --change $(CURDIR)/$(BUILD)/bseq_top/$(CHECK_STAGE)/bseq_top.def \
                       $(CURDIR)/$(BUILD)/eco/bseq_top/$(CHECK_STAGE)/bseq_top.def
 else ifeq ($(ECO),1)
@@ -252,6 +268,9 @@ checks-eco:
 
 checks-spare:
 	@$(MAKE) --no-print-directory checks SPARE=1
+
+checks-cut:
+	@$(MAKE) --no-print-directory checks CUT=1
 
 # --------------------------------------------------------------------------
 # Bad inputs

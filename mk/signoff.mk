@@ -6,7 +6,7 @@ SIGNOFF       ?= signoff
 SIGNOFF_FLAGS ?=
 ECO_CONFIG    ?= signoff/bseq_top_eco.toml
 
-.PHONY: signoff signoff-eco signoff-spare signoff-rehearsal
+.PHONY: signoff signoff-eco signoff-spare signoff-cut signoff-rehearsal
 
 # The levels are signed off one at a time, the partition first, because the
 # top's levels check reads the partition's report. The ECO of the top comes
@@ -20,6 +20,7 @@ signoff: part top
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	$(MAKE) --no-print-directory signoff-spare || status=1; \
+	$(MAKE) --no-print-directory signoff-cut || status=1; \
 	exit $$status
 
 # An ECO that does not build is not judged, so that no sign-off or check
@@ -42,6 +43,16 @@ signoff-spare:
 	$(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/bseq_part_spare.toml || status=1; \
 	$(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/bseq_top_spare.toml || status=1; \
 	$(MAKE) --no-print-directory checks-spare || status=1; \
+	exit $$status
+
+# Release 1.3 changes the top of 1.2 and keeps its partition, whose
+# sign-off report the top's levels check reads.
+signoff-cut:
+	@$(MAKE) --no-print-directory cut-eco cut-eco-views \
+	    || { echo "signoff-cut: release 1.3 did not build, its sign-off and checks did not run"; exit 1; }
+	@status=0; \
+	$(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/bseq_top_cut.toml || status=1; \
+	$(MAKE) --no-print-directory checks-cut || status=1; \
 	exit $$status
 
 # The metal-only rehearsals are signed off in a run of their own and are

@@ -42,9 +42,9 @@ def main():
     parser.add_argument("--levels", nargs="+", choices=("bseq_part", "bseq_top"), default=["bseq_part", "bseq_top"])
     parser.add_argument("--report-only", action="store_true",
                         help="print the figures without judging them against the targets")
-    parser.add_argument("--change", nargs=2, metavar=("BEFORE_DEF", "AFTER_DEF"),
+    parser.add_argument("--change", nargs=2, metavar=("BEFORE_DEF", "AFTER_DEF"), action="append",
                         help="top DEFs before and after a change, whose cell area in the band is "
-                             "added to that of --top-def")
+                             "added to that of --top-def; given again for each later change")
     args = parser.parse_args()
     if args.change and "bseq_top" not in args.levels:
         parser.error("--change needs the level bseq_top")
@@ -66,7 +66,7 @@ def main():
             check_sizes(design, sizes, def_file)
             added = 0.0
             if level == "bseq_top" and args.change:
-                added = change_area(args.change, design, sizes, notes)
+                added = sum(change_area(pair, design, sizes, notes) for pair in args.change)
             floorplan.check_utilization(design, sizes, settings, level, failures, notes, added)
     except (floorplan.CheckError, OSError, ValueError, KeyError, IndexError) as error:
         print(f"check_utilization: cannot check: {error}", file=sys.stderr)
