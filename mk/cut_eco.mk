@@ -16,8 +16,9 @@ CUT_ECO_PART_VIEWS := $(addprefix $(CURDIR)/,$(SPARE_PART_VIEWS))
 CUT_ECO_PART_GDS   := $(addprefix $(CURDIR)/,$(SPARE_PART_GDS))
 CUT_ECO_LEFS       := $(CELL_LEFS) $(SRAM_LEFS) $(filter %.lef,$(CUT_ECO_PART_VIEWS))
 CUT_ECO_LIB        := $(ECO_LIB)
+CUT_ECO_FREE       := 1
 CUT_ECO_RUN        := DESIGN=bseq_top SDC_FILE=$(bseq_top_SDC) SHIFT_SDC_FILE=$(bseq_top_SHIFT_SDC) \
-                      ECO_ROOT=$(CUT_ECO_DIR) BLOCK_VIEWS="$(SPARE_BLOCK)"
+                      ECO_ROOT=$(CUT_ECO_DIR) BLOCK_VIEWS="$(SPARE_BLOCK)" ECO_FREE_AT_EDIT=$(CUT_ECO_FREE)
 
 .PHONY: cut-eco-src cut-eco-design cut-eco-design-check cut-eco-synth cut-eco
 .PHONY: cut-eco-edit cut-eco-route cut-eco-repair cut-eco-final cut-eco-gds cut-eco-views cut-eco-picture
@@ -103,12 +104,15 @@ $(CUT_ECO_TOP)/edit/cones.tcl: $(CUT_ECO_TOP)/keys/cones.key
 
 # The stages of release 1.1 under their own root, on the 1.2 top and its
 # partition views. The spares are cells of the start database, so they are
-# held like every other released cell.
+# held like every other released cell. They fill the free sites beside the
+# envelope fetch, so the copies land farther off than in 1.1 and slow the
+# release nets that they load, and the edit stage lets go the release logic
+# of the paths that still miss after its first setup repair.
 define cut_eco_stage
 $(CUT_ECO_TOP)/keys/$(1).key: $(2) FORCE
 	@$$(KEY) $$@ --files $(2) $(3) $(bseq_top_SDC) $(bseq_top_SHIFT_SDC) $(bseq_top_SETUP) \
 	    $(CUT_ECO_LIB) flow/lib/eco_$(1).tcl $(PNR_SETTINGS) $(CUT_ECO_PART_VIEWS) \
-	    --settings "layout=$(PNR_VERSION)" "threads=$(THREADS)"
+	    --settings "layout=$(PNR_VERSION)" "threads=$(THREADS)" "free_at_edit=$(CUT_ECO_FREE)"
 
 $(CUT_ECO_TOP)/$(1)/bseq_top.odb: $(CUT_ECO_TOP)/keys/$(1).key
 	@mkdir -p $$(@D)
@@ -131,7 +135,11 @@ $(CUT_ECO_CELLS): $(CUT_ECO_TOP)/edit/bseq_top.odb
 
 cut-eco-gds: $(CUT_ECO_TOP)/final/bseq_top.gds
 
-$(CUT_ECO_TOP)/final/bseq_top.gds: $(CUT_ECO_TOP)/final/bseq_top.odb scripts/gds_merge.py $(CUT_ECO_PART_GDS)
+$(CUT_ECO_TOP)/keys/gds.key: $(CUT_ECO_TOP)/final/bseq_top.odb $(CUT_ECO_PART_GDS) FORCE
+	@$(KEY) $@ --files $(CUT_ECO_TOP)/final/bseq_top.def $(MERGE_FILES) $(filter %.lef,$(CUT_ECO_PART_VIEWS)) \
+	    $(CUT_ECO_PART_GDS) --settings $(MERGE_KEY)
+
+$(CUT_ECO_TOP)/final/bseq_top.gds: $(CUT_ECO_TOP)/keys/gds.key
 	@echo "GDS of the bseq_top of release 1.3"
 	@$(TIME) $(PYTHON_EXE) scripts/gds_merge.py $(CUT_ECO_TOP)/final/bseq_top.def $(@D)/partial.gds --lyt $(KIT_LYT) \
 	    --lef $(LEF_DIR)/asap7_tech_1x_201209.lef $(CUT_ECO_LEFS) \

@@ -58,6 +58,15 @@ hold_release_cells
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin {*}$eco_repair_args
+
+# A change that loads release nets far from their drivers can leave release
+# paths short of the margin. ECO_FREE_AT_EDIT lets go their logic here
+# already, where repair still sees global routes and may move cells.
+if {[info exists ::env(ECO_FREE_AT_EDIT)] && $::env(ECO_FREE_AT_EDIT)} {
+    if {[free_failing_logic $setup_margin] > 0} {
+        repair_timing -setup -setup_margin $setup_margin {*}$eco_repair_args
+    }
+}
 repair_timing -hold -hold_margin $hold_margin
 repair_shift_hold $hold_margin -global_routing
 repair_timing -setup -setup_margin $setup_margin {*}$eco_repair_args
