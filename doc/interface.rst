@@ -456,9 +456,12 @@ the channel's FIFO, on its way, or returned but not yet counted), because the
 channel discards or drops each of them (section 10), and it skips as many
 credit returns. Words of the new gate that were fetched ahead keep their
 credits. The first continuation word of the new gate can therefore be read
-from the cycle after the fetch's start on, in the order in which the fetch
-serves its gates, whatever words of the cut gate are still in the channel's
-FIFO or on their way.
+from the cycle after the fetch's start on, whatever words of the cut gate
+are still in the channel's FIFO or on their way. Such a gate has no word
+fetched ahead and needs its first continuation word ``7*2**s`` cycles after
+its start, so the fetch serves it ahead of all other gates of its partition
+until that word is read. Within the bandwidth rule and with host traffic in
+every host slot, a cut at step 0 then loses no word.
 
 Releases 1.0 to 1.2 do not take the credits back. There a start that cuts a
 playing gate whose words are still being fetched gets its continuation

@@ -10,15 +10,39 @@
    gate_t [CPP-1:0][1:0] waiting_gate;
    logic [CPP-1:0][1:0]  waiting_count;
    logic [CPP-1:0]       waiting_head;
-@@ -252,6 +255,7 @@
+@@ -252,6 +255,8 @@
    logic [CPP-1:0]       push;
    logic [CPP-1:0]       ready;
    logic [CPP-1:0]       pick;
 +  logic [CPP-1:0]       sent;
++  logic [CPP-1:0]       urgent;
    logic                 continue_any;
    logic                 continue_go;
    logic [2:0]           pick_channel;
-@@ -322,19 +326,42 @@
+@@ -304,12 +309,20 @@
+       end
+     end
+ 
++    // A gate that cut another has no word fetched ahead and needs its first
++    // one seven cycles after its start, so it goes first until that word
++    // is read.
++    for (int c = 0; c < CPP; c++) begin
++      urgent[c] = !ahead[c] && (stale[c] != 4'd0) && (credits[c] == 2'(ENV_FIFO_DEPTH));
++    end
++
+     // oldest ready channel, started gates ahead of the next ones
+     for (int c = 0; c < CPP; c++) begin
+       pick[c] = ready[c];
+       for (int d = 0; d < CPP; d++) begin
+-        if ((d != c) && ready[d] && (ahead[c] ? (!ahead[d] || older[d][c])
+-                                              : (!ahead[d] && older[d][c]))) begin
++        if ((d != c) && ready[d] && ((urgent[d] != urgent[c]) ? urgent[d]
++                                     : ahead[c] ? (!ahead[d] || older[d][c])
++                                                : (!ahead[d] && older[d][c]))) begin
+           pick[c] = 1'b0;
+         end
+       end
+@@ -322,19 +335,42 @@
          pick_channel = 3'(c);
        end
      end
@@ -62,7 +86,7 @@
          waiting_count[c] <= waiting_count[c] + 2'(push[c]) - 2'(started[c]);
          waiting_head[c]  <= waiting_head[c] ^ started[c];
          for (int i = 0; i < 2; i++) begin
-@@ -351,7 +378,7 @@
+@@ -351,7 +387,7 @@
          end
          if (reload[c] || load_ahead[c]) begin
            words_left[c] <= waiting_gate[c][waiting_head[c]].left;
@@ -71,7 +95,7 @@
            words_left[c] <= words_left[c] - 6'd1;
          end
        end
-@@ -407,6 +434,7 @@
+@@ -407,6 +443,7 @@
                 && (host_slot || (!host_head.read && !first_pending && !continue_any));
      first_go    = first_pending && !host_go;
      continue_go = continue_any && !host_go && !first_pending;
