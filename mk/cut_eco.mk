@@ -180,11 +180,12 @@ $(CUT_ECO_TOP)/views/bseq_top.gds: $(CUT_ECO_TOP)/final/bseq_top.gds
 
 cut-eco-picture: $(CUT_ECO_TOP)/repair/bseq_top.png
 
-$(CUT_ECO_TOP)/repair/bseq_top.png: $(CUT_ECO_TOP)/repair/bseq_top.odb flow/lib/eco_picture.tcl
+# Too many cells are added for one drawing argument, so the outlines go in
+# by parts.
+$(CUT_ECO_TOP)/repair/bseq_top.png: $(CUT_ECO_TOP)/repair/bseq_top.odb flow/lib/eco_picture.tcl scripts/draw_boxes.py
 	@$(CUT_ECO_RUN) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/lib/eco_picture.tcl \
 	    > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
-	@convert $(@D)/bseq_top.full.png -fill white -stroke white -draw "$$(cat $(@D)/added.draw)" \
-	    -resize 1000x1000 -colors 32 -strip $@
+	@$(PYTHON) scripts/draw_boxes.py $(@D)/bseq_top.full.png $@ --boxes $(@D)/added.draw white 1 --resize 1000x1000
 
 # --------------------------------------------------------------------------
 # Figures against release 1.2
