@@ -403,11 +403,13 @@ stays at 3 or below, and closer starts, which set SPACING, reached 5 in the
 checks of ``runs/cut_bench.rst``. Its 4 bits leave room for six more cycles
 of credit latency than the design has. If a return of a new gate's word
 comes before the last stale one, it is skipped in its place, which delays a
-credit and never gives one too many. A cutting gate that was not fetched
-ahead, with ``stale`` nonzero and both credits free (``urgent``), is served
-before every other gate of the partition, so that its first continuation
-word is read within the host slot and the reads of the gates already
-playing. Without this order a step-0 cut at the bandwidth rule, with host
+credit and never gives one too many. A start that takes back credits and
+had no word fetched ahead sets a register ``urgent``, which the next read
+for the channel clears, and an urgent gate is served before every other gate
+of the partition, so that its first continuation word is read within the
+host slot and the reads of the gates already playing. The register keeps
+the arbiter as deep as in 1.1, and the send only selects between credit and
+``stale`` counts formed before it. Without this order a step-0 cut at the bandwidth rule, with host
 reads in every host slot, read that word six cycles after the start and
 underran by one cycle (``runs/cut_bench.rst``). Schedules without cuts are
 served as in 1.1. Releases 1.0 to 1.2 keep the counts of 1.1 and the step-1
