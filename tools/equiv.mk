@@ -9,6 +9,7 @@ EQUIV_DIR   := $(BUILD)/equiv
 EQUIV_LIBS   = $(shell echo 'source flow/lib/platform.tcl; puts [concat $$liberty_ss $$sram_liberty]' | tclsh)
 
 .PHONY: equiv equiv-part equiv-top equiv-top-eco equiv-bad equiv-top-eco-bad equiv-part-spare equiv-top-spare
+.PHONY: equiv-top-cut
 
 equiv: equiv-part equiv-top
 
@@ -102,13 +103,16 @@ equiv-part-spare: $(SPARE_PART_DATABASE) $(bseq_part_RTL) tools/equiv/bseq_part.
 ECO_SYNTH    ?= $(BUILD)/eco/bseq_top/synth/bseq_top.v
 ECO_DATABASE ?= $(BUILD)/eco/bseq_top/$(EQUIV_STAGE)/bseq_top.odb
 
+# 1 target, 2 database, 3 work folder, 4 exit statuses of the layout proof,
+# 5 synthesized netlist, 6 RTL, 7 design file, 8 job prefix, 9 hints of the
+# earlier ECO's synthesis, for a layout that holds its gates too.
 define equiv_eco
 $(3)_WORK = $$(realpath $(BUILD))/equiv/$(3)
 
-equiv-$(1): $(2) $(ECO_SYNTH) $(ECO_TOP_RTL) tools/equiv/bseq_top_eco.yaml tools/equiv/bseq_top_eco_layout.yaml \
+equiv-$(1): $(2) $(5) $(6) tools/equiv/$(8).yaml tools/equiv/$(8)_layout.yaml \
             scripts/write_netlist.tcl scripts/drop_ports.py
 	@echo "equivalence of bseq_top at $(EQUIV_STAGE) ($(3)), through the ECO's synthesized netlist"
-	@test -n "$(ECO_TOP_RTL)" || { echo "equiv-$(1): $(ECO_DESIGN) lists no RTL"; exit 1; }
+	@test -n "$(6)" || { echo "equiv-$(1): $(7) lists no RTL"; exit 1; }
 	@rm -rf $(EQUIV_DIR)/$(3)
 	@mkdir -p $(EQUIV_DIR)/$(3)/in
 
@@ -117,18 +121,19 @@ equiv-$(1): $(2) $(ECO_SYNTH) $(ECO_TOP_RTL) tools/equiv/bseq_top_eco.yaml tools
 	    || { tail -20 $$($(3)_WORK)/netlist.log; exit 1; }
 	@$(PYTHON) scripts/drop_ports.py $$($(3)_WORK)/in/bseq_top.full.v --top bseq_top --port scan_out \
 	    -o $$($(3)_WORK)/in/bseq_top.v
-	@$(PYTHON) scripts/drop_ports.py $(ECO_SYNTH) --top bseq_top --port scan_out -o $$($(3)_WORK)/in/synth.v
+	@$(PYTHON) scripts/drop_ports.py $(5) --top bseq_top --port scan_out -o $$($(3)_WORK)/in/synth.v
 
 	@$(SYNTH_CMD) ref --top bseq_top $$(addprefix --lib ,$$(EQUIV_LIBS)) --blackbox bseq_part --remove-port scan_out \
-	    --findings $$($(3)_WORK)/in/ref.findings -o $$($(3)_WORK)/in/ref.v $(ECO_TOP_RTL) \
+	    --findings $$($(3)_WORK)/in/ref.findings -o $$($(3)_WORK)/in/ref.v $(6) \
 	    > $$($(3)_WORK)/ref.log 2>&1 || { tail -20 $$($(3)_WORK)/ref.log; exit 1; }
 
 	@libs="$$(foreach lib,$$(EQUIV_LIBS),'$$(lib)',)"; \
 	for step in synth layout; do \
-	    job=tools/equiv/bseq_top_eco$$$$(test $$$$step = synth || echo _$$$$step).yaml; \
+	    job=tools/equiv/$(8)$$$$(test $$$$step = synth || echo _$$$$step).yaml; \
 	    sed -e "s|@LIBERTY@|$$$${libs%,}|" -e "s|@WALL@|$(EQUIV_WALL)|" \
-	        -e "s|@HINTS@|$$(realpath $(dir $(ECO_SYNTH))stages)|" \
+	        -e "s|@HINTS@|$$(realpath $(dir $(5))stages)|" \
 	        -e "s|@RELEASE_HINTS@|$$(realpath $(BUILD)/bseq_top/synth/stages)|" \
+	        $(if $(9),-e "s|@ECO_HINTS@|$$(realpath $(9))|") \
 	        $$$$job > $$($(3)_WORK)/job_$$$$step.yaml || exit 1; \
 	done
 
@@ -147,10 +152,16 @@ equiv-$(1): $(2) $(ECO_SYNTH) $(ECO_TOP_RTL) tools/equiv/bseq_top_eco.yaml tools
 	exit $$$$status
 endef
 
-$(eval $(call equiv_eco,top-eco,$(ECO_DATABASE),bseq_top_eco,0))
+$(eval $(call equiv_eco,top-eco,$(ECO_DATABASE),bseq_top_eco,0,$(ECO_SYNTH),$(ECO_TOP_RTL),$(ECO_DESIGN),bseq_top_eco,))
 
 # The top with spares goes through the same synthesized netlist of 1.1.
-$(eval $(call equiv_eco,top-spare,$(BUILD)/spare/bseq_top/final/bseq_top.odb,bseq_top_spare,0))
+$(eval $(call equiv_eco,top-spare,$(BUILD)/spare/bseq_top/final/bseq_top.odb,bseq_top_spare,0,$(ECO_SYNTH),$(ECO_TOP_RTL),$(ECO_DESIGN),bseq_top_eco,))
+
+# Release 1.3 goes through its own synthesized netlist, and its layout holds
+# gates of three syntheses: 1.0, 1.1 and its own.
+CUT_SYNTH    ?= $(BUILD)/cut_eco/bseq_top/synth/bseq_top.v
+CUT_DATABASE ?= $(BUILD)/cut_eco/bseq_top/$(EQUIV_STAGE)/bseq_top.odb
+$(eval $(call equiv_eco,top-cut,$(CUT_DATABASE),bseq_top_cut,0,$(CUT_SYNTH),$(CUT_TOP_RTL),$(CUT_DESIGN),bseq_top_cut,$(BUILD)/eco/bseq_top/synth/stages))
 
 # --------------------------------------------------------------------------
 # Bad input
