@@ -39,6 +39,16 @@ puts "eco: [llength $eco_new_cells] cells added, [llength $eco_removed] removed"
 # --------------------------------------------------------------------------
 
 seed_new_cells
+
+# Where the free sites beside the change are taken, as by the spares of
+# 1.2, legalizing from the seeds alone scatters a cone over tens of microns.
+# ECO_SPREAD first spreads the new cells by timing-driven global placement
+# at that density, with every release cell held.
+if {[info exists ::env(ECO_SPREAD)] && $::env(ECO_SPREAD) ne ""} {
+    hold_release_cells
+    global_placement -incremental -timing_driven -keep_resize_below_overflow 0 -density $::env(ECO_SPREAD)
+    free_release_cells
+}
 legalize_changed_cells
 join_new_flops core_clk $dir/new_flops.rpt
 global_route -end_incremental
