@@ -390,15 +390,17 @@ command's words are read as soon as the gate before it has all its words
 first.
 
 Release 1.3 takes the credits of a cut gate's words back at the fetch's
-start (Interface Specification, section 6.4). At a start, ``credits`` becomes
-2 less the words already read for the new gate (``kept``, the head's length
-less ``words_left`` in its two low bits), and ``stale`` gains the other
-words whose credit is out, less a return counted in the same cycle. While
-``stale`` is nonzero a return decrements it and adds no credit. A word read
-in the start cycle for the ending gate is counted in ``stale``, and one read
-for the new gate keeps its credit. ``stale`` holds only words read before the
-start, so it never counts more than the reads of the last 7 cycles and the
-two words a FIFO can hold, 9 in all. At the 20-cycle spacing of starts it
+start (Interface Specification, section 6.4). A register ``due`` counts
+every word read whose return has not yet been counted, and ``stale``, the
+part of them that the credits no longer hold, is ``due`` less the credits in
+use (2 less ``credits``). At a start, ``credits`` becomes 2 less the words
+already read for the new gate (``kept``, the head's length less
+``words_left`` in its two low bits), so every other word whose credit is
+out becomes stale. A return counts as a credit only while ``stale`` is
+zero. A word read in the start cycle for the ending gate becomes stale, and
+one read for the new gate keeps its credit. ``due`` changes by one a cycle
+at most, which keeps its logic short, and it holds only words read in the
+last 7 cycles and the two words a FIFO can hold, 9 in all. At the 20-cycle spacing of starts it
 stays at 3 or below, and closer starts, which set SPACING, reached 5 in the
 checks of ``runs/cut_bench.rst``. Its 4 bits leave room for six more cycles
 of credit latency than the design has. If a return of a new gate's word

@@ -1,23 +1,24 @@
 --- a/rtl/envelope_fetch.sv
 +++ b/rtl/envelope_fetch.sv
-@@ -238,6 +238,16 @@
+@@ -238,6 +238,17 @@
    logic [CPP-1:0][5:0]  words_left;
    logic [CPP-1:0][3:0]  word_tag;
    logic [CPP-1:0][1:0]  credits;
++  logic [CPP-1:0][3:0]  due;
 +  logic [CPP-1:0][3:0]  stale;
 +  logic [CPP-1:0][1:0]  kept;
-+  logic [CPP-1:0][1:0]  taken;
++  logic [CPP-1:0]       returned;
 +  logic [CPP-1:0]       urgent;
 +
 +  // Kept apart so that the late send only selects between them
 +  (* keep *) logic [CPP-1:0][1:0] credits_idle;
 +  (* keep *) logic [CPP-1:0][1:0] credits_sent;
-+  (* keep *) logic [CPP-1:0][3:0] stale_idle;
-+  (* keep *) logic [CPP-1:0][3:0] stale_sent;
++  (* keep *) logic [CPP-1:0][3:0] due_idle;
++  (* keep *) logic [CPP-1:0][3:0] due_sent;
    gate_t [CPP-1:0][1:0] waiting_gate;
    logic [CPP-1:0][1:0]  waiting_count;
    logic [CPP-1:0]       waiting_head;
-@@ -252,6 +262,7 @@
+@@ -252,6 +263,7 @@
    logic [CPP-1:0]       push;
    logic [CPP-1:0]       ready;
    logic [CPP-1:0]       pick;
@@ -25,7 +26,7 @@
    logic                 continue_any;
    logic                 continue_go;
    logic [2:0]           pick_channel;
-@@ -308,8 +319,9 @@
+@@ -308,8 +320,9 @@
      for (int c = 0; c < CPP; c++) begin
        pick[c] = ready[c];
        for (int d = 0; d < CPP; d++) begin
@@ -37,7 +38,7 @@
            pick[c] = 1'b0;
          end
        end
-@@ -322,19 +334,65 @@
+@@ -322,19 +335,59 @@
          pick_channel = 3'(c);
        end
      end
@@ -46,33 +47,27 @@
 +    // at its start, and the words of other gates whose credits are out.
 +    // Credits bound both to two.
 +    for (int c = 0; c < CPP; c++) begin
-+      kept[c]  = ahead[c] ? waiting_gate[c][waiting_head[c]].left[1:0] - words_left[c][1:0] : 2'd0;
-+      taken[c] = 2'(ENV_FIFO_DEPTH) - credits[c] - kept[c];
++      kept[c] = ahead[c] ? waiting_gate[c][waiting_head[c]].left[1:0] - words_left[c][1:0] : 2'd0;
 +    end
 +
 +    // The channel starts its head three cycles after the fetch and then
 +    // discards or drops every word of another gate, before a word read from
-+    // the next cycle on arrives. Their credits are taken back at the start,
-+    // and as many returns are skipped later (stale). A return of the new
-+    // gate's words that comes first is skipped instead, which only delays a
-+    // credit. Both outcomes of the send are formed first, because the
-+    // arbiter settles it late.
++    // the next cycle on arrives. At a start the credits of those words are
++    // taken back, and they stay due (stale) until their returns, which are
++    // skipped. A return of the new gate's words that comes first is skipped
++    // instead, which only delays a credit. Both outcomes of the send are
++    // formed first, because the arbiter settles it late.
 +    for (int c = 0; c < CPP; c++) begin
++      stale[c]    = due[c] - 4'(2'(ENV_FIFO_DEPTH) - credits[c]);
++      returned[c] = credit_q[c] && (stale[c] == 4'd0);
++      due_idle[c] = due[c] - 4'(credit_q[c]);
++      due_sent[c] = due[c] + 4'd1 - 4'(credit_q[c]);
 +      if (started[c]) begin
 +        credits_idle[c] = 2'(ENV_FIFO_DEPTH) - kept[c];
 +        credits_sent[c] = 2'(ENV_FIFO_DEPTH) - kept[c] - 2'(ahead[c]);
-+        stale_idle[c]   = stale[c] + 4'(taken[c]) - 4'(credit_q[c]);
-+        stale_sent[c]   = stale_idle[c] + 4'(!ahead[c]);
-+      end else if (stale[c] != 4'd0) begin
-+        credits_idle[c] = credits[c];
-+        credits_sent[c] = credits[c] - 2'd1;
-+        stale_idle[c]   = stale[c] - 4'(credit_q[c]);
-+        stale_sent[c]   = stale_idle[c];
 +      end else begin
-+        credits_idle[c] = credits[c] + 2'(credit_q[c]);
-+        credits_sent[c] = credits[c] + 2'(credit_q[c]) - 2'd1;
-+        stale_idle[c]   = stale[c];
-+        stale_sent[c]   = stale[c];
++        credits_idle[c] = credits[c] + 2'(returned[c]);
++        credits_sent[c] = credits[c] + 2'(returned[c]) - 2'd1;
 +      end
 +    end
    end
@@ -81,7 +76,7 @@
      if (reset) begin
        words_left    <= '0;
        credits       <= {CPP{2'(ENV_FIFO_DEPTH)}};
-+      stale         <= '0;
++      due           <= '0;
 +      urgent        <= '0;
        waiting_count <= '0;
        waiting_head  <= '0;
@@ -91,7 +86,7 @@
        for (int c = 0; c < CPP; c++) begin
 -        credits[c] <= credits[c] - 2'(continue_go && pick[c]) + 2'(credit_q[c]);
 +        credits[c] <= sent[c] ? credits_sent[c] : credits_idle[c];
-+        stale[c]   <= sent[c] ? stale_sent[c] : stale_idle[c];
++        due[c]     <= sent[c] ? due_sent[c] : due_idle[c];
 +
 +        // A start that takes back credits has no word fetched ahead and
 +        // needs its first one seven cycles later, so it goes first until
@@ -104,7 +99,7 @@
          waiting_count[c] <= waiting_count[c] + 2'(push[c]) - 2'(started[c]);
          waiting_head[c]  <= waiting_head[c] ^ started[c];
          for (int i = 0; i < 2; i++) begin
-@@ -351,7 +409,7 @@
+@@ -351,7 +404,7 @@
          end
          if (reload[c] || load_ahead[c]) begin
            words_left[c] <= waiting_gate[c][waiting_head[c]].left;
@@ -113,7 +108,7 @@
            words_left[c] <= words_left[c] - 6'd1;
          end
        end
-@@ -407,6 +465,7 @@
+@@ -407,6 +460,7 @@
                 && (host_slot || (!host_head.read && !first_pending && !continue_any));
      first_go    = first_pending && !host_go;
      continue_go = continue_any && !host_go && !first_pending;
