@@ -390,32 +390,36 @@ command's words are read as soon as the gate before it has all its words
 first.
 
 Release 1.3 takes the credits of a cut gate's words back at the fetch's
-start (Interface Specification, section 6.4). A register ``due`` counts
-every word read whose return has not yet been counted, and ``stale``, the
-part of them that the credits no longer hold, is ``due`` less the credits in
-use (2 less ``credits``). At a start, ``credits`` becomes 2 less the words
-already read for the new gate (``kept``, the head's length less
-``words_left`` in its two low bits), so every other word whose credit is
-out becomes stale. A return counts as a credit only while ``stale`` is
+start (Interface Specification, section 6.4). A 4-bit register ``due``
+counts every word read whose return has not been counted yet, and
+``stale``, the part of them that the credits no longer hold, is ``due`` less
+the credits in use (2 less ``credits``). At a start, ``credits`` becomes 2
+less the words already read for the new gate (``kept``, the head's length
+less ``words_left`` in their two low bits), so every other word whose credit
+is out becomes stale. A return counts as a credit only while ``stale`` is
 zero. A word read in the start cycle for the ending gate becomes stale, and
-one read for the new gate keeps its credit. ``due`` changes by one a cycle
-at most, which keeps its logic short, and it holds only words read in the
-last 7 cycles and the two words a FIFO can hold, 9 in all. At the 20-cycle spacing of starts it
-stays at 3 or below, and closer starts, which set SPACING, reached 5 in the
-checks of ``runs/cut_bench.rst``. Its 4 bits leave room for six more cycles
-of credit latency than the design has. If a return of a new gate's word
+one read for the new gate keeps its credit. If a return of a new gate's word
 comes before the last stale one, it is skipped in its place, which delays a
-credit and never gives one too many. A start that takes back credits and
-had no word fetched ahead sets a register ``urgent``, which the next read
-for the channel clears, and an urgent gate is served before every other gate
-of the partition, so that its first continuation word is read within the
-host slot and the reads of the gates already playing. The register keeps
-the arbiter as deep as in 1.1, and the send only selects between credit and
-``stale`` counts formed before it. Without this order a step-0 cut at the bandwidth rule, with host
-reads in every host slot, read that word six cycles after the start and
-underran by one cycle (``runs/cut_bench.rst``). Schedules without cuts are
-served as in 1.1. Releases 1.0 to 1.2 keep the counts of 1.1 and the step-1
-rule for cutting gates.
+credit and never gives one too many.
+
+``due`` moves by one a cycle at most, which keeps its logic short, and the
+send only selects between credit and ``due`` counts formed before it,
+because the arbiter settles the send late. ``due`` holds only words read in
+the last 7 cycles and the two words a FIFO can hold, 9 at most, so its 4 bits
+leave room for six more cycles of credit latency than the design has. At the
+20-cycle spacing of starts ``stale`` stays at 3 or below, and closer starts,
+which set SPACING, reached 5 in the checks of ``runs/cut_bench.rst``.
+
+A start that takes back credits without a word fetched ahead sets a
+register ``urgent``, which the channel's next read clears. An urgent gate is
+served before every other gate of its partition, so that its first
+continuation word is read within the host slot and the reads of the gates
+already playing. Without this order a step-0 cut at the bandwidth rule, with
+a host read in every host slot, read that word six cycles after the start
+and underran by one cycle (``runs/cut_bench.rst``). As a register it keeps
+the arbiter as deep as in 1.1, and schedules without cuts are served as in
+1.1. Releases 1.0 to 1.2 keep the counts of 1.1 and the step-1 rule for
+cutting gates.
 
 7 Floorplan
 ===========
