@@ -459,7 +459,7 @@ credits. The first continuation word of the new gate can therefore be read
 from the cycle after the fetch's start on, whatever words of the cut gate
 are still in the channel's FIFO or on their way. Such a gate has no word
 fetched ahead and needs its first continuation word ``7*2**s`` cycles after
-its start, so the fetch serves it ahead of all other gates of its partition
+its start, so the fetch serves it ahead of the other gates of its partition
 until that word is read. Within the bandwidth rule and with host traffic in
 every host slot, a cut at step 0 then loses no word.
 

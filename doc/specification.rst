@@ -410,14 +410,16 @@ leave room for six more cycles of credit latency than the design has. At the
 20-cycle spacing of starts ``stale`` stays at 3 or below, and closer starts,
 which set SPACING, reached 5 in the checks of ``runs/cut_bench.rst``.
 
-A start that takes back credits without a word fetched ahead sets a
-register ``urgent``, which the channel's next read clears. An urgent gate is
-served before every other gate of its partition, so that its first
-continuation word is read within the host slot and the reads of the gates
-already playing. Without this order a step-0 cut at the bandwidth rule, with
-a host read in every host slot, read that word six cycles after the start
-and underran by one cycle (``runs/cut_bench.rst``). As a register it keeps
-the arbiter as deep as in 1.1, and schedules without cuts are served as in
+A start that takes back credits without a word fetched ahead makes its
+gate the oldest of the partition, where a start otherwise makes it the
+youngest, and sets a register ``urgent``. The channel's next read clears
+``urgent`` and makes the gate the youngest, as any start does. The fetch
+serves the oldest started gate first, so the first continuation word of a
+cutting gate is read within the host slot and the first-word reads. Without
+this order a step-0 cut at the bandwidth rule, with a host read in every
+host slot, read that word six cycles after the start and underran by one
+cycle (``runs/cut_bench.rst``). The order lives in the age registers, so the
+arbiter's logic is that of 1.1, and schedules without cuts are served as in
 1.1. Releases 1.0 to 1.2 keep the counts of 1.1 and the step-1 rule for
 cutting gates.
 

@@ -1,6 +1,6 @@
 --- a/rtl/envelope_fetch.sv
 +++ b/rtl/envelope_fetch.sv
-@@ -238,6 +238,17 @@
+@@ -238,6 +238,20 @@
    logic [CPP-1:0][5:0]  words_left;
    logic [CPP-1:0][3:0]  word_tag;
    logic [CPP-1:0][1:0]  credits;
@@ -8,7 +8,10 @@
 +  logic [CPP-1:0][3:0]  stale;
 +  logic [CPP-1:0][1:0]  kept;
 +  logic [CPP-1:0]       returned;
++  logic [CPP-1:0]       cutting;
 +  logic [CPP-1:0]       urgent;
++  logic [CPP-1:0]       served;
++  logic [CPP-1:0]       moved;
 +
 +  // Kept apart so that the late send only selects between them
 +  (* keep *) logic [CPP-1:0][1:0] credits_idle;
@@ -18,7 +21,7 @@
    gate_t [CPP-1:0][1:0] waiting_gate;
    logic [CPP-1:0][1:0]  waiting_count;
    logic [CPP-1:0]       waiting_head;
-@@ -252,6 +263,7 @@
+@@ -252,6 +266,7 @@
    logic [CPP-1:0]       push;
    logic [CPP-1:0]       ready;
    logic [CPP-1:0]       pick;
@@ -26,19 +29,7 @@
    logic                 continue_any;
    logic                 continue_go;
    logic [2:0]           pick_channel;
-@@ -308,8 +320,9 @@
-     for (int c = 0; c < CPP; c++) begin
-       pick[c] = ready[c];
-       for (int d = 0; d < CPP; d++) begin
--        if ((d != c) && ready[d] && (ahead[c] ? (!ahead[d] || older[d][c])
--                                              : (!ahead[d] && older[d][c]))) begin
-+        if ((d != c) && ready[d] && ((urgent[d] != urgent[c]) ? urgent[d]
-+                                     : ahead[c] ? (!ahead[d] || older[d][c])
-+                                                : (!ahead[d] && older[d][c]))) begin
-           pick[c] = 1'b0;
-         end
-       end
-@@ -322,19 +335,59 @@
+@@ -322,19 +337,60 @@
          pick_channel = 3'(c);
        end
      end
@@ -48,6 +39,15 @@
 +    // Credits bound both to two.
 +    for (int c = 0; c < CPP; c++) begin
 +      kept[c] = ahead[c] ? waiting_gate[c][waiting_head[c]].left[1:0] - words_left[c][1:0] : 2'd0;
++    end
++
++    // A start that takes back credits had no word fetched ahead and needs
++    // its first one seven cycles later. Its gate is urgent until that word
++    // is read.
++    for (int c = 0; c < CPP; c++) begin
++      cutting[c] = started[c] && !ahead[c] && ((credits[c] != 2'(ENV_FIFO_DEPTH)) || sent[c]);
++      served[c]  = urgent[c] && sent[c] && !started[c];
++      moved[c]   = started[c] || served[c];
 +    end
 +
 +    // The channel starts its head three cycles after the fetch and then
@@ -87,19 +87,11 @@
 -        credits[c] <= credits[c] - 2'(continue_go && pick[c]) + 2'(credit_q[c]);
 +        credits[c] <= sent[c] ? credits_sent[c] : credits_idle[c];
 +        due[c]     <= sent[c] ? due_sent[c] : due_idle[c];
-+
-+        // A start that takes back credits has no word fetched ahead and
-+        // needs its first one seven cycles later, so it goes first until
-+        // that word is read.
-+        if (started[c]) begin
-+          urgent[c] <= !ahead[c] && ((credits[c] != 2'(ENV_FIFO_DEPTH)) || sent[c]);
-+        end else if (sent[c]) begin
-+          urgent[c] <= 1'b0;
-+        end
++        urgent[c]  <= started[c] ? cutting[c] : (urgent[c] && !sent[c]);
          waiting_count[c] <= waiting_count[c] + 2'(push[c]) - 2'(started[c]);
          waiting_head[c]  <= waiting_head[c] ^ started[c];
          for (int i = 0; i < 2; i++) begin
-@@ -351,7 +404,7 @@
+@@ -351,7 +407,7 @@
          end
          if (reload[c] || load_ahead[c]) begin
            words_left[c] <= waiting_gate[c][waiting_head[c]].left;
@@ -108,7 +100,39 @@
            words_left[c] <= words_left[c] - 6'd1;
          end
        end
-@@ -407,6 +460,7 @@
+@@ -372,8 +428,10 @@
+     end
+   end
+ 
+-  // A channel whose gate starts becomes the youngest. Channels that start in
+-  // one cycle are ordered by index.
++  // A channel whose gate starts becomes the youngest. One whose start cuts a
++  // gate still being fetched becomes the oldest instead, until its first
++  // word is read, when it becomes the youngest. Channels that move in one
++  // cycle are ordered by that, then by index.
+   always_ff @(posedge clk) begin
+     if (reset) begin
+       for (int c = 0; c < CPP; c++) begin
+@@ -384,12 +442,12 @@
+     end else begin
+       for (int c = 0; c < CPP; c++) begin
+         for (int d = 0; d < CPP; d++) begin
+-          if (started[c] && started[d]) begin
+-            older[c][d] <= (c < d);
+-          end else if (started[c]) begin
+-            older[c][d] <= 1'b0;
+-          end else if (started[d]) begin
+-            older[c][d] <= (c != d);
++          if (moved[c] && moved[d]) begin
++            older[c][d] <= (cutting[c] != cutting[d]) ? cutting[c] : (c < d);
++          end else if (moved[c]) begin
++            older[c][d] <= cutting[c] && (c != d);
++          end else if (moved[d]) begin
++            older[c][d] <= (c != d) && !cutting[d];
+           end
+         end
+       end
+@@ -407,6 +465,7 @@
                 && (host_slot || (!host_head.read && !first_pending && !continue_any));
      first_go    = first_pending && !host_go;
      continue_go = continue_any && !host_go && !first_pending;
