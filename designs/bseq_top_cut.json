@@ -85,6 +85,7 @@
       "build/cut/bseq_top/src/tb/lane_driver.sv",
       "build/cut/bseq_top/src/tb/reply_sink.sv",
       "build/cut/bseq_top/src/tb/dac_monitor.sv",
+      "build/cut/bseq_top/src/tb/credit_checks.sv",
       "build/cut/bseq_top/src/tb/bseq_tb.sv"
     ],
     "inc": [

@@ -1,3 +1,330 @@
+--- a/tb/bseq_tb.sv
++++ b/tb/bseq_tb.sv
+@@ -136,6 +136,10 @@
+ 
+   task automatic finish_run();
+     foreach (results[i]) $display("SUMMARY %s", results[i]);
++    if (stale_peak >= 0) begin
++      $display("NOTE largest stale count %0d, first in %s", stale_peak, stale_peak_test);
++      $display("FIGURE stale_max %0d", stale_peak);
++    end
+     if (failures == 0) $display("BENCH PASS");
+     else               $display("BENCH FAIL");
+     $finish;
+--- a/tb/bseq_tb_pkg.sv
++++ b/tb/bseq_tb_pkg.sv
+@@ -97,6 +97,10 @@
+   int    failures  = 0;
+   string test_name = "setup";
+ 
++  // largest stale count of the envelope fetch, where its checks are bound
++  int    stale_peak      = -1;
++  string stale_peak_test = "";
++
+   function automatic void fail(string message);
+     failures++;
+     $display("%0t ERROR [%s] %s", $time, test_name, message);
+--- a/tb/credit_checks.sv
++++ b/tb/credit_checks.sv
+@@ -0,0 +1,298 @@
++// ============================================================================
++// credit_checks.sv -- continuation credit and stale count assertions
++// ============================================================================
++
++// Channel state as sampled in the middle of each cycle. The fetch's checker
++// reads it at the next rising edge, so that neither side races the other.
++package credit_state_pkg;
++
++  import bseq_tb_pkg::PARTS;
++  import bseq_tb_pkg::CPP;
++
++  typedef struct {
++    bit         bound    = 1'b0;
++    bit         in_reset = 1'b1;
++    bit   [1:0] queued;
++    logic [3:0] queued_tag [2];
++    bit         arriving;
++    logic [3:0] arriving_tag;
++    int         returning;
++  } channel_view_t;
++
++  channel_view_t channel_view [PARTS][CPP];
++
++endpackage
++
++// ============================================================================
++// Channel side
++// ============================================================================
++
++module channel_credit_checks
++  import bseq_tb_pkg::*;
++  import credit_state_pkg::channel_view;
++(
++  input logic       clk,
++  input logic       rst,
++  input logic [2:0] index,
++  input logic [1:0] fifo_valid,
++  input logic [3:0] fifo_tag0,
++  input logic [3:0] fifo_tag1,
++  input logic       next_hit,
++  input logic [3:0] env_tag,
++  input logic       live,
++  input logic [1:0] live_word,
++  input logic       accept,
++  input logic [1:0] credit_owed,
++  input logic       env_credit
++);
++
++  localparam int REPORTS = 4;
++
++  // The partition is the digit of u_partN in the instance path.
++  int       part     = -1;
++  int       reported = 0;
++  bit [1:0] dead     = '0;
++
++  initial begin : find_part
++    string path;
++    path = $sformatf("%m");
++    for (int i = 0; i + 6 < path.len(); i++)
++      if (path.substr(i, i + 5) == "u_part" && path[i + 6] inside {["0":"3"]})
++        part = path[i + 6] - "0";
++    if (part < 0) fail($sformatf("credit checks: no partition in %s", path));
++    else          channel_view[part][index].bound = 1'b1;
++  end
++
++  function automatic void report(string message);
++    if (reported < REPORTS)
++      fail($sformatf("partition %0d channel %0d %s", part, index, message));
++    else
++      failures++;
++    reported++;
++  endfunction
++
++  always @(negedge clk) begin
++    if (part >= 0) begin
++      channel_view[part][index].in_reset      = (rst !== 1'b0);
++      channel_view[part][index].queued        = {fifo_valid[1] === 1'b1, fifo_valid[0] === 1'b1};
++      channel_view[part][index].queued_tag[0] = fifo_tag0;
++      channel_view[part][index].queued_tag[1] = fifo_tag1;
++      channel_view[part][index].arriving      = (next_hit === 1'b1);
++      channel_view[part][index].arriving_tag  = env_tag;
++      channel_view[part][index].returning     = int'(credit_owed) + int'(env_credit === 1'b1);
++    end
++
++    // live word lost for want of a slot
++    if (rst === 1'b0 && next_hit === 1'b1 && live === 1'b1 && accept !== 1'b1)
++      report($sformatf("dropped a word of live tag %0d, FIFO full", env_tag));
++
++    // A queued word whose gate has ended or been cut, or that arrived in a
++    // start cycle for the gate cut there, is purged in the next cycle.
++    for (int i = 0; i < 2; i++) begin
++      bit now_dead;
++      now_dead = (rst === 1'b0) && (fifo_valid[i] === 1'b1) && (live_word[i] !== 1'b1);
++      if (now_dead && dead[i])
++        report($sformatf("kept a word of tag %0d in FIFO entry %0d with no live gate",
++                         i ? fifo_tag1 : fifo_tag0, i));
++      dead[i] = now_dead;
++    end
++  end
++
++endmodule
++
++// ============================================================================
++// Fetch side
++// ============================================================================
++
++module fetch_credit_checks
++  import bseq_tb_pkg::*;
++  import credit_state_pkg::channel_view_t;
++  import credit_state_pkg::channel_view;
++(
++  input logic                clk,
++  input logic                reset,
++  input logic [1:0]          part_index,
++  input logic [CPP-1:0][1:0] credits,
++  input logic [CPP-1:0][3:0] stale,
++  input logic [CPP-1:0]      credit_q,
++  input logic [CPP-1:0][3:0] word_tag,
++  input logic [CPP-1:0]      started,
++  input logic [3:1]          stage_word,
++  input logic [3:1]          stage_first,
++  input logic [3:1][2:0]     stage_channel,
++  input logic [3:1][3:0]     stage_tag,
++  input logic                env_valid,
++  input logic                env_first,
++  input logic [2:0]          env_channel,
++  input logic [3:0]          env_tag
++);
++
++  localparam int SLOTS     = bseq_pkg::ENV_FIFO_DEPTH;
++  localparam int SETTLE    = 8;
++  localparam int STALE_MAX = 15;
++  localparam int REPORTS   = 4;
++
++  // mid-cycle sample of the fetch
++  bit         known;
++  int         held      [CPP];
++  int         counted   [CPP];
++  int         returned  [CPP];
++  bit         starting  [CPP];
++  logic [3:0] gate_tag  [CPP];
++  int         sent_to   [CPP];
++  int         sent_kept [CPP];
++
++  int         settled      = 0;
++  bit         unbound_seen = 1'b0;
++  int         previous  [CPP];
++  bit         was_start [CPP];
++
++  // first reports of each check: bound, count, range, step
++  int         reported [4] = '{0, 0, 0, 0};
++
++  function automatic void report(int check, string message);
++    if (reported[check] < REPORTS)
++      fail($sformatf("partition %0d %s", part_index, message));
++    else
++      failures++;
++    reported[check]++;
++  endfunction
++
++  // Words on their way are those in the three read stages and at the
++  // fetch's output register, and the one at the channel's input.
++  always @(negedge clk) begin
++    known = (reset === 1'b0) && !$isunknown({credits, stale, credit_q, started});
++    for (int c = 0; c < CPP; c++) begin
++      held[c]      = int'(credits[c]);
++      counted[c]   = int'(stale[c]);
++      returned[c]  = int'(credit_q[c] === 1'b1);
++      starting[c]  = (started[c] === 1'b1);
++      gate_tag[c]  = word_tag[c];
++      sent_to[c]   = 0;
++      sent_kept[c] = 0;
++    end
++    for (int k = 1; k <= 3; k++) begin
++      if (stage_word[k] === 1'b1 && stage_first[k] === 1'b0) begin
++        sent_to[int'(stage_channel[k])]++;
++        if (stage_tag[k] === word_tag[int'(stage_channel[k])]) sent_kept[int'(stage_channel[k])]++;
++      end
++    end
++    if (env_valid === 1'b1 && env_first === 1'b0) begin
++      sent_to[int'(env_channel)]++;
++      if (env_tag === word_tag[int'(env_channel)]) sent_kept[int'(env_channel)]++;
++    end
++  end
++
++  always @(posedge clk) begin
++    bit channels_out;
++    channels_out = 1'b1;
++    for (int c = 0; c < CPP; c++)
++      if (channel_view[part_index][c].in_reset) channels_out = 1'b0;
++    settled = (known && channels_out) ? settled + 1 : 0;
++
++    // A channel whose checks are not bound stays in reset here and would
++    // leave every check of its partition idle.
++    if (known && !unbound_seen) begin
++      for (int c = 0; c < CPP; c++) begin
++        if (!channel_view[part_index][c].bound) begin
++          fail($sformatf("credit checks: channel %0d of partition %0d has no checks bound",
++                         c, part_index));
++          unbound_seen = 1'b1;
++        end
++      end
++    end
++
++    if (settled > SETTLE) begin
++      for (int c = 0; c < CPP; c++) begin
++        channel_view_t view;
++        int            queued, queued_kept, on_way, kept, returning, required;
++        view        = channel_view[part_index][c];
++        queued      = 0;
++        queued_kept = 0;
++        on_way      = sent_to[c] + int'(view.arriving);
++        kept        = sent_kept[c] + int'(view.arriving && view.arriving_tag === gate_tag[c]);
++        returning   = view.returning + returned[c];
++        for (int i = 0; i < 2; i++) begin
++          if (view.queued[i]) begin
++            queued++;
++            if (view.queued_tag[i] === gate_tag[c]) queued_kept++;
++          end
++        end
++
++        // credits against the FIFO
++        //
++        // A word is kept when it carries the tag of the gate whose words the
++        // fetch sends, because the channel discards or drops every other word
++        // before a word sent now arrives. Credits and kept words fill at most
++        // the two entries, and credits with every word and return still out
++        // come to two more than stale.
++        if (held[c] + kept + queued_kept > SLOTS)
++          report(0, $sformatf("channel %0d: %0d credits with %0d words of its gate queued and %0d on their way",
++                              c, held[c], queued_kept, kept));
++        required = held[c] + on_way + queued + returning - SLOTS;
++        if (required != counted[c] && required >= 0 && required <= STALE_MAX)
++          report(1, $sformatf("channel %0d: %0d credits, %0d words on their way, %0d queued and %0d returns due, stale %0d, not %0d",
++                              c, held[c], on_way, queued, returning, counted[c], required));
++
++        // stale within four bits
++        if (required < 0)
++          report(2, $sformatf("channel %0d: stale would go below 0 (%0d credits, %0d words out, %0d returns due)",
++                              c, held[c], on_way + queued, returning));
++        if (required > STALE_MAX)
++          report(2, $sformatf("channel %0d: stale would pass %0d (%0d returns due past the two credits)",
++                              c, STALE_MAX, required));
++        if (settled > SETTLE + 1 &&
++            (counted[c] < previous[c] - 1 || counted[c] > previous[c] + 3 ||
++             (counted[c] > previous[c] && !was_start[c])))
++          report(3, $sformatf("channel %0d: stale went from %0d to %0d in one cycle%s", c,
++                              previous[c], counted[c], was_start[c] ? " at a start" : ""));
++
++        if (counted[c] > stale_peak) begin
++          stale_peak      = counted[c];
++          stale_peak_test = test_name;
++        end
++      end
++    end
++
++    for (int c = 0; c < CPP; c++) begin
++      previous[c]  = counted[c];
++      was_start[c] = starting[c];
++    end
++  end
++
++endmodule
++
++bind channel channel_credit_checks u_credit_checks (
++  .clk         (clk),
++  .rst         (rst),
++  .index       (3'(INDEX)),
++  .fifo_valid  (fifo_valid),
++  .fifo_tag0   (fifo_tag[0]),
++  .fifo_tag1   (fifo_tag[1]),
++  .next_hit    (next_hit),
++  .env_tag     (env_tag),
++  .live        (live),
++  .live_word   (live_word),
++  .accept      (accept),
++  .credit_owed (credit_owed),
++  .env_credit  (env_credit)
++);
++
++bind envelope_fetch fetch_credit_checks u_credit_checks (
++  .clk           (clk),
++  .reset         (reset),
++  .part_index    (part_index),
++  .credits       (credits),
++  .stale         (stale),
++  .credit_q      (credit_q),
++  .word_tag      (word_tag),
++  .started       (started),
++  .stage_word    (stage_word),
++  .stage_first   (stage_first),
++  .stage_channel (stage_channel),
++  .stage_tag     (stage_tag),
++  .env_valid     (env_valid),
++  .env_first     (env_first),
++  .env_channel   (env_channel),
++  .env_tag       (env_tag)
++);
 --- a/tb/tests_limits.svh
 +++ b/tb/tests_limits.svh
 @@ -80,9 +80,44 @@

@@ -12,10 +12,10 @@ METAL_LIBERTY := $(ECO_LIBERTY)
 
 # 1 design, 2 short name, 3 mapping distance in um, 4 bench data folders,
 # 5 partition views read by the level, 6 their GDS, 7 stage root, 8 patches
-# over the 1.0 sources, 9 design file, 10 options of the cone compare. A cone
-# takes several spares of one type near one place, and a cluster holds one
-# or two of each, so the rehearsals map spares within 1.5 times the level's
-# reach.
+# over the 1.0 sources, 9 design file, 10 options of the cone compare,
+# 11 bench files that the patches add. A cone takes several spares of one
+# type near one place, and a cluster holds one or two of each, so the
+# rehearsals map spares within 1.5 times the level's reach.
 define metal_stages
 $(2)_METAL        := $(7)/$(1)
 $(2)_METAL_DESIGN := $(9)
@@ -53,7 +53,7 @@ $$($(2)_METAL)/src/patches.txt: $$($(2)_METAL)/keys/src.key
 	@mv $$(@D).part $$(@D)
 
 $$($(2)_METAL_DESIGN): designs/$(1).json scripts/eco_design.py
-	@$(PYTHON) scripts/eco_design.py designs/$(1).json $$@ --root $$($(2)_METAL)/src $(if $(4),--data $(4))
+	@$(PYTHON) scripts/eco_design.py designs/$(1).json $$@ --root $$($(2)_METAL)/src $(if $(4),--data $(4)) $(if $(11),--bench $(11))
 
 # Synthesis from the spare mix alone, so that every copied gate has a
 # spare of its kind

@@ -4,7 +4,8 @@
 # ============================================================================
 """Write designs/NAME_eco.json from designs/NAME.json with every RTL, bench
 and model path moved under the patched copy, or with --check exit 1 when the
-committed file differs."""
+committed file differs. Bench files that only the patches add are named
+with --bench and compiled ahead of the bench's top file."""
 
 import argparse
 import json
@@ -20,7 +21,7 @@ def moved(path, root):
     return path
 
 
-def eco_design(design, root, data=()):
+def eco_design(design, root, data=(), added=()):
     eco = dict(design)
     eco["files"] = [moved(name, root) for name in design["files"]]
     eco["inc"] = [moved(name, root) for name in design["inc"]]
@@ -28,6 +29,8 @@ def eco_design(design, root, data=()):
     for key in ("files", "inc", "data"):
         bench[key] = [moved(name, root) for name in bench.get(key) or []]
     bench["data"] += [name for name in data if name not in bench["data"]]
+    extra = [moved(name, root) for name in added]
+    bench["files"] = bench["files"][:-1] + [name for name in extra if name not in bench["files"]] + bench["files"][-1:]
     eco["bench"] = bench
     return eco
 
@@ -43,11 +46,12 @@ def main():
     parser.add_argument("target", type=Path)
     parser.add_argument("--root", default="build/eco/src")
     parser.add_argument("--data", nargs="*", default=[], help="folders the patched bench reads")
+    parser.add_argument("--bench", nargs="*", default=[], help="bench files that the patches add")
     parser.add_argument("--check", action="store_true")
     args = parser.parse_args()
 
     design = json.loads(args.source.read_text())
-    wanted = text_of(eco_design(design, args.root, args.data))
+    wanted = text_of(eco_design(design, args.root, args.data, args.bench))
     if args.check:
         present = args.target.read_text() if args.target.is_file() else None
         if present != wanted:
