@@ -327,7 +327,7 @@
 +);
 --- a/tb/tests_limits.svh
 +++ b/tb/tests_limits.svh
-@@ -80,9 +80,44 @@
+@@ -80,9 +80,286 @@
      end_test();
    endtask
  
@@ -365,10 +365,252 @@
 +    end_test();
 +  endtask
 +
++  // A step-0 gate that cuts a step-0 gate is itself cut 1 to 8 cycles
++  // after its start, while the words of both earlier gates are still on their
++  // way. The second start comes while returns of the first are still to be
++  // skipped. The three gates of a channel count together, so two channels
++  // of each partition play at a time. The short spacing sets SPACING.
++  task automatic test_cut_of_cut();
++    localparam int GAP_COUNT = 7;
++    localparam logic [GAP_COUNT-1:0][3:0] GAPS = {4'd8, 4'd6, 4'd5, 4'd4, 4'd3, 4'd2, 4'd1};
++    localparam int PHASES  = 4;
++    localparam int FIRST   = 40;
++    localparam int TRIAL   = 120;
++    logic [63:0] records[$];
++    logic [23:0] base;
++
++    begin_test("limits_cut_of_cut");
++    fresh_state();
++    base = schedule_base(1200);
++    for (int n = 0; n < GAP_COUNT * PHASES; n++) begin
++      int          lane  = n % (2 * PARTS);
++      int          c     = (lane / 2) * CPP + 3 * (lane % 2) + (n / 8) % 2;
++      int          gap   = int'(GAPS[n / PHASES]);
++      int          phase = 2 * (n % PHASES) + gap % 2;
++      logic [23:0] first = base + 24'(TRIAL * (n / (2 * PARTS)) + 3 * (lane % 2));
++      records.push_back(make_record(first, c, 8 * (n % 4), 8, 0, n % PRESETS, c,
++                                    1'b1, 1'b1, 1'b1));
++      records.push_back(make_record(first + 24'(FIRST + phase), c, 32 + n % 8, 8, 0, c, n % PRESETS,
++                                    1'b1, 1'b0, 1'b0));
++      records.push_back(make_record(first + 24'(FIRST + phase + gap), c, 40 + n % 6, 3, 0,
++                                    (n + 7) % PRESETS, (c + 5) % PRESETS, 1'b1, 1'b0, 1'b0));
++    end
++    play_directed(records, base, 200);
++    check_window("step-0 cuts of a step-0 cut");
++    expect_errors(16'h1 << ERR_SPACING, "ERROR after cuts of cuts");
++    end_test();
++  endtask
++
++  // Envelope writes to the partitions in the mask, one word a lane beat,
++  // from the cycle given for as many cycles. With reads, every other word is
++  // read back from the first partition of the mask, so reads wait for the
++  // host cycle while writes also take free cycles.
++  task automatic host_window(logic [3:0] mask, longint from, int cycles, bit reads);
++    int part = 0;
++    int a    = 0;
++    while (!mask[part]) part++;
++    wait_until_cycle(from);
++    while (cycle < from + cycles) begin
++      env_write(128 + a, mask, random_word());
++      if (reads && a % 2 == 1) ask_env(128 + a - 1, part);
++      a = (a + 1) % 64;
++      while (lanes.beats.size() > 1) @(posedge core_clk);
++    end
++  endtask
++
++  // Six step-0 gates counted in each partition. In partition 0 four gates
++  // play while a fifth is cut, in partition 1 two play while two are cut a
++  // cycle or two apart, in partition 2 three are cut within three cycles, and
++  // in partition 3 two cuts come in one cycle beside two plain gates. The
++  // cuts fall where words of the cut gates are on their way, at two new
++  // phases in each round.
++  task automatic test_cut_at_rule();
++    localparam int ROUNDS = 4;
++    localparam int ROUND  = 160;
++    localparam int CUT    = 24;
++    // partition 3 first, gate 0 rightmost
++    localparam logic [PARTS-1:0][2:0]      USED = {3'd4, 3'd3, 3'd4, 3'd5};
++    localparam logic [PARTS-1:0][4:0]      CUTS = {5'b01010, 5'b00111, 5'b01100, 5'b10000};
++    localparam logic [PARTS-1:0][4:0][2:0] LAGS = {{3'd0, 3'd0, 3'd1, 3'd0, 3'd0},
++                                                   {3'd0, 3'd0, 3'd2, 3'd1, 3'd0},
++                                                   {3'd0, 3'd3, 3'd1, 3'd2, 3'd0},
++                                                   {3'd4, 3'd3, 3'd2, 3'd1, 3'd0}};
++    logic [63:0] records[$];
++    logic [23:0] base;
++
++    begin_test("limits_cut_at_rule");
++    fresh_state();
++    base = schedule_base(1200);
++    for (int r = 0; r < ROUNDS; r++) begin
++      for (int p = 0; p < PARTS; p++) begin
++        for (int x = 0; x < int'(USED[p]); x++) begin
++          int          c     = p * CPP + (x + r) % CPP;
++          logic [23:0] first = base + 24'(ROUND * r + int'(LAGS[p][x]));
++          records.push_back(make_record(first, c, 8 * ((x + r) % 5), 8, 0, (c + r) % PRESETS,
++                                        x, 1'b1, 1'b1, 1'b1));
++          if (CUTS[p][x])
++            records.push_back(make_record(first + 24'(CUT + 2 * r + x % 2), c, 40 + x, 3, 0,
++                                          x + r, (c + 3) % PRESETS, 1'b1, 1'b0, 1'b0));
++        end
++      end
++    end
++    play_directed(records, base, 200);
++    check_window("step-0 cuts at the bandwidth rule");
++    expect_errors(16'h0, "ERROR after step-0 cuts at the bandwidth rule");
++    end_test();
++  endtask
++
++  // Step-0 cuts in partitions 1 and 2 while the host writes envelope words
++  // to both and reads them back from partition 1. Two channels of each
++  // partition play at a time, four words in 8 cycles, so the host's reads
++  // and the writes in free cycles leave the cuts room below the rule.
++  task automatic test_cut_host();
++    localparam int OFFSETS = 8;
++    localparam int FIRST   = 20;
++    localparam int TRIAL   = 80;
++    localparam int WAVE    = 2;
++    logic [63:0] records[$];
++    logic [23:0] base;
++    int          span;
++
++    begin_test("limits_cut_host");
++    fresh_state();
++    base = schedule_base(1200);
++    for (int p = 1; p <= 2; p++) begin
++      for (int local_channel = 0; local_channel < CPP; local_channel++) begin
++        int c    = p * CPP + local_channel;
++        int wave = local_channel / WAVE;
++        for (int d = 0; d < OFFSETS; d++) begin
++          logic [23:0] start = base + 24'(TRIAL * (OFFSETS * wave + d) + 3 * (local_channel % WAVE) + p);
++          records.push_back(make_record(start, c, 8 * (d % 4), 8, 0, local_channel, d,
++                                        1'b1, 1'b1, 1'b1));
++          records.push_back(make_record(start + 24'(FIRST + 2 * d + p % 2), c, 40 + d % 6, 3, 0, d,
++                                        local_channel, 1'b1, 1'b0, 1'b0));
++        end
++      end
++    end
++    span = TRIAL * OFFSETS * ((CPP + WAVE - 1) / WAVE);
++    sort_by_start(records, base);
++    load_page(0, records);
++    lanes.wait_drained();
++    start_run(0);
++    expect_records(records);
++    host_window(4'b0110, cycle_at(base) - 60, span + 60, 1'b1);
++    wait_until_cycle(cycle_at(base + 24'(span)) + 100);
++
++    stop_run();
++    collect_replies("envelope reads during step-0 cuts");
++    check_window("step-0 cuts with envelope writes and reads");
++    expect_errors(16'h0, "ERROR after step-0 cuts with host traffic");
++    end_test();
++  endtask
++
++  // A core reset at a different point of a step-0 cut on each of twelve
++  // channels, from 9 cycles before the cutting start to 14 after it in two
++  // rounds, so that it meets the fetch with credits taken back and returns
++  // still to be skipped. The same cuts must then play right after the
++  // reset, without a second one.
++  task automatic test_cut_reset();
++    localparam int ROUNDS = 2;
++    localparam int POINTS = 12;
++    localparam int AHEAD  = 400;
++    logic [63:0] records[$];
++    logic [23:0] base;
++    logic [23:0] reset_at;
++    logic [31:0] flags;
++
++    begin_test("limits_cut_reset");
++    fresh_state();
++    for (int r = 0; r < ROUNDS; r++) begin
++      records = {};
++      base     = schedule_base(800);
++      reset_at = base + 24'(AHEAD);
++      for (int n = 0; n < POINTS; n++) begin
++        int          c   = (n % PARTS) * CPP + 2 * (n / PARTS) + r;
++        logic [23:0] cut = reset_at - 24'(POINTS * r + n - 9);
++        records.push_back(make_record(cut - 24'(42 + n % 5), c, 8 * (n % 4), 8, 0, n, c,
++                                      1'b1, 1'b1, 1'b1));
++        records.push_back(make_record(cut, c, 40 + n % 6, 3, 0, c, n, 1'b1, 1'b0, 1'b0));
++      end
++      sort_by_start(records, base);
++      load_page(0, records);
++      lanes.wait_drained();
++      start_run(0);
++      expect_records(records);
++      wait_until_cycle(cycle_at(reset_at));
++      hold_core_reset(CORE_RESET_MIN);
++      sink.clear();
++      last_frame_cycle = 0;
++      wait_lock($sformatf("core reset in round %0d of step-0 cuts", r));
++      read_reg(REG_ERROR, flags);
++      if (flags[15:0] & ~(16'h1 << ERR_SKEW))
++        fail($sformatf("ERROR shows %s after the core reset during cuts", error_names(flags)));
++      if (flags !== 32'h0) reg_write(REG_ERROR, 32'hFFFF_FFFF);
++      align_timebase(32'h0000_4000 + 32'(r) * 32'h1000);
++
++      // the same cuts after the reset
++      records = {};
++      base = schedule_base(800);
++      for (int n = 0; n < POINTS; n++) begin
++        int          c   = (n % PARTS) * CPP + 2 * (n / PARTS) + r;
++        logic [23:0] cut = base + 24'(60 + 2 * n);
++        records.push_back(make_record(cut - 24'(42 + n % 5), c, 8 * (n % 4), 8, 0, n, c,
++                                      1'b1, 1'b1, 1'b1));
++        records.push_back(make_record(cut, c, 40 + n % 6, 3, 0, c, n, 1'b1, 1'b0, 1'b0));
++      end
++      play_directed(records, base, 200);
++      check_window($sformatf("step-0 cuts after the core reset of round %0d", r));
++      expect_errors(16'h0, $sformatf("ERROR after the cuts of round %0d", r));
++    end
++    end_test();
++  endtask
++
++  // Heads whose words were fetched ahead, before their start. A step-0 head
++  // cuts a step-1 gate whose last word is still queued, so one word of the
++  // head is kept and the other is read after its start. Then a step-1 head
++  // fetched ahead after a one-word gate is cut by a step-0 gate while a
++  // word kept at its own start is still queued.
++  task automatic test_cut_ahead();
++    localparam int TRIALS = 24;
++    localparam int TRIAL  = 140;
++    logic [63:0] records[$];
++    logic [23:0] base;
++
++    begin_test("limits_cut_ahead");
++    fresh_state();
++    base = schedule_base(1200);
++    for (int n = 0; n < TRIALS; n++) begin
++      int          lane  = n % (2 * PARTS);
++      int          c     = (lane / 2) * CPP + 4 * (lane % 2) + (n / 8) % 3;
++      int          d     = n % 12;
++      logic [23:0] first = base + 24'(TRIAL * (n / (2 * PARTS)) + 3 * (lane % 2));
++      if (n < TRIALS / 2) begin
++        records.push_back(make_record(first, c, 8 * (d % 5), 3, 1, d, c, 1'b1, 1'b1, 1'b1));
++        records.push_back(make_record(first + 24'(20 + d), c, 40 + d % 6, 3, 0, c, d,
++                                      1'b1, 1'b0, 1'b0));
++      end else begin
++        records.push_back(make_record(first, c, 47 - d, 1, 0, d, c, 1'b1, 1'b1, 1'b1));
++        records.push_back(make_record(first + 24'd20, c, 8 * (d % 5), 8, 1, c, d,
++                                      1'b1, 1'b1, 1'b0));
++        records.push_back(make_record(first + 24'(40 + d), c, 40 + d % 6, 3, 0, d + 1, c,
++                                      1'b1, 1'b0, 1'b0));
++      end
++    end
++    play_directed(records, base, 200);
++    check_window("cuts of and by heads fetched ahead");
++    expect_errors(16'h0, "ERROR after cuts of and by heads fetched ahead");
++    end_test();
++  endtask
++
    task automatic run_limits();
      prepare_playback();
      test_tag_reuse();
      test_cut_phases();
 +    test_cut_step0();
++    test_cut_of_cut();
++    test_cut_at_rule();
++    test_cut_host();
++    test_cut_reset();
++    test_cut_ahead();
      test_bursts();
    endtask
