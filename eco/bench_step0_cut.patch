@@ -327,7 +327,7 @@
 +);
 --- a/tb/tests_limits.svh
 +++ b/tb/tests_limits.svh
-@@ -80,9 +80,286 @@
+@@ -80,9 +80,436 @@
      end_test();
    endtask
  
@@ -423,8 +423,10 @@
 +  // cycle or two apart, in partition 2 three are cut within three cycles, and
 +  // in partition 3 two cuts come in one cycle beside two plain gates. The
 +  // cuts fall where words of the cut gates are on their way, at two new
-+  // phases in each round.
-+  task automatic test_cut_at_rule();
++  // phases in each round. With host set, the host writes to every partition
++  // and reads partition 0 all through, which takes the host cycle that the
++  // rule leaves it.
++  task automatic test_cut_at_rule(bit host = 1'b0);
 +    localparam int ROUNDS = 4;
 +    localparam int ROUND  = 160;
 +    localparam int CUT    = 24;
@@ -438,7 +440,7 @@
 +    logic [63:0] records[$];
 +    logic [23:0] base;
 +
-+    begin_test("limits_cut_at_rule");
++    begin_test(host ? "limits_cut_rule_host" : "limits_cut_at_rule");
 +    fresh_state();
 +    base = schedule_base(1200);
 +    for (int r = 0; r < ROUNDS; r++) begin
@@ -454,7 +456,19 @@
 +        end
 +      end
 +    end
-+    play_directed(records, base, 200);
++    if (host) begin
++      sort_by_start(records, base);
++      load_page(0, records);
++      lanes.wait_drained();
++      start_run(0);
++      expect_records(records);
++      host_window(4'hF, cycle_at(base) - 60, ROUND * ROUNDS, 1'b1);
++      wait_until_cycle(cycle_at(base + 24'(ROUND * ROUNDS)) + 100);
++      stop_run();
++      collect_replies("envelope reads at the bandwidth rule");
++    end else begin
++      play_directed(records, base, 200);
++    end
 +    check_window("step-0 cuts at the bandwidth rule");
 +    expect_errors(16'h0, "ERROR after step-0 cuts at the bandwidth rule");
 +    end_test();
@@ -602,6 +616,134 @@
 +    end_test();
 +  endtask
 +
++  // Tags count every command of a channel in four bits, dropped ones too,
++  // so after thirteen or more QUEUE_DROPs a live command can carry the tag of
++  // a gate being cut. First the cutting gate itself has the cut gate's tag,
++  // four phases of the cut. Then a command pushed in the fetch's start cycle
++  // has it, at eight phases of the cut gate, and the cut gate's word that
++  // reaches the channel at its start is live for that command. The cutting
++  // gates must play their own words.
++  task automatic test_tag_alias_cut();
++    localparam int STAGGER = 40;
++    logic [63:0] records[$];
++    logic [63:0] played[$];
++    logic [23:0] base;
++    logic [23:0] at;
++    int          n = 0;
++
++    begin_test("limits_tag_alias_cut");
++    fresh_state();
++    base = schedule_base(1200);
++    for (int v = 0; v < 4; v++, n++) begin
++      int c = (n % PARTS) * CPP + 1 + n / PARTS;
++      at = base + 24'(STAGGER * n);
++      played.push_back(make_record(at, c, 47, 1, 0, n, c, 1'b1, 1'b1, 1'b1));
++      played.push_back(make_record(at + 24'd1, c, 0, 8, 0, c, n, 1'b1, 1'b1, 1'b0));
++      records.push_back(played[played.size() - 2]);
++      records.push_back(played[played.size() - 1]);
++      for (int k = 0; k < 15; k++)
++        records.push_back(make_record(at + 24'(2 + k), c, 20, 4, 0, k, k, 1'b1, 1'b1, 1'b1));
++      played.push_back(make_record(at + 24'(41 + v), c, 8 + 8 * (v % 3), 8, 0, n + 1, c,
++                                   1'b1, 1'b0, 1'b0));
++      records.push_back(played[played.size() - 1]);
++    end
++    for (int g = 0; g < 8; g++, n++) begin
++      int c = (n % PARTS) * CPP + 1 + n / PARTS;
++      at = base + 24'(STAGGER * 4 + 2 * STAGGER * g + 60);
++      played.push_back(make_record(at - 24'(44 + g), c, 32, 8, 0, g, c, 1'b1, 1'b1, 1'b1));
++      played.push_back(make_record(at, c, 8, 8, 0, c, g, 1'b1, 1'b0, 1'b0));
++      played.push_back(make_record(at + 24'd10, c, 16, 8, 0, g + 1, c, 1'b1, 1'b0, 1'b0));
++      records.push_back(played[played.size() - 3]);
++      records.push_back(played[played.size() - 2]);
++      records.push_back(played[played.size() - 1]);
++      for (int k = 0; k < 13; k++)
++        records.push_back(make_record(at + 24'(11 + 2 * k), c, 20, 4, 0, k, k, 1'b1, 1'b1, 1'b1));
++      played.push_back(make_record(at + 24'd40, c, 24, 8, 0, g + 2, c, 1'b1, 1'b0, 1'b0));
++      records.push_back(played[played.size() - 1]);
++    end
++    sort_by_start(records, base);
++    load_page(0, records);
++    lanes.wait_drained();
++    start_run(0);
++    expect_records(played);
++    wait_until_cycle(cycle_at(at) + 300);
++    stop_run();
++    check_window("cuts whose tags alias a live command");
++    expect_errors((16'h1 << ERR_SPACING) | (16'h1 << ERR_QUEUE_DROP),
++                  "ERROR after cuts whose tags alias a live command");
++    end_test();
++  endtask
++
++  // A playing step-0 gate cut by start-now records in quick succession,
++  // which take back credits while the returns of the earlier starts are
++  // still due. Each start-now record follows a one-word gate in another
++  // partition whose dispatch times it. The cut gate and every start-now
++  // gate but the last have envelopes of zeros, so the pins show zero
++  // whichever cycle they start in, and the last is placed by its samples.
++  // The last trial adds two on-time starts two cycles apart ahead of two
++  // start-now ones.
++  task automatic test_cut_late();
++    localparam int ZERO  = 48;
++    localparam int TRIAL = 160;
++    // dispatch offsets of the start-now records, trial 0 rightmost
++    localparam logic [4:0][2:0][3:0] PUSHES = {{4'd0, 4'd2, 4'd0}, {4'd8, 4'd5, 4'd0},
++                                               {4'd7, 4'd4, 4'd0}, {4'd4, 4'd2, 4'd0},
++                                               {4'd5, 4'd3, 4'd0}};
++    logic [63:0] records[$];
++    logic [63:0] ontime[$];
++    logic [63:0] last[$];
++    logic [23:0] base;
++    logic [23:0] past;
++    longint      earliest = -1;
++
++    begin_test("limits_cut_late");
++    fresh_state();
++    for (int a = ZERO; a < ZERO + 8; a++) env_write(a, 4'hF, '0);
++    base = schedule_base(1200);
++    past = base - 24'd600;
++    for (int t = 0; t < 5; t++) begin
++      int          c     = (t % 3) * CPP + 2;
++      int          lates = (t == 4) ? 2 : 3;
++      logic [23:0] first = base + 24'(TRIAL * t);
++      logic [23:0] push  = first + 24'd34;
++      records.push_back(make_record(first, c, ZERO, 8, 0, t, c, 1'b1, 1'b1, 1'b1));
++      ontime.push_back(records[records.size() - 1]);
++      if (t == 4) begin
++        records.push_back(make_record(first + 24'd38, c, ZERO, 8, 0, t, c, 1'b0, 1'b0, 1'b0));
++        records.push_back(make_record(first + 24'd40, c, ZERO, 8, 0, t, c, 1'b0, 1'b0, 1'b0));
++        ontime.push_back(records[records.size() - 2]);
++        ontime.push_back(records[records.size() - 1]);
++        push = first + 24'd40;
++      end
++      for (int k = 0; k < lates; k++) begin
++        logic [23:0] paced = push + 24'(PUSHES[t][k]);
++        records.push_back(make_record(paced + 24'd40, 3 * CPP + k, 47, 1, 0, k, t, 1'b1, 1'b1, 1'b1));
++        ontime.push_back(records[records.size() - 1]);
++        if (k < lates - 1) begin
++          records.push_back(make_record(past, c, ZERO, 8, 0, k, t, 1'b0, 1'b0, 1'b0));
++        end else begin
++          records.push_back(make_record(past, c, 8 * t, 8, 0, k + t, t + 7, 1'b1, 1'b1, 1'b1));
++          last.push_back(records[records.size() - 1]);
++        end
++      end
++    end
++    load_page(0, records);
++    lanes.wait_drained();
++    if (cycle_at(base) - cycle < 300) fail("start-now page loaded too late for its first start");
++    start_run(0);
++    expect_records(ontime);
++    expect_records(last, 1'b1, 2, cycle_at(base));
++    wait_until_cycle(cycle_at(base + 24'(5 * TRIAL)) + 200);
++    stop_run();
++    check_window("step-0 gates cut by start-now records");
++    foreach (monitor.late_events[i])
++      if (monitor.late_events[i].group == 2 && monitor.late_events[i].placed < 0)
++        fail($sformatf("start-now gate on channel %0d never seen", monitor.late_events[i].channel));
++    expect_errors((16'h1 << ERR_LATE) | (16'h1 << ERR_SPACING),
++                  "ERROR after cuts by start-now records");
++    end_test();
++  endtask
++
    task automatic run_limits();
      prepare_playback();
      test_tag_reuse();
@@ -612,5 +754,13 @@
 +    test_cut_host();
 +    test_cut_reset();
 +    test_cut_ahead();
++    test_cut_late();
++
++    // Cases of open review findings, which fail on the 1.3 RTL. A run with
++    // +skip_open leaves them out, to measure coverage and mutants.
++    if (!$test$plusargs("skip_open")) begin
++      test_tag_alias_cut();
++      test_cut_at_rule(1'b1);
++    end
      test_bursts();
    endtask
