@@ -216,5 +216,6 @@ include mk/eco_buffers.mk
 include mk/spare.mk
 include mk/metal.mk
 include mk/cut.mk
+include mk/cut_bench.mk
 include mk/spare_edits.mk
 include mk/spare_report.mk

@@ -1,0 +1,67 @@
+# ==========================================================================
+# cut_bench.mk -- step-0 cut cases on the 1.2 RTL and the 1.3 RTL
+# ==========================================================================
+
+# The run 'limits' of the 1.3 bench goes onto a copy of the 1.2 RTL and onto
+# the patched copy. On the 1.2 RTL it must fail with UNDERRUN from
+# limits_cut_step0, and every step-0 cut case must fail. On the patched RTL
+# every case must pass except those of open review findings, which must
+# fail until the RTL is fixed. The credit checks read signals that only the
+# 1.3 fetch has, so the 1.2 copy is built without them.
+CUT_BENCH_DIR   := $(BUILD)/cut/bench
+CUT_RTL_PATCHES := $(filter-out eco/bench_%,$(CUT_PATCHES))
+CUT_TB_PATCHES  := $(filter eco/bench_%,$(CUT_PATCHES))
+CUT_BENCH_RUN   := +test=limits +period_ns=0.6779
+CUT_BENCH_NEW   := limits_cut_step0 limits_cut_of_cut limits_cut_at_rule limits_cut_host \
+                   limits_cut_reset limits_cut_ahead limits_cut_late
+CUT_BENCH_OPEN  := limits_tag_alias_cut limits_cut_rule_host
+
+.PHONY: cut-bench
+
+define cut_bench_copy
+$(CUT_BENCH_DIR)/$(1).log: $(ECO_BENCH_RTL) $(wildcard tb/*.sv tb/*.svh) $(2) \
+                           $(wildcard tests/cases/bursts/*.txt) sim/kit_cells.sv
+	@rm -rf $(CUT_BENCH_DIR)/$(1)
+	@mkdir -p $(CUT_BENCH_DIR)/$(1)
+	@cp -r rtl tb $(CUT_BENCH_DIR)/$(1)/
+	@for patch in $(2); do \
+	    patch -s -p1 --fuzz=0 -d $(CUT_BENCH_DIR)/$(1) < $$$$patch || exit 1; \
+	done
+	@echo "bench run limits on the $(3)"
+	@$(LIMITED) $(SIM_RUN) -I $(CUT_BENCH_DIR)/$(1)/tb $(addprefix $(CUT_BENCH_DIR)/$(1)/,$(ECO_BENCH_RTL)) \
+	    $(ECO_BENCH_MODELS) $(addprefix $(CUT_BENCH_DIR)/$(1)/,$(4)) \
+	    $(SIM_TOP) bseq_tb $(CUT_BENCH_RUN) > $$@.part 2>&1; true
+	@mv $$@.part $$@
+	@grep -E "^SUMMARY|^FIGURE" $$@ || true
+endef
+
+$(eval $(call cut_bench_copy,old,$(CUT_TB_PATCHES) $(ECO_RTL_PATCHES),1.2 RTL,$(ECO_BENCH_TB)))
+$(eval $(call cut_bench_copy,patched,$(CUT_TB_PATCHES) $(CUT_RTL_PATCHES),patched RTL,$(filter-out tb/bseq_tb.sv,$(ECO_BENCH_TB)) $(CUT_BENCH) tb/bseq_tb.sv))
+
+# A case counts by its SUMMARY line, so that a run cut short by the
+# watchdog or a crash fails here too.
+cut-bench: $(CUT_BENCH_DIR)/old.log $(CUT_BENCH_DIR)/patched.log
+	@status=0; \
+	grep -q "ERROR \[limits_cut_step0\] .*ERROR shows .*UNDERRUN" $(CUT_BENCH_DIR)/old.log \
+	    || { echo "cut-bench: limits_cut_step0 shows no UNDERRUN on the 1.2 RTL"; status=1; }; \
+	for name in $(CUT_BENCH_NEW) $(CUT_BENCH_OPEN); do \
+	    grep -qE "^SUMMARY $$name +FAIL" $(CUT_BENCH_DIR)/old.log \
+	        || { echo "cut-bench: $$name does not fail on the 1.2 RTL"; status=1; }; \
+	done; \
+	for name in $(CUT_BENCH_OPEN); do \
+	    grep -qE "^SUMMARY $$name +FAIL" $(CUT_BENCH_DIR)/patched.log \
+	        || { echo "cut-bench: open case $$name does not fail on the patched RTL"; status=1; }; \
+	done; \
+	grep -q "^SUMMARY" $(CUT_BENCH_DIR)/patched.log \
+	    || { echo "cut-bench: limits ended without a summary on the patched RTL"; status=1; }; \
+	for name in $$(sed -n 's/^SUMMARY \([a-z0-9_]*\) .*/\1/p' $(CUT_BENCH_DIR)/patched.log); do \
+	    case " $(CUT_BENCH_OPEN) " in *" $$name "*) continue;; esac; \
+	    grep -qE "^SUMMARY $$name +PASS" $(CUT_BENCH_DIR)/patched.log \
+	        || { echo "cut-bench: $$name fails on the patched RTL"; status=1; }; \
+	done; \
+	for name in $(CUT_BENCH_NEW); do \
+	    grep -qE "^SUMMARY $$name " $(CUT_BENCH_DIR)/patched.log \
+	        || { echo "cut-bench: $$name did not run on the patched RTL"; status=1; }; \
+	done; \
+	test $$status -eq 0 && echo "cut-bench: PASS (1.2 RTL fails, patched RTL passes but for $(words $(CUT_BENCH_OPEN)) open cases)"; \
+	exit $$status
