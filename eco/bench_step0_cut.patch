@@ -327,7 +327,7 @@
 +);
 --- a/tb/tests_limits.svh
 +++ b/tb/tests_limits.svh
-@@ -80,9 +80,436 @@
+@@ -80,9 +80,439 @@
      end_test();
    endtask
  
@@ -580,12 +580,15 @@
 +  endtask
 +
 +  // Heads whose words were fetched ahead, before their start. A step-0 head
-+  // cuts a step-1 gate whose last word is still queued, so one word of the
-+  // head is kept and the other is read after its start. Then a step-1 head
++  // cuts a step-1 gate whose last word is still queued or whose credit
++  // comes back in the fetch's start cycle, so one word of the head is kept
++  // and the next can be read in that cycle. The head has eight words, so a
++  // credit too many at its start overfills the FIFO. Then a step-1 head
 +  // fetched ahead after a one-word gate is cut by a step-0 gate while a
 +  // word kept at its own start is still queued.
 +  task automatic test_cut_ahead();
-+    localparam int TRIALS = 24;
++    localparam int TRIALS = 28;
++    localparam int KEPT   = 16;
 +    localparam int TRIAL  = 140;
 +    logic [63:0] records[$];
 +    logic [23:0] base;
@@ -596,11 +599,11 @@
 +    for (int n = 0; n < TRIALS; n++) begin
 +      int          lane  = n % (2 * PARTS);
 +      int          c     = (lane / 2) * CPP + 4 * (lane % 2) + (n / 8) % 3;
-+      int          d     = n % 12;
++      int          d     = (n < KEPT) ? n : n - KEPT;
 +      logic [23:0] first = base + 24'(TRIAL * (n / (2 * PARTS)) + 3 * (lane % 2));
-+      if (n < TRIALS / 2) begin
-+        records.push_back(make_record(first, c, 8 * (d % 5), 3, 1, d, c, 1'b1, 1'b1, 1'b1));
-+        records.push_back(make_record(first + 24'(20 + d), c, 40 + d % 6, 3, 0, c, d,
++      if (n < KEPT) begin
++        records.push_back(make_record(first, c, 40 + d % 6, 3, 1, d, c, 1'b1, 1'b1, 1'b1));
++        records.push_back(make_record(first + 24'(20 + d), c, 8 * (d % 5), 8, 0, c, d,
 +                                      1'b1, 1'b0, 1'b0));
 +      end else begin
 +        records.push_back(make_record(first, c, 47 - d, 1, 0, d, c, 1'b1, 1'b1, 1'b1));
