@@ -26,13 +26,14 @@
      $display("%0t ERROR [%s] %s", $time, test_name, message);
 --- a/tb/credit_checks.sv
 +++ b/tb/credit_checks.sv
-@@ -0,0 +1,298 @@
+@@ -0,0 +1,299 @@
 +// ============================================================================
 +// credit_checks.sv -- continuation credit and stale count assertions
 +// ============================================================================
 +
-+// Channel state as sampled in the middle of each cycle. The fetch's checker
-+// reads it at the next rising edge, so that neither side races the other.
++// Channel state of each cycle, sampled at the rising edge that ends it. The
++// fetch's checker samples its own at the same edge and judges both at the
++// falling edge after it, so that neither side races the other.
 +package credit_state_pkg;
 +
 +  import bseq_tb_pkg::PARTS;
@@ -100,7 +101,7 @@
 +    reported++;
 +  endfunction
 +
-+  always @(negedge clk) begin
++  always @(posedge clk) begin
 +    if (part >= 0) begin
 +      channel_view[part][index].in_reset      = (rst !== 1'b0);
 +      channel_view[part][index].queued        = {fifo_valid[1] === 1'b1, fifo_valid[0] === 1'b1};
@@ -189,7 +190,7 @@
 +
 +  // Words on their way are those in the three read stages and at the
 +  // fetch's output register, and the one at the channel's input.
-+  always @(negedge clk) begin
++  always @(posedge clk) begin
 +    known = (reset === 1'b0) && !$isunknown({credits, stale, credit_q, started});
 +    for (int c = 0; c < CPP; c++) begin
 +      held[c]      = int'(credits[c]);
@@ -212,7 +213,7 @@
 +    end
 +  end
 +
-+  always @(posedge clk) begin
++  always @(negedge clk) begin
 +    bit channels_out;
 +    channels_out = 1'b1;
 +    for (int c = 0; c < CPP; c++)
