@@ -7,6 +7,7 @@ CUT_ECO_SRC     := $(CUT_ECO_DIR)/src
 CUT_ECO_TOP     := $(CUT_ECO_DIR)/bseq_top
 CUT_ECO_DESIGN  := designs/bseq_top_cut.json
 CUT_PATCHES     := $(ECO_PATCHES) eco/step0_cut.patch eco/bench_step0_cut.patch
+CUT_BENCH       := tb/credit_checks.sv
 CUT_ECO_RTL     := $(if $(wildcard $(CUT_ECO_DESIGN)),$(shell $(PYTHON) scripts/design_files.py $(CUT_ECO_DESIGN)))
 
 # The 1.2 databases and partition views are named by absolute path, so that
@@ -53,10 +54,10 @@ $(CUT_ECO_SRC)/patches.txt: $(CUT_ECO_DIR)/keys/src.key
 cut-eco-design: $(CUT_ECO_DESIGN)
 
 $(CUT_ECO_DESIGN): designs/bseq_top.json scripts/eco_design.py
-	@$(PYTHON) scripts/eco_design.py designs/bseq_top.json $@ --root $(CUT_ECO_SRC) --data $(ECO_DATA)
+	@$(PYTHON) scripts/eco_design.py designs/bseq_top.json $@ --root $(CUT_ECO_SRC) --data $(ECO_DATA) --bench $(CUT_BENCH)
 
 cut-eco-design-check:
-	@$(PYTHON) scripts/eco_design.py designs/bseq_top.json $(CUT_ECO_DESIGN) --root $(CUT_ECO_SRC) --data $(ECO_DATA) --check
+	@$(PYTHON) scripts/eco_design.py designs/bseq_top.json $(CUT_ECO_DESIGN) --root $(CUT_ECO_SRC) --data $(ECO_DATA) --bench $(CUT_BENCH) --check
 
 # --------------------------------------------------------------------------
 # Synthesis of the patched top
