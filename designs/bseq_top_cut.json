@@ -85,7 +85,6 @@
       "build/cut_eco/src/tb/lane_driver.sv",
       "build/cut_eco/src/tb/reply_sink.sv",
       "build/cut_eco/src/tb/dac_monitor.sv",
-      "build/cut_eco/src/tb/credit_checks.sv",
       "build/cut_eco/src/tb/bseq_tb.sv"
     ],
     "inc": [

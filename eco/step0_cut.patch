@@ -113,7 +113,7 @@
    always_ff @(posedge clk) begin
      if (reset) begin
        for (int c = 0; c < CPP; c++) begin
-@@ -384,12 +442,12 @@
+@@ -384,18 +442,29 @@
      end else begin
        for (int c = 0; c < CPP; c++) begin
          for (int d = 0; d < CPP; d++) begin
@@ -132,7 +132,24 @@
            end
          end
        end
-@@ -407,6 +465,7 @@
+     end
+   end
+ 
++  // due never wraps, and never holds fewer words than the credits in use
++  always_ff @(posedge clk) begin
++    if (!reset) begin
++      for (int c = 0; c < CPP; c++) begin
++        assert (!(sent[c] && !credit_q[c] && (due[c] == 4'hf)));
++        assert (!(credit_q[c] && !sent[c] && (due[c] == 4'h0)));
++        assert (due[c] >= 4'(2'(ENV_FIFO_DEPTH) - credits[c]));
++      end
++    end
++  end
++
+   // ==========================================================================
+   // RAM access
+   // ==========================================================================
+@@ -407,6 +476,7 @@
                 && (host_slot || (!host_head.read && !first_pending && !continue_any));
      first_go    = first_pending && !host_go;
      continue_go = continue_any && !host_go && !first_pending;

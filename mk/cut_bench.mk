@@ -3,18 +3,19 @@
 # ==========================================================================
 
 # The run 'limits' of the 1.3 bench goes onto a copy of the 1.2 RTL and onto
-# the patched copy. On the 1.2 RTL it must fail with UNDERRUN from
-# limits_cut_step0, and every step-0 cut case must fail. On the patched RTL
-# every case must pass except those of open review findings, which must
-# fail until the RTL is fixed. The credit checks read signals that only the
-# 1.3 fetch has, so the 1.2 copy is built without them.
+# the patched copy, with the case of the open review finding (+open). On the
+# 1.2 RTL it must fail with UNDERRUN from limits_cut_step0, and every step-0
+# cut case must fail. On the patched RTL every case must pass but the open
+# one, which must fail until the RTL is fixed. The credit checks read
+# signals that only the 1.3 fetch has, so the 1.2 copy is built without
+# them.
 CUT_BENCH_DIR   := $(BUILD)/cut/bench
 CUT_RTL_PATCHES := $(filter-out eco/bench_%,$(CUT_PATCHES))
 CUT_TB_PATCHES  := $(filter eco/bench_%,$(CUT_PATCHES))
-CUT_BENCH_RUN   := +test=limits +period_ns=0.6779
+CUT_BENCH_RUN   := +test=limits +open +period_ns=0.6779
 CUT_BENCH_NEW   := limits_cut_step0 limits_cut_of_cut limits_cut_at_rule limits_cut_host \
-                   limits_cut_reset limits_cut_ahead limits_cut_late
-CUT_BENCH_OPEN  := limits_tag_alias_cut limits_cut_rule_host
+                   limits_cut_reset limits_cut_ahead limits_cut_late limits_cut_rule_host
+CUT_BENCH_OPEN  := limits_tag_alias_cut
 
 .PHONY: cut-bench
 
@@ -64,4 +65,28 @@ cut-bench: $(CUT_BENCH_DIR)/old.log $(CUT_BENCH_DIR)/patched.log
 	        || { echo "cut-bench: $$name did not run on the patched RTL"; status=1; }; \
 	done; \
 	test $$status -eq 0 && echo "cut-bench: PASS (1.2 RTL fails, patched RTL passes but for $(words $(CUT_BENCH_OPEN)) open cases)"; \
+	exit $$status
+
+# --------------------------------------------------------------------------
+# Credit checks in every run
+# --------------------------------------------------------------------------
+
+# Sign-off's bench may not reach into the design, so the checks that bind
+# to the fetch and the channels run here, in each of the twelve runs of the
+# 1.3 bench on the patched RTL. Every run must pass.
+CUT_CHECK_RUNS := $(shell $(PYTHON) -c "import json; print(' '.join(a.split('=')[1] for a in json.load(open('designs/bseq_top.json'))['bench']['plusargs']))")
+
+.PHONY: cut-bench-checks
+
+cut-bench-checks: $(CUT_BENCH_DIR)/patched.log
+	@status=0; \
+	for run in $(CUT_CHECK_RUNS); do \
+	    $(LIMITED) $(SIM_RUN) -I $(CUT_BENCH_DIR)/patched/tb $(addprefix $(CUT_BENCH_DIR)/patched/,$(ECO_BENCH_RTL)) \
+	        $(ECO_BENCH_MODELS) $(addprefix $(CUT_BENCH_DIR)/patched/,$(filter-out tb/bseq_tb.sv,$(ECO_BENCH_TB)) $(CUT_BENCH) tb/bseq_tb.sv) \
+	        $(SIM_TOP) bseq_tb +test=$$run +period_ns=0.6779 > $(CUT_BENCH_DIR)/checks_$$run.log 2>&1; \
+	    result="$$(grep -E '^BENCH (PASS|FAIL)' $(CUT_BENCH_DIR)/checks_$$run.log | tail -1)"; \
+	    peak="$$(sed -n 's/^FIGURE stale_max //p' $(CUT_BENCH_DIR)/checks_$$run.log | tail -1)"; \
+	    echo "cut-bench-checks: $$run $${result:-no verdict}, largest stale $${peak:-none}"; \
+	    test "$$result" = "BENCH PASS" || status=1; \
+	done; \
 	exit $$status

@@ -7,6 +7,8 @@ CUT_ECO_SRC     := $(CUT_ECO_DIR)/src
 CUT_ECO_TOP     := $(CUT_ECO_DIR)/bseq_top
 CUT_ECO_DESIGN  := designs/bseq_top_cut.json
 CUT_PATCHES     := $(ECO_PATCHES) eco/step0_cut.patch eco/bench_step0_cut.patch
+# Bound into the design, which sign-off's bench may not do, so only the
+# project's own runs take it (mk/cut_bench.mk)
 CUT_BENCH       := tb/credit_checks.sv
 CUT_ECO_RTL     := $(if $(wildcard $(CUT_ECO_DESIGN)),$(shell $(PYTHON) scripts/design_files.py $(CUT_ECO_DESIGN)))
 
@@ -54,10 +56,10 @@ $(CUT_ECO_SRC)/patches.txt: $(CUT_ECO_DIR)/keys/src.key
 cut-eco-design: $(CUT_ECO_DESIGN)
 
 $(CUT_ECO_DESIGN): designs/bseq_top.json scripts/eco_design.py
-	@$(PYTHON) scripts/eco_design.py designs/bseq_top.json $@ --root $(CUT_ECO_SRC) --data $(ECO_DATA) --bench $(CUT_BENCH)
+	@$(PYTHON) scripts/eco_design.py designs/bseq_top.json $@ --root $(CUT_ECO_SRC) --data $(ECO_DATA)
 
 cut-eco-design-check:
-	@$(PYTHON) scripts/eco_design.py designs/bseq_top.json $(CUT_ECO_DESIGN) --root $(CUT_ECO_SRC) --data $(ECO_DATA) --bench $(CUT_BENCH) --check
+	@$(PYTHON) scripts/eco_design.py designs/bseq_top.json $(CUT_ECO_DESIGN) --root $(CUT_ECO_SRC) --data $(ECO_DATA) --check
 
 # --------------------------------------------------------------------------
 # Synthesis of the patched top
