@@ -410,17 +410,18 @@ leave room for six more cycles of credit latency than the design has. At the
 20-cycle spacing of starts ``stale`` stays at 3 or below, and closer starts,
 which set SPACING, reached 5 in the checks of ``runs/cut_bench.rst``.
 
-A start that takes back credits without a word fetched ahead makes its
-gate the oldest of the partition, where a start otherwise makes it the
-youngest, and sets a register ``urgent``. The channel's next read clears
-``urgent`` and makes the gate the youngest, as any start does. The fetch
-serves the oldest started gate first, so the first continuation word of a
-cutting gate is read within the host slot and the first-word reads. Without
-this order a step-0 cut at the bandwidth rule, with a host read in every
-host slot, read that word six cycles after the start and underran by one
-cycle (``runs/cut_bench.rst``). The order lives in the age registers, so the
-arbiter's logic is that of 1.1, and schedules without cuts are served as in
-1.1. Releases 1.0 to 1.2 keep the counts of 1.1 and the step-1 rule for
+A start with no word fetched ahead (``unfetched``: a cut of a gate whose
+words are still being read, or a command that came too late to be fetched
+ahead) makes its gate the oldest of the partition, where a start otherwise
+makes it the youngest, and sets a register ``urgent``. The channel's next
+read clears ``urgent`` and makes the gate the youngest, as any start does.
+The fetch serves the oldest started gate first, so the first continuation
+word of a cutting gate is read within the host slot and the first-word
+reads. Without this order a step-0 cut at the bandwidth rule, with a host
+read in every host slot, read that word six cycles after the start and
+underran by one cycle (``runs/cut_bench.rst``). The order lives in the age
+registers, so the arbiter's logic is that of 1.1, and starts fetched ahead
+are ordered as in 1.1. Releases 1.0 to 1.2 keep the counts of 1.1 and the step-1 rule for
 cutting gates.
 
 7 Floorplan

@@ -8,7 +8,7 @@
 +  logic [CPP-1:0][3:0]  stale;
 +  logic [CPP-1:0][1:0]  kept;
 +  logic [CPP-1:0]       returned;
-+  logic [CPP-1:0]       cutting;
++  logic [CPP-1:0]       unfetched;
 +  logic [CPP-1:0]       urgent;
 +  logic [CPP-1:0]       served;
 +  logic [CPP-1:0]       moved;
@@ -41,11 +41,11 @@
 +      kept[c] = ahead[c] ? waiting_gate[c][waiting_head[c]].left[1:0] - words_left[c][1:0] : 2'd0;
 +    end
 +
-+    // A start that takes back credits had no word fetched ahead and needs
-+    // its first one seven cycles later. Its gate is urgent until that word
-+    // is read.
++    // A start with no word fetched ahead, a cut or a late command, needs its
++    // first one seven cycles later. Its gate is urgent until that word is
++    // read.
 +    for (int c = 0; c < CPP; c++) begin
-+      cutting[c] = started[c] && !ahead[c] && ((credits[c] != 2'(ENV_FIFO_DEPTH)) || sent[c]);
++      unfetched[c] = started[c] && !ahead[c];
 +      served[c]  = urgent[c] && sent[c] && !started[c];
 +      moved[c]   = started[c] || served[c];
 +    end
@@ -87,7 +87,7 @@
 -        credits[c] <= credits[c] - 2'(continue_go && pick[c]) + 2'(credit_q[c]);
 +        credits[c] <= sent[c] ? credits_sent[c] : credits_idle[c];
 +        due[c]     <= sent[c] ? due_sent[c] : due_idle[c];
-+        urgent[c]  <= started[c] ? cutting[c] : (urgent[c] && !sent[c]);
++        urgent[c]  <= started[c] ? unfetched[c] : (urgent[c] && !sent[c]);
          waiting_count[c] <= waiting_count[c] + 2'(push[c]) - 2'(started[c]);
          waiting_head[c]  <= waiting_head[c] ^ started[c];
          for (int i = 0; i < 2; i++) begin
@@ -106,10 +106,10 @@
  
 -  // A channel whose gate starts becomes the youngest. Channels that start in
 -  // one cycle are ordered by index.
-+  // A channel whose gate starts becomes the youngest. One whose start cuts a
-+  // gate still being fetched becomes the oldest instead, until its first
-+  // word is read, when it becomes the youngest. Channels that move in one
-+  // cycle are ordered by that, then by index.
++  // A channel whose gate starts becomes the youngest. One whose start had no
++  // word fetched ahead becomes the oldest instead, until its first word is
++  // read, when it becomes the youngest. Channels that move in one cycle are
++  // ordered by that, then by index.
    always_ff @(posedge clk) begin
      if (reset) begin
        for (int c = 0; c < CPP; c++) begin
@@ -124,11 +124,11 @@
 -          end else if (started[d]) begin
 -            older[c][d] <= (c != d);
 +          if (moved[c] && moved[d]) begin
-+            older[c][d] <= (cutting[c] != cutting[d]) ? cutting[c] : (c < d);
++            older[c][d] <= (unfetched[c] != unfetched[d]) ? unfetched[c] : (c < d);
 +          end else if (moved[c]) begin
-+            older[c][d] <= cutting[c] && (c != d);
++            older[c][d] <= unfetched[c] && (c != d);
 +          end else if (moved[d]) begin
-+            older[c][d] <= (c != d) && !cutting[d];
++            older[c][d] <= (c != d) && !unfetched[d];
            end
          end
        end
