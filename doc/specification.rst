@@ -414,7 +414,12 @@ A start with no word fetched ahead (``unfetched``: a cut of a gate whose
 words are still being read, or a command that came too late to be fetched
 ahead) makes its gate the oldest of the partition, where a start otherwise
 makes it the youngest, and sets a register ``urgent``. The channel's next
-read clears ``urgent`` and makes the gate the youngest, as any start does.
+read clears ``urgent`` and makes the gate the youngest, as any start does,
+and so does the fetch of the next command ahead when the gate has no
+continuation word. Because the urgent gates are then always older than the
+others, that read is known from the ready channels and the age registers
+before the arbiter settles, and the send of the arbiter stays out of the
+age update.
 The fetch serves the oldest started gate first, so the first continuation
 word of a cutting gate is read within the host slot and the first-word
 reads. Without this order a step-0 cut at the bandwidth rule, with a host

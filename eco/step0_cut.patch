@@ -1,6 +1,6 @@
 --- a/rtl/envelope_fetch.sv
 +++ b/rtl/envelope_fetch.sv
-@@ -238,6 +238,20 @@
+@@ -238,6 +238,21 @@
    logic [CPP-1:0][5:0]  words_left;
    logic [CPP-1:0][3:0]  word_tag;
    logic [CPP-1:0][1:0]  credits;
@@ -10,6 +10,7 @@
 +  logic [CPP-1:0]       returned;
 +  logic [CPP-1:0]       unfetched;
 +  logic [CPP-1:0]       urgent;
++  logic [CPP-1:0]       read_first;
 +  logic [CPP-1:0]       served;
 +  logic [CPP-1:0]       moved;
 +
@@ -21,7 +22,7 @@
    gate_t [CPP-1:0][1:0] waiting_gate;
    logic [CPP-1:0][1:0]  waiting_count;
    logic [CPP-1:0]       waiting_head;
-@@ -252,6 +266,7 @@
+@@ -252,6 +267,7 @@
    logic [CPP-1:0]       push;
    logic [CPP-1:0]       ready;
    logic [CPP-1:0]       pick;
@@ -29,7 +30,7 @@
    logic                 continue_any;
    logic                 continue_go;
    logic [2:0]           pick_channel;
-@@ -322,19 +337,60 @@
+@@ -322,19 +338,51 @@
          pick_channel = 3'(c);
        end
      end
@@ -39,15 +40,6 @@
 +    // Credits bound both to two.
 +    for (int c = 0; c < CPP; c++) begin
 +      kept[c] = ahead[c] ? waiting_gate[c][waiting_head[c]].left[1:0] - words_left[c][1:0] : 2'd0;
-+    end
-+
-+    // A start with no word fetched ahead, a cut or a late command, needs its
-+    // first one seven cycles later. Its gate is urgent until that word is
-+    // read.
-+    for (int c = 0; c < CPP; c++) begin
-+      unfetched[c] = started[c] && !ahead[c];
-+      served[c]  = urgent[c] && sent[c] && !started[c];
-+      moved[c]   = started[c] || served[c];
 +    end
 +
 +    // The channel starts its head three cycles after the fetch and then
@@ -87,11 +79,11 @@
 -        credits[c] <= credits[c] - 2'(continue_go && pick[c]) + 2'(credit_q[c]);
 +        credits[c] <= sent[c] ? credits_sent[c] : credits_idle[c];
 +        due[c]     <= sent[c] ? due_sent[c] : due_idle[c];
-+        urgent[c]  <= started[c] ? unfetched[c] : (urgent[c] && !sent[c]);
++        urgent[c]  <= started[c] ? unfetched[c] : (urgent[c] && !served[c]);
          waiting_count[c] <= waiting_count[c] + 2'(push[c]) - 2'(started[c]);
          waiting_head[c]  <= waiting_head[c] ^ started[c];
          for (int i = 0; i < 2; i++) begin
-@@ -351,7 +407,7 @@
+@@ -351,7 +399,7 @@
          end
          if (reload[c] || load_ahead[c]) begin
            words_left[c] <= waiting_gate[c][waiting_head[c]].left;
@@ -100,7 +92,7 @@
            words_left[c] <= words_left[c] - 6'd1;
          end
        end
-@@ -372,8 +428,10 @@
+@@ -372,8 +420,10 @@
      end
    end
  
@@ -113,7 +105,7 @@
    always_ff @(posedge clk) begin
      if (reset) begin
        for (int c = 0; c < CPP; c++) begin
-@@ -384,18 +442,29 @@
+@@ -384,18 +434,30 @@
      end else begin
        for (int c = 0; c < CPP; c++) begin
          for (int d = 0; d < CPP; d++) begin
@@ -142,6 +134,7 @@
 +        assert (!(sent[c] && !credit_q[c] && (due[c] == 4'hf)));
 +        assert (!(credit_q[c] && !sent[c] && (due[c] == 4'h0)));
 +        assert (due[c] >= 4'(2'(ENV_FIFO_DEPTH) - credits[c]));
++        assert (read_first[c] == (urgent[c] && sent[c] && !started[c]));
 +      end
 +    end
 +  end
@@ -149,11 +142,33 @@
    // ==========================================================================
    // RAM access
    // ==========================================================================
-@@ -407,6 +476,7 @@
+@@ -407,6 +469,29 @@
                 && (host_slot || (!host_head.read && !first_pending && !continue_any));
      first_go    = first_pending && !host_go;
      continue_go = continue_any && !host_go && !first_pending;
 +    sent        = {CPP{continue_go}} & pick;
++  end
++
++  // A start with no word fetched ahead, a cut or a late command, needs its
++  // first continuation word seven cycles later. Its gate is urgent, and the
++  // oldest, until that word is read, or until the channel fetches its next
++  // command ahead for want of words. The read is known before the arbiter
++  // settles: the urgent gates are older than every other one, so the first
++  // ready urgent gate reads whenever the fetch reads a continuation word.
++  always_comb begin
++    for (int c = 0; c < CPP; c++) begin
++      logic first_in_line;
++      first_in_line = urgent[c] && !ahead[c] && ready[c];
++      for (int d = 0; d < CPP; d++) begin
++        if ((d != c) && urgent[d] && !ahead[d] && ready[d] && older[d][c]) begin
++          first_in_line = 1'b0;
++        end
++      end
++      unfetched[c]  = started[c] && !ahead[c];
++      read_first[c] = first_in_line && continue_go && !started[c];
++      served[c]     = read_first[c] || (urgent[c] && load_ahead[c]);
++      moved[c]      = started[c] || served[c];
++    end
    end
  
    logic         ram_enable;
