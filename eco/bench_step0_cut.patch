@@ -328,7 +328,7 @@
 +);
 --- a/tb/tests_limits.svh
 +++ b/tb/tests_limits.svh
-@@ -80,9 +80,440 @@
+@@ -80,9 +80,468 @@
      end_test();
    endtask
  
@@ -620,6 +620,33 @@
 +    end_test();
 +  endtask
 +
++  // A one-word gate cuts a step-0 gate whose words are still being read. It
++  // has no continuation word, so its channel fetches the next command ahead
++  // while the cut is still urgent, and the age order must let go of it.
++  task automatic test_cut_short();
++    localparam int TRIALS = 16;
++    localparam int TRIAL  = 120;
++    logic [63:0] records[$];
++    logic [23:0] base;
++
++    begin_test("limits_cut_short");
++    fresh_state();
++    base = schedule_base(1200);
++    for (int n = 0; n < TRIALS; n++) begin
++      int          c     = (n % PARTS) * CPP + (n / PARTS) % CPP;
++      logic [23:0] first = base + 24'(TRIAL * (n / PARTS));
++      records.push_back(make_record(first, c, 8 * (n % 5), 8, 0, n % 8, c, 1'b1, 1'b1, 1'b1));
++      records.push_back(make_record(first + 24'(20 + n % 8), c, 47 - n % 6, 1, 0, c, n % 8,
++                                    1'b1, 1'b0, 1'b0));
++      records.push_back(make_record(first + 24'(48 + n % 8), c, 40 + (n + 3) % 6, 3, 0, (n + 1) % 8, c,
++                                    1'b1, 1'b0, 1'b0));
++    end
++    play_directed(records, base, 200);
++    check_window("one-word cuts followed by heads fetched ahead");
++    expect_errors(16'h0, "ERROR after one-word cuts");
++    end_test();
++  endtask
++
 +  // Tags count every command of a channel in four bits, dropped ones too,
 +  // so after thirteen or more QUEUE_DROPs a live command can carry the tag of
 +  // a gate being cut. First the cutting gate itself has the cut gate's tag,
@@ -758,6 +785,7 @@
 +    test_cut_host();
 +    test_cut_reset();
 +    test_cut_ahead();
++    test_cut_short();
 +    test_cut_late();
 +    test_cut_at_rule(1'b1);
 +

@@ -73,7 +73,8 @@ cut-bench: $(CUT_BENCH_DIR)/old.log $(CUT_BENCH_DIR)/patched.log
 
 # Sign-off's bench may not reach into the design, so the checks that bind
 # to the fetch and the channels run here, in each of the twelve runs of the
-# 1.3 bench on the patched RTL. Every run must pass.
+# 1.3 bench on the patched RTL. Every run must pass, and the simulator must
+# end without a failed assertion, which it marks by its exit status.
 CUT_CHECK_RUNS := $(shell $(PYTHON) -c "import json; print(' '.join(a.split('=')[1] for a in json.load(open('designs/bseq_top.json'))['bench']['plusargs']))")
 
 .PHONY: cut-bench-checks
@@ -84,9 +85,10 @@ cut-bench-checks: $(CUT_BENCH_DIR)/patched.log
 	    $(LIMITED) $(SIM_RUN) -I $(CUT_BENCH_DIR)/patched/tb $(addprefix $(CUT_BENCH_DIR)/patched/,$(ECO_BENCH_RTL)) \
 	        $(ECO_BENCH_MODELS) $(addprefix $(CUT_BENCH_DIR)/patched/,$(filter-out tb/bseq_tb.sv,$(ECO_BENCH_TB)) $(CUT_BENCH) tb/bseq_tb.sv) \
 	        $(SIM_TOP) bseq_tb +test=$$run +period_ns=0.6779 > $(CUT_BENCH_DIR)/checks_$$run.log 2>&1; \
+	    code=$$?; \
 	    result="$$(grep -E '^BENCH (PASS|FAIL)' $(CUT_BENCH_DIR)/checks_$$run.log | tail -1)"; \
 	    peak="$$(sed -n 's/^FIGURE stale_max //p' $(CUT_BENCH_DIR)/checks_$$run.log | tail -1)"; \
-	    echo "cut-bench-checks: $$run $${result:-no verdict}, largest stale $${peak:-none}"; \
-	    test "$$result" = "BENCH PASS" || status=1; \
+	    echo "cut-bench-checks: $$run $${result:-no verdict}, simulator exit $$code, largest stale $${peak:-none}"; \
+	    test "$$result" = "BENCH PASS" -a $$code -eq 0 || status=1; \
 	done; \
 	exit $$status
