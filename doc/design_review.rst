@@ -202,66 +202,68 @@ R26   Step-0 gates starting within a few cycles   serious   The fetch takes a ch
 6 Review of the step-0 cut change
 =================================
 
-The step-0 cut change of release 1.3 (``eco/step0_cut.patch``) was reviewed
-by working its cases in a cycle model of the envelope fetch against a
-channel written from the Marquee-BSEQ Interface Specification, sections 6.4
-and 10. Each finding was then played in the bench of release 1.3 against
-the real channel, and the model's figures were checked against the
-repository's patch, whose ``stale`` has four bits. The findings are listed
-below. A status of Open means that the case named fails on the 1.3 RTL and
-that the RTL or the documents still need the fix. ``make cut-bench`` runs
-every case on the 1.2 and the 1.3 RTL (``runs/cut_bench.rst``).
+The step-0 cut change of release 1.3 was reviewed in the form of
+``rehearsal/cut_metal_1.patch`` (a 3-bit ``stale`` count) by working its
+cases in a cycle model of the envelope fetch against a channel written from
+the Marquee-BSEQ Interface Specification, sections 6.4 and 10. Each finding
+was then played in the bench of release 1.3 against the real channel. The
+release patch (``eco/step0_cut.patch``) keeps the reviewed credit and stale
+sequence with a 4-bit count of due words, and adds the age order of R28.
+The findings are listed below. A status of Open means that the case named
+fails on the 1.3 RTL. ``make cut-bench`` runs every case on the 1.2 and the
+1.3 RTL (``runs/cut_bench.rst``).
 
-====  ==========================================  ========  ==============================================  ========================  ============
+====  ==========================================  ========  ==============================================  ========================  ==============
 ID    Failing case                                Severity  Fix                                             Covered by                Status
-====  ==========================================  ========  ==============================================  ========================  ============
-R27   Tags count every command of a channel in    serious   Keep the 1.2 credit update at a start whose     +test=limits              Open, fails
-      four bits, dropped ones too. After 13 or              head, other pending command or pushed command   (limits_tag_alias_cut),   on 1.3 (7 of
-      more QUEUE_DROPs the cutting gate, or a               carries the tag of the gate playing at the      credit assertions         12 cuts); 1.2
-      command pushed in the fetch's start                   fetch, and in the channel drop every word                                 plays wrong
-      cycle, can carry the tag of the cut gate.             that arrives in its start cycle or the two                                words in all
-      The channel then keeps a word whose                   after it without the new gate's tag. Failing                              12
-      credit the fetch took back, and a word of             both, the Interface Specification must state
-      the cutting gate meets a full FIFO and is             that QUEUE_DROP can cost words of later gates.
-      dropped. The cutting gate plays the cut
-      gate's word and ends with UNDERRUN.
-R28   At the bandwidth rule's edge, with the      serious   Serve started gates with an empty FIFO first,   +test=limits              Open, fails
-      host taking its cycle in four, a step-0               then other started gates oldest first, then     (limits_cut_rule_host,    on 1.3 (4 of
-      gate that cuts a gate still fetching gets             gates fetched ahead, and run the bandwidth      limits_cut_at_rule        32 cuts)
-      its first continuation word a cycle late.             and workload cases again. Otherwise the         without host traffic)
-      It cannot fetch ahead, and after its                  Interface Specification must give the need
-      start it is served after first words, the             time of the first continuation word and the
-      host cycle and every older started gate               margin that a step-0 cut needs.
-      with a credit.
-R29   The largest ``stale`` depends on the        minor     State the channel's word-to-credit latency in   +test=limits              Holds on 1.3,
-      channel's word-to-credit latency, which               section 10 of the Interface Specification.      (limits_cut_late,         largest stale
-      no document states. Start-now records                 Four bits leave 10 counts over the largest      limits_cut_of_cut),       5; the latency
-      cutting a step-0 gate 2 to 5 cycles apart             value seen.                                     stale assertions          is not stated
-      reach 5, and a 2-bit count wraps there.
-R30   A word of the cut gate that reaches the     note      Section 10 of the Interface Specification       +test=limits              Holds on 1.3;
-      channel in its start cycle could be                   should say that such a word is taken if a       (limits_cut_step0 at 16   the sentence
-      queued against the old gate and cost a                slot is free and purged in the next cycle, or   offsets), assertion that  is not in the
-      word of the new one. The channel takes it             dropped.                                        no dead word stays        specification
-      and purges it in the next cycle, before                                                               queued past one cycle
+====  ==========================================  ========  ==============================================  ========================  ==============
+R27   Tags count every command of a channel in    serious   Keep the 1.2 credit update at a start whose     +test=limits +open        Open, a limit
+      four bits, dropped ones too. After 13 or              head, other pending command or pushed command   (limits_tag_alias_cut),   that the
+      more QUEUE_DROPs the cutting gate, or a               carries the tag of the gate playing at the      credit checks of make     Interface
+      command pushed in the fetch's start                   fetch, and in the channel drop every word       cut-bench-checks          Specification
+      cycle, can carry the tag of the cut gate.             that arrives in its start cycle or the two                                states (section
+      The channel then keeps a word whose                   after it without the new gate's tag. Failing                              8, note 1);
+      credit the fetch took back, and a word of             both, the Interface Specification must state                              fails on 1.3
+      the cutting gate meets a full FIFO and is             that QUEUE_DROP can cost words of later gates.                            (7 of 12
+      dropped. The cutting gate plays the cut                                                                                         cuts), 1.2
+      gate's word and ends with UNDERRUN.                                                                                             plays wrong
+                                                                                                                                      words in all
+                                                                                                                                      12
+R28   At the bandwidth rule's edge, with the      serious   A start with no word fetched ahead makes its    +test=limits              Fixed, passes
+      host taking its cycle in four, a step-0               gate the oldest until its first continuation    (limits_cut_rule_host,    on 1.3, fails
+      gate that cuts a gate still fetching gets             word is read (Design Specification, section     limits_cut_short,         on 1.2 (306
+      its first continuation word a cycle late.             6). The review's proposal, empty FIFOs first,   limits_cut_at_rule        samples)
+      It cannot fetch ahead, and after its                  would have changed the arbiter itself.          without host traffic),
+      start it is served after first words, the                                                             RTL assertion on the
+      host cycle and every older started gate                                                               read that ends the
+      with a credit.                                                                                        order
+R29   The largest ``stale`` depends on the        minor     State the channel's word-to-credit latency.     +test=limits              Holds; the
+      channel's word-to-credit latency, which               Sections 10 of the Interface Specification      (limits_cut_late,         latency is
+      no document states. Start-now records                 and 6 of the Design Specification now do, and   limits_cut_of_cut), RTL   stated, the
+      cutting a step-0 gate 2 to 5 cycles apart             the count of due words has four bits.           assertions on ``due``,    largest stale
+      reach 5, and a 2-bit count wraps there.                                                               credit checks             is 5
+R30   A word of the cut gate that reaches the     note      Section 10 of the Interface Specification now   +test=limits              Holds, stated
+      channel in its start cycle could be                   says that such a word is stored in a free       (limits_cut_step0 at 16
+      queued against the old gate and cost a                entry and discarded in the next cycle.          offsets), check that no
+      word of the new one. The channel takes it                                                             dead word stays queued
+      and purges it in the next cycle, before                                                               past one cycle
       the new gate's first word arrives.
-R31   The fetch budget of the Design              minor     Synthesize the 1.3 patch from the spare mix     None (a synthesis         Open
-      Specification, section 11.2, is sized                 again and update section 11.2, and confirm      figure)
-      from a 2-bit candidate with 14 flops per              that the flops map within reach.
-      instance. The 1.3 patch has 28 ``stale``
-      flops per instance against 30 SDFHx1, not
+R31   The fetch budget of the Design              minor     The change was mapped onto the spares in three  None (a mapping figure)   Closed; 1.3
+      Specification, section 11.2, is sized                 forms and missed setup by 561 to 837 ps         ``runs/cut_metal.rst``    is an
+      from a 2-bit candidate with 14 flops per              (``runs/cut_metal.rst``), so release 1.3 is                               all-layer
+      instance. The 1.3 patch has 28 ``stale``              an all-layer change; section 11.6 of the                                  change
+      flops per instance against 30 SDFHx1, not             Design Specification says so.
       twice the count.
-R32   A block-level combinational loop through    note      None needed. ``sent`` is formed in an           Lint of the 1.3 top       Does not
-      ``sent`` and ``continue_any``.                        ``always_comb`` block of its own in the 1.3     (Verilator ``-Wall``),    apply
-                                                            patch, apart from the block that drives         no UNOPTFLAT
-                                                            ``continue_any``.
-R33   Wording. The patch's comments say that      minor     Reword the comments of the patch and sections   None (text)               Open
-      kept words stay in the FIFO and that                  6.4 and 10 of the Interface Specification as
-      stale returns come before the new gate's              listed in the failing case.
-      returns, and neither is guaranteed.
-      Section 6.4 speaks of words on their way
-      where their credits are still out, and of
+R32   A block-level combinational loop through    note      None needed. ``sent`` is formed beside          Lint of the 1.3 top       Does not
+      ``sent`` and ``continue_any``.                        ``continue_go`` in the 1.3 patch, apart from    (Verilator ``-Wall``),    apply
+                                                            the block that drives ``continue_any``.         no warning
+R33   Wording. The patch's comments say that      minor     The comments of the patch and sections 6.4      None (text)               Fixed
+      kept words stay in the FIFO and that                  and 10 of the Interface Specification were
+      stale returns come before the new gate's              reworded: credits still out, read from the
+      returns, and neither is guaranteed.                   cycle after the start on, the old gate's word
+      Section 6.4 speaks of words on their way              of the start cycle, a return that comes
+      where their credits are still out, and of             early only delays a credit.
       a read in the cycle after the start where
       it is read from that cycle on. Section 10
       omits the word of the old gate read in
       the fetch's start cycle, which is dropped.
-====  ==========================================  ========  ==============================================  ========================  ============
+====  ==========================================  ========  ==============================================  ========================  ==============
