@@ -218,6 +218,10 @@ Run  Level  Change                                              Result          
 58   top    Step-0 cuts on spares, reviewed form                -560.9 ps setup on estimates          cut_metal.rst
 59   top    Step-0 cuts on spares, send selects, stand-ins      -697.1 ps setup on estimates          cut_metal.rst
 60   top    Step-0 cuts on spares, fewer gates, one place       -836.9 ps setup on estimates          cut_metal.rst
+61   both   GDS merged twice, top's levels check on a re-merge  Same bytes, levels PASS               gds_repeat.rst
+62   top    make cut-bench, cut-bench-checks on the 1.3 patch   PASS, one open case, stale at most 5  cut_bench.rst
+63   top    Sign-off bench, coverage, mutants of 1.3            PASS, survivors 0, 91, 98             cut_bench.rst
+64   top    Hand mutants of the 1.3 credit and age logic        14 of 15 caught                       cut_bench.rst
 ===  =====  ==================================================  ====================================  =======================
 
 2 Pictures
