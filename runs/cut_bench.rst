@@ -75,8 +75,8 @@ the case reported.
 Case                    Schedule                                    1.2 RTL      1.3 RTL
 ======================  ==========================================  ===========  ===========
 limits_cut_step0        A 3-word step-0 gate cuts an 8-word step-0  FAIL (44),   PASS
-                        gate 20 to 35 cycles after its start, every UNDERRUN
-                        channel of partition 1
+                        gate 20 to 35 cycles after its start, on    UNDERRUN
+                        every channel of partition 1
 limits_cut_of_cut       Step-0 cut of a step-0 cut, starts 1, 2,    FAIL (38)    PASS
                         3, 4, 5, 6 and 8 cycles apart, 4 phases
 limits_cut_at_rule      Six step-0 gates counted in each            FAIL (92)    PASS
