@@ -94,9 +94,9 @@ limits_cut_late         Start-now records cutting a step-0 gate 2   FAIL (23)   
                         to 5 cycles apart (review R29)
 limits_cut_rule_host    limits_cut_at_rule with host reads and      FAIL (80)    PASS
                         writes in every partition (review R28)
-limits_tag_alias_cut    Cuts whose tag repeats a live command after FAIL (74)    FAIL (71),
-                        QUEUE_DROPs, 12 cuts (review R27), only                  open
-                        with +open
+limits_tag_alias_cut    Cuts whose tag repeats a live command       FAIL (74)    FAIL (71),
+                        after QUEUE_DROPs, 12 cuts (review R27),                 open
+                        only with +open
 ======================  ==========================================  ===========  ===========
 
 The other seven tests of ``limits`` pass on both copies.
