@@ -93,14 +93,15 @@ CUT_ECO_PREFIX := cut
 
 $(CUT_ECO_TOP)/keys/cones.key: $(CUT_ECO_TOP)/synth/bseq_top.v $(CUT_ECO_START).v FORCE
 	@$(KEY) $@ --files $(CUT_ECO_TOP)/synth/bseq_top.v $(CUT_ECO_START).v $(CUT_ECO_LEFS) $(ECO_LIBERTY) \
-	    scripts/drop_spares.py scripts/eco_cones.py --settings "prefix=$(CUT_ECO_PREFIX)"
+	    scripts/drop_spares.py scripts/eco_cones.py --settings "prefix=$(CUT_ECO_PREFIX)" "cones=--prove-wide"
 
 $(CUT_ECO_TOP)/edit/cones.tcl: $(CUT_ECO_TOP)/keys/cones.key
 	@mkdir -p $(@D)
 	@echo "changed cones of the bseq_top of release 1.3"
 	@$(PYTHON) scripts/drop_spares.py $(CUT_ECO_START).v -o $(@D)/layout.v
 	@$(PYTHON) scripts/eco_cones.py --layout $(@D)/layout.v --new $(CUT_ECO_TOP)/synth/bseq_top.v \
-	    --lef $(CUT_ECO_LEFS) --liberty $(ECO_LIBERTY) --prefix $(CUT_ECO_PREFIX) --tcl $@.part --report $(@D)/cones.rpt
+	    --lef $(CUT_ECO_LEFS) --liberty $(ECO_LIBERTY) --prefix $(CUT_ECO_PREFIX) --prove-wide \
+	    --tcl $@.part --report $(@D)/cones.rpt
 	@mv $@.part $@
 
 # --------------------------------------------------------------------------

@@ -9,9 +9,13 @@ the layout."""
 import argparse
 import gzip
 import hashlib
+import itertools
 import re
+import subprocess
 import sys
+import tempfile
 from collections import Counter, defaultdict
+from pathlib import Path
 
 import numpy
 
@@ -508,6 +512,106 @@ class Patch:
         return net
 
 
+class WidePatch(Patch):
+    """Patch that also reuses a layout net whose cone is too wide for the
+    exhaustive compare, once the two cones are proved equal by ABC's
+    combinational equivalence check."""
+
+    gate_budget = 20000
+
+    def __init__(self, *args, functions, directions, folder):
+        super().__init__(*args)
+        self.functions = functions
+        self.directions = directions
+        self.folder = Path(folder)
+        self.inputs = {}
+        self.wide = Counter()
+
+    def proved(self, net, candidates, inverted):
+        found = super().proved(net, candidates, inverted)
+        if found is not None:
+            return found
+        first = self.new_simulation.support(net, self.limit)
+        for candidate in candidates:
+            second = self.layout_simulation.support(candidate, self.limit)
+            if first is not None and second is not None and len(first | second) <= self.limit:
+                continue
+            if self.equivalent(net, candidate, inverted):
+                self.wide["proved"] += 1
+                return candidate
+        return None
+
+    def blif(self, simulation, net, inverted, path):
+        """Write a net's cone as BLIF, or return None past the gate budget."""
+        lines = []
+        leaves = set()
+        names = {}
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            if current in names:
+                continue
+            leaf = simulation.leaf(current)
+            if leaf is not None:
+                if leaf == "undriven":
+                    names[current] = f"g{len(names)}"
+                    lines.append(f".names {names[current]}")
+                    continue
+                names[current] = self.inputs.setdefault(leaf, f"i{len(self.inputs)}")
+                leaves.add(leaf)
+                continue
+            if len(names) > self.gate_budget:
+                return None
+            _, cell, pin = simulation.netlist.drivers[current]
+            master, pins = simulation.netlist.cells[cell]
+            inputs = sorted(pin_in for pin_in, net_in in pins.items()
+                            if self.directions.get((master, pin_in)) != "OUTPUT")
+            missing = [pins[pin_in] for pin_in in inputs if pins[pin_in] not in names]
+            if missing:
+                stack.append(current)
+                stack.extend(missing)
+                continue
+            names[current] = f"g{len(names)}"
+            code = compile(self.functions[(master, pin)], master, "eval")
+            rows = []
+            for bits in itertools.product((0, 1), repeat=len(inputs)):
+                scope = {pin_in: -bit for pin_in, bit in zip(inputs, bits)}
+                scope.update(ONES=-1, ZEROS=0)
+                if eval(code, {}, scope) & 1:
+                    rows.append("".join(map(str, bits)) + " 1")
+            lines.append(".names " + " ".join([names[pins[pin_in]] for pin_in in inputs] + [names[current]]))
+            lines.extend(rows)
+        output = names[net]
+        if inverted:
+            lines.append(f".names {output} out\n0 1")
+        else:
+            lines.append(f".names {output} out\n1 1")
+        return lines, leaves
+
+    def equivalent(self, net, candidate, inverted):
+        first = self.blif(self.new_simulation, net, False, None)
+        second = self.blif(self.layout_simulation, candidate, inverted, None)
+        if first is None or second is None:
+            self.wide["over budget"] += 1
+            return False
+        inputs = sorted({self.inputs[leaf] for leaf in first[1] | second[1]})
+        paths = []
+        for index, (lines, _) in enumerate((first, second)):
+            path = self.folder / f"cone{index}.blif"
+            path.write_text("\n".join([".model cone", ".inputs " + " ".join(inputs), ".outputs out"]
+                                      + lines + [".end", ""]))
+            paths.append(str(path))
+        result = subprocess.run(["yosys-abc", "-q", f"cec {paths[0]} {paths[1]}"],
+                                capture_output=True, text=True, timeout=300, check=False)
+        if "Networks are equivalent" in result.stdout:
+            return True
+        if "NOT EQUIVALENT" in result.stdout:
+            self.wide["refuted"] += 1
+            return False
+        raise RuntimeError(f"metal_cones: no verdict from the equivalence check of {net}: "
+                           f"{result.stdout.strip()} {result.stderr.strip()}")
+
+
 DIRECTIONS = {}
 
 
@@ -522,6 +626,8 @@ def main():
     parser.add_argument("--limit", type=int, default=16,
                         help="most leaves over which two nets are proved equal by trying every value")
     parser.add_argument("--prefix", default="eco", help="start of the names of copied gates and new nets")
+    parser.add_argument("--prove-wide", action="store_true",
+                        help="reuse layout nets past the limit once ABC proves them equal")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -542,7 +648,12 @@ def main():
         return 1
 
     Patch.prefix = args.prefix
-    patch = Patch(layout, new, layout_simulation, new_simulation, args.limit)
+    if args.prove_wide:
+        scratch = tempfile.TemporaryDirectory()
+        patch = WidePatch(layout, new, layout_simulation, new_simulation, args.limit,
+                          functions=functions, directions=DIRECTIONS, folder=scratch.name)
+    else:
+        patch = Patch(layout, new, layout_simulation, new_simulation, args.limit)
     added = sorted({cell for cell, _ in set(new_ends) - set(layout_ends)})
     for cell in added:
         master = new.cells[cell][0]
@@ -598,7 +709,12 @@ def main():
         out.write(f"Nets reused     {patch.reused}\n")
         out.write(f"Nets inverted   {patch.inverted}\n")
         out.write(f"Ends unproved   {unproved}\n")
-        out.write(f"Patterns        {64 * WORDS}\n\n")
+        out.write(f"Patterns        {64 * WORDS}\n")
+        if args.prove_wide:
+            out.write(f"Wide nets proved equal  {patch.wide['proved']}\n")
+            out.write(f"Wide nets refuted       {patch.wide['refuted']}\n")
+            out.write(f"Wide cones over budget  {patch.wide['over budget']}\n")
+        out.write("\n")
         out.write("Changed ends by register or pin\n")
         for group, count in sorted(groups.items()):
             out.write(f"  {count:5d}  {group}\n")
