@@ -21,9 +21,10 @@ CUT_ECO_LEFS       := $(CELL_LEFS) $(SRAM_LEFS) $(filter %.lef,$(CUT_ECO_PART_VI
 CUT_ECO_LIB        := $(ECO_LIB)
 CUT_ECO_FREE       := 1
 CUT_ECO_SPREAD     := 0.9
+CUT_ECO_TAP        := BUFx2_ASAP7_75t_SL
 CUT_ECO_RUN        := DESIGN=bseq_top SDC_FILE=$(bseq_top_SDC) SHIFT_SDC_FILE=$(bseq_top_SHIFT_SDC) \
                       ECO_ROOT=$(CUT_ECO_DIR) BLOCK_VIEWS="$(SPARE_BLOCK)" ECO_FREE_AT_EDIT=$(CUT_ECO_FREE) \
-                      ECO_SPREAD=$(CUT_ECO_SPREAD)
+                      ECO_SPREAD=$(CUT_ECO_SPREAD) ECO_TAP_BUFFER=$(CUT_ECO_TAP)
 
 .PHONY: cut-eco-src cut-eco-design cut-eco-design-check cut-eco-synth cut-eco
 .PHONY: cut-eco-edit cut-eco-route cut-eco-repair cut-eco-final cut-eco-gds cut-eco-views cut-eco-picture
@@ -119,7 +120,8 @@ define cut_eco_stage
 $(CUT_ECO_TOP)/keys/$(1).key: $(2) FORCE
 	@$$(KEY) $$@ --files $(2) $(3) $(bseq_top_SDC) $(bseq_top_SHIFT_SDC) $(bseq_top_SETUP) \
 	    $(CUT_ECO_LIB) flow/lib/eco_$(1).tcl $(PNR_SETTINGS) $(CUT_ECO_PART_VIEWS) \
-	    --settings "layout=$(PNR_VERSION)" "threads=$(THREADS)" "free_at_edit=$(CUT_ECO_FREE)" "spread=$(CUT_ECO_SPREAD)"
+	    --settings "layout=$(PNR_VERSION)" "threads=$(THREADS)" "free_at_edit=$(CUT_ECO_FREE)" "spread=$(CUT_ECO_SPREAD)" \
+	    "tap=$(CUT_ECO_TAP)"
 
 $(CUT_ECO_TOP)/$(1)/bseq_top.odb: $(CUT_ECO_TOP)/keys/$(1).key
 	@mkdir -p $$(@D)

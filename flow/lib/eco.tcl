@@ -191,6 +191,76 @@ proc sweep_dead_logic {} {
     }
 }
 
+# A release net that the copies reuse takes their pins and the wires to
+# them, which slows the release paths through it. A buffer of the given
+# master at the net's driver takes the new pins over, so that the release
+# net gains one pin beside its driver. Nets that only the change uses and
+# nets of new drivers are left alone.
+set eco_tap_buffers {}
+
+proc buffer_tapped_nets {master} {
+    global release_cells
+    set cell [[ord::get_db] findMaster $master]
+    if {$cell eq "NULL"} {
+        error "eco: no master $master"
+    }
+    set block [ord::get_db_block]
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getBTerms]] > 0} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![dict exists $release_cells [[$driver getInst] getName]]} {
+            continue
+        }
+        set taps {}
+        set kept 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            if {[dict exists $release_cells [[$iterm getInst] getName]]} {
+                incr kept
+            } else {
+                lappend taps $iterm
+            }
+        }
+        if {[llength $taps] == 0 || $kept == 0} {
+            continue
+        }
+        set name tap_buffer_$count
+        set buffer [odb::dbInst_create $block $cell $name]
+        if {$buffer eq "NULL" || [odb::dbNet_create $block ${name}_Y] eq "NULL"} {
+            error "eco: $name exists"
+        }
+        set tapped [$block findNet ${name}_Y]
+        foreach iterm $taps {
+            $iterm disconnect
+            $iterm connect $tapped
+        }
+        foreach iterm [$buffer getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm connect $net
+            } elseif {[$iterm isOutputSignal]} {
+                $iterm connect $tapped
+            }
+        }
+        $buffer setLocation {*}[[$driver getInst] getLocation]
+        $buffer setPlacementStatus PLACED
+        lappend ::eco_tap_buffers $buffer
+        incr count
+    }
+    return $count
+}
+
+# The tap buffers stay beside their drivers while the copies spread.
+proc lock_tap_buffers {status} {
+    foreach buffer $::eco_tap_buffers {
+        $buffer setPlacementStatus $status
+    }
+}
+
 # --------------------------------------------------------------------------
 # Clock and scan of the new flops
 # --------------------------------------------------------------------------

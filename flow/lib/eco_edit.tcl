@@ -31,6 +31,9 @@ global_route -start_incremental
 
 source $::env(ECO_EDITS)
 sweep_dead_logic
+if {[info exists ::env(ECO_TAP_BUFFER)] && $::env(ECO_TAP_BUFFER) ne ""} {
+    puts "eco: [buffer_tapped_nets $::env(ECO_TAP_BUFFER)] tapped release nets buffered"
+}
 global_connect
 puts "eco: [llength $eco_new_cells] cells added, [llength $eco_removed] removed"
 
@@ -46,7 +49,9 @@ seed_new_cells
 # at that density, with every release cell held.
 if {[info exists ::env(ECO_SPREAD)] && $::env(ECO_SPREAD) ne ""} {
     hold_release_cells
+    lock_tap_buffers LOCKED
     global_placement -incremental -timing_driven -keep_resize_below_overflow 0 -density $::env(ECO_SPREAD)
+    lock_tap_buffers PLACED
     free_release_cells
 }
 legalize_changed_cells
