@@ -466,6 +466,27 @@ proc hold_release_cells {} {
             lappend placed_cells $inst
         }
     }
+    if {[info exists ::env(ECO_HOLD_NETS)] && $::env(ECO_HOLD_NETS)} {
+        hold_release_nets
+    }
+}
+
+# Where the sites beside the release logic are taken, a repair buffer on a
+# release net lands far off and slows the release paths. ECO_HOLD_NETS
+# holds every net that a release cell drives as well, so that the repairs
+# buffer only the nets of the change.
+proc hold_release_nets {} {
+    global release_cells held_nets
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isDoNotTouch]} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [dict exists $release_cells [[$driver getInst] getName]]} {
+            $net setDoNotTouch 1
+            lappend held_nets $net
+        }
+    }
 }
 
 proc free_release_cells {} {
