@@ -133,131 +133,236 @@ edit stage from -146.4 to -114.6. The setup repair also took out one
 copied inverter (``cut_060228``), which is why 4,334 of the 4,335 copies
 remain.
 
-6 Timing
-========
+6 Timing closure on the patch of 8660221
+========================================
 
-Sign-off's worst slacks of the build are listed below for each mode and
-corner.
+The figures from here on are from the build of the patch of ``8660221``
+with ``--prove-wide`` in the cone compare. Its cones differ from those of
+sections 2 to 5: 364 changed ends (``credits`` 56, ``due`` 112, ``older``
+168, ``urgent`` 28), 2,469 copied gates, 402 release nets reused, 126 of
+them wide nets proved equal. Slacks are at SS in the functional mode, in
+ps, in the flow's own timing unless sign-off is named.
 
-==========  ======  =======  =======  =======
-Mode        Check   SS       TT       FF
-==========  ======  =======  =======  =======
-func        setup   -107.3   +98.4    +137.7
-func        hold    +26.2    +14.2    +7.4
-shift       setup   +527.4   +552.0   +564.4
-shift       hold    +26.2    +14.2    +7.4
-==========  ======  =======  =======  =======
+6.1 Cause
+---------
 
-Setup misses at SS in the functional mode on 280 of 32,246 ends, by
-9,481 ps in all, worst from ``u_fetch[0].words_left[7]`` to
-``u_fetch[0].u_envelope_ram.address_q[6]``. The flow's own final timing
-reads -128.8 for the same path and +10.4 at FF for the worst hold path
-through an added cell. The failing ends are all in ``u_fetch[]``, on
-released registers (``words_left``, ``word_address``, ``stage_tag``,
-``credits``, the RAM address) as well as on the new ones.
+The build of the patch missed by 121.5 with 383 failing ends, and release
+paths of the fetch failed as well as the new ones (from an STA of its final
+database).
 
-``report_failing_paths`` on the final database splits the worst paths as
-below. Wire and buffers take 230 to 370 ps where the shortest wires would
-take 7 to 24 ps, because the paths run 230 to 400 um between ends 20 to
-73 um apart.
+==========================================  ====  ======
+Ends from start register                    Ends  Worst
+==========================================  ====  ======
+``older`` from ``words_left``               54    -108.1
+``words_left`` from ``words_left``          47    -68.0
+``word_address`` from ``words_left``        47    -57.9
+``older`` from ``credits``                  36    -121.5
+``waiting_gate`` from ``waiting_head``      28    -36.7
+``waiting_gate`` from ``time_q``            24    -21.7
+``due`` from ``words_left``                 23    -54.7
+``u_envelope_ram.address_q``                16    -65.2
+``stage_tag`` from ``words_left``           8     -78.0
+==========================================  ====  ======
+
+The release path from ``u_fetch[3].words_left[19]`` to ``stage_tag[0]``
+had +58.9 in 1.2. The two nets that it lost time on are shown below. The
+sites beside the fetch are taken by its own logic and the fetch clusters
+of spares, so a tap of the copies and the buffers that repair put on
+release nets were legalized 14 to 25 um from their drivers, and repair
+then moved release loads behind such buffers.
 
 .. code-block:: text
 
-   register                             slack   skew   logic  buffer  wire   best  distance  length
-   u_fetch[0].u_envelope_ram.address_q  -128.8  -49.5  352.4   90.9   204.9   8.9   26.64    285.15
-   u_fetch[1].u_envelope_ram.address_q  -122.5  -50.0  325.3  118.1   187.7  24.1   73.48    397.48
-   u_fetch[0].stage_tag                 -121.1   -8.4  377.4  104.3   202.4   7.0   21.62    247.85
-   u_fetch[0].credits                   -112.1  -49.0  398.3   65.8   167.4   6.7   19.98    229.69
+   net driver                           1.2 (fanout, fF, ps)   1.3 (fanout, fF, ps)
+   words_left[19] QN                    2   1.3   68.6         1   6.5   99.5  + rebuffer115 at 25 um, 29.5
+   _50534_ Y                            2   2.1   30.0         2   8.0   56.1  + tap_buffer_318 at 25 um, 28.9
 
-The free sites beside the envelope fetch hold the fetch clusters of 1.2,
-so the copies land away from the cells they join, and their loads lengthen
-the release nets that they reuse. With the patch of ``a87d0f1``, 3,553
-copies legalized from their seeds alone moved over 12 rows (up to 46 um).
-The edit stage therefore spreads
-the new cells first by timing-driven incremental placement at density 0.9
-with every release cell held (``ECO_SPREAD``). The placement trials below
-were made on the edit stage with the patch of ``a87d0f1``, whose cones are
-larger (4,855 gates), and give its worst and total setup slack.
+6.2 Changes
+-----------
 
-======================================  ========  ==========
-Placement of the copies                 Worst     Total
-======================================  ========  ==========
-Seeds, legalized                        -289.7    -61,307
-Legalized largest first                 -289.7    -61,307
-Spread at density 0.80                  -199.2    -21,689
-Spread at density 0.85                  -264.7    -34,130
-Spread at density 0.90                  -121.1    -18,424
-Spread at density 0.97                  -239.3    -22,253
-Spread at 0.90, overflow 0.03           -194.2    -23,764
-Spread at 0.90, 512 bins                -203.3    -20,922
-======================================  ========  ==========
+Two changes of the ECO scripts were kept. Both are switched on for 1.3 in
+``mk/cut_eco.mk`` and are off for 1.1.
 
-Spreading cut the total to between 30% and 56% of that of the seeds in
-every trial, but the worst slack moves by over 100 ps with the density, so
-the result at 0.9 is no margin. With
-that patch the congestion markers of the edit's global routes fell from
-2,040 to 335, and the final setup from -291.8 to -122.7 in the flow's own
-timing. On the 1.1 top, without spares, the cones of the patch of
-``6da5cb9`` gave -236.3 at the edit stage against -272.4 on the 1.2 top,
-so the spares account for about 36 ps of the miss there.
+* ``ECO_TAP_BUFFER``: after the cones are in, every release net that both
+  release cells and new cells load gets a buffer (``tap_buffer_N``,
+  BUFx2 SLVT) at its driver that takes over the new pins (685 nets). The
+  buffers stay in place while the copies are spread.
+* ``ECO_HOLD_NETS``: while the release cells are held for repair, every
+  net that a release cell drives is held as well, so that the repairs
+  buffer and restructure only the nets of the change. Logic let go on
+  failing paths may still be resized.
 
-Each form of the patch that was built is listed below with its
-worst setup at SS.
+===============================  ======  =======  ======  =======  ====
+Build                            Edit    Edit     Final   Final    Ends
+                                 worst   total    worst   total
+===============================  ======  =======  ======  =======  ====
+Patch of 8660221                 -119.4  -12,890  -121.5  -14,386  383
+Tap buffers                      -106.9  -11,087  -109.5  -10,521  331
+Tap buffers, release nets held   -91.4   -5,512   -108.8  -6,910   183
+===============================  ======  =======  ======  =======  ====
 
-===========  ======  ======  ========  =======  ==================================
-Patch        Ends    Copies  Spread    Final    Sign-off SS
-===========  ======  ======  ========  =======  ==================================
-``6da5cb9``  585     4,470   no        -256.0   -224.8 (511 ends)
-``a87d0f1``  630     4,855   no        -291.8   -269.9 (597 ends), TT -26.8
-``a87d0f1``  630     4,855   0.9       -122.7   not run
-``e8a5e1b``  630     4,335   0.9       -128.8   -107.3 (280 ends)
-===========  ======  ======  ========  =======  ==================================
+With both changes the release paths of the fetch miss by 36 at most
+(``address_q`` from ``ahead``), against 78 before, and the ends that fail
+are almost all new ones.
 
-7 Routing and congestion
-========================
+==========================================  ====  ======
+Ends from start register (final)            Ends  Worst
+==========================================  ====  ======
+``older`` from ``words_left``               88    -108.8
+``older`` from ``waiting_head``             28    -51.3
+``older`` from ``time_q``                   9     -88.2
+``urgent`` from ``words_left``              9     -61.8
+``address_q`` from ``ahead``                9     -36.0
+``due`` from ``words_left``                 7     -15.0
+``words_left`` from ``words_left``          5     -32.0
+==========================================  ====  ======
 
-The detailed route ended with 0 violations and no antenna violation. The
-incremental global routes of the edit stage stored 19 congestion markers
-(16 horizontal, 3 vertical) in ``build/cut_eco/bseq_top/edit/congestion.rpt``,
-against 8 in the edit of 1.1. 9,216 nets lost their wires in the edit
-stage and were laid again.
+6.3 Trials not kept
+-------------------
+
+The trials below were run on the edit stage alone and are given by its
+worst and total setup slack.
+
+================================================  ======  =======
+Trial                                             Worst   Total
+================================================  ======  =======
+Tap buffers, spread at 0.80                       -188.4  -11,895
+Tap buffers, spread at 0.85                       -148.3  -15,395
+Tap buffers, spread at 0.95                       -155.6  -14,930
+Tap buffers, no spread                            -141.7  -23,814
+Tap buffers legalized before the copies           -145.8  -8,731
+Tap buffers, improve_placement after legalizing   -116.5  -11,863
+Tap buffers, hold margin just under 0             -106.9  -11,081
+Tap buffers, repair's area price raised           -105.5  -9,080
+Same, with the tool's higher effort               -112.1  -10,250
+Both kept, spread at 0.80                         -144.1  -8,479
+Both kept, spread at 0.85                         -132.0  -7,674
+Both kept, spread at 0.95                         -119.2  -8,923
+Both kept, repair's area price raised             -85.5   -4,741
+Both kept, pin swap allowed in repair             -86.7   -3,325
+================================================  ======  =======
+
+Density 0.9 stays the best spread. The tap buffers legalized on their own
+still landed 4.9 um from their drivers at the median, 20.4 um at the 90th
+percentile, as no site was free nearer. The raised area price and the pin
+swap gain 5 ps at the edit stage and were not carried through to sign-off.
+The hold margin changes nothing, because the edit's loss after its first
+setup repair (-81.7 to -104.9) comes from the new global routes, not from
+hold buffers. The tool settings of these trials are listed in ``tools/``.
+
+Two bounds were taken with the 7,312 logic spares deleted in the edit
+(not a legal layout, since the spare flops lost their ties): -55.7 and
+-1,535 with the tap buffers, and -107.4 and -1,453 (50 ends) with both
+changes. The spares account for most of the total miss, but not for the
+worst path. That path runs through ``started`` of the channel, which
+release logic and 1.1 copies bring to the tapped net at 880 to 917 ps, so
+some 200 ps are left for the six to eight copied stages of
+``unfetched``, ``moved`` and the age update. The copies of one fetch lie
+in pockets up to 55 um apart (x 215, 243 and 268 um for ``u_fetch[3]``),
+and the worst path crosses between them four times.
+
+6.4 Not converged
+-----------------
+
+Placement, tap buffers and repair settings do not close the remaining
+100 ps. The age update takes the send and the start of a channel through
+``read_first``, ``served`` and ``moved`` before the register, where the
+arbiter of 1.2 fed its age registers from ``started`` alone. A form of
+the patch that selects the next age bits by ``continue_go`` and
+``started`` last, between values formed from the registers (as
+``credits_idle`` and ``credits_sent`` do for the credits), would leave the
+function unchanged at every register and cut the copied stages behind the
+late nets to one. It was not written, and it would need the equivalence
+of the two RTL forms and the bench. Moving the fetch clusters of spares
+was not tried either.
+
+7 Change against release 1.2
+============================
+
+``scripts/eco_figures.py`` against the 1.2 final DEF, fill left out, is
+listed below beside the goals of ``signoff/bseq_top_cut.toml``, whose
+values stand.
+
+==============  =======  =======  ================================================
+Figure          Build    Goal     Content
+==============  =======  =======  ================================================
+cells_added     3,551    7,000    2,442 copies, 24 copied inverters, 140 flops,
+                                  685 tap buffers, 247 repair and 13 slew buffers
+cells_removed   493      5,900    old logic of the changed ends
+cells_resized   9        100      release logic of failing setup paths
+cells_moved     2        100      release logic of failing setup paths
+nets_rerouted   6,110    17,900   3,551 new, 493 gone, 2,066 laid again
+==============  =======  =======  ================================================
+
+The goals were derived from the edit list of the patch of ``e8a5e1b``
+(4,335 copies, 490 changed register and SRAM inputs) and were not derived
+again. The 28 ``urgent`` flops are named ``$_SDFF_PP0_`` by the synthesis
+of this patch, so the clock tree's ``except`` list now names them so.
 
 8 Sign-off
 ==========
 
-The slack and electrical checks ran first. The verdict was SIGNOFF FAIL,
-with the figures below. The run took 6 min 12 s.
+``signoff run signoff/bseq_top_cut.toml --only slack,electrical -j 4 --out
+build/so_slack_1`` on the build with both changes (``3f9b72d``) took
+5 min 14 s. The
+verdict was SIGNOFF FAIL.
 
-==========  =======  ====================================================
+==========  =======  ========================================================
 Check       Result   Figure
-==========  =======  ====================================================
-slack       FAIL     41 of 42 items, setup func SS -107.3 ps, 370 s
-electrical  PASS     13 of 13 items, worst slew 221.3 ps (limit 320) and
-                     worst load 13.5 fF (limit 23.0), 369 s
-==========  =======  ====================================================
+==========  =======  ========================================================
+slack       FAIL     41 of 42 items, setup func SS -98.7 ps, 132 of 32,246
+                     ends by 4.93 ns in all, from ``u_fetch[0].words_left[12]``
+                     to ``u_fetch[0].older[10]``, 313 s
+electrical  PASS     13 of 13 items, worst slew 230.4 ps (limit 320), worst
+                     load 13.5 fF (limit 23.0), 312 s
+==========  =======  ========================================================
 
-Since slack failed, the whole sign-off of ``signoff/bseq_top_cut.toml`` was
-not run, and neither were equiv, rtl, frozen, goals, drc, lvs, ir or the
-levels check against ``build/signoff/bseq_part-spare/report.json``.
+The worst slacks of sign-off are listed below for each mode and corner.
 
-9 Release 1.1 unchanged
-=======================
+==========  ======  =======  =======  =======
+Mode        Check   SS       TT       FF
+==========  ======  =======  =======  =======
+func        setup   -98.7    +99.2    +137.9
+func        hold    +24.4    +14.1    +7.4
+shift       setup   +527.4   +552.0   +564.4
+shift       hold    +24.4    +14.1    +7.4
+==========  ======  =======  =======  =======
+
+9 Run times
+===========
+
+Each stage of the build with both changes took the times below. The
+cone compare is the wall time of its make run less that of the edit.
+
+==============  =======
+Stage           Time, s
+==============  =======
+Changed cones   31.7
+Edit            23.9
+Route           11.1
+Repair          15.6
+Final           10.6
+GDS             83.4
+==============  =======
+
+10 Release 1.1 unchanged
+========================
 
 ``make -n -B`` of ``eco-src``, ``eco-design``, ``eco-top-synth``,
 ``eco-top``, ``eco-top-buffers``, ``spare-part``, ``spare-top``,
-``metal-part`` and ``metal-top`` prints the same 338 lines as on main. The
-keys of the ECO stages of 1.1 list the same files and settings, and differ
-only in the hashes of ``flow/lib/eco.tcl`` and ``flow/lib/eco_edit.tcl``,
-so those stages run once more. Rebuilt with the same commands in a build
-with the 1.0 top, the synthesis, the edit list, the changes, the DEF of
-every stage, the final netlist, both SPEF files and the final reports of
-1.1 were equal byte for byte to those of the release build.
+``metal-part`` and ``metal-top`` prints the same 338 lines as at
+``8660221``. The new settings are read only from ``ECO_TAP_BUFFER`` and
+``ECO_HOLD_NETS``, which only ``mk/cut_eco.mk`` sets. The keys of the 1.1
+stages differ in the hashes of ``flow/lib/eco.tcl`` and
+``flow/lib/eco_edit.tcl``, so those stages run once more. The 1.1 ECO was
+not rebuilt to compare it byte for byte.
 
-10 Not run
+11 Not run
 ==========
 
-The whole sign-off was not run, as section 8 says. The project's checks
-of 1.3 (``checks-cut``), the equivalence proof (``equiv-top-cut``), the
-bench and the hand-off were not run on this build. ``scripts/spare_report.py``
-and ``scripts/scan_chains.py`` were run by hand and have no make target for
-1.3. The timing closure of the change is open by 107 ps at SS.
+Since slack failed, the whole sign-off of ``signoff/bseq_top_cut.toml``
+was not run, and neither were equiv, rtl, frozen, goals, drc, lvs, ir or
+the levels check against ``build/signoff/bseq_part-spare/report.json``.
+The views, the picture, ``checks-cut`` (with its SLVT share),
+``equiv-top-cut``, the bench and the hand-off were not run on this build.
+The timing closure of release 1.3 is open by 98.7 ps at SS in sign-off.
