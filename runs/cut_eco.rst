@@ -248,7 +248,8 @@ percentile, as no site was free nearer. The raised area price and the pin
 swap gain 5 ps at the edit stage and were not carried through to sign-off.
 The hold margin changes nothing, because the edit's loss after its first
 setup repair (-81.7 to -104.9) comes from the new global routes, not from
-hold buffers. The tool settings of these trials are listed in ``tools/``.
+hold buffers. The area price and the effort are settings of the layout
+tool of their own, which ``tools/pnr_settings.tcl`` would hold if kept.
 
 Two bounds were taken with the 7,312 logic spares deleted in the edit
 (not a legal layout, since the spare flops lost their ties): -55.7 and
