@@ -96,7 +96,7 @@
            words_left[c] <= words_left[c] - 6'd1;
          end
        end
-@@ -372,8 +424,46 @@
+@@ -372,8 +424,44 @@
      end
    end
  
@@ -133,10 +133,8 @@
 +          older_first_idle[c][d]  = !ahead[c] || (ends_idle[d] && (c < d));
 +          older_second_read[c][d] = ahead[d] && (!ends_read[c] || (c < d));
 +          older_second_idle[c][d] = ahead[d] && (!ends_idle[c] || (c < d));
-+          older_none_read[c][d]   = (ends_read[c] && ends_read[d]) ? (c < d)
-+                                  : ends_read[c] ? 1'b0 : ends_read[d] ? 1'b1 : older[c][d];
-+          older_none_idle[c][d]   = (ends_idle[c] && ends_idle[d]) ? (c < d)
-+                                  : ends_idle[c] ? 1'b0 : ends_idle[d] ? 1'b1 : older[c][d];
++          older_none_read[c][d]   = ends_read[c] ? (ends_read[d] && (c < d)) : 1'b1;
++          older_none_idle[c][d]   = ends_idle[c] ? (ends_idle[d] && (c < d)) : 1'b1;
 +        end
 +      end
 +    end
@@ -145,7 +143,7 @@
    always_ff @(posedge clk) begin
      if (reset) begin
        for (int c = 0; c < CPP; c++) begin
-@@ -385,17 +475,31 @@
+@@ -385,17 +473,31 @@
        for (int c = 0; c < CPP; c++) begin
          for (int d = 0; d < CPP; d++) begin
            if (started[c] && started[d]) begin
@@ -157,7 +155,7 @@
            end else if (started[d]) begin
 -            older[c][d] <= (c != d);
 +            older[c][d] <= continue_go ? older_second_read[c][d] : older_second_idle[c][d];
-+          end else begin
++          end else if (continue_go ? (ends_read[c] || ends_read[d]) : (ends_idle[c] || ends_idle[d])) begin
 +            older[c][d] <= continue_go ? older_none_read[c][d] : older_none_idle[c][d];
            end
          end
@@ -180,7 +178,7 @@
    // ==========================================================================
    // RAM access
    // ==========================================================================
-@@ -407,6 +511,29 @@
+@@ -407,6 +509,29 @@
                 && (host_slot || (!host_head.read && !first_pending && !continue_any));
      first_go    = first_pending && !host_go;
      continue_go = continue_any && !host_go && !first_pending;
