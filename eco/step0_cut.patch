@@ -8,11 +8,11 @@
 +  logic [CPP-1:0][3:0]  stale;
 +  logic [CPP-1:0][1:0]  kept;
 +  logic [CPP-1:0]       returned;
++  logic [CPP-1:0]       unfetched;
 +  logic [CPP-1:0]       urgent;
-+  logic [CPP-1:0]       first_in_line;
 +  logic [CPP-1:0]       read_first;
-+  logic [CPP-1:0]       ends_read;
-+  logic [CPP-1:0]       ends_idle;
++  logic [CPP-1:0]       served;
++  logic [CPP-1:0]       moved;
 +
 +  // Kept apart so that the late send only selects between them
 +  (* keep *) logic [CPP-1:0][1:0] credits_idle;
@@ -30,7 +30,7 @@
    logic                 continue_any;
    logic                 continue_go;
    logic [2:0]           pick_channel;
-@@ -322,19 +338,55 @@
+@@ -322,19 +338,51 @@
          pick_channel = 3'(c);
        end
      end
@@ -79,15 +79,11 @@
 -        credits[c] <= credits[c] - 2'(continue_go && pick[c]) + 2'(credit_q[c]);
 +        credits[c] <= sent[c] ? credits_sent[c] : credits_idle[c];
 +        due[c]     <= sent[c] ? due_sent[c] : due_idle[c];
-+        if (started[c]) begin
-+          urgent[c] <= !ahead[c];
-+        end else begin
-+          urgent[c] <= urgent[c] && !(continue_go ? ends_read[c] : ends_idle[c]);
-+        end
++        urgent[c]  <= started[c] ? unfetched[c] : (urgent[c] && !served[c]);
          waiting_count[c] <= waiting_count[c] + 2'(push[c]) - 2'(started[c]);
          waiting_head[c]  <= waiting_head[c] ^ started[c];
          for (int i = 0; i < 2; i++) begin
-@@ -351,7 +403,7 @@
+@@ -351,7 +399,7 @@
          end
          if (reload[c] || load_ahead[c]) begin
            words_left[c] <= waiting_gate[c][waiting_head[c]].left;
@@ -96,67 +92,35 @@
            words_left[c] <= words_left[c] - 6'd1;
          end
        end
-@@ -372,8 +424,44 @@
+@@ -372,8 +420,10 @@
      end
    end
  
 -  // A channel whose gate starts becomes the youngest. Channels that start in
 -  // one cycle are ordered by index.
 +  // A channel whose gate starts becomes the youngest. One whose start had no
-+  // word fetched ahead becomes the oldest instead, until its urgency ends,
-+  // when it becomes the youngest. Channels that move in one cycle are
-+  // ordered by that, then by index. The next order is formed from registers
-+  // for each way the starts and the read can fall, and the late start and
-+  // read only select.
-+  (* keep *) logic [CPP-1:0][CPP-1:0] older_both;
-+  (* keep *) logic [CPP-1:0][CPP-1:0] older_first_read;
-+  (* keep *) logic [CPP-1:0][CPP-1:0] older_first_idle;
-+  (* keep *) logic [CPP-1:0][CPP-1:0] older_second_read;
-+  (* keep *) logic [CPP-1:0][CPP-1:0] older_second_idle;
-+  (* keep *) logic [CPP-1:0][CPP-1:0] older_none_read;
-+  (* keep *) logic [CPP-1:0][CPP-1:0] older_none_idle;
-+
-+  always_comb begin
-+    for (int c = 0; c < CPP; c++) begin
-+      for (int d = 0; d < CPP; d++) begin
-+        if (c == d) begin
-+          older_both[c][d]        = 1'b0;
-+          older_first_read[c][d]  = 1'b0;
-+          older_first_idle[c][d]  = 1'b0;
-+          older_second_read[c][d] = 1'b0;
-+          older_second_idle[c][d] = 1'b0;
-+          older_none_read[c][d]   = 1'b0;
-+          older_none_idle[c][d]   = 1'b0;
-+        end else begin
-+          older_both[c][d]        = (ahead[c] != ahead[d]) ? !ahead[c] : (c < d);
-+          older_first_read[c][d]  = !ahead[c] || (ends_read[d] && (c < d));
-+          older_first_idle[c][d]  = !ahead[c] || (ends_idle[d] && (c < d));
-+          older_second_read[c][d] = ahead[d] && (!ends_read[c] || (c < d));
-+          older_second_idle[c][d] = ahead[d] && (!ends_idle[c] || (c < d));
-+          older_none_read[c][d]   = ends_read[c] ? (ends_read[d] && (c < d)) : 1'b1;
-+          older_none_idle[c][d]   = ends_idle[c] ? (ends_idle[d] && (c < d)) : 1'b1;
-+        end
-+      end
-+    end
-+  end
-+
++  // word fetched ahead becomes the oldest instead, until its first word is
++  // read, when it becomes the youngest. Channels that move in one cycle are
++  // ordered by that, then by index.
    always_ff @(posedge clk) begin
      if (reset) begin
        for (int c = 0; c < CPP; c++) begin
-@@ -385,17 +473,31 @@
+@@ -384,18 +434,30 @@
+     end else begin
        for (int c = 0; c < CPP; c++) begin
          for (int d = 0; d < CPP; d++) begin
-           if (started[c] && started[d]) begin
+-          if (started[c] && started[d]) begin
 -            older[c][d] <= (c < d);
-+            older[c][d] <= older_both[c][d];
-           end else if (started[c]) begin
+-          end else if (started[c]) begin
 -            older[c][d] <= 1'b0;
-+            older[c][d] <= continue_go ? older_first_read[c][d] : older_first_idle[c][d];
-           end else if (started[d]) begin
+-          end else if (started[d]) begin
 -            older[c][d] <= (c != d);
-+            older[c][d] <= continue_go ? older_second_read[c][d] : older_second_idle[c][d];
-+          end else if (continue_go ? (ends_read[c] || ends_read[d]) : (ends_idle[c] || ends_idle[d])) begin
-+            older[c][d] <= continue_go ? older_none_read[c][d] : older_none_idle[c][d];
++          if (moved[c] && moved[d]) begin
++            older[c][d] <= (unfetched[c] != unfetched[d]) ? unfetched[c] : (c < d);
++          end else if (moved[c]) begin
++            older[c][d] <= unfetched[c] && (c != d);
++          end else if (moved[d]) begin
++            older[c][d] <= (c != d) && !unfetched[d];
            end
          end
        end
@@ -178,7 +142,7 @@
    // ==========================================================================
    // RAM access
    // ==========================================================================
-@@ -407,6 +509,29 @@
+@@ -407,6 +469,29 @@
                 && (host_slot || (!host_head.read && !first_pending && !continue_any));
      first_go    = first_pending && !host_go;
      continue_go = continue_any && !host_go && !first_pending;
@@ -193,17 +157,17 @@
 +  // ready urgent gate reads whenever the fetch reads a continuation word.
 +  always_comb begin
 +    for (int c = 0; c < CPP; c++) begin
-+      first_in_line[c] = urgent[c] && !ahead[c] && ready[c];
++      logic first_in_line;
++      first_in_line = urgent[c] && !ahead[c] && ready[c];
 +      for (int d = 0; d < CPP; d++) begin
 +        if ((d != c) && urgent[d] && !ahead[d] && ready[d] && older[d][c]) begin
-+          first_in_line[c] = 1'b0;
++          first_in_line = 1'b0;
 +        end
 +      end
-+      read_first[c] = first_in_line[c] && continue_go && !started[c];
-+
-+      // urgency ends without a start of the channel, with a read or not
-+      ends_idle[c] = urgent[c] && !ahead[c] && (words_left[c] == 6'd0) && (waiting_count[c] != 2'd0);
-+      ends_read[c] = ends_idle[c] || first_in_line[c];
++      unfetched[c]  = started[c] && !ahead[c];
++      read_first[c] = first_in_line && continue_go && !started[c];
++      served[c]     = read_first[c] || (urgent[c] && load_ahead[c]);
++      moved[c]      = started[c] || served[c];
 +    end
    end
  
