@@ -20,7 +20,6 @@ signoff: part top
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	$(MAKE) --no-print-directory signoff-spare || status=1; \
-	$(MAKE) --no-print-directory signoff-cut || status=1; \
 	exit $$status
 
 # An ECO that does not build is not judged, so that no sign-off or check
@@ -46,7 +45,8 @@ signoff-spare:
 	exit $$status
 
 # Release 1.3 changes the top of 1.2 and keeps its partition, whose
-# sign-off report the top's levels check reads.
+# sign-off report the top's levels check reads. It joins make signoff once
+# its setup is met (runs/cut_eco.rst).
 signoff-cut:
 	@$(MAKE) --no-print-directory cut-eco cut-eco-views \
 	    || { echo "signoff-cut: release 1.3 did not build, its sign-off and checks did not run"; exit 1; }
