@@ -421,11 +421,14 @@ OVERFLOW after a refused word       The flag stays set until the lanes that refu
                                     word, or the core, are reset                        section 2.3
 Elastic buffer depth                At 8 words of skew and the full phase-wander        Design Specification,
                                     budget, 0.03 word periods (about 50 ps) are left    section 5.3
-Cutting gates at step 0             A start that cuts a playing gate whose words are    Interface Specification,
-                                    still being fetched can miss its first word         section 6.4
-                                    boundary at step 0. Its candidate fix maps onto     runs/metal_eco.rst
-                                    the top's spares within 31 um; within the 30 um
-                                    reach one NOR2 of 2,181 cells is short
+Cutting gates at step 0             In releases 1.0 to 1.2 a start that cuts a playing  Interface Specification,
+                                    gate whose words are still being fetched can miss   section 6.4
+                                    its first word boundary at step 0, so a cutting     runs/cut_metal.rst
+                                    gate must use step 1 or more. The change that       runs/cut_eco.rst
+                                    lifts it (release 1.3) did not fit the spares in
+                                    three metal-only forms, and as an all-layer change
+                                    of the top it still misses setup at SS; it is not
+                                    released
 Hold buffers of the top             4,028, most of them padding on ends that already    runs/top_hold.rst
                                     met the hold margin
 Surviving mutants                   Five misses and two equivalent mutants, each with   runs/mutants.rst
@@ -509,6 +512,9 @@ no base layer changes. The steps are listed below, each a make target of
    outline. Equivalence is proved against the patched RTL.
 
 The flow was rehearsed at both levels on a small change that takes
-combinational spares and a spare flop (``runs/metal_eco.rst``). The
-candidate fix of the step-0 cut limit is mapped by the same scripts, and
-its record states whether the spares in reach can build it.
+combinational spares and a spare flop (``runs/metal_eco.rst``). A spare
+stage with the wiring between clusters costs 75 to 108 ps at the top, so a
+change fits only where it adds about five gate stages or fewer between
+flops. The step-0 cut change needed nine to fifteen in three forms and
+missed setup by 561 to 837 ps on placement estimates
+(``runs/cut_metal.rst``).

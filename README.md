@@ -31,6 +31,25 @@ rehearsals passed sign-off with their base layers frozen (run 48,
 is commit `1d9d9ef`.
 Nothing stands in `signoff/pending`.
 
+### Work toward 1.3
+
+Release 1.3 is to lift the rule that a gate cutting a playing gate uses
+step 1 or more (Marquee-BSEQ Interface Specification, section 6.4). The
+change of the top's envelope fetch (`eco/step0_cut.patch`), its
+specification, its review (Design Review, section 6) and its bench
+(`runs/cut_bench.rst`) are in: every new case passes on the patched RTL and
+the step-0 ones fail on 1.2, and sign-off's bench, coverage and mutants
+pass on it (run 63). One review finding stays open as a stated limit (tag
+repeats after 13 QUEUE_DROPs, Interface Specification, section 8). The
+change did not fit the 1.2 spares: three metal-only forms missed setup on
+placement estimates by 561 to 837 ps (runs 58 to 60, `runs/cut_metal.rst`).
+As an all-layer ECO of the 1.2 top it misses setup at SS by 98.7 ps in
+sign-off's slack check, on the new age registers of the fetch
+(`runs/cut_eco.rst`), so it is not released, `make signoff` does not build
+it yet, and `make signoff-cut` builds and judges it alone. GDS merges now
+repeat byte for byte and are keyed on content, for every release
+(`runs/gds_repeat.rst`).
+
 ### Changes from 1.1
 
 - Spare clusters of LVT cells (inverters and buffers in two strengths,
@@ -153,7 +172,13 @@ final netlist against the patched RTL. The spares of release 1.2 are
 inserted into both levels through the held routing, each level gets the
 route check and its proof (`make equiv-part-spare equiv-top-spare`), the
 edit lists of both rehearsals are written, and the spare report and the
-spare mapping are run on their bad inputs.
+spare mapping are run on their bad inputs. For the work toward 1.3, the
+patched copy under `build/cut_eco/src` gets the testbench with coverage and
+mutants, `make cut-bench` runs the step-0 cases on the 1.2 and the patched
+RTL and `make cut-bench-checks` the twelve runs with the credit checks, the
+ECO runs to its final database and `make equiv-top-cut` proves it, the third
+metal-only attempt is mapped again, and `make gds-repeat` merges one DEF
+twice and compares the bytes.
 
 `make part` and `make top` build one level. Every stage restarts only when
 the content of its inputs changes. `make signoff` builds both levels to GDS,
