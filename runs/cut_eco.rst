@@ -277,6 +277,33 @@ late nets to one. It was not written, and it would need the equivalence
 of the two RTL forms and the bench. Moving the fetch clusters of spares
 was not tried either.
 
+6.5 Form that selects last
+--------------------------
+
+The form proposed in section 6.4 was written after this record's runs
+(``a5eff69`` and ``19bb2d5``): seven next-age matrices per fetch, formed
+from the registers and kept as nets, with the start and ``continue_go``
+selecting last. Without a hold branch the synthesis gave the age registers
+no enable, so their names no longer matched the release's and the cone
+compare stopped with 168 ends missing. With the enable kept, the copies came
+to 4,836 gates, and ``make cut-eco`` gave -459.2 at the final stage, 343
+ends failing and -56,813 in all. The patch went back to the form of
+``8660221`` (``682637a``), whose build the working tree repeats at -108.8.
+
+The copied gates and flops of that form per ``u_fetch`` instance are listed
+below (``rehearsal/cone_counts.py`` on the edit's cone file). That is about
+88 gates and 5 flops per channel. The worst path after the edit crosses 7
+copied stages and one tap buffer behind the release's ``continue_go``
+logic.
+
+===============  ==========  ==========  ==========  ==========  ==========
+Figure           u_fetch[0]  u_fetch[1]  u_fetch[2]  u_fetch[3]  Total
+===============  ==========  ==========  ==========  ==========  ==========
+Gates copied     623         608         624         614         2,469
+Flops added      35          35          35          35          140
+Ends changed     91          91          91          91          364
+===============  ==========  ==========  ==========  ==========  ==========
+
 7 Change against release 1.2
 ============================
 

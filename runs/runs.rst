@@ -222,6 +222,8 @@ Run  Level  Change                                              Result          
 62   top    make cut-bench, cut-bench-checks on the 1.3 patch   PASS, one open case, stale at most 5  cut_bench.rst
 63   top    Sign-off bench, coverage, mutants of 1.3            PASS, survivors 0, 91, 98             cut_bench.rst
 64   top    Hand mutants of the 1.3 credit and age logic        14 of 15 caught                       cut_bench.rst
+65   top    1.3 as an ECO of the 1.2 top, slack and electrical  FAIL, setup SS -98.7 ps               cut_eco.rst
+66   top    1.3 ECO, age order selected last                    -459.2 ps setup at the final stage    cut_eco.rst
 ===  =====  ==================================================  ====================================  =======================
 
 2 Pictures
