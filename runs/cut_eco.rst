@@ -289,6 +289,10 @@ compare stopped with 168 ends missing. With the enable kept, the copies came
 to 4,836 gates, and ``make cut-eco`` gave -459.2 at the final stage, 343
 ends failing and -56,813 in all. The patch went back to the form of
 ``8660221`` (``682637a``), whose build the working tree repeats at -108.8.
+A third form, not committed, ended an urgency on the channel's own send and
+took that read last, between age bits formed from the starts and registers
+(the reviewed order of 048843e with kept nets): 2,682 copies and -183.7 at
+the final stage, the worst path now from ``time_q`` through the start.
 
 The copied gates and flops of that form per ``u_fetch`` instance are listed
 below (``rehearsal/cone_counts.py`` on the edit's cone file). That is about
