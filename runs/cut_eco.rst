@@ -292,7 +292,12 @@ ends failing and -56,813 in all. The patch went back to the form of
 A third form, not committed, ended an urgency on the channel's own send and
 took that read last, between age bits formed from the starts and registers
 (the reviewed order of 048843e with kept nets): 2,682 copies and -183.7 at
-the final stage, the worst path now from ``time_q`` through the start.
+the final stage, the worst path now from ``time_q`` through the start. A
+fourth, also not committed, kept one urgent gate a partition, so that its
+read follows from its own ``ready`` alone, and ended the urgency of an
+earlier one at the next unfetched start: -203.9 at the final stage, the
+start now reaching the age registers through that end, and in the review's
+cycle model 3 of 5,120 runs with three cut pairs failed.
 
 The copied gates and flops of that form per ``u_fetch`` instance are listed
 below (``rehearsal/cone_counts.py`` on the edit's cone file). That is about
