@@ -313,6 +313,29 @@ Flops added      35          35          35          35          140
 Ends changed     91          91          91          91          364
 ===============  ==========  ==========  ==========  ==========  ==========
 
+6.6 Project checks and proof
+----------------------------
+
+Run 67 is ``make checks-cut`` and ``make equiv-top-cut`` on the working
+build of the patch of ``8660221`` with both changes of section 6.2. Their
+results are listed below.
+
+==================  ======  ================================================================
+Check               Result  Figures
+==================  ======  ================================================================
+Flat timing         FAIL    func SS setup -108.8 ps, 183 ends, TNS -6,913 ps; hold +6.7 ps
+                            at FF
+Clocks              PASS    core_clk 505.6 ps insertion, 90.4 ps skew at SS; lane_clk 191.0
+                            ps, 6.7 ps
+Gray buses          PASS    write 84.8 / 16.8 ps, read 77.2 / 13.4 ps, head 291.1 ps at SS
+Utilization         PASS    band 63.9% with the area of 1.1 and 1.3 counted, spares apart
+SLVT share          PASS    7.1% of the die
+Four-state reset    PASS    RTL and synthesized netlists
+Scan shift          PASS    36 chains over 3,987 cycles
+Proof               PASS    RTL against its synthesis and that against the final database,
+                            both EQUIVALENT (exit 0)
+==================  ======  ================================================================
+
 7 Change against release 1.2
 ============================
 
