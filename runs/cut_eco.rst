@@ -297,7 +297,11 @@ fourth, also not committed, kept one urgent gate a partition, so that its
 read follows from its own ``ready`` alone, and ended the urgency of an
 earlier one at the next unfetched start: -203.9 at the final stage, the
 start now reaching the age registers through that end, and in the review's
-cycle model 3 of 5,120 runs with three cut pairs failed.
+cycle model 3 of 5,120 runs with three cut pairs failed. A fifth form
+would let the age order take the read a cycle late, from a register, and
+hold back one of the cutting gate's two credits until then, so that it
+reads no second word while still the oldest. Its first version failed 1,081
+of the model's 5,120 runs, nearly all cuts of cuts, and was not built.
 
 The copied gates and flops of that form per ``u_fetch`` instance are listed
 below (``rehearsal/cone_counts.py`` on the edit's cone file). That is about
