@@ -233,14 +233,14 @@ R28   At the bandwidth rule's edge, with the      serious   A start with no word
       gate that cuts a gate still fetching gets             word is read (Design Specification, section     limits_cut_short,         on 1.2 (306
       its first continuation word a cycle late.             6). The review's proposal, empty FIFOs first,   limits_cut_at_rule        samples)
       It cannot fetch ahead, and after its                  would have changed the arbiter itself.          without host traffic),
-      start it is served after first words, the                                                             RTL assertion on the
-      host cycle and every older started gate                                                               read that ends the
-      with a credit.                                                                                        order
+      start it is served after first words, the                                                             early-read check of
+      host cycle and every older started gate                                                               the credit checks
+      with a credit.
 R29   The largest ``stale`` depends on the        minor     State the channel's word-to-credit latency.     +test=limits              Holds; the
       channel's word-to-credit latency, which               Sections 10 of the Interface Specification      (limits_cut_late,         latency is
-      no document states. Start-now records                 and 6 of the Design Specification now do, and   limits_cut_of_cut), RTL   stated, the
-      cutting a step-0 gate 2 to 5 cycles apart             the count of due words has four bits.           assertions on ``due``,    largest stale
-      reach 5, and a 2-bit count wraps there.                                                               credit checks             is 5
+      no document states. Start-now records                 and 6 of the Design Specification now do, and   limits_cut_of_cut),       stated, the
+      cutting a step-0 gate 2 to 5 cycles apart             the count of due words has four bits.           credit checks             largest stale
+      reach 5, and a 2-bit count wraps there.                                                                                         is 5
 R30   A word of the cut gate that reaches the     note      Section 10 of the Interface Specification now   +test=limits              Holds, stated
       channel in its start cycle could be                   says that such a word is stored in a free       (limits_cut_step0 at 16
       queued against the old gate and cost a                entry and discarded in the next cycle.          offsets), check that no

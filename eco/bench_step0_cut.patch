@@ -26,7 +26,7 @@
      $display("%0t ERROR [%s] %s", $time, test_name, message);
 --- a/tb/credit_checks.sv
 +++ b/tb/credit_checks.sv
-@@ -0,0 +1,299 @@
+@@ -0,0 +1,316 @@
 +// ============================================================================
 +// credit_checks.sv -- continuation credit and stale count assertions
 +// ============================================================================
@@ -147,6 +147,9 @@
 +  input logic [CPP-1:0]      credit_q,
 +  input logic [CPP-1:0][3:0] word_tag,
 +  input logic [CPP-1:0]      started,
++  input logic [CPP-1:0]      urgent,
++  input logic [CPP-1:0]      sent,
++  input logic [CPP-1:0]      read_first,
 +  input logic [3:1]          stage_word,
 +  input logic [3:1]          stage_first,
 +  input logic [3:1][2:0]     stage_channel,
@@ -177,8 +180,11 @@
 +  int         previous  [CPP];
 +  bit         was_start [CPP];
 +
-+  // first reports of each check: bound, count, range, step
-+  int         reported [4] = '{0, 0, 0, 0};
++  bit         read_seen [CPP];
++  bit         read_early [CPP];
++
++  // first reports of each check: bound, count, range, step, early read
++  int         reported [5] = '{0, 0, 0, 0, 0};
 +
 +  function automatic void report(int check, string message);
 +    if (reported[check] < REPORTS)
@@ -197,6 +203,8 @@
 +      counted[c]   = int'(stale[c]);
 +      returned[c]  = int'(credit_q[c] === 1'b1);
 +      starting[c]  = (started[c] === 1'b1);
++      read_seen[c]  = (urgent[c] === 1'b1) && (sent[c] === 1'b1) && (started[c] === 1'b0);
++      read_early[c] = (read_first[c] === 1'b1);
 +      gate_tag[c]  = word_tag[c];
 +      sent_to[c]   = 0;
 +      sent_kept[c] = 0;
@@ -277,6 +285,12 @@
 +          report(3, $sformatf("channel %0d: stale went from %0d to %0d in one cycle%s", c,
 +                              previous[c], counted[c], was_start[c] ? " at a start" : ""));
 +
++        // The age order takes an urgent gate's first read from the ready
++        // channels before the arbiter settles, which must be its own send.
++        if (read_early[c] != read_seen[c])
++          report(4, $sformatf("channel %0d: early read %0b where the urgent channel's send is %0b",
++                              c, read_early[c], read_seen[c]));
++
 +        if (counted[c] > stale_peak) begin
 +          stale_peak      = counted[c];
 +          stale_peak_test = test_name;
@@ -317,6 +331,9 @@
 +  .credit_q      (credit_q),
 +  .word_tag      (word_tag),
 +  .started       (started),
++  .urgent        (urgent),
++  .sent          (sent),
++  .read_first    (read_first),
 +  .stage_word    (stage_word),
 +  .stage_first   (stage_first),
 +  .stage_channel (stage_channel),

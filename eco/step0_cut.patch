@@ -105,7 +105,7 @@
    always_ff @(posedge clk) begin
      if (reset) begin
        for (int c = 0; c < CPP; c++) begin
-@@ -384,18 +434,30 @@
+@@ -384,12 +434,12 @@
      end else begin
        for (int c = 0; c < CPP; c++) begin
          for (int d = 0; d < CPP; d++) begin
@@ -124,25 +124,7 @@
            end
          end
        end
-     end
-   end
- 
-+  // due never wraps, and never holds fewer words than the credits in use
-+  always_ff @(posedge clk) begin
-+    if (!reset) begin
-+      for (int c = 0; c < CPP; c++) begin
-+        assert (!(sent[c] && !credit_q[c] && (due[c] == 4'hf)));
-+        assert (!(credit_q[c] && !sent[c] && (due[c] == 4'h0)));
-+        assert (due[c] >= 4'(2'(ENV_FIFO_DEPTH) - credits[c]));
-+        assert (read_first[c] == (urgent[c] && sent[c] && !started[c]));
-+      end
-+    end
-+  end
-+
-   // ==========================================================================
-   // RAM access
-   // ==========================================================================
-@@ -407,6 +469,29 @@
+@@ -407,6 +457,29 @@
                 && (host_slot || (!host_head.read && !first_pending && !continue_any));
      first_go    = first_pending && !host_go;
      continue_go = continue_any && !host_go && !first_pending;

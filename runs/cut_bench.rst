@@ -23,13 +23,10 @@ hand mutants of the new logic.
 1 Checks
 ========
 
-The fetch itself asserts, in every run of every simulator that checks
-assertions, that ``due`` never wraps at either end, that it never holds
-fewer words than the credits in use (``stale`` below 0), and that the read
-found early to end a gate's urgency is the urgent channel's own send. The
-last one fired on a copy whose urgency outlived a fetch ahead (section 4),
-and the second on a copy whose start ignores the words kept for the new
-gate.
+A first form of the patch asserted the bounds of ``due`` in the RTL. The
+run ``reset_all`` starts from random register contents, before any reset,
+and failed those assertions on them in a trial of CI, so the checks stay in
+the bench, which judges only from the eighth cycle after reset.
 
 ``tb/credit_checks.sv`` binds checks to every ``channel`` and every
 ``envelope_fetch``. Both sides sample a cycle at the rising edge that ends
@@ -50,13 +47,16 @@ Stale range         That count asks ``stale`` for less than 0 or more than 15
 Stale step          ``stale`` falls by more than one in a cycle, rises by more than
                     three, or rises outside the cycle after a start (a wrap)
 Purge               A queued word without a live gate stays for a second cycle
+Early read          The read that the age order takes from the ready channels
+                    differs from the urgent channel's own send
 Binding             A channel of a partition has no checks bound
 ==================  ==================================================================
 
 Each was seen to fail on a broken copy of an earlier form of the patch (a
 3-bit count, credits at a start that ignore the kept words, one return too
 many at each start, a channel that keeps dead words, an unbound channel, a
-limit of 3), none of them committed. Sign-off's bench may not reach into
+limit of 3), and the early-read check on the two mutants of section 4 that
+change no sample, none of them committed. Sign-off's bench may not reach into
 the design (``signoff help function``), so the bound checks are not in
 ``designs/bseq_top_cut.json``. ``make cut-bench-checks`` runs all twelve runs
 of the 1.3 bench with them on the patched RTL and fails on a run that does
@@ -152,27 +152,26 @@ mutants    PASS, 2 of 2; survivors 0 (the sequencer's ``host_op``), 91 (an
 
 The draw held no mutant in the new logic. Run 64 made fifteen by hand, one
 stuck or changed term each in a scratch copy, and ran ``limits`` without the
-credit checks, so that only the samples, ERROR and the RTL's assertions
-could catch them. They are listed below.
+credit checks, so that only the samples and ERROR could catch them, and
+with them where the samples did not. They are listed below.
 
 ===================================================  ==============================================
 Mutant                                               Caught by
 ===================================================  ==============================================
 ``kept`` 0                                           limits_cut_phases, limits_cut_step0
 ``kept`` bit 0 stuck at 0                            limits_cut_ahead
-``stale`` taken as ``due``                           limits_cut_phases, limits_cut_step0, assertion
-A return counted whatever ``stale`` is               limits_cut_phases, limits_cut_step0, assertion
-``due`` keeps a word whose return came               limits_cut_phases, limits_cut_step0, assertion
-``due`` misses a word sent                           limits_cut_phases, limits_cut_step0, assertion
-Credits at a start ignore ``kept``                   limits_cut_phases, limits_cut_step0, assertion
-Credits ignore returns while no start                limits_cut_phases, limits_cut_step0, assertion
-A send keeps its credit                              limits_cut_phases, limits_cut_step0, assertion
+``stale`` taken as ``due``                           limits_cut_phases, limits_cut_step0
+A return counted whatever ``stale`` is               limits_cut_phases, limits_cut_step0
+``due`` keeps a word whose return came               limits_cut_phases, limits_cut_step0
+``due`` misses a word sent                           limits_cut_phases, limits_cut_step0
+Credits at a start ignore ``kept``                   limits_cut_phases, limits_cut_step0
+Credits ignore returns while no start                limits_cut_phases, limits_cut_step0
+A send keeps its credit                              limits_cut_phases, limits_cut_step0
 No start is made the oldest                          limits_cut_rule_host
 Every start is made the oldest                       limits_youngest_lost
 Urgency ends only at a fetch ahead                   limits_cut_rule_host
-Urgency never ends                                   assertion on the early read
-Urgency outlives a fetch ahead                       assertion on the early read, in
-                                                     limits_cut_short
+Urgency never ends                                   early-read check
+Urgency outlives a fetch ahead                       early-read check, in limits_cut_short
 A start-cycle send for the old gate spends a credit  none, listed below
 ===================================================  ==============================================
 
@@ -181,9 +180,9 @@ of the ending gate, so the new gate has one credit until that word's return
 comes back about seven cycles later. Its second continuation word is due at
 its sixteenth cycle at step 0 and is then still read in time, so the
 mutant changes no sample or flag that the specification defines. It
-survives and is listed. ``Urgency outlives a fetch ahead`` also changes no
-sample, and only the assertion catches it, which sign-off's mutant runs
-leave out (they read the RTL without assertions).
+survives and is listed. ``Urgency never ends`` and ``Urgency outlives a
+fetch ahead`` change no sample either, and only the early-read check of the
+bound credit checks catches them, which sign-off's runs cannot bind.
 
 5 Not run
 =========
