@@ -300,8 +300,19 @@ start now reaching the age registers through that end, and in the review's
 cycle model 3 of 5,120 runs with three cut pairs failed. A fifth form
 would let the age order take the read a cycle late, from a register, and
 hold back one of the cutting gate's two credits until then, so that it
-reads no second word while still the oldest. Its first version failed 1,081
-of the model's 5,120 runs, nearly all cuts of cuts, and was not built.
+reads no second word while still the oldest. The model's count of 1,081
+failures of its first version came from its own reference of ``stale``,
+which does not know the held credit: no run underran, lost or misplaced a
+word. That form is ``rehearsal/cut_eco_held.patch`` (run 68). It passes
+``limits``, ``workload``, ``gates`` and ``pages``, and the review's edge
+sweep without a functional failure, and in the review's random stress 180
+of 450 runs underran against 181 for the release patch. Built by ``make cut-eco`` in place of the
+release patch, it copied 2,133 gates and 196 flops (``due``, ``urgent``,
+a one-cycle ``served`` and ``held``), and the final stage missed by 61.1
+ps with 85 ends failing and -1,316 in all, the worst path from ``time_q``
+through the start into the age registers behind seven copied stages. It
+is the best of the forms, and it is not the release patch, whose review,
+bench record and proof are those of ``8660221``.
 
 The copied gates and flops of that form per ``u_fetch`` instance are listed
 below (``rehearsal/cone_counts.py`` on the edit's cone file). That is about

@@ -225,6 +225,7 @@ Run  Level  Change                                              Result          
 65   top    1.3 as an ECO of the 1.2 top, slack and electrical  FAIL, setup SS -98.7 ps               cut_eco.rst
 66   top    1.3 ECO, age order selected last                    -459.2 ps setup at the final stage    cut_eco.rst
 67   top    checks-cut and equiv-top-cut on the 1.3 ECO         Flat setup -108.8 ps, rest PASS       cut_eco.rst
+68   top    1.3 ECO with a held credit (cut_eco_held.patch)     -61.1 ps setup at the final stage     cut_eco.rst
 ===  =====  ==================================================  ====================================  =======================
 
 2 Pictures
