@@ -312,7 +312,10 @@ a one-cycle ``served`` and ``held``), and the final stage missed by 61.1
 ps with 85 ends failing and -1,316 in all, the worst path from ``time_q``
 through the start into the age registers behind seven copied stages. It
 is the best of the forms, and it is not the release patch, whose review,
-bench record and proof are those of ``8660221``.
+bench record and proof are those of ``8660221``. The same form with its age
+update written as a chain on the starts first copied 2,891 gates and missed
+by 196.4 ps, so the form of the text moves the result by more than the
+gates it changes.
 
 The copied gates and flops of that form per ``u_fetch`` instance are listed
 below (``rehearsal/cone_counts.py`` on the edit's cone file). That is about
