@@ -45,7 +45,9 @@ change did not fit the 1.2 spares: three metal-only forms missed setup on
 placement estimates by 561 to 837 ps (runs 58 to 60, `runs/cut_metal.rst`).
 As an all-layer ECO of the 1.2 top it misses setup at SS by 98.7 ps in
 sign-off's slack check, on the new age registers of the fetch
-(`runs/cut_eco.rst`), so it is not released, `make signoff` does not build
+(`runs/cut_eco.rst`; a form that holds back one credit, kept as
+`rehearsal/cut_eco_held.patch`, came to -61.1 ps in the flow), so it is not
+released, `make signoff` does not build
 it yet, and `make signoff-cut` builds and judges it alone. GDS merges now
 repeat byte for byte and are keyed on content, for every release
 (`runs/gds_repeat.rst`).
