@@ -460,7 +460,8 @@ from the cycle after the fetch's start on, whatever words of the cut gate
 are still in the channel's FIFO or on their way. Such a gate has no word
 fetched ahead and needs its first continuation word ``7*2**s`` cycles after
 its start, so the fetch serves it ahead of the other gates of its partition
-until that word is read. Within the bandwidth rule and with host traffic in
+until that word is read, and reads its second continuation word two cycles
+after the first at the earliest. Within the bandwidth rule and with host traffic in
 every host slot, a cut at step 0 then loses no word.
 
 Releases 1.0 to 1.2 do not take the credits back. There a start that cuts a

@@ -393,10 +393,12 @@ Release 1.3 takes the credits of a cut gate's words back at the fetch's
 start (Interface Specification, section 6.4). A 4-bit register ``due``
 counts every word read whose return has not been counted yet, and
 ``stale``, the part of them that the credits no longer hold, is ``due`` less
-the credits in use (2 less ``credits``). At a start, ``credits`` becomes 2
-less the words already read for the new gate (``kept``, the head's length
-less ``words_left`` in their two low bits), so every other word whose credit
-is out becomes stale. A return counts as a credit only while ``stale`` is
+the credits in use (2 less ``credits`` and less the credit that ``held``
+keeps back, below). At a start of a head fetched ahead, ``credits`` becomes
+2 less the words already read for the new gate (``kept``, the head's length
+less ``words_left`` in their two low bits), and at a start with no word
+fetched ahead it becomes 1, so every other word whose credit is out becomes
+stale. A return counts as a credit only while ``stale`` is
 zero. A word read in the start cycle for the ending gate becomes stale, and
 one read for the new gate keeps its credit. If a return of a new gate's word
 comes before the last stale one, it is skipped in its place, which delays a
@@ -413,13 +415,17 @@ which set SPACING, reached 5 in the checks of ``runs/cut_bench.rst``.
 A start with no word fetched ahead (``unfetched``: a cut of a gate whose
 words are still being read, or a command that came too late to be fetched
 ahead) makes its gate the oldest of the partition, where a start otherwise
-makes it the youngest, and sets a register ``urgent``. The channel's next
-read clears ``urgent`` and makes the gate the youngest, as any start does,
-and so does the fetch of the next command ahead when the gate has no
-continuation word. Because the urgent gates are then always older than the
-others, that read is known from the ready channels and the age registers
-before the arbiter settles, and the send of the arbiter stays out of the
-age update.
+makes it the youngest, and sets the registers ``urgent`` and ``held``: the
+gate starts with one credit, and ``held`` keeps the other back. The
+channel's next read clears ``urgent``, and so does the fetch of the next
+command ahead when the gate has no continuation word; either sets a
+one-cycle register ``served``. In the cycle after, ``served`` makes the gate
+the youngest, as any start does, clears ``held`` and returns its credit.
+With one credit the gate reads no second word while it is still the oldest,
+so the age registers take the read one cycle late, from ``served``, and the
+send of the arbiter stays out of the age update. The second continuation
+word of such a gate is read two cycles after its first at the earliest,
+within the eight cycles of a word at step 0.
 The fetch serves the oldest started gate first, so the first continuation
 word of a cutting gate is read within the host slot and the first-word
 reads. Without this order a step-0 cut at the bandwidth rule, with a host

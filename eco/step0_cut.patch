@@ -1,6 +1,6 @@
 --- a/rtl/envelope_fetch.sv
 +++ b/rtl/envelope_fetch.sv
-@@ -238,6 +238,21 @@
+@@ -238,6 +238,22 @@
    logic [CPP-1:0][5:0]  words_left;
    logic [CPP-1:0][3:0]  word_tag;
    logic [CPP-1:0][1:0]  credits;
@@ -10,7 +10,8 @@
 +  logic [CPP-1:0]       returned;
 +  logic [CPP-1:0]       unfetched;
 +  logic [CPP-1:0]       urgent;
-+  logic [CPP-1:0]       read_first;
++  logic [CPP-1:0]       held;
++  logic [CPP-1:0][1:0]  in_use;
 +  logic [CPP-1:0]       served;
 +  logic [CPP-1:0]       moved;
 +
@@ -22,7 +23,7 @@
    gate_t [CPP-1:0][1:0] waiting_gate;
    logic [CPP-1:0][1:0]  waiting_count;
    logic [CPP-1:0]       waiting_head;
-@@ -252,6 +267,7 @@
+@@ -252,6 +268,7 @@
    logic [CPP-1:0]       push;
    logic [CPP-1:0]       ready;
    logic [CPP-1:0]       pick;
@@ -30,7 +31,7 @@
    logic                 continue_any;
    logic                 continue_go;
    logic [2:0]           pick_channel;
-@@ -322,19 +338,51 @@
+@@ -322,19 +339,57 @@
          pick_channel = 3'(c);
        end
      end
@@ -50,16 +51,18 @@
 +    // instead, which only delays a credit. Both outcomes of the send are
 +    // formed first, because the arbiter settles it late.
 +    for (int c = 0; c < CPP; c++) begin
-+      stale[c]    = due[c] - 4'(2'(ENV_FIFO_DEPTH) - credits[c]);
-+      returned[c] = credit_q[c] && (stale[c] == 4'd0);
-+      due_idle[c] = due[c] - 4'(credit_q[c]);
-+      due_sent[c] = due[c] + 4'd1 - 4'(credit_q[c]);
++      unfetched[c] = started[c] && !ahead[c];
++      in_use[c]    = 2'(ENV_FIFO_DEPTH) - credits[c] - 2'(held[c]);
++      stale[c]     = due[c] - 4'(in_use[c]);
++      returned[c]  = credit_q[c] && (stale[c] == 4'd0);
++      due_idle[c]  = due[c] - 4'(credit_q[c]);
++      due_sent[c]  = due[c] + 4'd1 - 4'(credit_q[c]);
 +      if (started[c]) begin
-+        credits_idle[c] = 2'(ENV_FIFO_DEPTH) - kept[c];
-+        credits_sent[c] = 2'(ENV_FIFO_DEPTH) - kept[c] - 2'(ahead[c]);
++        credits_idle[c] = !ahead[c] ? 2'd1 : 2'(ENV_FIFO_DEPTH) - kept[c];
++        credits_sent[c] = !ahead[c] ? 2'd1 : 2'(ENV_FIFO_DEPTH) - kept[c] - 2'd1;
 +      end else begin
-+        credits_idle[c] = credits[c] + 2'(returned[c]);
-+        credits_sent[c] = credits[c] + 2'(returned[c]) - 2'd1;
++        credits_idle[c] = credits[c] + 2'(returned[c]) + 2'(served[c] && held[c]);
++        credits_sent[c] = credits[c] + 2'(returned[c]) + 2'(served[c] && held[c]) - 2'd1;
 +      end
 +    end
    end
@@ -70,6 +73,8 @@
        credits       <= {CPP{2'(ENV_FIFO_DEPTH)}};
 +      due           <= '0;
 +      urgent        <= '0;
++      served        <= '0;
++      held          <= '0;
        waiting_count <= '0;
        waiting_head  <= '0;
        waiting_ready <= '0;
@@ -79,11 +84,13 @@
 -        credits[c] <= credits[c] - 2'(continue_go && pick[c]) + 2'(credit_q[c]);
 +        credits[c] <= sent[c] ? credits_sent[c] : credits_idle[c];
 +        due[c]     <= sent[c] ? due_sent[c] : due_idle[c];
-+        urgent[c]  <= started[c] ? unfetched[c] : (urgent[c] && !served[c]);
++        urgent[c]  <= started[c] ? unfetched[c] : (urgent[c] && !sent[c] && !load_ahead[c]);
++        served[c]  <= !started[c] && urgent[c] && (sent[c] || load_ahead[c]);
++        held[c]    <= started[c] ? unfetched[c] : (held[c] && !served[c]);
          waiting_count[c] <= waiting_count[c] + 2'(push[c]) - 2'(started[c]);
          waiting_head[c]  <= waiting_head[c] ^ started[c];
          for (int i = 0; i < 2; i++) begin
-@@ -351,7 +399,7 @@
+@@ -351,7 +406,7 @@
          end
          if (reload[c] || load_ahead[c]) begin
            words_left[c] <= waiting_gate[c][waiting_head[c]].left;
@@ -92,7 +99,7 @@
            words_left[c] <= words_left[c] - 6'd1;
          end
        end
-@@ -372,8 +420,10 @@
+@@ -372,8 +427,10 @@
      end
    end
  
@@ -105,7 +112,7 @@
    always_ff @(posedge clk) begin
      if (reset) begin
        for (int c = 0; c < CPP; c++) begin
-@@ -384,12 +434,12 @@
+@@ -384,12 +441,12 @@
      end else begin
        for (int c = 0; c < CPP; c++) begin
          for (int d = 0; d < CPP; d++) begin
@@ -124,7 +131,7 @@
            end
          end
        end
-@@ -407,6 +457,29 @@
+@@ -407,6 +464,19 @@
                 && (host_slot || (!host_head.read && !first_pending && !continue_any));
      first_go    = first_pending && !host_go;
      continue_go = continue_any && !host_go && !first_pending;
@@ -133,23 +140,13 @@
 +
 +  // A start with no word fetched ahead, a cut or a late command, needs its
 +  // first continuation word seven cycles later. Its gate is urgent, and the
-+  // oldest, until that word is read, or until the channel fetches its next
-+  // command ahead for want of words. The read is known before the arbiter
-+  // settles: the urgent gates are older than every other one, so the first
-+  // ready urgent gate reads whenever the fetch reads a continuation word.
++  // oldest, until that word is read or the channel fetches its next command
++  // ahead, and one cycle after that it becomes the youngest. It starts with
++  // one credit and gets the other back in that cycle, so that it reads no
++  // second word while it is still the oldest.
 +  always_comb begin
 +    for (int c = 0; c < CPP; c++) begin
-+      logic first_in_line;
-+      first_in_line = urgent[c] && !ahead[c] && ready[c];
-+      for (int d = 0; d < CPP; d++) begin
-+        if ((d != c) && urgent[d] && !ahead[d] && ready[d] && older[d][c]) begin
-+          first_in_line = 1'b0;
-+        end
-+      end
-+      unfetched[c]  = started[c] && !ahead[c];
-+      read_first[c] = first_in_line && continue_go && !started[c];
-+      served[c]     = read_first[c] || (urgent[c] && load_ahead[c]);
-+      moved[c]      = started[c] || served[c];
++      moved[c] = started[c] || served[c];
 +    end
    end
  
