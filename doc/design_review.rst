@@ -233,7 +233,7 @@ R28   At the bandwidth rule's edge, with the      serious   A start with no word
       gate that cuts a gate still fetching gets             word is read (Design Specification, section     limits_cut_short,         on 1.2 (306
       its first continuation word a cycle late.             6). The review's proposal, empty FIFOs first,   limits_cut_at_rule        samples)
       It cannot fetch ahead, and after its                  would have changed the arbiter itself.          without host traffic),
-      start it is served after first words, the                                                             early-read check of
+      start it is served after first words, the                                                             age-order check of
       host cycle and every older started gate                                                               the credit checks
       with a credit.
 R29   The largest ``stale`` depends on the        minor     State the channel's word-to-credit latency.     +test=limits              Holds; the

@@ -26,7 +26,7 @@
      $display("%0t ERROR [%s] %s", $time, test_name, message);
 --- a/tb/credit_checks.sv
 +++ b/tb/credit_checks.sv
-@@ -0,0 +1,316 @@
+@@ -0,0 +1,413 @@
 +// ============================================================================
 +// credit_checks.sv -- continuation credit and stale count assertions
 +// ============================================================================
@@ -139,25 +139,29 @@
 +  import credit_state_pkg::channel_view_t;
 +  import credit_state_pkg::channel_view;
 +(
-+  input logic                clk,
-+  input logic                reset,
-+  input logic [1:0]          part_index,
-+  input logic [CPP-1:0][1:0] credits,
-+  input logic [CPP-1:0][3:0] stale,
-+  input logic [CPP-1:0]      credit_q,
-+  input logic [CPP-1:0][3:0] word_tag,
-+  input logic [CPP-1:0]      started,
-+  input logic [CPP-1:0]      urgent,
-+  input logic [CPP-1:0]      sent,
-+  input logic [CPP-1:0]      read_first,
-+  input logic [3:1]          stage_word,
-+  input logic [3:1]          stage_first,
-+  input logic [3:1][2:0]     stage_channel,
-+  input logic [3:1][3:0]     stage_tag,
-+  input logic                env_valid,
-+  input logic                env_first,
-+  input logic [2:0]          env_channel,
-+  input logic [3:0]          env_tag
++  input logic                    clk,
++  input logic                    reset,
++  input logic [1:0]              part_index,
++  input logic [CPP-1:0][1:0]     credits,
++  input logic [CPP-1:0][3:0]     stale,
++  input logic [CPP-1:0]          credit_q,
++  input logic [CPP-1:0][3:0]     word_tag,
++  input logic [CPP-1:0]          started,
++  input logic [CPP-1:0]          ahead,
++  input logic [CPP-1:0]          load_ahead,
++  input logic [CPP-1:0]          urgent,
++  input logic [CPP-1:0]          held,
++  input logic [CPP-1:0]          served,
++  input logic [CPP-1:0]          sent,
++  input logic [CPP-1:0][CPP-1:0] older,
++  input logic [3:1]              stage_word,
++  input logic [3:1]              stage_first,
++  input logic [3:1][2:0]         stage_channel,
++  input logic [3:1][3:0]         stage_tag,
++  input logic                    env_valid,
++  input logic                    env_first,
++  input logic [2:0]              env_channel,
++  input logic [3:0]              env_tag
 +);
 +
 +  localparam int SLOTS     = bseq_pkg::ENV_FIFO_DEPTH;
@@ -165,26 +169,42 @@
 +  localparam int STALE_MAX = 15;
 +  localparam int REPORTS   = 4;
 +
-+  // mid-cycle sample of the fetch
-+  bit         known;
-+  int         held      [CPP];
-+  int         counted   [CPP];
-+  int         returned  [CPP];
-+  bit         starting  [CPP];
-+  logic [3:0] gate_tag  [CPP];
-+  int         sent_to   [CPP];
-+  int         sent_kept [CPP];
++  localparam int BOUND   = 0;
++  localparam int COUNT   = 1;
++  localparam int RANGE   = 2;
++  localparam int STEP    = 3;
++  localparam int HOLDING = 4;
++  localparam int SECOND  = 5;
++  localparam int URGENCY = 6;
++  localparam int RETURN  = 7;
++  localparam int AGE     = 8;
 +
-+  int         settled      = 0;
-+  bit         unbound_seen = 1'b0;
-+  int         previous  [CPP];
-+  bit         was_start [CPP];
++  typedef struct {
++    int           credits;
++    int           stale;
++    bit           credit_in;
++    bit           start;
++    bit           unfetched;
++    bit           fetch_ahead;
++    bit           urgent;
++    bit           held;
++    bit           served;
++    bit           sent;
++    bit [CPP-1:0] older;
++    logic [3:0]   tag;
++    int           sent_to;
++    int           sent_kept;
++  } fetch_view_t;
 +
-+  bit         read_seen [CPP];
-+  bit         read_early [CPP];
++  // mid-cycle sample of the fetch, and that of the cycle before
++  bit          known;
++  fetch_view_t now  [CPP];
++  fetch_view_t last [CPP];
 +
-+  // first reports of each check: bound, count, range, step, early read
-+  int         reported [5] = '{0, 0, 0, 0, 0};
++  int          settled      = 0;
++  bit          unbound_seen = 1'b0;
++  int          urgent_reads [CPP];
++  int          reported     [9] = '{default: 0};
 +
 +  function automatic void report(int check, string message);
 +    if (reported[check] < REPORTS)
@@ -197,27 +217,33 @@
 +  // Words on their way are those in the three read stages and at the
 +  // fetch's output register, and the one at the channel's input.
 +  always @(posedge clk) begin
-+    known = (reset === 1'b0) && !$isunknown({credits, stale, credit_q, started});
++    known = (reset === 1'b0)
++         && !$isunknown({credits, stale, credit_q, started, ahead, urgent, held, served, older});
 +    for (int c = 0; c < CPP; c++) begin
-+      held[c]      = int'(credits[c]);
-+      counted[c]   = int'(stale[c]);
-+      returned[c]  = int'(credit_q[c] === 1'b1);
-+      starting[c]  = (started[c] === 1'b1);
-+      read_seen[c]  = (urgent[c] === 1'b1) && (sent[c] === 1'b1) && (started[c] === 1'b0);
-+      read_early[c] = (read_first[c] === 1'b1);
-+      gate_tag[c]  = word_tag[c];
-+      sent_to[c]   = 0;
-+      sent_kept[c] = 0;
++      now[c].credits     = int'(credits[c]);
++      now[c].stale       = int'(stale[c]);
++      now[c].credit_in   = (credit_q[c] === 1'b1);
++      now[c].start       = (started[c] === 1'b1);
++      now[c].unfetched   = (started[c] === 1'b1) && (ahead[c] === 1'b0);
++      now[c].fetch_ahead = (load_ahead[c] === 1'b1);
++      now[c].urgent      = (urgent[c] === 1'b1);
++      now[c].held        = (held[c] === 1'b1);
++      now[c].served      = (served[c] === 1'b1);
++      now[c].sent        = (sent[c] === 1'b1);
++      now[c].older       = older[c];
++      now[c].tag         = word_tag[c];
++      now[c].sent_to     = 0;
++      now[c].sent_kept   = 0;
 +    end
 +    for (int k = 1; k <= 3; k++) begin
 +      if (stage_word[k] === 1'b1 && stage_first[k] === 1'b0) begin
-+        sent_to[int'(stage_channel[k])]++;
-+        if (stage_tag[k] === word_tag[int'(stage_channel[k])]) sent_kept[int'(stage_channel[k])]++;
++        now[int'(stage_channel[k])].sent_to++;
++        if (stage_tag[k] === word_tag[int'(stage_channel[k])]) now[int'(stage_channel[k])].sent_kept++;
 +      end
 +    end
 +    if (env_valid === 1'b1 && env_first === 1'b0) begin
-+      sent_to[int'(env_channel)]++;
-+      if (env_tag === word_tag[int'(env_channel)]) sent_kept[int'(env_channel)]++;
++      now[int'(env_channel)].sent_to++;
++      if (env_tag === word_tag[int'(env_channel)]) now[int'(env_channel)].sent_kept++;
 +    end
 +  end
 +
@@ -243,17 +269,18 @@
 +    if (settled > SETTLE) begin
 +      for (int c = 0; c < CPP; c++) begin
 +        channel_view_t view;
-+        int            queued, queued_kept, on_way, kept, returning, required;
++        int            queued, queued_kept, on_way, kept, returning, reserved, required;
 +        view        = channel_view[part_index][c];
 +        queued      = 0;
 +        queued_kept = 0;
-+        on_way      = sent_to[c] + int'(view.arriving);
-+        kept        = sent_kept[c] + int'(view.arriving && view.arriving_tag === gate_tag[c]);
-+        returning   = view.returning + returned[c];
++        on_way      = now[c].sent_to + int'(view.arriving);
++        kept        = now[c].sent_kept + int'(view.arriving && view.arriving_tag === now[c].tag);
++        returning   = view.returning + int'(now[c].credit_in);
++        reserved    = now[c].credits + int'(now[c].held);
 +        for (int i = 0; i < 2; i++) begin
 +          if (view.queued[i]) begin
 +            queued++;
-+            if (view.queued_tag[i] === gate_tag[c]) queued_kept++;
++            if (view.queued_tag[i] === now[c].tag) queued_kept++;
 +          end
 +        end
 +
@@ -261,46 +288,112 @@
 +        //
 +        // A word is kept when it carries the tag of the gate whose words the
 +        // fetch sends, because the channel discards or drops every other word
-+        // before a word sent now arrives. Credits and kept words fill at most
-+        // the two entries, and credits with every word and return still out
-+        // come to two more than stale.
-+        if (held[c] + kept + queued_kept > SLOTS)
-+          report(0, $sformatf("channel %0d: %0d credits with %0d words of its gate queued and %0d on their way",
-+                              c, held[c], queued_kept, kept));
-+        required = held[c] + on_way + queued + returning - SLOTS;
-+        if (required != counted[c] && required >= 0 && required <= STALE_MAX)
-+          report(1, $sformatf("channel %0d: %0d credits, %0d words on their way, %0d queued and %0d returns due, stale %0d, not %0d",
-+                              c, held[c], on_way, queued, returning, counted[c], required));
++        // before a word sent now arrives. The credit that held keeps back is
++        // still the gate's own. Credits and kept words fill at most the two
++        // entries, and credits with every word and return still out come to
++        // two more than stale.
++        if (reserved + kept + queued_kept > SLOTS)
++          report(BOUND, $sformatf("channel %0d: %0d credits (%0d held) with %0d words of its gate queued and %0d on their way",
++                                  c, reserved, int'(now[c].held), queued_kept, kept));
++        required = reserved + on_way + queued + returning - SLOTS;
++        if (required != now[c].stale && required >= 0 && required <= STALE_MAX)
++          report(COUNT, $sformatf("channel %0d: %0d credits (%0d held), %0d words on their way, %0d queued and %0d returns due, stale %0d, not %0d",
++                                  c, reserved, int'(now[c].held), on_way, queued, returning, now[c].stale, required));
 +
 +        // stale within four bits
 +        if (required < 0)
-+          report(2, $sformatf("channel %0d: stale would go below 0 (%0d credits, %0d words out, %0d returns due)",
-+                              c, held[c], on_way + queued, returning));
++          report(RANGE, $sformatf("channel %0d: stale would go below 0 (%0d credits, %0d words out, %0d returns due)",
++                                  c, reserved, on_way + queued, returning));
 +        if (required > STALE_MAX)
-+          report(2, $sformatf("channel %0d: stale would pass %0d (%0d returns due past the two credits)",
-+                              c, STALE_MAX, required));
-+        if (settled > SETTLE + 1 &&
-+            (counted[c] < previous[c] - 1 || counted[c] > previous[c] + 3 ||
-+             (counted[c] > previous[c] && !was_start[c])))
-+          report(3, $sformatf("channel %0d: stale went from %0d to %0d in one cycle%s", c,
-+                              previous[c], counted[c], was_start[c] ? " at a start" : ""));
++          report(RANGE, $sformatf("channel %0d: stale would pass %0d (%0d returns due past the two credits)",
++                                  c, STALE_MAX, required));
 +
-+        // The age order takes an urgent gate's first read from the ready
-+        // channels before the arbiter settles, which must be its own send.
-+        if (read_early[c] != read_seen[c])
-+          report(4, $sformatf("channel %0d: early read %0b where the urgent channel's send is %0b",
-+                              c, read_early[c], read_seen[c]));
++        // held credit
++        if (now[c].held && now[c].credits > 1)
++          report(HOLDING, $sformatf("channel %0d: %0d credits beside the held one", c, now[c].credits));
++        if (now[c].held && !now[c].urgent && !now[c].served)
++          report(RETURN, $sformatf("channel %0d: held outlives its urgency and served", c));
++        if (now[c].urgent && !now[c].held)
++          report(URGENCY, $sformatf("channel %0d: urgent without a held credit", c));
 +
-+        if (counted[c] > stale_peak) begin
-+          stale_peak      = counted[c];
++        if (now[c].stale > stale_peak) begin
++          stale_peak      = now[c].stale;
 +          stale_peak_test = test_name;
++        end
++      end
++
++      if (settled > SETTLE + 1) begin
++        for (int c = 0; c < CPP; c++) begin
++          bit expect_urgent, expect_served, expect_held;
++          int expect_credits;
++
++          if (now[c].stale < last[c].stale - 1 || now[c].stale > last[c].stale + 3 ||
++              (now[c].stale > last[c].stale && !last[c].start))
++            report(STEP, $sformatf("channel %0d: stale went from %0d to %0d in one cycle%s", c,
++                                   last[c].stale, now[c].stale, last[c].start ? " at a start" : ""));
++
++          // one read while urgent
++          if (!now[c].start && now[c].sent && now[c].urgent && urgent_reads[c] > 0)
++            report(SECOND, $sformatf("channel %0d: read a second word while urgent", c));
++          if (!last[c].start && last[c].sent && last[c].urgent && !now[c].start && now[c].sent)
++            report(SECOND, $sformatf("channel %0d: read again in the cycle after its urgent read", c));
++
++          // urgent and served
++          expect_urgent = last[c].start ? last[c].unfetched
++                                        : last[c].urgent && !last[c].sent && !last[c].fetch_ahead;
++          expect_served = !last[c].start && last[c].urgent && (last[c].sent || last[c].fetch_ahead);
++          if (now[c].urgent != expect_urgent || now[c].served != expect_served)
++            report(URGENCY, $sformatf("channel %0d: urgent %0b and served %0b after urgent %0b, start %0b (fetched ahead %0b), read %0b, fetch ahead %0b",
++                                      c, now[c].urgent, now[c].served, last[c].urgent, last[c].start,
++                                      last[c].start && !last[c].unfetched, last[c].sent, last[c].fetch_ahead));
++
++          // Outside a start, credits move by the send, a return counted
++          // while stale is zero, and the held credit in the cycle after
++          // served.
++          if (last[c].start) begin
++            expect_held    = last[c].unfetched;
++            expect_credits = last[c].unfetched ? 1 : now[c].credits;
++          end else begin
++            expect_held    = last[c].held && !last[c].served;
++            expect_credits = last[c].credits - int'(last[c].sent)
++                           + int'(last[c].credit_in && last[c].stale == 0)
++                           + int'(last[c].held && last[c].served);
++          end
++          if (now[c].held != expect_held || now[c].credits != expect_credits)
++            report(RETURN, $sformatf("channel %0d: held %0b with %0d credits, not %0b with %0d, after held %0b, served %0b, start %0b",
++                                     c, now[c].held, now[c].credits, expect_held, expect_credits,
++                                     last[c].held, last[c].served, last[c].start));
++
++          // age order
++          for (int d = 0; d < CPP; d++) begin
++            bit moved_c, moved_d, expect_older;
++            if (d == c) continue;
++            moved_c = last[c].start || last[c].served;
++            moved_d = last[d].start || last[d].served;
++            if (moved_c && moved_d)
++              expect_older = (last[c].unfetched != last[d].unfetched) ? last[c].unfetched : (c < d);
++            else if (moved_c)
++              expect_older = last[c].unfetched;
++            else if (moved_d)
++              expect_older = !last[d].unfetched;
++            else
++              expect_older = last[c].older[d];
++            if (now[c].older[d] != expect_older)
++              report(AGE, $sformatf("channel %0d %s than channel %0d after start %0b%0b, served %0b%0b, unfetched %0b%0b",
++                                    c, now[c].older[d] ? "older" : "younger", d,
++                                    last[c].start, last[d].start, last[c].served, last[d].served,
++                                    last[c].unfetched, last[d].unfetched));
++          end
 +        end
 +      end
 +    end
 +
 +    for (int c = 0; c < CPP; c++) begin
-+      previous[c]  = counted[c];
-+      was_start[c] = starting[c];
++      if (now[c].start)
++        urgent_reads[c] = 0;
++      else if (now[c].urgent && now[c].sent)
++        urgent_reads[c]++;
++      last[c] = now[c];
 +    end
 +  end
 +
@@ -331,9 +424,13 @@
 +  .credit_q      (credit_q),
 +  .word_tag      (word_tag),
 +  .started       (started),
++  .ahead         (ahead),
++  .load_ahead    (load_ahead),
 +  .urgent        (urgent),
++  .held          (held),
++  .served        (served),
 +  .sent          (sent),
-+  .read_first    (read_first),
++  .older         (older),
 +  .stage_word    (stage_word),
 +  .stage_first   (stage_first),
 +  .stage_channel (stage_channel),
