@@ -1,24 +1,30 @@
 ..
    ==========================================================================
-   cut_bench.rst -- step-0 cut bench of release 1.3, runs 62 to 64
+   cut_bench.rst -- step-0 cut bench of release 1.3, two forms
    ==========================================================================
 
-=========================================
-Step-0 cut bench of release 1.3 (62-64)
-=========================================
+================================================
+Step-0 cut bench of release 1.3 (62-64, 69-71)
+================================================
 
 Release 1.3 lets a step-0 gate cut a playing gate. At its start the
 envelope fetch takes back the credits of the words that the channel will
 discard or drop, counts every word whose return is still due (``due``, 4
 bits), and skips returns while more are due than the credits in use
 (``stale``). A start with no word fetched ahead becomes the oldest gate of
-its partition until its first continuation word is read
-(``eco/step0_cut.patch``; Design Specification, section 6). The bench patch
-of release 1.3 (``eco/bench_step0_cut.patch``) adds ten cases to the run
-``limits`` and the credit checks of ``tb/credit_checks.sv``. Run 62 is
-``make cut-bench cut-bench-checks`` in the working build, run 63 the
-sign-off command on the bench, coverage and mutants, and run 64 a set of
-hand mutants of the new logic.
+its partition until its first continuation word is read (Design
+Specification, section 6). The bench patch of release 1.3
+(``eco/bench_step0_cut.patch``) adds ten cases to the run ``limits`` and
+the credit checks of ``tb/credit_checks.sv``.
+
+Runs 62 to 64 were made on the first form of the RTL patch, now
+``rehearsal/cut_eco_age.patch``, in which the age order took the urgent
+gate's first read (``read_first``) from the ready channels before the
+arbiter settled. Run 62 is ``make cut-bench cut-bench-checks`` in the
+working build, run 63 the sign-off command on the bench, coverage and
+mutants, and run 64 a set of hand mutants of the new logic. Sections 1 to
+5 are their record. The release patch ``eco/step0_cut.patch`` now has the
+held-credit form, whose runs 69 to 71 are recorded in section 6.
 
 1 Checks
 ========
@@ -191,3 +197,195 @@ Gatesim was not run here. A netlist has no fetch module, so the bound
 checks cannot run on one. The review's cycle model and its random stress
 were run on the release patch outside the repository; their figures are
 not part of this record.
+
+6 Held-credit form
+==================
+
+In the held-credit form an unfetched start gets one credit, and the register
+``held`` keeps the other back. The gate's first read (a send while
+``urgent``) or a fetch ahead sets the one-cycle register ``served``, which in
+the next cycle makes the gate the youngest, clears ``held`` and returns the
+credit. ``stale`` is ``due`` less the credits in use, 2 less ``credits``
+and less ``held``. The fetch has no ``read_first`` any more, so the bench
+patch of runs 62 to 64 no longer compiled on it.
+
+6.1 Checks
+----------
+
+The fetch side of ``tb/credit_checks.sv`` now binds ``ahead``,
+``load_ahead``, ``held``, ``served`` and the age registers (``older``) in
+place of ``read_first``. The live drop, stale range, stale step, purge and
+binding checks of section 1 are unchanged, and the early-read check is gone
+with its signal. The checks that the held credit changed or added are
+listed below, each with a mutant of section 6.4 on which it was seen to
+fail.
+
+============  ===========================================================  ==============================
+Check         Fails when                                                   Seen to fail on
+============  ===========================================================  ==============================
+Kept bound    Credits, the held credit and kept words queued or on their   Two credits at an unfetched
+              way exceed 2                                                 start
+Count         Credits plus ``held`` plus every word queued or on its way   ``stale`` ignores ``held``
+              plus every return due differ from 2 plus ``stale``
+Held bound    ``held`` is set beside more than one credit                  Two credits at an unfetched
+                                                                           start
+Urgent read   A gate reads a second word while ``urgent``, or reads        Urgency ends only at a fetch
+              again in the cycle after its urgent read                     ahead, and held credit back
+                                                                           at the read
+Urgency       ``urgent`` or ``served`` is not what the cycle before gives  ``served`` ignores a fetch
+              (set by an unfetched start, cleared by a read or a fetch     ahead
+              ahead, which set ``served`` for one cycle), or ``urgent``
+              is set without ``held``
+Held return   After an unfetched start ``held`` is not set with one        ``held`` clears without its
+              credit, or outside a start ``credits`` moves by other than   credit
+              the send, a return counted while ``stale`` is 0 and the
+              held credit in the cycle after ``served``, or ``held`` is
+              set past that cycle or without ``urgent`` or ``served``
+Age order     After a start or ``served`` the age registers differ from    ``served`` leaves the age
+              the order in which an unfetched start is the oldest and      order
+              every other start and ``served`` make the gate the
+              youngest. Channels that move in one cycle go by that, then
+              by index, and the others keep their order.
+============  ===========================================================  ==============================
+
+A report of each, from the mutants named in the table, is quoted below.
+
+.. code-block:: text
+
+   ERROR [limits_cut_phases] partition 3 channel 0: 3 credits (1 held) with 0 words of its gate queued and 0 on their way
+   ERROR [limits_cut_phases] partition 3 channel 0: 2 credits (1 held), 0 words on their way, 1 queued and 1 returns due, stale 1, not 2
+   ERROR [limits_cut_phases] partition 3 channel 0: 2 credits beside the held one
+   ERROR [limits_cut_step0] partition 1 channel 0: read again in the cycle after its urgent read
+   ERROR [limits_cut_short] partition 0 channel 0: urgent 0 and served 0 after urgent 1, start 0 (fetched ahead 0), read 0, fetch ahead 1
+   ERROR [limits_cut_phases] partition 3 channel 0: held 0 with 0 credits, not 0 with 1, after held 1, served 1, start 0
+   ERROR [limits_cut_phases] partition 3 channel 0 older than channel 1 after start 00, served 10, unfetched 00
+
+6.2 Cases and credit checks (run 69)
+------------------------------------
+
+Run 69 is ``make cut-bench cut-bench-checks THREADS=8`` on the held-credit
+form. Both pass. The 1.2 copy fails every step-0 case with the counts of
+run 62, and ``limits_cut_step0`` shows UNDERRUN there. The results that
+changed or matter are listed below.
+
+======================  ===========  ===========  ===================
+Case                    1.2 RTL      Run 62       Run 69
+======================  ===========  ===========  ===================
+limits_cut_step0        FAIL (44),   PASS         PASS
+                        UNDERRUN
+limits_cut_late         FAIL (23)    PASS         PASS
+limits_cut_short        PASS         PASS         PASS
+limits_tag_alias_cut    FAIL (74)    FAIL (71)    FAIL (75), open
+Other 13 tests          7 PASS,      PASS         PASS
+                        6 FAIL
+======================  ===========  ===========  ===================
+
+``limits_tag_alias_cut`` fails on the same samples as in run 62. The other
+errors are cycles of the kept bound, and three of them come from the held
+credit that the bound now counts (72 errors with a bound that leaves it
+out). The twelve runs of ``make cut-bench-checks`` all pass with a
+simulator exit of 0, and their largest ``stale`` is listed below.
+
+==============  =============  =============
+Run             Run 62         Run 69
+==============  =============  =============
+workload        1              1
+gates           2              2
+pages           1              1
+limits          5              4
+other eight     0              0
+==============  =============  =============
+
+In run 69 ``limits`` reaches 4 in both ``limits_cut_of_cut`` and
+``limits_cut_late``, where run 62 reached 5 in ``limits_cut_late``. The
+held credit lets a cutting gate read no second word before the cycle after
+``served``, so fewer of its words are out when a start 2 to 5 cycles later
+cuts it in turn.
+
+.. code-block:: text
+
+   cut-bench: PASS (1.2 RTL fails, patched RTL passes but for 1 open cases)
+   cut-bench-checks: limits BENCH PASS, simulator exit 0, largest stale 4
+
+6.3 Sign-off, coverage and mutants (run 70)
+-------------------------------------------
+
+Run 70 is ``signoff run signoff/bseq_top_cut.toml --only
+lock,design,bench,coverage,mutants -j 4 --out build/so_func13`` on the
+held-credit form, after ``make cut-eco-src``. It ended PARTIAL, as
+``--only`` does, with the results listed below.
+
+=========  ====================================================================
+Check      Result
+=========  ====================================================================
+lock       PASS
+design     PASS, 14 of 14
+bench      PASS, 19 of 19 (twelve runs); start latency 16 on every channel,
+           1 record per cycle
+coverage   PASS, 7 of 7; lines 100% (1,326 of 1,326), branches 100% (394 of
+           394), 8 of 617 points left out by the read pointer exclusions
+mutants    PASS, 2 of 2; all 29 of 30 caught (96.7%), control 18 of 20
+           (90%); survivors 0, 91 and 98, those of run 63
+=========  ====================================================================
+
+The draw held one mutant of the 1.3 logic (number 100, a bit of
+``due_sent`` inverted), which ``frames`` caught, and none in ``held``,
+``served`` or ``urgent``. Those are covered by run 71.
+
+6.4 Hand mutants (run 71)
+-------------------------
+
+Run 71 repeats the method of run 64 on the held form. Each of sixteen
+mutants changes one term of the new logic in a scratch copy of the patched
+tree, none of them committed. ``limits`` ran on each once without the credit
+checks, so that only the samples and ERROR could catch it, and once with
+them. Both runs used the simulator's command of ``make cut-bench-checks``,
+without ``+open``. The results are listed below.
+
+=====================================================  ============================  ===============================
+Mutant                                                 Samples (limits alone)        Credit checks
+=====================================================  ============================  ===============================
+``held`` never set                                     none                          urgency, held return
+``held`` never clears                                  limits_cut_late               kept bound, step, held return
+``held`` clears without its credit                     none                          step, held return
+Held credit back at the read, not after ``served``     none                          kept bound, count, step, held
+                                                                                     bound, urgent read, held return
+``served`` ignores a fetch ahead                       none                          urgency, held return
+Urgency outlives a fetch ahead                         none                          urgent read, urgency
+Urgency ends only at a fetch ahead                     none                          urgent read, urgency
+Every start urgent                                     limits_over_rule,             urgent read, urgency
+                                                       limits_youngest_lost
+Two credits at an unfetched start                      limits_cut_phases,            kept bound, count, step, held
+                                                       limits_cut_late               bound, urgent read, held
+                                                                                     return, live drop
+``stale`` ignores ``held``                             none                          count, step
+``served`` leaves the age order                        none                          age order
+``served`` makes the gate the oldest                   none                          age order
+``served`` returns a credit whatever ``held`` is       none                          none, listed below
+``served`` also set in a start cycle                   none                          urgent read, urgency
+A start-cycle send spends the unfetched gate's credit  eight step-0 cases            held return
+Urgency ends at ``served``, a cycle late               none                          urgent read, urgency
+=====================================================  ============================  ===============================
+
+The survivor returns the held credit whenever ``served`` is set, without
+asking for ``held``. ``served`` is set only from ``urgent``, ``urgent`` is
+set only together with ``held``, and ``held`` clears only in the cycle
+after ``served``, so ``served`` never comes without ``held``. The mutant
+changes no port behaviour and no checked state, and it also passed all
+twelve runs with the credit checks. It is listed and gets no test.
+
+Eleven of the sixteen change no sample of ``limits`` and are caught only by
+the bound credit checks, which sign-off's runs cannot bind. A start-cycle
+send for the ending gate that spends a credit survived run 64, because the
+new gate kept a second one. In the held form it takes the gate's only credit,
+which comes back only with the last return still due, so the first
+continuation word is read too late and eight step-0 cases underrun.
+
+6.5 Not run
+-----------
+
+Gatesim was not run, and the bound checks cannot run on a netlist, which
+has no fetch module. ``make cut-eco-synth`` was not needed for run 70 and
+was not built here. The hand mutants ran through ``limits`` only, apart from
+the survivor. The review's cycle model and random stress were not run on the
+held-credit form in this record, and the whole sign-off was not run.

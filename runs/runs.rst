@@ -226,6 +226,9 @@ Run  Level  Change                                              Result          
 66   top    1.3 ECO, age order selected last                    -459.2 ps setup at the final stage    cut_eco.rst
 67   top    checks-cut and equiv-top-cut on the 1.3 ECO         Flat setup -108.8 ps, rest PASS       cut_eco.rst
 68   top    1.3 ECO with a held credit (cut_eco_held.patch)     -61.1 ps setup at the final stage     cut_eco.rst
+69   top    make cut-bench, cut-bench-checks, held credit       PASS, one open case, stale at most 4  cut_bench.rst
+70   top    Sign-off bench, coverage, mutants, held credit      PASS, survivors 0, 91, 98             cut_bench.rst
+71   top    Hand mutants of the held credit and its urgency     15 of 16 caught, 1 equivalent         cut_bench.rst
 ===  =====  ==================================================  ====================================  =======================
 
 2 Pictures
