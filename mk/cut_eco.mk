@@ -23,10 +23,19 @@ CUT_ECO_FREE       := 1
 CUT_ECO_SPREAD     := 0.9
 CUT_ECO_TAP        := BUFx2_ASAP7_75t_SL
 CUT_ECO_HOLD_NETS  := 1
+# Repair may rebuild the copied cones, whose form synthesis chose without the
+# late arrivals of the release nets that they read, and it still leaves the
+# clock tree alone.
+CUT_ECO_REPAIR     := -skip_last_gasp
+# The fetch clusters of spares were sized for this change. It is made in new
+# cells, which take their sites, so their logic spares go. Their flops, which
+# are clock sinks and scan cells, their ties and the general clusters stay.
+CUT_ECO_DROP       := spare_f*
 CUT_ECO_RUN        := DESIGN=bseq_top SDC_FILE=$(bseq_top_SDC) SHIFT_SDC_FILE=$(bseq_top_SHIFT_SDC) \
                       ECO_ROOT=$(CUT_ECO_DIR) BLOCK_VIEWS="$(SPARE_BLOCK)" ECO_FREE_AT_EDIT=$(CUT_ECO_FREE) \
                       ECO_SPREAD=$(CUT_ECO_SPREAD) ECO_TAP_BUFFER=$(CUT_ECO_TAP) \
-                      ECO_HOLD_NETS=$(CUT_ECO_HOLD_NETS)
+                      ECO_HOLD_NETS=$(CUT_ECO_HOLD_NETS) ECO_REPAIR_ARGS="$(CUT_ECO_REPAIR)" \
+                      ECO_DROP_SPARES="$(CUT_ECO_DROP)"
 
 .PHONY: cut-eco-src cut-eco-design cut-eco-design-check cut-eco-synth cut-eco
 .PHONY: cut-eco-edit cut-eco-route cut-eco-repair cut-eco-final cut-eco-gds cut-eco-views cut-eco-picture
@@ -123,7 +132,7 @@ $(CUT_ECO_TOP)/keys/$(1).key: $(2) FORCE
 	@$$(KEY) $$@ --files $(2) $(3) $(bseq_top_SDC) $(bseq_top_SHIFT_SDC) $(bseq_top_SETUP) \
 	    $(CUT_ECO_LIB) flow/lib/eco_$(1).tcl $(PNR_SETTINGS) $(CUT_ECO_PART_VIEWS) \
 	    --settings "layout=$(PNR_VERSION)" "threads=$(THREADS)" "free_at_edit=$(CUT_ECO_FREE)" "spread=$(CUT_ECO_SPREAD)" \
-	    "tap=$(CUT_ECO_TAP)" "hold_nets=$(CUT_ECO_HOLD_NETS)"
+	    "tap=$(CUT_ECO_TAP)" "hold_nets=$(CUT_ECO_HOLD_NETS)" "repair=$(CUT_ECO_REPAIR)" "drop=$(CUT_ECO_DROP)"
 
 $(CUT_ECO_TOP)/$(1)/bseq_top.odb: $(CUT_ECO_TOP)/keys/$(1).key
 	@mkdir -p $$(@D)

@@ -14,6 +14,16 @@ if {[info exists ::env(BLOCK_VIEWS)]} {
     set block_views $::env(BLOCK_VIEWS)
 }
 
+# Setup repair keeps the form of the logic and leaves the clock tree alone.
+# ECO_REPAIR_ARGS replaces the options, so that a later release may let
+# repair rebuild the cones of its new logic.
+proc eco_repair_args {} {
+    if {[info exists ::env(ECO_REPAIR_ARGS)]} {
+        return $::env(ECO_REPAIR_ARGS)
+    }
+    return {-skip_pin_swap -skip_last_gasp}
+}
+
 proc stage_dir {stage} {
     global design eco_root
     set dir $eco_root/$design/$stage
@@ -582,6 +592,52 @@ proc remember_release {} {
             dict set release_nets [$net getName] [net_pins $net]
         }
     }
+}
+
+# Logic spares whose names match the pattern give their sites to the
+# change. Spare flops, which are clock sinks and scan cells, and tie cells,
+# which the flops use too, stay. A tie left with no load keeps its output
+# open, as the spare ties of each cluster do.
+proc drop_logic_spares {pattern} {
+    set block [ord::get_db_block]
+    set dropped 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match $pattern $name] || ![string match spare_* $name]} {
+            continue
+        }
+        set master [[$inst getMaster] getName]
+        if {[$inst findITerm CLK] ne "NULL" || [string match TIE* $master]} {
+            continue
+        }
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                lappend nets $net
+            }
+        }
+        $inst setDoNotTouch 0
+        odb::dbInst_destroy $inst
+        foreach net [lsort -unique $nets] {
+            if {[llength [$net getBTerms]] > 0} {
+                continue
+            }
+            set pins [$net getITerms]
+            if {[llength $pins] == 1 && [string match TIE* [[[[lindex $pins 0] getInst] getMaster] getName]]} {
+                set tie [[lindex $pins 0] getInst]
+                $tie setDoNotTouch 0
+                [lindex $pins 0] disconnect
+                $tie setDoNotTouch 1
+                set pins {}
+            }
+            if {[llength $pins] == 0} {
+                odb::dbNet_destroy $net
+            }
+        }
+        incr dropped
+    }
+    return $dropped
 }
 
 # Later stages read the release's cells from the edit stage.

@@ -21,6 +21,9 @@ write_release_cells $dir/release_cells.tcl
 
 # The fillers make room for the new cells and come back in the last stage.
 remove_fillers
+if {[info exists ::env(ECO_DROP_SPARES)] && $::env(ECO_DROP_SPARES) ne ""} {
+    puts "eco: [drop_logic_spares $::env(ECO_DROP_SPARES)] logic spares dropped"
+}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 global_route -start_incremental
@@ -68,7 +71,7 @@ report_clock_slack $dir/clock_slack_before.rpt
 # nets to repair, and the new logic has no hold buffers yet. The release's
 # cells are held throughout, and setup repair keeps the form of the logic
 # and leaves the clock tree alone.
-set eco_repair_args {-skip_pin_swap -skip_last_gasp}
+set eco_repair_args [eco_repair_args]
 hold_release_cells
 global_route -start_incremental
 repair_design

@@ -21,7 +21,7 @@ set routing    [list -bottom_routing_layer M2 -top_routing_layer $top_signal_lay
 # Repair keeps to the new logic, as in the edit stage, and routes late
 # nets on no other layers, which would lay wires of the release again.
 set repair_args [list -extract_args $extraction -route_args $routing -skip_layers \
-                     -repair_args {-skip_pin_swap -skip_last_gasp}]
+                     -repair_args [eco_repair_args]]
 
 # --------------------------------------------------------------------------
 # Functional mode
