@@ -3,19 +3,23 @@
 # ==========================================================================
 
 # The run 'limits' of the 1.3 bench goes onto a copy of the 1.2 RTL and onto
-# the patched copy, with the case of the open review finding (+open). On the
-# 1.2 RTL it must fail with UNDERRUN from limits_cut_step0, and every step-0
-# cut case must fail. On the patched RTL every case must pass but the open
-# one, which must fail until the RTL is fixed. The credit checks read
-# signals that only the 1.3 fetch has, so the 1.2 copy is built without
-# them.
-CUT_BENCH_DIR   := $(BUILD)/cut/bench
-CUT_RTL_PATCHES := $(filter-out eco/bench_%,$(CUT_PATCHES))
-CUT_TB_PATCHES  := $(filter eco/bench_%,$(CUT_PATCHES))
-CUT_BENCH_RUN   := +test=limits +open +period_ns=0.6779
-CUT_BENCH_NEW   := limits_cut_step0 limits_cut_of_cut limits_cut_at_rule limits_cut_host \
-                   limits_cut_reset limits_cut_ahead limits_cut_late limits_cut_rule_host
-CUT_BENCH_OPEN  := limits_tag_alias_cut
+# the patched copy, with the cases of the open review findings (+open). On
+# the 1.2 RTL it must fail with UNDERRUN from limits_cut_step0, and every
+# step-0 cut case must fail. On the patched RTL every case must pass but the
+# open ones, which must fail until the RTL is fixed, the review cases with
+# UNDERRUN on both. The credit checks read signals that only the 1.3 fetch
+# has, so the 1.2 copy is built without them.
+CUT_BENCH_DIR    := $(BUILD)/cut/bench
+CUT_RTL_PATCHES  := $(filter-out eco/bench_%,$(CUT_PATCHES))
+CUT_TB_PATCHES   := $(filter eco/bench_%,$(CUT_PATCHES))
+CUT_BENCH_NEW    := limits_cut_step0 limits_cut_of_cut limits_cut_at_rule limits_cut_host \
+                    limits_cut_reset limits_cut_ahead limits_cut_late limits_cut_rule_host
+CUT_BENCH_REVIEW := limits_review_h1 limits_review_h2 limits_review_h3 limits_review_h4
+CUT_BENCH_OPEN   := limits_tag_alias_cut $(CUT_BENCH_REVIEW)
+
+# The open cases take the run to about 154 us, past the bench's default
+# watchdog of 150 us.
+CUT_BENCH_RUN    := +test=limits +open +watchdog_us=200 +period_ns=0.6779
 
 .PHONY: cut-bench
 
@@ -52,6 +56,12 @@ cut-bench: $(CUT_BENCH_DIR)/old.log $(CUT_BENCH_DIR)/patched.log
 	for name in $(CUT_BENCH_OPEN); do \
 	    grep -qE "^SUMMARY $$name +FAIL" $(CUT_BENCH_DIR)/patched.log \
 	        || { echo "cut-bench: open case $$name does not fail on the patched RTL"; status=1; }; \
+	done; \
+	for name in $(CUT_BENCH_REVIEW); do \
+	    for copy in old patched; do \
+	        grep -q "ERROR \[$$name\] .*ERROR shows .*UNDERRUN" $(CUT_BENCH_DIR)/$$copy.log \
+	            || { echo "cut-bench: $$name shows no UNDERRUN in $$copy.log"; status=1; }; \
+	    done; \
 	done; \
 	grep -q "^SUMMARY" $(CUT_BENCH_DIR)/patched.log \
 	    || { echo "cut-bench: limits ended without a summary on the patched RTL"; status=1; }; \
