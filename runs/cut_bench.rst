@@ -4,7 +4,7 @@
    ==========================================================================
 
 ================================================
-Step-0 cut bench of release 1.3 (62-64, 69-71)
+Step-0 cut bench of release 1.3 (62-64, 69-72)
 ================================================
 
 Release 1.3 lets a step-0 gate cut a playing gate. At its start the
@@ -24,7 +24,9 @@ arbiter settled. Run 62 is ``make cut-bench cut-bench-checks`` in the
 working build, run 63 the sign-off command on the bench, coverage and
 mutants, and run 64 a set of hand mutants of the new logic. Sections 1 to
 5 are their record. The release patch ``eco/step0_cut.patch`` now has the
-held-credit form, whose runs 69 to 71 are recorded in section 6.
+held-credit form, whose runs 69 to 71 are recorded in section 6. Section 7
+records run 72, in which four open cases reproduce the losses that a design
+review of the held-credit form found within the bandwidth rule.
 
 1 Checks
 ========
@@ -389,3 +391,144 @@ has no fetch module. ``make cut-eco-synth`` was not needed for run 70 and
 was not built here. The hand mutants ran through ``limits`` only, apart from
 the survivor. The review's cycle model and random stress were not run on the
 held-credit form in this record, and the whole sign-off was not run.
+
+7 Open cases of the review (run 72)
+===================================
+
+A design review of the held-credit form worked its cases in a cycle model
+of the fetch and reported four schedules within the bandwidth rule in which
+a step-0 cut still loses a word (H1 to H4). The bench patch now has a case
+for each in ``limits``. Like ``limits_tag_alias_cut`` they run only with
+``+open``, and ``make cut-bench`` lists them as open cases that must fail
+with UNDERRUN on both RTLs.
+
+7.1 Cases
+---------
+
+Every case plays 32 trials in partition 1, whose cuts fall at four shifts
+of one cycle against the host slot and at eight consecutive offsets. Before
+each cut a burst of eight envelope reads to the partition reaches the fetch
+about ten cycles ahead, so that a read waits in every host slot from there
+to some twenty cycles after the cut. A steady stream of reads left slots
+free, because the reply port takes four cycles for each read and at most
+32 reply words may be outstanding. Each case computes the load of the
+bandwidth rule from its own records in every cycle in which a gate begins
+to count, and fails above 6 words. After the check of the pins it names the
+first sample at which each cutting gate differs from the reference. A gate
+that misses word k ends at sample ``8k-1`` at step 0. The cases are listed
+below with the largest load of the rule, in words per 8 cycles.
+
+==================  ============================================  ====================  ======
+Case                Schedule                                      Offsets swept         Load
+==================  ============================================  ====================  ======
+limits_review_h1    A 3-word step-0 gate cuts an 8-word step-0    24 to 31 cycles into  4
+                    gate, and one-word gates on three other       the cut gate
+                    channels start 40 to 42 cycles after the
+                    cut, so that their first words are
+                    requested in three consecutive cycles
+limits_review_h2    A 3-word step-0 gate cuts a 3-word step-2     40 to 47 cycles       5.25
+                    gate 20 cycles into it, while both its        after the first of
+                    continuation words are queued, beside four    the four starts
+                    9-word step-0 gates
+limits_review_h3    A 4-word step-0 gate cuts a 4-word step-2     20 to 27 cycles into  6
+                    gate whose last word is still to be read,     the cut gate
+                    beside four 10-word step-0 gates, a step-1
+                    and a step-2 gate
+limits_review_h4    Step-0 cuts on two channels one cycle apart,  24 to 31 cycles into  4
+                    each of an 8-word step-0 gate, and one-word   the cut gates
+                    gates on two other channels start 41 and 42
+                    cycles after the first cut
+==================  ============================================  ====================  ======
+
+7.2 Results
+-----------
+
+Run 72 is ``make cut-bench cut-bench-checks`` with the new cases. Both
+pass. The four cases fail on both RTLs with UNDERRUN, each on the word that
+its finding names, as listed below. A count is that of the errors the case
+reported, and the trials are those whose cutting gate ended early. The
+shifts and the offsets of section 7.1 are numbered from 0, as in the
+report.
+
+==================  ====================================  ====================================
+Case                1.2 RTL                               Patched RTL
+==================  ====================================  ====================================
+limits_review_h1    FAIL (8), 16 of 32 miss word 1        FAIL (8), 8 of 32 miss word 1, every
+                                                          offset of shift 0
+limits_review_h2    FAIL (8), 32 of 32 miss word 1        FAIL (8), 7 of 32 miss word 1, at
+                                                          offsets 4 to 6
+limits_review_h3    FAIL (8), 32 of 32 miss word 1        FAIL (8), 5 of 32 miss word 2, at
+                                                          offsets 6 and 7
+limits_review_h4    FAIL (14), 40 of 64 cuts miss word 1  FAIL (8), 8 of 64 miss word 1, the
+                                                          earlier cut at every offset of
+                                                          shift 0
+==================  ====================================  ====================================
+
+Word 1 goes missing at sample 7, which reaches the pins 23 cycles after the
+gate's start, and word 2 at sample 15, 31 cycles after it. Some lines of
+the report on the patched RTL are quoted below.
+
+.. code-block:: text
+
+   ERROR [limits_review_h1] channel 7 cycle 57943: expected 3cbe, DAC shows 0000 (gate of cycle 57920)
+   NOTE [limits_review_h1] shift 0, offset 0: channel 7 gate of cycle 57920 ended at sample 7, word 1 missing, pin cycle 57943
+   NOTE [limits_review_h3] shift 2, offset 6: channel 7 gate of cycle 72837 ended at sample 15, word 2 missing, pin cycle 72868
+   ERROR [limits_review_h3] ERROR after step-0 cuts beside older gates at the rule: ERROR shows UNDERRUN, expected none
+   cut-bench: PASS (1.2 RTL fails, patched RTL passes but for 5 open cases)
+
+A trace of the fetch's arbiter in a scratch copy of the same bench, not
+kept, showed how each word came late. ``S`` is the fetch's start of the
+cutting gate, three cycles ahead of the channel's, and a first continuation
+word read after ``S+5`` or a second one after ``S+13`` is too late. Every
+host slot from ``S-2`` to ``S+17`` of the 128 cuts held a host read.
+
+* In ``limits_review_h1`` the first words took three of the cycles
+  ``S+1`` to ``S+4``. At the shift whose host slots fall at ``S+1`` and
+  ``S+5`` the first continuation word was read at ``S+6``, and at the other
+  shifts at ``S+5``.
+* In ``limits_review_h2`` the gate fetched ahead started with both credits
+  as the youngest. The four older gates and the host slots took every
+  cycle from ``S+1`` to ``S+5`` in 7 trials, so word 1 was read at ``S+6``
+  or ``S+7``, and from ``S+1`` to ``S+5`` in the others.
+* In ``limits_review_h3`` the first continuation word was read at ``S+1``
+  or ``S+2``. The second came at ``S+14`` or ``S+15`` in the 5 failing
+  trials, behind reads of the older gates, and from ``S+3`` to ``S+11`` in
+  the others.
+* In ``limits_review_h4`` the later cut became the oldest at its start. At
+  the shift whose host slots fall at ``S+1`` and ``S+5`` it was read first,
+  at ``S+4``, and the earlier cut at ``S+6``. At the other shifts the
+  earlier cut read at ``S+1``, before the later one started.
+
+The credit checks that the patched copy binds reported nothing in the four
+cases, so the words came late and none was lost to a full FIFO or
+misplaced. The largest ``stale`` of the run with ``+open`` stays 4, and the
+twelve runs of ``make cut-bench-checks``, which do not run the open cases,
+pass with the figures of run 69.
+
+7.3 Checks and watchdog
+-----------------------
+
+The rule check of the cases failed on a first schedule of
+``limits_review_h3`` (60/8 words), whose trials stepped back by three cycles
+after every fourth one, so that the next trial began to count before the
+last had ended. Its trials are now 128 cycles apart. The UNDERRUN
+requirement of ``make cut-bench`` failed on a copy of ``patched.log`` from
+which the UNDERRUN line of ``limits_review_h2`` was removed, with the
+message ``cut-bench: limits_review_h2 shows no UNDERRUN in patched.log``.
+
+``limits`` with ``+open`` now ends at 153.4 us of simulated time, past the
+bench's watchdog of 150 us. The bench takes the limit from ``+watchdog_us``,
+and ``make cut-bench`` gives 200. Without ``+open`` the run ends at 137.5
+us, so sign-off's runs keep the default.
+
+7.4 Not run
+-----------
+
+The bench, coverage and mutant checks of sign-off were not run again on the
+changed bench patch, and the whole sign-off was not run. No change of the
+RTL was tried against the cases. Finding H2 also names a start with one
+word kept, whose second word is due by ``S+13``, and this has no case.
+Findings H5 (a reset that reaches the fetch and the channel in different
+cycles) and N1 to N3 have no case either. The bench names a trial by its
+shift against its own schedule, and which shift puts a host slot at
+``S+1`` is known only from the trace.

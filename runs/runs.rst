@@ -229,6 +229,7 @@ Run  Level  Change                                              Result          
 69   top    make cut-bench, cut-bench-checks, held credit       PASS, one open case, stale at most 4  cut_bench.rst
 70   top    Sign-off bench, coverage, mutants, held credit      PASS, survivors 0, 91, 98             cut_bench.rst
 71   top    Hand mutants of the held credit and its urgency     15 of 16 caught, 1 equivalent         cut_bench.rst
+72   top    Open cases of review findings H1 to H4              UNDERRUN on both RTLs, checks PASS    cut_bench.rst
 ===  =====  ==================================================  ====================================  =======================
 
 2 Pictures
