@@ -11,3 +11,11 @@ SIM_GATES     = -nospecify
 SIM_LIBRARY   = -v
 SIM_TOP       = --top
 SIM_ARGS_FILE = -f
+
+# C++ testbenches through the Verilator front end. Their checks read the
+# design's own registers, so every signal stays visible to them.
+SIM_VERILATE_BUILD = --cc --exe --build -O2 --public-flat-rw -Wno-fatal
+SIM_VERILATE_JOBS  = -j
+SIM_VERILATE_DIR   = -Mdir
+SIM_VERILATE_EXE   = -o
+SIM_VERILATE_CXX   = -CFLAGS

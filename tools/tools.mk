@@ -16,4 +16,5 @@ PNR_VERSION   = $(shell $(PNR_CMD) -version 2>/dev/null | head -1)
 
 # Simulation and equivalence
 SIM_CMD       = poppy
+SIM_VERILATE  = $(SIM_CMD) verilate
 EQUIV_CMD     = eqcheck
