@@ -1,0 +1,551 @@
+// ============================================================================
+// testbench.cpp -- envelope fetch against a cycle model of its channels
+// ============================================================================
+
+#include "Venvelope_fetch.h"
+#include "Venvelope_fetch___024root.h"
+#include "verilated.h"
+
+#include <algorithm>
+#include <cstdarg>
+#include <cstdio>
+#include <cstdlib>
+#include <cstring>
+#include <deque>
+#include <map>
+#include <set>
+#include <string>
+#include <vector>
+
+// The release form counts a held credit and moves an unfetched start to the
+// front of the age order. The need-order form has neither, and it takes the
+// gate's step with the command (first_step).
+#if defined(FORM_RELEASE)
+static const bool UNFETCHED_FIRST = true;
+#elif defined(FORM_NEED)
+static const bool UNFETCHED_FIRST = false;
+#else
+#error "build with -DFORM_RELEASE or -DFORM_NEED"
+#endif
+
+#define FETCH(name) (top->rootp->envelope_fetch__DOT__##name)
+
+static const int CHANNELS     = 7;
+static const int FIFO_DEPTH   = 2;
+static const int CHANNEL_LAG  = 3;
+static const int ERRORS_SHOWN = 40;
+static const unsigned MARKER  = 0xA5A5A5u;
+
+// ----------------------------------------------------------------------------
+// Scenario
+// ----------------------------------------------------------------------------
+
+struct Gate {
+  int number, dispatch, channel, tag, shape, length, step, start;
+};
+
+struct Scenario {
+  int cycles = 400;
+  int part = 0;
+  int host_read = 0;
+  int write_percent = 0;
+  int seed = 1;
+  std::vector<Gate> gates;
+};
+
+static bool read_scenario(const char* path, Scenario& scenario) {
+  FILE* file = fopen(path, "r");
+  if (!file) return false;
+  char line[256];
+  bool good = true;
+  while (fgets(line, sizeof line, file)) {
+    char key[32];
+    if (sscanf(line, "%31s", key) != 1 || key[0] == '#') continue;
+    if (!strcmp(key, "cycles")) good &= sscanf(line, "%*s %d", &scenario.cycles) == 1;
+    else if (!strcmp(key, "part")) good &= sscanf(line, "%*s %d", &scenario.part) == 1;
+    else if (!strcmp(key, "host_read")) good &= sscanf(line, "%*s %d", &scenario.host_read) == 1;
+    else if (!strcmp(key, "host_write"))
+      good &= sscanf(line, "%*s %d %d", &scenario.write_percent, &scenario.seed) == 2;
+    else if (!strcmp(key, "gate")) {
+      Gate g;
+      g.number = (int)scenario.gates.size() + 1;
+      good &= sscanf(line, "%*s %d %d %d %d %d %d %d", &g.dispatch, &g.channel, &g.tag, &g.shape,
+                     &g.length, &g.step, &g.start) == 7;
+      good &= g.channel >= 0 && g.channel < CHANNELS;
+      scenario.gates.push_back(g);
+    } else good = false;
+  }
+  fclose(file);
+  return good;
+}
+
+// ----------------------------------------------------------------------------
+// Findings
+// ----------------------------------------------------------------------------
+
+enum Kind { UNDERRUN, LATE_FIRST, LOST, MISPLACED, FAULT };
+
+struct Findings {
+  int errors = 0, underruns = 0, late_first = 0, lost = 0, misplaced = 0, faults = 0;
+  int queue_drops = 0, foreign_drops = 0, unfetched_starts = 0, ahead_starts = 0;
+  int largest_due = 0, largest_stale = 0, largest_backlog = 0;
+  std::vector<std::string> lines;
+
+  void error(Kind kind, int cycle, const char* format, ...) {
+    errors++;
+    if (kind == UNDERRUN) underruns++;
+    else if (kind == LATE_FIRST) late_first++;
+    else if (kind == LOST) lost++;
+    else if (kind == MISPLACED) misplaced++;
+    else faults++;
+    if ((int)lines.size() >= ERRORS_SHOWN) return;
+    char text[400];
+    va_list args;
+    va_start(args, format);
+    vsnprintf(text, sizeof text, format, args);
+    va_end(args);
+    static const char* names[] = {"UNDERRUN", "LATE_FIRST", "LOST", "MISPLACED", "FAULT"};
+    char line[480];
+    snprintf(line, sizeof line, "ERROR @%d %s %s", cycle, names[kind], text);
+    lines.push_back(line);
+  }
+};
+
+// ----------------------------------------------------------------------------
+// Channel side
+// ----------------------------------------------------------------------------
+
+struct Word {
+  int tag, address, arrival;
+  bool first;
+};
+
+struct Pending {
+  Gate gate;
+  bool ready;
+};
+
+struct Channel {
+  std::deque<Pending> pending;
+  std::deque<Word> fifo;
+  bool word_in = false;
+  Word input;
+  bool playing = false;
+  Gate gate;
+  int started_at = 0;
+  int next_word = 0;
+  bool late_discard = false;
+  int late_tag = 0;
+  int returns = 0;
+  int credit = 0;
+};
+
+// ----------------------------------------------------------------------------
+// Testbench
+// ----------------------------------------------------------------------------
+
+struct Bench {
+  Scenario scenario;
+  Findings found;
+  VerilatedContext context;
+  Venvelope_fetch* top;
+  Channel channels[CHANNELS];
+
+  std::map<int, Gate> dispatched;
+  std::map<int, std::vector<Gate>> arrivals;
+  std::vector<int> time_seen;
+
+  // fetch side, as the testbench follows it
+  long outstanding[CHANNELS] = {0};
+  std::deque<Gate> queued[CHANNELS];
+  bool gate_on[CHANNELS] = {false};
+  Gate fetch_gate[CHANNELS];
+  bool gate_unfetched[CHANNELS] = {false};
+  int first_read[CHANNELS];
+  std::set<int> ended_tags[CHANNELS];
+  std::map<int, bool> unfetched_gate;
+  std::vector<int> age;
+
+  Bench() : top(new Venvelope_fetch(&context)) {
+    for (int c = 0; c < CHANNELS; c++) {
+      age.push_back(c);
+      first_read[c] = -1;
+    }
+  }
+  ~Bench() { delete top; }
+
+  void power_on() {
+    top->clk = 0;
+    top->reset = 1;
+    top->scan_en = 0;
+    top->part_index = scenario.part;
+    top->time_low = 0;
+    top->first_valid = 0;
+    top->host_write = 0;
+    top->host_read = 0;
+    top->env_credit = 0;
+    for (int i = 0; i < 3; i++) {
+      top->clk = 0;
+      top->eval();
+      top->clk = 1;
+      top->eval();
+    }
+    top->clk = 0;
+    top->reset = 0;
+    top->eval();
+  }
+
+  void write_host(int address) {
+    top->host_write = 1;
+    top->host_address = address;
+    for (int w = 0; w < 4; w++) top->host_data[w] = 0;
+    top->host_data[0] = (MARKER << 8) | address;
+  }
+
+  // Drive
+  void drive(int n) {
+    top->time_low = n & 0xFF;
+    top->first_valid = 0;
+    auto it = dispatched.find(n);
+    if (it != dispatched.end()) {
+      const Gate& g = it->second;
+      top->first_valid = 1;
+      top->first_channel = g.channel;
+      top->first_tag = g.tag;
+      top->first_shape = g.shape;
+      top->first_length = g.length;
+      // time_q is time_low one cycle late, so a start field of S - 1 starts
+      // the gate at the fetch in cycle S.
+      top->first_start = (g.start - 1) & 0xFF;
+      top->first_now = 0;
+#ifdef FORM_NEED
+      top->first_step = g.step;
+#endif
+      arrivals[n + CHANNEL_LAG].push_back(g);
+    }
+
+    // One host read waits for every host slot. The random writes come from
+    // the C library's generator, so a seed gives the same run everywhere
+    // with this library.
+    top->host_read = 0;
+    top->host_write = 0;
+    if (scenario.host_read && (int)FETCH(slot_phase) == ((scenario.part + 2) & 3)) {
+      top->host_read = 1;
+      top->host_address = 250;
+      top->read_slot = 0;
+    }
+    if (!top->host_read && scenario.write_percent && rand() % 100 < scenario.write_percent
+        && FETCH(data_count) < 1)
+      write_host(240 + rand() % 8);
+
+    int credits = 0;
+    for (int c = 0; c < CHANNELS; c++) credits |= (channels[c].credit & 1) << c;
+    top->env_credit = credits;
+    top->clk = 0;
+    top->eval();
+  }
+
+  // Fetch checks
+  void observe(int n) {
+    int started = FETCH(started), sent = FETCH(sent), ahead = FETCH(ahead);
+    int counted = FETCH(credit_q), push = FETCH(push);
+#ifdef FORM_RELEASE
+    int unfetched = FETCH(unfetched), served = FETCH(served);
+    int held = FETCH(held), urgent = FETCH(urgent);
+#else
+    int unfetched = started & ~ahead, served = 0, held = 0, urgent = 0;
+#endif
+    uint64_t older = FETCH(older);
+    time_seen[n] = FETCH(time_q);
+
+    // credit count
+    for (int c = 0; c < CHANNELS; c++) {
+      int credits = (FETCH(credits) >> (2 * c)) & 3;
+      int due = (FETCH(due) >> (4 * c)) & 15;
+      int hold = (held >> c) & 1;
+      if (due != outstanding[c])
+        found.error(FAULT, n, "ch%d due=%d but %ld words read and not counted back", c, due, outstanding[c]);
+      if (outstanding[c] < 0 || outstanding[c] > 15)
+        found.error(FAULT, n, "ch%d %ld words outstanding, outside 0..15 (due wraps)", c, outstanding[c]);
+      if (credits + hold > FIFO_DEPTH) found.error(FAULT, n, "ch%d credits=%d held=%d above two", c, credits, hold);
+      int in_use = FIFO_DEPTH - credits - hold;
+      int stale = due - in_use;
+      if (in_use < 0 || stale < 0 || stale > due)
+        found.error(FAULT, n, "ch%d stale=%d (due %d, in use %d) wraps", c, stale, due, in_use);
+      found.largest_due = std::max(found.largest_due, due);
+      found.largest_stale = std::max(found.largest_stale, std::max(stale, 0));
+      if (hold && !((urgent >> c) & 1) && !((served >> c) & 1))
+        found.error(FAULT, n, "ch%d held without urgent or served", c);
+    }
+
+    // age order
+    for (int c = 0; c < CHANNELS; c++)
+      for (int d = 0; d < CHANNELS; d++) {
+        if (c == d) continue;
+        bool expected = std::find(age.begin(), age.end(), c) < std::find(age.begin(), age.end(), d);
+        int bit = (older >> (c * CHANNELS + d)) & 1;
+        if (bit != expected) found.error(FAULT, n, "older[%d][%d]=%d against the age order", c, d, bit);
+      }
+
+    // continuation reads
+    if (FETCH(continue_go)) {
+      int c = FETCH(pick_channel);
+      int tag = (FETCH(word_tag) >> (4 * c)) & 15;
+      bool starting = (started >> c) & 1;
+      if (!((sent >> c) & 1)) found.error(FAULT, n, "sent does not match the pick (ch%d)", c);
+      if (!starting && ended_tags[c].count(tag))
+        found.error(FAULT, n, "ch%d read for tag %d of a gate ended at the fetch", c, tag);
+#ifdef FORM_RELEASE
+      if (gate_on[c] && !starting && tag == fetch_gate[c].tag && gate_unfetched[c]) {
+        if (first_read[c] == -1) first_read[c] = n;
+        else if (first_read[c] >= 0) {
+          if (n - first_read[c] < 2)
+            found.error(FAULT, n, "ch%d urgent gate read again %d cycle after its first read", c, n - first_read[c]);
+          first_read[c] = -2;
+        }
+      }
+#endif
+    }
+
+    // starts at the fetch
+    for (int c = 0; c < CHANNELS; c++) {
+      if (!((started >> c) & 1)) continue;
+      if (queued[c].empty()) {
+        found.error(FAULT, n, "ch%d starts at the fetch with no command queued", c);
+        continue;
+      }
+      Gate g = queued[c].front();
+      queued[c].pop_front();
+      if (gate_on[c]) ended_tags[c].insert(fetch_gate[c].tag);
+      gate_on[c] = true;
+      fetch_gate[c] = g;
+      gate_unfetched[c] = (unfetched >> c) & 1;
+      first_read[c] = -1;
+      if (gate_unfetched[c]) found.unfetched_starts++;
+      else found.ahead_starts++;
+      unfetched_gate[g.number] = gate_unfetched[c];
+    }
+    if (top->first_valid) {
+      int c = top->first_channel;
+      ended_tags[c].erase(top->first_tag);
+      if ((push >> c) & 1) queued[c].push_back(dispatched[n]);
+    }
+
+    // Unfetched starts go to the front in the release form. Other starts and
+    // the served gates go to the back, each group in channel order.
+    std::vector<int> front, middle, back;
+    for (int c = 0; c < CHANNELS; c++) {
+      bool start = (started >> c) & 1;
+      if (start && ((unfetched >> c) & 1) && UNFETCHED_FIRST) front.push_back(c);
+      else if (start || ((served >> c) & 1)) back.push_back(c);
+    }
+    for (int c : age)
+      if (std::find(front.begin(), front.end(), c) == front.end()
+          && std::find(back.begin(), back.end(), c) == back.end())
+        middle.push_back(c);
+    age = front;
+    age.insert(age.end(), middle.begin(), middle.end());
+    age.insert(age.end(), back.begin(), back.end());
+
+    for (int c = 0; c < CHANNELS; c++) outstanding[c] += ((sent >> c) & 1) - ((counted >> c) & 1);
+  }
+
+  // Channel cycle
+  void run_channel(int c, int n) {
+    Channel& ch = channels[c];
+    int events = 0;
+
+    // A word stored in the last start cycle for the gate it ended goes now.
+    if (ch.late_discard) {
+      for (auto it = ch.fifo.begin(); it != ch.fifo.end();) {
+        if (it->tag == ch.late_tag) {
+          it = ch.fifo.erase(it);
+          events++;
+        } else ++it;
+      }
+      ch.late_discard = false;
+    }
+
+    // The channel's time is the fetch's time_q three cycles late.
+    bool start = false;
+    if (!ch.pending.empty() && n >= CHANNEL_LAG) {
+      int lag = (time_seen[n - CHANNEL_LAG] - (ch.pending.front().gate.start - 1)) & 0xFF;
+      start = !(lag & 0x80);
+    }
+
+    // command arrival
+    int pushed = -1;
+    auto arriving = arrivals.find(n);
+    if (arriving != arrivals.end())
+      for (const Gate& g : arriving->second) {
+        if (g.channel != c) continue;
+        if ((int)ch.pending.size() - (start ? 1 : 0) < 2) {
+          ch.pending.push_back({g, false});
+          pushed = (int)ch.pending.size() - 1;
+        } else found.queue_drops++;
+      }
+
+    // word arrival
+    if (ch.word_in) {
+      const Word& w = ch.input;
+      if (w.first) {
+        for (size_t i = (start ? 1 : 0); i < ch.pending.size(); i++) {
+          Pending& p = ch.pending[i];
+          if (p.ready || p.gate.tag != w.tag) continue;
+          if (w.address != (p.gate.shape & 0xFF))
+            found.error(MISPLACED, n, "ch%d first word address %d for gate %d of shape %d", c, w.address,
+                        p.gate.number, p.gate.shape);
+          p.ready = true;
+          break;
+        }
+      } else {
+        bool wanted = ch.playing && ch.gate.tag == w.tag;
+        for (size_t i = 0; i < ch.pending.size(); i++)
+          if (ch.pending[i].gate.tag == w.tag && (int)i != pushed) wanted = true;
+        if (wanted && (int)ch.fifo.size() < FIFO_DEPTH) ch.fifo.push_back(w);
+        else {
+          events++;
+          if (wanted)
+            found.error(LOST, n, "ch%d word address %d tag %d, FIFO full", c, w.address, w.tag);
+          else found.foreign_drops++;
+        }
+      }
+    }
+
+    // start at the channel
+    if (start) {
+      Pending head = ch.pending.front();
+      ch.pending.pop_front();
+      if (!head.ready) found.error(LATE_FIRST, n, "ch%d gate %d started without its first word", c, head.gate.number);
+
+      // Words of other gates are discarded, but for one stored in this very
+      // cycle, which goes in the next.
+      bool stored_now = ch.word_in && !ch.input.first && !ch.fifo.empty() && ch.fifo.back().arrival == n;
+      size_t older_words = ch.fifo.size() - (stored_now ? 1 : 0);
+      std::deque<Word> kept;
+      for (size_t i = 0; i < ch.fifo.size(); i++) {
+        if (i < older_words && ch.fifo[i].tag != head.gate.tag) events++;
+        else kept.push_back(ch.fifo[i]);
+      }
+      ch.fifo = kept;
+      if (stored_now && ch.fifo.back().tag != head.gate.tag) {
+        ch.late_discard = true;
+        ch.late_tag = ch.fifo.back().tag;
+      }
+      ch.playing = true;
+      ch.gate = head.gate;
+      ch.started_at = n;
+      ch.next_word = 1;
+    }
+
+    // Word k of a step-s gate is taken at its start plus 8k*2^s - 1.
+    if (ch.playing) {
+      int period = 8 << ch.gate.step;
+      if (ch.next_word <= ch.gate.length && n == ch.started_at + period * ch.next_word - 1) {
+        if (ch.fifo.empty()) {
+          found.error(UNDERRUN, n, "ch%d gate %d word %d step %d %s (start at the channel %d)", c,
+                      ch.gate.number, ch.next_word, ch.gate.step,
+                      unfetched_gate[ch.gate.number] ? "unfetched" : "ahead", ch.started_at);
+          ch.playing = false;
+        } else {
+          Word w = ch.fifo.front();
+          ch.fifo.pop_front();
+          events++;
+          if (w.tag != ch.gate.tag || w.address != ((ch.gate.shape + ch.next_word) & 0xFF))
+            found.error(MISPLACED, n, "ch%d gate %d word %d got tag %d address %d", c, ch.gate.number,
+                        ch.next_word, w.tag, w.address);
+          ch.next_word++;
+        }
+      }
+      if (ch.playing && n == ch.started_at + period * (ch.gate.length + 1) - 1) ch.playing = false;
+    }
+
+    // One credit returns a cycle, the rest wait.
+    ch.returns += events;
+    found.largest_backlog = std::max(found.largest_backlog, ch.returns);
+    ch.credit = ch.returns > 0;
+    if (ch.returns > 0) ch.returns--;
+  }
+
+  // Word output, taken by the channel's input register
+  void take_word(int n) {
+    for (int c = 0; c < CHANNELS; c++) channels[c].word_in = false;
+    if (!top->env_valid) return;
+    Channel& ch = channels[top->env_channel];
+    ch.word_in = true;
+    ch.input.tag = top->env_tag;
+    ch.input.address = top->env_data[0] & 0xFF;
+    ch.input.first = top->env_first;
+    ch.input.arrival = n + 1;
+    if ((top->env_data[0] >> 8) != MARKER) found.error(FAULT, n, "word data %08x lost its marker", top->env_data[0]);
+  }
+
+  // Every idle channel must end with both credits and nothing due.
+  void check_rest() {
+    int n = scenario.cycles;
+    for (int c = 0; c < CHANNELS; c++) {
+      const Channel& ch = channels[c];
+      int credits = (FETCH(credits) >> (2 * c)) & 3;
+      int due = (FETCH(due) >> (4 * c)) & 15;
+      int left = (FETCH(words_left) >> (6 * c)) & 63;
+#ifdef FORM_RELEASE
+      int hold = (FETCH(held) >> c) & 1, urgent = (FETCH(urgent) >> c) & 1;
+#else
+      int hold = 0, urgent = 0;
+#endif
+      if (left || ch.returns || ch.playing || !ch.pending.empty()) continue;
+      // An unfetched gate with no word to read keeps its credit held.
+      if (hold && urgent && credits == 1 && due == 0) continue;
+      if (credits != FIFO_DEPTH || due != 0 || hold)
+        found.error(FAULT, n, "ch%d at rest with credits=%d due=%d held=%d urgent=%d", c, credits, due, hold, urgent);
+    }
+  }
+
+  int run() {
+    time_seen.assign(scenario.cycles + 16, 0);
+    for (const Gate& g : scenario.gates) {
+      if (dispatched.count(g.dispatch)) {
+        fprintf(stderr, "two commands in cycle %d\n", g.dispatch);
+        return 2;
+      }
+      dispatched[g.dispatch] = g;
+    }
+    srand(scenario.seed);
+    power_on();
+
+    for (int n = 0; n < scenario.cycles; n++) {
+      top->reset = 0;
+      drive(n);
+      observe(n);
+      for (int c = 0; c < CHANNELS; c++) run_channel(c, n);
+      take_word(n);
+      top->clk = 1;
+      top->eval();
+      top->clk = 0;
+      top->eval();
+    }
+    check_rest();
+
+    printf("RESULT errors=%d underruns=%d late_first=%d lost=%d misplaced=%d faults=%d queue_drops=%d "
+           "foreign_drops=%d unfetched_starts=%d ahead_starts=%d largest_due=%d largest_stale=%d "
+           "largest_backlog=%d\n",
+           found.errors, found.underruns, found.late_first, found.lost, found.misplaced, found.faults,
+           found.queue_drops, found.foreign_drops, found.unfetched_starts, found.ahead_starts, found.largest_due,
+           found.largest_stale, found.largest_backlog);
+    for (const std::string& line : found.lines) printf("%s\n", line.c_str());
+    return 0;
+  }
+};
+
+int main(int argc, char** argv) {
+  if (argc != 2) {
+    fprintf(stderr, "usage: %s SCENARIO\n", argv[0]);
+    return 2;
+  }
+  Bench bench;
+  if (!read_scenario(argv[1], bench.scenario)) {
+    fprintf(stderr, "%s: cannot read the scenario\n", argv[1]);
+    return 2;
+  }
+  return bench.run();
+}
