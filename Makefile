@@ -225,3 +225,4 @@ include mk/cut_eco.mk
 include mk/cut_bench.mk
 include mk/spare_edits.mk
 include mk/spare_report.mk
+include mk/fetch_cycle.mk
