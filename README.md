@@ -135,7 +135,7 @@ um of core) follows from the utilization targets and is fixed with the RTL.
 |-----------------|-------------------------------------------------------------------------|
 | `rtl/`          | SystemVerilog of both levels, one module per file                       |
 | `tb/`           | Self-checking testbench of the top level and the own simulations        |
-| `model/`        | Python reference model and its tests                                    |
+| `model/`        | Python reference model, fetch cycle model and their tests               |
 | `sim/`          | Simulation models of the SRAM macros and of the clock-gate cell         |
 | `constraints/`  | SDC per level and mode (`func`, `shift`)                                |
 | `flow/`         | Tcl flow library and each level's setup, floorplan, clock and ECO files |
@@ -177,8 +177,10 @@ edit lists of both rehearsals are written, and the spare report and the
 spare mapping are run on their bad inputs. For the work toward 1.3, the
 patched copy under `build/cut_eco/src` gets the testbench with coverage and
 mutants, `make cut-bench` runs the step-0 cases on the 1.2 and the patched
-RTL and `make cut-bench-checks` the twelve runs with the credit checks, the
-ECO runs to its final database and `make equiv-top-cut` proves it, the third
+RTL and `make cut-bench-checks` the twelve runs with the credit checks,
+`make fetch-cycle-cases` shows that the fetch cycle model
+(`model/fetch_cycle`) finds integrity errors on five mutants of the release
+RTL and none on the RTL as patched, the ECO runs to its final database and `make equiv-top-cut` proves it, the third
 metal-only attempt is mapped again, and `make gds-repeat` merges one DEF
 twice and compares the bytes.
 
