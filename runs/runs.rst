@@ -229,6 +229,9 @@ Run  Level  Change                                              Result          
 69   top    make cut-bench, cut-bench-checks, held credit       PASS, one open case, stale at most 4  cut_bench.rst
 70   top    Sign-off bench, coverage, mutants, held credit      PASS, survivors 0, 91, 98             cut_bench.rst
 71   top    Hand mutants of the held credit and its urgency     15 of 16 caught, 1 equivalent         cut_bench.rst
+73   top    Fetch cycle model of both 1.3 forms and its cases   209 of 800 runs underrun at 6.0 on    fetch_cycle.rst
+            (make fetch-cycle, fetch-cycle-cases)               release, 0 on need, 5 of 5 mutants
+                                                                caught
 ===  =====  ==================================================  ====================================  =======================
 
 2 Pictures

@@ -180,9 +180,9 @@ mutants, `make cut-bench` runs the step-0 cases on the 1.2 and the patched
 RTL and `make cut-bench-checks` the twelve runs with the credit checks,
 `make fetch-cycle-cases` shows that the fetch cycle model
 (`model/fetch_cycle`) finds integrity errors on five mutants of the release
-RTL and none on the RTL as patched, the ECO runs to its final database and `make equiv-top-cut` proves it, the third
-metal-only attempt is mapped again, and `make gds-repeat` merges one DEF
-twice and compares the bytes.
+RTL and none on the RTL as patched, the ECO runs to its final database and
+`make equiv-top-cut` proves it, the third metal-only attempt is mapped
+again, and `make gds-repeat` merges one DEF twice and compares the bytes.
 
 `make part` and `make top` build one level. Every stage restarts only when
 the content of its inputs changes. `make signoff` builds both levels to GDS,
