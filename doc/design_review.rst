@@ -208,7 +208,8 @@ cases in a cycle model of the envelope fetch against a channel written from
 the Marquee-BSEQ Interface Specification, sections 6.4 and 10. Each finding
 was then played in the bench of release 1.3 against the real channel. The
 release patch (``eco/step0_cut.patch``) keeps the reviewed credit and stale
-sequence with a 4-bit count of due words, and adds the age order of R28.
+sequence with a 4-bit count of due words, and serves the started gates in
+the order of their need, which settles R28 and the findings of section 6.1.
 The findings are listed below. A status of Open means that the case named
 fails on the 1.3 RTL. ``make cut-bench`` runs every case on the 1.2 and the
 1.3 RTL (``runs/cut_bench.rst``).
@@ -228,13 +229,13 @@ R27   Tags count every command of a channel in    serious   Keep the 1.2 credit 
       gate's word and ends with UNDERRUN.                                                                                             plays wrong
                                                                                                                                       words in all
                                                                                                                                       12
-R28   At the bandwidth rule's edge, with the      serious   A start with no word fetched ahead makes its    +test=limits              Fixed, passes
-      host taking its cycle in four, a step-0               gate the oldest until its first continuation    (limits_cut_rule_host,    on 1.3, fails
-      gate that cuts a gate still fetching gets             word is read (Design Specification, section     limits_cut_short,         on 1.2 (306
-      its first continuation word a cycle late.             6). The review's proposal, empty FIFOs first,   limits_cut_at_rule        samples)
-      It cannot fetch ahead, and after its                  would have changed the arbiter itself.          without host traffic),
-      start it is served after first words, the                                                             age-order check of
-      host cycle and every older started gate                                                               the credit checks
+R28   At the bandwidth rule's edge, with the      serious   Serve started gates in the order of their       +test=limits              Fixed, passes
+      host taking its cycle in four, a step-0               need (Design Specification, section 6). The     (limits_cut_rule_host,    on 1.3, fails
+      gate that cuts a gate still fetching gets             review's proposal, empty FIFOs first, is the    limits_cut_short,         on 1.2 (306
+      its first continuation word a cycle late.             same order for gates of one step. An earlier    limits_cut_at_rule        samples)
+      It cannot fetch ahead, and after its                  form made such a gate the oldest until its      without host traffic),
+      start it is served after first words, the             first read, which section 6.1 found short.      credit checks
+      host cycle and every older started gate
       with a credit.
 R29   The largest ``stale`` depends on the        minor     State the channel's word-to-credit latency.     +test=limits              Holds; the
       channel's word-to-credit latency, which               Sections 10 of the Interface Specification      (limits_cut_late,         latency is
@@ -267,3 +268,73 @@ R33   Wording. The patch's comments say that      minor     The comments of the 
       omits the word of the old gate read in
       the fetch's start cycle, which is dropped.
 ====  ==========================================  ========  ==============================================  ========================  ==============
+
+6.1 Review of the held-credit form
+----------------------------------
+
+The held-credit form of the change (``rehearsal/cut_eco_held.patch``, the
+release candidate before the need order) was reviewed a second time from
+Interface Specification sections 6.4, 8 and 10, Design Specification
+section 6 and the patch alone. Its cases were worked by simulating the
+patched fetch cycle by cycle against a channel written from section 10 of
+the Interface Specification, which checks every cycle for lost, misplaced
+and late words, the count of due words, the credits and the age order
+(``model/fetch_cycle``). About 21,000 runs covered a cut in every cycle of a
+word's fetch at steps 0 to 3 with all host phases (16,128 runs, none
+failing), random cuts of cuts, late commands and start spacings of 3 to 19
+cycles (2,000 runs, no word lost or misplaced, ``due`` at most 5 and
+``stale`` at most 4), schedules at the bandwidth rule's edge (900 runs) and
+core resets during cuts. The bench then played H1 to H4 against the real
+channels (``runs/cut_bench.rst``, run 72). The findings are listed below.
+
+====  ==========================================  ========  ==============================================  ==========================  ================
+ID    Failing case                                Severity  Fix                                             Covered by                  Status
+====  ==========================================  ========  ==============================================  ==========================  ================
+H1    First words go ahead of every continuation  serious   A started gate within four cycles of its need   limits_review_h1, make      Fixed, fails on
+      word. Three first-word requests in                    goes ahead of first words, which are read at    fetch-cycle                 1.2 and on the
+      consecutive cycles after a step-0 cut,                least 37 cycles before their own start.                                     held form
+      with the host in every slot, push the
+      cutting gate's first read past the fifth
+      cycle after its start, and it ends with
+      UNDERRUN.
+H2    A start whose head was fetched ahead but    serious   The start sets the gate's need from the words   limits_review_h2, make      Fixed, as H1
+      had no word read, as when the cut gate's              read ahead, whatever the head's mark.           fetch-cycle
+      last words are still queued, is neither
+      urgent nor the oldest, and its first
+      continuation word comes late.
+H3    After its first read the cutting gate is    serious   Started gates are served in the order of the    limits_review_h3, make      Fixed, as H1
+      the youngest, and older gates that hold a             time left before their next word is needed,     fetch-cycle
+      word take the slots before its second                 from the gate's step and the words read.
+      word, which comes more than 13 cycles
+      after its start.
+H4    Two cuts one cycle apart are served newest  minor     As H3, the earlier need goes first.             limits_review_h4, make      Fixed, as H1
+      first, and the earlier one underruns where                                                            fetch-cycle
+      the other order would serve both.
+H5    A channel that leaves reset one cycle       note      None needed. The channels take the core reset   limits_cut_reset            Does not apply,
+      after the fetch returns a credit of a word            five cycles after the fetch and leave it five                               stated in the
+      read before the reset, which the fetch                cycles after it, and the reset lasts 64 cycles                              Design
+      counts, and due wraps.                                at least.                                                                   Specification
+                                                                                                                                        (section 6)
+H6    Without any cut, a schedule at the          minor     As H3. Releases 1.0 to 1.2 keep the age order.  make fetch-cycle (nocut)    Fixed in 1.3,
+      bandwidth rule's edge underran once in 200                                                                                        open in 1.0 to
+      runs of the model: the youngest of six                                                                                            1.2, not played
+      step-0 gates waited behind older gates                                                                                            in the bench
+      that each held a word.
+N1    The Interface Specification gives the       note      The channel needs word k in the first cycle of  make fetch-cycle            Fixed in the
+      first word's need as 7*2**s cycles after              the last point of word k-1, (8k-1)*2**s + 1                                 text and the
+      the start, and the review's model needed              cycles after its start. The Interface                                       model
+      it 8*2**s - 1 cycles after.                           Specification gives 7*2**s + 1 for the first
+                                                            word, and the model's later need, late by 2**s
+                                                            - 1 cycles, was set right.
+N2    held stays set while an unfetched gate      note      The release patch has no held credit.           None                        Does not apply
+      with no continuation word waits for its
+      next command.
+N3    due reached 5 and stale 4 in runs with      note      None needed.                                    Credit checks               Holds
+      close starts, within four bits.
+====  ==========================================  ========  ==============================================  ==========================  ================
+
+H1 to H4 come from the arbiter's order, which release 1.1 set for gates
+fetched ahead and which no age order can repair for a gate that has no word
+in hand. The release patch therefore orders the started gates by their
+need (Design Specification, section 6), and the bench cases of H1 to H4
+now fail on the 1.2 RTL and pass on it.

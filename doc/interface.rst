@@ -419,8 +419,11 @@ the gate ends and UNDERRUN is set.
 
 Each envelope RAM gives the fetch three cycles in four, and the fourth to
 host reads and writes. The fetch serves first words ahead of continuation
-words, and continuation words of started gates, oldest gate first, ahead of
-those of gates that have not started.
+words, and continuation words of started gates ahead of those of gates that
+have not started. Releases 1.0 to 1.2 serve started gates oldest first.
+From release 1.3 they are served in the order of their need, the gate whose
+next word is needed soonest first, and a started gate within four cycles of
+its need also goes ahead of first words.
 
 A gate with step ``s`` needs ``2**-s`` words in every 8 cycles. It counts
 from 40 cycles before its start, when its dispatch can take its first three
@@ -458,11 +461,10 @@ credit returns. Words of the new gate that were fetched ahead keep their
 credits. The first continuation word of the new gate can therefore be read
 from the cycle after the fetch's start on, whatever words of the cut gate
 are still in the channel's FIFO or on their way. Such a gate has no word
-fetched ahead and needs its first continuation word ``7*2**s`` cycles after
-its start, so the fetch serves it ahead of the other gates of its partition
-until that word is read, and reads its second continuation word two cycles
-after the first at the earliest. Within the bandwidth rule and with host traffic in
-every host slot, a cut at step 0 then loses no word.
+fetched ahead and needs its first continuation word ``7*2**s + 1`` cycles
+after its start, and the need order serves it ahead of the gates that have
+words in hand. Within the bandwidth rule and with host traffic in every host
+slot, a cut at step 0 then loses no word.
 
 Releases 1.0 to 1.2 do not take the credits back. There a start that cuts a
 playing gate whose words are still being fetched gets its continuation

@@ -393,12 +393,10 @@ Release 1.3 takes the credits of a cut gate's words back at the fetch's
 start (Interface Specification, section 6.4). A 4-bit register ``due``
 counts every word read whose return has not been counted yet, and
 ``stale``, the part of them that the credits no longer hold, is ``due`` less
-the credits in use (2 less ``credits`` and less the credit that ``held``
-keeps back, below). At a start of a head fetched ahead, ``credits`` becomes
-2 less the words already read for the new gate (``kept``, the head's length
-less ``words_left`` in their two low bits), and at a start with no word
-fetched ahead it becomes 1, so every other word whose credit is out becomes
-stale. A return counts as a credit only while ``stale`` is
+the credits in use (2 less ``credits``). At a start, ``credits`` becomes 2
+less the words already read for the new gate (``kept``, the head's length
+less ``words_left`` in their two low bits, 0 for a head not fetched ahead),
+so every other word whose credit is out becomes stale. A return counts as a credit only while ``stale`` is
 zero. A word read in the start cycle for the ending gate becomes stale, and
 one read for the new gate keeps its credit. If a return of a new gate's word
 comes before the last stale one, it is skipped in its place, which delays a
@@ -412,28 +410,38 @@ leave room for six more cycles of credit latency than the design has. At the
 20-cycle spacing of starts ``stale`` stays at 3 or below, and closer starts,
 which set SPACING, reached 5 in the checks of ``runs/cut_bench.rst``.
 
-A start with no word fetched ahead (``unfetched``: a cut of a gate whose
-words are still being read, or a command that came too late to be fetched
-ahead) makes its gate the oldest of the partition, where a start otherwise
-makes it the youngest, and sets the registers ``urgent`` and ``held``: the
-gate starts with one credit, and ``held`` keeps the other back. The
-channel's next read clears ``urgent``, and so does the fetch of the next
-command ahead when the gate has no continuation word; either sets a
-one-cycle register ``served``. In the cycle after, ``served`` makes the gate
-the youngest, as any start does, clears ``held`` and returns its credit.
-With one credit the gate reads no second word while it is still the oldest,
-so the age registers take the read one cycle late, from ``served``, and the
-send of the arbiter stays out of the age update. The second continuation
-word of such a gate is read two cycles after its first at the earliest,
-within the eight cycles of a word at step 0.
-The fetch serves the oldest started gate first, so the first continuation
-word of a cutting gate is read within the host slot and the first-word
-reads. Without this order a step-0 cut at the bandwidth rule, with a host
-read in every host slot, read that word six cycles after the start and
-underran by one cycle (``runs/cut_bench.rst``). The order lives in the age
-registers, so the arbiter's logic is that of 1.1, and starts fetched ahead
-are ordered as in 1.1. Releases 1.0 to 1.2 keep the counts of 1.1 and the step-1 rule for
-cutting gates.
+The channels take the core reset five cycles after the fetch (the two
+stages of the time bus and its partition register in the dispatch, and two
+stages in the partition), and leave it five cycles after the fetch. With the
+64-cycle minimum of ``core_rst_n`` (Interface Specification, section 9) no
+return of a word read before a reset reaches the fetch after it leaves
+reset, and none of a word read after it comes before the channel has left
+reset.
+
+Release 1.1 served the started gates oldest first. A gate that starts with
+no word in hand, as a cut of a gate whose words are still being read or a
+command that came too late to be fetched ahead, is then served after every
+older gate that holds a credit, and after first words, and at the bandwidth
+rule a step-0 cut underran (Design Review, section 6.1). From release 1.3
+the arbiter serves the started gates in the order of their need. A 6-bit
+count ``slack`` for each channel holds the cycles left before the channel's
+next word must be read: a start sets it from the gate's step ``s`` and the
+words already read for it, ``8*2**s*(1+kept) - 2**s - 2``, each cycle takes
+one off and each word read adds ``8*2**s``, and it saturates at 0 and 63. A
+gate with more than 63 cycles in hand needs no place in the order. The step
+comes with the first-word request from the dispatch (``first_step``) and is
+kept beside each pending command. The arbiter's order register ``older``
+now holds, for each pair of channels, which one has the smaller slack in the
+cycle before, and on a tie the age order of 1.1, which moved to a register
+of its own (``age``). The arbiter's logic and the send stay as in 1.1, and
+the order lags the counts by a cycle, which a word period of eight cycles
+or more absorbs. A started gate within four cycles of its need goes ahead
+of first words, which are read at least 37 cycles before their own start.
+In the review's cycle model this order lost no word within the bandwidth
+rule with or without cuts (``runs/fetch_cycle.rst``), where the age order of
+1.1 and 1.2 lost words at the rule's edge even without a cut. Releases 1.0
+to 1.2 keep the counts and the order of 1.1 and the step-1 rule for cutting
+gates.
 
 7 Floorplan
 ===========

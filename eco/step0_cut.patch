@@ -1,6 +1,58 @@
+--- a/rtl/bseq_top.sv
++++ b/rtl/bseq_top.sv
+@@ -568,6 +568,7 @@
+   logic [5:0]       first_length;
+   logic [7:0]       first_start;
+   logic             first_now;
++  logic [2:0]       first_step;
+ 
+   dispatch u_dispatch (
+     .clk              (core_clk),
+@@ -598,6 +599,7 @@
+     .first_length     (first_length),
+     .first_start      (first_start),
+     .first_now        (first_now),
++    .first_step       (first_step),
+     .cmd_valid        (cmd_valid),
+     .cmd_channel      (cmd_channel),
+     .cmd_tag          (cmd_tag),
+@@ -641,6 +643,7 @@
+     .first_length     (first_length),
+     .first_start      (first_start),
+     .first_now        (first_now),
++    .first_step       (first_step),
+     .first_served     (first_served),
+     .host_write       (env_write),
+     .host_read        (env_read),
+--- a/rtl/dispatch.sv
++++ b/rtl/dispatch.sv
+@@ -36,6 +36,7 @@
+   output logic [5:0]                        first_length,
+   output logic [7:0]                        first_start,
+   output logic                              first_now,
++  output logic [2:0]                        first_step,
+ 
+   output logic [PARTS-1:0]                  cmd_valid,
+   output logic [PARTS-1:0][2:0]             cmd_channel,
+@@ -386,6 +387,7 @@
+       first_length  <= cand_fields.length;
+       first_start   <= cand_fields.start[7:0];
+       first_now     <= cand_late;
++      first_step    <= cand_fields.step;
+     end
+   end
+ 
 --- a/rtl/envelope_fetch.sv
 +++ b/rtl/envelope_fetch.sv
-@@ -238,6 +238,22 @@
+@@ -18,6 +18,7 @@
+   input  logic [5:0]                   first_length,
+   input  logic [7:0]                   first_start,
+   input  logic                         first_now,
++  input  logic [2:0]                   first_step,
+   output logic                         first_served,
+ 
+   input  logic                         host_write,
+@@ -238,6 +239,22 @@
    logic [CPP-1:0][5:0]  words_left;
    logic [CPP-1:0][3:0]  word_tag;
    logic [CPP-1:0][1:0]  credits;
@@ -8,22 +60,22 @@
 +  logic [CPP-1:0][3:0]  stale;
 +  logic [CPP-1:0][1:0]  kept;
 +  logic [CPP-1:0]       returned;
-+  logic [CPP-1:0]       unfetched;
-+  logic [CPP-1:0]       urgent;
-+  logic [CPP-1:0]       held;
-+  logic [CPP-1:0][1:0]  in_use;
-+  logic [CPP-1:0]       served;
-+  logic [CPP-1:0]       moved;
++  logic [CPP-1:0][2:0]  word_step;
++  logic [CPP-1:0][1:0][2:0] waiting_step;
++  logic [CPP-1:0][5:0] slack;
++  logic                 pressed;
 +
 +  // Kept apart so that the late send only selects between them
 +  (* keep *) logic [CPP-1:0][1:0] credits_idle;
 +  (* keep *) logic [CPP-1:0][1:0] credits_sent;
 +  (* keep *) logic [CPP-1:0][3:0] due_idle;
 +  (* keep *) logic [CPP-1:0][3:0] due_sent;
++  (* keep *) logic [CPP-1:0][5:0] slack_idle;
++  (* keep *) logic [CPP-1:0][5:0] slack_sent;
    gate_t [CPP-1:0][1:0] waiting_gate;
    logic [CPP-1:0][1:0]  waiting_count;
    logic [CPP-1:0]       waiting_head;
-@@ -252,6 +268,7 @@
+@@ -252,6 +269,7 @@
    logic [CPP-1:0]       push;
    logic [CPP-1:0]       ready;
    logic [CPP-1:0]       pick;
@@ -31,7 +83,43 @@
    logic                 continue_any;
    logic                 continue_go;
    logic [2:0]           pick_channel;
-@@ -322,19 +339,57 @@
+@@ -263,6 +281,11 @@
+   logic [3:1][3:0]      stage_tag;
+ 
+   logic [CPP-1:0][CPP-1:0] older;
++  logic [CPP-1:0][CPP-1:0] age;
++
++  function automatic logic [5:0] saturate(logic [12:0] count);
++    return (count > 13'd63) ? 6'd63 : count[5:0];
++  endfunction
+ 
+   always_comb begin
+     new_gate = '{address: first_shape + 8'd1,
+@@ -304,7 +327,7 @@
+       end
+     end
+ 
+-    // oldest ready channel, started gates ahead of the next ones
++    // first ready channel in the order, started gates ahead of the next ones
+     for (int c = 0; c < CPP; c++) begin
+       pick[c] = ready[c];
+       for (int d = 0; d < CPP; d++) begin
+@@ -315,6 +338,14 @@
+       end
+     end
+ 
++    // a started gate within four cycles of its need
++    pressed = 1'b0;
++    for (int c = 0; c < CPP; c++) begin
++      if (ready[c] && !ahead[c] && (slack[c] < 6'd4)) begin
++        pressed = 1'b1;
++      end
++    end
++
+     continue_any = |ready;
+     pick_channel = '0;
+     for (int c = 0; c < CPP; c++) begin
+@@ -322,19 +353,79 @@
          pick_channel = 3'(c);
        end
      end
@@ -51,18 +139,44 @@
 +    // instead, which only delays a credit. Both outcomes of the send are
 +    // formed first, because the arbiter settles it late.
 +    for (int c = 0; c < CPP; c++) begin
-+      unfetched[c] = started[c] && !ahead[c];
-+      in_use[c]    = 2'(ENV_FIFO_DEPTH) - credits[c] - 2'(held[c]);
-+      stale[c]     = due[c] - 4'(in_use[c]);
++      stale[c]     = due[c] - 4'(2'(ENV_FIFO_DEPTH) - credits[c]);
 +      returned[c]  = credit_q[c] && (stale[c] == 4'd0);
 +      due_idle[c]  = due[c] - 4'(credit_q[c]);
 +      due_sent[c]  = due[c] + 4'd1 - 4'(credit_q[c]);
 +      if (started[c]) begin
-+        credits_idle[c] = !ahead[c] ? 2'd1 : 2'(ENV_FIFO_DEPTH) - kept[c];
-+        credits_sent[c] = !ahead[c] ? 2'd1 : 2'(ENV_FIFO_DEPTH) - kept[c] - 2'd1;
++        credits_idle[c] = 2'(ENV_FIFO_DEPTH) - kept[c];
++        credits_sent[c] = 2'(ENV_FIFO_DEPTH) - kept[c] - 2'(ahead[c]);
 +      end else begin
-+        credits_idle[c] = credits[c] + 2'(returned[c]) + 2'(served[c] && held[c]);
-+        credits_sent[c] = credits[c] + 2'(returned[c]) + 2'(served[c] && held[c]) - 2'd1;
++        credits_idle[c] = credits[c] + 2'(returned[c]);
++        credits_sent[c] = credits[c] + 2'(returned[c]) - 2'd1;
++      end
++    end
++
++    // Slack counts the cycles left before the channel's next word must be
++    // read. The channel needs word k in the first cycle of the last point of
++    // word k-1, and a word read reaches it five cycles later. A start sets
++    // the count from the words already read for its gate, every word read
++    // adds a word period, and it saturates at both ends.
++    for (int c = 0; c < CPP; c++) begin
++      logic [12:0] period_head;
++      logic [12:0] period_now;
++      logic [12:0] at_start;
++      logic [12:0] after_read;
++      period_head = 13'd8 << waiting_step[c][waiting_head[c]];
++      period_now  = 13'd8 << word_step[c];
++      case (kept[c])
++        2'd0:    at_start = period_head;
++        2'd1:    at_start = period_head << 1;
++        default: at_start = (period_head << 1) + period_head;
++      endcase
++      at_start = at_start - (period_head >> 3) - 13'd2;
++      after_read = 13'(slack[c]) + period_now - 13'd1;
++      if (started[c]) begin
++        slack_idle[c] = saturate(at_start);
++        slack_sent[c] = saturate(ahead[c] ? at_start + period_head : at_start);
++      end else begin
++        slack_idle[c] = (slack[c] == 6'd0) ? 6'd0 : slack[c] - 6'd1;
++        slack_sent[c] = saturate(after_read);
 +      end
 +    end
    end
@@ -72,9 +186,7 @@
        words_left    <= '0;
        credits       <= {CPP{2'(ENV_FIFO_DEPTH)}};
 +      due           <= '0;
-+      urgent        <= '0;
-+      served        <= '0;
-+      held          <= '0;
++      slack         <= '0;
        waiting_count <= '0;
        waiting_head  <= '0;
        waiting_ready <= '0;
@@ -84,13 +196,11 @@
 -        credits[c] <= credits[c] - 2'(continue_go && pick[c]) + 2'(credit_q[c]);
 +        credits[c] <= sent[c] ? credits_sent[c] : credits_idle[c];
 +        due[c]     <= sent[c] ? due_sent[c] : due_idle[c];
-+        urgent[c]  <= started[c] ? unfetched[c] : (urgent[c] && !sent[c] && !load_ahead[c]);
-+        served[c]  <= !started[c] && urgent[c] && (sent[c] || load_ahead[c]);
-+        held[c]    <= started[c] ? unfetched[c] : (held[c] && !served[c]);
++        slack[c]   <= sent[c] ? slack_sent[c] : slack_idle[c];
          waiting_count[c] <= waiting_count[c] + 2'(push[c]) - 2'(started[c]);
          waiting_head[c]  <= waiting_head[c] ^ started[c];
          for (int i = 0; i < 2; i++) begin
-@@ -351,7 +406,7 @@
+@@ -351,7 +442,7 @@
          end
          if (reload[c] || load_ahead[c]) begin
            words_left[c] <= waiting_gate[c][waiting_head[c]].left;
@@ -99,55 +209,80 @@
            words_left[c] <= words_left[c] - 6'd1;
          end
        end
-@@ -372,8 +427,10 @@
+@@ -363,11 +454,13 @@
+       if (reload[c] || load_ahead[c]) begin
+         word_address[c] <= waiting_gate[c][waiting_head[c]].address;
+         word_tag[c]     <= waiting_gate[c][waiting_head[c]].tag;
++        word_step[c]    <= waiting_step[c][waiting_head[c]];
+       end else if (continue_go && pick[c]) begin
+         word_address[c] <= word_address[c] + 8'd1;
+       end
+       if (push[c]) begin
+         waiting_gate[c][push_slot[c]] <= new_gate;
++        waiting_step[c][push_slot[c]] <= first_step;
+       end
      end
    end
- 
--  // A channel whose gate starts becomes the youngest. Channels that start in
--  // one cycle are ordered by index.
-+  // A channel whose gate starts becomes the youngest. One whose start had no
-+  // word fetched ahead becomes the oldest instead, until its first word is
-+  // read, when it becomes the youngest. Channels that move in one cycle are
-+  // ordered by that, then by index.
-   always_ff @(posedge clk) begin
+@@ -378,24 +471,44 @@
      if (reset) begin
        for (int c = 0; c < CPP; c++) begin
-@@ -384,12 +441,12 @@
+         for (int d = 0; d < CPP; d++) begin
+-          older[c][d] <= (c < d);
++          age[c][d] <= (c < d);
+         end
+       end
      end else begin
        for (int c = 0; c < CPP; c++) begin
          for (int d = 0; d < CPP; d++) begin
--          if (started[c] && started[d]) begin
+           if (started[c] && started[d]) begin
 -            older[c][d] <= (c < d);
--          end else if (started[c]) begin
++            age[c][d] <= (c < d);
+           end else if (started[c]) begin
 -            older[c][d] <= 1'b0;
--          end else if (started[d]) begin
++            age[c][d] <= 1'b0;
+           end else if (started[d]) begin
 -            older[c][d] <= (c != d);
-+          if (moved[c] && moved[d]) begin
-+            older[c][d] <= (unfetched[c] != unfetched[d]) ? unfetched[c] : (c < d);
-+          end else if (moved[c]) begin
-+            older[c][d] <= unfetched[c] && (c != d);
-+          end else if (moved[d]) begin
-+            older[c][d] <= (c != d) && !unfetched[d];
++            age[c][d] <= (c != d);
            end
          end
        end
-@@ -407,6 +464,19 @@
-                && (host_slot || (!host_head.read && !first_pending && !continue_any));
-     first_go    = first_pending && !host_go;
-     continue_go = continue_any && !host_go && !first_pending;
-+    sent        = {CPP{continue_go}} & pick;
+     end
+   end
+ 
++  // The arbiter's order: the need order from the slack of the cycle before,
++  // the age on a tie. A head fetched ahead goes by the slack that its
++  // channel has left, which runs down to zero. The enable keeps the register
++  // form of the release's age registers, which these replace in place.
++  always_ff @(posedge clk) begin
++    if (reset) begin
++      for (int c = 0; c < CPP; c++) begin
++        for (int d = 0; d < CPP; d++) begin
++          older[c][d] <= (c < d);
++        end
++      end
++    end else if (!scan_en) begin
++      for (int c = 0; c < CPP; c++) begin
++        for (int d = 0; d < CPP; d++) begin
++          older[c][d] <= (slack[c] < slack[d]) || ((slack[c] == slack[d]) && age[c][d]);
++        end
++      end
++    end
 +  end
 +
-+  // A start with no word fetched ahead, a cut or a late command, needs its
-+  // first continuation word seven cycles later. Its gate is urgent, and the
-+  // oldest, until that word is read or the channel fetches its next command
-+  // ahead, and one cycle after that it becomes the youngest. It starts with
-+  // one credit and gets the other back in that cycle, so that it reads no
-+  // second word while it is still the oldest.
-+  always_comb begin
-+    for (int c = 0; c < CPP; c++) begin
-+      moved[c] = started[c] || served[c];
-+    end
+   // ==========================================================================
+   // RAM access
+   // ==========================================================================
+@@ -405,8 +518,11 @@
+   always_comb begin
+     host_go     = host_pending
+                && (host_slot || (!host_head.read && !first_pending && !continue_any));
+-    first_go    = first_pending && !host_go;
+-    continue_go = continue_any && !host_go && !first_pending;
++    // A started gate within four cycles of its need goes ahead of first
++    // words, which are read at least 37 cycles before their own start.
++    first_go    = first_pending && !host_go && !pressed;
++    continue_go = continue_any && !host_go && (!first_pending || pressed);
++    sent        = {CPP{continue_go}} & pick;
    end
  
    logic         ram_enable;

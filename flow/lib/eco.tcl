@@ -59,6 +59,7 @@ proc supply_rules {} {
 # --------------------------------------------------------------------------
 
 set eco_new_cells  {}
+set eco_free_cells [dict create]
 set eco_new_flops  {}
 set eco_is_new     [dict create]
 set eco_sweep      {}
@@ -429,11 +430,12 @@ proc seed_new_cells {} {
 # is legalized, so that only new and resized cells move, and get their
 # own status back afterwards.
 proc legalize_changed_cells {} {
-    global release_cells
+    global release_cells eco_free_cells
     set held {}
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
-        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $release_cells $name]} {
+        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $release_cells $name]
+            || [dict exists $eco_free_cells $name]} {
             continue
         }
         if {[lindex [dict get $release_cells $name] 0] eq [[$inst getMaster] getName]} {
@@ -456,12 +458,12 @@ proc legalize_changed_cells {} {
 # leave the clock tree and the paths that met at release as they are.
 # Each cell gets its own settings back afterwards.
 proc hold_release_cells {} {
-    global release_cells held_cells placed_cells held_nets
+    global release_cells held_cells placed_cells held_nets eco_free_cells
     set held_cells {}
     set placed_cells {}
     set held_nets {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {![dict exists $release_cells [$inst getName]]} {
+        if {![dict exists $release_cells [$inst getName]] || [dict exists $eco_free_cells [$inst getName]]} {
             continue
         }
         if {[string match spare_* [$inst getName]]} {
@@ -486,13 +488,14 @@ proc hold_release_cells {} {
 # holds every net that a release cell drives as well, so that the repairs
 # buffer only the nets of the change.
 proc hold_release_nets {} {
-    global release_cells held_nets
+    global release_cells held_nets eco_free_cells
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isDoNotTouch]} {
             continue
         }
         set driver [$net getFirstOutput]
-        if {$driver ne "NULL" && [dict exists $release_cells [[$driver getInst] getName]]} {
+        if {$driver ne "NULL" && [dict exists $release_cells [[$driver getInst] getName]]
+            && ![dict exists $eco_free_cells [[$driver getInst] getName]]} {
             $net setDoNotTouch 1
             lappend held_nets $net
         }
@@ -638,6 +641,33 @@ proc drop_logic_spares {pattern} {
         incr dropped
     }
     return $dropped
+}
+
+# The release logic in the fan-in of the registers that match the pattern
+# is placed and repaired with the change, so that a large change and the
+# logic around it are laid out together. Flops, spares and ties stay held.
+proc free_fanin_logic {pattern} {
+    global eco_free_cells
+    set pins {}
+    foreach cell [get_cells $pattern] {
+        set pin [get_pins -quiet [get_full_name $cell]/D]
+        if {[llength $pin]} {
+            lappend pins $pin
+        }
+    }
+    if {[llength $pins] == 0} {
+        error "eco: no register matches $pattern"
+    }
+    foreach cell [get_fanin -to $pins -only_cells] {
+        set name [get_full_name $cell]
+        set inst [[ord::get_db_block] findInst $name]
+        if {$name eq "" || $inst eq "NULL" || [$inst findITerm CLK] ne "NULL"
+            || [string match spare_* $name] || [string match TIE* [[$inst getMaster] getName]]} {
+            continue
+        }
+        dict set eco_free_cells $name 1
+    }
+    return [dict size $eco_free_cells]
 }
 
 # Later stages read the release's cells from the edit stage.

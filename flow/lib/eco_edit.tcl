@@ -32,6 +32,12 @@ global_route -start_incremental
 # Netlist change
 # --------------------------------------------------------------------------
 
+if {[info exists ::env(ECO_FREE_FANIN)] && $::env(ECO_FREE_FANIN) ne ""} {
+    puts "eco: [free_fanin_logic $::env(ECO_FREE_FANIN)] release cells placed with the change"
+    set out [open $dir/release_cells.tcl a]
+    puts $out [list set ::eco_free_cells $eco_free_cells]
+    close $out
+}
 source $::env(ECO_EDITS)
 sweep_dead_logic
 if {[info exists ::env(ECO_TAP_BUFFER)] && $::env(ECO_TAP_BUFFER) ne ""} {
