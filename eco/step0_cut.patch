@@ -52,7 +52,7 @@
    output logic                         first_served,
  
    input  logic                         host_write,
-@@ -238,6 +239,22 @@
+@@ -238,6 +239,25 @@
    logic [CPP-1:0][5:0]  words_left;
    logic [CPP-1:0][3:0]  word_tag;
    logic [CPP-1:0][1:0]  credits;
@@ -63,6 +63,9 @@
 +  logic [CPP-1:0][2:0]  word_step;
 +  logic [CPP-1:0][1:0][2:0] waiting_step;
 +  logic [CPP-1:0][5:0] slack;
++  logic [CPP-1:0]       late;
++  logic [10:0]          load;
++  logic                 overloaded;
 +  logic                 pressed;
 +
 +  // Kept apart so that the late send only selects between them
@@ -75,7 +78,7 @@
    gate_t [CPP-1:0][1:0] waiting_gate;
    logic [CPP-1:0][1:0]  waiting_count;
    logic [CPP-1:0]       waiting_head;
-@@ -252,6 +269,7 @@
+@@ -252,6 +272,7 @@
    logic [CPP-1:0]       push;
    logic [CPP-1:0]       ready;
    logic [CPP-1:0]       pick;
@@ -83,19 +86,42 @@
    logic                 continue_any;
    logic                 continue_go;
    logic [2:0]           pick_channel;
-@@ -263,6 +281,11 @@
+@@ -263,6 +284,34 @@
    logic [3:1][3:0]      stage_tag;
  
    logic [CPP-1:0][CPP-1:0] older;
 +  logic [CPP-1:0][CPP-1:0] age;
 +
-+  function automatic logic [5:0] saturate(logic [12:0] count);
-+    return (count > 13'd63) ? 6'd63 : count[5:0];
++  // Slack of a gate at its start with 1 to 3 words read for it, 63 or more
++  // cycles saturated
++  function automatic logic [5:0] start_slack(logic [1:0] words, logic [2:0] step);
++    case ({words, step})
++      {2'd1, 3'd0}: return 6'd5;
++      {2'd1, 3'd1}: return 6'd12;
++      {2'd1, 3'd2}: return 6'd26;
++      {2'd1, 3'd3}: return 6'd54;
++      {2'd2, 3'd0}: return 6'd13;
++      {2'd2, 3'd1}: return 6'd28;
++      {2'd2, 3'd2}: return 6'd58;
++      {2'd3, 3'd0}: return 6'd21;
++      {2'd3, 3'd1}: return 6'd44;
++      default:      return 6'd63;
++    endcase
++  endfunction
++
++  // a word period less the cycle it is read in, 63 or more saturated
++  function automatic logic [5:0] read_slack(logic [2:0] step);
++    case (step)
++      3'd0:    return 6'd7;
++      3'd1:    return 6'd15;
++      3'd2:    return 6'd31;
++      default: return 6'd63;
++    endcase
 +  endfunction
  
    always_comb begin
      new_gate = '{address: first_shape + 8'd1,
-@@ -304,7 +327,7 @@
+@@ -304,7 +353,7 @@
        end
      end
  
@@ -104,14 +130,14 @@
      for (int c = 0; c < CPP; c++) begin
        pick[c] = ready[c];
        for (int d = 0; d < CPP; d++) begin
-@@ -315,6 +338,14 @@
+@@ -315,6 +364,14 @@
        end
      end
  
 +    // a started gate within four cycles of its need
 +    pressed = 1'b0;
 +    for (int c = 0; c < CPP; c++) begin
-+      if (ready[c] && !ahead[c] && (slack[c] < 6'd4)) begin
++      if (ready[c] && !ahead[c] && !late[c] && !overloaded && (slack[c] < 6'd4)) begin
 +        pressed = 1'b1;
 +      end
 +    end
@@ -119,7 +145,7 @@
      continue_any = |ready;
      pick_channel = '0;
      for (int c = 0; c < CPP; c++) begin
-@@ -322,19 +353,79 @@
+@@ -322,19 +379,72 @@
          pick_channel = 3'(c);
        end
      end
@@ -158,25 +184,16 @@
 +    // the count from the words already read for its gate, every word read
 +    // adds a word period, and it saturates at both ends.
 +    for (int c = 0; c < CPP; c++) begin
-+      logic [12:0] period_head;
-+      logic [12:0] period_now;
-+      logic [12:0] at_start;
-+      logic [12:0] after_read;
-+      period_head = 13'd8 << waiting_step[c][waiting_head[c]];
-+      period_now  = 13'd8 << word_step[c];
-+      case (kept[c])
-+        2'd0:    at_start = period_head;
-+        2'd1:    at_start = period_head << 1;
-+        default: at_start = (period_head << 1) + period_head;
-+      endcase
-+      at_start = at_start - (period_head >> 3) - 13'd2;
-+      after_read = 13'(slack[c]) + period_now - 13'd1;
++      logic [2:0] step_head;
++      logic [6:0] after_read;
++      step_head  = waiting_step[c][waiting_head[c]];
++      after_read = 7'(slack[c]) + 7'(read_slack(word_step[c]));
 +      if (started[c]) begin
-+        slack_idle[c] = saturate(at_start);
-+        slack_sent[c] = saturate(ahead[c] ? at_start + period_head : at_start);
++        slack_idle[c] = start_slack(kept[c] + 2'd1, step_head);
++        slack_sent[c] = start_slack(kept[c] + 2'(ahead[c]) + 2'd1, step_head);
 +      end else begin
 +        slack_idle[c] = (slack[c] == 6'd0) ? 6'd0 : slack[c] - 6'd1;
-+        slack_sent[c] = saturate(after_read);
++        slack_sent[c] = after_read[6] ? 6'd63 : after_read[5:0];
 +      end
 +    end
    end
@@ -187,6 +204,7 @@
        credits       <= {CPP{2'(ENV_FIFO_DEPTH)}};
 +      due           <= '0;
 +      slack         <= '0;
++      late          <= '0;
        waiting_count <= '0;
        waiting_head  <= '0;
        waiting_ready <= '0;
@@ -197,10 +215,11 @@
 +        credits[c] <= sent[c] ? credits_sent[c] : credits_idle[c];
 +        due[c]     <= sent[c] ? due_sent[c] : due_idle[c];
 +        slack[c]   <= sent[c] ? slack_sent[c] : slack_idle[c];
++        late[c]    <= !started[c] && (late[c] || (ready[c] && !ahead[c] && (slack[c] == 6'd0) && !sent[c]));
          waiting_count[c] <= waiting_count[c] + 2'(push[c]) - 2'(started[c]);
          waiting_head[c]  <= waiting_head[c] ^ started[c];
          for (int i = 0; i < 2; i++) begin
-@@ -351,7 +442,7 @@
+@@ -351,7 +461,7 @@
          end
          if (reload[c] || load_ahead[c]) begin
            words_left[c] <= waiting_gate[c][waiting_head[c]].left;
@@ -209,7 +228,7 @@
            words_left[c] <= words_left[c] - 6'd1;
          end
        end
-@@ -363,11 +454,13 @@
+@@ -363,11 +473,13 @@
        if (reload[c] || load_ahead[c]) begin
          word_address[c] <= waiting_gate[c][waiting_head[c]].address;
          word_tag[c]     <= waiting_gate[c][waiting_head[c]].tag;
@@ -223,7 +242,7 @@
        end
      end
    end
-@@ -378,24 +471,44 @@
+@@ -378,24 +490,68 @@
      if (reset) begin
        for (int c = 0; c < CPP; c++) begin
          for (int d = 0; d < CPP; d++) begin
@@ -250,7 +269,9 @@
    end
  
 +  // The arbiter's order: the need order from the slack of the cycle before,
-+  // the age on a tie. A head fetched ahead goes by the slack that its
++  // the age on a tie. A gate whose word came late has lost it, and the
++  // channel ends it with UNDERRUN, so it goes last and its reads take no
++  // slot from gates that can still be served. A head fetched ahead goes by the slack that its
 +  // channel has left, which runs down to zero. The enable keeps the register
 +  // form of the release's age registers, which these replace in place.
 +  always_ff @(posedge clk) begin
@@ -263,16 +284,38 @@
 +    end else if (!scan_en) begin
 +      for (int c = 0; c < CPP; c++) begin
 +        for (int d = 0; d < CPP; d++) begin
-+          older[c][d] <= (slack[c] < slack[d]) || ((slack[c] == slack[d]) && age[c][d]);
++          older[c][d] <= overloaded ? age[c][d]
++                       : (late[c] != late[d]) ? late[d]
++                       : (slack[c] < slack[d]) || ((slack[c] == slack[d]) && age[c][d]);
 +        end
 +      end
++    end
++  end
++
++  // Words a cycle that the gates with words still to read need, in 128ths of
++  // the word every 8 cycles at step 0. Over the bandwidth rule the age order
++  // stands, so that the youngest gate loses its words first.
++  always_comb begin
++    load = '0;
++    for (int c = 0; c < CPP; c++) begin
++      if (!ahead[c] && (words_left[c] != 6'd0)) begin
++        load = load + 11'(8'd128 >> word_step[c]);
++      end
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    if (reset) begin
++      overloaded <= 1'b0;
++    end else begin
++      overloaded <= (load > 11'(6 * 128));
 +    end
 +  end
 +
    // ==========================================================================
    // RAM access
    // ==========================================================================
-@@ -405,8 +518,11 @@
+@@ -405,8 +561,11 @@
    always_comb begin
      host_go     = host_pending
                 && (host_slot || (!host_head.read && !first_pending && !continue_any));
