@@ -1,19 +1,19 @@
 ..
    ==========================================================================
-   cut_bench.rst -- step-0 cut bench of release 1.3, two forms
+   cut_bench.rst -- step-0 cut bench of release 1.3, three forms
    ==========================================================================
 
-================================================
-Step-0 cut bench of release 1.3 (62-64, 69-72)
-================================================
+=======================================================
+Step-0 cut bench of release 1.3 (62-64, 69-72, 78-80)
+=======================================================
 
 Release 1.3 lets a step-0 gate cut a playing gate. At its start the
 envelope fetch takes back the credits of the words that the channel will
 discard or drop, counts every word whose return is still due (``due``, 4
 bits), and skips returns while more are due than the credits in use
-(``stale``). A start with no word fetched ahead becomes the oldest gate of
-its partition until its first continuation word is read (Design
-Specification, section 6). The bench patch of release 1.3
+(``stale``). In the first form a start with no word fetched ahead became
+the oldest gate of its partition until its first continuation word was
+read. The bench patch of release 1.3
 (``eco/bench_step0_cut.patch``) adds ten cases to the run ``limits`` and
 the credit checks of ``tb/credit_checks.sv``.
 
@@ -23,10 +23,12 @@ gate's first read (``read_first``) from the ready channels before the
 arbiter settled. Run 62 is ``make cut-bench cut-bench-checks`` in the
 working build, run 63 the sign-off command on the bench, coverage and
 mutants, and run 64 a set of hand mutants of the new logic. Sections 1 to
-5 are their record. The release patch ``eco/step0_cut.patch`` now has the
-held-credit form, whose runs 69 to 71 are recorded in section 6. Section 7
+5 are their record. The held-credit form, now
+``rehearsal/cut_eco_held.patch``, has runs 69 to 71 in section 6. Section 7
 records run 72, in which four open cases reproduce the losses that a design
-review of the held-credit form found within the bandwidth rule.
+review of the held-credit form found within the bandwidth rule. The release
+patch now serves started gates in the order of their need, and runs 78 to
+80 on that form are recorded in section 8.
 
 1 Checks
 ========
@@ -532,3 +534,252 @@ Findings H5 (a reset that reaches the fetch and the channel in different
 cycles) and N1 to N3 have no case either. The bench names a trial by its
 shift against its own schedule, and which shift puts a host slot at
 ``S+1`` is known only from the trace.
+
+8 Need-order form
+=================
+
+The release patch serves the started gates of each fetch in the order of
+their need. A 6-bit count ``slack`` for each channel holds the cycles left
+before its next word must be read. A start sets it to
+``8*2**s*(1+kept) - 2**s - 2``, every cycle takes one off, every word read
+adds ``8*2**s``, and it saturates at 0 and 63. The step ``s`` comes from the
+dispatch with the first-word request (``first_step``), is kept beside each
+pending command and is loaded into ``word_step`` with the gate. The order
+register ``older`` holds the need order from the slack of the cycle before,
+with the age order (now the register ``age``) on a tie. A started ready
+gate with slack below 4 (``pressed``) lets continuation words go ahead of
+first words. The held credit and its registers are gone, so the bench
+patch of runs 69 to 72 no longer compiled.
+
+8.1 Checks
+----------
+
+The fetch side of ``tb/credit_checks.sv`` now binds ``words_left``,
+``slack``, ``word_step``, ``age``, ``first_go`` and ``first_count`` in place
+of ``held``, ``served``, ``urgent`` and ``load_ahead``, and the channel side
+binds the gate's ``gate_active``, ``gate_tag``, ``gate_step``, ``point`` and
+``tick``. The live drop, purge, binding, stale range and stale step checks
+are unchanged. The kept bound and the count take the credits alone. The
+checks of the held credit and its urgency are gone. The checks that are new
+or changed are listed below, each with a hand mutant of section 8.4 on which
+it was seen to fail.
+
+============  ===========================================================  ==============================
+Check         Fails when                                                   Seen to fail on
+============  ===========================================================  ==============================
+Kept bound    Credits and kept words queued or on their way exceed 2       Start credits ignore the
+                                                                           words read ahead
+Count         Credits plus every word queued or on its way plus every      Order takes equal slack as
+              return due differ from 2 plus ``stale``                      smaller
+Credits       After a start ``credits`` is not 2 less the words read       Start-cycle read of a head
+              ahead for the gate and a start-cycle read of a head          fetched ahead keeps its
+              fetched ahead, or outside a start it moves by other than     credit
+              the send and a return counted while ``stale`` is 0
+Slack         After a start ``slack`` is not the count of the gate's step  Start ignores the words read
+              and the words read ahead for it, or outside a start it       ahead, no saturation at 63
+              moves by other than one down (held at 0) or a word period
+              less one for a read, saturating at 63
+Need          While the fetch reads a playing gate's words, ``slack``      Start sets slack one cycle
+              differs from the cycles left before the word after those     high, dispatch sends step 0
+              queued or on their way must be read (needed in the first
+              cycle of the last point of the word before it, read five
+              cycles ahead), or is above it after a clip at 63, or the
+              fetch's step differs from the channel's
+Order         A channel is read while another ready channel of the same    Order serves the larger slack
+              kind had a smaller slack in the cycle before, or the same    first, tie goes by index
+              slack and the older age, or while a started gate is ready
+              and the read is for a head fetched ahead
+Age           After a start the age registers differ from the order in     Starts in one cycle ordered
+              which a start makes the gate the youngest, starts in one     against the index
+              cycle by index, and the others keep their order
+First words   A first word is read while a started ready gate has slack    Pressed below slack 2,
+              below 4, or a continuation word is read while a first word   pressed below slack 8
+              waits and no such gate exists
+============  ===========================================================  ==============================
+
+The need check starts four cycles after the fetch's start, when the channel
+plays the gate, and stops at the gate's last read. Its branch for a need
+already past, where ``slack`` must be 0, fired only in
+``limits_tag_alias_cut``. A report of each new check is quoted below.
+
+.. code-block:: text
+
+   ERROR [limits_cut_ahead] partition 1 channel 0: 2 credits, not 1, after 1 with start 1 (0 read ahead), read 1, return 0, stale 0
+   ERROR [limits_cut_ahead] partition 1 channel 0: slack 5, not 13, after 23 with start 1 (0 read ahead), read 1, step 0
+   ERROR [limits_cut_ahead] partition 3 channel 2: fetch reads the gate's words at step 0, the channel plays step 1
+   ERROR [limits_cut_ahead] partition 1 channel 0: slack 10, need in 18 cycles, point 0 tick 0 step 0, 2 words in hand
+   ERROR [limits_cut_phases] partition 3 channel 3 (slack 9, fetched ahead 0) read while channel 0 (slack 8, fetched ahead 0) was ready
+   ERROR [limits_cut_of_cut] partition 0 channel 0 younger than channel 3 after start 11
+   ERROR [limits_review_h1] partition 1 first word read while channel 0 is ready with slack 3
+   ERROR [limits_cut_step0] partition 1 continuation word read ahead of a waiting first word with no gate under slack 4
+
+8.2 Cases and credit checks (run 78)
+------------------------------------
+
+Run 78 is ``make -j2 cut-bench`` and ``make cut-bench-checks`` on the
+need-order form. The review cases of section 7 now run with a plusarg of
+their own (``+review``) and the tag alias case stays behind ``+open``.
+``make cut-bench`` gives both and ``+watchdog_us=200``. Sign-off's runs give
+neither, so their ``limits`` ends at about 137.5 us, within the default
+watchdog of 150 us.
+
+The four review cases pass on the patched RTL and still fail with UNDERRUN
+on the 1.2 RTL. ``limits_over_rule`` and ``limits_youngest_lost`` fail on
+the need order. They play a seventh step-0 gate over the bandwidth rule and
+expect it alone to end early, as the Interface Specification (section 6.4)
+and the Integration Notes (section 8) state. In the need order every gate
+of the schedule ends early, between samples 31 and 95 of 384, in all four
+partitions of ``limits_over_rule`` and in all 84 schedules of
+``limits_youngest_lost``. The credit checks report nothing in either case.
+The cases stay unchanged, and ``make cut-bench`` lists them as misses that
+must pass on the 1.2 RTL and fail on the patched RTL. The results that
+changed or matter are listed below.
+
+======================  ===========  ===========  ====================
+Case                    1.2 RTL      Run 69       Run 78
+======================  ===========  ===========  ====================
+limits_cut_step0        FAIL (44),   PASS         PASS
+                        UNDERRUN
+limits_cut_late         FAIL (23)    PASS         PASS
+limits_tag_alias_cut    FAIL (74)    FAIL (75)    FAIL (90), open
+limits_review_h1        FAIL (8),    FAIL (8),    PASS
+                        UNDERRUN     UNDERRUN
+limits_review_h2        FAIL (8),    FAIL (8),    PASS
+                        UNDERRUN     UNDERRUN
+limits_review_h3        FAIL (8),    FAIL (8),    PASS
+                        UNDERRUN     UNDERRUN
+limits_review_h4        FAIL (14),   FAIL (8),    PASS
+                        UNDERRUN     UNDERRUN
+limits_over_rule        PASS         PASS         FAIL (24), miss
+limits_youngest_lost    PASS         PASS         FAIL (504), miss
+Other 12 tests          6 PASS,      PASS         PASS
+                        6 FAIL
+======================  ===========  ===========  ====================
+
+The review cases of run 69 are those of run 72 on the held form. Of the 90
+errors of ``limits_tag_alias_cut``, 40 come from the credit checks, 16 of
+them from the need check, which counts the aliased words as the gate's own.
+``make cut-bench-checks`` passes a run that ends with BENCH PASS, or a
+``limits`` run whose only failing cases are the two misses and in which no
+credit check reported. Eleven runs end with BENCH PASS and ``limits`` with
+the two misses alone, all with a simulator exit of 0. The largest
+``stale`` of each run is listed below.
+
+==============  =============  =============  =============
+Run             Run 62         Run 69         Run 78
+==============  =============  =============  =============
+workload        1              1              1
+gates           2              2              2
+pages           1              1              1
+limits          5              4              5
+other eight     0              0              0
+==============  =============  =============  =============
+
+In run 78 ``limits`` reaches 5 first in ``limits_cut_late``, as in run 62.
+The held credit of run 69 kept a cutting gate from a second read until the
+cycle after its first, and the need order reads it at once. Some lines of
+the run are quoted below.
+
+.. code-block:: text
+
+   ERROR [limits_over_rule] p0_over: channel 0 of partition 0 ended at sample 79 of 384
+   ERROR [limits_youngest_lost] p0_lost0_o3: channel 1 of partition 0 ended at sample 79 of 384
+   cut-bench: PASS (1.2 RTL fails, patched RTL passes but for 1 open case and 2 misses)
+   cut-bench-checks: limits BENCH FAIL, pass but for the listed misses, credit check errors 0, simulator exit 0, largest stale 5
+
+The new requirements of ``make cut-bench`` were seen to fail with a
+patched log replaced by that of a mutant whose pressed limit is 2
+(``cut-bench: review case limits_review_h1 does not pass on the patched
+RTL``) and by the 1.2 log (``cut-bench: open case or miss limits_over_rule
+does not fail on the patched RTL``). ``make cut-bench-checks`` with its
+folder on the tree of the mutant whose pressed limit is 8 failed ``limits``
+with 5 credit check errors.
+
+8.3 Sign-off bench, coverage and mutants (run 79)
+-------------------------------------------------
+
+Run 79 is ``signoff run signoff/bseq_top_cut.toml --only
+lock,design,bench,coverage,mutants -j 4 --out build/so_func_need`` after
+``make cut-eco-src``. It ended FAIL, with the results listed below.
+
+=========  ====================================================================
+Check      Result
+=========  ====================================================================
+lock       PASS
+design     PASS, 14 of 14
+bench      FAIL, 18 of 19; ``limits`` fails in ``limits_over_rule`` (24) and
+           ``limits_youngest_lost`` (504), every other run and case passes;
+           start latency 16 on every channel, 1 record per cycle
+coverage   ERROR, 1 of 2; the line run of ``limits`` does not pass, so no
+           coverage figure was given
+mutants    ERROR, 0 of 1; ``limits`` without a mutant does not pass, so no
+           mutant was run
+=========  ====================================================================
+
+The two failing cases are the misses of section 8.2. Sign-off's bench
+cannot pass on the need-order form until the cases, the Interface
+Specification (section 6.4) and the Integration Notes (section 8) agree on
+which gates lose words over the rule. Coverage and sign-off's mutants of
+the need-order RTL are therefore not known.
+
+8.4 Hand mutants (run 80)
+-------------------------
+
+Each of 21 mutants changes one term of the new logic in a scratch copy of
+the patched tree, none of them committed. ``limits`` ran once on each with
+``+open +review +watchdog_us=200`` and the credit checks. A case fails on
+its samples or ERROR when it reports errors that are not the credit
+checks' own, and the two misses and the tag alias case, which fail on the
+patched RTL, are left out of that column. The results are listed below.
+
+=========================================================  ============================  ================================
+Mutant                                                     Samples                       Credit checks
+=========================================================  ============================  ================================
+Start sets slack one cycle high                            limits_review_h4              slack, need
+Start ignores the words read ahead                         limits_cut_rule_host,         slack, need
+                                                           h2, h3
+Start-cycle read of a head fetched ahead adds nothing      none                          slack, need
+Slack does not count down                                  h1, h4                        slack, need
+Count-down wraps below zero                                none                          slack
+A read adds a whole period, without the cycle              none                          slack, need
+A read adds the period of the head, not of the gate read   h3                            slack, need
+No saturation at 63                                        none                          slack
+Order serves the larger slack first                        limits_cut_at_rule,           order
+                                                           limits_cut_rule_host, h2 to
+                                                           h4
+Order takes equal slack as smaller                         ten cases, h2 to h4 among     kept bound, count, range, step,
+                                                           them                          credits, need, live drop
+Tie goes by index, not age                                 none                          order
+Starts in one cycle ordered against the index              none                          age
+Pressed below slack 2                                      h1, h4                        order, first words
+Pressed below slack 8                                      none                          first words
+Pressed also by a head fetched ahead                       none                          first words
+A pressed gate does not hold back first words              h1, h4                        count, range, step, order,
+                                                                                         first words
+Dispatch sends step 0                                      none                          need
+Step kept in the other waiting slot                        h2, h3                        slack, need
+Gate step loaded from the other slot                       h3                            slack, need
+Start credits ignore the words read ahead                  sixteen cases                 kept bound, credits, slack,
+                                                                                         need, live drop
+Start-cycle read of a head fetched ahead keeps its credit  limits_cut_ahead              kept bound, credits, need,
+                                                                                         live drop
+=========================================================  ============================  ================================
+
+In the table h1 to h4 stand for ``limits_review_h1`` to ``h4``. Every
+mutant is caught, and none survived. Nine change no sample of ``limits``
+and are caught only by the bound checks, which sign-off's runs cannot
+bind. "Order takes equal slack as smaller" also breaks the credits. Two
+ready channels with equal slack then each see the other as first, so
+neither is picked, and the read still goes out for channel 0 without a
+credit spent.
+
+8.5 Not run
+-----------
+
+Sign-off's coverage and mutant checks gave no figure, because its bench
+fails on the two misses. Gatesim was not run, and the bound checks cannot
+run on a netlist. The hand mutants ran through ``limits`` only, not
+through the other eleven runs. The review's cycle model was not run again
+in this record, and the whole sign-off was not run. The cases of the
+bandwidth rule were not changed, and no case yet states which gates lose
+words over the rule in the need order.

@@ -233,6 +233,12 @@ Run  Level  Change                                              Result          
 73   top    Fetch cycle model of both 1.3 forms and its cases   209 of 800 runs underrun at 6.0 on    fetch_cycle.rst
             (make fetch-cycle, fetch-cycle-cases)               release, 0 on need, 5 of 5 mutants
                                                                 caught
+78   top    make cut-bench, cut-bench-checks, need order        PASS with limits_over_rule and        cut_bench.rst
+                                                                limits_youngest_lost as misses,
+                                                                review cases pass, stale at most 5
+79   top    Sign-off bench, coverage, mutants, need order       FAIL, bench 18 of 19 (the two         cut_bench.rst
+                                                                misses), no coverage or mutants
+80   top    Hand mutants of slack, need order and pressed       21 of 21 caught                       cut_bench.rst
 ===  =====  ==================================================  ====================================  =======================
 
 2 Pictures
