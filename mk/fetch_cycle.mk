@@ -15,9 +15,12 @@ FETCH_CYCLE_KINDS    := edge,burst,allcut,nocut
 FETCH_CYCLE_JOBS     ?= $(THREADS)
 
 # A form is a copy of rtl/ with the RTL patch of 1.1 and the form's own
+FETCH_CYCLE_FORMS          := release held need
 FETCH_CYCLE_PATCH_release  := eco/step0_cut.patch
+FETCH_CYCLE_PATCH_held     := rehearsal/cut_eco_held.patch
 FETCH_CYCLE_PATCH_need     := rehearsal/cut_need_order.patch
 FETCH_CYCLE_DEFINE_release := FORM_RELEASE
+FETCH_CYCLE_DEFINE_held    := FORM_HELD
 FETCH_CYCLE_DEFINE_need    := FORM_NEED
 
 # 1 build folder, 2 testbench define, 3 envelope_fetch.sv (1 and 3 absolute)
@@ -33,8 +36,8 @@ FETCH_CYCLE_CHECK = $(PYTHON) -m model.fetch_cycle.summary
 .PHONY: fetch-cycle fetch-cycle-cuts fetch-cycle-cases
 
 ifneq ($(filter fetch-cycle fetch-cycle-cuts,$(MAKECMDGOALS)),)
-ifeq ($(filter release need,$(FORM)),)
-$(error FORM must be release or need)
+ifeq ($(filter $(FETCH_CYCLE_FORMS),$(FORM)),)
+$(error FORM must be one of $(FETCH_CYCLE_FORMS))
 endif
 endif
 
@@ -57,8 +60,7 @@ $(FETCH_CYCLE_DIR)/$(1)/obj/testbench: $(FETCH_CYCLE_DIR)/$(1)/rtl/envelope_fetc
 	@$(call FETCH_CYCLE_BUILD,$(CURDIR)/$(FETCH_CYCLE_DIR)/$(1),$(FETCH_CYCLE_DEFINE_$(1)),$(CURDIR)/$(FETCH_CYCLE_DIR)/$(1)/rtl/envelope_fetch.sv)
 endef
 
-$(eval $(call fetch_cycle_form,release))
-$(eval $(call fetch_cycle_form,need))
+$(foreach form,$(FETCH_CYCLE_FORMS),$(eval $(call fetch_cycle_form,$(form))))
 
 # The underrun counts are findings of the model, not a verdict. The target
 # fails only when a run crashes or the summary misses or garbles a line.
@@ -90,57 +92,70 @@ fetch-cycle-cuts: $(FETCH_CYCLE_DIR)/$(FORM)/obj/testbench $(FETCH_CYCLE_SOURCES
 # Cases
 # --------------------------------------------------------------------------
 
-# Each sed script of the cases folder breaks a copy of the release form's
-# RTL, and a short sweep must find a lost or misplaced word or a failed
-# check on it, since an underrun alone can come from the schedule. The same
-# sweep on the release form as patched must find none of them. Each
-# summary_*.sed breaks a copy of that clean summary, which the summary check
-# must then refuse.
-FETCH_CYCLE_CASE_DIR  := $(FETCH_CYCLE_DIR)/cases
-FETCH_CYCLE_CASE_RUNS := 10
-FETCH_CYCLE_CASE_ARGS := --runs $(FETCH_CYCLE_CASE_RUNS) --targets 6.0 --kinds $(FETCH_CYCLE_KINDS)
-FETCH_CYCLE_MUTANTS   := $(filter-out summary_%,$(basename $(notdir $(wildcard $(FETCH_CYCLE_CASES)/*.sed))))
-FETCH_CYCLE_BREAKS    := $(basename $(notdir $(wildcard $(FETCH_CYCLE_CASES)/summary_*.sed)))
 
-fetch-cycle-cases: $(FETCH_CYCLE_DIR)/release/obj/testbench $(FETCH_CYCLE_SOURCES) $(wildcard $(FETCH_CYCLE_CASES)/*)
+# Each sed script in a form's folder of the cases breaks a copy of that
+# form's RTL, and a short sweep must find a lost or misplaced word or a
+# failed check on it. The same sweep on the form as patched must find none.
+# In the release form, which has no underrun within the rule, an underrun
+# also counts as caught and must be absent as patched. In the held form an
+# underrun can come from the schedule and does not count. Each
+# summary_*.sed breaks a copy of the release form's clean summary, which the
+# summary check must then refuse.
+FETCH_CYCLE_CASE_DIR    := $(FETCH_CYCLE_DIR)/cases
+FETCH_CYCLE_CASE_RUNS   := 10
+FETCH_CYCLE_CASE_ARGS   := --runs $(FETCH_CYCLE_CASE_RUNS) --targets 6.0 --kinds $(FETCH_CYCLE_KINDS)
+FETCH_CYCLE_CASE_FORMS  := release held
+FETCH_CYCLE_STRICT      := release
+FETCH_CYCLE_MUTANTS     := $(foreach form,$(FETCH_CYCLE_CASE_FORMS), \
+                             $(addprefix $(form)/,$(basename $(notdir $(wildcard $(FETCH_CYCLE_CASES)/$(form)/*.sed)))))
+FETCH_CYCLE_BREAKS      := $(basename $(notdir $(wildcard $(FETCH_CYCLE_CASES)/summary_*.sed)))
+FETCH_CYCLE_CASE_BENCHES := $(foreach form,$(FETCH_CYCLE_CASE_FORMS),$(FETCH_CYCLE_DIR)/$(form)/obj/testbench)
+
+fetch-cycle-cases: $(FETCH_CYCLE_CASE_BENCHES) $(FETCH_CYCLE_SOURCES) $(wildcard $(FETCH_CYCLE_CASES)/*.sed $(FETCH_CYCLE_CASES)/*/*.sed)
 	@rm -rf $(FETCH_CYCLE_CASE_DIR)
 	@mkdir -p $(FETCH_CYCLE_CASE_DIR)
 	@SECONDS=0; status=0; count=0; \
 	for name in $(FETCH_CYCLE_MUTANTS); do \
+	    form=$${name%%/*}; define=FORM_$$(echo $$form | tr a-z A-Z); \
 	    dir=$(CURDIR)/$(FETCH_CYCLE_CASE_DIR)/$$name; mkdir -p $$dir; count=$$((count + 1)); \
-	    sed -f $(FETCH_CYCLE_CASES)/$$name.sed $(FETCH_CYCLE_DIR)/release/rtl/envelope_fetch.sv > $$dir/envelope_fetch.sv; \
-	    if cmp -s $(FETCH_CYCLE_DIR)/release/rtl/envelope_fetch.sv $$dir/envelope_fetch.sv; then \
+	    sed -f $(FETCH_CYCLE_CASES)/$$name.sed $(FETCH_CYCLE_DIR)/$$form/rtl/envelope_fetch.sv > $$dir/envelope_fetch.sv; \
+	    if cmp -s $(FETCH_CYCLE_DIR)/$$form/rtl/envelope_fetch.sv $$dir/envelope_fetch.sv; then \
 	        echo "$$name: the case changed nothing" > $$dir/build.log; \
 	    else \
-	        ( $(call FETCH_CYCLE_BUILD,$$dir,FORM_RELEASE,$$dir/envelope_fetch.sv) ) & \
+	        ( $(call FETCH_CYCLE_BUILD,$$dir,$$define,$$dir/envelope_fetch.sv) ) & \
 	    fi; \
 	    [ $$((count % 2)) -ne 0 ] || wait; \
 	done; wait; \
 	run() { \
-	    name=$$1; dir=$(FETCH_CYCLE_CASE_DIR)/$$name; expect=$$2; \
+	    name=$$1; expect=$$2; form=$${name%%/*}; dir=$(FETCH_CYCLE_CASE_DIR)/$$name; \
+	    case " $(FETCH_CYCLE_STRICT) " in *" $$form "*) count_flag=--underruns-count;; *) count_flag=;; esac; \
 	    if [ ! -x $$dir/obj/testbench ]; then \
 	        echo "$$name: not built, $$(tail -1 $$dir/build.log)"; status=1; return; \
 	    fi; \
 	    $(FETCH_CYCLE_SWEEP) $$dir/obj/testbench --work $$dir/runs $(FETCH_CYCLE_CASE_ARGS) --show 1 \
 	        > $$dir/summary.txt 2> $$dir/sweep.log; \
-	    if $(FETCH_CYCLE_CHECK) $$dir/summary.txt $(FETCH_CYCLE_CASE_ARGS) --expect $$expect > $$dir/check.log; then \
+	    if $(FETCH_CYCLE_CHECK) $$dir/summary.txt $(FETCH_CYCLE_CASE_ARGS) --expect $$expect $$count_flag \
+	            > $$dir/check.log; then \
 	        echo "$$name: $$expect as it must be, $$(tail -1 $$dir/check.log | sed 's/^summary: //; s/, PASS$$//')"; \
 	    else \
 	        echo "$$name: not $$expect"; sed 's/^/    /' $$dir/check.log; status=1; \
 	    fi; \
+	    [ $$expect = clean ] || { grep -m1 -E "^failing.* ERROR @[0-9]+ (LOST|MISPLACED|FAULT) " $$dir/summary.txt \
+	        || grep -m1 -E "^failing.* ERROR @[0-9]+ UNDERRUN " $$dir/summary.txt; } | sed 's/^failing  /    /'; \
 	}; \
-	mkdir -p $(FETCH_CYCLE_CASE_DIR)/release/obj; \
-	cp $(FETCH_CYCLE_DIR)/release/obj/testbench $(FETCH_CYCLE_CASE_DIR)/release/obj/; \
-	run release clean; \
-	for name in $(FETCH_CYCLE_MUTANTS); do \
-	    run $$name caught; \
-	    grep -m1 -E "^failing.* ERROR @[0-9]+ (LOST|MISPLACED|FAULT) " $(FETCH_CYCLE_CASE_DIR)/$$name/summary.txt \
-	        | sed 's/^failing  /    /'; \
+	echo "fetch-cycle-cases: an underrun counts as caught in the $(FETCH_CYCLE_STRICT) form, which has none within the rule"; \
+	for form in $(FETCH_CYCLE_CASE_FORMS); do \
+	    mkdir -p $(FETCH_CYCLE_CASE_DIR)/$$form/patched/obj; \
+	    cp $(FETCH_CYCLE_DIR)/$$form/obj/testbench $(FETCH_CYCLE_CASE_DIR)/$$form/patched/obj/; \
+	    run $$form/patched clean; \
+	    for name in $(FETCH_CYCLE_MUTANTS); do \
+	        [ $${name%%/*} = $$form ] && run $$name caught; \
+	    done; \
 	done; \
+	clean=$(FETCH_CYCLE_CASE_DIR)/release/patched/summary.txt; \
 	for name in $(FETCH_CYCLE_BREAKS); do \
-	    sed -f $(FETCH_CYCLE_CASES)/$$name.sed $(FETCH_CYCLE_CASE_DIR)/release/summary.txt \
-	        > $(FETCH_CYCLE_CASE_DIR)/$$name.txt; \
-	    if cmp -s $(FETCH_CYCLE_CASE_DIR)/release/summary.txt $(FETCH_CYCLE_CASE_DIR)/$$name.txt; then \
+	    sed -f $(FETCH_CYCLE_CASES)/$$name.sed $$clean > $(FETCH_CYCLE_CASE_DIR)/$$name.txt; \
+	    if cmp -s $$clean $(FETCH_CYCLE_CASE_DIR)/$$name.txt; then \
 	        echo "$$name: the case changed nothing"; status=1; \
 	    elif $(FETCH_CYCLE_CHECK) $(FETCH_CYCLE_CASE_DIR)/$$name.txt $(FETCH_CYCLE_CASE_ARGS) \
 	            > $(FETCH_CYCLE_CASE_DIR)/$$name.log; then \

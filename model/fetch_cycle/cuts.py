@@ -17,7 +17,7 @@ from collections import defaultdict
 from multiprocessing import Pool
 from pathlib import Path
 
-from model.fetch_cycle.scenario import Scenario
+from model.fetch_cycle.scenario import Scenario, add_need_figures, need_figures
 
 STEPS       = (0, 1, 2, 3)
 BACKGROUNDS = (0, 4)
@@ -76,13 +76,15 @@ def main():
             total[column] += result[column]
         total["largest_due"] = max(total["largest_due"], result["largest_due"])
         total["largest_stale"] = max(total["largest_stale"], result["largest_stale"])
+        add_need_figures(total, result)
         if result["errors"]:
             failing.append((detail, result["log"][0]))
 
     for key in sorted(totals):
         total = totals[key]
         figures = "  ".join(f"{column} {total[column]}" for column in COLUMNS + ("largest_due", "largest_stale"))
-        print(f"result  cut_step {key[0]}  step {key[1]}  background {key[2]}  runs {total['runs']}  {figures}")
+        print(f"result  cut_step {key[0]}  step {key[1]}  background {key[2]}  runs {total['runs']}  {figures}  "
+              f"{need_figures(total)}")
     for name, first in failing[:args.show]:
         print(f"failing  {name}  {first}")
     for line in crashes:

@@ -12,8 +12,11 @@ from model.constants import LOOKAHEAD
 
 RESULT_KEYS = ("errors", "underruns", "late_first", "lost", "misplaced", "faults", "queue_drops",
                "foreign_drops", "unfetched_starts", "ahead_starts", "largest_due", "largest_stale",
-               "largest_backlog")
-RESULT_LINE = re.compile(r"^RESULT " + " ".join(rf"{key}=(\d+)" for key in RESULT_KEYS) + r"$")
+               "largest_backlog", "least_margin", "pressed_reads", "least_slack")
+RESULT_LINE = re.compile(r"^RESULT " + " ".join(rf"{key}=(-?\d+)" for key in RESULT_KEYS) + r"$")
+
+# A figure the form does not have, or that no word of the run gave
+NO_FIGURE = -1
 
 # Shapes wrap below the host's test addresses (240 and up)
 SHAPE_SPACE = 232
@@ -102,3 +105,17 @@ def rule_load(gates, window=LOOKAHEAD):
     for begin, _, _ in spans:
         worst = max(worst, sum(weight for first, last, weight in spans if first <= begin < last))
     return worst
+
+
+def add_need_figures(total, result):
+    """Fold the smallest margin and slack and the pressed reads of one run
+    into a total. A figure stays out of the total while no run gave it."""
+    for key in ("least_margin", "least_slack"):
+        if result[key] != NO_FIGURE and (key not in total or result[key] < total[key]):
+            total[key] = result[key]
+    if result["pressed_reads"] != NO_FIGURE:
+        total["pressed_reads"] = total.get("pressed_reads", 0) + result["pressed_reads"]
+
+
+def need_figures(total):
+    return "  ".join(f"{key} {total.get(key, '-')}" for key in ("least_margin", "pressed_reads", "least_slack"))

@@ -4,14 +4,16 @@
 """Read the summary that sweep.py wrote and fail on a crash, a missing or
 repeated result line, a wrong run count or a line of no known form. With
 --expect, the integrity errors (lost and misplaced words, failed checks) must
-be absent (clean) or present (caught). Underruns never decide."""
+be absent (clean) or present (caught). Underruns decide only with
+--underruns-count, which suits a form that has none within the rule."""
 
 import argparse
 import re
 import sys
 
 RESULT = re.compile(r"^result  target (\d+\.\d+)  kind (\w+) +runs (\d+)  underrun_runs (\d+)  underruns (\d+)  "
-                    r"late_first (\d+)  lost (\d+)  misplaced (\d+)  faults (\d+)$")
+                    r"late_first (\d+)  lost (\d+)  misplaced (\d+)  faults (\d+)  "
+                    r"least_margin (-|\d+)  pressed_reads (-|\d+)  least_slack (-|\d+)$")
 FAILING = re.compile(r"^failing  target \d+\.\d+  kind \w+  seed \d+  load [\d.]+  "
                      r"ERROR @\d+ (UNDERRUN|LATE_FIRST|LOST|MISPLACED|FAULT) .+$")
 
@@ -23,6 +25,7 @@ def main():
     parser.add_argument("--targets", required=True)
     parser.add_argument("--kinds", required=True)
     parser.add_argument("--expect", choices=("clean", "caught"))
+    parser.add_argument("--underruns-count", action="store_true", help="an underrun counts as an error")
     args = parser.parse_args()
 
     wanted = [(float(target), kind) for target in args.targets.split(",") for kind in args.kinds.split(",")]
@@ -39,7 +42,7 @@ def main():
             key = (float(match.group(1)), match.group(2))
             if key in seen:
                 problems.append(f"line {number}: second result for target {key[0]} kind {key[1]}")
-            seen[key] = [int(value) for value in match.groups()[2:]]
+            seen[key] = [int(value) for value in match.groups()[2:9]]
         elif not FAILING.match(line):
             problems.append(f"line {number} not parsed: {line[:120]}")
     for key in wanted:
@@ -52,14 +55,17 @@ def main():
             problems.append(f"result for target {key[0]} kind {key[1]}, which was not asked for")
 
     integrity = sum(sum(figures[4:7]) for figures in seen.values())
-    if args.expect == "clean" and integrity:
-        problems.append(f"{integrity} lost or misplaced words or failed checks")
-    if args.expect == "caught" and not integrity:
-        problems.append("no lost or misplaced word and no failed check")
+    underruns = sum(figures[2] for figures in seen.values())
+    counted = integrity + (underruns if args.underruns_count else 0)
+    errors = "lost or misplaced words, underruns or failed checks" if args.underruns_count \
+        else "lost or misplaced words or failed checks"
+    if args.expect == "clean" and counted:
+        problems.append(f"{counted} {errors}")
+    if args.expect == "caught" and not counted:
+        problems.append(f"none of the {errors}")
 
     for problem in problems:
         print(f"summary: {problem}")
-    underruns = sum(figures[2] for figures in seen.values())
     print(f"summary: {len(lines)} lines, {len(seen)} results, {underruns} underruns, {integrity} integrity errors, "
           f"{'FAIL' if problems else 'PASS'}")
     return 1 if problems else 0

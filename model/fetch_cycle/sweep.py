@@ -23,7 +23,7 @@ from multiprocessing import Pool
 from pathlib import Path
 
 from model.constants import LOOKAHEAD, MIN_SPACING
-from model.fetch_cycle.scenario import Gate, Scenario, rule_load
+from model.fetch_cycle.scenario import Gate, Scenario, add_need_figures, need_figures, rule_load
 
 KINDS     = ("edge", "burst", "allcut", "nocut")
 CUT_SHARE = {"edge": 0.5, "burst": 0.5, "allcut": 1.0, "nocut": 0.0}
@@ -108,6 +108,7 @@ def main():
         total["underrun_runs"] += result["underruns"] > 0
         for column in COLUMNS[1:]:
             total[column] += result[column]
+        add_need_figures(total, result)
         if result["errors"]:
             integrity = [line for line in result["log"] if line.split()[2] not in ("UNDERRUN", "LATE_FIRST")]
             failing[(target, kind)].append((not integrity, seed, detail, (integrity or result["log"])[0]))
@@ -116,7 +117,7 @@ def main():
         for kind in kinds:
             total = totals[(target, kind)]
             figures = "  ".join(f"{column} {total[column]}" for column in COLUMNS)
-            print(f"result  target {target}  kind {kind:<6}  runs {total['runs']}  {figures}")
+            print(f"result  target {target}  kind {kind:<6}  runs {total['runs']}  {figures}  {need_figures(total)}")
     for target in targets:
         for kind in kinds:
             # runs with an integrity error first

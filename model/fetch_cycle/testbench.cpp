@@ -17,15 +17,24 @@
 #include <string>
 #include <vector>
 
-// The release form counts a held credit and moves an unfetched start to the
-// front of the age order. The need-order form has neither, and it takes the
-// gate's step with the command (first_step).
+// The held form counts a held credit and moves an unfetched start to the
+// front of the age order, which is its arbiter's order (older). The release
+// form and the earlier need-order form take the gate's step with the command
+// (first_step). The release form keeps the age order in a register of its
+// own (age) and its arbiter's order follows the slack counts.
 #if defined(FORM_RELEASE)
+static const bool UNFETCHED_FIRST = false;
+#define FORM_STEP
+#define AGE_ORDER FETCH(age)
+#elif defined(FORM_HELD)
 static const bool UNFETCHED_FIRST = true;
+#define AGE_ORDER FETCH(older)
 #elif defined(FORM_NEED)
 static const bool UNFETCHED_FIRST = false;
+#define FORM_STEP
+#define AGE_ORDER FETCH(older)
 #else
-#error "build with -DFORM_RELEASE or -DFORM_NEED"
+#error "build with -DFORM_RELEASE, -DFORM_HELD or -DFORM_NEED"
 #endif
 
 #define FETCH(name) (top->rootp->envelope_fetch__DOT__##name)
@@ -33,7 +42,11 @@ static const bool UNFETCHED_FIRST = false;
 static const int CHANNELS     = 7;
 static const int FIFO_DEPTH   = 2;
 static const int CHANNEL_LAG  = 3;
+static const int WORD_LAG     = 5;
+static const int PRESS_SLACK  = 4;
 static const int ERRORS_SHOWN = 40;
+static const int SLACK_TOP    = 63;
+static const int NO_FIGURE    = -1;
 static const unsigned MARKER  = 0xA5A5A5u;
 
 // ----------------------------------------------------------------------------
@@ -89,7 +102,12 @@ struct Findings {
   int errors = 0, underruns = 0, late_first = 0, lost = 0, misplaced = 0, faults = 0;
   int queue_drops = 0, foreign_drops = 0, unfetched_starts = 0, ahead_starts = 0;
   int largest_due = 0, largest_stale = 0, largest_backlog = 0;
+  int least_margin = NO_FIGURE, pressed_reads = NO_FIGURE, least_slack = NO_FIGURE;
   std::vector<std::string> lines;
+
+  static void lower(int& figure, int value) {
+    if (figure == NO_FIGURE || value < figure) figure = value;
+  }
 
   void error(Kind kind, int cycle, const char* format, ...) {
     errors++;
@@ -166,10 +184,21 @@ struct Bench {
   std::map<int, bool> unfetched_gate;
   std::vector<int> age;
 
+  // need order, as the testbench follows it
+  int reads_ahead[CHANNELS] = {0};
+  int reads_done[CHANNELS] = {0};
+  int started_at[CHANNELS] = {0};
+  bool gate_late[CHANNELS] = {false};
+  int slack_model[CHANNELS] = {0};
+  uint64_t slack_before = 0;
+  uint64_t age_before = 0;
+
   Bench() : top(new Venvelope_fetch(&context)) {
     for (int c = 0; c < CHANNELS; c++) {
       age.push_back(c);
       first_read[c] = -1;
+      for (int d = 0; d < CHANNELS; d++)
+        if (c < d) age_before |= 1ull << (c * CHANNELS + d);
     }
   }
   ~Bench() { delete top; }
@@ -218,7 +247,7 @@ struct Bench {
       // the gate at the fetch in cycle S.
       top->first_start = (g.start - 1) & 0xFF;
       top->first_now = 0;
-#ifdef FORM_NEED
+#ifdef FORM_STEP
       top->first_step = g.step;
 #endif
       arrivals[n + CHANNEL_LAG].push_back(g);
@@ -249,14 +278,18 @@ struct Bench {
   void observe(int n) {
     int started = FETCH(started), sent = FETCH(sent), ahead = FETCH(ahead);
     int counted = FETCH(credit_q), push = FETCH(push);
-#ifdef FORM_RELEASE
+#ifdef FORM_HELD
     int unfetched = FETCH(unfetched), served = FETCH(served);
     int held = FETCH(held), urgent = FETCH(urgent);
 #else
     int unfetched = started & ~ahead, served = 0, held = 0, urgent = 0;
 #endif
-    uint64_t older = FETCH(older);
+    uint64_t older = AGE_ORDER;
     time_seen[n] = FETCH(time_q);
+
+#ifdef FORM_RELEASE
+    observe_need(n);
+#endif
 
     // credit count
     for (int c = 0; c < CHANNELS; c++) {
@@ -288,14 +321,17 @@ struct Bench {
       }
 
     // continuation reads
+    int read_channel = -1, read_tag = -1;
     if (FETCH(continue_go)) {
       int c = FETCH(pick_channel);
       int tag = (FETCH(word_tag) >> (4 * c)) & 15;
       bool starting = (started >> c) & 1;
-      if (!((sent >> c) & 1)) found.error(FAULT, n, "sent does not match the pick (ch%d)", c);
+      read_channel = c;
+      read_tag = tag;
+      if (sent != (1 << c)) found.error(FAULT, n, "sent=%02x does not match the pick (ch%d)", sent, c);
       if (!starting && ended_tags[c].count(tag))
         found.error(FAULT, n, "ch%d read for tag %d of a gate ended at the fetch", c, tag);
-#ifdef FORM_RELEASE
+#ifdef FORM_HELD
       if (gate_on[c] && !starting && tag == fetch_gate[c].tag && gate_unfetched[c]) {
         if (first_read[c] == -1) first_read[c] = n;
         else if (first_read[c] >= 0) {
@@ -307,6 +343,22 @@ struct Bench {
 #endif
     }
 
+    // reads of the started gate and of the head fetched ahead
+    bool head_read = false;
+    if (read_channel >= 0) {
+      int c = read_channel;
+      if (!queued[c].empty() && read_tag == queued[c].front().tag) {
+        head_read = true;
+        reads_ahead[c]++;
+      } else if (gate_on[c] && read_tag == fetch_gate[c].tag) {
+        reads_done[c]++;
+      }
+    }
+
+#ifdef FORM_RELEASE
+    count_slack(started, sent, read_channel, head_read);
+#endif
+
     // starts at the fetch
     for (int c = 0; c < CHANNELS; c++) {
       if (!((started >> c) & 1)) continue;
@@ -316,6 +368,10 @@ struct Bench {
       }
       Gate g = queued[c].front();
       queued[c].pop_front();
+      reads_done[c] = reads_ahead[c];
+      reads_ahead[c] = 0;
+      started_at[c] = n;
+      gate_late[c] = false;
       if (gate_on[c]) ended_tags[c].insert(fetch_gate[c].tag);
       gate_on[c] = true;
       fetch_gate[c] = g;
@@ -331,7 +387,7 @@ struct Bench {
       if ((push >> c) & 1) queued[c].push_back(dispatched[n]);
     }
 
-    // Unfetched starts go to the front in the release form. Other starts and
+    // Unfetched starts go to the front in the held form. Other starts and
     // the served gates go to the back, each group in channel order.
     std::vector<int> front, middle, back;
     for (int c = 0; c < CHANNELS; c++) {
@@ -349,6 +405,76 @@ struct Bench {
 
     for (int c = 0; c < CHANNELS; c++) outstanding[c] += ((sent >> c) & 1) - ((counted >> c) & 1);
   }
+
+#ifdef FORM_RELEASE
+  // Need order checks, on the registers of this cycle
+  void observe_need(int n) {
+    uint64_t slack = FETCH(slack), order = FETCH(older), age_now = FETCH(age);
+    int ahead = FETCH(ahead);
+    int words_left_of[CHANNELS], slack_of[CHANNELS];
+
+    // slack count and its bound
+    for (int c = 0; c < CHANNELS; c++) {
+      slack_of[c] = (slack >> (6 * c)) & SLACK_TOP;
+      words_left_of[c] = (FETCH(words_left) >> (6 * c)) & 63;
+      if (slack_of[c] != slack_model[c])
+        found.error(FAULT, n, "ch%d slack=%d but the count gives %d", c, slack_of[c], slack_model[c]);
+      const Gate& g = fetch_gate[c];
+      if (!gate_on[c] || gate_late[c] || n <= started_at[c] || reads_done[c] >= g.length) continue;
+      int need = started_at[c] + CHANNEL_LAG + ((8 * (reads_done[c] + 1) - 1) << g.step);
+      int bound = need - WORD_LAG - n + 1;
+      if (bound <= 0) gate_late[c] = true;
+      else if (slack_of[c] > bound)
+        found.error(FAULT, n, "ch%d slack=%d above the %d cycles left before word %d of gate %d is needed", c,
+                    slack_of[c], bound, reads_done[c] + 1, g.number);
+    }
+
+    // The order register follows the slack and age of the cycle before.
+    for (int c = 0; c < CHANNELS; c++)
+      for (int d = 0; d < CHANNELS; d++) {
+        if (c == d) continue;
+        int slack_c = (slack_before >> (6 * c)) & SLACK_TOP, slack_d = (slack_before >> (6 * d)) & SLACK_TOP;
+        bool expected = slack_c < slack_d || (slack_c == slack_d && ((age_before >> (c * CHANNELS + d)) & 1));
+        int bit = (order >> (c * CHANNELS + d)) & 1;
+        if (bit != expected) found.error(FAULT, n, "older[%d][%d]=%d against the need order", c, d, bit);
+      }
+    slack_before = slack;
+    age_before = age_now;
+
+    // a started gate close to its need
+    bool pressed = false;
+    for (int c = 0; c < CHANNELS; c++) {
+      int credits = (FETCH(credits) >> (2 * c)) & 3;
+      if (words_left_of[c] && credits && !((ahead >> c) & 1) && slack_of[c] < PRESS_SLACK) pressed = true;
+    }
+    if (pressed != (bool)FETCH(pressed)) found.error(FAULT, n, "pressed=%d against %d", (int)FETCH(pressed), pressed);
+    if (pressed && FETCH(first_go)) found.error(FAULT, n, "a first word is read while a started gate is pressed");
+    if (found.pressed_reads == NO_FIGURE) found.pressed_reads = 0;
+    if (pressed && FETCH(first_pending) && FETCH(continue_go)) found.pressed_reads++;
+    if (FETCH(continue_go)) {
+      int c = FETCH(pick_channel);
+      if (!((ahead >> c) & 1) && !((FETCH(started) >> c) & 1)) Findings::lower(found.least_slack, slack_of[c]);
+    }
+  }
+
+  // Slack of the next cycle, as the Design Specification, section 6, counts it
+  void count_slack(int started, int sent, int read_channel, bool head_read) {
+    for (int c = 0; c < CHANNELS; c++) {
+      int next = slack_model[c] - 1;
+      bool read = c == read_channel;
+      if ((started >> c) & 1) {
+        if (queued[c].empty()) continue;
+        int step = queued[c].front().step;
+        int kept = reads_ahead[c] - (read && head_read);
+        next = (8 << step) * (1 + kept) - (1 << step) - 2 + (read && head_read ? 8 << step : 0);
+      } else if ((sent >> c) & 1) {
+        int step = head_read && !queued[c].empty() ? queued[c].front().step : fetch_gate[c].step;
+        next = slack_model[c] + (8 << step) - 1;
+      }
+      slack_model[c] = std::min(std::max(next, 0), SLACK_TOP);
+    }
+  }
+#endif
 
   // Channel cycle
   void run_channel(int c, int n) {
@@ -448,6 +574,7 @@ struct Bench {
                       unfetched_gate[ch.gate.number] ? "unfetched" : "ahead", ch.started_at);
           ch.playing = false;
         } else {
+          Findings::lower(found.least_margin, ch.started_at + period * ch.next_word - 1 - ch.fifo.front().arrival);
           Word w = ch.fifo.front();
           ch.fifo.pop_front();
           events++;
@@ -488,7 +615,7 @@ struct Bench {
       int credits = (FETCH(credits) >> (2 * c)) & 3;
       int due = (FETCH(due) >> (4 * c)) & 15;
       int left = (FETCH(words_left) >> (6 * c)) & 63;
-#ifdef FORM_RELEASE
+#ifdef FORM_HELD
       int hold = (FETCH(held) >> c) & 1, urgent = (FETCH(urgent) >> c) & 1;
 #else
       int hold = 0, urgent = 0;
@@ -528,10 +655,10 @@ struct Bench {
 
     printf("RESULT errors=%d underruns=%d late_first=%d lost=%d misplaced=%d faults=%d queue_drops=%d "
            "foreign_drops=%d unfetched_starts=%d ahead_starts=%d largest_due=%d largest_stale=%d "
-           "largest_backlog=%d\n",
+           "largest_backlog=%d least_margin=%d pressed_reads=%d least_slack=%d\n",
            found.errors, found.underruns, found.late_first, found.lost, found.misplaced, found.faults,
            found.queue_drops, found.foreign_drops, found.unfetched_starts, found.ahead_starts, found.largest_due,
-           found.largest_stale, found.largest_backlog);
+           found.largest_stale, found.largest_backlog, found.least_margin, found.pressed_reads, found.least_slack);
     for (const std::string& line : found.lines) printf("%s\n", line.c_str());
     return 0;
   }
