@@ -564,17 +564,27 @@ struct Bench {
       ch.next_word = 1;
     }
 
-    // Word k of a step-s gate is taken at its start plus 8k*2^s - 1.
+    // Word k of a step-s gate is needed in the first cycle of the last point
+    // of word k-1, at its start plus (8k-1)*2^s, and taken at the end of that
+    // point, at its start plus 8k*2^s - 1.
     if (ch.playing) {
       int period = 8 << ch.gate.step;
-      if (ch.next_word <= ch.gate.length && n == ch.started_at + period * ch.next_word - 1) {
+      int need = ch.started_at + period * ch.next_word - (1 << ch.gate.step);
+      int taken = ch.started_at + period * ch.next_word - 1;
+      if (ch.next_word <= ch.gate.length && n == need) {
         if (ch.fifo.empty()) {
           found.error(UNDERRUN, n, "ch%d gate %d word %d step %d %s (start at the channel %d)", c,
                       ch.gate.number, ch.next_word, ch.gate.step,
                       unfetched_gate[ch.gate.number] ? "unfetched" : "ahead", ch.started_at);
           ch.playing = false;
+        } else Findings::lower(found.least_margin, need - ch.fifo.front().arrival);
+      }
+      if (ch.playing && ch.next_word <= ch.gate.length && n == taken) {
+        if (ch.fifo.empty()) {
+          found.error(UNDERRUN, n, "ch%d gate %d word %d step %d emptied before its end", c, ch.gate.number,
+                      ch.next_word, ch.gate.step);
+          ch.playing = false;
         } else {
-          Findings::lower(found.least_margin, ch.started_at + period * ch.next_word - 1 - ch.fifo.front().arrival);
           Word w = ch.fifo.front();
           ch.fifo.pop_front();
           events++;
