@@ -1,18 +1,23 @@
 ..
    ==========================================================================
-   fetch_cycle.rst -- cycle model of the envelope fetch, run 73
+   fetch_cycle.rst -- cycle model of the envelope fetch, runs 73 and 81
    ==========================================================================
 
-==========================================
-Cycle model of the envelope fetch (73)
-==========================================
+==============================================
+Cycle model of the envelope fetch (73, 81)
+==============================================
 
 The fetch cycle model (``model/fetch_cycle``) runs the RTL of
 ``envelope_fetch`` against a C++ model of its seven channels, cycle by
 cycle, on random schedules that keep the bandwidth rule of the Interface
 Specification, section 6.4. Run 73 made the two sweeps of the 1.3 forms and
 the model's cases, on this machine with 8 workers, from an empty
-``build/fetch_cycle``. The commands were:
+``build/fetch_cycle``. In run 73 the release form was the held-credit form,
+now ``rehearsal/cut_eco_held.patch`` and ``FORM=held``, and the need form
+was the earlier candidate ``rehearsal/cut_need_order.patch``. Sections 1 to
+4 are the record of run 73. Section 5 records run 81, which took the model
+to the need-order release patch and to the channel's need timing. The
+commands of run 73 were:
 
 .. code-block:: text
 
@@ -111,3 +116,198 @@ The model's channel side is a C++ model of the Interface Specification,
 section 10, and not the channel RTL, and the RAM is a stub. Resets after
 power-on and start-now commands are not modelled. The cause of the
 release form's underruns was not traced in this run.
+
+5 Need-order release form and need timing (run 81)
+===================================================
+
+Release 1.3 now orders the started gates by their need
+(``eco/step0_cut.patch``, Design Specification, section 6). The register
+``older`` holds the need order, formed from the 6-bit ``slack`` counts of
+the cycle before with the age order as the tie-break, and the age order
+moved to a register of its own (``age``). The patch has no held, urgent or
+served register. Run 81 made the sweeps, the cut runs and the cases of
+three forms with 8 workers, from an empty ``build/fetch_cycle``.
+
+5.1 Changes to the model
+------------------------
+
+The three forms are listed below. The need form is kept because it is the
+order that run 73 judged, with a slack set for a need at the end of the
+point, and it shows what the later timing does to such a count.
+
+=======  ==================================  ===================================
+Form     Patch                               Testbench
+=======  ==================================  ===================================
+release  ``eco/step0_cut.patch``             Age reference against ``age``,
+                                             slack, need order and ``pressed``
+                                             checked
+held     ``rehearsal/cut_eco_held.patch``    Checks of the release form of
+                                             run 73
+need     ``rehearsal/cut_need_order.patch``  Checks of the need form of run 73
+=======  ==================================  ===================================
+
+On the release form the testbench counts the slack by the rule of the
+Design Specification, section 6, from the gate's step and its own count of
+the words read ahead, and it bounds the slack by the cycles left before the
+next word's need. The order register must follow the slack and ``age`` of
+the cycle before, and no first word may be read while ``pressed`` is set.
+Each run also reports the smallest margin of a word at its need, the reads
+that a pressed gate took from waiting first words and the smallest slack at
+a read. The model's README lists the checks.
+
+Until run 81 the channel model checked word k when it took it, at its
+start plus 8k*2^s - 1. The channel needs it in the first cycle of the last
+point of word k-1 (``rtl/channel.sv``, Design Review, note N1), at its
+start plus (8k-1)*2^s, which is 2^s - 1 cycles earlier. The model now
+checks the FIFO at the need and takes the word at the end of the point.
+The word latency of five cycles and the credit timing are unchanged.
+
+5.2 Sweeps
+----------
+
+Every sweep passed, with no crash, no lost or misplaced word, no late first
+word and no failed check on any form. The runs with an underrun are listed
+below, with the underruns in parentheses. The first column of the held form
+is the same sweep with the timing of run 73, made with the new testbench
+before the timing change, and it repeats the figures of run 73. The release
+and need forms had no underrun with either timing.
+
+======  ======  ===============  ===============  ============  =========
+Target  Kind    Held, run 73     Held, need       Release form  Need form
+                timing           timing
+======  ======  ===============  ===============  ============  =========
+6.0     edge    63 (88)          63 (88)          0             0
+6.0     burst   99 (226)         100 (229)        0             0
+6.0     allcut  46 (61)          46 (61)          0             0
+6.0     nocut   1 (1)            1 (1)            0             0
+5.0     edge    12 (12)          12 (12)          0             0
+5.0     burst   42 (52)          43 (53)          0             0
+5.0     allcut  15 (15)          15 (15)          0             0
+5.0     nocut   0                0                0             0
+======  ======  ===============  ===============  ============  =========
+
+The earlier need timing adds four underruns to the held form, all in the
+burst kind. The held form's underruns include words of step-1 gates fetched
+ahead, as in the line below.
+
+.. code-block:: text
+
+   failing  target 6.0  kind edge  seed 10  load 6.0  ERROR @377 UNDERRUN ch6 gate 25 word 1 step 1 ahead (start at the channel 363)
+
+The release form's own figures are listed below. A smallest margin of 0
+means that a word reached the channel in the cycle of its need, and a
+smallest slack of 1 that a read came in the last cycle that met it.
+
+======  ======  ============  =============  ===========
+Target  Kind    Least margin  Pressed reads  Least slack
+======  ======  ============  =============  ===========
+6.0     edge    0             57             1
+6.0     burst   0             108            1
+6.0     allcut  1             52             2
+6.0     nocut   3             0              4
+5.0     edge    1             20             2
+5.0     burst   1             46             2
+5.0     allcut  0             14             1
+5.0     nocut   3             0              4
+======  ======  ============  =============  ===========
+
+5.3 Cut runs
+------------
+
+``make fetch-cycle-cuts`` ran 16,128 runs on each form and found no error
+on any of them, with either timing. ``due`` reached 4 and ``stale`` 2. The
+need timing lowered the smallest margin of the cutting gates by exactly
+2^s - 1 cycles on all three forms, as the table below shows for the runs
+without background gates in which both gates have the same step.
+
+====  ==================  ===================
+Step  Margin, run 73      Margin, need timing
+      timing (cycles)     (cycles)
+====  ==================  ===================
+0     3                   3
+1     11                  10
+2     27                  24
+3     59                  52
+====  ==================  ===================
+
+On the release form each set of runs with a step-3 gate had a read at
+slack 0, and the sets in which the cut gate has step 3 had 24 pressed reads
+each (192 in all). The slack saturates at 63, below the 64-cycle word
+period of step 3, so the count runs out before the need. No word was late,
+since a saturated count only errs low.
+
+5.4 Cases
+---------
+
+``make fetch-cycle-cases`` builds twelve mutants of the release RTL and the
+three held-credit mutants of run 73 on the held form. Each must be caught
+in 10 runs of each kind at target 6.0, and each form as patched must be
+clean. In the release form, which has no underrun within the rule, an
+underrun counts as caught, and the form as patched must have none. The
+release mutants are listed below with the first error shown and, from a
+scratch build not kept, what the testbench still found with the slack
+count, the order register and the ``pressed`` rule left unchecked.
+
+==================  ===========================================  ==========  ==========  ====================================  ==========================
+Mutant              Change                                       Underruns   Integrity   First error shown                     Without the count checks
+                                                                             errors
+==================  ===========================================  ==========  ==========  ====================================  ==========================
+no_age_tie          Equal slack leaves the order open            316         326,109     need order                            sent is not the pick
+no_kept_words       A start ignores words fetched ahead          245         53,111      slack differs from the count          LOST
+no_slack_on_read    A read adds no word period                   30          157,769     slack differs from the count          slack above the need
+no_stale_skip       Returns of stale words count                 336         71,500      LOST                                  LOST
+order_by_age        The order ignores slack                      31          438,468     need order                            31 underruns only
+pressed_ignored     First words go ahead of a pressed gate       0           13          first word read while pressed         as shown
+slack_no_countdown  Slack stays put between reads                14          318,944     slack differs from the count          slack above the need
+slack_wraps         Slack wraps instead of saturating            0           56,621      slack differs from the count          not caught
+start_credit_ahead  A read at an ahead start keeps its credit    5           129         LOST                                  LOST
+start_not_youngest  A start becomes the oldest in age            897         855,131     age order                             age order
+start_slack_late    A start counts to the end of the point       0           65,095      slack differs from the count          slack above the need
+step_ignored        Slack counts every gate as step 0            7           103,064     slack differs from the count          7 underruns only
+==================  ===========================================  ==========  ==========  ====================================  ==========================
+
+``slack_wraps`` is seen only by the count check, because a wrapped slack
+in these runs is lower than the count, which only moves a gate forward in
+the order. ``start_slack_late`` is the start count of the earlier need
+form, and the bound on the cycles left before the need catches it. The
+held mutants gave 3,407, 6,555 and 19,413 integrity errors, against 3,407,
+6,555 and 19,063 in run 73, because the new check that ``sent`` holds the
+pick alone also fires on ``unfetched_not_oldest``. The summary check refused its four broken summaries. Two lines of
+the output are given below.
+
+.. code-block:: text
+
+   release/patched: clean as it must be, 4 lines, 4 results, 0 underruns, 0 integrity errors
+   release/pressed_ignored: caught as it must be, 7 lines, 4 results, 0 underruns, 13 integrity errors
+
+5.5 Run times
+-------------
+
+The wall times of run 81 are listed below. Each first target of a form
+includes the build of its testbench, about 3 s, and the cases include the
+builds of fifteen mutants.
+
+==================================  ========
+Command                             Time
+==================================  ========
+make fetch-cycle FORM=release       11.9 s
+make fetch-cycle FORM=held          11.7 s
+make fetch-cycle FORM=need          11.4 s
+make fetch-cycle-cases              29.6 s
+make fetch-cycle-cuts FORM=release  8.7 s
+make fetch-cycle-cuts FORM=held     13.4 s
+make fetch-cycle-cuts FORM=need     10.6 s
+==================================  ========
+
+``make fetch-cycle-cases`` stays in the 1.3 part of ``make ci``, since it
+takes well under two minutes.
+
+5.6 Not checked
+---------------
+
+The need timing is taken from ``rtl/channel.sv`` and the Design Review,
+note N1, and the channel model was not compared with the channel RTL. The
+need form gets no slack or order checks, because its counts differ from the
+release rule. The scratch build without the count checks was run once for
+the table above and is not part of the model. ``make ci`` was not run. The
+limits of section 4 still hold.

@@ -233,6 +233,9 @@ Run  Level  Change                                              Result          
 73   top    Fetch cycle model of both 1.3 forms and its cases   209 of 800 runs underrun at 6.0 on    fetch_cycle.rst
             (make fetch-cycle, fetch-cycle-cases)               release, 0 on need, 5 of 5 mutants
                                                                 caught
+81   top    Fetch cycle model of the need-order release, with   0 of 1,600 runs underrun on release,  fetch_cycle.rst
+            the channel's need timing, three forms              459 underruns on held, 15 of 15
+                                                                mutants caught
 ===  =====  ==================================================  ====================================  =======================
 
 2 Pictures
