@@ -239,6 +239,9 @@ Run  Level  Change                                              Result          
 79   top    Sign-off bench, coverage, mutants, need order       FAIL, bench 18 of 19 (the two         cut_bench.rst
                                                                 misses), no coverage or mutants
 80   top    Hand mutants of slack, need order and pressed       21 of 21 caught                       cut_bench.rst
+81   top    Fetch cycle model of the need-order release, with   0 of 1,600 runs underrun on release,  fetch_cycle.rst
+            the channel's need timing, three forms              459 underruns on held, 15 of 15
+                                                                mutants caught
 ===  =====  ==================================================  ====================================  =======================
 
 2 Pictures
