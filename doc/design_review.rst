@@ -291,8 +291,8 @@ channels (``runs/cut_bench.rst``, run 72). The findings are listed below.
 ID    Failing case                                Severity  Fix                                             Covered by                  Status
 ====  ==========================================  ========  ==============================================  ==========================  ================
 H1    First words go ahead of every continuation  serious   A started gate within four cycles of its need   limits_review_h1, make      Fixed, fails on
-      word. Three first-word requests in                    goes ahead of first words, which are read at    fetch-cycle                 1.2 and on the
-      consecutive cycles after a step-0 cut,                least 37 cycles before their own start.                                     held form
+      word. Three first-word requests in                    goes ahead of a first word that is not within   fetch-cycle                 1.2 and on the
+      consecutive cycles after a step-0 cut,                four cycles of its own.                                                     held form
       with the host in every slot, push the
       cutting gate's first read past the fifth
       cycle after its start, and it ends with
@@ -338,3 +338,61 @@ fetched ahead and which no age order can repair for a gate that has no word
 in hand. The release patch therefore orders the started gates by their
 need (Design Specification, section 6), and the bench cases of H1 to H4
 now fail on the 1.2 RTL and pass on it.
+
+6.2 Review of the need order
+----------------------------
+
+The need order (the release patch without its late mark and overload
+switch) was reviewed in the same way, from the specification sections and
+the patch, with a cycle model of the fetch against a channel written from
+Interface Specification section 10, dispatch credits of six first words, and
+the reset offset of Design Specification section 6. About 100,000 runs
+covered a cut in every cycle of a word's fetch at steps 0 to 3 with heads
+fetched ahead with 0, 1 or 2 words read (46,080 runs, none failing), random
+schedules with cuts of cuts, start-now commands, bursts and steps 0 to 7
+(2,000 runs), bursts of new gates at the rule (44,160 runs), spacings of 3
+to 19 cycles (600 runs, no word lost or misplaced) and core resets around a
+cut (2,160 runs). The findings and what the release patch does about them
+are listed below.
+
+====  ==========================================  ========  ==============================================  ==========================  ================
+ID    Failing case                                Severity  Fix                                             Covered by                  Status
+====  ==========================================  ========  ==============================================  ==========================  ================
+K1    The 6-bit slack saturates at 63 and never   serious   Keep a 12-bit count and give the order and the  make fetch-cycle (steps),   Fixed, no
+      gets its excess back, so a gate of step 3             first-word grant its view saturated at 63.      the review's bursts of new  failure in 4,080
+      or more reads as due with 50 cycles in                                                                gates                       runs
+      hand and goes ahead of a step-0 gate at
+      its need, which underruns at a load of
+      3.75.
+K2    The order lags the counts by a cycle. A     serious   A channel that starts or is read goes last in   the review's short-lead     Fixed
+      gate that has just started ranks by its               the order for one cycle.                        and random runs
+      channel's old slack, and a channel just
+      read is read again, which takes the slot
+      of a channel at its need.
+K3    First words of timed records accepted 11    serious   A first word within four cycles of its own      the review's short-lead     Fixed for the
+      to 20 cycles before their start are held              need, or of a start-now command, goes ahead of  runs (3,456)                first words. 3
+      back by gates near their need, and come               gates near theirs.                                                          of 3,456 runs of
+      after the gate's start, without LATE.                                                                                             six records
+                                                                                                                                        accepted 11
+                                                                                                                                        cycles ahead
+                                                                                                                                        beside five
+                                                                                                                                        step-0 gates,
+                                                                                                                                        and 1 of 600
+                                                                                                                                        random runs with
+                                                                                                                                        short-lead
+                                                                                                                                        records, still
+                                                                                                                                        cost a step-0
+                                                                                                                                        gate a word:
+                                                                                                                                        open
+KN1   older is enabled by !scan_en and age is     note      None needed. The enable keeps the register      Scan shift check            Holds
+      not.                                                  form of the release's age registers, and only
+                                                            capture cycles use either.
+KN2   A core reset of 4 cycles, under the 64 of   note      None needed; the reset minimum stands.          None                        Outside the
+      the Interface Specification, lets a credit                                                                                        specification
+      return cross it, and due wraps.
+====  ==========================================  ========  ==============================================  ==========================  ================
+
+The late mark and the overload switch came after this review, from the
+bench's schedules over the rule (``runs/cut_bench.rst``, run 79), where the
+need order alone ended every gate of a schedule early instead of the
+youngest one.

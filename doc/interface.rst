@@ -423,7 +423,8 @@ words, and continuation words of started gates ahead of those of gates that
 have not started. Releases 1.0 to 1.2 serve started gates oldest first.
 From release 1.3 they are served in the order of their need, the gate whose
 next word is needed soonest first, and a started gate within four cycles of
-its need also goes ahead of first words. While the started gates with words
+its need also goes ahead of a first word that is not within four cycles of
+its own. While the started gates with words
 still to read need more than the rule's 6 words in 8 cycles, release 1.3
 serves them oldest first as well.
 

@@ -423,31 +423,37 @@ no word in hand, as a cut of a gate whose words are still being read or a
 command that came too late to be fetched ahead, is then served after every
 older gate that holds a credit, and after first words, and at the bandwidth
 rule a step-0 cut underran (Design Review, section 6.1). From release 1.3
-the arbiter serves the started gates in the order of their need. A 6-bit
+the arbiter serves the started gates in the order of their need. A 12-bit
 count ``slack`` for each channel holds the cycles left before the channel's
 next word must be read. A start sets it from the gate's step ``s`` and the
 words read for it ahead (``kept``) to ``8*2**s*(1+kept) - 2**s - 2``, each
 cycle takes one off, each word read adds ``8*2**s - 1``, and it saturates
-at 0 and 63. A gate with more than 63 cycles in hand needs no place in the
-order. The step comes with the first-word request from the dispatch
-(``first_step``) and is kept beside each pending command. The arbiter's
-order register ``older`` now holds, for each pair of channels, which one
-had the smaller slack in the cycle before, and on a tie the age order of
-1.1, which moved to a register of its own (``age``). The arbiter's logic and
-the send stay as in 1.1, and the order lags the counts by a cycle, which a
-word period of eight cycles or more absorbs. A started gate within four
-cycles of its need goes ahead of first words, which are read at least 37
-cycles before their own start.
+at 0. The order sees it saturated at 63 cycles (``near``), since a gate with
+more in hand needs no place in it. The step comes with the first-word
+request from the dispatch (``first_step``) and is kept beside each pending
+command. The arbiter's order register ``older`` now holds, for each pair of
+channels, which one had the smaller ``near`` in the cycle before, and on a
+tie the age order of 1.1, which moved to a register of its own (``age``).
+The arbiter's logic and the send stay as in 1.1. The order lags the counts
+by a cycle, so a channel that starts or is read is not ready in the next
+cycle, where its count in the order is still that of before.
+
+A started gate within four cycles of its need goes ahead of a first word,
+unless that word is within four cycles of its own need, three cycles before
+its gate's start at the fetch, or belongs to a start-now command. The
+first-word queue keeps the start time and the start-now mark of each entry
+for that.
 
 A gate that could be read at slack 0 and is not has lost its word, and the
 channel ends it with UNDERRUN. It is marked ``late`` until its channel's
 next start and goes last, so that its reads take no slot from gates that
 can still be served. The fetch also adds up the need of the gates with
-words still to read, ``128 >> s`` each in 128ths of a word every 8 cycles.
-Above 6 words, which only a schedule over the bandwidth rule reaches, the
-age order stands and no gate goes ahead of first words, so that the
-youngest gate loses its words first, as in releases 1.0 to 1.2. The need
-order alone spread such a loss over most gates of the partition.
+words still to read, ``16 >> s`` each in 16ths of a word every 8 cycles,
+from weights registered a cycle before. Above 6 words, which only a
+schedule over the bandwidth rule reaches, the age order stands and no gate
+goes ahead of first words, so that the youngest gate loses its words first,
+as in releases 1.0 to 1.2. The need order alone spread such a loss over
+most gates of the partition.
 
 In the review's cycle model the release order lost no word within the
 bandwidth rule with or without cuts (``runs/fetch_cycle.rst``), where the
