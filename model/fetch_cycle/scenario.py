@@ -12,7 +12,8 @@ from model.constants import LOOKAHEAD
 
 RESULT_KEYS = ("errors", "underruns", "late_first", "lost", "misplaced", "faults", "queue_drops",
                "foreign_drops", "unfetched_starts", "ahead_starts", "largest_due", "largest_stale",
-               "largest_backlog", "least_margin", "pressed_reads", "least_slack")
+               "largest_backlog", "least_margin", "pressed_reads", "least_slack", "late_marks",
+               "overloaded_cycles")
 RESULT_LINE = re.compile(r"^RESULT " + " ".join(rf"{key}=(-?\d+)" for key in RESULT_KEYS) + r"$")
 
 # A figure the form does not have, or that no word of the run gave
@@ -108,14 +109,19 @@ def rule_load(gates, window=LOOKAHEAD):
 
 
 def add_need_figures(total, result):
-    """Fold the smallest margin and slack and the pressed reads of one run
-    into a total. A figure stays out of the total while no run gave it."""
+    """Fold the smallest margin and slack, the pressed reads, the late marks
+    and the overloaded cycles of one run into a total. A figure stays out of
+    the total while no run gave it."""
     for key in ("least_margin", "least_slack"):
         if result[key] != NO_FIGURE and (key not in total or result[key] < total[key]):
             total[key] = result[key]
-    if result["pressed_reads"] != NO_FIGURE:
-        total["pressed_reads"] = total.get("pressed_reads", 0) + result["pressed_reads"]
+    for key in ("pressed_reads", "late_marks", "overloaded_cycles"):
+        if result[key] != NO_FIGURE:
+            total[key] = total.get(key, 0) + result[key]
+
+
+NEED_FIGURES = ("least_margin", "pressed_reads", "least_slack", "late_marks", "overloaded_cycles")
 
 
 def need_figures(total):
-    return "  ".join(f"{key} {total.get(key, '-')}" for key in ("least_margin", "pressed_reads", "least_slack"))
+    return "  ".join(f"{key} {total.get(key, '-')}" for key in NEED_FIGURES)

@@ -13,7 +13,8 @@ import sys
 
 RESULT = re.compile(r"^result  target (\d+\.\d+)  kind (\w+) +runs (\d+)  underrun_runs (\d+)  underruns (\d+)  "
                     r"late_first (\d+)  lost (\d+)  misplaced (\d+)  faults (\d+)  "
-                    r"least_margin (-|\d+)  pressed_reads (-|\d+)  least_slack (-|\d+)$")
+                    r"least_margin (-|\d+)  pressed_reads (-|\d+)  least_slack (-|\d+)  "
+                    r"late_marks (-|\d+)  overloaded_cycles (-|\d+)$")
 FAILING = re.compile(r"^failing  target \d+\.\d+  kind \w+  seed \d+  load [\d.]+  "
                      r"ERROR @\d+ (UNDERRUN|LATE_FIRST|LOST|MISPLACED|FAULT) .+$")
 

@@ -46,6 +46,7 @@ static const int WORD_LAG     = 5;
 static const int PRESS_SLACK  = 4;
 static const int ERRORS_SHOWN = 40;
 static const int SLACK_TOP    = 63;
+static const int LOAD_LIMIT   = 6 * 128;
 static const int NO_FIGURE    = -1;
 static const unsigned MARKER  = 0xA5A5A5u;
 
@@ -103,6 +104,7 @@ struct Findings {
   int queue_drops = 0, foreign_drops = 0, unfetched_starts = 0, ahead_starts = 0;
   int largest_due = 0, largest_stale = 0, largest_backlog = 0;
   int least_margin = NO_FIGURE, pressed_reads = NO_FIGURE, least_slack = NO_FIGURE;
+  int late_marks = NO_FIGURE, overloaded_cycles = NO_FIGURE;
   std::vector<std::string> lines;
 
   static void lower(int& figure, int value) {
@@ -116,7 +118,9 @@ struct Findings {
     else if (kind == LOST) lost++;
     else if (kind == MISPLACED) misplaced++;
     else faults++;
-    if ((int)lines.size() >= ERRORS_SHOWN) return;
+    // Underruns are always shown, because the runners name the gates that
+    // ended early from them. A gate ends at its first underrun.
+    if (kind != UNDERRUN && (int)lines.size() >= ERRORS_SHOWN) return;
     char text[400];
     va_list args;
     va_start(args, format);
@@ -188,10 +192,18 @@ struct Bench {
   int reads_ahead[CHANNELS] = {0};
   int reads_done[CHANNELS] = {0};
   int started_at[CHANNELS] = {0};
-  bool gate_late[CHANNELS] = {false};
+  bool past_need[CHANNELS] = {false};
   int slack_model[CHANNELS] = {0};
   uint64_t slack_before = 0;
   uint64_t age_before = 0;
+
+  // late gates and the overload, as the testbench follows them
+  bool words_to_read[CHANNELS] = {false};
+  bool late_model[CHANNELS] = {false};
+  bool late_before[CHANNELS] = {false};
+  bool overloaded_model = false;
+  bool overloaded_before = false;
+  int load_before = 0;
 
   Bench() : top(new Venvelope_fetch(&context)) {
     for (int c = 0; c < CHANNELS; c++) {
@@ -356,6 +368,7 @@ struct Bench {
     }
 
 #ifdef FORM_RELEASE
+    mark_late(started, read_channel);
     count_slack(started, sent, read_channel, head_read);
 #endif
 
@@ -371,7 +384,7 @@ struct Bench {
       reads_done[c] = reads_ahead[c];
       reads_ahead[c] = 0;
       started_at[c] = n;
-      gate_late[c] = false;
+      past_need[c] = false;
       if (gate_on[c]) ended_tags[c].insert(fetch_gate[c].tag);
       gate_on[c] = true;
       fetch_gate[c] = g;
@@ -410,8 +423,9 @@ struct Bench {
   // Need order checks, on the registers of this cycle
   void observe_need(int n) {
     uint64_t slack = FETCH(slack), order = FETCH(older), age_now = FETCH(age);
-    int ahead = FETCH(ahead);
+    int ahead = FETCH(ahead), late = FETCH(late);
     int words_left_of[CHANNELS], slack_of[CHANNELS];
+    if (found.late_marks == NO_FIGURE) found.pressed_reads = found.late_marks = found.overloaded_cycles = 0;
 
     // slack count and its bound
     for (int c = 0; c < CHANNELS; c++) {
@@ -420,40 +434,89 @@ struct Bench {
       if (slack_of[c] != slack_model[c])
         found.error(FAULT, n, "ch%d slack=%d but the count gives %d", c, slack_of[c], slack_model[c]);
       const Gate& g = fetch_gate[c];
-      if (!gate_on[c] || gate_late[c] || n <= started_at[c] || reads_done[c] >= g.length) continue;
+      if (!gate_on[c] || past_need[c] || n <= started_at[c] || reads_done[c] >= g.length) continue;
       int need = started_at[c] + CHANNEL_LAG + ((8 * (reads_done[c] + 1) - 1) << g.step);
       int bound = need - WORD_LAG - n + 1;
-      if (bound <= 0) gate_late[c] = true;
+      if (bound <= 0) past_need[c] = true;
       else if (slack_of[c] > bound)
         found.error(FAULT, n, "ch%d slack=%d above the %d cycles left before word %d of gate %d is needed", c,
                     slack_of[c], bound, reads_done[c] + 1, g.number);
     }
 
-    // The order register follows the slack and age of the cycle before.
+    // started gates with words to read, and their load
+    int load = 0;
+    for (int c = 0; c < CHANNELS; c++) {
+      words_to_read[c] = gate_on[c] && reads_done[c] < fetch_gate[c].length;
+      bool counted = words_left_of[c] && !((ahead >> c) & 1);
+      if (counted != words_to_read[c])
+        found.error(FAULT, n, "ch%d words_left=%d ahead=%d, but gate %d has %d of %d words read", c,
+                    words_left_of[c], (ahead >> c) & 1, fetch_gate[c].number, reads_done[c], fetch_gate[c].length);
+      if (words_to_read[c]) load += 128 >> fetch_gate[c].step;
+    }
+    if ((int)FETCH(load) != load) found.error(FAULT, n, "load=%d against %d", (int)FETCH(load), load);
+
+    // late marks and the overload, registered in the cycle before
+    for (int c = 0; c < CHANNELS; c++)
+      if ((bool)((late >> c) & 1) != late_model[c])
+        found.error(FAULT, n, "ch%d late=%d against %d", c, (late >> c) & 1, late_model[c]);
+    if ((bool)FETCH(overloaded) != overloaded_model)
+      found.error(FAULT, n, "overloaded=%d against %d (load %d in the cycle before)", (int)FETCH(overloaded),
+                  overloaded_model, load_before);
+    if (overloaded_model) found.overloaded_cycles++;
+
+    // The order register follows the late marks, slack and age of the
+    // cycle before, or that age alone while overloaded.
     for (int c = 0; c < CHANNELS; c++)
       for (int d = 0; d < CHANNELS; d++) {
         if (c == d) continue;
         int slack_c = (slack_before >> (6 * c)) & SLACK_TOP, slack_d = (slack_before >> (6 * d)) & SLACK_TOP;
-        bool expected = slack_c < slack_d || (slack_c == slack_d && ((age_before >> (c * CHANNELS + d)) & 1));
+        bool by_age = (age_before >> (c * CHANNELS + d)) & 1;
+        bool expected = slack_c < slack_d || (slack_c == slack_d && by_age);
+        const char* rule = "the need order";
+        if (overloaded_before) {
+          expected = by_age;
+          rule = "the age order while overloaded";
+        } else if (late_before[c] != late_before[d]) {
+          expected = late_before[d];
+          rule = "a late gate last";
+        }
         int bit = (order >> (c * CHANNELS + d)) & 1;
-        if (bit != expected) found.error(FAULT, n, "older[%d][%d]=%d against the need order", c, d, bit);
+        if (bit != expected) found.error(FAULT, n, "older[%d][%d]=%d against %s", c, d, bit, rule);
       }
     slack_before = slack;
     age_before = age_now;
+    std::copy(late_model, late_model + CHANNELS, late_before);
+    overloaded_before = overloaded_model;
 
-    // a started gate close to its need
+    // A started gate close to its need, unless it is late or the partition
+    // is overloaded
     bool pressed = false;
     for (int c = 0; c < CHANNELS; c++) {
       int credits = (FETCH(credits) >> (2 * c)) & 3;
-      if (words_left_of[c] && credits && !((ahead >> c) & 1) && slack_of[c] < PRESS_SLACK) pressed = true;
+      if (words_to_read[c] && credits && !late_model[c] && !overloaded_model && slack_of[c] < PRESS_SLACK)
+        pressed = true;
     }
     if (pressed != (bool)FETCH(pressed)) found.error(FAULT, n, "pressed=%d against %d", (int)FETCH(pressed), pressed);
     if (pressed && FETCH(first_go)) found.error(FAULT, n, "a first word is read while a started gate is pressed");
-    if (found.pressed_reads == NO_FIGURE) found.pressed_reads = 0;
     if (pressed && FETCH(first_pending) && FETCH(continue_go)) found.pressed_reads++;
     if (FETCH(continue_go)) {
       int c = FETCH(pick_channel);
       if (!((ahead >> c) & 1) && !((FETCH(started) >> c) & 1)) Findings::lower(found.least_slack, slack_of[c]);
+    }
+
+    overloaded_model = load > LOAD_LIMIT;
+    load_before = load;
+  }
+
+  // A started gate that could be read at slack 0 and is not stays late
+  // until its channel's next start.
+  void mark_late(int started, int read_channel) {
+    for (int c = 0; c < CHANNELS; c++) {
+      int credits = (FETCH(credits) >> (2 * c)) & 3;
+      bool missed = words_to_read[c] && credits && slack_model[c] == 0 && c != read_channel;
+      bool next = !((started >> c) & 1) && (late_model[c] || missed);
+      if (next && !late_model[c]) found.late_marks++;
+      late_model[c] = next;
     }
   }
 
@@ -665,10 +728,12 @@ struct Bench {
 
     printf("RESULT errors=%d underruns=%d late_first=%d lost=%d misplaced=%d faults=%d queue_drops=%d "
            "foreign_drops=%d unfetched_starts=%d ahead_starts=%d largest_due=%d largest_stale=%d "
-           "largest_backlog=%d least_margin=%d pressed_reads=%d least_slack=%d\n",
+           "largest_backlog=%d least_margin=%d pressed_reads=%d least_slack=%d late_marks=%d "
+           "overloaded_cycles=%d\n",
            found.errors, found.underruns, found.late_first, found.lost, found.misplaced, found.faults,
            found.queue_drops, found.foreign_drops, found.unfetched_starts, found.ahead_starts, found.largest_due,
-           found.largest_stale, found.largest_backlog, found.least_margin, found.pressed_reads, found.least_slack);
+           found.largest_stale, found.largest_backlog, found.least_margin, found.pressed_reads, found.least_slack,
+           found.late_marks, found.overloaded_cycles);
     for (const std::string& line : found.lines) printf("%s\n", line.c_str());
     return 0;
   }
