@@ -12,6 +12,7 @@ FETCH_CYCLE_CASES    := tests/cases/fetch_cycle
 FETCH_CYCLE_RUNS     := 200
 FETCH_CYCLE_TARGETS  := 6.0,5.0
 FETCH_CYCLE_KINDS    := edge,burst,allcut,nocut
+FETCH_CYCLE_OVER     := 200
 FETCH_CYCLE_JOBS     ?= $(THREADS)
 
 # A form is a copy of rtl/ with the RTL patch of 1.1 and the form's own
@@ -62,19 +63,21 @@ endef
 
 $(foreach form,$(FETCH_CYCLE_FORMS),$(eval $(call fetch_cycle_form,$(form))))
 
-# The underrun counts are findings of the model, not a verdict. The target
-# fails only when a run crashes or the summary misses or garbles a line.
+# The underrun counts and the runs over the rule are findings of the model,
+# not a verdict. The target fails only when a run crashes or the summary
+# misses or garbles a line.
 fetch-cycle: $(FETCH_CYCLE_DIR)/$(FORM)/obj/testbench $(FETCH_CYCLE_SOURCES)
 	@rm -rf $(FETCH_CYCLE_DIR)/$(FORM)/runs $(FETCH_CYCLE_DIR)/$(FORM)/summary.txt
-	@echo "fetch-cycle: $(FETCH_CYCLE_RUNS) runs a kind at targets $(FETCH_CYCLE_TARGETS), $(FORM) form"
+	@echo "fetch-cycle: $(FETCH_CYCLE_RUNS) runs a kind at targets $(FETCH_CYCLE_TARGETS)," \
+	    "$(FETCH_CYCLE_OVER) over the rule, $(FORM) form"
 	@SECONDS=0; status=0; \
 	$(FETCH_CYCLE_SWEEP) $(FETCH_CYCLE_DIR)/$(FORM)/obj/testbench --work $(FETCH_CYCLE_DIR)/$(FORM)/runs \
 	    --runs $(FETCH_CYCLE_RUNS) --targets $(FETCH_CYCLE_TARGETS) --kinds $(FETCH_CYCLE_KINDS) \
-	    > $(FETCH_CYCLE_DIR)/$(FORM)/summary.txt 2> $(FETCH_CYCLE_DIR)/$(FORM)/sweep.log \
+	    --over $(FETCH_CYCLE_OVER) > $(FETCH_CYCLE_DIR)/$(FORM)/summary.txt 2> $(FETCH_CYCLE_DIR)/$(FORM)/sweep.log \
 	    || { status=1; tail -5 $(FETCH_CYCLE_DIR)/$(FORM)/sweep.log; }; \
 	grep -v "^failing" $(FETCH_CYCLE_DIR)/$(FORM)/summary.txt; \
 	$(FETCH_CYCLE_CHECK) $(FETCH_CYCLE_DIR)/$(FORM)/summary.txt --runs $(FETCH_CYCLE_RUNS) \
-	    --targets $(FETCH_CYCLE_TARGETS) --kinds $(FETCH_CYCLE_KINDS) || status=1; \
+	    --targets $(FETCH_CYCLE_TARGETS) --kinds $(FETCH_CYCLE_KINDS) --over $(FETCH_CYCLE_OVER) || status=1; \
 	echo "fetch-cycle: $(FORM) form in $$SECONDS s, failing scenarios in $(FETCH_CYCLE_DIR)/$(FORM)/runs"; \
 	exit $$status
 
@@ -97,13 +100,16 @@ fetch-cycle-cuts: $(FETCH_CYCLE_DIR)/$(FORM)/obj/testbench $(FETCH_CYCLE_SOURCES
 # form's RTL, and a short sweep must find a lost or misplaced word or a
 # failed check on it. The same sweep on the form as patched must find none.
 # In the release form, which has no underrun within the rule, an underrun
-# also counts as caught and must be absent as patched. In the held form an
-# underrun can come from the schedule and does not count. Each
+# also counts as caught and must be absent as patched, and so does a run
+# over the rule in which not the youngest gate alone ended early. In the
+# held form an underrun can come from the schedule and does not count. Each
 # summary_*.sed breaks a copy of the release form's clean summary, which the
 # summary check must then refuse.
 FETCH_CYCLE_CASE_DIR    := $(FETCH_CYCLE_DIR)/cases
 FETCH_CYCLE_CASE_RUNS   := 10
-FETCH_CYCLE_CASE_ARGS   := --runs $(FETCH_CYCLE_CASE_RUNS) --targets 6.0 --kinds $(FETCH_CYCLE_KINDS)
+FETCH_CYCLE_CASE_OVER   := 20
+FETCH_CYCLE_CASE_ARGS   := --runs $(FETCH_CYCLE_CASE_RUNS) --targets 6.0 --kinds $(FETCH_CYCLE_KINDS) \
+                           --over $(FETCH_CYCLE_CASE_OVER)
 FETCH_CYCLE_CASE_FORMS  := release held
 FETCH_CYCLE_STRICT      := release
 FETCH_CYCLE_MUTANTS     := $(foreach form,$(FETCH_CYCLE_CASE_FORMS), \
@@ -128,7 +134,8 @@ fetch-cycle-cases: $(FETCH_CYCLE_CASE_BENCHES) $(FETCH_CYCLE_SOURCES) $(wildcard
 	done; wait; \
 	run() { \
 	    name=$$1; expect=$$2; form=$${name%%/*}; dir=$(FETCH_CYCLE_CASE_DIR)/$$name; \
-	    case " $(FETCH_CYCLE_STRICT) " in *" $$form "*) count_flag=--underruns-count;; *) count_flag=;; esac; \
+	    case " $(FETCH_CYCLE_STRICT) " in *" $$form "*) count_flag="--underruns-count --over-rule-counts";; \
+	        *) count_flag=;; esac; \
 	    if [ ! -x $$dir/obj/testbench ]; then \
 	        echo "$$name: not built, $$(tail -1 $$dir/build.log)"; status=1; return; \
 	    fi; \
@@ -141,9 +148,10 @@ fetch-cycle-cases: $(FETCH_CYCLE_CASE_BENCHES) $(FETCH_CYCLE_SOURCES) $(wildcard
 	        echo "$$name: not $$expect"; sed 's/^/    /' $$dir/check.log; status=1; \
 	    fi; \
 	    [ $$expect = clean ] || { grep -m1 -E "^failing.* ERROR @[0-9]+ (LOST|MISPLACED|FAULT) " $$dir/summary.txt \
-	        || grep -m1 -E "^failing.* ERROR @[0-9]+ UNDERRUN " $$dir/summary.txt; } | sed 's/^failing  /    /'; \
+	        || grep -m1 -E "^failing.* ERROR @[0-9]+ UNDERRUN " $$dir/summary.txt \
+	        || grep -m1 "^failing  over" $$dir/summary.txt; } | sed 's/^failing  /    /'; \
 	}; \
-	echo "fetch-cycle-cases: an underrun counts as caught in the $(FETCH_CYCLE_STRICT) form, which has none within the rule"; \
+	echo "fetch-cycle-cases: an underrun or an over-rule miss counts as caught in the $(FETCH_CYCLE_STRICT) form"; \
 	for form in $(FETCH_CYCLE_CASE_FORMS); do \
 	    mkdir -p $(FETCH_CYCLE_CASE_DIR)/$$form/patched/obj; \
 	    cp $(FETCH_CYCLE_DIR)/$$form/obj/testbench $(FETCH_CYCLE_CASE_DIR)/$$form/patched/obj/; \

@@ -63,6 +63,10 @@ class Scenario:
         self.gates.append(gate)
         return gate
 
+    def number(self, gate):
+        """The testbench numbers gates from 1 in the order of dispatch."""
+        return sorted(self.gates, key=lambda each: each.dispatch).index(gate) + 1
+
     def text(self):
         lines = [f"cycles {self.cycles}", f"part {self.part}", f"host_read {int(self.host_read)}",
                  f"host_write {self.write_percent} {self.seed}"]

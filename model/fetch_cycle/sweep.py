@@ -13,16 +13,20 @@ at or below the target. Kinds:
     burst   as edge, with starts packed closer together
     allcut  every start that can cut the playing gate does
     nocut   no start cuts, so every start is fetched ahead
+
+With --over, runs are added on schedules over the rule, in which the
+youngest gate must be the only one to end early.
 """
 
 import argparse
 import random
+import re
 import sys
 from collections import defaultdict
 from multiprocessing import Pool
 from pathlib import Path
 
-from model.constants import LOOKAHEAD, MIN_SPACING
+from model.constants import CHANNELS_PER_PART, LOOKAHEAD, MIN_SPACING
 from model.fetch_cycle.scenario import Gate, Scenario, add_need_figures, need_figures, rule_load
 
 KINDS     = ("edge", "burst", "allcut", "nocut")
@@ -30,6 +34,11 @@ CUT_SHARE = {"edge": 0.5, "burst": 0.5, "allcut": 1.0, "nocut": 0.0}
 STEPS     = (0, 0, 0, 0, 1, 2)
 LENGTHS   = (2, 3, 5, 8, 12, 20)
 COLUMNS   = ("underrun_runs", "underruns", "late_first", "lost", "misplaced", "faults")
+
+OVER_COLUMNS  = ("youngest_only", "youngest_kept", "others_lost", "other_gates", "late_first", "lost",
+                 "misplaced", "faults")
+OVER_FIGURES  = ("late_marks", "overloaded_cycles")
+UNDERRUN_GATE = re.compile(r"ERROR @\d+ UNDERRUN ch\d+ gate (\d+) ")
 
 
 def schedule(seed, kind, target):
@@ -64,17 +73,95 @@ def schedule(seed, kind, target):
     return scenario
 
 
+def over_schedule(seed):
+    """Seven step-0 gates, one on each channel, start in one cycle, or six
+    do and the seventh follows 3 to 31 cycles later. Their commands are
+    dispatched one a cycle in a random order. A last gate starts on the
+    youngest gate's channel after the six others have ended. Returns the
+    scenario and the number of the youngest gate."""
+    rnd = random.Random(seed)
+    scenario = Scenario(cycles=0, part=rnd.randrange(4))
+    start = 60 + rnd.randrange(20)
+    later = rnd.choice((0, rnd.randint(3, 31)))
+    channels = list(range(CHANNELS_PER_PART))
+    rnd.shuffle(channels)
+    together = channels if later == 0 else channels[:-1]
+    leads = [LOOKAHEAD + rank for rank in range(len(together))]
+    rnd.shuffle(leads)
+    older = [scenario.gate(channel, start, rnd.randint(12, 30), 0, lead=lead)
+             for channel, lead in zip(together, leads)]
+    youngest = max(older, key=lambda gate: gate.channel)
+    if later:
+        youngest = scenario.gate(channels[-1], start + later, rnd.randint(12, 30), 0)
+        older.append(youngest)
+    older.remove(youngest)
+    after = max(gate.end for gate in older) + rnd.randint(0, 40)
+    last = scenario.gate(youngest.channel, after, rnd.randint(4, 20), rnd.choice((0, 1, 2)))
+    scenario.cycles = last.end + 40
+    return scenario, scenario.number(youngest)
+
+
+def over_verdict(result, youngest):
+    """Gates that ended early, and the line that shows the first fault of
+    the run: an integrity error, another gate's underrun or the youngest
+    gate keeping its words."""
+    ended = []
+    for line in result["log"]:
+        match = UNDERRUN_GATE.match(line)
+        if match and int(match.group(1)) not in ended:
+            ended.append(int(match.group(1)))
+    integrity = [line for line in result["log"] if line.split()[2] not in ("UNDERRUN", "LATE_FIRST")]
+    others = [line for line in result["log"]
+              if UNDERRUN_GATE.match(line) and int(UNDERRUN_GATE.match(line).group(1)) != youngest]
+    if integrity:
+        first = integrity[0]
+    elif others:
+        first = others[0]
+    elif youngest not in ended:
+        first = "the youngest gate kept its words"
+    else:
+        first = None
+    return sorted(ended), first
+
+
 def one_run(job):
     testbench, work, kind, target, seed = job
-    path = Path(work) / f"{kind}_{target}_{seed}.scn"
-    scenario = schedule(seed, kind, target)
+    if kind == "over":
+        path = Path(work) / f"over_{seed}.scn"
+        scenario, youngest = over_schedule(seed)
+    else:
+        path = Path(work) / f"{kind}_{target}_{seed}.scn"
+        scenario = schedule(seed, kind, target)
     try:
         result = scenario.run(testbench, path)
     except (RuntimeError, OSError) as failure:
         return kind, target, seed, None, str(failure)
+    if kind == "over":
+        verdict = over_verdict(result, youngest)
+        if verdict[1] is None:
+            path.unlink()
+        return kind, target, seed, result, (youngest,) + verdict
     if result["errors"] == 0:
         path.unlink()
     return kind, target, seed, result, rule_load(scenario.gates)
+
+
+def add_over(total, failing, seed, result, detail):
+    youngest, ended, first = detail
+    total["runs"] += 1
+    total["youngest_only"] += ended == [youngest]
+    total["youngest_kept"] += youngest not in ended
+    total["others_lost"] += any(gate != youngest for gate in ended)
+    total["other_gates"] += sum(gate != youngest for gate in ended)
+    for column in OVER_COLUMNS[4:]:
+        total[column] += result[column]
+    for column in OVER_FIGURES:
+        if result[column] >= 0:
+            total[column] = total.get(column, 0) + result[column]
+    if first is not None:
+        integrity = first.startswith("ERROR") and first.split()[2] not in ("UNDERRUN", "LATE_FIRST")
+        listed = ",".join(str(gate) for gate in ended) or "none"
+        failing.append((not integrity, seed, f"youngest {youngest}  ended {listed}", first))
 
 
 def main():
@@ -85,6 +172,7 @@ def main():
     parser.add_argument("--targets", default="6.0,5.0")
     parser.add_argument("--kinds", default=",".join(KINDS))
     parser.add_argument("--jobs", type=int, default=8)
+    parser.add_argument("--over", type=int, default=0, help="runs over the rule")
     parser.add_argument("--show", type=int, default=3, help="failing runs shown a target and kind")
     args = parser.parse_args()
 
@@ -93,15 +181,21 @@ def main():
     Path(args.work).mkdir(parents=True, exist_ok=True)
     jobs = [(args.testbench, args.work, kind, target, seed)
             for target in targets for kind in kinds for seed in range(args.runs)]
+    jobs += [(args.testbench, args.work, "over", None, seed) for seed in range(args.over)]
     with Pool(args.jobs) as pool:
         outcomes = pool.map(one_run, jobs, chunksize=4)
 
     totals = defaultdict(lambda: defaultdict(int))
     failing = defaultdict(list)
     crashes = []
+    over = defaultdict(int)
+    over_failing = []
     for kind, target, seed, result, detail in outcomes:
         if result is None:
             crashes.append(f"crash {kind} {target} seed {seed}: {detail}")
+            continue
+        if kind == "over":
+            add_over(over, over_failing, seed, result, detail)
             continue
         total = totals[(target, kind)]
         total["runs"] += 1
@@ -118,11 +212,17 @@ def main():
             total = totals[(target, kind)]
             figures = "  ".join(f"{column} {total[column]}" for column in COLUMNS)
             print(f"result  target {target}  kind {kind:<6}  runs {total['runs']}  {figures}  {need_figures(total)}")
+    if args.over:
+        figures = "  ".join(f"{column} {over[column]}" for column in OVER_COLUMNS)
+        extra = "  ".join(f"{column} {over.get(column, '-')}" for column in OVER_FIGURES)
+        print(f"over  runs {over['runs']}  {figures}  {extra}")
     for target in targets:
         for kind in kinds:
             # runs with an integrity error first
             for _, seed, load, first in sorted(failing[(target, kind)])[:args.show]:
                 print(f"failing  target {target}  kind {kind}  seed {seed}  load {load}  {first}")
+    for _, seed, gates, first in sorted(over_failing)[:args.show]:
+        print(f"failing  over  seed {seed}  {gates}  {first}")
     for line in crashes:
         print(line)
     return 1 if crashes else 0
