@@ -1,4 +1,4 @@
 # ==========================================================================
 # no_age_tie.sed -- equal slack leaves the order open
 # ==========================================================================
-s/older\[c\]\[d\] <= (slack\[c\] < slack\[d\]) || ((slack\[c\] == slack\[d\]) \&\& age\[c\]\[d\]);/older[c][d] <= (slack[c] < slack[d]);/
+s/: (slack\[c\] < slack\[d\]) || ((slack\[c\] == slack\[d\]) \&\& age\[c\]\[d\]);/: (slack[c] < slack[d]);/

@@ -1,4 +1,4 @@
 # ==========================================================================
 # slack_wraps.sed -- slack wraps instead of saturating
 # ==========================================================================
-s/return (count > 13'd63) ? 6'd63 : count\[5:0\];/return count[5:0];/
+s/slack_sent\[c\] = after_read\[6\] ? 6'd63 : after_read\[5:0\];/slack_sent[c] = after_read[5:0];/

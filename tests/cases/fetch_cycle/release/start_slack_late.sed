@@ -1,4 +1,9 @@
 # ==========================================================================
 # start_slack_late.sed -- a start counts to the end of the point
 # ==========================================================================
-s/at_start = at_start - (period_head >> 3) - 13'd2;/at_start = at_start - 13'd3;/
+s/{2'd1, 3'd1}: return 6'd12;/{2'd1, 3'd1}: return 6'd13;/
+s/{2'd1, 3'd2}: return 6'd26;/{2'd1, 3'd2}: return 6'd29;/
+s/{2'd1, 3'd3}: return 6'd54;/{2'd1, 3'd3}: return 6'd61;/
+s/{2'd2, 3'd1}: return 6'd28;/{2'd2, 3'd1}: return 6'd29;/
+s/{2'd2, 3'd2}: return 6'd58;/{2'd2, 3'd2}: return 6'd61;/
+s/{2'd3, 3'd1}: return 6'd44;/{2'd3, 3'd1}: return 6'd45;/

@@ -1,5 +1,5 @@
 # ==========================================================================
 # step_ignored.sed -- slack counts every gate as step 0
 # ==========================================================================
-s/13'd8 << waiting_step\[c\]\[waiting_head\[c\]\]/13'd8/
-s/13'd8 << word_step\[c\]/13'd8/
+s/, step_head);/, 3'd0);/
+s/read_slack(word_step\[c\])/read_slack(3'd0)/
