@@ -41,7 +41,7 @@ OVER_FIGURES  = ("late_marks", "overloaded_cycles")
 UNDERRUN_GATE = re.compile(r"ERROR @\d+ UNDERRUN ch\d+ gate (\d+) ")
 
 
-def schedule(seed, kind, target):
+def schedule(seed, kind, target, steps=STEPS):
     rnd = random.Random(seed)
     burst = kind == "burst"
     scenario = Scenario(cycles=1000, part=rnd.randrange(4), write_percent=rnd.choice([0, 30]), seed=seed)
@@ -61,7 +61,7 @@ def schedule(seed, kind, target):
             continue
         if before is not None and start < before.end and rnd.random() > CUT_SHARE[kind]:
             continue
-        step = rnd.choice(STEPS)
+        step = rnd.choice(steps)
         length = rnd.choice(LENGTHS)
         candidate = Gate(start - LOOKAHEAD, channel, 0, 0, length, step, start)
         if rule_load(scenario.gates + [candidate]) > target:
@@ -125,13 +125,13 @@ def over_verdict(result, youngest):
 
 
 def one_run(job):
-    testbench, work, kind, target, seed = job
+    testbench, work, kind, target, seed, steps = job
     if kind == "over":
         path = Path(work) / f"over_{seed}.scn"
         scenario, youngest = over_schedule(seed)
     else:
         path = Path(work) / f"{kind}_{target}_{seed}.scn"
-        scenario = schedule(seed, kind, target)
+        scenario = schedule(seed, kind, target, steps)
     try:
         result = scenario.run(testbench, path)
     except (RuntimeError, OSError) as failure:
@@ -173,15 +173,18 @@ def main():
     parser.add_argument("--kinds", default=",".join(KINDS))
     parser.add_argument("--jobs", type=int, default=8)
     parser.add_argument("--over", type=int, default=0, help="runs over the rule")
+    parser.add_argument("--steps", default=",".join(str(step) for step in STEPS),
+                        help="steps a gate draws from, with repeats for weight")
     parser.add_argument("--show", type=int, default=3, help="failing runs shown a target and kind")
     args = parser.parse_args()
 
     targets = [float(text) for text in args.targets.split(",")]
     kinds = args.kinds.split(",")
+    steps = tuple(int(text) for text in args.steps.split(","))
     Path(args.work).mkdir(parents=True, exist_ok=True)
-    jobs = [(args.testbench, args.work, kind, target, seed)
+    jobs = [(args.testbench, args.work, kind, target, seed, steps)
             for target in targets for kind in kinds for seed in range(args.runs)]
-    jobs += [(args.testbench, args.work, "over", None, seed) for seed in range(args.over)]
+    jobs += [(args.testbench, args.work, "over", None, seed, steps) for seed in range(args.over)]
     with Pool(args.jobs) as pool:
         outcomes = pool.map(one_run, jobs, chunksize=4)
 
