@@ -1,11 +1,11 @@
 ..
    ==========================================================================
-   fetch_cycle.rst -- cycle model of the envelope fetch, runs 73 and 81
+   fetch_cycle.rst -- cycle model of the envelope fetch, runs 73 to 88
    ==========================================================================
 
-==============================================
-Cycle model of the envelope fetch (73, 81)
-==============================================
+==================================================
+Cycle model of the envelope fetch (73, 81, 88)
+==================================================
 
 The fetch cycle model (``model/fetch_cycle``) runs the RTL of
 ``envelope_fetch`` against a C++ model of its seven channels, cycle by
@@ -16,8 +16,9 @@ the model's cases, on this machine with 8 workers, from an empty
 now ``rehearsal/cut_eco_held.patch`` and ``FORM=held``, and the need form
 was the earlier candidate ``rehearsal/cut_need_order.patch``. Sections 1 to
 4 are the record of run 73. Section 5 records run 81, which took the model
-to the need-order release patch and to the channel's need timing. The
-commands of run 73 were:
+to the need-order release patch and to the channel's need timing, and
+section 6 records run 88, which added the late marks and the overload of
+the release patch and the runs over the rule. The commands of run 73 were:
 
 .. code-block:: text
 
@@ -311,3 +312,203 @@ need form gets no slack or order checks, because its counts differ from the
 release rule. The scratch build without the count checks was run once for
 the table above and is not part of the model. ``make ci`` was not run. The
 limits of section 4 still hold.
+
+6 Late marks and overload (run 88)
+==================================
+
+The release patch marks a started gate ``late`` when it could be read at
+slack 0 and is not, puts it last in the order until its channel's next
+start and keeps it out of ``pressed``. It also adds up ``load``, ``128 >>
+s`` over the started gates of step s with words to read, and registers
+``overloaded`` when the load is above 768. While that is set, ``older``
+takes the age order and ``pressed`` is 0 (Design Specification, section 6).
+Until run 88 the testbench checked ``older`` and ``pressed`` by the rules
+of run 81 and did not look at ``late``, ``load`` or ``overloaded``. Run 88
+made the sweeps of the three forms, the cases and the cut runs of the
+release and held forms with 8 workers, from an empty
+``build/fetch_cycle``. The commands were:
+
+.. code-block:: text
+
+   make fetch-cycle FORM=release
+   make fetch-cycle FORM=held
+   make fetch-cycle FORM=need
+   make fetch-cycle-cases
+   make fetch-cycle-cuts FORM=release
+   make fetch-cycle-cuts FORM=held
+
+6.1 Changes to the model
+------------------------
+
+The testbench now counts, from the words that it saw read for each started
+gate, which gates have words to read and their load. It checks
+``words_left`` and ``ahead``, ``load``, ``late`` and ``overloaded``
+against that count. It checks ``older`` against the age order of the cycle
+before while overloaded, and otherwise with a late gate after every gate
+that is not, and ``pressed`` with late gates and the overload left out.
+Each run reports its late marks and overloaded cycles. The model's README
+lists the rules.
+
+The sweep gained 200 runs over the rule. Seven step-0 gates, one on each
+channel, start in one cycle, or six do and the seventh starts 3 to 31
+cycles later. They are dispatched one a cycle with a host read in every
+slot, and a last gate starts on the youngest gate's channel after the
+others have ended. The youngest gate, the last to start and on a tie the
+one on the highest channel, must be the only one to end early. A run that
+breaks this is an over-rule miss. In ``make fetch-cycle-cases`` 20 such
+runs join the 10 runs of each kind, and a miss counts as caught in the
+release form.
+
+6.2 Sweeps
+----------
+
+Every sweep passed, with no crash, no lost or misplaced word, no late first
+word and no failed check on any form. Within the rule the figures of all
+three forms are those of run 81, and the release form set no late mark and
+no overload there. The runs over the rule are listed below.
+
+====================================  ============  =========  =========
+Runs over the rule (200)              Release form  Held form  Need form
+====================================  ============  =========  =========
+Only the youngest gate ended early    200           200        0
+Youngest gate kept its words          0             0          0
+Another gate ended early              0             0          200
+Other gates that ended early          0             0          1,197
+Late marks                            200           -          -
+Overloaded cycles                     19,069        -          -
+====================================  ============  =========  =========
+
+The release form therefore loses words over the rule as the held form does,
+whose age order is that of releases 1.0 to 1.2. The need form, the need
+order without the late marks and the overload, ends almost every gate of
+the partition early, as in the line below.
+
+.. code-block:: text
+
+   failing  over  seed 0  youngest 7  ended 1,2,3,4,5,6,7  ERROR @115 UNDERRUN ch6 gate 6 word 5 step 0 ahead (start at the channel 76)
+
+6.3 Cut runs
+------------
+
+``make fetch-cycle-cuts`` found no error on 16,128 runs of either form, and
+``due`` reached 4 and ``stale`` 2, as in run 81. No run set ``overloaded``.
+The release form set late marks in every set of runs with a step-3 gate and
+in no other, 2,712 in all, and no word was lost. The count of a step-3 gate
+saturates at 63, below its 64-cycle word period, so it reaches 0 with time
+in hand, and a credit at that point marks the gate late. A gate so marked
+is served after every other started gate and never presses first words
+until its channel's next start. The sets in which the cut gate has step 3
+had 16 pressed reads each, against 24 in run 81.
+
+6.4 Step-3 gates in the sweep
+-----------------------------
+
+The sweep draws steps 0 to 2 only. A sweep with step-3 gates was made for
+this record, outside the make targets, with ``--steps 0,0,0,1,2,3,3`` and
+200 runs of each kind at 6.0 and 5.0. The release form set 86 to 322 late
+marks a kind. The runs with an underrun are listed below, with the
+underruns in parentheses.
+
+======  ======  ============  ===============
+Target  Kind    Release form  Held form
+======  ======  ============  ===============
+6.0     edge    0             85 (147)
+6.0     burst   0             135 (2,210)
+6.0     allcut  0             88 (135)
+6.0     nocut   0             0
+5.0     edge    0             35 (43)
+5.0     burst   0             128 (876)
+5.0     allcut  1 (1)         30 (31)
+5.0     nocut   0             0
+======  ======  ============  ===============
+
+The underrun of the release form is given below.
+
+.. code-block:: text
+
+   failing  target 5.0  kind allcut  seed 148  load 5.0  ERROR @504 UNDERRUN ch6 gate 46 word 1 step 0 unfetched (start at the channel 497)
+
+A trace of cycles 494 to 500 from a scratch build of the testbench shows
+the cause. The step-0 cut on channel 6 starts at the fetch in cycle 494
+with slack 5. Cycles 495 and 499 are host slots, and in cycle 496 a first
+word goes, since slack 4 does not press. In cycle 497 channel 1 wins. Its
+step-3 gate has a saturated count of 0 and is cut in that very cycle, so
+its read becomes stale. In cycle 498 channel 1 wins again, because the
+order still holds the slack of cycle 497, although its new gate starts at
+slack 54. Channel 6 is read in cycle 500 at slack 0, and its word reaches
+the channel one cycle after its need. The late marks played no part, since
+the run set none, and the RTL met every rule that the testbench checks.
+The need form, whose counts differ, lost no word in this run. The fix
+belongs to the release RTL and was not made here.
+
+6.5 Cases
+---------
+
+``make fetch-cycle-cases`` passed. Since 220da33 six release mutants had
+sed scripts that no longer matched the RTL (``no_age_tie``,
+``order_by_age``, ``no_slack_on_read``, ``slack_wraps``,
+``start_slack_late`` and ``step_ignored``), and the target failed on them.
+They were rewritten for the start slack table and the new order, with the
+same change as before, and gave 67,177 to 462,815 integrity errors. Nine
+new mutants cover the late marks and the overload. They are listed below
+with the over-rule misses among their 20 runs over the rule and the first
+error shown. Five of them are caught by the runs over the rule alone, and
+the other four only by the new checks.
+
+=======================  ========================================  =========  =========  ===========================
+Mutant                   Change                                    Integrity  Over-rule  First error shown
+                                                                   errors     misses
+=======================  ========================================  =========  =========  ===========================
+late_never_set           ``late`` is never set                     24,568     17         late against its rule
+late_kept_at_start       A start does not clear ``late``           5,188      0          late against its rule
+late_not_last            A late gate keeps its place in the order  14,422     17         a late gate not last
+overload_never_set       ``overloaded`` is never set               23,334     20         overloaded against its rule
+overload_at_seven        The overload starts above seven words     23,334     20         overloaded against its rule
+overload_at_six          The overload starts at six words          5,312      0          overloaded against its rule
+overload_not_in_order    The order ignores the overload            20,746     20         not the age order while
+                                                                                         overloaded
+pressed_when_late        A late gate can set ``pressed``           327        0          pressed against its rule
+pressed_when_overloaded  ``pressed`` ignores the overload          481        0          pressed against its rule
+=======================  ========================================  =========  =========  ===========================
+
+The other release mutants and the three held mutants were caught again.
+Both forms as patched were clean, the release form with no underrun and no
+over-rule miss. The summary check refused its five broken summaries, the
+new one without the line over the rule. Two lines of the output are given
+below.
+
+.. code-block:: text
+
+   release/patched: clean as it must be, 5 lines, 5 results, 0 underruns, 0 integrity errors, 0 over-rule misses
+   release/late_kept_at_start: caught as it must be, 6 lines, 5 results, 0 underruns, 5188 integrity errors, 0 over-rule misses
+
+6.6 Run times
+-------------
+
+The wall times of run 88 are listed below. Each sweep includes the build of
+its form's testbench, and the cases include the builds of 27 mutants.
+
+==================================  ========
+Command                             Time
+==================================  ========
+make fetch-cycle FORM=release       9.9 s
+make fetch-cycle FORM=held          10.2 s
+make fetch-cycle FORM=need          9.7 s
+make fetch-cycle-cases              38.2 s
+make fetch-cycle-cuts FORM=release  7.7 s
+make fetch-cycle-cuts FORM=held     9.3 s
+==================================  ========
+
+``make fetch-cycle-cases`` stays in the 1.3 part of ``make ci``, since it
+takes well under two minutes.
+
+6.7 Not checked
+---------------
+
+The testbench takes the credit count from ``credits`` for the late and
+``pressed`` rules and does not count credits itself. The runs over the rule
+cover step-0 gates on all seven channels and one later gate, and no other
+schedule over the rule. The step-3 sweep of section 6.4 ran outside the
+make targets, and its underrun is not listed as a case. ``make
+fetch-cycle-cuts FORM=need`` and ``make ci`` were not run. The limits of
+section 4 still hold.

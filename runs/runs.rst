@@ -242,6 +242,11 @@ Run  Level  Change                                              Result          
 81   top    Fetch cycle model of the need-order release, with   0 of 1,600 runs underrun on release,  fetch_cycle.rst
             the channel's need timing, three forms              459 underruns on held, 15 of 15
                                                                 mutants caught
+88   top    Fetch cycle model with the late marks and the       Over the rule only the youngest gate  fetch_cycle.rst
+            overload of the release, runs over the rule         ends early in 200 of 200 runs on
+                                                                release and held, in 0 on need, 24
+                                                                of 24 release mutants caught, one
+                                                                underrun with step-3 gates
 ===  =====  ==================================================  ====================================  =======================
 
 2 Pictures
