@@ -52,7 +52,40 @@
    output logic                         first_served,
  
    input  logic                         host_write,
-@@ -238,6 +239,25 @@
+@@ -104,9 +105,30 @@
+   logic                     first_pending;
+   logic                     first_go;
+   first_t                   first_head;
++  logic [7:0]               first_time_entry [FIRST_DEPTH];
++  logic [FIRST_DEPTH-1:0]   first_now_entry;
++  logic [7:0]               first_left;
++  logic                     first_urgent;
+ 
+-  assign first_pending = (first_count != 3'd0);
+-  assign first_head    = (first_read < 3'(FIRST_DEPTH)) ? first_entry[first_read] : '0;
++  assign first_pending   = (first_count != 3'd0);
++  assign first_head      = (first_read < 3'(FIRST_DEPTH)) ? first_entry[first_read] : '0;
++
++  // A first word is needed three cycles before its gate's start at the
++  // fetch, or at once for a start-now command.
++  always_comb begin
++    first_left   = (first_read < 3'(FIRST_DEPTH)) ? first_time_entry[first_read] - time_q : 8'd0;
++    first_urgent = (first_read < 3'(FIRST_DEPTH)) && first_now_entry[first_read]
++                || first_left[7] || (first_left < 8'd7);
++  end
++
++  always_ff @(posedge clk) begin
++    for (int i = 0; i < FIRST_DEPTH; i++) begin
++      if (first_valid && (first_write == 3'(i))) begin
++        first_time_entry[i] <= first_start;
++        first_now_entry[i]  <= first_now;
++      end
++    end
++  end
+ 
+   always_ff @(posedge clk) begin
+     if (reset) begin
+@@ -238,6 +260,28 @@
    logic [CPP-1:0][5:0]  words_left;
    logic [CPP-1:0][3:0]  word_tag;
    logic [CPP-1:0][1:0]  credits;
@@ -62,9 +95,12 @@
 +  logic [CPP-1:0]       returned;
 +  logic [CPP-1:0][2:0]  word_step;
 +  logic [CPP-1:0][1:0][2:0] waiting_step;
-+  logic [CPP-1:0][5:0] slack;
++  logic [CPP-1:0][11:0] slack;
++  logic [CPP-1:0][5:0]  near;
 +  logic [CPP-1:0]       late;
-+  logic [10:0]          load;
++  logic [CPP-1:0]       moved;
++  logic [CPP-1:0]       moved_q;
++  logic [CPP-1:0][4:0]  weight;
 +  logic                 overloaded;
 +  logic                 pressed;
 +
@@ -73,12 +109,12 @@
 +  (* keep *) logic [CPP-1:0][1:0] credits_sent;
 +  (* keep *) logic [CPP-1:0][3:0] due_idle;
 +  (* keep *) logic [CPP-1:0][3:0] due_sent;
-+  (* keep *) logic [CPP-1:0][5:0] slack_idle;
-+  (* keep *) logic [CPP-1:0][5:0] slack_sent;
++  (* keep *) logic [CPP-1:0][11:0] slack_idle;
++  (* keep *) logic [CPP-1:0][11:0] slack_sent;
    gate_t [CPP-1:0][1:0] waiting_gate;
    logic [CPP-1:0][1:0]  waiting_count;
    logic [CPP-1:0]       waiting_head;
-@@ -252,6 +272,7 @@
+@@ -252,6 +296,7 @@
    logic [CPP-1:0]       push;
    logic [CPP-1:0]       ready;
    logic [CPP-1:0]       pick;
@@ -86,42 +122,38 @@
    logic                 continue_any;
    logic                 continue_go;
    logic [2:0]           pick_channel;
-@@ -263,6 +284,34 @@
+@@ -263,6 +308,19 @@
    logic [3:1][3:0]      stage_tag;
  
    logic [CPP-1:0][CPP-1:0] older;
 +  logic [CPP-1:0][CPP-1:0] age;
 +
-+  // Slack of a gate at its start with 1 to 3 words read for it, 63 or more
-+  // cycles saturated
-+  function automatic logic [5:0] start_slack(logic [1:0] words, logic [2:0] step);
-+    case ({words, step})
-+      {2'd1, 3'd0}: return 6'd5;
-+      {2'd1, 3'd1}: return 6'd12;
-+      {2'd1, 3'd2}: return 6'd26;
-+      {2'd1, 3'd3}: return 6'd54;
-+      {2'd2, 3'd0}: return 6'd13;
-+      {2'd2, 3'd1}: return 6'd28;
-+      {2'd2, 3'd2}: return 6'd58;
-+      {2'd3, 3'd0}: return 6'd21;
-+      {2'd3, 3'd1}: return 6'd44;
-+      default:      return 6'd63;
-+    endcase
-+  endfunction
-+
-+  // a word period less the cycle it is read in, 63 or more saturated
-+  function automatic logic [5:0] read_slack(logic [2:0] step);
-+    case (step)
-+      3'd0:    return 6'd7;
-+      3'd1:    return 6'd15;
-+      3'd2:    return 6'd31;
-+      default: return 6'd63;
++  // Slack of a gate at its start with 1 to 3 words read for it,
++  // 8*2**s*words - 2**s - 2
++  function automatic logic [11:0] start_slack(logic [1:0] words, logic [2:0] step);
++    logic [11:0] period;
++    period = 12'd8 << step;
++    case (words)
++      2'd1:    return period - (period >> 3) - 12'd2;
++      2'd2:    return (period << 1) - (period >> 3) - 12'd2;
++      default: return (period << 1) + period - (period >> 3) - 12'd2;
 +    endcase
 +  endfunction
  
    always_comb begin
      new_gate = '{address: first_shape + 8'd1,
-@@ -304,7 +353,7 @@
+@@ -283,7 +341,9 @@
+       push[c]      = first_valid && (first_channel == 3'(c)) && (remaining != 2'd2);
+       push_slot[c] = (remaining == 2'd0) ? (waiting_head[c] ^ started[c])
+                                          : !(waiting_head[c] ^ started[c]);
+-      ready[c]     = (words_left[c] != 6'd0) && (credits[c] != 2'd0);
++      // A channel that started or was read in the last cycle waits one,
++      // because the order still ranks it by its slack of before.
++      ready[c]     = (words_left[c] != 6'd0) && (credits[c] != 2'd0) && !moved_q[c];
+ 
+       // The channel takes words for its head command as soon as the gate
+       // before it has all its words, so a start finds its FIFO full.
+@@ -304,7 +364,7 @@
        end
      end
  
@@ -130,14 +162,19 @@
      for (int c = 0; c < CPP; c++) begin
        pick[c] = ready[c];
        for (int d = 0; d < CPP; d++) begin
-@@ -315,6 +364,14 @@
+@@ -315,6 +375,19 @@
        end
      end
  
++    // slack as the order sees it, 63 or more cycles saturated
++    for (int c = 0; c < CPP; c++) begin
++      near[c] = (slack[c] > 12'd63) ? 6'd63 : slack[c][5:0];
++    end
++
 +    // a started gate within four cycles of its need
 +    pressed = 1'b0;
 +    for (int c = 0; c < CPP; c++) begin
-+      if (ready[c] && !ahead[c] && !late[c] && !overloaded && (slack[c] < 6'd4)) begin
++      if (ready[c] && !ahead[c] && !late[c] && !overloaded && (near[c] < 6'd4)) begin
 +        pressed = 1'b1;
 +      end
 +    end
@@ -145,7 +182,7 @@
      continue_any = |ready;
      pick_channel = '0;
      for (int c = 0; c < CPP; c++) begin
-@@ -322,19 +379,72 @@
+@@ -322,19 +395,74 @@
          pick_channel = 3'(c);
        end
      end
@@ -184,16 +221,16 @@
 +    // the count from the words already read for its gate, every word read
 +    // adds a word period, and it saturates at both ends.
 +    for (int c = 0; c < CPP; c++) begin
-+      logic [2:0] step_head;
-+      logic [6:0] after_read;
++      logic [2:0]  step_head;
++      logic [12:0] after_read;
 +      step_head  = waiting_step[c][waiting_head[c]];
-+      after_read = 7'(slack[c]) + 7'(read_slack(word_step[c]));
++      after_read = 13'(slack[c]) + (13'd8 << word_step[c]) - 13'd1;
 +      if (started[c]) begin
 +        slack_idle[c] = start_slack(kept[c] + 2'd1, step_head);
 +        slack_sent[c] = start_slack(kept[c] + 2'(ahead[c]) + 2'd1, step_head);
 +      end else begin
-+        slack_idle[c] = (slack[c] == 6'd0) ? 6'd0 : slack[c] - 6'd1;
-+        slack_sent[c] = after_read[6] ? 6'd63 : after_read[5:0];
++        slack_idle[c] = (slack[c] == 12'd0) ? 12'd0 : slack[c] - 12'd1;
++        slack_sent[c] = after_read[12] ? 12'hfff : after_read[11:0];
 +      end
 +    end
    end
@@ -205,6 +242,7 @@
 +      due           <= '0;
 +      slack         <= '0;
 +      late          <= '0;
++      moved_q       <= '0;
        waiting_count <= '0;
        waiting_head  <= '0;
        waiting_ready <= '0;
@@ -215,11 +253,12 @@
 +        credits[c] <= sent[c] ? credits_sent[c] : credits_idle[c];
 +        due[c]     <= sent[c] ? due_sent[c] : due_idle[c];
 +        slack[c]   <= sent[c] ? slack_sent[c] : slack_idle[c];
-+        late[c]    <= !started[c] && (late[c] || (ready[c] && !ahead[c] && (slack[c] == 6'd0) && !sent[c]));
++        moved_q[c] <= moved[c];
++        late[c]    <= !started[c] && (late[c] || (ready[c] && !ahead[c] && (slack[c] == 12'd0) && !sent[c]));
          waiting_count[c] <= waiting_count[c] + 2'(push[c]) - 2'(started[c]);
          waiting_head[c]  <= waiting_head[c] ^ started[c];
          for (int i = 0; i < 2; i++) begin
-@@ -351,7 +461,7 @@
+@@ -351,7 +479,7 @@
          end
          if (reload[c] || load_ahead[c]) begin
            words_left[c] <= waiting_gate[c][waiting_head[c]].left;
@@ -228,7 +267,7 @@
            words_left[c] <= words_left[c] - 6'd1;
          end
        end
-@@ -363,11 +473,13 @@
+@@ -363,11 +491,13 @@
        if (reload[c] || load_ahead[c]) begin
          word_address[c] <= waiting_gate[c][waiting_head[c]].address;
          word_tag[c]     <= waiting_gate[c][waiting_head[c]].tag;
@@ -242,7 +281,7 @@
        end
      end
    end
-@@ -378,24 +490,68 @@
+@@ -378,24 +508,66 @@
      if (reset) begin
        for (int c = 0; c < CPP; c++) begin
          for (int d = 0; d < CPP; d++) begin
@@ -286,46 +325,45 @@
 +        for (int d = 0; d < CPP; d++) begin
 +          older[c][d] <= overloaded ? age[c][d]
 +                       : (late[c] != late[d]) ? late[d]
-+                       : (slack[c] < slack[d]) || ((slack[c] == slack[d]) && age[c][d]);
++                       : (near[c] < near[d]) || ((near[c] == near[d]) && age[c][d]);
 +        end
 +      end
 +    end
 +  end
 +
-+  // Words a cycle that the gates with words still to read need, in 128ths of
-+  // the word every 8 cycles at step 0. Over the bandwidth rule the age order
-+  // stands, so that the youngest gate loses its words first.
-+  always_comb begin
-+    load = '0;
-+    for (int c = 0; c < CPP; c++) begin
-+      if (!ahead[c] && (words_left[c] != 6'd0)) begin
-+        load = load + 11'(8'd128 >> word_step[c]);
-+      end
-+    end
-+  end
-+
++  // Need of the gates with words still to read, in 16ths of a word every 8
++  // cycles, from weights registered a cycle before. Over the bandwidth rule
++  // the age order stands, so that the youngest gate loses its words first.
 +  always_ff @(posedge clk) begin
 +    if (reset) begin
++      weight     <= '0;
 +      overloaded <= 1'b0;
 +    end else begin
-+      overloaded <= (load > 11'(6 * 128));
++      logic [7:0] load;
++      load = '0;
++      for (int c = 0; c < CPP; c++) begin
++        weight[c] <= (!ahead[c] && (words_left[c] != 6'd0)) ? 5'd16 >> word_step[c] : 5'd0;
++        load       = load + 8'(weight[c]);
++      end
++      overloaded <= (load > 8'(6 * 16));
 +    end
 +  end
 +
    // ==========================================================================
    // RAM access
    // ==========================================================================
-@@ -405,8 +561,11 @@
+@@ -405,8 +577,12 @@
    always_comb begin
      host_go     = host_pending
                 && (host_slot || (!host_head.read && !first_pending && !continue_any));
 -    first_go    = first_pending && !host_go;
 -    continue_go = continue_any && !host_go && !first_pending;
-+    // A started gate within four cycles of its need goes ahead of first
-+    // words, which are read at least 37 cycles before their own start.
-+    first_go    = first_pending && !host_go && !pressed;
-+    continue_go = continue_any && !host_go && (!first_pending || pressed);
++    // A started gate within four cycles of its need goes ahead of a first
++    // word that is not within four cycles of its own.
++    first_go    = first_pending && !host_go && !(pressed && !first_urgent);
++    continue_go = continue_any && !host_go && (!first_pending || (pressed && !first_urgent));
 +    sent        = {CPP{continue_go}} & pick;
++    moved       = started | sent;
    end
  
    logic         ram_enable;
