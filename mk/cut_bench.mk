@@ -7,8 +7,9 @@
 # (+review). On the 1.2 RTL it must fail with UNDERRUN from limits_cut_step0
 # and from each review case, and every step-0 cut case must fail. On the
 # patched RTL every case must pass but the open one and the listed misses,
-# which must fail. The credit checks read signals that only the 1.3 fetch
-# has, so the 1.2 copy is built without them.
+# which must fail. The cases over the bandwidth rule must pass on both. The
+# credit checks read signals that only the 1.3 fetch has, so the 1.2 copy is
+# built without them.
 CUT_BENCH_DIR    := $(BUILD)/cut/bench
 CUT_RTL_PATCHES  := $(filter-out eco/bench_%,$(CUT_PATCHES))
 CUT_TB_PATCHES   := $(filter eco/bench_%,$(CUT_PATCHES))
@@ -17,11 +18,12 @@ CUT_BENCH_NEW    := limits_cut_step0 limits_cut_of_cut limits_cut_at_rule limits
 CUT_BENCH_REVIEW := limits_review_h1 limits_review_h2 limits_review_h3 limits_review_h4
 CUT_BENCH_OPEN   := limits_tag_alias_cut
 
-# Over the bandwidth rule the need order spreads the lost words over the
-# gates of the partition, where these cases expect the youngest gate alone
-# to lose them. They pass on the 1.2 RTL and stay as misses of the patched
-# RTL, so that a change of either outcome stops the target.
-CUT_BENCH_MISSES := limits_over_rule limits_youngest_lost
+# Over the bandwidth rule only the youngest gate may lose words, on 1.2 by
+# the age order and on 1.3 by the overload switch back to it.
+CUT_BENCH_RULE   := limits_over_rule limits_youngest_lost
+
+# listed misses of the patched RTL
+CUT_BENCH_MISSES :=
 
 # The review cases take the run to about 154 us, past the bench's default
 # watchdog of 150 us.
@@ -65,7 +67,7 @@ cut-bench: $(CUT_BENCH_DIR)/old.log $(CUT_BENCH_DIR)/patched.log
 	    grep -qE "^SUMMARY $$name +PASS" $(CUT_BENCH_DIR)/patched.log \
 	        || { echo "cut-bench: review case $$name does not pass on the patched RTL"; status=1; }; \
 	done; \
-	for name in $(CUT_BENCH_MISSES); do \
+	for name in $(CUT_BENCH_RULE); do \
 	    grep -qE "^SUMMARY $$name +PASS" $(CUT_BENCH_DIR)/old.log \
 	        || { echo "cut-bench: $$name does not pass on the 1.2 RTL"; status=1; }; \
 	done; \
@@ -80,7 +82,7 @@ cut-bench: $(CUT_BENCH_DIR)/old.log $(CUT_BENCH_DIR)/patched.log
 	    grep -qE "^SUMMARY $$name +PASS" $(CUT_BENCH_DIR)/patched.log \
 	        || { echo "cut-bench: $$name fails on the patched RTL"; status=1; }; \
 	done; \
-	for name in $(CUT_BENCH_NEW) $(CUT_BENCH_REVIEW); do \
+	for name in $(CUT_BENCH_NEW) $(CUT_BENCH_REVIEW) $(CUT_BENCH_RULE); do \
 	    grep -qE "^SUMMARY $$name " $(CUT_BENCH_DIR)/patched.log \
 	        || { echo "cut-bench: $$name did not run on the patched RTL"; status=1; }; \
 	done; \
@@ -111,14 +113,16 @@ cut-bench-checks: $(CUT_BENCH_DIR)/patched.log
 	    code=$$?; \
 	    result="$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1)"; \
 	    peak="$$(sed -n 's/^FIGURE stale_max //p' $$log | tail -1)"; \
+	    marks="$$(sed -n 's/^FIGURE late_marks //p' $$log | tail -1)"; \
+	    overloaded="$$(sed -n 's/^FIGURE overloaded_cycles //p' $$log | tail -1)"; \
 	    failed="$$(sed -n 's/^SUMMARY \([a-z0-9_]*\) *FAIL.*/\1/p' $$log | tr '\n' ' ')"; \
 	    checks="$$(grep -cE '^[0-9]+ ERROR \[[a-z0-9_]*\] (partition [0-3] |credit checks:)' $$log)"; \
 	    verdict=fail; \
 	    test "$$result" = "BENCH PASS" && verdict=pass; \
-	    if [ "$$result" = "BENCH FAIL" -a "$$run" = limits -a "$$checks" = 0 ]; then \
+	    if [ "$$result" = "BENCH FAIL" -a "$$run" = limits -a "$$checks" = 0 -a -n "$(CUT_BENCH_MISSES)" ]; then \
 	        test "$$(echo $$failed)" = "$(CUT_BENCH_MISSES)" && verdict="pass but for the listed misses"; \
 	    fi; \
-	    echo "cut-bench-checks: $$run $${result:-no verdict}, $$verdict, credit check errors $$checks, simulator exit $$code, largest stale $${peak:-none}"; \
+	    echo "cut-bench-checks: $$run $${result:-no verdict}, $$verdict, credit check errors $$checks, simulator exit $$code, largest stale $${peak:-none}, late gates $${marks:-none}, overloaded cycles $${overloaded:-none}"; \
 	    test "$$verdict" != fail -a $$code -eq 0 || status=1; \
 	done; \
 	exit $$status
