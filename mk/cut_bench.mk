@@ -3,13 +3,13 @@
 # ==========================================================================
 
 # The run 'limits' of the 1.3 bench goes onto a copy of the 1.2 RTL and onto
-# the patched copy, with the open case (+open) and the review cases
-# (+review). On the 1.2 RTL it must fail with UNDERRUN from limits_cut_step0
-# and from each review case, and every step-0 cut case must fail. On the
-# patched RTL every case must pass but the open one and the listed misses,
-# which must fail. The cases over the bandwidth rule must pass on both. The
-# credit checks read signals that only the 1.3 fetch has, so the 1.2 copy is
-# built without them.
+# the patched copy, with the open case (+open), the review cases (+review)
+# and the cases of the overload switch (+switch). On the 1.2 RTL it must
+# fail with UNDERRUN from limits_cut_step0 and from each review case, and
+# every step-0 cut case must fail. On the patched RTL every case must pass
+# but the open one and the listed misses, which must fail. The cases over
+# the bandwidth rule must pass on both. The credit checks read signals that
+# only the 1.3 fetch has, so the 1.2 copy is built without them.
 CUT_BENCH_DIR    := $(BUILD)/cut/bench
 CUT_RTL_PATCHES  := $(filter-out eco/bench_%,$(CUT_PATCHES))
 CUT_TB_PATCHES   := $(filter eco/bench_%,$(CUT_PATCHES))
@@ -19,15 +19,19 @@ CUT_BENCH_REVIEW := limits_review_h1 limits_review_h2 limits_review_h3 limits_re
 CUT_BENCH_OPEN   := limits_tag_alias_cut
 
 # Over the bandwidth rule only the youngest gate may lose words, on 1.2 by
-# the age order and on 1.3 by the overload switch back to it.
-CUT_BENCH_RULE   := limits_over_rule limits_youngest_lost
+# the age order and on 1.3 by the overload switch back to it. Mixed steps
+# at the rule must not count as over it. The next gate's first words over
+# the rule are only required of the patched RTL, because 1.2 also loses a
+# word of the second youngest gate in two of those schedules.
+CUT_BENCH_RULE   := limits_over_rule limits_youngest_lost limits_mixed_at_rule
+CUT_BENCH_SWITCH := limits_next_over_rule
 
 # listed misses of the patched RTL
 CUT_BENCH_MISSES :=
 
-# The review cases take the run to about 154 us, past the bench's default
-# watchdog of 150 us.
-CUT_BENCH_RUN    := +test=limits +open +review +watchdog_us=200 +period_ns=0.6779
+# The review and switch cases take the run to about 165 us, past the bench's
+# default watchdog of 150 us.
+CUT_BENCH_RUN    := +test=limits +open +review +switch +watchdog_us=200 +period_ns=0.6779
 
 .PHONY: cut-bench
 
@@ -82,7 +86,7 @@ cut-bench: $(CUT_BENCH_DIR)/old.log $(CUT_BENCH_DIR)/patched.log
 	    grep -qE "^SUMMARY $$name +PASS" $(CUT_BENCH_DIR)/patched.log \
 	        || { echo "cut-bench: $$name fails on the patched RTL"; status=1; }; \
 	done; \
-	for name in $(CUT_BENCH_NEW) $(CUT_BENCH_REVIEW) $(CUT_BENCH_RULE); do \
+	for name in $(CUT_BENCH_NEW) $(CUT_BENCH_REVIEW) $(CUT_BENCH_RULE) $(CUT_BENCH_SWITCH); do \
 	    grep -qE "^SUMMARY $$name " $(CUT_BENCH_DIR)/patched.log \
 	        || { echo "cut-bench: $$name did not run on the patched RTL"; status=1; }; \
 	done; \

@@ -2,9 +2,9 @@
 # ============================================================================
 # gen_burst_cases.py -- writes the envelope bandwidth case files
 # ============================================================================
-"""Write schedules.txt, boundary.txt, youngest.txt and lost.txt in tests/cases/bursts,
-or with --check exit 1 when a committed file differs from what this script
-writes."""
+"""Write schedules.txt, boundary.txt, youngest.txt, lost.txt and switch.txt in
+tests/cases/bursts, or with --check exit 1 when a committed file differs from
+what this script writes."""
 
 import argparse
 import sys
@@ -103,13 +103,51 @@ def youngest_lost():
     return text
 
 
+def overload_switch():
+    # Five step-0 and two step-1 gates load a partition exactly to the rule,
+    # which must not count as over it. Then seven step-0 gates one word over
+    # the rule and a next gate on channel 0. In the first eight schedules the
+    # next gate starts 8 to 15 cycles after the others end, so that its first
+    # word is read while the fetch still counts the overload, and the writes
+    # stop early so that this read takes no slot from the older gates. In the
+    # last eight the lost gate has twice the words, the writes go on, and the
+    # next gate starts 26 to 33 cycles after the others end, when they have
+    # read their words and the lost gate still reads. A next gate nearer the
+    # end is judged as a cut by the lone-gate check, and a first word read
+    # in the overload with the writes on also costs the second youngest gate
+    # a word, which the model does not name.
+    words = 24
+    text = HEADER
+    for part in range(PARTS):
+        gates = [Gate(part, channel, 0, 0, words) for channel in range(5)]
+        gates += [Gate(part, channel, 0, 1, words // 2) for channel in range(5, 7)]
+        if not meets_rule(gates):
+            raise SystemExit(f"p{part}_mixed breaks the bandwidth rule")
+        for gate in gates:
+            text += line(f"p{part}_mixed", gate, -60, 8 * words, "play")
+    schedules = [("next", offset, words, 100) for offset in range(8, 16)]
+    schedules += [("late", offset, 2 * words, 8 * words) for offset in range(26, 34)]
+    for index, (kind, offset, lost_words, writes_to) in enumerate(schedules):
+        part = index % PARTS
+        name = f"p{part}_{kind}{offset}"
+        gates = [Gate(part, channel, 0, 0, words) for channel in range(6)]
+        gates += [Gate(part, 6, 0, 0, lost_words), Gate(part, 0, 8 * words + offset, 0, 4)]
+        lost = predict_underrun(gates)
+        if lost != [gates[6]]:
+            raise SystemExit(f"{name}: the model does not lose channel 6 alone")
+        for gate in gates:
+            text += line(name, gate, -60, writes_to, "underrun" if gate in lost else "play")
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--check", action="store_true")
     args = parser.parse_args()
     status = 0
     for name, text in (("schedules.txt", start_bursts()), ("boundary.txt", boundary()),
-                       ("youngest.txt", youngest_last()), ("lost.txt", youngest_lost())):
+                       ("youngest.txt", youngest_last()), ("lost.txt", youngest_lost()),
+                       ("switch.txt", overload_switch())):
         path = FOLDER / name
         if args.check:
             if not path.exists() or path.read_text() != text:
