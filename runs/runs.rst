@@ -242,6 +242,13 @@ Run  Level  Change                                              Result          
 81   top    Fetch cycle model of the need-order release, with   0 of 1,600 runs underrun on release,  fetch_cycle.rst
             the channel's need timing, three forms              459 underruns on held, 15 of 15
                                                                 mutants caught
+85   top    make cut-bench, cut-bench-checks, late gates and    PASS, limits_over_rule and            cut_bench.rst
+            overload switch                                     limits_youngest_lost off the misses,
+                                                                stale at most 5
+86   top    Sign-off bench, coverage, mutants, overload switch  PASS, lines 100%, branches 99.75%,    cut_bench.rst
+                                                                survivors 0, 22, 91, 98, 104
+87   top    Hand mutants of the late mark and overload switch   13 of 13 caught, 3 only after the     cut_bench.rst
+                                                                switch cases were added
 ===  =====  ==================================================  ====================================  =======================
 
 2 Pictures
