@@ -52,40 +52,45 @@
    output logic                         first_served,
  
    input  logic                         host_write,
-@@ -104,9 +105,30 @@
+@@ -104,9 +105,35 @@
    logic                     first_pending;
    logic                     first_go;
    first_t                   first_head;
 +  logic [7:0]               first_time_entry [FIRST_DEPTH];
 +  logic [FIRST_DEPTH-1:0]   first_now_entry;
-+  logic [7:0]               first_left;
++  logic [FIRST_DEPTH-1:0]   first_urgent_entry;
 +  logic                     first_urgent;
- 
--  assign first_pending = (first_count != 3'd0);
--  assign first_head    = (first_read < 3'(FIRST_DEPTH)) ? first_entry[first_read] : '0;
++
 +  assign first_pending   = (first_count != 3'd0);
 +  assign first_head      = (first_read < 3'(FIRST_DEPTH)) ? first_entry[first_read] : '0;
 +
 +  // A first word is needed three cycles before its gate's start at the
-+  // fetch, or at once for a start-now command.
-+  always_comb begin
-+    first_left   = (first_read < 3'(FIRST_DEPTH)) ? first_time_entry[first_read] - time_q : 8'd0;
-+    first_urgent = (first_read < 3'(FIRST_DEPTH)) && first_now_entry[first_read]
-+                || first_left[7] || (first_left < 8'd7);
-+  end
-+
++  // fetch, or at once for a start-now command. Each entry works out a cycle
++  // ahead whether it is within four cycles of that.
++  assign first_urgent = (first_read < 3'(FIRST_DEPTH)) && first_urgent_entry[first_read];
+ 
+-  assign first_pending = (first_count != 3'd0);
+-  assign first_head    = (first_read < 3'(FIRST_DEPTH)) ? first_entry[first_read] : '0;
 +  always_ff @(posedge clk) begin
 +    for (int i = 0; i < FIRST_DEPTH; i++) begin
++      logic [7:0] left;
++      logic       now;
 +      if (first_valid && (first_write == 3'(i))) begin
 +        first_time_entry[i] <= first_start;
 +        first_now_entry[i]  <= first_now;
++        left = first_start - time_low;
++        now  = first_now;
++      end else begin
++        left = first_time_entry[i] - time_low;
++        now  = first_now_entry[i];
 +      end
++      first_urgent_entry[i] <= now || left[7] || (left < 8'd7);
 +    end
 +  end
  
    always_ff @(posedge clk) begin
      if (reset) begin
-@@ -238,6 +260,28 @@
+@@ -238,6 +265,28 @@
    logic [CPP-1:0][5:0]  words_left;
    logic [CPP-1:0][3:0]  word_tag;
    logic [CPP-1:0][1:0]  credits;
@@ -114,7 +119,7 @@
    gate_t [CPP-1:0][1:0] waiting_gate;
    logic [CPP-1:0][1:0]  waiting_count;
    logic [CPP-1:0]       waiting_head;
-@@ -252,6 +296,7 @@
+@@ -252,6 +301,7 @@
    logic [CPP-1:0]       push;
    logic [CPP-1:0]       ready;
    logic [CPP-1:0]       pick;
@@ -122,7 +127,7 @@
    logic                 continue_any;
    logic                 continue_go;
    logic [2:0]           pick_channel;
-@@ -263,6 +308,19 @@
+@@ -263,6 +313,19 @@
    logic [3:1][3:0]      stage_tag;
  
    logic [CPP-1:0][CPP-1:0] older;
@@ -142,7 +147,7 @@
  
    always_comb begin
      new_gate = '{address: first_shape + 8'd1,
-@@ -283,7 +341,9 @@
+@@ -283,7 +346,9 @@
        push[c]      = first_valid && (first_channel == 3'(c)) && (remaining != 2'd2);
        push_slot[c] = (remaining == 2'd0) ? (waiting_head[c] ^ started[c])
                                           : !(waiting_head[c] ^ started[c]);
@@ -153,7 +158,7 @@
  
        // The channel takes words for its head command as soon as the gate
        // before it has all its words, so a start finds its FIFO full.
-@@ -304,7 +364,7 @@
+@@ -304,7 +369,7 @@
        end
      end
  
@@ -162,7 +167,7 @@
      for (int c = 0; c < CPP; c++) begin
        pick[c] = ready[c];
        for (int d = 0; d < CPP; d++) begin
-@@ -315,6 +375,19 @@
+@@ -315,6 +380,19 @@
        end
      end
  
@@ -182,7 +187,7 @@
      continue_any = |ready;
      pick_channel = '0;
      for (int c = 0; c < CPP; c++) begin
-@@ -322,19 +395,74 @@
+@@ -322,19 +400,74 @@
          pick_channel = 3'(c);
        end
      end
@@ -258,7 +263,7 @@
          waiting_count[c] <= waiting_count[c] + 2'(push[c]) - 2'(started[c]);
          waiting_head[c]  <= waiting_head[c] ^ started[c];
          for (int i = 0; i < 2; i++) begin
-@@ -351,7 +479,7 @@
+@@ -351,7 +484,7 @@
          end
          if (reload[c] || load_ahead[c]) begin
            words_left[c] <= waiting_gate[c][waiting_head[c]].left;
@@ -267,7 +272,7 @@
            words_left[c] <= words_left[c] - 6'd1;
          end
        end
-@@ -363,11 +491,13 @@
+@@ -363,11 +496,13 @@
        if (reload[c] || load_ahead[c]) begin
          word_address[c] <= waiting_gate[c][waiting_head[c]].address;
          word_tag[c]     <= waiting_gate[c][waiting_head[c]].tag;
@@ -281,7 +286,7 @@
        end
      end
    end
-@@ -378,24 +508,66 @@
+@@ -378,24 +513,66 @@
      if (reset) begin
        for (int c = 0; c < CPP; c++) begin
          for (int d = 0; d < CPP; d++) begin
@@ -352,7 +357,7 @@
    // ==========================================================================
    // RAM access
    // ==========================================================================
-@@ -405,8 +577,12 @@
+@@ -405,8 +582,12 @@
    always_comb begin
      host_go     = host_pending
                 && (host_slot || (!host_head.read && !first_pending && !continue_any));
