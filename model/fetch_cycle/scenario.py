@@ -13,7 +13,7 @@ from model.constants import LOOKAHEAD
 RESULT_KEYS = ("errors", "underruns", "late_first", "lost", "misplaced", "faults", "queue_drops",
                "foreign_drops", "unfetched_starts", "ahead_starts", "largest_due", "largest_stale",
                "largest_backlog", "least_margin", "pressed_reads", "least_slack", "late_marks",
-               "overloaded_cycles")
+               "overloaded_cycles", "credit_waits")
 RESULT_LINE = re.compile(r"^RESULT " + " ".join(rf"{key}=(-?\d+)" for key in RESULT_KEYS) + r"$")
 
 # A figure the form does not have, or that no word of the run gave

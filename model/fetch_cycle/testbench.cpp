@@ -45,8 +45,12 @@ static const int CHANNEL_LAG  = 3;
 static const int WORD_LAG     = 5;
 static const int PRESS_SLACK  = 4;
 static const int ERRORS_SHOWN = 40;
-static const int SLACK_TOP    = 63;
-static const int LOAD_LIMIT   = 6 * 128;
+static const int SLACK_TOP    = 4095;
+static const int NEAR_TOP     = 63;
+static const int WEIGHT_FULL  = 16;
+static const int LOAD_LIMIT   = 6 * WEIGHT_FULL;
+static const int FIRST_NEED   = 7;
+static const int FIRST_CREDITS = 6;
 static const int NO_FIGURE    = -1;
 static const unsigned MARKER  = 0xA5A5A5u;
 
@@ -102,7 +106,7 @@ enum Kind { UNDERRUN, LATE_FIRST, LOST, MISPLACED, FAULT };
 struct Findings {
   int errors = 0, underruns = 0, late_first = 0, lost = 0, misplaced = 0, faults = 0;
   int queue_drops = 0, foreign_drops = 0, unfetched_starts = 0, ahead_starts = 0;
-  int largest_due = 0, largest_stale = 0, largest_backlog = 0;
+  int largest_due = 0, largest_stale = 0, largest_backlog = 0, credit_waits = 0;
   int least_margin = NO_FIGURE, pressed_reads = NO_FIGURE, least_slack = NO_FIGURE;
   int late_marks = NO_FIGURE, overloaded_cycles = NO_FIGURE;
   std::vector<std::string> lines;
@@ -173,7 +177,10 @@ struct Bench {
   Venvelope_fetch* top;
   Channel channels[CHANNELS];
 
+  std::map<int, Gate> requested;
+  std::deque<Gate> waiting;
   std::map<int, Gate> dispatched;
+  int first_outstanding = 0;
   std::map<int, std::vector<Gate>> arrivals;
   std::vector<int> time_seen;
 
@@ -194,13 +201,18 @@ struct Bench {
   int started_at[CHANNELS] = {0};
   bool past_need[CHANNELS] = {false};
   int slack_model[CHANNELS] = {0};
-  uint64_t slack_before = 0;
+  int near_before[CHANNELS] = {0};
+  bool moved_model[CHANNELS] = {false};
   uint64_t age_before = 0;
+
+  // first-word queue: start field and start-now mark of each entry
+  std::deque<std::pair<int, bool>> first_queue;
 
   // late gates and the overload, as the testbench follows them
   bool words_to_read[CHANNELS] = {false};
   bool late_model[CHANNELS] = {false};
   bool late_before[CHANNELS] = {false};
+  int weight_model[CHANNELS] = {0};
   bool overloaded_model = false;
   bool overloaded_before = false;
   int load_before = 0;
@@ -247,9 +259,18 @@ struct Bench {
   void drive(int n) {
     top->time_low = n & 0xFF;
     top->first_valid = 0;
-    auto it = dispatched.find(n);
-    if (it != dispatched.end()) {
-      const Gate& g = it->second;
+
+    // The dispatch holds six first-word credits for the partition and
+    // sends one request a cycle. A request that finds none waits.
+    auto it = requested.find(n);
+    if (it != requested.end()) waiting.push_back(it->second);
+    bool send = !waiting.empty() && first_outstanding < FIRST_CREDITS;
+    found.credit_waits += (int)waiting.size() - send;
+    first_outstanding += (int)send - (int)top->first_served;
+    if (send) {
+      dispatched[n] = waiting.front();
+      waiting.pop_front();
+      const Gate& g = dispatched[n];
       top->first_valid = 1;
       top->first_channel = g.channel;
       top->first_tag = g.tag;
@@ -420,16 +441,26 @@ struct Bench {
   }
 
 #ifdef FORM_RELEASE
+  // A field of a register wider than 64 bits
+  template <typename Wide>
+  static int wide_field(const Wide& value, int lsb, int width) {
+    int word = lsb / 32, shift = lsb % 32;
+    uint64_t bits = value[word];
+    if (shift + width > 32) bits |= (uint64_t)value[word + 1] << 32;
+    return (int)((bits >> shift) & ((1u << width) - 1));
+  }
+
   // Need order checks, on the registers of this cycle
   void observe_need(int n) {
-    uint64_t slack = FETCH(slack), order = FETCH(older), age_now = FETCH(age);
-    int ahead = FETCH(ahead), late = FETCH(late);
-    int words_left_of[CHANNELS], slack_of[CHANNELS];
+    uint64_t order = FETCH(older), age_now = FETCH(age), weights = FETCH(weight);
+    int ahead = FETCH(ahead), late = FETCH(late), moved = FETCH(moved_q);
+    int words_left_of[CHANNELS], slack_of[CHANNELS], near_of[CHANNELS];
     if (found.late_marks == NO_FIGURE) found.pressed_reads = found.late_marks = found.overloaded_cycles = 0;
 
     // slack count and its bound
     for (int c = 0; c < CHANNELS; c++) {
-      slack_of[c] = (slack >> (6 * c)) & SLACK_TOP;
+      slack_of[c] = wide_field(FETCH(slack), 12 * c, 12);
+      near_of[c] = std::min(slack_of[c], NEAR_TOP);
       words_left_of[c] = (FETCH(words_left) >> (6 * c)) & 63;
       if (slack_of[c] != slack_model[c])
         found.error(FAULT, n, "ch%d slack=%d but the count gives %d", c, slack_of[c], slack_model[c]);
@@ -443,7 +474,14 @@ struct Bench {
                     slack_of[c], bound, reads_done[c] + 1, g.number);
     }
 
-    // started gates with words to read, and their load
+    // a channel that started or was read in the cycle before
+    for (int c = 0; c < CHANNELS; c++)
+      if ((bool)((moved >> c) & 1) != moved_model[c])
+        found.error(FAULT, n, "ch%d moved_q=%d against %d", c, (moved >> c) & 1, moved_model[c]);
+    if (FETCH(continue_go) && moved_model[FETCH(pick_channel)])
+      found.error(FAULT, n, "ch%d read in the cycle after it started or was read", (int)FETCH(pick_channel));
+
+    // started gates with words to read, and their weights of the cycle before
     int load = 0;
     for (int c = 0; c < CHANNELS; c++) {
       words_to_read[c] = gate_on[c] && reads_done[c] < fetch_gate[c].length;
@@ -451,9 +489,11 @@ struct Bench {
       if (counted != words_to_read[c])
         found.error(FAULT, n, "ch%d words_left=%d ahead=%d, but gate %d has %d of %d words read", c,
                     words_left_of[c], (ahead >> c) & 1, fetch_gate[c].number, reads_done[c], fetch_gate[c].length);
-      if (words_to_read[c]) load += 128 >> fetch_gate[c].step;
+      int weight = (weights >> (5 * c)) & 31;
+      if (weight != weight_model[c])
+        found.error(FAULT, n, "ch%d weight=%d against %d", c, weight, weight_model[c]);
+      load += weight_model[c];
     }
-    if ((int)FETCH(load) != load) found.error(FAULT, n, "load=%d against %d", (int)FETCH(load), load);
 
     // late marks and the overload, registered in the cycle before
     for (int c = 0; c < CHANNELS; c++)
@@ -464,14 +504,13 @@ struct Bench {
                   overloaded_model, load_before);
     if (overloaded_model) found.overloaded_cycles++;
 
-    // The order register follows the late marks, slack and age of the
+    // The order register follows the late marks, near view and age of the
     // cycle before, or that age alone while overloaded.
     for (int c = 0; c < CHANNELS; c++)
       for (int d = 0; d < CHANNELS; d++) {
         if (c == d) continue;
-        int slack_c = (slack_before >> (6 * c)) & SLACK_TOP, slack_d = (slack_before >> (6 * d)) & SLACK_TOP;
         bool by_age = (age_before >> (c * CHANNELS + d)) & 1;
-        bool expected = slack_c < slack_d || (slack_c == slack_d && by_age);
+        bool expected = near_before[c] < near_before[d] || (near_before[c] == near_before[d] && by_age);
         const char* rule = "the need order";
         if (overloaded_before) {
           expected = by_age;
@@ -483,29 +522,49 @@ struct Bench {
         int bit = (order >> (c * CHANNELS + d)) & 1;
         if (bit != expected) found.error(FAULT, n, "older[%d][%d]=%d against %s", c, d, bit, rule);
       }
-    slack_before = slack;
+    std::copy(near_of, near_of + CHANNELS, near_before);
     age_before = age_now;
     std::copy(late_model, late_model + CHANNELS, late_before);
     overloaded_before = overloaded_model;
 
-    // A started gate close to its need, unless it is late or the partition
-    // is overloaded
+    // A started gate close to its need, unless it is late, has just moved
+    // or the partition is overloaded
     bool pressed = false;
     for (int c = 0; c < CHANNELS; c++) {
       int credits = (FETCH(credits) >> (2 * c)) & 3;
-      if (words_to_read[c] && credits && !late_model[c] && !overloaded_model && slack_of[c] < PRESS_SLACK)
+      if (words_to_read[c] && credits && !moved_model[c] && !late_model[c] && !overloaded_model
+          && near_of[c] < PRESS_SLACK)
         pressed = true;
     }
     if (pressed != (bool)FETCH(pressed)) found.error(FAULT, n, "pressed=%d against %d", (int)FETCH(pressed), pressed);
-    if (pressed && FETCH(first_go)) found.error(FAULT, n, "a first word is read while a started gate is pressed");
-    if (pressed && FETCH(first_pending) && FETCH(continue_go)) found.pressed_reads++;
+
+    // The head of the first-word queue is urgent within four cycles of
+    // its need, three before its start at the fetch, or as a start-now.
+    bool pending = !first_queue.empty(), urgent = false;
+    if (pending) {
+      int left = (first_queue.front().first - ((n - 1) & 0xFF)) & 0xFF;
+      urgent = first_queue.front().second || left >= 128 || left < FIRST_NEED;
+      if (urgent != (bool)FETCH(first_urgent))
+        found.error(FAULT, n, "first_urgent=%d against %d (%d cycles left)", (int)FETCH(first_urgent), urgent, left);
+    }
+    if (pending != (bool)FETCH(first_pending))
+      found.error(FAULT, n, "first_pending=%d against %zu entries", (int)FETCH(first_pending), first_queue.size());
+    bool first_go = pending && !FETCH(host_go) && !(pressed && !urgent);
+    if (first_go != (bool)FETCH(first_go))
+      found.error(FAULT, n, "first_go=%d against %d (pressed %d, urgent %d)", (int)FETCH(first_go), first_go,
+                  pressed, urgent);
+    if (pressed && pending && !urgent && FETCH(continue_go)) found.pressed_reads++;
     if (FETCH(continue_go)) {
       int c = FETCH(pick_channel);
       if (!((ahead >> c) & 1) && !((FETCH(started) >> c) & 1)) Findings::lower(found.least_slack, slack_of[c]);
     }
+    if (FETCH(first_go) && pending) first_queue.pop_front();
+    if (top->first_valid) first_queue.push_back({(int)top->first_start, (bool)top->first_now});
 
     overloaded_model = load > LOAD_LIMIT;
     load_before = load;
+    for (int c = 0; c < CHANNELS; c++)
+      weight_model[c] = words_to_read[c] ? WEIGHT_FULL >> fetch_gate[c].step : 0;
   }
 
   // A started gate that could be read at slack 0 and is not stays late
@@ -513,18 +572,20 @@ struct Bench {
   void mark_late(int started, int read_channel) {
     for (int c = 0; c < CHANNELS; c++) {
       int credits = (FETCH(credits) >> (2 * c)) & 3;
-      bool missed = words_to_read[c] && credits && slack_model[c] == 0 && c != read_channel;
+      bool missed = words_to_read[c] && credits && !moved_model[c] && slack_model[c] == 0 && c != read_channel;
       bool next = !((started >> c) & 1) && (late_model[c] || missed);
       if (next && !late_model[c]) found.late_marks++;
       late_model[c] = next;
     }
   }
 
-  // Slack of the next cycle, as the Design Specification, section 6, counts it
+  // Slack of the next cycle, as the Design Specification, section 6, counts
+  // it, and the channels that move in this cycle
   void count_slack(int started, int sent, int read_channel, bool head_read) {
     for (int c = 0; c < CHANNELS; c++) {
       int next = slack_model[c] - 1;
       bool read = c == read_channel;
+      moved_model[c] = ((started | sent) >> c) & 1;
       if ((started >> c) & 1) {
         if (queued[c].empty()) continue;
         int step = queued[c].front().step;
@@ -704,11 +765,11 @@ struct Bench {
   int run() {
     time_seen.assign(scenario.cycles + 16, 0);
     for (const Gate& g : scenario.gates) {
-      if (dispatched.count(g.dispatch)) {
+      if (requested.count(g.dispatch)) {
         fprintf(stderr, "two commands in cycle %d\n", g.dispatch);
         return 2;
       }
-      dispatched[g.dispatch] = g;
+      requested[g.dispatch] = g;
     }
     srand(scenario.seed);
     power_on();
@@ -729,11 +790,11 @@ struct Bench {
     printf("RESULT errors=%d underruns=%d late_first=%d lost=%d misplaced=%d faults=%d queue_drops=%d "
            "foreign_drops=%d unfetched_starts=%d ahead_starts=%d largest_due=%d largest_stale=%d "
            "largest_backlog=%d least_margin=%d pressed_reads=%d least_slack=%d late_marks=%d "
-           "overloaded_cycles=%d\n",
+           "overloaded_cycles=%d credit_waits=%d\n",
            found.errors, found.underruns, found.late_first, found.lost, found.misplaced, found.faults,
            found.queue_drops, found.foreign_drops, found.unfetched_starts, found.ahead_starts, found.largest_due,
            found.largest_stale, found.largest_backlog, found.least_margin, found.pressed_reads, found.least_slack,
-           found.late_marks, found.overloaded_cycles);
+           found.late_marks, found.overloaded_cycles, found.credit_waits);
     for (const std::string& line : found.lines) printf("%s\n", line.c_str());
     return 0;
   }

@@ -1,5 +1,5 @@
 # ==========================================================================
 # pressed_ignored.sed -- first words go ahead of a pressed gate
 # ==========================================================================
-s/ \&\& !pressed;/;/
-s/(!first_pending || pressed)/!first_pending/
+s/ \&\& !(pressed \&\& !first_urgent);/;/
+s/(!first_pending || (pressed \&\& !first_urgent))/!first_pending/

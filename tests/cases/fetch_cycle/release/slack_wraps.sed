@@ -1,4 +1,4 @@
 # ==========================================================================
-# slack_wraps.sed -- slack wraps instead of saturating
+# slack_wraps.sed -- slack wraps below zero
 # ==========================================================================
-s/slack_sent\[c\] = after_read\[6\] ? 6'd63 : after_read\[5:0\];/slack_sent[c] = after_read[5:0];/
+s/slack_idle\[c\] = (slack\[c\] == 12'd0) ? 12'd0 : slack\[c\] - 12'd1;/slack_idle[c] = slack[c] - 12'd1;/

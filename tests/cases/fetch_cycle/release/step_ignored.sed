@@ -2,4 +2,4 @@
 # step_ignored.sed -- slack counts every gate as step 0
 # ==========================================================================
 s/, step_head);/, 3'd0);/
-s/read_slack(word_step\[c\])/read_slack(3'd0)/
+s/(13'd8 << word_step\[c\])/13'd8/
