@@ -11,7 +11,7 @@ FETCH_CYCLE_SOURCES  := $(FETCH_CYCLE_STUBS) $(FETCH_CYCLE_BENCH) $(wildcard $(F
 FETCH_CYCLE_CASES    := tests/cases/fetch_cycle
 FETCH_CYCLE_RUNS     := 200
 FETCH_CYCLE_TARGETS  := 6.0,5.0
-FETCH_CYCLE_KINDS    := edge,burst,allcut,nocut
+FETCH_CYCLE_KINDS    := edge,burst,allcut,nocut,short,newburst,steps
 FETCH_CYCLE_OVER     := 200
 FETCH_CYCLE_JOBS     ?= $(THREADS)
 
@@ -114,6 +114,12 @@ FETCH_CYCLE_CASE_FORMS  := release held
 FETCH_CYCLE_STRICT      := release
 FETCH_CYCLE_MUTANTS     := $(foreach form,$(FETCH_CYCLE_CASE_FORMS), \
                              $(addprefix $(form)/,$(basename $(notdir $(wildcard $(FETCH_CYCLE_CASES)/$(form)/*.sed)))))
+# No schedule of the model makes the head of the first-word queue urgent,
+# since a timed command comes at least 11 cycles ahead and the model sends
+# no start-now command. The mutant that never sets first_urgent survives and
+# stays as a listed miss, which must stay clean, so that a stronger schedule
+# stops the target until the list is updated.
+FETCH_CYCLE_SURVIVORS   := release/first_never_urgent
 FETCH_CYCLE_BREAKS      := $(basename $(notdir $(wildcard $(FETCH_CYCLE_CASES)/summary_*.sed)))
 FETCH_CYCLE_CASE_BENCHES := $(foreach form,$(FETCH_CYCLE_CASE_FORMS),$(FETCH_CYCLE_DIR)/$(form)/obj/testbench)
 
@@ -143,7 +149,7 @@ fetch-cycle-cases: $(FETCH_CYCLE_CASE_BENCHES) $(FETCH_CYCLE_SOURCES) $(wildcard
 	        > $$dir/summary.txt 2> $$dir/sweep.log; \
 	    if $(FETCH_CYCLE_CHECK) $$dir/summary.txt $(FETCH_CYCLE_CASE_ARGS) --expect $$expect $$count_flag \
 	            > $$dir/check.log; then \
-	        echo "$$name: $$expect as it must be, $$(tail -1 $$dir/check.log | sed 's/^summary: //; s/, PASS$$//')"; \
+	        echo "$$name: $$expect as it must be$$3, $$(tail -1 $$dir/check.log | sed 's/^summary: //; s/, PASS$$//')"; \
 	    else \
 	        echo "$$name: not $$expect"; sed 's/^/    /' $$dir/check.log; status=1; \
 	    fi; \
@@ -157,7 +163,9 @@ fetch-cycle-cases: $(FETCH_CYCLE_CASE_BENCHES) $(FETCH_CYCLE_SOURCES) $(wildcard
 	    cp $(FETCH_CYCLE_DIR)/$$form/obj/testbench $(FETCH_CYCLE_CASE_DIR)/$$form/patched/obj/; \
 	    run $$form/patched clean; \
 	    for name in $(FETCH_CYCLE_MUTANTS); do \
-	        [ $${name%%/*} = $$form ] && run $$name caught; \
+	        [ $${name%%/*} = $$form ] || continue; \
+	        case " $(FETCH_CYCLE_SURVIVORS) " in *" $$name "*) run $$name clean " (listed miss)";; \
+	            *) run $$name caught;; esac; \
 	    done; \
 	done; \
 	clean=$(FETCH_CYCLE_CASE_DIR)/release/patched/summary.txt; \

@@ -5,14 +5,18 @@
 and print one result line a target and kind with the first failing runs.
 
 Every schedule keeps the rules of the Interface Specification: a command is
-dispatched 40 cycles before its start, one a cycle, starts on one channel are
-at least 20 cycles apart, and a gate is only added while the rule's load stays
-at or below the target. Kinds:
+dispatched at most 40 cycles before its start, one a cycle, starts on one
+channel are at least 20 cycles apart, and a gate is only added while the
+rule's load stays at or below the target. Kinds:
 
-    edge    a later start cuts the playing gate in half of the cases
-    burst   as edge, with starts packed closer together
-    allcut  every start that can cut the playing gate does
-    nocut   no start cuts, so every start is fetched ahead
+    edge      a later start cuts the playing gate in half of the cases
+    burst     as edge, with starts packed closer together
+    allcut    every start that can cut the playing gate does
+    nocut     no start cuts, so every start is fetched ahead
+    short     groups of starts in consecutive cycles every 20 to 30 cycles,
+              each command dispatched 11 to 30 cycles ahead
+    newburst  bursts of new gates of steps 0 to 5 beside long step-0 gates
+    steps     as edge, with steps 0 to 7
 
 With --over, runs are added on schedules over the rule, in which the
 youngest gate must be the only one to end early.
@@ -29,9 +33,11 @@ from pathlib import Path
 from model.constants import CHANNELS_PER_PART, LOOKAHEAD, MIN_SPACING
 from model.fetch_cycle.scenario import Gate, Scenario, add_need_figures, need_figures, rule_load
 
-KINDS     = ("edge", "burst", "allcut", "nocut")
-CUT_SHARE = {"edge": 0.5, "burst": 0.5, "allcut": 1.0, "nocut": 0.0}
+KINDS     = ("edge", "burst", "allcut", "nocut", "short", "newburst", "steps")
+CUT_SHARE = {"edge": 0.5, "burst": 0.5, "allcut": 1.0, "nocut": 0.0, "short": 1.0, "steps": 0.5}
 STEPS     = (0, 0, 0, 0, 1, 2)
+ALL_STEPS = tuple(range(8))
+SHORT_LEAD = (11, 30)
 LENGTHS   = (2, 3, 5, 8, 12, 20)
 COLUMNS   = ("underrun_runs", "underruns", "late_first", "lost", "misplaced", "faults")
 
@@ -42,6 +48,12 @@ UNDERRUN_GATE = re.compile(r"ERROR @\d+ UNDERRUN ch\d+ gate (\d+) ")
 
 
 def schedule(seed, kind, target, steps=STEPS):
+    if kind == "newburst":
+        return new_gates(seed, target)
+    if kind == "short":
+        return short_leads(seed, target)
+    if kind == "steps":
+        steps = ALL_STEPS
     rnd = random.Random(seed)
     burst = kind == "burst"
     scenario = Scenario(cycles=1000, part=rnd.randrange(4), write_percent=rnd.choice([0, 30]), seed=seed)
@@ -61,15 +73,87 @@ def schedule(seed, kind, target, steps=STEPS):
             continue
         if before is not None and start < before.end and rnd.random() > CUT_SHARE[kind]:
             continue
+        lead = LOOKAHEAD
         step = rnd.choice(steps)
         length = rnd.choice(LENGTHS)
-        candidate = Gate(start - LOOKAHEAD, channel, 0, 0, length, step, start)
+        candidate = Gate(start - lead, channel, 0, 0, length, step, start)
         if rule_load(scenario.gates + [candidate]) > target:
             cycle += 1
             continue
-        last[channel] = scenario.gate(channel, start, length, step)
+        last[channel] = scenario.gate(channel, start, length, step, lead=lead)
         starts.add(start)
         cycle = start + (0 if burst else rnd.randrange(0, 3))
+    return scenario
+
+
+def short_leads(seed, target):
+    """Every 20 to 30 cycles a group of starts in consecutive cycles on most
+    channels, all dispatched 11 to 30 cycles ahead, so that the first words
+    of one group queue up behind the cuts of the group before."""
+    rnd = random.Random(seed)
+    scenario = Scenario(cycles=1000, part=rnd.randrange(4), write_percent=rnd.choice([0, 30]), seed=seed)
+    channels = rnd.choice([6, 7])
+    last = {channel: None for channel in range(channels)}
+    dispatches = set()
+    cycle = 50
+    while cycle < 800:
+        start = cycle
+        lead = rnd.randint(*SHORT_LEAD)
+        for channel in rnd.sample(range(channels), rnd.randint(4, channels)):
+            start += 1 + (rnd.random() < 0.2)
+            before = last[channel]
+            if start - lead in dispatches or (before is not None and start - before.start < MIN_SPACING):
+                continue
+            step = rnd.choice(STEPS)
+            length = rnd.choice(LENGTHS)
+            if rule_load(scenario.gates + [Gate(start - lead, channel, 0, 0, length, step, start)]) > target:
+                continue
+            last[channel] = scenario.gate(channel, start, length, step, lead=lead)
+            dispatches.add(start - lead)
+        cycle += rnd.randint(20, 30)
+    return scenario
+
+
+def new_gates(seed, target):
+    """Two to four long step-0 gates, each followed by the next on its
+    channel, and every 20 to 60 cycles a burst of new gates of steps 0 to 5
+    on the idle channels, their starts within six cycles. Half the new gates
+    are dispatched 11 to 30 cycles ahead, so they start with no word read."""
+    rnd = random.Random(seed)
+    scenario = Scenario(cycles=1000, part=rnd.randrange(4), write_percent=rnd.choice([0, 30]), seed=seed)
+    channels = list(range(CHANNELS_PER_PART))
+    rnd.shuffle(channels)
+    count = rnd.randint(2, 4)
+    long_channels, burst_channels = channels[:count], channels[count:]
+    last = {channel: None for channel in channels}
+    starts = set()
+    dispatches = set()
+
+    def add(channel, start, length, step, lead=LOOKAHEAD):
+        before = last[channel]
+        if start in starts or start - lead in dispatches:
+            return False
+        if before is not None and start < max(before.end, before.start + MIN_SPACING):
+            return False
+        if rule_load(scenario.gates + [Gate(start - lead, channel, 0, 0, length, step, start)]) > target:
+            return False
+        last[channel] = scenario.gate(channel, start, length, step, lead=lead)
+        starts.add(start)
+        dispatches.add(start - lead)
+        return True
+
+    for channel in long_channels:
+        add(channel, 50 + rnd.randrange(30), rnd.randint(40, 63), 0)
+    cycle = 80
+    while cycle < 800:
+        for channel in long_channels:
+            before = last[channel]
+            if before is not None and before.end < cycle + 60:
+                add(channel, before.end + rnd.randrange(6), rnd.randint(40, 63), 0)
+        for channel in rnd.sample(burst_channels, rnd.randint(2, len(burst_channels))):
+            lead = rnd.choice((LOOKAHEAD, rnd.randint(*SHORT_LEAD)))
+            add(channel, cycle + rnd.randrange(6), rnd.choice(LENGTHS), rnd.randint(0, 5), lead)
+        cycle += rnd.randint(20, 60)
     return scenario
 
 
