@@ -83,7 +83,7 @@ ci-metal-edits: ci-spare-flow
 # attempt is mapped and read on estimates again, and two merges of the
 # partition with spares must give one GDS. The fetch cycle model must catch
 # each mutant of the release and held RTL and find the forms as patched
-# clean (make fetch-cycle-cases, about 40 s). Its sweeps stay out, since
+# clean (make fetch-cycle-cases, about 45 s). Its sweeps stay out, since
 # their underrun counts are findings, not a verdict.
 ci-cut: ci-cut-bench cut-bench cut-bench-checks ci-cut-flow equiv-top-cut ci-cut-metal gds-repeat gds-repeat-case \
         fetch-cycle-cases

@@ -1,11 +1,11 @@
 ..
    ==========================================================================
-   fetch_cycle.rst -- cycle model of the envelope fetch, runs 73 to 88
+   fetch_cycle.rst -- cycle model of the envelope fetch, runs 73 to 89
    ==========================================================================
 
-==================================================
-Cycle model of the envelope fetch (73, 81, 88)
-==================================================
+======================================================
+Cycle model of the envelope fetch (73, 81, 88, 89)
+======================================================
 
 The fetch cycle model (``model/fetch_cycle``) runs the RTL of
 ``envelope_fetch`` against a C++ model of its seven channels, cycle by
@@ -18,7 +18,9 @@ was the earlier candidate ``rehearsal/cut_need_order.patch``. Sections 1 to
 4 are the record of run 73. Section 5 records run 81, which took the model
 to the need-order release patch and to the channel's need timing, and
 section 6 records run 88, which added the late marks and the overload of
-the release patch and the runs over the rule. The commands of run 73 were:
+the release patch and the runs over the rule. Section 7 records run 89,
+which took the model to the release patch after the review of the need
+order and added three sweep kinds. The commands of run 73 were:
 
 .. code-block:: text
 
@@ -512,3 +514,169 @@ schedule over the rule. The step-3 sweep of section 6.4 ran outside the
 make targets, and its underrun is not listed as a case. ``make
 fetch-cycle-cuts FORM=need`` and ``make ci`` were not run. The limits of
 section 4 still hold.
+
+7 Release form after the review of the need order (run 89)
+==========================================================
+
+Run 89 took the testbench to the release patch of b5f9f43, made on this
+machine with 8 workers from an empty ``build/fetch_cycle``. Its commands
+were the three sweeps, ``make fetch-cycle-cases`` and the cut runs of the
+release and held forms.
+
+7.1 Testbench and kinds
+-----------------------
+
+The release checks now follow the registers listed below. Ten of the 21
+release mutants no longer matched the RTL and were rewritten with the same
+change as before. ``slack_wraps`` now lets the count wrap below zero,
+because the 12-bit count cannot reach 4,095 (a step-7 gate with two words
+kept reaches 3,966 at most).
+
+==============  ==============================================================
+Register        Rule checked
+==============  ==============================================================
+``slack``       12 bits, saturating at 0 and 4,095, against the count
+``older``       Need order on ``near``, the slack of cycle n - 1 saturated
+                at 63
+``moved_q``     ``started | sent`` of cycle n - 1, and no read of a channel
+                with it set
+``pressed``     As before, on ``near`` and only for a channel without
+                ``moved_q``
+``late``        As before, only for a channel without ``moved_q``
+``first_go``    First-word queue not empty, no host access, and not
+                ``pressed`` unless the head is urgent
+``weight``      ``16 >> s`` of cycle n - 1 for a started gate with words to
+                read
+``overloaded``  Sum of ``weight`` of cycle n - 1 above 96
+==============  ==============================================================
+
+The testbench keeps its own copy of the first-word queue with each entry's
+start field and checks ``first_urgent`` and ``first_pending`` against it. It
+now sends the first-word requests as the dispatch does, one a cycle and
+with six credits for the partition, so a request waits when the fetch holds
+six first words. No run of run 89 made a request wait.
+
+Three sweep kinds were added, listed below. All of them keep the bandwidth
+rule at the target.
+
+========  ==================================================================
+Kind      Schedule
+========  ==================================================================
+short     Every 20 to 30 cycles, starts in consecutive cycles on four to
+          seven channels, all dispatched 11 to 30 cycles ahead, every start
+          cutting the playing gate
+newburst  Two to four long step-0 gates, renewed as they end, and every 20
+          to 60 cycles a burst of new gates of steps 0 to 5 on the idle
+          channels, half of them dispatched 11 to 30 cycles ahead
+steps     As edge, with steps 0 to 7
+========  ==================================================================
+
+7.2 Sweeps
+----------
+
+The three sweeps passed. The release form had no underrun, no late first
+word and no integrity error in 2,800 runs within the rule, and over the
+rule only the youngest gate ended early in 200 of 200 runs. It set no late
+mark within the rule. The runs with an underrun on each form are listed
+below, with the underruns in parentheses. No run of any form started a gate
+without its first word or had an integrity error.
+
+======  ========  ============  ===========  =========
+Target  Kind      Release form  Held form    Need form
+======  ========  ============  ===========  =========
+6.0     edge      0             63 (88)      0
+6.0     burst     0             100 (229)    0
+6.0     allcut    0             46 (61)      0
+6.0     nocut     0             1 (1)        0
+6.0     short     0             127 (211)    1 (1)
+6.0     newburst  0             4 (4)        0
+6.0     steps     0             35 (49)      0
+5.0     edge      0             12 (12)      0
+5.0     burst     0             43 (53)      0
+5.0     allcut    0             15 (15)      0
+5.0     nocut     0             0            0
+5.0     short     0             35 (39)      0
+5.0     newburst  0             0            0
+5.0     steps     0             25 (29)      0
+======  ========  ============  ===========  =========
+
+The smallest slack at a read on the release form was 1 (burst and short at
+6.0), and the smallest margin of a word before its need 0. In the newburst
+kind no gate was pressed, and the slack at a read stayed at 3 or more. Over
+the rule the release form set 200 late marks and 19,069 overloaded cycles,
+as in run 88. The need form again lost words of other gates than the
+youngest in 200 of 200 runs over the rule (1,197 gates).
+
+7.3 Cut runs
+------------
+
+``make fetch-cycle-cuts`` found no error on 16,128 runs of the release and
+the held form. ``due`` reached 4 and ``stale`` 2. The release form set no
+late mark, where run 88 set 2,712 on step-3 gates, since the 12-bit count
+of a step-3 gate no longer reaches 0 with time in hand.
+
+7.4 Cases
+---------
+
+``make fetch-cycle-cases`` passed, with the three new kinds in its runs.
+The five new release mutants are listed below with their integrity errors.
+Four are caught, each first by its own check. ``first_never_urgent``
+survives, because a timed command reaches the fetch at least 11 cycles
+before its start, its first word is urgent only after four more cycles in
+the queue, and no run of the model held one that long. The model sends no
+start-now command, which would be urgent at once. The mutant stays in
+``FETCH_CYCLE_SURVIVORS`` as a listed miss, which must stay clean.
+
+==================  ======================================  =========  ================================
+Mutant              Change                                  Integrity  First error shown
+                                                            errors
+==================  ======================================  =========  ================================
+moved_ignored       ``ready`` ignores ``moved_q``           3,181      read in the cycle after it
+                                                                       started or was read
+first_never_urgent  ``first_urgent`` is never set           0          survives (listed miss)
+near_not_saturated  The order sees slack wrapped at 64      463,492    older against the need order
+slack_six_bits      ``slack`` saturates at 63               187,638    slack against the count
+weight_wrong_step   A weight takes the head's step          153,072    weight against its rule
+==================  ======================================  =========  ================================
+
+The 21 other release mutants and the three held mutants were caught again,
+and both forms as patched were clean, the release form with no underrun and
+no over-rule miss. The summary check refused its five broken summaries.
+
+.. code-block:: text
+
+   release/patched: clean as it must be, 8 lines, 8 results, 0 underruns, 0 integrity errors, 0 over-rule misses
+   release/first_never_urgent: clean as it must be (listed miss), 8 lines, 8 results, 0 underruns, 0 integrity errors, 0 over-rule misses
+   fetch-cycle-cases: 29 mutants and 5 broken summaries in 43 s
+
+7.5 Run times
+-------------
+
+The wall times of run 89 are listed below. Each sweep includes the build of
+its form's testbench, and the cases include the builds of 29 mutants.
+
+==================================  ========
+Command                             Time
+==================================  ========
+make fetch-cycle FORM=release       11.1 s
+make fetch-cycle FORM=held          10.9 s
+make fetch-cycle FORM=need          11.6 s
+make fetch-cycle-cases              44.6 s
+make fetch-cycle-cuts FORM=release  6.8 s
+make fetch-cycle-cuts FORM=held     8.5 s
+==================================  ========
+
+``make fetch-cycle-cases`` stays in the 1.3 part of ``make ci``, since it
+takes well under two minutes.
+
+7.6 Not checked
+---------------
+
+Start-now commands are not modelled, so ``first_now_entry`` and the urgency
+of a head within four cycles of its need were never exercised and the
+``first_never_urgent`` mutant survives. The count of requests that waited
+for a first-word credit is in each run's result line but not in the
+summaries. The sweep of section 6.4 with step-3 gates was not repeated,
+since the steps kind covers steps 0 to 7. ``make fetch-cycle-cuts
+FORM=need`` and ``make ci`` were not run. The limits of section 4 still
+hold.

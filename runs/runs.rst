@@ -247,6 +247,9 @@ Run  Level  Change                                              Result          
                                                                 release and held, in 0 on need, 24
                                                                 of 24 release mutants caught, one
                                                                 underrun with step-3 gates
+89   top    Fetch cycle model of the release after the review   0 of 2,800 runs underrun on release   fetch_cycle.rst
+            of the need order, short-lead, burst and step-7     with the three new kinds, 28 of 29
+            kinds                                               mutants caught, 1 listed miss
 ===  =====  ==================================================  ====================================  =======================
 
 2 Pictures

@@ -179,8 +179,8 @@ patched copy under `build/cut_eco/src` gets the testbench with coverage and
 mutants, `make cut-bench` runs the step-0 cases on the 1.2 and the patched
 RTL and `make cut-bench-checks` the twelve runs with the credit checks,
 `make fetch-cycle-cases` shows that the fetch cycle model
-(`model/fetch_cycle`) catches 24 mutants of the release RTL and three of
-the held-credit form, finds both as patched clean and finds that over the
+(`model/fetch_cycle`) catches 25 mutants of the release RTL and three of
+the held-credit form, keeps one release mutant as a listed miss, finds both as patched clean and finds that over the
 bandwidth rule the release form loses only the youngest gate's words, the
 ECO runs to its final database and `make equiv-top-cut` proves it, the third metal-only attempt is mapped
 again, and `make gds-repeat` merges one DEF twice and compares the bytes.
