@@ -9,7 +9,7 @@ EQUIV_DIR   := $(BUILD)/equiv
 EQUIV_LIBS   = $(shell echo 'source flow/lib/platform.tcl; puts [concat $$liberty_ss $$sram_liberty]' | tclsh)
 
 .PHONY: equiv equiv-part equiv-top equiv-top-eco equiv-bad equiv-top-eco-bad equiv-part-spare equiv-top-spare
-.PHONY: equiv-top-cut
+.PHONY: equiv-top-cut equiv-top-cut-synth
 
 equiv: equiv-part equiv-top
 
@@ -105,7 +105,8 @@ ECO_DATABASE ?= $(BUILD)/eco/bseq_top/$(EQUIV_STAGE)/bseq_top.odb
 
 # 1 target, 2 database, 3 work folder, 4 exit statuses of the layout proof,
 # 5 synthesized netlist, 6 RTL, 7 design file, 8 job prefix, 9 hints of the
-# earlier ECO's synthesis, for a layout that holds its gates too.
+# earlier ECO's synthesis, for a layout that holds its gates too, 10 the
+# proofs to run, both by default.
 define equiv_eco
 $(3)_WORK = $$(realpath $(BUILD))/equiv/$(3)
 
@@ -128,7 +129,7 @@ equiv-$(1): $(2) $(5) $(6) tools/equiv/$(8).yaml tools/equiv/$(8)_layout.yaml \
 	    > $$($(3)_WORK)/ref.log 2>&1 || { tail -20 $$($(3)_WORK)/ref.log; exit 1; }
 
 	@libs="$$(foreach lib,$$(EQUIV_LIBS),'$$(lib)',)"; \
-	for step in synth layout; do \
+	for step in $(if $(10),$(10),synth layout); do \
 	    job=tools/equiv/$(8)$$$$(test $$$$step = synth || echo _$$$$step).yaml; \
 	    sed -e "s|@LIBERTY@|$$$${libs%,}|" -e "s|@WALL@|$(EQUIV_WALL)|" \
 	        -e "s|@HINTS@|$$(realpath $(dir $(5))stages)|" \
@@ -138,7 +139,7 @@ equiv-$(1): $(2) $(5) $(6) tools/equiv/$(8).yaml tools/equiv/$(8)_layout.yaml \
 	done
 
 	@cd $$($(3)_WORK) && status=0; \
-	for step in synth layout; do \
+	for step in $(if $(10),$(10),synth layout); do \
 	    $(TIME) timeout $$$$(($(EQUIV_WALL) + 120)) $(EQUIV_CMD) --config job_$$$$step.yaml \
 	        > run_$$$$step.log 2>&1; result=$$$$?; \
 	    echo "$$$$step: $$$$(grep -o "Verdict: .*" run_$$$$step.log || tail -5 run_$$$$step.log)"; \
@@ -162,6 +163,10 @@ $(eval $(call equiv_eco,top-spare,$(BUILD)/spare/bseq_top/final/bseq_top.odb,bse
 CUT_SYNTH    ?= $(BUILD)/cut_eco/bseq_top/synth/bseq_top.v
 CUT_DATABASE ?= $(BUILD)/cut_eco/bseq_top/$(EQUIV_STAGE)/bseq_top.odb
 $(eval $(call equiv_eco,top-cut,$(CUT_DATABASE),bseq_top_cut,0,$(CUT_SYNTH),$(CUT_TOP_RTL),$(CUT_DESIGN),bseq_top_cut,$(BUILD)/eco/bseq_top/synth/stages))
+
+# The RTL of 1.3 against its synthesis alone, for while the layout proof of
+# the need order stays undecided (runs/cut_eco.rst, section 12.3)
+$(eval $(call equiv_eco,top-cut-synth,$(CUT_DATABASE),bseq_top_cut_synth,0,$(CUT_SYNTH),$(CUT_TOP_RTL),$(CUT_DESIGN),bseq_top_cut,$(BUILD)/eco/bseq_top/synth/stages,synth))
 
 # --------------------------------------------------------------------------
 # Bad input
