@@ -435,13 +435,202 @@ stages differ in the hashes of ``flow/lib/eco.tcl`` and
 ``flow/lib/eco_edit.tcl``, so those stages run once more. The 1.1 ECO was
 not rebuilt to compare it byte for byte.
 
-11 Not run
+11 Held-credit form: rebuilt cones
+==================================
+
+The held-credit form of run 68 was the release patch from ``1ecf121`` to
+``d845a6f`` and is kept as ``rehearsal/cut_eco_held.patch`` (the form of
+sections 6 to 8 is ``rehearsal/cut_eco_age.patch``). The figures below are
+from ``make cut-eco THREADS=8`` at ``07c97c6`` (run 74) unless a trial is
+named. Slacks are at SS in the functional mode, in ps. The review of this
+form (Design Review, section 6.1) then found that its order loses words at
+the bandwidth rule's edge, and section 12 builds the form that replaced it.
+
+11.1 Cause
+----------
+
+Setup repair had run with pin swaps off, which also keeps the form of the
+copied logic. That form comes from a synthesis of the whole RTL, which
+cannot see that ``started`` and ``continue_go`` arrive late in the 1.2
+layout. ``report_failing_paths`` on the final databases put most of what
+was left in wire. On the form of sections 6 to 8 the worst path to
+``u_fetch[0].older[10]`` had 178 ps of wire against 7 ps at the shortest
+(310 um between cells 21 um apart). With repair free to rebuild the copied
+cones, the held form's worst path to ``u_fetch[3].older[30]`` still ran 311
+um between cells 37 um apart (90 ps of wire against 12 ps), its copies
+placed in turn at x 215 and 270 um on both sides of the age registers,
+where the spares of the fetch clusters held the sites.
+
+11.2 Changes
+------------
+
+* ``ECO_REPAIR_ARGS``: setup repair of the 1.3 ECO runs with the pin swap
+  and the rebuilding of cones on, and still leaves the clock tree alone.
+  The 1.1 ECO keeps its options.
+* ``ECO_DROP_SPARES``: the 5,199 logic spares of the 40 fetch clusters,
+  which Design Specification section 11.2 sized for this very change, give
+  their sites to it. Their 166 flops and their ties stay, and 742 ties left
+  without a load keep their outputs open, as each cluster's spare tie does.
+  The 7,478 spares of 1.2 become 2,279, and the general clusters are whole.
+
+==========================================  ======  ======  ====
+Build                                       Edit    Final   Ends
+==========================================  ======  ======  ====
+Held credit (run 68)                        -55.8   -61.1   85
+Cones rebuilt by repair                     -12.6   -5.2    4
+Cones rebuilt, fetch spares given up        +4.0    +5.6    0
+==========================================  ======  ======  ====
+
+11.3 Trials not kept
+--------------------
+
+========================================================  ======  ======
+Trial                                                     Edit    Final
+========================================================  ======  ======
+Cones rebuilt, repair's area price raised, near misses    -24.1   n/a
+closed (settings of the layout tool)
+Same, with the tool's higher effort                       -30.6   n/a
+Age update written case by case on the two starts         -96.7   n/a
+Form of sections 6 to 8, cones rebuilt                    -86.7   -98.0
+Need-order form (``rehearsal/cut_need_order.patch``)      -410.3  n/a
+========================================================  ======  ======
+
+The need-order form reads continuation words in the order of their need
+(Design Review, section 6.1). It changes the arbiter's order and the
+first-word grant, so every register behind them changes (3,371 ends), the
+cone compare copied 16,580 gates and 871 flops, and the edit stage added
+17,451 cells; its worst path ran from the new step registers into the slack
+counts. Three more forms of the age update of sections 6 to 8 (both
+outcomes of ``continue_go`` formed first, the next order written case by
+case, the late read kept apart) missed by 205 to 224 ps at the edit stage
+with pin swaps still off.
+
+11.4 Change against release 1.2
+-------------------------------
+
+``scripts/eco_figures.py`` against the 1.2 final DEF, fill left out, is
+listed below beside the goals that ``signoff/bseq_top_cut.toml`` derived
+from this edit list at ``07c97c6``.
+
+==============  =======  =======  ================================================
+Figure          Build    Goal     Content
+==============  =======  =======  ================================================
+cells_added     3,148    4,500    2,133 copies, 196 flops, tap, repair and hold
+                                  buffers
+cells_removed   5,688    7,700    old logic of the changed ends and the 5,199
+                                  logic spares of the fetch clusters
+cells_resized   51       150      release logic of failing setup paths
+cells_moved     14       150      release logic of failing setup paths
+nets_rerouted   6,387    10,100   3,148 new, 1,231 gone, 2,008 laid again
+==============  =======  =======  ================================================
+
+11.5 Sign-off and project checks
+--------------------------------
+
+Run 75 is ``signoff run signoff/bseq_top_cut.toml --only slack,electrical
+-j 4 --out build/so_cut_slack2`` on run 74's build (290 s each): slack PASS
+(42 items; setup +15.6 at SS, +99.2 at TT, +138.8 at FF, hold +7.0 at FF,
++25.0 at SS), electrical PASS (13 items). Run 76 is ``make checks-cut`` and
+run 77 ``make equiv-top-cut`` on the same build.
+
+==================  ======  ================================================================
+Check               Result  Figures
+==================  ======  ================================================================
+Flat timing         PASS    func SS setup +5.6 ps, no failing end; hold +6.7 ps at FF
+Clocks              PASS    core_clk 504.7 ps insertion, 90.7 ps skew at SS
+Gray buses          PASS    write 84.8 / 16.8 ps, read 77.2 / 13.4 ps, head 291.1 ps at SS
+Utilization         PASS    band 62.3% (the 1.3 change is -177.7 um2 of cells in the band)
+SLVT share          PASS    7.3% of the die, 13.4% of the top
+Four-state reset    PASS    RTL and synthesized netlists, no output unknown in 2,000 cycles
+Scan shift          PASS    36 chains, 63,315 scan flops, over 4,030 cycles
+Proof               PASS    RTL against its synthesis and that against the final database,
+                            both EQUIVALENT (exit 0)
+==================  ======  ================================================================
+
+12 Need order
+=============
+
+The review of the held-credit form (Design Review, section 6.1) showed
+words lost within the bandwidth rule, from the arbiter's age order, so the
+release patch now serves the started gates of each fetch in the order of
+their need (Design Specification, section 6). That order changes the
+arbiter and the first-word grant, so every register behind them changes
+and the ECO copies some 8,000 to 15,000 gates. The figures below are from
+``make cut-eco THREADS=8`` on each form, with the cones rebuilt and the
+fetch's spares given up as in section 11. Slacks are at SS in the
+functional mode, in ps, at the final stage unless the edit is named.
+
+12.1 The fetch's own logic placed with the change
+-------------------------------------------------
+
+Placed among the held release logic, the first form's 7,969 copies missed
+by 142.6 ps with 730 ends failing, on paths whose wire ran up to 45 times
+the distance between their cells. ``ECO_FREE_FANIN`` lets the release logic
+in the fan-in of the fetch's registers (15,788 cells) be placed and
+repaired with the copies, while the fetch's flops, the clock tree and all
+logic outside the fetch stay. The same form then met setup by 13.3 ps with
+no failing end (11,094 cells added, 7,328 removed, 2,041 resized, 13,493
+moved, 33,762 nets laid again, hold +8.5 ps, no routing or antenna
+violation at the route stage).
+
+12.2 Forms built
+----------------
+
+Each later form was built once in the same way. The results move by tens
+of ps between forms that differ in a few hundred gates, and they grow worse
+with the size of the change.
+
+================================================  ======  ========  =====
+Form                                              Copies  Setup     Ends
+================================================  ======  ========  =====
+First need order (6-bit slack, start count        7,969   +13.3     0
+``8*2**s*(1+kept) - 3``)
+Start count of the channel's real need, written   10,110  -106.9    230
+as arithmetic
+Same, written as a table                          n/a     -48.1     26
+Late mark                                         8,510   +6.3      0
+Overload switch, load summed in the cycle         n/a     -94.8     121
+(220da33)
+Review fixes, order with a term for the start     13,448  -291.3    1,428
+and the send (edit stage)
+Review fixes, ready waits a cycle instead         14,100  -240.4    1,180
+(b5f9f43)
+First-word urgency registered ahead (9de32a5)     14,807  -96.5     520
+Slack selected last by the start, time from       15,025  -102.4    429
+``time_q`` (not kept)
+================================================  ======  ========  =====
+
+The worst paths of the release form run from the channel state through
+``ready``, the first-word grant and ``continue_go`` into the RAM address,
+the words left and the host queue's count, and from the pending command's
+step through the start count into ``slack``. The synthesis of the new
+arbiter is some fifteen gate stages deep behind ``ready``, against four in
+the copies of release 1.1, and repair rebuilds only part of it.
+
+12.3 Proof
+----------
+
+Run 83 is ``make equiv-top-cut`` on the release form's build (run 82).
+The RTL against its synthesis is EQUIVALENT (exit 0). The synthesis against
+the final database ends INCONCLUSIVE (exit 2): no relation between the
+registers was found, with 5,747 registers of the synthesis left unknown. A
+second try with ``core_rst_n`` named as the reset and held for 8 cycles used
+up its budget after 471 s, also without a relation. The held-credit form,
+whose release logic stayed in place (section 11.5), was proved in full. Here
+repair rebuilt cones of the fetch's own logic, which none of the three
+syntheses' stages describe. The layout proof stays open with the layout,
+and ``make ci`` runs the first proof alone (``equiv-top-cut-synth``).
+
+13 Not run
 ==========
 
-Since slack failed, the whole sign-off of ``signoff/bseq_top_cut.toml``
-was not run, and neither were equiv, rtl, frozen, goals, drc, lvs, ir or
-the levels check against ``build/signoff/bseq_part-spare/report.json``.
-``checks-cut`` and ``equiv-top-cut`` ran on the working build of the same
-patch (run 67, section 6.6). The bench, coverage and mutants of 1.3 are in
-``runs/cut_bench.rst``. The hand-off of 1.3 was not run. The timing closure
-of release 1.3 is open by 98.7 ps at SS in sign-off.
+The release form's setup is open (section 12.2), so neither sign-off's slack
+check nor its whole run was made on it, nor ``checks-cut``. The held-credit
+form passed sign-off's slack and electrical checks and the project's checks
+(section 11.5), but its order loses words within the bandwidth rule, so it
+was not signed off either. The goals of ``signoff/bseq_top_cut.toml`` were
+derived for the held-credit form (section 11.4) and not again for the need
+order, whose first build would break ``cells_moved`` and ``nets_rerouted``.
+The hand-off of 1.3 was not run. The next step is a layout that can carry a
+change of the arbiter's size: the fetch region placed anew from the patched
+netlist rather than copied cone by cone, or a smaller arbiter.

@@ -233,6 +233,11 @@ Run  Level  Change                                              Result          
 73   top    Fetch cycle model of both 1.3 forms and its cases   209 of 800 runs underrun at 6.0 on    fetch_cycle.rst
             (make fetch-cycle, fetch-cycle-cases)               release, 0 on need, 5 of 5 mutants
                                                                 caught
+74   top    1.3 ECO, held credit, cones rebuilt, fetch spares   +5.6 ps setup at the final stage      cut_eco.rst
+            given up
+75   top    Sign-off slack and electrical on run 74             PASS, setup SS +15.6 ps, hold +7.0    cut_eco.rst
+76   top    checks-cut on run 74                                PASS, flat setup +5.6 ps              cut_eco.rst
+77   top    equiv-top-cut on run 74                             EQUIVALENT                            cut_eco.rst
 78   top    make cut-bench, cut-bench-checks, need order        PASS with limits_over_rule and        cut_bench.rst
                                                                 limits_youngest_lost as misses,
                                                                 review cases pass, stale at most 5
@@ -242,6 +247,9 @@ Run  Level  Change                                              Result          
 81   top    Fetch cycle model of the need-order release, with   0 of 1,600 runs underrun on release,  fetch_cycle.rst
             the channel's need timing, three forms              459 underruns on held, 15 of 15
                                                                 mutants caught
+82   top    1.3 ECO of the need order, fetch logic placed with  -96.5 ps setup at the final stage;    cut_eco.rst
+            the change, nine forms                              +13.3 for the first form
+83   top    equiv-top-cut on run 82                             RTL EQUIVALENT, layout INCONCLUSIVE   cut_eco.rst
 85   top    make cut-bench, cut-bench-checks, late gates and    PASS, limits_over_rule and            cut_bench.rst
             overload switch                                     limits_youngest_lost off the misses,
                                                                 stale at most 5

@@ -34,23 +34,30 @@ Nothing stands in `signoff/pending`.
 ### Work toward 1.3
 
 Release 1.3 is to lift the rule that a gate cutting a playing gate uses
-step 1 or more (Marquee-BSEQ Interface Specification, section 6.4). The
-change of the top's envelope fetch (`eco/step0_cut.patch`), its
-specification, its review (Design Review, section 6) and its bench
-(`runs/cut_bench.rst`) are in: every new case passes on the patched RTL and
-the step-0 ones fail on 1.2, and sign-off's bench, coverage and mutants
-pass on it (run 63). One review finding stays open as a stated limit (tag
-repeats after 13 QUEUE_DROPs, Interface Specification, section 8). The
-change did not fit the 1.2 spares: three metal-only forms missed setup on
-placement estimates by 561 to 837 ps (runs 58 to 60, `runs/cut_metal.rst`).
-As an all-layer ECO of the 1.2 top it misses setup at SS by 98.7 ps in
-sign-off's slack check, on the new age registers of the fetch
-(`runs/cut_eco.rst`; a form that holds back one credit, kept as
-`rehearsal/cut_eco_held.patch`, came to -61.1 ps in the flow), so it is not
-released, `make signoff` does not build
-it yet, and `make signoff-cut` builds and judges it alone. GDS merges now
-repeat byte for byte and are keyed on content, for every release
-(`runs/gds_repeat.rst`).
+step 1 or more (Marquee-BSEQ Interface Specification, section 6.4). Its
+change of the top's envelope fetch (`eco/step0_cut.patch`) takes back the
+credits of a cut gate's words and serves the started gates in the order of
+their need, with the age order kept over the bandwidth rule. The
+specification, three reviews (Design Review, sections 6, 6.1 and 6.2), the
+bench (`runs/cut_bench.rst`) and a cycle model of the fetch
+(`model/fetch_cycle`, `runs/fetch_cycle.rst`) are in. In the model the
+change loses no word within the rule in 2,800 schedules, where the earlier
+forms lost words in up to half of them, and over the rule only the youngest
+gate loses words, as in 1.2. One review finding stays open as a stated
+limit (tag repeats after 13 QUEUE_DROPs, Interface Specification, section
+8), and a burst of records accepted 11 cycles before their start can still
+cost a step-0 gate a word (Design Review, section 6.2, K3).
+
+The change did not fit the 1.2 spares (runs 58 to 60, `runs/cut_metal.rst`).
+As an all-layer ECO of the 1.2 top (`runs/cut_eco.rst`) the need order
+copies 8,000 to 15,000 gates, and its release form misses setup at SS by
+96.5 ps at the ECO's final stage (run 82), while smaller forms of it met
+setup. It is not
+released: `make signoff` does not build it, and `make signoff-cut` builds
+and judges it alone. A held-credit form met setup in sign-off by 15.6 ps
+but loses words at the rule's edge, and is kept as
+`rehearsal/cut_eco_held.patch`. GDS merges repeat byte for byte and are
+keyed on content, for every release (`runs/gds_repeat.rst`).
 
 ### Changes from 1.1
 
