@@ -119,6 +119,7 @@ cut-bench-checks: $(CUT_BENCH_DIR)/patched.log
 	    peak="$$(sed -n 's/^FIGURE stale_max //p' $$log | tail -1)"; \
 	    marks="$$(sed -n 's/^FIGURE late_marks //p' $$log | tail -1)"; \
 	    overloaded="$$(sed -n 's/^FIGURE overloaded_cycles //p' $$log | tail -1)"; \
+	    lead="$$(sed -n 's/^FIGURE first_lead_min //p' $$log | tail -1)"; \
 	    failed="$$(sed -n 's/^SUMMARY \([a-z0-9_]*\) *FAIL.*/\1/p' $$log | tr '\n' ' ')"; \
 	    checks="$$(grep -cE '^[0-9]+ ERROR \[[a-z0-9_]*\] (partition [0-3] |credit checks:)' $$log)"; \
 	    verdict=fail; \
@@ -126,7 +127,7 @@ cut-bench-checks: $(CUT_BENCH_DIR)/patched.log
 	    if [ "$$result" = "BENCH FAIL" -a "$$run" = limits -a "$$checks" = 0 -a -n "$(CUT_BENCH_MISSES)" ]; then \
 	        test "$$(echo $$failed)" = "$(CUT_BENCH_MISSES)" && verdict="pass but for the listed misses"; \
 	    fi; \
-	    echo "cut-bench-checks: $$run $${result:-no verdict}, $$verdict, credit check errors $$checks, simulator exit $$code, largest stale $${peak:-none}, late gates $${marks:-none}, overloaded cycles $${overloaded:-none}"; \
+	    echo "cut-bench-checks: $$run $${result:-no verdict}, $$verdict, credit check errors $$checks, simulator exit $$code, largest stale $${peak:-none}, late gates $${marks:-none}, overloaded cycles $${overloaded:-none}, smallest first-word lead $${lead:-none}"; \
 	    test "$$verdict" != fail -a $$code -eq 0 || status=1; \
 	done; \
 	exit $$status
