@@ -18,6 +18,10 @@ CUT_BENCH_NEW    := limits_cut_step0 limits_cut_of_cut limits_cut_at_rule limits
 CUT_BENCH_REVIEW := limits_review_h1 limits_review_h2 limits_review_h3 limits_review_h4
 CUT_BENCH_OPEN   := limits_tag_alias_cut
 
+# The cuts of h3 beside pending gates of other steps run in sign-off's limits
+# too, and fail like the review cases on the 1.2 RTL.
+CUT_BENCH_STEP   := limits_pending_step
+
 # Over the bandwidth rule only the youngest gate may lose words, on 1.2 by
 # the age order and on 1.3 by the overload switch back to it. Mixed steps
 # at the rule must not count as over it. The next gate's first words over
@@ -65,11 +69,15 @@ cut-bench: $(CUT_BENCH_DIR)/old.log $(CUT_BENCH_DIR)/patched.log
 	    grep -qE "^SUMMARY $$name +FAIL" $(CUT_BENCH_DIR)/old.log \
 	        || { echo "cut-bench: $$name does not fail on the 1.2 RTL"; status=1; }; \
 	done; \
-	for name in $(CUT_BENCH_REVIEW); do \
+	for name in $(CUT_BENCH_STEP); do \
+	    grep -qE "^SUMMARY $$name +FAIL" $(CUT_BENCH_DIR)/old.log \
+	        || { echo "cut-bench: $$name does not fail on the 1.2 RTL"; status=1; }; \
+	done; \
+	for name in $(CUT_BENCH_REVIEW) $(CUT_BENCH_STEP); do \
 	    grep -q "ERROR \[$$name\] .*ERROR shows .*UNDERRUN" $(CUT_BENCH_DIR)/old.log \
 	        || { echo "cut-bench: $$name shows no UNDERRUN on the 1.2 RTL"; status=1; }; \
 	    grep -qE "^SUMMARY $$name +PASS" $(CUT_BENCH_DIR)/patched.log \
-	        || { echo "cut-bench: review case $$name does not pass on the patched RTL"; status=1; }; \
+	        || { echo "cut-bench: $$name does not pass on the patched RTL"; status=1; }; \
 	done; \
 	for name in $(CUT_BENCH_RULE); do \
 	    grep -qE "^SUMMARY $$name +PASS" $(CUT_BENCH_DIR)/old.log \
@@ -86,7 +94,8 @@ cut-bench: $(CUT_BENCH_DIR)/old.log $(CUT_BENCH_DIR)/patched.log
 	    grep -qE "^SUMMARY $$name +PASS" $(CUT_BENCH_DIR)/patched.log \
 	        || { echo "cut-bench: $$name fails on the patched RTL"; status=1; }; \
 	done; \
-	for name in $(CUT_BENCH_NEW) $(CUT_BENCH_REVIEW) $(CUT_BENCH_RULE) $(CUT_BENCH_SWITCH); do \
+	for name in $(CUT_BENCH_NEW) $(CUT_BENCH_REVIEW) $(CUT_BENCH_RULE) $(CUT_BENCH_SWITCH) \
+	            $(CUT_BENCH_STEP); do \
 	    grep -qE "^SUMMARY $$name " $(CUT_BENCH_DIR)/patched.log \
 	        || { echo "cut-bench: $$name did not run on the patched RTL"; status=1; }; \
 	done; \
