@@ -19,8 +19,10 @@ CUT_BENCH_REVIEW := limits_review_h1 limits_review_h2 limits_review_h3 limits_re
 CUT_BENCH_OPEN   := limits_tag_alias_cut
 
 # The cuts of h3 beside pending gates of other steps run in sign-off's limits
-# too, and fail like the review cases on the 1.2 RTL.
+# too, and fail like the review cases on the 1.2 RTL. The short leads and the
+# slow pairs pass on both RTLs and run with +review.
 CUT_BENCH_STEP   := limits_pending_step
+CUT_BENCH_LEAD   := limits_short_lead limits_slow_order
 
 # Over the bandwidth rule only the youngest gate may lose words, on 1.2 by
 # the age order and on 1.3 by the overload switch back to it. Mixed steps
@@ -33,8 +35,8 @@ CUT_BENCH_SWITCH := limits_next_over_rule
 # listed misses of the patched RTL
 CUT_BENCH_MISSES :=
 
-# The review and switch cases take the run to about 165 us, past the bench's
-# default watchdog of 150 us.
+# The review, switch, short-lead and slow cases take the run to about 181 us,
+# past the bench's default watchdog of 150 us.
 CUT_BENCH_RUN    := +test=limits +open +review +switch +watchdog_us=200 +period_ns=0.6779
 
 .PHONY: cut-bench
@@ -79,7 +81,7 @@ cut-bench: $(CUT_BENCH_DIR)/old.log $(CUT_BENCH_DIR)/patched.log
 	    grep -qE "^SUMMARY $$name +PASS" $(CUT_BENCH_DIR)/patched.log \
 	        || { echo "cut-bench: $$name does not pass on the patched RTL"; status=1; }; \
 	done; \
-	for name in $(CUT_BENCH_RULE); do \
+	for name in $(CUT_BENCH_RULE) $(CUT_BENCH_LEAD); do \
 	    grep -qE "^SUMMARY $$name +PASS" $(CUT_BENCH_DIR)/old.log \
 	        || { echo "cut-bench: $$name does not pass on the 1.2 RTL"; status=1; }; \
 	done; \
@@ -95,7 +97,7 @@ cut-bench: $(CUT_BENCH_DIR)/old.log $(CUT_BENCH_DIR)/patched.log
 	        || { echo "cut-bench: $$name fails on the patched RTL"; status=1; }; \
 	done; \
 	for name in $(CUT_BENCH_NEW) $(CUT_BENCH_REVIEW) $(CUT_BENCH_RULE) $(CUT_BENCH_SWITCH) \
-	            $(CUT_BENCH_STEP); do \
+	            $(CUT_BENCH_STEP) $(CUT_BENCH_LEAD); do \
 	    grep -qE "^SUMMARY $$name " $(CUT_BENCH_DIR)/patched.log \
 	        || { echo "cut-bench: $$name did not run on the patched RTL"; status=1; }; \
 	done; \

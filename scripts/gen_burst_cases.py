@@ -2,8 +2,8 @@
 # ============================================================================
 # gen_burst_cases.py -- writes the envelope bandwidth case files
 # ============================================================================
-"""Write schedules.txt, boundary.txt, youngest.txt, lost.txt and switch.txt in
-tests/cases/bursts, or with --check exit 1 when a committed file differs from
+"""Write schedules.txt, boundary.txt, youngest.txt, lost.txt, switch.txt,
+lead.txt and slow.txt in tests/cases/bursts, or with --check exit 1 when a committed file differs from
 what this script writes."""
 
 import argparse
@@ -140,6 +140,46 @@ def overload_switch():
     return text
 
 
+def short_lead():
+    # Timed records accepted 12 to 20 cycles before their start beside five
+    # step-0 gates of partition 1, exactly at the rule. The dispatch takes
+    # records in page order and one 40 cycles ahead of its start, so a record
+    # placed after a one-word gate of partition 3 that starts 41 - lead cycles
+    # after it is accepted lead cycles ahead. Three such gates follow each
+    # other on channels 5 and 6, one counted at a time. At 11 cycles the
+    # dispatch already marks a record start-now.
+    part = 1
+    words = 24
+    text = HEADER
+    for lead in range(12, 21):
+        for phase in range(2):
+            name = f"p{part}_lead{lead}_{phase}"
+            gates = [Gate(part, channel, channel + phase, 0, words) for channel in range(5)]
+            for index, start in enumerate((30, 90, 150)):
+                start += 2 * phase + lead % 4
+                gates += [Gate(3, index, start + 39 - lead, 0, 1), Gate(part, 5 + index % 2, start, 0, 2)]
+            if not meets_rule(gates):
+                raise SystemExit(f"{name} breaks the bandwidth rule")
+            for gate in gates:
+                text += line(name, gate, -60 - phase, 8 * words, "play")
+    return text
+
+
+def slow_order():
+    # A step-4 and a step-3 gate start in one cycle on channels 4 and 5, so
+    # that their credits come back together after 128 cycles with both
+    # counts above 63. The order sees both at 63 and takes the older gate,
+    # channel 4, although channel 5 has the smaller count.
+    text = HEADER
+    for part in range(PARTS):
+        gates = [Gate(part, 4, 0, 4, 4), Gate(part, 5, 0, 3, 6)]
+        if not meets_rule(gates):
+            raise SystemExit(f"p{part}_slow breaks the bandwidth rule")
+        for gate in gates:
+            text += line(f"p{part}_slow", gate, 0, 0, "play")
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--check", action="store_true")
@@ -147,7 +187,8 @@ def main():
     status = 0
     for name, text in (("schedules.txt", start_bursts()), ("boundary.txt", boundary()),
                        ("youngest.txt", youngest_last()), ("lost.txt", youngest_lost()),
-                       ("switch.txt", overload_switch())):
+                       ("switch.txt", overload_switch()), ("lead.txt", short_lead()),
+                       ("slow.txt", slow_order())):
         path = FOLDER / name
         if args.check:
             if not path.exists() or path.read_text() != text:
