@@ -18,10 +18,11 @@ CUT_BENCH_NEW    := limits_cut_step0 limits_cut_of_cut limits_cut_at_rule limits
 CUT_BENCH_REVIEW := limits_review_h1 limits_review_h2 limits_review_h3 limits_review_h4
 CUT_BENCH_OPEN   := limits_tag_alias_cut
 
-# The cuts of h3 beside pending gates of other steps run in sign-off's limits
-# too, and fail like the review cases on the 1.2 RTL. The short leads and the
+# The cuts of h3 beside pending gates of other steps and those of h1 in
+# partition 2 run in sign-off's limits too, and fail like the review cases
+# on the 1.2 RTL. The short leads and the
 # slow pairs pass on both RTLs and run with +review.
-CUT_BENCH_STEP   := limits_pending_step
+CUT_BENCH_STEP   := limits_pending_step limits_first_words
 CUT_BENCH_LEAD   := limits_short_lead limits_slow_order
 
 # Over the bandwidth rule only the youngest gate may lose words, on 1.2 by
