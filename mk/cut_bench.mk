@@ -20,8 +20,8 @@ CUT_BENCH_OPEN   := limits_tag_alias_cut
 
 # The cuts of h3 beside pending gates of other steps and those of h1 in
 # partition 2 run in sign-off's limits too, and fail like the review cases
-# on the 1.2 RTL. The short leads and the
-# slow pairs pass on both RTLs and run with +review.
+# on the 1.2 RTL. The short leads and the slow pairs pass on both RTLs and
+# run with +review.
 CUT_BENCH_STEP   := limits_pending_step limits_first_words
 CUT_BENCH_LEAD   := limits_short_lead limits_slow_order
 
@@ -36,7 +36,7 @@ CUT_BENCH_SWITCH := limits_next_over_rule
 # listed misses of the patched RTL
 CUT_BENCH_MISSES :=
 
-# The review, switch, short-lead and slow cases take the run to about 181 us,
+# The review, switch, short-lead and slow cases take the run to about 185 us,
 # past the bench's default watchdog of 150 us.
 CUT_BENCH_RUN    := +test=limits +open +review +switch +watchdog_us=200 +period_ns=0.6779
 

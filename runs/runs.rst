@@ -254,6 +254,14 @@ Run  Level  Change                                              Result          
                                                                 release and held, in 0 on need, 24
                                                                 of 24 release mutants caught, one
                                                                 underrun with step-3 gates
+90   top    make cut-bench, cut-bench-checks, need order after  PASS, four new cases, stale at most   cut_bench.rst
+            its review (12-bit slack, wait, urgent first        4, smallest first-word lead 11
+            words, registered weights)
+91   top    Sign-off bench, coverage, mutants, need order       PASS, lines 100%, branches 99.51%,    cut_bench.rst
+            after its review, again with limits_first_words     mutants 29 of 30, control 18 of 20,
+                                                                survivors 0, 91, 99
+92   top    Hand mutants of the slack, view, wait, urgent mark  17 of 18 caught, urgent window of 3   cut_bench.rst
+            and weights, survivors 22, 104, 106 by hand         cycles survives
 ===  =====  ==================================================  ====================================  =======================
 
 2 Pictures
