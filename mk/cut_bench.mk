@@ -18,6 +18,13 @@ CUT_BENCH_NEW    := limits_cut_step0 limits_cut_of_cut limits_cut_at_rule limits
 CUT_BENCH_REVIEW := limits_review_h1 limits_review_h2 limits_review_h3 limits_review_h4
 CUT_BENCH_OPEN   := limits_tag_alias_cut
 
+# The cuts of h3 beside pending gates of other steps and those of h1 in
+# partition 2 run in sign-off's limits too, and fail like the review cases
+# on the 1.2 RTL. The short leads and the slow pairs pass on both RTLs and
+# run with +review.
+CUT_BENCH_STEP   := limits_pending_step limits_first_words
+CUT_BENCH_LEAD   := limits_short_lead limits_slow_order
+
 # Over the bandwidth rule only the youngest gate may lose words, on 1.2 by
 # the age order and on 1.3 by the overload switch back to it. Mixed steps
 # at the rule must not count as over it. The next gate's first words over
@@ -29,8 +36,8 @@ CUT_BENCH_SWITCH := limits_next_over_rule
 # listed misses of the patched RTL
 CUT_BENCH_MISSES :=
 
-# The review and switch cases take the run to about 165 us, past the bench's
-# default watchdog of 150 us.
+# The review, switch, short-lead and slow cases take the run to about 185 us,
+# past the bench's default watchdog of 150 us.
 CUT_BENCH_RUN    := +test=limits +open +review +switch +watchdog_us=200 +period_ns=0.6779
 
 .PHONY: cut-bench
@@ -65,13 +72,17 @@ cut-bench: $(CUT_BENCH_DIR)/old.log $(CUT_BENCH_DIR)/patched.log
 	    grep -qE "^SUMMARY $$name +FAIL" $(CUT_BENCH_DIR)/old.log \
 	        || { echo "cut-bench: $$name does not fail on the 1.2 RTL"; status=1; }; \
 	done; \
-	for name in $(CUT_BENCH_REVIEW); do \
+	for name in $(CUT_BENCH_STEP); do \
+	    grep -qE "^SUMMARY $$name +FAIL" $(CUT_BENCH_DIR)/old.log \
+	        || { echo "cut-bench: $$name does not fail on the 1.2 RTL"; status=1; }; \
+	done; \
+	for name in $(CUT_BENCH_REVIEW) $(CUT_BENCH_STEP); do \
 	    grep -q "ERROR \[$$name\] .*ERROR shows .*UNDERRUN" $(CUT_BENCH_DIR)/old.log \
 	        || { echo "cut-bench: $$name shows no UNDERRUN on the 1.2 RTL"; status=1; }; \
 	    grep -qE "^SUMMARY $$name +PASS" $(CUT_BENCH_DIR)/patched.log \
-	        || { echo "cut-bench: review case $$name does not pass on the patched RTL"; status=1; }; \
+	        || { echo "cut-bench: $$name does not pass on the patched RTL"; status=1; }; \
 	done; \
-	for name in $(CUT_BENCH_RULE); do \
+	for name in $(CUT_BENCH_RULE) $(CUT_BENCH_LEAD); do \
 	    grep -qE "^SUMMARY $$name +PASS" $(CUT_BENCH_DIR)/old.log \
 	        || { echo "cut-bench: $$name does not pass on the 1.2 RTL"; status=1; }; \
 	done; \
@@ -86,7 +97,8 @@ cut-bench: $(CUT_BENCH_DIR)/old.log $(CUT_BENCH_DIR)/patched.log
 	    grep -qE "^SUMMARY $$name +PASS" $(CUT_BENCH_DIR)/patched.log \
 	        || { echo "cut-bench: $$name fails on the patched RTL"; status=1; }; \
 	done; \
-	for name in $(CUT_BENCH_NEW) $(CUT_BENCH_REVIEW) $(CUT_BENCH_RULE) $(CUT_BENCH_SWITCH); do \
+	for name in $(CUT_BENCH_NEW) $(CUT_BENCH_REVIEW) $(CUT_BENCH_RULE) $(CUT_BENCH_SWITCH) \
+	            $(CUT_BENCH_STEP) $(CUT_BENCH_LEAD); do \
 	    grep -qE "^SUMMARY $$name " $(CUT_BENCH_DIR)/patched.log \
 	        || { echo "cut-bench: $$name did not run on the patched RTL"; status=1; }; \
 	done; \
@@ -119,6 +131,7 @@ cut-bench-checks: $(CUT_BENCH_DIR)/patched.log
 	    peak="$$(sed -n 's/^FIGURE stale_max //p' $$log | tail -1)"; \
 	    marks="$$(sed -n 's/^FIGURE late_marks //p' $$log | tail -1)"; \
 	    overloaded="$$(sed -n 's/^FIGURE overloaded_cycles //p' $$log | tail -1)"; \
+	    lead="$$(sed -n 's/^FIGURE first_lead_min //p' $$log | tail -1)"; \
 	    failed="$$(sed -n 's/^SUMMARY \([a-z0-9_]*\) *FAIL.*/\1/p' $$log | tr '\n' ' ')"; \
 	    checks="$$(grep -cE '^[0-9]+ ERROR \[[a-z0-9_]*\] (partition [0-3] |credit checks:)' $$log)"; \
 	    verdict=fail; \
@@ -126,7 +139,7 @@ cut-bench-checks: $(CUT_BENCH_DIR)/patched.log
 	    if [ "$$result" = "BENCH FAIL" -a "$$run" = limits -a "$$checks" = 0 -a -n "$(CUT_BENCH_MISSES)" ]; then \
 	        test "$$(echo $$failed)" = "$(CUT_BENCH_MISSES)" && verdict="pass but for the listed misses"; \
 	    fi; \
-	    echo "cut-bench-checks: $$run $${result:-no verdict}, $$verdict, credit check errors $$checks, simulator exit $$code, largest stale $${peak:-none}, late gates $${marks:-none}, overloaded cycles $${overloaded:-none}"; \
+	    echo "cut-bench-checks: $$run $${result:-no verdict}, $$verdict, credit check errors $$checks, simulator exit $$code, largest stale $${peak:-none}, late gates $${marks:-none}, overloaded cycles $${overloaded:-none}, smallest first-word lead $${lead:-none}"; \
 	    test "$$verdict" != fail -a $$code -eq 0 || status=1; \
 	done; \
 	exit $$status
