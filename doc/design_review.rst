@@ -359,27 +359,28 @@ are listed below.
 ID    Failing case                                Severity  Fix                                             Covered by                  Status
 ====  ==========================================  ========  ==============================================  ==========================  ================
 K1    The 6-bit slack saturates at 63 and never   serious   Keep a 12-bit count and give the order and the  make fetch-cycle (steps),   Fixed, no
-      gets its excess back, so a gate of step 3             first-word grant its view saturated at 63.      the review's bursts of new  failure in 4,080
-      or more reads as due with 50 cycles in                                                                gates                       runs
-      hand and goes ahead of a step-0 gate at
+      gets its excess back, so a gate of step 3             first-word grant its view saturated at 63.      limits_slow_order           failure in 4,080
+      or more reads as due with 50 cycles in                                                                (+review), credit checks    runs of the
+      hand and goes ahead of a step-0 gate at                                                                                           review's bursts
       its need, which underruns at a load of
       3.75.
-K2    The order lags the counts by a cycle. A     serious   A channel that starts or is read goes last in   the review's short-lead     Fixed
-      gate that has just started ranks by its               the order for one cycle.                        and random runs
+K2    The order lags the counts by a cycle. A     serious   A channel that has just started or been read    make fetch-cycle (short),   Fixed
+      gate that has just started ranks by its               waits a cycle before its next read.             credit checks
       channel's old slack, and a channel just
       read is read again, which takes the slot
       of a channel at its need.
-K3    First words of timed records accepted 11    serious   A first word within four cycles of its own      the review's short-lead     Fixed for the
-      to 20 cycles before their start are held              need, or of a start-now command, goes ahead of  runs (3,456)                first words. 3
-      back by gates near their need, and come               gates near theirs.                                                          of 3,456 runs of
-      after the gate's start, without LATE.                                                                                             six records
+K3    First words of timed records accepted 11    serious   A first word within four cycles of its own      limits_short_lead           Fixed for the
+      to 20 cycles before their start are held              need, or of a start-now command, goes ahead of  (+review),                  first words. 3
+      back by gates near their need, and come               gates near theirs.                              limits_first_words, make    of 3,456 of the
+      after the gate's start, without LATE.                                                                 fetch-cycle (short)         review's runs of
+                                                                                                                                        six records
                                                                                                                                         accepted 11
                                                                                                                                         cycles ahead
                                                                                                                                         beside five
                                                                                                                                         step-0 gates,
-                                                                                                                                        and 1 of 600
-                                                                                                                                        random runs with
-                                                                                                                                        short-lead
+                                                                                                                                        and 2 of 600 of
+                                                                                                                                        its random runs
+                                                                                                                                        with short-lead
                                                                                                                                         records, still
                                                                                                                                         cost a step-0
                                                                                                                                         gate a word:
