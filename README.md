@@ -187,10 +187,13 @@ mutants, `make cut-bench` runs the step-0 cases on the 1.2 and the patched
 RTL and `make cut-bench-checks` the twelve runs with the credit checks,
 `make fetch-cycle-cases` shows that the fetch cycle model
 (`model/fetch_cycle`) catches 25 mutants of the release RTL and three of
-the held-credit form, keeps one release mutant as a listed miss, finds both as patched clean and finds that over the
-bandwidth rule the release form loses only the youngest gate's words, the
-ECO runs to its final database and `make equiv-top-cut` proves it, the third metal-only attempt is mapped
-again, and `make gds-repeat` merges one DEF twice and compares the bytes.
+the held-credit form, keeps one release mutant as a listed miss, finds both
+forms as patched clean and finds that over the bandwidth rule the release
+form loses only the youngest gate's words, the ECO runs to its final
+database, `make equiv-top-cut-synth` proves the patched RTL against its
+synthesis (the proof of the layout is open, `runs/cut_eco.rst`), the third
+metal-only attempt is mapped again, and `make gds-repeat` merges one DEF
+twice and compares the bytes.
 
 `make part` and `make top` build one level. Every stage restarts only when
 the content of its inputs changes. `make signoff` builds both levels to GDS,
