@@ -613,13 +613,15 @@ the copies of release 1.1, and repair rebuilds only part of it.
 Run 83 is ``make equiv-top-cut`` on the release form's build (run 82).
 The RTL against its synthesis is EQUIVALENT (exit 0). The synthesis against
 the final database ends INCONCLUSIVE (exit 2): no relation between the
-registers was found, with 5,747 registers of the synthesis left unknown. A
+registers was found, with some 5,700 registers of the synthesis left unknown. A
 second try with ``core_rst_n`` named as the reset and held for 8 cycles used
 up its budget after 471 s, also without a relation. The held-credit form,
 whose release logic stayed in place (section 11.5), was proved in full. Here
 repair rebuilt cones of the fetch's own logic, which none of the three
-syntheses' stages describe. The layout proof stays open with the layout,
-and ``make ci`` runs the first proof alone (``equiv-top-cut-synth``).
+syntheses' stages describe. A build with repair's rebuilding of cones off
+(setup -101.2 ps, 506 ends) ended INCONCLUSIVE in the same way, so the
+rebuilt cones are not the cause alone. The layout proof stays open with the
+layout, and ``make ci`` runs the first proof alone (``equiv-top-cut-synth``).
 
 13 Not run
 ==========
