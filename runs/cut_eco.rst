@@ -432,8 +432,12 @@ GDS             83.4
 ``8660221``. The new settings are read only from ``ECO_TAP_BUFFER`` and
 ``ECO_HOLD_NETS``, which only ``mk/cut_eco.mk`` sets. The keys of the 1.1
 stages differ in the hashes of ``flow/lib/eco.tcl`` and
-``flow/lib/eco_edit.tcl``, so those stages run once more. The 1.1 ECO was
-not rebuilt to compare it byte for byte.
+``flow/lib/eco_edit.tcl``, so those stages run once more. The settings
+added later (``ECO_REPAIR_ARGS``, ``ECO_DROP_SPARES``, ``ECO_FREE_FANIN``)
+are likewise set only for 1.3. ``make eco-top THREADS=8`` with the scripts
+of ``e5793e8`` rebuilt the 1.1 ECO, and its final DEF and netlist came out
+with the same sha256 as before, so the 1.2 stages built on them keep their
+keys.
 
 11 Held-credit form: rebuilt cones
 ==================================
