@@ -624,8 +624,12 @@ whose release logic stayed in place (section 11.5), was proved in full. Here
 repair rebuilt cones of the fetch's own logic, which none of the three
 syntheses' stages describe. A build with repair's rebuilding of cones off
 (setup -101.2 ps, 506 ends) ended INCONCLUSIVE in the same way, so the
-rebuilt cones are not the cause alone. The layout proof stays open with the
-layout, and ``make ci`` runs the first proof alone (``equiv-top-cut-synth``).
+rebuilt cones are not the cause alone. Run 84, ``signoff run
+signoff/bseq_top_cut.toml --only gatesim -j 4 --out build/so_cut_gatesim``
+on run 82's build, passed (24 of 24 items, 520 s): the bench passes on the
+synthesized and the final netlist from three random starts and from all
+ones. The layout proof stays open with the layout, and ``make ci`` runs the
+first proof alone (``equiv-top-cut-synth``).
 
 13 Not run
 ==========

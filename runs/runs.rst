@@ -250,6 +250,7 @@ Run  Level  Change                                              Result          
 82   top    1.3 ECO of the need order, fetch logic placed with  -96.5 ps setup at the final stage;    cut_eco.rst
             the change, nine forms                              +13.3 for the first form
 83   top    equiv-top-cut on run 82                             RTL EQUIVALENT, layout INCONCLUSIVE   cut_eco.rst
+84   top    Sign-off gatesim on run 82                          PASS, 24 of 24                        cut_eco.rst
 85   top    make cut-bench, cut-bench-checks, late gates and    PASS, limits_over_rule and            cut_bench.rst
             overload switch                                     limits_youngest_lost off the misses,
                                                                 stale at most 5
