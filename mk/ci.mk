@@ -83,11 +83,13 @@ ci-metal-edits: ci-spare-flow
 # synthesis. Its bench, coverage and mutants run on the patched RTL,
 # with the cases and credit checks of its own bench. The third metal-only
 # attempt is mapped and read on estimates again, and two merges of the
-# partition with spares must give one GDS. The fetch cycle model must catch
+# partition with spares must give one GDS. The cone compare must refute and
+# copy an end that differs on none of its patterns (make eco-cones-case).
+# The fetch cycle model must catch
 # each mutant of the release and held RTL and find the forms as patched
 # clean (make fetch-cycle-cases, about 45 s). Its sweeps stay out, since
 # their underrun counts are findings, not a verdict.
-ci-cut: ci-cut-bench cut-bench cut-bench-checks ci-cut-flow equiv-top-cut-synth ci-cut-metal gds-repeat gds-repeat-case \
+ci-cut: ci-cut-bench cut-bench cut-bench-checks ci-cut-flow equiv-top-cut-synth ci-cut-metal gds-repeat gds-repeat-case eco-cones-case \
         fetch-cycle-cases
 
 ci-cut-bench:

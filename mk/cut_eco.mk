@@ -103,21 +103,24 @@ $(CUT_ECO_TOP)/synth/bseq_top.v: $(CUT_ECO_TOP)/keys/synth.key
 # --------------------------------------------------------------------------
 
 # The spares of 1.2 take no part in the function, so they are left out of
-# the netlist that the new one is compared with. The 1.2 top holds the
+# the netlist that the new one is compared with. The arbiter's change is
+# deep enough that some ends differ on none of the compare's patterns
+# (19 registers of the fetch), so every end that the exhaustive compare
+# can't prove unchanged is proved by ABC, or copied. The 1.2 top holds the
 # copies of release 1.1 under the prefix eco, so the copies of 1.3 take
 # another.
 CUT_ECO_PREFIX := cut
 
 $(CUT_ECO_TOP)/keys/cones.key: $(CUT_ECO_TOP)/synth/bseq_top.v $(CUT_ECO_START).v FORCE
 	@$(KEY) $@ --files $(CUT_ECO_TOP)/synth/bseq_top.v $(CUT_ECO_START).v $(CUT_ECO_LEFS) $(ECO_LIBERTY) \
-	    scripts/drop_spares.py scripts/eco_cones.py --settings "prefix=$(CUT_ECO_PREFIX)" "cones=--prove-wide"
+	    scripts/drop_spares.py scripts/eco_cones.py --settings "prefix=$(CUT_ECO_PREFIX)" "cones=--prove-wide --prove-ends"
 
 $(CUT_ECO_TOP)/edit/cones.tcl: $(CUT_ECO_TOP)/keys/cones.key
 	@mkdir -p $(@D)
 	@echo "changed cones of the bseq_top of release 1.3"
 	@$(PYTHON) scripts/drop_spares.py $(CUT_ECO_START).v -o $(@D)/layout.v
 	@$(PYTHON) scripts/eco_cones.py --layout $(@D)/layout.v --new $(CUT_ECO_TOP)/synth/bseq_top.v \
-	    --lef $(CUT_ECO_LEFS) --liberty $(ECO_LIBERTY) --prefix $(CUT_ECO_PREFIX) --prove-wide \
+	    --lef $(CUT_ECO_LEFS) --liberty $(ECO_LIBERTY) --prefix $(CUT_ECO_PREFIX) --prove-wide --prove-ends \
 	    --tcl $@.part --report $(@D)/cones.rpt
 	@mv $@.part $@
 
@@ -225,3 +228,46 @@ $(CUT_ECO_TOP)/final/figures.rpt: $(CUT_ECO_TOP)/final/bseq_top.odb scripts/eco_
 	@mv $@.part $@
 
 cut-eco: cut-eco-gds cut-eco-views cut-eco-picture cut-eco-figures
+
+# --------------------------------------------------------------------------
+# Case of the end proof
+# --------------------------------------------------------------------------
+
+# Two wide ends that agree on every pattern of the compare
+# (tests/cases/eco_cones): one carries the same function, the other
+# differs on one input value alone. Without --prove-ends both rest on
+# simulation and no end is changed, which is the fault that the proof
+# mends; with it, the first is proved equal and the second refuted and
+# copied. The netlists must also be those that their generator writes.
+ECO_CONES_CASE := tests/cases/eco_cones
+ECO_CONES_OUT  := $(BUILD)/eco_cones_case
+
+.PHONY: eco-cones-case
+eco-cones-case:
+	@rm -rf $(ECO_CONES_OUT)
+	@mkdir -p $(ECO_CONES_OUT)/written
+	@cp $(ECO_CONES_CASE)/write_case.py $(ECO_CONES_OUT)/written/
+	@$(PYTHON) $(ECO_CONES_OUT)/written/write_case.py
+	@diff $(ECO_CONES_CASE)/layout.v $(ECO_CONES_OUT)/written/layout.v \
+	    && diff $(ECO_CONES_CASE)/new.v $(ECO_CONES_OUT)/written/new.v \
+	    || { echo "eco-cones-case: the netlists differ from those of write_case.py"; exit 1; }
+	@for mode in simulation proof; do \
+	    flag=; [ $$mode = proof ] && flag=--prove-ends; \
+	    $(PYTHON) scripts/eco_cones.py --layout $(ECO_CONES_CASE)/layout.v --new $(ECO_CONES_CASE)/new.v \
+	        --lef $(CELL_LEFS) --liberty $(ECO_LIBERTY) --prefix case --prove-wide $$flag \
+	        --tcl $(ECO_CONES_OUT)/$$mode.tcl --report $(ECO_CONES_OUT)/$$mode.rpt \
+	        > $(ECO_CONES_OUT)/$$mode.log 2>&1 \
+	        || { cat $(ECO_CONES_OUT)/$$mode.log; echo "eco-cones-case: the compare stopped ($$mode)"; exit 1; }; \
+	done
+	@grep -qx 'Ends changed    0' $(ECO_CONES_OUT)/simulation.rpt \
+	    && grep -qx 'Ends unproved   2' $(ECO_CONES_OUT)/simulation.rpt \
+	    || { echo "eco-cones-case: the compare without the proof does not leave both ends on simulation"; exit 1; }
+	@grep -qx 'Ends changed    1' $(ECO_CONES_OUT)/proof.rpt \
+	    && grep -qx 'Ends unproved   0' $(ECO_CONES_OUT)/proof.rpt \
+	    && grep -qx 'Ends proved by ABC      1' $(ECO_CONES_OUT)/proof.rpt \
+	    && grep -qx 'Ends refuted by ABC     1' $(ECO_CONES_OUT)/proof.rpt \
+	    && grep -qx 'Ends left undecided     0' $(ECO_CONES_OUT)/proof.rpt \
+	    && grep -qx 'eco_drive_port {out_rare} {.*}' $(ECO_CONES_OUT)/proof.tcl \
+	    && ! grep -q 'out_same' $(ECO_CONES_OUT)/proof.tcl \
+	    || { cat $(ECO_CONES_OUT)/proof.rpt; echo "eco-cones-case: the proof does not copy out_rare alone"; exit 1; }
+	@echo "eco-cones-case: pass (out_rare refuted and copied, out_same proved equal)"

@@ -612,6 +612,119 @@ class WidePatch(Patch):
                            f"{result.stdout.strip()} {result.stderr.strip()}")
 
 
+class EndProof:
+    """Proof by ABC's combinational equivalence check that ends whose
+    values agree on every pattern, but whose cones are too wide for the
+    exhaustive compare, carry the same function in both netlists. Ends are
+    checked in groups; a group that is not proved equivalent is split, down
+    to single ends, and an end that is refuted, or on which the check gives
+    no verdict, counts as changed."""
+
+    group_size = 64
+    seconds = 300
+
+    def __init__(self, layout_simulation, new_simulation, functions, directions, folder):
+        self.layout_simulation = layout_simulation
+        self.new_simulation = new_simulation
+        self.functions = functions
+        self.directions = directions
+        self.folder = Path(folder)
+        self.inputs = {}
+        self.counts = Counter()
+
+    def blif(self, simulation, nets):
+        """Cones of the nets as one BLIF body with outputs o0, o1, ..."""
+        lines = []
+        leaves = set()
+        names = {}
+        for root in nets:
+            stack = [root]
+            while stack:
+                current = stack.pop()
+                if current in names:
+                    continue
+                leaf = simulation.leaf(current)
+                if leaf is not None:
+                    if leaf == "undriven":
+                        names[current] = f"g{len(names)}"
+                        lines.append(f".names {names[current]}")
+                        continue
+                    names[current] = self.inputs.setdefault(leaf, f"i{len(self.inputs)}")
+                    leaves.add(leaf)
+                    continue
+                _, cell, pin = simulation.netlist.drivers[current]
+                master, pins = simulation.netlist.cells[cell]
+                inputs = sorted(pin_in for pin_in in pins
+                                if self.directions.get((master, pin_in)) != "OUTPUT")
+                missing = [pins[pin_in] for pin_in in inputs if pins[pin_in] not in names]
+                if missing:
+                    stack.append(current)
+                    stack.extend(missing)
+                    continue
+                names[current] = f"g{len(names)}"
+                code = compile(self.functions[(master, pin)], master, "eval")
+                rows = []
+                for bits in itertools.product((0, 1), repeat=len(inputs)):
+                    scope = {pin_in: -bit for pin_in, bit in zip(inputs, bits)}
+                    scope.update(ONES=-1, ZEROS=0)
+                    if eval(code, {}, scope) & 1:
+                        rows.append("".join(map(str, bits)) + " 1")
+                lines.append(".names " + " ".join([names[pins[pin_in]] for pin_in in inputs] + [names[current]]))
+                lines.extend(rows)
+        for index, root in enumerate(nets):
+            lines.append(f".names {names[root]} o{index}\n1 1")
+        return lines, leaves
+
+    def check(self, pairs):
+        """'equal', 'differ' or 'open' for a group of (new net, layout net)."""
+        first = self.blif(self.new_simulation, [new for new, _ in pairs])
+        second = self.blif(self.layout_simulation, [old for _, old in pairs])
+        inputs = sorted({self.inputs[leaf] for leaf in first[1] | second[1]})
+        outputs = [f"o{index}" for index in range(len(pairs))]
+        paths = []
+        for index, (lines, _) in enumerate((first, second)):
+            path = self.folder / f"ends{index}.blif"
+            path.write_text("\n".join([".model ends", ".inputs " + " ".join(inputs),
+                                       ".outputs " + " ".join(outputs)] + lines + [".end", ""]))
+            paths.append(str(path))
+        command = f"cec -T {self.seconds} -C 100000 {paths[0]} {paths[1]}"
+        try:
+            result = subprocess.run(["yosys-abc", "-q", command], capture_output=True, text=True,
+                                    timeout=2 * self.seconds, check=False)
+        except subprocess.TimeoutExpired:
+            return "open"
+        if "Networks are equivalent" in result.stdout:
+            return "equal"
+        if "NOT EQUIVALENT" in result.stdout:
+            return "differ"
+        return "open"
+
+    def changed(self, ends):
+        """Ends, as (end, new net, layout net), that are not proved equal."""
+        groups = defaultdict(list)
+        for end in ends:
+            cell, pin = end[0]
+            groups[re.sub(r"\[\d+\]", "[]", re.sub(r"\$.*", "", cell or pin))].append(end)
+        pending = []
+        for _, members in sorted(groups.items()):
+            for start in range(0, len(members), self.group_size):
+                pending.append(members[start:start + self.group_size])
+        found = []
+        while pending:
+            group = pending.pop()
+            self.counts["checks"] += 1
+            verdict = self.check([(new, old) for _, new, old in group])
+            if verdict == "equal":
+                self.counts["proved"] += len(group)
+            elif len(group) > 1:
+                middle = len(group) // 2
+                pending.extend([group[:middle], group[middle:]])
+            else:
+                self.counts["refuted" if verdict == "differ" else "undecided"] += 1
+                found.append(group[0][0])
+        return sorted(found)
+
+
 DIRECTIONS = {}
 
 
@@ -628,6 +741,9 @@ def main():
     parser.add_argument("--prefix", default="eco", help="start of the names of copied gates and new nets")
     parser.add_argument("--prove-wide", action="store_true",
                         help="reuse layout nets past the limit once ABC proves them equal")
+    parser.add_argument("--prove-ends", action="store_true",
+                        help="prove by ABC the unchanged ends that the exhaustive compare can't, "
+                             "and take those not proved as changed")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -666,14 +782,22 @@ def main():
     # agrees on all of them is proved unchanged where its cone has few
     # leaves, and is otherwise taken as unchanged on the patterns alone,
     # which the equivalence proof of sign-off settles.
+    # With --prove-ends, ABC settles those ends as well, and every end that
+    # it does not prove equal is taken as changed.
     changed = []
-    unproved = 0
+    unproved = []
     for end, net in sorted(new_ends.items()):
         if end not in layout_ends \
                 or layout_simulation.signature[layout_ends[end]] != new_simulation.signature[net]:
             changed.append(end)
         elif not proved_equal(new_simulation, net, layout_simulation, layout_ends[end], args.limit):
-            unproved += 1
+            unproved.append((end, net, layout_ends[end]))
+    proof = None
+    if args.prove_ends and unproved:
+        proof_folder = tempfile.TemporaryDirectory()
+        proof = EndProof(layout_simulation, new_simulation, functions, DIRECTIONS, proof_folder.name)
+        changed = sorted(changed + proof.changed(unproved))
+        unproved = []
 
     # Cones first, then the ends move onto them, so that the sweep of the
     # old cones sees every new load in place.
@@ -708,7 +832,12 @@ def main():
         out.write(f"Gates copied    {copied}\n")
         out.write(f"Nets reused     {patch.reused}\n")
         out.write(f"Nets inverted   {patch.inverted}\n")
-        out.write(f"Ends unproved   {unproved}\n")
+        out.write(f"Ends unproved   {len(unproved)}\n")
+        if proof is not None:
+            out.write(f"Ends proved by ABC      {proof.counts['proved']}\n")
+            out.write(f"Ends refuted by ABC     {proof.counts['refuted']}\n")
+            out.write(f"Ends left undecided     {proof.counts['undecided']}\n")
+            out.write(f"Group checks            {proof.counts['checks']}\n")
         out.write(f"Patterns        {64 * WORDS}\n")
         if args.prove_wide:
             out.write(f"Wide nets proved equal  {patch.wide['proved']}\n")
@@ -723,7 +852,9 @@ def main():
             out.write(f"  {count:5d}  {master}\n")
     print(f"eco_cones: {len(changed)} of {len(new_ends)} ends changed, {len(added)} flops added, "
           f"{copied} gates copied, {patch.reused} layout nets reused and {patch.inverted} inverted, "
-          f"{unproved} unchanged ends rest on simulation")
+          f"{len(unproved)} unchanged ends rest on simulation"
+          + (f", {proof.counts['refuted']} refuted and {proof.counts['undecided']} undecided by ABC"
+             if proof is not None else ""))
     return 0
 
 
