@@ -75,12 +75,10 @@ ci-metal-edits: ci-spare-flow
 # Release 1.3
 # --------------------------------------------------------------------------
 
-# The step-0 cut change runs through its ECO's final database. Its route
-# check (ci-cut-route) stays out of the test command while its setup misses
-# (runs/cut_eco.rst), since that check fails on negative slack, and so does
-# the proof of its layout against its synthesis, which ends undecided on the
-# need order's layout (section 12.3 there); the RTL is proved against its
-# synthesis. Its bench, coverage and mutants run on the patched RTL,
+# The step-0 cut change runs through its ECO's final database, which the
+# route check reads. The RTL is proved against its synthesis and that
+# against the ECO's final database.
+# Its bench, coverage and mutants run on the patched RTL,
 # with the cases and credit checks of its own bench. The third metal-only
 # attempt is mapped and read on estimates again, and two merges of the
 # partition with spares must give one GDS. The cone compare must refute and
@@ -89,7 +87,7 @@ ci-metal-edits: ci-spare-flow
 # each mutant of the release and held RTL and find the forms as patched
 # clean (make fetch-cycle-cases, about 45 s). Its sweeps stay out, since
 # their underrun counts are findings, not a verdict.
-ci-cut: ci-cut-bench cut-bench cut-bench-checks ci-cut-flow equiv-top-cut-synth ci-cut-metal gds-repeat gds-repeat-case eco-cones-case \
+ci-cut: ci-cut-bench cut-bench cut-bench-checks ci-cut-route equiv-top-cut ci-cut-metal gds-repeat gds-repeat-case eco-cones-case \
         fetch-cycle-cases
 
 ci-cut-bench:

@@ -32,15 +32,26 @@ CUT_ECO_REPAIR     := -skip_last_gasp
 # are clock sinks and scan cells, their ties and the general clusters stay.
 CUT_ECO_DROP       := spare_f*
 # The change orders the arbiter of every fetch anew, and its copies come to
-# several thousand gates around the fetch's own logic. That logic, the
-# fan-in of the fetch's registers, is placed and repaired with them, while
-# its flops, the clock tree and all logic outside the fetch stay in place.
-CUT_ECO_FREE_FANIN := u_fetch*
+# some 15,000 gates. Held in the places of 1.2, the fetch's registers left
+# the copies' wires at seven to ten times the shortest (runs/cut_eco.rst,
+# section 12.5), so all logic in the fan-in of the top's registers and the
+# fetch's own flops on plain clock leaves are placed with the change, while
+# the clock tree, the other flops, the partitions and the SRAMs stay. A
+# moved flop keeps its clock leaf within 20 um of the leaf's buffer and
+# takes the nearest leaf with room beyond; it enters the scan chain of its
+# nearest flop that stayed. A leaf left with more sinks than the 48 of the
+# release's largest is split by copies of its buffer.
+CUT_ECO_FREE_FANIN := *
+CUT_ECO_FREE_FLOPS := u_fetch*
+CUT_ECO_LEAF_SINKS := 48
+CUT_ECO_LEAF_REACH := 20
 CUT_ECO_RUN        := DESIGN=bseq_top SDC_FILE=$(bseq_top_SDC) SHIFT_SDC_FILE=$(bseq_top_SHIFT_SDC) \
                       ECO_ROOT=$(CUT_ECO_DIR) BLOCK_VIEWS="$(SPARE_BLOCK)" ECO_FREE_AT_EDIT=$(CUT_ECO_FREE) \
                       ECO_SPREAD=$(CUT_ECO_SPREAD) ECO_TAP_BUFFER=$(CUT_ECO_TAP) \
                       ECO_HOLD_NETS=$(CUT_ECO_HOLD_NETS) ECO_REPAIR_ARGS="$(CUT_ECO_REPAIR)" \
-                      ECO_DROP_SPARES="$(CUT_ECO_DROP)" ECO_FREE_FANIN="$(CUT_ECO_FREE_FANIN)"
+                      ECO_DROP_SPARES="$(CUT_ECO_DROP)" ECO_FREE_FANIN="$(CUT_ECO_FREE_FANIN)" \
+                      ECO_FREE_FLOPS="$(CUT_ECO_FREE_FLOPS)" ECO_LEAF_SINKS=$(CUT_ECO_LEAF_SINKS) \
+                      ECO_LEAF_REACH=$(CUT_ECO_LEAF_REACH)
 
 .PHONY: cut-eco-src cut-eco-design cut-eco-design-check cut-eco-synth cut-eco
 .PHONY: cut-eco-edit cut-eco-route cut-eco-repair cut-eco-final cut-eco-gds cut-eco-views cut-eco-picture
@@ -141,7 +152,7 @@ $(CUT_ECO_TOP)/keys/$(1).key: $(2) FORCE
 	    $(CUT_ECO_LIB) flow/lib/eco_$(1).tcl $(PNR_SETTINGS) $(CUT_ECO_PART_VIEWS) \
 	    --settings "layout=$(PNR_VERSION)" "threads=$(THREADS)" "free_at_edit=$(CUT_ECO_FREE)" "spread=$(CUT_ECO_SPREAD)" \
 	    "tap=$(CUT_ECO_TAP)" "hold_nets=$(CUT_ECO_HOLD_NETS)" "repair=$(CUT_ECO_REPAIR)" "drop=$(CUT_ECO_DROP)" \
-	    "free_fanin=$(CUT_ECO_FREE_FANIN)"
+	    "free_fanin=$(CUT_ECO_FREE_FANIN)" "free_flops=$(CUT_ECO_FREE_FLOPS)" "leaf_sinks=$(CUT_ECO_LEAF_SINKS)" "leaf_reach=$(CUT_ECO_LEAF_REACH)"
 
 $(CUT_ECO_TOP)/$(1)/bseq_top.odb: $(CUT_ECO_TOP)/keys/$(1).key
 	@mkdir -p $$(@D)

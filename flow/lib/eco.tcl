@@ -486,7 +486,7 @@ proc hold_release_cells {} {
 # Where the sites beside the release logic are taken, a repair buffer on a
 # release net lands far off and slows the release paths. ECO_HOLD_NETS
 # holds every net that a release cell drives as well, so that the repairs
-# buffer only the nets of the change.
+# buffer only the nets of the change, and of the cells placed with it.
 proc hold_release_nets {} {
     global release_cells held_nets eco_free_cells
     foreach net [[ord::get_db_block] getNets] {
@@ -495,11 +495,26 @@ proc hold_release_nets {} {
         }
         set driver [$net getFirstOutput]
         if {$driver ne "NULL" && [dict exists $release_cells [[$driver getInst] getName]]
-            && ![dict exists $eco_free_cells [[$driver getInst] getName]]} {
+            && ![dict exists $eco_free_cells [[$driver getInst] getName]] && ![loads_free_cell $net]} {
             $net setDoNotTouch 1
             lappend held_nets $net
         }
     }
+}
+
+# A net that feeds a cell placed with the change may grow long, so it is
+# left to the repairs.
+proc loads_free_cell {net} {
+    global eco_free_cells
+    if {[dict size $eco_free_cells] == 0} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal] && [dict exists $eco_free_cells [[$iterm getInst] getName]]} {
+            return 1
+        }
+    }
+    return 0
 }
 
 proc free_release_cells {} {
@@ -668,6 +683,293 @@ proc free_fanin_logic {pattern} {
         dict set eco_free_cells $name 1
     }
     return [dict size $eco_free_cells]
+}
+
+# ECO_FREE_FLOPS lets the release's scan flops whose names match the
+# pattern and whose clock comes straight from a leaf of the clock tree be
+# placed with the change too. Flops behind clock gates stay, and so do
+# those whose chain comes in from a spare flop, whose nets are held.
+proc free_leaf_flops {pattern clock_port} {
+    global eco_free_cells eco_free_flops
+    set eco_free_flops {}
+    set leaves [register_leaves $clock_port]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![string match $pattern $name] || [$inst findITerm SI] eq "NULL" || [spare_chain_hop $inst]} {
+            continue
+        }
+        set clock [[$inst findITerm CLK] getNet]
+        if {$clock eq "NULL" || ![dict exists $leaves [$clock getName]]} {
+            continue
+        }
+        dict set eco_free_cells $name 1
+        lappend eco_free_flops $inst
+    }
+    return [llength $eco_free_flops]
+}
+
+# The cell pin or port that takes a flop's scan output: the first SI pin
+# reached from its output net through buffers alone, with the net that it
+# sits on, or an empty list for a chain's last flop or an unusual hop.
+proc chain_successor {flop} {
+    set nets [list [flop_output_net $flop]]
+    set seen [dict create]
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        if {[dict exists $seen $net]} {
+            continue
+        }
+        dict set seen $net 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+                return [list $iterm $net]
+            }
+        }
+        if {[llength [$net getBTerms]] > 0} {
+            return {}
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+    return {}
+}
+
+# Buffers left with no load once a hop is rewired go, back along the hop.
+proc drop_unloaded_buffers {net} {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                incr loads
+            }
+        }
+        set driver [$net getFirstOutput]
+        if {$loads > 0 || $driver eq "NULL"} {
+            return
+        }
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]] || [dict exists $::release_cells [$inst getName]] == 0} {
+            return
+        }
+        set input "NULL"
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] && [$iterm isInputSignal]} {
+                set input [$iterm getNet]
+            }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $input
+    }
+}
+
+# A flop that moved leaves its scan chain, which closes behind it, and
+# enters the chain of the nearest flop that stayed, just ahead of it; it
+# keeps its scan enable net. The last flop of a chain, and one ahead of a
+# spare flop, whose wiring stays, keep their place in it. A flop keeps its
+# clock leaf while the leaf's buffer is within reach; one that moved
+# further takes the nearest leaf buffer whose sinks are fewer than most.
+proc rejoin_moved_flops {clock_port reach most report} {
+    global eco_free_flops
+    set block [ord::get_db_block]
+    set leaves [register_leaves $clock_port]
+    set reach_dbu [ord::microns_to_dbu $reach]
+    set moved [dict create]
+    foreach inst $eco_free_flops {
+        dict set moved $inst 1
+    }
+    set out [open $report w]
+    puts $out [format "%-40s %-36s %8s %-48s" flop "clock leaf" "um" "ahead of"]
+    set rejoined [dict create]
+    foreach flop $eco_free_flops {
+        set successor [chain_successor $flop]
+        if {[llength $successor] == 0} {
+            continue
+        }
+        lassign $successor next hop
+        if {[[$next getInst] isDoNotTouch]} {
+            continue
+        }
+        set chain_in [[$flop findITerm SI] getNet]
+        $next disconnect
+        $next connect $chain_in
+        [$flop findITerm SI] disconnect
+        if {$hop ne [flop_output_net $flop]} {
+            drop_unloaded_buffers $hop
+        }
+        dict set rejoined $flop 1
+    }
+
+    # Leaf buffers with their place and sink count
+    set buffers {}
+    set sinks [dict create]
+    foreach name [dict keys $leaves] {
+        set net [$block findNet $name]
+        set count 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                incr count
+            }
+        }
+        dict set sinks $name $count
+        lappend buffers [list $name {*}[inst_centre [[$net getFirstOutput] getInst]]]
+    }
+    set stayed {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $moved $inst] || [dict exists $::eco_is_new $inst] || [$inst findITerm SI] eq "NULL"
+            || [spare_chain_hop $inst]} {
+            continue
+        }
+        set clock [[$inst findITerm CLK] getNet]
+        if {$clock ne "NULL" && [dict exists $leaves [$clock getName]]} {
+            lappend stayed [list $inst {*}[inst_centre $inst]]
+        }
+    }
+    foreach flop $eco_free_flops {
+        lassign [inst_centre $flop] x y
+        set pin  [$flop findITerm CLK]
+        set leaf [[$pin getNet] getName]
+        lassign [inst_centre [[[$pin getNet] getFirstOutput] getInst]] bx by
+        set distance [expr {abs($bx - $x) + abs($by - $y)}]
+        if {$distance > $reach_dbu} {
+            set choice ""
+            foreach entry [lsort -integer -index 3 [lmap entry $buffers {
+                    lassign $entry name bx by
+                    list $name $bx $by [expr {abs($bx - $x) + abs($by - $y)}]}]] {
+                lassign $entry name bx by candidate
+                if {[dict get $sinks $name] < $most} {
+                    set choice $name
+                    set distance $candidate
+                    break
+                }
+            }
+            if {$choice ne "" && $choice ne $leaf} {
+                dict incr sinks $leaf -1
+                dict incr sinks $choice
+                $pin disconnect
+                $pin connect [$block findNet $choice]
+                set leaf $choice
+            }
+        }
+        set ahead "(kept in its chain)"
+        if {[dict exists $rejoined $flop]} {
+            set best "NULL"
+            set best_distance 0
+            foreach entry $stayed {
+                lassign $entry other fx fy
+                set gap [expr {abs($fx - $x) + abs($fy - $y)}]
+                if {$best eq "NULL" || $gap < $best_distance} {
+                    set best $other
+                    set best_distance $gap
+                }
+            }
+            set next_si [$best findITerm SI]
+            set chain_net [$next_si getNet]
+            $next_si disconnect
+            [$flop findITerm SI] connect $chain_net
+            $next_si connect [flop_output_net $flop]
+            set ahead [$best getName]
+        }
+        puts $out [format "%-40s %-36s %8.2f %-48s" [$flop getName] $leaf [ord::dbu_to_microns $distance] $ahead]
+    }
+    close $out
+}
+
+# A leaf of the clock tree that the new and moved flops leave with more
+# sinks than the release's largest leaf is split: its sinks are cut in
+# halves by place, along the wider side, until each part is small enough,
+# and each part but the first gets a copy of the leaf's buffer, fed from
+# the same net, at the centre of its sinks. Spare flops stay on their leaf.
+proc split_loaded_leaves {clock_port most report} {
+    set block [ord::get_db_block]
+    set leaves [register_leaves $clock_port]
+    set out [open $report w]
+    puts $out [format "%-40s %6s %6s" "clock leaf" sinks parts]
+    set count 0
+    foreach name [lsort [dict keys $leaves]] {
+        set net [$block findNet $name]
+        set sinks {}
+        set total 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            incr total
+            if {![[$iterm getInst] isDoNotTouch]} {
+                lappend sinks [list $iterm {*}[inst_centre [$iterm getInst]]]
+            }
+        }
+        if {$total <= $most} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        set buffer [$driver getInst]
+        set input "NULL"
+        foreach iterm [$buffer getITerms] {
+            if {![$iterm isOutputSignal] && [$iterm isInputSignal]} {
+                set input $iterm
+            }
+        }
+        set parts [list $sinks]
+        set done {}
+        while {[llength $parts] > 0} {
+            set parts [lassign $parts part]
+            if {[llength $part] <= $most} {
+                lappend done $part
+                continue
+            }
+            set xs [lmap entry $part {lindex $entry 1}]
+            set ys [lmap entry $part {lindex $entry 2}]
+            set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                            >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+            set part [lsort -integer -index $wide $part]
+            set half [expr {[llength $part] / 2}]
+            lappend parts [lrange $part 0 [expr {$half - 1}]] [lrange $part $half end]
+        }
+        set index 0
+        foreach part [lrange $done 1 end] {
+            incr count
+            incr index
+            set copy [odb::dbInst_create $block [$buffer getMaster] "${name}_split$index"]
+            set copy_net [odb::dbNet_create $block "${name}_split${index}_net"]
+            $copy_net setSigType CLOCK
+            if {[$net getNonDefaultRule] ne "NULL"} {
+                $copy_net setNonDefaultRule [$net getNonDefaultRule]
+            }
+            [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet]
+            foreach iterm [$copy getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    $iterm connect $copy_net
+                }
+            }
+            set sum_x 0
+            set sum_y 0
+            foreach entry $part {
+                lassign $entry iterm x y
+                $iterm disconnect
+                $iterm connect $copy_net
+                incr sum_x $x
+                incr sum_y $y
+            }
+            $copy setLocation [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]
+            $copy setPlacementStatus PLACED
+            lappend ::eco_new_cells $copy
+            dict set ::eco_is_new $copy 1
+        }
+        puts $out [format "%-40s %6d %6d" $name $total [llength $done]]
+    }
+    close $out
+    global_connect
+    return $count
 }
 
 # Later stages read the release's cells from the edit stage.

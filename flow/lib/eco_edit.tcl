@@ -38,6 +38,12 @@ if {[info exists ::env(ECO_FREE_FANIN)] && $::env(ECO_FREE_FANIN) ne ""} {
     puts $out [list set ::eco_free_cells $eco_free_cells]
     close $out
 }
+if {[info exists ::env(ECO_FREE_FLOPS)] && $::env(ECO_FREE_FLOPS) ne ""} {
+    puts "eco: [free_leaf_flops $::env(ECO_FREE_FLOPS) core_clk] release flops placed with the change"
+    set out [open $dir/release_cells.tcl a]
+    puts $out [list set ::eco_free_cells $eco_free_cells]
+    close $out
+}
 source $::env(ECO_EDITS)
 sweep_dead_logic
 if {[info exists ::env(ECO_TAP_BUFFER)] && $::env(ECO_TAP_BUFFER) ne ""} {
@@ -65,6 +71,11 @@ if {[info exists ::env(ECO_SPREAD)] && $::env(ECO_SPREAD) ne ""} {
 }
 legalize_changed_cells
 join_new_flops core_clk $dir/new_flops.rpt
+if {[info exists ::env(ECO_FREE_FLOPS)] && $::env(ECO_FREE_FLOPS) ne ""} {
+    rejoin_moved_flops core_clk $::env(ECO_LEAF_REACH) $::env(ECO_LEAF_SINKS) $dir/moved_flops.rpt
+    puts "eco: [split_loaded_leaves core_clk $::env(ECO_LEAF_SINKS) $dir/split_leaves.rpt] clock leaves split"
+    legalize_changed_cells
+}
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_clock_slack $dir/clock_slack_before.rpt
