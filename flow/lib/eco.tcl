@@ -885,13 +885,20 @@ proc rejoin_moved_flops {clock_port reach most report} {
 }
 
 # A leaf of the clock tree that the new and moved flops leave with more
-# sinks than the release's largest leaf is split: its sinks are cut in
-# halves by place, along the wider side, until each part is small enough,
-# and each part but the first gets a copy of the leaf's buffer, fed from
-# the same net, at the centre of its sinks. Spare flops stay on their leaf.
+# sinks than the release's largest leaf is split. Its other sinks stay on
+# it, with as many of the new and moved flops as there is room for, the
+# nearest to its buffer first. The rest are cut in halves by place, along
+# the wider side, until each part is small enough, and each part gets a
+# copy of the leaf's buffer, fed from the same net, at the centre of its
+# sinks.
 proc split_loaded_leaves {clock_port most report} {
+    global eco_free_flops
     set block [ord::get_db_block]
     set leaves [register_leaves $clock_port]
+    set movable [dict create]
+    foreach inst $eco_free_flops {
+        dict set movable $inst 1
+    }
     set out [open $report w]
     puts $out [format "%-40s %6s %6s" "clock leaf" sinks parts]
     set count 0
@@ -899,20 +906,27 @@ proc split_loaded_leaves {clock_port most report} {
         set net [$block findNet $name]
         set sinks {}
         set total 0
+        set buffer [[$net getFirstOutput] getInst]
+        lassign [inst_centre $buffer] bx by
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
                 continue
             }
             incr total
-            if {![[$iterm getInst] isDoNotTouch]} {
-                lappend sinks [list $iterm {*}[inst_centre [$iterm getInst]]]
+            set inst [$iterm getInst]
+            if {[dict exists $movable $inst] || [dict exists $::eco_is_new $inst]} {
+                lassign [inst_centre $inst] x y
+                lappend sinks [list $iterm $x $y [expr {abs($x - $bx) + abs($y - $by)}]]
             }
         }
         if {$total <= $most} {
             continue
         }
-        set driver [$net getFirstOutput]
-        set buffer [$driver getInst]
+        set room [expr {max(0, $most - ($total - [llength $sinks]))}]
+        set sinks [lrange [lsort -integer -index 3 $sinks] $room end]
+        if {[llength $sinks] == 0} {
+            continue
+        }
         set input "NULL"
         foreach iterm [$buffer getITerms] {
             if {![$iterm isOutputSignal] && [$iterm isInputSignal]} {
@@ -936,7 +950,7 @@ proc split_loaded_leaves {clock_port most report} {
             lappend parts [lrange $part 0 [expr {$half - 1}]] [lrange $part $half end]
         }
         set index 0
-        foreach part [lrange $done 1 end] {
+        foreach part $done {
             incr count
             incr index
             set copy [odb::dbInst_create $block [$buffer getMaster] "${name}_split$index"]
@@ -965,7 +979,7 @@ proc split_loaded_leaves {clock_port most report} {
             lappend ::eco_new_cells $copy
             dict set ::eco_is_new $copy 1
         }
-        puts $out [format "%-40s %6d %6d" $name $total [llength $done]]
+        puts $out [format "%-40s %6d %6d" $name $total [expr {[llength $done] + 1}]]
     }
     close $out
     global_connect
