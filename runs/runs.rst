@@ -274,6 +274,37 @@ Run  Level  Change                                              Result          
                                                                 survivors 0, 91, 99
 92   top    Hand mutants of the slack, view, wait, urgent mark  17 of 18 caught, urgent window of 3   cut_bench.rst
             and weights, survivors 22, 104, 106 by hand         cycles survives
+93   top    Sign-off equiv and rtl on run 82                    FAIL, 19 of 16,046 registers differ   cut_eco.rst
+94   top    1.3 ECO with layout settings: area priced at 20 %,  -131.3 ps setup at route, against     cut_eco.rst
+            reachable ends closed, high effort (trial)          -96.5 without; not kept
+95   top    1.3 ECO of the need order, every unchanged end      19 ends refuted and copied; -166.0 ps  cut_eco.rst
+            proved (--prove-ends)                               setup at the final stage, 783 ends
+96   top    Routed repair of run 95 with late nets laid again   -166.0 ps, unchanged; not kept        cut_eco.rst
+            on faster layers (trial)
+97   top    equiv-top-cut on run 95                             RTL and layout EQUIVALENT             cut_eco.rst
+98   top    Sign-off equiv and rtl on run 95                    PASS, 6 of 6 items each               cut_eco.rst
+99   top    1.3 ECO of three forms with registered terms,       -148.4 to -171.2 ps at the final      cut_eco.rst
+            each proved equal to the release form (trials)      stage; not kept
+100  top    1.3 ECO with all logic placed with the change,      -98.8 to -236.4 ps at route; not      cut_eco.rst
+            four forms (trials)                                 kept
+101  top    1.3 ECO with the fetch's flops placed with the      +9.0 ps setup at route, 0 ends; skew  cut_eco.rst
+            change on their nearest stayed flop's leaf          and chain slews broken
+102  top    Same, leaves within reach or with room, chains      +17.3 ps setup at the final stage,    cut_eco.rst
+            rejoined, loaded leaves split                       no slew or load violation
+103  top    Sign-off slack and electrical on run 102            FAIL, hold -17.8 ps at FF on 3 scan   cut_eco.rst
+                                                                inputs behind spare flops
+104  top    Run 102 with those flops in place, sign-off slack   PASS, setup SS +14.7 ps, hold +2.8    cut_eco.rst
+            and electrical                                      ps
+105  top    Sign-off frozen, goals, equiv, rtl on run 104       equiv, rtl PASS; frozen FAIL, 106     cut_eco.rst
+                                                                release registers on split leaves
+106  top    equiv-top-cut on run 104                            RTL and layout EQUIVALENT             cut_eco.rst
+107  top    1.3 ECO with splits of new and moved flops alone,   PASS, setup SS +20.6 ps, hold +2.0    cut_eco.rst
+            sign-off slack, electrical, frozen                  ps
+108  top    make signoff-cut on run 107                         29 checks PASS, levels and record     cut_eco.rst
+                                                                FAIL; checks-cut: band utilization
+                                                                68.1% FAIL, all others PASS
+109  both   Sign-off of bseq_part-spare, then of bseq_top-cut   SIGNOFF PASS on both                  cut_eco.rst
+            with --record, on run 107
 ===  =====  ==================================================  ====================================  =======================
 
 2 Pictures
@@ -297,4 +328,6 @@ File                        Run  Content
                                  rehearsal's taken spares in red
 ``bseq_top_spare.png``      41   Top with spares in white, the
                                  rehearsal's taken spares in red
+``bseq_top_cut.png``        107  Routed 1.3 ECO top, need order, added
+                                 cells in white
 ==========================  ===  ======================================

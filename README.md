@@ -49,13 +49,26 @@ limit (tag repeats after 13 QUEUE_DROPs, Interface Specification, section
 cost a step-0 gate a word (Design Review, section 6.2, K3).
 
 The change did not fit the 1.2 spares (runs 58 to 60, `runs/cut_metal.rst`).
-As an all-layer ECO of the 1.2 top (`runs/cut_eco.rst`) the need order
-copies 8,000 to 15,000 gates, and its release form misses setup at SS by
-96.5 ps at the ECO's final stage (run 82), while smaller forms of it met
-setup. It is not
-released: `make signoff` does not build it, and `make signoff-cut` builds
-and judges it alone. A held-credit form met setup in sign-off by 15.6 ps
-but loses words at the rule's edge, and is kept as
+It is made as an all-layer ECO of the 1.2 top (`runs/cut_eco.rst`): the
+need order's changed cones (14,857 gates and 1,311 flops) are copied into
+the 1.2 top, and the fetch's flops and all logic in the fan-in of the top's
+registers are placed with them, while the clock tree, the other flops, the
+partitions and the SRAMs stay. Every end that the cone compare keeps as
+unchanged is proved so (sign-off had found 19 registers of an earlier
+netlist that differed from the RTL, run 93). Held in the places of 1.2,
+the fetch's flops had left the copies' wires at seven to ten times the
+shortest, and no form met setup; placed with the change, the release form
+passes sign-off's slack check with setup at SS +20.6 ps and hold +2.0 ps
+(run 107), and its final netlist is proved against the RTL. Sign-off gives
+SIGNOFF PASS for `bseq_top-cut` after the partition's own run (run 109),
+and the project's checks pass (flat timing, clocks, Gray buses, SLVT
+share, four-state reset, scan shift on 36 chains, run 108) but one: the
+band's utilization is 68.1% against 62 +- 3 points. The need order's synthesis is
+9.2% larger than that of 1.1 (+1,670 um2), 5.3 points of the band, so 1.3
+waits for a smaller arbiter.
+It is not released: `make signoff` does not build it, and `make
+signoff-cut` builds and judges it alone. A held-credit form met setup in
+sign-off by 15.6 ps but loses words at the rule's edge, and is kept as
 `rehearsal/cut_eco_held.patch`. GDS merges repeat byte for byte and are
 keyed on content, for every release (`runs/gds_repeat.rst`).
 
@@ -190,10 +203,12 @@ RTL and `make cut-bench-checks` the twelve runs with the credit checks,
 the held-credit form, keeps one release mutant as a listed miss, finds both
 forms as patched clean and finds that over the bandwidth rule the release
 form loses only the youngest gate's words, the ECO runs to its final
-database, `make equiv-top-cut-synth` proves the patched RTL against its
-synthesis (the proof of the layout is open, `runs/cut_eco.rst`), the third
-metal-only attempt is mapped again, and `make gds-repeat` merges one DEF
-twice and compares the bytes.
+database, which the route check reads, `make equiv-top-cut` proves the
+patched RTL against its synthesis and that against the ECO's final
+database, `make eco-cones-case` shows the cone compare refuting and copying
+an end that differs on none of its patterns, the third metal-only attempt
+is mapped again, and `make gds-repeat` merges one DEF twice and compares
+the bytes.
 
 `make part` and `make top` build one level. Every stage restarts only when
 the content of its inputs changes. `make signoff` builds both levels to GDS,
