@@ -256,7 +256,11 @@ bseq_top   97,330       100,502      99,665       98,558
 
 The rehearsals were not signed off again in the clone of run 54; run 48
 signed them off on the databases of run 47, whose recorded figures run 54
-repeated. The drc check ran the deck on four draws of 186 of the 930
+repeated. Run 111, ``make signoff-rehearsal THREADS=8`` at ``9a542dd`` (a
+commit of the work toward 1.3, not a release), rebuilt both rehearsals with
+the scripts of that commit and gave SIGNOFF PASS for ``bseq_part-metal``
+(29 checks passed) and ``bseq_top-metal`` (31 passed; setup slack 13.1 ps,
+hold 6.9 ps). The drc check ran the deck on four draws of 186 of the 930
 windows of the top and of 36 of the 140 of the partition (runs 55 and 57);
 how many windows the draws share was not counted, and windows that no draw
 took, with the spares in them, went unchecked.

@@ -306,6 +306,7 @@ Run  Level  Change                                              Result          
 109  both   Sign-off of bseq_part-spare, then of bseq_top-cut   SIGNOFF PASS on both                  cut_eco.rst
             with --record, on run 107
 110  top    1.1 ECO rebuilt with the scripts of 7a01852         Final DEF and netlist byte for byte   cut_eco.rst
+111  both   make signoff-rehearsal at 9a542dd                   SIGNOFF PASS on both rehearsals       release_1_2.rst
 ===  =====  ==================================================  ====================================  =======================
 
 2 Pictures
