@@ -27,7 +27,8 @@ checks of all three releases passed (run 54). In that clone,
 `signoff run --release` passed on both 1.2 configurations (run 55), and
 `make handoff` and `make handoff-check` passed (run 56). The metal-only
 rehearsals passed sign-off with their base layers frozen (run 48,
-`runs/release_1_2.rst`). Release 1.0 is commit `e69bc35` and release 1.1
+`runs/release_1_2.rst`), and again with the scripts of the work toward 1.3
+(run 111). Release 1.0 is commit `e69bc35` and release 1.1
 is commit `1d9d9ef`.
 Nothing stands in `signoff/pending`.
 
