@@ -422,9 +422,11 @@ host reads and writes. The fetch serves first words ahead of continuation
 words, and continuation words of started gates ahead of those of gates that
 have not started. Releases 1.0 to 1.2 serve started gates oldest first.
 From release 1.3 they are served in the order of their need, the gate whose
-next word is needed soonest first, and a started gate within four cycles of
-its need also goes ahead of a first word that is not within four cycles of
-its own. While the started gates with words
+next word is needed soonest first, as the fetch counts it: to two cycles,
+over the next 30 cycles, and at step ``s`` rounded down to ``2**s`` cycles
+(Design Specification, section 6). A started gate within four cycles of its
+need also goes ahead of a first word that is not within four cycles of its
+own. While the started gates with words
 still to read need more than the rule's 6 words in 8 cycles, release 1.3
 serves them oldest first as well.
 

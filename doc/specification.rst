@@ -423,43 +423,71 @@ no word in hand, as a cut of a gate whose words are still being read or a
 command that came too late to be fetched ahead, is then served after every
 older gate that holds a credit, and after first words, and at the bandwidth
 rule a step-0 cut underran (Design Review, section 6.1). From release 1.3
-the arbiter serves the started gates in the order of their need. A 12-bit
-count ``slack`` for each channel holds the cycles left before the channel's
-next word must be read. A start sets it from the gate's step ``s`` and the
-words read for it ahead (``kept``) to ``8*2**s*(1+kept) - 2**s - 2``, each
-cycle takes one off, each word read adds ``8*2**s - 1``, and it saturates
-at 0. The order sees it saturated at 63 cycles (``near``), since a gate with
-more in hand needs no place in it. The step comes with the first-word
-request from the dispatch (``first_step``) and is kept beside each pending
-command. The arbiter's order register ``older`` now holds, for each pair of
-channels, which one had the smaller ``near`` in the cycle before, and on a
-tie the age order of 1.1, which moved to a register of its own (``age``).
-The arbiter's logic and the send stay as in 1.1. The order lags the counts
-by a cycle, so a channel that starts or is read is not ready in the next
-cycle, where its count in the order is still that of before.
+the arbiter serves the started gates in the order of their need. A 5-bit
+count ``slack`` for each channel holds the time left before the channel's
+next word must be read, in ticks of ``2**s`` cycles, an eighth of the word
+period of the gate's step ``s``. A start sets it from the step and the words
+read for the gate ahead (``kept``) to ``8*(1+kept) - 3`` ticks at step 0 and
+``8*(1+kept) - 2`` above, the exact need of ``(8*(1+kept) - 1)*2**s - 2``
+cycles rounded down to whole ticks. A tick comes in each cycle in which the
+low ``s`` bits of the fetch's copy of the time (``time_q``) are zero, and
+takes one off; each word read adds eight, and the count saturates at 0 and
+31. At step 0 the count equals the cycles left; above, it reads up to
+``2**(s+1) - 3`` cycles short of them, never more (a timebase load that moves
+the time's low bits, which sets SYSREF_ERROR, can shift one tick by up to
+``2**s - 1`` cycles). The count stays within 5 bits at every step, since a
+gate holds at most three words' worth of ticks. The order sees it in cycles,
+the count shifted left by ``s`` and saturated at 31 (``near``), in steps of
+two cycles (``near[4:1]``), since a gate with more in hand needs no place in
+it. The step comes with the first-word request from the dispatch
+(``first_step``) and is kept beside each pending command. A head fetched
+ahead keeps the count of the gate before it, read at the head's own step,
+which orders it only among other heads fetched ahead.
 
-A started gate within four cycles of its need goes ahead of a first word,
-unless that word is within four cycles of its own need, three cycles before
-its gate's start at the fetch, or belongs to a start-now command. The
-first-word queue keeps the start time and the start-now mark of each entry
-for that.
+Each order is strict, so one bit for each pair of channels holds it. The
+registers of the 1.1 age order, ``older``, hold the arbiter's order above
+their diagonal (``order[c][d] = older[c][d]`` for ``c < d``, which of the
+two had the smaller ``near[4:1]`` in the cycle before, and on a tie the age
+order) and the age order below it (``age[d][c] = older[d][c]``), each read
+with its complement across the diagonal. The arbiter's logic and the send
+stay as in 1.1. The order lags the counts by a cycle, so a channel that
+starts or is read is not ready in the next cycle, where its count in the
+order is still that of before.
 
-A gate that could be read at slack 0 and is not has lost its word, and the
-channel ends it with UNDERRUN. It is marked ``late`` until its channel's
-next start and goes last, so that its reads take no slot from gates that
-can still be served. The fetch also adds up the need of the gates with
-words still to read, ``16 >> s`` each in 16ths of a word every 8 cycles,
-from weights registered a cycle before. Above 6 words, which only a
-schedule over the bandwidth rule reaches, the age order stands and no gate
+A started gate within four cycles of its need (``near`` below 4) goes ahead
+of a first word, unless that word is within four cycles of its own need,
+three cycles before its gate's start at the fetch, or belongs to a
+start-now command. The first-word queue keeps the start time and the
+start-now mark of each entry for that.
+
+A gate that could be read with its count at 0 in a cycle with a tick and is
+not has lost its word, and the channel ends it with UNDERRUN. It is marked
+``late`` until its channel's next start and goes last, so that its reads
+take no slot from gates that can still be served. At step 0 the mark comes
+exactly when the word is lost; above, the rounded count can set it up to
+``2**(s+1) - 3`` cycles early, while the word may still come in time. The fetch
+also registers, for each channel, whether its gate with words still to read
+has step 0 (``full_need``) or a step of 1 to 4 (``part_need``). A gate of
+step ``s`` needs ``2**-s`` words in 8 cycles, so with seven channels the
+need is above 6 words exactly when six or seven gates of step 0 count and
+the seventh counts at a step of 4 or less (``overloaded``). Then, which only
+a schedule over the bandwidth rule reaches, the age order stands and no gate
 goes ahead of first words, so that the youngest gate loses its words first,
 as in releases 1.0 to 1.2. The need order alone spread such a loss over
 most gates of the partition.
 
-In the review's cycle model the release order lost no word within the
-bandwidth rule with or without cuts (``runs/fetch_cycle.rst``), where the
-age order of 1.1 and 1.2 lost words at the rule's edge even without a cut,
-and over the rule only the youngest gate lost words. Releases 1.0 to 1.2
-keep the counts and the order of 1.1 and the step-1 rule for cutting gates.
+An earlier form of the order counted ``slack`` in cycles in 12 bits and
+compared it at every cycle up to 63 (``rehearsal/cut_need_slack.patch``).
+It took 415 um2 of cells more than the fetch of 1.1, synthesized alone, and
+the band's utilization missed its target (``runs/cut_eco.rst``, section
+12.7). The counts in ticks, the 2-cycle steps of the order, the pair
+registers and the overload test above take it to 221 um2.
+
+In the cycle model the release order lost no word within the bandwidth
+rule with or without cuts (``runs/fetch_cycle.rst``), where the age order of
+1.1 and 1.2 lost words at the rule's edge even without a cut, and over the
+rule only the youngest gate lost words. Releases 1.0 to 1.2 keep the counts
+and the order of 1.1 and the step-1 rule for cutting gates.
 
 7 Floorplan
 ===========

@@ -90,7 +90,7 @@
  
    always_ff @(posedge clk) begin
      if (reset) begin
-@@ -238,6 +265,28 @@
+@@ -238,6 +265,30 @@
    logic [CPP-1:0][5:0]  words_left;
    logic [CPP-1:0][3:0]  word_tag;
    logic [CPP-1:0][1:0]  credits;
@@ -100,26 +100,28 @@
 +  logic [CPP-1:0]       returned;
 +  logic [CPP-1:0][2:0]  word_step;
 +  logic [CPP-1:0][1:0][2:0] waiting_step;
-+  logic [CPP-1:0][11:0] slack;
-+  logic [CPP-1:0][5:0]  near;
++  logic [CPP-1:0][4:0]  slack;
++  logic [CPP-1:0]       tick;
++  logic [CPP-1:0][4:0]  near;
 +  logic [CPP-1:0]       late;
 +  logic [CPP-1:0]       moved;
 +  logic [CPP-1:0]       moved_q;
-+  logic [CPP-1:0][4:0]  weight;
++  logic [CPP-1:0]       full_need;
++  logic [CPP-1:0]       part_need;
 +  logic                 overloaded;
 +  logic                 pressed;
 +
-+  // Kept apart so that the late send only selects between them
-+  (* keep *) logic [CPP-1:0][1:0] credits_idle;
-+  (* keep *) logic [CPP-1:0][1:0] credits_sent;
-+  (* keep *) logic [CPP-1:0][3:0] due_idle;
-+  (* keep *) logic [CPP-1:0][3:0] due_sent;
-+  (* keep *) logic [CPP-1:0][11:0] slack_idle;
-+  (* keep *) logic [CPP-1:0][11:0] slack_sent;
++  // Both outcomes of a send, which the arbiter settles late
++  logic [CPP-1:0][1:0] credits_idle;
++  logic [CPP-1:0][1:0] credits_sent;
++  logic [CPP-1:0][3:0] due_idle;
++  logic [CPP-1:0][3:0] due_sent;
++  logic [CPP-1:0][4:0] slack_idle;
++  logic [CPP-1:0][4:0] slack_sent;
    gate_t [CPP-1:0][1:0] waiting_gate;
    logic [CPP-1:0][1:0]  waiting_count;
    logic [CPP-1:0]       waiting_head;
-@@ -252,6 +301,7 @@
+@@ -252,6 +303,7 @@
    logic [CPP-1:0]       push;
    logic [CPP-1:0]       ready;
    logic [CPP-1:0]       pick;
@@ -127,27 +129,45 @@
    logic                 continue_any;
    logic                 continue_go;
    logic [2:0]           pick_channel;
-@@ -263,6 +313,19 @@
+@@ -262,7 +314,37 @@
+   logic [3:1][2:0]      stage_channel;
    logic [3:1][3:0]      stage_tag;
  
++  // Both orders are strict, so one bit for each pair of channels holds
++  // either. The register matrix of the release's age order, older, keeps
++  // the arbiter's order above its diagonal and the age order below it:
++  // order[c][d] = older[c][d] and age[d][c] = older[d][c] for c < d, each
++  // with its complement across the diagonal.
    logic [CPP-1:0][CPP-1:0] older;
++  logic [CPP-1:0][CPP-1:0] order;
 +  logic [CPP-1:0][CPP-1:0] age;
 +
-+  // Slack of a gate at its start with 1 to 3 words read for it,
-+  // 8*2**s*words - 2**s - 2
-+  function automatic logic [11:0] start_slack(logic [1:0] words, logic [2:0] step);
-+    logic [11:0] period;
-+    period = 12'd8 << step;
-+    case (words)
-+      2'd1:    return period - (period >> 3) - 12'd2;
-+      2'd2:    return (period << 1) - (period >> 3) - 12'd2;
-+      default: return (period << 1) + period - (period >> 3) - 12'd2;
-+    endcase
++  always_comb begin
++    for (int c = 0; c < CPP; c++) begin
++      for (int d = 0; d < CPP; d++) begin
++        if (c < d) begin
++          order[c][d] = older[c][d];
++          age[c][d]   = !older[d][c];
++        end else if (c > d) begin
++          order[c][d] = !older[d][c];
++          age[c][d]   = older[c][d];
++        end else begin
++          order[c][d] = 1'b0;
++          age[c][d]   = 1'b0;
++        end
++      end
++    end
++  end
++
++  // Slack of a gate of step s at its start with 1 to 3 words read for it,
++  // (8*words - 1)*2**s - 2 cycles, in ticks of 2**s cycles rounded down
++  function automatic logic [4:0] start_slack(logic [1:0] words, logic [2:0] step);
++    return {words, 3'd0} - ((step == 3'd0) ? 5'd3 : 5'd2);
 +  endfunction
  
    always_comb begin
      new_gate = '{address: first_shape + 8'd1,
-@@ -283,7 +346,9 @@
+@@ -283,7 +365,9 @@
        push[c]      = first_valid && (first_channel == 3'(c)) && (remaining != 2'd2);
        push_slot[c] = (remaining == 2'd0) ? (waiting_head[c] ^ started[c])
                                           : !(waiting_head[c] ^ started[c]);
@@ -158,7 +178,7 @@
  
        // The channel takes words for its head command as soon as the gate
        // before it has all its words, so a start finds its FIFO full.
-@@ -304,7 +369,7 @@
+@@ -304,17 +388,32 @@
        end
      end
  
@@ -167,19 +187,26 @@
      for (int c = 0; c < CPP; c++) begin
        pick[c] = ready[c];
        for (int d = 0; d < CPP; d++) begin
-@@ -315,6 +380,19 @@
+-        if ((d != c) && ready[d] && (ahead[c] ? (!ahead[d] || older[d][c])
+-                                              : (!ahead[d] && older[d][c]))) begin
++        if ((d != c) && ready[d] && (ahead[c] ? (!ahead[d] || order[d][c])
++                                              : (!ahead[d] && order[d][c]))) begin
+           pick[c] = 1'b0;
+         end
        end
      end
  
-+    // slack as the order sees it, 63 or more cycles saturated
++    // slack as the order sees it, in cycles, 31 or more saturated
 +    for (int c = 0; c < CPP; c++) begin
-+      near[c] = (slack[c] > 12'd63) ? 6'd63 : slack[c][5:0];
++      logic [12:0] wide;
++      wide    = 13'(slack[c]) << word_step[c];
++      near[c] = (wide > 13'd31) ? 5'd31 : wide[4:0];
 +    end
 +
 +    // a started gate within four cycles of its need
 +    pressed = 1'b0;
 +    for (int c = 0; c < CPP; c++) begin
-+      if (ready[c] && !ahead[c] && !late[c] && !overloaded && (near[c] < 6'd4)) begin
++      if (ready[c] && !ahead[c] && !late[c] && !overloaded && (near[c] < 5'd4)) begin
 +        pressed = 1'b1;
 +      end
 +    end
@@ -187,7 +214,7 @@
      continue_any = |ready;
      pick_channel = '0;
      for (int c = 0; c < CPP; c++) begin
-@@ -322,19 +400,74 @@
+@@ -322,19 +421,79 @@
          pick_channel = 3'(c);
        end
      end
@@ -220,22 +247,27 @@
 +      end
 +    end
 +
-+    // Slack counts the cycles left before the channel's next word must be
-+    // read. The channel needs word k in the first cycle of the last point of
-+    // word k-1, and a word read reaches it five cycles later. A start sets
-+    // the count from the words already read for its gate, every word read
-+    // adds a word period, and it saturates at both ends.
++    // Slack counts the time left before the channel's next word must be
++    // read, in ticks of the gate's own word period over eight, 2**s cycles.
++    // The channel needs word k in the first cycle of the last point of word
++    // k-1, and a word read reaches it five cycles later. A start sets the
++    // count from the words already read for its gate, rounded down, a tick
++    // comes when the low s bits of the time are zero, every word read adds
++    // eight ticks, and the count saturates at both ends. It never reads more
++    // than the cycles left, and at step 0 it is exact. A head fetched ahead
++    // keeps the count of the gate before it, read at its own step.
 +    for (int c = 0; c < CPP; c++) begin
 +      logic [2:0]  step_head;
-+      logic [12:0] after_read;
++      logic [6:0]  low;
 +      step_head  = waiting_step[c][waiting_head[c]];
-+      after_read = 13'(slack[c]) + (13'd8 << word_step[c]) - 13'd1;
++      low        = 7'(time_q) & ((7'd1 << word_step[c]) - 7'd1);
++      tick[c]    = (low == 7'd0);
 +      if (started[c]) begin
 +        slack_idle[c] = start_slack(kept[c] + 2'd1, step_head);
 +        slack_sent[c] = start_slack(kept[c] + 2'(ahead[c]) + 2'd1, step_head);
 +      end else begin
-+        slack_idle[c] = (slack[c] == 12'd0) ? 12'd0 : slack[c] - 12'd1;
-+        slack_sent[c] = after_read[12] ? 12'hfff : after_read[11:0];
++        slack_idle[c] = (slack[c] == 5'd0) ? 5'd0 : slack[c] - 5'(tick[c]);
++        slack_sent[c] = (slack[c] > 5'd23) ? 5'd31 : slack[c] + 5'd8 - 5'(tick[c]);
 +      end
 +    end
    end
@@ -259,11 +291,11 @@
 +        due[c]     <= sent[c] ? due_sent[c] : due_idle[c];
 +        slack[c]   <= sent[c] ? slack_sent[c] : slack_idle[c];
 +        moved_q[c] <= moved[c];
-+        late[c]    <= !started[c] && (late[c] || (ready[c] && !ahead[c] && (slack[c] == 12'd0) && !sent[c]));
++        late[c]    <= !started[c] && (late[c] || (ready[c] && !ahead[c] && (slack[c] == 5'd0) && tick[c] && !sent[c]));
          waiting_count[c] <= waiting_count[c] + 2'(push[c]) - 2'(started[c]);
          waiting_head[c]  <= waiting_head[c] ^ started[c];
          for (int i = 0; i < 2; i++) begin
-@@ -351,7 +484,7 @@
+@@ -351,7 +510,7 @@
          end
          if (reload[c] || load_ahead[c]) begin
            words_left[c] <= waiting_gate[c][waiting_head[c]].left;
@@ -272,7 +304,7 @@
            words_left[c] <= words_left[c] - 6'd1;
          end
        end
-@@ -363,11 +496,13 @@
+@@ -363,17 +522,24 @@
        if (reload[c] || load_ahead[c]) begin
          word_address[c] <= waiting_gate[c][waiting_head[c]].address;
          word_tag[c]     <= waiting_gate[c][waiting_head[c]].tag;
@@ -286,78 +318,77 @@
        end
      end
    end
-@@ -378,24 +513,66 @@
+ 
+   // A channel whose gate starts becomes the youngest. Channels that start in
+-  // one cycle are ordered by index.
++  // one cycle are ordered by index. The arbiter's order is the need order
++  // from the slack of the cycle before, in steps of two cycles, with the
++  // age on a tie. A gate whose word came late has lost it, and the channel
++  // ends it with UNDERRUN, so it goes last and its reads take no slot from
++  // gates that can still be served. Its enable is that of the release's
++  // age order, whose registers these are.
+   always_ff @(posedge clk) begin
      if (reset) begin
        for (int c = 0; c < CPP; c++) begin
-         for (int d = 0; d < CPP; d++) begin
--          older[c][d] <= (c < d);
-+          age[c][d] <= (c < d);
-         end
+@@ -383,16 +549,54 @@
        end
      end else begin
        for (int c = 0; c < CPP; c++) begin
-         for (int d = 0; d < CPP; d++) begin
+-        for (int d = 0; d < CPP; d++) begin
++        for (int d = 0; d < c; d++) begin
            if (started[c] && started[d]) begin
 -            older[c][d] <= (c < d);
-+            age[c][d] <= (c < d);
++            older[c][d] <= 1'b0;
            end else if (started[c]) begin
--            older[c][d] <= 1'b0;
-+            age[c][d] <= 1'b0;
+             older[c][d] <= 1'b0;
            end else if (started[d]) begin
 -            older[c][d] <= (c != d);
-+            age[c][d] <= (c != d);
++            older[c][d] <= 1'b1;
            end
          end
        end
++      if (!scan_en) begin
++        for (int c = 0; c < CPP; c++) begin
++          for (int d = c + 1; d < CPP; d++) begin
++            older[c][d] <= overloaded ? age[c][d]
++                         : (late[c] != late[d]) ? late[d]
++                         : (near[c][4:1] < near[d][4:1])
++                           || ((near[c][4:1] == near[d][4:1]) && age[c][d]);
++          end
++        end
++      end
++    end
++  end
++
++  // Need of the gates with words still to read, registered a cycle before.
++  // A gate of step s needs 2**-s words every 8 cycles. With seven channels
++  // the need is above the rule's 6 words exactly when six or seven gates of
++  // step 0 count and the seventh counts at a step of 4 or less. Over the
++  // rule the age order stands, so that the youngest gate loses its words
++  // first.
++  if (CPP != 7) begin : g_need_check
++    $error("the overload test is written for seven channels");
++  end
++
++  always_ff @(posedge clk) begin
++    if (reset) begin
++      full_need  <= '0;
++      part_need  <= '0;
++      overloaded <= 1'b0;
++    end else begin
++      logic [2:0] short;
++      short = '0;
++      for (int c = 0; c < CPP; c++) begin
++        full_need[c] <= !ahead[c] && (words_left[c] != 6'd0) && (word_step[c] == 3'd0);
++        part_need[c] <= !ahead[c] && (words_left[c] != 6'd0) && (word_step[c] != 3'd0)
++                     && (word_step[c] <= 3'd4);
++        short        = short + 3'(!full_need[c]);
++      end
++      overloaded <= ((full_need | part_need) == '1) && (short <= 3'd1);
      end
    end
  
-+  // The arbiter's order: the need order from the slack of the cycle before,
-+  // the age on a tie. A gate whose word came late has lost it, and the
-+  // channel ends it with UNDERRUN, so it goes last and its reads take no
-+  // slot from gates that can still be served. A head fetched ahead goes by the slack that its
-+  // channel has left, which runs down to zero. The enable keeps the register
-+  // form of the release's age registers, which these replace in place.
-+  always_ff @(posedge clk) begin
-+    if (reset) begin
-+      for (int c = 0; c < CPP; c++) begin
-+        for (int d = 0; d < CPP; d++) begin
-+          older[c][d] <= (c < d);
-+        end
-+      end
-+    end else if (!scan_en) begin
-+      for (int c = 0; c < CPP; c++) begin
-+        for (int d = 0; d < CPP; d++) begin
-+          older[c][d] <= overloaded ? age[c][d]
-+                       : (late[c] != late[d]) ? late[d]
-+                       : (near[c] < near[d]) || ((near[c] == near[d]) && age[c][d]);
-+        end
-+      end
-+    end
-+  end
-+
-+  // Need of the gates with words still to read, in 16ths of a word every 8
-+  // cycles, from weights registered a cycle before. Over the bandwidth rule
-+  // the age order stands, so that the youngest gate loses its words first.
-+  always_ff @(posedge clk) begin
-+    if (reset) begin
-+      weight     <= '0;
-+      overloaded <= 1'b0;
-+    end else begin
-+      logic [7:0] load;
-+      load = '0;
-+      for (int c = 0; c < CPP; c++) begin
-+        weight[c] <= (!ahead[c] && (words_left[c] != 6'd0)) ? 5'd16 >> word_step[c] : 5'd0;
-+        load       = load + 8'(weight[c]);
-+      end
-+      overloaded <= (load > 8'(6 * 16));
-+    end
-+  end
-+
-   // ==========================================================================
-   // RAM access
-   // ==========================================================================
-@@ -405,8 +582,12 @@
+@@ -405,8 +609,12 @@
    always_comb begin
      host_go     = host_pending
                 && (host_slot || (!host_head.read && !first_pending && !continue_any));

@@ -21,7 +21,11 @@ CUT_ECO_LEFS       := $(CELL_LEFS) $(SRAM_LEFS) $(filter %.lef,$(CUT_ECO_PART_VI
 CUT_ECO_LIB        := $(ECO_LIB)
 CUT_ECO_FREE       := 1
 CUT_ECO_SPREAD     := 0.9
-CUT_ECO_TAP        := BUFx2_ASAP7_75t_SL
+# No tap buffers: every release cell in the fan-in of the top's registers
+# is placed and repaired with the change, so the release nets that the
+# copies reuse need no buffer of their own at the driver. With them the
+# band held 139 um2 more of cells, 1,881 buffers, and missed its target.
+CUT_ECO_TAP        :=
 CUT_ECO_HOLD_NETS  := 1
 # Repair may rebuild the copied cones, whose form synthesis chose without the
 # late arrivals of the release nets that they read, and it still leaves the
@@ -32,7 +36,7 @@ CUT_ECO_REPAIR     := -skip_last_gasp
 # are clock sinks and scan cells, their ties and the general clusters stay.
 CUT_ECO_DROP       := spare_f*
 # The change orders the arbiter of every fetch anew, and its copies come to
-# some 15,000 gates. Held in the places of 1.2, the fetch's registers left
+# some 9,000 gates. Held in the places of 1.2, the fetch's registers left
 # the copies' wires at seven to ten times the shortest (runs/cut_eco.rst,
 # section 12.5), so all logic in the fan-in of the top's registers and the
 # fetch's own flops on plain clock leaves are placed with the change, while
