@@ -226,3 +226,4 @@ include mk/cut_bench.mk
 include mk/spare_edits.mk
 include mk/spare_report.mk
 include mk/fetch_cycle.mk
+include mk/fetch_area.mk
