@@ -426,7 +426,7 @@ next word is needed soonest first, as the fetch counts it: to two cycles,
 over the next 30 cycles, and at step ``s`` rounded down to ``2**s`` cycles
 (Design Specification, section 6). A started gate within four cycles of its
 need also goes ahead of a first word that is not within four cycles of its
-own. While the started gates with words
+own, and the first word of a start-now command never is. While the started gates with words
 still to read need more than the rule's 6 words in 8 cycles, release 1.3
 serves them oldest first as well.
 
@@ -456,6 +456,12 @@ schedule over the rule loses words, first those of the youngest gate, which
 ends early with UNDERRUN. With no host traffic the fetch also takes the host
 cycle.
 
+The rule assumes that every record reaches the dispatch 40 cycles or more
+ahead of its start. A record that comes later has less of the look-ahead,
+and in every release a burst of such records beside step-0 gates near their
+need can cost those gates a word within the rule (Design Review, section
+6.3, finding L4).
+
 A start may cut a playing gate at any step. The cutting gate counts beside
 the gate it cuts, whose last sample is the one before the cut. At its start,
 three cycles ahead of the channel's, the envelope fetch takes back the
@@ -464,7 +470,8 @@ the channel's FIFO, on its way, or returned but not yet counted), because the
 channel discards or drops each of them (section 10), and it skips as many
 credit returns. Words of the new gate that were fetched ahead keep their
 credits. The first continuation word of the new gate can therefore be read
-from the cycle after the fetch's start on, whatever words of the cut gate
+from the second cycle after the fetch's start on (in the first, the fetch
+ranks the gate in its order), whatever words of the cut gate
 are still in the channel's FIFO or on their way. Such a gate has no word
 fetched ahead and needs its first continuation word ``7*2**s + 1`` cycles
 after its start, and the need order serves it ahead of the gates that have

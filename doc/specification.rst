@@ -381,9 +381,10 @@ copy of the time to come round again, and late records keep their order.
 
 Each channel's continuation FIFO holds two words, and the envelope fetch
 keeps two credits for it. A word read at fetch cycle ``t`` reaches the
-channel at ``t+5``, and the credit of a word that the channel uses, discards
-or drops in cycle ``u`` is counted at the fetch in ``u+2`` (Interface
-Specification, section 10). The fetch's copy of the pending queue starts a
+channel at ``t+5`` and is stored in its FIFO at the end of that cycle, so it
+meets a need from ``t+6`` on. The credit of a word that the channel uses,
+discards or drops in cycle ``u`` is counted at the fetch in ``u+2``
+(Interface Specification, section 10). The fetch's copy of the pending queue starts a
 gate three cycles before the channel does. From release 1.1 the head
 command's words are read as soon as the gate before it has all its words
 (``ahead``), and started gates are served before those fetched ahead, oldest
@@ -426,16 +427,18 @@ rule a step-0 cut underran (Design Review, section 6.1). From release 1.3
 the arbiter serves the started gates in the order of their need. A 5-bit
 count ``slack`` for each channel holds the time left before the channel's
 next word must be read, in ticks of ``2**s`` cycles, an eighth of the word
-period of the gate's step ``s``. A start sets it from the step and the words
-read for the gate ahead (``kept``) to ``8*(1+kept) - 3`` ticks at step 0 and
-``8*(1+kept) - 2`` above, the exact need of ``(8*(1+kept) - 1)*2**s - 2``
-cycles rounded down to whole ticks. A tick comes in each cycle in which the
-low ``s`` bits of the fetch's copy of the time (``time_q``) are zero, and
-takes one off; each word read adds eight, and the count saturates at 0 and
-31. At step 0 the count equals the cycles left; above, it reads up to
-``2**(s+1) - 3`` cycles short of them, never more (a timebase load that moves
-the time's low bits, which sets SYSREF_ERROR, can shift one tick by up to
-``2**s - 1`` cycles). The count stays within 5 bits at every step, since a
+period of the gate's step ``s``. The channel needs word ``k`` in the first
+cycle of the last point of word ``k-1``, so a start leaves
+``(8*(1+kept) - 1)*2**s - 3`` cycles, where ``kept`` is the count of words
+read for the gate ahead. The count starts at ``8*(1+kept) - 4`` ticks at step
+0 and at ``8*(1+kept) - 3`` above, where it is rounded down and a tick less,
+since the first tick can come up to ``2**s - 1`` cycles after the start. A
+tick comes in each cycle in which the low ``s`` bits of the fetch's copy of
+the time (``time_q``) are zero, and takes one off; each word read adds
+eight, and the count saturates at 0 and 31. At step 0 the count equals the
+cycles left; above, it reads up to ``3*2**s - 4`` cycles short of them, never
+more. A timebase load that moves the time's low bits, which sets
+SYSREF_ERROR, can shift one tick by up to ``2**s - 1`` cycles. The count stays within 5 bits at every step, since a
 gate holds at most three words' worth of ticks. The order sees it in cycles,
 the count shifted left by ``s`` and saturated at 31 (``near``), in steps of
 two cycles (``near[4:1]``), since a gate with more in hand needs no place in
@@ -456,25 +459,31 @@ order is still that of before.
 
 A started gate within four cycles of its need (``near`` below 4) goes ahead
 of a first word, unless that word is within four cycles of its own need,
-three cycles before its gate's start at the fetch, or belongs to a
-start-now command. The first-word queue keeps the start time and the
-start-now mark of each entry for that.
+three cycles before its gate's start at the fetch. The first-word queue
+keeps the start time of each entry for that, and its start-now mark. A
+start-now gate starts when its first word comes, so that word is never
+urgent. It waits for the gates near their need, which would lose a word,
+and only the late gate's start moves.
 
 A gate that could be read with its count at 0 in a cycle with a tick and is
 not has lost its word, and the channel ends it with UNDERRUN. It is marked
 ``late`` until its channel's next start and goes last, so that its reads
 take no slot from gates that can still be served. At step 0 the mark comes
 exactly when the word is lost; above, the rounded count can set it up to
-``2**(s+1) - 3`` cycles early, while the word may still come in time. The fetch
-also registers, for each channel, whether its gate with words still to read
-has step 0 (``full_need``) or a step of 1 to 4 (``part_need``). A gate of
-step ``s`` needs ``2**-s`` words in 8 cycles, so with seven channels the
-need is above 6 words exactly when six or seven gates of step 0 count and
-the seventh counts at a step of 4 or less (``overloaded``). Then, which only
-a schedule over the bandwidth rule reaches, the age order stands and no gate
-goes ahead of first words, so that the youngest gate loses its words first,
-as in releases 1.0 to 1.2. The need order alone spread such a loss over
-most gates of the partition.
+``3*2**s - 4`` cycles early, while the word may still come in time. The
+fetch also registers, for each channel, whether its gate with words still
+to read has step 0 (``full_need``) or a step of 1 to 4 (``part_need``). It
+weighs the need of a gate of step ``s`` as ``16 >> s`` sixteenths of a word
+in 8 cycles, as release 1.1 did, so a gate of step 5 or more weighs nothing.
+With seven channels the weighed need is above 6 words exactly when six or
+seven gates of step 0 count and the seventh counts at a step of 4 or less
+(``overloaded``). Then, which only a schedule over the bandwidth rule
+reaches, the age order stands and no gate goes ahead of first words, so
+that the youngest gate loses its words first, as in releases 1.0 to 1.2.
+Six step-0 gates and a seventh at step 5 to 7 are over the rule by
+``2**-s`` without ``overloaded``; such a gate needs a word every 256 cycles
+or more. The need order alone spread a loss over the rule over most gates
+of the partition.
 
 An earlier form of the order counted ``slack`` in cycles in 12 bits and
 compared it at every cycle up to 63 (``rehearsal/cut_need_slack.patch``).

@@ -52,7 +52,7 @@
    output logic                         first_served,
  
    input  logic                         host_write,
-@@ -104,9 +105,35 @@
+@@ -104,9 +105,37 @@
    logic                     first_pending;
    logic                     first_go;
    first_t                   first_head;
@@ -65,8 +65,10 @@
 +  assign first_head      = (first_read < 3'(FIRST_DEPTH)) ? first_entry[first_read] : '0;
 +
 +  // A first word is needed three cycles before its gate's start at the
-+  // fetch, or at once for a start-now command. Each entry works out a cycle
-+  // ahead whether it is within four cycles of that.
++  // fetch, and each entry works out a cycle ahead whether it is within four
++  // cycles of that. A start-now gate starts when its first word comes, so
++  // that word is never urgent and waits for gates near their need, which
++  // would lose a word.
 +  assign first_urgent = (first_read < 3'(FIRST_DEPTH)) && first_urgent_entry[first_read];
  
 -  assign first_pending = (first_count != 3'd0);
@@ -84,13 +86,13 @@
 +        left = first_time_entry[i] - time_low;
 +        now  = first_now_entry[i];
 +      end
-+      first_urgent_entry[i] <= now || left[7] || (left < 8'd7);
++      first_urgent_entry[i] <= !now && (left[7] || (left < 8'd7));
 +    end
 +  end
  
    always_ff @(posedge clk) begin
      if (reset) begin
-@@ -238,6 +265,30 @@
+@@ -238,6 +267,30 @@
    logic [CPP-1:0][5:0]  words_left;
    logic [CPP-1:0][3:0]  word_tag;
    logic [CPP-1:0][1:0]  credits;
@@ -121,7 +123,7 @@
    gate_t [CPP-1:0][1:0] waiting_gate;
    logic [CPP-1:0][1:0]  waiting_count;
    logic [CPP-1:0]       waiting_head;
-@@ -252,6 +303,7 @@
+@@ -252,6 +305,7 @@
    logic [CPP-1:0]       push;
    logic [CPP-1:0]       ready;
    logic [CPP-1:0]       pick;
@@ -129,7 +131,7 @@
    logic                 continue_any;
    logic                 continue_go;
    logic [2:0]           pick_channel;
-@@ -262,7 +314,37 @@
+@@ -262,7 +316,39 @@
    logic [3:1][2:0]      stage_channel;
    logic [3:1][3:0]      stage_tag;
  
@@ -160,14 +162,16 @@
 +  end
 +
 +  // Slack of a gate of step s at its start with 1 to 3 words read for it,
-+  // (8*words - 1)*2**s - 2 cycles, in ticks of 2**s cycles rounded down
++  // (8*words - 1)*2**s - 3 cycles, in ticks of 2**s cycles. Above step 0 it
++  // is rounded down and a tick less, since the first tick can come up to
++  // 2**s - 1 cycles late.
 +  function automatic logic [4:0] start_slack(logic [1:0] words, logic [2:0] step);
-+    return {words, 3'd0} - ((step == 3'd0) ? 5'd3 : 5'd2);
++    return {words, 3'd0} - ((step == 3'd0) ? 5'd4 : 5'd3);
 +  endfunction
  
    always_comb begin
      new_gate = '{address: first_shape + 8'd1,
-@@ -283,7 +365,9 @@
+@@ -283,7 +369,9 @@
        push[c]      = first_valid && (first_channel == 3'(c)) && (remaining != 2'd2);
        push_slot[c] = (remaining == 2'd0) ? (waiting_head[c] ^ started[c])
                                           : !(waiting_head[c] ^ started[c]);
@@ -178,7 +182,7 @@
  
        // The channel takes words for its head command as soon as the gate
        // before it has all its words, so a start finds its FIFO full.
-@@ -304,17 +388,32 @@
+@@ -304,17 +392,32 @@
        end
      end
  
@@ -214,7 +218,7 @@
      continue_any = |ready;
      pick_channel = '0;
      for (int c = 0; c < CPP; c++) begin
-@@ -322,19 +421,79 @@
+@@ -322,19 +425,79 @@
          pick_channel = 3'(c);
        end
      end
@@ -295,7 +299,7 @@
          waiting_count[c] <= waiting_count[c] + 2'(push[c]) - 2'(started[c]);
          waiting_head[c]  <= waiting_head[c] ^ started[c];
          for (int i = 0; i < 2; i++) begin
-@@ -351,7 +510,7 @@
+@@ -351,7 +514,7 @@
          end
          if (reload[c] || load_ahead[c]) begin
            words_left[c] <= waiting_gate[c][waiting_head[c]].left;
@@ -304,7 +308,7 @@
            words_left[c] <= words_left[c] - 6'd1;
          end
        end
-@@ -363,17 +522,24 @@
+@@ -363,17 +526,24 @@
        if (reload[c] || load_ahead[c]) begin
          word_address[c] <= waiting_gate[c][waiting_head[c]].address;
          word_tag[c]     <= waiting_gate[c][waiting_head[c]].tag;
@@ -330,7 +334,7 @@
    always_ff @(posedge clk) begin
      if (reset) begin
        for (int c = 0; c < CPP; c++) begin
-@@ -383,16 +549,54 @@
+@@ -383,16 +553,54 @@
        end
      end else begin
        for (int c = 0; c < CPP; c++) begin
@@ -388,7 +392,7 @@
      end
    end
  
-@@ -405,8 +609,12 @@
+@@ -405,8 +613,12 @@
    always_comb begin
      host_go     = host_pending
                 && (host_slot || (!host_head.read && !first_pending && !continue_any));

@@ -46,6 +46,9 @@ CUT_ECO_DROP       := spare_f*
 # nearest flop that stayed. A leaf left with more sinks than the 48 of the
 # release's largest is split by copies of its buffer.
 CUT_ECO_FREE_FANIN := *
+# Design repair once more after the setup and hold repairs of the edit,
+# since setup repair left a 89-load net of its own at 0.69 ns of slew.
+CUT_ECO_REDESIGN   := 1
 CUT_ECO_FREE_FLOPS := u_fetch*
 CUT_ECO_LEAF_SINKS := 48
 CUT_ECO_LEAF_REACH := 20
@@ -55,7 +58,7 @@ CUT_ECO_RUN        := DESIGN=bseq_top SDC_FILE=$(bseq_top_SDC) SHIFT_SDC_FILE=$(
                       ECO_HOLD_NETS=$(CUT_ECO_HOLD_NETS) ECO_REPAIR_ARGS="$(CUT_ECO_REPAIR)" \
                       ECO_DROP_SPARES="$(CUT_ECO_DROP)" ECO_FREE_FANIN="$(CUT_ECO_FREE_FANIN)" \
                       ECO_FREE_FLOPS="$(CUT_ECO_FREE_FLOPS)" ECO_LEAF_SINKS=$(CUT_ECO_LEAF_SINKS) \
-                      ECO_LEAF_REACH=$(CUT_ECO_LEAF_REACH)
+                      ECO_LEAF_REACH=$(CUT_ECO_LEAF_REACH) ECO_REDESIGN=$(CUT_ECO_REDESIGN)
 
 .PHONY: cut-eco-src cut-eco-design cut-eco-design-check cut-eco-synth cut-eco
 .PHONY: cut-eco-edit cut-eco-route cut-eco-repair cut-eco-final cut-eco-gds cut-eco-views cut-eco-picture
@@ -156,7 +159,8 @@ $(CUT_ECO_TOP)/keys/$(1).key: $(2) FORCE
 	    $(CUT_ECO_LIB) flow/lib/eco_$(1).tcl $(PNR_SETTINGS) $(CUT_ECO_PART_VIEWS) \
 	    --settings "layout=$(PNR_VERSION)" "threads=$(THREADS)" "free_at_edit=$(CUT_ECO_FREE)" "spread=$(CUT_ECO_SPREAD)" \
 	    "tap=$(CUT_ECO_TAP)" "hold_nets=$(CUT_ECO_HOLD_NETS)" "repair=$(CUT_ECO_REPAIR)" "drop=$(CUT_ECO_DROP)" \
-	    "free_fanin=$(CUT_ECO_FREE_FANIN)" "free_flops=$(CUT_ECO_FREE_FLOPS)" "leaf_sinks=$(CUT_ECO_LEAF_SINKS)" "leaf_reach=$(CUT_ECO_LEAF_REACH)"
+	    "free_fanin=$(CUT_ECO_FREE_FANIN)" "free_flops=$(CUT_ECO_FREE_FLOPS)" "leaf_sinks=$(CUT_ECO_LEAF_SINKS)" "leaf_reach=$(CUT_ECO_LEAF_REACH)" \
+	    "redesign=$(CUT_ECO_REDESIGN)"
 
 $(CUT_ECO_TOP)/$(1)/bseq_top.odb: $(CUT_ECO_TOP)/keys/$(1).key
 	@mkdir -p $$(@D)

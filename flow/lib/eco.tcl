@@ -503,14 +503,21 @@ proc hold_release_nets {} {
 }
 
 # A net that feeds a cell placed with the change may grow long, so it is
-# left to the repairs.
+# left to the repairs. Without tap buffers, a release net that the copies
+# reuse takes their pins, up to 89 of them, so it is left to the repairs as
+# well.
 proc loads_free_cell {net} {
-    global eco_free_cells
+    global eco_free_cells release_cells
     if {[dict size $eco_free_cells] == 0} {
         return 0
     }
+    set untapped [expr {![info exists ::env(ECO_TAP_BUFFER)] || $::env(ECO_TAP_BUFFER) eq ""}]
     foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal] && [dict exists $eco_free_cells [[$iterm getInst] getName]]} {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set name [[$iterm getInst] getName]
+        if {[dict exists $eco_free_cells $name] || ($untapped && ![dict exists $release_cells $name])} {
             return 1
         }
     }

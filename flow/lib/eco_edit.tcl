@@ -105,6 +105,13 @@ if {[info exists ::env(ECO_FREE_AT_EDIT)] && $::env(ECO_FREE_AT_EDIT)} {
 repair_timing -hold -hold_margin $hold_margin
 repair_shift_hold $hold_margin -global_routing
 repair_timing -setup -setup_margin $setup_margin {*}$eco_repair_args
+
+# Setup repair can drive a wide fan-out from a small inverter of its own,
+# over the slew limit, and no later stage repairs slew. ECO_REDESIGN runs
+# the design repair once more on what the repairs added.
+if {[info exists ::env(ECO_REDESIGN)] && $::env(ECO_REDESIGN)} {
+    repair_design
+}
 legalize_changed_cells
 global_route -end_incremental -congestion_report_file $dir/congestion.rpt
 free_release_cells
