@@ -30,15 +30,20 @@ CUT_BENCH_LEAD   := limits_short_lead limits_slow_order
 # at the rule must not count as over it. The next gate's first words over
 # the rule are only required of the patched RTL, because 1.2 also loses a
 # word of the second youngest gate in two of those schedules.
-CUT_BENCH_RULE   := limits_over_rule limits_youngest_lost limits_mixed_at_rule
+CUT_BENCH_RULE   := limits_over_rule limits_youngest_lost limits_mixed_at_rule limits_step1_lost
 CUT_BENCH_SWITCH := limits_next_over_rule
+
+# Six step-0 gates beside a step-5 gate are over the rule by 1/32 word,
+# which the fetch's overload test leaves out. The need order plays them in
+# full, and the age order of 1.2 loses a word of the youngest gate.
+CUT_BENCH_SLOW   := limits_step5_beside_rule
 
 # listed misses of the patched RTL
 CUT_BENCH_MISSES :=
 
-# The review, switch, short-lead and slow cases take the run to about 185 us,
+# The review, switch, short-lead and slow cases take the run to about 198 us,
 # past the bench's default watchdog of 150 us.
-CUT_BENCH_RUN    := +test=limits +open +review +switch +watchdog_us=200 +period_ns=0.6779
+CUT_BENCH_RUN    := +test=limits +open +review +switch +watchdog_us=220 +period_ns=0.6779
 
 .PHONY: cut-bench
 
@@ -72,11 +77,11 @@ cut-bench: $(CUT_BENCH_DIR)/old.log $(CUT_BENCH_DIR)/patched.log
 	    grep -qE "^SUMMARY $$name +FAIL" $(CUT_BENCH_DIR)/old.log \
 	        || { echo "cut-bench: $$name does not fail on the 1.2 RTL"; status=1; }; \
 	done; \
-	for name in $(CUT_BENCH_STEP); do \
+	for name in $(CUT_BENCH_STEP) $(CUT_BENCH_SLOW); do \
 	    grep -qE "^SUMMARY $$name +FAIL" $(CUT_BENCH_DIR)/old.log \
 	        || { echo "cut-bench: $$name does not fail on the 1.2 RTL"; status=1; }; \
 	done; \
-	for name in $(CUT_BENCH_REVIEW) $(CUT_BENCH_STEP); do \
+	for name in $(CUT_BENCH_REVIEW) $(CUT_BENCH_STEP) $(CUT_BENCH_SLOW); do \
 	    grep -q "ERROR \[$$name\] .*ERROR shows .*UNDERRUN" $(CUT_BENCH_DIR)/old.log \
 	        || { echo "cut-bench: $$name shows no UNDERRUN on the 1.2 RTL"; status=1; }; \
 	    grep -qE "^SUMMARY $$name +PASS" $(CUT_BENCH_DIR)/patched.log \
@@ -98,7 +103,7 @@ cut-bench: $(CUT_BENCH_DIR)/old.log $(CUT_BENCH_DIR)/patched.log
 	        || { echo "cut-bench: $$name fails on the patched RTL"; status=1; }; \
 	done; \
 	for name in $(CUT_BENCH_NEW) $(CUT_BENCH_REVIEW) $(CUT_BENCH_RULE) $(CUT_BENCH_SWITCH) \
-	            $(CUT_BENCH_STEP) $(CUT_BENCH_LEAD); do \
+	            $(CUT_BENCH_SLOW) $(CUT_BENCH_STEP) $(CUT_BENCH_LEAD); do \
 	    grep -qE "^SUMMARY $$name " $(CUT_BENCH_DIR)/patched.log \
 	        || { echo "cut-bench: $$name did not run on the patched RTL"; status=1; }; \
 	done; \

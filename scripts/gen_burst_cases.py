@@ -3,11 +3,12 @@
 # gen_burst_cases.py -- writes the envelope bandwidth case files
 # ============================================================================
 """Write schedules.txt, boundary.txt, youngest.txt, lost.txt, switch.txt,
-lead.txt and slow.txt in tests/cases/bursts, or with --check exit 1 when a committed file differs from
+lead.txt, slow.txt and steps.txt in tests/cases/bursts, or with --check exit 1 when a committed file differs from
 what this script writes."""
 
 import argparse
 import sys
+from fractions import Fraction
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
@@ -180,6 +181,37 @@ def slow_order():
     return text
 
 
+def overload_steps():
+    # Six step-0 gates beside an older step-5 gate of 4 words, which still
+    # has words to read while they play. Its need of 1/32 word in 8 cycles
+    # lifts the partition over the rule, but the fetch counts only steps 0
+    # to 4 in its overload test, and the need order plays every gate in
+    # full, where the age order of releases 1.0 to 1.2 loses a word of the
+    # youngest gate. Then six step-0 gates and a step-1 gate 3, 7 or 11
+    # cycles younger, over the rule, which the age order of the overload
+    # switch loses alone and marks late at its own step.
+    words = 48
+    text = HEADER
+    for part in range(PARTS):
+        gates = [Gate(part, 6, 0, 5, 4)] + [Gate(part, channel, 10, 0, words) for channel in range(6)]
+        excess = sum(gate.weight for gate in gates) - 6
+        if excess <= 0 or excess >= Fraction(1, 16):
+            raise SystemExit(f"p{part}_step5 is not over the rule by less than 1/16 word")
+        for gate in gates:
+            text += line(f"p{part}_step5", gate, -60, 8 * words + 10, "play")
+    for part in range(PARTS):
+        for offset in (3, 7, 11):
+            name = f"p{part}_step1_o{offset}"
+            gates = [Gate(part, channel, 0, 0, words) for channel in range(6)]
+            gates += [Gate(part, 6, offset, 1, words // 2)]
+            lost = predict_underrun(gates)
+            if lost != [gates[-1]]:
+                raise SystemExit(f"{name}: the model does not lose the step-1 gate alone")
+            for gate in gates:
+                text += line(name, gate, -60, 8 * words, "underrun" if gate in lost else "play")
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--check", action="store_true")
@@ -188,7 +220,7 @@ def main():
     for name, text in (("schedules.txt", start_bursts()), ("boundary.txt", boundary()),
                        ("youngest.txt", youngest_last()), ("lost.txt", youngest_lost()),
                        ("switch.txt", overload_switch()), ("lead.txt", short_lead()),
-                       ("slow.txt", slow_order())):
+                       ("slow.txt", slow_order()), ("steps.txt", overload_steps())):
         path = FOLDER / name
         if args.check:
             if not path.exists() or path.read_text() != text:
