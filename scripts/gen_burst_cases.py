@@ -3,8 +3,8 @@
 # gen_burst_cases.py -- writes the envelope bandwidth case files
 # ============================================================================
 """Write schedules.txt, boundary.txt, youngest.txt, lost.txt, switch.txt,
-lead.txt, slow.txt and steps.txt in tests/cases/bursts, or with --check exit 1 when a committed file differs from
-what this script writes."""
+lead.txt, slow.txt and steps.txt in tests/cases/bursts, or with --check exit
+1 when a committed file differs from what this script writes."""
 
 import argparse
 import sys
@@ -13,7 +13,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 
-from model.bandwidth import Gate, meets_rule, predict_underrun  # noqa: E402
+from model.bandwidth import SLOTS_PER_WINDOW, Gate, meets_rule, predict_underrun  # noqa: E402
 from model.constants import PARTS  # noqa: E402
 
 FOLDER = Path("tests/cases/bursts")
@@ -194,7 +194,7 @@ def overload_steps():
     text = HEADER
     for part in range(PARTS):
         gates = [Gate(part, 6, 0, 5, 4)] + [Gate(part, channel, 10, 0, words) for channel in range(6)]
-        excess = sum(gate.weight for gate in gates) - 6
+        excess = sum(gate.weight for gate in gates) - SLOTS_PER_WINDOW
         if excess <= 0 or excess >= Fraction(1, 16):
             raise SystemExit(f"p{part}_step5 is not over the rule by less than 1/16 word")
         for gate in gates:
