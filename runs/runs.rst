@@ -307,6 +307,15 @@ Run  Level  Change                                              Result          
             with --record, on run 107
 110  top    1.1 ECO rebuilt with the scripts of 7a01852         Final DEF and netlist byte for byte   cut_eco.rst
 111  both   make signoff-rehearsal at 9a542dd                   SIGNOFF PASS on both rehearsals       release_1_2.rst
+114  top    make cut-bench, cut-bench-checks, need order        PASS, two new cases, four listed      cut_bench.rst
+            counted in ticks (5-bit slack, order in 2-cycle     misses of the unreset word_step in
+            steps, need bits)                                   four-state runs, count one cycle
+                                                                over the need at steps 1 and 2
+115  top    Sign-off bench, coverage, mutants, need order       PASS, lines 100%, branches 99.76%,    cut_bench.rst
+            counted in ticks                                    mutants 29 of 30, control 18 of 20,
+                                                                survivors 1, 91, 100
+116  top    Hand mutants of the tick count, views, order        12 of 12 caught, 2 only after the     cut_bench.rst
+            register, late mark and need bits                   cases of steps.txt were added
 ===  =====  ==================================================  ====================================  =======================
 
 2 Pictures
