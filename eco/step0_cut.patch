@@ -218,7 +218,7 @@
      continue_any = |ready;
      pick_channel = '0;
      for (int c = 0; c < CPP; c++) begin
-@@ -322,19 +425,79 @@
+@@ -322,19 +425,80 @@
          pick_channel = 3'(c);
        end
      end
@@ -288,6 +288,7 @@
        waiting_head  <= '0;
        waiting_ready <= '0;
        ahead         <= '0;
++      word_step     <= '0;
      end else begin
        for (int c = 0; c < CPP; c++) begin
 -        credits[c] <= credits[c] - 2'(continue_go && pick[c]) + 2'(credit_q[c]);
@@ -299,22 +300,17 @@
          waiting_count[c] <= waiting_count[c] + 2'(push[c]) - 2'(started[c]);
          waiting_head[c]  <= waiting_head[c] ^ started[c];
          for (int i = 0; i < 2; i++) begin
-@@ -351,7 +514,7 @@
+@@ -351,7 +515,8 @@
          end
          if (reload[c] || load_ahead[c]) begin
            words_left[c] <= waiting_gate[c][waiting_head[c]].left;
 -        end else if (continue_go && pick[c]) begin
++          word_step[c]  <= waiting_step[c][waiting_head[c]];
 +        end else if (sent[c]) begin
            words_left[c] <= words_left[c] - 6'd1;
          end
        end
-@@ -363,17 +526,24 @@
-       if (reload[c] || load_ahead[c]) begin
-         word_address[c] <= waiting_gate[c][waiting_head[c]].address;
-         word_tag[c]     <= waiting_gate[c][waiting_head[c]].tag;
-+        word_step[c]    <= waiting_step[c][waiting_head[c]];
-       end else if (continue_go && pick[c]) begin
-         word_address[c] <= word_address[c] + 8'd1;
+@@ -368,12 +533,18 @@
        end
        if (push[c]) begin
          waiting_gate[c][push_slot[c]] <= new_gate;
@@ -334,7 +330,7 @@
    always_ff @(posedge clk) begin
      if (reset) begin
        for (int c = 0; c < CPP; c++) begin
-@@ -383,16 +553,54 @@
+@@ -383,16 +554,54 @@
        end
      end else begin
        for (int c = 0; c < CPP; c++) begin
@@ -392,7 +388,7 @@
      end
    end
  
-@@ -405,8 +613,12 @@
+@@ -405,8 +614,12 @@
    always_comb begin
      host_go     = host_pending
                 && (host_slot || (!host_head.read && !first_pending && !continue_any));
