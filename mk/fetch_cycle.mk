@@ -16,11 +16,13 @@ FETCH_CYCLE_OVER     := 200
 FETCH_CYCLE_JOBS     ?= $(THREADS)
 
 # A form is a copy of rtl/ with the RTL patch of 1.1 and the form's own
-FETCH_CYCLE_FORMS          := release held need
+FETCH_CYCLE_FORMS          := release slack held need
 FETCH_CYCLE_PATCH_release  := eco/step0_cut.patch
+FETCH_CYCLE_PATCH_slack    := rehearsal/cut_need_slack.patch
 FETCH_CYCLE_PATCH_held     := rehearsal/cut_eco_held.patch
 FETCH_CYCLE_PATCH_need     := rehearsal/cut_need_order.patch
 FETCH_CYCLE_DEFINE_release := FORM_RELEASE
+FETCH_CYCLE_DEFINE_slack   := FORM_SLACK
 FETCH_CYCLE_DEFINE_held    := FORM_HELD
 FETCH_CYCLE_DEFINE_need    := FORM_NEED
 
@@ -99,19 +101,20 @@ fetch-cycle-cuts: $(FETCH_CYCLE_DIR)/$(FORM)/obj/testbench $(FETCH_CYCLE_SOURCES
 # Each sed script in a form's folder of the cases breaks a copy of that
 # form's RTL, and a short sweep must find a lost or misplaced word or a
 # failed check on it. The same sweep on the form as patched must find none.
-# In the release form, which has no underrun within the rule, an underrun
-# also counts as caught and must be absent as patched, and so does a run
-# over the rule in which not the youngest gate alone ended early. In the
-# held form an underrun can come from the schedule and does not count. Each
-# summary_*.sed breaks a copy of the release form's clean summary, which the
-# summary check must then refuse.
+# In the release and slack forms, which have no underrun within the rule, an
+# underrun also counts as caught and must be absent as patched, and so does
+# a run over the rule in which not the youngest gate alone ended early. In
+# the held form an underrun can come from the schedule and does not count.
+# Each summary_*.sed breaks a copy of the first form's clean summary, which
+# the summary check must then refuse. The slack form's cases stay out of the
+# default list and run with FETCH_CYCLE_CASE_FORMS=slack.
 FETCH_CYCLE_CASE_DIR    := $(FETCH_CYCLE_DIR)/cases
 FETCH_CYCLE_CASE_RUNS   := 10
 FETCH_CYCLE_CASE_OVER   := 20
 FETCH_CYCLE_CASE_ARGS   := --runs $(FETCH_CYCLE_CASE_RUNS) --targets 6.0 --kinds $(FETCH_CYCLE_KINDS) \
                            --over $(FETCH_CYCLE_CASE_OVER)
-FETCH_CYCLE_CASE_FORMS  := release held
-FETCH_CYCLE_STRICT      := release
+FETCH_CYCLE_CASE_FORMS  ?= release held
+FETCH_CYCLE_STRICT      := release slack
 FETCH_CYCLE_MUTANTS     := $(foreach form,$(FETCH_CYCLE_CASE_FORMS), \
                              $(addprefix $(form)/,$(basename $(notdir $(wildcard $(FETCH_CYCLE_CASES)/$(form)/*.sed)))))
 # No schedule of the model makes the head of the first-word queue urgent,
@@ -119,7 +122,7 @@ FETCH_CYCLE_MUTANTS     := $(foreach form,$(FETCH_CYCLE_CASE_FORMS), \
 # no start-now command. The mutant that never sets first_urgent survives and
 # stays as a listed miss, which must stay clean, so that a stronger schedule
 # stops the target until the list is updated.
-FETCH_CYCLE_SURVIVORS   := release/first_never_urgent
+FETCH_CYCLE_SURVIVORS   := release/first_never_urgent slack/first_never_urgent
 FETCH_CYCLE_BREAKS      := $(basename $(notdir $(wildcard $(FETCH_CYCLE_CASES)/summary_*.sed)))
 FETCH_CYCLE_CASE_BENCHES := $(foreach form,$(FETCH_CYCLE_CASE_FORMS),$(FETCH_CYCLE_DIR)/$(form)/obj/testbench)
 
@@ -157,7 +160,7 @@ fetch-cycle-cases: $(FETCH_CYCLE_CASE_BENCHES) $(FETCH_CYCLE_SOURCES) $(wildcard
 	        || grep -m1 -E "^failing.* ERROR @[0-9]+ UNDERRUN " $$dir/summary.txt \
 	        || grep -m1 "^failing  over" $$dir/summary.txt; } | sed 's/^failing  /    /'; \
 	}; \
-	echo "fetch-cycle-cases: an underrun or an over-rule miss counts as caught in the $(FETCH_CYCLE_STRICT) form"; \
+	echo "fetch-cycle-cases: an underrun or an over-rule miss counts as caught in the $(filter $(FETCH_CYCLE_STRICT),$(FETCH_CYCLE_CASE_FORMS)) form"; \
 	for form in $(FETCH_CYCLE_CASE_FORMS); do \
 	    mkdir -p $(FETCH_CYCLE_CASE_DIR)/$$form/patched/obj; \
 	    cp $(FETCH_CYCLE_DIR)/$$form/obj/testbench $(FETCH_CYCLE_CASE_DIR)/$$form/patched/obj/; \
@@ -168,7 +171,7 @@ fetch-cycle-cases: $(FETCH_CYCLE_CASE_BENCHES) $(FETCH_CYCLE_SOURCES) $(wildcard
 	            *) run $$name caught;; esac; \
 	    done; \
 	done; \
-	clean=$(FETCH_CYCLE_CASE_DIR)/release/patched/summary.txt; \
+	clean=$(FETCH_CYCLE_CASE_DIR)/$(firstword $(FETCH_CYCLE_CASE_FORMS))/patched/summary.txt; \
 	for name in $(FETCH_CYCLE_BREAKS); do \
 	    sed -f $(FETCH_CYCLE_CASES)/$$name.sed $$clean > $(FETCH_CYCLE_CASE_DIR)/$$name.txt; \
 	    if cmp -s $$clean $(FETCH_CYCLE_CASE_DIR)/$$name.txt; then \

@@ -18,23 +18,36 @@
 #include <vector>
 
 // The held form counts a held credit and moves an unfetched start to the
-// front of the age order, which is its arbiter's order (older). The release
-// form and the earlier need-order form take the gate's step with the command
-// (first_step). The release form keeps the age order in a register of its
-// own (age) and its arbiter's order follows the slack counts.
-#if defined(FORM_RELEASE)
+// front of the age order, which is its arbiter's order (older). The release,
+// slack and need forms take the gate's step with the command (first_step).
+// In the release and slack forms the arbiter's order follows the slack
+// counts. The slack form counts cycles in 12 bits and keeps the age order in
+// a register of its own. The release form counts ticks of 2**s cycles in 5
+// bits and keeps both orders in the pair registers of older, read through
+// the views order and age.
+#if defined(FORM_RELEASE) || defined(FORM_SLACK)
 static const bool UNFETCHED_FIRST = false;
 #define FORM_STEP
+#define FORM_NEED_ORDER
 #define AGE_ORDER FETCH(age)
+#define AGE_NAME "age"
 #elif defined(FORM_HELD)
 static const bool UNFETCHED_FIRST = true;
 #define AGE_ORDER FETCH(older)
+#define AGE_NAME "older"
 #elif defined(FORM_NEED)
 static const bool UNFETCHED_FIRST = false;
 #define FORM_STEP
 #define AGE_ORDER FETCH(older)
+#define AGE_NAME "older"
 #else
-#error "build with -DFORM_RELEASE, -DFORM_HELD or -DFORM_NEED"
+#error "build with -DFORM_RELEASE, -DFORM_SLACK, -DFORM_HELD or -DFORM_NEED"
+#endif
+
+#ifdef FORM_RELEASE
+#define ORDER_NAME "order"
+#else
+#define ORDER_NAME "older"
 #endif
 
 #define FETCH(name) (top->rootp->envelope_fetch__DOT__##name)
@@ -45,8 +58,18 @@ static const int CHANNEL_LAG  = 3;
 static const int WORD_LAG     = 5;
 static const int PRESS_SLACK  = 4;
 static const int ERRORS_SHOWN = 40;
+#ifdef FORM_RELEASE
+static const int SLACK_TOP    = 31;
+static const int NEAR_TOP     = 31;
+static const int WORD_TICKS   = 8;
+static const int READ_TOP     = SLACK_TOP - WORD_TICKS;
+// Above step 0 the first tick after a start can come 2**s - 1 cycles
+// later, and until then the count reads one cycle above the cycles left.
+static const int TICK_PHASE   = 1;
+#else
 static const int SLACK_TOP    = 4095;
 static const int NEAR_TOP     = 63;
+#endif
 static const int WEIGHT_FULL  = 16;
 static const int LOAD_LIMIT   = 6 * WEIGHT_FULL;
 static const int FIRST_NEED   = 7;
@@ -213,6 +236,9 @@ struct Bench {
   bool late_model[CHANNELS] = {false};
   bool late_before[CHANNELS] = {false};
   int weight_model[CHANNELS] = {0};
+  int need_step_model[CHANNELS];
+  int step_now[CHANNELS] = {0};
+  bool tick_now[CHANNELS] = {false};
   bool overloaded_model = false;
   bool overloaded_before = false;
   int load_before = 0;
@@ -221,6 +247,7 @@ struct Bench {
     for (int c = 0; c < CHANNELS; c++) {
       age.push_back(c);
       first_read[c] = -1;
+      need_step_model[c] = -1;
       for (int d = 0; d < CHANNELS; d++)
         if (c < d) age_before |= 1ull << (c * CHANNELS + d);
     }
@@ -320,7 +347,7 @@ struct Bench {
     uint64_t older = AGE_ORDER;
     time_seen[n] = FETCH(time_q);
 
-#ifdef FORM_RELEASE
+#ifdef FORM_NEED_ORDER
     observe_need(n);
 #endif
 
@@ -350,7 +377,7 @@ struct Bench {
         if (c == d) continue;
         bool expected = std::find(age.begin(), age.end(), c) < std::find(age.begin(), age.end(), d);
         int bit = (older >> (c * CHANNELS + d)) & 1;
-        if (bit != expected) found.error(FAULT, n, "older[%d][%d]=%d against the age order", c, d, bit);
+        if (bit != expected) found.error(FAULT, n, AGE_NAME "[%d][%d]=%d against the age order", c, d, bit);
       }
 
     // continuation reads
@@ -388,7 +415,7 @@ struct Bench {
       }
     }
 
-#ifdef FORM_RELEASE
+#ifdef FORM_NEED_ORDER
     mark_late(started, read_channel);
     count_slack(started, sent, read_channel, head_read);
 #endif
@@ -440,7 +467,8 @@ struct Bench {
     for (int c = 0; c < CHANNELS; c++) outstanding[c] += ((sent >> c) & 1) - ((counted >> c) & 1);
   }
 
-#ifdef FORM_RELEASE
+#ifdef FORM_NEED_ORDER
+#ifdef FORM_SLACK
   // A field of a register wider than 64 bits
   template <typename Wide>
   static int wide_field(const Wide& value, int lsb, int width) {
@@ -449,27 +477,57 @@ struct Bench {
     if (shift + width > 32) bits |= (uint64_t)value[word + 1] << 32;
     return (int)((bits >> shift) & ((1u << width) - 1));
   }
+#else
+  // Step of the words that a channel reads, the head's once it is fetched
+  // ahead
+  int channel_step(int c, int ahead) const {
+    if ((ahead >> c) & 1) return queued[c].empty() ? 0 : queued[c].front().step;
+    return gate_on[c] ? fetch_gate[c].step : 0;
+  }
+#endif
 
   // Need order checks, on the registers of this cycle
   void observe_need(int n) {
-    uint64_t order = FETCH(older), age_now = FETCH(age), weights = FETCH(weight);
+    uint64_t older = FETCH(older), age_now = FETCH(age);
     int ahead = FETCH(ahead), late = FETCH(late), moved = FETCH(moved_q);
-    int words_left_of[CHANNELS], slack_of[CHANNELS], near_of[CHANNELS];
+    int words_left_of[CHANNELS], slack_of[CHANNELS], near_of[CHANNELS], cycles_of[CHANNELS];
     if (found.late_marks == NO_FIGURE) found.pressed_reads = found.late_marks = found.overloaded_cycles = 0;
+#ifdef FORM_RELEASE
+    uint64_t order = FETCH(order), slack_bits = FETCH(slack);
+    int ticks = FETCH(tick);
+#else
+    uint64_t order = older, weights = FETCH(weight);
+#endif
 
     // slack count and its bound
     for (int c = 0; c < CHANNELS; c++) {
+      const Gate& g = fetch_gate[c];
+#ifdef FORM_RELEASE
+      step_now[c] = channel_step(c, ahead);
+      tick_now[c] = (time_seen[n] & ((1 << step_now[c]) - 1)) == 0;
+      if ((bool)((ticks >> c) & 1) != tick_now[c])
+        found.error(FAULT, n, "ch%d tick=%d against %d (time %d, step %d)", c, (ticks >> c) & 1, tick_now[c],
+                    time_seen[n], step_now[c]);
+      // The simulator keeps no net of near, which the order and pressed
+      // show instead.
+      slack_of[c] = (slack_bits >> (5 * c)) & 31;
+      near_of[c] = std::min(slack_of[c] << step_now[c], NEAR_TOP);
+      cycles_of[c] = slack_of[c] << step_now[c];
+      int bound_cycles = (slack_of[c] << g.step) - (g.step ? TICK_PHASE : 0);
+#else
       slack_of[c] = wide_field(FETCH(slack), 12 * c, 12);
       near_of[c] = std::min(slack_of[c], NEAR_TOP);
+      cycles_of[c] = slack_of[c];
+      int bound_cycles = slack_of[c];
+#endif
       words_left_of[c] = (FETCH(words_left) >> (6 * c)) & 63;
       if (slack_of[c] != slack_model[c])
         found.error(FAULT, n, "ch%d slack=%d but the count gives %d", c, slack_of[c], slack_model[c]);
-      const Gate& g = fetch_gate[c];
       if (!gate_on[c] || past_need[c] || n <= started_at[c] || reads_done[c] >= g.length) continue;
       int need = started_at[c] + CHANNEL_LAG + ((8 * (reads_done[c] + 1) - 1) << g.step);
       int bound = need - WORD_LAG - n + 1;
       if (bound <= 0) past_need[c] = true;
-      else if (slack_of[c] > bound)
+      else if (bound_cycles > bound)
         found.error(FAULT, n, "ch%d slack=%d above the %d cycles left before word %d of gate %d is needed", c,
                     slack_of[c], bound, reads_done[c] + 1, g.number);
     }
@@ -481,18 +539,30 @@ struct Bench {
     if (FETCH(continue_go) && moved_model[FETCH(pick_channel)])
       found.error(FAULT, n, "ch%d read in the cycle after it started or was read", (int)FETCH(pick_channel));
 
-    // started gates with words to read, and their weights of the cycle before
+    // started gates with words to read, and their need of the cycle before
     int load = 0;
+#ifdef FORM_RELEASE
+    int full = FETCH(full_need), part = FETCH(part_need);
+#endif
     for (int c = 0; c < CHANNELS; c++) {
       words_to_read[c] = gate_on[c] && reads_done[c] < fetch_gate[c].length;
       bool counted = words_left_of[c] && !((ahead >> c) & 1);
       if (counted != words_to_read[c])
         found.error(FAULT, n, "ch%d words_left=%d ahead=%d, but gate %d has %d of %d words read", c,
                     words_left_of[c], (ahead >> c) & 1, fetch_gate[c].number, reads_done[c], fetch_gate[c].length);
+#ifdef FORM_RELEASE
+      int step = need_step_model[c];
+      bool full_model = step == 0, part_model = step >= 1 && step <= 4;
+      if ((bool)((full >> c) & 1) != full_model || (bool)((part >> c) & 1) != part_model)
+        found.error(FAULT, n, "ch%d full_need=%d part_need=%d against %d and %d (step %d)", c, (full >> c) & 1,
+                    (part >> c) & 1, full_model, part_model, step);
+      if (step >= 0) load += WEIGHT_FULL >> step;
+#else
       int weight = (weights >> (5 * c)) & 31;
       if (weight != weight_model[c])
         found.error(FAULT, n, "ch%d weight=%d against %d", c, weight, weight_model[c]);
       load += weight_model[c];
+#endif
     }
 
     // late marks and the overload, registered in the cycle before
@@ -510,7 +580,12 @@ struct Bench {
       for (int d = 0; d < CHANNELS; d++) {
         if (c == d) continue;
         bool by_age = (age_before >> (c * CHANNELS + d)) & 1;
-        bool expected = near_before[c] < near_before[d] || (near_before[c] == near_before[d] && by_age);
+#ifdef FORM_RELEASE
+        int near_c = near_before[c] >> 1, near_d = near_before[d] >> 1;
+#else
+        int near_c = near_before[c], near_d = near_before[d];
+#endif
+        bool expected = near_c < near_d || (near_c == near_d && by_age);
         const char* rule = "the need order";
         if (overloaded_before) {
           expected = by_age;
@@ -520,8 +595,30 @@ struct Bench {
           rule = "a late gate last";
         }
         int bit = (order >> (c * CHANNELS + d)) & 1;
-        if (bit != expected) found.error(FAULT, n, "older[%d][%d]=%d against %s", c, d, bit, rule);
+        if (bit != expected) found.error(FAULT, n, "%s[%d][%d]=%d against %s", ORDER_NAME, c, d, bit, rule);
+#ifdef FORM_RELEASE
+        int pair = (older >> (c * CHANNELS + d)) & 1;
+        if (c < d && pair != expected)
+          found.error(FAULT, n, "older[%d][%d]=%d against %s, above the diagonal", c, d, pair, rule);
+#endif
       }
+
+#ifdef FORM_RELEASE
+    // Below the diagonal older holds the age order. Both views are clear on
+    // the diagonal.
+    for (int c = 0; c < CHANNELS; c++) {
+      for (int d = 0; d < c; d++) {
+        bool expected = std::find(age.begin(), age.end(), c) < std::find(age.begin(), age.end(), d);
+        int pair = (older >> (c * CHANNELS + d)) & 1;
+        if (pair != expected)
+          found.error(FAULT, n, "older[%d][%d]=%d against the age order, below the diagonal", c, d, pair);
+      }
+      int diagonal = c * (CHANNELS + 1);
+      if (((order >> diagonal) & 1) || ((age_now >> diagonal) & 1))
+        found.error(FAULT, n, "order[%d][%d]=%d age[%d][%d]=%d on the diagonal", c, c, (int)((order >> diagonal) & 1),
+                    c, c, (int)((age_now >> diagonal) & 1));
+    }
+#endif
     std::copy(near_of, near_of + CHANNELS, near_before);
     age_before = age_now;
     std::copy(late_model, late_model + CHANNELS, late_before);
@@ -556,23 +653,29 @@ struct Bench {
     if (pressed && pending && !urgent && FETCH(continue_go)) found.pressed_reads++;
     if (FETCH(continue_go)) {
       int c = FETCH(pick_channel);
-      if (!((ahead >> c) & 1) && !((FETCH(started) >> c) & 1)) Findings::lower(found.least_slack, slack_of[c]);
+      if (!((ahead >> c) & 1) && !((FETCH(started) >> c) & 1)) Findings::lower(found.least_slack, cycles_of[c]);
     }
     if (FETCH(first_go) && pending) first_queue.pop_front();
     if (top->first_valid) first_queue.push_back({(int)top->first_start, (bool)top->first_now});
 
     overloaded_model = load > LOAD_LIMIT;
     load_before = load;
-    for (int c = 0; c < CHANNELS; c++)
+    for (int c = 0; c < CHANNELS; c++) {
       weight_model[c] = words_to_read[c] ? WEIGHT_FULL >> fetch_gate[c].step : 0;
+      need_step_model[c] = words_to_read[c] ? fetch_gate[c].step : -1;
+    }
   }
 
-  // A started gate that could be read at slack 0 and is not stays late
-  // until its channel's next start.
+  // A started gate that could be read with its slack at 0, in the release
+  // form in a cycle with a tick, and is not stays late until its channel's
+  // next start.
   void mark_late(int started, int read_channel) {
     for (int c = 0; c < CHANNELS; c++) {
       int credits = (FETCH(credits) >> (2 * c)) & 3;
       bool missed = words_to_read[c] && credits && !moved_model[c] && slack_model[c] == 0 && c != read_channel;
+#ifdef FORM_RELEASE
+      missed = missed && tick_now[c];
+#endif
       bool next = !((started >> c) & 1) && (late_model[c] || missed);
       if (next && !late_model[c]) found.late_marks++;
       late_model[c] = next;
@@ -583,9 +686,20 @@ struct Bench {
   // it, and the channels that move in this cycle
   void count_slack(int started, int sent, int read_channel, bool head_read) {
     for (int c = 0; c < CHANNELS; c++) {
-      int next = slack_model[c] - 1;
       bool read = c == read_channel;
       moved_model[c] = ((started | sent) >> c) & 1;
+#ifdef FORM_RELEASE
+      int next = slack_model[c] - tick_now[c];
+      if ((started >> c) & 1) {
+        if (queued[c].empty()) continue;
+        int step = queued[c].front().step;
+        int words = 1 + reads_ahead[c];
+        next = WORD_TICKS * words - (step == 0 ? 3 : 2);
+      } else if ((sent >> c) & 1) {
+        next = slack_model[c] > READ_TOP ? SLACK_TOP : slack_model[c] + WORD_TICKS - tick_now[c];
+      }
+#else
+      int next = slack_model[c] - 1;
       if ((started >> c) & 1) {
         if (queued[c].empty()) continue;
         int step = queued[c].front().step;
@@ -595,6 +709,7 @@ struct Bench {
         int step = head_read && !queued[c].empty() ? queued[c].front().step : fetch_gate[c].step;
         next = slack_model[c] + (8 << step) - 1;
       }
+#endif
       slack_model[c] = std::min(std::max(next, 0), SLACK_TOP);
     }
   }
