@@ -11,7 +11,7 @@ FETCH_CYCLE_SOURCES  := $(FETCH_CYCLE_STUBS) $(FETCH_CYCLE_BENCH) $(wildcard $(F
 FETCH_CYCLE_CASES    := tests/cases/fetch_cycle
 FETCH_CYCLE_RUNS     := 200
 FETCH_CYCLE_TARGETS  := 6.0,5.0
-FETCH_CYCLE_KINDS    := edge,burst,allcut,nocut,short,newburst,steps
+FETCH_CYCLE_KINDS    := edge,burst,allcut,nocut,short,newburst,steps,full
 FETCH_CYCLE_OVER     := 200
 FETCH_CYCLE_JOBS     ?= $(THREADS)
 

@@ -17,6 +17,7 @@ rule's load stays at or below the target. Kinds:
               each command dispatched 11 to 30 cycles ahead
     newburst  bursts of new gates of steps 0 to 5 beside long step-0 gates
     steps     as edge, with steps 0 to 7
+    full      five step-0 gates beside two of steps 1 to 4, at the rule
 
 With --over, runs are added on schedules over the rule, in which the
 youngest gate must be the only one to end early.
@@ -33,7 +34,7 @@ from pathlib import Path
 from model.constants import CHANNELS_PER_PART, LOOKAHEAD, MIN_SPACING
 from model.fetch_cycle.scenario import Gate, Scenario, add_need_figures, need_figures, rule_load
 
-KINDS     = ("edge", "burst", "allcut", "nocut", "short", "newburst", "steps")
+KINDS     = ("edge", "burst", "allcut", "nocut", "short", "newburst", "steps", "full")
 CUT_SHARE = {"edge": 0.5, "burst": 0.5, "allcut": 1.0, "nocut": 0.0, "short": 1.0, "steps": 0.5}
 STEPS     = (0, 0, 0, 0, 1, 2)
 ALL_STEPS = tuple(range(8))
@@ -52,6 +53,8 @@ def schedule(seed, kind, target, steps=STEPS):
         return new_gates(seed, target)
     if kind == "short":
         return short_leads(seed, target)
+    if kind == "full":
+        return full_groups(seed, target)
     if kind == "steps":
         steps = ALL_STEPS
     rnd = random.Random(seed)
@@ -157,12 +160,40 @@ def new_gates(seed, target):
     return scenario
 
 
+def full_groups(seed, target):
+    """Groups of seven gates that start within twelve cycles, five of step 0
+    and two of steps 1 to 4, so that the need stands at the rule's 6 words
+    in 8 cycles or just below it. No start cuts a gate, and a channel whose
+    gate of the group before still plays sits the group out."""
+    rnd = random.Random(seed)
+    scenario = Scenario(cycles=1000, part=rnd.randrange(4), write_percent=rnd.choice([0, 30]), seed=seed)
+    channels = list(range(CHANNELS_PER_PART))
+    last = {channel: None for channel in channels}
+    cycle = 50
+    while cycle < 700:
+        rnd.shuffle(channels)
+        steps = [0] * 5 + [rnd.randint(1, 4), rnd.randint(1, 4)]
+        offsets = rnd.sample(range(12), len(channels))
+        for channel, step, offset in zip(channels, steps, offsets):
+            start = cycle + offset
+            before = last[channel]
+            if before is not None and start < max(before.end, before.start + MIN_SPACING):
+                continue
+            length = rnd.randint(12, 20) if step == 0 else rnd.randint(2, 5)
+            if rule_load(scenario.gates + [Gate(start - LOOKAHEAD, channel, 0, 0, length, step, start)]) > target:
+                continue
+            last[channel] = scenario.gate(channel, start, length, step)
+        ends = [gate.end for gate in last.values() if gate and gate.step == 0]
+        cycle = max(ends + [cycle + 20]) + rnd.randrange(10)
+    return scenario
+
+
 def over_schedule(seed):
     """Seven step-0 gates, one on each channel, start in one cycle, or six
-    do and the seventh follows 3 to 31 cycles later. Their commands are
-    dispatched one a cycle in a random order. A last gate starts on the
-    youngest gate's channel after the six others have ended. Returns the
-    scenario and the number of the youngest gate."""
+    do and the seventh follows 3 to 31 cycles later, at step 0 or 1.
+    Their commands are dispatched one a cycle in a random order. A last gate
+    starts on the youngest gate's channel after the six others have ended.
+    Returns the scenario and the number of the youngest gate."""
     rnd = random.Random(seed)
     scenario = Scenario(cycles=0, part=rnd.randrange(4))
     start = 60 + rnd.randrange(20)
@@ -176,7 +207,10 @@ def over_schedule(seed):
              for channel, lead in zip(together, leads)]
     youngest = max(older, key=lambda gate: gate.channel)
     if later:
-        youngest = scenario.gate(channels[-1], start + later, rnd.randint(12, 30), 0)
+        # The step has a generator of its own, so the other draws of a seed
+        # stay those of the step-0 schedules.
+        step = random.Random(f"over step {seed}").choice((0, 1))
+        youngest = scenario.gate(channels[-1], start + later, rnd.randint(12, 30), step)
         older.append(youngest)
     older.remove(youngest)
     after = max(gate.end for gate in older) + rnd.randint(0, 40)
