@@ -307,6 +307,10 @@ Run  Level  Change                                              Result          
             with --record, on run 107
 110  top    1.1 ECO rebuilt with the scripts of 7a01852         Final DEF and netlist byte for byte   cut_eco.rst
 111  both   make signoff-rehearsal at 9a542dd                   SIGNOFF PASS on both rehearsals       release_1_2.rst
+113  top    Fetch cycle model of the 1.3 release counted in     No release underrun in 35,200 runs,   fetch_cycle.rst
+            ticks, the 12-bit form as FORM=slack, kind full     36 of 37 mutants caught, 1 listed
+                                                                miss, count one cycle above the
+                                                                cycles left above step 0
 ===  =====  ==================================================  ====================================  =======================
 
 2 Pictures

@@ -42,9 +42,9 @@ their need, with the age order kept over the bandwidth rule. The
 specification, three reviews (Design Review, sections 6, 6.1 and 6.2), the
 bench (`runs/cut_bench.rst`) and a cycle model of the fetch
 (`model/fetch_cycle`, `runs/fetch_cycle.rst`) are in. In the model the
-change loses no word within the rule in 2,800 schedules, where the earlier
-forms lost words in up to half of them, and over the rule only the youngest
-gate loses words, as in 1.2. One review finding stays open as a stated
+change, with its counts in ticks, loses no word within the rule in 35,200
+schedules (run 113), where the earlier forms lost words in up to half of
+them, and over the rule only the youngest gate loses words, as in 1.2. One review finding stays open as a stated
 limit (tag repeats after 13 QUEUE_DROPs, Interface Specification, section
 8), and a burst of records accepted 11 cycles before their start can still
 cost a step-0 gate a word (Design Review, section 6.2, K3).
@@ -200,7 +200,7 @@ patched copy under `build/cut_eco/src` gets the testbench with coverage and
 mutants, `make cut-bench` runs the step-0 cases on the 1.2 and the patched
 RTL and `make cut-bench-checks` the twelve runs with the credit checks,
 `make fetch-cycle-cases` shows that the fetch cycle model
-(`model/fetch_cycle`) catches 25 mutants of the release RTL and three of
+(`model/fetch_cycle`) catches 33 mutants of the release RTL and three of
 the held-credit form, keeps one release mutant as a listed miss, finds both
 forms as patched clean and finds that over the bandwidth rule the release
 form loses only the youngest gate's words, the ECO runs to its final
