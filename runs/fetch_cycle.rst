@@ -701,6 +701,7 @@ commands are listed below.
    make fetch-cycle FORM=slack
    make fetch-cycle FORM=held
    make fetch-cycle FORM=need
+   make fetch-cycle-cases FETCH_CYCLE_CASE_FORMS=slack
 
 8.1 Changes to the model
 ------------------------
@@ -854,8 +855,10 @@ late_without_tick       ``late`` set without the tick         7          late ag
 
 ``late_without_tick`` is caught only over the rule, where a step-1 gate
 loses its words, and ``overload_at_six`` only in the kind ``full``.
-``first_never_urgent`` survives as before and stays a listed miss. The
-check of the bound was seen to fail alone in a scratch build whose count
+``first_never_urgent`` survives as before and stays a listed miss. On the
+slack form, with the new kind and the runs over the rule, 25 of its 26
+mutants were caught and its ``first_never_urgent`` stayed clean as a listed
+miss. The check of the bound was seen to fail alone in a scratch build whose count
 check was removed, on ``start_tick_over`` and ``start_slack_late``
 (220,387 and 73,877 faults). The simulator keeps no net of ``near``, which
 is checked through the order and ``pressed``. Two lines of the output are
@@ -884,6 +887,7 @@ make fetch-cycle-cases                      72.5 s
 make fetch-cycle FORM=slack                 17.2 s
 make fetch-cycle FORM=held                  17.4 s
 make fetch-cycle FORM=need                  17.8 s
+make fetch-cycle-cases, slack form          59.1 s
 ==========================================  ========
 
 ``make fetch-cycle-cases`` stays in the 1.3 part of ``make ci``, since it
@@ -892,9 +896,8 @@ takes less than two minutes.
 8.7 Not checked
 ---------------
 
-The cases of the slack form (``FETCH_CYCLE_CASE_FORMS=slack``) and ``make
-fetch-cycle-cuts`` on the slack, held and need forms were not run, nor
-``make ci``. The enable of the order by ``scan_en`` is not checked, since
+``make fetch-cycle-cuts`` on the slack, held and need forms and ``make ci``
+were not run. The enable of the order by ``scan_en`` is not checked, since
 the model never sets scan. ``near`` is checked only through the order and
 ``pressed``. The step-2 seventh gate over the rule was dropped, not
 analysed. The limits of section 4 and section 7.6 still hold.
