@@ -1,4 +1,4 @@
 # ==========================================================================
-# near_not_saturated.sed -- the order sees slack wrapped at 64
+# near_not_saturated.sed -- the order sees near wrapped at 32
 # ==========================================================================
-s/near\[c\] = (slack\[c\] > 12'd63) ? 6'd63 : slack\[c\]\[5:0\];/near[c] = slack[c][5:0];/
+s/near\[c\] = (wide > 13'd31) ? 5'd31 : wide\[4:0\];/near[c] = wide[4:0];/

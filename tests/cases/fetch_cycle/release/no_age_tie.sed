@@ -1,4 +1,4 @@
 # ==========================================================================
-# no_age_tie.sed -- equal slack leaves the order open
+# no_age_tie.sed -- equal near leaves the order open
 # ==========================================================================
-s/: (near\[c\] < near\[d\]) || ((near\[c\] == near\[d\]) \&\& age\[c\]\[d\]);/: (near[c] < near[d]);/
+s/|| ((near\[c\]\[4:1\] == near\[d\]\[4:1\]) \&\& age\[c\]\[d\]);/;/

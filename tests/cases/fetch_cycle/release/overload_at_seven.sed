@@ -1,4 +1,4 @@
 # ==========================================================================
-# overload_at_seven.sed -- the overload starts above seven words
+# overload_at_seven.sed -- the overload needs seven step-0 gates
 # ==========================================================================
-s/load > 8'(6 \* 16)/load > 8'(7 * 16)/
+s/\&\& (short <= 3'd1);/\&\& (short == 3'd0);/

@@ -1,4 +1,4 @@
 # ==========================================================================
-# overload_at_six.sed -- the overload starts at six words
+# overload_at_six.sed -- the overload takes five step-0 gates
 # ==========================================================================
-s/load > 8'(6 \* 16)/load >= 8'(6 * 16)/
+s/\&\& (short <= 3'd1);/\&\& (short <= 3'd2);/

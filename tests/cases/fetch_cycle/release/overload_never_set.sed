@@ -1,4 +1,4 @@
 # ==========================================================================
 # overload_never_set.sed -- overloaded is never set
 # ==========================================================================
-s/overloaded <= (load > 8'(6 \* 16));/overloaded <= 1'b0;/
+s/overloaded <= ((full_need | part_need) == '1) \&\& (short <= 3'd1);/overloaded <= 1'b0;/

@@ -1,4 +1,4 @@
 # ==========================================================================
 # slack_wraps.sed -- slack wraps below zero
 # ==========================================================================
-s/slack_idle\[c\] = (slack\[c\] == 12'd0) ? 12'd0 : slack\[c\] - 12'd1;/slack_idle[c] = slack[c] - 12'd1;/
+s/slack_idle\[c\] = (slack\[c\] == 5'd0) ? 5'd0 : slack\[c\] - 5'(tick\[c\]);/slack_idle[c] = slack[c] - 5'(tick[c]);/

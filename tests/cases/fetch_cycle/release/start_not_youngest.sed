@@ -1,4 +1,5 @@
 # ==========================================================================
 # start_not_youngest.sed -- a start becomes the oldest in age
 # ==========================================================================
-s/age\[c\]\[d\] <= 1'b0;/age[c][d] <= (c != d);/
+/end else if (started\[c\]) begin/{n;s/older\[c\]\[d\] <= 1'b0;/older[c][d] <= 1'b1;/;}
+/end else if (started\[d\]) begin/{n;s/older\[c\]\[d\] <= 1'b1;/older[c][d] <= 1'b0;/;}

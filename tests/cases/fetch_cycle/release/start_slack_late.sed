@@ -1,4 +1,4 @@
 # ==========================================================================
-# start_slack_late.sed -- a start counts to the end of the point
+# start_slack_late.sed -- a start above step 1 counts to the end of the point
 # ==========================================================================
-s/ - (period >> 3) - 12'd2;/ - 12'd3;/
+s/((step == 3'd0) ? 5'd3 : 5'd2)/((step == 3'd0) ? 5'd3 : (step == 3'd1) ? 5'd2 : 5'd1)/

@@ -2,4 +2,5 @@
 # step_ignored.sed -- slack counts every gate as step 0
 # ==========================================================================
 s/, step_head);/, 3'd0);/
-s/(13'd8 << word_step\[c\])/13'd8/
+s/((7'd1 << word_step\[c\]) - 7'd1)/7'd0/
+s/wide    = 13'(slack\[c\]) << word_step\[c\];/wide    = 13'(slack[c]);/
