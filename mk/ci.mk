@@ -85,7 +85,7 @@ ci-metal-edits: ci-spare-flow
 # copy an end that differs on none of its patterns (make eco-cones-case).
 # The fetch cycle model must catch
 # each mutant of the release and held RTL and find the forms as patched
-# clean (make fetch-cycle-cases, about 70 s). Its sweeps stay out, since
+# clean (make fetch-cycle-cases, about 80 s). Its sweeps stay out, since
 # their underrun counts are findings, not a verdict.
 ci-cut: ci-cut-bench cut-bench cut-bench-checks ci-cut-route equiv-top-cut ci-cut-metal gds-repeat gds-repeat-case eco-cones-case \
         fetch-cycle-cases

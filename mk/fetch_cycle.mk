@@ -16,12 +16,14 @@ FETCH_CYCLE_OVER     := 200
 FETCH_CYCLE_JOBS     ?= $(THREADS)
 
 # A form is a copy of rtl/ with the RTL patch of 1.1 and the form's own
-FETCH_CYCLE_FORMS          := release slack held need
+FETCH_CYCLE_FORMS          := release tick slack held need
 FETCH_CYCLE_PATCH_release  := eco/step0_cut.patch
+FETCH_CYCLE_PATCH_tick     := rehearsal/cut_need_tick.patch
 FETCH_CYCLE_PATCH_slack    := rehearsal/cut_need_slack.patch
 FETCH_CYCLE_PATCH_held     := rehearsal/cut_eco_held.patch
 FETCH_CYCLE_PATCH_need     := rehearsal/cut_need_order.patch
 FETCH_CYCLE_DEFINE_release := FORM_RELEASE
+FETCH_CYCLE_DEFINE_tick    := FORM_TICK
 FETCH_CYCLE_DEFINE_slack   := FORM_SLACK
 FETCH_CYCLE_DEFINE_held    := FORM_HELD
 FETCH_CYCLE_DEFINE_need    := FORM_NEED
@@ -101,7 +103,7 @@ fetch-cycle-cuts: $(FETCH_CYCLE_DIR)/$(FORM)/obj/testbench $(FETCH_CYCLE_SOURCES
 # Each sed script in a form's folder of the cases breaks a copy of that
 # form's RTL, and a short sweep must find a lost or misplaced word or a
 # failed check on it. The same sweep on the form as patched must find none.
-# In the release and slack forms, which have no underrun within the rule, an
+# In the release and slack forms, which lose no word in these runs, an
 # underrun also counts as caught and must be absent as patched, and so does
 # a run over the rule in which not the youngest gate alone ended early. In
 # the held form an underrun can come from the schedule and does not count.

@@ -24,7 +24,13 @@
 // counts. The slack form counts cycles in 12 bits and keeps the age order in
 // a register of its own. The release form counts ticks of 2**s cycles in 5
 // bits and keeps both orders in the pair registers of older, read through
-// the views order and age.
+// the views order and age. The tick form is the release form before its
+// start counts were lowered by a tick and start-now first words lost their
+// urgency.
+#ifdef FORM_TICK
+#define FORM_RELEASE
+#endif
+
 #if defined(FORM_RELEASE) || defined(FORM_SLACK)
 static const bool UNFETCHED_FIRST = false;
 #define FORM_STEP
@@ -41,7 +47,7 @@ static const bool UNFETCHED_FIRST = false;
 #define AGE_ORDER FETCH(older)
 #define AGE_NAME "older"
 #else
-#error "build with -DFORM_RELEASE, -DFORM_SLACK, -DFORM_HELD or -DFORM_NEED"
+#error "build with -DFORM_RELEASE, -DFORM_TICK, -DFORM_SLACK, -DFORM_HELD or -DFORM_NEED"
 #endif
 
 #ifdef FORM_RELEASE
@@ -55,7 +61,7 @@ static const bool UNFETCHED_FIRST = false;
 static const int CHANNELS     = 7;
 static const int FIFO_DEPTH   = 2;
 static const int CHANNEL_LAG  = 3;
-static const int WORD_LAG     = 5;
+static const int STORE_LAG    = 6;
 static const int PRESS_SLACK  = 4;
 static const int ERRORS_SHOWN = 40;
 #ifdef FORM_RELEASE
@@ -63,12 +69,18 @@ static const int SLACK_TOP    = 31;
 static const int NEAR_TOP     = 31;
 static const int WORD_TICKS   = 8;
 static const int READ_TOP     = SLACK_TOP - WORD_TICKS;
-// Above step 0 the first tick after a start can come 2**s - 1 cycles
-// later, and until then the count reads one cycle above the cycles left.
-static const int TICK_PHASE   = 1;
+static const int READ_SPARE   = 0;
+#ifdef FORM_TICK
+static const int START_SHORT  = 3;
+#else
+static const int START_SHORT  = 4;
+#endif
 #else
 static const int SLACK_TOP    = 4095;
 static const int NEAR_TOP     = 63;
+// The 12-bit count was set for a word that meets its need in the cycle it
+// reaches the channel, so it may read one cycle past the last read.
+static const int READ_SPARE   = 1;
 #endif
 static const int WEIGHT_FULL  = 16;
 static const int LOAD_LIMIT   = 6 * WEIGHT_FULL;
@@ -183,8 +195,6 @@ struct Channel {
   Gate gate;
   int started_at = 0;
   int next_word = 0;
-  bool late_discard = false;
-  int late_tag = 0;
   int returns = 0;
   int credit = 0;
 };
@@ -513,7 +523,7 @@ struct Bench {
       slack_of[c] = (slack_bits >> (5 * c)) & 31;
       near_of[c] = std::min(slack_of[c] << step_now[c], NEAR_TOP);
       cycles_of[c] = slack_of[c] << step_now[c];
-      int bound_cycles = (slack_of[c] << g.step) - (g.step ? TICK_PHASE : 0);
+      int bound_cycles = slack_of[c] << g.step;
 #else
       slack_of[c] = wide_field(FETCH(slack), 12 * c, 12);
       near_of[c] = std::min(slack_of[c], NEAR_TOP);
@@ -524,12 +534,14 @@ struct Bench {
       if (slack_of[c] != slack_model[c])
         found.error(FAULT, n, "ch%d slack=%d but the count gives %d", c, slack_of[c], slack_model[c]);
       if (!gate_on[c] || past_need[c] || n <= started_at[c] || reads_done[c] >= g.length) continue;
-      int need = started_at[c] + CHANNEL_LAG + ((8 * (reads_done[c] + 1) - 1) << g.step);
-      int bound = need - WORD_LAG - n + 1;
-      if (bound <= 0) past_need[c] = true;
+      // A word read in cycle n is stored at the end of n + 5, so the last
+      // read for a need in N is at N - 6, where the count may still be 0.
+      int need = started_at[c] + CHANNEL_LAG + 1 + ((8 * (reads_done[c] + 1) - 1) << g.step);
+      int bound = need - STORE_LAG - n + READ_SPARE;
+      if (n > need - STORE_LAG) past_need[c] = true;
       else if (bound_cycles > bound)
-        found.error(FAULT, n, "ch%d slack=%d above the %d cycles left before word %d of gate %d is needed", c,
-                    slack_of[c], bound, reads_done[c] + 1, g.number);
+        found.error(FAULT, n, "ch%d slack=%d (%d cycles) above the %d cycles left to the last read of word %d of "
+                    "gate %d", c, slack_of[c], bound_cycles, bound, reads_done[c] + 1, g.number);
     }
 
     // a channel that started or was read in the cycle before
@@ -636,11 +648,19 @@ struct Bench {
     if (pressed != (bool)FETCH(pressed)) found.error(FAULT, n, "pressed=%d against %d", (int)FETCH(pressed), pressed);
 
     // The head of the first-word queue is urgent within four cycles of
-    // its need, three before its start at the fetch, or as a start-now.
+    // its need, three before its start at the fetch. In the release form a
+    // start-now first word is never urgent, and in the tick and slack forms
+    // always.
     bool pending = !first_queue.empty(), urgent = false;
     if (pending) {
       int left = (first_queue.front().first - ((n - 1) & 0xFF)) & 0xFF;
-      urgent = first_queue.front().second || left >= 128 || left < FIRST_NEED;
+      bool now = first_queue.front().second;
+      urgent = left >= 128 || left < FIRST_NEED;
+#if defined(FORM_RELEASE) && !defined(FORM_TICK)
+      urgent = urgent && !now;
+#else
+      urgent = urgent || now;
+#endif
       if (urgent != (bool)FETCH(first_urgent))
         found.error(FAULT, n, "first_urgent=%d against %d (%d cycles left)", (int)FETCH(first_urgent), urgent, left);
     }
@@ -694,7 +714,7 @@ struct Bench {
         if (queued[c].empty()) continue;
         int step = queued[c].front().step;
         int words = 1 + reads_ahead[c];
-        next = WORD_TICKS * words - (step == 0 ? 3 : 2);
+        next = WORD_TICKS * words - START_SHORT + (step != 0);
       } else if ((sent >> c) & 1) {
         next = slack_model[c] > READ_TOP ? SLACK_TOP : slack_model[c] + WORD_TICKS - tick_now[c];
       }
@@ -715,21 +735,17 @@ struct Bench {
   }
 #endif
 
-  // Channel cycle
+  // Channel cycle, in the order of channel.sv. The FIFO and the pending
+  // commands are registers, so a word that arrives in this cycle is stored
+  // at its end and is seen from the next cycle on.
   void run_channel(int c, int n) {
     Channel& ch = channels[c];
     int events = 0;
 
-    // A word stored in the last start cycle for the gate it ended goes now.
-    if (ch.late_discard) {
-      for (auto it = ch.fifo.begin(); it != ch.fifo.end();) {
-        if (it->tag == ch.late_tag) {
-          it = ch.fifo.erase(it);
-          events++;
-        } else ++it;
-      }
-      ch.late_discard = false;
-    }
+    // tags live at the start of the cycle
+    std::set<int> live;
+    if (ch.playing) live.insert(ch.gate.tag);
+    for (const Pending& p : ch.pending) live.insert(p.gate.tag);
 
     // The channel's time is the fetch's time_q three cycles late.
     bool start = false;
@@ -750,7 +766,10 @@ struct Bench {
         } else found.queue_drops++;
       }
 
-    // word arrival
+    // Word arrival. A first word marks a command that does not start in
+    // this cycle. A continuation word takes a slot that is free at the
+    // start of the cycle.
+    size_t stored = ch.fifo.size();
     if (ch.word_in) {
       const Word& w = ch.input;
       if (w.first) {
@@ -764,10 +783,8 @@ struct Bench {
           break;
         }
       } else {
-        bool wanted = ch.playing && ch.gate.tag == w.tag;
-        for (size_t i = 0; i < ch.pending.size(); i++)
-          if (ch.pending[i].gate.tag == w.tag && (int)i != pushed) wanted = true;
-        if (wanted && (int)ch.fifo.size() < FIFO_DEPTH) ch.fifo.push_back(w);
+        bool wanted = live.count(w.tag) || (pushed >= 0 && ch.pending[pushed].gate.tag == w.tag);
+        if (wanted && (int)stored < FIFO_DEPTH) ch.fifo.push_back(w);
         else {
           events++;
           if (wanted)
@@ -777,49 +794,50 @@ struct Bench {
       }
     }
 
-    // start at the channel
+    // A start keeps the stored words of its own gate, if it has its first
+    // word, and discards the others. Otherwise the stored words of tags that
+    // were not live go, such as those of a gate that ended or underran.
+    std::deque<Word> kept;
+    int new_tag = -1;
+    bool plays = false;
     if (start) {
       Pending head = ch.pending.front();
       ch.pending.pop_front();
-      if (!head.ready) found.error(LATE_FIRST, n, "ch%d gate %d started without its first word", c, head.gate.number);
-
-      // Words of other gates are discarded, but for one stored in this very
-      // cycle, which goes in the next.
-      bool stored_now = ch.word_in && !ch.input.first && !ch.fifo.empty() && ch.fifo.back().arrival == n;
-      size_t older_words = ch.fifo.size() - (stored_now ? 1 : 0);
-      std::deque<Word> kept;
-      for (size_t i = 0; i < ch.fifo.size(); i++) {
-        if (i < older_words && ch.fifo[i].tag != head.gate.tag) events++;
-        else kept.push_back(ch.fifo[i]);
-      }
-      ch.fifo = kept;
-      if (stored_now && ch.fifo.back().tag != head.gate.tag) {
-        ch.late_discard = true;
-        ch.late_tag = ch.fifo.back().tag;
-      }
-      ch.playing = true;
+      plays = head.ready;
+      new_tag = head.gate.tag;
+      if (!plays) found.error(LATE_FIRST, n, "ch%d gate %d started without its first word", c, head.gate.number);
+      ch.playing = plays;
       ch.gate = head.gate;
       ch.started_at = n;
       ch.next_word = 1;
     }
+    for (size_t i = 0; i < ch.fifo.size(); i++) {
+      const Word& w = ch.fifo[i];
+      bool keep = i >= stored || (start ? plays && w.tag == new_tag : live.count(w.tag) > 0);
+      if (keep) kept.push_back(w);
+      else events++;
+    }
+    ch.fifo = kept;
 
-    // Word k of a step-s gate is needed in the first cycle of the last point
-    // of word k-1, at its start plus (8k-1)*2^s, and taken at the end of that
-    // point, at its start plus 8k*2^s - 1.
-    if (ch.playing) {
+    // The points of a gate count from the cycle after its start. Word k of
+    // a step-s gate is needed in the first cycle of the last point of word
+    // k-1, at its start plus 1 + (8k-1)*2^s, and taken in the last cycle of
+    // that point, at its start plus 8k*2^s.
+    if (ch.playing && !start) {
       int period = 8 << ch.gate.step;
-      int need = ch.started_at + period * ch.next_word - (1 << ch.gate.step);
-      int taken = ch.started_at + period * ch.next_word - 1;
+      int need = ch.started_at + 1 + period * ch.next_word - (1 << ch.gate.step);
+      int taken = ch.started_at + period * ch.next_word;
+      bool ready = !ch.fifo.empty() && ch.fifo.front().arrival < n;
       if (ch.next_word <= ch.gate.length && n == need) {
-        if (ch.fifo.empty()) {
+        if (!ready) {
           found.error(UNDERRUN, n, "ch%d gate %d word %d step %d %s (start at the channel %d)", c,
                       ch.gate.number, ch.next_word, ch.gate.step,
                       unfetched_gate[ch.gate.number] ? "unfetched" : "ahead", ch.started_at);
           ch.playing = false;
-        } else Findings::lower(found.least_margin, need - ch.fifo.front().arrival);
+        } else Findings::lower(found.least_margin, need - ch.fifo.front().arrival - 1);
       }
       if (ch.playing && ch.next_word <= ch.gate.length && n == taken) {
-        if (ch.fifo.empty()) {
+        if (!ready) {
           found.error(UNDERRUN, n, "ch%d gate %d word %d step %d emptied before its end", c, ch.gate.number,
                       ch.next_word, ch.gate.step);
           ch.playing = false;
@@ -833,7 +851,7 @@ struct Bench {
           ch.next_word++;
         }
       }
-      if (ch.playing && n == ch.started_at + period * (ch.gate.length + 1) - 1) ch.playing = false;
+      if (ch.playing && n == ch.started_at + period * (ch.gate.length + 1)) ch.playing = false;
     }
 
     // One credit returns a cycle, the rest wait.
