@@ -1,4 +1,4 @@
 # ==========================================================================
-# start_tick_over.sed -- a start counts one tick more
+# start_tick_over.sed -- a start above step 0 counts one tick more
 # ==========================================================================
-s/((step == 3'd0) ? 5'd3 : 5'd2)/((step == 3'd0) ? 5'd2 : 5'd1)/
+s/((step == 3'd0) ? 5'd4 : 5'd3)/((step == 3'd0) ? 5'd4 : 5'd2)/
