@@ -320,6 +320,10 @@ Run  Level  Change                                              Result          
                                                                 survivors 1, 91, 100
 116  top    Hand mutants of the tick count, views, order        12 of 12 caught, 2 only after the     cut_bench.rst
             register, late mark and need bits                   cases of steps.txt were added
+126  top    Fetch cycle model with the channel's FIFO timing    No release underrun or bound fault    fetch_cycle.rst
+            of channel.sv, release 1.3 at 3e299bf, bound to     in 35,200 runs, 37 of 38 mutants
+            the last read at N - 6, reviewed form as            caught, 1 listed miss; reviewed form
+            FORM=tick                                           1 underrun in 3,200 runs
 ===  =====  ==================================================  ====================================  =======================
 
 2 Pictures
