@@ -277,7 +277,7 @@ Run  Level  Change                                              Result          
 93   top    Sign-off equiv and rtl on run 82                    FAIL, 19 of 16,046 registers differ   cut_eco.rst
 94   top    1.3 ECO with layout settings: area priced at 20 %,  -131.3 ps setup at route, against     cut_eco.rst
             reachable ends closed, high effort (trial)          -96.5 without; not kept
-95   top    1.3 ECO of the need order, every unchanged end      19 ends refuted and copied; -166.0 ps  cut_eco.rst
+95   top    1.3 ECO of the need order, every unchanged end      19 ends refuted, copied; -166.0 ps    cut_eco.rst
             proved (--prove-ends)                               setup at the final stage, 783 ends
 96   top    Routed repair of run 95 with late nets laid again   -166.0 ps, unchanged; not kept        cut_eco.rst
             on faster layers (trial)
@@ -307,6 +307,8 @@ Run  Level  Change                                              Result          
             with --record, on run 107
 110  top    1.1 ECO rebuilt with the scripts of 7a01852         Final DEF and netlist byte for byte   cut_eco.rst
 111  both   make signoff-rehearsal at 9a542dd                   SIGNOFF PASS on both rehearsals       release_1_2.rst
+112  top    make fetch-area: the fetch alone, 1.1 and each      Release form +235.0 um2, 12-bit form  cut_eco.rst
+            1.3 form, scan flops counted                        +439.3 um2, held form +63.0 um2
 113  top    Fetch cycle model of the 1.3 release counted in     No release underrun in 35,200 runs,   fetch_cycle.rst
             ticks, the 12-bit form as FORM=slack, kind full     36 of 37 mutants caught, 1 listed
                                                                 miss, count one cycle above the
@@ -320,6 +322,19 @@ Run  Level  Change                                              Result          
                                                                 survivors 1, 91, 100
 116  top    Hand mutants of the tick count, views, order        12 of 12 caught, 2 only after the     cut_bench.rst
             register, late mark and need bits                   cases of steps.txt were added
+117  top    ECO trials of smaller need orders, with and         Band 65.4% with tap buffers, 65.0%    cut_eco.rst
+            without tap buffers                                 and 64.8% without
+118  top    Release build of db734de, sign-off slack,           Slack and frozen PASS, electrical     cut_eco.rst
+            electrical, frozen                                  FAIL: 98 pins over the slew limit
+                                                                on a release net with 89 new loads
+119  top    Trials: design repair again, then release nets      99 pins over, then none; band 64.8%;  cut_eco.rst
+            loaded by the copies left to the repairs            1.1 ECO rebuilt byte for byte
+120  top    Release build of d2aa6ce, sign-off slack,           PASS; setup SS +5.8 ps, hold FF +2.5  cut_eco.rst
+            electrical, frozen; both proofs                     ps; both EQUIVALENT; band 64.8%
+121  top    Release build of 3e299bf (word_step reset), the     PASS; setup SS +23.1 ps, hold FF      cut_eco.rst
+            same checks and proofs                              +4.6 ps; both EQUIVALENT; band 65.0%
+122  top    make checks-cut on run 121                          PASS, every check; flat setup +14.5   cut_eco.rst
+                                                                ps, hold +6.4 ps FF
 126  top    Fetch cycle model with the channel's FIFO timing    No release underrun or bound fault    fetch_cycle.rst
             of channel.sv, release 1.3 at 3e299bf, bound to     in 35,200 runs, 37 of 38 mutants
             the last read at N - 6, reviewed form as            caught, 1 listed miss; reviewed form
