@@ -144,7 +144,6 @@ cut-bench-checks: $(CUT_BENCH_DIR)/patched.log
 	    peak="$$(sed -n 's/^FIGURE stale_max //p' $$log | tail -1)"; \
 	    marks="$$(sed -n 's/^FIGURE late_marks //p' $$log | tail -1)"; \
 	    overloaded="$$(sed -n 's/^FIGURE overloaded_cycles //p' $$log | tail -1)"; \
-	    over="$$(sed -n 's/^FIGURE need_over_cycles //p' $$log | tail -1)"; \
 	    lead="$$(sed -n 's/^FIGURE first_lead_min //p' $$log | tail -1)"; \
 	    failed="$$(sed -n 's/^SUMMARY \([a-z0-9_]*\) *FAIL.*/\1/p' $$log | sort | tr '\n' ' ')"; \
 	    listed="$$(for name in $(CUT_CHECK_MISSES); do grep -qE "^SUMMARY $$name " $$log && echo $$name; done | sort | tr '\n' ' ')"; \
@@ -154,7 +153,7 @@ cut-bench-checks: $(CUT_BENCH_DIR)/patched.log
 	    if [ "$$result" = "BENCH FAIL" -a -n "$$listed" -a "$$failed" = "$$listed" ]; then \
 	        verdict="pass but for the listed misses ($$(echo $$listed))"; \
 	    fi; \
-	    echo "cut-bench-checks: $$run $${result:-no verdict}, $$verdict, credit check errors $$checks, simulator exit $$code, largest stale $${peak:-none}, late gates $${marks:-none}, overloaded cycles $${overloaded:-none}, count over the need $${over:-none}, smallest first-word lead $${lead:-none}"; \
+	    echo "cut-bench-checks: $$run $${result:-no verdict}, $$verdict, credit check errors $$checks, simulator exit $$code, largest stale $${peak:-none}, late gates $${marks:-none}, overloaded cycles $${overloaded:-none}, smallest first-word lead $${lead:-none}"; \
 	    test "$$verdict" != fail -a $$code -eq 0 || status=1; \
 	done; \
 	exit $$status
