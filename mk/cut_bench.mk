@@ -121,14 +121,7 @@ cut-bench: $(CUT_BENCH_DIR)/old.log $(CUT_BENCH_DIR)/patched.log
 # without a failed assertion, which it marks by its exit status.
 CUT_CHECK_RUNS := $(shell $(PYTHON) -c "import json; print(' '.join(a.split('=')[1] for a in json.load(open('designs/bseq_top.json'))['bench']['plusargs']))")
 
-# The fetch's word_step has no reset, and near, which the order register
-# compares, is the slack shifted by it. In this four-state simulator the
-# register's pairs with a channel that has had no gate are unknown, and a
-# channel is ready in the cycle after its first load, while its pairs still
-# are. When several channels of a partition load at once, several are
-# picked in one cycle and lose credits, and the credits lost in
-# gates_same_start fail gates_tag_offsets too.
-CUT_CHECK_MISSES := $(CUT_BENCH_MISSES) gates_same_start gates_tag_offsets reset_core_playback reset_all_round1
+CUT_CHECK_MISSES := $(CUT_BENCH_MISSES)
 
 .PHONY: cut-bench-checks
 
