@@ -15,7 +15,8 @@ CUT_RTL_PATCHES  := $(filter-out eco/bench_%,$(CUT_PATCHES))
 CUT_TB_PATCHES   := $(filter eco/bench_%,$(CUT_PATCHES))
 CUT_BENCH_NEW    := limits_cut_step0 limits_cut_of_cut limits_cut_at_rule limits_cut_host \
                     limits_cut_reset limits_cut_ahead limits_cut_late limits_cut_rule_host
-CUT_BENCH_REVIEW := limits_review_h1 limits_review_h2 limits_review_h3 limits_review_h4
+CUT_BENCH_REVIEW := limits_review_h1 limits_review_h2 limits_review_h3 limits_review_h4 \
+                    limits_review_l1 limits_review_l3
 CUT_BENCH_OPEN   := limits_tag_alias_cut
 
 # The cuts of h3 beside pending gates of other steps and those of h1 in
