@@ -42,7 +42,7 @@ CUT_BENCH_SLOW   := limits_step5_beside_rule
 # listed misses of the patched RTL
 CUT_BENCH_MISSES :=
 
-# The review, switch, short-lead and slow cases take the run to about 198 us,
+# The review, switch, short-lead and slow cases take the run to about 206 us,
 # past the bench's default watchdog of 150 us.
 CUT_BENCH_RUN    := +test=limits +open +review +switch +watchdog_us=220 +period_ns=0.6779
 
