@@ -277,8 +277,9 @@ Run  Level  Change                                              Result          
 93   top    Sign-off equiv and rtl on run 82                    FAIL, 19 of 16,046 registers differ   cut_eco.rst
 94   top    1.3 ECO with layout settings: area priced at 20 %,  -131.3 ps setup at route, against     cut_eco.rst
             reachable ends closed, high effort (trial)          -96.5 without; not kept
-95   top    1.3 ECO of the need order, every unchanged end      19 ends refuted and copied; -166.0 ps  cut_eco.rst
-            proved (--prove-ends)                               setup at the final stage, 783 ends
+95   top    1.3 ECO of the need order, every unchanged end      19 ends refuted and copied;           cut_eco.rst
+            proved (--prove-ends)                               -166.0 ps setup at the final stage,
+                                                                783 ends
 96   top    Routed repair of run 95 with late nets laid again   -166.0 ps, unchanged; not kept        cut_eco.rst
             on faster layers (trial)
 97   top    equiv-top-cut on run 95                             RTL and layout EQUIVALENT             cut_eco.rst
@@ -316,6 +317,14 @@ Run  Level  Change                                              Result          
                                                                 survivors 1, 91, 100
 116  top    Hand mutants of the tick count, views, order        12 of 12 caught, 2 only after the     cut_bench.rst
             register, late mark and need bits                   cases of steps.txt were added
+123  top    make cut-bench, cut-bench-checks, credit checks on  PASS, no listed misses; L3 case       cut_bench.rst
+            the start counts, need and urgency of 3e299bf       fails on the reviewed form and 1.2,
+                                                                L1 case on 1.2 only
+124  top    Sign-off bench, coverage, mutants, need order       PASS, lines 100%, branches 99.76%,    cut_bench.rst
+            with the fixes of 3e299bf                           mutants 29 of 30, control 18 of 20,
+                                                                survivors 1, 91, 100
+125  top    Hand mutants of the start count and the start-now   2 of 2 caught                         cut_bench.rst
+            urgent mark
 ===  =====  ==================================================  ====================================  =======================
 
 2 Pictures
