@@ -15,7 +15,8 @@ CUT_RTL_PATCHES  := $(filter-out eco/bench_%,$(CUT_PATCHES))
 CUT_TB_PATCHES   := $(filter eco/bench_%,$(CUT_PATCHES))
 CUT_BENCH_NEW    := limits_cut_step0 limits_cut_of_cut limits_cut_at_rule limits_cut_host \
                     limits_cut_reset limits_cut_ahead limits_cut_late limits_cut_rule_host
-CUT_BENCH_REVIEW := limits_review_h1 limits_review_h2 limits_review_h3 limits_review_h4
+CUT_BENCH_REVIEW := limits_review_h1 limits_review_h2 limits_review_h3 limits_review_h4 \
+                    limits_review_l1 limits_review_l3
 CUT_BENCH_OPEN   := limits_tag_alias_cut
 
 # The cuts of h3 beside pending gates of other steps and those of h1 in
@@ -41,7 +42,7 @@ CUT_BENCH_SLOW   := limits_step5_beside_rule
 # listed misses of the patched RTL
 CUT_BENCH_MISSES :=
 
-# The review, switch, short-lead and slow cases take the run to about 198 us,
+# The review, switch, short-lead and slow cases take the run to about 206 us,
 # past the bench's default watchdog of 150 us.
 CUT_BENCH_RUN    := +test=limits +open +review +switch +watchdog_us=220 +period_ns=0.6779
 
@@ -121,14 +122,7 @@ cut-bench: $(CUT_BENCH_DIR)/old.log $(CUT_BENCH_DIR)/patched.log
 # without a failed assertion, which it marks by its exit status.
 CUT_CHECK_RUNS := $(shell $(PYTHON) -c "import json; print(' '.join(a.split('=')[1] for a in json.load(open('designs/bseq_top.json'))['bench']['plusargs']))")
 
-# The fetch's word_step has no reset, and near, which the order register
-# compares, is the slack shifted by it. In this four-state simulator the
-# register's pairs with a channel that has had no gate are unknown, and a
-# channel is ready in the cycle after its first load, while its pairs still
-# are. When several channels of a partition load at once, several are
-# picked in one cycle and lose credits, and the credits lost in
-# gates_same_start fail gates_tag_offsets too.
-CUT_CHECK_MISSES := $(CUT_BENCH_MISSES) gates_same_start gates_tag_offsets reset_core_playback reset_all_round1
+CUT_CHECK_MISSES := $(CUT_BENCH_MISSES)
 
 .PHONY: cut-bench-checks
 
@@ -144,7 +138,6 @@ cut-bench-checks: $(CUT_BENCH_DIR)/patched.log
 	    peak="$$(sed -n 's/^FIGURE stale_max //p' $$log | tail -1)"; \
 	    marks="$$(sed -n 's/^FIGURE late_marks //p' $$log | tail -1)"; \
 	    overloaded="$$(sed -n 's/^FIGURE overloaded_cycles //p' $$log | tail -1)"; \
-	    over="$$(sed -n 's/^FIGURE need_over_cycles //p' $$log | tail -1)"; \
 	    lead="$$(sed -n 's/^FIGURE first_lead_min //p' $$log | tail -1)"; \
 	    failed="$$(sed -n 's/^SUMMARY \([a-z0-9_]*\) *FAIL.*/\1/p' $$log | sort | tr '\n' ' ')"; \
 	    listed="$$(for name in $(CUT_CHECK_MISSES); do grep -qE "^SUMMARY $$name " $$log && echo $$name; done | sort | tr '\n' ' ')"; \
@@ -154,7 +147,7 @@ cut-bench-checks: $(CUT_BENCH_DIR)/patched.log
 	    if [ "$$result" = "BENCH FAIL" -a -n "$$listed" -a "$$failed" = "$$listed" ]; then \
 	        verdict="pass but for the listed misses ($$(echo $$listed))"; \
 	    fi; \
-	    echo "cut-bench-checks: $$run $${result:-no verdict}, $$verdict, credit check errors $$checks, simulator exit $$code, largest stale $${peak:-none}, late gates $${marks:-none}, overloaded cycles $${overloaded:-none}, count over the need $${over:-none}, smallest first-word lead $${lead:-none}"; \
+	    echo "cut-bench-checks: $$run $${result:-no verdict}, $$verdict, credit check errors $$checks, simulator exit $$code, largest stale $${peak:-none}, late gates $${marks:-none}, overloaded cycles $${overloaded:-none}, smallest first-word lead $${lead:-none}"; \
 	    test "$$verdict" != fail -a $$code -eq 0 || status=1; \
 	done; \
 	exit $$status
