@@ -9,10 +9,10 @@ ECO_CONFIG    ?= signoff/bseq_top_eco.toml
 .PHONY: signoff signoff-eco signoff-spare signoff-cut signoff-rehearsal
 
 # The levels are signed off one at a time, the partition first, because the
-# top's levels check reads the partition's report. The ECO of the top comes
-# last, since its levels check reads the same report. Every step runs, and
-# the target fails if any of them failed. SIGNOFF_FLAGS=--record writes the
-# run's figures to runs/signoff.csv.
+# top's levels check reads the partition's report. The releases after 1.0
+# follow in order, since each top's levels check reads its partition's.
+# Every step runs, and the target fails if any of them failed.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 signoff: part top
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/bseq_part.toml || status=1; \
@@ -20,6 +20,7 @@ signoff: part top
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	$(MAKE) --no-print-directory signoff-spare || status=1; \
+	$(MAKE) --no-print-directory signoff-cut || status=1; \
 	exit $$status
 
 # An ECO that does not build is not judged, so that no sign-off or check
@@ -45,8 +46,7 @@ signoff-spare:
 	exit $$status
 
 # Release 1.3 changes the top of 1.2 and keeps its partition, whose
-# sign-off report the top's levels check reads. It joins make signoff once
-# its setup is met (runs/cut_eco.rst).
+# sign-off report the top's levels check reads, so it comes after 1.2.
 signoff-cut:
 	@$(MAKE) --no-print-directory cut-eco cut-eco-views \
 	    || { echo "signoff-cut: release 1.3 did not build, its sign-off and checks did not run"; exit 1; }
