@@ -397,3 +397,72 @@ The late mark and the overload switch came after this review, from the
 bench's schedules over the rule (``runs/cut_bench.rst``, run 79), where the
 need order alone ended every gate of a schedule early instead of the
 youngest one.
+
+6.3 Review of the need order in ticks
+-------------------------------------
+
+The need order counted in ticks, in the form before the fixes below
+(``rehearsal/cut_need_tick.patch``), was reviewed from Interface Specification sections 6.4, 8, 9 and 10, Design
+Specification section 6 and the patch alone. Its cases were worked in a
+cycle model that runs the patched fetch against seven copies of the
+channel RTL (``rtl/channel.sv``) behind the partition's input registers and
+the time bus, so that every credit the fetch counts comes from the real
+channel, beside a channel written from section 10 of the Interface
+Specification for comparison. It checked every cycle for lost, misplaced
+and late words, the counts, the credits, both orders and the count's bound
+against the cycles left before the channel's real need. About 16,000 runs
+covered a cut at every sixth cycle of a word's fetch at steps 0 to 3 with
+all host phases and heads fetched ahead with 0, 1 or 2 words read (7,936
+runs), random schedules at the rule's edge with bursts, steps 0 to 7,
+start-now records and no host traffic (2,400), bursts of records accepted
+11 to 20 cycles before their start (3,456), start spacings of 3 to 19
+cycles (600), core resets around a cut (2,160) and schedules over the rule
+(512). The findings are listed below.
+
+====  ==========================================  ========  ==============================================  ==========================  ================
+ID    Failing case                                Severity  Fix                                             Covered by                  Status
+====  ==========================================  ========  ==============================================  ==========================  ================
+L1    The count was one cycle late for the        serious   The count starts a tick lower, at 8*words - 4   limits_review_l1 (the       Fixed
+      channel RTL, which stores a word that                 ticks at step 0 and 8*words - 3 above, where    closest case, which fails
+      reaches its input in t+5 at the end of                the first tick can come up to 2**s - 1 cycles   on 1.2 but not on the
+      that cycle. A step-0 gate read at slack 0             late. Design Specification section 6 states     reviewed form), the need
+      underran (a start-now step-0 gate at the              the FIFO timing.                                bound of the credit
+      rule's edge, read four cycles after its                                                               checks, make fetch-cycle
+      start), and the late mark came a cycle                                                                (bound at N - 6)
+      after the loss.
+L2    Interface Specification section 6.4 let     minor     Section 6.4 now says from the second cycle      None (text)                 Fixed
+      the cut gate be read from the cycle after             after the start, when the order has ranked the
+      the fetch's start, where moved_q waits one            gate.
+      more.
+L3    The first word of a start-now command was   serious   A start-now command's first word is never       limits_review_l3 (fails on  Fixed
+      always urgent. Three start-now first words            urgent. Its gate starts when the word comes,    1.2 and on the reviewed
+      in consecutive cycles and a host slot                 so only that late start moves.                  form)
+      filled the window of a step-0 cut with no
+      word fetched ahead, which underran.
+L4    Six records accepted 11 cycles before       minor     Interface Specification section 6.4 states      limits_short_lead (K3) and  Holds, a stated
+      their start beside five step-0 gates (rule            that the rule assumes records that reach the    the review's runs           limit of every
+      sum 5.75) cost an older gate a word in 54             dispatch 40 cycles ahead.                                                   release
+      of 3,456 runs, 53 with L1 fixed; the 1.2
+      fetch failed all 54. About 14 words need
+      10 slots.
+L5    The overload test is not exact for a        note      Design Specification section 6 says that a      limits_step5_beside_rule    Holds, stated
+      seventh gate at step 5 to 7, which the                gate of step 5 or more weighs nothing, as in
+      weights of 1.1 count as nothing. Over-rule            1.1.
+      runs with such a gate lost no word.
+L6    A core reset of 4 cycles lets returns       note      None needed. The reset minimum of 64 cycles     None                        Outside the
+      cross it, and due and stale wrap. Resets              (Interface Specification, section 9) stands,                                specification
+      of 8 cycles and more were clean.                      as for KN2.
+====  ==========================================  ========  ==============================================  ==========================  ================
+
+
+The fixed patch was run again in the same model, with its urgency reference
+set to the new rule: 2,400 random schedules and 7,936 cuts within the rule
+lost no word and never read the count over the cycles left, the spacing
+runs and the resets of 64 and 70 cycles broke no count, the over-rule runs
+lost only the youngest gate, and 53 of the 3,456 runs of L4 still lost a
+word. That model is not part of the repository, so ``make`` does not repeat
+its runs. The project's fetch cycle model now gives its channel the FIFO
+timing of ``rtl/channel.sv`` and bounds the count by the last read at
+``N - 6`` (``runs/fetch_cycle.rst``, run 126), and the bench plays the cases
+of L1, L3 and L5 against the channel RTL (``runs/cut_bench.rst``, runs 114
+and 123).
