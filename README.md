@@ -232,7 +232,9 @@ sign-off of both levels and `make checks`, those of 1.1 from
 and signs off the metal-only rehearsals, which are not released.
 `make handoff` then collects the views of both levels under
 `build/handoff/` (listed in the Marquee-BSEQ Integration Notes, section
-2), with the ECO's top in `build/handoff/bseq_top-eco` and the levels of
+2), with the ECO's top in `build/handoff/bseq_top-eco`, the levels of
 release 1.2 with their spare lists in `build/handoff/bseq_part-spare` and
-`build/handoff/bseq_top-spare`, and `make handoff-check` reads them back as
-a chip team would.
+`build/handoff/bseq_top-spare`, and the top of release 1.3 in
+`build/handoff/bseq_top-cut` with the 1.2 spare list marked where the
+change took a spare, and `make handoff-check` reads them back as a chip
+team would.
