@@ -43,7 +43,8 @@ handoff_name          = $(if $(filter bseq_top,$(1)),$(TOP_HANDOFF),$(PART_HANDO
 # refused. A GDS older than its key did not finish its merge.
 built        = $(CURDIR)/$(call level_tree,$(1))/$(1)/$(2)
 tree_suffix  = $(patsubst $(BUILD)%,%,$(call level_tree,$(1)))
-flow_rule    = $(if $(call tree_suffix,$(1)),$(patsubst /%,%,$(call tree_suffix,$(1)))-$(2),$(2))
+# The stages of release 1.3 are named for the tree alone (make cut-eco-views)
+flow_rule    = $(if $(filter /cut_eco,$(call tree_suffix,$(1))),cut-eco,$(if $(call tree_suffix,$(1)),$(patsubst /%,%,$(call tree_suffix,$(1)))-$(2),$(2)))
 HANDOFF_KEYS ?= $(BUILD)
 
 define handoff_level
