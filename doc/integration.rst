@@ -41,7 +41,9 @@ Release 1.1 delivers the top with the envelope-fetch ECO (``bseq_top-eco``,
 ``runs/top_eco.rst``), placed and routed on the layout of release 1.0. Its
 outline, pins, pin order and clock tree are those of 1.0, and the
 partition is unchanged. Release 1.2 adds spare cells to the partition of
-1.0 and the top of 1.1 (section 12), and changes no other cell. The layout
+1.0 and the top of 1.1 (section 12), and changes no other cell. Release 1.3
+changes the top of 1.2 on every layer and keeps the partition of 1.2
+(section 13). The layout
 figures of the final levels are listed below. Cells are counted without
 fill, tap cells, macros and spares, whose count and area stand apart.
 
@@ -65,9 +67,10 @@ The run numbers refer to the Implementation runs.
 
 ``make handoff`` collects the views of both levels from the final
 databases into ``build/handoff/<level>/``, where ``<level>`` is
-``bseq_part``, ``bseq_top`` (release 1.0), ``bseq_top-eco`` (release 1.1)
-or ``bseq_part-spare`` and ``bseq_top-spare`` (release 1.2, the levels to
-integrate). It starts no stage of the flow and refuses
+``bseq_part``, ``bseq_top`` (release 1.0), ``bseq_top-eco`` (release 1.1),
+``bseq_part-spare`` and ``bseq_top-spare`` (release 1.2) or
+``bseq_top-cut`` (release 1.3, integrated with ``bseq_part-spare``). It
+starts no stage of the flow and refuses
 views that were written from another database than the final one. The
 files of each level are listed below.
 
@@ -94,7 +97,8 @@ File                            Use
 ``report/<level>.gray.rpt``     Delay and spread of every Gray pointer bus and of the buffer head
                                 path, at SS and FF
 ``report/<level>.spares.csv``   Spare cells of release 1.2 (section 12.1), with the spare report
-                                beside it
+                                beside it. The list of ``bseq_top-cut`` marks the spares that
+                                release 1.3 took (section 13.4)
 ``manifest.sha256``             Checksum of every file above
 ==============================  ====================================================================
 
@@ -348,8 +352,9 @@ Specification, section 6.4. A gate with step ``s`` needs ``2**-s`` words in
 every 8 cycles, counted from 40 cycles before its start to its last sample,
 and the gates of one partition may need at most 6. Six step-0 gates in one
 partition therefore play while the host writes envelope words, and with a
-seventh the youngest gate ends early with UNDERRUN. A gate that cuts a
-playing gate must use step 1 or more. Release 1.0 fetched continuation
+seventh the youngest gate ends early with UNDERRUN. In releases 1.0 to 1.2
+a gate that cuts a playing gate must use step 1 or more. Release 1.3 lifts
+that rule (section 13.1). Release 1.0 fetched continuation
 words only from three cycles before a start and could underrun on bursts of
 starts within the rule (``runs/bursts.rst``). Release 1.1 fetches them
 during the look-ahead.
@@ -410,9 +415,10 @@ characterized memory views are available.
 11 Open items
 =============
 
-Nothing of the specification's targets is open at either level (section
-1 and the release record). The items below are known limits of the design
-or of its verification that the chip team should know of.
+Nothing of the specification's targets is open at either level of
+releases 1.0 to 1.2 (section 1 and the release record). Release 1.3 has no
+release record yet (section 13.6). The items below are known limits of the
+design or of its verification that the chip team should know of.
 
 ==================================  ==================================================  ==========================
 Item                                Behaviour                                           Source
@@ -423,12 +429,17 @@ Elastic buffer depth                At 8 words of skew and the full phase-wander
                                     budget, 0.03 word periods (about 50 ps) are left    section 5.3
 Cutting gates at step 0             In releases 1.0 to 1.2 a start that cuts a playing  Interface Specification,
                                     gate whose words are still being fetched can miss   section 6.4
-                                    its first word boundary at step 0, so a cutting     runs/cut_metal.rst
-                                    gate must use step 1 or more. The change that       runs/cut_eco.rst
-                                    lifts it (release 1.3) did not fit the spares in
-                                    three metal-only forms, and as an all-layer change
-                                    of the top it still misses setup at SS; it is not
-                                    released
+                                    its first word boundary at step 0, so a cutting
+                                    gate must use step 1 or more. Release 1.3 lifts
+                                    the rule (section 13.1)
+Sign-off of release 1.3             The 1.3 top passed sign-off's slack, electrical,    Section 13.6
+                                    frozen and goals checks, both proofs and the
+                                    project's checks. Its whole sign-off and release
+                                    bars were not run on this form of the change
+Band of the 1.3 top                 65.0% against 62 +- 3 points, 15 um2 of cells       Section 13.3
+                                    inside the tolerance
+Spares of the 1.3 top               The fetch budget of 1.2 is spent and the reach is   Section 13.4
+                                    41.3 um against 30 um
 Hold buffers of the top             4,028, most of them padding on ends that already    runs/top_hold.rst
                                     met the hold margin
 Surviving mutants                   Five misses and two equivalent mutants, each with   runs/mutants.rst
@@ -463,6 +474,8 @@ cluster         Cluster name: ``cNNN`` general, ``fNKK`` fetch cluster K of
 clock           Clock port of a spare flop's leaf
 leaf            Clock leaf net of a spare flop
 chain           Scan chain (scan_in bit) and position of a spare flop
+state           Release 1.3 alone: ``free``, or ``taken`` where the change took
+                the spare's site. A taken spare keeps its row of 1.2
 ==============  ==============================================================
 
 The spare flops join the scan chains of their clock, which stay 36. The
@@ -518,3 +531,176 @@ change fits only where it adds about five gate stages or fewer between
 flops. The step-0 cut change needed nine to fifteen in three forms and
 missed setup by 561 to 837 ps on placement estimates
 (``runs/cut_metal.rst``).
+
+13 Release 1.3
+==============
+
+Release 1.3 delivers the top with the step-0 cut of the envelope fetch
+(``bseq_top-cut``) and the partition of release 1.2 (``bseq_part-spare``),
+which is unchanged. The fetch serves the started gates in the order of
+their need and takes back the credits of a cut gate's words (Design
+Specification, section 6). The ports, pins, pin order and outline are
+those of release 1.2, as sign-off's frozen check found in run 121, and so
+are the registers. The run numbers refer to the Implementation runs, and
+the layout figures are those of Step-0 cut ECO of the 1.2 top (1.3),
+section 13.
+
+13.1 Cutting gates
+------------------
+
+In release 1.3 a start may cut a playing gate at any step, step 0
+included, while the partition keeps to the bandwidth rule of section 8
+(Marquee-BSEQ Interface Specification, section 6.4). The cutting gate
+counts in the rule beside the gate it cuts, whose last sample is the one
+before the cut. Within the rule and with host traffic in every host slot, a
+cut at step 0 loses no word. Releases 1.0 to 1.2 keep the rule that a
+cutting gate must use step 1 or more, so the host must apply the rule of
+the release that it drives. The step-0 cut is the one change of release 1.3
+seen at the ports.
+
+13.2 Change against release 1.2
+-------------------------------
+
+Release 1.3 is an all-layer change of the 1.2 top. It was placed and routed
+on the final database of the 1.2 top, and every layer of the top may differ
+from 1.2, the base layers included. All logic in the fan-in of the top's
+registers (32,432 cells) and 4,292 scan flops of the fetch were placed again
+with the change. The clock tree, the other flops, the partitions and the
+SRAMs stayed in place, and 29 clock leaves were split by copies of their
+buffer. The partition's layout, views and GDS are those of 1.2.
+
+The changes against the final layout of the 1.2 top are listed below, fill
+left out (run 121, Step-0 cut ECO of the 1.2 top (1.3), section 13.4).
+
+==========================  =========
+Figure                      Count
+==========================  =========
+Cells added                 11,835
+Cells removed               7,915
+Cells resized               3,210
+Cells moved                 33,312
+Nets laid again             58,979
+==========================  =========
+
+The cells removed include the 5,199 spares that the change took (section
+13.4), and the nets laid again include 11,826 new nets. The change altered
+1,543 of the 18,568 register ends that it compared, copied 8,432 gates and
+added 863 flops. The gate-level netlist was proved equivalent to the RTL
+of 1.3 in run 121.
+
+13.3 Timing and utilization
+---------------------------
+
+The figures of the 1.3 top are listed below. Sign-off times the top with
+the partition's Liberty model, and the flat check times all four placed
+partitions (section 4). Slacks and delays are in ps.
+
+===============================  ============  ============  ==========
+Figure                           SS            FF            Source
+===============================  ============  ============  ==========
+Setup slack, sign-off            +23.1         --            Run 121
+Hold slack, sign-off             --            +4.6          Run 121
+Setup slack, flat                +14.5         --            Run 122
+Hold slack, flat                 +25.6         +6.4          Run 122
+core_clk insertion               507.4         --            Run 122
+core_clk skew                    91.1          62.5          Run 122
+lane_clkN insertion / skew       191.0 / 6.7   --            Run 122
+wr_gray delay / spread           84.8 / 16.8   43.1 / 6.6    Run 127
+rd_gray delay / spread           77.2 / 13.4   39.4 / 4.8    Run 127
+===============================  ============  ============  ==========
+
+The limits are those of section 4.1. The Gray figures are the worst over
+the four partitions, and run 122 read the same at SS. The SLVT share is
+17.4% at the top and 8.4% of the die. The band between the
+partitions is at 65.0% against a target of 62% with a tolerance of 3
+points (run 122), and holds 8,871 um2 of cells against the 8,886.5 um2 that
+the tolerance allows. With the spares it is 68.4% full. The power and IR
+drop of the 1.3 top were not measured, so section 6 gives those of the
+earlier releases.
+
+13.4 Spare cells
+----------------
+
+The change took the 5,199 logic spares of the 40 fetch clusters, whose
+sites it used. The top keeps 2,279 spares, which are the 59 general
+clusters in full and the fetch clusters' flops and ties. The 897 spares of
+the partition are untouched. The spares of the top are listed below (run
+127, ``report/bseq_top.spares.rpt`` of ``bseq_top-cut``).
+
+==========  =======  =======  =======  =======  =======
+Cell        In 1.2   Taken    Free     General  Fetch
+==========  =======  =======  =======  =======  =======
+INVx1       1,478    1,360    118      118      0
+INVx4       99       40       59       59       0
+BUFx2       59       0        59       59       0
+BUFx4       59       0        59       59       0
+NAND2x1     718      600      118      118      0
+NOR2x1      798      680      118      118      0
+AO21x1      419      360      59       59       0
+OA21x2      579      520      59       59       0
+AO22x1      899      840      59       59       0
+OA22x2      379      320      59       59       0
+XOR2x1      214      160      54       54       0
+XNOR2x1     375      319      56       56       0
+SDFHx1      166      0        166      46       120
+TIEHIx1     99       0        99       59       40
+TIELOx1     1,137    0        1,137    177      960
+Total       7,478    5,199    2,279    1,159    1,120
+==========  =======  =======  =======  =======  =======
+
+The list of ``bseq_top-cut`` holds every spare of the 1.2 top with its
+``state`` (section 12.1). The free spares are traced again in the 1.3
+layout, where the flops that the change moved joined other chains, so a
+spare flop's chain position can differ from its row of 1.2. No free spare
+moved, and every one is still tied, open and on its chain.
+
+A metal-only change of 1.3 starts from the final database of 1.3 and has
+fewer spares at hand. The procedure of section 12.2 was not rehearsed on
+it. Each ``u_fetch`` holds 4 to 16 logic spares
+of each type of its own within 30 um of its channel-state registers, and
+28 spare flops, where 1.2 stated a budget per type (Design Specification,
+section 11.2). The farthest logic cell of the top, a hold buffer of the
+change, lies 41.3 um from the centre of its nearest cluster, against the
+reach of 30 um stated for 1.2.
+
+13.5 Scan chains
+----------------
+
+The flops of 1.3 form the same 36 chains. The lengths differ from those of
+section 9, because the partition holds its spare flops and the fetch's
+moved flops joined the chains of their nearest flops that stayed. The
+chains are listed below, as traced through the final netlists in run 122
+(63,982 scan flops). Run 122 shifted a pattern through all of them over
+4,433 cycles.
+
+==========================  ===========  ======  =======
+Chains                      Clock        Length  Inverts
+==========================  ===========  ======  =======
+8N (N = 0 to 3)             lane_clkN    648     No
+8N+1, 8N+3                  core_clk     1,631   Yes
+8N+2                        core_clk     1,633   Yes
+8N+4                        core_clk     1,635   Yes
+8N+5, 8N+6                  core_clk     1,636   No
+8N+7                        core_clk     1,640   No
+32                          core_clk     3,731   Yes
+33                          core_clk     3,719   Yes
+34                          core_clk     4,233   Yes
+35                          core_clk     3,939   Yes
+==========================  ===========  ======  =======
+
+13.6 Hand-off and status
+------------------------
+
+``make handoff`` delivers ``bseq_top-cut`` with the files of section 2, and
+``make handoff-check`` reads it back in every session that holds the top,
+with the partition's models of 1.2 (run 127). Every session of the 1.3
+top passed. The partition's models under the 1.3 top's netlist, SDC and
+SPEF met setup by 17.6 ps and hold by 26.6 ps at SS, and setup by 149.3 ps
+and hold by 6.3 ps at FF, and every abstract and SDC of the 1.3 top read
+without a fault.
+
+Release 1.3 has not been signed off whole. Run 121 passed sign-off's
+slack, electrical, frozen and goals checks and both proofs on this form of
+the change, and run 122 every project check. The other checks of sign-off
+last passed on an earlier form of the change (run 109). The clean build of
+all four releases and the release bars of 1.3 were not run.
