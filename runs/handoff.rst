@@ -1,11 +1,11 @@
 ..
    ==========================================================================
-   handoff.rst -- hand-off views of release 1.0
+   handoff.rst -- hand-off views of releases 1.0 and 1.3
    ==========================================================================
 
-==================================
-Hand-off views of release 1.0
-==================================
+======================================
+Hand-off views of releases 1.0 and 1.3
+======================================
 
 ``make handoff`` collected the views of both levels under
 ``build/handoff/<level>/`` from the final databases of run 32, the clean
@@ -146,3 +146,146 @@ Liberty models were read only in the functional mode, in which they are
 written, and no shift-mode timing was run through them. The partition's
 own SPEF was read by its Gray sessions from the final folder, not from
 the hand-off copy.
+
+7 Release 1.3 beside releases 1.0 to 1.2 (run 127)
+==================================================
+
+Run 127 is ``make handoff THREADS=4`` and then ``make handoff-check
+THREADS=4`` at commit ``5914039``, in a build folder whose layouts are
+links to those of the working build and were not rebuilt. The 1.3 top is
+the build of run 121, whose final DEF gives the figures of run 121 against
+1.2 again. The flat sessions behind the Gray reports ran afresh in the
+folder's own ``checks`` trees. ``make handoff`` took 404 s and ``make
+handoff-check`` 665 s. Both failed, on the 1.2 top alone.
+
+7.1 Results
+-----------
+
+The outcome of each release is listed below.
+
+=======  ================================  ===================================  ================================
+Release  Levels                            make handoff                         make handoff-check
+=======  ================================  ===================================  ================================
+1.0      ``bseq_part``, ``bseq_top``       Delivered                            14 of 14 sessions pass
+1.1      ``bseq_top-eco``                  Delivered                            12 of 12 pass
+1.2      ``bseq_part-spare``,              Partition delivered with its spare   2 of 14 pass, the partition's
+         ``bseq_top-spare``                list. Top refused, GDS without a     SDC sessions. The 12 that read
+                                           key, so it holds its Gray report     the top's views fail
+                                           and spare list alone
+1.3      ``bseq_top-cut``                  Delivered with its marked spare      12 of 12 pass
+                                           list
+=======  ================================  ===================================  ================================
+
+The 1.2 top was refused before any file was copied:
+
+.. code-block:: text
+
+   handoff: the GDS of bseq_top-spare was not merged from its final DEF, run make spare-top-gds
+   handoff: FAIL handoff-top(SPARE)
+   handoff-check: FAIL handoff-timing-part-ss(SPARE) handoff-timing-top-ss(SPARE) ... handoff-sdc-top-shift(SPARE)
+
+The working build holds no ``spare/bseq_top/keys/gds.key``. Its GDS of the
+1.2 top was merged before the GDS rules were keyed on the DEF's content,
+and was not merged again since, while the partition's was. The final
+database of the 1.2 top matches its views key, so only the GDS lacks its
+record. ``make spare-top-gds`` in the working build would write the key and
+merge the GDS again. It was not run here, because it rebuilds a stage of a
+linked layout. The sessions of 1.2 that hold the top therefore failed on
+missing views, and the 1.2 top's own read-back stands at run 56 (Release
+1.2, runs 47 to 57, section 6).
+
+7.2 Read-back figures
+---------------------
+
+The figures of the timing sessions are listed below, setup and hold in ps.
+Those of 1.0 repeat section 3. The 1.3 sessions time the
+1.2 partition's models under the 1.3 top's netlist, SDC and SPEF, and the
+1.3 top's models in the stand-in chip.
+
+==========================  ==============  ==============  ==============
+Session                     1.0             1.1             1.3
+==========================  ==============  ==============  ==============
+handoff-timing-part-ss      +4.9 / +25.9    +6.7 / +25.7    +17.6 / +26.6
+handoff-timing-part-tt      +109.1 / +14.8  +108.6 / +14.8  +109.8 / +13.5
+handoff-timing-part-ff      +145.1 / +8.8   +143.8 / +8.8   +149.3 / +6.3
+handoff-timing-top-ss       +57.6 / +121.4  +57.4 / +121.4  +36.4 / +121.4
+handoff-timing-top-tt       +89.5 / +113.2  +89.5 / +113.2  +89.8 / +113.2
+handoff-timing-top-ff       +94.0 / +94.9   +94.0 / +94.9   +93.9 / +94.9
+==========================  ==============  ==============  ==============
+
+The 1.3 partition sessions read +17.6 of setup at SS, near the flat check's
++14.5 of run 122, and +6.3 of hold at FF, near its +6.4. The stand-in chip
+moved the budgets by a core_clk insertion of 429.8 ps at SS, against
+426.3 ps in 1.0. Its setup at SS fell to +36.4, which is not a sign-off
+figure (section 3). The layout sessions found the top at 303.480 x 303.480
+um with 696 pins, as in 1.0, and each SDC of the 1.3 top read on its
+netlist without a warning. The only warnings were the 20 of the kit's
+Liberty files.
+
+The Gray report of ``bseq_top-cut`` passed, with the worst buses over the
+four partitions listed below, in ps.
+
+=======================  =============  =============
+Bus                      Flat, SS       Flat, FF
+=======================  =============  =============
+wr_gray delay / spread   84.8 / 16.8    43.1 / 6.6
+rd_gray delay / spread   77.2 / 13.4    39.4 / 4.8
+head delay / spread      291.1 / 129.9  151.9 / 65.3
+=======================  =============  =============
+
+7.3 Spare list of the 1.3 top
+-----------------------------
+
+``scripts/spare_taken.py`` marks each spare of the 1.2 top's list as free
+or taken from the 1.3 final DEF, traces the free spares again in it, and
+fails on a spare of the DEF that the list lacks or gives another cell, and
+on a free spare that is no longer tied, open, clocked or on a chain.
+
+.. code-block:: text
+
+   spare_taken: bseq_top: 7478 listed, 5199 taken, 2279 free, 0 moved
+   spare_taken: pass
+
+The counts per cell match Step-0 cut ECO of the 1.2 top (1.3), section
+13.6. The 166 spare
+flops are free and on a chain, and their chain positions differ from those
+of 1.2 (``spare_f104_SDFHx1_1`` moved from position 715 to 994 of chain
+34).
+
+7.4 Bad inputs
+--------------
+
+``make handoff-cases CUT=1`` ran after run 127 on its views. Each case
+failed as it must, the two spare lists included.
+
+==================  ================================================  ================================================
+Case                Bad input                                         Message
+==================  ================================================  ================================================
+unlisted-spare      1.2 list without ``spare_c000_INVx1_0``           spare_c000_INVx1_0 is a spare of the DEF but
+                    (``tests/cases/handoff/unlisted_spare.sed``)      not of the list
+other-cell          1.2 list giving ``spare_c000_BUFx2_0`` as BUFx4   spare_c000_BUFx2_0 is BUFx2_ASAP7_75t_L in the
+                    (``tests/cases/handoff/other_cell.sed``)          DEF and BUFx4_ASAP7_75t_L in the list
+handoff-fresh-top   Views key of the 1.3 top with another database    the views of bseq_top-cut do not belong to its
+                                                                      final database
+handoff-layout-top  1.3 top LEF without reply_valid                   the cell has no pin reply_valid
+handoff-fresh       Views key of bseq_part-spare with another         the views of bseq_part-spare do not belong to
+                    database                                          its final database
+handoff-gds         GDS key of bseq_part-spare with another DEF       not merged from its final DEF
+==================  ================================================  ================================================
+
+The SDC, layout and timing cases of the partition also failed as they
+must, on the 1.3 top's netlist. ``make handoff-cases`` and ``make
+handoff-cases ECO=1`` ran again on the views of run 127, and each of their
+cases failed as it must. The partition's key cases, which now read the
+keys of the partition under test, caught the foreign keys of
+``bseq_part`` as before.
+
+7.5 Not run
+-----------
+
+The 1.2 top was not delivered in this run (section 7.1). The 1.3 supply
+netlist was not compared with the GDS in an LVS run of its own, and the
+1.3 models were read in the functional mode alone. The refusal of the 1.3
+top now names its own stage (``make cut-eco-views``) since commit
+``eb469b3``, which changes that message alone. The sessions of
+``make handoff-check`` that started after that commit read it.

@@ -339,6 +339,9 @@ Run  Level  Change                                              Result          
             of channel.sv, release 1.3 at 3e299bf, bound to     in 35,200 runs, 37 of 38 mutants
             the last read at N - 6, reviewed form as            caught, 1 listed miss; reviewed form
             FORM=tick                                           1 underrun in 3,200 runs
+127  both   make handoff, handoff-check with release 1.3        FAIL on the 1.2 top alone, its GDS    handoff.rst
+            (bseq_top-cut, marked spare list) beside 1.0 to     without a key; 1.3 top delivered,
+            1.2                                                 12 of 12 sessions pass
 ===  =====  ==================================================  ====================================  =======================
 
 2 Pictures
