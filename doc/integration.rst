@@ -611,9 +611,9 @@ rd_gray delay / spread           77.2 / 13.4   39.4 / 4.8    Run 127
 
 The limits are those of section 4.1. The Gray figures are the worst over
 the four partitions, and run 122 read the same at SS. The SLVT share is
-17.4% at the top and 8.4% of the die. The band between the
-partitions is at 65.0% against a target of 62% with a tolerance of 3
-points (run 122), and holds 8,871 um2 of cells against the 8,886.5 um2 that
+17.4% at the top and 8.4% of the die. The band between the partitions is
+at 65.0% against a target of 62% with a tolerance of 3 points (run 122),
+and holds 8,871 um2 of cells against the 8,886.5 um2 that
 the tolerance allows. With the spares it is 68.4% full. The power and IR
 drop of the 1.3 top were not measured, so section 6 gives those of the
 earlier releases.
@@ -656,9 +656,8 @@ moved, and every one is still tied, open and on its chain.
 
 A metal-only change of 1.3 starts from the final database of 1.3 and has
 fewer spares at hand. The procedure of section 12.2 was not rehearsed on
-it. Each ``u_fetch`` holds 4 to 16 logic spares
-of each type of its own within 30 um of its channel-state registers, and
-28 spare flops, where 1.2 stated a budget per type (Design Specification,
+it. Each ``u_fetch`` holds 4 to 16 logic spares of each type of its own
+within 30 um of its channel-state registers, and 28 spare flops, where 1.2 stated a budget per type (Design Specification,
 section 11.2). The farthest logic cell of the top, a hold buffer of the
 change, lies 41.3 um from the centre of its nearest cluster, against the
 reach of 30 um stated for 1.2.
