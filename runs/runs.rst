@@ -351,6 +351,8 @@ Run  Level  Change                                              Result          
 127  both   make handoff, handoff-check with release 1.3        FAIL on the 1.2 top alone, its GDS    handoff.rst
             (bseq_top-cut, marked spare list) beside 1.0 to     without a key; 1.3 top delivered,
             1.2                                                 12 of 12 sessions pass
+128  top    make signoff-cut SIGNOFF_FLAGS=--record at          SIGNOFF PASS, 30 checks; every check  cut_eco.rst
+            6ec60b7, on the build of run 121                    of make checks-cut passes
 ===  =====  ==================================================  ====================================  =======================
 
 2 Pictures

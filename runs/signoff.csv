@@ -67,20 +67,20 @@ bseq_top,wire_length_um,656773
 bseq_top-cut,bench_records_per_cycle,1
 bseq_top-cut,bench_start_latency_max,16
 bseq_top-cut,bench_start_latency_min,16
-bseq_top-cut,cell_area_um2,11481.5
+bseq_top-cut,cell_area_um2,10472.4
 bseq_top-cut,core_area_um2,88851.7
 bseq_top-cut,die_area_um2,92100.1
 bseq_top-cut,excepted_endpoints,40
 bseq_top-cut,exceptions,6
-bseq_top-cut,hold_slack_ns,0.002025
+bseq_top-cut,hold_slack_ns,0.004601
 bseq_top-cut,max_delays_ns,0.6
 bseq_top-cut,period_ns,0.6779
-bseq_top-cut,power_mw,252.897
-bseq_top-cut,setup_slack_ns,0.020639
+bseq_top-cut,power_mw,251.528
+bseq_top-cut,setup_slack_ns,0.023094
 bseq_top-cut,start_latency_spread,0
-bseq_top-cut,synth_cells,56014
-bseq_top-cut,timed_endpoints,70214
-bseq_top-cut,wire_length_um,841783
+bseq_top-cut,synth_cells,48366
+bseq_top-cut,timed_endpoints,68422
+bseq_top-cut,wire_length_um,758478
 bseq_top-eco,bench_records_per_cycle,1
 bseq_top-eco,bench_start_latency_max,16
 bseq_top-eco,bench_start_latency_min,16

@@ -38,40 +38,41 @@ Release 1.3 is to lift the rule that a gate cutting a playing gate uses
 step 1 or more (Marquee-BSEQ Interface Specification, section 6.4). Its
 change of the top's envelope fetch (`eco/step0_cut.patch`) takes back the
 credits of a cut gate's words and serves the started gates in the order of
-their need, with the age order kept over the bandwidth rule. The
-specification, three reviews (Design Review, sections 6, 6.1 and 6.2), the
-bench (`runs/cut_bench.rst`) and a cycle model of the fetch
-(`model/fetch_cycle`, `runs/fetch_cycle.rst`) are in. In the model the
-change, with its counts in ticks, loses no word within the rule in 35,200
-schedules (run 113), where the earlier forms lost words in up to half of
-them, and over the rule only the youngest gate loses words, as in 1.2. One review finding stays open as a stated
-limit (tag repeats after 13 QUEUE_DROPs, Interface Specification, section
-8), and a burst of records accepted 11 cycles before their start can still
-cost a step-0 gate a word (Design Review, section 6.2, K3).
+their need, with the age order kept over the bandwidth rule. The need is
+counted in ticks of an eighth of each gate's word period and compared in
+steps of two cycles (Marquee-BSEQ Design Specification, section 6), which
+makes the fetch 235 um2 larger than in 1.1, where a count in cycles took
+439 um2 (`make fetch-area`, run 112) and missed the band's utilization. The
+specification, four reviews (Design Review, sections 6 to 6.3), the bench
+(`runs/cut_bench.rst`) and a cycle model of the fetch (`model/fetch_cycle`,
+`runs/fetch_cycle.rst`) are in. The last review ran the fetch against the
+channel RTL and found that a word meets its need a cycle later than the
+count assumed, and that start-now first words could starve a cut. Both are
+fixed: with the channel's FIFO timing the model loses no word within the
+rule in 35,200 schedules and never reads the count over the cycles left,
+over the rule only the youngest gate loses words (run 126), and the bench
+cases of both findings fail on 1.2 and pass (run 123). One review finding
+stays open as a stated limit (tag repeats after 13 QUEUE_DROPs, Interface
+Specification, section 8), and a burst of records that reach the dispatch
+less than 40 cycles ahead of their start can cost a step-0 gate a word in
+every release (Interface Specification, section 6.4).
 
 The change did not fit the 1.2 spares (runs 58 to 60, `runs/cut_metal.rst`).
 It is made as an all-layer ECO of the 1.2 top (`runs/cut_eco.rst`): the
-need order's changed cones (14,857 gates and 1,311 flops) are copied into
-the 1.2 top, and the fetch's flops and all logic in the fan-in of the top's
-registers are placed with them, while the clock tree, the other flops, the
-partitions and the SRAMs stay. Every end that the cone compare keeps as
-unchanged is proved so (sign-off had found 19 registers of an earlier
-netlist that differed from the RTL, run 93). Held in the places of 1.2,
-the fetch's flops had left the copies' wires at seven to ten times the
-shortest, and no form met setup; placed with the change, the release form
-passes sign-off's slack check with setup at SS +20.6 ps and hold +2.0 ps
-(run 107), and its final netlist is proved against the RTL. Sign-off gives
-SIGNOFF PASS for `bseq_top-cut` after the partition's own run (run 109),
-and the project's checks pass (flat timing, clocks, Gray buses, SLVT
-share, four-state reset, scan shift on 36 chains, run 108) but one: the
-band's utilization is 68.1% against 62 +- 3 points. The need order's synthesis is
-9.2% larger than that of 1.1 (+1,670 um2), 5.3 points of the band, so 1.3
-waits for a smaller arbiter.
-It is not released: `make signoff` does not build it, and `make
-signoff-cut` builds and judges it alone. A held-credit form met setup in
-sign-off by 15.6 ps but loses words at the rule's edge, and is kept as
-`rehearsal/cut_eco_held.patch`. GDS merges repeat byte for byte and are
-keyed on content, for every release (`runs/gds_repeat.rst`).
+changed cones (8,432 gates and 863 flops) are copied into the 1.2 top, and
+the fetch's flops and all logic in the fan-in of the top's registers are
+placed with them, while the clock tree, the other flops, the partition and
+the SRAMs stay. Every end that the cone compare keeps as unchanged is
+proved so. On the build of run 121, `make signoff-cut` gave SIGNOFF PASS
+for `bseq_top-cut` after the partition's run of 1.2, with setup at SS
++23.1 ps, hold at FF +4.6 ps, 1.90% IR drop and 251.5 mW, and every project
+check passed, with the band at 65.0% (run 128). `make handoff` delivers
+the 1.3 top with the 1.2 partition and marks the 5,199 spares that 1.3 took
+(run 127, Integration Notes, section 13). Release 1.3 is not made yet: the
+clean `make signoff` of the four releases, `signoff run --release` and the
+rehearsals' sign-off at its commit have not been run. GDS merges repeat
+byte for byte and are keyed on content, for every release
+(`runs/gds_repeat.rst`).
 
 ### Changes from 1.1
 
@@ -200,7 +201,7 @@ patched copy under `build/cut_eco/src` gets the testbench with coverage and
 mutants, `make cut-bench` runs the step-0 cases on the 1.2 and the patched
 RTL and `make cut-bench-checks` the twelve runs with the credit checks,
 `make fetch-cycle-cases` shows that the fetch cycle model
-(`model/fetch_cycle`) catches 33 mutants of the release RTL and three of
+(`model/fetch_cycle`) catches 34 mutants of the release RTL and three of
 the held-credit form, keeps one release mutant as a listed miss, finds both
 forms as patched clean and finds that over the bandwidth rule the release
 form loses only the youngest gate's words, the ECO runs to its final
@@ -221,14 +222,18 @@ also writes the run's figures to `runs/signoff.csv`. `make signoff` then
 builds the ECO of the top (`make eco-top`), signs it off with
 `signoff/bseq_top_eco.toml` against the partition of release 1.0 and runs
 the same checks on it (`make checks-eco`, reports in `build/eco/checks`).
-Last, `make signoff-spare` inserts the spares (`make spare-part
+Then `make signoff-spare` inserts the spares (`make spare-part
 spare-top`), signs off `signoff/bseq_part_spare.toml` and
 `signoff/bseq_top_spare.toml` and runs the checks on both levels with
-spares (`make checks-spare`, reports in `build/spare/checks`). Each release
-has its own target: the figures of 1.0 come from `make part top`, the
-sign-off of both levels and `make checks`, those of 1.1 from
-`make signoff-eco`, and those of 1.2 from `make signoff-spare`, and
-`make signoff` runs the three in that order. `make signoff-rehearsal` builds
+spares (`make checks-spare`, reports in `build/spare/checks`). Last,
+`make signoff-cut` builds release 1.3 as an ECO of the 1.2 top (`make
+cut-eco`), signs off `signoff/bseq_top_cut.toml` against the 1.2 partition
+and runs the checks on it (`make checks-cut`, reports in
+`build/cut_eco/checks`). Each release has its own target: the figures of
+1.0 come from `make part top`, the sign-off of both levels and `make
+checks`, those of 1.1 from `make signoff-eco`, those of 1.2 from `make
+signoff-spare` and those of 1.3 from `make signoff-cut`, and `make signoff`
+runs the four in that order. `make signoff-rehearsal` builds
 and signs off the metal-only rehearsals, which are not released.
 `make handoff` then collects the views of both levels under
 `build/handoff/` (listed in the Marquee-BSEQ Integration Notes, section
