@@ -353,6 +353,9 @@ Run  Level  Change                                              Result          
             1.2                                                 12 of 12 sessions pass
 128  top    make signoff-cut SIGNOFF_FLAGS=--record at          SIGNOFF PASS, 30 checks; every check  cut_eco.rst
             6ec60b7, on the build of run 121                    of make checks-cut passes
+129  both   Clean make signoff SIGNOFF_FLAGS=--record of        SIGNOFF PASS on all six               cut_eco.rst
+            releases 1.0 to 1.3 at 892cfe8                      configurations, every check passes,
+                                                                runs/signoff.csv repeated
 ===  =====  ==================================================  ====================================  =======================
 
 2 Pictures

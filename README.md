@@ -68,9 +68,13 @@ for `bseq_top-cut` after the partition's run of 1.2, with setup at SS
 +23.1 ps, hold at FF +4.6 ps, 1.90% IR drop and 251.5 mW, and every project
 check passed, with the band at 65.0% (run 128). `make handoff` delivers
 the 1.3 top with the 1.2 partition and marks the 5,199 spares that 1.3 took
-(run 127, Integration Notes, section 13). Release 1.3 is not made yet: the
-clean `make signoff` of the four releases, `signoff run --release` and the
-rehearsals' sign-off at its commit have not been run. GDS merges repeat
+(run 127, Integration Notes, section 13). One `make signoff` from a clean
+clone of commit `892cfe8` with an empty `build/` built releases 1.0 to 1.3
+and gave SIGNOFF PASS for all six configurations, with every check of each
+release passing and every recorded figure repeated (run 129). Release 1.3
+is not made yet: `signoff run --release` on `bseq_top-cut`, the hand-off
+of the four releases in that clone and the rehearsals' sign-off at its
+commit had not been run when this was written. GDS merges repeat
 byte for byte and are keyed on content, for every release
 (`runs/gds_repeat.rst`).
 
@@ -103,35 +107,37 @@ The targets of the specification and the measured results are listed below.
 Run numbers refer to `runs/runs.rst`. Runs 47 and 54 are clean
 `make signoff` runs of all three releases, which repeated every figure of
 releases 1.0 and 1.1, and run 54 every figure of run 47; runs 49, 50 and 54
-give the checks of release 1.2 (`runs/release_1_2.rst`). Cells and
-utilization leave the spares out, whose count and area stand in their own
-row.
+give the checks of release 1.2 (`runs/release_1_2.rst`). The column of
+release 1.3 comes from run 128 in the working build (`runs/cut_eco.rst`),
+and run 129, the clean `make signoff` of the four releases, repeated it.
+Cells and utilization leave the spares out, whose count and area stand in
+their own row.
 
-| Target                                 | Limit           | Release 1.0 (run 32)         | Release 1.1 (run 37)                | Release 1.2 (runs 47, 49, 54)    | Source of 1.2                |
-|----------------------------------------|-----------------|------------------------------|-------------------------------------|----------------------------------|------------------------------|
-| Sign-off, partition                    | SIGNOFF PASS    | SIGNOFF PASS                 | SIGNOFF PASS (unchanged)            | SIGNOFF PASS (`bseq_part-spare`) | sign-off                     |
-| Sign-off, top                          | SIGNOFF PASS    | SIGNOFF PASS                 | SIGNOFF PASS (`bseq_top-eco`)       | SIGNOFF PASS (`bseq_top-spare`)  | sign-off                     |
-| Setup, partition, SS, both modes       | >= 0            | +18.5 ps                     | +18.5 ps                            | +18.5 ps                         | sign-off                     |
-| Hold, partition, FF, both modes        | >= 0            | +6.5 ps                      | +6.5 ps                             | +6.6 ps                          | sign-off                     |
-| Setup, top, SS, both modes             | >= 0            | +10.6 ps                     | +12.0 ps                            | +13.1 ps                         | sign-off                     |
-| Hold, top, FF, both modes              | >= 0            | +8.5 ps                      | +8.4 ps                             | +6.9 ps                          | sign-off                     |
-| Flat setup / hold across all levels    | >= 0            | +4.3 ps (SS) / +6.7 ps (FF)  | +6.3 ps (SS) / +6.7 ps (FF)         | +7.3 ps (SS) / +6.7 ps (FF)      | make checks-spare            |
-| core_clk insertion / skew, all levels  | 650 / 120 ps    | 503.3 / 90.8 ps (SS)         | 504.1 / 90.8 ps (SS)                | 505.3 / 90.8 ps (SS)             | make checks-spare            |
-| lane_clk insertion / skew              | 380 / 60 ps     | 190.9 / 6.6 ps (SS)          | 191.0 / 6.6 ps (SS)                 | 191.0 / 6.7 ps (SS)              | make checks-spare            |
-| Gray bus delay / bit spread, write     | 600 / 200 ps    | 84.9 / 17.6 ps (SS)          | 84.9 / 17.6 ps (SS)                 | 84.8 / 16.8 ps (SS)              | make checks-spare            |
-| Gray bus delay / bit spread, read      | 600 / 200 ps    | 77.2 / 13.5 ps (SS)          | 77.2 / 13.5 ps (SS)                 | 77.2 / 13.4 ps (SS)              | make checks-spare            |
-| Storage-to-head delay                  | 600 ps          | 291.1 ps (SS)                | 291.1 ps (SS)                       | 291.1 ps (SS)                    | make checks-spare            |
-| Static IR drop, partition (estimate)   | 0.6%            | 0.36%                        | 0.36%                               | 0.36%                            | sign-off                     |
-| Static IR drop, top (estimate)         | 2.4%            | 1.88% (VDD), 1.71% (VSS)     | 1.88% (VDD), 1.71% (VSS)            | 1.90% (VDD), 1.72% (VSS)         | sign-off                     |
-| Power, workload, TT (estimate)         | none            | 247.2 mW (top, all included) | 247.4 mW (top, all included)        | 248.3 mW (top, all included)     | sign-off                     |
-| SLVT share, die                        | <= 35%          | 6.4%                         | 6.9%                                | 6.6%                             | make checks-spare            |
-| Starting utilization, partition / band | 68% / 62% (+-3) | 69.8% / 62.4%                | 69.8% / 62.9%                       | 69.8% / 62.9%                    | make checks-spare            |
-| Spare cells, partition / top           | none            | none                         | none                                | 897 / 7,478 (91.8 / 702.8 um2)   | make spare-report-part, -top |
-| Records per core cycle                 | >= 1.0          | 1.0                          | 1.0                                 | 1.0                              | bench +test=workload         |
-| Gate start to first DAC sample         | <= 22, equal    | 16 on every channel          | 16 on every channel                 | 16 on every channel              | bench +test=workload         |
-| Line / branch coverage                 | 90% / 90%       | 100% / 100% (both levels)    | 100% / 100% (both levels)           | 100% / 100% (both levels)        | sign-off                     |
-| Mutants caught, drawn / control, top   | 85% / 70%       | 29 of 30 / 18 of 20          | 29 of 30 / 18 of 20                 | 29 of 30 / 18 of 20              | sign-off                     |
-| Mutants caught, drawn / control, part  | 85% / 70%       | 28 of 30 / 18 of 20          | 28 of 30 / 20 of 20 (patched bench) | 28 of 30 / 18 of 20              | sign-off                     |
+| Target                                 | Limit           | Release 1.0 (run 32)         | Release 1.1 (run 37)                | Release 1.2 (runs 47, 49, 54)    | Release 1.3 (runs 128, 129)      | Source of 1.2 and 1.3        |
+|----------------------------------------|-----------------|------------------------------|-------------------------------------|----------------------------------|----------------------------------|------------------------------|
+| Sign-off, partition                    | SIGNOFF PASS    | SIGNOFF PASS                 | SIGNOFF PASS (unchanged)            | SIGNOFF PASS (`bseq_part-spare`) | SIGNOFF PASS (`bseq_part-spare`) | sign-off                     |
+| Sign-off, top                          | SIGNOFF PASS    | SIGNOFF PASS                 | SIGNOFF PASS (`bseq_top-eco`)       | SIGNOFF PASS (`bseq_top-spare`)  | SIGNOFF PASS (`bseq_top-cut`)    | sign-off                     |
+| Setup, partition, SS, both modes       | >= 0            | +18.5 ps                     | +18.5 ps                            | +18.5 ps                         | +18.5 ps                         | sign-off                     |
+| Hold, partition, FF, both modes        | >= 0            | +6.5 ps                      | +6.5 ps                             | +6.6 ps                          | +6.6 ps                          | sign-off                     |
+| Setup, top, SS, both modes             | >= 0            | +10.6 ps                     | +12.0 ps                            | +13.1 ps                         | +23.1 ps                         | sign-off                     |
+| Hold, top, FF, both modes              | >= 0            | +8.5 ps                      | +8.4 ps                             | +6.9 ps                          | +4.6 ps                          | sign-off                     |
+| Flat setup / hold across all levels    | >= 0            | +4.3 ps (SS) / +6.7 ps (FF)  | +6.3 ps (SS) / +6.7 ps (FF)         | +7.3 ps (SS) / +6.7 ps (FF)      | +14.5 ps (SS) / +6.4 ps (FF)     | make checks-spare, -cut      |
+| core_clk insertion / skew, all levels  | 650 / 120 ps    | 503.3 / 90.8 ps (SS)         | 504.1 / 90.8 ps (SS)                | 505.3 / 90.8 ps (SS)             | 507.4 / 91.1 ps (SS)             | make checks-spare, -cut      |
+| lane_clk insertion / skew              | 380 / 60 ps     | 190.9 / 6.6 ps (SS)          | 191.0 / 6.6 ps (SS)                 | 191.0 / 6.7 ps (SS)              | 191.0 / 6.7 ps (SS)              | make checks-spare, -cut      |
+| Gray bus delay / bit spread, write     | 600 / 200 ps    | 84.9 / 17.6 ps (SS)          | 84.9 / 17.6 ps (SS)                 | 84.8 / 16.8 ps (SS)              | 84.8 / 16.8 ps (SS)              | make checks-spare, -cut      |
+| Gray bus delay / bit spread, read      | 600 / 200 ps    | 77.2 / 13.5 ps (SS)          | 77.2 / 13.5 ps (SS)                 | 77.2 / 13.4 ps (SS)              | 77.2 / 13.4 ps (SS)              | make checks-spare, -cut      |
+| Storage-to-head delay                  | 600 ps          | 291.1 ps (SS)                | 291.1 ps (SS)                       | 291.1 ps (SS)                    | 291.1 ps (SS)                    | make checks-spare, -cut      |
+| Static IR drop, partition (estimate)   | 0.6%            | 0.36%                        | 0.36%                               | 0.36%                            | 0.36%                            | sign-off                     |
+| Static IR drop, top (estimate)         | 2.4%            | 1.88% (VDD), 1.71% (VSS)     | 1.88% (VDD), 1.71% (VSS)            | 1.90% (VDD), 1.72% (VSS)         | 1.90% (VDD), 1.72% (VSS)         | sign-off                     |
+| Power, workload, TT (estimate)         | none            | 247.2 mW (top, all included) | 247.4 mW (top, all included)        | 248.3 mW (top, all included)     | 251.5 mW (top, all included)     | sign-off                     |
+| SLVT share, die                        | <= 35%          | 6.4%                         | 6.9%                                | 6.6%                             | 8.4%                             | make checks-spare, -cut      |
+| Starting utilization, partition / band | 68% / 62% (+-3) | 69.8% / 62.4%                | 69.8% / 62.9%                       | 69.8% / 62.9%                    | 69.8% / 65.0%                    | make checks-spare, -cut      |
+| Spare cells, partition / top           | none            | none                         | none                                | 897 / 7,478 (91.8 / 702.8 um2)   | 897 / 2,279 (91.8 / 202.6 um2)   | spare report of each level   |
+| Records per core cycle                 | >= 1.0          | 1.0                          | 1.0                                 | 1.0                              | 1.0                              | bench +test=workload         |
+| Gate start to first DAC sample         | <= 22, equal    | 16 on every channel          | 16 on every channel                 | 16 on every channel              | 16 on every channel              | bench +test=workload         |
+| Line / branch coverage                 | 90% / 90%       | 100% / 100% (both levels)    | 100% / 100% (both levels)           | 100% / 100% (both levels)        | 100% / 99.76% (top)              | sign-off                     |
+| Mutants caught, drawn / control, top   | 85% / 70%       | 29 of 30 / 18 of 20          | 29 of 30 / 18 of 20                 | 29 of 30 / 18 of 20              | 29 of 30 / 18 of 20              | sign-off                     |
+| Mutants caught, drawn / control, part  | 85% / 70%       | 28 of 30 / 18 of 20          | 28 of 30 / 20 of 20 (patched bench) | 28 of 30 / 18 of 20              | 28 of 30 / 18 of 20              | sign-off                     |
 
 The utilization of the band in releases 1.1 and 1.2 is judged on the 1.0
 placement plus the cell area that the ECO adds, as `make checks-eco` and
