@@ -356,6 +356,10 @@ Run  Level  Change                                              Result          
 129  both   Clean make signoff SIGNOFF_FLAGS=--record of        SIGNOFF PASS on all six               cut_eco.rst
             releases 1.0 to 1.3 at 892cfe8                      configurations, every check passes,
                                                                 runs/signoff.csv repeated
+130  top    signoff run --release on bseq_top-cut in the        SIGNOFF PASS, 31 checks, record 19    cut_eco.rst
+            clone of run 129                                    of 19
+131  both   make handoff in the clone of run 129                PASS, four releases delivered,        cut_eco.rst
+                                                                5,199 spares marked taken
 ===  =====  ==================================================  ====================================  =======================
 
 2 Pictures

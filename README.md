@@ -16,6 +16,11 @@ in a band across the middle of the 303.48 um square die.
 
 ## Status
 
+Release 1.3, commit `892cfe8`, lets a start cut a playing gate at any step
+within the bandwidth rule. It is an all-layer ECO of the 1.2 top on the 1.2
+partition, signed off with every release before it from one clean `make
+signoff` (section Release 1.3 below).
+
 Release 1.2 hands both levels over with spare cells and a rehearsed
 metal-only ECO flow. It adds 897 spares to the partition of release 1.0 and
 7,478 to the top of release 1.1 in free sites, moving, resizing or removing
@@ -32,7 +37,7 @@ rehearsals passed sign-off with their base layers frozen (run 48,
 is commit `1d9d9ef`.
 Nothing stands in `signoff/pending`.
 
-### Work toward 1.3
+### Release 1.3
 
 Release 1.3 is to lift the rule that a gate cutting a playing gate uses
 step 1 or more (Marquee-BSEQ Interface Specification, section 6.4). Its
@@ -71,10 +76,11 @@ the 1.3 top with the 1.2 partition and marks the 5,199 spares that 1.3 took
 (run 127, Integration Notes, section 13). One `make signoff` from a clean
 clone of commit `892cfe8` with an empty `build/` built releases 1.0 to 1.3
 and gave SIGNOFF PASS for all six configurations, with every check of each
-release passing and every recorded figure repeated (run 129). Release 1.3
-is not made yet: `signoff run --release` on `bseq_top-cut`, the hand-off
-of the four releases in that clone and the rehearsals' sign-off at its
-commit had not been run when this was written. GDS merges repeat
+release passing and every recorded figure repeated (run 129). In that
+clone `signoff run --release` passed on `bseq_top-cut` (run 130) and `make
+handoff` delivered the four releases (run 131). Release 1.3 is commit
+`892cfe8`. The rehearsals were last signed off at `9a542dd` (run 111), not
+at the commit of 1.3. GDS merges repeat
 byte for byte and are keyed on content, for every release
 (`runs/gds_repeat.rst`).
 
