@@ -416,8 +416,8 @@ characterized memory views are available.
 =============
 
 Nothing of the specification's targets is open at either level of
-releases 1.0 to 1.2 (section 1 and the release record). Release 1.3 has no
-release record yet (section 13.6). The items below are known limits of the
+releases 1.0 to 1.3 (section 1, section 13 and the release records). The
+items below are known limits of the
 design or of its verification that the chip team should know of.
 
 ==================================  ==================================================  ==========================
@@ -432,10 +432,6 @@ Cutting gates at step 0             In releases 1.0 to 1.2 a start that cuts a p
                                     its first word boundary at step 0, so a cutting
                                     gate must use step 1 or more. Release 1.3 lifts
                                     the rule (section 13.1)
-Sign-off of release 1.3             The 1.3 top passed sign-off's slack, electrical,    Section 13.6
-                                    frozen and goals checks, both proofs and the
-                                    project's checks. Its whole sign-off and release
-                                    bars were not run on this form of the change
 Band of the 1.3 top                 65.0% against 62 +- 3 points, 15 um2 of cells       Section 13.3
                                     inside the tolerance
 Spares of the 1.3 top               The fetch budget of 1.2 is spent and the reach is   Section 13.4
@@ -540,8 +536,8 @@ Release 1.3 delivers the top with the step-0 cut of the envelope fetch
 which is unchanged. The fetch serves the started gates in the order of
 their need and takes back the credits of a cut gate's words (Design
 Specification, section 6). The ports, pins, pin order and outline are
-those of release 1.2, as sign-off's frozen check found in run 121, and so
-are the registers. The run numbers refer to the Implementation runs, and
+those of release 1.2, as sign-off's frozen check found in run 121, and
+the top gains 863 flops in its four fetches and the dispatch. The run numbers refer to the Implementation runs, and
 the layout figures are those of Step-0 cut ECO of the 1.2 top (1.3),
 section 13.
 
@@ -614,9 +610,10 @@ the four partitions, and run 122 read the same at SS. The SLVT share is
 17.4% at the top and 8.4% of the die. The band between the partitions is
 at 65.0% against a target of 62% with a tolerance of 3 points (run 122),
 and holds 8,871 um2 of cells against the 8,886.5 um2 that
-the tolerance allows. With the spares it is 68.4% full. The power and IR
-drop of the 1.3 top were not measured, so section 6 gives those of the
-earlier releases.
+the tolerance allows. With the spares it is 68.4% full. Sign-off's static
+IR drop of the 1.3 top is 1.90% on VDD and 1.72% on VSS, and its workload
+power 251.5 mW with the partitions included (run 128, estimates as in
+section 6).
 
 13.4 Spare cells
 ----------------
@@ -698,8 +695,8 @@ SPEF met setup by 17.6 ps and hold by 26.6 ps at SS, and setup by 149.3 ps
 and hold by 6.3 ps at FF, and every abstract and SDC of the 1.3 top read
 without a fault.
 
-Release 1.3 has not been signed off whole. Run 121 passed sign-off's
-slack, electrical, frozen and goals checks and both proofs on this form of
-the change, and run 122 every project check. The other checks of sign-off
-last passed on an earlier form of the change (run 109). The clean build of
-all four releases and the release bars of 1.3 were not run.
+The 1.3 top passed sign-off whole in the working build (run 128) and in
+one clean build of all four releases (run 129), with every project check,
+and passed the release bars (run 130). In the clean build ``make handoff``
+delivered it with the other releases (run 131). Release 1.3 is commit
+``892cfe8``.
