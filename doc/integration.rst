@@ -537,9 +537,9 @@ which is unchanged. The fetch serves the started gates in the order of
 their need and takes back the credits of a cut gate's words (Design
 Specification, section 6). The ports, pins, pin order and outline are
 those of release 1.2, as sign-off's frozen check found in run 121, and
-the top gains 863 flops in its four fetches and the dispatch. The run numbers refer to the Implementation runs, and
-the layout figures are those of Step-0 cut ECO of the 1.2 top (1.3),
-section 13.
+the top gains 863 flops in its four fetches and the dispatch. The run
+numbers refer to the Implementation runs, and the layout figures are those
+of Step-0 cut ECO of the 1.2 top (1.3), section 13.
 
 13.1 Cutting gates
 ------------------
