@@ -358,8 +358,8 @@ Run  Level  Change                                              Result          
                                                                 runs/signoff.csv repeated
 130  top    signoff run --release on bseq_top-cut in the        SIGNOFF PASS, 31 checks, record 19    cut_eco.rst
             clone of run 129                                    of 19
-131  both   make handoff in the clone of run 129                PASS, four releases delivered,        cut_eco.rst
-                                                                5,199 spares marked taken
+131  both   make handoff, handoff-check in the clone of run     PASS, four releases delivered and     cut_eco.rst
+            129                                                 read back, 5,199 spares marked taken
 ===  =====  ==================================================  ====================================  =======================
 
 2 Pictures

@@ -78,7 +78,8 @@ clone of commit `892cfe8` with an empty `build/` built releases 1.0 to 1.3
 and gave SIGNOFF PASS for all six configurations, with every check of each
 release passing and every recorded figure repeated (run 129). In that
 clone `signoff run --release` passed on `bseq_top-cut` (run 130) and `make
-handoff` delivered the four releases (run 131). Release 1.3 is commit
+handoff` and `make handoff-check` delivered and read back the four
+releases (run 131). Release 1.3 is commit
 `892cfe8`. The rehearsals were last signed off at `9a542dd` (run 111), not
 at the commit of 1.3. GDS merges repeat
 byte for byte and are keyed on content, for every release
