@@ -698,5 +698,6 @@ without a fault.
 The 1.3 top passed sign-off whole in the working build (run 128) and in
 one clean build of all four releases (run 129), with every project check,
 and passed the release bars (run 130). In the clean build ``make handoff``
-delivered it with the other releases (run 131). Release 1.3 is commit
+and ``make handoff-check`` delivered and read it back with the other
+releases (run 131). Release 1.3 is commit
 ``892cfe8``.
