@@ -360,6 +360,7 @@ Run  Level  Change                                              Result          
             clone of run 129                                    of 19
 131  both   make handoff, handoff-check in the clone of run     PASS, four releases delivered and     cut_eco.rst
             129                                                 read back, 5,199 spares marked taken
+132  both   make signoff-rehearsal in the clone of run 129      SIGNOFF PASS on both rehearsals       cut_eco.rst
 ===  =====  ==================================================  ====================================  =======================
 
 2 Pictures

@@ -80,8 +80,8 @@ release passing and every recorded figure repeated (run 129). In that
 clone `signoff run --release` passed on `bseq_top-cut` (run 130) and `make
 handoff` and `make handoff-check` delivered and read back the four
 releases (run 131). Release 1.3 is commit
-`892cfe8`. The rehearsals were last signed off at `9a542dd` (run 111), not
-at the commit of 1.3. GDS merges repeat
+`892cfe8`, and the metal-only rehearsals passed sign-off again there (run
+132). GDS merges repeat
 byte for byte and are keyed on content, for every release
 (`runs/gds_repeat.rst`).
 
