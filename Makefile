@@ -161,7 +161,7 @@ $(2)-views: $$($(1)_VIEWS) $(BUILD)/$(1)/views/$(1).gds
 $(BUILD)/$(1)/keys/views.key: $(BUILD)/$(1)/final/$(1).odb FORCE
 	@$(KEY) $$@ --files $(BUILD)/$(1)/final/$(1).odb $(BUILD)/$(1)/final/$(1)_ss.spef \
 	    constraints/$(1).func.sdc constraints/$(1).shift.sdc $$($(1)_SETUP) \
-	    $(VIEWS_LIB) $(3) --settings "layout=$(PNR_VERSION)" "threads=$(THREADS)"
+	    $(VIEWS_LIB) scripts/check_view_corners.py $(3) --settings "layout=$(PNR_VERSION)" "threads=$(THREADS)"
 
 $$($(1)_VIEWS) &: $(BUILD)/$(1)/keys/views.key
 	@mkdir -p $(BUILD)/$(1)/views
@@ -172,6 +172,7 @@ $$($(1)_VIEWS) &: $(BUILD)/$(1)/keys/views.key
 	    DESIGN=$(1) CORNER=$$$$corner MODE=$$$$mode SDC_FILE=constraints/$(1).$$$$mode.sdc \
 	        $(TIME) $(PNR_RUN) flow/lib/views.tcl > $$$$log 2>&1 || { tail -20 $$$$log; exit 1; }; \
 	    tail -1 $$$$log; \
+	    $(PYTHON) scripts/check_view_corners.py --corner $$$$corner --blocks $(if $(3),1,0) $$$$log || exit 1; \
 	done
 
 $(BUILD)/$(1)/views/$(1).gds: $(BUILD)/$(1)/final/$(1).gds

@@ -345,3 +345,31 @@ check-cases: $(FLAT_func_SS)
 	        SCAN_TOP=$(CASE_DIR)/bseq_top.v SCAN_DIR=$(CASE_DIR)/scan_eco; \
 	fi; \
 	exit $$status
+
+# --------------------------------------------------------------------------
+# Corner of the block models in the views runs
+# --------------------------------------------------------------------------
+
+# Each views rule passes its log to scripts/check_view_corners.py. Here the
+# first steps of every views script run in tclsh with the layout commands
+# stubbed, and must read the partition's model of their own corner; and the
+# log check must fail on a model of another corner, on a log without block
+# models and on a line it cannot parse.
+VIEW_CASES := $(CASES)/view_corners
+
+.PHONY: view-corner-cases
+view-corner-cases:
+	@tclsh $(VIEW_CASES)/views_stub.tcl
+	@$(PYTHON) scripts/check_view_corners.py --corner FF --blocks 1 $(VIEW_CASES)/ff_good.log
+	@status=0; \
+	for case in ff_ss_model:"read at SS, the run is at FF" ff_none:"0 block models read" \
+	        ff_unparsed:"cannot parse"; do \
+	    log=$(VIEW_CASES)/$${case%%:*}.log; message=$${case#*:}; \
+	    if out=$$($(PYTHON) scripts/check_view_corners.py --corner FF --blocks 1 $$log); then \
+	        echo "$$log: PASSED on its bad input"; status=1; \
+	    elif echo "$$out" | grep -q -- "$$message"; then \
+	        echo "$$log: fails as it must: $$(echo "$$out" | head -1)"; \
+	    else \
+	        echo "$$log: failed without '$$message': $$out"; status=1; \
+	    fi; \
+	done; exit $$status

@@ -11,12 +11,13 @@ CI_OUT  := $(BUILD)/ci
 
 ci: ci-model ci-bench ci-flow ci-route equiv ci-early ci-eco ci-spare ci-cut
 
-# reference model and generated table
+# reference model, generated tables and the corner of the views runs
 ci-model:
 	$(PYTHON) -m pytest -q model/tests
 	$(PYTHON) scripts/gen_sine_table.py --check
 	$(PYTHON) scripts/gen_burst_cases.py --check
 	$(MAKE) --no-print-directory eco-design-check cut-eco-design-check
+	$(MAKE) --no-print-directory view-corner-cases
 
 # bench, coverage and mutants on the RTL
 ci-bench:

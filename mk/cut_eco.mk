@@ -208,7 +208,7 @@ cut-eco-views: $(CUT_ECO_VIEWS) $(CUT_ECO_TOP)/views/bseq_top.gds
 $(CUT_ECO_TOP)/keys/views.key: $(CUT_ECO_TOP)/final/bseq_top.odb FORCE
 	@$(KEY) $@ --files $(CUT_ECO_TOP)/final/bseq_top.odb $(CUT_ECO_TOP)/final/bseq_top_ss.spef \
 	    constraints/bseq_top.func.sdc constraints/bseq_top.shift.sdc $(bseq_top_SETUP) \
-	    $(VIEWS_LIB) flow/lib/eco.tcl flow/lib/eco_views.tcl $(CUT_ECO_PART_VIEWS) \
+	    $(VIEWS_LIB) flow/lib/eco.tcl flow/lib/eco_views.tcl scripts/check_view_corners.py $(CUT_ECO_PART_VIEWS) \
 	    --settings "layout=$(PNR_VERSION)" "threads=$(THREADS)"
 
 $(CUT_ECO_VIEWS) &: $(CUT_ECO_TOP)/keys/views.key
@@ -220,6 +220,7 @@ $(CUT_ECO_VIEWS) &: $(CUT_ECO_TOP)/keys/views.key
 	    $(CUT_ECO_RUN) CORNER=$$corner MODE=$$mode SDC_FILE=constraints/bseq_top.$$mode.sdc \
 	        $(TIME) $(PNR_RUN) flow/lib/eco_views.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	    tail -1 $$log; \
+	    $(PYTHON) scripts/check_view_corners.py --corner $$corner --blocks 1 $$log || exit 1; \
 	done
 
 $(CUT_ECO_TOP)/views/bseq_top.gds: $(CUT_ECO_TOP)/final/bseq_top.gds

@@ -154,7 +154,7 @@ eco-top-views: $(ECO_VIEWS) $(ECO_TOP)/views/bseq_top.gds
 $(ECO_TOP)/keys/views.key: $(ECO_TOP)/final/bseq_top.odb FORCE
 	@$(KEY) $@ --files $(ECO_TOP)/final/bseq_top.odb $(ECO_TOP)/final/bseq_top_ss.spef \
 	    constraints/bseq_top.func.sdc constraints/bseq_top.shift.sdc $(bseq_top_SETUP) \
-	    $(VIEWS_LIB) flow/lib/eco.tcl flow/lib/eco_views.tcl $(PART_VIEWS) \
+	    $(VIEWS_LIB) flow/lib/eco.tcl flow/lib/eco_views.tcl scripts/check_view_corners.py $(PART_VIEWS) \
 	    --settings "layout=$(PNR_VERSION)" "threads=$(THREADS)"
 
 $(ECO_VIEWS) &: $(ECO_TOP)/keys/views.key
@@ -166,6 +166,7 @@ $(ECO_VIEWS) &: $(ECO_TOP)/keys/views.key
 	    DESIGN=bseq_top CORNER=$$corner MODE=$$mode SDC_FILE=constraints/bseq_top.$$mode.sdc \
 	        $(TIME) $(PNR_RUN) flow/lib/eco_views.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	    tail -1 $$log; \
+	    $(PYTHON) scripts/check_view_corners.py --corner $$corner --blocks 1 $$log || exit 1; \
 	done
 
 $(ECO_TOP)/views/bseq_top.gds: $(ECO_TOP)/final/bseq_top.gds

@@ -126,7 +126,7 @@ spare-$(2)-views: $$($(1)_SPARE_VIEWS) $(SPARE_DIR)/$(1)/views/$(1).gds
 $(SPARE_DIR)/$(1)/keys/views.key: $(SPARE_DIR)/$(1)/final/$(1).odb FORCE
 	@$$(KEY) $$@ --files $(SPARE_DIR)/$(1)/final/$(1).odb $(SPARE_DIR)/$(1)/final/$(1)_ss.spef \
 	    constraints/$(1).func.sdc constraints/$(1).shift.sdc flow/$(1)/setup.tcl \
-	    $(SPARE_LIB) flow/lib/spare_views.tcl $(3) \
+	    $(SPARE_LIB) flow/lib/spare_views.tcl scripts/check_view_corners.py $(3) \
 	    --settings "layout=$(PNR_VERSION)" "threads=$(THREADS)"
 
 $$($(1)_SPARE_VIEWS) &: $(SPARE_DIR)/$(1)/keys/views.key
@@ -138,6 +138,7 @@ $$($(1)_SPARE_VIEWS) &: $(SPARE_DIR)/$(1)/keys/views.key
 	    $$($(1)_SPARE_RUN) CORNER=$$$$corner MODE=$$$$mode SDC_FILE=constraints/$(1).$$$$mode.sdc \
 	        $(TIME) $(PNR_RUN) flow/lib/spare_views.tcl > $$$$log 2>&1 || { tail -20 $$$$log; exit 1; }; \
 	    tail -1 $$$$log; \
+	    $(PYTHON) scripts/check_view_corners.py --corner $$$$corner --blocks $(if $(3),1,0) $$$$log || exit 1; \
 	done
 
 $(SPARE_DIR)/$(1)/views/$(1).gds: $(SPARE_DIR)/$(1)/final/$(1).gds

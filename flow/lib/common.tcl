@@ -16,7 +16,7 @@ proc stage_dir {stage} {
 # --------------------------------------------------------------------------
 
 proc read_views {} {
-    global tech_lef cell_lefs tap_lef sram_lefs liberty_ss sram_liberty block_views timing_corners
+    global tech_lef cell_lefs tap_lef sram_lefs sram_liberty block_views timing_corners session_corner
     read_lef $tech_lef
     foreach lef [concat $cell_lefs $tap_lef $sram_lefs] {
         read_lef $lef
@@ -25,13 +25,17 @@ proc read_views {} {
         read_lef $lef
     }
 
-    # One slow corner up to placement, slow and fast from the clock tree on
+    # One corner a session (session_corner, SS unless a views run sets its
+    # own) up to placement, slow and fast from the clock tree on. Every
+    # block model read is printed, so that a check can match its corner.
     if {![info exists timing_corners]} {
-        foreach lib [concat $liberty_ss $sram_liberty] {
+        foreach lib [concat [corner_liberty $session_corner] $sram_liberty] {
             read_liberty $lib
         }
         foreach {lef lib} $block_views {
-            read_liberty [format $lib ss]
+            set file [format $lib [string tolower $session_corner]]
+            puts "read_views: block model $file at $session_corner"
+            read_liberty $file
         }
         return
     }
@@ -41,7 +45,9 @@ proc read_views {} {
             read_liberty -corner $corner $lib
         }
         foreach {lef lib} $block_views {
-            read_liberty -corner $corner [format $lib [string tolower $kit_corner]]
+            set file [format $lib [string tolower $kit_corner]]
+            puts "read_views: block model $file at $kit_corner"
+            read_liberty -corner $corner $file
         }
     }
 }

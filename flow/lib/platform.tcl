@@ -28,6 +28,10 @@ proc corner_liberty {corner} {
 
 set liberty_ss [corner_liberty SS]
 
+# The corner of a single-corner session: the kit's cells and the block
+# models that read_views reads. A views run sets its own.
+set session_corner SS
+
 # --------------------------------------------------------------------------
 # Physical views
 # --------------------------------------------------------------------------

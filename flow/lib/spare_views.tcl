@@ -12,7 +12,7 @@ thread_setup
 
 # One corner a session, so that no other corner's delays leak into the
 # model.
-set liberty_ss [corner_liberty $corner]
+set session_corner $corner
 set suffix     [string tolower $corner]
 set scan_stitched 1
 
