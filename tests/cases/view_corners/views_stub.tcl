@@ -21,8 +21,9 @@ foreach script $scripts {
             proc read_db {args} { error "stub: database read" }
             proc read_def {args} { error "stub: database read" }
         }
+        # Stage folders that the scripts make go to a scratch folder.
         foreach {name value} [list DESIGN bseq_top CORNER $corner MODE func THREADS 1 \
-                PLATFORM_DIR $::env(PLATFORM_DIR)] {
+                PLATFORM_DIR $::env(PLATFORM_DIR) ECO_ROOT build/view_stub STAGE_ROOT build/view_stub] {
             $run eval [list set ::env($name) $value]
         }
         set status [catch {$run eval [list source $script]} message]
