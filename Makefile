@@ -223,6 +223,7 @@ include mk/spare.mk
 include mk/metal.mk
 include mk/cut.mk
 include mk/cut_eco.mk
+include mk/queue_eco.mk
 include mk/cut_bench.mk
 include mk/spare_edits.mk
 include mk/spare_report.mk
