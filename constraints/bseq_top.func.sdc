@@ -109,8 +109,10 @@ set_output_delay {*}$core_outside 100 [get_ports $core_scan_out]
 # ----------------------------------------------------------------------------
 
 # Resets are asserted asynchronously and released through reset
-# synchronisers, so only the way up to the synchroniser is bounded, and for a
-# lane reset that ends at its partition pin. Release needs no hold check.
+# synchronisers, so only the way up to the synchroniser is bounded. A lane
+# reset goes to its partition pin and to the first stage of
+# u_lane_reset_sync, which brings it into core_clk for the deskew. Release
+# needs no hold check.
 set resets [get_ports {core_rst_n lane_rst_n0 lane_rst_n1 lane_rst_n2 lane_rst_n3}]
 set_max_delay 600 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
