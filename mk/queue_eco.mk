@@ -21,17 +21,12 @@ QUEUE_ECO_SPREAD     := 0.9
 QUEUE_ECO_TAP        :=
 QUEUE_ECO_HOLD_NETS  := 1
 QUEUE_ECO_REPAIR     := -skip_last_gasp
-# The change replaces the host queue of each fetch, and the copies of the
-# arbiter cones that read its host cycle come to some 1,100 gates a fetch.
-# As in 1.3, all logic in the fan-in of the top's registers and the fetch's
-# own flops on plain clock leaves are placed with the change, while the
-# clock tree, the other flops, the partitions, the SRAMs and the release's
-# spares stay. With the fan-in of the fetch's registers alone the copies
-# missed setup by 76 ps at the final stage, and with that of the host
-# queue's alone by 365 ps.
+# The change replaces the host queue of each fetch, some hundred gates and
+# flops a fetch, so only the new cells are placed, beside the fetch logic
+# that they join. The release's spares all stay.
 QUEUE_ECO_DROP       :=
-QUEUE_ECO_FREE_FANIN := *
-QUEUE_ECO_FREE_FLOPS := u_fetch*
+QUEUE_ECO_FREE_FANIN :=
+QUEUE_ECO_FREE_FLOPS :=
 QUEUE_ECO_REDESIGN   := 1
 QUEUE_ECO_LEAF_SINKS := 48
 QUEUE_ECO_LEAF_REACH := 20

@@ -157,11 +157,9 @@ proc eco_drive_port {port net_name} {
 
 # Logic left without a load after the edits goes, and with it whatever
 # only it used. Flops, blocks, clock cells and kept cells stay.
-# A flop that the change takes out leaves its scan chain: every load left
+# A flop that the change takes out leaves its scan chain: every load still
 # on its output, which after the edits is the chain's next hop or logic of
 # an old cone, moves to the net of its scan input, and its D net is swept.
-# A spare flop as the next hop is untouchable, so it is freed for the move
-# alone.
 proc eco_remove_flop {inst_name} {
     set flop   [find_inst $inst_name]
     set chain  [[$flop findITerm SI] getNet]
@@ -174,15 +172,10 @@ proc eco_remove_flop {inst_name} {
             error "eco: $inst_name drives a port"
         }
         foreach iterm [$output getITerms] {
-            if {[$iterm isOutputSignal]} {
-                continue
+            if {![$iterm isOutputSignal]} {
+                $iterm disconnect
+                $iterm connect $chain
             }
-            set load [$iterm getInst]
-            set held [$load isDoNotTouch]
-            $load setDoNotTouch 0
-            $iterm disconnect
-            $iterm connect $chain
-            $load setDoNotTouch $held
         }
     }
     set data [[$flop findITerm D] getNet]
@@ -190,10 +183,6 @@ proc eco_remove_flop {inst_name} {
         lappend ::eco_sweep $data
     }
     lappend ::eco_removed [list [$flop getName] [[$flop getMaster] getName]]
-    if {[info exists ::eco_free_flops]} {
-        set ::eco_free_flops [lsearch -all -inline -not -exact $::eco_free_flops $flop]
-    }
-    dict unset ::eco_free_cells [$flop getName]
     odb::dbInst_destroy $flop
     if {$output ne "NULL"} {
         odb::dbNet_destroy $output
@@ -1003,10 +992,6 @@ proc split_loaded_leaves {clock_port most report} {
         foreach part $done {
             incr count
             incr index
-            # A leaf split by an earlier ECO keeps the names of its parts.
-            while {[$block findInst "${name}_split$index"] ne "NULL" || [$block findNet "${name}_split${index}_net"] ne "NULL"} {
-                incr index
-            }
             set copy [odb::dbInst_create $block [$buffer getMaster] "${name}_split$index"]
             set copy_net [odb::dbNet_create $block "${name}_split${index}_net"]
             $copy_net setSigType CLOCK
