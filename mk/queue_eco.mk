@@ -98,21 +98,20 @@ $(QUEUE_ECO_TOP)/synth/bseq_top.v: $(QUEUE_ECO_TOP)/keys/synth.key
 # Changed cones
 # --------------------------------------------------------------------------
 
-# As in release 1.3, and the flops of the old host queue, which the new
-# netlist lacks, are removed. The 1.3 top holds the copies of releases 1.1
-# and 1.3 under the prefixes eco and cut, so the copies of 1.4 take a third.
+# As in release 1.3. The 1.3 top holds the copies of releases 1.1 and 1.3
+# under the prefixes eco and cut, so the copies of 1.4 take a third.
 QUEUE_ECO_PREFIX := queue
 
 $(QUEUE_ECO_TOP)/keys/cones.key: $(QUEUE_ECO_TOP)/synth/bseq_top.v $(QUEUE_ECO_START).v FORCE
 	@$(KEY) $@ --files $(QUEUE_ECO_TOP)/synth/bseq_top.v $(QUEUE_ECO_START).v $(QUEUE_ECO_LEFS) $(ECO_LIBERTY) \
-	    scripts/drop_spares.py scripts/eco_cones.py --settings "prefix=$(QUEUE_ECO_PREFIX)" "cones=--prove-wide --prove-ends --remove-gone"
+	    scripts/drop_spares.py scripts/eco_cones.py --settings "prefix=$(QUEUE_ECO_PREFIX)" "cones=--prove-wide --prove-ends"
 
 $(QUEUE_ECO_TOP)/edit/cones.tcl: $(QUEUE_ECO_TOP)/keys/cones.key
 	@mkdir -p $(@D)
 	@echo "changed cones of the bseq_top of release 1.4"
 	@$(PYTHON) scripts/drop_spares.py $(QUEUE_ECO_START).v -o $(@D)/layout.v
 	@$(PYTHON) scripts/eco_cones.py --layout $(@D)/layout.v --new $(QUEUE_ECO_TOP)/synth/bseq_top.v \
-	    --lef $(QUEUE_ECO_LEFS) --liberty $(ECO_LIBERTY) --prefix $(QUEUE_ECO_PREFIX) --prove-wide --prove-ends --remove-gone \
+	    --lef $(QUEUE_ECO_LEFS) --liberty $(ECO_LIBERTY) --prefix $(QUEUE_ECO_PREFIX) --prove-wide --prove-ends \
 	    --tcl $@.part --report $(@D)/cones.rpt
 	@mv $@.part $@
 
@@ -218,34 +217,3 @@ $(QUEUE_ECO_TOP)/final/figures.rpt: $(QUEUE_ECO_TOP)/final/bseq_top.odb scripts/
 
 queue-eco: queue-eco-gds queue-eco-views queue-eco-picture queue-eco-figures
 
-
-# --------------------------------------------------------------------------
-# Case of the flop removal
-# --------------------------------------------------------------------------
-
-# The new netlist of tests/cases/eco_cones_remove lacks the layout's flop
-# old_q. Without --remove-gone the compare must stop on its end, and with
-# it the edits must move out_x onto a copy and then remove old_q.
-ECO_REMOVE_CASE := tests/cases/eco_cones_remove
-ECO_REMOVE_OUT  := $(BUILD)/eco_cones_remove_case
-
-.PHONY: eco-cones-remove-case
-eco-cones-remove-case:
-	@rm -rf $(ECO_REMOVE_OUT)
-	@mkdir -p $(ECO_REMOVE_OUT)
-	@for mode in kept removed; do \
-	    flag=; [ $$mode = removed ] && flag=--remove-gone; \
-	    $(PYTHON) scripts/eco_cones.py --layout $(ECO_REMOVE_CASE)/layout.v --new $(ECO_REMOVE_CASE)/new.v \
-	        --lef $(CELL_LEFS) --liberty $(ECO_LIBERTY) --prefix case $$flag \
-	        --tcl $(ECO_REMOVE_OUT)/$$mode.tcl --report $(ECO_REMOVE_OUT)/$$mode.rpt \
-	        > $(ECO_REMOVE_OUT)/$$mode.log 2>&1; echo $$? > $(ECO_REMOVE_OUT)/$$mode.status; \
-	done
-	@test "$$(cat $(ECO_REMOVE_OUT)/kept.status)" = 1 \
-	    && grep -q "1 ends of the layout are not in the new netlist, first ('old_q', 'D')" $(ECO_REMOVE_OUT)/kept.log \
-	    || { cat $(ECO_REMOVE_OUT)/kept.log; echo "eco-cones-remove-case: the compare without --remove-gone does not stop on old_q"; exit 1; }
-	@test "$$(cat $(ECO_REMOVE_OUT)/removed.status)" = 0 \
-	    && grep -qx 'Flops removed   1' $(ECO_REMOVE_OUT)/removed.rpt \
-	    && grep -qx 'eco_drive_port {out_x} {.*}' $(ECO_REMOVE_OUT)/removed.tcl \
-	    && test "$$(tail -1 $(ECO_REMOVE_OUT)/removed.tcl)" = "eco_remove_flop {old_q}" \
-	    || { cat $(ECO_REMOVE_OUT)/removed.log; echo "eco-cones-remove-case: old_q is not removed after out_x moved"; exit 1; }
-	@echo "eco-cones-remove-case: pass (stops without --remove-gone, removes old_q after out_x moved)"

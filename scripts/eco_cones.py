@@ -744,8 +744,6 @@ def main():
     parser.add_argument("--prove-ends", action="store_true",
                         help="prove by ABC the unchanged ends that the exhaustive compare can't, "
                              "and take those not proved as changed")
-    parser.add_argument("--remove-gone", action="store_true",
-                        help="remove the layout's flops that the new netlist no longer has")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -759,16 +757,9 @@ def main():
 
     layout_ends = endpoints(layout, DIRECTIONS, args.inserted)
     new_ends = endpoints(new, DIRECTIONS, args.inserted)
-    # A flop that the change takes out is removed from the layout with
-    # --remove-gone, once its loads have moved to the new cones. Any other
-    # end that the new netlist lacks stops the compare.
     gone = sorted(set(layout_ends) - set(new_ends))
-    removed = sorted({cell for cell, _ in gone})
-    kept = [end for end in gone
-            if not args.remove_gone or end[0] == "" or end[0] in new.cells
-            or not layout.cells[end[0]][0].startswith(("DFF", "SDF"))]
-    if kept:
-        print(f"eco_cones: {len(kept)} ends of the layout are not in the new netlist, first {kept[0]}",
+    if gone:
+        print(f"eco_cones: {len(gone)} ends of the layout are not in the new netlist, first {gone[0]}",
               file=sys.stderr)
         return 1
 
@@ -817,9 +808,6 @@ def main():
         else:
             patch.lines.append(f"eco_drive {tcl(db_name(cell))} {tcl(pin)} {tcl(net)}")
 
-    for cell in removed:
-        patch.lines.append(f"eco_remove_flop {tcl(db_name(cell))}")
-
     # A layout that went through an earlier ECO already holds that ECO's
     # copies, so a name made here must be new to it.
     taken = set(layout.cells) | set(layout.drivers) | set(layout.loads)
@@ -841,7 +829,6 @@ def main():
         out.write(f"Ends compared   {len(new_ends)}\n")
         out.write(f"Ends changed    {len(changed)}\n")
         out.write(f"Flops added     {len(added)}\n")
-        out.write(f"Flops removed   {len(removed)}\n")
         out.write(f"Gates copied    {copied}\n")
         out.write(f"Nets reused     {patch.reused}\n")
         out.write(f"Nets inverted   {patch.inverted}\n")
@@ -864,7 +851,6 @@ def main():
         for master, count in sorted(patch.copied.items()):
             out.write(f"  {count:5d}  {master}\n")
     print(f"eco_cones: {len(changed)} of {len(new_ends)} ends changed, {len(added)} flops added, "
-          f"{len(removed)} removed, "
           f"{copied} gates copied, {patch.reused} layout nets reused and {patch.inverted} inverted, "
           f"{len(unproved)} unchanged ends rest on simulation"
           + (f", {proof.counts['refuted']} refuted and {proof.counts['undecided']} undecided by ABC"

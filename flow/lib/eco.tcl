@@ -157,38 +157,6 @@ proc eco_drive_port {port net_name} {
 
 # Logic left without a load after the edits goes, and with it whatever
 # only it used. Flops, blocks, clock cells and kept cells stay.
-# A flop that the change takes out leaves its scan chain: every load still
-# on its output, which after the edits is the chain's next hop or logic of
-# an old cone, moves to the net of its scan input, and its D net is swept.
-proc eco_remove_flop {inst_name} {
-    set flop   [find_inst $inst_name]
-    set chain  [[$flop findITerm SI] getNet]
-    set output [[$flop findITerm QN] getNet]
-    if {$chain eq "NULL"} {
-        error "eco: $inst_name has no scan input"
-    }
-    if {$output ne "NULL"} {
-        if {[llength [$output getBTerms]] > 0} {
-            error "eco: $inst_name drives a port"
-        }
-        foreach iterm [$output getITerms] {
-            if {![$iterm isOutputSignal]} {
-                $iterm disconnect
-                $iterm connect $chain
-            }
-        }
-    }
-    set data [[$flop findITerm D] getNet]
-    if {$data ne "NULL"} {
-        lappend ::eco_sweep $data
-    }
-    lappend ::eco_removed [list [$flop getName] [[$flop getMaster] getName]]
-    odb::dbInst_destroy $flop
-    if {$output ne "NULL"} {
-        odb::dbNet_destroy $output
-    }
-}
-
 proc sweep_dead_logic {} {
     set nets  $::eco_sweep
     while {[llength $nets] > 0} {
