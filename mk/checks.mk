@@ -17,24 +17,13 @@ ECO_TOP_RTL := $(if $(wildcard $(ECO_DESIGN)),$(shell $(PYTHON) scripts/design_f
 
 # SPARE=1 takes both levels from the spare insertion (release 1.2), whose
 # top is the ECO's, with the same patched copy. CUT=1 takes the top of
-# release 1.3 with its own patched copy, and the partition of 1.2, and
-# QUEUE=1 the same of release 1.4.
-SPARE         ?= 0
-CUT           ?= 0
-QUEUE         ?= 0
-CUT_DESIGN    ?= designs/bseq_top_cut.json
-CUT_TOP_RTL   := $(if $(wildcard $(CUT_DESIGN)),$(shell $(PYTHON) scripts/design_files.py $(CUT_DESIGN)))
-QUEUE_DESIGN  ?= designs/bseq_top_queue.json
-QUEUE_TOP_RTL := $(if $(wildcard $(QUEUE_DESIGN)),$(shell $(PYTHON) scripts/design_files.py $(QUEUE_DESIGN)))
+# release 1.3 with its own patched copy, and the partition of 1.2.
+SPARE       ?= 0
+CUT         ?= 0
+CUT_DESIGN  ?= designs/bseq_top_cut.json
+CUT_TOP_RTL := $(if $(wildcard $(CUT_DESIGN)),$(shell $(PYTHON) scripts/design_files.py $(CUT_DESIGN)))
 
-ifeq ($(QUEUE),1)
-TOP_TREE    := $(BUILD)/queue_eco
-PART_TREE   := $(BUILD)/spare
-SYNTH_TREE  := $(BUILD)/queue_eco
-SOURCES     := $(BUILD)/queue_eco/src/
-TOP_RTL     := $(QUEUE_TOP_RTL)
-CHECKS_NAME := checks-queue
-else ifeq ($(CUT),1)
+ifeq ($(CUT),1)
 TOP_TREE    := $(BUILD)/cut_eco
 PART_TREE   := $(BUILD)/spare
 SYNTH_TREE  := $(BUILD)/cut_eco
@@ -83,7 +72,7 @@ CHECKS := check-flat-timing check-clocks check-gray check-utilization check-slvt
 
 export CHECK_THREADS
 
-.PHONY: checks checks-eco checks-spare checks-cut checks-queue check-cases $(CHECKS)
+.PHONY: checks checks-eco checks-spare checks-cut check-cases $(CHECKS)
 
 # --------------------------------------------------------------------------
 # Layout inputs
@@ -173,15 +162,8 @@ check-gray: $(foreach corner,$(CHECK_CORNERS),$(FLAT_func_$(corner)))
 # band of the stage.
 # With spares the starting utilization reads as in the ECO, and the
 # spares' area is reported apart by the spare report. Release 1.3 adds the
-# area of its own change, counted from the top with spares, to that of 1.1,
-# and release 1.4 the change from the 1.3 top to those.
-ifeq ($(QUEUE),1)
-UTILIZATION_CHANGE := --change $(CURDIR)/$(BUILD)/bseq_top/$(CHECK_STAGE)/bseq_top.def \
-                      $(CURDIR)/$(BUILD)/eco/bseq_top/$(CHECK_STAGE)/bseq_top.def \
-                      --change $(CURDIR)/$(BUILD)/spare/bseq_top/$(CHECK_STAGE)/bseq_top.def \
-                      $(CURDIR)/$(BUILD)/cut_eco/bseq_top/$(CHECK_STAGE)/bseq_top.def \
-                      --change $(CURDIR)/$(BUILD)/cut_eco/bseq_top/$(CHECK_STAGE)/bseq_top.def $(call level_def,bseq_top)
-else ifeq ($(CUT),1)
+# area of its own change, counted from the top with spares, to that of 1.1.
+ifeq ($(CUT),1)
 UTILIZATION_CHANGE := --change $(CURDIR)/$(BUILD)/bseq_top/$(CHECK_STAGE)/bseq_top.def \
                       $(CURDIR)/$(BUILD)/eco/bseq_top/$(CHECK_STAGE)/bseq_top.def \
                       --change $(CURDIR)/$(BUILD)/spare/bseq_top/$(CHECK_STAGE)/bseq_top.def $(call level_def,bseq_top)
@@ -289,9 +271,6 @@ checks-spare:
 
 checks-cut:
 	@$(MAKE) --no-print-directory checks CUT=1
-
-checks-queue:
-	@$(MAKE) --no-print-directory checks QUEUE=1
 
 # --------------------------------------------------------------------------
 # Bad inputs
