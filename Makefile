@@ -223,7 +223,6 @@ include mk/spare.mk
 include mk/metal.mk
 include mk/cut.mk
 include mk/cut_eco.mk
-include mk/queue_eco.mk
 include mk/cut_bench.mk
 include mk/spare_edits.mk
 include mk/spare_report.mk

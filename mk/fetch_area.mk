@@ -3,12 +3,11 @@
 # ==========================================================================
 
 FETCH_AREA_DIR           := $(BUILD)/fetch_area
-FETCH_AREA_FORMS         := base release slack held queue
+FETCH_AREA_FORMS         := base release slack held
 FETCH_AREA_PATCH_base    :=
 FETCH_AREA_PATCH_release := eco/step0_cut.patch
 FETCH_AREA_PATCH_slack   := rehearsal/cut_need_slack.patch
 FETCH_AREA_PATCH_held    := rehearsal/cut_eco_held.patch
-FETCH_AREA_PATCH_queue   := eco/step0_cut.patch eco/host_queue.patch
 FETCH_AREA_SETUP         := flow/envelope_fetch/setup.tcl
 FETCH_AREA_SDC           := constraints/envelope_fetch.sdc
 FETCH_AREA_SOURCES       := bseq_pkg.sv clock_gate.sv sram_256x128.sv envelope_fetch.sv
