@@ -43,7 +43,7 @@
     "files": ["tb/bseq_tb_pkg.sv", "tb/lane_driver.sv", "tb/reply_sink.sv",
               "tb/dac_monitor.sv", "tb/bseq_tb.sv"],
     "inc": ["tb"],
-    "data": [],
+    "data": ["tests/cases/bursts"],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=gates", "+test=frames", "+test=pages",

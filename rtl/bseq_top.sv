@@ -568,6 +568,7 @@ module bseq_top
   logic [5:0]       first_length;
   logic [7:0]       first_start;
   logic             first_now;
+  logic [2:0]       first_step;
 
   dispatch u_dispatch (
     .clk              (core_clk),
@@ -598,6 +599,7 @@ module bseq_top
     .first_length     (first_length),
     .first_start      (first_start),
     .first_now        (first_now),
+    .first_step       (first_step),
     .cmd_valid        (cmd_valid),
     .cmd_channel      (cmd_channel),
     .cmd_tag          (cmd_tag),
@@ -641,6 +643,7 @@ module bseq_top
     .first_length     (first_length),
     .first_start      (first_start),
     .first_now        (first_now),
+    .first_step       (first_step),
     .first_served     (first_served),
     .host_write       (env_write),
     .host_read        (env_read),

@@ -36,6 +36,7 @@ module dispatch
   output logic [5:0]                        first_length,
   output logic [7:0]                        first_start,
   output logic                              first_now,
+  output logic [2:0]                        first_step,
 
   output logic [PARTS-1:0]                  cmd_valid,
   output logic [PARTS-1:0][2:0]             cmd_channel,
@@ -386,6 +387,7 @@ module dispatch
       first_length  <= cand_fields.length;
       first_start   <= cand_fields.start[7:0];
       first_now     <= cand_late;
+      first_step    <= cand_fields.step;
     end
   end
 

@@ -107,6 +107,7 @@ module bseq_tb;
   `include "tests_resets.svh"
   `include "tests_overflow.svh"
   `include "tests_host.svh"
+  `include "tests_bursts.svh"
   `include "tests_limits.svh"
 
   // ==========================================================================
@@ -135,6 +136,13 @@ module bseq_tb;
 
   task automatic finish_run();
     foreach (results[i]) $display("SUMMARY %s", results[i]);
+    if (stale_peak >= 0) begin
+      $display("NOTE largest stale count %0d, first in %s", stale_peak, stale_peak_test);
+      $display("FIGURE stale_max %0d", stale_peak);
+      $display("FIGURE late_marks %0d", late_marks);
+      $display("FIGURE overloaded_cycles %0d", overload_cycles);
+      if (first_lead_min >= 0) $display("FIGURE first_lead_min %0d", first_lead_min);
+    end
     if (failures == 0) $display("BENCH PASS");
     else               $display("BENCH FAIL");
     $finish;
@@ -147,6 +155,7 @@ module bseq_tb;
   int watchdog_us = 150;
 
   initial begin
+    void'($value$plusargs("watchdog_us=%d", watchdog_us));
     #(real'(watchdog_us) * 1000.0);
     fail($sformatf("watchdog: run still busy after %0d us", watchdog_us));
     if (test_name != "") end_test();

@@ -97,6 +97,18 @@ package bseq_tb_pkg;
   int    failures  = 0;
   string test_name = "setup";
 
+  // largest stale count of the envelope fetch, where its checks are bound
+  int    stale_peak      = -1;
+  string stale_peak_test = "";
+
+  // late gates and overloaded cycles of the fetch, where its checks are bound
+  int    late_marks      = 0;
+  int    overload_cycles = 0;
+
+  // smallest lead of a timed first word at its read, in cycles before the
+  // fetch's start
+  int    first_lead_min  = -1;
+
   function automatic void fail(string message);
     failures++;
     $display("%0t ERROR [%s] %s", $time, test_name, message);

@@ -419,6 +419,7 @@ module dac_monitor
   // sample and read zero from that sample to past the gate's end.
   event_t short_gates[$];
   int     short_cut;
+  int     short_ends[$];
 
   function automatic void add_short_gate(longint start_cycle, record_t record,
                                          logic [27:0] phase, logic [27:0] detune,
@@ -437,6 +438,7 @@ module dac_monitor
 
   function automatic void check_short();
     short_cut = 0;
+    short_ends.delete();
     foreach (short_gates[i]) begin
       int     span  = record_cycles(short_gates[i].record);
       int     cut   = -1;
@@ -453,6 +455,7 @@ module dac_monitor
           wrong++;
         end
       end
+      short_ends.push_back(cut);
       if (cut >= 0 && cut < span) begin
         $display("%0t NOTE [%s] channel %0d gate of cycle %0d ended at sample %0d of %0d",
                  $time, test_name, short_gates[i].channel, short_gates[i].cycle, cut, span);
