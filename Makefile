@@ -216,15 +216,8 @@ include mk/checks.mk
 include tools/equiv.mk
 include mk/signoff.mk
 include mk/handoff.mk
-include mk/eco.mk
-include mk/eco_bench.mk
-include mk/eco_buffers.mk
 include mk/spare.mk
 include mk/metal.mk
-include mk/cut.mk
-include mk/cut_eco.mk
-include mk/cut_bench.mk
 include mk/spare_edits.mk
 include mk/spare_report.mk
-include mk/fetch_cycle.mk
-include mk/fetch_area.mk
+include mk/bench_checks.mk

@@ -5,53 +5,25 @@
 include tools/checks.mk
 
 # --------------------------------------------------------------------------
-# Release 1.0 or its ECO
+# Levels under check
 # --------------------------------------------------------------------------
 
-# ECO=1 takes the top from the ECO's tree and the RTL, bench and models
-# from its patched copy, and writes every report under build/eco/checks.
-# The partition is that of release 1.0 in both.
-ECO         ?= 0
-ECO_DESIGN  ?= designs/bseq_top_eco.json
-ECO_TOP_RTL := $(if $(wildcard $(ECO_DESIGN)),$(shell $(PYTHON) scripts/design_files.py $(ECO_DESIGN)))
+# SPARE=1 takes both levels from the spare insertion, with the RTL of the
+# release, and writes every report under build/spare/checks.
+SPARE ?= 0
 
-# SPARE=1 takes both levels from the spare insertion (release 1.2), whose
-# top is the ECO's, with the same patched copy. CUT=1 takes the top of
-# release 1.3 with its own patched copy, and the partition of 1.2.
-SPARE       ?= 0
-CUT         ?= 0
-CUT_DESIGN  ?= designs/bseq_top_cut.json
-CUT_TOP_RTL := $(if $(wildcard $(CUT_DESIGN)),$(shell $(PYTHON) scripts/design_files.py $(CUT_DESIGN)))
-
-ifeq ($(CUT),1)
-TOP_TREE    := $(BUILD)/cut_eco
-PART_TREE   := $(BUILD)/spare
-SYNTH_TREE  := $(BUILD)/cut_eco
-SOURCES     := $(BUILD)/cut_eco/src/
-TOP_RTL     := $(CUT_TOP_RTL)
-CHECKS_NAME := checks-cut
-else ifeq ($(SPARE),1)
+ifeq ($(SPARE),1)
 TOP_TREE    := $(BUILD)/spare
 PART_TREE   := $(BUILD)/spare
-SYNTH_TREE  := $(BUILD)/eco
-SOURCES     := $(BUILD)/eco/src/
-TOP_RTL     := $(ECO_TOP_RTL)
 CHECKS_NAME := checks-spare
-else ifeq ($(ECO),1)
-TOP_TREE    := $(BUILD)/eco
-PART_TREE   := $(BUILD)
-SYNTH_TREE  := $(BUILD)/eco
-SOURCES     := $(BUILD)/eco/src/
-TOP_RTL     := $(ECO_TOP_RTL)
-CHECKS_NAME := checks-eco
 else
 TOP_TREE    := $(BUILD)
 PART_TREE   := $(BUILD)
+CHECKS_NAME := checks
+endif
 SYNTH_TREE  := $(BUILD)
 SOURCES     :=
 TOP_RTL     := $(bseq_top_RTL)
-CHECKS_NAME := checks
-endif
 
 CHECK_STAGE   ?= final
 CHECK_THREADS ?= 4
@@ -72,7 +44,7 @@ CHECKS := check-flat-timing check-clocks check-gray check-utilization check-slvt
 
 export CHECK_THREADS
 
-.PHONY: checks checks-eco checks-spare checks-cut check-cases $(CHECKS)
+.PHONY: checks checks-spare check-cases $(CHECKS)
 
 # --------------------------------------------------------------------------
 # Layout inputs
@@ -157,27 +129,13 @@ check-gray: $(foreach corner,$(CHECK_CORNERS),$(FLAT_func_$(corner)))
 # The targets are the starting utilizations of the floorplan, so they are
 # judged on the placed DEFs. The clock trees and hold repair add cells
 # afterwards, and the figures of the stage under check are only reported.
-# The ECO keeps the floorplan of release 1.0, so its band is judged on the
-# placed DEF of release 1.0 with the cell area that the ECO added to the
-# band of the stage.
-# With spares the starting utilization reads as in the ECO, and the
-# spares' area is reported apart by the spare report. Release 1.3 adds the
-# area of its own change, counted from the top with spares, to that of 1.1.
-ifeq ($(CUT),1)
-UTILIZATION_CHANGE := --change $(CURDIR)/$(BUILD)/bseq_top/$(CHECK_STAGE)/bseq_top.def \
-                      $(CURDIR)/$(BUILD)/eco/bseq_top/$(CHECK_STAGE)/bseq_top.def \
-                      --change $(CURDIR)/$(BUILD)/spare/bseq_top/$(CHECK_STAGE)/bseq_top.def $(call level_def,bseq_top)
-else ifeq ($(SPARE),1)
-UTILIZATION_CHANGE := --change $(CURDIR)/$(BUILD)/bseq_top/$(CHECK_STAGE)/bseq_top.def \
-                      $(CURDIR)/$(BUILD)/eco/bseq_top/$(CHECK_STAGE)/bseq_top.def
-else ifeq ($(ECO),1)
-UTILIZATION_CHANGE := --change $(CURDIR)/$(BUILD)/bseq_top/$(CHECK_STAGE)/bseq_top.def $(call level_def,bseq_top)
-endif
+# With spares the starting utilization is that of the placed DEFs, and the
+# spares' area is reported apart by the spare report.
 
 check-utilization:
 	@mkdir -p $(STAGE_DIR)
 	@$(PYTHON) scripts/check_utilization.py --part-def $(BUILD)/bseq_part/place/bseq_part.def \
-	    --top-def $(BUILD)/bseq_top/place/bseq_top.def $(UTILIZATION_CHANGE) | tee $(STAGE_DIR)/utilization.rpt; \
+	    --top-def $(BUILD)/bseq_top/place/bseq_top.def | tee $(STAGE_DIR)/utilization.rpt; \
 	status=$${PIPESTATUS[0]}; \
 	$(PYTHON) scripts/check_utilization.py --report-only --part-def $(call level_def,bseq_part) \
 	    --top-def $(call level_def,bseq_top) | tee -a $(STAGE_DIR)/utilization.rpt; \
@@ -263,14 +221,8 @@ checks:
 	if test $$status -eq 0; then echo "$(CHECKS_NAME): PASS"; else echo "$(CHECKS_NAME): FAIL$$failed"; fi; \
 	exit $$status
 
-checks-eco:
-	@$(MAKE) --no-print-directory checks ECO=1
-
 checks-spare:
 	@$(MAKE) --no-print-directory checks SPARE=1
-
-checks-cut:
-	@$(MAKE) --no-print-directory checks CUT=1
 
 # --------------------------------------------------------------------------
 # Bad inputs
@@ -280,9 +232,7 @@ checks-cut:
 # given here. The Gray and scan cases break a copy of the stage's own
 # report or partition netlist. Until the read pointer is in the layout,
 # the Gray cases copy the write pointer rows as its stand-in, and the
-# completed report must pass. With ECO=1 the cases read the ECO's
-# reports and netlists, and the band's change and the scan chain through a
-# new flop get cases of their own.
+# completed report must pass.
 CASES    := tests/cases
 CASE_DIR := $(CHECK_DIR)/cases
 
@@ -334,16 +284,6 @@ check-cases: $(FLAT_func_SS)
 	if cmp -s $(SCAN_PART) $(CASE_DIR)/bseq_part.v; then echo "scan-shift: the case cut nothing"; status=1; fi; \
 	expect scan-shift "chain 3 length -1" $(MAKE) --no-print-directory check-scan-shift \
 	    SCAN_PART=$(CASE_DIR)/bseq_part.v SCAN_DIR=$(CASE_DIR)/scan; \
-	if test "$(ECO)" = 1; then \
-	    awk -f $(CASES)/utilization/copy_cells.awk $(call level_def,bseq_top) > $(CASE_DIR)/bseq_top.def; \
-	    expect utilization-change "FAIL band utilization" $(PYTHON) scripts/check_utilization.py \
-	        --levels bseq_top --top-def $(BUILD)/bseq_top/place/bseq_top.def \
-	        --change $(word 2,$(UTILIZATION_CHANGE)) $(CASE_DIR)/bseq_top.def; \
-	    awk -f $(CASES)/scan_shift/cut_new_flop.awk $(SCAN_TOP) > $(CASE_DIR)/bseq_top.v; \
-	    if cmp -s $(SCAN_TOP) $(CASE_DIR)/bseq_top.v; then echo "scan-shift-eco: the case cut nothing"; status=1; fi; \
-	    expect scan-shift-eco "ends after" $(MAKE) --no-print-directory check-scan-shift \
-	        SCAN_TOP=$(CASE_DIR)/bseq_top.v SCAN_DIR=$(CASE_DIR)/scan_eco; \
-	fi; \
 	exit $$status
 
 # --------------------------------------------------------------------------

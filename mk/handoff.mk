@@ -13,21 +13,14 @@ HANDOFF_CHECKS := $(foreach corner,$(HANDOFF_CORNERS),handoff-timing-part-$(corn
                   handoff-layout-part handoff-layout-top \
                   $(foreach mode,$(HANDOFF_MODES),handoff-sdc-part-$(mode) handoff-sdc-top-$(mode))
 
-# The ECO's top goes out beside the release views as bseq_top-eco, with the
-# release partition. Its steps and checks run with ECO=1, and the checks of
-# the partition alone are not repeated.
-# Release 1.2 goes out as bseq_part-spare and bseq_top-spare, whose steps
-# and checks run with SPARE=1, each with its spare-cell list.
-# Release 1.3 goes out as bseq_top-cut with the partition of 1.2, and its
-# steps and checks run with CUT=1. Its spare list is that of the 1.2 top
-# with the spares that the change took marked.
-TOP_HANDOFF          := $(if $(filter 1,$(CUT)),bseq_top-cut,$(if $(filter 1,$(SPARE)),bseq_top-spare,$(if $(filter 1,$(ECO)),bseq_top-eco,bseq_top)))
-PART_HANDOFF         := $(if $(filter 1,$(SPARE) $(CUT)),bseq_part-spare,bseq_part)
-HANDOFF_LEVELS       := bseq_part bseq_top bseq_top-eco bseq_part-spare bseq_top-spare bseq_top-cut
-HANDOFF_ECO_STEPS    := handoff-top handoff-gray-top
-HANDOFF_ECO_CHECKS   := $(filter-out handoff-sdc-part-%,$(HANDOFF_CHECKS))
+# The release goes out as bseq_part-spare and bseq_top-spare, whose steps
+# and checks run with SPARE=1, each with its spare-cell list. The levels
+# without spares are built and signed off on the way there, and are not
+# handed off.
+TOP_HANDOFF          := $(if $(filter 1,$(SPARE)),bseq_top-spare,bseq_top)
+PART_HANDOFF         := $(if $(filter 1,$(SPARE)),bseq_part-spare,bseq_part)
+HANDOFF_LEVELS       := bseq_part-spare bseq_top-spare
 HANDOFF_SPARE_STEPS  := $(HANDOFF_STEPS) handoff-spares
-HANDOFF_CUT_STEPS    := $(HANDOFF_ECO_STEPS) handoff-spares
 handoff_name          = $(if $(filter bseq_top,$(1)),$(TOP_HANDOFF),$(PART_HANDOFF))
 
 .PHONY: handoff handoff-check handoff-cases handoff-spares $(HANDOFF_STEPS) $(HANDOFF_CHECKS)
@@ -43,8 +36,7 @@ handoff_name          = $(if $(filter bseq_top,$(1)),$(TOP_HANDOFF),$(PART_HANDO
 # refused. A GDS older than its key did not finish its merge.
 built        = $(CURDIR)/$(call level_tree,$(1))/$(1)/$(2)
 tree_suffix  = $(patsubst $(BUILD)%,%,$(call level_tree,$(1)))
-# The stages of release 1.3 are named for the tree alone (make cut-eco-views)
-flow_rule    = $(if $(filter /cut_eco,$(call tree_suffix,$(1))),cut-eco,$(if $(call tree_suffix,$(1)),$(patsubst /%,%,$(call tree_suffix,$(1)))-$(2),$(2)))
+flow_rule    = $(if $(call tree_suffix,$(1)),$(patsubst /%,%,$(call tree_suffix,$(1)))-$(2),$(2))
 HANDOFF_KEYS ?= $(BUILD)
 
 define handoff_level
@@ -155,17 +147,8 @@ handoff-gray-top: $(foreach corner,$(CHECK_CORNERS),$(FLAT_func_$(corner)))
 # checksums, and the hand-off fails if any step did.
 handoff:
 	@status=0; failed=""; \
-	for step in $(HANDOFF_STEPS); do \
-	    $(MAKE) --no-print-directory $$step || { status=1; failed="$$failed $$step"; }; \
-	done; \
-	for step in $(HANDOFF_ECO_STEPS); do \
-	    $(MAKE) --no-print-directory $$step ECO=1 || { status=1; failed="$$failed $$step(ECO)"; }; \
-	done; \
 	for step in $(HANDOFF_SPARE_STEPS); do \
-	    $(MAKE) --no-print-directory $$step SPARE=1 || { status=1; failed="$$failed $$step(SPARE)"; }; \
-	done; \
-	for step in $(HANDOFF_CUT_STEPS); do \
-	    $(MAKE) --no-print-directory $$step CUT=1 || { status=1; failed="$$failed $$step(CUT)"; }; \
+	    $(MAKE) --no-print-directory $$step SPARE=1 || { status=1; failed="$$failed $$step"; }; \
 	done; \
 	for level in $(HANDOFF_LEVELS); do \
 	    test -d $(HANDOFF_DIR)/$$level || continue; \
@@ -181,7 +164,7 @@ handoff:
 
 # Each session's log is judged by scripts/check_handoff.py. A warning that
 # names a file of the kit is counted and left, every other one fails.
-HANDOFF_LOGS  := $(HANDOFF_WORK)/check$(if $(filter 1,$(CUT)),-cut,$(if $(filter 1,$(SPARE)),-spare,$(if $(filter 1,$(ECO)),-eco)))
+HANDOFF_LOGS  := $(HANDOFF_WORK)/check$(if $(filter 1,$(SPARE)),-spare)
 STA_RUN       := $(LIMITED) sta -no_splash -exit
 JUDGE         := $(PYTHON) scripts/check_handoff.py --kit $(PLATFORM_DIR)
 PART_OUT      := $(HANDOFF_DIR)/$(PART_HANDOFF)
@@ -266,21 +249,11 @@ endef
 
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(mode))))
 
-# Every session runs, and the group fails if any one does. The sessions
-# that hold the top run again on the views of the 1.1 and 1.3 tops.
+# Every session runs, and the group fails if any one does.
 handoff-check:
 	@status=0; failed=""; \
 	for check in $(HANDOFF_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check || { status=1; failed="$$failed $$check"; }; \
-	done; \
-	for check in $(HANDOFF_ECO_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check ECO=1 || { status=1; failed="$$failed $$check(ECO)"; }; \
-	done; \
-	for check in $(HANDOFF_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check SPARE=1 || { status=1; failed="$$failed $$check(SPARE)"; }; \
-	done; \
-	for check in $(HANDOFF_ECO_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check CUT=1 || { status=1; failed="$$failed $$check(CUT)"; }; \
+	    $(MAKE) --no-print-directory $$check SPARE=1 || { status=1; failed="$$failed $$check"; }; \
 	done; \
 	if test $$status -eq 0; then echo "handoff-check: PASS"; else echo "handoff-check: FAIL$$failed"; fi; \
 	exit $$status
@@ -290,11 +263,9 @@ handoff-check:
 # --------------------------------------------------------------------------
 
 # Each session must fail on a copy of its view with one fault, with the
-# message given here. With ECO=1 or CUT=1 the sessions that hold the top
-# read the views of that top, whose own key and abstract get cases as
-# well. With CUT=1 the spare list of 1.3 must fail on a 1.2 list that
-# lacks a free spare, and on one that gives a spare another cell.
-HANDOFF_CASES := $(HANDOFF_WORK)/cases$(if $(filter 1,$(CUT)),-cut,$(if $(filter 1,$(ECO)),-eco))
+# message given here. The sessions that hold the top read the views of the
+# released top, whose own key and abstract get cases as well.
+HANDOFF_CASES := $(HANDOFF_WORK)/cases$(if $(filter 1,$(SPARE)),-spare)
 PART_KEYS     := $(call level_tree,bseq_part)/bseq_part/keys
 TOP_KEYS      := $(call level_tree,bseq_top)/bseq_top/keys
 
@@ -333,60 +304,25 @@ handoff-cases: $(PART_OUT)/sdc/bseq_part.func.sdc $(PART_OUT)/lef/bseq_part.lef 
 	touch -r $(PART_KEYS)/gds.key $(HANDOFF_CASES)/gds$(call tree_suffix,bseq_part)/bseq_part/keys/gds.key; \
 	expect handoff-gds "not merged from its final DEF" $(MAKE) --no-print-directory handoff-fresh-part \
 	    HANDOFF_KEYS=$(HANDOFF_CASES)/gds; \
-	if test -n "$(filter 1,$(ECO) $(CUT))"; then \
-	    mkdir -p $(HANDOFF_CASES)$(call tree_suffix,bseq_top)/bseq_top/keys; \
-	    sed -f $(CASES)/handoff/other_database.sed $(TOP_KEYS)/views.key \
-	        > $(HANDOFF_CASES)$(call tree_suffix,bseq_top)/bseq_top/keys/views.key; \
-	    expect handoff-fresh-top "do not belong" $(MAKE) --no-print-directory handoff-fresh-top \
-	        HANDOFF_KEYS=$(HANDOFF_CASES); \
-	    $(PYTHON) $(CASES)/handoff/drop_pin.py $(TOP_OUT)/lef/bseq_top.lef --pin reply_valid \
-	        -o $(HANDOFF_CASES)/bseq_top.lef || status=1; \
-	    expect handoff-layout-top "reply_valid" $(MAKE) --no-print-directory handoff-layout-top \
-	        TOP_LEF=$(HANDOFF_CASES)/bseq_top.lef HANDOFF_LOGS=$(HANDOFF_CASES); \
-	fi; \
-	if test "$(CUT)" = 1; then \
-	    for case in unlisted_spare other_cell; do \
-	        sed -f $(CASES)/handoff/$$case.sed $(SPARE_LIST) > $(HANDOFF_CASES)/$$case.csv; \
-	        if cmp -s $(SPARE_LIST) $(HANDOFF_CASES)/$$case.csv; then \
-	            echo "$$case: the case changed nothing"; status=1; \
-	        fi; \
-	    done; \
-	    expect unlisted-spare "spare_c000_INVx1_0 is a spare of the DEF but not of the list" \
-	        $(MAKE) --no-print-directory handoff-spares CUT=1 SPARE_LIST=$(HANDOFF_CASES)/unlisted_spare.csv \
-	        SPARE_WORK=$(HANDOFF_CASES)/unlisted_spare SPARES_OUT=$(HANDOFF_CASES)/unlisted_spare; \
-	    expect other-cell "spare_c000_BUFx2_0 is BUFx2_ASAP7_75t_L in the DEF and BUFx4_ASAP7_75t_L in the list" \
-	        $(MAKE) --no-print-directory handoff-spares CUT=1 SPARE_LIST=$(HANDOFF_CASES)/other_cell.csv \
-	        SPARE_WORK=$(HANDOFF_CASES)/other_cell SPARES_OUT=$(HANDOFF_CASES)/other_cell; \
-	fi; \
+	mkdir -p $(HANDOFF_CASES)$(call tree_suffix,bseq_top)/bseq_top/keys; \
+	sed -f $(CASES)/handoff/other_database.sed $(TOP_KEYS)/views.key \
+	    > $(HANDOFF_CASES)$(call tree_suffix,bseq_top)/bseq_top/keys/views.key; \
+	expect handoff-fresh-top "do not belong" $(MAKE) --no-print-directory handoff-fresh-top \
+	    HANDOFF_KEYS=$(HANDOFF_CASES); \
+	$(PYTHON) $(CASES)/handoff/drop_pin.py $(TOP_OUT)/lef/bseq_top.lef --pin reply_valid \
+	    -o $(HANDOFF_CASES)/bseq_top.lef || status=1; \
+	expect handoff-layout-top "reply_valid" $(MAKE) --no-print-directory handoff-layout-top \
+	    TOP_LEF=$(HANDOFF_CASES)/bseq_top.lef HANDOFF_LOGS=$(HANDOFF_CASES); \
 	exit $$status
 
 # --------------------------------------------------------------------------
-# Spare-cell lists of releases 1.2 and 1.3
+# Spare-cell lists
 # --------------------------------------------------------------------------
 
-# The 1.3 top holds the spares of the 1.2 list that its change left. They
-# are traced again in its layout, since moved flops joined their chains,
-# and each spare that the change took keeps its 1.2 row, marked taken.
-SPARE_LIST  ?= $(CURDIR)/$(BUILD)/spare/bseq_top/final/spares.csv
-SPARE_WORK  ?= $(HANDOFF_WORK)/$(TOP_HANDOFF)/spares
-SPARES_OUT  ?= $(TOP_OUT)/report
-
-ifeq ($(CUT),1)
-handoff-spares: scripts/spare_taken.py scripts/spare_report.py
-	@mkdir -p $(SPARE_WORK) $(SPARES_OUT)
-	@echo "spare list of $(TOP_HANDOFF)"
-	@$(PYTHON) scripts/spare_taken.py --list $(SPARE_LIST) --def $(call built,bseq_top,final/bseq_top.def) \
-	    --lef $(CELL_LEFS) $(SRAM_LEFS) $(call built,bseq_part,views/bseq_part.lef) \
-	    --block-def $(call built,bseq_part,final/bseq_part.def) \
-	    --csv $(SPARE_WORK)/spares.csv --report $(SPARE_WORK)/spares.rpt
-	@cp $(SPARE_WORK)/spares.csv $(SPARES_OUT)/bseq_top.spares.csv
-	@cp $(SPARE_WORK)/spares.rpt $(SPARES_OUT)/bseq_top.spares.rpt
-else
 handoff-spares:
-	@test "$(SPARE)" = 1 || { echo "handoff-spares: needs SPARE=1 or CUT=1"; exit 1; }
+	@test "$(SPARE)" = 1 || { echo "handoff-spares: needs SPARE=1"; exit 1; }
 	@mkdir -p $(PART_OUT)/report $(TOP_OUT)/report
 	@cp $(BUILD)/spare/bseq_part/final/spares.csv $(PART_OUT)/report/bseq_part.spares.csv
 	@cp $(BUILD)/spare/bseq_part/final/spares.rpt $(PART_OUT)/report/bseq_part.spares.rpt
 	@cp $(BUILD)/spare/bseq_top/final/spares.csv $(TOP_OUT)/report/bseq_top.spares.csv
 	@cp $(BUILD)/spare/bseq_top/final/spares.rpt $(TOP_OUT)/report/bseq_top.spares.rpt
-endif

@@ -4,7 +4,9 @@
 
 METAL_DIR     := $(BUILD)/metal
 METAL_LIB     := $(SPARE_LIB) flow/lib/metal.tcl
-METAL_LIBERTY := $(ECO_LIBERTY)
+METAL_LIBERTY := $(foreach group,INVBUF SIMPLE AO OA,$(foreach vt,LVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)))
+METAL_ORIGINS := $(shell find rtl tb sim -type f -not -path '*/__pycache__/*' | LC_ALL=C sort)
+BENCH_DATA    := tests/cases/bursts
 
 # --------------------------------------------------------------------------
 # Stages of one level
@@ -39,7 +41,7 @@ metal-$(2)-gds:    $$($(2)_METAL)/final/$(1).gds
 metal-$(2):        metal-$(2)-gds
 
 $$($(2)_METAL)/keys/src.key: FORCE
-	@$$(KEY) $$@ --files $(ECO_ORIGINS) $$($(2)_METAL_PATCHES)
+	@$$(KEY) $$@ --files $(METAL_ORIGINS) $$($(2)_METAL_PATCHES)
 
 $$($(2)_METAL)/src/patches.txt: $$($(2)_METAL)/keys/src.key
 	@echo "sources of metal-$(2)"
@@ -153,65 +155,8 @@ $$($(2)_METAL)/final/$(1).gds: $$($(2)_METAL)/keys/gds.key
 	@tail -1 $$(@D)/gds.log
 endef
 
-REHEARSAL_PART_PATCHES := $(ECO_PATCHES) rehearsal/bseq_part.patch rehearsal/bseq_part_bench.patch
-REHEARSAL_TOP_PATCHES  := $(ECO_PATCHES) rehearsal/bseq_top.patch rehearsal/bseq_top_bench.patch
+REHEARSAL_PART_PATCHES := rehearsal/bseq_part.patch rehearsal/bseq_part_bench.patch
+REHEARSAL_TOP_PATCHES  := rehearsal/bseq_top.patch rehearsal/bseq_top_bench.patch
 
 $(eval $(call metal_stages,bseq_part,part,30,,,,$(METAL_DIR),$(REHEARSAL_PART_PATCHES),designs/bseq_part_metal.json,))
-$(eval $(call metal_stages,bseq_top,top,45,$(ECO_DATA),$(SPARE_PART_VIEWS),$(SPARE_PART_GDS),$(METAL_DIR),$(REHEARSAL_TOP_PATCHES),designs/bseq_top_metal.json,))
-
-# --------------------------------------------------------------------------
-# Candidate fix of the step-0 cut limit
-# --------------------------------------------------------------------------
-
-# The worked case that sized the fetch clusters goes through synthesis and
-# the mapping only, to show whether the spares in reach can build it. The
-# mapping's report holds the answer, and the target fails when it cannot.
-STEP0_DIR     := $(METAL_DIR)/step0_cut
-STEP0_PATCHES := $(ECO_PATCHES) rehearsal/step0_cut.patch
-STEP0_REACH   ?= 30
-STEP0_RTL      = $(addprefix $(STEP0_DIR)/src/,$(shell $(PYTHON) scripts/design_files.py designs/bseq_top.json))
-
-.PHONY: metal-step0-edits
-metal-step0-edits: $(STEP0_DIR)/edits/edits.rpt
-
-$(STEP0_DIR)/keys/src.key: FORCE
-	@$(KEY) $@ --files $(ECO_ORIGINS) $(STEP0_PATCHES)
-
-$(STEP0_DIR)/src/patches.txt: $(STEP0_DIR)/keys/src.key
-	@echo "sources of the step-0 cut candidate"
-	@rm -rf $(@D) $(@D).part
-	@mkdir -p $(@D).part
-	@cp -r rtl tb sim $(@D).part
-	@for patch in $(STEP0_PATCHES); do \
-	    patch -p1 --fuzz=0 --batch --no-backup-if-mismatch --reject-file=- -d $(@D).part < $$patch \
-	        > $(STEP0_DIR)/patch.log 2>&1 || { cat $(STEP0_DIR)/patch.log; echo "$$patch does not apply"; exit 1; }; \
-	    echo "$$patch" >> $(@D).part/patches.txt; \
-	done
-	@mv $(@D).part $(@D)
-
-$(STEP0_DIR)/synth/bseq_top.v: $(STEP0_DIR)/src/patches.txt flow/lib/spare_synth.tcl
-	@mkdir -p $(@D)
-	@echo "synthesis of the step-0 cut candidate from the spare mix"
-	@DESIGN=bseq_top RTL_FILES="$(STEP0_RTL)" SDC_FILE=constraints/bseq_top.func.sdc $(TIME) \
-	    $(SYNTH_RUN) flow/lib/spare_synth.tcl $(@D) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
-	@tail -1 $(@D)/synth.log
-
-# Keyed on the content of its inputs and on the reach, so that a mapping at
-# another reach runs again.
-$(STEP0_DIR)/keys/edits.key: $(STEP0_DIR)/synth/bseq_top.v $(SPARE_DIR)/bseq_top/final/bseq_top.odb FORCE
-	@$(KEY) $@ --files $(STEP0_DIR)/synth/bseq_top.v $(SPARE_DIR)/bseq_top/final/bseq_top.v $(SPARE_DIR)/bseq_top/final/bseq_top.def \
-	    $(CELL_LEFS) $(SRAM_LEFS) $(filter %.lef,$(SPARE_PART_VIEWS)) $(METAL_LIBERTY) \
-	    scripts/drop_spares.py scripts/eco_cones.py scripts/metal_cones.py scripts/spare_edits.py \
-	    --settings "reach=$(STEP0_REACH)"
-
-$(STEP0_DIR)/edits/edits.rpt: $(STEP0_DIR)/keys/edits.key
-	@mkdir -p $(@D)
-	@echo "edit list of the step-0 cut candidate"
-	@$(PYTHON) scripts/drop_spares.py $(SPARE_DIR)/bseq_top/final/bseq_top.v -o $(@D)/layout.v
-	@$(PYTHON) scripts/metal_cones.py --layout $(@D)/layout.v --new $(STEP0_DIR)/synth/bseq_top.v \
-	    --lef $(CELL_LEFS) $(SRAM_LEFS) $(filter %.lef,$(SPARE_PART_VIEWS)) --liberty $(METAL_LIBERTY) \
-	    --tcl $(@D)/cones.tcl --report $(@D)/cones.rpt
-	@$(PYTHON) scripts/spare_edits.py $(@D)/cones.tcl --def $(SPARE_DIR)/bseq_top/final/bseq_top.def \
-	    --lef $(CELL_LEFS) $(SRAM_LEFS) $(filter %.lef,$(SPARE_PART_VIEWS)) --new $(STEP0_DIR)/synth/bseq_top.v \
-	    --reach $(STEP0_REACH) --tcl $(@D)/edits.tcl --report $@.part > $(@D)/edits.log 2>&1; status=$$?; \
-	cat $(@D)/edits.log; test -f $@.part && mv $@.part $@ || cp $(@D)/edits.log $@; exit $$status
+$(eval $(call metal_stages,bseq_top,top,45,$(BENCH_DATA),$(SPARE_PART_VIEWS),$(SPARE_PART_GDS),$(METAL_DIR),$(REHEARSAL_TOP_PATCHES),designs/bseq_top_metal.json,))

@@ -4,55 +4,31 @@
 
 SIGNOFF       ?= signoff
 SIGNOFF_FLAGS ?=
-ECO_CONFIG    ?= signoff/bseq_top_eco.toml
 
-.PHONY: signoff signoff-eco signoff-spare signoff-cut signoff-rehearsal
+.PHONY: signoff signoff-spare signoff-rehearsal
 
 # The levels are signed off one at a time, the partition first, because the
-# top's levels check reads the partition's report. The releases after 1.0
-# follow in order, since each top's levels check reads its partition's.
-# Every step runs, and the target fails if any of them failed.
+# top's levels check reads the partition's report. The levels with spares
+# follow, since each top's levels check reads its partition's. Every step
+# runs, and the target fails if any of them failed.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 signoff: part top
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/bseq_part.toml || status=1; \
 	$(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/bseq_top.toml || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	$(MAKE) --no-print-directory signoff-spare || status=1; \
-	$(MAKE) --no-print-directory signoff-cut || status=1; \
 	exit $$status
 
-# An ECO that does not build is not judged, so that no sign-off or check
-# reads the outputs of an earlier build.
-signoff-eco:
-	@$(MAKE) --no-print-directory eco-src eco-top-synth eco-top eco-top-views \
-	    || { echo "signoff-eco: the ECO did not build, its sign-off and checks did not run"; exit 1; }
-	@status=0; \
-	$(SIGNOFF) run $(SIGNOFF_FLAGS) $(ECO_CONFIG) || status=1; \
-	$(MAKE) --no-print-directory checks-eco || status=1; \
-	exit $$status
-
-# Release 1.2 puts spares into the partition of 1.0 and the top of 1.1.
-# Its partition is signed off first, since the top's levels check reads
-# that report.
+# A level with spares that does not build is not judged, so that no
+# sign-off or check reads the outputs of an earlier build.
 signoff-spare:
-	@$(MAKE) --no-print-directory eco-src eco-top-synth eco-top spare-part spare-top spare-report-part spare-report-top \
+	@$(MAKE) --no-print-directory part top spare-part spare-top spare-report-part spare-report-top \
 	    || { echo "signoff-spare: the spare insertion did not build, its sign-off and checks did not run"; exit 1; }
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/bseq_part_spare.toml || status=1; \
 	$(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/bseq_top_spare.toml || status=1; \
 	$(MAKE) --no-print-directory checks-spare || status=1; \
-	exit $$status
-
-# Release 1.3 changes the top of 1.2 and keeps its partition, whose
-# sign-off report the top's levels check reads, so it comes after 1.2.
-signoff-cut:
-	@$(MAKE) --no-print-directory cut-eco cut-eco-views \
-	    || { echo "signoff-cut: release 1.3 did not build, its sign-off and checks did not run"; exit 1; }
-	@status=0; \
-	$(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/bseq_top_cut.toml || status=1; \
-	$(MAKE) --no-print-directory checks-cut || status=1; \
 	exit $$status
 
 # The metal-only rehearsals are signed off in a run of their own and are

@@ -109,7 +109,7 @@ $(SPARE_DIR)/$(1)/final/$(1).gds: $(SPARE_DIR)/$(1)/keys/gds.key
 endef
 
 $(eval $(call spare_stages,bseq_part,part,$(BUILD)/bseq_part/final/bseq_part.odb,core_clk lane_clk,--share 0.01 --reach 20,,))
-$(eval $(call spare_stages,bseq_top,top,$(BUILD)/eco/bseq_top/final/bseq_top.odb,core_clk,--share 0.01 --reach 30 --fetch-mix $(FETCH_MIX) --fetch-clusters 10 --fetch-registers '$(FETCH_REGISTERS)',$(SPARE_PART_VIEWS),$(SPARE_PART_GDS)))
+$(eval $(call spare_stages,bseq_top,top,$(BUILD)/bseq_top/final/bseq_top.odb,core_clk,--share 0.01 --reach 30 --fetch-mix $(FETCH_MIX) --fetch-clusters 10 --fetch-registers '$(FETCH_REGISTERS)',$(SPARE_PART_VIEWS),$(SPARE_PART_GDS)))
 
 # --------------------------------------------------------------------------
 # Views
