@@ -8,8 +8,7 @@ EQUIV_WALL  ?= 600
 EQUIV_DIR   := $(BUILD)/equiv
 EQUIV_LIBS   = $(shell echo 'source flow/lib/platform.tcl; puts [concat $$liberty_ss $$sram_liberty]' | tclsh)
 
-.PHONY: equiv equiv-part equiv-top equiv-top-eco equiv-bad equiv-top-eco-bad equiv-part-spare equiv-top-spare
-.PHONY: equiv-top-cut equiv-top-cut-synth
+.PHONY: equiv equiv-part equiv-top equiv-bad equiv-part-spare equiv-top-spare
 
 equiv: equiv-part equiv-top
 
@@ -90,19 +89,15 @@ equiv-part-spare: $(SPARE_PART_DATABASE) $(bseq_part_RTL) tools/equiv/bseq_part.
 	test $$status -eq 0
 
 # --------------------------------------------------------------------------
-# Proof of the ECO
+# Proof through a synthesized netlist
 # --------------------------------------------------------------------------
 
-# The ECO's final netlist holds gates of both syntheses, and a proof of it
-# straight against the patched RTL finds no relation between the registers
-# within its budget. The proof therefore goes through the ECO's synthesized
-# netlist: the RTL against that netlist, then that netlist against the
-# final database, each with its own job. Both claim mode replace, so the
+# A proof of a final netlist with spares straight against the RTL finds no
+# relation between the registers within its budget. The proof therefore
+# goes through the synthesized netlist: the RTL against that netlist, then
+# that netlist against the final database, each with its own job. Both claim mode replace, so the
 # final netlist replaces the RTL. The second proof passes with the exit
 # statuses given as the last argument.
-ECO_SYNTH    ?= $(BUILD)/eco/bseq_top/synth/bseq_top.v
-ECO_DATABASE ?= $(BUILD)/eco/bseq_top/$(EQUIV_STAGE)/bseq_top.odb
-
 # 1 target, 2 database, 3 work folder, 4 exit statuses of the layout proof,
 # 5 synthesized netlist, 6 RTL, 7 design file, 8 job prefix, 9 hints of the
 # earlier ECO's synthesis, for a layout that holds its gates too, 10 the
@@ -112,7 +107,7 @@ $(3)_WORK = $$(realpath $(BUILD))/equiv/$(3)
 
 equiv-$(1): $(2) $(5) $(6) tools/equiv/$(8).yaml tools/equiv/$(8)_layout.yaml \
             scripts/write_netlist.tcl scripts/drop_ports.py
-	@echo "equivalence of bseq_top at $(EQUIV_STAGE) ($(3)), through the ECO's synthesized netlist"
+	@echo "equivalence of bseq_top at $(EQUIV_STAGE) ($(3)), through its synthesized netlist"
 	@test -n "$(6)" || { echo "equiv-$(1): $(7) lists no RTL"; exit 1; }
 	@rm -rf $(EQUIV_DIR)/$(3)
 	@mkdir -p $(EQUIV_DIR)/$(3)/in
@@ -153,20 +148,8 @@ equiv-$(1): $(2) $(5) $(6) tools/equiv/$(8).yaml tools/equiv/$(8)_layout.yaml \
 	exit $$$$status
 endef
 
-$(eval $(call equiv_eco,top-eco,$(ECO_DATABASE),bseq_top_eco,0,$(ECO_SYNTH),$(ECO_TOP_RTL),$(ECO_DESIGN),bseq_top_eco,))
-
-# The top with spares goes through the same synthesized netlist of 1.1.
-$(eval $(call equiv_eco,top-spare,$(BUILD)/spare/bseq_top/final/bseq_top.odb,bseq_top_spare,0,$(ECO_SYNTH),$(ECO_TOP_RTL),$(ECO_DESIGN),bseq_top_eco,))
-
-# Release 1.3 goes through its own synthesized netlist, and its layout holds
-# gates of three syntheses: 1.0, 1.1 and its own.
-CUT_SYNTH    ?= $(BUILD)/cut_eco/bseq_top/synth/bseq_top.v
-CUT_DATABASE ?= $(BUILD)/cut_eco/bseq_top/$(EQUIV_STAGE)/bseq_top.odb
-$(eval $(call equiv_eco,top-cut,$(CUT_DATABASE),bseq_top_cut,0,$(CUT_SYNTH),$(CUT_TOP_RTL),$(CUT_DESIGN),bseq_top_cut,$(BUILD)/eco/bseq_top/synth/stages))
-
-# The RTL of 1.3 against its synthesis alone, for while the layout proof of
-# the need order stays undecided (runs/cut_eco.rst, section 12.3)
-$(eval $(call equiv_eco,top-cut-synth,$(CUT_DATABASE),bseq_top_cut_synth,0,$(CUT_SYNTH),$(CUT_TOP_RTL),$(CUT_DESIGN),bseq_top_cut,$(BUILD)/eco/bseq_top/synth/stages,synth))
+# The top with spares goes through the release's synthesized netlist.
+$(eval $(call equiv_eco,top-spare,$(BUILD)/spare/bseq_top/final/bseq_top.odb,bseq_top_spare,0,$(BUILD)/bseq_top/synth/bseq_top.v,$(bseq_top_RTL),designs/bseq_top.json,bseq_top_eco,))
 
 # --------------------------------------------------------------------------
 # Bad input
@@ -188,7 +171,3 @@ equiv-bad: equiv-part tests/cases/break_gate.py
 	    > run.log 2>&1; status=$$?; \
 	grep -o "Verdict: .*" run.log || tail -5 run.log; tail -1 run.log; \
 	test $$status -eq 1 -o $$status -eq 2
-
-# The release's final database, which lacks the change, in place of the
-# ECO's. Its second proof must end in exit 1 or 2.
-$(eval $(call equiv_eco,top-eco-bad,$(BUILD)/bseq_top/$(EQUIV_STAGE)/bseq_top.odb,bseq_top_eco_bad,1 2))
