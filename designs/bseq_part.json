@@ -64,7 +64,7 @@
     "inc": [
       "tb"
     ],
-    "data": [],
+    "data": ["tests/cases/bursts"],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "instance": "dut.u_part0",
