@@ -425,8 +425,10 @@ Item                                Behaviour                                   
 ==================================  ==================================================  ==========================
 OVERFLOW after a refused word       The flag stays set until the lanes that refused a   Interface Specification,
                                     word, or the core, are reset                        section 2.3
-Elastic buffer depth                At 8 words of skew and the full phase-wander        Design Specification,
-                                    budget, 0.03 word periods (about 50 ps) are left    section 5.3
+Elastic buffer depth                At 8 words of skew the buffer absorbs 1.28 word     Design Specification,
+                                    periods (2,055 ps) of phase wander at the 600 ps    section 5.3
+                                    bounds of the Gray buses, and about 1.9 at the
+                                    delays of the routed partitions
 Cutting gates at step 0             In releases 1.0 to 1.2 a start that cuts a playing  Interface Specification,
                                     gate whose words are still being fetched can miss   section 6.4
                                     its first word boundary at step 0, so a cutting

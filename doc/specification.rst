@@ -300,36 +300,50 @@ section 2.3). The 16 entries must therefore hold every word that the
 earliest lane writes before it sees the pop of that word's beat, at the
 full skew of 8 words.
 
-The deskew pops a beat once the word of the latest lane is counted. It pops
-at most every other core cycle, which is faster than the lane rate, so in
-lockstep a beat never waits for the one before it. The steps from the write
-of the latest lane's word to the earliest lane's writer are listed below.
+The deskew pops the four lanes together once the next word of every lane
+is counted. It pops at most every other core cycle, which is faster than
+the lane rate, so in lockstep a pop never waits for the one before it. At
+lock the skid buffer of each lane in the deskew holds one or two words
+behind its marker, and the difference stays until lock is lost. The pop
+that takes a word of the earliest lane can therefore wait for the word of
+the next beat on the latest lane. The steps from the write of that word to
+the earliest lane's writer are listed below, with each Gray bus at its
+bound of 600 ps, which includes the setup of the first synchronizer stage
+(section 8.3).
 
-==================================================  ==============
-Step                                                Longest delay
-==================================================  ==============
-First core_clk edge after the write                 1 core cycle
-Second stage of u_wr_gray_sync                      1 core cycle
-Registered count eb_count                           1 core cycle
-Count register of the deskew                        1 core cycle
-Pop register of the deskew                          1 core cycle
-Pop register of the buffer                          1 core cycle
-Read pointer register rd_gray                       1 core cycle
-Two stages of u_rd_gray_sync in lane_clk            2 lane cycles
-Total                                               7.95 ns
-==================================================  ==============
+====================================================  ==============
+Step                                                  Longest delay
+====================================================  ==============
+wr_gray to the first stage of u_wr_gray_sync, setup   600 ps
+First core_clk edge after that                        1 core cycle
+Second stage of u_wr_gray_sync                        1 core cycle
+Registered count eb_count                             1 core cycle
+Count register of the deskew                          1 core cycle
+Pop register of the deskew                            1 core cycle
+Pop register of the buffer                            1 core cycle
+Read pointer register rd_gray                         1 core cycle
+rd_gray to the first stage of u_rd_gray_sync, setup   600 ps
+Two stages of u_rd_gray_sync in lane_clk              2 lane cycles
+Total                                                 9.15 ns
+====================================================  ==============
 
-The total is 4.97 word periods. The earliest lane writes up to 8 words
-before the latest, and 2 words are allowed for the phase wander of the lane
-clocks. When a word arrives, its writer therefore counts only its own
-words of the last 8 + 2 + 4.97 = 14.97 word periods, which are at most 15. The word is stored as the 16th, so no word is refused within the skew
-budget, and 0.03 word periods (50 ps) remain. Without phase wander the
-writer counts at most 13 entries. The core side, which needs no return of
-the read pointer, never counts more than 13. A core reset holds the pops
-for up to 33 core cycles before the lane side is cleared (section 4.2), and
-a buffer can fill and refuse words in that time. The reset clears them
-together with the flag, and the core side's copy of the flag is held low
-while the core side is in reset, so OVERFLOW is not set.
+The total is 5.72 word periods. The earliest lane writes up to 8 words
+before the latest, and the wait for the next beat adds one, so without phase
+wander the pop of a word comes back to its writer at most 14.72 word periods
+after the write. The writer stores its words and takes the returned pointer
+on the same lane clock edges, so it counts the words of whole lane cycles,
+at most 14 entries when a word arrives, and that word is stored as the 15th.
+A word is refused only at a count of 16, once the return takes more than 16
+word periods. At 8 words of skew the buffer therefore absorbs 16 - 14.72 =
+1.28 word periods (2,055 ps) of phase wander between the lanes at the bounds
+of the constraints, and about 1.9 word periods with the delays of the routed
+partitions (84.8 and 77.2 ps at SS, Marquee-BSEQ Integration Notes, section
+13.3) and the setups of the first stages. The core side, which needs no
+return of the read pointer, never counts more than the writer. A core reset
+holds the pops for up to 33 core cycles before the lane side is cleared
+(section 4.2), and a buffer can fill and refuse words in that time. The
+reset clears them together with the flag, and the core side's copy of the
+flag is held low while the core side is in reset, so OVERFLOW is not set.
 
 Outside the budget a word can be refused. With 9 words of skew or more the
 deskew never locks, and a lane that holds its marker while the others
