@@ -135,7 +135,13 @@ LOCK_LOST. Marker beats are never delivered to the packet decoder. A lane
 reset drops the deskew's lock without an error. While the deskew is locked,
 a deframer that loses its lock while its lane is not in reset (a missing
 marker, as after a slip of one word) drops the deskew's lock and sets
-LOCK_LOST. A loss of lock while the deskew searches sets no error.
+LOCK_LOST. Beats delivered between a slip and the lock drop can mix words of
+different beats and are decoded as packets. A slip of lane 0 that moves its
+marker into a payload position before its deframer unlocks (a repeated
+marker, or a word lost ahead of the marker) puts MARKER_WORD in w0 of a
+payload beat, which decodes as an ENV_READ of word 8'hA5 of partition 3, so
+reply words can come that no readback asked for. A loss of lock while the
+deskew searches sets no error.
 
 3 Packets
 =========
