@@ -220,7 +220,9 @@ rejected (TABLE_BUSY) and returns no reply.
 ===========
 
 Registers are 32 bits wide and addressed in words. Reads of unused addresses
-return 0, and writes to them or to read-only registers are ignored.
+return 0, and writes to them or to read-only registers are ignored. Words of
+a REG_READ beyond 16'hFFFF read 0. Bits that the table does not list read 0,
+and PAGE_LENn reads back all 11 bits written.
 
 =======  ============  ====  ========================================================
 Addr     Name          Type  Content
@@ -228,16 +230,22 @@ Addr     Name          Type  Content
 16'h00   ID            RO    32'h4253_5131
 16'h01   CTRL          RW    [0] run, [1] first page. Reset 0
 16'h02   ARM           RW1S  [0] write 1 to arm the page that is not current, reads
-                             1 while armed
+                             1 while armed. The arm stays with the page that is not
+                             current, so it moves to the other page when a stop, or
+                             a CTRL[1] write while stopped, changes the current page
 16'h03   STATUS        RO    [3:0] lane lock, [4] deskew lock, [5] running,
                              [6] current page, [7] armed, [8] waiting at page end,
-                             [21:16] reply FIFO words stored and reserved
+                             [21:16] reply FIFO words stored and reserved, not
+                             counting the REG_READ that reads them
 16'h04   ERROR         RW1C  Sticky error flags, table below
 16'h05   TIME          RO    Timebase, 32 bits
 16'h06   PAGE_LEN0     RW    [10:0] records in page 0 (0 to 1024, larger values
                              count as 1024). Reset 0
 16'h07   PAGE_LEN1     RW    [10:0] records in page 1. Reset 0
-16'h08   READ_INDEX    RO    [10:0] index of the next record to be read
+16'h08   READ_INDEX    RO    [10:0] 1024 times the current page (STATUS[6]) plus
+                             the records read from the table since the last run
+                             start or page crossing, modulo 1024. The count holds
+                             while stopped
 16'h09   SCRATCH       RW    Free for the host. Reset 0
 16'h0A   SYSREF_CTRL   RW    [0] realign enable. Reset 1
 16'h0B   TIME_LOAD     RW    Timebase value loaded by sysref. Reset 0
@@ -540,6 +548,8 @@ Third pending command on one channel               Dropped, QUEUE_DROP (note 1)
 Two starts less than 20 cycles apart               Both sent, SPACING
 Sysref during playback                             Checked only, SYSREF on a mismatch
 ARM while the other page is already armed          No effect
+PAGE_LEN write while running                       Used when its page is next entered (a run start
+                                                   or a page crossing)
 CTRL.run set while running                         No effect
 =================================================  ================================================
 
