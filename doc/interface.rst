@@ -292,7 +292,8 @@ Bits     Field          Meaning
 =======  =============  ======================================================
 63:40    start          Start time, compared with timebase bits 23:0
 39:35    channel        Channel of the die, 0 to 4*CPP-1
-34:27    shape          Envelope RAM word address of the first word
+34:27    shape          Envelope RAM word address of the first word. Word
+                        addresses wrap at 256
 26:21    length         Envelope words minus 1 (1 to 64 words)
 20:18    step           Each envelope point lasts 2**step cycles
 17:12    phase_index    Phase-offset preset index
@@ -339,11 +340,14 @@ whenever the spacing below is kept. A late command holds its entry until its
 first word has arrived and it has started.
 
 Starts on one channel must be at least 20 cycles apart. The dispatch checks
-the spacing against the previous start on the same channel (the signed
-difference of the two start fields) and sets SPACING when it is shorter. The record is still sent. Each channel holds two pending
-commands besides the gate that plays, which covers the 40-cycle look-ahead at
-that spacing. A command that finds both entries in use is dropped
-(QUEUE_DROP). A record whose channel does not exist is dropped (CHANNEL).
+the spacing against the previous start on the same channel, which is the
+last one dispatched to that channel since the core reset, in any run. It
+sets SPACING when the signed difference of the two start fields, modulo
+2**24, lies strictly between -20 and 20. The record is still sent. Each
+channel holds two pending commands besides the gate that plays, which covers
+the 40-cycle look-ahead at that spacing. A command that finds both entries
+in use is dropped (QUEUE_DROP). A record whose channel does not exist is
+dropped (CHANNEL).
 
 One record per core cycle is sustained while all records come from a loaded
 page. A streamed refill through the lanes is slower, because 64-bit records at
@@ -354,10 +358,14 @@ page. A streamed refill through the lanes is slower, because 64-bit records at
 
 A FRAME packet enters a four-entry queue in the dispatch (FRAME_DROP when
 full) and is applied to every channel in its mask in the core cycle in which
-the timebase (bits 23:0) equals its start time, or on arrival if that time has
-passed. Broadcasts that fall due in the same cycle are applied one per cycle
-in queue order. A phase-offset broadcast adds its value to the phase accumulator, and a
-detuning broadcast adds its value to the frequency.
+the timebase (bits 23:0) equals its start time, or on arrival if that time
+has passed (start minus timebase bits 23:0, modulo 2**24 as a signed number,
+is negative). Broadcasts that fall due in the same cycle are applied one per
+cycle in queue order. A phase-offset broadcast adds its value to the phase
+accumulator, and a detuning broadcast adds its value to the frequency. A
+broadcast still queued in the cycle after the timebase reads TIME_LOAD
+(section 5.5) is applied when the realigned timebase equals its start, or at
+once if that time has passed.
 
 5.5 Sysref
 ----------
@@ -365,10 +373,12 @@ detuning broadcast adds its value to the frequency.
 The sysref input is sampled on core_clk. At the first sample high after a
 sample low, while the sequencer is stopped and SYSREF_CTRL[0] is 1, the
 timebase is realigned: it reads TIME_LOAD in the cycle that begins two core
-clock edges after that sample, and counts on from there. During playback the
-timebase is not changed. Instead its bits 7:0 are compared with those of
-TIME_LOAD at the same point, and SYSREF is set on a mismatch. The sysref
-period is a multiple of 256 core cycles.
+clock edges after that sample, and counts on from there. The host must
+realign only while no dispatched command waits at its channel, because the
+start of such a command is then not defined. During playback the timebase is
+not changed. Instead its bits 7:0 are compared with those of TIME_LOAD at
+the same point, and SYSREF is set on a mismatch. The check runs whatever
+SYSREF_CTRL[0] holds. The sysref period is a multiple of 256 core cycles.
 
 6 Channel function
 ==================
