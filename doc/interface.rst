@@ -480,11 +480,13 @@ schedule over the rule loses words, first those of the youngest gate, which
 ends early with UNDERRUN. With no host traffic the fetch also takes the host
 cycle.
 
-The rule assumes that every record reaches the dispatch 40 cycles or more
-ahead of its start. A record that comes later has less of the look-ahead,
-and in every release a burst of such records beside step-0 gates near their
-need can cost those gates a word within the rule (Design Review, section
-6.3, finding L4).
+The rule assumes that every record is dispatched 40 cycles ahead of its
+start, as early as the look-ahead allows. The dispatch sends one record per
+cycle, so the n-th of records with one start is dispatched at most 41 - n
+cycles ahead, and a record that waits only for that counts as late as well.
+A record dispatched later has less of the look-ahead, and in every release a
+burst of such records beside step-0 gates near their need can cost those
+gates a word within the rule (Design Review, section 6.3, finding L4).
 
 A start may cut a playing gate at any step. The cutting gate counts beside
 the gate it cuts, whose last sample is the one before the cut. At its start,
