@@ -310,7 +310,11 @@ Interface Specification, section 9).
 * The resets may be applied alone or together and in any order. A lane
   reset alone leaves the core and the other lanes running.
 * After release the host must wait for the deskew to lock (STATUS bit 4)
-  before it sends packets that must take effect.
+  before it sends packets that must take effect. Until then it must put no
+  word equal to MARKER_WORD in a payload position, because a searching
+  deframer takes such a word for a marker, which can delay its lock by a
+  metaframe or lock it at the wrong position. Register reads that poll
+  STATUS carry no such word.
 
 The minimum lengths are listed below. Their derivation is given in the
 Marquee-BSEQ Design Specification, section 4.2.

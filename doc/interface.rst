@@ -604,9 +604,11 @@ While the logic behind a port is in reset, the port does the following.
 Port          In reset
 ============  ==================================================================
 reply_valid   Low from the assertion of core_rst_n on, without a clock edge
-reply_ready   Ignored
+reply_ready   Ignored up to the fourth core_clk edge after core_rst_n rises (the
+              fifth if the release falls close to an edge)
 lane_dataN    Ignored while lane N or the core is in reset
-sysref        Ignored
+sysref        Ignored as reply_ready. A sysref that is high at the first edge
+              after that counts as a first sample high
 dac_sampleN   Zero from the 16th core_clk cycle after core_rst_n falls, and until
               the first gate after reset
 ============  ==================================================================
