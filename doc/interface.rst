@@ -128,7 +128,9 @@ has an entry. Markers that reach the lane pins at most 8 word periods apart
 always lock, and markers 9 word periods or more apart never lock. Between
 the two the outcome depends on the phases of the lane clocks, because the
 buffers count whole words. Beyond 8 words a lane that holds its marker can
-also fill its buffer and set OVERFLOW.
+also fill its buffer and set OVERFLOW. Within 8 words, and with no
+MARKER_WORD in a payload position while a lane searches, the deskew locks at
+most 351 core cycles after the end of the last reset.
 While locked, a beat whose four entries are not all markers in the marker
 position, or in which only some entries are markers, drops lock and sets
 LOCK_LOST. Marker beats are never delivered to the packet decoder. A lane
@@ -201,9 +203,17 @@ FRAME           w0[23:0] start time, w1[4*CPP-1:0] channel mask (bit c is
 
 Packets take effect in the order in which they arrive. A readback reserves
 its whole reply in the 32-word reply FIFO when its header is decoded. If the
-free space (32 minus stored and reserved words) is smaller than the reply, the
-readback is dropped whole and REPLY_DROP is set. Replies leave in request
-order, and words of two replies never interleave.
+free space (32 minus stored and reserved words) is smaller than the reply,
+the readback is dropped whole and REPLY_DROP is set. Replies leave in
+request order, and words of two replies never interleave. While the deskew
+is locked, a packet takes effect (its register, RAM or queue written) at
+most 25 core cycles after the lane clock edge that takes its last word at
+the pins of the latest lane, and at most 22 for every packet but ENV_WRITE.
+A readback's first reply word leaves on reply_data at most 29 core cycles
+after the edge that takes its header word there, and at most 25 for every
+readback but ENV_READ, with reply_ready high and no earlier reply waiting.
+Both bounds assume that no earlier request still waits for the same RAM, and
+they hold for releases 1.3 and 1.4.
 
 ENV_WRITE words enter a two-entry write queue in front of each envelope RAM.
 A word that finds the queue full is dropped and ENV_QUEUE is set. At the lane

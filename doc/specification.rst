@@ -352,6 +352,68 @@ marker's discard come back. OVERFLOW is then set beside SKEW. The refused
 words follow a marker that the search discards, so no word that the deskew
 would keep is lost.
 
+5.4 Host latency
+----------------
+
+The latency bounds of the Marquee-BSEQ Interface Specification, sections
+2.4 and 3.2, follow from the register stages of the RTL and the 600 ps
+bound of the Gray buses. A word of the latest lane reaches the request
+registers of the packet decoder through the stages listed below, counted
+from the lane clock edge at which the deframer takes it.
+
+========================================================  ===========
+Stage                                                     Core cycles
+========================================================  ===========
+Deframer registers and buffer write, 2 lane cycles        4.72
+Next beat of a lane one word ahead, 1 lane cycle          2.36
+wr_gray bound and the next core_clk edge                  1.89
+Second synchronizer stage to the beat register            9
+Request register of the packet decoder                    1
+Total                                                     18.97
+========================================================  ===========
+
+The second row is the wait of section 5.3, since the pop that takes the
+word can need the next word of another lane. From the request register
+each packet takes effect, and each readback puts its first word on
+reply_data, after the cycles listed below, with no earlier request waiting
+for the same RAM and no earlier reply waiting.
+
+=======================  =====  =====  ==================================================
+Request                  Added  Bound  Stages
+=======================  =====  =====  ==================================================
+REG_WRITE, FRAME         1      20     Register, or entry in the frame queue
+PRESET_WRITE             2      21     RAM input register, write
+TABLE_WRITE              3      22     As PRESET_WRITE, a cycle later for the second
+                                       record of the last data beat
+ENV_WRITE                6      25     Host queue, up to 3 for the host cycle, RAM input
+                                       register, write
+REG_READ                 3      22     Reply words, FIFO entry, output register
+TABLE_READ, PRESET_READ  6      25     RAM (3), reply register, FIFO entry, output
+                                       register
+ENV_READ                 10     29     Host queue, up to 3 for the host cycle, RAM (3),
+                                       reply (3)
+=======================  =====  =====  ==================================================
+
+The host queue of release 1.4 lets a write go ahead of an earlier
+readback, but the write of a later packet reaches the queue four cycles
+after the readback, when the readback has had its host cycle, so the
+bounds hold for releases 1.3 and 1.4.
+
+The lock takes longest after a lane reset. Its reset_sync and sync_cell
+release the deframer at the fourth lane clock edge after lane_rst_nN rises,
+or the fifth if the rise falls close to an edge, and the deframer examines
+the words taken from that edge on. With no MARKER_WORD in the payload, the
+first of them can be the word after a marker, so the deframer finds the next
+marker up to 63 words later, confirms it 64 words after that and writes it
+at the 134th lane clock edge after the release. The marker of the latest
+lane comes up to 8 words later. The deskew counts it at the fourth core_clk
+edge from the one that takes its wr_gray, holds it at the tenth and locks at
+the fourteenth, once the words popped behind the marker have settled. The
+deskew therefore locks at most 142 x 1,600 + 600 + 14 x 677.9 = 237,291 ps,
+351 core cycles, after the end of the last reset. After a core reset alone
+the deframers stay locked, the lane side of each buffer stores again within
+14.5 ns of the release, and the deskew locks within 204 core cycles.
+
 6 Pipeline and latency
 ======================
 
