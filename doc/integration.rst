@@ -310,7 +310,11 @@ Interface Specification, section 9).
 * The resets may be applied alone or together and in any order. A lane
   reset alone leaves the core and the other lanes running.
 * After release the host must wait for the deskew to lock (STATUS bit 4)
-  before it sends packets that must take effect.
+  before it sends packets that must take effect. Until then it must put no
+  word equal to MARKER_WORD in a payload position, because a searching
+  deframer takes such a word for a marker, which can delay its lock by a
+  metaframe or lock it at the wrong position. Register reads that poll
+  STATUS carry no such word.
 
 The minimum lengths are listed below. Their derivation is given in the
 Marquee-BSEQ Design Specification, section 4.2.
@@ -425,8 +429,10 @@ Item                                Behaviour                                   
 ==================================  ==================================================  ==========================
 OVERFLOW after a refused word       The flag stays set until the lanes that refused a   Interface Specification,
                                     word, or the core, are reset                        section 2.3
-Elastic buffer depth                At 8 words of skew and the full phase-wander        Design Specification,
-                                    budget, 0.03 word periods (about 50 ps) are left    section 5.3
+Elastic buffer depth                At 8 words of skew the buffer absorbs 1.28 word     Design Specification,
+                                    periods (2,055 ps) of phase wander at the 600 ps    section 5.3
+                                    bounds of the Gray buses, and about 1.9 at the
+                                    delays of the routed partitions
 Cutting gates at step 0             In releases 1.0 to 1.2 a start that cuts a playing  Interface Specification,
                                     gate whose words are still being fetched can miss   section 6.4
                                     its first word boundary at step 0, so a cutting

@@ -128,14 +128,22 @@ has an entry. Markers that reach the lane pins at most 8 word periods apart
 always lock, and markers 9 word periods or more apart never lock. Between
 the two the outcome depends on the phases of the lane clocks, because the
 buffers count whole words. Beyond 8 words a lane that holds its marker can
-also fill its buffer and set OVERFLOW.
+also fill its buffer and set OVERFLOW. Within 8 words, and with no
+MARKER_WORD in a payload position while a lane searches, the deskew locks at
+most 351 core cycles after the end of the last reset.
 While locked, a beat whose four entries are not all markers in the marker
 position, or in which only some entries are markers, drops lock and sets
 LOCK_LOST. Marker beats are never delivered to the packet decoder. A lane
 reset drops the deskew's lock without an error. While the deskew is locked,
 a deframer that loses its lock while its lane is not in reset (a missing
 marker, as after a slip of one word) drops the deskew's lock and sets
-LOCK_LOST. A loss of lock while the deskew searches sets no error.
+LOCK_LOST. Beats delivered between a slip and the lock drop can mix words of
+different beats and are decoded as packets. A slip of lane 0 that moves its
+marker into a payload position before its deframer unlocks (a repeated
+marker, or a word lost ahead of the marker) puts MARKER_WORD in w0 of a
+payload beat, which decodes as an ENV_READ of word 8'hA5 of partition 3, so
+reply words can come that no readback asked for. A loss of lock while the
+deskew searches sets no error.
 
 3 Packets
 =========
@@ -195,9 +203,17 @@ FRAME           w0[23:0] start time, w1[4*CPP-1:0] channel mask (bit c is
 
 Packets take effect in the order in which they arrive. A readback reserves
 its whole reply in the 32-word reply FIFO when its header is decoded. If the
-free space (32 minus stored and reserved words) is smaller than the reply, the
-readback is dropped whole and REPLY_DROP is set. Replies leave in request
-order, and words of two replies never interleave.
+free space (32 minus stored and reserved words) is smaller than the reply,
+the readback is dropped whole and REPLY_DROP is set. Replies leave in
+request order, and words of two replies never interleave. While the deskew
+is locked, a packet takes effect (its register, RAM or queue written) at
+most 25 core cycles after the lane clock edge that takes its last word at
+the pins of the latest lane, and at most 22 for every packet but ENV_WRITE.
+A readback's first reply word leaves on reply_data at most 29 core cycles
+after the edge that takes its header word there, and at most 25 for every
+readback but ENV_READ, with reply_ready high and no earlier reply waiting.
+Both bounds assume that no earlier request still waits for the same RAM, and
+they hold for releases 1.3 and 1.4.
 
 ENV_WRITE words enter a two-entry write queue in front of each envelope RAM.
 A word that finds the queue full is dropped and ENV_QUEUE is set. At the lane
@@ -214,7 +230,9 @@ rejected (TABLE_BUSY) and returns no reply.
 ===========
 
 Registers are 32 bits wide and addressed in words. Reads of unused addresses
-return 0, and writes to them or to read-only registers are ignored.
+return 0, and writes to them or to read-only registers are ignored. Words of
+a REG_READ beyond 16'hFFFF read 0. Bits that the table does not list read 0,
+and PAGE_LENn reads back all 11 bits written.
 
 =======  ============  ====  ========================================================
 Addr     Name          Type  Content
@@ -222,16 +240,22 @@ Addr     Name          Type  Content
 16'h00   ID            RO    32'h4253_5131
 16'h01   CTRL          RW    [0] run, [1] first page. Reset 0
 16'h02   ARM           RW1S  [0] write 1 to arm the page that is not current, reads
-                             1 while armed
+                             1 while armed. The arm stays with the page that is not
+                             current, so it moves to the other page when a stop, or
+                             a CTRL[1] write while stopped, changes the current page
 16'h03   STATUS        RO    [3:0] lane lock, [4] deskew lock, [5] running,
                              [6] current page, [7] armed, [8] waiting at page end,
-                             [21:16] reply FIFO words stored and reserved
+                             [21:16] reply FIFO words stored and reserved, not
+                             counting the REG_READ that reads them
 16'h04   ERROR         RW1C  Sticky error flags, table below
 16'h05   TIME          RO    Timebase, 32 bits
 16'h06   PAGE_LEN0     RW    [10:0] records in page 0 (0 to 1024, larger values
                              count as 1024). Reset 0
 16'h07   PAGE_LEN1     RW    [10:0] records in page 1. Reset 0
-16'h08   READ_INDEX    RO    [10:0] index of the next record to be read
+16'h08   READ_INDEX    RO    [10:0] 1024 times the current page (STATUS[6]) plus
+                             the records read from the table since the last run
+                             start or page crossing, modulo 1024. The count holds
+                             while stopped
 16'h09   SCRATCH       RW    Free for the host. Reset 0
 16'h0A   SYSREF_CTRL   RW    [0] realign enable. Reset 1
 16'h0B   TIME_LOAD     RW    Timebase value loaded by sysref. Reset 0
@@ -278,7 +302,8 @@ Bits     Field          Meaning
 =======  =============  ======================================================
 63:40    start          Start time, compared with timebase bits 23:0
 39:35    channel        Channel of the die, 0 to 4*CPP-1
-34:27    shape          Envelope RAM word address of the first word
+34:27    shape          Envelope RAM word address of the first word. Word
+                        addresses wrap at 256
 26:21    length         Envelope words minus 1 (1 to 64 words)
 20:18    step           Each envelope point lasts 2**step cycles
 17:12    phase_index    Phase-offset preset index
@@ -325,11 +350,14 @@ whenever the spacing below is kept. A late command holds its entry until its
 first word has arrived and it has started.
 
 Starts on one channel must be at least 20 cycles apart. The dispatch checks
-the spacing against the previous start on the same channel (the signed
-difference of the two start fields) and sets SPACING when it is shorter. The record is still sent. Each channel holds two pending
-commands besides the gate that plays, which covers the 40-cycle look-ahead at
-that spacing. A command that finds both entries in use is dropped
-(QUEUE_DROP). A record whose channel does not exist is dropped (CHANNEL).
+the spacing against the previous start on the same channel, which is the
+last one dispatched to that channel since the core reset, in any run. It
+sets SPACING when the signed difference of the two start fields, modulo
+2**24, lies strictly between -20 and 20. The record is still sent. Each
+channel holds two pending commands besides the gate that plays, which covers
+the 40-cycle look-ahead at that spacing. A command that finds both entries
+in use is dropped (QUEUE_DROP). A record whose channel does not exist is
+dropped (CHANNEL).
 
 One record per core cycle is sustained while all records come from a loaded
 page. A streamed refill through the lanes is slower, because 64-bit records at
@@ -340,10 +368,14 @@ page. A streamed refill through the lanes is slower, because 64-bit records at
 
 A FRAME packet enters a four-entry queue in the dispatch (FRAME_DROP when
 full) and is applied to every channel in its mask in the core cycle in which
-the timebase (bits 23:0) equals its start time, or on arrival if that time has
-passed. Broadcasts that fall due in the same cycle are applied one per cycle
-in queue order. A phase-offset broadcast adds its value to the phase accumulator, and a
-detuning broadcast adds its value to the frequency.
+the timebase (bits 23:0) equals its start time, or on arrival if that time
+has passed (start minus timebase bits 23:0, modulo 2**24 as a signed number,
+is negative). Broadcasts that fall due in the same cycle are applied one per
+cycle in queue order. A phase-offset broadcast adds its value to the phase
+accumulator, and a detuning broadcast adds its value to the frequency. A
+broadcast still queued in the cycle after the timebase reads TIME_LOAD
+(section 5.5) is applied when the realigned timebase equals its start, or at
+once if that time has passed.
 
 5.5 Sysref
 ----------
@@ -351,10 +383,12 @@ detuning broadcast adds its value to the frequency.
 The sysref input is sampled on core_clk. At the first sample high after a
 sample low, while the sequencer is stopped and SYSREF_CTRL[0] is 1, the
 timebase is realigned: it reads TIME_LOAD in the cycle that begins two core
-clock edges after that sample, and counts on from there. During playback the
-timebase is not changed. Instead its bits 7:0 are compared with those of
-TIME_LOAD at the same point, and SYSREF is set on a mismatch. The sysref
-period is a multiple of 256 core cycles.
+clock edges after that sample, and counts on from there. The host must
+realign only while no dispatched command waits at its channel, because the
+start of such a command is then not defined. During playback the timebase is
+not changed. Instead its bits 7:0 are compared with those of TIME_LOAD at
+the same point, and SYSREF is set on a mismatch. The check runs whatever
+SYSREF_CTRL[0] holds. The sysref period is a multiple of 256 core cycles.
 
 6 Channel function
 ==================
@@ -456,11 +490,13 @@ schedule over the rule loses words, first those of the youngest gate, which
 ends early with UNDERRUN. With no host traffic the fetch also takes the host
 cycle.
 
-The rule assumes that every record reaches the dispatch 40 cycles or more
-ahead of its start. A record that comes later has less of the look-ahead,
-and in every release a burst of such records beside step-0 gates near their
-need can cost those gates a word within the rule (Design Review, section
-6.3, finding L4).
+The rule assumes that every record is dispatched 40 cycles ahead of its
+start, as early as the look-ahead allows. The dispatch sends one record per
+cycle, so the n-th of records with one start is dispatched at most 41 - n
+cycles ahead, and a record that waits only for that counts as late as well.
+A record dispatched later has less of the look-ahead, and in every release a
+burst of such records beside step-0 gates near their need can cost those
+gates a word within the rule (Design Review, section 6.3, finding L4).
 
 A start may cut a playing gate at any step. The cutting gate counts beside
 the gate it cuts, whose last sample is the one before the cut. At its start,
@@ -534,6 +570,8 @@ Third pending command on one channel               Dropped, QUEUE_DROP (note 1)
 Two starts less than 20 cycles apart               Both sent, SPACING
 Sysref during playback                             Checked only, SYSREF on a mismatch
 ARM while the other page is already armed          No effect
+PAGE_LEN write while running                       Used when its page is next entered (a run start
+                                                   or a page crossing)
 CTRL.run set while running                         No effect
 =================================================  ================================================
 
@@ -576,9 +614,11 @@ While the logic behind a port is in reset, the port does the following.
 Port          In reset
 ============  ==================================================================
 reply_valid   Low from the assertion of core_rst_n on, without a clock edge
-reply_ready   Ignored
+reply_ready   Ignored up to the fourth core_clk edge after core_rst_n rises (the
+              fifth if the release falls close to an edge)
 lane_dataN    Ignored while lane N or the core is in reset
-sysref        Ignored
+sysref        Ignored as reply_ready. A sysref that is high at the first edge
+              after that counts as a first sample high
 dac_sampleN   Zero from the 16th core_clk cycle after core_rst_n falls, and until
               the first gate after reset
 ============  ==================================================================

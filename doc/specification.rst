@@ -300,36 +300,50 @@ section 2.3). The 16 entries must therefore hold every word that the
 earliest lane writes before it sees the pop of that word's beat, at the
 full skew of 8 words.
 
-The deskew pops a beat once the word of the latest lane is counted. It pops
-at most every other core cycle, which is faster than the lane rate, so in
-lockstep a beat never waits for the one before it. The steps from the write
-of the latest lane's word to the earliest lane's writer are listed below.
+The deskew pops the four lanes together once the next word of every lane
+is counted. It pops at most every other core cycle, which is faster than
+the lane rate, so in lockstep a pop never waits for the one before it. At
+lock the skid buffer of each lane in the deskew holds one or two words
+behind its marker, and the difference stays until lock is lost. The pop
+that takes a word of the earliest lane can therefore wait for the word of
+the next beat on the latest lane. The steps from the write of that word to
+the earliest lane's writer are listed below, with each Gray bus at its
+bound of 600 ps, which includes the setup of the first synchronizer stage
+(section 8.3).
 
-==================================================  ==============
-Step                                                Longest delay
-==================================================  ==============
-First core_clk edge after the write                 1 core cycle
-Second stage of u_wr_gray_sync                      1 core cycle
-Registered count eb_count                           1 core cycle
-Count register of the deskew                        1 core cycle
-Pop register of the deskew                          1 core cycle
-Pop register of the buffer                          1 core cycle
-Read pointer register rd_gray                       1 core cycle
-Two stages of u_rd_gray_sync in lane_clk            2 lane cycles
-Total                                               7.95 ns
-==================================================  ==============
+====================================================  ==============
+Step                                                  Longest delay
+====================================================  ==============
+wr_gray to the first stage of u_wr_gray_sync, setup   600 ps
+First core_clk edge after that                        1 core cycle
+Second stage of u_wr_gray_sync                        1 core cycle
+Registered count eb_count                             1 core cycle
+Count register of the deskew                          1 core cycle
+Pop register of the deskew                            1 core cycle
+Pop register of the buffer                            1 core cycle
+Read pointer register rd_gray                         1 core cycle
+rd_gray to the first stage of u_rd_gray_sync, setup   600 ps
+Two stages of u_rd_gray_sync in lane_clk              2 lane cycles
+Total                                                 9.15 ns
+====================================================  ==============
 
-The total is 4.97 word periods. The earliest lane writes up to 8 words
-before the latest, and 2 words are allowed for the phase wander of the lane
-clocks. When a word arrives, its writer therefore counts only its own
-words of the last 8 + 2 + 4.97 = 14.97 word periods, which are at most 15. The word is stored as the 16th, so no word is refused within the skew
-budget, and 0.03 word periods (50 ps) remain. Without phase wander the
-writer counts at most 13 entries. The core side, which needs no return of
-the read pointer, never counts more than 13. A core reset holds the pops
-for up to 33 core cycles before the lane side is cleared (section 4.2), and
-a buffer can fill and refuse words in that time. The reset clears them
-together with the flag, and the core side's copy of the flag is held low
-while the core side is in reset, so OVERFLOW is not set.
+The total is 5.72 word periods. The earliest lane writes up to 8 words
+before the latest, and the wait for the next beat adds one, so without phase
+wander the pop of a word comes back to its writer at most 14.72 word periods
+after the write. The writer stores its words and takes the returned pointer
+on the same lane clock edges, so it counts the words of whole lane cycles,
+at most 14 entries when a word arrives, and that word is stored as the 15th.
+A word is refused only at a count of 16, once the return takes more than 16
+word periods. At 8 words of skew the buffer therefore absorbs 16 - 14.72 =
+1.28 word periods (2,055 ps) of phase wander between the lanes at the bounds
+of the constraints, and about 1.9 word periods with the delays of the routed
+partitions (84.8 and 77.2 ps at SS, Marquee-BSEQ Integration Notes, section
+13.3) and the setups of the first stages. The core side, which needs no
+return of the read pointer, never counts more than the writer. A core reset
+holds the pops for up to 33 core cycles before the lane side is cleared
+(section 4.2), and a buffer can fill and refuse words in that time. The
+reset clears them together with the flag, and the core side's copy of the
+flag is held low while the core side is in reset, so OVERFLOW is not set.
 
 Outside the budget a word can be refused. With 9 words of skew or more the
 deskew never locks, and a lane that holds its marker while the others
@@ -337,6 +351,68 @@ drain their buffers can refuse words before the pops that follow the
 marker's discard come back. OVERFLOW is then set beside SKEW. The refused
 words follow a marker that the search discards, so no word that the deskew
 would keep is lost.
+
+5.4 Host latency
+----------------
+
+The latency bounds of the Marquee-BSEQ Interface Specification, sections
+2.4 and 3.2, follow from the register stages of the RTL and the 600 ps
+bound of the Gray buses. A word of the latest lane reaches the request
+registers of the packet decoder through the stages listed below, counted
+from the lane clock edge at which the deframer takes it.
+
+========================================================  ===========
+Stage                                                     Core cycles
+========================================================  ===========
+Deframer registers and buffer write, 2 lane cycles        4.72
+Next beat of a lane one word ahead, 1 lane cycle          2.36
+wr_gray bound and the next core_clk edge                  1.89
+Second synchronizer stage to the beat register            9
+Request register of the packet decoder                    1
+Total                                                     18.97
+========================================================  ===========
+
+The second row is the wait of section 5.3, since the pop that takes the
+word can need the next word of another lane. From the request register
+each packet takes effect, and each readback puts its first word on
+reply_data, after the cycles listed below, with no earlier request waiting
+for the same RAM and no earlier reply waiting.
+
+=======================  =====  =====  ==================================================
+Request                  Added  Bound  Stages
+=======================  =====  =====  ==================================================
+REG_WRITE, FRAME         1      20     Register, or entry in the frame queue
+PRESET_WRITE             2      21     RAM input register, write
+TABLE_WRITE              3      22     As PRESET_WRITE, a cycle later for the second
+                                       record of the last data beat
+ENV_WRITE                6      25     Host queue, up to 3 for the host cycle, RAM input
+                                       register, write
+REG_READ                 3      22     Reply words, FIFO entry, output register
+TABLE_READ, PRESET_READ  6      25     RAM (3), reply register, FIFO entry, output
+                                       register
+ENV_READ                 10     29     Host queue, up to 3 for the host cycle, RAM (3),
+                                       reply (3)
+=======================  =====  =====  ==================================================
+
+The host queue of release 1.4 lets a write go ahead of an earlier
+readback, but the write of a later packet reaches the queue four cycles
+after the readback, when the readback has had its host cycle, so the
+bounds hold for releases 1.3 and 1.4.
+
+The lock takes longest after a lane reset. Its reset_sync and sync_cell
+release the deframer at the fourth lane clock edge after lane_rst_nN rises,
+or the fifth if the rise falls close to an edge, and the deframer examines
+the words taken from that edge on. With no MARKER_WORD in the payload, the
+first of them can be the word after a marker, so the deframer finds the next
+marker up to 63 words later, confirms it 64 words after that and writes it
+at the 134th lane clock edge after the release. The marker of the latest
+lane comes up to 8 words later. The deskew counts it at the fourth core_clk
+edge from the one that takes its wr_gray, holds it at the tenth and locks at
+the fourteenth, once the words popped behind the marker have settled. The
+deskew therefore locks at most 142 x 1,600 + 600 + 14 x 677.9 = 237,291 ps,
+351 core cycles, after the end of the last reset. After a core reset alone
+the deframers stay locked, the lane side of each buffer stores again within
+14.5 ns of the release, and the deskew locks within 204 core cycles.
 
 6 Pipeline and latency
 ======================
