@@ -114,9 +114,21 @@ arms the next page with a register write, and the sequencer crosses a page end
 only into an armed page (Marquee-BSEQ Interface Specification, section 5.2).
 
 Each envelope RAM reserves one cycle in four for the host. Envelope writes
-wait in a two-entry queue in front of the RAM. One ENV_WRITE packet takes a
-header beat and a data beat, which is 4.7 core cycles at the lane rate, and
-the queue drains a word at least once in 4 cycles. It therefore cannot fill.
+wait in a two-entry queue in front of the RAM, and readbacks in a queue of
+eight, which is as many ENV_READs as the 32-word reply FIFO can reserve. In
+the host cycle, and in any cycle that no envelope word needs, a write goes
+ahead of the readbacks that came before it. A write whose word one of them
+reads is held until all of them have read the RAM, which keeps the order of
+each word's effects. One ENV_WRITE packet takes a header beat and a data
+beat, which is 4.7 core cycles at the lane rate, and a write that is not
+held leaves the queue within 4 cycles. The queue therefore cannot fill
+while the host waits for a readback's reply before it rewrites that word.
+Readbacks take the host cycles that no write needs. A held write waits for
+the host cycles of the readbacks ahead of it, and at the lane rate a
+readback and a rewrite of one word every 7.1 core cycles need two host
+cycles in that time, where the fetch at the bandwidth rule's limit leaves
+one in four.
+
 The preset RAMs are read in each cycle of playback, and host access to them
 is accepted only while the sequencer is stopped.
 
