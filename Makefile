@@ -221,3 +221,4 @@ include mk/metal.mk
 include mk/spare_edits.mk
 include mk/spare_report.mk
 include mk/bench_checks.mk
+include mk/queue_bench.mk

@@ -109,6 +109,7 @@ module bseq_tb;
   `include "tests_host.svh"
   `include "tests_bursts.svh"
   `include "tests_limits.svh"
+  `include "tests_queue.svh"
 
   // ==========================================================================
   // Test bookkeeping

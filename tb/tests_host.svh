@@ -222,6 +222,7 @@
     test_reply_partial();
     test_reply_ready_high();
     test_reply_random();
+    run_queue();
   endtask
 
   // ==========================================================================
