@@ -219,12 +219,13 @@ ENV_WRITE words enter a two-entry write queue in front of each envelope RAM.
 A word that finds the queue full is dropped and ENV_QUEUE is set. A write
 goes to the RAM ahead of the ENV_READs of its partition that came before it,
 unless one of them reads the same word. It then waits until all of them have
-read the RAM. At the lane rate the queue never fills, because one envelope
-word arrives at most every 4.7 core cycles and each RAM accepts a host write
-at least every 4 cycles, provided that the host sends no ENV_WRITE of a word
-before the first reply word of an earlier ENV_READ of that word. Releases
-1.0 to 1.3 keep writes and ENV_READs in one order, so there a write also
-waits for every earlier ENV_READ of its partition, and the queue can fill.
+read the RAM, and the writes behind it wait with it. At the lane rate the
+queue never fills, because one envelope word arrives at most every 4.7 core
+cycles and each RAM accepts a host write at least every 4 cycles, provided
+that the host sends no ENV_WRITE of a word before the first reply word of
+an earlier ENV_READ of that word. Releases 1.0 to 1.3 keep writes and
+ENV_READs in one order, so there a write also waits for every earlier
+ENV_READ of its partition, and the queue can fill.
 
 PRESET_WRITE and PRESET_READ are rejected (PRESET_BUSY) while the sequencer is
 running, because the sequencer reads both preset RAMs in every cycle of
@@ -568,8 +569,9 @@ Host write against fetch on an envelope RAM        Order free (the host must not
                                                    that a queued or playing gate uses)
 ENV_READ, then ENV_WRITE of the same word          The read returns the word before the write. A
                                                    write sent before the read's first reply word
-                                                   waits for the read and can find the write queue
-                                                   full (ENV_QUEUE)
+                                                   waits for the read with every later write, and
+                                                   a later write can find the write queue full
+                                                   (ENV_QUEUE)
 Preset write or read while running                 Rejected, PRESET_BUSY
 Readback with the reply FIFO full                  Dropped whole, REPLY_DROP
 Lane word into a full elastic buffer               Refused, OVERFLOW until a reset, LOCK_LOST

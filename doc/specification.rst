@@ -119,7 +119,7 @@ eight, which is as many ENV_READs as the 32-word reply FIFO can reserve. In
 the host cycle, and in any cycle that no envelope word needs, a write goes
 ahead of the readbacks that came before it. A write whose word one of them
 reads is held until all of them have read the RAM, which keeps the order of
-each word's effects. One ENV_WRITE packet takes a header beat and a data
+each word's effects, and the writes behind it wait with it. One ENV_WRITE packet takes a header beat and a data
 beat, which is 4.7 core cycles at the lane rate, and a write that is not
 held leaves the queue within 4 cycles. The queue therefore cannot fill
 while the host waits for a readback's reply before it rewrites that word.
