@@ -4,14 +4,16 @@
 
 # The run 'reply' of the bench goes onto a copy of the 1.3 RTL and onto the
 # RTL of 1.4. Writes and readbacks at the rule must fail with ENV_QUEUE on
-# 1.3 in every partition and pass on 1.4, both with fresh words and with
-# rewrites of words whose readbacks have replied. The order cases must pass
+# 1.3 in every partition and pass on 1.4, with fresh words, with rewrites of
+# words whose readbacks have replied, and with writes queued behind
+# readbacks of words one address bit away. The order cases must pass
 # on both, and so must the rewrites ahead of the reply, which judge the
 # order alone and report ENV_QUEUE. Every other case of the run must pass on
 # both too.
 QUEUE_BENCH_DIR   := $(BUILD)/queue/bench
 QUEUE_BENCH_FAULT := reply_env_queue_p0 reply_env_queue_p1 reply_env_queue_p2 reply_env_queue_p3 \
-                     reply_env_reread_p0 reply_env_reread_p1 reply_env_reread_p2 reply_env_reread_p3
+                     reply_env_reread_p0 reply_env_reread_p1 reply_env_reread_p2 reply_env_reread_p3 \
+                     reply_env_one_bit_p0 reply_env_one_bit_p1 reply_env_one_bit_p2 reply_env_one_bit_p3
 QUEUE_BENCH_ORDER := reply_env_read_write reply_env_write_read reply_env_write_twice \
                      reply_env_reads_ahead
 QUEUE_BENCH_LIMIT := reply_env_rewrite
