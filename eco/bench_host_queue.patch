@@ -1,6 +1,8 @@
+diff --git a/tb/bseq_tb.sv b/tb/bseq_tb.sv
+index ac28200..426af33 100644
 --- a/tb/bseq_tb.sv
 +++ b/tb/bseq_tb.sv
-@@ -109,6 +109,7 @@
+@@ -109,6 +109,7 @@ module bseq_tb;
    `include "tests_host.svh"
    `include "tests_bursts.svh"
    `include "tests_limits.svh"
@@ -8,6 +10,8 @@
  
    // ==========================================================================
    // Test bookkeeping
+diff --git a/tb/tests_host.svh b/tb/tests_host.svh
+index 6320ae8..c09b715 100644
 --- a/tb/tests_host.svh
 +++ b/tb/tests_host.svh
 @@ -222,6 +222,7 @@
@@ -18,9 +22,12 @@
    endtask
  
    // ==========================================================================
---- a/tb/tests_queue.svh
+diff --git a/tb/tests_queue.svh b/tb/tests_queue.svh
+new file mode 100644
+index 0000000..fda522e
+--- /dev/null
 +++ b/tb/tests_queue.svh
-@@ -0,0 +1,487 @@
+@@ -0,0 +1,575 @@
 +// ============================================================================
 +// tests_queue.svh -- envelope writes beside readbacks at the bandwidth rule
 +// ============================================================================
@@ -236,6 +243,93 @@
 +    collect_replies("readbacks between the envelope writes");
 +    check_window("six step-0 gates while the host writes and reads");
 +    expect_errors(16'h0, "ERROR after envelope writes and readbacks at the rule");
++
++    foreach (written[i]) begin
++      wait_reply_room(4);
++      ask_env_word(written[i], part, "after the run");
++    end
++    collect_replies("readbacks of the written words");
++    end_test();
++  endtask
++
++  // ==========================================================================
++  // Writes behind readbacks of words one address bit away
++  // ==========================================================================
++
++  // The load and pace of the case at the rule, but each pair sends the
++  // readback first and then the write of a word that differs from the read
++  // word in exactly one address bit, bit i % 8 in pair i. Written words have
++  // even parity and read words odd, so no write ever meets a readback of its
++  // own word and none may wait. A pair counts as queued when its readback
++  // read the RAM after its write reached the fetch, and every bit must be
++  // met that way in at least half of its pairs.
++  task automatic test_queue_one_bit(int part);
++    localparam int PAIRS = 64;
++    logic [63:0] records[$];
++    logic [23:0] base;
++    longint      from;
++    longint      last;
++    int          limited = 0;
++    int          written[$];
++    longint      write_beat[$];
++    int          queued[8];
++    string       counts = "";
++
++    begin_test($sformatf("reply_env_one_bit_p%0d", part));
++    fresh_state();
++    renew_words(part, QUEUE_FREE, 256 - QUEUE_FREE);
++    for (int a = QUEUE_FREE; a < 256 && written.size() < PAIRS; a++)
++      if (^8'(a) == 1'b0) written.push_back(a);
++    measure_read_latency();
++
++    base = schedule_base(1200);
++    six_gates(records, base, part, 0);
++    load_page(0, records);
++    lanes.wait_drained();
++    start_run(0);
++    expect_records(records);
++    last = cycle_at(base + 24'd5) + 8 * QUEUE_GATE_WORDS;
++
++    wait_until_cycle(cycle_at(base) - LOOKAHEAD);
++    from        = cycle;
++    watch_word  = {};
++    watch_cycle = {};
++    foreach (written[i]) begin
++      bit waited = 1'b0;
++      int read   = written[i] ^ (1 << (i % 8));
++      while (lanes.beats.size() > 1 || reply_checks.size() + 4 > REPLY_DEPTH) begin
++        if (lanes.beats.size() == 0) waited = 1'b1;
++        poll_replies();
++        @(posedge core_clk);
++      end
++      limited += waited;
++      watch_word.push_back(next_reply_word());
++      watch_cycle.push_back(-1);
++      ask_env_word(read, part, $sformatf("pair %0d, bit %0d", i, i % 8));
++      write_beat.push_back(next_beat() + 1);
++      env_write(written[i], 4'(1 << part), random_word());
++    end
++    $display("%0t NOTE [%s] %0d pairs sent in %0d cycles, %0d of them after idle beats for the reply limit",
++             $time, test_name, PAIRS, cycle - from, limited);
++    if (cycle > last) fail("pairs ran past the last gate of the load");
++    drain_replies("readbacks ahead of the writes");
++
++    foreach (watch_cycle[i])
++      if (watch_cycle[i] >= 0 && watch_cycle[i] - beat_left[write_beat[i]] > latency_low + 1)
++        queued[i % 8]++;
++    foreach (queued[b]) counts = {counts, $sformatf(" %0d", queued[b])};
++    $display("%0t NOTE [%s] readbacks still queued at their write, bits 0 to 7:%s of %0d each",
++             $time, test_name, counts, PAIRS / 8);
++    foreach (queued[b])
++      if (2 * queued[b] < PAIRS / 8)
++        fail($sformatf("bit %0d: only %0d of %0d readbacks still queued at their write", b,
++                       queued[b], PAIRS / 8));
++
++    wait_until_cycle(last + 100);
++    stop_run();
++    collect_replies("readbacks ahead of the writes");
++    check_window("six step-0 gates while the host reads and writes words one bit apart");
++    expect_errors(16'h0, "ERROR after writes behind readbacks one bit away");
 +
 +    foreach (written[i]) begin
 +      wait_reply_room(4);
@@ -502,6 +596,7 @@
 +    lanes.wait_drained();
 +    for (int p = 0; p < PARTS; p++) test_queue_at_rule(p);
 +    for (int p = 0; p < PARTS; p++) test_queue_at_rule(p, 1'b1);
++    for (int p = 0; p < PARTS; p++) test_queue_one_bit(p);
 +    test_queue_order(ORDER_READ_WRITE);
 +    test_queue_order(ORDER_WRITE_READ);
 +    test_queue_order(ORDER_WRITE_TWICE);
