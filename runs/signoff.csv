@@ -10,7 +10,7 @@ bseq_part,exceptions,28
 bseq_part,hold_slack_ns,0.006531
 bseq_part,max_delays_ns,1.16
 bseq_part,period_ns,0.6779
-bseq_part,power_mw,20.6355
+bseq_part,power_mw,20.5296
 bseq_part,setup_slack_ns,0.018509
 bseq_part,synth_cells,44112
 bseq_part,timed_endpoints,48674
@@ -42,7 +42,7 @@ bseq_part-spare,exceptions,28
 bseq_part-spare,hold_slack_ns,0.006562
 bseq_part-spare,max_delays_ns,1.16
 bseq_part-spare,period_ns,0.6779
-bseq_part-spare,power_mw,20.7581
+bseq_part-spare,power_mw,20.6522
 bseq_part-spare,setup_slack_ns,0.018451
 bseq_part-spare,synth_cells,44112
 bseq_part-spare,timed_endpoints,48762
@@ -50,20 +50,20 @@ bseq_part-spare,wire_length_um,218771
 bseq_top,bench_records_per_cycle,1
 bseq_top,bench_start_latency_max,16
 bseq_top,bench_start_latency_min,16
-bseq_top,cell_area_um2,8999.94
+bseq_top,cell_area_um2,10146.4
 bseq_top,core_area_um2,88851.7
 bseq_top,die_area_um2,92100.1
 bseq_top,excepted_endpoints,40
 bseq_top,exceptions,6
-bseq_top,hold_slack_ns,0.008508
+bseq_top,hold_slack_ns,0.007976
 bseq_top,max_delays_ns,0.6
 bseq_top,period_ns,0.6779
-bseq_top,power_mw,247.187
-bseq_top,setup_slack_ns,0.010563
+bseq_top,power_mw,250.219
+bseq_top,setup_slack_ns,0.012466
 bseq_top,start_latency_spread,0
-bseq_top,synth_cells,41184
-bseq_top,timed_endpoints,64526
-bseq_top,wire_length_um,656773
+bseq_top,synth_cells,48904
+bseq_top,timed_endpoints,67866
+bseq_top,wire_length_um,717931
 bseq_top-cut,bench_records_per_cycle,1
 bseq_top-cut,bench_start_latency_max,16
 bseq_top-cut,bench_start_latency_min,16
@@ -118,17 +118,17 @@ bseq_top-metal,wire_length_um,698203
 bseq_top-spare,bench_records_per_cycle,1
 bseq_top-spare,bench_start_latency_max,16
 bseq_top-spare,bench_start_latency_min,16
-bseq_top-spare,cell_area_um2,9841.79
+bseq_top-spare,cell_area_um2,10851.9
 bseq_top-spare,core_area_um2,88851.7
 bseq_top-spare,die_area_um2,92100.1
 bseq_top-spare,excepted_endpoints,40
 bseq_top-spare,exceptions,6
-bseq_top-spare,hold_slack_ns,0.006926
+bseq_top-spare,hold_slack_ns,0.007976
 bseq_top-spare,max_delays_ns,0.6
 bseq_top-spare,period_ns,0.6779
-bseq_top-spare,power_mw,248.308
-bseq_top-spare,setup_slack_ns,0.013112
+bseq_top-spare,power_mw,251.152
+bseq_top-spare,setup_slack_ns,0.012894
 bseq_top-spare,start_latency_spread,0
-bseq_top-spare,synth_cells,42375
-bseq_top-spare,timed_endpoints,64970
-bseq_top-spare,wire_length_um,698101
+bseq_top-spare,synth_cells,48904
+bseq_top-spare,timed_endpoints,68198
+bseq_top-spare,wire_length_um,728745
