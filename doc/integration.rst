@@ -37,28 +37,25 @@ separates u_part0 from u_part1 and u_part2 from u_part3, each partition
 ends 2 um short of an 8 um side strip at either end, and every SRAM has a
 2 um halo. The core rows and supply straps stop 2.7 um inside the outline.
 
-Release 1.1 delivers the top with the envelope-fetch ECO (``bseq_top-eco``,
-``runs/top_eco.rst``), placed and routed on the layout of release 1.0. Its
-outline, pins, pin order and clock tree are those of 1.0, and the
-partition is unchanged. Release 1.2 adds spare cells to the partition of
-1.0 and the top of 1.1 (section 12), and changes no other cell. Release 1.3
-changes the top of 1.2 on every layer and keeps the partition of 1.2
-(section 13). The layout
-figures of the final levels are listed below. Cells are counted without
-fill, tap cells, macros and spares, whose count and area stand apart.
+Release 1.4 delivers both levels with spare cells, ``bseq_part-spare`` and
+``bseq_top-spare`` (section 12). The partition's layout is that of release
+1.0, with the spares of release 1.2. The top is a new run on the RTL of
+1.4, which carries the changes of releases 1.1 and 1.3 and its own (section
+13), in the floorplan, pins and pin order of release 1.0. The layout
+figures of both levels are listed below. Cells are counted without fill,
+tap cells, macros and spares, whose count and area stand apart.
 
-===============================  ===========  ===========  ===========  ==========================
-Figure                           bseq_part    bseq_top     bseq_top     Source
-                                              1.0          1.1
-===============================  ===========  ===========  ===========  ==========================
-Cells                            48,938       52,214       53,787       Runs 32 and 37
-Buffers                          4,206        7,648        8,157        Runs 32 and 37
-Hold buffers                     2,190        3,834        4,028        Runs 32 and 37
-Cell area (um2)                  8,409        9,000        9,139        Runs 32 and 37
-SLVT share of the cells          5.6%         9.5%         11.8%        Runs 32 and 37
-Spare cells in 1.2               897          --           7,478        Run 41
-Spare area in 1.2 (um2)          91.8         --           702.8        Run 41
-===============================  ===========  ===========  ===========  ==========================
+===============================  ===========  ===========  ==========================
+Figure                           bseq_part    bseq_top     Source
+===============================  ===========  ===========  ==========================
+Cells                            48,938       61,958       Run 135
+Buffers                          4,206        8,819        Run 135
+Hold buffers                     2,190        4,339        Run 135
+Cell area (um2)                  8,409        10,146       Run 135
+SLVT share of the cells          5.6%         12.7%        Run 135
+Spare cells                      897          7,549        Run 135
+Spare area (um2)                 91.8         705.5        Run 135
+===============================  ===========  ===========  ==========================
 
 The run numbers refer to the Implementation runs.
 
@@ -67,10 +64,8 @@ The run numbers refer to the Implementation runs.
 
 ``make handoff`` collects the views of both levels from the final
 databases into ``build/handoff/<level>/``, where ``<level>`` is
-``bseq_part``, ``bseq_top`` (release 1.0), ``bseq_top-eco`` (release 1.1),
-``bseq_part-spare`` and ``bseq_top-spare`` (release 1.2) or
-``bseq_top-cut`` (release 1.3, integrated with ``bseq_part-spare``). It
-starts no stage of the flow and refuses
+``bseq_part-spare`` or ``bseq_top-spare``. It starts no stage of the flow
+and refuses
 views that were written from another database than the final one. The
 files of each level are listed below.
 
@@ -96,9 +91,7 @@ File                            Use
 ``sdc/<level>.shift.sdc``       Constraints of the scan shift mode
 ``report/<level>.gray.rpt``     Delay and spread of every Gray pointer bus and of the buffer head
                                 path, at SS and FF
-``report/<level>.spares.csv``   Spare cells of release 1.2 (section 12.1), with the spare report
-                                beside it. The list of ``bseq_top-cut`` marks the spares that
-                                release 1.3 took (section 13.4)
+``report/<level>.spares.csv``   Spare cells (section 12.1), with the spare report beside it
 ``manifest.sha256``             Checksum of every file above
 ==============================  ====================================================================
 
@@ -158,8 +151,8 @@ derates.
 Tree            Limit      Insertion    Skew         Insertion    Skew         Source
                 (ps)       SS (ps)      SS (ps)      FF (ps)      FF (ps)
 ==============  =========  ===========  ===========  ===========  ===========  ==============
-core_clk        650 / 120  503.3        90.8         315.1        62.4         Run 32, flat
-lane_clkN       380 / 60   190.9        6.6          117.1        9.2          Run 32, flat
+core_clk        650 / 120  515.6        96.0         326.2        62.5         Run 135, flat
+lane_clkN       380 / 60   191.8        6.7          117.6        9.2          Run 135, flat
 ==============  =========  ===========  ===========  ===========  ===========  ==============
 
 The partition's own trees were measured at SS alone in run 17. Its
@@ -177,8 +170,8 @@ hand-off Gray reports).
 Bus              Delay SS     Spread SS    Delay FF     Spread FF    Source
                  (ps)         (ps)         (ps)         (ps)
 ===============  ===========  ===========  ===========  ===========  ==============
-wr_gray          84.9         17.6         43.1         7.0          Run 32, flat
-rd_gray          77.2         13.5         39.4         4.9          Run 32, flat
+wr_gray          84.8         16.8         43.1         6.6          Run 135, flat
+rd_gray          77.2         13.4         39.4         4.8          Run 135, flat
 ===============  ===========  ===========  ===========  ===========  ==============
 
 4.2 Balancing
@@ -194,8 +187,8 @@ input slew.
 ==================  ==============  ==============  ==============
 Clock pin           SS (ps)         TT (ps)         FF (ps)
 ==================  ==============  ==============  ==============
-core_clk            388.9 to 477.9  304.0 to 384.3  248.0 to 356.1
-lane_clk0..3        143.3 to 158.1  131.8 to 146.3  125.4 to 139.8
+core_clk            384.7 to 484.6  294.5 to 371.7  242.9 to 307.6
+lane_clk0..3        159.5 to 175.5  118.2 to 132.7  95.0 to 108.6
 ==================  ==============  ==============  ==============
 
 The lane clocks are not balanced. Lane words are timed against the lane
@@ -267,14 +260,15 @@ back-to-back records at full lane rate.
 =====  ======  ============================  ============================  ==================
 Mode   Corner  bseq_top, all included        Each partition                Source
 =====  ======  ============================  ============================  ==================
-func   TT      247.4 mW (1.0: 247.2 mW)          20.6 mW                       Run 37
+func   TT      251.2 mW                      20.7 mW                       Run 137
 func   SS      Not measured                  Not measured                  --
 func   FF      Not measured                  Not measured                  --
 shift  any     Not measured                  Not measured                  --
 =====  ======  ============================  ============================  ==================
 
-The top's figure holds the four partitions and 80 mW of SRAM power, which
-is an estimate (section 10).
+The top's figure holds the four partitions and the 14 SRAMs, 219.5 mW
+together, which rest on their timing and power models and are estimates
+(section 10).
 
 6.3 IR drop
 -----------
@@ -288,14 +282,14 @@ listed below.
 =========  =====  ====================  ====================  =========================
 Level      Limit  VDD                   VSS                   Source
 =========  =====  ====================  ====================  =========================
-bseq_part  0.6%   0.36% (2.6 mV)        0.35% (2.5 mV)        Run 32, over its M6 pins
-bseq_top   2.4%   1.88% (13.2 mV)       1.71% (12.0 mV)       Run 32, bumps every 25 um
+bseq_part  0.6%   0.36% (2.6 mV)        0.35% (2.5 mV)        Run 137, over its M6 pins
+bseq_top   2.4%   1.89% (13.2 mV)       1.71% (12.0 mV)       Run 137, bumps every 25 um
 =========  =====  ====================  ====================  =========================
 
 The top's analysis draws each partition's current at the partition's
 centre on each of its supply pins, and each SRAM's at its centre, so the
 worst points of the top lie at the centre of a partition or of a preset
-SRAM. The two shares add to 2.24% against the specification's 3%.
+SRAM. The two shares add to 2.25% against the specification's 3%.
 
 7 Resets
 ========
@@ -357,8 +351,8 @@ every 8 cycles, counted from 40 cycles before its start to its last sample,
 and the gates of one partition may need at most 6. Six step-0 gates in one
 partition therefore play while the host writes envelope words, and with a
 seventh the youngest gate ends early with UNDERRUN. In releases 1.0 to 1.2
-a gate that cuts a playing gate must use step 1 or more. Release 1.3 lifts
-that rule (section 13.1). Release 1.0 fetched continuation
+a gate that cuts a playing gate must use step 1 or more. Releases 1.3 and
+1.4 lift that rule (section 13.1). Release 1.0 fetched continuation
 words only from three cycles before a start and could underrun on bursts of
 starts within the rule (``runs/bursts.rst``). Release 1.1 fetches them
 during the look-ahead.
@@ -370,19 +364,22 @@ With scan_en high all five clocks run at 100 MHz and the flops form 36
 chains. A chain never mixes clocks, so the tester may run the five clocks
 without any phase relation. The reset synchronizers are the only flops
 outside the chains. In functional use scan_en must be tied low. The chains
-are listed below, as traced through the final netlists of release 1.1 in
-run 37 (62,777 scan flops, 28 more than 1.0).
+are listed below, as traced through the final netlists of the levels with
+spares in run 135 (63,926 scan flops, 342 of them spares).
 
 ==========================  ===========  ======  =======
 Chains                      Clock        Length  Inverts
 ==========================  ===========  ======  =======
-8N (N = 0 to 3)             lane_clkN    646     No
-8N+1, 8N+3, 8N+5            core_clk     1,628   No
-8N+2, 8N+4, 8N+6, 8N+7      core_clk     1,629   Yes
-32                          core_clk     3,641   Yes
-33                          core_clk     3,645   Yes
-34                          core_clk     3,658   No
-35                          core_clk     3,649   Yes
+8N (N = 0 to 3)             lane_clkN    648     No
+8N+1, 8N+3                  core_clk     1,631   Yes
+8N+2                        core_clk     1,633   Yes
+8N+4                        core_clk     1,635   Yes
+8N+5, 8N+6                  core_clk     1,636   No
+8N+7                        core_clk     1,640   No
+32                          core_clk     3,893   Yes
+33                          core_clk     3,879   Yes
+34                          core_clk     3,898   No
+35                          core_clk     3,896   No
 ==========================  ===========  ======  =======
 
 Chain k runs from scan_in[k] to scan_out[k]. Chains 8N to 8N+7 lie in
@@ -420,9 +417,9 @@ characterized memory views are available.
 =============
 
 Nothing of the specification's targets is open at either level of
-releases 1.0 to 1.3 (section 1, section 13 and the release records). The
-items below are known limits of the
-design or of its verification that the chip team should know of.
+release 1.4 (section 1, section 13 and the release records). The items
+below are known limits of the design or of its verification that the chip
+team should know of.
 
 ==================================  ==================================================  ==========================
 Item                                Behaviour                                           Source
@@ -436,13 +433,13 @@ Elastic buffer depth                At 8 words of skew the buffer absorbs 1.28 w
 Cutting gates at step 0             In releases 1.0 to 1.2 a start that cuts a playing  Interface Specification,
                                     gate whose words are still being fetched can miss   section 6.4
                                     its first word boundary at step 0, so a cutting
-                                    gate must use step 1 or more. Release 1.3 lifts
-                                    the rule (section 13.1)
-Band of the 1.3 top                 65.0% against 62 +- 3 points, 15 um2 of cells       Section 13.3
-                                    inside the tolerance
-Spares of the 1.3 top               The fetch budget of 1.2 is spent and the reach is   Section 13.4
-                                    41.3 um against 30 um
-Hold buffers of the top             4,028, most of them padding on ends that already    runs/top_hold.rst
+                                    gate must use step 1 or more. Releases 1.3 and
+                                    1.4 lift the rule (section 13.1)
+Rewrite ahead of a readback's       An ENV_WRITE of a word sent before the first reply  Interface Specification,
+reply                               word of an earlier ENV_READ of that word waits for  sections 3.2 and 8
+                                    it with every later write, and the write queue can
+                                    fill (ENV_QUEUE)
+Hold buffers of the top             4,339, most of them padding on ends that already    runs/top_hold.rst
                                     met the hold margin
 Surviving mutants                   Five misses and two equivalent mutants, each with   runs/mutants.rst
                                     its reason
@@ -451,12 +448,11 @@ Surviving mutants                   Five misses and two equivalent mutants, each
 12 Spare cells and metal-only changes
 =====================================
 
-Release 1.2 delivers both levels with spare cells (``bseq_part-spare`` and
-``bseq_top-spare``), placed into free sites of the layouts of releases 1.0
-and 1.1 (Design Specification, section 11). No released cell moved, and the
-ports, pins, pin order, outline and clock trees are those of the releases,
-with the spare flops as new sinks. The spares are counted apart from the
-design's cells in every table.
+Both levels carry spare cells, placed into free sites of the final layouts
+of their runs (Design Specification, section 11). No cell of the run moved,
+and the ports, pins, pin order, outline and clock trees are those of the
+run, with the spare flops as new sinks. The spares are counted apart from
+the design's cells in every table.
 
 12.1 Spare list
 ---------------
@@ -476,8 +472,6 @@ cluster         Cluster name: ``cNNN`` general, ``fNKK`` fetch cluster K of
 clock           Clock port of a spare flop's leaf
 leaf            Clock leaf net of a spare flop
 chain           Scan chain (scan_in bit) and position of a spare flop
-state           Release 1.3 alone: ``free``, or ``taken`` where the change took
-                the spare's site. A taken spare keeps its row of 1.2
 ==============  ==============================================================
 
 The spare flops join the scan chains of their clock, which stay 36. The
@@ -489,7 +483,7 @@ Chains             Clock       Spare flops gained
 =================  ==========  ====================
 8N                 lane_clkN   2
 8N+1 to 8N+7       core_clk    3, 4, 3, 6, 8, 7, 11
-32 to 35           core_clk    9, 46, 65, 46
+32 to 35           core_clk    43, 29, 48, 46
 =================  ==========  ====================
 
 Every spare input is tied low through a TIELO of its own cluster, and every
@@ -501,15 +495,15 @@ cluster also holds a TIEHI with its output open, as a constant 1.
 12.2 Procedure
 --------------
 
-A change after tape-out is made on the final database of release 1.2, and
-no base layer changes. The steps are listed below, each a make target of
+A change after tape-out is made on the final database of the level with
+spares, and no base layer changes. The steps are listed below, each a make target of
 ``mk/metal.mk`` for a patch in ``rehearsal/``.
 
-1. Write the change as an RTL patch over the 1.1 sources with its testbench
-   case, and pass the bench.
+1. Write the change as an RTL patch over the release's sources with its
+   testbench case, and pass the bench.
 2. Synthesize the patched RTL from the spare mix alone
    (``flow/lib/spare_synth.tcl``).
-3. Compare its cones with the 1.2 netlist without its spares
+3. Compare its cones with the release's netlist without its spares
    (``scripts/metal_cones.py``), keeping an old cone wherever one spare can
    join it to the change, and map each new gate and flop onto the nearest
    free spare of its type and clock within 1.5 times the level's reach, 30
@@ -517,7 +511,7 @@ no base layer changes. The steps are listed below, each a make target of
    Where none is free in reach, a cell mapped earlier moves on to another
    spare in its own reach to free one. A cone that the spares in reach
    cannot build stops here with the missing cell types.
-4. Apply the edit list to the 1.2 final database (``flow/lib/metal_edit.tcl``),
+4. Apply the edit list to the final database (``flow/lib/metal_edit.tcl``),
    which fails if any cell would be created, removed, moved or resized.
 5. Route the changed nets with every other wire held as fixed metal, and
    splice their wiring into the database (``flow/lib/held_route.tcl``,
@@ -534,176 +528,67 @@ flops. The step-0 cut change needed nine to fifteen in three forms and
 missed setup by 561 to 837 ps on placement estimates
 (``runs/cut_metal.rst``).
 
-13 Release 1.3
+13 Release 1.4
 ==============
 
-Release 1.3 delivers the top with the step-0 cut of the envelope fetch
-(``bseq_top-cut``) and the partition of release 1.2 (``bseq_part-spare``),
-which is unchanged. The fetch serves the started gates in the order of
-their need and takes back the credits of a cut gate's words (Design
-Specification, section 6). The ports, pins, pin order and outline are
-those of release 1.2, as sign-off's frozen check found in run 121, and
-the top gains 863 flops in its four fetches and the dispatch. The run
-numbers refer to the Implementation runs, and the layout figures are those
-of Step-0 cut ECO of the 1.2 top (1.3), section 13.
+Release 1.4 delivers both levels with spares (``bseq_part-spare`` and
+``bseq_top-spare``). The top is a new run of the flow on the RTL of 1.4,
+which holds the envelope prefetch of release 1.1, the step-0 cut of
+release 1.3 and the host queue of 1.4, and the partition is that of
+releases 1.0 and 1.2. The notes of each earlier release are those at its
+commit: 1.0 at ``e69bc35``, 1.1 at ``1d9d9ef``, 1.2 at ``f5fbed4`` and 1.3
+at ``892cfe8``. The run numbers refer to the Implementation runs.
 
-13.1 Cutting gates
-------------------
+13.1 Changes seen at the ports
+------------------------------
 
-In release 1.3 a start may cut a playing gate at any step, step 0
-included, while the partition keeps to the bandwidth rule of section 8
-(Marquee-BSEQ Interface Specification, section 6.4). The cutting gate
-counts in the rule beside the gate it cuts, whose last sample is the one
-before the cut. Within the rule and with host traffic in every host slot, a
-cut at step 0 loses no word. Releases 1.0 to 1.2 keep the rule that a
-cutting gate must use step 1 or more, so the host must apply the rule of
-the release that it drives. The step-0 cut is the one change of release 1.3
-seen at the ports.
+A start may cut a playing gate at any step, step 0 included, while the
+partition keeps to the bandwidth rule of section 8 (Marquee-BSEQ Interface
+Specification, section 6.4), as in release 1.3. Releases 1.0 to 1.2 keep
+the rule that a cutting gate must use step 1 or more, so the host must
+apply the rule of the release that it drives.
 
-13.2 Change against release 1.2
--------------------------------
+An envelope write goes to the RAM ahead of the readbacks of its partition
+that came before it, unless one of them reads its word (Marquee-BSEQ
+Interface Specification, section 3.2). At the lane rate the write queue
+therefore never fills while the host rewrites a word only after the first
+reply word of its readback. In releases 1.0 to 1.3 a write waits for every
+earlier readback, and writes mixed with readbacks at the lane rate can be
+dropped with ENV_QUEUE while the fetch is at the bandwidth rule's limit.
 
-Release 1.3 is an all-layer change of the 1.2 top. It was placed and routed
-on the final database of the 1.2 top, and every layer of the top may differ
-from 1.2, the base layers included. All logic in the fan-in of the top's
-registers (32,432 cells) and 4,292 scan flops of the fetch were placed again
-with the change. The clock tree, the other flops, the partitions and the
-SRAMs stayed in place, and 29 clock leaves were split by copies of their
-buffer. The partition's layout, views and GDS are those of 1.2.
+The TT and FF timing models of the top time the partitions with the
+partition's models of their own corner. Those of releases 1.0 to 1.3 timed
+them at SS in every corner, so their insertion and clock-to-output figures
+at TT and FF are tens of ps late.
 
-The changes against the final layout of the 1.2 top are listed below, fill
-left out (run 121, Step-0 cut ECO of the 1.2 top (1.3), section 13.4).
-
-==========================  =========
-Figure                      Count
-==========================  =========
-Cells added                 11,835
-Cells removed               7,915
-Cells resized               3,210
-Cells moved                 33,312
-Nets laid again             58,979
-==========================  =========
-
-The cells removed include the 5,199 spares that the change took (section
-13.4), and the nets laid again include 11,826 new nets. The change altered
-1,543 of the 18,568 register ends that it compared, copied 8,432 gates and
-added 863 flops. The gate-level netlist was proved equivalent to the RTL
-of 1.3 in run 121.
-
-13.3 Timing and utilization
+13.2 Timing and utilization
 ---------------------------
 
-The figures of the 1.3 top are listed below. Sign-off times the top with
-the partition's Liberty model, and the flat check times all four placed
-partitions (section 4). Slacks and delays are in ps.
+The figures of the 1.4 top with spares are listed below. Sign-off times
+the top with the partition's Liberty model, and the flat check times all
+four placed partitions (section 4). Slacks and delays are in ps.
 
 ===============================  ============  ============  ==========
 Figure                           SS            FF            Source
 ===============================  ============  ============  ==========
-Setup slack, sign-off            +23.1         --            Run 121
-Hold slack, sign-off             --            +4.6          Run 121
-Setup slack, flat                +14.5         --            Run 122
-Hold slack, flat                 +25.6         +6.4          Run 122
-core_clk insertion               507.4         --            Run 122
-core_clk skew                    91.1          62.5          Run 122
-lane_clkN insertion / skew       191.0 / 6.7   --            Run 122
-wr_gray delay / spread           84.8 / 16.8   43.1 / 6.6    Run 127
-rd_gray delay / spread           77.2 / 13.4   39.4 / 4.8    Run 127
+Setup slack, sign-off            +12.9         --            Run 137
+Hold slack, sign-off             --            +8.0          Run 137
+Setup slack, flat                +9.7          --            Run 135
+Hold slack, flat                 +23.8         +6.7          Run 135
+core_clk insertion               515.6         326.2         Run 135
+core_clk skew                    96.0          62.5          Run 135
+lane_clkN insertion / skew       191.8 / 6.7   117.6 / 9.2   Run 135
 ===============================  ============  ============  ==========
 
-The limits are those of section 4.1. The Gray figures are the worst over
-the four partitions, and run 122 read the same at SS. The SLVT share is
-17.4% at the top and 8.4% of the die. The band between the partitions is
-at 65.0% against a target of 62% with a tolerance of 3 points (run 122),
-and holds 8,871 um2 of cells against the 8,886.5 um2 that
-the tolerance allows. With the spares it is 68.4% full. Sign-off's static
-IR drop of the 1.3 top is 1.90% on VDD and 1.72% on VSS, and its workload
-power 251.5 mW with the partitions included (run 128, estimates as in
-section 6).
+The limits are those of section 4.1. The SLVT share is 11.4% at the top and
+7.0% of the die. The band between the partitions holds 64.4% of its area
+in cells at placement, against 62% with a tolerance of 3 points, and 67.8%
+with the spares in the final layout.
 
-13.4 Spare cells
-----------------
-
-The change took the 5,199 logic spares of the 40 fetch clusters, whose
-sites it used. The top keeps 2,279 spares, which are the 59 general
-clusters in full and the fetch clusters' flops and ties. The 897 spares of
-the partition are untouched. The spares of the top are listed below (run
-127, ``report/bseq_top.spares.rpt`` of ``bseq_top-cut``).
-
-==========  =======  =======  =======  =======  =======
-Cell        In 1.2   Taken    Free     General  Fetch
-==========  =======  =======  =======  =======  =======
-INVx1       1,478    1,360    118      118      0
-INVx4       99       40       59       59       0
-BUFx2       59       0        59       59       0
-BUFx4       59       0        59       59       0
-NAND2x1     718      600      118      118      0
-NOR2x1      798      680      118      118      0
-AO21x1      419      360      59       59       0
-OA21x2      579      520      59       59       0
-AO22x1      899      840      59       59       0
-OA22x2      379      320      59       59       0
-XOR2x1      214      160      54       54       0
-XNOR2x1     375      319      56       56       0
-SDFHx1      166      0        166      46       120
-TIEHIx1     99       0        99       59       40
-TIELOx1     1,137    0        1,137    177      960
-Total       7,478    5,199    2,279    1,159    1,120
-==========  =======  =======  =======  =======  =======
-
-The list of ``bseq_top-cut`` holds every spare of the 1.2 top with its
-``state`` (section 12.1). The free spares are traced again in the 1.3
-layout, where the flops that the change moved joined other chains, so a
-spare flop's chain position can differ from its row of 1.2. No free spare
-moved, and every one is still tied, open and on its chain.
-
-A metal-only change of 1.3 starts from the final database of 1.3 and has
-fewer spares at hand. The procedure of section 12.2 was not rehearsed on
-it. Each ``u_fetch`` holds 4 to 16 logic spares of each type of its own
-within 30 um of its channel-state registers, and 28 spare flops, where 1.2 stated a budget per type (Design Specification,
-section 11.2). The farthest logic cell of the top, a hold buffer of the
-change, lies 41.3 um from the centre of its nearest cluster, against the
-reach of 30 um stated for 1.2.
-
-13.5 Scan chains
-----------------
-
-The flops of 1.3 form the same 36 chains. The lengths differ from those of
-section 9, because the partition holds its spare flops and the fetch's
-moved flops joined the chains of their nearest flops that stayed. The
-chains are listed below, as traced through the final netlists in run 122
-(63,982 scan flops). Run 122 shifted a pattern through all of them over
-4,433 cycles.
-
-==========================  ===========  ======  =======
-Chains                      Clock        Length  Inverts
-==========================  ===========  ======  =======
-8N (N = 0 to 3)             lane_clkN    648     No
-8N+1, 8N+3                  core_clk     1,631   Yes
-8N+2                        core_clk     1,633   Yes
-8N+4                        core_clk     1,635   Yes
-8N+5, 8N+6                  core_clk     1,636   No
-8N+7                        core_clk     1,640   No
-32                          core_clk     3,731   Yes
-33                          core_clk     3,719   Yes
-34                          core_clk     4,233   Yes
-35                          core_clk     3,939   Yes
-==========================  ===========  ======  =======
-
-13.6 Hand-off and status
+13.3 Hand-off and status
 ------------------------
 
-``make handoff`` delivers ``bseq_top-cut`` with the files of section 2, and
-``make handoff-check`` reads it back in every session that holds the top,
-with the partition's models of 1.2 (run 127). Every session of the 1.3
-top passed. The partition's models under the 1.3 top's netlist, SDC and
-SPEF met setup by 17.6 ps and hold by 26.6 ps at SS, and setup by 149.3 ps
-and hold by 6.3 ps at FF, and every abstract and SDC of the 1.3 top read
-without a fault.
-
-The 1.3 top passed sign-off whole in the working build (run 128) and in
-one clean build of all four releases (run 129), with every project check,
-and passed the release bars (run 130). In the clean build ``make handoff``
-and ``make handoff-check`` delivered and read it back with the other
-releases (run 131). Release 1.3 is commit
-``892cfe8``.
+``make handoff`` delivers ``bseq_part-spare`` and ``bseq_top-spare`` with
+their spare lists, and ``make handoff-check`` reads them back (run 139).
+Sign-off passed on both levels with spares and on both without (run
+137).

@@ -849,7 +849,7 @@ above.
 ==============
 
 Each level carries spare cells for a metal-only change after tape-out. They
-are added to the released layouts as an ECO, in free sites, and take no part
+are added to the final layout of each level's run, in free sites, and take no part
 in the function until an edit list wires them in. They are counted apart from
 the design's cells and area in every table.
 
@@ -945,8 +945,9 @@ join it.
 11.4 Insertion
 --------------
 
-The partition's spares go into the 1.0 final database of ``bseq_part``, and
-the top's into the 1.1 final database, read with the new partition views.
+The partition's spares go into the final database of ``bseq_part``, and
+the top's into the final database of ``bseq_top``, read with the partition
+views with spares.
 The fill is taken out, the spares are legalized into free sites with every
 released cell locked, and the fill is laid again around them. The fill of the
 release is kept wherever no spare lands. A spare is placed only where its M1
@@ -961,19 +962,19 @@ stage reports it. Repair may act only on a path that the insertion touches.
 -----------------
 
 The figures of the spare report on each level's final layout are listed
-below (Implementation runs, run 41).
+below (Implementation runs, run 135).
 
 ==========================  ============  ============
 Figure                      bseq_part     bseq_top
 ==========================  ============  ============
-Standard-cell area, um2     8,409.1       9,138.9
-General clusters            45            59
+Standard-cell area, um2     8,409.1       10,146.4
+General clusters            45            65
 Fetch clusters              0             40
-Spare cells                 897           7,478
-Spare area, um2             91.8          702.8
+Spare cells                 897           7,549
+Spare area, um2             91.8          705.5
 Spare flops                 44            166
 Reach, um                   20            30
-Reach after placement, um   17.7          29.6
+Reach after placement, um   17.7          28.7
 ==========================  ============  ============
 
 11.6 Metal-only changes
@@ -1000,6 +1001,6 @@ The step-0 cut change of release 1.3 did not fit this budget in time. Its
 between flops, at 75 to 108 ps a stage with the wiring between clusters,
 against room for five or six in the core cycle, and its ``stale`` flops take
 28 of the 30 spare flops near each fetch, which leaves none to register a
-term (``runs/cut_metal.rst``). Release 1.3 is therefore an all-layer change
-of the 1.2 top. A later metal-only change of the fetch should stay within
-about five gate stages between flops.
+term (``runs/cut_metal.rst``), so it was made in all layers. A later
+metal-only change of the fetch should stay within about five gate stages
+between flops.

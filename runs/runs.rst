@@ -361,6 +361,15 @@ Run  Level  Change                                              Result          
 131  both   make handoff, handoff-check in the clone of run     PASS, four releases delivered and     cut_eco.rst
             129                                                 read back, 5,199 spares marked taken
 132  both   make signoff-rehearsal in the clone of run 129      SIGNOFF PASS on both rehearsals       cut_eco.rst
+133  top    ECO of the 1.3 top for the host queue of 1.4,       band +72 to +97 um2 against 15 left,  release_1_4.rst
+            three settings of the cells placed anew             setup -365 to +9.4
+134  top    Placement of the RTL of 1.4, new run                band 64.4%                            release_1_4.rst
+135  both   New run of 1.4 with spares, the checks of both      setup +10.2, hold +8.0, 7,549 top     release_1_4.rst
+            trees and the proofs                                spares, every check passes
+136  top    Lane resets checked as synchronisers into core_clk  crossings PASS on five                release_1_4.rst
+                                                                configurations
+137  both   make signoff SIGNOFF_FLAGS=--record on the build    SIGNOFF PASS on all four              release_1_4.rst
+            of run 135                                          configurations, every check passes
 ===  =====  ==================================================  ====================================  =======================
 
 2 Pictures
@@ -375,8 +384,9 @@ are drawn by ``scripts/ir_map.py`` from sign-off's voltage file.
 File                        Run  Content
 ==========================  ===  ======================================
 ``bseq_part.png``           31   Routed partition
-``bseq_top.png``            31   Routed top
-``bseq_top_small.png``      31   Routed top, small, for the README
+``bseq_top.png``            135  Routed top of release 1.4
+``bseq_top_small.png``      135  Routed top of release 1.4, small, for
+                                 the README
 ``bseq_top_ir_before.png``  24   Top IR drop with the grid of run 23
 ``bseq_top_ir_after.png``   32   Top IR drop with the final grid
 ``bseq_top_eco.png``        36   Routed ECO top, added cells in white
