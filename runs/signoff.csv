@@ -26,7 +26,7 @@ bseq_part-metal,exceptions,28
 bseq_part-metal,hold_slack_ns,0.006562
 bseq_part-metal,max_delays_ns,1.16
 bseq_part-metal,period_ns,0.6779
-bseq_part-metal,power_mw,20.6582
+bseq_part-metal,power_mw,20.6554
 bseq_part-metal,setup_slack_ns,0.018451
 bseq_part-metal,synth_cells,55943
 bseq_part-metal,timed_endpoints,48768
@@ -101,20 +101,20 @@ bseq_top-eco,wire_length_um,684738
 bseq_top-metal,bench_records_per_cycle,1
 bseq_top-metal,bench_start_latency_max,16
 bseq_top-metal,bench_start_latency_min,16
-bseq_top-metal,cell_area_um2,9841.79
+bseq_top-metal,cell_area_um2,10851.9
 bseq_top-metal,core_area_um2,88851.7
 bseq_top-metal,die_area_um2,92100.1
 bseq_top-metal,excepted_endpoints,40
 bseq_top-metal,exceptions,6
-bseq_top-metal,hold_slack_ns,0.006926
+bseq_top-metal,hold_slack_ns,0.007976
 bseq_top-metal,max_delays_ns,0.6
 bseq_top-metal,period_ns,0.6779
-bseq_top-metal,power_mw,248.308
-bseq_top-metal,setup_slack_ns,0.013113
+bseq_top-metal,power_mw,251.152
+bseq_top-metal,setup_slack_ns,0.013296
 bseq_top-metal,start_latency_spread,0
-bseq_top-metal,synth_cells,52456
-bseq_top-metal,timed_endpoints,64972
-bseq_top-metal,wire_length_um,698203
+bseq_top-metal,synth_cells,62582
+bseq_top-metal,timed_endpoints,68200
+bseq_top-metal,wire_length_um,728984
 bseq_top-spare,bench_records_per_cycle,1
 bseq_top-spare,bench_start_latency_max,16
 bseq_top-spare,bench_start_latency_min,16
