@@ -590,5 +590,6 @@ with the spares in the final layout.
 
 ``make handoff`` delivers ``bseq_part-spare`` and ``bseq_top-spare`` with
 their spare lists, and ``make handoff-check`` reads them back (run 139).
-Sign-off passed on both levels with spares and on both without (run
-137).
+Sign-off passed on both levels with spares and on both without (runs 137
+and 138), and the metal-only rehearsals passed on the levels with spares
+(run 141).

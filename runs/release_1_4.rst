@@ -1,16 +1,18 @@
 ..
    ==========================================================================
-   release_1_4.rst -- release 1.4, runs 133 to 137
+   release_1_4.rst -- release 1.4, runs 133 to 141
    ==========================================================================
 
 ===========================================
-Release 1.4, runs 133 to 137
+Release 1.4, runs 133 to 141
 ===========================================
 
 Release 1.4 mends the envelope write queue beside readbacks and the corner
 of the partition's model in the top's TT and FF views, and checks the
-top's lane-reset synchroniser as a crossing. Runs 133 to 136 were made in
-the working build of this machine, on 8 threads. Slacks are in ps.
+top's lane-reset synchroniser as a crossing. Runs 133 to 137 and 141 were
+made in the working build of this machine, runs 138 to 140 in clean clones
+of commit ``fb1349f`` with an empty ``build/`` and an empty ``HOME``, all on
+8 threads. Release 1.4 is commit ``fb1349f``. Slacks are in ps.
 
 1 Write queue beside readbacks
 ==============================
@@ -201,3 +203,49 @@ partition 5 and 28 survive as in ``runs/mutants.rst``, and 105 changes the
 term of ``channel.sv`` line 306 that survivor 104 there changes, in another
 channel. The partition's control mutants rose from 18 to 19 of 20 with the
 bench of 1.4.
+
+8 Clean run and release (runs 138 to 141)
+=========================================
+
+Run 138 is ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` in a clean
+clone of ``fb1349f``. It built both levels and their spares from synthesis
+to GDS and signed off the four configurations with the checks after each
+pair, and exited 0. It wrote ``runs/signoff.csv`` again byte for byte, so
+every figure of run 137 repeated.
+
+.. code-block:: text
+
+   SIGNOFF PASS bseq_part: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bseq_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   checks: PASS
+   SIGNOFF PASS bseq_part-spare: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bseq_top-spare: 30 passed; not applicable: antenna, rebuilt, faults, record
+   checks-spare: PASS
+
+Run 139 is ``make handoff`` and ``make handoff-check`` in the same clone.
+The hand-off delivered ``bseq_part-spare`` and ``bseq_top-spare`` with
+their spare lists and passed, and every session read its views back:
+
+.. code-block:: text
+
+   handoff-timing-part-ss: pass, setup +11.3 ps, hold +25.4 ps, 20 warnings on kit files
+   handoff-timing-top-ss: pass, setup +76.0 ps, hold +121.5 ps, 20 warnings on kit files
+   handoff-timing-part-ff: pass, setup +142.9 ps, hold +8.0 ps, 20 warnings on kit files
+   handoff-timing-top-ff: pass, setup +173.5 ps, hold +110.9 ps, 20 warnings on kit files
+   handoff-check: PASS
+
+Run 140 is ``.ci/run`` in a second clean clone of ``fb1349f``, beside run
+138 on the same machine. It passed in 1,690 s. The credit checks passed in
+all twelve runs of the bench with no error (largest stale count 4, in the
+limits run), and ``make queue-bench`` passed.
+
+Run 141 is ``make signoff-rehearsal SIGNOFF_FLAGS=--record THREADS=8`` on
+the build of run 135. The partition's rehearsal passed. The top's failed
+coverage on the exclusion of the host order queue, which 1.4 no longer
+has, and passed once it went (``e86f094``):
+
+.. code-block:: text
+
+   SIGNOFF PASS bseq_part-metal: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bseq_top-metal: 30 passed; not applicable: antenna, rebuilt, faults, record
+

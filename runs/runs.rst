@@ -370,6 +370,14 @@ Run  Level  Change                                              Result          
                                                                 configurations
 137  both   make signoff SIGNOFF_FLAGS=--record on the build    SIGNOFF PASS on all four              release_1_4.rst
             of run 135                                          configurations, every check passes
+138  both   Clean make signoff SIGNOFF_FLAGS=--record of        SIGNOFF PASS on all four, every       release_1_4.rst
+            release 1.4 at fb1349f                              check passes, runs/signoff.csv
+                                                                repeated
+139  both   make handoff, handoff-check in the clone of run     PASS, release 1.4 delivered and read  release_1_4.rst
+            138                                                 back
+140  both   .ci/run in a clean clone of fb1349f                 PASS in 1,690 s                       release_1_4.rst
+141  both   make signoff-rehearsal on the build of run 135      SIGNOFF PASS on both rehearsals       release_1_4.rst
+                                                                after one exclusion went
 ===  =====  ==================================================  ====================================  =======================
 
 2 Pictures

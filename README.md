@@ -16,7 +16,8 @@ in a band across the middle of the 303.48 um square die.
 
 ## Status
 
-Release 1.4 mends two faults of the releases before it. Envelope writes no longer wait behind readbacks of other words, so the
+Release 1.4, commit `fb1349f`, mends two faults of the releases before
+it. Envelope writes no longer wait behind readbacks of other words, so the
 write queue of each envelope RAM cannot fill at the lane rate when ENV_READs
 come between ENV_WRITEs (Marquee-BSEQ Interface Specification, section
 3.2), and the TT and FF timing models of the top now read the partition's
@@ -70,13 +71,17 @@ and 7,549 in the top, every logic cell within reach of one.
 
 The targets of the specification and the measured results are listed
 below. Run numbers refer to `runs/runs.rst`. The column of release 1.4
-comes from run 137, `make signoff` of the new run's build
-(`runs/release_1_4.rst`), and the column of 1.3 from runs 128 and 129
-(`runs/cut_eco.rst`). Cells and
+comes from run 137, `make signoff` of the new run's build, and run 138, a
+clean `make signoff` of commit `fb1349f` with an empty `build/` and an
+empty `HOME`, repeated every figure (`runs/release_1_4.rst`). In that
+clone `make handoff` and `make handoff-check` passed (run 139), and CI's
+`.ci/run` passed in a clean clone in 28 minutes (run 140). The metal-only
+rehearsals passed sign-off on the levels of 1.4 (run 141). The column of
+1.3 comes from runs 128 and 129 (`runs/cut_eco.rst`). Cells and
 utilization leave the spares out, whose count and area stand in their own
 row.
 
-| Target                                 | Limit           | Release 1.4 (run 137)            | Release 1.3 (runs 128, 129)      | Source                       |
+| Target                                 | Limit           | Release 1.4 (runs 137, 138)      | Release 1.3 (runs 128, 129)      | Source                       |
 |----------------------------------------|-----------------|----------------------------------|----------------------------------|------------------------------|
 | Sign-off, partition                    | SIGNOFF PASS    | SIGNOFF PASS (`bseq_part-spare`) | SIGNOFF PASS (`bseq_part-spare`) | sign-off                     |
 | Sign-off, top                          | SIGNOFF PASS    | SIGNOFF PASS (`bseq_top-spare`)  | SIGNOFF PASS (`bseq_top-cut`)    | sign-off                     |
