@@ -51,9 +51,9 @@ queue-bench`). A host that rewrites a word before the first reply word of
 its readback holds that write and the writes behind it, which can still
 fill the queue, and the Interface Specification, section 8, states it.
 
-The views runs of the top set the kit's cells of their corner and read the
-partition's model at SS, so the TT and FF models of every release timed
-the partitions at SS. A single-corner session now has one corner for both
+In releases 1.0 to 1.3 the views runs of the top took the kit's cells of
+their corner but the partition's model at SS, so the TT and FF models of
+every release timed the partitions at SS. A single-corner session now has one corner for both
 (`flow/lib/common.tcl`), and `scripts/check_view_corners.py` fails every
 views run that reads a block model of another corner. `make
 view-corner-cases` shows the three views scripts reading the SS model at TT
@@ -61,7 +61,7 @@ and FF before the change and their own after it.
 
 The change was first built as an ECO of the 1.3 top. Its copies of the
 arbiter cones that read the host cycle, about 1,100 gates a fetch, and
-their repairs added 82 to 97 um2 to the band, against the 15 um2 that its
+their repairs added 72 to 97 um2 to the band, against the 15 um2 that its
 tolerance left after 1.3, and setup closed only with all logic placed anew
 (`runs/release_1_4.rst`). A new run of the RTL of 1.4 in the same floorplan
 places the band at 64.4% and closes setup and hold with the flow's
