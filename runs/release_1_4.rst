@@ -1,16 +1,16 @@
 ..
    ==========================================================================
-   release_1_4.rst -- release 1.4, runs 133 to 141
+   release_1_4.rst -- release 1.4, runs 133 to 142
    ==========================================================================
 
 ===========================================
-Release 1.4, runs 133 to 141
+Release 1.4, runs 133 to 142
 ===========================================
 
 Release 1.4 mends the envelope write queue beside readbacks and the corner
 of the partition's model in the top's TT and FF views, and checks the
 top's lane-reset synchroniser as a crossing. Runs 133 to 137 and 141 were
-made in the working build of this machine, runs 138 to 140 in clean clones
+made in the working build of this machine, runs 138 to 140 and 142 in clean clones
 of commit ``fb1349f`` with an empty ``build/`` and an empty ``HOME``, all on
 8 threads. Release 1.4 is commit ``fb1349f``. Slacks are in ps.
 
@@ -204,7 +204,7 @@ term of ``channel.sv`` line 306 that survivor 104 there changes, in another
 channel. The partition's control mutants rose from 18 to 19 of 20 with the
 bench of 1.4.
 
-8 Clean run and release (runs 138 to 141)
+8 Clean run and release (runs 138 to 142)
 =========================================
 
 Run 138 is ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` in a clean
@@ -249,3 +249,11 @@ has, and passed once it went (``e86f094``):
    SIGNOFF PASS bseq_part-metal: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS bseq_top-metal: 30 passed; not applicable: antenna, rebuilt, faults, record
 
+Run 142 is ``signoff run signoff/bseq_top_spare.toml --release --out
+build/release_spare`` in the clone of run 138, on its databases. It
+passed, with every recorded figure matching ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS bseq_top-spare: 31 passed; not applicable: antenna, rebuilt, faults

@@ -378,6 +378,8 @@ Run  Level  Change                                              Result          
 140  both   .ci/run in a clean clone of fb1349f                 PASS in 1,690 s                       release_1_4.rst
 141  both   make signoff-rehearsal on the build of run 135      SIGNOFF PASS on both rehearsals       release_1_4.rst
                                                                 after one exclusion went
+142  top    signoff run --release on bseq_top-spare in the      SIGNOFF PASS, 31 checks, record 19    release_1_4.rst
+            clone of run 138                                    of 19
 ===  =====  ==================================================  ====================================  =======================
 
 2 Pictures

@@ -74,7 +74,8 @@ below. Run numbers refer to `runs/runs.rst`. The column of release 1.4
 comes from run 137, `make signoff` of the new run's build, and run 138, a
 clean `make signoff` of commit `fb1349f` with an empty `build/` and an
 empty `HOME`, repeated every figure (`runs/release_1_4.rst`). In that
-clone `make handoff` and `make handoff-check` passed (run 139), and CI's
+clone `signoff run --release` passed on `bseq_top-spare` (run 142),
+`make handoff` and `make handoff-check` passed (run 139), and CI's
 `.ci/run` passed in a clean clone in 28 minutes (run 140). The metal-only
 rehearsals passed sign-off on the levels of 1.4 (run 141). The column of
 1.3 comes from runs 128 and 129 (`runs/cut_eco.rst`). Cells and
