@@ -339,6 +339,7 @@ module bseq_top
   logic                table_read;
   logic [10:0]         table_index;
   logic [127:0]        host_data;
+  logic                host_data_changed;
   logic [PARTS-1:0]    env_write;
   logic [PARTS-1:0]    env_read;
   logic [7:0]          env_address;
@@ -382,6 +383,7 @@ module bseq_top
     .table_read        (table_read),
     .table_index       (table_index),
     .data              (host_data),
+    .data_changed      (host_data_changed),
     .env_write         (env_write),
     .env_read          (env_read),
     .env_address       (env_address),
@@ -432,6 +434,7 @@ module bseq_top
   logic                  channel_error;
   logic                  frame_drop_error;
   logic [PARTS-1:0]      env_queue_error;
+  logic [PARTS-1:0]      env_read_pending;
 
   always_comb begin
     error_event                  = '0;
@@ -649,8 +652,10 @@ module bseq_top
     .host_read        (env_read),
     .host_address     (env_address),
     .host_data        (host_data),
+    .data_changed     (host_data_changed),
     .read_slot        (read_slot),
     .queue_error      (env_queue_error),
+    .read_pending     (env_read_pending),
     .env_credit       (env_credit),
     .env_valid        (env_valid),
     .env_channel      (env_channel),
@@ -688,6 +693,7 @@ module bseq_top
     .reset           (reset),
     .scan_en         (scan_en),
     .core_rst_n_sync (core_rst_n_sync),
+    .pause           (|env_read_pending),
     .reserve_valid   (reserve_valid),
     .reserve_count   (reserve_count),
     .free_words      (reply_free),

@@ -34,6 +34,7 @@ module packet_decode
   output logic                table_read,
   output logic [10:0]         table_index,
   output logic [127:0]        data,
+  output logic                data_changed,
 
   output logic [PARTS-1:0]    env_write,
   output logic [PARTS-1:0]    env_read,
@@ -171,6 +172,7 @@ module packet_decode
       table_read        <= 1'b0;
       env_write         <= '0;
       env_read          <= '0;
+      data_changed      <= 1'b0;
       preset_write      <= 1'b0;
       preset_read       <= 1'b0;
       frame_valid       <= 1'b0;
@@ -186,6 +188,7 @@ module packet_decode
       table_read        <= accept_read && (opcode == OP_TABLE_READ);
       env_write         <= env_beat ? held_mask : 4'd0;
       env_read          <= (accept_read && (opcode == OP_ENV_READ)) ? (4'd1 << w0[9:8]) : 4'd0;
+      data_changed      <= table_beat || env_beat;
       preset_write      <= header && (opcode == OP_PRESET_WRITE) && !preset_busy;
       preset_read       <= accept_read && (opcode == OP_PRESET_READ);
       frame_valid       <= header && (opcode == OP_FRAME);

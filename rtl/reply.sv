@@ -9,6 +9,7 @@ module reply
   input  logic              reset,
   input  logic              scan_en,
   input  logic              core_rst_n_sync,
+  input  logic              pause,
 
   input  logic              reserve_valid,
   input  logic [3:0]        reserve_count,
@@ -134,7 +135,9 @@ module reply
   logic                         load_q;
   logic [4:0]                   loaded_slot;
 
-  assign load_out = filled[read_slot] && (!out_valid || reply_ready);
+  // No word leaves while an envelope readback waits for its RAM, so that
+  // the host's reply limit bounds the readbacks that writes can meet.
+  assign load_out = filled[read_slot] && (!out_valid || reply_ready) && !pause;
 
   // An entry is freed a cycle after its word moves to the output register.
   // It cannot be reserved again before then, because the count still holds
