@@ -465,11 +465,9 @@
   // ==========================================================================
 
   // Readback and rewrite of one word, pair after pair at the lane rate,
-  // without waiting for the reply of the readback. A write that finds the
-  // queue full is lost and sets ENV_QUEUE, which the case only reports.
-  // Order must hold all the same. Every readback returns a word written
-  // before it and never an older one than the readback before it, and with
-  // no write lost, exactly the word of the write before it.
+  // without waiting for the reply of the readback. No write may be lost, so
+  // ENV_QUEUE fails the case, and every readback returns exactly the word of
+  // the write before it. The word before the first rewrite counts as write 0.
   task automatic test_queue_rewrite();
     localparam int PAIRS  = 32;
     localparam int ROUNDS = 4;
@@ -521,27 +519,23 @@
 
       read_reg(REG_ERROR, flags);
       lost = flags[ERR_ENV_QUEUE] === 1'b1;
-      if ((flags & ~(32'h1 << ERR_ENV_QUEUE)) !== 32'h0)
-        fail($sformatf("partition %0d: ERROR shows %s after the rewrites", part, error_names(flags)));
-      if (flags !== 32'h0) reg_write(REG_ERROR, flags);
+      if (flags !== 32'h0) begin
+        fail($sformatf("partition %0d: ERROR shows %s after the rewrites of word %02h, expected none",
+                       part, error_names(flags), address));
+        reg_write(REG_ERROR, flags);
+      end
 
-      // Readback k comes before write k, the last one after every write.
+      // readback k between writes k - 1 and k
       foreach (seen[k]) begin
         int j = -1;
         foreach (values[m]) if (values[m] === seen[k]) j = m;
         found.push_back(j);
         if (j < 0)
-          fail($sformatf("partition %0d: readback %0d returns %h, a word never written", part, k,
-                         seen[k]));
-        else if (j > k)
-          fail($sformatf("partition %0d: readback %0d returns the word of write %0d after it", part,
-                         k, j));
-        else if (k > 0 && j < found[k - 1])
-          fail($sformatf("partition %0d: readback %0d returns the word of write %0d, older than %0d before it",
-                         part, k, j, found[k - 1]));
-        else if (!lost && j != k)
-          fail($sformatf("partition %0d: readback %0d returns the word of write %0d, not %0d, with no write lost",
-                         part, k, j, k));
+          fail($sformatf("partition %0d: readback %0d of word %02h returns %h, a word never written, expected that of write %0d",
+                         part, k, address, seen[k], k));
+        else if (j != k)
+          fail($sformatf("partition %0d: readback %0d of word %02h returns the word of write %0d, expected that of write %0d",
+                         part, k, address, j, k));
         if (j > 0 && !listed(read_back, j)) read_back.push_back(j);
       end
       if (lost) state = "set";
@@ -556,7 +550,7 @@
     wait_until_cycle(last + 100);
     stop_run();
     check_window("six step-0 gates in every partition beside the rewrites");
-    expect_errors(16'h0, "ERROR after the rewrites", 16'h1 << ERR_ENV_QUEUE);
+    expect_errors(16'h0, "ERROR after the rewrites");
     end_test();
   endtask
 
