@@ -310,6 +310,74 @@
   endtask
 
   // ==========================================================================
+  // Rewrites behind readbacks of their own word
+  // ==========================================================================
+
+  localparam int REWRITE_FIRST = 'h80;
+  localparam int REWRITE_LIMIT = 28;
+
+  // Loads six step-0 gates of the partition in each round and returns the
+  // cycle a look-ahead before the first start and that of the last sample.
+  task automatic start_rule_load(int part, int rounds, output longint from,
+                                 output longint last);
+    logic [23:0] base;
+    logic [63:0] records[$];
+    base = schedule_base(1200);
+    for (int r = 0; r < rounds; r++) six_gates(records, base + 24'(QUEUE_ROUND * r), part, r);
+    load_page(0, records);
+    lanes.wait_drained();
+    start_run(0);
+    expect_records(records);
+    from = cycle_at(base) - longint'(LOOKAHEAD);
+    last = cycle_at(base + 24'(QUEUE_ROUND * (rounds - 1) + 5)) + 8 * QUEUE_GATE_WORDS;
+  endtask
+
+  // Readback and rewrite of one word after the other, with no idle beat
+  // between packets. The host keeps at most 28 reply words outstanding and
+  // waits, sending idle beats, before a readback that would pass that.
+  task automatic test_rewrite_stream(int part);
+    localparam int PAIRS = 60;
+    longint from;
+    longint last;
+    int     limited = 0;
+
+    begin_test($sformatf("reply_env_rewrite_stream_p%0d", part));
+    fresh_state();
+    renew_words(part, REWRITE_FIRST, PAIRS);
+    start_rule_load(part, 1, from, last);
+
+    wait_until_cycle(from);
+    for (int i = 0; i < PAIRS; i++) begin
+      bit waited  = 1'b0;
+      int address = REWRITE_FIRST + i;
+      while (lanes.beats.size() > 1 || reply_checks.size() + 4 > REWRITE_LIMIT) begin
+        if (lanes.beats.size() == 0) waited = 1'b1;
+        poll_replies();
+        @(posedge core_clk);
+      end
+      limited += int'(waited);
+      ask_env_word(address, part, $sformatf("pair %0d, before its rewrite", i));
+      env_write(address, 4'(1 << part), random_word());
+    end
+    $display("%0t NOTE [%s] %0d pairs sent in %0d cycles, %0d of them after idle beats for the reply limit",
+             $time, test_name, PAIRS, cycle - from, limited);
+    if (cycle > last) fail("pairs ran past the last gate of the load");
+
+    wait_until_cycle(last + 100);
+    stop_run();
+    collect_replies("readbacks ahead of their rewrites");
+    check_window("six step-0 gates while the host reads and rewrites");
+    expect_errors(16'h0, "ERROR after readbacks and rewrites of one word each");
+
+    for (int i = 0; i < PAIRS; i++) begin
+      wait_reply_room(4);
+      ask_env_word(REWRITE_FIRST + i, part, "after the run");
+    end
+    collect_replies("readbacks of the rewritten words");
+    end_test();
+  endtask
+
+  // ==========================================================================
   // Order of one word's effects
   // ==========================================================================
 
@@ -561,6 +629,7 @@
     for (int p = 0; p < PARTS; p++) test_queue_at_rule(p);
     for (int p = 0; p < PARTS; p++) test_queue_at_rule(p, 1'b1);
     for (int p = 0; p < PARTS; p++) test_queue_one_bit(p);
+    for (int p = 0; p < PARTS; p++) test_rewrite_stream(p);
     test_queue_order(ORDER_READ_WRITE);
     test_queue_order(ORDER_WRITE_READ);
     test_queue_order(ORDER_WRITE_TWICE);
