@@ -377,6 +377,60 @@
     end_test();
   endtask
 
+  // Eight readbacks back to back, 32 reply words, then at once sixteen
+  // writes of the same eight words and the eight above them. Whether the
+  // present queue loses a write depends on the phase of the host slot at the
+  // readbacks and on the marker beats, so each round starts just after a
+  // marker and rounds lie one metaframe apart. No marker then breaks up a
+  // round, and the slot phase turns by about one cycle from round to round.
+  task automatic test_reads_rewrite(int part);
+    localparam int ROUNDS = 6;
+    localparam int READS  = 8;
+    localparam int WRITES = 16;
+    longint from;
+    longint last;
+    int     late = 0;
+
+    begin_test($sformatf("reply_env_reads_rewrite_p%0d", part));
+    fresh_state();
+    renew_words(part, REWRITE_FIRST, ROUNDS * WRITES);
+    start_rule_load(part, 2, from, last);
+
+    wait_until_cycle(from);
+    for (int r = 0; r < ROUNDS; r++) begin
+      int first = REWRITE_FIRST + WRITES * r;
+      do begin
+        @(posedge lane_clk0);
+        #0.01;
+      end while (lanes.produced % longint'(METAFRAME) != 0);
+      poll_replies();
+      if (reply_checks.size() > 0) begin
+        late++;
+        wait_reply_room(REPLY_DEPTH);
+      end
+      for (int i = 0; i < READS; i++)
+        ask_env_word(first + i, part, $sformatf("round %0d, readback %0d", r, i));
+      for (int i = 0; i < WRITES; i++) env_write(first + i, 4'(1 << part), random_word());
+    end
+    lanes.wait_drained();
+    $display("%0t NOTE [%s] %0d rounds of %0d readbacks and %0d writes in %0d cycles, %0d of them after a wait for the reply limit",
+             $time, test_name, ROUNDS, READS, WRITES, cycle - from, late);
+    if (cycle > last) fail("rounds ran past the last gate of the load");
+
+    wait_until_cycle(last + 100);
+    stop_run();
+    collect_replies("readbacks ahead of the writes");
+    check_window("six step-0 gates while the host reads and then writes");
+    expect_errors(16'h0, "ERROR after writes behind eight readbacks");
+
+    for (int a = REWRITE_FIRST; a < REWRITE_FIRST + ROUNDS * WRITES; a++) begin
+      wait_reply_room(4);
+      ask_env_word(a, part, "after the run");
+    end
+    collect_replies("readbacks of the written words");
+    end_test();
+  endtask
+
   // ==========================================================================
   // Order of one word's effects
   // ==========================================================================
@@ -630,6 +684,7 @@
     for (int p = 0; p < PARTS; p++) test_queue_at_rule(p, 1'b1);
     for (int p = 0; p < PARTS; p++) test_queue_one_bit(p);
     for (int p = 0; p < PARTS; p++) test_rewrite_stream(p);
+    for (int p = 0; p < PARTS; p++) test_reads_rewrite(p);
     test_queue_order(ORDER_READ_WRITE);
     test_queue_order(ORDER_WRITE_READ);
     test_queue_order(ORDER_WRITE_TWICE);
