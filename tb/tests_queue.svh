@@ -310,6 +310,128 @@
   endtask
 
   // ==========================================================================
+  // Rewrites behind readbacks of their own word
+  // ==========================================================================
+
+  localparam int REWRITE_FIRST = 'h80;
+  localparam int REWRITE_LIMIT = 28;
+
+  // Loads six step-0 gates of the partition in each round and returns the
+  // cycle a look-ahead before the first start and that of the last sample.
+  task automatic start_rule_load(int part, int rounds, output longint from,
+                                 output longint last);
+    logic [23:0] base;
+    logic [63:0] records[$];
+    base = schedule_base(1200);
+    for (int r = 0; r < rounds; r++) six_gates(records, base + 24'(QUEUE_ROUND * r), part, r);
+    load_page(0, records);
+    lanes.wait_drained();
+    start_run(0);
+    expect_records(records);
+    from = cycle_at(base) - longint'(LOOKAHEAD);
+    last = cycle_at(base + 24'(QUEUE_ROUND * (rounds - 1) + 5)) + 8 * QUEUE_GATE_WORDS;
+  endtask
+
+  // Readback and rewrite of one word after the other, with no idle beat
+  // between packets. The host keeps at most 28 reply words outstanding and
+  // waits, sending idle beats, before a readback that would pass that.
+  task automatic test_rewrite_stream(int part);
+    localparam int PAIRS = 60;
+    longint from;
+    longint last;
+    int     limited = 0;
+
+    begin_test($sformatf("reply_env_rewrite_stream_p%0d", part));
+    fresh_state();
+    renew_words(part, REWRITE_FIRST, PAIRS);
+    start_rule_load(part, 1, from, last);
+
+    wait_until_cycle(from);
+    for (int i = 0; i < PAIRS; i++) begin
+      bit waited  = 1'b0;
+      int address = REWRITE_FIRST + i;
+      while (lanes.beats.size() > 1 || reply_checks.size() + 4 > REWRITE_LIMIT) begin
+        if (lanes.beats.size() == 0) waited = 1'b1;
+        poll_replies();
+        @(posedge core_clk);
+      end
+      limited += int'(waited);
+      ask_env_word(address, part, $sformatf("pair %0d, before its rewrite", i));
+      env_write(address, 4'(1 << part), random_word());
+    end
+    $display("%0t NOTE [%s] %0d pairs sent in %0d cycles, %0d of them after idle beats for the reply limit",
+             $time, test_name, PAIRS, cycle - from, limited);
+    if (cycle > last) fail("pairs ran past the last gate of the load");
+
+    wait_until_cycle(last + 100);
+    stop_run();
+    collect_replies("readbacks ahead of their rewrites");
+    check_window("six step-0 gates while the host reads and rewrites");
+    expect_errors(16'h0, "ERROR after readbacks and rewrites of one word each");
+
+    for (int i = 0; i < PAIRS; i++) begin
+      wait_reply_room(4);
+      ask_env_word(REWRITE_FIRST + i, part, "after the run");
+    end
+    collect_replies("readbacks of the rewritten words");
+    end_test();
+  endtask
+
+  // Eight readbacks back to back, 32 reply words, then at once sixteen
+  // writes of the same eight words and the eight above them. Whether the
+  // present queue loses a write depends on the phase of the host slot at the
+  // readbacks and on the marker beats, so each round starts just after a
+  // marker and rounds lie one metaframe apart. No marker then breaks up a
+  // round, and the slot phase turns by about one cycle from round to round.
+  task automatic test_reads_rewrite(int part);
+    localparam int ROUNDS = 6;
+    localparam int READS  = 8;
+    localparam int WRITES = 16;
+    longint from;
+    longint last;
+    int     late = 0;
+
+    begin_test($sformatf("reply_env_reads_rewrite_p%0d", part));
+    fresh_state();
+    renew_words(part, REWRITE_FIRST, ROUNDS * WRITES);
+    start_rule_load(part, 2, from, last);
+
+    wait_until_cycle(from);
+    for (int r = 0; r < ROUNDS; r++) begin
+      int first = REWRITE_FIRST + WRITES * r;
+      do begin
+        @(posedge lane_clk0);
+        #0.01;
+      end while (lanes.produced % longint'(METAFRAME) != 0);
+      poll_replies();
+      if (reply_checks.size() > 0) begin
+        late++;
+        wait_reply_room(REPLY_DEPTH);
+      end
+      for (int i = 0; i < READS; i++)
+        ask_env_word(first + i, part, $sformatf("round %0d, readback %0d", r, i));
+      for (int i = 0; i < WRITES; i++) env_write(first + i, 4'(1 << part), random_word());
+    end
+    lanes.wait_drained();
+    $display("%0t NOTE [%s] %0d rounds of %0d readbacks and %0d writes in %0d cycles, %0d of them after a wait for the reply limit",
+             $time, test_name, ROUNDS, READS, WRITES, cycle - from, late);
+    if (cycle > last) fail("rounds ran past the last gate of the load");
+
+    wait_until_cycle(last + 100);
+    stop_run();
+    collect_replies("readbacks ahead of the writes");
+    check_window("six step-0 gates while the host reads and then writes");
+    expect_errors(16'h0, "ERROR after writes behind eight readbacks");
+
+    for (int a = REWRITE_FIRST; a < REWRITE_FIRST + ROUNDS * WRITES; a++) begin
+      wait_reply_room(4);
+      ask_env_word(a, part, "after the run");
+    end
+    collect_replies("readbacks of the written words");
+    end_test();
+  endtask
+
+  // ==========================================================================
   // Order of one word's effects
   // ==========================================================================
 
@@ -465,11 +587,9 @@
   // ==========================================================================
 
   // Readback and rewrite of one word, pair after pair at the lane rate,
-  // without waiting for the reply of the readback. A write that finds the
-  // queue full is lost and sets ENV_QUEUE, which the case only reports.
-  // Order must hold all the same. Every readback returns a word written
-  // before it and never an older one than the readback before it, and with
-  // no write lost, exactly the word of the write before it.
+  // without waiting for the reply of the readback. No write may be lost, so
+  // ENV_QUEUE fails the case, and every readback returns exactly the word of
+  // the write before it. The word before the first rewrite counts as write 0.
   task automatic test_queue_rewrite();
     localparam int PAIRS  = 32;
     localparam int ROUNDS = 4;
@@ -521,27 +641,23 @@
 
       read_reg(REG_ERROR, flags);
       lost = flags[ERR_ENV_QUEUE] === 1'b1;
-      if ((flags & ~(32'h1 << ERR_ENV_QUEUE)) !== 32'h0)
-        fail($sformatf("partition %0d: ERROR shows %s after the rewrites", part, error_names(flags)));
-      if (flags !== 32'h0) reg_write(REG_ERROR, flags);
+      if (flags !== 32'h0) begin
+        fail($sformatf("partition %0d: ERROR shows %s after the rewrites of word %02h, expected none",
+                       part, error_names(flags), address));
+        reg_write(REG_ERROR, flags);
+      end
 
-      // Readback k comes before write k, the last one after every write.
+      // readback k between writes k - 1 and k
       foreach (seen[k]) begin
         int j = -1;
         foreach (values[m]) if (values[m] === seen[k]) j = m;
         found.push_back(j);
         if (j < 0)
-          fail($sformatf("partition %0d: readback %0d returns %h, a word never written", part, k,
-                         seen[k]));
-        else if (j > k)
-          fail($sformatf("partition %0d: readback %0d returns the word of write %0d after it", part,
-                         k, j));
-        else if (k > 0 && j < found[k - 1])
-          fail($sformatf("partition %0d: readback %0d returns the word of write %0d, older than %0d before it",
-                         part, k, j, found[k - 1]));
-        else if (!lost && j != k)
-          fail($sformatf("partition %0d: readback %0d returns the word of write %0d, not %0d, with no write lost",
-                         part, k, j, k));
+          fail($sformatf("partition %0d: readback %0d of word %02h returns %h, a word never written, expected that of write %0d",
+                         part, k, address, seen[k], k));
+        else if (j != k)
+          fail($sformatf("partition %0d: readback %0d of word %02h returns the word of write %0d, expected that of write %0d",
+                         part, k, address, j, k));
         if (j > 0 && !listed(read_back, j)) read_back.push_back(j);
       end
       if (lost) state = "set";
@@ -556,7 +672,7 @@
     wait_until_cycle(last + 100);
     stop_run();
     check_window("six step-0 gates in every partition beside the rewrites");
-    expect_errors(16'h0, "ERROR after the rewrites", 16'h1 << ERR_ENV_QUEUE);
+    expect_errors(16'h0, "ERROR after the rewrites");
     end_test();
   endtask
 
@@ -567,6 +683,8 @@
     for (int p = 0; p < PARTS; p++) test_queue_at_rule(p);
     for (int p = 0; p < PARTS; p++) test_queue_at_rule(p, 1'b1);
     for (int p = 0; p < PARTS; p++) test_queue_one_bit(p);
+    for (int p = 0; p < PARTS; p++) test_rewrite_stream(p);
+    for (int p = 0; p < PARTS; p++) test_reads_rewrite(p);
     test_queue_order(ORDER_READ_WRITE);
     test_queue_order(ORDER_WRITE_READ);
     test_queue_order(ORDER_WRITE_TWICE);
