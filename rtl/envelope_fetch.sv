@@ -224,6 +224,7 @@ module envelope_fetch
   logic [READ_DEPTH-1:0]   oldest_blocking;
   logic                    move_head;
   logic                    move_spare;
+  logic                    entry_free;
   logic                    merge_spare;
   logic [1:0]              merge_entry;
   logic                    take_entry;
@@ -278,11 +279,12 @@ module envelope_fetch
 
     // The decoder's data register changes with every data beat, so the
     // newest write must move into an entry before then.
+    entry_free = (data_count != 2'd2) || move_head;
     spare_lost = data_changed && spare_valid && !(host_write && merge_spare);
-    move_spare = spare_valid && !spare_lost && ((data_count != 2'd2) || move_head);
+    move_spare = spare_valid && !spare_lost && entry_free;
 
-    take_entry = host_write && !merge_spare && (merge_entry == '0)
-              && (((data_count != 2'd2) || move_head) && !(spare_valid && !spare_lost));
+    take_entry = host_write && !merge_spare && (merge_entry == '0) && entry_free
+              && !(spare_valid && !spare_lost);
     take_spare = host_write && !merge_spare && (merge_entry == '0) && !take_entry;
     write_lost = spare_lost;
   end
@@ -330,8 +332,10 @@ module envelope_fetch
       head_blocking <= head_blocking & ~read_served;
     end
 
+    // A free entry and the spare take every new write's fields, which match
+    // those of a write it merges into.
     for (int j = 0; j < 2; j++) begin
-      if (take_entry && (data_write == 1'(j))) begin
+      if (host_write && entry_free && (data_write == 1'(j))) begin
         data_address[j]  <= host_address;
         data_blocking[j] <= read_match & ~read_served;
         data_after[j]    <= 1'b0;
@@ -347,7 +351,7 @@ module envelope_fetch
       end
     end
 
-    if (take_spare) begin
+    if (host_write) begin
       spare_address  <= host_address;
       spare_blocking <= read_match & ~read_served;
       spare_after    <= 1'b0;
@@ -373,8 +377,8 @@ module envelope_fetch
 
     clock_gate u_data_gate (
       .clk         (clk),
-      .enable      (((take_entry || move_spare) && (data_write == 1'(i)))
-                    || (host_write && merge_entry[i]) || reset),
+      .enable      ((host_write && (((data_write == 1'(i)) && entry_free) || merge_entry[i]))
+                    || (move_spare && (data_write == 1'(i))) || reset),
       .test_enable (scan_en),
       .gated_clk   (data_clk)
     );
