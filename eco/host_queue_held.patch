@@ -388,14 +388,25 @@
  
    input  logic              reserve_valid,
    input  logic [3:0]        reserve_count,
-@@ -134,7 +135,9 @@ module reply
+@@ -134,7 +135,20 @@ module reply
    logic                         load_q;
    logic [4:0]                   loaded_slot;
  
 -  assign load_out = filled[read_slot] && (!out_valid || reply_ready);
 +  // No word leaves while an envelope readback waits for its RAM, so that
-+  // the host's reply limit bounds the readbacks that writes can meet.
-+  assign load_out = filled[read_slot] && (!out_valid || reply_ready) && !pause;
++  // the host's reply limit bounds the readbacks that writes can meet. The
++  // pause comes from all four fetches and is registered here first.
++  logic pause_q;
++
++  always_ff @(posedge clk) begin
++    if (reset) begin
++      pause_q <= 1'b0;
++    end else begin
++      pause_q <= pause;
++    end
++  end
++
++  assign load_out = filled[read_slot] && (!out_valid || reply_ready) && !pause_q;
  
    // An entry is freed a cycle after its word moves to the output register.
    // It cannot be reserved again before then, because the count still holds
