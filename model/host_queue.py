@@ -1,0 +1,321 @@
+# ============================================================================
+# host_queue.py -- cycle model of one envelope fetch's host queue
+# ============================================================================
+"""Cycle model of the host queue of one envelope fetch at the bandwidth rule.
+
+The fetch leaves the host one RAM cycle in four. The host sends ENV_READ
+(one beat) and ENV_WRITE (header and data beat) packets of one partition on
+the lane beats, keeps at most 32 reply words outstanding, and counts a word
+as received when it leaves the reply port. The model runs the host queue
+rules of release 1.4 or of the present RTL, with single rules switched off,
+and counts the writes that are lost.
+"""
+
+import random
+from dataclasses import dataclass, field
+
+BEAT_CYCLES = (59, 25)      # 1.475 GHz core cycles per 625 MHz lane beat
+REPLY_WORDS = 4             # reply words of one ENV_READ
+REPLY_LIMIT = 32            # reply words the host may keep outstanding
+REPLY_DELAY = 6             # RAM cycle of a readback to its first reply word
+
+
+@dataclass
+class Rules:
+    """Host queue rules; the defaults are those of the present RTL."""
+    entries: int = 2            # write entries behind the head
+    head_register: bool = True  # the RAM's write data register holds the head
+    spare: bool = True          # the decoder's data register holds the newest write
+    blockers_first: bool = True # readbacks of the head's word take the host cycle first
+    merge: bool = True          # a rewrite replaces a waiting write of its word
+    pause: bool = True          # reply words wait while a readback waits
+    hold_all_before: bool = False   # 1.4: a held write waits for every earlier readback
+    count_before_departure: bool = False  # 1.4: the accept test ignores a departure
+
+
+RELEASE_1_4 = Rules(entries=2, head_register=False, spare=False, blockers_first=False,
+                    merge=False, pause=False, hold_all_before=True,
+                    count_before_departure=True)
+
+
+@dataclass
+class Result:
+    lost: int = 0
+    most_waiting: int = 0
+    writes_done: int = 0
+
+
+@dataclass
+class _Write:
+    number: int
+    word: int
+    until: int
+    read_after: bool = False
+    place: str = "entry"
+
+
+def run(rules, host, slot_phase, beat_phase, host_delay=8, pause_delay=2, cycles=1200):
+    """Runs one host stream; host(state) returns ('R', w), ('W', w), ('X',) or None.
+
+    ('X',) is a data beat of another partition or of a table write, which
+    turns the decoder's data register over without a write here."""
+    beats = {(k * BEAT_CYCLES[0] + beat_phase) // BEAT_CYCLES[1] for k in range(cycles)}
+    arrivals = {}
+    reads = []                  # (number, word), in arrival order
+    writes = []                 # _Write, in arrival order
+    replies = []                # [number, first word cycle or None, words left]
+    outstanding = 0
+    number = 0
+    header = None
+    pending_history = [False] * 8
+    result = Result()
+
+    def count(place):
+        return sum(1 for w in writes if w.place == place)
+
+    for cycle in range(cycles):
+        # host
+        if cycle in beats:
+            if header is not None:
+                arrivals.setdefault(cycle + host_delay, []).append(header)
+                header = None
+            else:
+                op = host({"outstanding": outstanding, "cycle": cycle,
+                           "reads": [word for _, word in reads],
+                           "writes": [w.word for w in writes]})
+                if op and op[0] == "R" and outstanding + REPLY_WORDS <= REPLY_LIMIT:
+                    outstanding += REPLY_WORDS
+                    arrivals.setdefault(cycle + host_delay, []).append(op)
+                elif op and op[0] in ("W", "X"):
+                    header = op
+        events = arrivals.pop(cycle, [])
+
+        # data register turned over: the spare must have moved on
+        if rules.spare and any(op[0] in ("W", "X") for op in events):
+            spare = [w for w in writes if w.place == "spare"]
+            if spare:
+                op = next(op for op in events if op[0] in ("W", "X"))
+                same = [w for w in writes if op[0] == "W" and w.word == op[1] and not w.read_after]
+                if not (rules.merge and same and same[-1] is spare[0]):
+                    writes.remove(spare[0])
+                    result.lost += 1
+
+        # host cycle
+        departed = False
+        if cycle % 4 == slot_phase:
+            head = writes[0] if writes else None
+            served = None
+            if head is None:
+                served = reads[0] if reads else None
+            else:
+                if rules.hold_all_before:
+                    blocking = [r for r in reads if r[0] < head.until] if head.until else []
+                else:
+                    blocking = [r for r in reads if r[1] == head.word and r[0] < head.number]
+                if blocking:
+                    served = blocking[0] if rules.blockers_first else reads[0]
+                elif head.place in ("head", "entry"):
+                    writes.pop(0)
+                    departed = True
+                    result.writes_done += 1
+            if served is not None:
+                reads.remove(served)
+                for reply in replies:
+                    if reply[0] == served[0]:
+                        reply[1] = cycle + REPLY_DELAY
+
+        # moves up the queue
+        if rules.head_register and writes and writes[0].place == "entry" and count("head") == 0:
+            writes[0].place = "head"
+        spare = [w for w in writes if w.place == "spare"]
+        if spare and count("entry") < rules.entries:
+            spare[0].place = "entry"
+
+        # arrivals
+        for op in events:
+            if op[0] == "X":
+                continue
+            number += 1
+            if op[0] == "R":
+                for w in writes:
+                    if w.word == op[1]:
+                        w.read_after = True
+                reads.append((number, op[1]))
+                replies.append([number, None, REPLY_WORDS])
+                continue
+            same = [w for w in writes if w.word == op[1] and not w.read_after]
+            if rules.merge and same and same[-1].place != "head":
+                continue
+            matching = [r for r in reads if r[1] == op[1]]
+            until = (reads[-1][0] + 1 if reads else 0) if rules.hold_all_before else 0
+            if rules.hold_all_before and not matching:
+                until = 0
+            write = _Write(number, op[1], until)
+            free = rules.entries - count("entry")
+            if rules.count_before_departure and departed:
+                free -= 1
+            if free > 0:
+                write.place = "entry"
+            elif rules.spare and count("spare") == 0:
+                write.place = "spare"
+            else:
+                result.lost += 1
+                continue
+            writes.append(write)
+            result.most_waiting = max(result.most_waiting, len(writes))
+
+        # reply port
+        pending_history = [bool(reads)] + pending_history[:-1]
+        paused = rules.pause and pending_history[pause_delay]
+        if replies and replies[0][1] is not None and replies[0][1] <= cycle and not paused:
+            replies[0][2] -= 1
+            outstanding -= 1
+            if replies[0][2] == 0:
+                replies.pop(0)
+    return result
+
+
+def sequence_host(ops, limit=REPLY_LIMIT):
+    """Host that sends ops in order and waits for reply room before a readback."""
+    state = {"next": 0}
+
+    def host(view):
+        if state["next"] >= len(ops):
+            return None
+        op = ops[state["next"]]
+        if op[0] == "R" and view["outstanding"] + REPLY_WORDS > limit:
+            return None
+        state["next"] += 1
+        return None if op[0] == "idle" else op
+    return host
+
+
+def worst(rules, make_host, host_delays=(8, 20), beat_phases=range(25), cycles=1200):
+    """Sum of lost writes and the most waiting writes over slot and lane phases."""
+    lost = 0
+    most = 0
+    for slot_phase in range(4):
+        for beat_phase in beat_phases:
+            for delay in host_delays:
+                result = run(rules, make_host(), slot_phase, beat_phase, delay, cycles=cycles)
+                lost += result.lost
+                most = max(most, result.most_waiting)
+    return lost, most
+
+
+# ==========================================================================
+# Host streams
+# ==========================================================================
+
+def rewrite_stream(pairs=60, limit=28):
+    """ENV_READ of a word, then ENV_WRITE of the same word, pair after pair."""
+    ops = []
+    for i in range(pairs):
+        ops += [("R", 0x80 + i), ("W", 0x80 + i)]
+    return lambda: sequence_host(ops, limit)
+
+
+def reads_then_rewrites():
+    """Eight readbacks back to back, then sixteen writes, the first eight rewrites."""
+    ops = [("R", 0x80 + i) for i in range(8)] + [("W", 0x80 + i) for i in range(16)]
+    return lambda: sequence_host(ops)
+
+
+def random_mix(seed, words, length=100):
+    """Seeded mix of readbacks, writes and idle beats over a few words."""
+    rng = random.Random(seed)
+    ops = []
+    for _ in range(length):
+        pick = rng.random()
+        if pick < 0.4:
+            ops.append(("R", rng.randrange(words)))
+        elif pick < 0.97:
+            ops.append(("W", rng.randrange(words)))
+        else:
+            ops.append(("idle",))
+    return ops
+
+
+def search(rules, seed, words, steps, length=100):
+    """Hill climb over host streams towards lost writes, then more waiting writes."""
+    rng = random.Random(seed)
+    best = random_mix(seed, words, length)
+
+    def score(ops):
+        return worst(rules, lambda: sequence_host(ops), host_delays=(8,),
+                     beat_phases=(0, 6, 12, 18), cycles=800)
+
+    best_score = score(best)
+    for _ in range(steps):
+        trial = list(best)
+        for _ in range(rng.randint(1, 6)):
+            pick = rng.random()
+            word = rng.randrange(words)
+            trial[rng.randrange(len(trial))] = (("R", word) if pick < 0.4 else
+                                                ("W", word) if pick < 0.97 else ("idle",))
+        trial_score = score(trial)
+        if trial_score >= best_score:
+            best, best_score = trial, trial_score
+    return best_score, best
+
+
+# ==========================================================================
+# Case files
+# ==========================================================================
+
+def write_case(path, ops, header):
+    with open(path, "w") as out:
+        for line in header:
+            out.write(f"# {line}\n")
+        for op in ops:
+            out.write(" ".join(str(x) for x in op) + "\n")
+
+
+def read_case(path):
+    ops = []
+    with open(path) as case:
+        for number, line in enumerate(case, 1):
+            line = line.strip()
+            if not line or line.startswith("#"):
+                continue
+            fields = line.split()
+            if fields[0] in ("R", "W") and len(fields) == 2 and fields[1].isdigit():
+                ops.append((fields[0], int(fields[1])))
+            elif fields == ["idle"]:
+                ops.append(("idle",))
+            else:
+                raise ValueError(f"{path}:{number}: cannot read '{line}'")
+    if not ops:
+        raise ValueError(f"{path}: no operations")
+    return ops
+
+
+def main():
+    import argparse
+    import dataclasses
+    parser = argparse.ArgumentParser(description="search host streams towards lost envelope writes")
+    parser.add_argument("--without", choices=[f.name for f in dataclasses.fields(Rules) if f.type is bool],
+                        help="rule of the present RTL to switch off")
+    parser.add_argument("--seed", type=int, required=True)
+    parser.add_argument("--words", type=int, required=True)
+    parser.add_argument("--steps", type=int, required=True)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+    rules = Rules()
+    if args.without:
+        rules = dataclasses.replace(rules, **{args.without: False})
+    score, ops = search(rules, args.seed, args.words, args.steps)
+    command = (f"python3 -m model.host_queue{' --without ' + args.without if args.without else ''} "
+               f"--seed {args.seed} --words {args.words} --steps {args.steps} --out {args.out}")
+    write_case(args.out, ops, [
+        "Host stream of one partition for the host queue model, one operation a line",
+        "(R word, W word, idle). Written by model/host_queue.py:",
+        command,
+        f"lost writes and most waiting writes over the search's phases: {score[0]}, {score[1]}",
+    ])
+    print(f"host_queue: {args.out}: {score[0]} lost, {score[1]} waiting at most")
+    return 0
+
+
+if __name__ == "__main__":
+    raise SystemExit(main())
