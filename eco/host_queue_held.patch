@@ -388,7 +388,7 @@
  
    input  logic              reserve_valid,
    input  logic [3:0]        reserve_count,
-@@ -134,7 +135,20 @@ module reply
+@@ -134,7 +135,24 @@ module reply
    logic                         load_q;
    logic [4:0]                   loaded_slot;
  
@@ -397,6 +397,8 @@
 +  // the host's reply limit bounds the readbacks that writes can meet. The
 +  // pause comes from all four fetches and is registered here first.
 +  logic pause_q;
++  logic load_ready;
++  logic load_idle;
 +
 +  always_ff @(posedge clk) begin
 +    if (reset) begin
@@ -406,10 +408,49 @@
 +    end
 +  end
 +
-+  assign load_out = filled[read_slot] && (!out_valid || reply_ready) && !pause_q;
++  assign load_ready = filled[read_slot] && !pause_q;
++  assign load_idle  = load_ready && !out_valid;
++  assign load_out   = load_idle || (load_ready && reply_ready);
  
    // An entry is freed a cycle after its word moves to the output register.
    // It cannot be reserved again before then, because the count still holds
+@@ -197,19 +215,29 @@ module reply
+   // Host port
+   // ==========================================================================
+ 
++  // reply_ready only picks between two next values made from registers, so
++  // that it meets its input budget.
++  logic [4:0]  next_slot;
++  logic [31:0] word_ready;
++  logic [31:0] word_idle;
++
++  assign next_slot  = read_slot + 5'd1;
++  assign word_ready = load_ready ? entry[read_slot] : reply_data;
++  assign word_idle  = load_idle ? entry[read_slot] : reply_data;
++
+   always_ff @(posedge clk) begin
+     if (reset) begin
+       read_slot  <= '0;
+       out_valid  <= 1'b0;
+       reply_data <= '0;
++    end else if (reply_ready) begin
++      read_slot  <= load_ready ? next_slot : read_slot;
++      out_valid  <= load_ready;
++      reply_data <= word_ready;
+     end else begin
+-      if (load_out) begin
+-        read_slot  <= read_slot + 5'd1;
+-        out_valid  <= 1'b1;
+-        reply_data <= entry[read_slot];
+-      end else if (transfer) begin
+-        out_valid  <= 1'b0;
+-      end
++      read_slot  <= load_idle ? next_slot : read_slot;
++      out_valid  <= out_valid || load_idle;
++      reply_data <= word_idle;
+     end
+   end
+ 
 --- a/rtl/sram_256x128.sv
 +++ b/rtl/sram_256x128.sv
 @@ -4,26 +4,40 @@
