@@ -222,3 +222,4 @@ include mk/spare_edits.mk
 include mk/spare_report.mk
 include mk/bench_checks.mk
 include mk/queue_bench.mk
+include mk/host_queue.mk

@@ -211,21 +211,23 @@ most 25 core cycles after the lane clock edge that takes its last word at
 the pins of the latest lane, and at most 22 for every packet but ENV_WRITE.
 A readback's first reply word leaves on reply_data at most 29 core cycles
 after the edge that takes its header word there, and at most 25 for every
-readback but ENV_READ, with reply_ready high and no earlier reply waiting.
-Both bounds assume that no earlier request still waits for the same RAM, and
-they hold for releases 1.3 and 1.4.
+readback but ENV_READ, with reply_ready high, no earlier reply waiting and
+no ENV_READ waiting for its RAM. Both bounds assume that no earlier request
+still waits for the same RAM, and they hold for releases 1.3 to 1.5.
 
-ENV_WRITE words enter a two-entry write queue in front of each envelope RAM.
-A word that finds the queue full is dropped and ENV_QUEUE is set. A write
-goes to the RAM ahead of the ENV_READs of its partition that came before it,
-unless one of them reads the same word. It then waits until all of them have
-read the RAM, and the writes behind it wait with it. At the lane rate the
-queue never fills, because one envelope word arrives at most every 4.7 core
-cycles and each RAM accepts a host write at least every 4 cycles, provided
-that the host sends no ENV_WRITE of a word before the first reply word of
-an earlier ENV_READ of that word. Releases 1.0 to 1.3 keep writes and
-ENV_READs in one order, so there a write also waits for every earlier
-ENV_READ of its partition, and the queue can fill.
+The ENV_WRITEs of a partition keep their order and wait in four places in
+front of its envelope RAM: the RAM's write data register, two entries, and
+the decoder's data register, which holds the newest write until the next
+data beat of any packet. A write goes to the RAM once every ENV_READ of its
+partition that came before it and reads the same word has read the RAM,
+and those ENV_READs take the host cycle ahead of every other request. A
+write of a word whose latest waiting write has met no ENV_READ of that word
+since then replaces the data of that write. No reply word leaves while an
+ENV_READ waits for its RAM (section 7), so the host's limit of 32 reply
+words also bounds the ENV_READs that the writes can meet. At the lane rate
+no ENV_WRITE is then dropped for any mix of ENV_WRITEs and ENV_READs
+(Marquee-BSEQ Design Specification, section 3). A write that finds no place
+all the same is dropped and sets ENV_QUEUE.
 
 PRESET_WRITE and PRESET_READ are rejected (PRESET_BUSY) while the sequencer is
 running, because the sequencer reads both preset RAMs in every cycle of
@@ -290,7 +292,7 @@ Bit   Name          Set when
 10    UNDERRUN      A channel reached a word boundary without the next word
 11    OPCODE        A header with an unknown opcode
 12    CHANNEL       A record named a channel that does not exist
-13    ENV_QUEUE     An envelope write found its write queue full
+13    ENV_QUEUE     An envelope write found no place in front of its RAM
 14    TABLE_BUSY    A table readback of the current or armed page
 15    FRAME_DROP    A frame broadcast found the four-entry frame queue full
 ====  ============  ===========================================================
@@ -552,7 +554,11 @@ Total                                           16
 
 A word moves in each cycle in which reply_valid and reply_ready are both
 high. While reply_valid is high and reply_ready low, reply_data holds its
-value. The host keeps at most 32 reply words outstanding.
+value. The host keeps at most 32 reply words outstanding. No word moves
+into reply_data while an ENV_READ of any partition waits for its RAM, so a
+host that mixes ENV_READs with envelope writes at the bandwidth rule's limit
+receives its replies in bursts, and its packets are paced by the 32-word
+limit.
 
 8 Requests that meet
 ====================
@@ -567,11 +573,8 @@ Host write to the armed page                       Dropped, PAGE_WRITE
 Host write to the other page                       Written at once (the sequencer never reads it)
 Host write against fetch on an envelope RAM        Order free (the host must not rewrite a shape
                                                    that a queued or playing gate uses)
-ENV_READ, then ENV_WRITE of the same word          The read returns the word before the write. A
-                                                   write sent before the read's first reply word
-                                                   waits for the read with every later write, and
-                                                   a later write can find the write queue full
-                                                   (ENV_QUEUE)
+ENV_READ, then ENV_WRITE of the same word          The read returns the word before the write,
+                                                   whenever the write is sent
 Preset write or read while running                 Rejected, PRESET_BUSY
 Readback with the reply FIFO full                  Dropped whole, REPLY_DROP
 Lane word into a full elastic buffer               Refused, OVERFLOW until a reset, LOCK_LOST

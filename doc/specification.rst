@@ -113,21 +113,39 @@ page that is neither read nor armed cannot meet a sequencer read. The host
 arms the next page with a register write, and the sequencer crosses a page end
 only into an armed page (Marquee-BSEQ Interface Specification, section 5.2).
 
-Each envelope RAM reserves one cycle in four for the host. Envelope writes
-wait in a two-entry queue in front of the RAM, and readbacks in a queue of
-eight, which is as many ENV_READs as the 32-word reply FIFO can reserve. In
-the host cycle, and in any cycle that no envelope word needs, a write goes
-ahead of the readbacks that came before it. A write whose word one of them
-reads is held until all of them have read the RAM, which keeps the order of
-each word's effects, and the writes behind it wait with it. One ENV_WRITE packet takes a header beat and a data
-beat, which is 4.7 core cycles at the lane rate, and a write that is not
-held leaves the queue within 4 cycles. The queue therefore cannot fill
-while the host waits for a readback's reply before it rewrites that word.
-Readbacks take the host cycles that no write needs. A held write waits for
-the host cycles of the readbacks ahead of it, and at the lane rate a
-readback and a rewrite of one word every 7.1 core cycles need two host
-cycles in that time, where the fetch at the bandwidth rule's limit leaves
-one in four.
+Each envelope RAM reserves one cycle in four for the host, and the host
+also takes every cycle that no envelope word needs. Readbacks wait in eight
+entries, as many ENV_READs as the 32-word reply FIFO can reserve. Envelope
+writes keep their order in four places: the RAM's write data register, which
+holds the oldest write, two entries behind it, and the decoder's data
+register, which holds the newest write until the next data beat of any
+packet turns it over. Each write keeps the set of waiting readbacks of its
+word that came before it. The oldest write goes to the RAM in the next host
+cycle once that set is empty, and until then those readbacks take the host
+cycles. With no write waiting, readbacks take the host cycles in any order.
+A write of a word whose latest waiting write has met no readback of that
+word since then replaces that write's data, so repeated rewrites of one word
+take one place.
+
+No reply word leaves while a readback waits for its RAM. The host's limit of
+32 reply words then counts every readback until none waits, so at most eight
+readbacks wait or arrive while one waits. A write that no readback holds
+leaves within four cycles, and envelope words arrive at most every 4.7 core
+cycles, so the places fill only while the oldest write waits for readbacks of
+its word. A rewrite of a word whose readback still waits needs two host
+cycles, and at the lane rate rewrites arrive every 4.7 cycles where the fetch
+at the bandwidth rule's limit leaves one host cycle in four, so each such
+rewrite adds about 0.8 of a host cycle of work. Readbacks take every host
+cycle that no write needs, so about three of them still wait when a stream of
+rewrites follows eight readbacks sent back to back, and their rewrites add
+about two writes to the one that waits, which the four places hold. The host
+queue model (``model/host_queue.py``) runs these rules cycle by cycle against
+every slot phase and lane phase, and its results are listed in section 3.1.
+
+The pause costs readback throughput. At the bandwidth rule's limit a host
+that alternates readbacks and rewrites of one word within 28 reply words
+completes a pair every PAIR_PAUSE cycles, against PAIR_FREE cycles without the
+pause, and the fetch's host cycles allow one pair every 8 cycles.
 
 The preset RAMs are read in each cycle of playback, and host access to them
 is accepted only while the sequencer is stopped.
@@ -406,10 +424,11 @@ ENV_READ                 10     29     Host queue, up to 3 for the host cycle, R
                                        reply (3)
 =======================  =====  =====  ==================================================
 
-The host queue of release 1.4 lets a write go ahead of an earlier
-readback, but the write of a later packet reaches the queue four cycles
-after the readback, when the readback has had its host cycle, so the
-bounds hold for releases 1.3 and 1.4.
+A write may go to the RAM ahead of an earlier readback of another word, but
+the write of a later packet reaches the host queue four cycles after the
+readback, when the readback has had its host cycle. Reply words pause while
+any ENV_READ waits for its RAM (section 3), so the readback bound also needs
+none waiting. The bounds hold for releases 1.3 to 1.5.
 
 The lock takes longest after a lane reset. Its reset_sync and sync_cell
 release the deframer at the fourth lane clock edge after lane_rst_nN rises,
