@@ -139,6 +139,22 @@
     last = cycle_at(base + 24'(QUEUE_ROUND * (rounds - 1) + 6 * PARTS - 1)) + 8 * QUEUE_GATE_WORDS;
   endtask
 
+  // Loads six step-0 gates of the partition in each round and returns the
+  // cycle a look-ahead before the first start and that of the last sample.
+  task automatic start_rule_load(int part, int rounds, output longint from,
+                                 output longint last);
+    logic [23:0] base;
+    logic [63:0] records[$];
+    base = schedule_base(1200);
+    for (int r = 0; r < rounds; r++) six_gates(records, base + 24'(QUEUE_ROUND * r), part, r);
+    load_page(0, records);
+    lanes.wait_drained();
+    start_run(0);
+    expect_records(records);
+    from = cycle_at(base) - longint'(LOOKAHEAD);
+    last = cycle_at(base + 24'(QUEUE_ROUND * (rounds - 1) + 5)) + 8 * QUEUE_GATE_WORDS;
+  endtask
+
   // ==========================================================================
   // Writes and readbacks at the rule
   // ==========================================================================
@@ -226,7 +242,8 @@
   // Writes behind readbacks of words one address bit away
   // ==========================================================================
 
-  // The load and pace of the case at the rule, but each pair sends the
+  // The pace of the case at the rule over two rounds of its load, as the
+  // readbacks of a paused reply take longer. Each pair sends the
   // readback first and then the write of a word that differs from the read
   // word in exactly one address bit, bit i % 8 in pair i. Written words have
   // even parity and read words odd, so no write ever meets a readback of its
@@ -235,8 +252,6 @@
   // met that way in at least half of its pairs.
   task automatic test_queue_one_bit(int part);
     localparam int PAIRS = 64;
-    logic [63:0] records[$];
-    logic [23:0] base;
     longint      from;
     longint      last;
     int          limited = 0;
@@ -252,16 +267,9 @@
       if (^8'(a) == 1'b0) written.push_back(a);
     measure_read_latency();
 
-    base = schedule_base(1200);
-    six_gates(records, base, part, 0);
-    load_page(0, records);
-    lanes.wait_drained();
-    start_run(0);
-    expect_records(records);
-    last = cycle_at(base + 24'd5) + 8 * QUEUE_GATE_WORDS;
+    start_rule_load(part, 2, from, last);
 
-    wait_until_cycle(cycle_at(base) - LOOKAHEAD);
-    from        = cycle;
+    wait_until_cycle(from);
     watch_word  = {};
     watch_cycle = {};
     foreach (written[i]) begin
@@ -316,22 +324,6 @@
   localparam int REWRITE_FIRST = 'h80;
   localparam int REWRITE_LIMIT = 28;
 
-  // Loads six step-0 gates of the partition in each round and returns the
-  // cycle a look-ahead before the first start and that of the last sample.
-  task automatic start_rule_load(int part, int rounds, output longint from,
-                                 output longint last);
-    logic [23:0] base;
-    logic [63:0] records[$];
-    base = schedule_base(1200);
-    for (int r = 0; r < rounds; r++) six_gates(records, base + 24'(QUEUE_ROUND * r), part, r);
-    load_page(0, records);
-    lanes.wait_drained();
-    start_run(0);
-    expect_records(records);
-    from = cycle_at(base) - longint'(LOOKAHEAD);
-    last = cycle_at(base + 24'(QUEUE_ROUND * (rounds - 1) + 5)) + 8 * QUEUE_GATE_WORDS;
-  endtask
-
   // Readback and rewrite of one word after the other, with no idle beat
   // between packets. The host keeps at most 28 reply words outstanding and
   // waits, sending idle beats, before a readback that would pass that.
@@ -344,7 +336,7 @@
     begin_test($sformatf("reply_env_rewrite_stream_p%0d", part));
     fresh_state();
     renew_words(part, REWRITE_FIRST, PAIRS);
-    start_rule_load(part, 1, from, last);
+    start_rule_load(part, 2, from, last);
 
     wait_until_cycle(from);
     for (int i = 0; i < PAIRS; i++) begin
@@ -500,10 +492,11 @@
   //   reads_ahead  readbacks of A to D, then a write of one of them
   task automatic test_queue_order(int kind);
     localparam int TRIALS = 16;
-    localparam int ROUNDS = 4;
+    localparam int ROUNDS = 5;
     string       names[4] = '{"reply_env_read_write", "reply_env_write_read",
                               "reply_env_write_twice", "reply_env_reads_ahead"};
     logic [23:0] base;
+    longint      from;
     longint      last;
     int          held = 0;
 
@@ -513,6 +506,7 @@
     measure_read_latency();
     start_load(ROUNDS, base, last);
     wait_until_cycle(cycle_at(base) + 6 * PARTS);
+    from = cycle;
 
     for (int t = 0; t < TRIALS; t++) begin
       int          part  = t % PARTS;
@@ -567,6 +561,8 @@
                   $sformatf("trial %0d, %0d readbacks ahead", t, ahead), trial_held);
       held += trial_held;
     end
+    $display("%0t NOTE [%s] %0d trials in %0d cycles, %0d cycles of gates after the first",
+             $time, test_name, TRIALS, cycle - from, last - from);
     if (cycle > last) fail("trials ran past the last gate of the load");
 
     $display("%0t NOTE [%s] %0d of %0d trials found the readback still queued at the write",
