@@ -12,9 +12,11 @@
 # replied, and with writes queued behind readbacks of words one address bit
 # away. Rewrites of words whose readbacks are still queued must fail with
 # ENV_QUEUE on 1.3 and 1.4, because there a write waits for the readbacks
-# of its own word and the writes behind it fill the queue. Every other case
-# of the run, the order cases among them, must pass on all three, and the
-# mended RTL must pass the whole run.
+# of its own word and the writes behind it fill the queue. The seeded
+# random mix of readbacks and writes over a few words meets such rewrites
+# too and must fail the same way. Every other case of the run, the order
+# cases among them, must pass on all three, and the mended RTL must pass
+# the whole run.
 QUEUE_BENCH_DIR   := $(BUILD)/queue/bench
 QUEUE_HELD_PATCH  := eco/host_queue_held.patch
 QUEUE_BENCH_FAULT := reply_env_queue_p0 reply_env_queue_p1 reply_env_queue_p2 reply_env_queue_p3 \
@@ -24,7 +26,8 @@ QUEUE_BENCH_HELD  := reply_env_rewrite_stream_p0 reply_env_rewrite_stream_p1 \
                      reply_env_rewrite_stream_p2 reply_env_rewrite_stream_p3 \
                      reply_env_reads_rewrite_p0 reply_env_reads_rewrite_p1 \
                      reply_env_reads_rewrite_p2 reply_env_reads_rewrite_p3 \
-                     reply_env_rewrite
+                     reply_env_rewrite \
+                     reply_env_random_p0 reply_env_random_p1 reply_env_random_p2 reply_env_random_p3
 QUEUE_BENCH_ORDER := reply_env_read_write reply_env_write_read reply_env_write_twice \
                      reply_env_reads_ahead
 QUEUE_BENCH_RUN   := +test=reply +period_ns=0.6779

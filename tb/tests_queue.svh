@@ -672,6 +672,99 @@
     end_test();
   endtask
 
+  // ==========================================================================
+  // Random mix at the rule
+  // ==========================================================================
+
+  localparam int          MIX_FIRST   = 'hF0;
+  localparam int unsigned MIX_SEED[4] = '{32'h3C6E_F372, 32'hA54F_F53A, 32'h510E_527F, 32'h9B05_688C};
+
+  // The stream is drawn from a generator kept apart from $urandom, so that
+  // it is the same in every simulator and on every RTL.
+  int unsigned mix_state;
+
+  function automatic int mix_draw(int range);
+    mix_state = mix_state ^ (mix_state << 13);
+    mix_state = mix_state ^ (mix_state >> 17);
+    mix_state = mix_state ^ (mix_state << 5);
+    return int'(mix_state % 32'(range));
+  endfunction
+
+  // Seeded stream of readbacks and writes of four to eight words of the
+  // partition, beside six step-0 gates, with a few idle beats now and then.
+  // A readback waits for room under the 32-word reply limit.
+  task automatic test_queue_random(int part);
+    localparam int OPERATIONS = 240;
+    localparam int ROUNDS     = 3;
+    longint from;
+    longint last;
+    int     words;
+    int     reads   = 0;
+    int     idle    = 0;
+    int     limited = 0;
+
+    begin_test($sformatf("reply_env_random_p%0d", part));
+    fresh_state();
+    mix_state = MIX_SEED[part];
+    words     = 4 + mix_draw(5);
+    renew_words(part, MIX_FIRST, words);
+    start_rule_load(part, ROUNDS, from, last);
+
+    wait_until_cycle(from);
+    for (int i = 0; i < OPERATIONS; i++) begin
+      bit read    = mix_draw(2) == 1;
+      int address = MIX_FIRST + mix_draw(words);
+      int gap     = (mix_draw(16) == 0) ? 1 + mix_draw(2) : 0;
+      bit waited  = 1'b0;
+
+      while (lanes.beats.size() > 1 || (read && reply_checks.size() + 4 > REPLY_DEPTH)) begin
+        if (lanes.beats.size() == 0) waited = 1'b1;
+        poll_replies();
+        @(posedge core_clk);
+      end
+      limited += int'(waited);
+
+      // idle beats
+      if (gap > 0) begin
+        longint mark;
+        while (lanes.beats.size() > 0) begin
+          poll_replies();
+          @(posedge core_clk);
+        end
+        mark = lanes.produced;
+        while (lanes.produced < mark + longint'(gap)) begin
+          poll_replies();
+          @(posedge core_clk);
+        end
+        idle += gap;
+      end
+
+      if (read) begin
+        ask_env_word(address, part, $sformatf("operation %0d", i));
+        reads++;
+      end else begin
+        env_write(address, 4'(1 << part), random_word());
+      end
+    end
+    lanes.wait_drained();
+    $display("%0t NOTE [%s] %0d readbacks and %0d writes of %0d words in %0d cycles, %0d idle beats drawn, %0d waits for the reply limit",
+             $time, test_name, reads, OPERATIONS - reads, words, cycle - from, idle, limited);
+    if (cycle > last) fail("operations ran past the last gate of the load");
+
+    wait_until_cycle(last + 100);
+    stop_run();
+    collect_replies("readbacks of the random mix");
+    check_window("six step-0 gates beside a random mix of readbacks and writes");
+    expect_errors(16'h0, "ERROR after the random mix");
+
+    for (int a = MIX_FIRST; a < MIX_FIRST + words; a++) begin
+      wait_reply_room(4);
+      ask_env_word(a, part, "after the run");
+    end
+    collect_replies("readbacks of the mixed words");
+    end_test();
+  endtask
+
   task automatic run_queue();
     load_presets();
     load_shapes(0, QUEUE_WORDS);
@@ -686,4 +779,5 @@
     test_queue_order(ORDER_WRITE_TWICE);
     test_queue_order(ORDER_READS_AHEAD);
     test_queue_rewrite();
+    for (int p = 0; p < PARTS; p++) test_queue_random(p);
   endtask
