@@ -51,6 +51,11 @@ set place_density      0.66
 set setup_margin       5
 set hold_margin        2
 
+# On the routed top, setup is repaired once more to this margin, because
+# sign-off's extraction read the last paths about 0.5 ps worse than the
+# flow's, and hold once more in shift mode.
+set routed_setup_margin 3
+
 # Chains visit the tree's leaves branch by branch, as a hop between far
 # leaves costs several hold buffers.
 set scan_leaf_order    tree

@@ -33,8 +33,22 @@ check_antennas -report_file $dir/antenna.rpt
 set extraction [list -ext_model_file $platform_dir/rcx_patterns.rules]
 extract_parasitics {*}$extraction -for_timing
 report_clock_slack $dir/clock_slack_routed.rpt
-repair_routed_timing -hold_margin $hold_margin -extract_args $extraction \
-    -route_args [list -bottom_routing_layer M2 -top_routing_layer $top_signal_layer]
+set routing [list -bottom_routing_layer M2 -top_routing_layer $top_signal_layer]
+repair_routed_timing -hold_margin $hold_margin -extract_args $extraction -route_args $routing
+
+# A level that sets routed_setup_margin repairs setup once more to that
+# margin, and hold in shift mode, where its scan ports meet the routed tree.
+if {[info exists routed_setup_margin]} {
+    report_clock_slack $dir/clock_slack_close.rpt
+    repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $hold_margin -all_gains \
+        -extract_args $extraction -route_args $routing
+    read_tree_constraints $::env(SHIFT_SDC_FILE)
+    extract_parasitics {*}$extraction -for_timing
+    report_clock_slack $dir/clock_slack_shift.rpt
+    repair_routed_timing -hold_margin $hold_margin -extract_args $extraction -route_args $routing
+    read_tree_constraints $::env(SDC_FILE)
+    extract_parasitics {*}$extraction -for_timing
+}
 report_stage route
 report_clock_trees route
 save_stage route
