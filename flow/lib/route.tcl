@@ -39,7 +39,24 @@ repair_routed_timing -hold_margin $hold_margin -extract_args $extraction -route_
 # A level that sets routed_setup_margin repairs setup once more to that
 # margin, and hold in shift mode, where its scan ports meet the routed tree.
 if {[info exists routed_setup_margin]} {
+    extract_parasitics {*}$extraction -for_timing
     report_clock_slack $dir/clock_slack_close.rpt
+
+    # A clock gate whose enable misses the margin takes the same gate in
+    # SLVT, whose enable setup time at SS is shorter. The two share their
+    # footprint, so no wire moves.
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(ICGx[0-9]+)_ASAP7_75t_[LR]$} $master -> gate]} {
+            continue
+        }
+        set name [$inst getName]
+        set slack [get_property [get_pins $name/ENA] slack_max]
+        if {$slack < $routed_setup_margin} {
+            replace_cell $name ${gate}_ASAP7_75t_SL
+            puts "close: $name from $master to ${gate}_ASAP7_75t_SL, enable slack $slack ps"
+        }
+    }
     repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $hold_margin -all_gains \
         -extract_args $extraction -route_args $routing
     read_tree_constraints $::env(SHIFT_SDC_FILE)
