@@ -37,11 +37,11 @@ separates u_part0 from u_part1 and u_part2 from u_part3, each partition
 ends 2 um short of an 8 um side strip at either end, and every SRAM has a
 2 um halo. The core rows and supply straps stop 2.7 um inside the outline.
 
-Release 1.4 delivers both levels with spare cells, ``bseq_part-spare`` and
+Release 1.5 delivers both levels with spare cells, ``bseq_part-spare`` and
 ``bseq_top-spare`` (section 12). The partition's layout is that of release
 1.0, with the spares of release 1.2. The top is a new run on the RTL of
-1.4, which carries the changes of releases 1.1 and 1.3 and its own (section
-13), in the floorplan, pins and pin order of release 1.0. The layout
+1.5, which carries the changes of releases 1.1, 1.3 and 1.4 and its own
+(section 13), in the floorplan, pins and pin order of release 1.0. The layout
 figures of both levels are listed below. Cells are counted without fill,
 tap cells, macros and spares, whose count and area stand apart.
 
@@ -343,7 +343,10 @@ some of them and reports a violation in the ERROR register.
 The host must keep at most 32 reply words outstanding. A readback that
 finds too little free space in the 32-word reply FIFO is dropped whole and
 sets REPLY_DROP. While reply_valid is high and reply_ready low, reply_data
-holds its value.
+holds its value. No reply word leaves while an ENV_READ waits for its
+envelope RAM, so a host that mixes ENV_READs with envelope writes at the
+bandwidth rule's limit receives its replies in bursts, and a register
+readback sent among them waits for them too.
 
 Playback must keep to the envelope bandwidth rule of the Interface
 Specification, section 6.4. A gate with step ``s`` needs ``2**-s`` words in
@@ -351,8 +354,8 @@ every 8 cycles, counted from 40 cycles before its start to its last sample,
 and the gates of one partition may need at most 6. Six step-0 gates in one
 partition therefore play while the host writes envelope words, and with a
 seventh the youngest gate ends early with UNDERRUN. In releases 1.0 to 1.2
-a gate that cuts a playing gate must use step 1 or more. Releases 1.3 and
-1.4 lift that rule (section 13.1). Release 1.0 fetched continuation
+a gate that cuts a playing gate must use step 1 or more. Releases 1.3 to
+1.5 lift that rule (section 13.1). Release 1.0 fetched continuation
 words only from three cycles before a start and could underrun on bursts of
 starts within the rule (``runs/bursts.rst``). Release 1.1 fetches them
 during the look-ahead.
@@ -417,7 +420,7 @@ characterized memory views are available.
 =============
 
 Nothing of the specification's targets is open at either level of
-release 1.4 (section 1, section 13 and the release records). The items
+release 1.5 (section 1, section 13 and the release records). The items
 below are known limits of the design or of its verification that the chip
 team should know of.
 
@@ -433,12 +436,13 @@ Elastic buffer depth                At 8 words of skew the buffer absorbs 1.28 w
 Cutting gates at step 0             In releases 1.0 to 1.2 a start that cuts a playing  Interface Specification,
                                     gate whose words are still being fetched can miss   section 6.4
                                     its first word boundary at step 0, so a cutting
-                                    gate must use step 1 or more. Releases 1.3 and
-                                    1.4 lift the rule (section 13.1)
-Rewrite ahead of a readback's       An ENV_WRITE of a word sent before the first reply  Interface Specification,
-reply                               word of an earlier ENV_READ of that word waits for  sections 3.2 and 8
-                                    it with every later write, and the write queue can
-                                    fill (ENV_QUEUE)
+                                    gate must use step 1 or more. Releases 1.3 to
+                                    1.5 lift the rule (section 13.1)
+Replies beside envelope traffic     Reply words pause while an ENV_READ waits for its   Interface Specification,
+                                    RAM. At the bandwidth rule's limit a host that      section 7
+                                    alternates ENV_READs and rewrites within 28 reply
+                                    words sends a pair every 10.3 core cycles,
+                                    against one every 8 that the RAM allows
 Hold buffers of the top             4,339, most of them padding on ends that already    runs/top_hold.rst
                                     met the hold margin
 Surviving mutants                   Five misses and two equivalent mutants, each with   runs/mutants.rst
@@ -528,33 +532,35 @@ flops. The step-0 cut change needed nine to fifteen in three forms and
 missed setup by 561 to 837 ps on placement estimates
 (``runs/cut_metal.rst``).
 
-13 Release 1.4
+13 Release 1.5
 ==============
 
-Release 1.4 delivers both levels with spares (``bseq_part-spare`` and
-``bseq_top-spare``). The top is a new run of the flow on the RTL of 1.4,
+Release 1.5 delivers both levels with spares (``bseq_part-spare`` and
+``bseq_top-spare``). The top is a new run of the flow on the RTL of 1.5,
 which holds the envelope prefetch of release 1.1, the step-0 cut of
-release 1.3 and the host queue of 1.4, and the partition is that of
-releases 1.0 and 1.2. The notes of each earlier release are those at its
-commit: 1.0 at ``e69bc35``, 1.1 at ``1d9d9ef``, 1.2 at ``f5fbed4`` and 1.3
-at ``892cfe8``. The run numbers refer to the Implementation runs.
+release 1.3, the TT and FF views of release 1.4 and the host queue of 1.5,
+and the partition is that of releases 1.0 and 1.2. The notes of each
+earlier release are those at its commit: 1.0 at ``e69bc35``, 1.1 at
+``1d9d9ef``, 1.2 at ``f5fbed4``, 1.3 at ``892cfe8`` and 1.4 at ``fb1349f``.
+The run numbers refer to the Implementation runs.
 
 13.1 Changes seen at the ports
 ------------------------------
 
 A start may cut a playing gate at any step, step 0 included, while the
 partition keeps to the bandwidth rule of section 8 (Marquee-BSEQ Interface
-Specification, section 6.4), as in release 1.3. Releases 1.0 to 1.2 keep
-the rule that a cutting gate must use step 1 or more, so the host must
-apply the rule of the release that it drives.
+Specification, section 6.4), as in releases 1.3 and 1.4. Releases 1.0 to
+1.2 keep the rule that a cutting gate must use step 1 or more, so the host
+must apply the rule of the release that it drives.
 
-An envelope write goes to the RAM ahead of the readbacks of its partition
-that came before it, unless one of them reads its word (Marquee-BSEQ
-Interface Specification, section 3.2). At the lane rate the write queue
-therefore never fills while the host rewrites a word only after the first
-reply word of its readback. In releases 1.0 to 1.3 a write waits for every
-earlier readback, and writes mixed with readbacks at the lane rate can be
-dropped with ENV_QUEUE while the fetch is at the bandwidth rule's limit.
+No envelope write is dropped at the lane rate, whatever ENV_READs of its
+partition came before it, as long as the host keeps at most 32 reply words
+outstanding (Marquee-BSEQ Interface Specification, section 3.2). Reply
+words pause while an ENV_READ waits for its RAM (section 8). Releases 1.0
+to 1.3 can drop writes with ENV_QUEUE when ENV_READs come between
+ENV_WRITEs at the bandwidth rule's limit, and release 1.4 when an
+ENV_WRITE of a word comes before the first reply word of a readback of
+that word.
 
 The TT and FF timing models of the top time the partitions with the
 partition's models of their own corner. Those of releases 1.0 to 1.3 timed

@@ -226,8 +226,9 @@ since then replaces the data of that write. No reply word leaves while an
 ENV_READ waits for its RAM (section 7), so the host's limit of 32 reply
 words also bounds the ENV_READs that the writes can meet. At the lane rate
 no ENV_WRITE is then dropped for any mix of ENV_WRITEs and ENV_READs
-(Marquee-BSEQ Design Specification, section 3). A write that finds no place
-all the same is dropped and sets ENV_QUEUE.
+(Marquee-BSEQ Design Specification, section 3). If the next data beat comes
+while the newest write still waits in the decoder's register, that write
+is dropped and ENV_QUEUE is set.
 
 PRESET_WRITE and PRESET_READ are rejected (PRESET_BUSY) while the sequencer is
 running, because the sequencer reads both preset RAMs in every cycle of

@@ -139,13 +139,31 @@ rewrite adds about 0.8 of a host cycle of work. Readbacks take every host
 cycle that no write needs, so about three of them still wait when a stream of
 rewrites follows eight readbacks sent back to back, and their rewrites add
 about two writes to the one that waits, which the four places hold. The host
-queue model (``model/host_queue.py``) runs these rules cycle by cycle against
-every slot phase and lane phase, and its results are listed in section 3.1.
+queue model (``model/host_queue.py``) runs these rules cycle by cycle at the
+bandwidth rule's limit, for each of the 4 phases of the host cycle, the 25
+phases of the lane beat and two host delays, 200 runs a stream. Its results
+are listed below (``make host-queue-search`` and the model's tests).
+
+==========================================  ================  ======================
+Host stream                                 Rules             Runs losing a write
+==========================================  ================  ======================
+ENV_READ and rewrite of one word, 60 pairs  Release 1.4       200 of 200
+Eight ENV_READs, then sixteen ENV_WRITEs    Release 1.4       100 of 200
+Both streams, 12 seeded mixes               Present           None, 3 writes waiting
+48 searches of 400 steps towards a loss     Present           None, 4 writes waiting
+ENV_READ and rewrite, 60 pairs              No reply pause    100 of 200
+Search case ``without_spare``               No decoder place  40 of 200
+Search case ``without_head_register``       No head register  18 of 200
+==========================================  ================  ======================
+
+The search cases lie in ``tests/cases/host_queue``, each with the command
+that found it. The searches are a random walk, not a proof, and no search
+found a stream that the present rules lose.
 
 The pause costs readback throughput. At the bandwidth rule's limit a host
 that alternates readbacks and rewrites of one word within 28 reply words
-completes a pair every PAIR_PAUSE cycles, against PAIR_FREE cycles without the
-pause, and the fetch's host cycles allow one pair every 8 cycles.
+completes a pair every 10.3 core cycles in the model, where the fetch's host
+cycles allow one every 8.
 
 The preset RAMs are read in each cycle of playback, and host access to them
 is accepted only while the sequencer is stopped.
