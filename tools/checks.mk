@@ -10,6 +10,7 @@ SIM_RUN       = $(SIM_CMD) sim --timescale 1ns/1ps --threads $(CHECK_THREADS)
 SIM_GATES     = -nospecify
 SIM_LIBRARY   = -v
 SIM_TOP       = --top
+SIM_DEFINE    = -D
 SIM_ARGS_FILE = -f
 
 # C++ testbenches through the Verilator front end. Their checks read the
