@@ -339,7 +339,7 @@
      .enable     (ram_enable),
      .write      (write_go),
      .address    (ram_address),
-+    .load_data  (move_head || reset),
++    .load_data  (move_head || (reset && !head_loaded)),
      .write_data (data_entry[data_read]),
      .read_data  (ram_data)
    );

@@ -104,3 +104,32 @@ queue-bench: $(QUEUE_BENCH_DIR)/release13.log $(QUEUE_BENCH_DIR)/release14.log $
 	done; \
 	test $$status -eq 0 && echo "queue-bench: PASS (1.3 and 1.4 RTL lose writes with ENV_QUEUE, the mended RTL passes, order kept on all three)"; \
 	exit $$status
+
+# A core reset that rises in the host cycle of a write waiting in the RAM's
+# write data register must leave that word with its old value or the
+# write's, never another write's. The case reads the fetch's hierarchy to
+# time the reset, so it runs on the mended RTL alone.
+QUEUE_RESET_CASES := queue_reset_head_write_p0 queue_reset_head_write_p1 \
+                     queue_reset_head_write_p2 queue_reset_head_write_p3
+
+.PHONY: queue-reset-bench
+
+$(QUEUE_BENCH_DIR)/reset.log: $(BENCH_RTL) $(BENCH_TB) tb/bseq_tb.sv $(wildcard tb/*.svh) sim/kit_cells.sv
+	@mkdir -p $(QUEUE_BENCH_DIR)
+	@echo "bench run queue_reset on the mended RTL"
+	@$(TIME) $(LIMITED) $(SIM_RUN) $(SIM_DEFINE) QUEUE_PROBES -I tb $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB) \
+	    tb/bseq_tb.sv $(SIM_TOP) bseq_tb +test=queue_reset +period_ns=0.6779 > $@.part 2>&1; \
+	    echo "simulator exit $$?" >> $@.part
+	@mv $@.part $@
+
+queue-reset-bench: $(QUEUE_BENCH_DIR)/reset.log
+	@status=0; \
+	for name in $(QUEUE_RESET_CASES); do \
+	    grep -qE "^SUMMARY $$name +PASS" $< || { echo "queue-reset-bench: $$name did not pass"; status=1; }; \
+	    grep -q "NOTE \[$$name\] reset high in the write's host cycle: 1" $< \
+	        || { echo "queue-reset-bench: $$name did not meet the write's host cycle"; status=1; }; \
+	done; \
+	grep -q "^BENCH PASS" $< || { echo "queue-reset-bench: the run does not pass"; status=1; }; \
+	grep -q "^simulator exit 0" $< || { echo "queue-reset-bench: the simulator failed"; status=1; }; \
+	test $$status -eq 0 && echo "queue-reset-bench: PASS (a core reset in the head write's host cycle keeps every word)"; \
+	exit $$status

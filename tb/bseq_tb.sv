@@ -110,6 +110,9 @@ module bseq_tb;
   `include "tests_bursts.svh"
   `include "tests_limits.svh"
   `include "tests_queue.svh"
+`ifdef QUEUE_PROBES
+  `include "tests_queue_reset.svh"
+`endif
 
   // ==========================================================================
   // Test bookkeeping
@@ -173,7 +176,7 @@ module bseq_tb;
 
     if (!(run inside {"workload", "gates", "frames", "pages", "reply", "lanes", "skew",
                       "reset_lane", "reset_core", "reset_all", "reset_transfer",
-                      "limits"})) begin
+                      "limits", "queue_reset"})) begin
       test_name = run;
       fail($sformatf("unknown run %s", run));
       finish_run();
@@ -200,5 +203,8 @@ module bseq_tb;
   initial if (selected("reset_all")) begin run_reset_all(); finish_run(); end
   initial if (selected("reset_transfer")) begin run_reset_transfer(); finish_run(); end
   initial if (selected("limits")) begin run_limits(); finish_run(); end
+`ifdef QUEUE_PROBES
+  initial if (selected("queue_reset")) begin run_queue_reset(); finish_run(); end
+`endif
 
 endmodule
