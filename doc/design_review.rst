@@ -466,3 +466,38 @@ timing of ``rtl/channel.sv`` and bounds the count by the last read at
 ``N - 6`` (``runs/fetch_cycle.rst``, run 126), and the bench plays the cases
 of L1, L3 and L5 against the channel RTL (``runs/cut_bench.rst``, runs 114
 and 123).
+
+7 Review of the host queue change
+=================================
+
+The host queue of release 1.5 was reviewed in the form of
+``eco/host_queue_held.patch`` before its layout, with its documents and the
+host queue model, by working host streams through the RTL, a cycle port of
+its rules and the bench. The findings are listed below. No stream within
+the interface's rules lost a write, returned a wrong readback or stopped
+the reply port.
+
+====  ==========================================  ========  ==============================================  ==========================  ============
+ID    Failing case                                Severity  Fix                                             Covered by                  Status
+====  ==========================================  ========  ==============================================  ==========================  ============
+H1    A core reset that rises in the host cycle   serious   The register loads during reset only while it   queue_reset_head_write_p0   Fixed
+      of a write waiting in the RAM's write data            holds no write                                  to p3 (make
+      register reloaded it from the entries, so                                                             queue-reset-bench; fail
+      the RAM wrote another write's data into                                                               on the form before)
+      the head's word.
+H2    The reply bound of Interface Specification  minor     The bound needs no ENV_READ of any partition,   None (text)                 Fixed
+      section 3.2 broke with ENV_READs sent                 earlier or later, waiting until its first
+      after the readback (a TABLE_READ's first              word leaves
+      word 79 cycles late behind seven).
+H3    The pause acts two cycles late through its  note      The documents state the lag, and the model      model tests                 Fixed
+      registers, and the model paused one cycle             pauses three cycles after the state
+      sooner than the RTL.
+H4    Rewrites of the word of the write in the    note      The documents say at most two places            None (text)                 Fixed
+      head register take two places, not one.
+H5    Only host writes take the cycles that no    note      Text corrected                                  None (text)                 Fixed
+      envelope word needs, not readbacks.
+H6    The model moved writes up the queue a       note      The model moves a cycle after the head goes     model tests, make           Fixed
+      cycle early after the head went, and                  and serves the lowest entry                     host-queue-search
+      served the oldest readback where the RTL
+      serves the lowest entry.
+====  ==========================================  ========  ==============================================  ==========================  ============

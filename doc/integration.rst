@@ -441,7 +441,7 @@ Cutting gates at step 0             In releases 1.0 to 1.2 a start that cuts a p
 Replies beside envelope traffic     Reply words pause while an ENV_READ waits for its   Interface Specification,
                                     RAM. At the bandwidth rule's limit a host that      section 7
                                     alternates ENV_READs and rewrites within 28 reply
-                                    words sends a pair every 10.3 core cycles,
+                                    words sends a pair every 10.4 core cycles,
                                     against one every 8 that the RAM allows
 Hold buffers of the top             4,339, most of them padding on ends that already    runs/top_hold.rst
                                     met the hold margin

@@ -211,9 +211,10 @@ most 25 core cycles after the lane clock edge that takes its last word at
 the pins of the latest lane, and at most 22 for every packet but ENV_WRITE.
 A readback's first reply word leaves on reply_data at most 29 core cycles
 after the edge that takes its header word there, and at most 25 for every
-readback but ENV_READ, with reply_ready high, no earlier reply waiting and
-no ENV_READ waiting for its RAM. Both bounds assume that no earlier request
-still waits for the same RAM, and they hold for releases 1.3 to 1.5.
+readback but ENV_READ, with reply_ready high, no earlier reply waiting and,
+until that word leaves, no ENV_READ of any partition, earlier or later,
+waiting for its RAM. Both bounds assume that no earlier request still waits
+for the same RAM, and they hold for releases 1.3 to 1.5.
 
 The ENV_WRITEs of a partition keep their order and wait in four places in
 front of its envelope RAM: the RAM's write data register, two entries, and
@@ -222,8 +223,9 @@ data beat of any packet. A write goes to the RAM once every ENV_READ of its
 partition that came before it and reads the same word has read the RAM,
 and those ENV_READs take the host cycle ahead of every other request. A
 write of a word whose latest waiting write has met no ENV_READ of that word
-since then replaces the data of that write. No reply word leaves while an
-ENV_READ waits for its RAM (section 7), so the host's limit of 32 reply
+since then replaces the data of that write, unless that write is already in
+the RAM's write data register. Reply words wait while an ENV_READ waits for
+its RAM (section 7), so the host's limit of 32 reply
 words also bounds the ENV_READs that the writes can meet. At the lane rate
 no ENV_WRITE is then dropped for any mix of ENV_WRITEs and ENV_READs
 (Marquee-BSEQ Design Specification, section 3). If the next data beat comes
@@ -555,11 +557,12 @@ Total                                           16
 
 A word moves in each cycle in which reply_valid and reply_ready are both
 high. While reply_valid is high and reply_ready low, reply_data holds its
-value. The host keeps at most 32 reply words outstanding. No word moves
-into reply_data while an ENV_READ of any partition waits for its RAM, so a
-host that mixes ENV_READs with envelope writes at the bandwidth rule's limit
-receives its replies in bursts, and its packets are paced by the 32-word
-limit.
+value. The host keeps at most 32 reply words outstanding. No word is loaded
+into reply_data from the second core cycle after an ENV_READ of any
+partition reaches its fetch to the cycle after that ENV_READ reads its RAM,
+so a host that mixes ENV_READs with envelope writes at the bandwidth rule's
+limit receives its replies in bursts, and its packets are paced by the
+32-word limit.
 
 8 Requests that meet
 ====================

@@ -113,8 +113,8 @@ page that is neither read nor armed cannot meet a sequencer read. The host
 arms the next page with a register write, and the sequencer crosses a page end
 only into an armed page (Marquee-BSEQ Interface Specification, section 5.2).
 
-Each envelope RAM reserves one cycle in four for the host, and the host
-also takes every cycle that no envelope word needs. Readbacks wait in eight
+Each envelope RAM reserves one cycle in four for the host, and host writes
+also take every cycle that no envelope word needs. Readbacks wait in eight
 entries, as many ENV_READs as the 32-word reply FIFO can reserve. Envelope
 writes keep their order in four places: the RAM's write data register, which
 holds the oldest write, two entries behind it, and the decoder's data
@@ -124,10 +124,12 @@ word that came before it. The oldest write goes to the RAM in the next host
 cycle once that set is empty, and until then those readbacks take the host
 cycles. With no write waiting, readbacks take the host cycles in any order.
 A write of a word whose latest waiting write has met no readback of that
-word since then replaces that write's data, so repeated rewrites of one word
-take one place.
+word since then replaces that write's data, unless that write is already in
+the write data register, so repeated rewrites of one word take at most two
+places.
 
-No reply word leaves while a readback waits for its RAM. The host's limit of
+No reply word leaves while a readback waits for its RAM, two cycles late
+through the pause's registers. The host's limit of
 32 reply words then counts every readback until none waits, so at most eight
 readbacks wait or arrive while one waits. A write that no readback holds
 leaves within four cycles, and envelope words arrive at most every 4.7 core
@@ -152,7 +154,7 @@ Eight ENV_READs, then sixteen ENV_WRITEs    Release 1.4       100 of 200
 Both streams, 12 seeded mixes               Present           None, 3 writes waiting
 48 searches of 400 steps towards a loss     Present           None, 4 writes waiting
 ENV_READ and rewrite, 60 pairs              No reply pause    100 of 200
-Search case ``without_spare``               No decoder place  40 of 200
+Search case ``without_spare``               No decoder place  90 of 200
 Search case ``without_head_register``       No head register  18 of 200
 ==========================================  ================  ======================
 
@@ -162,8 +164,9 @@ found a stream that the present rules lose.
 
 The pause costs readback throughput. At the bandwidth rule's limit a host
 that alternates readbacks and rewrites of one word within 28 reply words
-completes a pair every 10.3 core cycles in the model, where the fetch's host
-cycles allow one every 8.
+completes a pair every 10.4 core cycles in the model with a host delay of
+20 cycles, and every 9.6 with 8, where the fetch's host cycles allow one
+every 8.
 
 The preset RAMs are read in each cycle of playback, and host access to them
 is accepted only while the sequencer is stopped.
@@ -446,7 +449,8 @@ A write may go to the RAM ahead of an earlier readback of another word, but
 the write of a later packet reaches the host queue four cycles after the
 readback, when the readback has had its host cycle. Reply words pause while
 any ENV_READ waits for its RAM (section 3), so the readback bound also needs
-none waiting. The bounds hold for releases 1.3 to 1.5.
+none of any partition, earlier or later, waiting until its first word
+leaves. The bounds hold for releases 1.3 to 1.5.
 
 The lock takes longest after a lane reset. Its reset_sync and sync_cell
 release the deframer at the fourth lane clock edge after lane_rst_nN rises,

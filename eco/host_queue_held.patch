@@ -352,6 +352,38 @@
    end
  
    always_ff @(posedge clk) begin
+--- a/rtl/lane_deskew.sv
++++ b/rtl/lane_deskew.sv
+@@ -322,19 +322,16 @@ module lane_deskew
+     end
+   end
+ 
+-  logic beat_clk;
+-
+-  clock_gate u_beat_gate (
+-    .clk         (clk),
+-    .enable      (deliver || reset),
+-    .test_enable (scan_en),
+-    .gated_clk   (beat_clk)
+-  );
+-
+-  always_ff @(posedge beat_clk) begin
+-    beat_idle <= head[0][IDLE_BIT];
+-    for (int n = 0; n < PARTS; n++) begin
+-      beat_data[32*n +: 32] <= head[n][31:0];
++  // The beat register takes its load as data, not through a clock gate.
++  // Its bits are placed beside their loads across the die, so a gate for
++  // them sits near the root of the tree, and its enable, which comes out of
++  // the skid buffers' cone, kept too little of the cycle.
++  always_ff @(posedge clk) begin
++    if (deliver || reset) begin
++      beat_idle <= head[0][IDLE_BIT];
++      for (int n = 0; n < PARTS; n++) begin
++        beat_data[32*n +: 32] <= head[n][31:0];
++      end
+     end
+   end
+ 
 --- a/rtl/packet_decode.sv
 +++ b/rtl/packet_decode.sv
 @@ -34,6 +34,7 @@ module packet_decode

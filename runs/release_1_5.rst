@@ -62,7 +62,9 @@ two next values made from registers (section 4).
 the bandwidth rule's limit: one host cycle in four, lane beats at 59 core
 cycles for 25 beats, ENV_WRITE as a header and a data beat, a host that
 waits for reply room before each readback and counts a word when it
-leaves, and the reply pause two cycles after the state that sets it. Each
+leaves, the reply pause three cycles after the state that sets it, moves up
+the queue a cycle after the head goes, and readbacks served from the
+lowest entry, as in the RTL. Each
 stream runs in the 4 phases of the host cycle, the 25 phases of the lane
 beat and with host delays of 8 and 20 cycles, 200 runs. A search climbs
 from a seeded mix towards lost writes. The results are those of the model's
@@ -76,14 +78,17 @@ Eight ENV_READs, then sixteen ENV_WRITEs    Release 1.4       100 of 200
 Both streams, 12 seeded mixes               1.5               None, 3 writes waiting
 48 searches of 400 steps                    1.5               None, 4 writes waiting
 ENV_READ and rewrite, 60 pairs              1.5, no pause     100 of 200
-Search case ``without_spare``               1.5, no decoder   40 of 200
+Search case ``without_spare``               1.5, no decoder   90 of 200
 Search case ``without_head_register``       1.5, no head      18 of 200
 48 searches of 400 steps                    1.5, no decoder   5 with lost writes
 ==========================================  ================  ======================
 
 Taking away the merge or the order of the head's readbacks lost no write
 in eight searches of 300 steps each, so the model does not show them to be
-needed. They shorten the waits: a stream of rewrites of one word takes one
+needed. The model first ran a cycle kinder than the RTL in three places
+(the pause's lag, the moves after the head goes and the order of the
+readbacks), which the design review (section 5) found, and every figure
+above is that of the corrected model. They shorten the waits: a stream of rewrites of one word takes one
 place, and a held write waits only for the readbacks of its own word.
 
 3 Bench
@@ -216,7 +221,7 @@ Band, placed                      64.4%      --         64.4%      64.6%      64
   and the bench's random family is one seed per partition.
 * The pause slows every reply while envelope readbacks wait, register and
   table readbacks included. At the bandwidth rule's limit the model's
-  rewrite stream completes a pair every 10.3 core cycles, where the host
+  rewrite stream completes a pair every 10.4 core cycles, where the host
   cycles allow one every 8.
 * The placer draws the reply port logic east of its pins, and the reply
   input budget is closed by the output logic's form rather than by

@@ -380,6 +380,19 @@ Run  Level  Change                                              Result          
                                                                 after one exclusion went
 142  top    signoff run --release on bseq_top-spare in the      SIGNOFF PASS, 31 checks, record 19    release_1_4.rst
             clone of run 138                                    of 19
+143  top    New run of the RTL of 1.5 in the floorplan of 1.0   band 64.4%, setup +0.4 at final;      release_1_5.rst
+                                                                reply logic placed 100 um east
+144  top    Reply pause registered at the reply port            setup -29.5 on reply_ready            release_1_5.rst
+145  top    reply_ready picks between register-made values      final -2.7; sign-off -3.1 (beat       release_1_5.rst
+                                                                gate), shift hold -5.6
+146  top    Placement density 0.68; a region for the reply      reply not held west, groute -89.8;    release_1_5.rst
+            logic, both judged at global route                  band 61.3%, both left
+147  both   Routed close of the top: setup to 3 ps, shift       final +0.1; sign-off -1.05, shift     release_1_5.rst
+            hold; the partition routes byte for byte as 1.4     hold passes
+148  top    Clock gates that miss the margin take SLVT          final +3.5 setup, +8.7 hold           release_1_5.rst
+149  both   make signoff SIGNOFF_FLAGS=--record on the build    @@                                    release_1_5.rst
+            of run 148
+150  both   .ci/run in a clean clone                            @@                                    release_1_5.rst
 ===  =====  ==================================================  ====================================  =======================
 
 2 Pictures

@@ -16,15 +16,16 @@ in a band across the middle of the 303.48 um square die.
 
 ## Status
 
-Release 1.4, commit `fb1349f`, mends two faults of the releases before
-it. Envelope writes no longer wait behind readbacks of other words, so the
-write queue of each envelope RAM cannot fill at the lane rate when ENV_READs
-come between ENV_WRITEs (Marquee-BSEQ Interface Specification, section
-3.2), and the TT and FF timing models of the top now read the partition's
-model of their own corner. Release 1.4 is a new run of the top on its own
-RTL, which holds every change since 1.0, with spare cells inserted into
-both levels as in release 1.2 (section Release 1.4 below). Nothing stands
-in `signoff/pending`.
+Release 1.5, commit `dfd88ac`, mends the envelope writes that release 1.4
+lost when the host rewrote a word before the first reply word of its
+readback. The writes of each envelope RAM now wait in four places, the
+readbacks that the oldest write waits for take the host cycle first, and
+the reply port holds its words while an envelope readback waits, so that no
+envelope write is dropped at the lane rate for a host that keeps at most 32
+reply words outstanding (Marquee-BSEQ Interface Specification, section 3.2,
+and Design Specification, section 3). Release 1.5 is a new run of the top
+on its own RTL, with spare cells inserted into both levels as in release
+1.2 (section Release 1.5 below). Nothing stands in `signoff/pending`.
 
 The ECO flows of releases 1.1 and 1.3, their benches, the fetch cycle
 model's patched forms, the fetch area forms and the metal-only attempts of
@@ -32,42 +33,39 @@ model's patched forms, the fetch area forms and the metal-only attempts of
 `mk/fetch_*.mk`), outside the build and CI. They run at commit `892cfe8`,
 release 1.3, which builds and signs off releases 1.0 to 1.3 from one `make
 signoff`. Release 1.0 is commit `e69bc35`, 1.1 is `1d9d9ef`, 1.2 is
-`f5fbed4` and 1.3 is `892cfe8`.
+`f5fbed4`, 1.3 is `892cfe8` and 1.4 is `fb1349f`.
 
-### Release 1.4
+### Release 1.5
 
-In releases 1.0 to 1.3 the host queue of each envelope fetch kept writes
-and readbacks in one order. At the bandwidth rule's limit the fetch leaves
-the host one RAM cycle in four, so a write and a readback every 7.1 core
-cycles, which the lane rate allows, needed more than that, and from about
-the 25th pair on a write found the two-entry write queue full and was lost
-with ENV_QUEUE. In 1.4 writes and readbacks wait in queues of their own,
-and a write goes to the RAM ahead of the readbacks that came before it,
-unless one of them reads its word (`eco/host_queue.patch`, Marquee-BSEQ
-Design Specification, section 3). The bench cases of the fault, with fresh
-and with rewritten words in every partition and with readbacks of words one
-address bit away, fail on the 1.3 RTL with ENV_QUEUE and pass on 1.4 (`make
-queue-bench`). A host that rewrites a word before the first reply word of
-its readback holds that write and the writes behind it, which can still
-fill the queue, and the Interface Specification, section 8, states it.
+Release 1.4 held a write whose word a waiting readback read until every
+earlier readback had read the RAM, and every write behind it waited in the
+two-entry queue, so at the bandwidth rule's limit a readback and a rewrite
+of its word every 7.1 core cycles lost writes with ENV_QUEUE. In 1.5 the
+oldest write waits in the RAM wrapper's write data register, two entries
+and the decoder's data register hold the writes behind it, and each write
+keeps the set of waiting readbacks of its word that came before it, which
+take the host cycle first. A rewrite of a word with no readback of it in
+between replaces the waiting write's data. No reply word leaves while an
+envelope readback waits for its RAM, so the host's 32 reply words also
+bound the readbacks that the writes can meet (`eco/host_queue_held.patch`).
+The cases of the fault, with a seeded random mix, fail on 1.3 and 1.4 with
+ENV_QUEUE and pass on 1.5 (`make queue-bench`), and the host queue model
+(`model/host_queue.py`, `make host-queue-search`) loses no write on them or
+in 48 searches of host streams, while it loses writes without the pause,
+without the decoder's place or without the head register. The pause costs
+readback throughput beside envelope traffic, which the Integration Notes,
+section 11, list. One more write entry in each fetch would have cost about
+232 um2 of the band, against 180 left in its tolerance.
 
-In releases 1.0 to 1.3 the views runs of the top took the kit's cells of
-their corner but the partition's model at SS, so the TT and FF models of
-every release timed the partitions at SS. A single-corner session now has one corner for both
-(`flow/lib/common.tcl`), and `scripts/check_view_corners.py` fails every
-views run that reads a block model of another corner. `make
-view-corner-cases` shows the three views scripts reading the SS model at TT
-and FF before the change and their own after it.
+The top closes with a routed repair stage of its own: setup once more to a
+3 ps margin, a clock gate whose enable misses it moved to SLVT, and hold in
+shift mode (`flow/lib/route.tcl`, `runs/release_1_5.rst`). The partition is
+that of releases 1.0 to 1.4, byte for byte.
 
-The change was first built as an ECO of the 1.3 top. Its copies of the
-arbiter cones that read the host cycle, about 1,100 gates a fetch, and
-their repairs added 72 to 97 um2 to the band, against the 15 um2 that its
-tolerance left after 1.3, and setup closed only with all logic placed anew
-(`runs/release_1_4.rst`). A new run of the RTL of 1.4 in the same floorplan
-places the band at 64.4% and closes setup and hold with the flow's
-settings, so 1.4 is a new run of the top. The partition is that of 1.0 and
-1.2, unchanged, and both levels carry spares again: 897 in the partition
-and 7,549 in the top, every logic cell within reach of one.
+Release 1.4 (`runs/release_1_4.rst`) gave the writes a queue of their own
+and made the TT and FF models of the top read the partition's model of
+their own corner, which `scripts/check_view_corners.py` checks in every
+views run (`make view-corner-cases`).
 
 The targets of the specification and the measured results are listed
 below. Run numbers refer to `runs/runs.rst`. The column of release 1.4
