@@ -54,14 +54,14 @@ class _Write:
     place: str = "entry"
 
 
-def run(rules, host, slot_phase, beat_phase, host_delay=8, pause_delay=2, cycles=1200):
+def run(rules, host, slot_phase, beat_phase, host_delay=8, pause_delay=3, cycles=1200):
     """Runs one host stream; host(state) returns ('R', w), ('W', w), ('X',) or None.
 
     ('X',) is a data beat of another partition or of a table write, which
     turns the decoder's data register over without a write here."""
     beats = {(k * BEAT_CYCLES[0] + beat_phase) // BEAT_CYCLES[1] for k in range(cycles)}
     arrivals = {}
-    reads = []                  # (number, word), in arrival order
+    reads = []                  # (number, word, entry), in arrival order
     writes = []                 # _Write, in arrival order
     replies = []                # [number, first word cycle or None, words left]
     outstanding = 0
@@ -69,6 +69,8 @@ def run(rules, host, slot_phase, beat_phase, host_delay=8, pause_delay=2, cycles
     header = None
     pending_history = [False] * 8
     result = Result()
+    read_entry = 0
+    moved_off = -1
 
     def count(place):
         return sum(1 for w in writes if w.place == place)
@@ -81,7 +83,7 @@ def run(rules, host, slot_phase, beat_phase, host_delay=8, pause_delay=2, cycles
                 header = None
             else:
                 op = host({"outstanding": outstanding, "cycle": cycle,
-                           "reads": [word for _, word in reads],
+                           "reads": [read[1] for read in reads],
                            "writes": [w.word for w in writes]})
                 if op and op[0] == "R" and outstanding + REPLY_WORDS <= REPLY_LIMIT:
                     outstanding += REPLY_WORDS
@@ -106,30 +108,35 @@ def run(rules, host, slot_phase, beat_phase, host_delay=8, pause_delay=2, cycles
             head = writes[0] if writes else None
             served = None
             if head is None:
-                served = reads[0] if reads else None
+                served = lowest(reads) if reads else None
             else:
                 if rules.hold_all_before:
                     blocking = [r for r in reads if r[0] < head.until] if head.until else []
                 else:
                     blocking = [r for r in reads if r[1] == head.word and r[0] < head.number]
                 if blocking:
-                    served = blocking[0] if rules.blockers_first else reads[0]
+                    served = lowest(blocking) if rules.blockers_first else reads[0]
                 elif head.place in ("head", "entry"):
                     writes.pop(0)
                     departed = True
                     result.writes_done += 1
+                    if head.place == "head":
+                        moved_off = cycle
             if served is not None:
                 reads.remove(served)
                 for reply in replies:
                     if reply[0] == served[0]:
                         reply[1] = cycle + REPLY_DELAY
 
-        # moves up the queue
-        if rules.head_register and writes and writes[0].place == "entry" and count("head") == 0:
-            writes[0].place = "head"
-        spare = [w for w in writes if w.place == "spare"]
-        if spare and count("entry") < rules.entries:
-            spare[0].place = "entry"
+        # Moves up the queue. The RAM takes a write from the head register a
+        # cycle after its host cycle, so that register and the entry that
+        # moves into it are free a cycle later.
+        if cycle != moved_off:
+            if rules.head_register and writes and writes[0].place == "entry" and count("head") == 0:
+                writes[0].place = "head"
+            spare = [w for w in writes if w.place == "spare"]
+            if spare and count("entry") < rules.entries:
+                spare[0].place = "entry"
 
         # arrivals
         for op in events:
@@ -140,7 +147,8 @@ def run(rules, host, slot_phase, beat_phase, host_delay=8, pause_delay=2, cycles
                 for w in writes:
                     if w.word == op[1]:
                         w.read_after = True
-                reads.append((number, op[1]))
+                reads.append((number, op[1], read_entry))
+                read_entry = (read_entry + 1) % 8
                 replies.append([number, None, REPLY_WORDS])
                 continue
             same = [w for w in writes if w.word == op[1] and not w.read_after]
@@ -173,6 +181,11 @@ def run(rules, host, slot_phase, beat_phase, host_delay=8, pause_delay=2, cycles
             if replies[0][2] == 0:
                 replies.pop(0)
     return result
+
+
+def lowest(reads):
+    """Readback in the lowest-numbered entry, which the fetch serves first."""
+    return min(reads, key=lambda read: read[2])
 
 
 def sequence_host(ops, limit=REPLY_LIMIT):
