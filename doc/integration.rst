@@ -48,13 +48,13 @@ tap cells, macros and spares, whose count and area stand apart.
 ===============================  ===========  ===========  ==========================
 Figure                           bseq_part    bseq_top     Source
 ===============================  ===========  ===========  ==========================
-Cells                            48,938       61,958       Run 135
-Buffers                          4,206        8,819        Run 135
-Hold buffers                     2,190        4,339        Run 135
-Cell area (um2)                  8,409        10,146       Run 135
-SLVT share of the cells          5.6%         12.7%        Run 135
-Spare cells                      897          7,549        Run 135
-Spare area (um2)                 91.8         705.5        Run 135
+Cells                            48,938       65,823       Runs 135, 150
+Buffers                          4,206        10,724       Runs 135, 150
+Hold buffers                     2,190        5,406        Runs 135, 150
+Cell area (um2)                  8,409        10,629       Runs 135, 150
+SLVT share of the cells          5.6%         13.8%        Runs 135, 150
+Spare cells                      897          7,638        Runs 135, 151
+Spare area (um2)                 91.8         716.3        Runs 135, 151
 ===============================  ===========  ===========  ==========================
 
 The run numbers refer to the Implementation runs.

@@ -1,15 +1,15 @@
 ..
    ==========================================================================
-   release_1_5.rst -- release 1.5, runs 143 to 150
+   release_1_5.rst -- release 1.5, runs 143 to 152
    ==========================================================================
 
 ===========================================
-Release 1.5, runs 143 to 150
+Release 1.5, runs 143 to 152
 ===========================================
 
 Release 1.5 mends the envelope writes that release 1.4 lost when the host
-rewrote a word before the first reply word of its readback. Runs 143 to 149
-were made in the working build of this machine, run 150 in a clean clone
+rewrote a word before the first reply word of its readback. Runs 143 to 151
+were made in the working build of this machine, run 152 in a clean clone
 with an empty ``build/`` and an empty ``HOME``, all on 8 threads. Slacks
 are in ps.
 
@@ -120,7 +120,7 @@ one-bit, rewrite-stream and order cases play longer gate loads, which keep
 the fetch at the rule for all their traffic. 64 one-bit pairs take 620
 cycles on 1.5 against 487 on 1.4.
 
-4 Layout (runs 143 to 148)
+4 Layout (runs 143 to 150)
 ==========================
 
 The top is a new run of the RTL of 1.5 in the floorplan of 1.0. The
@@ -193,28 +193,56 @@ took the beat gate from -2.7 to +3.5 at the final stage:
    close: u_deskew.u_beat_gate.u_icg from ICGx2_ASAP7_75t_L to ICGx2_ASAP7_75t_SL,
           enable slack -2.691238 ps
 
-================================  =========  =========  =========  =========  =========
-Figure                            Run 143    Run 144    Run 145    Run 147    Run 148
-================================  =========  =========  =========  =========  =========
-Setup, global route               -67.8      --         -67.8      -67.8      -67.8
-Setup, final stage                +0.4       -29.5      -2.7       +0.1       +3.5
-Hold, final stage                 +8.8       --         +8.7       +8.7       +8.7
-Setup, sign-off SS                --         --         -3.1       -1.1       @@
-Shift hold, sign-off SS           --         --         -5.6       pass       @@
-Band, placed                      64.4%      --         64.4%      64.6%      64.6%
-================================  =========  =========  =========  =========  =========
+================================  =========  =========  =========  =========  =========  =========  =========
+Figure                            Run 143    Run 144    Run 145    Run 147    Run 148    Run 149    Run 150
+================================  =========  =========  =========  =========  =========  =========  =========
+Setup, global route               -67.8      --         -67.8      -67.8      -67.8      -96.1      -67.7
+Setup, final stage                +0.4       -29.5      -2.7       +0.1       +3.5       -43.4      +8.0
+Hold, final stage                 +8.8       --         +8.7       +8.7       +8.7       +8.2       +9.1
+Setup, sign-off SS                --         --         -3.1       -1.1       --         --         pass
+Shift hold, sign-off SS           --         --         -5.6       pass       --         --         pass
+Band, placed                      64.4%      --         64.4%      64.6%      64.6%      64.1%      64.3%
+================================  =========  =========  =========  =========  =========  =========  =========
 
-5 Sign-off (run 149)
+4.4 Reset mend and beat register (runs 149 and 150)
+---------------------------------------------------
+
+The design review (section 5) found that a core reset in the host cycle of
+the head write reloaded the RAM's write data register. Its mend, one gate
+of each fetch, gave run 149 a new placement in which the deskew's beat gate
+sat even nearer the root (181 ps of the tree against 463 at the registers
+that drive its enable) and missed by 51 before its swap to SLVT and by 43.4
+after. The beat register's 129 bits are placed beside their loads across
+the die in every run (10% to 90% of them between x = 9 and 268 um in 1.4),
+so its gate's subtree is deep. Run 150 loads the beat register by enable
+instead, which takes the enable to 129 data pins in a full cycle. Its
+worst path is an entry gate of the reply FIFO, and sign-off's timing of its
+layout passed (``signoff run --only timing``).
+
+5 Design review
+===============
+
+The host queue change was reviewed before its layout by working host
+streams through the RTL, a cycle port of its rules and the bench
+(Marquee-BSEQ Design Review, section 7). The review found no stream within
+the interface's rules that lost a write, returned a wrong readback or
+stopped the reply port. It found one fault of the RTL (H1, a core reset in
+the host cycle of the head write), a reply bound that later ENV_READs
+break (H2), and four places where the documents or the model were a cycle
+or a word off (H3 to H6). The bench case of H1 fails on the form before the
+mend in every partition and passes after it (``make queue-reset-bench``).
+
+6 Sign-off (run 151)
 ====================
 
 @@
 
-6 CI (run 150)
+7 CI (run 152)
 ==============
 
 @@
 
-7 Open points
+8 Open points
 =============
 
 * The model's searches are a random walk over host streams, not a proof,
@@ -225,4 +253,11 @@ Band, placed                      64.4%      --         64.4%      64.6%      64
   cycles allow one every 8.
 * The placer draws the reply port logic east of its pins, and the reply
   input budget is closed by the output logic's form rather than by
-  placement.
+  placement. The worst paths of the top now end at the reply FIFO's entry
+  gates.
+* A readback's first reply word waits for every ENV_READ that waits for
+  its RAM, later ones included: in the review, a TABLE_READ's first word
+  came up to 52 cycles later behind seven ENV_READs of one partition whose
+  writes kept its host queue busy (finding H2, a stated bound).
+* The case of finding H1 reads the fetch's hierarchy to time the reset,
+  so it runs on the RTL alone and not under sign-off's netlist runs.

@@ -390,9 +390,13 @@ Run  Level  Change                                              Result          
 147  both   Routed close of the top: setup to 3 ps, shift       final +0.1; sign-off -1.05, shift     release_1_5.rst
             hold; the partition routes byte for byte as 1.4     hold passes
 148  top    Clock gates that miss the margin take SLVT          final +3.5 setup, +8.7 hold           release_1_5.rst
-149  both   make signoff SIGNOFF_FLAGS=--record on the build    @@                                    release_1_5.rst
-            of run 148
-150  both   .ci/run in a clean clone                            @@                                    release_1_5.rst
+149  top    Core reset mend of review finding H1, new run       final -43.4 on the deskew beat gate,  release_1_5.rst
+                                                                whose clock sits near the root
+150  top    Deskew beat register loads by enable, no clock      final +8.0 setup, +9.1 hold;          release_1_5.rst
+            gate                                                sign-off timing PASS
+151  both   make signoff SIGNOFF_FLAGS=--record on the build    @@                                    release_1_5.rst
+            of run 150
+152  both   .ci/run in a clean clone                            @@                                    release_1_5.rst
 ===  =====  ==================================================  ====================================  =======================
 
 2 Pictures
