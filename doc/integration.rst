@@ -151,8 +151,8 @@ derates.
 Tree            Limit      Insertion    Skew         Insertion    Skew         Source
                 (ps)       SS (ps)      SS (ps)      FF (ps)      FF (ps)
 ==============  =========  ===========  ===========  ===========  ===========  ==============
-core_clk        650 / 120  515.6        96.0         326.2        62.5         Run 135, flat
-lane_clkN       380 / 60   191.8        6.7          117.6        9.2          Run 135, flat
+core_clk        650 / 120  545.4        68.4         338.0        46.5         Run 151, flat
+lane_clkN       380 / 60   192.4        6.7          117.9        9.2          Run 151, flat
 ==============  =========  ===========  ===========  ===========  ===========  ==============
 
 The partition's own trees were measured at SS alone in run 17. Its
@@ -170,8 +170,8 @@ hand-off Gray reports).
 Bus              Delay SS     Spread SS    Delay FF     Spread FF    Source
                  (ps)         (ps)         (ps)         (ps)
 ===============  ===========  ===========  ===========  ===========  ==============
-wr_gray          84.8         16.8         43.1         6.6          Run 135, flat
-rd_gray          77.2         13.4         39.4         4.8          Run 135, flat
+wr_gray          84.8         16.8         43.1         6.6          Run 151, flat
+rd_gray          77.2         13.4         39.4         4.8          Run 151, flat
 ===============  ===========  ===========  ===========  ===========  ==============
 
 4.2 Balancing
@@ -187,8 +187,8 @@ input slew.
 ==================  ==============  ==============  ==============
 Clock pin           SS (ps)         TT (ps)         FF (ps)
 ==================  ==============  ==============  ==============
-core_clk            384.7 to 484.6  294.5 to 371.7  242.9 to 307.6
-lane_clk0..3        159.5 to 175.5  118.2 to 132.7  95.0 to 108.6
+core_clk            434.3 to 508.2  327.4 to 385.9  267.4 to 316.8
+lane_clk0..3        159.5 to 175.8  118.3 to 133.0  95.1 to 108.8
 ==================  ==============  ==============  ==============
 
 The lane clocks are not balanced. Lane words are timed against the lane
@@ -260,7 +260,7 @@ back-to-back records at full lane rate.
 =====  ======  ============================  ============================  ==================
 Mode   Corner  bseq_top, all included        Each partition                Source
 =====  ======  ============================  ============================  ==================
-func   TT      251.2 mW                      20.7 mW                       Run 137
+func   TT      252.0 mW                      20.7 mW                       Run 151
 func   SS      Not measured                  Not measured                  --
 func   FF      Not measured                  Not measured                  --
 shift  any     Not measured                  Not measured                  --
@@ -282,8 +282,8 @@ listed below.
 =========  =====  ====================  ====================  =========================
 Level      Limit  VDD                   VSS                   Source
 =========  =====  ====================  ====================  =========================
-bseq_part  0.6%   0.36% (2.6 mV)        0.35% (2.5 mV)        Run 137, over its M6 pins
-bseq_top   2.4%   1.89% (13.2 mV)       1.71% (12.0 mV)       Run 137, bumps every 25 um
+bseq_part  0.6%   0.36% (2.6 mV)        0.35% (2.5 mV)        Run 151, over its M6 pins
+bseq_top   2.4%   1.89% (13.2 mV)       1.71% (12.0 mV)       Run 151, bumps every 25 um
 =========  =====  ====================  ====================  =========================
 
 The top's analysis draws each partition's current at the partition's
@@ -368,7 +368,7 @@ chains. A chain never mixes clocks, so the tester may run the five clocks
 without any phase relation. The reset synchronizers are the only flops
 outside the chains. In functional use scan_en must be tied low. The chains
 are listed below, as traced through the final netlists of the levels with
-spares in run 135 (63,926 scan flops, 342 of them spares).
+spares in run 151.
 
 ==========================  ===========  ======  =======
 Chains                      Clock        Length  Inverts
@@ -379,10 +379,10 @@ Chains                      Clock        Length  Inverts
 8N+4                        core_clk     1,635   Yes
 8N+5, 8N+6                  core_clk     1,636   No
 8N+7                        core_clk     1,640   No
-32                          core_clk     3,893   Yes
-33                          core_clk     3,879   Yes
-34                          core_clk     3,898   No
-35                          core_clk     3,896   No
+32                          core_clk     3,962   No
+33                          core_clk     3,923   Yes
+34                          core_clk     3,924   No
+35                          core_clk     3,948   No
 ==========================  ===========  ======  =======
 
 Chain k runs from scan_in[k] to scan_out[k]. Chains 8N to 8N+7 lie in
@@ -570,32 +570,32 @@ at TT and FF are tens of ps late.
 13.2 Timing and utilization
 ---------------------------
 
-The figures of the 1.4 top with spares are listed below. Sign-off times
+The figures of the 1.5 top with spares are listed below. Sign-off times
 the top with the partition's Liberty model, and the flat check times all
 four placed partitions (section 4). Slacks and delays are in ps.
 
 ===============================  ============  ============  ==========
 Figure                           SS            FF            Source
 ===============================  ============  ============  ==========
-Setup slack, sign-off            +12.9         --            Run 137
-Hold slack, sign-off             --            +8.0          Run 137
-Setup slack, flat                +9.7          --            Run 135
-Hold slack, flat                 +23.8         +6.7          Run 135
-core_clk insertion               515.6         326.2         Run 135
-core_clk skew                    96.0          62.5          Run 135
-lane_clkN insertion / skew       191.8 / 6.7   117.6 / 9.2   Run 135
+Setup slack, sign-off            +10.4         --            Run 151
+Hold slack, sign-off             --            +8.9          Run 151
+Setup slack, flat                +7.4          --            Run 151
+Hold slack, flat                 +25.2         +6.7          Run 151
+core_clk insertion               545.4         338.0         Run 151
+core_clk skew                    68.4          46.5          Run 151
+lane_clkN insertion / skew       192.4 / 6.7   117.9 / 9.2   Run 151
 ===============================  ============  ============  ==========
 
-The limits are those of section 4.1. The SLVT share is 11.4% at the top and
-7.0% of the die. The band between the partitions holds 64.4% of its area
-in cells at placement, against 62% with a tolerance of 3 points, and 67.8%
+The limits are those of section 4.1. The SLVT share is 12.4% at the top and
+7.3% of the die. The band between the partitions holds 64.3% of its area
+in cells at placement, against 62% with a tolerance of 3 points, and 68.3%
 with the spares in the final layout.
 
 13.3 Hand-off and status
 ------------------------
 
 ``make handoff`` delivers ``bseq_part-spare`` and ``bseq_top-spare`` with
-their spare lists, and ``make handoff-check`` reads them back (run 139).
-Sign-off passed on both levels with spares and on both without (runs 137
-and 138), and the metal-only rehearsals passed on the levels with spares
-(run 141).
+their spare lists, and ``make handoff-check`` reads them back (run 151).
+Sign-off passed on both levels with spares and on both without (run 151).
+The metal-only rehearsals were last signed off on the levels of release
+1.4 (run 141).

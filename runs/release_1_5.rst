@@ -235,7 +235,32 @@ mend in every partition and passes after it (``make queue-reset-bench``).
 6 Sign-off (run 151)
 ====================
 
-@@
+``make signoff SIGNOFF_FLAGS=--record`` on the build of run 150 passed on
+all four configurations, and ``make checks`` and ``make checks-spare``
+passed. The partition's figures are those of 1.4, its layout unchanged.
+
+=================================  ============  ============  ============  ============
+Figure                             bseq_part     bseq_top      bseq_part     bseq_top
+                                                               spare         spare
+=================================  ============  ============  ============  ============
+Verdict                            PASS          PASS          PASS          PASS
+Setup, SS                          +18.5         +18.1         +18.5         +10.4
+Hold, FF                           +6.5          +8.9          +6.6          +8.9
+IR drop, VDD / VSS                 0.36 / 0.35%  1.87 / 1.70%  0.36 / 0.35%  1.89 / 1.71%
+Power, TT, mW                      20.5          251.1         20.7          252.0
+Lines / branches                   100 / 100%    99.46 /       100 / 100%    99.46 /
+                                                 99.09%                      99.09%
+Mutants, drawn / control           28 / 19       29 / 18       28 / 19       29 / 18
+=================================  ============  ============  ============  ============
+
+The checks of the top with spares gave a flat setup of +7.4 at SS (an entry
+gate of the reply FIFO) and a flat hold of +6.7 at FF (in a partition),
+core_clk insertion 545.4 and skew 68.4 at SS, lane_clk 192.4 and 6.7, and
+64.3% of the band at placement. The spare insertion put 897 spares into the
+partition and 7,638 (716.3 um2) into the top, every logic cell within 27.9
+um of one. ``make handoff`` and ``make handoff-check`` passed on this
+build. The metal-only rehearsals were not signed off again on the levels
+of 1.5, and ``signoff run --release`` was not run.
 
 7 CI (run 152)
 ==============
@@ -247,6 +272,10 @@ mend in every partition and passes after it (``make queue-reset-bench``).
 
 * The model's searches are a random walk over host streams, not a proof,
   and the bench's random family is one seed per partition.
+* No bench case fills the queue into the decoder's place: sign-off's
+  coverage of the top misses the merges into that place and into the older
+  write entry, and the move out of that place (99.46% of lines, 99.09% of
+  branches). Only the model reaches four writes waiting.
 * The pause slows every reply while envelope readbacks wait, register and
   table readbacks included. At the bandwidth rule's limit the model's
   rewrite stream completes a pair every 10.4 core cycles, where the host

@@ -394,8 +394,8 @@ Run  Level  Change                                              Result          
                                                                 whose clock sits near the root
 150  top    Deskew beat register loads by enable, no clock      final +8.0 setup, +9.1 hold;          release_1_5.rst
             gate                                                sign-off timing PASS
-151  both   make signoff SIGNOFF_FLAGS=--record on the build    @@                                    release_1_5.rst
-            of run 150
+151  both   make signoff SIGNOFF_FLAGS=--record on the build    SIGNOFF PASS on all four, checks and  release_1_5.rst
+            of run 150, then make handoff, handoff-check        checks-spare pass, hand-off PASS
 152  both   .ci/run in a clean clone                            @@                                    release_1_5.rst
 ===  =====  ==================================================  ====================================  =======================
 

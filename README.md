@@ -68,49 +68,49 @@ their own corner, which `scripts/check_view_corners.py` checks in every
 views run (`make view-corner-cases`).
 
 The targets of the specification and the measured results are listed
-below. Run numbers refer to `runs/runs.rst`. The column of release 1.4
-comes from run 137, `make signoff` of the new run's build, and run 138, a
-clean `make signoff` of commit `fb1349f` with an empty `build/` and an
-empty `HOME`, repeated every figure (`runs/release_1_4.rst`). In that
-clone `signoff run --release` passed on `bseq_top-spare` (run 142),
-`make handoff` and `make handoff-check` passed (run 139), and CI's
-`.ci/run` passed in a clean clone in 28 minutes (run 140). The metal-only
-rehearsals passed sign-off on the levels of 1.4 (run 141). The column of
-1.3 comes from runs 128 and 129 (`runs/cut_eco.rst`). Cells and
-utilization leave the spares out, whose count and area stand in their own
-row.
+below. Run numbers refer to `runs/runs.rst`. The column of release 1.5
+comes from run 151, `make signoff SIGNOFF_FLAGS=--record` on the build of
+run 150, where every configuration passed and `make checks` and `make
+checks-spare` passed; `make handoff` and `make handoff-check` passed on
+that build, and CI's `.ci/run` passed in a clean clone (run 152,
+`runs/release_1_5.rst`). The column of 1.4 comes from runs 137 and 138
+(`runs/release_1_4.rst`). Cells and utilization leave the spares out, whose
+count and area stand in their own row.
 
-| Target                                 | Limit           | Release 1.4 (runs 137, 138)      | Release 1.3 (runs 128, 129)      | Source                       |
+| Target                                 | Limit           | Release 1.5 (run 151)            | Release 1.4 (runs 137, 138)      | Source                       |
 |----------------------------------------|-----------------|----------------------------------|----------------------------------|------------------------------|
 | Sign-off, partition                    | SIGNOFF PASS    | SIGNOFF PASS (`bseq_part-spare`) | SIGNOFF PASS (`bseq_part-spare`) | sign-off                     |
-| Sign-off, top                          | SIGNOFF PASS    | SIGNOFF PASS (`bseq_top-spare`)  | SIGNOFF PASS (`bseq_top-cut`)    | sign-off                     |
+| Sign-off, top                          | SIGNOFF PASS    | SIGNOFF PASS (`bseq_top-spare`)  | SIGNOFF PASS (`bseq_top-spare`)  | sign-off                     |
 | Setup, partition, SS, both modes       | >= 0            | +18.5 ps                         | +18.5 ps                         | sign-off                     |
 | Hold, partition, FF, both modes        | >= 0            | +6.6 ps                          | +6.6 ps                          | sign-off                     |
-| Setup, top, SS, both modes             | >= 0            | +12.9 ps                         | +23.1 ps                         | sign-off                     |
-| Hold, top, FF, both modes              | >= 0            | +8.0 ps                          | +4.6 ps                          | sign-off                     |
-| Flat setup / hold across all levels    | >= 0            | +9.7 ps (SS) / +6.7 ps (FF)      | +14.5 ps (SS) / +6.4 ps (FF)     | make checks-spare            |
-| core_clk insertion / skew, all levels  | 650 / 120 ps    | 515.6 / 96.0 ps (SS)             | 507.4 / 91.1 ps (SS)             | make checks-spare            |
-| lane_clk insertion / skew              | 380 / 60 ps     | 191.8 / 6.7 ps (SS)              | 191.0 / 6.7 ps (SS)              | make checks-spare            |
+| Setup, top, SS, both modes             | >= 0            | +10.4 ps                         | +12.9 ps                         | sign-off                     |
+| Hold, top, FF, both modes              | >= 0            | +8.9 ps                          | +8.0 ps                          | sign-off                     |
+| Flat setup / hold across all levels    | >= 0            | +7.4 ps (SS) / +6.7 ps (FF)      | +9.7 ps (SS) / +6.7 ps (FF)      | make checks-spare            |
+| core_clk insertion / skew, all levels  | 650 / 120 ps    | 545.4 / 68.4 ps (SS)             | 515.6 / 96.0 ps (SS)             | make checks-spare            |
+| lane_clk insertion / skew              | 380 / 60 ps     | 192.4 / 6.7 ps (SS)              | 191.8 / 6.7 ps (SS)              | make checks-spare            |
 | Gray bus delay / bit spread, write     | 600 / 200 ps    | 84.8 / 16.8 ps (SS)              | 84.8 / 16.8 ps (SS)              | make checks-spare            |
 | Gray bus delay / bit spread, read      | 600 / 200 ps    | 77.2 / 13.4 ps (SS)              | 77.2 / 13.4 ps (SS)              | make checks-spare            |
 | Storage-to-head delay                  | 600 ps          | 291.1 ps (SS)                    | 291.1 ps (SS)                    | make checks-spare            |
 | Static IR drop, partition (estimate)   | 0.6%            | 0.36%                            | 0.36%                            | sign-off                     |
-| Static IR drop, top (estimate)         | 2.4%            | 1.89% (VDD), 1.71% (VSS)         | 1.90% (VDD), 1.72% (VSS)         | sign-off                     |
-| Power, workload, TT (estimate)         | none            | 251.2 mW (top, all included)     | 251.5 mW (top, all included)     | sign-off                     |
-| SLVT share, die                        | <= 35%          | 7.0%                             | 8.4%                             | make checks-spare            |
-| Starting utilization, partition / band | 68% / 62% (+-3) | 69.8% / 64.4%                    | 69.8% / 65.0% (ECO accounting)   | make checks-spare            |
-| Spare cells, partition / top           | none            | 897 / 7,549 (91.8 / 705.5 um2)   | 897 / 2,279 (91.8 / 202.6 um2)   | spare report of each level   |
+| Static IR drop, top (estimate)         | 2.4%            | 1.89% (VDD), 1.71% (VSS)         | 1.89% (VDD), 1.71% (VSS)         | sign-off                     |
+| Power, workload, TT (estimate)         | none            | 252.0 mW (top, all included)     | 251.2 mW (top, all included)     | sign-off                     |
+| SLVT share, die                        | <= 35%          | 7.3%                             | 7.0%                             | make checks-spare            |
+| Starting utilization, partition / band | 68% / 62% (+-3) | 69.8% / 64.3%                    | 69.8% / 64.4%                    | make checks-spare            |
+| Spare cells, partition / top           | none            | 897 / 7,638 (91.8 / 716.3 um2)   | 897 / 7,549 (91.8 / 705.5 um2)   | spare report of each level   |
 | Records per core cycle                 | >= 1.0          | 1.0                              | 1.0                              | bench +test=workload         |
 | Gate start to first DAC sample         | <= 22, equal    | 16 on every channel              | 16 on every channel              | bench +test=workload         |
-| Line / branch coverage                 | 90% / 90%       | 100% / 99.76% (top)              | 100% / 99.76% (top)              | sign-off                     |
+| Line / branch coverage                 | 90% / 90%       | 99.46% / 99.09% (top)            | 100% / 99.76% (top)              | sign-off                     |
 | Mutants caught, drawn / control, top   | 85% / 70%       | 29 of 30 / 18 of 20              | 29 of 30 / 18 of 20              | sign-off                     |
-| Mutants caught, drawn / control, part  | 85% / 70%       | 28 of 30 / 19 of 20              | 28 of 30 / 18 of 20              | sign-off                     |
+| Mutants caught, drawn / control, part  | 85% / 70%       | 28 of 30 / 19 of 20              | 28 of 30 / 19 of 20              | sign-off                     |
 
-The band of release 1.4 is judged on the placed DEF of its own run. That
-of 1.3 was judged on the placement of release 1.0 plus the cell area that
-the ECOs of 1.1 and 1.3 added to the band, which counted the fetch
-clusters' spares that gave their sites to 1.3 as removed. With the spares,
-the final layouts of 1.4 fill 73.4% of the partition and 67.8% of the band.
+Each band figure is judged on the placed DEF of its own run. With the
+spares, the final layouts of 1.5 fill 73.4% of the partition and 68.3% of
+the band. The bench's runs took 54 to 57 s together under sign-off on a
+loaded machine, over the 40 s that sign-off notes as slowing its gate-level
+and mutant runs. The uncovered lines of the top are the merges into the
+decoder's place and into the older write entry, and the move out of the
+decoder's place: no bench case fills the queue that far, which only the
+host queue model reaches (four writes waiting).
 
 The IR drop and power figures, and every path to or from an SRAM, rest on
 the SRAMs' typical-only Liberty views, and the top's figures on the
