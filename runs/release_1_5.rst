@@ -239,6 +239,14 @@ mend in every partition and passes after it (``make queue-reset-bench``).
 all four configurations, and ``make checks`` and ``make checks-spare``
 passed. The partition's figures are those of 1.4, its layout unchanged.
 
+.. code-block:: text
+
+   SIGNOFF PASS bseq_part: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bseq_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS bseq_part-spare: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bseq_top-spare: 30 passed; not applicable: antenna, rebuilt, faults, record
+   note: the runs took 57 s in all; over 40 s makes gatesim and mutants slow
+
 =================================  ============  ============  ============  ============
 Figure                             bseq_part     bseq_top      bseq_part     bseq_top
                                                                spare         spare
