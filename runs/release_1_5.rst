@@ -273,7 +273,14 @@ of 1.5, and ``signoff run --release`` was not run.
 7 CI (run 152)
 ==============
 
-@@
+``.ci/run`` passed in a clean clone of commit ``fc7161c``, whose build
+inputs are those of the release, with an empty ``build/`` and an empty
+``HOME`` in 1,738 s: the model's tests and searches, the view-corner cases,
+sign-off's bench, coverage and mutants, the credit checks, ``make
+queue-bench`` and ``make queue-reset-bench``, both levels to GDS with their
+checks, the proofs, ``--early``, the spares with their route checks and
+proofs, the rehearsals' edit lists, the spare cases and ``make gds-repeat``
+with its case.
 
 8 Open points
 =============

@@ -396,7 +396,7 @@ Run  Level  Change                                              Result          
             gate                                                sign-off timing PASS
 151  both   make signoff SIGNOFF_FLAGS=--record on the build    SIGNOFF PASS on all four, checks and  release_1_5.rst
             of run 150, then make handoff, handoff-check        checks-spare pass, hand-off PASS
-152  both   .ci/run in a clean clone                            @@                                    release_1_5.rst
+152  both   .ci/run in a clean clone of fc7161c                 PASS in 1,738 s                       release_1_5.rst
 ===  =====  ==================================================  ====================================  =======================
 
 2 Pictures

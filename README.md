@@ -16,7 +16,7 @@ in a band across the middle of the 303.48 um square die.
 
 ## Status
 
-Release 1.5, commit `dfd88ac`, mends the envelope writes that release 1.4
+Release 1.5, commit `fc7161c`, mends the envelope writes that release 1.4
 lost when the host rewrote a word before the first reply word of its
 readback. The writes of each envelope RAM now wait in four places, the
 readbacks that the oldest write waits for take the host cycle first, and
@@ -25,7 +25,8 @@ envelope write is dropped at the lane rate for a host that keeps at most 32
 reply words outstanding (Marquee-BSEQ Interface Specification, section 3.2,
 and Design Specification, section 3). Release 1.5 is a new run of the top
 on its own RTL, with spare cells inserted into both levels as in release
-1.2 (section Release 1.5 below). Nothing stands in `signoff/pending`.
+1.2 (section Release 1.5 below), and later commits change only documents,
+records and pictures. Nothing stands in `signoff/pending`.
 
 The ECO flows of releases 1.1 and 1.3, their benches, the fetch cycle
 model's patched forms, the fetch area forms and the metal-only attempts of
@@ -72,8 +73,8 @@ below. Run numbers refer to `runs/runs.rst`. The column of release 1.5
 comes from run 151, `make signoff SIGNOFF_FLAGS=--record` on the build of
 run 150, where every configuration passed and `make checks` and `make
 checks-spare` passed; `make handoff` and `make handoff-check` passed on
-that build, and CI's `.ci/run` passed in a clean clone (run 152,
-`runs/release_1_5.rst`). The column of 1.4 comes from runs 137 and 138
+that build, and CI's `.ci/run` passed in a clean clone in 29 minutes (run
+152, `runs/release_1_5.rst`). The column of 1.4 comes from runs 137 and 138
 (`runs/release_1_4.rst`). Cells and utilization leave the spares out, whose
 count and area stand in their own row.
 
