@@ -473,7 +473,8 @@ and 123).
 The host queue of release 1.5 was reviewed in the form of
 ``eco/host_queue_held.patch`` before its layout, with its documents and the
 host queue model, by working host streams through the RTL, a cycle port of
-its rules and the bench. The findings are listed below. No stream within
+its rules and the bench. The cycle port and the review's own bench cases
+are not part of the repository, save the case of H1. The findings are listed below. No stream within
 the interface's rules lost a write, returned a wrong readback or stopped
 the reply port.
 
