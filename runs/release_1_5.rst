@@ -1,15 +1,15 @@
 ..
    ==========================================================================
-   release_1_5.rst -- release 1.5, runs 143 to 152
+   release_1_5.rst -- release 1.5, runs 143 to 153
    ==========================================================================
 
 ===========================================
-Release 1.5, runs 143 to 152
+Release 1.5, runs 143 to 153
 ===========================================
 
 Release 1.5 mends the envelope writes that release 1.4 lost when the host
 rewrote a word before the first reply word of its readback. Runs 143 to 151
-were made in the working build of this machine, run 152 in a clean clone
+and 153 were made in the working build of this machine, run 152 in a clean clone
 with an empty ``build/`` and an empty ``HOME``, all on 8 threads. Slacks
 are in ps.
 
@@ -267,8 +267,15 @@ core_clk insertion 545.4 and skew 68.4 at SS, lane_clk 192.4 and 6.7, and
 64.3% of the band at placement. The spare insertion put 897 spares into the
 partition and 7,638 (716.3 um2) into the top, every logic cell within 27.9
 um of one. ``make handoff`` and ``make handoff-check`` passed on this
-build. The metal-only rehearsals were not signed off again on the levels
-of 1.5, and ``signoff run --release`` was not run.
+build. ``signoff run --release`` on ``bseq_top-spare`` passed in the same
+build (run 153):
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS bseq_top-spare: 31 passed; not applicable: antenna, rebuilt, faults
+
+The metal-only rehearsals were not signed off again on the levels of 1.5.
 
 7 CI (run 152)
 ==============

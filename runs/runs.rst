@@ -397,6 +397,8 @@ Run  Level  Change                                              Result          
 151  both   make signoff SIGNOFF_FLAGS=--record on the build    SIGNOFF PASS on all four, checks and  release_1_5.rst
             of run 150, then make handoff, handoff-check        checks-spare pass, hand-off PASS
 152  both   .ci/run in a clean clone of fc7161c                 PASS in 1,738 s                       release_1_5.rst
+153  top    signoff run --release on bseq_top-spare in the      SIGNOFF PASS, 31 checks, record 19    release_1_5.rst
+            build of run 151                                    of 19
 ===  =====  ==================================================  ====================================  =======================
 
 2 Pictures

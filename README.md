@@ -72,9 +72,10 @@ The targets of the specification and the measured results are listed
 below. Run numbers refer to `runs/runs.rst`. The column of release 1.5
 comes from run 151, `make signoff SIGNOFF_FLAGS=--record` on the build of
 run 150, where every configuration passed and `make checks` and `make
-checks-spare` passed; `make handoff` and `make handoff-check` passed on
-that build, and CI's `.ci/run` passed in a clean clone in 29 minutes (run
-152, `runs/release_1_5.rst`). The column of 1.4 comes from runs 137 and 138
+checks-spare` passed; `make handoff` and `make handoff-check` and `signoff
+run --release` on `bseq_top-spare` (run 153) passed on that build, and CI's
+`.ci/run` passed in a clean clone in 29 minutes (run 152,
+`runs/release_1_5.rst`). The column of 1.4 comes from runs 137 and 138
 (`runs/release_1_4.rst`). Cells and utilization leave the spares out, whose
 count and area stand in their own row.
 
