@@ -129,19 +129,19 @@ the write data register, so repeated rewrites of one word take at most two
 places.
 
 No reply word leaves while a readback waits for its RAM, two cycles late
-through the pause's registers. The host's limit of
-32 reply words then counts every readback until none waits, so at most eight
-readbacks wait or arrive while one waits. A write that no readback holds
-leaves within four cycles, and envelope words arrive at most every 4.7 core
-cycles, so the places fill only while the oldest write waits for readbacks of
-its word. A rewrite of a word whose readback still waits needs two host
-cycles, and at the lane rate rewrites arrive every 4.7 cycles where the fetch
-at the bandwidth rule's limit leaves one host cycle in four, so each such
-rewrite adds about 0.8 of a host cycle of work. Readbacks take every host
-cycle that no write needs, so about three of them still wait when a stream of
-rewrites follows eight readbacks sent back to back, and their rewrites add
-about two writes to the one that waits, which the four places hold. The host
-queue model (``model/host_queue.py``) runs these rules cycle by cycle at the
+through the pause's registers. The host's limit of 32 reply words then
+counts every readback until none waits, so at most eight readbacks wait or
+arrive while one waits. A write that no readback holds leaves within four
+cycles, and envelope words arrive at most every 4.7 core cycles, so the
+places fill only while the oldest write waits for readbacks of its word. A
+rewrite of a word whose readback still waits needs two host cycles, and at
+the lane rate rewrites arrive every 4.7 cycles where the fetch at the
+bandwidth rule's limit leaves one host cycle in four, so each such rewrite
+adds about 0.8 of a host cycle of work. Readbacks take every host cycle that
+no write needs, so about three of them still wait when a stream of rewrites
+follows eight readbacks sent back to back, and their rewrites add about two
+writes to the one that waits, which the four places hold. The host queue
+model (``model/host_queue.py``) runs these rules cycle by cycle at the
 bandwidth rule's limit, for each of the 4 phases of the host cycle, the 25
 phases of the lane beat and two host delays, 200 runs a stream. Its results
 are listed below (``make host-queue-search`` and the model's tests).
