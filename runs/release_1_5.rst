@@ -1,15 +1,15 @@
 ..
    ==========================================================================
-   release_1_5.rst -- release 1.5, runs 143 to 153
+   release_1_5.rst -- release 1.5, runs 143 to 154
    ==========================================================================
 
 ===========================================
-Release 1.5, runs 143 to 153
+Release 1.5, runs 143 to 154
 ===========================================
 
 Release 1.5 mends the envelope writes that release 1.4 lost when the host
 rewrote a word before the first reply word of its readback. Runs 143 to 151
-and 153 were made in the working build of this machine, run 152 in a clean clone
+and 153 were made in the working build of this machine, runs 152 and 154 in clean clones
 with an empty ``build/`` and an empty ``HOME``, all on 8 threads. Slacks
 are in ps.
 
@@ -276,6 +276,13 @@ build (run 153):
    SIGNOFF PASS bseq_top-spare: 31 passed; not applicable: antenna, rebuilt, faults
 
 The metal-only rehearsals were not signed off again on the levels of 1.5.
+
+A clean ``make signoff SIGNOFF_FLAGS=--record`` of commit ``67aa02b``, with
+an empty ``build/`` and an empty ``HOME`` (run 154), passed on
+``bseq_part``, ``bseq_top`` and ``bseq_part-spare`` with every figure of
+run 151 but the simulators' run times. Its sign-off of ``bseq_top-spare``
+and its checks had not finished when this record was written, so the run
+stands unfinished here.
 
 7 CI (run 152)
 ==============

@@ -399,6 +399,10 @@ Run  Level  Change                                              Result          
 152  both   .ci/run in a clean clone of fc7161c                 PASS in 1,738 s                       release_1_5.rst
 153  top    signoff run --release on bseq_top-spare in the      SIGNOFF PASS, 31 checks, record 19    release_1_5.rst
             build of run 151                                    of 19
+154  both   Clean make signoff SIGNOFF_FLAGS=--record of        PASS on bseq_part, bseq_top and       release_1_5.rst
+            67aa02b                                             bseq_part-spare, figures of run 151
+                                                                but run times; not finished at the
+                                                                end of the record
 ===  =====  ==================================================  ====================================  =======================
 
 2 Pictures
