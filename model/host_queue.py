@@ -7,8 +7,8 @@ The fetch leaves the host one RAM cycle in four. The host sends ENV_READ
 (one beat) and ENV_WRITE (header and data beat) packets of one partition on
 the lane beats, keeps at most 32 reply words outstanding, and counts a word
 as received when it leaves the reply port. The model runs the host queue
-rules of release 1.4 or of the present RTL, with single rules switched off,
-and counts the writes that are lost.
+rules of release 1.4, of release 1.5 or of the present RTL, with single
+rules switched off, and counts the writes that are lost.
 """
 
 import random
@@ -18,6 +18,7 @@ BEAT_CYCLES = (59, 25)      # 1.475 GHz core cycles per 625 MHz lane beat
 REPLY_WORDS = 4             # reply words of one ENV_READ
 REPLY_LIMIT = 32            # reply words the host may keep outstanding
 REPLY_DELAY = 6             # RAM cycle of a readback to its first reply word
+RELEASE_DELAY = 5           # empty queue to the first held reply word
 
 
 @dataclass
@@ -28,14 +29,19 @@ class Rules:
     spare: bool = True          # the decoder's data register holds the newest write
     blockers_first: bool = True # readbacks of the head's word take the host cycle first
     merge: bool = True          # a rewrite replaces a waiting write of its word
-    pause: bool = True          # reply words wait while a readback waits
+    first_read: bool = True     # a readback that meets an empty queue goes ahead of writes
+    hold: bool = True           # a readback that met a waiting request and leaves
+                                # requests behind keeps its reply until the queue is empty
+    pause: bool = False         # 1.5: reply words wait while any readback waits
     hold_all_before: bool = False   # 1.4: a held write waits for every earlier readback
     count_before_departure: bool = False  # 1.4: the accept test ignores a departure
 
 
 RELEASE_1_4 = Rules(entries=2, head_register=False, spare=False, blockers_first=False,
-                    merge=False, pause=False, hold_all_before=True,
-                    count_before_departure=True)
+                    merge=False, first_read=False, hold=False, pause=False,
+                    hold_all_before=True, count_before_departure=True)
+
+RELEASE_1_5 = Rules(first_read=False, hold=False, pause=True)
 
 
 @dataclass
@@ -43,6 +49,8 @@ class Result:
     lost: int = 0
     most_waiting: int = 0
     writes_done: int = 0
+    reads_done: int = 0
+    first_word: list = field(default_factory=list)  # (arrival, first reply word) per readback
 
 
 @dataclass
@@ -54,6 +62,26 @@ class _Write:
     place: str = "entry"
 
 
+@dataclass
+class _Read:
+    number: int
+    word: int
+    entry: int
+    met_waiting: bool       # a request waited when it arrived
+    arrival: int
+
+
+@dataclass
+class _Reply:
+    number: int
+    arrival: int
+    ready: int = None       # cycle of the first reply word, once the RAM is read
+    words: int = REPLY_WORDS
+    held: bool = False
+    check_hold: bool = False
+    released: int = -1      # cycle from which a held reply may leave
+
+
 def run(rules, host, slot_phase, beat_phase, host_delay=8, pause_delay=3, cycles=1200):
     """Runs one host stream; host(state) returns ('R', w), ('W', w), ('X',) or None.
 
@@ -61,9 +89,9 @@ def run(rules, host, slot_phase, beat_phase, host_delay=8, pause_delay=3, cycles
     turns the decoder's data register over without a write here."""
     beats = {(k * BEAT_CYCLES[0] + beat_phase) // BEAT_CYCLES[1] for k in range(cycles)}
     arrivals = {}
-    reads = []                  # (number, word, entry), in arrival order
+    reads = []                  # _Read, in arrival order
     writes = []                 # _Write, in arrival order
-    replies = []                # [number, first word cycle or None, words left]
+    replies = []                # _Reply, in request order
     outstanding = 0
     number = 0
     header = None
@@ -83,11 +111,11 @@ def run(rules, host, slot_phase, beat_phase, host_delay=8, pause_delay=3, cycles
                 header = None
             else:
                 op = host({"outstanding": outstanding, "cycle": cycle,
-                           "reads": [read[1] for read in reads],
+                           "reads": [read.word for read in reads],
                            "writes": [w.word for w in writes]})
                 if op and op[0] == "R" and outstanding + REPLY_WORDS <= REPLY_LIMIT:
                     outstanding += REPLY_WORDS
-                    arrivals.setdefault(cycle + host_delay, []).append(op)
+                    arrivals.setdefault(cycle + host_delay, []).append(op + (cycle,))
                 elif op and op[0] in ("W", "X"):
                     header = op
         events = arrivals.pop(cycle, [])
@@ -107,13 +135,16 @@ def run(rules, host, slot_phase, beat_phase, host_delay=8, pause_delay=3, cycles
         if cycle % 4 == slot_phase:
             head = writes[0] if writes else None
             served = None
-            if head is None:
+            first = [r for r in reads if r.met_waiting is False] if rules.first_read else []
+            if first:
+                served = first[0]
+            elif head is None:
                 served = lowest(reads) if reads else None
             else:
                 if rules.hold_all_before:
-                    blocking = [r for r in reads if r[0] < head.until] if head.until else []
+                    blocking = [r for r in reads if r.number < head.until] if head.until else []
                 else:
-                    blocking = [r for r in reads if r[1] == head.word and r[0] < head.number]
+                    blocking = [r for r in reads if r.word == head.word and r.number < head.number]
                 if blocking:
                     served = lowest(blocking) if rules.blockers_first else reads[0]
                 elif head.place in ("head", "entry"):
@@ -124,9 +155,11 @@ def run(rules, host, slot_phase, beat_phase, host_delay=8, pause_delay=3, cycles
                         moved_off = cycle
             if served is not None:
                 reads.remove(served)
+                result.reads_done += 1
                 for reply in replies:
-                    if reply[0] == served[0]:
-                        reply[1] = cycle + REPLY_DELAY
+                    if reply.number == served.number:
+                        reply.ready = cycle + REPLY_DELAY
+                        reply.check_hold = rules.hold and served.met_waiting
 
         # Moves up the queue. The RAM takes a write from the head register a
         # cycle after its host cycle, so that register and the entry that
@@ -147,16 +180,15 @@ def run(rules, host, slot_phase, beat_phase, host_delay=8, pause_delay=3, cycles
                 for w in writes:
                     if w.word == op[1]:
                         w.read_after = True
-                reads.append((number, op[1], read_entry))
+                reads.append(_Read(number, op[1], read_entry, bool(reads or writes), op[2]))
                 read_entry = (read_entry + 1) % 8
-                replies.append([number, None, REPLY_WORDS])
+                replies.append(_Reply(number, op[2]))
                 continue
             same = [w for w in writes if w.word == op[1] and not w.read_after]
             if rules.merge and same and same[-1].place != "head":
                 continue
-            matching = [r for r in reads if r[1] == op[1]]
-            until = (reads[-1][0] + 1 if reads else 0) if rules.hold_all_before else 0
-            if rules.hold_all_before and not matching:
+            until = (reads[-1].number + 1 if reads else 0) if rules.hold_all_before else 0
+            if rules.hold_all_before and not any(r.word == op[1] for r in reads):
                 until = 0
             write = _Write(number, op[1], until)
             free = rules.entries - count("entry")
@@ -172,20 +204,34 @@ def run(rules, host, slot_phase, beat_phase, host_delay=8, pause_delay=3, cycles
             writes.append(write)
             result.most_waiting = max(result.most_waiting, len(writes))
 
+        # A readback that met a waiting request and leaves requests behind
+        # keeps its reply until the queue is empty.
+        busy = bool(reads or writes)
+        for reply in replies:
+            if reply.check_hold:
+                reply.held = busy
+                reply.check_hold = False
+            elif reply.held and not busy:
+                reply.held = False
+                reply.released = cycle + RELEASE_DELAY
+
         # reply port
         pending_history = [bool(reads)] + pending_history[:-1]
         paused = rules.pause and pending_history[pause_delay]
-        if replies and replies[0][1] is not None and replies[0][1] <= cycle and not paused:
-            replies[0][2] -= 1
+        if replies and replies[0].ready is not None and replies[0].ready <= cycle \
+                and not replies[0].held and replies[0].released <= cycle and not paused:
+            if replies[0].words == REPLY_WORDS:
+                result.first_word.append((replies[0].arrival, cycle))
+            replies[0].words -= 1
             outstanding -= 1
-            if replies[0][2] == 0:
+            if replies[0].words == 0:
                 replies.pop(0)
     return result
 
 
 def lowest(reads):
     """Readback in the lowest-numbered entry, which the fetch serves first."""
-    return min(reads, key=lambda read: read[2])
+    return min(reads, key=lambda read: read.entry)
 
 
 def sequence_host(ops, limit=REPLY_LIMIT):
@@ -226,6 +272,31 @@ def rewrite_stream(pairs=60, limit=28):
     for i in range(pairs):
         ops += [("R", 0x80 + i), ("W", 0x80 + i)]
     return lambda: sequence_host(ops, limit)
+
+
+def room_stream(reads_per_word=2, words=64, room_needed=8):
+    """Words from 8'h80 on: while the host has room_needed reply words of room,
+    reads_per_word ENV_READs of the word, then its ENV_WRITE; else the ENV_WRITE alone."""
+    def make():
+        state = {"word": 0, "left": []}
+
+        def host(view):
+            if not state["left"]:
+                if state["word"] >= words:
+                    return None
+                word = 0x80 + state["word"]
+                state["word"] += 1
+                if REPLY_LIMIT - view["outstanding"] >= room_needed:
+                    state["left"] = [("R", word)] * reads_per_word + [("W", word)]
+                else:
+                    state["left"] = [("W", word)]
+            op = state["left"][0]
+            if op[0] == "R" and view["outstanding"] + REPLY_WORDS > REPLY_LIMIT:
+                return None
+            state["left"].pop(0)
+            return op
+        return host
+    return make
 
 
 def reads_then_rewrites():
