@@ -434,7 +434,6 @@ module bseq_top
   logic                  channel_error;
   logic                  frame_drop_error;
   logic [PARTS-1:0]      env_queue_error;
-  logic [PARTS-1:0]      env_read_pending;
 
   always_comb begin
     error_event                  = '0;
@@ -631,6 +630,8 @@ module bseq_top
 
   logic [PARTS-1:0]        env_read_valid;
   logic [PARTS-1:0][4:0]   env_read_slot;
+  logic [PARTS-1:0]        env_read_hold;
+  logic [PARTS-1:0]        env_read_idle;
   logic [PARTS-1:0][127:0] env_read_data;
 
   envelope_fetch u_fetch [PARTS-1:0] (
@@ -655,7 +656,6 @@ module bseq_top
     .data_changed     (host_data_changed),
     .read_slot        (read_slot),
     .queue_error      (env_queue_error),
-    .read_pending     (env_read_pending),
     .env_credit       (env_credit),
     .env_valid        (env_valid),
     .env_channel      (env_channel),
@@ -664,21 +664,29 @@ module bseq_top
     .env_data         (env_data),
     .read_valid       (env_read_valid),
     .read_return_slot (env_read_slot),
+    .read_hold        (env_read_hold),
+    .read_idle        (env_read_idle),
     .read_data        (env_read_data)
   );
 
   // Readbacks of different partitions never finish in one cycle.
   logic         env_reply_valid;
   logic [4:0]   env_reply_slot;
+  logic         env_reply_hold;
+  logic [1:0]   env_reply_part;
   logic [127:0] env_reply_data;
 
   always_comb begin
     env_reply_valid = |env_read_valid;
     env_reply_slot  = '0;
+    env_reply_hold  = 1'b0;
+    env_reply_part  = '0;
     env_reply_data  = '0;
     for (int n = 0; n < PARTS; n++) begin
       if (env_read_valid[n]) begin
         env_reply_slot = env_read_slot[n];
+        env_reply_hold = env_read_hold[n];
+        env_reply_part = 2'(n);
         env_reply_data = env_read_data[n];
       end
     end
@@ -693,7 +701,6 @@ module bseq_top
     .reset           (reset),
     .scan_en         (scan_en),
     .core_rst_n_sync (core_rst_n_sync),
-    .pause           (|env_read_pending),
     .reserve_valid   (reserve_valid),
     .reserve_count   (reserve_count),
     .free_words      (reply_free),
@@ -709,7 +716,10 @@ module bseq_top
     .table_data      (table_reply_data),
     .env_valid       (env_reply_valid),
     .env_slot        (env_reply_slot),
+    .env_hold        (env_reply_hold),
+    .env_part        (env_reply_part),
     .env_data        (env_reply_data),
+    .env_idle        (env_read_idle),
     .reply_data      (reply_data),
     .reply_valid     (reply_valid),
     .reply_ready     (reply_ready)

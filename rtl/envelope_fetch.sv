@@ -28,7 +28,6 @@ module envelope_fetch
   input  logic                         data_changed,
   input  logic [4:0]                   read_slot,
   output logic                         queue_error,
-  output logic                         read_pending,
 
   input  logic [CHANNELS_PER_PART-1:0] env_credit,
   output logic                         env_valid,
@@ -39,6 +38,8 @@ module envelope_fetch
 
   output logic                         read_valid,
   output logic [4:0]                   read_return_slot,
+  output logic                         read_hold,
+  output logic                         read_idle,
   output logic [127:0]                 read_data
 );
 
@@ -189,10 +190,21 @@ module envelope_fetch
   // newest write until the next data beat. Each write keeps the set of
   // waiting readbacks of its word that came before it, and the head goes to
   // the RAM once that set is empty. Those readbacks take the host cycle
-  // ahead of any other. A write of a word whose latest waiting write has
+  // ahead of the writes. A write of a word whose latest waiting write has
   // seen no readback of that word since replaces that write's data.
+  //
+  // A readback that finds the queue empty takes the next host cycle ahead of
+  // any later request, so that its reply bound holds. Every other readback
+  // that leaves requests waiting when it reads the RAM has its reply held in
+  // the reply FIFO until the queue is empty (read_hold, read_idle). The
+  // readbacks that one stretch of waiting requests meets are then bounded by
+  // the reply FIFO's eight readbacks, and the host gets no reply room back
+  // from them while writes still wait.
   read_t                   read_entry [READ_DEPTH];
   logic [READ_DEPTH-1:0]   read_waiting;
+  logic [READ_DEPTH-1:0]   read_met;
+  logic [READ_DEPTH-1:0]   read_first;
+  logic                    first_waiting;
   logic [READ_DEPTH-1:0]   read_match;
   logic [READ_DEPTH-1:0]   read_served;
   logic [READ_DEPTH-1:0]   read_eligible;
@@ -232,6 +244,11 @@ module envelope_fetch
   logic                    spare_lost;
   logic                    write_lost;
 
+  logic [2:0]              write_count;
+  logic                    queue_waiting;
+  logic                    queue_idle;
+  logic                    hold_reply;
+
   always_comb begin
     data_valid[0] = (data_count == 2'd2) || ((data_count == 2'd1) && !data_read);
     data_valid[1] = (data_count == 2'd2) || ((data_count == 2'd1) && data_read);
@@ -254,7 +271,11 @@ module envelope_fetch
     move_head   = !head_loaded && (data_count != 2'd0);
     write_ready = (head_loaded || move_head) && (oldest_blocking == '0);
 
-    if (!head_loaded && (data_count == 2'd0) && !spare_valid) begin
+    read_first    = read_waiting & ~read_met;
+    first_waiting = (read_first != '0);
+    if (first_waiting) begin
+      read_eligible = read_first;
+    end else if (!head_loaded && (data_count == 2'd0) && !spare_valid) begin
       read_eligible = read_waiting;
     end else begin
       read_eligible = oldest_blocking;
@@ -294,6 +315,12 @@ module envelope_fetch
     if (read_go) begin
       read_served[read_pick] = 1'b1;
     end
+
+    // requests left waiting after this cycle, arrivals not counted
+    write_count   = 3'(head_loaded) + 3'(data_count) + 3'(spare_valid);
+    queue_waiting = ((read_waiting & ~read_served) != '0) || (write_count > 3'(write_go));
+    queue_idle    = !queue_waiting && !host_read && !host_write;
+    hold_reply    = read_met[read_pick] && !queue_idle;
   end
 
   always_ff @(posedge clk) begin
@@ -306,7 +333,6 @@ module envelope_fetch
       data_count   <= '0;
       spare_valid  <= 1'b0;
       queue_error  <= 1'b0;
-      read_pending <= 1'b0;
     end else begin
       read_waiting <= (read_waiting & ~read_served)
                     | (host_read ? (READ_DEPTH'(1) << read_write) : '0);
@@ -319,7 +345,6 @@ module envelope_fetch
       spare_valid <= (spare_valid && !spare_lost && !move_spare) || take_spare;
 
       queue_error <= write_lost;
-      read_pending <= ((read_waiting & ~read_served) != '0) || host_read;
     end
   end
 
@@ -367,6 +392,7 @@ module envelope_fetch
     always_ff @(posedge clk) begin
       if (host_read && (read_write == 3'(i))) begin
         read_entry[i] <= '{address: host_address, slot: read_slot};
+        read_met[i]   <= queue_waiting;
       end
     end
   end
@@ -746,11 +772,11 @@ module envelope_fetch
   // ==========================================================================
 
   // Host operations own one cycle in four, where a write that may go takes
-  // it ahead of a readback. Writes also take any cycle that no envelope word
-  // needs, but readbacks wait for the slot.
+  // it ahead of a readback that met waiting requests. Writes also take any
+  // cycle that no envelope word needs, but readbacks wait for the slot.
   always_comb begin
-    write_go    = write_ready && (host_slot || (!first_pending && !continue_any));
-    read_go     = (read_eligible != '0) && host_slot && !write_ready;
+    write_go    = write_ready && (host_slot ? !first_waiting : (!first_pending && !continue_any));
+    read_go     = (read_eligible != '0) && host_slot && !write_go;
     host_go     = write_go || read_go;
     // A started gate within four cycles of its need goes ahead of a first
     // word that is not within four cycles of its own.
@@ -794,14 +820,20 @@ module envelope_fetch
 
   logic [3:1]      stage_read;
   logic [3:1][4:0] stage_slot;
+  logic [3:1]      stage_hold;
+  logic [3:1]      stage_idle;
 
+  // The idle state runs alongside the readbacks, so that it releases held
+  // replies only after their words are in the reply FIFO.
   always_ff @(posedge clk) begin
     if (reset) begin
       stage_word <= '0;
       stage_read <= '0;
+      stage_idle <= '1;
     end else begin
       stage_word <= {stage_word[2:1], first_go || continue_go};
       stage_read <= {stage_read[2:1], read_go};
+      stage_idle <= {stage_idle[2:1], queue_idle};
     end
   end
 
@@ -810,6 +842,7 @@ module envelope_fetch
     stage_channel <= {stage_channel[2:1], first_go ? first_head.channel : pick_channel};
     stage_tag     <= {stage_tag[2:1], first_go ? first_head.tag : word_tag[pick_channel]};
     stage_slot    <= {stage_slot[2:1], read_entry[read_pick].slot};
+    stage_hold    <= {stage_hold[2:1], hold_reply};
   end
 
   always_ff @(posedge clk) begin
@@ -838,6 +871,8 @@ module envelope_fetch
 
   assign read_valid       = stage_read[3];
   assign read_return_slot = stage_slot[3];
+  assign read_hold        = stage_hold[3];
+  assign read_idle        = stage_idle[3];
   assign read_data        = ram_data;
 
 endmodule

@@ -9,7 +9,6 @@ module reply
   input  logic              reset,
   input  logic              scan_en,
   input  logic              core_rst_n_sync,
-  input  logic              pause,
 
   input  logic              reserve_valid,
   input  logic [3:0]        reserve_count,
@@ -29,7 +28,10 @@ module reply
 
   input  logic              env_valid,
   input  logic [4:0]        env_slot,
+  input  logic              env_hold,
+  input  logic [1:0]        env_part,
   input  logic [127:0]      env_data,
+  input  logic [PARTS-1:0]  env_idle,
 
   output logic [31:0]       reply_data,
   output logic              reply_valid,
@@ -77,21 +79,28 @@ module reply
 
   // Readbacks finish out of order, so each one writes its reserved entries
   // directly and the read side waits for the entry at its pointer.
-  logic         env_q_valid;
-  logic [4:0]   env_q_slot;
-  logic [127:0] env_q_data;
+  logic             env_q_valid;
+  logic [4:0]       env_q_slot;
+  logic             env_q_hold;
+  logic [1:0]       env_q_part;
+  logic [127:0]     env_q_data;
+  logic [PARTS-1:0] env_q_idle;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       env_q_valid <= 1'b0;
+      env_q_idle  <= '1;
     end else begin
       env_q_valid <= env_valid;
+      env_q_idle  <= env_idle;
     end
   end
 
   always_ff @(posedge clk) begin
     if (env_valid) begin
       env_q_slot <= env_slot;
+      env_q_hold <= env_hold;
+      env_q_part <= env_part;
     end
   end
 
@@ -111,6 +120,7 @@ module reply
   logic [REPLY_DEPTH-1:0] csr_hit;
   logic [REPLY_DEPTH-1:0] table_hit;
   logic [REPLY_DEPTH-1:0] env_hit;
+  logic [REPLY_DEPTH-1:0] env_head;
   logic [1:0][31:0]       table_word;
   logic [3:0][31:0]       env_word;
 
@@ -118,6 +128,7 @@ module reply
     csr_hit   = csr_valid ? slot_mask(csr_slot, 4'(csr_count) + 4'd1) : '0;
     table_hit = table_valid ? slot_mask(table_slot, table_pair ? 4'd2 : 4'd1) : '0;
     env_hit   = env_q_valid ? slot_mask(env_q_slot, 4'd4) : '0;
+    env_head  = env_q_valid ? slot_mask(env_q_slot, 4'd1) : '0;
     for (int r = 0; r < 2; r++) begin
       table_word[r] = (1'(r) == table_slot[0]) ? table_data[31:0] : table_data[63:32];
     end
@@ -130,27 +141,20 @@ module reply
 
   logic [31:0]                  entry [REPLY_DEPTH];
   logic [REPLY_DEPTH-1:0]       filled;
+  logic [REPLY_DEPTH-1:0]       held;
+  logic [1:0]                   held_part [REPLY_DEPTH];
   logic [4:0]                   read_slot;
   logic                         load_out;
   logic                         load_q;
   logic [4:0]                   loaded_slot;
 
-  // No word leaves while an envelope readback waits for its RAM, so that
-  // the host's reply limit bounds the readbacks that writes can meet. The
-  // pause comes from all four fetches and is registered here first.
-  logic pause_q;
+  // An envelope readback that left requests waiting in its fetch holds its
+  // first word, and so the words behind it, until that fetch's host queue
+  // is empty. The hold sits on the entry of the first word.
   logic load_ready;
   logic load_idle;
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      pause_q <= 1'b0;
-    end else begin
-      pause_q <= pause;
-    end
-  end
-
-  assign load_ready = filled[read_slot] && !pause_q;
+  assign load_ready = filled[read_slot] && !held[read_slot];
   assign load_idle  = load_ready && !out_valid;
   assign load_out   = load_idle || (load_ready && reply_ready);
 
@@ -203,10 +207,24 @@ module reply
     always_ff @(posedge clk) begin
       if (reset) begin
         filled[e] <= 1'b0;
-      end else if (write) begin
-        filled[e] <= 1'b1;
-      end else if (load_q && (loaded_slot == 5'(e))) begin
-        filled[e] <= 1'b0;
+        held[e]   <= 1'b0;
+      end else begin
+        if (write) begin
+          filled[e] <= 1'b1;
+        end else if (load_q && (loaded_slot == 5'(e))) begin
+          filled[e] <= 1'b0;
+        end
+        if (env_head[e]) begin
+          held[e] <= env_q_hold;
+        end else if (env_q_idle[held_part[e]]) begin
+          held[e] <= 1'b0;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (env_head[e]) begin
+        held_part[e] <= env_q_part;
       end
     end
   end
