@@ -211,26 +211,32 @@ most 25 core cycles after the lane clock edge that takes its last word at
 the pins of the latest lane, and at most 22 for every packet but ENV_WRITE.
 A readback's first reply word leaves on reply_data at most 29 core cycles
 after the edge that takes its header word there, and at most 25 for every
-readback but ENV_READ, with reply_ready high, no earlier reply waiting and,
-until that word leaves, no ENV_READ of any partition, earlier or later,
-waiting for its RAM. Both bounds assume that no earlier request still waits
-for the same RAM, and they hold for releases 1.3 to 1.5.
+readback but ENV_READ, with reply_ready high and no earlier reply waiting.
+Both bounds assume that no earlier request still waits for the same RAM.
+Later requests never delay that word.
 
 The ENV_WRITEs of a partition keep their order and wait in four places in
 front of its envelope RAM: the RAM's write data register, two entries, and
 the decoder's data register, which holds the newest write until the next
 data beat of any packet. A write goes to the RAM once every ENV_READ of its
-partition that came before it and reads the same word has read the RAM,
-and those ENV_READs take the host cycle ahead of every other request. A
-write of a word whose latest waiting write has met no ENV_READ of that word
-since then replaces the data of that write, unless that write is already in
-the RAM's write data register. Reply words wait while an ENV_READ waits for
-its RAM (section 7), so the host's limit of 32 reply
-words also bounds the ENV_READs that the writes can meet. At the lane rate
-no ENV_WRITE is then dropped for any mix of ENV_WRITEs and ENV_READs
-(Marquee-BSEQ Design Specification, section 3). If the next data beat comes
-while the newest write still waits in the decoder's register, that write
-is dropped and ENV_QUEUE is set.
+partition that came before it and reads the same word has read the RAM. The
+host cycle of the RAM goes to the first of the following that waits: an
+ENV_READ that found no request of its partition waiting, the oldest write,
+the ENV_READs that the oldest write waits for, and, with no write waiting,
+any ENV_READ. A write of a word whose latest waiting write has met no
+ENV_READ of that word since then replaces the data of that write, unless
+that write is already in the RAM's write data register.
+
+An ENV_READ that finds a request of its partition waiting, and leaves one
+waiting when it reads the RAM, holds its reply until no request of its
+partition waits (section 7). Of the ENV_READs that arrive from a request
+that finds the partition's queue empty until the queue is empty again, only
+the first can return reply words before then, so the host's limit of 32
+reply words allows at most nine of them. At the lane rate no ENV_WRITE is
+then dropped for any mix of ENV_WRITEs and ENV_READs (Marquee-BSEQ Design
+Specification, section 3). If the next data beat comes while the newest
+write still waits in the decoder's register, that write is dropped and
+ENV_QUEUE is set.
 
 PRESET_WRITE and PRESET_READ are rejected (PRESET_BUSY) while the sequencer is
 running, because the sequencer reads both preset RAMs in every cycle of
@@ -557,12 +563,12 @@ Total                                           16
 
 A word moves in each cycle in which reply_valid and reply_ready are both
 high. While reply_valid is high and reply_ready low, reply_data holds its
-value. The host keeps at most 32 reply words outstanding. No word is loaded
-into reply_data from the second core cycle after an ENV_READ of any
-partition reaches its fetch to the cycle after that ENV_READ reads its RAM,
-so a host that mixes ENV_READs with envelope writes at the bandwidth rule's
-limit receives its replies in bursts, and its packets are paced by the
-32-word limit.
+value. The host keeps at most 32 reply words outstanding. The reply of an
+ENV_READ held in its partition's host queue (section 3.2), and every reply
+behind it, waits until no request of that partition waits for its RAM. A
+host that mixes ENV_READs with envelope writes at the bandwidth rule's
+limit therefore receives its replies in bursts, and its packets are paced by
+the 32-word limit. Other replies are never held.
 
 8 Requests that meet
 ====================
@@ -579,6 +585,9 @@ Host write against fetch on an envelope RAM        Order free (the host must not
                                                    that a queued or playing gate uses)
 ENV_READ, then ENV_WRITE of the same word          The read returns the word before the write,
                                                    whenever the write is sent
+ENV_WRITE, then ENV_READ of the same word          The read returns the written word
+ENV_READ while requests of its partition wait      Reply held until none waits (section 7), no
+                                                   effect on earlier replies
 Preset write or read while running                 Rejected, PRESET_BUSY
 Readback with the reply FIFO full                  Dropped whole, REPLY_DROP
 Lane word into a full elastic buffer               Refused, OVERFLOW until a reset, LOCK_LOST
