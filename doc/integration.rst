@@ -343,10 +343,13 @@ some of them and reports a violation in the ERROR register.
 The host must keep at most 32 reply words outstanding. A readback that
 finds too little free space in the 32-word reply FIFO is dropped whole and
 sets REPLY_DROP. While reply_valid is high and reply_ready low, reply_data
-holds its value. No reply word leaves while an ENV_READ waits for its
-envelope RAM, so a host that mixes ENV_READs with envelope writes at the
-bandwidth rule's limit receives its replies in bursts, and a register
-readback sent among them waits for them too.
+holds its value. An ENV_READ that meets waiting requests of its partition,
+and leaves one waiting when it reads the envelope RAM, holds its reply and
+every reply behind it until no request of that partition waits (Interface
+Specification, sections 3.2 and 7). A host that mixes ENV_READs with
+envelope writes at the bandwidth rule's limit therefore receives its
+replies in bursts, and a register readback sent among them waits for them
+too. No later request holds an earlier reply.
 
 Playback must keep to the envelope bandwidth rule of the Interface
 Specification, section 6.4. A gate with step ``s`` needs ``2**-s`` words in

@@ -120,41 +120,61 @@ writes keep their order in four places: the RAM's write data register, which
 holds the oldest write, two entries behind it, and the decoder's data
 register, which holds the newest write until the next data beat of any
 packet turns it over. Each write keeps the set of waiting readbacks of its
-word that came before it. The oldest write goes to the RAM in the next host
-cycle once that set is empty, and until then those readbacks take the host
-cycles. With no write waiting, readbacks take the host cycles in any order.
-A write of a word whose latest waiting write has met no readback of that
-word since then replaces that write's data, unless that write is already in
-the write data register, so repeated rewrites of one word take at most two
+word that came before it, and the oldest write goes to the RAM in the next
+host cycle once that set is empty. A host cycle goes to a readback that
+found the queue empty, else to the oldest write, else to the readbacks that
+the oldest write waits for, and with no write waiting to any readback. A
+write of a word whose latest waiting write has met no readback of that word
+since then replaces that write's data, unless that write is already in the
+write data register, so repeated rewrites of one word take at most two
 places.
 
-No reply word leaves while a readback waits for its RAM, two cycles late
-through the pause's registers. The host's limit of 32 reply words then
-counts every readback until none waits, so at most eight readbacks wait or
-arrive while one waits. A write that no readback holds leaves within four
-cycles, and envelope words arrive at most every 4.7 core cycles, so the
-places fill only while the oldest write waits for readbacks of its word. A
-rewrite of a word whose readback still waits needs two host cycles, and at
-the lane rate rewrites arrive every 4.7 cycles where the fetch at the
-bandwidth rule's limit leaves one host cycle in four, so each such rewrite
-adds about 0.8 of a host cycle of work. Readbacks take every host cycle that
-no write needs, so about three of them still wait when a stream of rewrites
-follows eight readbacks sent back to back, and their rewrites add about two
-writes to the one that waits, which the four places hold. The host queue
-model (``model/host_queue.py``) runs these rules cycle by cycle at the
-bandwidth rule's limit, for each of the 4 phases of the host cycle, the 25
-phases of the lane beat and two host delays, 200 runs a stream. Its results
-are listed below (``make host-queue-search`` and the model's tests).
+A readback that found a request waiting, and leaves one waiting when it
+reads the RAM, marks the reply FIFO entry of its first word as held. The
+entry is released when the fetch next has no request waiting, and the
+fetch's idle state runs through the read stages so that the release comes
+after the readback's words are in the FIFO. The words behind a held entry
+wait with it, since replies leave in order, but no reply ahead of it does.
+
+The argument for the places runs over a busy stretch of one fetch, from a
+request that finds its queue empty until the queue is empty again. Every
+readback of the stretch but its first keeps its four reply words
+outstanding until the stretch has ended, so at most eight of them arrive in
+it, nine with the first, and the stretch starts with no write waiting. A
+write that no readback holds leaves within four cycles, and envelope words
+arrive at most one every two lane beats, 4.72 core cycles on average and
+never closer than 4, so writes pile up only by the host cycles that
+readbacks take while writes wait. Readbacks take the host cycles that no
+write needs, so of n readbacks sent back to back about 0.4 n still wait
+when the writes behind them arrive. With nine readbacks in a stretch at
+most four writes wait in the model below, which the four places hold, and
+every stretch ends, because the queue gains 0.18 of a host cycle with every
+write (115 cycles at most in the model's room streams). A host that gets
+reply room back while writes wait gets it from the first readback of the
+stretch or from requests outside it, and that room only replaces words that
+the count above already allows.
+
+The host queue model (``model/host_queue.py``) runs these rules cycle by
+cycle at the bandwidth rule's limit, for each of the 4 phases of the host
+cycle, the 25 phases of the lane beat and two host delays, 200 runs a
+stream. The host of the room streams sends, for each word from 8'h80 on,
+two or three ENV_READs and then the ENV_WRITE while it has 8 (or 12) reply
+words of room, and the ENV_WRITE alone otherwise, counting its room from the
+words it has received. The results are listed below (``make
+host-queue-search`` and the model's tests).
 
 ==========================================  ================  ======================
 Host stream                                 Rules             Runs losing a write
 ==========================================  ================  ======================
 ENV_READ and rewrite of one word, 60 pairs  Release 1.4       200 of 200
 Eight ENV_READs, then sixteen ENV_WRITEs    Release 1.4       100 of 200
-Both streams, 12 seeded mixes               Present           None, 3 writes waiting
+Room stream, two ENV_READs a word           Release 1.5       200 of 200
+Room stream, three ENV_READs a word         Release 1.5       200 of 200
+Both room streams, one ENV_READ a word,     Present           None, 4 writes waiting
+the two streams above, 12 seeded mixes
 48 searches of 400 steps towards a loss     Present           None, 4 writes waiting
-ENV_READ and rewrite, 60 pairs              No reply pause    100 of 200
-Search case ``without_spare``               No decoder place  90 of 200
+Room stream, two ENV_READs a word           No reply hold     200 of 200
+Search case ``without_spare``               No decoder place  84 of 200
 Search case ``without_head_register``       No head register  18 of 200
 ==========================================  ================  ======================
 
@@ -162,11 +182,10 @@ The search cases lie in ``tests/cases/host_queue``, each with the command
 that found it. The searches are a random walk, not a proof, and no search
 found a stream that the present rules lose.
 
-The pause costs readback throughput. At the bandwidth rule's limit a host
-that alternates readbacks and rewrites of one word within 28 reply words
-completes a pair every 10.4 core cycles in the model with a host delay of
-20 cycles, and every 9.6 with 8, where the fetch's host cycles allow one
-every 8.
+The hold costs readback throughput beside envelope writes. A host that
+keeps the room stream going completes a word's readbacks and rewrite only
+once the stretch it started has drained, so at the bandwidth rule's limit
+its readbacks come in rounds of eight.
 
 The preset RAMs are read in each cycle of playback, and host access to them
 is accepted only while the sequencer is stopped.
@@ -445,12 +464,10 @@ ENV_READ                 10     29     Host queue, up to 3 for the host cycle, R
                                        reply (3)
 =======================  =====  =====  ==================================================
 
-A write may go to the RAM ahead of an earlier readback of another word, but
-the write of a later packet reaches the host queue four cycles after the
-readback, when the readback has had its host cycle. Reply words pause while
-any ENV_READ waits for its RAM (section 3), so the readback bound also needs
-none of any partition, earlier or later, waiting until its first word
-leaves. The bounds hold for releases 1.3 to 1.5.
+A readback that finds its queue empty takes the next host cycle ahead of
+any later request (section 3), and only a readback that met a waiting
+request can hold its reply, so no later request delays an earlier
+readback's first word.
 
 The lock takes longest after a lane reset. Its reset_sync and sync_cell
 release the deframer at the fourth lane clock edge after lane_rst_nN rises,

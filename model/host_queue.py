@@ -50,6 +50,7 @@ class Result:
     most_waiting: int = 0
     writes_done: int = 0
     reads_done: int = 0
+    longest_busy: int = 0   # cycles from a request at an empty queue to the queue empty
     first_word: list = field(default_factory=list)  # (arrival, first reply word) per readback
 
 
@@ -99,6 +100,7 @@ def run(rules, host, slot_phase, beat_phase, host_delay=8, pause_delay=3, cycles
     result = Result()
     read_entry = 0
     moved_off = -1
+    busy_from = None
 
     def count(place):
         return sum(1 for w in writes if w.place == place)
@@ -207,6 +209,11 @@ def run(rules, host, slot_phase, beat_phase, host_delay=8, pause_delay=3, cycles
         # A readback that met a waiting request and leaves requests behind
         # keeps its reply until the queue is empty.
         busy = bool(reads or writes)
+        if busy and busy_from is None:
+            busy_from = cycle
+        elif not busy and busy_from is not None:
+            result.longest_busy = max(result.longest_busy, cycle - busy_from)
+            busy_from = None
         for reply in replies:
             if reply.check_hold:
                 reply.held = busy

@@ -87,6 +87,17 @@ def test_present_rules_complete_the_room_stream():
         assert result.writes_done == 44
 
 
+@pytest.mark.parametrize("reads,room", [(2, 8), (3, 12)], ids=["two_reads", "three_reads"])
+def test_room_stream_stretches_end(reads, room):
+    longest = 0
+    for slot_phase in range(4):
+        for beat_phase in range(25):
+            result = hq.run(hq.Rules(), hq.room_stream(reads, room_needed=room)(), slot_phase,
+                            beat_phase, cycles=1600)
+            longest = max(longest, result.longest_busy)
+    assert 0 < longest <= 115
+
+
 def first_word_delays(rules):
     """Eight readbacks, the first in entry 7 and the seven behind it in entries 0 to 6."""
     ops = [("R", 10 + i) for i in range(7)] + [("idle",)] * 30 + [("R", 1)] + [("R", 2)] * 7
