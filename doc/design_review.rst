@@ -502,3 +502,45 @@ H6    The model moved writes up the queue a       note      The model moves a cy
       served the oldest readback where the RTL
       serves the lowest entry.
 ====  ==========================================  ========  ==============================================  ==========================  ============
+
+8 Review of the reply hold change
+=================================
+
+The reply hold of release 1.6 was reviewed in the form of
+``eco/host_queue_room.patch`` before its layout, with the Interface
+Specification, sections 3.2, 7 and 8, and the host queue model. The review
+argued the RTL line by line, ran the bench's reply run on the RTL with the
+hold and with the first-readback rule forced off, ran cases of its own (the
+model's room stream beside six step-0 gates, and a first readback in entry
+7 with seven readbacks behind it in entries 0 to 6) and searched the model.
+The review's cases are not part of the repository. No stream within the
+interface's rules lost a write, returned a wrong readback or held a reply
+for good. The findings are listed below.
+
+====  ==========================================  ========  ==============================================  ==========================  ============
+ID    Failing case                                Severity  Fix                                             Covered by                  Status
+====  ==========================================  ========  ==============================================  ==========================  ============
+K1    The bench's reply run passed on the 1.5     weakness  Room stream and first-word cases in the reply   reply_env_room_stream_*,    Fixed
+      RTL, and with the hold or the                         run                                             reply_first_word_* (make
+      first-readback rule forced off, so no                                                                 queue-bench, fail on 1.5)
+      case showed reply room returned while
+      writes wait or the reply bound.
+K2    The model released a held reply one cycle   note      The model releases six cycles after the queue   model tests                 Fixed
+      before the RTL.                                       is empty
+K3    The model moves the decoder's write into    note      None. Both make the model lose writes sooner    None                        Open
+      an entry a cycle later than the RTL in the            than the RTL
+      cycle the head goes, and counts a dropped
+      write as gone one cycle sooner.
+K4    A readback that arrives in the cycle the    note      The documents count the arrival as a waiting    None (text)                 Fixed
+      last request is served finds the queue                request, as the RTL does for the release
+      empty, while the held replies before it
+      stay held.
+K5    The fetch's comment bounded a stretch by    note      Text corrected                                  None (text)                 Fixed
+      eight readbacks, and Interface
+      Specification section 3.2 put the oldest
+      write ahead of the readbacks it waits for
+      without its condition.
+K6    No document bounds how long a reply stays   weakness  Integration Notes, section 11, list it, with    model tests                 Open
+      held, which delays every later reply.                 the longest stretch of the model's room
+                                                            streams
+====  ==========================================  ========  ==============================================  ==========================  ============

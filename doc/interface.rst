@@ -221,9 +221,9 @@ the decoder's data register, which holds the newest write until the next
 data beat of any packet. A write goes to the RAM once every ENV_READ of its
 partition that came before it and reads the same word has read the RAM. The
 host cycle of the RAM goes to the first of the following that waits: an
-ENV_READ that found no request of its partition waiting, the oldest write,
-the ENV_READs that the oldest write waits for, and, with no write waiting,
-any ENV_READ. A write of a word whose latest waiting write has met no
+ENV_READ that found no request of its partition waiting, the oldest write
+once it waits for no ENV_READ, the ENV_READs that the oldest write waits
+for, and, with no write waiting, any ENV_READ. A write of a word whose latest waiting write has met no
 ENV_READ of that word since then replaces the data of that write, unless
 that write is already in the RAM's write data register.
 

@@ -131,9 +131,10 @@ places.
 
 A readback that found a request waiting, and leaves one waiting when it
 reads the RAM, marks the reply FIFO entry of its first word as held. The
-entry is released when the fetch next has no request waiting, and the
-fetch's idle state runs through the read stages so that the release comes
-after the readback's words are in the FIFO. The words behind a held entry
+entry is released after the next cycle in which the fetch has no request
+waiting and none arriving, and the fetch's idle state runs through the read
+stages so that the release comes after the readback's words are in the
+FIFO. The words behind a held entry
 wait with it, since replies leave in order, but no reply ahead of it does.
 
 The argument for the places runs over a busy stretch of one fetch, from a

@@ -18,7 +18,7 @@ BEAT_CYCLES = (59, 25)      # 1.475 GHz core cycles per 625 MHz lane beat
 REPLY_WORDS = 4             # reply words of one ENV_READ
 REPLY_LIMIT = 32            # reply words the host may keep outstanding
 REPLY_DELAY = 6             # RAM cycle of a readback to its first reply word
-RELEASE_DELAY = 5           # empty queue to the first held reply word
+RELEASE_DELAY = 6           # empty queue to the first held reply word
 
 
 @dataclass

@@ -196,10 +196,10 @@ module envelope_fetch
   // A readback that finds the queue empty takes the next host cycle ahead of
   // any later request, so that its reply bound holds. Every other readback
   // that leaves requests waiting when it reads the RAM has its reply held in
-  // the reply FIFO until the queue is empty (read_hold, read_idle). The
-  // readbacks that one stretch of waiting requests meets are then bounded by
-  // the reply FIFO's eight readbacks, and the host gets no reply room back
-  // from them while writes still wait.
+  // the reply FIFO until the queue is empty (read_hold, read_idle). One
+  // stretch of waiting requests then meets at most nine readbacks, its first
+  // and eight whose words stay reserved in the reply FIFO until it ends, and
+  // the host gets no reply room back from them while writes still wait.
   read_t                   read_entry [READ_DEPTH];
   logic [READ_DEPTH-1:0]   read_waiting;
   logic [READ_DEPTH-1:0]   read_met;
