@@ -139,13 +139,14 @@
     last = cycle_at(base + 24'(QUEUE_ROUND * (rounds - 1) + 6 * PARTS - 1)) + 8 * QUEUE_GATE_WORDS;
   endtask
 
-  // Loads six step-0 gates of the partition in each round and returns the
-  // cycle a look-ahead before the first start and that of the last sample.
+  // Loads six step-0 gates of the partition in each round, the first start
+  // the given number of cycles ahead, and returns the cycle a look-ahead
+  // before the first start and that of the last sample.
   task automatic start_rule_load(int part, int rounds, output longint from,
-                                 output longint last);
+                                 output longint last, input int ahead = 1200);
     logic [23:0] base;
     logic [63:0] records[$];
-    base = schedule_base(1200);
+    base = schedule_base(ahead);
     for (int r = 0; r < rounds; r++) six_gates(records, base + 24'(QUEUE_ROUND * r), part, r);
     load_page(0, records);
     lanes.wait_drained();
