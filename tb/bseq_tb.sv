@@ -110,6 +110,7 @@ module bseq_tb;
   `include "tests_bursts.svh"
   `include "tests_limits.svh"
   `include "tests_queue.svh"
+  `include "tests_reply_bound.svh"
 `ifdef QUEUE_PROBES
   `include "tests_queue_reset.svh"
 `endif

@@ -223,6 +223,7 @@
     test_reply_ready_high();
     test_reply_random();
     run_queue();
+    run_reply_bound();
   endtask
 
   // ==========================================================================
