@@ -77,7 +77,7 @@ index fec536b..9555351 100644
      .reply_valid     (reply_valid),
      .reply_ready     (reply_ready)
 diff --git a/rtl/envelope_fetch.sv b/rtl/envelope_fetch.sv
-index 0b26e44..5392a73 100644
+index 0b26e44..31302d6 100644
 --- a/rtl/envelope_fetch.sv
 +++ b/rtl/envelope_fetch.sv
 @@ -28,7 +28,6 @@ module envelope_fetch
@@ -108,10 +108,10 @@ index 0b26e44..5392a73 100644
 +  // A readback that finds the queue empty takes the next host cycle ahead of
 +  // any later request, so that its reply bound holds. Every other readback
 +  // that leaves requests waiting when it reads the RAM has its reply held in
-+  // the reply FIFO until the queue is empty (read_hold, read_idle). The
-+  // readbacks that one stretch of waiting requests meets are then bounded by
-+  // the reply FIFO's eight readbacks, and the host gets no reply room back
-+  // from them while writes still wait.
++  // the reply FIFO until the queue is empty (read_hold, read_idle). One
++  // stretch of waiting requests then meets at most nine readbacks, its first
++  // and eight whose words stay reserved in the reply FIFO until it ends, and
++  // the host gets no reply room back from them while writes still wait.
    read_t                   read_entry [READ_DEPTH];
    logic [READ_DEPTH-1:0]   read_waiting;
 +  logic [READ_DEPTH-1:0]   read_met;
