@@ -137,10 +137,13 @@ queue-bench: $(QUEUE_BENCH_DIR)/release13.log $(QUEUE_BENCH_DIR)/release14.log \
 
 # A core reset that rises in the host cycle of a write waiting in the RAM's
 # write data register must leave that word with its old value or the
-# write's, never another write's. The case reads the fetch's hierarchy to
-# time the reset, so it runs on the mended RTL alone.
+# write's, never another write's. A readback that finds the queue empty in
+# entry 7 must reply no later than an idle readback while seven later ones
+# wait in entries 0 to 6. Both cases read the fetch's hierarchy, so they run
+# on the mended RTL alone.
 QUEUE_RESET_CASES := queue_reset_head_write_p0 queue_reset_head_write_p1 \
                      queue_reset_head_write_p2 queue_reset_head_write_p3
+QUEUE_FIRST_CASES := queue_first_p0 queue_first_p1 queue_first_p2 queue_first_p3
 
 .PHONY: queue-reset-bench
 
@@ -159,7 +162,10 @@ queue-reset-bench: $(QUEUE_BENCH_DIR)/reset.log
 	    grep -q "NOTE \[$$name\] reset high in the write's host cycle: 1" $< \
 	        || { echo "queue-reset-bench: $$name did not meet the write's host cycle"; status=1; }; \
 	done; \
+	for name in $(QUEUE_FIRST_CASES); do \
+	    grep -qE "^SUMMARY $$name +PASS" $< || { echo "queue-reset-bench: $$name did not pass"; status=1; }; \
+	done; \
 	grep -q "^BENCH PASS" $< || { echo "queue-reset-bench: the run does not pass"; status=1; }; \
 	grep -q "^simulator exit 0" $< || { echo "queue-reset-bench: the simulator failed"; status=1; }; \
-	test $$status -eq 0 && echo "queue-reset-bench: PASS (a core reset in the head write's host cycle keeps every word)"; \
+	test $$status -eq 0 && echo "queue-reset-bench: PASS (a core reset in the head write's host cycle keeps every word, a first readback goes ahead of later ones)"; \
 	exit $$status

@@ -1,5 +1,5 @@
 // ============================================================================
-// tests_queue_reset.svh -- core reset while a write has its host cycle
+// tests_queue_reset.svh -- host queue cases that read the fetch's state
 // ============================================================================
 
   // The case times the reset from the fetch's own state, so it reads the
@@ -110,10 +110,53 @@
     end_test();
   endtask
 
+  // ==========================================================================
+  // First readback ahead of later ones
+  // ==========================================================================
+
+  // Readbacks move the fetch's entry pointer to 7, so that the next
+  // readback finds the queue empty in entry 7 and the seven sent right
+  // behind it take entries 0 to 6. Each burst of eight brings the pointer
+  // back to 7, and the bursts start at drawn times against the host cycle.
+  // The pointer is read from the RTL, so the case runs on the RTL alone.
+  logic [3:0][2:0] probe_read_write;
+
+  for (genvar g = 0; g < 4; g++) begin : g_first_probe
+    assign probe_read_write[g] = dut.u_fetch[g].read_write;
+  end
+
+  task automatic test_queue_first(int part);
+    real largest = -1.0;
+
+    begin_test($sformatf("queue_first_p%0d", part));
+    fresh_state();
+    mix_state = 32'h51F7_0000 + part;
+    for (int n = 0; n < 8 && probe_read_write[part] != 3'd7; n++) begin
+      ask_env_word(8'h10 + n, part, "entry fill");
+      drain_replies("entry fill");
+    end
+    if (probe_read_write[part] != 3'd7) fail("the entry pointer never reached 7");
+
+    for (int trial = 0; trial < 8; trial++) begin
+      real latency;
+      if (probe_read_write[part] != 3'd7) fail($sformatf("burst %0d: entry pointer at %0d", trial,
+                                                          probe_read_write[part]));
+      first_word_burst(FIRST_ENV, part, $sformatf("burst %0d", trial), latency);
+      if (latency > largest) largest = latency;
+      if (latency > real'(FIRST_LIMIT[FIRST_ENV]))
+        fail($sformatf("burst %0d: first reply word %.1f core cycles after the header at the pins, bound %0d",
+                       trial, latency, FIRST_LIMIT[FIRST_ENV]));
+    end
+    $display("%0t NOTE [%s] largest first-word latency %.1f core cycles, bound %0d", $time, test_name,
+             largest, FIRST_LIMIT[FIRST_ENV]);
+    end_test();
+  endtask
+
   task automatic run_queue_reset();
     bring_up();
     load_presets();
     load_shapes(0, QUEUE_WORDS);
     lanes.wait_drained();
     for (int p = 0; p < PARTS; p++) test_reset_head_write(p);
+    for (int p = 0; p < PARTS; p++) test_queue_first(p);
   endtask
