@@ -358,7 +358,7 @@ and the gates of one partition may need at most 6. Six step-0 gates in one
 partition therefore play while the host writes envelope words, and with a
 seventh the youngest gate ends early with UNDERRUN. In releases 1.0 to 1.2
 a gate that cuts a playing gate must use step 1 or more. Releases 1.3 to
-1.5 lift that rule (section 13.1). Release 1.0 fetched continuation
+1.6 lift that rule (section 13.1). Release 1.0 fetched continuation
 words only from three cycles before a start and could underrun on bursts of
 starts within the rule (``runs/bursts.rst``). Release 1.1 fetches them
 during the look-ahead.
@@ -423,7 +423,7 @@ characterized memory views are available.
 =============
 
 Nothing of the specification's targets is open at either level of
-release 1.5 (section 1, section 13 and the release records). The items
+release 1.6 (section 1, section 13 and the release records). The items
 below are known limits of the design or of its verification that the chip
 team should know of.
 
@@ -440,12 +440,16 @@ Cutting gates at step 0             In releases 1.0 to 1.2 a start that cuts a p
                                     gate whose words are still being fetched can miss   section 6.4
                                     its first word boundary at step 0, so a cutting
                                     gate must use step 1 or more. Releases 1.3 to
-                                    1.5 lift the rule (section 13.1)
-Replies beside envelope traffic     Reply words pause while an ENV_READ waits for its   Interface Specification,
-                                    RAM. At the bandwidth rule's limit a host that      section 7
-                                    alternates ENV_READs and rewrites within 28 reply
-                                    words sends a pair every 10.4 core cycles,
-                                    against one every 8 that the RAM allows
+                                    1.6 lift the rule (section 13.1)
+Replies beside envelope traffic     An ENV_READ that meets waiting requests of its      Interface Specification,
+                                    partition holds its reply, and every later reply,   section 7,
+                                    until that partition's queue is empty. No document  runs/release_1_6.rst
+                                    bounds that time, and in the model's room streams
+                                    a stretch lasts at most 115 cycles. At the
+                                    bandwidth rule's limit a host that alternates
+                                    ENV_READs and rewrites within 28 reply words sends
+                                    60 pairs in 599 core cycles (573 in release 1.5,
+                                    423 in 1.4)
 Hold buffers of the top             4,339, most of them padding on ends that already    runs/top_hold.rst
                                     met the hold margin
 Surviving mutants                   Five misses and two equivalent mutants, each with   runs/mutants.rst
@@ -535,35 +539,41 @@ flops. The step-0 cut change needed nine to fifteen in three forms and
 missed setup by 561 to 837 ps on placement estimates
 (``runs/cut_metal.rst``).
 
-13 Release 1.5
+13 Release 1.6
 ==============
 
-Release 1.5 delivers both levels with spares (``bseq_part-spare`` and
-``bseq_top-spare``). The top is a new run of the flow on the RTL of 1.5,
+Release 1.6 delivers both levels with spares (``bseq_part-spare`` and
+``bseq_top-spare``). The top is a new run of the flow on the RTL of 1.6,
 which holds the envelope prefetch of release 1.1, the step-0 cut of
-release 1.3, the TT and FF views of release 1.4 and the host queue of 1.5,
-and the partition is that of releases 1.0 and 1.2. The notes of each
-earlier release are those at its commit: 1.0 at ``e69bc35``, 1.1 at
-``1d9d9ef``, 1.2 at ``f5fbed4``, 1.3 at ``892cfe8`` and 1.4 at ``fb1349f``.
-The run numbers refer to the Implementation runs.
+release 1.3, the TT and FF views of release 1.4, the host queue of 1.5 and
+its reply hold of 1.6, and the partition is that of releases 1.0 and 1.2.
+The notes of each earlier release are those at its commit: 1.0 at
+``e69bc35``, 1.1 at ``1d9d9ef``, 1.2 at ``f5fbed4``, 1.3 at ``892cfe8``,
+1.4 at ``fb1349f`` and 1.5 at ``fc7161c``. The run numbers refer to the
+Implementation runs.
 
 13.1 Changes seen at the ports
 ------------------------------
 
 A start may cut a playing gate at any step, step 0 included, while the
 partition keeps to the bandwidth rule of section 8 (Marquee-BSEQ Interface
-Specification, section 6.4), as in releases 1.3 and 1.4. Releases 1.0 to
+Specification, section 6.4), as in releases 1.3 to 1.5. Releases 1.0 to
 1.2 keep the rule that a cutting gate must use step 1 or more, so the host
 must apply the rule of the release that it drives.
 
-No envelope write is dropped at the lane rate, whatever ENV_READs of its
-partition came before it, as long as the host keeps at most 32 reply words
-outstanding (Marquee-BSEQ Interface Specification, section 3.2). Reply
-words pause while an ENV_READ waits for its RAM (section 8). Releases 1.0
-to 1.3 can drop writes with ENV_QUEUE when ENV_READs come between
-ENV_WRITEs at the bandwidth rule's limit, and release 1.4 when an
-ENV_WRITE of a word comes before the first reply word of a readback of
-that word.
+No envelope write is dropped at the lane rate for any mix of ENV_WRITEs
+and ENV_READs, as long as the host keeps at most 32 reply words
+outstanding (Marquee-BSEQ Interface Specification, section 3.2), and a
+readback's first reply word keeps its bound whatever requests follow it.
+An ENV_READ that meets waiting requests of its partition can hold its
+reply and the replies behind it until that partition's queue is empty
+(section 8). Releases 1.0 to 1.3 can drop writes with ENV_QUEUE when
+ENV_READs come between ENV_WRITEs at the bandwidth rule's limit, release
+1.4 when an ENV_WRITE of a word comes before the first reply word of a
+readback of that word, and release 1.5 when a word is read back two or
+three times before its rewrite and the host sends readbacks whenever it
+has reply room. Release 1.5 also holds every reply while any ENV_READ
+waits for its RAM.
 
 The TT and FF timing models of the top time the partitions with the
 partition's models of their own corner. Those of releases 1.0 to 1.3 timed

@@ -586,8 +586,8 @@ Host write against fetch on an envelope RAM        Order free (the host must not
 ENV_READ, then ENV_WRITE of the same word          The read returns the word before the write,
                                                    whenever the write is sent
 ENV_WRITE, then ENV_READ of the same word          The read returns the written word
-ENV_READ while requests of its partition wait      Reply held until none waits (section 7), no
-                                                   effect on earlier replies
+ENV_READ while requests of its partition wait      Its reply can wait until none waits (section
+                                                   7), earlier replies never wait for it
 Preset write or read while running                 Rejected, PRESET_BUSY
 Readback with the reply FIFO full                  Dropped whole, REPLY_DROP
 Lane word into a full elastic buffer               Refused, OVERFLOW until a reset, LOCK_LOST

@@ -16,17 +16,21 @@ in a band across the middle of the 303.48 um square die.
 
 ## Status
 
-Release 1.5, commit `fc7161c`, mends the envelope writes that release 1.4
-lost when the host rewrote a word before the first reply word of its
-readback. The writes of each envelope RAM now wait in four places, the
-readbacks that the oldest write waits for take the host cycle first, and
-the reply port holds its words while an envelope readback waits, so that no
-envelope write is dropped at the lane rate for a host that keeps at most 32
-reply words outstanding (Marquee-BSEQ Interface Specification, section 3.2,
-and Design Specification, section 3). Release 1.5 is a new run of the top
-on its own RTL, with spare cells inserted into both levels as in release
-1.2 (section Release 1.5 below), and later commits change only documents,
-records and pictures. Nothing stands in `signoff/pending`.
+Release 1.6, commit `RELEASE_COMMIT`, mends two faults of the envelope host
+queue of release 1.5. At the lane rate 1.5 still dropped envelope writes
+when the host read a word back two or three times before its rewrite and
+got its reply room back while writes still waited, and its reply pause held
+every earlier reply while any ENV_READ waited, a TABLE_READ's first word up
+to 50 cycles. In 1.6 a readback that finds its partition's queue empty
+takes the next host cycle ahead of later requests, and a readback that
+meets waiting requests and leaves one waiting holds its reply until that
+queue is empty, so that one stretch of waiting requests meets at most nine
+readbacks and no later request delays an earlier reply (Marquee-BSEQ
+Interface Specification, sections 3.2 and 7, and Design Specification,
+section 3). Release 1.6 is a new run of the top on its own RTL, with spare
+cells inserted into both levels as in release 1.2 (section Release 1.6
+below), and later commits change only documents, records and pictures.
+Nothing stands in `signoff/pending`.
 
 The ECO flows of releases 1.1 and 1.3, their benches, the fetch cycle
 model's patched forms, the fetch area forms and the metal-only attempts of
@@ -34,34 +38,42 @@ model's patched forms, the fetch area forms and the metal-only attempts of
 `mk/fetch_*.mk`), outside the build and CI. They run at commit `892cfe8`,
 release 1.3, which builds and signs off releases 1.0 to 1.3 from one `make
 signoff`. Release 1.0 is commit `e69bc35`, 1.1 is `1d9d9ef`, 1.2 is
-`f5fbed4`, 1.3 is `892cfe8` and 1.4 is `fb1349f`.
+`f5fbed4`, 1.3 is `892cfe8`, 1.4 is `fb1349f` and 1.5 is `fc7161c`. The
+patches of the host queue changes (`eco/host_queue.patch`,
+`eco/host_queue_held.patch`, `eco/host_queue_room.patch`) make the RTL of
+1.3, 1.4 and 1.5 for `make queue-bench`, and the metal-only rehearsals run
+on the levels of 1.6.
 
-### Release 1.5
+### Release 1.6
 
-Release 1.4 held a write whose word a waiting readback read until every
-earlier readback had read the RAM, and every write behind it waited in the
-two-entry queue, so at the bandwidth rule's limit a readback and a rewrite
-of its word every 7.1 core cycles lost writes with ENV_QUEUE. In 1.5 the
-oldest write waits in the RAM wrapper's write data register, two entries
-and the decoder's data register hold the writes behind it, and each write
-keeps the set of waiting readbacks of its word that came before it, which
-take the host cycle first. A rewrite of a word with no readback of it in
-between replaces the waiting write's data. No reply word leaves while an
-envelope readback waits for its RAM, so the host's 32 reply words also
-bound the readbacks that the writes can meet (`eco/host_queue_held.patch`).
-The cases of the fault, with a seeded random mix, fail on 1.3 and 1.4 with
-ENV_QUEUE and pass on 1.5 (`make queue-bench`), and the host queue model
-(`model/host_queue.py`, `make host-queue-search`) loses no write on them or
-in 48 searches of host streams, while it loses writes without the pause,
-without the decoder's place or without the head register. The pause costs
-readback throughput beside envelope traffic, which the Integration Notes,
-section 11, list. One more write entry in each fetch would have cost about
-232 um2 of the band, against 180 left in its tolerance.
+Release 1.5 lifted its reply pause as soon as the last waiting readback had
+read its RAM, while writes still waited behind it. A host given its room
+back sent readbacks that met that backlog and held their rewrites, so the
+backlog grew from one round of readbacks to the next until a write was
+dropped. In 1.6 the reply pause is gone. A readback that meets a waiting
+request of its fetch and leaves one waiting marks the reply FIFO entry of
+its first word as held, and the entry is released once the fetch's queue
+is empty, so the readbacks of one stretch give the host no room back until
+the stretch has drained (`eco/host_queue_room.patch`). The room streams of
+the fault (two and three readbacks per word, in every partition at the
+bandwidth rule's limit) fail with ENV_QUEUE on 1.3, 1.4 and 1.5, a
+readback followed at once by seven ENV_READs misses its first-word bound on
+1.5 (up to 52.8 cycles against 29), and all of them pass on 1.6 (`make
+queue-bench`). A first readback in entry 7 with seven later readbacks in
+entries 0 to 6 keeps its bound only with the first-readback rule (`make
+queue-reset-bench`). The host queue model loses no write on the room
+streams, on the streams of 1.5 or in 48 searches, and loses writes without
+the hold, without the decoder's place or without the head register.
 
 The top closes with a routed repair stage of its own: setup once more to a
 3 ps margin, a clock gate whose enable misses it moved to SLVT, and hold in
 shift mode (`flow/lib/route.tcl`, `runs/release_1_5.rst`). The partition is
-that of releases 1.0 to 1.4, byte for byte.
+that of releases 1.0 to 1.5, byte for byte.
+
+Release 1.5 (`runs/release_1_5.rst`) kept the envelope writes in four
+places in front of each RAM, the oldest in the RAM wrapper's write data
+register, with the readbacks that the oldest write waits for taking the
+host cycle first (`eco/host_queue_held.patch`).
 
 Release 1.4 (`runs/release_1_4.rst`) gave the writes a queue of their own
 and made the TT and FF models of the top read the partition's model of
