@@ -75,11 +75,30 @@ class _Read:
 class _Reply:
     number: int
     arrival: int
-    ready: int = None       # cycle of the first reply word, once the RAM is read
+    ready: int = None       # cycles to the first reply word, once the RAM is read
     words: int = REPLY_WORDS
     held: bool = False
     check_hold: bool = False
-    released: int = -1      # cycle from which a held reply may leave
+    released: int = 0       # cycles until a released reply may leave
+
+
+@dataclass
+class QueueState:
+    """Host queue between two core cycles; every time in it counts cycles ahead."""
+    arrivals: dict = field(default_factory=dict)
+    header: tuple = None
+    reads: list = field(default_factory=list)       # _Read, in arrival order
+    writes: list = field(default_factory=list)      # _Write, in arrival order
+    replies: list = field(default_factory=list)     # _Reply, in request order
+    outstanding: int = 0
+    number: int = 0
+    read_entry: int = 0
+    pending_history: list = field(default_factory=lambda: [False] * 8)
+
+
+def is_beat(cycle, beat_phase):
+    """Lane beat in this core cycle, 25 beats every 59 cycles."""
+    return (beat_phase - cycle * BEAT_CYCLES[1]) % BEAT_CYCLES[0] < BEAT_CYCLES[1]
 
 
 def run(rules, host, slot_phase, beat_phase, host_delay=8, pause_delay=3, cycles=1200):
@@ -88,145 +107,160 @@ def run(rules, host, slot_phase, beat_phase, host_delay=8, pause_delay=3, cycles
     ('X',) is a data beat of another partition or of a table write, which
     turns the decoder's data register over without a write here."""
     beats = {(k * BEAT_CYCLES[0] + beat_phase) // BEAT_CYCLES[1] for k in range(cycles)}
-    arrivals = {}
-    reads = []                  # _Read, in arrival order
-    writes = []                 # _Write, in arrival order
-    replies = []                # _Reply, in request order
-    outstanding = 0
-    number = 0
-    header = None
-    pending_history = [False] * 8
+    state = QueueState()
     result = Result()
-    read_entry = 0
-    moved_off = -1
+    for cycle in range(cycles):
+        op = None
+        if cycle in beats and state.header is None:
+            op = host({"outstanding": state.outstanding, "cycle": cycle,
+                       "reads": [read.word for read in state.reads],
+                       "writes": [w.word for w in state.writes]})
+            if op and op[0] == "R":
+                op = op + (cycle,)
+        step(rules, state, cycle in beats, cycle % 4 == slot_phase, op, result, cycle,
+             host_delay, pause_delay)
+    return result
+
+
+def step(rules, state, beat, host_cycle, op, result, cycle=0, host_delay=8, pause_delay=3):
+    """Advances the queue by one core cycle; op is the host's packet at a free beat.
+
+    A readback op carries its send cycle as a third field, which only the
+    first-word figures of result read."""
+    reads = state.reads
+    writes = state.writes
+    replies = state.replies
+    arrivals = state.arrivals
 
     def count(place):
         return sum(1 for w in writes if w.place == place)
 
-    for cycle in range(cycles):
-        # host
-        if cycle in beats:
-            if header is not None:
-                arrivals.setdefault(cycle + host_delay, []).append(header)
-                header = None
-            else:
-                op = host({"outstanding": outstanding, "cycle": cycle,
-                           "reads": [read.word for read in reads],
-                           "writes": [w.word for w in writes]})
-                if op and op[0] == "R" and outstanding + REPLY_WORDS <= REPLY_LIMIT:
-                    outstanding += REPLY_WORDS
-                    arrivals.setdefault(cycle + host_delay, []).append(op + (cycle,))
-                elif op and op[0] in ("W", "X"):
-                    header = op
-        events = arrivals.pop(cycle, [])
+    # host
+    if beat:
+        if state.header is not None:
+            arrivals.setdefault(host_delay, []).append(state.header)
+            state.header = None
+        elif op and op[0] == "R" and state.outstanding + REPLY_WORDS <= REPLY_LIMIT:
+            state.outstanding += REPLY_WORDS
+            arrivals.setdefault(host_delay, []).append(op)
+        elif op and op[0] in ("W", "X"):
+            state.header = op
+    events = arrivals.pop(0, [])
 
-        # data register turned over: the spare must have moved on
-        if rules.spare and any(op[0] in ("W", "X") for op in events):
-            spare = [w for w in writes if w.place == "spare"]
-            if spare:
-                op = next(op for op in events if op[0] in ("W", "X"))
-                same = [w for w in writes if op[0] == "W" and w.word == op[1] and not w.read_after]
-                if not (rules.merge and same and same[-1] is spare[0]):
-                    writes.remove(spare[0])
-                    result.lost += 1
-
-        # host cycle
-        departed = False
-        if cycle % 4 == slot_phase:
-            head = writes[0] if writes else None
-            served = None
-            first = [r for r in reads if r.met_waiting is False] if rules.first_read else []
-            if first:
-                served = first[0]
-            elif head is None:
-                served = lowest(reads) if reads else None
-            else:
-                if rules.hold_all_before:
-                    blocking = [r for r in reads if r.number < head.until] if head.until else []
-                else:
-                    blocking = [r for r in reads if r.word == head.word and r.number < head.number]
-                if blocking:
-                    served = lowest(blocking) if rules.blockers_first else reads[0]
-                elif head.place in ("head", "entry"):
-                    writes.pop(0)
-                    departed = True
-                    result.writes_done += 1
-                    if head.place == "head":
-                        moved_off = cycle
-            if served is not None:
-                reads.remove(served)
-                result.reads_done += 1
-                for reply in replies:
-                    if reply.number == served.number:
-                        reply.ready = cycle + REPLY_DELAY
-                        reply.check_hold = rules.hold and served.met_waiting
-
-        # Moves up the queue. The RAM takes a write from the head register a
-        # cycle after its host cycle, so that register and the entry that
-        # moves into it are free a cycle later.
-        if cycle != moved_off:
-            if rules.head_register and writes and writes[0].place == "entry" and count("head") == 0:
-                writes[0].place = "head"
-            spare = [w for w in writes if w.place == "spare"]
-            if spare and count("entry") < rules.entries:
-                spare[0].place = "entry"
-
-        # arrivals
-        for op in events:
-            if op[0] == "X":
-                continue
-            number += 1
-            if op[0] == "R":
-                for w in writes:
-                    if w.word == op[1]:
-                        w.read_after = True
-                reads.append(_Read(number, op[1], read_entry, bool(reads or writes), op[2]))
-                read_entry = (read_entry + 1) % 8
-                replies.append(_Reply(number, op[2]))
-                continue
-            same = [w for w in writes if w.word == op[1] and not w.read_after]
-            if rules.merge and same and same[-1].place != "head":
-                continue
-            until = (reads[-1].number + 1 if reads else 0) if rules.hold_all_before else 0
-            if rules.hold_all_before and not any(r.word == op[1] for r in reads):
-                until = 0
-            write = _Write(number, op[1], until)
-            free = rules.entries - count("entry")
-            if rules.count_before_departure and departed:
-                free -= 1
-            if free > 0:
-                write.place = "entry"
-            elif rules.spare and count("spare") == 0:
-                write.place = "spare"
-            else:
+    # data register turned over: the spare must have moved on
+    if rules.spare and any(op[0] in ("W", "X") for op in events):
+        spare = [w for w in writes if w.place == "spare"]
+        if spare:
+            op = next(op for op in events if op[0] in ("W", "X"))
+            same = [w for w in writes if op[0] == "W" and w.word == op[1] and not w.read_after]
+            if not (rules.merge and same and same[-1] is spare[0]):
+                writes.remove(spare[0])
                 result.lost += 1
-                continue
-            writes.append(write)
-            result.most_waiting = max(result.most_waiting, len(writes))
 
-        # A readback that met a waiting request and leaves requests behind
-        # keeps its reply until the queue is empty.
-        busy = bool(reads or writes)
-        for reply in replies:
-            if reply.check_hold:
-                reply.held = busy
-                reply.check_hold = False
-            elif reply.held and not busy:
-                reply.held = False
-                reply.released = cycle + RELEASE_DELAY
+    # host cycle
+    departed = False
+    moved_off = False
+    if host_cycle:
+        head = writes[0] if writes else None
+        served = None
+        first = [r for r in reads if r.met_waiting is False] if rules.first_read else []
+        if first:
+            served = first[0]
+        elif head is None:
+            served = lowest(reads) if reads else None
+        else:
+            if rules.hold_all_before:
+                blocking = [r for r in reads if r.number < head.until] if head.until else []
+            else:
+                blocking = [r for r in reads if r.word == head.word and r.number < head.number]
+            if blocking:
+                served = lowest(blocking) if rules.blockers_first else reads[0]
+            elif head.place in ("head", "entry"):
+                writes.pop(0)
+                departed = True
+                result.writes_done += 1
+                moved_off = head.place == "head"
+        if served is not None:
+            reads.remove(served)
+            result.reads_done += 1
+            for reply in replies:
+                if reply.number == served.number:
+                    reply.ready = REPLY_DELAY
+                    reply.check_hold = rules.hold and served.met_waiting
 
-        # reply port
-        pending_history = [bool(reads)] + pending_history[:-1]
-        paused = rules.pause and pending_history[pause_delay]
-        if replies and replies[0].ready is not None and replies[0].ready <= cycle \
-                and not replies[0].held and replies[0].released <= cycle and not paused:
-            if replies[0].words == REPLY_WORDS:
-                result.first_word.append((replies[0].arrival, cycle))
-            replies[0].words -= 1
-            outstanding -= 1
-            if replies[0].words == 0:
-                replies.pop(0)
-    return result
+    # Moves up the queue. The RAM takes a write from the head register a
+    # cycle after its host cycle, so that register and the entry that
+    # moves into it are free a cycle later.
+    if not moved_off:
+        if rules.head_register and writes and writes[0].place == "entry" and count("head") == 0:
+            writes[0].place = "head"
+        spare = [w for w in writes if w.place == "spare"]
+        if spare and count("entry") < rules.entries:
+            spare[0].place = "entry"
+
+    # arrivals
+    for op in events:
+        if op[0] == "X":
+            continue
+        state.number += 1
+        if op[0] == "R":
+            for w in writes:
+                if w.word == op[1]:
+                    w.read_after = True
+            reads.append(_Read(state.number, op[1], state.read_entry, bool(reads or writes), op[2]))
+            state.read_entry = (state.read_entry + 1) % 8
+            replies.append(_Reply(state.number, op[2]))
+            continue
+        same = [w for w in writes if w.word == op[1] and not w.read_after]
+        if rules.merge and same and same[-1].place != "head":
+            continue
+        until = (reads[-1].number + 1 if reads else 0) if rules.hold_all_before else 0
+        if rules.hold_all_before and not any(r.word == op[1] for r in reads):
+            until = 0
+        write = _Write(state.number, op[1], until)
+        free = rules.entries - count("entry")
+        if rules.count_before_departure and departed:
+            free -= 1
+        if free > 0:
+            write.place = "entry"
+        elif rules.spare and count("spare") == 0:
+            write.place = "spare"
+        else:
+            result.lost += 1
+            continue
+        writes.append(write)
+        result.most_waiting = max(result.most_waiting, len(writes))
+
+    # A readback that met a waiting request and leaves requests behind
+    # keeps its reply until the queue is empty.
+    busy = bool(reads or writes)
+    for reply in replies:
+        if reply.check_hold:
+            reply.held = busy
+            reply.check_hold = False
+        elif reply.held and not busy:
+            reply.held = False
+            reply.released = RELEASE_DELAY
+
+    # reply port
+    state.pending_history = [bool(reads)] + state.pending_history[:-1]
+    paused = rules.pause and state.pending_history[pause_delay]
+    if replies and replies[0].ready is not None and replies[0].ready <= 0 \
+            and not replies[0].held and replies[0].released <= 0 and not paused:
+        if replies[0].words == REPLY_WORDS:
+            result.first_word.append((replies[0].arrival, cycle))
+        replies[0].words -= 1
+        state.outstanding -= 1
+        if replies[0].words == 0:
+            replies.pop(0)
+
+    # next cycle
+    state.arrivals = {ahead - 1: ops for ahead, ops in arrivals.items()}
+    for reply in replies:
+        if reply.ready is not None and reply.ready > 0:
+            reply.ready -= 1
+        if reply.released > 0:
+            reply.released -= 1
 
 
 def lowest(reads):
