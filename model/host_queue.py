@@ -401,6 +401,8 @@ def read_case(path):
                 ops.append((fields[0], int(fields[1])))
             elif fields == ["idle"]:
                 ops.append(("idle",))
+            elif fields == ["X"]:
+                ops.append(("X",))
             else:
                 raise ValueError(f"{path}:{number}: cannot read '{line}'")
     if not ops:
