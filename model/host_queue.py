@@ -18,7 +18,7 @@ BEAT_CYCLES = (59, 25)      # 1.475 GHz core cycles per 625 MHz lane beat
 REPLY_WORDS = 4             # reply words of one ENV_READ
 REPLY_LIMIT = 32            # reply words the host may keep outstanding
 REPLY_DELAY = 6             # RAM cycle of a readback to its first reply word
-RELEASE_DELAY = 5           # empty queue to the first held reply word
+RELEASE_DELAY = 6           # empty queue to the first held reply word
 
 
 @dataclass
@@ -50,6 +50,7 @@ class Result:
     most_waiting: int = 0
     writes_done: int = 0
     reads_done: int = 0
+    longest_busy: int = 0   # cycles from a request at an empty queue to the queue empty
     first_word: list = field(default_factory=list)  # (arrival, first reply word) per readback
 
 
@@ -94,6 +95,7 @@ class QueueState:
     number: int = 0
     read_entry: int = 0
     pending_history: list = field(default_factory=lambda: [False] * 8)
+    busy_cycles: int = 0    # cycles of the present stretch with a request waiting
 
 
 def is_beat(cycle, beat_phase):
@@ -231,9 +233,16 @@ def step(rules, state, beat, host_cycle, op, result, cycle=0, host_delay=8, paus
         writes.append(write)
         result.most_waiting = max(result.most_waiting, len(writes))
 
+    # busy stretch
+    busy = bool(reads or writes)
+    if busy:
+        state.busy_cycles += 1
+    else:
+        result.longest_busy = max(result.longest_busy, state.busy_cycles)
+        state.busy_cycles = 0
+
     # A readback that met a waiting request and leaves requests behind
     # keeps its reply until the queue is empty.
-    busy = bool(reads or writes)
     for reply in replies:
         if reply.check_hold:
             reply.held = busy
