@@ -7,6 +7,15 @@ A state is the queue at a free lane beat, where the host may start a packet,
 with its words relabelled by first appearance and its request numbers by
 rank. The search runs from the empty queue in every slot and beat phase
 until no new state appears, and stops at the first lost write.
+
+The reads and writes of the queue never depend on the replies, whose room
+only decides whether the host may send a readback. With --prompt-replies
+the host receives a reply whole when the RAM reads it, or when the queue
+empties if it is held, so without the reply delay, the release delay and
+the port's order it gets every reply of the same arrivals no later than the
+model at any host delay. The streams of the model are then among those
+searched, and a pass under this reduction, as under --room-at-arrival and
+--early-replies, is a pass of the model.
 """
 
 import argparse
@@ -139,6 +148,7 @@ class Model:
     host_delay: int = HOST_DELAY
     early_replies: bool = False
     words: int = None           # fewer words than a state can hold is no proof
+    prompt_replies: bool = False    # needs early_replies, whose state form it keeps
 
 
 def choices(model, key):
@@ -165,7 +175,9 @@ def advance(model, state, position, op):
     while True:
         hq.step(model.rules, state, BEAT[position], HOST_CYCLE[position], op, result, 0,
                 model.host_delay, PAUSE_DELAY)
-        if model.early_replies:
+        if model.prompt_replies:
+            receive_prompt(state)
+        elif model.early_replies:
             receive_early(state)
         op = None
         cycles += 1
@@ -178,6 +190,21 @@ def receive_early(state):
     """Takes every reply the port could send as received whole."""
     for reply in list(state.replies):
         if reply.ready == 0 and not reply.held and reply.released == 0:
+            state.outstanding -= reply.words
+            state.replies.remove(reply)
+
+
+def receive_prompt(state):
+    """Takes every reply read from the RAM and not held as received whole.
+
+    A held reply keeps no reply timer, so held replies differ only in number."""
+    for reply in list(state.replies):
+        if reply.ready is None:
+            continue
+        if reply.held:
+            reply.ready = 0
+            reply.released = 0
+        else:
             state.outstanding -= reply.words
             state.replies.remove(reply)
 
@@ -349,6 +376,8 @@ def main(argv=None):
                         help="packets arrive at once and a readback tests the reply room there")
     parser.add_argument("--early-replies", action="store_true",
                         help="the host receives a reply whole once the port may send it")
+    parser.add_argument("--prompt-replies", action="store_true",
+                        help="the host receives a reply whole once it is read and not held")
     parser.add_argument("--words", type=int,
                         help="at most this many words in a state; a pass needs every word")
     parser.add_argument("--max-seconds", type=float)
@@ -357,9 +386,9 @@ def main(argv=None):
     parser.add_argument("--progress", action="store_true")
     args = parser.parse_args(argv)
     model = Model(RULE_SETS[args.rules], 0 if args.room_at_arrival else HOST_DELAY,
-                  args.early_replies, args.words)
-    options = "".join(f" --{name.replace('_', '-')}" for name in ("room_at_arrival", "early_replies")
-                      if getattr(args, name))
+                  args.early_replies or args.prompt_replies, args.words, args.prompt_replies)
+    options = "".join(f" --{name.replace('_', '-')}" for name in
+                      ("room_at_arrival", "early_replies", "prompt_replies") if getattr(args, name))
     if args.words:
         options += f" --words {args.words}"
     name = args.rules + options
@@ -381,8 +410,13 @@ def main(argv=None):
         keys, path = shortest_stream(model, found, starts)
         slot_phase, beat_phase = starts[keys[0]]
         ops, lost = concrete_ops(model, keys, path)
-        replayed = hq.run(model.rules, hq.sequence_host(ops), slot_phase, beat_phase, HOST_DELAY,
-                          PAUSE_DELAY, cycles=200 + 8 * len(ops)).lost
+        # A loss under the reductions may need reply room that run() refuses,
+        # so run() must lose it at the search's own host delay or at 8.
+        delays = sorted({model.host_delay, HOST_DELAY})
+        replayed = {delay: hq.run(model.rules, hq.sequence_host(ops), slot_phase, beat_phase,
+                                  delay, PAUSE_DELAY, cycles=200 + 8 * len(ops)).lost
+                    for delay in delays}
+        replay = ", ".join(f"{replayed[delay]} at host delay {delay}" for delay in delays)
         out = Path(args.out)
         out.mkdir(parents=True, exist_ok=True)
         case = out / f"{args.rules}_lost.txt"
@@ -391,13 +425,12 @@ def main(argv=None):
             "(R word, W word, X other packet, idle). Written by model/host_queue_reach.py:",
             f"python3 -m model.host_queue_reach --rules {args.rules}{options}",
             f"shortest stream to a lost write, slot phase {slot_phase}, beat phase {beat_phase}",
-            f"run() at host delay {HOST_DELAY} loses {replayed}",
+            f"run() loses {replay}",
         ])
         print(line + f"write lost after {len(ops)} host packets at slot phase {slot_phase}, "
-              f"beat phase {beat_phase}, {replayed} lost by run(), {case}" + seconds)
-        if not lost or not replayed:
-            print(f"host_queue_reach: FAIL, run() at host delay {HOST_DELAY} loses no write "
-                  f"on {case}")
+              f"beat phase {beat_phase}, run() loses {replay}, {case}" + seconds)
+        if not lost or not any(replayed.values()):
+            print(f"host_queue_reach: FAIL, run() loses no write on {case}")
             return 1
         return 0 if args.expect_loss else 1
 

@@ -90,6 +90,26 @@ def test_transitions_agree_with_run_on_rewrites_behind_readbacks(rules):
             (expected.lost, expected.most_waiting, expected.writes_done, expected.reads_done)
 
 
+@pytest.mark.parametrize("seed", range(3))
+def test_prompt_replies_keep_the_queue_and_free_room_sooner(seed):
+    # Six readbacks never fill the reply room, so both hosts send the same stream.
+    rng = random.Random(seed)
+    ops = [("R", rng.randrange(3)) for _ in range(6)] + mixed_stream(seed, 3)
+    ops = [op for index, op in enumerate(ops) if op[0] != "R" or index < 6]
+    exact = reach.Model(hq.Rules())
+    prompt = reach.Model(hq.Rules(), early_replies=True, prompt_replies=True)
+    for slot_phase, beat_phase in [(0, 0), (2, 9), (3, 21)]:
+        exact_result, exact_keys, _ = replay(exact, ops, slot_phase, beat_phase)
+        prompt_result, prompt_keys, _ = replay(prompt, ops, slot_phase, beat_phase)
+        assert (prompt_result.lost, prompt_result.most_waiting, prompt_result.writes_done,
+                prompt_result.reads_done) == (exact_result.lost, exact_result.most_waiting,
+                                              exact_result.writes_done, exact_result.reads_done)
+        assert len(prompt_keys) == len(exact_keys)
+        room = [(p[6], e[6]) for p, e in zip(prompt_keys, exact_keys)]
+        assert all(p <= e for p, e in room)
+        assert any(p < e for p, e in room)
+
+
 def test_every_phase_enters_the_frame_once():
     positions = {reach.start_position(slot, beat) for slot in range(4) for beat in range(25)}
     assert len(positions) == 100
@@ -130,6 +150,26 @@ def test_search_finds_the_loss_of_a_single_place():
     slot_phase, beat_phase = starts[keys[0]]
     assert lost > 0 and len(ops) == found.depth
     assert hq.run(model.rules, hq.sequence_host(ops), slot_phase, beat_phase).lost > 0
+
+
+def test_reduced_search_finds_the_loss_of_a_single_place():
+    model = reach.Model(reach.RULE_SETS["one_place"], 0, True, 2, True)
+    found = reach.search(model, max_states=200000)
+    assert found.loss is not None
+    starts = reach.start_keys(model)
+    keys, path = reach.shortest_stream(model, found, starts)
+    ops, lost = reach.concrete_ops(model, keys, path)
+    slot_phase, beat_phase = starts[keys[0]]
+    assert lost > 0
+    assert hq.run(model.rules, hq.sequence_host(ops), slot_phase, beat_phase).lost > 0
+
+
+def test_loss_of_the_reduction_alone_is_no_pass(capsys, tmp_path):
+    # Without the hold, 13 readbacks in one word lose a write only with more
+    # than 32 reply words, which the reduction gives and run() refuses.
+    assert reach.main(["--rules", "without_hold", "--room-at-arrival", "--prompt-replies",
+                       "--words", "1", "--expect-loss", "--out", str(tmp_path)]) != 0
+    assert "FAIL, run() loses no write" in capsys.readouterr().out
 
 
 def test_single_place_case_loses_only_without_the_places():
