@@ -8,7 +8,7 @@ CI_OUT  := $(BUILD)/ci
 .PHONY: ci ci-model ci-bench ci-route ci-early
 .PHONY: ci-spare ci-spare-flow ci-spare-route ci-metal-edits
 
-ci: ci-model host-queue-search host-queue-search-case ci-bench credit-checks queue-bench queue-reset-bench ci-flow ci-route equiv ci-early ci-spare gds-repeat gds-repeat-case
+ci: ci-model host-queue-search host-queue-search-case host-queue-reach ci-bench credit-checks queue-bench queue-reset-bench ci-flow ci-route equiv ci-early ci-spare gds-repeat gds-repeat-case
 
 # reference model, generated tables and the corner of the views runs
 ci-model:

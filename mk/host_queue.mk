@@ -12,7 +12,7 @@ HOST_QUEUE_SEEDS := $(shell seq 1 48)
 HOST_QUEUE_STEPS := 400
 HOST_QUEUE_JOBS  ?= 6
 
-.PHONY: host-queue-search host-queue-search-case
+.PHONY: host-queue-search host-queue-search-case host-queue-reach host-queue-reach-case
 
 define host_queue_battery
 	@rm -rf $(HOST_QUEUE_DIR)/$(1); mkdir -p $(HOST_QUEUE_DIR)/$(1)
@@ -31,3 +31,28 @@ host-queue-search:
 host-queue-search-case:
 	$(call host_queue_battery,without_spare,--without spare)
 	@$(PYTHON) scripts/host_queue_summary.py $(HOST_QUEUE_DIR)/without_spare/searches.log --searches 48 --expect lost
+
+# --------------------------------------------------------------------------
+# Reachability
+# --------------------------------------------------------------------------
+
+# The breadth-first search runs the model over every host stream from the
+# empty queue until no new state appears (model/host_queue_reach.py), with
+# the reply room of the reductions in its docstring. A queue with a single
+# write place must lose a write that run() confirms, then the present rules
+# must reach the fixed point without a loss. The present search takes about
+# 2.5 minutes on 4 processes and 1.1 GB, and a search cut at
+# HOST_QUEUE_REACH_SECONDS fails.
+HOST_QUEUE_REACH_DIR     := $(HOST_QUEUE_DIR)/reach
+HOST_QUEUE_REACH         := $(PYTHON) -m model.host_queue_reach --room-at-arrival --prompt-replies
+HOST_QUEUE_REACH_RULES   ?= present
+HOST_QUEUE_REACH_JOBS    ?= 4
+HOST_QUEUE_REACH_SECONDS ?= 900
+
+host-queue-reach-case:
+	@mkdir -p $(HOST_QUEUE_REACH_DIR)
+	$(HOST_QUEUE_REACH) --rules one_place --expect-loss --out $(HOST_QUEUE_REACH_DIR)
+
+host-queue-reach: host-queue-reach-case
+	$(HOST_QUEUE_REACH) --rules $(HOST_QUEUE_REACH_RULES) --jobs $(HOST_QUEUE_REACH_JOBS) \
+	    --max-seconds $(HOST_QUEUE_REACH_SECONDS) --out $(HOST_QUEUE_REACH_DIR)

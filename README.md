@@ -164,7 +164,9 @@ make ci
 It runs the model's tests, the generated tables' checks and the views
 runs' corner cases (`make view-corner-cases`), the host queue model's
 searches and their bad case (`make host-queue-search
-host-queue-search-case`), the testbench with coverage
+host-queue-search-case`), its search of every host stream to a fixed
+point after a queue of one write place is seen to lose
+(`make host-queue-reach`), the testbench with coverage
 and mutants through `signoff run --only lock,design,bench,coverage,mutants`,
 every bench run with the credit checks bound into the fetch and the
 channels (`make credit-checks`), the host queue cases on the RTL of 1.3,
