@@ -178,6 +178,15 @@ def test_single_place_case_loses_only_without_the_places():
     assert hq.worst(hq.Rules(), lambda: hq.sequence_host(ops))[0] == 0
 
 
+def test_hold_case_loses_only_without_the_hold():
+    # The search ran at host delay 0, and the loss needs a short host delay.
+    ops = hq.read_case(CASES / "without_hold.txt")
+    without_hold = reach.RULE_SETS["without_hold"]
+    assert hq.run(without_hold, hq.sequence_host(ops), 0, 0, host_delay=0).lost > 0
+    assert hq.worst(without_hold, lambda: hq.sequence_host(ops), host_delays=(8, 20))[0] == 0
+    assert hq.worst(hq.Rules(), lambda: hq.sequence_host(ops), host_delays=(0, 4, 8, 20))[0] == 0
+
+
 def test_cut_search_is_no_pass(capsys):
     assert reach.main(["--rules", "present", "--max-states", "500"]) != 0
     assert "UNFINISHED" in capsys.readouterr().out
