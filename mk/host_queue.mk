@@ -42,7 +42,9 @@ host-queue-search-case:
 # write place must lose a write that run() confirms, then the present rules
 # must reach the fixed point without a loss. The present search takes about
 # 2.5 minutes on 4 processes and 1.1 GB, and a search cut at
-# HOST_QUEUE_REACH_SECONDS fails.
+# HOST_QUEUE_REACH_SECONDS fails. With --room-at-arrival alone, which keeps
+# the model's reply timing, the search also reaches its fixed point, in
+# about 10 minutes and 5.2 GB.
 HOST_QUEUE_REACH_DIR     := $(HOST_QUEUE_DIR)/reach
 HOST_QUEUE_REACH         := $(PYTHON) -m model.host_queue_reach --room-at-arrival --prompt-replies
 HOST_QUEUE_REACH_RULES   ?= present
