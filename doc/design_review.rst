@@ -513,7 +513,8 @@ argued the RTL line by line, ran the bench's reply run on the RTL with the
 hold and with the first-readback rule forced off, ran cases of its own (the
 model's room stream beside six step-0 gates, and a first readback in entry
 7 with seven readbacks behind it in entries 0 to 6) and searched the model.
-The review's cases are not part of the repository. No stream within the
+The review's room cases are not part of the repository, and its first
+readback case is, in the probe run. No stream within the
 interface's rules lost a write, returned a wrong readback or held a reply
 for good. The findings are listed below.
 
@@ -521,10 +522,10 @@ for good. The findings are listed below.
 ID    Failing case                                Severity  Fix                                             Covered by                  Status
 ====  ==========================================  ========  ==============================================  ==========================  ============
 K1    The bench's reply run passed on the 1.5     weakness  Room stream and first-word cases in the reply   reply_env_room_stream_*,    Fixed
-      RTL, and with the hold or the                         run                                             reply_first_word_* (make
-      first-readback rule forced off, so no                                                                 queue-bench, fail on 1.5)
-      case showed reply room returned while
-      writes wait or the reply bound.
+      RTL, and with the hold or the                         run, and the review's case of a first readback  reply_first_word_* (make
+      first-readback rule forced off, so no                 in entry 7 in the probe run                     queue-bench, fail on 1.5),
+      case showed reply room returned while                                                                 queue_first_p0 to p3 (make
+      writes wait or the reply bound.                                                                       queue-reset-bench)
 K2    The model released a held reply one cycle   note      The model releases six cycles after the queue   model tests                 Fixed
       before the RTL.                                       is empty
 K3    The model moves the decoder's write into    note      None. Both make the model lose writes sooner    None                        Open

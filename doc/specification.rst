@@ -180,8 +180,18 @@ Search case ``without_head_register``       No head register  18 of 200
 ==========================================  ================  ======================
 
 The search cases lie in ``tests/cases/host_queue``, each with the command
-that found it. The searches are a random walk, not a proof, and no search
-found a stream that the present rules lose.
+that found it. The hill-climbing searches are a random walk. ``make
+host-queue-reach`` (``model/host_queue_reach.py``) runs the model instead
+over every host stream of one partition, breadth first from the empty
+queue in every phase, until no new state appears. It lets every packet test
+the reply room when it arrives and gives the host each reply when the RAM
+reads it, or a held one when the queue is empty, so the host gets its room
+no later than in the model at any host delay, and a pass covers the model.
+The present rules reach that fixed point with no write lost and at most four
+writes waiting, while a queue of one write place loses a write, and the
+rules without the hold lose one at host delays of 4 cycles or less. The
+search proves the model's rules, and the RTL's match to them rests on the
+bench.
 
 The hold costs readback throughput beside envelope writes. A host that
 keeps the room stream going completes a word's readbacks and rewrite only

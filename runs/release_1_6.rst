@@ -80,12 +80,32 @@ Search case ``without_head_register``       1.6, no head      18 of 200
 Without the first-readback rule the first of eight readbacks, the seven
 behind it in lower entries, gives its first word up to 46 cycles after it
 arrives, against 18 with the rule. The longest stretch of waiting requests
-in the room streams is 115 cycles. A breadth-first search over every host
-stream of the model was tried and did not reach its fixed point in the
-time given (1.05 million states at a depth of 15 packets, under reductions
-that only give the host its room earlier), so it is not part of the
-repository, and the model's claim rests on the streams and searches above,
-which are not a proof.
+in the room streams is 115 cycles.
+
+``make host-queue-reach`` runs the model over every host stream of one
+partition, breadth first over the 100 phases, until no new state appears
+(``model/host_queue_reach.py``). Its reductions let a packet test the reply
+room on arrival and give the host each reply when the RAM reads it, or a
+held one when the queue is empty, so the host never has less room than in
+the model. Its results (run 157) are listed below.
+
+====================================  ==========================================  ==========
+Rules and reductions                  Result                                      Time
+====================================  ==========================================  ==========
+1.6, both reductions                  1,081,363 states, fixed point at depth 31,  156 s
+                                      at most 4 writes waiting, none lost
+1.6, room on arrival alone            4,653,931 states, fixed point at depth 34,  513 s
+                                      at most 4 writes waiting, none lost
+One write place                       Loss after 4 packets, repeated by run()     0 s
+1.6 without the hold                  Loss after 15 packets, repeated by run()    709 s
+                                      at host delays of 0 to 4 cycles (none
+                                      with the hold)
+====================================  ==========================================  ==========
+
+The search proves the rules of the model. The losses of 1.5 and of the
+rules without the hold at the delays of the bench need about 60 writes and
+stay out of its reach. The search models one partition, other traffic only
+as idle beats or other packets' data beats, and no core reset.
 
 3 Bench
 =======

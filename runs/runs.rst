@@ -417,8 +417,8 @@ are drawn by ``scripts/ir_map.py`` from sign-off's voltage file.
 File                        Run  Content
 ==========================  ===  ======================================
 ``bseq_part.png``           31   Routed partition
-``bseq_top.png``            150  Routed top of release 1.5
-``bseq_top_small.png``      150  Routed top of release 1.5, small, for
+``bseq_top.png``            158  Routed top of release 1.6
+``bseq_top_small.png``      158  Routed top of release 1.6, small, for
                                  the README
 ``bseq_top_ir_before.png``  24   Top IR drop with the grid of run 23
 ``bseq_top_ir_after.png``   32   Top IR drop with the final grid

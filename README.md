@@ -182,8 +182,9 @@ point after a queue of one write place is seen to lose
 and mutants through `signoff run --only lock,design,bench,coverage,mutants`,
 every bench run with the credit checks bound into the fetch and the
 channels (`make credit-checks`), the host queue cases on the RTL of 1.3,
-1.4 and 1.5 (`make queue-bench`) and a core reset in a waiting write's host
-cycle (`make queue-reset-bench`), the flow of both levels to GDS with its stage
+1.4, 1.5 and 1.6 (`make queue-bench`), a core reset in a waiting write's
+host cycle and a first readback ahead of seven later ones
+(`make queue-reset-bench`), the flow of both levels to GDS with its stage
 checks and the floorplan check, a check for router markers, unrouted nets
 and negative slack, the equivalence proof of each level's last netlist,
 and `signoff run --early` on each placed DEF. The spares are inserted into
