@@ -37,24 +37,24 @@ separates u_part0 from u_part1 and u_part2 from u_part3, each partition
 ends 2 um short of an 8 um side strip at either end, and every SRAM has a
 2 um halo. The core rows and supply straps stop 2.7 um inside the outline.
 
-Release 1.5 delivers both levels with spare cells, ``bseq_part-spare`` and
+Release 1.6 delivers both levels with spare cells, ``bseq_part-spare`` and
 ``bseq_top-spare`` (section 12). The partition's layout is that of release
 1.0, with the spares of release 1.2. The top is a new run on the RTL of
-1.5, which carries the changes of releases 1.1, 1.3 and 1.4 and its own
-(section 13), in the floorplan, pins and pin order of release 1.0. The layout
+1.6, which carries the changes of releases 1.1, 1.3, 1.4 and 1.5 and its
+own (section 13), in the floorplan, pins and pin order of release 1.0. The layout
 figures of both levels are listed below. Cells are counted without fill,
 tap cells, macros and spares, whose count and area stand apart.
 
 ===============================  ===========  ===========  ==========================
 Figure                           bseq_part    bseq_top     Source
 ===============================  ===========  ===========  ==========================
-Cells                            48,938       65,823       Runs 135, 150
-Buffers                          4,206        10,724       Runs 135, 150
-Hold buffers                     2,190        5,406        Runs 135, 150
-Cell area (um2)                  8,409        10,629       Runs 135, 150
-SLVT share of the cells          5.6%         13.8%        Runs 135, 150
-Spare cells                      897          7,638        Runs 135, 151
-Spare area (um2)                 91.8         716.3        Runs 135, 151
+Cells                            48,938       65,567       Runs 135, 158
+Buffers                          4,206        8,682        Runs 135, 158
+Hold buffers                     2,190        4,040        Runs 135, 158
+Cell area (um2)                  8,409        10,611       Runs 135, 158
+SLVT share of the cells          5.6%         14.0%        Runs 135, 158
+Spare cells                      897          7,637        Runs 135, 158
+Spare area (um2)                 91.8         716.5        Runs 135, 158
 ===============================  ===========  ===========  ==========================
 
 The run numbers refer to the Implementation runs.
@@ -151,8 +151,8 @@ derates.
 Tree            Limit      Insertion    Skew         Insertion    Skew         Source
                 (ps)       SS (ps)      SS (ps)      FF (ps)      FF (ps)
 ==============  =========  ===========  ===========  ===========  ===========  ==============
-core_clk        650 / 120  545.4        68.4         338.0        46.5         Run 151, flat
-lane_clkN       380 / 60   192.4        6.7          117.9        9.2          Run 151, flat
+core_clk        650 / 120  532.5        107.5        334.3        70.9         Run 158, flat
+lane_clkN       380 / 60   192.6        6.7          118.0        9.2          Run 158, flat
 ==============  =========  ===========  ===========  ===========  ===========  ==============
 
 The partition's own trees were measured at SS alone in run 17. Its
@@ -170,8 +170,8 @@ hand-off Gray reports).
 Bus              Delay SS     Spread SS    Delay FF     Spread FF    Source
                  (ps)         (ps)         (ps)         (ps)
 ===============  ===========  ===========  ===========  ===========  ==============
-wr_gray          84.8         16.8         43.1         6.6          Run 151, flat
-rd_gray          77.2         13.4         39.4         4.8          Run 151, flat
+wr_gray          84.8         16.8         43.1         6.6          Run 158, flat
+rd_gray          77.2         13.4         39.4         4.8          Run 158, flat
 ===============  ===========  ===========  ===========  ===========  ==============
 
 4.2 Balancing
@@ -260,13 +260,13 @@ back-to-back records at full lane rate.
 =====  ======  ============================  ============================  ==================
 Mode   Corner  bseq_top, all included        Each partition                Source
 =====  ======  ============================  ============================  ==================
-func   TT      252.0 mW                      20.7 mW                       Run 151
+func   TT      251.4 mW                      20.7 mW                       Run 158
 func   SS      Not measured                  Not measured                  --
 func   FF      Not measured                  Not measured                  --
 shift  any     Not measured                  Not measured                  --
 =====  ======  ============================  ============================  ==================
 
-The top's figure holds the four partitions and the 14 SRAMs, 219.5 mW
+The top's figure holds the four partitions and the 14 SRAMs, 220.0 mW
 together, which rest on their timing and power models and are estimates
 (section 10).
 
@@ -282,8 +282,8 @@ listed below.
 =========  =====  ====================  ====================  =========================
 Level      Limit  VDD                   VSS                   Source
 =========  =====  ====================  ====================  =========================
-bseq_part  0.6%   0.36% (2.6 mV)        0.35% (2.5 mV)        Run 151, over its M6 pins
-bseq_top   2.4%   1.89% (13.2 mV)       1.71% (12.0 mV)       Run 151, bumps every 25 um
+bseq_part  0.6%   0.36% (2.6 mV)        0.35% (2.5 mV)        Run 158, over its M6 pins
+bseq_top   2.4%   1.88% (13.2 mV)       1.71% (12.0 mV)       Run 158, bumps every 25 um
 =========  =====  ====================  ====================  =========================
 
 The top's analysis draws each partition's current at the partition's
@@ -371,7 +371,7 @@ chains. A chain never mixes clocks, so the tester may run the five clocks
 without any phase relation. The reset synchronizers are the only flops
 outside the chains. In functional use scan_en must be tied low. The chains
 are listed below, as traced through the final netlists of the levels with
-spares in run 151.
+spares in run 158.
 
 ==========================  ===========  ======  =======
 Chains                      Clock        Length  Inverts
@@ -382,10 +382,10 @@ Chains                      Clock        Length  Inverts
 8N+4                        core_clk     1,635   Yes
 8N+5, 8N+6                  core_clk     1,636   No
 8N+7                        core_clk     1,640   No
-32                          core_clk     3,962   No
-33                          core_clk     3,923   Yes
-34                          core_clk     3,924   No
-35                          core_clk     3,948   No
+32                          core_clk     3,974   No
+33                          core_clk     3,974   No
+34                          core_clk     3,980   No
+35                          core_clk     3,985   Yes
 ==========================  ===========  ======  =======
 
 Chain k runs from scan_in[k] to scan_out[k]. Chains 8N to 8N+7 lie in
@@ -450,7 +450,7 @@ Replies beside envelope traffic     An ENV_READ that meets waiting requests of i
                                     ENV_READs and rewrites within 28 reply words sends
                                     60 pairs in 599 core cycles (573 in release 1.5,
                                     423 in 1.4)
-Hold buffers of the top             4,339, most of them padding on ends that already    runs/top_hold.rst
+Hold buffers of the top             4,040, most of them padding on ends that already    runs/top_hold.rst
                                     met the hold margin
 Surviving mutants                   Five misses and two equivalent mutants, each with   runs/mutants.rst
                                     its reason
@@ -583,32 +583,35 @@ at TT and FF are tens of ps late.
 13.2 Timing and utilization
 ---------------------------
 
-The figures of the 1.5 top with spares are listed below. Sign-off times
+The figures of the 1.6 top with spares are listed below. Sign-off times
 the top with the partition's Liberty model, and the flat check times all
 four placed partitions (section 4). Slacks and delays are in ps.
 
 ===============================  ============  ============  ==========
 Figure                           SS            FF            Source
 ===============================  ============  ============  ==========
-Setup slack, sign-off            +10.4         --            Run 151
-Hold slack, sign-off             --            +8.9          Run 151
-Setup slack, flat                +7.4          --            Run 151
-Hold slack, flat                 +25.2         +6.7          Run 151
-core_clk insertion               545.4         338.0         Run 151
-core_clk skew                    68.4          46.5          Run 151
-lane_clkN insertion / skew       192.4 / 6.7   117.9 / 9.2   Run 151
+Setup slack, sign-off            +12.3         --            Run 158
+Hold slack, sign-off             --            +7.9          Run 158
+Setup slack, flat                +14.8         --            Run 158
+Hold slack, flat                 +25.6         +6.7          Run 158
+core_clk insertion               532.5         334.3         Run 158
+core_clk skew                    107.5         70.9          Run 158
+lane_clkN insertion / skew       192.6 / 6.7   118.0 / 9.2   Run 158
 ===============================  ============  ============  ==========
 
-The limits are those of section 4.1. The SLVT share is 12.4% at the top and
-7.3% of the die. The band between the partitions holds 64.3% of its area
-in cells at placement, against 62% with a tolerance of 3 points, and 68.3%
-with the spares in the final layout.
+The limits are those of section 4.1. The core_clk skew of the new top run is
+107.5 ps at SS, within the 120 ps limit but 39 ps above that of release 1.5
+(68.4), and the tree's latest sink is an entry of the reply FIFO. The SLVT
+share is 12.5% at the top and 7.4% of the die. The band between the
+partitions holds 64.9% of its area in cells at placement, against 62% with a
+tolerance of 3 points, and 68.7% with the spares in the final layout.
 
 13.3 Hand-off and status
 ------------------------
 
 ``make handoff`` delivers ``bseq_part-spare`` and ``bseq_top-spare`` with
-their spare lists, and ``make handoff-check`` reads them back (run 151).
-Sign-off passed on both levels with spares and on both without (run 151).
-The metal-only rehearsals were last signed off on the levels of release
-1.4 (run 141).
+their spare lists, and ``make handoff-check`` reads them back (run 159).
+Sign-off passed on both levels with spares and on both without, in one
+clean ``make signoff`` (run 158). The metal-only rehearsals were last
+signed off on the levels of release 1.4 (run 141), and their edit lists
+are written on the levels of 1.6 in CI.

@@ -223,9 +223,10 @@ partition that came before it and reads the same word has read the RAM. The
 host cycle of the RAM goes to the first of the following that waits: an
 ENV_READ that found no request of its partition waiting, the oldest write
 once it waits for no ENV_READ, the ENV_READs that the oldest write waits
-for, and, with no write waiting, any ENV_READ. A write of a word whose latest waiting write has met no
-ENV_READ of that word since then replaces the data of that write, unless
-that write is already in the RAM's write data register.
+for, and, with no write waiting, any ENV_READ. A write of a word whose
+latest waiting write has met no ENV_READ of that word since then replaces
+the data of that write, unless that write is already in the RAM's write data
+register.
 
 An ENV_READ that finds a request of its partition waiting, and leaves one
 waiting when it reads the RAM, holds its reply until no request of its
@@ -563,9 +564,9 @@ Total                                           16
 
 A word moves in each cycle in which reply_valid and reply_ready are both
 high. While reply_valid is high and reply_ready low, reply_data holds its
-value. The host keeps at most 32 reply words outstanding. The reply of an
-ENV_READ held in its partition's host queue (section 3.2), and every reply
-behind it, waits until no request of that partition waits for its RAM. A
+value. The host keeps at most 32 reply words outstanding. A reply that an
+ENV_READ holds under the rule of section 3.2, and every reply behind it,
+waits until no request of that ENV_READ's partition waits for its RAM. A
 host that mixes ENV_READs with envelope writes at the bandwidth rule's
 limit therefore receives its replies in bursts, and its packets are paced by
 the 32-word limit. Other replies are never held.

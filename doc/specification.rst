@@ -193,10 +193,12 @@ rules without the hold lose one at host delays of 4 cycles or less. The
 search proves the model's rules, and the RTL's match to them rests on the
 bench.
 
-The hold costs readback throughput beside envelope writes. A host that
-keeps the room stream going completes a word's readbacks and rewrite only
-once the stretch it started has drained, so at the bandwidth rule's limit
-its readbacks come in rounds of eight.
+The hold costs readback throughput beside envelope writes, since a host
+gets the room of a stretch's readbacks back only once the stretch has
+drained. At the bandwidth rule's limit the bench's room stream of two
+readbacks a word reads back 20 to 22 of its 80 words in 479 to 491 cycles,
+and 60 rewrite pairs take 599 cycles against 423 in release 1.4
+(Implementation runs, run 157).
 
 The preset RAMs are read in each cycle of playback, and host access to them
 is accepted only while the sequencer is stopped.

@@ -1,15 +1,15 @@
 ..
    ==========================================================================
-   release_1_6.rst -- release 1.6, runs 155 to 160
+   release_1_6.rst -- release 1.6, runs 155 to 161
    ==========================================================================
 
 ===========================================
-Release 1.6, runs 155 to 160
+Release 1.6, runs 155 to 161
 ===========================================
 
 Release 1.6 mends two faults of the envelope host queue and the reply port
 of release 1.5. Runs 155 to 157 were made in the working build of this
-machine, runs 158 to 160 in clean clones with an empty ``build/`` and an
+machine, runs 158 to 161 in clean clones with an empty ``build/`` and an
 empty ``HOME``, all on 8 threads. Slacks are in ps.
 
 1 Writes lost at the lane rate, replies held by later readbacks
@@ -168,3 +168,113 @@ unable to tell 1.6 from 1.5 (K1, mended by the cases of section 3), the
 model's release a cycle early (K2, mended) and no bound on how long a reply
 stays held (K6, listed in the Integration Notes, section 11).
 
+5 Layout (run 155)
+==================
+
+The change touches the host cycle of every fetch and the reply port, so
+the top is a new run on its own RTL in the floorplan of release 1.0, as
+in release 1.5. The partition is unchanged. The first placement of the
+RTL of 1.6 put the band at 64.9% (64.3% in 1.5), within its tolerance of
+3 points over 62%, and the run closed at global route with setup +17.5
+and hold +8.2 and at the final stage with +15.9 and +9.2. Sign-off's slack,
+clocks and electrical checks passed on it. The routed close of release 1.5
+(``flow/lib/route.tcl``) serves unchanged, and no setting of the flow was
+changed for 1.6.
+
+6 Sign-off (run 158)
+====================
+
+One ``make signoff SIGNOFF_FLAGS=--record`` of commit ``4fbee21`` in a
+clean clone, with an empty ``build/`` and an empty ``HOME``, built both
+levels from synthesis, signed off all four configurations and ran ``make
+checks`` and ``make checks-spare``, in 129.5 minutes on 8 threads:
+
+.. code-block:: text
+
+   SIGNOFF PASS bseq_part: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bseq_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS bseq_part-spare: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bseq_top-spare: 30 passed; not applicable: antenna, rebuilt, faults, record
+   checks: PASS
+   checks-spare: PASS
+
+The figures of the levels with spares are listed below against those of
+release 1.5 (run 151). ``runs/signoff.csv`` holds the run's figures; those
+of the partition are the same as in 1.5.
+
+==================================  ===============  ===============
+Figure                              1.6 (run 158)    1.5 (run 151)
+==================================  ===============  ===============
+Top setup, sign-off, SS             +12.3            +10.4
+Top hold, sign-off, FF              +7.9             +8.9
+Top without spares, setup / hold    +13.2 / +8.6     +18.1 / +8.9
+Flat setup SS / hold FF             +14.8 / +6.7     +7.4 / +6.7
+core_clk insertion / skew, SS       532.5 / 107.5    545.4 / 68.4
+core_clk insertion / skew, FF       334.3 / 70.9     338.0 / 46.5
+lane_clkN insertion / skew, SS      192.6 / 6.7      192.4 / 6.7
+Top IR drop VDD / VSS               1.88% / 1.71%    1.89% / 1.71%
+Power, workload, TT                 251.4 mW         252.0 mW
+Band at placement / with spares     64.9% / 68.7%    64.3% / 68.3%
+SLVT share, top / die               12.5% / 7.4%     12.4% / 7.3%
+Top spares                          7,637, 716.5     7,638, 716.3
+                                    um2, reach 29.3  um2, reach 27.9
+Top cells / hold buffers            65,567 / 4,040   65,823 / --
+==================================  ===============  ===============
+
+The core_clk skew of the new run is 39 ps above that of 1.5 and within the
+120 ps limit. The check names a reply FIFO entry as the tree's latest sink,
+and the skew was not traced further. The flat check's extract reads:
+
+.. code-block:: text
+
+   func   SS  setup  core_clk        14.8         0.0       0  u_part0/g_channel[3].u_channel.ramp_high[18]$_DFF_P_/D
+   func   FF  hold   core_clk         6.7         0.0       0  u_part0/g_channel[5].u_channel.g_fifo[1].slot_word[118]$_DFF_P_/SI
+   SS  core_clk    61697     14     374.6     532.5   107.5  u_reply.g_entry[18].value[10]$_DFF_P_/CLK
+   FF  core_clk    61697     14     232.7     334.3    70.9  u_reply.g_entry[18].value[10]$_DFF_P_/CLK
+
+7 Hand-off and CI (runs 159 to 161)
+===================================
+
+``make handoff`` and ``make handoff-check`` passed in the clone of run 158,
+and ``signoff run --release`` on ``bseq_top-spare`` passed (run 159):
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS bseq_top-spare: 31 passed; not applicable: antenna, rebuilt, faults
+
+``.ci/run`` passed in a clean clone of commit ``d55ad60`` with an empty
+``build/`` and an empty ``HOME`` in 3,519 s, while the sign-off of run 158
+ran on the same machine (run 160). The commits after ``d55ad60`` change
+documents and records only, and ``.ci/run`` in a clean clone of the commit
+of this record, on an otherwise idle machine, RESULT_161 (run 161). CI now
+also runs ``make host-queue-reach``.
+
+8 Open points
+=============
+
+* The model's search of every host stream proves the model's rules, and
+  the RTL's match to the model rests on the bench. The search models one
+  partition, other traffic as idle beats or other packets' data beats, and
+  no core reset.
+* No document bounds how long a reply stays held (Design Review, K6). The
+  longest stretch in the model's room streams is 115 cycles.
+* The hold paces a host at the reply limit: 60 rewrite pairs take 599
+  cycles against 423 in release 1.4 (Integration Notes, section 11).
+* The first-readback rule is shown only by the probe run of ``make
+  queue-reset-bench``, which reads the fetch's hierarchy and so runs on the
+  RTL alone. The reply run passes without that rule.
+* Whether a room stream case fails on 1.5 depends on the lane phase and on
+  the cases before it. All eight fail in this run, and a change of earlier
+  cases could move one to a pass. A lost write that the second stream
+  rewrites without a readback shows only as ENV_QUEUE.
+* The first-word cases send only ENV_READs of one partition behind the
+  first readback, and never with reply_ready low.
+* The model moves the decoder's write a cycle later than the RTL and
+  counts a dropped write as gone a cycle sooner (Design Review, K3).
+* The band is 0.1 point under its tolerance at placement, and the
+  core_clk skew is 39 ps above that of 1.5.
+* The bench's runs took 52 s together under sign-off, over the 40 s that
+  sign-off notes.
+* Not run for 1.6: the metal-only rehearsals' sign-off on the 1.6 levels
+  (their edit lists run in CI), and a CI run on an otherwise idle machine.

@@ -403,6 +403,21 @@ Run  Level  Change                                              Result          
             67aa02b                                             bseq_part-spare, figures of run 151
                                                                 but run times; not finished at the
                                                                 end of the record
+155  top    New run of the RTL of 1.6 (reply hold) in the       band 64.9%; groute +17.5, final       release_1_6.rst
+            working build                                       +15.9 setup, +9.2 hold; sign-off
+                                                                slack, clocks, electrical PASS
+156  top    Sign-off's bench, coverage and mutants on the RTL   PASS; lines 99.87%, branches 99.55%,  release_1_6.rst
+            of 4fbee21                                          mutants 29 of 30, 18 of 20
+157  both   make queue-bench, queue-reset-bench, the model's    PASS; 1.3 to 1.5 lose writes, 1.5     release_1_6.rst
+            searches and host-queue-reach at 4fbee21            misses the bound; no loss at the
+                                                                fixed point, 1,081,363 states
+158  both   Clean make signoff SIGNOFF_FLAGS=--record of        SIGNOFF PASS on all four, checks and  release_1_6.rst
+            4fbee21                                             checks-spare pass, 129.5 minutes
+159  both   make handoff, handoff-check and signoff run         PASS; SIGNOFF PASS, 31 checks         release_1_6.rst
+            --release on bseq_top-spare, clone of run 158  
+160  both   .ci/run in a clean clone of d55ad60, beside run     PASS in 3,519 s                       release_1_6.rst
+            158
+161  both   .ci/run in a clean clone of the release record      RESULT_161                            release_1_6.rst
 ===  =====  ==================================================  ====================================  =======================
 
 2 Pictures

@@ -50,20 +50,20 @@ bseq_part-spare,wire_length_um,218771
 bseq_top,bench_records_per_cycle,1
 bseq_top,bench_start_latency_max,16
 bseq_top,bench_start_latency_min,16
-bseq_top,cell_area_um2,10628.6
+bseq_top,cell_area_um2,10610.9
 bseq_top,core_area_um2,88851.7
 bseq_top,die_area_um2,92100.1
 bseq_top,excepted_endpoints,40
 bseq_top,exceptions,6
-bseq_top,hold_slack_ns,0.008886
+bseq_top,hold_slack_ns,0.008627
 bseq_top,max_delays_ns,0.6
 bseq_top,period_ns,0.6779
-bseq_top,power_mw,251.074
-bseq_top,setup_slack_ns,0.018108
+bseq_top,power_mw,250.484
+bseq_top,setup_slack_ns,0.013212
 bseq_top,start_latency_spread,0
-bseq_top,synth_cells,50495
-bseq_top,timed_endpoints,68632
-bseq_top,wire_length_um,806918
+bseq_top,synth_cells,51016
+bseq_top,timed_endpoints,69248
+bseq_top,wire_length_um,793332
 bseq_top-cut,bench_records_per_cycle,1
 bseq_top-cut,bench_start_latency_max,16
 bseq_top-cut,bench_start_latency_min,16
@@ -118,17 +118,17 @@ bseq_top-metal,wire_length_um,728984
 bseq_top-spare,bench_records_per_cycle,1
 bseq_top-spare,bench_start_latency_max,16
 bseq_top-spare,bench_start_latency_min,16
-bseq_top-spare,cell_area_um2,11344.9
+bseq_top-spare,cell_area_um2,11327.4
 bseq_top-spare,core_area_um2,88851.7
 bseq_top-spare,die_area_um2,92100.1
 bseq_top-spare,excepted_endpoints,40
 bseq_top-spare,exceptions,6
-bseq_top-spare,hold_slack_ns,0.00891
+bseq_top-spare,hold_slack_ns,0.007894
 bseq_top-spare,max_delays_ns,0.6
 bseq_top-spare,period_ns,0.6779
-bseq_top-spare,power_mw,252
-bseq_top-spare,setup_slack_ns,0.010364
+bseq_top-spare,power_mw,251.426
+bseq_top-spare,setup_slack_ns,0.01231
 bseq_top-spare,start_latency_spread,0
-bseq_top-spare,synth_cells,50495
-bseq_top-spare,timed_endpoints,68966
-bseq_top-spare,wire_length_um,817917
+bseq_top-spare,synth_cells,51016
+bseq_top-spare,timed_endpoints,69586
+bseq_top-spare,wire_length_um,804470

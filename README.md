@@ -16,7 +16,7 @@ in a band across the middle of the 303.48 um square die.
 
 ## Status
 
-Release 1.6, commit `RELEASE_COMMIT`, mends two faults of the envelope host
+Release 1.6, commit `4fbee21`, mends two faults of the envelope host
 queue of release 1.5. At the lane rate 1.5 still dropped envelope writes
 when the host read a word back two or three times before its rewrite and
 got its reply room back while writes still waited, and its reply pause held
@@ -29,8 +29,10 @@ readbacks and no later request delays an earlier reply (Marquee-BSEQ
 Interface Specification, sections 3.2 and 7, and Design Specification,
 section 3). Release 1.6 is a new run of the top on its own RTL, with spare
 cells inserted into both levels as in release 1.2 (section Release 1.6
-below), and later commits change only documents, records and pictures.
-Nothing stands in `signoff/pending`.
+below). Later commits add the host queue model's search of every host
+stream to `make ci` (`make host-queue-reach`) and change documents, records
+and pictures, none of them an input of the layouts or of sign-off. Nothing
+stands in `signoff/pending`.
 
 The ECO flows of releases 1.1 and 1.3, their benches, the fetch cycle
 model's patched forms, the fetch area forms and the metal-only attempts of
@@ -63,7 +65,11 @@ queue-bench`). A first readback in entry 7 with seven later readbacks in
 entries 0 to 6 keeps its bound only with the first-readback rule (`make
 queue-reset-bench`). The host queue model loses no write on the room
 streams, on the streams of 1.5 or in 48 searches, and loses writes without
-the hold, without the decoder's place or without the head register.
+the hold, without the decoder's place or without the head register. Its
+breadth-first search of every host stream of one partition reaches a fixed
+point with no write lost (`make host-queue-reach`, Design Specification,
+section 3), which proves the model's rules; the RTL's match to them rests
+on the bench.
 
 The top closes with a routed repair stage of its own: setup once more to a
 3 ps margin, a clock gate whose enable misses it moved to SLVT, and hold in
@@ -81,50 +87,50 @@ their own corner, which `scripts/check_view_corners.py` checks in every
 views run (`make view-corner-cases`).
 
 The targets of the specification and the measured results are listed
-below. Run numbers refer to `runs/runs.rst`. The column of release 1.5
-comes from run 151, `make signoff SIGNOFF_FLAGS=--record` on the build of
-run 150, where every configuration passed and `make checks` and `make
-checks-spare` passed; `make handoff` and `make handoff-check` and `signoff
-run --release` on `bseq_top-spare` (run 153) passed on that build, and CI's
-`.ci/run` passed in a clean clone in 29 minutes (run 152,
-`runs/release_1_5.rst`). The column of 1.4 comes from runs 137 and 138
-(`runs/release_1_4.rst`). Cells and utilization leave the spares out, whose
-count and area stand in their own row.
+below. Run numbers refer to `runs/runs.rst`. The column of release 1.6
+comes from run 158, one `make signoff SIGNOFF_FLAGS=--record` of commit
+`4fbee21` in a clean clone with an empty `build/` and an empty `HOME`,
+where every configuration passed and `make checks` and `make checks-spare`
+passed; `make handoff`, `make handoff-check` and `signoff run --release` on
+`bseq_top-spare` passed in the same clone (run 159), and CI's `.ci/run`
+passed in a clean clone (run 160, `runs/release_1_6.rst`). The column of
+1.5 comes from run 151 (`runs/release_1_5.rst`). Cells and utilization
+leave the spares out, whose count and area stand in their own row.
 
-| Target                                 | Limit           | Release 1.5 (run 151)            | Release 1.4 (runs 137, 138)      | Source                       |
+| Target                                 | Limit           | Release 1.6 (run 158)            | Release 1.5 (run 151)            | Source                       |
 |----------------------------------------|-----------------|----------------------------------|----------------------------------|------------------------------|
 | Sign-off, partition                    | SIGNOFF PASS    | SIGNOFF PASS (`bseq_part-spare`) | SIGNOFF PASS (`bseq_part-spare`) | sign-off                     |
 | Sign-off, top                          | SIGNOFF PASS    | SIGNOFF PASS (`bseq_top-spare`)  | SIGNOFF PASS (`bseq_top-spare`)  | sign-off                     |
 | Setup, partition, SS, both modes       | >= 0            | +18.5 ps                         | +18.5 ps                         | sign-off                     |
 | Hold, partition, FF, both modes        | >= 0            | +6.6 ps                          | +6.6 ps                          | sign-off                     |
-| Setup, top, SS, both modes             | >= 0            | +10.4 ps                         | +12.9 ps                         | sign-off                     |
-| Hold, top, FF, both modes              | >= 0            | +8.9 ps                          | +8.0 ps                          | sign-off                     |
-| Flat setup / hold across all levels    | >= 0            | +7.4 ps (SS) / +6.7 ps (FF)      | +9.7 ps (SS) / +6.7 ps (FF)      | make checks-spare            |
-| core_clk insertion / skew, all levels  | 650 / 120 ps    | 545.4 / 68.4 ps (SS)             | 515.6 / 96.0 ps (SS)             | make checks-spare            |
-| lane_clk insertion / skew              | 380 / 60 ps     | 192.4 / 6.7 ps (SS)              | 191.8 / 6.7 ps (SS)              | make checks-spare            |
+| Setup, top, SS, both modes             | >= 0            | +12.3 ps                         | +10.4 ps                         | sign-off                     |
+| Hold, top, FF, both modes              | >= 0            | +7.9 ps                          | +8.9 ps                          | sign-off                     |
+| Flat setup / hold across all levels    | >= 0            | +14.8 ps (SS) / +6.7 ps (FF)     | +7.4 ps (SS) / +6.7 ps (FF)      | make checks-spare            |
+| core_clk insertion / skew, all levels  | 650 / 120 ps    | 532.5 / 107.5 ps (SS)            | 545.4 / 68.4 ps (SS)             | make checks-spare            |
+| lane_clk insertion / skew              | 380 / 60 ps     | 192.6 / 6.7 ps (SS)              | 192.4 / 6.7 ps (SS)              | make checks-spare            |
 | Gray bus delay / bit spread, write     | 600 / 200 ps    | 84.8 / 16.8 ps (SS)              | 84.8 / 16.8 ps (SS)              | make checks-spare            |
 | Gray bus delay / bit spread, read      | 600 / 200 ps    | 77.2 / 13.4 ps (SS)              | 77.2 / 13.4 ps (SS)              | make checks-spare            |
 | Storage-to-head delay                  | 600 ps          | 291.1 ps (SS)                    | 291.1 ps (SS)                    | make checks-spare            |
 | Static IR drop, partition (estimate)   | 0.6%            | 0.36%                            | 0.36%                            | sign-off                     |
-| Static IR drop, top (estimate)         | 2.4%            | 1.89% (VDD), 1.71% (VSS)         | 1.89% (VDD), 1.71% (VSS)         | sign-off                     |
-| Power, workload, TT (estimate)         | none            | 252.0 mW (top, all included)     | 251.2 mW (top, all included)     | sign-off                     |
-| SLVT share, die                        | <= 35%          | 7.3%                             | 7.0%                             | make checks-spare            |
-| Starting utilization, partition / band | 68% / 62% (+-3) | 69.8% / 64.3%                    | 69.8% / 64.4%                    | make checks-spare            |
-| Spare cells, partition / top           | none            | 897 / 7,638 (91.8 / 716.3 um2)   | 897 / 7,549 (91.8 / 705.5 um2)   | spare report of each level   |
+| Static IR drop, top (estimate)         | 2.4%            | 1.88% (VDD), 1.71% (VSS)         | 1.89% (VDD), 1.71% (VSS)         | sign-off                     |
+| Power, workload, TT (estimate)         | none            | 251.4 mW (top, all included)     | 252.0 mW (top, all included)     | sign-off                     |
+| SLVT share, die                        | <= 35%          | 7.4%                             | 7.3%                             | make checks-spare            |
+| Starting utilization, partition / band | 68% / 62% (+-3) | 69.8% / 64.9%                    | 69.8% / 64.3%                    | make checks-spare            |
+| Spare cells, partition / top           | none            | 897 / 7,637 (91.8 / 716.5 um2)   | 897 / 7,638 (91.8 / 716.3 um2)   | spare report of each level   |
 | Records per core cycle                 | >= 1.0          | 1.0                              | 1.0                              | bench +test=workload         |
 | Gate start to first DAC sample         | <= 22, equal    | 16 on every channel              | 16 on every channel              | bench +test=workload         |
-| Line / branch coverage                 | 90% / 90%       | 99.46% / 99.09% (top)            | 100% / 99.76% (top)              | sign-off                     |
+| Line / branch coverage                 | 90% / 90%       | 99.87% / 99.55% (top)            | 99.46% / 99.09% (top)            | sign-off                     |
 | Mutants caught, drawn / control, top   | 85% / 70%       | 29 of 30 / 18 of 20              | 29 of 30 / 18 of 20              | sign-off                     |
 | Mutants caught, drawn / control, part  | 85% / 70%       | 28 of 30 / 19 of 20              | 28 of 30 / 19 of 20              | sign-off                     |
 
 Each band figure is judged on the placed DEF of its own run. With the
-spares, the final layouts of 1.5 fill 73.4% of the partition and 68.3% of
-the band. The bench's runs took 54 to 57 s together under sign-off on a
-loaded machine, over the 40 s that sign-off notes as slowing its gate-level
-and mutant runs. The uncovered lines of the top are the merges into the
-decoder's place and into the older write entry, and the move out of the
-decoder's place: no bench case fills the queue that far, which only the
-host queue model reaches (four writes waiting).
+spares, the final layouts of 1.6 fill 73.4% of the partition and 68.7% of
+the band. The band at placement is 0.1 point under its tolerance. The
+core_clk skew of the new top run is 39 ps above that of 1.5, within its
+limit. The bench's runs took 52 s together under sign-off (58.5 s in run
+156), over the 40 s that sign-off notes as slowing its gate-level and
+mutant runs. The uncovered points of the top are the merge of a write into
+the older of two write entries and the age order's branch in scan mode.
 
 The IR drop and power figures, and every path to or from an SRAM, rest on
 the SRAMs' typical-only Liberty views, and the top's figures on the
