@@ -247,7 +247,7 @@ and ``signoff run --release`` on ``bseq_top-spare`` passed (run 159):
 ``build/`` and an empty ``HOME`` in 3,519 s, while the sign-off of run 158
 ran on the same machine (run 160). The commits after ``d55ad60`` change
 documents and records only, and ``.ci/run`` in a clean clone of the commit
-of this record, on an otherwise idle machine, RESULT_161 (run 161). CI now
+of this record, on an otherwise idle machine, passed in 2,610 s (run 161). CI now
 also runs ``make host-queue-reach``.
 
 8 Open points
@@ -276,5 +276,8 @@ also runs ``make host-queue-reach``.
   core_clk skew is 39 ps above that of 1.5.
 * The bench's runs took 52 s together under sign-off, over the 40 s that
   sign-off notes.
+* CI takes 2,610 s on an idle machine (1,738 s for release 1.5), above the
+  30 minutes aimed at and well inside 180, with the reachability search
+  and the new bench cases.
 * Not run for 1.6: the metal-only rehearsals' sign-off on the 1.6 levels
-  (their edit lists run in CI), and a CI run on an otherwise idle machine.
+  (their edit lists run in CI).

@@ -417,7 +417,7 @@ Run  Level  Change                                              Result          
             --release on bseq_top-spare, clone of run 158  
 160  both   .ci/run in a clean clone of d55ad60, beside run     PASS in 3,519 s                       release_1_6.rst
             158
-161  both   .ci/run in a clean clone of the release record      RESULT_161                            release_1_6.rst
+161  both   .ci/run in a clean clone of e68b0b5                 PASS in 2,610 s                       release_1_6.rst
 ===  =====  ==================================================  ====================================  =======================
 
 2 Pictures

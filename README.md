@@ -93,7 +93,8 @@ comes from run 158, one `make signoff SIGNOFF_FLAGS=--record` of commit
 where every configuration passed and `make checks` and `make checks-spare`
 passed; `make handoff`, `make handoff-check` and `signoff run --release` on
 `bseq_top-spare` passed in the same clone (run 159), and CI's `.ci/run`
-passed in a clean clone (run 160, `runs/release_1_6.rst`). The column of
+passed in a clean clone of the records' commit `e68b0b5` in 44 minutes (run 161,
+`runs/release_1_6.rst`). The column of
 1.5 comes from run 151 (`runs/release_1_5.rst`). Cells and utilization
 leave the spares out, whose count and area stand in their own row.
 
